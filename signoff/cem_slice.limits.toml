@@ -1,0 +1,35 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 44000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "mbist"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.24]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[goal]]
+figure = "bench_ingress_words_per_kcycle"
+min = 2000
