@@ -1,0 +1,237 @@
+ESTEEM-CEM Design Review
+========================
+
+Before any design work the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across the levels and corners, the clock and power plans, and
+the design's own hazards. Each finding below has its failing case, its
+severity, the fix now in *ESTEEM-CEM Specification* and *ESTEEM-CEM
+Interface*, and the test or run that covers it. No covering test or run has
+been made yet, so every state is "planned".
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - R1. Due time taken from the kept copy's own arrival
+     - With A at 100 us, B at 600 us and a 1 ms target, A loses one packet,
+       B's copy plays 500 us late and the framer sees a hole, then a burst.
+     - serious
+     - Playout schedule per circuit. A packet released as it arrives stays
+       within an allowance of the schedule, a held packet or AIS is due on it.
+     - Testbench run with unequal path delays and single-path loss, checking
+       every playout time against the schedule
+     - planned
+   * - R2. One FIFO ring per slice plays only its head
+     - A circuit released late queues behind other circuits' later
+       descriptors, so a single-path loss becomes a 1.5 ms silence and a burst.
+     - serious
+     - A ring of 16 descriptors per circuit, heads and due times in
+       flip-flops, earliest due head played
+     - Run with 16 active circuits and one held, checking that no circuit
+       waits for another
+     - planned
+   * - R3. An old copy is kept behind the release point
+     - At bring-up with B 625 us behind A, B's older numbers are kept after
+       A's newer one and play out of order or block a slot.
+     - serious
+     - Release point per circuit. A number behind it is late, whatever the
+       window holds.
+     - Directed bring-up test, and the message model
+     - planned
+   * - R4. Merge events carry no sequence number
+     - With A losing packet 4 the loop sees 3, 5, 4, 6 and reads a phase
+       error, and a double loss leaves its count off for good.
+     - serious
+     - ``ev_seq`` on the event. The loop measures against its anchor plus the
+       sequence distance times the period and ignores older events.
+     - Run with loss and reordering that bounds the change of the frequency
+       word
+     - planned
+   * - R5. Slice flip-flops over the four 1,250-flop chains
+     - Window, state, a due time per held entry and SRAM registers come to
+       5,643 before control logic.
+     - serious
+     - No time stored per entry. Slice estimate about 4,800 at 16 circuits,
+       ``CIRCUITS`` set so that the outline holds.
+     - Flip-flop and cell counts at first synthesis, chain lengths after
+       stitching
+     - planned
+   * - R6. A late copy of a number already declared lost is kept again
+     - With B 1 ms behind A and a 0.5 ms target, B's copy of a number played
+       as AIS is kept and plays after its own AIS or blocks a slot.
+     - serious
+     - The release point of R3
+     - Directed test of this sequence
+     - planned
+   * - R7. Loss declared only when a packet arrives
+     - In an outage on both paths no AIS is played and the framer underruns,
+       and a circuit that returns far ahead floods the ring or looks late.
+     - serious
+     - Loss declared by time on the schedule, one AIS per period. Restart at a
+       number eight or more ahead or after eight late numbers.
+     - Outage, long-gap return and far-end restart tests
+     - planned
+   * - R8. A truncated first copy discards its good twin
+     - A's copy ends at word 9 after B's good copy was dropped as a twin, so
+       the number plays as AIS although B delivered it.
+     - serious
+     - A twin that arrives while its first copy streams is kept as a standby,
+       the copy that ends well is kept, a twin after a bad copy replaces it.
+     - Truncated and over-long first copies with a good twin one and several
+       cycles later
+     - planned
+   * - R9. Memory BIST started or ended under traffic
+     - ``A_BIST_EN`` changes next to a functional access, and after the run
+       the windows, rings and loop state describe overwritten memory.
+     - serious
+     - Start holds ingress, slices and loop. ``A_BIST_EN`` changes with two
+       idle cycles on each side. The end clears functional state. A second
+       start is ignored.
+     - Memory BIST started in mid-traffic and twice, then traffic after
+       setting up again, on RTL and the routed netlist
+     - planned
+   * - R10. Register port waits without bound, and a register reset pairs a
+       new request with an old acknowledge
+     - A flood of two-word packets takes every map cycle, so a map write
+       waits for ever, and a short ``rst_reg_n`` lets a read take the stale
+       write's acknowledge.
+     - serious
+     - An access that has waited four cycles takes the next map cycle. No
+       acknowledge for a request that fell. A new request only when the
+       synchronized busy level is low.
+     - Runt flood with a register access, and ``rst_reg_n`` at its minimum
+       length in every cycle of a handshake
+     - planned
+   * - R11. The north band cannot carry the planned wires or cells
+     - At the center's west edge a 50 um band has 238 tracks for 227 wires
+       before clock and power, and the dispatch flip-flops need 119% of it.
+     - serious
+     - Outer slices' buses cross the inner slices in feedthroughs on Metal5,
+       pipeline in the center, no stamp to the slices, a 37.8 um band for
+       narrow wiring only
+     - Track use at the band's busiest cut and across each feedthrough, from
+       the first global route
+     - planned
+   * - R12. Twelve SRAMs switch in the first BIST phase, and BIST sets the
+       IR case
+     - The plan counted eleven. Twelve draw about 110 mW against about 22 mW
+       in the heaviest traffic.
+     - minor
+     - The plan states twelve.
+     - Static IR-drop run with the first BIST phase's activity, within 1.5%
+       per level
+     - planned
+   * - R13. The top's scan capacity on ``clk_core`` is 3,750
+     - Chain 19 holds only ``clk_reg`` flip-flops, so the top's ``clk_core``
+       logic has three chains.
+     - minor
+     - The budget states 3,750 plus 1,250.
+     - The top's flip-flop count by clock at first synthesis
+     - planned
+   * - R14. Floorplan coordinates off the site and row grid
+     - 1,150 um is 2,395.8 sites and 60 um is 15.9 rows, so slice pins miss
+       the top's tracks.
+     - minor
+     - x on the 0.48 um site grid and y on whole 3.78 um rows
+     - Floorplan check script in CI
+     - planned
+
+The same review recomputed and found holding the 512x64 read path at the slow
+corner, hold into the SRAMs at the fast corner, the seven-cycle merge latency,
+the bank write and playout read rates, the clock-recovery SRAM load, the memory
+BIST cycle count and the IR drop along TopMetal2.
+
+Second review
+-------------
+
+A second review of the corrected plan gave five more cases. The fixes below are
+in *ESTEEM-CEM Interface*, section *What the merger does*, and in
+*ESTEEM-CEM Specification*, section *Resets*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - S1. Restart by trouble on one path
+     - One path delivers old or far-ahead numbers while the other is healthy,
+       and eight late numbers or one ahead number restart the circuit and drop
+       its held packets.
+     - serious
+     - Restart only after eight numbers in a row declared lost since the last
+       kept one. Until then such numbers are dropped and counted.
+     - Late and far-ahead bursts on one path with the other healthy, then the
+       same after a real outage
+     - planned
+   * - S2. Path delay difference taken as a clock change
+     - With A at 100 us and B at 600 us, each packet of which A loses its copy
+       pulls the schedule by the allowance, and the loop reads B's 500 us as
+       phase error.
+     - serious
+     - One reference path per circuit, other path's packets due on the
+       schedule, switch after eight releases without it. The loop measures
+       the second path against its own offset.
+     - Unequal path delays with losses on the faster path, checking playout
+       times and the frequency word
+     - planned
+   * - S3. Loop not told of a restart or long outage
+     - After a restart the numbers jump, and the loop measures them against
+       the old anchor and moves the frequency word.
+     - serious
+     - ``ev_anchor`` on the first event after an enable, a restart or eight
+       losses. The loop takes a new anchor, clears the offset and keeps the
+       word.
+     - Restart and long-outage tests checking that the word does not move
+     - planned
+   * - S4. In-order packet released before its length is known
+     - The next number is released at its control word, then ends short, so
+       its descriptor points at a bad copy although the twin is good.
+     - serious
+     - Release only at a good end or when the schedule declares the number
+       lost. A copy arriving while another streams is a standby. The due
+       time uses the first copy's arrival.
+     - Truncated in-order copies with a good twin in the next cycle and later
+     - planned
+   * - S5. Asynchronous core reset breaking the SRAM pin rules
+     - ``rst_core_n`` falling at any time clears the SRAM enables inside the
+       setup or hold window of ``A_CLK`` during a map write and corrupts the
+       map that should survive.
+     - serious
+     - Both reset edges synchronized. The SRAM enables clear two cycles
+       before everything else. Test mode passes the port through.
+     - Core reset in every cycle of a map write, map read back after it, and
+       timing of the enable flip-flops with no exception
+     - planned
+
+Changes after review
+--------------------
+
+These changes to the architecture came after the reviews above. Each awaits the
+same review.
+
+- The fixes of S1 to S5, as described above.
+- The ``ev_anchor`` bit on the merge event.
+- The ``bist_hold`` port of the slice, which holds its dispatch, playout and
+  events and keeps its functional SRAM enables low during memory BIST.
+- The ``pa_first``, ``pb_first``, ``pa_bad`` and ``pb_bad`` fields of the
+  dispatch bus.
+- The polled playout grant, in which the egress visits the slices in turn and
+  moves on after a packet or after 12 cycles without one.
+- The decisions that *ESTEEM-CEM Interface* adds to the plan, among them the
+  loop's event queue with its drop counter, the loop's update and anchor rules,
+  and ``CONTROL`` cleared at the end of memory BIST.

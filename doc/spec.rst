@@ -1,0 +1,801 @@
+ESTEEM-CEM Specification
+========================
+
+ESTEEM-CEM is the merger of a protected transport line card chip. Each of the
+chip's 64 E1/T1 circuits arrives twice, as a stream of SAToP/CESoPSN packets on
+two disjoint paths. The block keeps the first good copy of every sequence
+number, drops its twin, fills a number lost on both paths with AIS, delays
+each circuit to a programmed target and plays it out to the TDM framer. A
+time-shared clock-recovery loop filters the merged arrival times into one
+32-bit frequency word per circuit for the framer's NCOs.
+
+The block is built in IHP SG13G2 at 125 MHz as a strip of four hardened slices
+and a top level, with 22 single-port SRAMs, memory BIST and scan. Everything
+seen at the ports and registers is given in *ESTEEM-CEM Interface*. This page
+gives the design behind it, with its sizes, timing and floorplan.
+
+Levels and units
+----------------
+
+The slice ``cem_slice`` is hardened once and placed four times, as ``u_slice0``
+to ``u_slice3``. The top ``cem_top`` holds the four slices and the shared logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Level
+     - Unit
+     - Job
+   * - top
+     - ingress (two copies)
+     - Registers the path A or B stream, checks the packet length, stamps the
+       arrival time
+   * - top
+     - circuit map
+     - Looks the label up in a 256x32 SRAM for both paths and the register
+       port, one access per cycle
+   * - top
+     - dispatch
+     - Sends each packet to its slice on a broadcast bus with one valid per
+       slice, through the inner slices' feedthroughs to the outer ones
+   * - top
+     - clock recovery
+     - Filters merged arrival times into a frequency word per circuit, state
+       in a 256x32 SRAM, one event in at most nine cycles
+   * - top
+     - egress
+     - Grants the slices in turn and drives the egress stream and the
+       frequency-word bus
+   * - top
+     - register port
+     - Four-phase handshake on ``clk_reg``, crossing into ``clk_core``,
+       decode to top registers, SRAMs and slices
+   * - top
+     - memory BIST
+     - One controller for the two top SRAMs and the sequencer that starts
+       every controller and collects pass and fail
+   * - slice
+     - input
+     - Registers the two dispatch streams at the slice edge
+   * - slice
+     - merger
+     - Alignment window in flip-flops, compare and pick, release point,
+       playout schedule, in-order release, loss declaration
+   * - slice
+     - jitter buffer
+     - Two 512x64 banks per path, two 32-bit words packed into one 64-bit
+       write
+   * - slice
+     - descriptor ring
+     - 256x32 SRAM holding a ring of 16 released descriptors per circuit
+   * - slice
+     - delay equalizer
+     - Plays the earliest due ring head, AIS for a lost number
+   * - slice
+     - registers and memory BIST
+     - Slice registers on the core-clock register bus, one controller for the
+       five slice SRAMs
+   * - slice
+     - feedthrough
+     - Buffered wires that carry the outer slice's buses across an inner
+       slice, used in slices 1 and 2 only
+
+SRAMs, clock gates and synchronizers sit behind wrappers: ``cem_sram_512x64``,
+``cem_sram_256x32``, ``cem_clock_gate`` (around ``sg13g2_slgcp_1``),
+``cem_sync`` (two flip-flops) and ``cem_reset_sync``.
+
+The sizing parameter ``CIRCUITS`` is the number of circuits in a slice, 16
+planned and 8 to 16 accepted. The memories keep their size for every value.
+The circuit tag is six bits, slice number above circuit number. ``CIRCUITS`` is
+set from the first synthesis so that a slice comes nearest 22,000 cells while
+the outline at 62% utilization stays under 7 mm2. If both cannot hold, the
+outline wins and the planned cell count is corrected.
+
+Data flow
+---------
+
+A packet enters on path A or B, one word per cycle without back-pressure. The
+ingress registers the label and sends its low eight bits to the map SRAM as an
+address. The control word follows one cycle later and is stamped with the
+32-bit cycle count. The map entry gives the circuit tag, and the dispatch
+register sends the control word and the 16 payload words to the owning slice.
+The label and the stamp stay at the top.
+
+In the slice, the control word is compared with the circuit's eight window
+entries and its release point in one cycle. A kept copy's payload is packed into
+64-bit words and written to slot ``seq mod 8`` of its own path's jitter buffer.
+Its merge event (path, circuit, sequence number) goes back to the top, where
+the stamp of that control word is joined to it and the loop takes it from a
+queue.
+
+Numbers are released in order as descriptors into the circuit's ring, each with
+a due time from the circuit's playout schedule. The equalizer plays the earliest
+due ring head, 16 words from the jitter buffer or 16 words of AIS, when the
+egress grants the slice. The egress passes the packet to the framer with the
+circuit tag.
+
+The register port runs on ``clk_reg``. Its request crosses into ``clk_core``,
+where it is decoded to a top register, the map SRAM, the loop SRAM or a slice's
+register bus.
+
+Packet format
+-------------
+
+A packet is 18 words of 32 bits. Word 0 is the label, word 1 the control word
+with the sequence number in bits 15 to 0, and words 2 to 17 the 64-byte
+payload. ``tlast`` marks word 17. The map is indexed by label bits 7 to 0, and
+its entry holds a valid bit, label bits 31 to 8 to compare and the circuit tag.
+*ESTEEM-CEM Interface*, section *Path ingress*, gives the length rules and the
+counters.
+
+Merge rules
+-----------
+
+Each circuit has a release point, the next number to be released, set by the
+first copy kept after the circuit is enabled or restarted. A number behind it
+is late and is dropped, whatever the window holds. A number that matches a good
+copy in the window is a twin. A copy of a number whose first copy is still
+streaming is kept as a standby, so a truncated first copy never hides a good
+twin. A number released at the end of its good copy is due at its arrival plus
+the target delay, held within an allowance of the schedule. Packets held for an
+earlier number, packets whose first copy came on the other path and AIS are due
+on the schedule. When the schedule reaches a number with no copy, that number
+is declared lost and released as AIS.
+
+A restart, at a number eight or more ahead or after eight late numbers in a
+row, is allowed only after eight numbers in a row have been declared lost. A
+constant delay difference between the paths never moves the schedule, because
+each circuit keeps one reference path, and the loop measures each path against
+its own offset. The slice flags the first event after an enable, a restart or
+eight losses with ``ev_anchor``, and the loop takes a new anchor there.
+
+*ESTEEM-CEM Interface*, section *What the merger does*, states every rule with
+its numbers. That section is the reference for the model and the testbench.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering and duplicate rules are the block's main job, so they are checked
+in two Murphi models (``make model``) at the smallest size at which requests
+collide. One model covers the messages on the two paths, with loss, delay,
+truncation and duplicates. The other steps the compare, pick and release
+pipeline cycle by cycle with its window and rings. They check that every
+number plays once, in order, with the right content, and that no state
+deadlocks. Each counterexample becomes a testbench case. Their results, and
+what each model leaves out, are added here when they have run.
+
+Pipeline and latency
+--------------------
+
+The merge latency is counted from the cycle the control word stands in the top
+ingress register to the cycle its event is written into the loop's input queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Where
+     - What
+   * - 0
+     - top, center
+     - Control word in the ingress register and stamped, label one cycle
+       earlier
+   * - 1
+     - top, center
+     - Map SRAM access, its address registered in cycle 0 from the label
+   * - 2
+     - top, center
+     - Map read data registered, control word delayed to meet it
+   * - 3
+     - top, center
+     - Dispatch register drives the inner slices, and the outer slices
+       through the inner slices' feedthroughs
+   * - 4
+     - slice
+     - Input register, window compare and pick
+   * - 5
+     - slice
+     - Window updated, event register drives ``ev_*``
+   * - 6
+     - top, center
+     - Event capture register, four-to-one arbiter, stamp joined
+   * - 7
+     - top, center
+     - Loop input queue written
+
+That is seven cycles against the limit of nine. When the labels of both paths
+arrive in one cycle, path B's lookup takes the next map cycle and its packet
+runs one cycle later, eight cycles in all. Events of several slices in one
+cycle wait one cycle each at the arbiter. No stage may be added on the run to
+the far slices.
+
+Every bus between the levels is registered on both sides. The longest run, from
+the center to the input register of slice 0 or 3, is about 1.6 mm. No time
+stamp travels on the dispatch bus. The top keeps the stamps of the control
+words in flight on each path in a short queue and joins each to its event. The
+queue stays right when short, malformed packets bring control words two cycles
+apart. The slice times playout on its own cycle counter, which counts the same
+cycles as the top's stamp counter.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 27 9 26 22
+
+   * - Memory
+     - SRAM
+     - Count
+     - Address
+     - Access
+   * - jitter buffer
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4 per slice
+     - Bank = slot bit 0, address = circuit, slot bits 2 and 1, word pair
+     - One 64-bit write every other cycle, playout reads in the free cycles
+   * - descriptor ring
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1 per slice
+     - Circuit, ring index
+     - One write per release, one read per playout
+   * - circuit map
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1 at top
+     - Label bits 7 to 0
+     - Lookups first, a register access that has waited four cycles takes
+       the next cycle
+   * - clock-recovery state
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1 at top
+     - Tag, word
+     - At most six accesses per event
+
+Jitter buffer
+~~~~~~~~~~~~~
+
+Each path has eight slots of 64 bytes per circuit, 512 bytes, which is 2 ms of
+E1 at 256 bytes per millisecond (2.65 ms of T1). Slot bit 0 picks the bank, so
+consecutive numbers alternate between a path's two banks. The nine address
+bits are the circuit (4), slot bits 2 and 1 (2) and the word pair (3), so a
+bank holds 16 circuits x 4 slots x 8 words = 512 words.
+
+A path brings at most one 32-bit word per cycle, and the slice packs two into
+one 64-bit write. A path therefore writes at most every other cycle, and only
+into the bank of the packet that is arriving. A standby copy writes its own
+path's bank. Playout needs one 64-bit read for every two egress words, so one
+read every other cycle, all from the bank of the packet being played. A bank
+written at the full rate has exactly one free cycle in two, and the playout
+reads take those cycles. Reads and writes never compete for a cycle.
+
+Descriptor ring
+~~~~~~~~~~~~~~~
+
+The ring SRAM holds 16 descriptors for each of 16 circuits. A descriptor names
+its slot (path and slot number) or AIS, and its due time. The head of every
+ring and its due time are in flip-flops, so the equalizer compares all heads in
+one cycle without reading the SRAM. A write comes with each release. A gap
+filled late can release up to eight numbers in consecutive cycles. A read comes
+at most once per 16-cycle playout, to refill a head. The SRAM is single-port,
+so a release waits a cycle when it meets a read. The number waits in the
+window meanwhile.
+
+Circuit map
+~~~~~~~~~~~
+
+Each label makes one lookup, so a path of legal 18-word packets makes one
+lookup per 18 cycles, and both paths make at most two lookups in any four
+cycles. A register access that has waited four cycles therefore always finds a
+free cycle and never displaces a lookup. Short packets can keep the map busy in
+every cycle, and the register access then displaces a lookup after four cycles,
+so every register access finishes in a bounded time.
+
+Clock-recovery state
+~~~~~~~~~~~~~~~~~~~~
+
+Four words per circuit tag hold the anchor time, the anchor and newest
+sequence numbers, the frequency word and the second path's offset. An event
+needs at most six accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Reads
+     - Writes
+   * - Anchor
+     - none
+     - 0, 1, 3
+   * - Offset taken
+     - 0, 1
+     - 1, 3
+   * - Update, reference path
+     - 0, 1, 2
+     - 1, 2, and 0 when the anchor moves
+   * - Update, other path
+     - 0, 1, 2, 3
+     - 1, 2
+   * - New anchor on the other path
+     - 0, 1
+     - 0, 1, 3
+
+Legal packets give at most two events per 18 cycles, so the loop, at one event
+in at most nine cycles, keeps up. At that full rate the loop is fully loaded,
+and register accesses to the loop state, which are served between events,
+delay it. The queue of eight absorbs this unless such accesses go on without a
+pause, and a dropped event is counted.
+
+SRAM pins
+~~~~~~~~~
+
+Every functional SRAM input is driven straight from a flip-flop in the wrapper,
+with buffers only, and ``A_DOUT`` feeds only the read-data register beside the
+pins. A read presented to a wrapper in cycle t is in its ``dout`` in cycle
+t + 2. ``A_DLY`` is tied to 1 and the bit masks to all ones. ``A_CLK`` and
+``A_BIST_CLK`` are both on the core clock. The BIST controllers drive only the
+``A_BIST_*`` pins and compare the read-data registers' outputs, so the
+functional pins carry no test logic and no timing exception.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 25 25
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 8 ns (func, mbist), 40 ns (shift)
+     - 240 ps
+     - 50 ps
+   * - ``clk_reg``
+     - 20 ns (func, mbist), 40 ns (shift)
+     - 600 ps
+     - 50 ps
+
+The clocks are asynchronous to each other. The slices run on ``clk_core``
+alone, so the only crossing is in the register port. Its request and busy
+levels cross through ``cem_sync``. Address, data and direction cross without a
+synchronizer, because the handshake holds them steady for at least two cycles
+of the receiving clock before the synchronized level that uses them arrives.
+The constraints bound the delay of these buses and give the reason.
+
+Clock gates are ``cem_clock_gate`` cells, whose test enable is ``scan_en``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, ``rst_core_n`` and
+``rst_reg_n``. The top has a ``cem_reset_sync`` for each clock, and each slice
+its own for ``clk_core``. The synchronizer takes
+both edges of the port through two flip-flops. Its output ``rst_mem_n`` drives
+only the SRAM enable flip-flops in the wrappers, functional and BIST. Its output
+``rst_n`` drives every other flip-flop and follows ``rst_mem_n`` two cycles
+later. On assertion the SRAM enables therefore clear at the second edge after
+the port falls and everything else at the fourth, and release follows the same
+order.
+
+The assertion is synchronized, and the enables lead, for two reasons.
+
+- An asynchronous assertion could drop ``A_MEN``, ``A_WEN`` or ``A_REN``
+  inside the SRAM's setup or hold window and corrupt the word being accessed,
+  or the map that software expects to survive a core reset. A synchronized
+  assertion changes the enables just after a clock edge, like any other
+  register output, so the functional pins keep their ordinary timing checks.
+- For two cycles the enables are low while the logic that drives address,
+  data and BIST pins still runs. When that logic then resets, its outputs may
+  change, but they meet a memory that is already idle.
+
+In ``test_mode`` both outputs follow the port, so that scan controls every
+reset.
+
+The core reset must stay low for at least 16 ``clk_core`` cycles. Four are
+needed to reach every flip-flop. The register side must then see the core's
+busy level low through its own two-flop synchronizer, which takes up to three
+``clk_reg`` cycles (60 ns, 7.5 core cycles). Sixteen cycles cover both with
+margin. The register reset must stay low for at least 8 ``clk_reg`` cycles,
+four to reach every flip-flop and four of margin. The register side's only
+handshake partner is the core side, which finishes on its own. Both clocks
+must run during either reset.
+
+No port takes a transfer while the logic behind it is in reset. The ingress
+waits four cycles after the core logic leaves reset, so that every slice, whose
+synchronizer sees the same port, is out of reset before the first dispatch.
+The effects of each reset alone and together are in *ESTEEM-CEM Interface*,
+section *Resets*.
+
+A core reset during memory BIST drops ``A_BIST_EN`` together with the BIST
+enables, without the idle cycles that memory BIST keeps. The SRAM contents are
+then undefined, as they are after any BIST run, and are written again.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 36
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - Timed
+   * - func
+     - 8 ns and 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - Every functional and memory BIST port and path
+   * - mbist
+     - 8 ns and 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - As func, with the BIST paths to and from every SRAM at speed
+   * - shift
+     - both 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - Scan chains and scan ports, resets from their ports
+
+func and mbist time the same logic. mbist is a mode of its own so that the BIST
+paths are reported and signed off at speed, and its activity is the first BIST
+phase's, which sets the IR-drop and electromigration case.
+
+Memory BIST
+-----------
+
+Each controller runs March C- with a solid (00) and a checkerboard (01)
+background. The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
+down(r1, w0) and up(r0), ten operations a word for each background, 20 in all.
+Each operation takes one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step
+     - Cycles
+     - Derivation
+   * - Slice controller, five SRAMs in parallel
+     - about 10,300
+     - 20 x 512 = 10,240, plus idle cycles around ``A_BIST_EN``, read latency
+       and the registers between the levels. The ring is tested in the
+       first 256 addresses of the same sequence.
+   * - Top controller, two SRAMs
+     - about 5,200
+     - 20 x 256 = 5,120, plus the same overhead
+   * - Phase 1, top and slices 0 and 1
+     - about 10,300
+     - The slices set the length
+   * - Phase 2, slices 2 and 3
+     - about 10,300
+     -
+   * - Whole run
+     - about 21,000
+     - Hold, a four-cycle lead, both phases and the result, against the limit
+       of 30,000
+
+The sequencer runs the phases one after the other, so that at most twelve
+SRAMs switch in a cycle. At the datasheets' typical power (91.42 uW/MHz for the
+512x64, 37.73 uW/MHz for the 256x32) a 512x64 takes about 11.4 mW at 125 MHz
+and a 256x32 about 4.7 mW. Phase 1, with eight 512x64 and four 256x32, draws
+about 110 mW of SRAM power, against about 22 mW in the heaviest traffic. All 22
+at once would draw about 210 mW. Memory BIST, not traffic, therefore sets the
+static IR-drop and electromigration case.
+
+Memory BIST is destructive and starts from a quiet block. ``mbist_start`` first
+holds the ingress, the slices and the loop, and the functional enables go low.
+``A_BIST_EN`` changes only after two cycles with both enables low, and they stay
+low for two cycles after it changes. The SRAM datasheet asks for one cycle, and
+its Liberty view has no check on ``A_BIST_EN``, so the rule is kept by design
+and by test. Leaving memory BIST clears the functional state. The map and
+loop-state contents must be written again. Each SRAM's result can be read over
+the register port.
+
+Scan
+----
+
+There are 20 chains of at most 1,250 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Chains
+     - Owner
+     - Clock
+     - Flip-flop cap
+   * - 4n to 4n+3
+     - slice n
+     - ``clk_core``
+     - 5,000 per slice
+   * - 16 to 18
+     - top
+     - ``clk_core``
+     - 3,750
+   * - 19
+     - top
+     - ``clk_reg``
+     - 1,250
+
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after global placement. No chain mixes clocks, and none ends on a
+synchronizer's first stage. Clock gates take ``scan_en`` on their test enable.
+In ``test_mode`` the reset synchronizers pass their ports straight through.
+
+Floorplan
+---------
+
+The strip is 5,160.00 um by 1,300.32 um (6.71 mm2). Its height, 344 rows of
+3.78 um, is set by the uplink packet block to the north and the TDM framer to
+the south, so only widths move when the area changes. Every x position and
+width is a whole number of 0.48 um sites, and every y position and height a
+whole number of rows. The vertical routing layers (Metal2, Metal4) have a
+0.48 um pitch and the horizontal ones a 0.42 um pitch, nine tracks to a row, so
+a slice and its mirrored copy keep the top's track grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 22 40
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Holds
+   * - west column
+     - 0 to 40.32 (84 sites)
+     - 0 to 1,262.52
+     - Register port, memory BIST and scan pins and their port registers
+   * - north band
+     - 0 to 5,160.00
+     - 1,262.52 to 1,300.32 (10 rows)
+     - Clock trunk, resets, scan, memory BIST start and done, register port
+       run to the center
+   * - slice 0
+     - 40.32 to 1,190.40
+     - 0 to 1,262.52 (334 rows)
+     - Orientation R0, logic column east
+   * - channel
+     - 1,190.40 to 1,230.24
+     - 0 to 1,262.52
+     - Plain channel, 39.84 um
+   * - slice 1
+     - 1,230.24 to 2,380.32
+     - 0 to 1,262.52
+     - Orientation R0, logic column east, feedthroughs of slice 0
+   * - center
+     - 2,380.32 to 2,820.00 (916 sites)
+     - 0 to 1,262.52
+     - Ingress, dispatch and map SRAM (north, pins down), loop, register
+       decode, top memory BIST, loop SRAM and egress (south, pins up)
+   * - slice 2
+     - 2,820.00 to 3,970.08
+     - 0 to 1,262.52
+     - Orientation MY, logic column west, feedthroughs of slice 3
+   * - channel
+     - 3,970.08 to 4,009.92
+     - 0 to 1,262.52
+     - Plain channel, 39.84 um
+   * - slice 3
+     - 4,009.92 to 5,160.00
+     - 0 to 1,262.52
+     - Orientation MY, logic column west
+
+A slice is 2,396 sites by 334 rows (1,150.08 um by 1,262.52 um). The plain
+channels are 39.84 um, within the 60 um limit. Ingress pins sit on the north
+edge of the center, egress and frequency-word pins on its south edge, and the
+register, memory BIST and scan pins on the west edge.
+
+The top routes no signal over a slice, because its only layer there would be
+TopMetal1, which the slices' grid uses. The wide buses of the outer slices
+therefore cross the inner slices in their feedthroughs, on Metal5 over the SRAM
+column. Only the narrow clock, reset, test and register-port wiring uses the
+north band, about 125 wires on 180 tracks of Metal3 and Metal5 at its busiest
+cut.
+
+Slice
+~~~~~
+
+The SRAMs form a column on the slice's outer side, each with its pins facing a
+logic channel. In the IHP SRAMs the pins are on the bottom edge in R0, so R0
+faces its pins down and MX up. The rows below are counted from the slice's
+south edge. Each SRAM's origin sits on a row boundary and on the site grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Rows
+     - Height (um)
+     - Orientation
+     - Holds
+   * - 283 to 333
+     - 192.78
+     - R0
+     - Bank A0 (191.34 um), pins down
+   * - 259 to 282
+     - 90.72
+     -
+     - Path A channel: write register, read-data registers, BIST compare
+   * - 208 to 258
+     - 192.78
+     - MX
+     - Bank A1, pins up
+   * - 157 to 207
+     - 192.78
+     - R0
+     - Bank B0, pins down, back to back with A1
+   * - 133 to 156
+     - 90.72
+     -
+     - Path B channel
+   * - 82 to 132
+     - 192.78
+     - MX
+     - Bank B1, pins up
+   * - 50 to 81
+     - 120.96
+     - R0
+     - Descriptor ring (118.78 um), pins down, back to back with B1
+   * - 0 to 49
+     - 189.00
+     -
+     - Equalizer strip
+
+The 512x64 SRAMs are 784.48 um wide and the ring 416.64 um. The logic column
+of about 355 um on the inner side holds the input registers and the window and
+release logic in its middle, with the event and playout registers beside its
+inner edge. The area beside the ring, about 368 um by 121 um, takes logic too.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Slices route signals on Metal1 to Metal5. Their grid is Metal5 stripes, which
+also cross each SRAM's Metal4 supply pins, and TopMetal1 stripes, which carry
+the slice's supply pins. The top routes signals up to TopMetal1, and its grid
+is on TopMetal1 and TopMetal2. TopMetal2 joins the slices' TopMetal1 pins and
+carries the strip's supply pins.
+
+The static IR-drop limit of 3% per rail is split, 1.5% in a slice and 1.5% at
+the top, because the drops of the two levels add. Both are checked with the
+first BIST phase's activity, which is the worst case, and in traffic.
+
+Budgets
+-------
+
+Utilization is standard-cell area, with buffers, clock tree and scan but
+without fill, over the core area less the SRAMs and their halos. It is measured
+for each slice and for the top's own region (west column, north band and
+center).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Limit
+     - Plan (estimate until the first synthesis)
+   * - Cells
+     - slice 22,000, top 24,000, 112,000 in all
+     - Counted at first synthesis, then ``CIRCUITS`` set
+   * - Flip-flops
+     - 5,000 per slice, 3,750 plus 1,250 at the top
+     - About 4,800 per slice at 16 circuits (window 2,560), 3,900 at 12,
+       about 2,800 at the top
+   * - Slice cell area
+     - 62% of about 0.75 mm2
+     - About 0.47 mm2 at 16 circuits
+   * - Top cell area
+     - 62% of about 0.70 mm2
+     - About 0.43 mm2
+   * - Outline
+     - under 7 mm2
+     - 6.71 mm2
+   * - Merge latency
+     - 9 cycles
+     - 7 cycles
+   * - Memory BIST
+     - 30,000 cycles
+     - About 21,000
+   * - Slice port budget
+     - 3.2 ns outside the slice, 1.5 ns per feedthrough arc
+     - Registered on both sides
+   * - IR drop
+     - 3% per rail
+     - 1.5% slice, 1.5% top, in traffic and in memory BIST
+
+A slice's own ports have 3.2 ns of the 8 ns period outside the slice, which
+leaves 8 - 3.2 - 0.24 = 4.56 ns inside for the wire to the port register and
+its setup. For an outer slice's bus the 3.2 ns outside also hold the inner
+slice's feedthrough arc of up to 1.5 ns and the 39.84 um channel. The top's
+register, its wire to the inner slice's edge and the channel share the
+remaining 1.7 ns.
+
+Derived sizes and margins
+-------------------------
+
+Area
+~~~~
+
+A slice's core is 1,150.08 x 1,262.52 = 1.452 mm2. Its SRAMs take
+4 x 0.150 + 0.049 = 0.650 mm2, and halos of about 5 um around them about
+0.045 mm2, which leaves about 0.75 mm2. At 62% that holds about 0.47 mm2 of
+cells.
+
+The top's region is the west column (0.051 mm2), the north band (0.195 mm2)
+and the center (0.555 mm2), 0.801 mm2 in all. Less its two SRAMs
+(0.099 mm2) that leaves about 0.70 mm2, which holds about 0.43 mm2 of cells at
+62%.
+
+The outline is 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of SRAM.
+
+512x64 read path
+~~~~~~~~~~~~~~~~
+
+The 512-word access is the slice's tightest path. Its read-data register must
+sit within about 50 um of the ``A_DOUT`` pins, and may be clocked a little
+after its SRAM to gain setup time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Period
+     - 8.00
+   * - ``A_CLK`` to ``A_DOUT`` at the slow corner, datasheet
+     - 6.48
+   * - The same from the Liberty tables, at the clock slew and load of a
+       register beside the pins
+     - about 6.50
+   * - With 5% OCV
+     - 6.83
+   * - Setup of the read-data register at the slow corner
+     - about 0.2 to 0.3
+   * - Setup uncertainty
+     - 0.24
+   * - Left for the wire to the register and clock skew
+     - about 0.6
+
+The 256x32 access takes 5.19 ns at the slow corner, which leaves about 2 ns
+after OCV, setup and uncertainty.
+
+Measured at first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell and flip-flop figures above are estimates. This table takes the
+measured figures and the run that made them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Run
+   * - ``CIRCUITS``
+     -
+     -
+   * - Slice cells
+     -
+     -
+   * - Slice flip-flops
+     -
+     -
+   * - Slice cell area (mm2)
+     -
+     -
+   * - Top cells
+     -
+     -
+   * - Top flip-flops on ``clk_core``
+     -
+     -
+   * - Top flip-flops on ``clk_reg``
+     -
+     -
+   * - Strip width (um)
+     -
+     -
