@@ -2,6 +2,7 @@
 module cem_sram_256x32 (
   input  logic        clk,
   input  logic        rst_mem_n,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -35,7 +36,6 @@ module cem_sram_256x32 (
       men_q      <= 1'b0;
       wen_q      <= 1'b0;
       ren_q      <= 1'b0;
-      bist_en_q  <= 1'b0;
       bist_men_q <= 1'b0;
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
@@ -43,10 +43,19 @@ module cem_sram_256x32 (
       men_q      <= men;
       wen_q      <= wen;
       ren_q      <= ren;
-      bist_en_q  <= bist_en;
       bist_men_q <= bist_men;
       bist_wen_q <= bist_wen;
       bist_ren_q <= bist_ren;
+    end
+  end
+
+  // Take A_BIST_EN down with the late reset, two cycles after the enables
+  // above, so that a core reset during a run keeps the SRAM's idle rule.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_en_q <= 1'b0;
+    end else begin
+      bist_en_q <= bist_en;
     end
   end
 
