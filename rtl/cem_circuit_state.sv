@@ -1,0 +1,182 @@
+// Merger state of one circuit
+module cem_circuit_state #(
+  parameter logic [3:0] INDEX = 4'd0,
+  parameter int TIME_WIDTH = 24
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  clear_all,
+  input  logic                  enable,
+
+  input  logic                  cw_valid,
+  input  logic [3:0]            cw_circuit,
+  input  logic                  cw_path,
+  input  logic [2:0]            cw_slot,
+  input  logic                  cw_fresh,
+  input  logic                  cw_accept,
+  input  logic [1:0]            cw_copy_state,
+  input  logic [15:0]           cw_seq,
+  input  logic [TIME_WIDTH-1:0] cw_next_due,
+  input  logic [2:0]            cw_late_run,
+  input  logic                  cw_reference,
+  input  logic [2:0]            cw_reference_misses,
+  input  logic [3:0]            cw_lost_run,
+
+  input  logic [1:0]            end_valid,
+  input  logic [7:0]            end_circuit,
+  input  logic [5:0]            end_slot,
+  input  logic [1:0]            end_good,
+
+  input  logic                  release_valid,
+  input  logic [3:0]            release_circuit,
+  input  logic [2:0]            release_slot,
+  input  logic                  release_path,
+  input  logic                  release_ais,
+  input  logic [15:0]           release_point_next,
+  input  logic [TIME_WIDTH-1:0] release_next_due,
+  input  logic [3:0]            release_lost_run,
+
+  input  logic                  free_valid,
+  input  logic [3:0]            free_circuit,
+  input  logic                  free_path,
+  input  logic [2:0]            free_slot,
+
+  output logic [15:0]           release_point,
+  output logic                  started,
+  output logic                  released,
+  output logic                  reference,
+  output logic [2:0]            reference_misses,
+  output logic [3:0]            lost_run,
+  output logic [2:0]            late_run,
+  output logic [TIME_WIDTH-1:0] next_due,
+  output logic [31:0]           window,
+  output logic [15:0]           busy
+);
+
+  localparam logic [1:0] COPY_NONE = 2'd0;
+  localparam logic [1:0] COPY_GOOD = 2'd2;
+  localparam logic [1:0] COPY_BAD  = 2'd3;
+
+  logic                  cw_here;
+  logic [1:0]            end_here;
+  logic                  release_here;
+  logic                  free_here;
+  logic                  disable_clear;
+  logic                  window_clear;
+  logic                  bank_enable;
+  logic                  gated_clk;
+  logic [31:0]           window_next;
+  logic [15:0]           busy_next;
+
+  // decode commands for this circuit
+  assign cw_here      = cw_valid && (cw_circuit == INDEX);
+  assign end_here[0]  = end_valid[0] && (end_circuit[3:0] == INDEX);
+  assign end_here[1]  = end_valid[1] && (end_circuit[7:4] == INDEX);
+  assign release_here = release_valid && (release_circuit == INDEX);
+  assign free_here    = free_valid && (free_circuit == INDEX);
+
+  // clear on disable or on a fresh start
+  assign disable_clear = !enable && started;
+  assign window_clear  = clear_all || disable_clear || (cw_here && cw_fresh);
+
+  // clock the bank only when a command touches it
+  assign bank_enable = clear_all || disable_clear || cw_here || (|end_here) || release_here || free_here;
+
+  cem_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // update copy states per path
+  always_comb begin
+    window_next = window;
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int path = 0; path < 2; path++) begin
+        if (window_clear) begin
+          window_next[4*slot+2*path +: 2] = COPY_NONE;
+        end else if (release_here && (release_slot == 3'(slot))) begin
+          window_next[4*slot+2*path +: 2] = COPY_NONE;
+        end else if (end_here[path] && (end_slot[3*path +: 3] == 3'(slot))) begin
+          window_next[4*slot+2*path +: 2] = end_good[path] ? COPY_GOOD : COPY_BAD;
+        end
+        if (cw_here && cw_accept && (cw_slot == 3'(slot)) && (cw_path == path[0])) begin
+          window_next[4*slot+2*path +: 2] = cw_copy_state;
+        end
+      end
+    end
+  end
+
+  // mark slots of released payloads
+  always_comb begin
+    busy_next = busy;
+    if (release_here && !release_ais) begin
+      busy_next[{release_path, release_slot}] = 1'b1;
+    end
+    if (free_here) begin
+      busy_next[{free_path, free_slot}] = 1'b0;
+    end
+    if (clear_all) begin
+      busy_next = '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= '0;
+      busy   <= '0;
+    end else begin
+      window <= window_next;
+      busy   <= busy_next;
+    end
+  end
+
+  // update release point and schedule
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_point <= '0;
+      next_due      <= '0;
+      started       <= 1'b0;
+      released      <= 1'b0;
+    end else if (clear_all || disable_clear) begin
+      release_point <= '0;
+      next_due      <= '0;
+      started       <= 1'b0;
+      released      <= 1'b0;
+    end else if (cw_here && cw_fresh) begin
+      release_point <= cw_seq;
+      next_due      <= cw_next_due;
+      started       <= 1'b1;
+      released      <= 1'b0;
+    end else if (release_here) begin
+      release_point <= release_point_next;
+      next_due      <= release_next_due;
+      released      <= 1'b1;
+    end
+  end
+
+  // update run counters and reference
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference        <= 1'b0;
+      reference_misses <= '0;
+      lost_run         <= '0;
+      late_run         <= '0;
+    end else if (clear_all || disable_clear) begin
+      reference        <= 1'b0;
+      reference_misses <= '0;
+      lost_run         <= '0;
+      late_run         <= '0;
+    end else if (cw_here) begin
+      reference        <= cw_reference;
+      reference_misses <= cw_reference_misses;
+      lost_run         <= cw_lost_run;
+      late_run         <= cw_late_run;
+    end else if (release_here) begin
+      lost_run         <= release_lost_run;
+    end
+  end
+
+endmodule
