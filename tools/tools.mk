@@ -1,0 +1,24 @@
+# Tool command lines
+
+# Synthesis
+SYNTH_THREADS ?= 4
+SYNTH_CMD = gatesyn tools/synth.tcl
+SYNTH_VERSION_CMD = gatesyn --version
+
+# Place and route
+PNR_THREADS ?= 8
+PNR_CMD = laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR_VERSION_CMD = laypnr -version
+
+# Simulation
+SIM_CMD = poppy sim
+VERILATE_CMD = poppy verilate
+SIM_VERSION_CMD = poppy --version
+
+# Equivalence
+EQUIV_CMD = eqcheck
+EQUIV_VERSION_CMD = eqcheck --version
+
+# Pictures and layout views
+VIEW_CMD = openroad -no_splash -gui
+GDS_CMD = klayout
