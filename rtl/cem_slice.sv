@@ -2,7 +2,7 @@
 module cem_slice
   import cem_pkg::*;
 #(
-  parameter int CIRCUITS = 16
+  parameter int CIRCUITS = 11
 ) (
   input  logic                 clk_core,
   input  logic                 rst_core_n,
