@@ -1,0 +1,133 @@
+# ESTEEM-CEM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/common/common.mk
+include flow/slice/slice.mk
+
+.PHONY: help slice slice-synth slice-floorplan slice-pdn slice-place slice-views \
+	slice-cts slice-route slice-eco slice-images slice-clean model bench FORCE
+
+help:
+	@echo "slice stages: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-images"
+	@echo "later stages: slice-cts slice-route slice-eco"
+	@echo "other: model bench, and the top's targets"
+
+# Run one stage, with its log and its time in seconds
+# $(1) stage name, $(2) build folder, $(3) command
+define run_stage
+	mkdir -p $(2)/logs $(2)/reports
+	@echo "$(1): started, log in $(2)/logs/$(1).log"
+	start=$$(date +%s); \
+	$(3) > $(2)/logs/$(1).log 2>&1 || { tail -30 $(2)/logs/$(1).log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(2)/reports/$(1).seconds
+	@echo "$(1): done in $$(cat $(2)/reports/$(1).seconds) s"
+endef
+
+# Settings that every layout stage of the slice reads
+SLICE_ENV = DESIGN=$(SLICE) STAGE_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) MIN_LAYER=$(SLICE_MIN_LAYER) MAX_LAYER=$(SLICE_MAX_LAYER)
+
+# Synthesis
+SLICE_SYNTH_SETTINGS = $(SYNTH_CMD) $(SYNTH_THREADS) $(DONT_USE_SYNTH) $(SLICE_INCLUDES) \
+	$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TECH_LEF)
+
+$(SLICE_BUILD)/synth.key: FORCE
+	@$(STAMP) $@ '$(SLICE_SYNTH_SETTINGS)' -- $(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC) \
+		tools/synth.tcl tools/tools.mk flow/common/common.mk
+
+$(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.key
+	$(call run_stage,synth,$(SLICE_BUILD),\
+	SYNTH_TOP=$(SLICE) SYNTH_FILES="$(SLICE_RTL)" SYNTH_INCLUDES="$(SLICE_INCLUDES)" \
+	SYNTH_SDC=$(SLICE_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$@.partial SYNTH_REPORTS=$(SLICE_BUILD)/reports/synth \
+	$(SYNTH_CMD))
+	mv $@.partial $@
+
+slice-synth: $(SLICE_BUILD)/synth.v
+
+# Layout stages, each from the previous stage's database
+SLICE_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/common/common.mk flow/slice/slice.mk \
+	tools/tools.mk $(SLICE_SDC) $(SLICE_MODE_SDC)
+SLICE_FLOW_SETTINGS = $(PNR_CMD) $(SLICE_WIDTH) $(SLICE_HEIGHT) $(SLICE_HALO_X) $(SLICE_HALO_Y) \
+	$(SLICE_PIN_KEEPOUT) $(SLICE_CHANNEL_DENSITY) $(SLICE_PLACE_DENSITY) $(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) \
+	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB) \
+	$(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_TYP_LIBS) $(DONT_USE_LAYOUT)
+
+# $(1) stage, $(2) input file, $(3) further inputs
+define slice_layout_stage
+$(SLICE_BUILD)/$(1).key: $(2) FORCE
+	@$$(STAMP) $$@ '$$(SLICE_FLOW_SETTINGS)' -- $(2) flow/slice/$(1).tcl $$(SLICE_FLOW_COMMON) $(3)
+
+$(SLICE_BUILD)/$(1).odb: $(SLICE_BUILD)/$(1).key
+	$$(call run_stage,$(1),$$(SLICE_BUILD),$$(SLICE_ENV) INPUT=$(2) $$(PNR_CMD) flow/slice/$(1).tcl)
+
+slice-$(1): $(SLICE_BUILD)/$(1).odb
+endef
+
+$(eval $(call slice_layout_stage,floorplan,$(SLICE_BUILD)/synth.v))
+$(eval $(call slice_layout_stage,pdn,$(SLICE_BUILD)/floorplan.odb))
+$(eval $(call slice_layout_stage,place,$(SLICE_BUILD)/pdn.odb))
+$(eval $(call slice_layout_stage,cts,$(SLICE_BUILD)/place.odb))
+$(eval $(call slice_layout_stage,route,$(SLICE_BUILD)/cts.odb))
+$(eval $(call slice_layout_stage,eco,$(SLICE_BUILD)/route.odb,$(sort $(wildcard eco/cem_slice/*.tcl))))
+
+# Abstract for the top: LEF, and a timing view for each corner, each
+# written in a session of its own
+SLICE_VIEWS = $(SLICE_BUILD)/views
+SLICE_VIEW_SOURCE ?= place
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+
+$(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ '$(SLICE_FLOW_SETTINGS)' -- $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+		flow/slice/views.tcl $(SLICE_FLOW_COMMON)
+
+$(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_slow.lib &: $(SLICE_VIEWS)/views.key
+	$(call run_stage,views_slow,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+	VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=slow $(PNR_CMD) flow/slice/views.tcl)
+
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key
+	$(call run_stage,views_$*,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+	VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=$* $(PNR_CMD) flow/slice/views.tcl)
+
+slice-views: $(SLICE_VIEW_FILES)
+
+slice: slice-views
+
+# Pictures of the placement and its congestion, drawn from the DEF
+slice-images: $(SLICE_BUILD)/place.odb
+	mkdir -p $(SLICE_BUILD)/images
+	DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_DIR=$(abspath $(SLICE_BUILD))/images IMAGE_STAGE=place \
+		QT_QPA_PLATFORM=offscreen \
+		$(VIEW_CMD) -exit flow/common/images.tcl \
+		> $(SLICE_BUILD)/logs/images.log 2>&1 || { tail -30 $(SLICE_BUILD)/logs/images.log; exit 1; }
+	! grep -q "Failed to write image" $(SLICE_BUILD)/logs/images.log
+	ls $(SLICE_BUILD)/images/*.png
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)
+
+# Reference model, when its make file is there
+model:
+	@test -f model/model.mk || { echo "model: model/model.mk is missing"; exit 1; }
+	$(MAKE) -f model/model.mk
+
+# Testbench, when its make file is there
+ifneq ($(wildcard tools/bench.mk),)
+include tools/bench.mk
+bench: bench-run
+else
+bench:
+	@echo "bench: tools/bench.mk is missing"
+	@exit 1
+endif
+
+# Top level
+-include flow/top/top.mk
+
+FORCE:

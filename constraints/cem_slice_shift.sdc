@@ -1,0 +1,4 @@
+# Slice constraints, scan shift mode
+
+set slice_mode shift
+source constraints/cem_slice.sdc
