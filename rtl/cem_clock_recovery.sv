@@ -4,6 +4,7 @@ module cem_clock_recovery (
   input  logic        rst_n,
   input  logic        rst_mem_n,
   input  logic        hold,
+  input  logic        loop_enable,
 
   // settings
   input  logic [4:0]  gain_shift,
@@ -48,56 +49,94 @@ module cem_clock_recovery (
   localparam logic [1:0] WORD_ANCHOR_TIME = 2'd0;
   localparam logic [1:0] WORD_SEQ         = 2'd1;
   localparam logic [1:0] WORD_FREQUENCY   = 2'd2;
-  localparam logic [1:0] WORD_OFFSET      = 2'd3;
 
-  typedef enum logic [1:0] {
-    KIND_IGNORE,
-    KIND_ANCHOR,
-    KIND_OFFSET,
-    KIND_UPDATE
-  } kind_t;
+  // The anchor time is kept in units of 2^-12 cycle, its whole cycles modulo
+  // 2^20. The anchor moves on every event, so a whole-cycle anchor would drop
+  // the fraction of the frequency word and settle up to one cycle per period off.
+  localparam int FRACTION = 12;
+  localparam int WHOLE    = 32 - FRACTION;
+
+  // limit shifts from here on leave every error unclamped
+  localparam logic [4:0] LIMIT_OPEN = 5'(31 - FRACTION);
+
+  // steps of an event, the start cycle being step 0
+  localparam logic [3:0] STEP_READ_FREQUENCY = 4'd1;
+  localparam logic [3:0] STEP_READ_ANCHOR    = 4'd2;
+  localparam logic [3:0] STEP_DISTANCE       = 4'd3;
+  localparam logic [3:0] STEP_PRODUCTS       = 4'd4;
+  localparam logic [3:0] STEP_PREDICT        = 4'd5;
+  localparam logic [3:0] STEP_CLAMP          = 4'd6;
+  localparam logic [3:0] STEP_UPDATE         = 4'd7;
+  localparam logic [3:0] STEP_LAST           = 4'd8;
 
   // per-circuit flags
   logic [63:0] anchored;
   logic [63:0] offset_valid;
   logic [63:0] reference_path;
+  logic [63:0] last_clamped;
 
   // sequencer
-  logic        busy;
   logic [3:0]  step;
+  logic        busy;
   logic        starting;
 
   // event
-  logic        event_path;
-  logic        event_anchor;
-  logic [5:0]  event_tag;
-  logic [15:0] event_seq;
-  logic [31:0] event_stamp;
+  logic             event_path;
+  logic             event_anchor;
+  logic [5:0]       event_tag;
+  logic [15:0]      event_seq;
+  logic [WHOLE-1:0] event_stamp;
+
+  // flags of the event's circuit
+  logic        circuit_anchored;
+  logic        circuit_offset_valid;
+  logic        circuit_reference;
+  logic        circuit_clamped;
+  logic        circuit_t1;
+
+  // kind of event
+  logic        stale;
+  logic        new_anchor;
+  logic        second_path;
+  logic        take_offset;
+  logic        update;
+  logic        use_offset;
+  logic        used;
 
   // arithmetic pipeline
-  logic [15:0] anchor_seq;
   logic [15:0] distance;
-  logic        stale;
-  logic [23:0] product_low;
-  logic [23:0] product_high;
-  logic [31:0] anchor_time;
-  logic [31:0] expected;
-  logic [31:0] offset;
+  logic [15:0] offset;
   logic [31:0] frequency;
+  logic [19:0] whole_product;
+  logic [26:0] fraction_product;
+  logic [31:0] predicted;
   logic [31:0] error;
-  logic [31:0] delta;
-  kind_t       kind;
+  logic        clamped;
+  logic        reanchor;
 
   logic [15:0] period;
-  logic [15:0] newest_distance;
-  logic        new_anchor;
-  logic        other_path;
-  logic        use_offset;
-  logic [31:0] range_mask;
-  logic        in_range;
-  kind_t       kind_now;
-  logic [33:0] frequency_sum;
+  logic [19:0] step_now;
+  logic [19:0] whole_product_now;
+  logic [26:0] fraction_product_now;
+  logic [31:0] stamp_fraction;
+  logic [31:0] offset_term;
+  logic [31:0] predicted_now;
+  logic [31:0] error_now;
+  logic        clamp_enabled;
+  logic [31:0] limit;
+  logic        clamped_high;
+  logic        clamped_low;
+  logic [31:0] error_limited;
+  logic        reanchor_now;
+  logic [31:0] anchor_next;
+  logic [35:0] frequency_step;
+  logic [36:0] frequency_sum;
   logic [31:0] frequency_next;
+  logic [17:0] offset_rounded;
+  logic [15:0] offset_next;
+  logic [15:0] offset_field;
+  logic [31:0] anchor_word;
+  logic        frequency_send;
 
   // register access
   logic        access_waiting;
@@ -110,23 +149,23 @@ module cem_clock_recovery (
   logic [7:0]  sram_addr;
   logic [31:0] sram_din;
 
-  // start an event when idle and no register access waits
-  assign starting   = !busy && !hold && queue_valid && !access_waiting;
+  // start an event when idle, unless a register access to its circuit waits
+  assign busy       = (step != 4'd0);
+  assign starting   = !busy && !hold && loop_enable && queue_valid
+                      && !(access_waiting && (access_address[7:2] == queue_tag));
   assign queue_take = starting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy <= 1'b0;
       step <= 4'd0;
     end else if (hold) begin
-      busy <= 1'b0;
       step <= 4'd0;
     end else if (starting) begin
-      busy <= 1'b1;
       step <= 4'd1;
+    end else if (step == STEP_LAST) begin
+      step <= 4'd0;
     end else if (busy) begin
-      busy <= (step != 4'd8);
-      step <= (step == 4'd8) ? 4'd0 : step + 4'd1;
+      step <= step + 4'd1;
     end
   end
 
@@ -136,12 +175,27 @@ module cem_clock_recovery (
       event_anchor <= queue_anchor;
       event_tag    <= queue_tag;
       event_seq    <= queue_seq;
-      event_stamp  <= queue_stamp;
+      event_stamp  <= queue_stamp[WHOLE-1:0];
     end
   end
 
-  // register accesses use cycles the loop leaves free
-  assign grant_access = access_waiting && !hold && (busy ? (step >= 4'd4 && step <= 4'd6) : 1'b1);
+  // take the circuit's flags
+  always_ff @(posedge clk) begin
+    if (step == STEP_READ_FREQUENCY) begin
+      circuit_anchored     <= anchored[event_tag];
+      circuit_offset_valid <= offset_valid[event_tag];
+      circuit_reference    <= reference_path[event_tag];
+      circuit_clamped      <= last_clamped[event_tag];
+      circuit_t1           <= t1_select[event_tag];
+    end
+  end
+
+  // Register accesses use the steps that leave the SRAM free, but never touch
+  // the circuit in flight, so the loop never sees its words half updated.
+  assign grant_access = access_waiting && !hold
+                        && ((!busy && !starting)
+                            || ((step >= STEP_DISTANCE) && (step <= STEP_PREDICT)
+                                && (access_address[7:2] != event_tag)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -160,104 +214,167 @@ module cem_clock_recovery (
   assign access_done  = (access_waiting && hold) || (grant_access && access_write) || access_read[2];
   assign access_rdata = access_read[2] ? sram_dout : 32'd0;
 
-  // step 3: sequence numbers
-  assign newest_distance = event_seq - sram_dout[15:0];
+  // decide the kind of event
+  assign stale       = (distance == 16'd0) || distance[15];
+  assign new_anchor  = event_anchor || !circuit_anchored;
+  assign second_path = (event_path != circuit_reference);
+  assign take_offset = !new_anchor && !stale && second_path && !circuit_offset_valid;
+  assign update      = !new_anchor && !stale && !take_offset;
+  assign use_offset  = second_path && circuit_offset_valid;
+  assign used        = new_anchor || !stale;
 
-  // step 4: product of distance and period, in two halves
-  assign period = t1_select[event_tag] ? t1_period : e1_period;
+  // step 3: distance from the anchor
+  always_ff @(posedge clk) begin
+    if (step == STEP_DISTANCE) begin
+      distance <= event_seq - sram_dout[15:0];
+      offset   <= sram_dout[31:16];
+    end
+  end
 
-  // step 6: phase error against anchor, distance and offset
-  assign other_path = (event_path != reference_path[event_tag]);
-  assign use_offset = other_path && offset_valid[event_tag];
+  // step 4: distance times period plus frequency word
+  // The step per period is the period in whole cycles plus the frequency
+  // word's high half. Only the low 20 bits of its product reach the 32-bit
+  // prediction, so the sum is kept modulo 2^20.
+  assign period               = circuit_t1 ? t1_period : e1_period;
+  assign step_now             = 20'(period) + {{4{sram_dout[31]}}, sram_dout[31:16]};
+  assign whole_product_now    = 20'(distance[14:0]) * step_now;
+  assign fraction_product_now = 27'((31'(distance[14:0]) * 31'(sram_dout[15:0])) >> 4);
 
   always_ff @(posedge clk) begin
-    if (busy && step == 4'd3) begin
-      anchor_seq <= sram_dout[31:16];
-      distance   <= event_seq - sram_dout[31:16];
-      stale      <= (newest_distance == 16'd0) || newest_distance[15];
-    end
-    if (busy && step == 4'd4) begin
-      anchor_time  <= sram_dout;
-      product_low  <= distance * period[7:0];
-      product_high <= distance * period[15:8];
-    end
-    if (busy && step == 4'd5) begin
-      expected <= anchor_time + {8'd0, product_low} + {product_high, 8'd0};
-      offset   <= sram_dout;
-    end
-    if (busy && step == 4'd6) begin
-      frequency <= sram_dout;
-      error     <= event_stamp - expected - (use_offset ? offset : 32'd0);
-    end
-    if (busy && step == 4'd7) begin
-      delta <= $signed(error) >>> gain_shift;
-      kind  <= kind_now;
+    if (step == STEP_PRODUCTS) begin
+      frequency        <= sram_dout;
+      whole_product    <= whole_product_now;
+      fraction_product <= fraction_product_now;
     end
   end
 
-  // step 7: decide
-  assign new_anchor = event_anchor || !anchored[event_tag];
-  assign range_mask = 32'hFFFFFFFF << limit_shift;
-  assign in_range   = ((error & range_mask) == 32'd0) || ((error & range_mask) == range_mask);
+  // step 5: prediction and phase error
+  assign stamp_fraction = {event_stamp, {FRACTION{1'b0}}};
+  assign offset_term    = use_offset ? {offset[15], offset, 15'd0} : 32'd0;
+  assign predicted_now  = sram_dout
+                          + {whole_product, {FRACTION{1'b0}}}
+                          + {5'd0, fraction_product};
+  assign error_now      = stamp_fraction
+                          - offset_term
+                          - sram_dout
+                          - {whole_product, {FRACTION{1'b0}}}
+                          - {5'd0, fraction_product};
+
+  // step 6: clamp the error
+  assign clamp_enabled = (limit_shift < LIMIT_OPEN);
+  assign limit         = clamp_enabled ? (32'd1 << (6'(limit_shift) + 6'(FRACTION))) : 32'd0;
+  assign clamped_high  = clamp_enabled && ($signed(error) > $signed(limit));
+  assign clamped_low   = clamp_enabled && ($signed(error) < -$signed(limit));
+
+  // A second clamped error in a row takes a new anchor and leaves the
+  // frequency word, so that a phase step moves it by one clamped error only.
+  assign reanchor_now  = update && (clamped_high || clamped_low) && circuit_clamped;
 
   always_comb begin
-    if (new_anchor) begin
-      kind_now = KIND_ANCHOR;
-    end else if (stale) begin
-      kind_now = KIND_IGNORE;
-    end else if (other_path && !offset_valid[event_tag]) begin
-      kind_now = KIND_OFFSET;
-    end else if (!in_range) begin
-      kind_now = KIND_ANCHOR;
+    if (clamped_high) begin
+      error_limited = limit;
+    end else if (clamped_low) begin
+      error_limited = -limit;
     end else begin
-      kind_now = KIND_UPDATE;
+      error_limited = error;
     end
   end
 
-  // step 8: saturating frequency update
-  assign frequency_sum  = {2'b00, frequency} + {{2{delta[31]}}, delta};
-  assign frequency_next = frequency_sum[33] ? 32'd0 : (frequency_sum[32] ? 32'hFFFFFFFF : frequency_sum[31:0]);
+  always_ff @(posedge clk) begin
+    if (step == STEP_PREDICT) begin
+      predicted <= predicted_now;
+      error     <= error_now;
+    end else if (step == STEP_CLAMP && update) begin
+      error <= error_limited;
+    end
+    if (step == STEP_CLAMP) begin
+      clamped  <= clamped_high || clamped_low;
+      reanchor <= reanchor_now;
+    end
+  end
 
-  // SRAM schedule: reads in steps 0 to 3, writes in steps 7 and 8
+  // step 6: offset in units of 8 cycles, halves rounded up
+  assign offset_rounded = 18'(($signed({error[31], error}) + 33'sd16384) >>> 15);
+
+  always_comb begin
+    if (!offset_rounded[17] && (offset_rounded[16:15] != 2'd0)) begin
+      offset_next = 16'h7FFF;
+    end else if (offset_rounded[17] && (offset_rounded[16:15] != 2'd3)) begin
+      offset_next = 16'h8000;
+    end else begin
+      offset_next = offset_rounded[15:0];
+    end
+  end
+
+  // step 7: new anchor, saturating frequency update
+  assign anchor_next    = predicted + {error[31], error[31:1]};
+  assign frequency_step = $signed({error, 4'd0}) >>> gain_shift;
+  assign frequency_sum  = {{5{frequency[31]}}, frequency} + {frequency_step[35], frequency_step};
+
+  always_comb begin
+    if (!frequency_sum[36] && (frequency_sum[35:31] != 5'd0)) begin
+      frequency_next = 32'h7FFFFFFF;
+    end else if (frequency_sum[36] && (frequency_sum[35:31] != 5'h1F)) begin
+      frequency_next = 32'h80000000;
+    end else begin
+      frequency_next = frequency_sum[31:0];
+    end
+  end
+
+  // An offset event moves the anchor along its own prediction, so that a
+  // reference copy older than it is stale, and the phase does not move.
+  always_comb begin
+    if (new_anchor || reanchor_now) begin
+      offset_field = 16'd0;
+    end else if (take_offset) begin
+      offset_field = offset_next;
+    end else begin
+      offset_field = offset;
+    end
+    if (new_anchor || reanchor) begin
+      anchor_word = stamp_fraction;
+    end else if (take_offset) begin
+      anchor_word = predicted;
+    end else begin
+      anchor_word = anchor_next;
+    end
+  end
+
+  assign frequency_send = !hold && (step == STEP_UPDATE) && update && !reanchor;
+
+  // SRAM schedule: reads in steps 0 to 2, writes in steps 6 to 8
   always_comb begin
     sram_men  = 1'b0;
     sram_wen  = 1'b0;
     sram_addr = access_address;
     sram_din  = access_wdata;
-    if (starting) begin
+    if (hold) begin
+      // enables stay low for MBIST
+      sram_men = 1'b0;
+    end else if (starting) begin
       sram_men  = 1'b1;
       sram_addr = {queue_tag, WORD_SEQ};
-    end else if (busy && step == 4'd1) begin
-      sram_men  = 1'b1;
-      sram_addr = {event_tag, WORD_ANCHOR_TIME};
-    end else if (busy && step == 4'd2) begin
-      sram_men  = 1'b1;
-      sram_addr = {event_tag, WORD_OFFSET};
-    end else if (busy && step == 4'd3) begin
+    end else if (step == STEP_READ_FREQUENCY) begin
       sram_men  = 1'b1;
       sram_addr = {event_tag, WORD_FREQUENCY};
-    end else if (busy && step == 4'd7 && kind_now != KIND_IGNORE) begin
+    end else if (step == STEP_READ_ANCHOR) begin
+      sram_men  = 1'b1;
+      sram_addr = {event_tag, WORD_ANCHOR_TIME};
+    end else if (step == STEP_CLAMP && used) begin
       sram_men  = 1'b1;
       sram_wen  = 1'b1;
       sram_addr = {event_tag, WORD_SEQ};
-      sram_din  = {(kind_now == KIND_ANCHOR) ? event_seq : anchor_seq, event_seq};
-    end else if (busy && step == 4'd8 && kind != KIND_IGNORE) begin
+      sram_din  = {offset_field, event_seq};
+    end else if (step == STEP_UPDATE && used) begin
       sram_men  = 1'b1;
       sram_wen  = 1'b1;
-      case (kind)
-        KIND_ANCHOR: begin
-          sram_addr = {event_tag, WORD_ANCHOR_TIME};
-          sram_din  = event_stamp;
-        end
-        KIND_OFFSET: begin
-          sram_addr = {event_tag, WORD_OFFSET};
-          sram_din  = error;
-        end
-        default: begin
-          sram_addr = {event_tag, WORD_FREQUENCY};
-          sram_din  = frequency_next;
-        end
-      endcase
+      sram_addr = {event_tag, WORD_ANCHOR_TIME};
+      sram_din  = anchor_word;
+    end else if (step == STEP_LAST && update && !reanchor) begin
+      sram_men  = 1'b1;
+      sram_wen  = 1'b1;
+      sram_addr = {event_tag, WORD_FREQUENCY};
+      sram_din  = fw_word;
     end else if (grant_access) begin
       sram_men = 1'b1;
       sram_wen = access_write;
@@ -282,38 +399,54 @@ module cem_clock_recovery (
     .dout         (sram_dout)
   );
 
-  // flags, cleared while MBIST holds the loop
+  // flags, cleared while MBIST holds the loop or the loop is off
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       anchored       <= 64'd0;
       offset_valid   <= 64'd0;
       reference_path <= 64'd0;
-    end else if (hold) begin
+      last_clamped   <= 64'd0;
+    end else if (hold || !loop_enable) begin
       anchored       <= 64'd0;
       offset_valid   <= 64'd0;
       reference_path <= 64'd0;
-    end else if (busy && step == 4'd8) begin
-      if (kind == KIND_ANCHOR) begin
+      last_clamped   <= 64'd0;
+    end else if (step == STEP_LAST) begin
+      if (new_anchor || reanchor) begin
         anchored[event_tag]       <= 1'b1;
         offset_valid[event_tag]   <= 1'b0;
         reference_path[event_tag] <= event_path;
-      end else if (kind == KIND_OFFSET) begin
+        last_clamped[event_tag]   <= 1'b0;
+      end else if (take_offset) begin
         offset_valid[event_tag] <= 1'b1;
+      end else if (update) begin
+        last_clamped[event_tag] <= clamped;
+        // A reference event makes the next second-path event measure the
+        // offset again, so that a loss on the reference path never steps
+        // the phase by an offset taken long ago.
+        if (!second_path) begin
+          offset_valid[event_tag] <= 1'b0;
+        end
       end
     end
   end
 
-  // frequency-word bus
+  // frequency-word bus, loop updates and register writes of word 2
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fw_valid   <= 1'b0;
       fw_circuit <= 6'd0;
       fw_word    <= 32'd0;
     end else begin
-      fw_valid <= busy && !hold && (step == 4'd8) && (kind == KIND_UPDATE);
-      if (busy && !hold && (step == 4'd8) && (kind == KIND_UPDATE)) begin
+      fw_valid <= 1'b0;
+      if (frequency_send) begin
+        fw_valid   <= 1'b1;
         fw_circuit <= event_tag;
         fw_word    <= frequency_next;
+      end else if (grant_access && access_write && (access_address[1:0] == WORD_FREQUENCY)) begin
+        fw_valid   <= 1'b1;
+        fw_circuit <= access_address[7:2];
+        fw_word    <= access_wdata;
       end
     end
   end

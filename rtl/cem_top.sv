@@ -628,6 +628,7 @@ module cem_top
     .rst_n          (core_n),
     .rst_mem_n      (core_mem_n),
     .hold           (hold),
+    .loop_enable    (loop_enable),
     .gain_shift     (gain_shift),
     .limit_shift    (limit_shift),
     .e1_period      (e1_period),
