@@ -6,8 +6,9 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across the levels and corners, the clock and power plans, and
 the design's own hazards. Each finding below has its failing case, its
 severity, the fix now in *ESTEEM-CEM Specification* and *ESTEEM-CEM
-Interface*, and the test or run that covers it. No covering test or run has
-been made yet, so every state is "planned".
+Interface*, and the test or run that covers it. The state says how far the
+cover has been run. Of the covers, only the synthesis counts of R5 and R13
+have been taken so far.
 
 Findings on the plan
 --------------------
@@ -65,7 +66,8 @@ Findings on the plan
        ``CIRCUITS`` set so that the outline holds.
      - Flip-flop and cell counts at first synthesis, chain lengths after
        stitching
-     - planned
+     - Counts taken by trial synthesis (3,888 flip-flops at 11 circuits),
+       chains planned
    * - R6. A late copy of a number already declared lost is kept again
      - With B 1 ms behind A and a 0.5 ms target, B's copy of a number played
        as AIS is kept and plays after its own AIS or blocks a slot.
@@ -137,7 +139,8 @@ Findings on the plan
      - minor
      - The budget states 3,750 plus 1,250.
      - The top's flip-flop count by clock at first synthesis
-     - planned
+     - Taken by trial synthesis before the loop rework (3,512 and 83), to be
+       taken again
    * - R14. Floorplan coordinates off the site and row grid
      - 1,150 um is 2,395.8 sites and 60 um is 15.9 rows, so slice pins miss
        the top's tracks.
@@ -233,5 +236,40 @@ same review.
 - The polled playout grant, in which the egress visits the slices in turn and
   moves on after a packet or after 12 cycles without one.
 - The decisions that *ESTEEM-CEM Interface* adds to the plan, among them the
-  loop's event queue with its drop counter, the loop's update and anchor rules,
-  and ``CONTROL`` cleared at the end of memory BIST.
+  loop's event queue of four, which drops an event without a count when it is
+  full, and ``CONTROL`` cleared at the end of memory BIST.
+
+The RTL brought these further changes, which await the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Change
+     - What and why
+     - Where stated
+   * - Alignment window by slot state
+     - The window stores no sequence numbers. Each circuit has one entry per
+       slot (number mod 8) with the state of each path's copy in 4 bits.
+       Under the release-point rule every number in the window lies within
+       eight of the release point, so the slot names the number. It saves
+       128 flip-flops per circuit.
+     - *ESTEEM-CEM Specification*, section *Alignment window*
+   * - Loop arithmetic
+     - The anchor follows every used event, so that the prediction depends on
+       the frequency word and the loop settles. The anchor time has a 12-bit
+       fraction. The second path's offset is measured again after every
+       update on the reference path. Two clamped errors in a row take a new
+       anchor and keep the word.
+     - *ESTEEM-CEM Specification*, section *Clock-recovery loop*, and
+       *ESTEEM-CEM Interface*, section *Clock-recovery loop*
+   * - ``CIRCUITS`` = 11
+     - At 16 circuits the slice has 28,035 cells and the strip would exceed
+       7 mm2. The outline wins, and 11 circuits (21,443 cells) come nearest
+       22,000. The block merges 44 circuits.
+     - *ESTEEM-CEM Specification*, section *Levels and units*
+   * - ``A_BIST_EN`` on the late reset
+     - The SRAM wrapper resets the ``A_BIST_EN`` flip-flop with ``rst_n``, two
+       cycles after the enables, so a core reset during memory BIST keeps the
+       rule of two idle cycles before ``A_BIST_EN`` changes.
+     - *ESTEEM-CEM Specification*, section *Resets*

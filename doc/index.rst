@@ -1,7 +1,7 @@
 ESTEEM-CEM
 ==========
 
-ESTEEM-CEM merges the two packet copies of 64 E1/T1 circuits into one stream
+ESTEEM-CEM merges the two packet copies of 44 E1/T1 circuits into one stream
 for the TDM framer and recovers a frequency word for each circuit. It is built
 in IHP SG13G2 at 125 MHz as a strip of four hardened slices and a top level.
 

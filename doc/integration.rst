@@ -2,7 +2,8 @@ ESTEEM-CEM Integration Notes
 ============================
 
 ESTEEM-CEM is the chip's only circuit-emulation merger. It takes both packet
-copies of the 64 E1/T1 circuits from the uplink packet block on its north edge,
+copies of 44 E1/T1 circuits, 11 in each slice, from the uplink packet block on
+its north edge,
 gives the merged payload and one frequency word per circuit to the TDM framer
 on its south edge, and is controlled through a register port on its west edge.
 It is a strip of 5,160.00 um by 1,300.32 um with four hardened slices and a top
@@ -124,9 +125,12 @@ traffic. A core reset alone keeps the map and loop-state contents, so you need
 not write the map again, but all registers return to their reset values. It
 cuts a packet on the egress, and the framer must discard that packet.
 
-After ``rst_core_n`` rises the ingress takes words from the eighth
-``clk_core`` edge on. Let the uplink block start sending after that, or
-accept that earlier packets are dropped.
+After ``rst_core_n`` rises the ingress is ready from the eighth ``clk_core``
+edge on. Each path then waits for a cycle with ``tvalid`` low or a word with
+``tlast`` before it takes words. Let the uplink block start sending after the
+eighth edge, or accept that earlier packets are dropped. Hold ``mbist_start``
+low through a core reset, because a level that is high when the reset ends
+starts memory BIST.
 
 Bringing up a circuit
 ---------------------
@@ -144,7 +148,8 @@ leaves the map and loop-state words undefined. Then:
    and then ``CIRCUIT_CONFIG[c]`` (target delay, enable bit 31).
 5. Write one map entry for each label that carries the circuit, on each path:
    bit 31 set, the tag in bits 29 to 24 and label bits 31 to 8 in bits 23 to
-   0, at the address given by label bits 7 to 0.
+   0, at the address given by label bits 7 to 0. Circuit numbers 11 to 15 of
+   a slice do not exist, so map no label to their tags.
 6. Write ``CONTROL`` to 0x7 to enable path A, path B and the loop.
 
 The target delay must cover the delay difference between the paths and their
@@ -165,8 +170,9 @@ Memory BIST
      - Use
    * - ``mbist_start``
      - in
-     - A rising level on ``clk_core`` starts the run. A level already high
-       when the core reset ends is not a start. Ignored while a run is going.
+     - A rising level on ``clk_core`` starts the run. A level that is high
+       when the core reset ends also starts one. Ignored while a run is
+       going.
    * - ``mbist_done``
      - out
      - Rises at the end of the run and holds until the next start
@@ -175,7 +181,8 @@ Memory BIST
      - 1 when every SRAM passed, valid while ``mbist_done`` is high
 
 Hold ``scan_en`` and ``test_mode`` low and run ``clk_core`` at 125 MHz. The run
-tests all 22 SRAMs in two phases, about 21,000 cycles and no more than 30,000.
+tests all 22 SRAMs in two phases, in 20,520 cycles in RTL simulation against
+the limit of 30,000.
 It drops any traffic that arrives meanwhile. The register ``MBIST_FAIL`` names
 each failing SRAM. Its bits follow the order of the table in
 *ESTEEM-CEM Interface*, section *Top registers*.
@@ -232,8 +239,9 @@ What is not yet delivered
 
 The block is not signed off yet. At this revision the following are open.
 
-- The first synthesis, which sets ``CIRCUITS`` and replaces the cell and
-  flip-flop estimates in *ESTEEM-CEM Specification*.
+- The cell area and strip width after placement, and the top's flip-flop
+  count with the reworked clock-recovery loop. The trial synthesis that set
+  ``CIRCUITS`` to 11 is in *ESTEEM-CEM Specification*.
 - Placement, routing and every sign-off run, so no hand-off view exists yet.
 - Memory BIST on the routed netlist, and the shift simulation through every
   chain.

@@ -1,16 +1,19 @@
 ESTEEM-CEM Interface
 ====================
 
-ESTEEM-CEM takes the two packet copies of each of 64 E1/T1 circuits on path A
-and path B, keeps the first good copy of every sequence number, fills a number
-lost on both paths with AIS and plays each circuit out at a programmed delay to
-the TDM framer. A clock-recovery loop turns the merged arrival times into one
-frequency word per circuit. This page gives everything that you can see at the
-block's ports and registers. A testbench or a reference model needs nothing
-else.
+ESTEEM-CEM takes the two packet copies of each of its 44 E1/T1 circuits on
+path A and path B, keeps the first good copy of every sequence number, fills a
+number lost on both paths with AIS and plays each circuit out at a programmed
+delay to the TDM framer. A clock-recovery loop turns the merged arrival times
+into one frequency word per circuit. This page gives everything that you can
+see at the block's ports and registers. A testbench or a reference model needs
+nothing else.
 
-Every number here is given once. The design and its derivations are in
-*ESTEEM-CEM Specification*.
+Each of the four slices serves 11 circuits (``CIRCUITS`` = 11). A circuit tag
+is six bits, the slice number in bits 5 and 4 above the circuit number in bits
+3 to 0. Circuit numbers 11 to 15 of each slice therefore have tags but no
+circuit behind them (see `Slice registers`_). Every number here is given once.
+The design and its derivations are in *ESTEEM-CEM Specification*.
 
 Top ports
 ---------
@@ -252,14 +255,15 @@ In functional use you hold ``scan_en`` and ``test_mode`` low. Scan shifts at
 25 MHz on both clocks (40 ns). ``scan_out`` stays low until the chains are
 stitched in the netlist.
 
+
 Path ingress
 ------------
 
 Each path is an AXI4-Stream without ``tready``. The block takes every word for
 which ``tvalid`` is high, one word per cycle on each path, with no
-back-pressure. Words with ``tvalid`` low are ignored. ``tdata`` and ``tlast``
-are only read while ``tvalid`` is high. Gaps of any length may stand between the
-words of a packet.
+back-pressure. Words with ``tvalid`` low are ignored, and ``tdata`` and
+``tlast`` are read only while ``tvalid`` is high. Gaps of any length may stand
+between the words of a packet.
 
 A packet is 18 words. ``tlast`` marks word 17.
 
@@ -278,16 +282,34 @@ A packet is 18 words. ``tlast`` marks word 17.
    * - 2 to 17
      - Payload, 64 bytes.
 
-The first word taken after a packet's ``tlast``, or after the core reset ends,
-is a label. A packet with ``tlast`` on an earlier word is short. A packet
-whose word 17 comes without ``tlast`` is long. The ingress treats word 17 as
-that packet's end, and drops every later word up to and including the one with
-``tlast``. Short and long packets are both length errors and reach their
-slice marked bad, so a bad copy never plays.
+The first word that a path takes after a core reset is a label (see
+`Core reset alone`_), and so is the first word after every ``tlast``. The
+ingress checks the length of each packet. It sends the control word and the
+payload words to the slice, never the label.
 
-The ingress stamps each control word with the value that the ``CYCLE``
-register holds in the cycle the control word stands in the ingress register.
-This stamp is the packet's arrival time *A* used below.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - ``tlast`` on
+     - Handling
+   * - word 17
+     - Good. Words 1 to 17 are sent.
+   * - word 1 to 16
+     - Short. Words 1 up to the one with ``tlast`` are sent, and the last of
+       them is marked bad.
+   * - word 0, the label
+     - One-word packet. No lookup is made and nothing is sent.
+   * - no word up to 17
+     - Long. Words 1 to 17 are sent, word 17 marked bad. Every later word up
+       to and including the one with ``tlast`` is dropped.
+
+Short, long and one-word packets are length errors. A copy marked bad never
+plays.
+
+The ingress stamps each control word with the value that ``CYCLE`` holds in
+the cycle the control word stands in the ingress register, which is the cycle
+after it is sampled at the port. The loop uses this stamp.
 
 Each packet ends in exactly one of these outcomes, decided in this order. The
 counters are in `Top registers`_.
@@ -300,11 +322,11 @@ counters are in `Top registers`_.
      - Outcome
      - Counted in
    * - Path disabled in ``CONTROL``, or memory BIST holds the block, when
-       the label arrives
-     - Dropped
+       the label is taken
+     - Dropped whole
      - ``A_HELD`` / ``B_HELD``
    * - Packet of one word (``tlast`` on the label)
-     - Dropped
+     - Dropped, no lookup
      - ``A_LENGTH_ERRORS`` / ``B_LENGTH_ERRORS``
    * - Lookup displaced by a register access (see `Where requests meet`_)
      - Dropped
@@ -314,11 +336,18 @@ counters are in `Top registers`_.
      - ``A_UNMAPPED`` / ``B_UNMAPPED``
    * - Otherwise
      - Dispatched to the slice named by the entry's tag
-     - ``A_PACKETS`` / ``B_PACKETS``, and also the length-error counter
-       when the length is wrong
+     - ``A_PACKETS`` / ``B_PACKETS``
 
-The decision for a packet is taken at its label. Clearing a path's enable bit
-therefore lets a packet already being dispatched finish.
+A packet that is not held and has the wrong length also counts once in
+``A_LENGTH_ERRORS`` or ``B_LENGTH_ERRORS``, whether it is dispatched, unmapped
+or displaced.
+
+The ingress takes or refuses a packet at its label, from the path's enable bit
+and the memory BIST hold. Clearing a path's enable bit therefore lets a packet
+already taken finish. If the hold begins in the middle of a packet, the rest of
+that packet is dropped without a count. A packet dispatched to circuit 11 to 15
+of a slice is counted in ``A_PACKETS`` or ``B_PACKETS`` and then dropped by the
+slice.
 
 Egress
 ------
@@ -327,19 +356,26 @@ The egress is an AXI4-Stream master with the usual rules. Once ``eg_tvalid``
 is high, ``eg_tdata``, ``eg_tdest`` and ``eg_tlast`` hold until a cycle in which
 ``eg_tready`` is also high. The only exception is the core reset, which drops
 ``eg_tvalid`` at the fourth ``clk_core`` edge after ``rst_core_n`` falls and may
-cut a packet. The framer must then discard the
-packet that it was receiving.
+cut a packet. The framer must then discard the packet that it was receiving.
 
 Every packet is 16 words, ``eg_tlast`` on the 16th. ``eg_tdest`` is the circuit
-tag, slice number in bits 5 and 4 and circuit number in bits 3 to 0, and
-stays the same for all 16 words. Packets never interleave. A payload carries
-the 64 bytes of payload words 2 to 17 in their arrival order. An AIS packet is
-16 words of ``0xFFFFFFFF``.
+tag, slice number in bits 5 and 4 and circuit number in bits 3 to 0, taken from
+the packet's first word and the same for all 16 words. Packets never
+interleave. A payload carries the 64 bytes of payload words 2 to 17 in their
+arrival order. An AIS packet is 16 words of ``0xFFFFFFFF``.
 
-With ``eg_tready`` held high the egress sends a packet's 16 words in 16
-consecutive cycles. If ``eg_tready`` stays low, due packets wait. None is
-skipped, and they leave late when ``eg_tready`` returns. Slots held by waiting
-packets can make later arrivals overflow.
+The egress polls the slices in turn, 0, 1, 2, 3, with a playout grant (see
+`Playout grant`_). It grants only when its 16-word buffer is empty, the core
+has been out of reset for four cycles (``STATUS`` bit 0) and memory BIST does
+not hold the block. It listens only to the granted slice, and moves to the
+next slice when the packet's last word has arrived, or 12 cycles after the
+grant when no word has come. With ``eg_tready`` held high a packet's 16 words
+leave in 16 consecutive cycles, and the egress carries about 16 words in every
+28 cycles.
+
+If ``eg_tready`` stays low, due packets wait. None is skipped, and they leave
+late when ``eg_tready`` returns. Slots held by waiting packets can make later
+arrivals overflow.
 
 Frequency-word bus
 ------------------
@@ -347,13 +383,14 @@ Frequency-word bus
 ``fw_valid`` is high for one cycle for each update, with the circuit tag on
 ``fw_circuit`` and the circuit's new 32-bit word on ``fw_word``. The bus has no
 back-pressure. While ``fw_valid`` is low, ``fw_circuit`` and ``fw_word`` hold
-their last values. After reset all
-three are 0.
+their last values. After reset all three are 0.
 
 An update is sent for each event that the loop uses to move a circuit's word
 (see `Clock-recovery loop`_), and for each register write to a circuit's
-frequency word (loop-state word 2). The framer's NCO should take the word as
-it comes.
+loop-state word 2, which sends the written value. A register write sends its
+update also while the loop is disabled. Each update counts once in
+``FW_UPDATES``. The word is a signed frequency offset in units of 2^-16 cycle
+per packet period. The framer's NCO should take the word as it comes.
 
 Register port
 -------------
@@ -366,17 +403,40 @@ The register port is a four-phase handshake on ``clk_reg``.
    ``reg_ack`` is high. For a write ``reg_rdata`` is 0.
 3. You drop ``reg_req``. Keep ``reg_we``, ``reg_addr`` and ``reg_wdata``
    steady until you do.
-4. The block drops ``reg_ack``. You may raise the next request in the cycle
-   after you see ``reg_ack`` low.
+4. The block drops ``reg_ack`` and returns ``reg_rdata`` to 0.
 
-``reg_rdata`` is 0 whenever ``reg_ack`` is low. Every access finishes within 64
-``clk_reg`` cycles of ``reg_req`` rising, while both domains are out of reset.
-Accesses take effect in the order they are acknowledged, and a write has taken
-effect before its acknowledge rises.
+``reg_rdata`` is 0 whenever ``reg_ack`` is low. The block takes a request only
+while its register side is idle with ``reg_ack`` low and the core side has
+finished the previous access, as seen through a synchronizer. A request that
+you raise as soon as you see ``reg_ack`` low therefore waits a few cycles and
+is then taken. Accesses take effect in the order they are acknowledged, and a
+write has taken effect before its acknowledge rises. Every access finishes
+within 64 ``clk_reg`` cycles of ``reg_req`` rising, while both domains are out
+of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Access
+     - ``reg_req`` rising to ``reg_ack`` rising
+   * - Top register
+     - 6 or 7 ``clk_reg`` cycles
+   * - Map entry, loop-state word or slice register
+     - 8 or 9 ``clk_reg`` cycles
+   * - ``MBIST_FAIL``
+     - Longer, because it reads all four slices
+   * - An access raised during a core reset of 16 cycles
+     - About 16 ``clk_reg`` cycles
+
+The range comes from the phase of the two clocks. A map access can also wait
+for lookups, and a loop-state access for the loop's event on the same circuit
+(see `Where requests meet`_). A slice that gives no answer within 24
+``clk_core`` cycles ends the access, and a read then returns 0.
 
 Dropping ``reg_req`` before ``reg_ack`` is a protocol error. The block still
 completes the access, which may take effect, but raises no acknowledge for it.
-It starts the next request only after that access has finished.
+It takes the next request only after that access has finished.
 
 Register map
 ------------
@@ -415,8 +475,7 @@ Circuit map entry
    * - 31
      - Valid
    * - 30
-     - Reserved. Write 0. It is stored and read back, and the lookup ignores
-       it.
+     - Reserved. It reads 0 whatever you write, and the lookup ignores it.
    * - 29 to 24
      - Circuit tag, slice in bits 29 and 28, circuit in bits 27 to 24
    * - 23 to 0
@@ -442,18 +501,23 @@ reset.
    * - k
      - Content
    * - 0
-     - Anchor time, the stamp of the anchor event
+     - Anchor time *T_anchor* in units of 2^-12 cycle. Bits 31 to 12 hold
+       the anchor's cycle count modulo 2^20, bits 11 to 0 its fraction.
    * - 1
-     - Anchor sequence number in bits 31 to 16, newest used sequence number
-       in bits 15 to 0
+     - Bits 31 to 16 the second path's offset *O*, signed, in units of 8
+       cycles. Bits 15 to 0 the anchor sequence number *S_anchor*, which is
+       the number of the last event used.
    * - 2
-     - Frequency word
+     - Frequency word *F*, signed, in units of 2^-16 cycle per packet
+       period. A register write sends the written word on the
+       frequency-word bus.
    * - 3
-     - Offset of the second path, signed cycles
+     - Spare. It is stored and read back, and the loop does not use it.
 
-The flags that go with each circuit (anchored, offset valid, reference path)
-are flip-flops, reset by the core reset and by the end of memory BIST and
-cleared when the loop is disabled. The T1 flag is ``T1_SELECT``.
+Four flags go with each tag: anchored, offset valid, reference path and last
+clamped. They are flip-flops. The core reset clears them, memory BIST clears
+them, and they stay cleared while ``CONTROL`` bit 2 is 0. Whether a tag is T1
+is set in ``T1_SELECT``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -523,12 +587,12 @@ Top registers
      - ``A_PACKETS``
      - counter
      - 0
-     - Path A packets dispatched
+     - Path A control words dispatched to a slice
    * - 0x211
      - ``B_PACKETS``
      - counter
      - 0
-     - Path B packets dispatched
+     - Path B control words dispatched to a slice
    * - 0x212
      - ``A_UNMAPPED``
      - counter
@@ -543,12 +607,12 @@ Top registers
      - ``A_LENGTH_ERRORS``
      - counter
      - 0
-     - Path A packets of the wrong length
+     - Path A packets of the wrong length, held ones excepted
    * - 0x215
      - ``B_LENGTH_ERRORS``
      - counter
      - 0
-     - Path B packets of the wrong length
+     - Path B packets of the wrong length, held ones excepted
    * - 0x216
      - ``A_DISPLACED``
      - counter
@@ -563,38 +627,40 @@ Top registers
      - ``A_HELD``
      - counter
      - 0
-     - Path A packets dropped while disabled or in memory BIST
+     - Path A packets refused while disabled or in memory BIST
    * - 0x219
      - ``B_HELD``
      - counter
      - 0
-     - Path B packets dropped while disabled or in memory BIST
+     - Path B packets refused while disabled or in memory BIST
    * - 0x21A
      - ``EVENTS``
      - counter
      - 0
-     - Merge events taken by the loop
+     - Merge events that the loop takes from its queue
    * - 0x21B
      - ``FW_UPDATES``
      - counter
      - 0
-     - Updates sent on the frequency-word bus
-   * - 0x21C
-     - ``EVENT_DROPS``
-     - counter
-     - 0
-     - Merge events dropped because the loop's queue was full
+     - Updates sent on the frequency-word bus, register writes included
 
 ``CYCLE`` reads 0 in the first cycle after the core logic leaves reset. Each
 slice's ``TIME`` counts the same cycles and equals ``CYCLE``. Only a rise of
 ``rst_core_n`` close to a clock edge can leave them one cycle apart.
 
+``A_PACKETS`` and ``B_PACKETS`` count a packet when its control word is
+dispatched. The unmapped counters count three cycles after the lookup, and the
+displaced counters in the cycle of the displacement. The loop's queue can drop
+an event, which no counter shows (see `Clock-recovery loop`_).
+
 Slice registers
 ~~~~~~~~~~~~~~~
 
 The offsets below are from 0x300 + 64n for slice n. c is a circuit number from
-0 to 15. The registers of circuits at or above the slice's ``CIRCUITS`` read 0
-and ignore writes.
+0 to 15. Circuits 11 to 15 do not exist. Their ``CIRCUIT_CONFIG`` and
+``CIRCUIT_TIMING`` read 0 and ignore writes, and the slice drops every copy
+dispatched to them without a count, except that a copy of the wrong length
+still counts in ``BAD_COPIES``.
 
 .. list-table::
    :header-rows: 1
@@ -620,12 +686,12 @@ and ignore writes.
      - ``TWINS``
      - counter
      - 0
-     - Copies dropped as twins
+     - Copies of held numbers dropped
    * - 0x21
      - ``LATE``
      - counter
      - 0
-     - Copies behind the release point
+     - Copies behind the release point dropped
    * - 0x22
      - ``OVERFLOWS``
      - counter
@@ -635,7 +701,7 @@ and ignore writes.
      - ``LOST``
      - counter
      - 0
-     - Numbers released as AIS
+     - Numbers declared lost and released as AIS
    * - 0x24
      - ``RESTARTS``
      - counter
@@ -645,12 +711,14 @@ and ignore writes.
      - ``PLAYED``
      - counter
      - 0
-     - Packets sent to the egress, payloads and AIS
+     - Packets sent to the egress, payloads and AIS, counted at their last
+       word
    * - 0x26
      - ``BAD_COPIES``
      - counter
      - 0
-     - Taken copies that ended with the wrong length
+     - Copies of the wrong length that reached the slice, on either path and
+       for any circuit
    * - 0x27
      - ``OUT_OF_RANGE``
      - counter
@@ -660,7 +728,7 @@ and ignore writes.
      - ``RESTART_DROPS``
      - counter
      - 0
-     - Held numbers dropped by a restart
+     - Window entries dropped by restarts
    * - 0x29
      - ``MBIST_STATUS``
      - RO
@@ -670,7 +738,7 @@ and ignore writes.
      - ``TIME``
      - RO
      - 0
-     - Slice cycle counter
+     - Slice cycle counter, 32 bits
    * - 0x2B
      - ``CIRCUIT_SELECT``
      - RW
@@ -681,8 +749,11 @@ and ignore writes.
      - RO
      - 0
      - Of the selected circuit: bits 15 to 0 release point, bit 16 started,
-       bit 19 ring full, bits 23 to 20 ring occupancy modulo 16, bits 27 to 24
-       window entries
+       bits 23 to 20 descriptors in the ring including its head, bits 27 to
+       24 window entries
+
+A slice counter changes one cycle after the decision that it counts.
+``BAD_COPIES`` can grow by two in one cycle, one for each path.
 
 For an E1 circuit with 64-byte payloads *P* is 31,250 cycles (250 us), for T1
 41,451 cycles. Write ``CIRCUIT_TIMING[c]`` before you set the enable bit. A
@@ -691,35 +762,53 @@ period of 0 is not supported.
 What the merger does
 --------------------
 
-This section states the rules that a reference model follows. Sequence
-numbers are 16 bits and compared modulo 2^16. The distance from x to y is
-(y - x) mod 2^16. Times are 32-bit ``CYCLE`` values, and "time t has been
-reached" means (now - t) mod 2^32 < 2^31.
+This section states the rules that a reference model follows. They apply to
+circuits 0 to 10 of each slice while they are enabled. Sequence numbers are 16
+bits and compared modulo 2^16. The distance from x to y is (y - x) mod 2^16.
+Times are values of the slice's ``TIME``. A due time is kept as 24 bits, and
+time t has been reached when (``TIME`` - t) mod 2^24 is below 2^23.
 
 Circuit state
 ~~~~~~~~~~~~~
 
-A circuit is *started* once it has kept its first copy after being enabled or
-restarted. A started circuit has:
+A circuit is *started* once it has kept its first copy after being enabled,
+after memory BIST, or at a restart. A started circuit has:
 
 - a release point *r*, the next number to be released,
-- a window of at most eight entries, one for each number from *r* to *r* + 7
-  that has a copy,
+- a window with one entry for each number from *r* to *r* + 7 that has a copy,
+  holding the state of its copy on each path (none, streaming, ended good or
+  ended bad),
 - a reference path,
-- a schedule *S*, the due time of its last released descriptor, and the next
-  due time *N* = *S* + *P*,
-- a ring of at most 16 released descriptors awaiting playout,
-- for each path, eight slots (number mod 8), each free or busy.
+- a next due time *N*,
+- a ring of at most 15 released descriptors awaiting playout,
+- for each path, eight slots (number mod 8), each free or busy,
+- a late run, the count of its control words in a row that were late,
+- a lost run, the count of numbers in a row declared lost since its last kept
+  first copy,
+- a count of first copies in a row kept on the path that is not the
+  reference,
+- a flag that says whether it has released anything since it started.
 
-A slot is busy from the cycle a copy is written to it until that copy is
-discarded or its payload's last word has been played.
+A slot is busy while it holds a copy of a number in the window, and from the
+release of a payload until the last read of that payload by playout.
+
+The arrival time *A* of a copy is ``TIME`` in the cycle of its compare. For a
+packet that waited nowhere this is its stamp plus 4. It is one cycle later when
+path B's lookup waited a cycle at the map, and one more when path B's control
+word was compared a cycle late in the slice.
+
+A copy *ends good* when its last word comes with ``bad`` low after exactly 16
+payload words, and *ends bad* otherwise. A copy counts as streaming from its
+control word until its last word, and still streams in the cycle in which the
+other path's control word is compared if its last word comes in that cycle.
 
 Compare
 ~~~~~~~
 
 Each control word that reaches an enabled circuit is compared with the
 circuit's window and release point in one cycle, in this order. Let *n* be its
-number and *p* its path.
+number and *p* its path. Late means that the distance from *r* to *n* is 32,768
+or more, and ahead that it is 8 to 32,767.
 
 .. list-table::
    :header-rows: 1
@@ -729,63 +818,79 @@ number and *p* its path.
      - Outcome
      - Counted in
    * - Circuit not started
-     - Handled as a number with no entry. If it is kept, the circuit starts
-       with *r* = *n* and reference path *p*.
+     - Start at *n* (see `Start and restart`_)
      -
-   * - Distance from *r* to *n* is 32,768 or more (late), restart not
-       allowed or fewer than eight late numbers in a row
+   * - Late, the eighth or later late control word in a row, and restart
+       allowed
+     - Restart at *n*
+     - ``RESTARTS``
+   * - Late otherwise
      - Dropped
      - ``LATE``
-   * - Distance from *r* to *n* is 8 to 32,767 (ahead), restart not allowed
+   * - Ahead, restart allowed
+     - Restart at *n*
+     - ``RESTARTS``
+   * - Ahead, restart not allowed
      - Dropped
      - ``OUT_OF_RANGE``
-   * - Late as the eighth or later late number in a row, or ahead, with
-       restart allowed
-     - Restart at *n* (see `Restart`_), then handled as a number with no
-       entry
-     - ``RESTARTS``
    * - No entry for *n*, slot (*p*, *n* mod 8) busy
      - Dropped
      - ``OVERFLOWS``
    * - No entry for *n*
-     - Kept as first copy, written to slot (*p*, *n* mod 8)
-     - (event)
-   * - Entry holds a copy that ended good
+     - Kept as first copy in slot (*p*, *n* mod 8), event sent
+     -
+   * - Entry holds a copy that ended good (a held number)
      - Dropped
      - ``TWINS``
-   * - Entry holds a copy still streaming on the other path and nothing on
-       *p*, slot free
+   * - Entry holds a copy streaming on the other path and none on *p*
      - Kept as standby in slot (*p*, *n* mod 8)
      -
-   * - Entry holds only copies that ended bad, slot free
+   * - Entry holds only copies that ended bad
      - Kept as replacement in slot (*p*, *n* mod 8)
      -
-   * - Entry holds a copy still streaming and a copy on *p*
+   * - Entry holds a copy streaming on the other path and a bad copy on *p*
      - Dropped
-     - ``TWINS``
+     -
    * - Standby or replacement whose slot is busy
      - Dropped
      - ``OVERFLOWS``
 
-"Late numbers in a row" counts the circuit's late control words since its last
-kept copy. A kept copy or a restart sets the count to 0. Restart is allowed
-only when at least eight numbers in a row have been declared lost since the
-circuit's last kept copy.
-
-Note that in steady operation with both paths working, the slower path's copy
-of a number usually arrives after the faster copy has been released, so it is
-late and counts in ``LATE``, not ``TWINS``. It is a standby only if it arrives
-while the first copy is still streaming.
+A control word that is not late sets the circuit's late run to 0. A restart is
+allowed when the circuit has released nothing since its last start, or when its
+lost run is 8 or more.
 
 When the control words of path A and path B reach one slice in the same cycle,
-A is compared first and B one cycle later against the updated window. Any
+A is compared first and B one cycle later against the updated window. Path B's
+copy then runs one cycle late in the slice until path B's next idle cycle. Any
 control word sees the window as left by the one compared in the cycle before.
 
-A copy *ends good* when its last word comes with ``bad`` low after exactly 16
-payload words, and *ends bad* otherwise. A copy that ends bad frees its slot
-and counts in ``BAD_COPIES``. When one copy of a number ends good while
-another still streams, the other is discarded at once, its slot is freed and it
-counts in ``TWINS``. A number keeps the copy that ended good first.
+A copy that ends bad frees its slot. When one copy of a number ends good while
+another still streams, the other is discarded at once without a count, and its
+slot is freed.
+
+Note that in steady operation with both paths working, the first copy is
+released at its good end, so the slower path's copy usually arrives after the
+release. It is then late and counts in ``LATE``, about once per packet. It is a
+standby only if it arrives while the first copy still streams, and
+``TWINS`` counts only copies of numbers held behind an earlier one.
+
+Start and restart
+~~~~~~~~~~~~~~~~~
+
+A start or restart at number *n* on path *p* needs slot (*p*, *n* mod 8) free.
+If it is busy, the control word counts in ``OVERFLOWS`` and nothing else
+changes. Otherwise a restart first drops every entry in the window, counts each
+in ``RESTART_DROPS`` and stops the payload writes of the circuit's copies still
+streaming. If the entry of *r* is released as a payload in that same cycle, it
+is not dropped and not counted. Descriptors in the ring, and the slots of
+released payloads, are kept. Then a start or restart:
+
+- sets *r* to *n* and keeps the copy as first copy, with its event,
+- makes *p* the reference path,
+- sets *N* to *A* + *T* of this copy, so that its number is due at *A* + *T*
+  whether it ends good or is lost,
+- sets the late run, the lost run and the count of first copies on the other
+  path to 0, and clears the released flag.
 
 Release and due time
 ~~~~~~~~~~~~~~~~~~~~
@@ -794,15 +899,19 @@ Numbers are released in order, one at a time, each as a descriptor written to
 the circuit's ring with a due time. Number *r* is released, and *r* advances by
 one, as soon as one of the following holds.
 
-- A copy of *r* has ended good. It is released as a payload.
-- Time *N* has been reached, and *r* has no copy still streaming and no copy
-  that ended good. It is declared lost and released as AIS.
+- A copy of *r* has ended good. It is released as a payload two cycles after
+  its last word stands in the slice's input register.
+- *N* has been reached, and *r* has no copy streaming and none that ended
+  good. It is declared lost, counted in ``LOST`` and released as AIS.
 
-A release can make the next number releasable in the following cycles, so a
-gap filled late releases its held successors one after another.
+While the circuit's ring holds 15 descriptors, release waits until playout
+takes one. The slice looks for losses in one circuit per cycle, so a number is
+declared lost within ``CIRCUITS`` (11) cycles after *N* has been reached. A
+control word of *r* whose compare falls in those cycles may be kept or found
+late. A release can make the next number releasable in the following cycles,
+so a gap filled late releases its held successors one after another.
 
-The due time of a released descriptor is chosen by this table. *A* is the
-arrival time of the number's first copy, whichever copy is finally played.
+The due time of a released descriptor is chosen by this table.
 
 .. list-table::
    :header-rows: 1
@@ -810,115 +919,179 @@ arrival time of the number's first copy, whichever copy is finally played.
 
    * - Descriptor
      - Due time
-   * - First release after the circuit was enabled or restarted
-     - *A* + *T*
-   * - Payload released at the end of its good copy, first copy on the
+   * - Payload released at the good end of its first copy, first copy on the
        reference path
-     - *A* + *T*, held within *N* - *W* to *N* + *W*
+     - *A* + *T* of the first copy, held within *N* - *W* to *N* + *W*
+   * - Payload of a standby of such a first copy, released at the standby's
+       good end
+     - The same, from the first copy's *A*
    * - Payload whose first copy came on the other path
+     - *N*
+   * - Payload of a replacement for a first copy that ended bad
      - *N*
    * - Payload whose good copy ended before its turn (held)
      - *N*
    * - AIS
      - *N*
 
-The schedule *S* then becomes that due time. A constant delay difference
-between the paths therefore never moves the schedule, and an outage on both
-paths gives one AIS every *P* cycles.
+*N* then becomes that due time plus *P*. A constant delay difference between
+the paths therefore never moves the schedule, and an outage on both paths gives
+one AIS every *P* cycles.
 
-If eight released numbers in a row have no first copy on the reference path,
-the other path becomes the reference from the next release. The schedule goes
-on from where it is.
-
-When the ring of a circuit holds 16 descriptors, release waits until playout
-frees one.
-
-Restart
-~~~~~~~
-
-A restart at number *n*:
-
-- drops every number held in the window, frees their slots and counts each in
-  ``RESTART_DROPS``, including copies still streaming,
-- keeps the descriptors already in the ring,
-- sets *r* to *n*, after which *n* is handled as a number with no entry and,
-  when kept, its path becomes the reference path,
-- clears the late-in-a-row and lost-in-a-row counts,
-- makes *n*'s release the first release after a restart.
+When eight first copies in a row have been kept on the path that is not the
+reference, counted as they are kept, that path becomes the reference path. The
+schedule goes on from where it is.
 
 Playout order
 ~~~~~~~~~~~~~
 
-A descriptor is due once its due time has been reached. Each slice plays the
-ring head with the earliest due time among the due heads, the lowest circuit
-number on a tie. A circuit's descriptors therefore leave in sequence order. A
-payload is 16 words from its slot, whose slot is freed after the 16th word. AIS
-is 16 words of ``0xFFFFFFFF``. Each packet sent counts in ``PLAYED``.
+When a slice is granted, it takes the ring head with the earliest due time,
+the lowest circuit number on a tie, and plays it if that due time has been
+reached in the cycle of the grant. A circuit's descriptors therefore leave in
+sequence order. A payload is 16 words from its slot, and the slot is freed with
+the last read of the payload, just before its last word leaves. AIS is 16 words
+of ``0xFFFFFFFF``. Each packet sent counts in ``PLAYED`` at its last word.
 
 With ``eg_tready`` high, a packet's first word appears on ``eg_tdata`` no earlier
 than the cycle after its due time. When no other packet is due in any slice,
 it appears within 100 cycles of its due time. Other due packets add at most 30
 cycles each.
 
+Disable and enable
+~~~~~~~~~~~~~~~~~~
+
+In the cycle after a circuit's enable bit is cleared, its window and started
+flag are cleared, without a count. Descriptors already in its ring still play.
+Its control words are then dropped without a count. When the enable bit is set
+again, the first copy kept starts the circuit.
+
 Events and ``ev_anchor``
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A kept first copy sends one merge event to the loop with its path, circuit,
-number and arrival time. Standby and replacement copies, twins, late copies,
-out-of-range copies and overflows send none. The event is sent at the compare,
-so it may come from a copy that later ends bad.
+A kept first copy, including the copy of a start or restart, sends one merge
+event to the loop with its path, circuit and number. Standby and replacement
+copies, twins, late copies, out-of-range copies and overflows send none. The
+event is sent at the compare, so it may come from a copy that later ends bad.
 
-``ev_anchor`` is 1 on a circuit's first event after it was enabled, after a
-restart, and after eight numbers in a row were declared lost.
+``ev_anchor`` is 1 on the event of a start after the enable bit was set or
+after memory BIST, and on the first event after the lost run reached 8, whether
+that copy restarts the circuit or not. A restart allowed because the circuit
+had released nothing gives ``ev_anchor`` = 0.
 
 Clock-recovery loop
 ~~~~~~~~~~~~~~~~~~~
 
-While ``CONTROL`` bit 2 is 1, the top takes the events of all slices into a
-queue of eight, in arrival order, with their stamps. An event that finds the
-queue full is dropped and counted in ``EVENT_DROPS``. If it carried
-``ev_anchor``, the circuit's anchored flag is cleared, so that the next event
-of that circuit taken from the queue becomes its anchor. While bit 2 is 0,
-events are not queued or counted. Clearing bit 2 empties the queue and clears
-every circuit's anchored flag.
+While ``CONTROL`` bit 2 is 1, the top takes the merge events of all slices,
+joins each to the stamp of its control word and writes it into a queue of
+four. An event that finds the queue full is dropped without a count. While bit
+2 is 0 no event is queued or taken, and every tag's flags stay cleared.
+Clearing bit 2 empties the queue. The loop takes an event from the queue every
+9 cycles and counts each event that it takes in ``EVENTS``, whatever the event
+then does.
 
-The loop takes one event in at most nine cycles and counts it in ``EVENTS``.
-For an event of tag t on path p with number s and stamp A, with P_loop from
-``E1_PERIOD`` or ``T1_PERIOD`` as ``T1_SELECT`` says:
+For an event of tag t on path p with number s and stamp *stamp*, the loop
+uses these values. Q and word 0 are taken modulo 2^32. signed32 reads a 32-bit
+value as two's complement, floor rounds toward minus infinity, and sat16 and
+sat32 saturate to the signed 16-bit and 32-bit range.
 
-1. If ``ev_anchor`` is 1 or t is not anchored, the loop sets anchor time to A,
-   anchor number and newest number to s, the offset to 0 and not valid, the
-   reference path to p, and marks t anchored. The word stays.
-2. Otherwise, if the distance from the newest number to s is 0 or 32,768 or
-   more, the event is ignored.
-3. Otherwise D = distance from the anchor number to s, and
-   E = A - (anchor time + D x P_loop), in 32-bit arithmetic.
-4. If p is not the reference path and D is 32,768 or more, the event becomes
-   a new anchor as in step 1.
-5. Otherwise, if p is not the reference path and the offset is not valid, the
-   offset becomes E and valid, the newest number becomes s, and the word
-   stays.
-6. Otherwise, if p is not the reference path, E becomes E - offset. E is
-   limited to the range -2^L to 2^L (no limit when L is 31), shifted right
-   arithmetically by G and added to the word. The newest number becomes s and
-   the new word is sent on the frequency-word bus. If D is 32,768 or more, the
-   anchor then moves to s and to time anchor time + D x P_loop, so the
-   reference phase does not move and D stays below 2^16.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
 
-A word therefore moves by no more than 2^(L-G) per event, or 1 when L is
-below G. A lost or reordered packet, whose event is older than the newest,
-does not move it.
+   * - Value
+     - Meaning
+   * - *P_loop*
+     - ``T1_PERIOD`` when ``T1_SELECT`` bit t is 1, else ``E1_PERIOD``
+   * - *G*, *L*
+     - ``LOOP_GAIN`` bits 4 to 0 and bits 12 to 8
+   * - *T_f*
+     - (*stamp* x 4096) mod 2^32, the stamp in units of 2^-12 cycle
+   * - *T_anchor*, *O*, *S_anchor*, *F*
+     - Loop-state words 0, 1 (bits 31 to 16 and 15 to 0) and 2 of tag t
+   * - second path
+     - p is not tag t's reference path
+
+The loop handles the event by the first row of this table that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Action
+   * - Anchor, when ``ev_anchor`` is 1 or t is not anchored
+     - Word 0 = *T_f*, word 1 = {0, s}. The flags become anchored, reference
+       path p, offset not valid and last not clamped. *F* is kept and no
+       update is sent.
+   * - Stale, when D = (s - *S_anchor*) mod 2^16 is 0 or 32,768 or more
+     - Ignored. Nothing is written and no flag changes.
+   * - Offset, on the second path with the offset not valid
+     - With Q below, E0 = signed32(*T_f* - Q) and
+       *O* = sat16(floor((E0 + 2^14) / 2^15)). Word 1 = {*O*, s}, word 0 = Q,
+       and the offset becomes valid. *F* is kept and no update is sent.
+   * - Update, otherwise
+     - With Q below, E = signed32(*T_f* - Q) on the reference path and
+       E = signed32(*T_f* - *O* x 2^15 - Q) on the second path. When *L* is
+       18 or less and E lies strictly beyond -2^(*L* + 12) to 2^(*L* + 12),
+       E is clamped to that bound. If E was
+       clamped and last clamped is set, the event is handled as an anchor.
+       Otherwise *F* = sat32(*F* + floor(E x 16 / 2^G)),
+       word 0 = Q + floor(E / 2), word 1 = {*O*, s}, word 2 = *F*, last
+       clamped records whether E was clamped, and on the reference path the
+       offset becomes not valid. The update is sent with ``fw_circuit`` = t
+       and ``fw_word`` = *F*.
+
+The prediction is
+Q = (*T_anchor* + D x *P_loop* x 4096 + floor(D x *F* / 16)) mod 2^32.
+Each used event moves the anchor to its own number, so an event older than the
+last one used is stale, and a lost or reordered packet does not move the word.
+The offset is measured again by the first second-path event after each update
+on the reference path. When *L* is 18 or less, one update moves *F* by at
+most 2^(*L* + 16 - *G*) units, and a phase step of well over 2^*L* cycles
+gives one clamped update and then a new anchor.
+
+Each event takes these steps, one per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Step
+     - Access
+   * - 0
+     - Read word 1
+   * - 1
+     - Read word 2
+   * - 2
+     - Read word 0
+   * - 3 to 5
+     - Free for register accesses to other tags
+   * - 6
+     - Write word 1
+   * - 7
+     - Write word 0. An update leaves on the frequency-word bus at the end of
+       this step.
+   * - 8
+     - Write word 2, for an update only
+
+The loop starts an event every 9 cycles while its queue holds one, or every 10
+when a register access to the next event's own tag waits. A register access
+to a tag is never served during that tag's event.
 
 Counters at a glance
 ~~~~~~~~~~~~~~~~~~~~
 
-At its compare, every control word that reaches an enabled, started circuit
-either counts in exactly one of ``LATE``, ``OUT_OF_RANGE``, ``OVERFLOWS`` and
-``TWINS``, or is kept as a first copy, standby or replacement. A kept copy may
-count once more later, in ``BAD_COPIES`` when it ends bad, in ``TWINS`` when it
-is discarded because another copy ended good, or in ``RESTART_DROPS``. A packet dispatched to a disabled circuit,
-or to a circuit number at or above the slice's ``CIRCUITS``, is dropped and not
-counted by the slice.
+At its compare, each control word that reaches an enabled circuit counts in at
+most one of ``TWINS``, ``LATE``, ``OUT_OF_RANGE``, ``OVERFLOWS`` and
+``RESTARTS``. It counts in none when it is kept as a first copy, standby or
+replacement, and when it is the bad-copy case of `Compare`_. Apart from
+that, every copy that reaches the slice with the wrong length counts once in
+``BAD_COPIES`` at its last word, on either path and for any circuit, whether
+it was kept or dropped. A control word alone always counts there, because it
+comes with ``last`` and ``bad``. ``LOST`` counts each AIS declaration,
+``PLAYED`` each packet at its last word and ``RESTART_DROPS`` the window
+entries of each restart. A copy for a disabled circuit, or for circuit 11 to
+15, counts in none of them except ``BAD_COPIES``.
 
 Slice ports
 -----------
@@ -1159,76 +1332,128 @@ marks a copy with the wrong length. A good copy is the control word and exactly
 16 payload words, with ``last`` on the 16th and ``bad`` low. A control word alone
 has ``last`` and ``bad`` high. ``circuit`` is valid with every word. The label is
 not sent, nor are unmapped packets. Words of one path arrive in order and may
-have gaps. The top sends nothing until every slice is out of reset, and nothing
-while ``bist_hold`` is high.
+have gaps. A word reaches the dispatch register three cycles after the ingress
+register, four when path B's lookup waited a cycle. The top sends nothing
+until every slice is out of reset, and nothing while ``bist_hold`` is high.
+
+The control words of one path reach a slice at least two cycles apart, with
+one exception. A path B packet of two words whose lookup waited a cycle can be
+followed by a path B control word one cycle later. If this happens while path
+B runs one cycle late in that slice, the path A control word of that cycle is
+lost and its outcome is not specified. Only packets shorter than 18 words can
+cause it.
 
 Register bus
 ~~~~~~~~~~~~
 
 ``rb_req`` is a one-cycle pulse with ``rb_we``, ``rb_addr`` and ``rb_wdata``.
-The slice answers with a one-cycle ``rb_ack`` pulse within 8 cycles of its
-input register taking the request, with ``rb_rdata`` for a read and 0 for a
-write. The top sends a slice at most one request at a time. ``rb_rdata`` is 0
-while ``rb_ack`` is low.
+For a request on the port in cycle R, the slice answers with a one-cycle
+``rb_ack`` pulse on its port in cycle R + 2, with ``rb_rdata`` for a read and
+0 for a write. A write takes effect at the end of cycle R + 1. ``rb_rdata`` is
+0 while ``rb_ack`` is low. The top sends a slice at most one request at a time.
 
 Event bus
 ~~~~~~~~~
 
 ``ev_valid`` is high for one cycle per kept first copy, with ``ev_path``,
-``ev_anchor``, ``ev_circuit`` and ``ev_seq``. A slice raises at most one event
-per cycle. The top accepts an event in every cycle.
+``ev_anchor``, ``ev_circuit`` and ``ev_seq``. For a control word on ``pa_*``
+or ``pb_*`` in cycle X the event is on ``ev_*`` in cycle X + 2. When both
+paths bring a control word in cycle X, path A's event comes in X + 2 and path
+B's in X + 3. A slice raises at most one event per cycle.
 
 Playout grant
 ~~~~~~~~~~~~~
 
-The egress visits the slices in turn, 0 to 3, and grants one at a time with a
-one-cycle ``po_ready`` pulse. It grants only when it has room for 16 words. A
-granted slice with a due descriptor answers with exactly 16 words, ``po_valid``
-high in 16 consecutive cycles and ``po_last`` on the 16th, ``po_circuit`` on
-every word, starting within 6 cycles of its input register taking the grant. A
-slice with nothing due sends nothing. The egress moves to the next slice after
-it has taken a packet's last word, or after 12 cycles without a first word,
-counted from its grant register.
+The egress grants one slice at a time with a one-cycle ``po_ready`` pulse from
+a register. For a grant on the port in cycle G, a slice with a due descriptor
+(see `Playout order`_) sends exactly 16 words, ``po_valid`` high in cycles
+G + 6 to G + 21, ``po_last`` in G + 21 and ``po_circuit`` on every word. A
+slice with nothing due, a slice still sending a packet and a slice held by
+memory BIST send nothing. The egress moves to the next slice when it has taken
+the packet's last word, or 12 cycles after the ``po_ready`` cycle when no word
+has come.
 
 Slice memory BIST
 ~~~~~~~~~~~~~~~~~
 
-``bist_hold`` is a level from the top's sequencer. While it is high the slice
-drops any dispatch word, finishes a packet in progress on ``po_*`` and then
-sends no more, raises no events, and keeps its functional SRAM enables low.
-``bist_start`` is a one-cycle pulse, given only while ``bist_hold`` is high. It
-starts the slice's controller and clears ``bist_done`` and ``bist_fail``.
-``bist_done`` rises when the run ends, with ``bist_fail`` valid, and both hold
-until the next ``bist_start``. When ``bist_hold`` falls, the slice clears its
-windows, release points, started flags, rings, slot flags and schedules, keeps
-its configuration registers and counters, and resumes.
+``bist_hold`` is a level from the top's sequencer. A dispatch word is dropped
+when ``bist_hold`` is high in its cycle or in the cycle before. While
+``bist_hold`` is high the slice raises no events, releases nothing, starts no
+playout and keeps its functional SRAM enables low. A packet already being
+played still sends its 16 words, and each word whose buffer read falls in the
+hold is ``0xFFFFFFFF``. ``bist_start`` is a one-cycle pulse, given only while
+``bist_hold`` is high. It starts the slice's controller and clears
+``bist_done`` and ``bist_fail``. ``bist_done`` rises when the run ends, with
+``bist_fail`` valid, and both hold until the next ``bist_start``. In the cycle
+after ``bist_hold`` falls, the slice clears its windows, release points,
+started flags, schedules, rings, ring heads, slot flags and copies in progress.
+It keeps its configuration registers, counters and ``TIME``.
 
 Memory BIST
 -----------
 
 A rising level on ``mbist_start`` starts memory BIST of all 22 SRAMs. The
-block first holds the ingress, the slices and the loop. Arriving packets are
-then dropped and counted in ``A_HELD`` and ``B_HELD``, and a packet being
-dispatched is cut and discarded by its slice. The egress finishes a packet in
-progress and drains what it holds while ``eg_tready`` allows. No frequency
-words are sent. After about 21,000 cycles ``mbist_done`` rises together with
-``mbist_pass``, and both hold until the next accepted start. ``STATUS`` shows the
-same, and ``MBIST_FAIL`` names each failing SRAM once ``mbist_done`` is high.
-The run takes no more than 30,000 cycles from the start edge to
-``mbist_done``.
+block first holds the ingress, the slices, the loop and the egress grants.
+Packets whose label comes during the hold are refused and counted in
+``A_HELD`` and ``B_HELD``, and the rest of a packet being taken is dropped
+without a count. The egress finishes a packet in progress and drains what it
+holds while ``eg_tready`` allows, and such a packet may end in words of
+``0xFFFFFFFF`` (see `Slice memory BIST`_). No frequency words are sent, and
+the loop's queue is emptied.
+
+The run has two phases. The top's two SRAMs and slices 0 and 1 are tested
+first, slices 2 and 3 next, so that no more than 12 SRAMs are enabled in any
+cycle. In RTL simulation the run took these cycle counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Slice controller, start to done
+     - 10,252
+   * - Top controller, start to done
+     - 5,132
+   * - ``mbist_start`` rising to the start of the second phase
+     - 10,263
+   * - ``mbist_start`` rising to ``mbist_done``
+     - 20,520
+
+``mbist_done`` rises together with ``mbist_pass``, and both hold until the next
+accepted start. The hold ends after ``mbist_done`` rises. The run takes no more
+than 30,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Result
+     - Where you read it
+   * - Whole run
+     - ``mbist_done`` and ``mbist_pass``, also ``STATUS`` bits 2 and 3.
+       ``STATUS`` bit 1 is 1 while the run goes on.
+   * - Each SRAM
+     - ``MBIST_FAIL``, valid once ``mbist_done`` is high. It gathers bits 6 to
+       2 of each slice's ``MBIST_STATUS`` and the top controller's two bits.
+   * - One slice
+     - ``MBIST_STATUS`` of that slice
 
 Memory BIST is destructive. When it ends, the slices clear their state as
-described above, the loop clears every circuit's flags and its queue, and
+described in `Slice memory BIST`_, the loop clears every tag's flags, and
 ``CONTROL`` is cleared, so that no packet is looked up in a map that now holds
 test patterns. You write the map and the loop-state words again and then set
 ``CONTROL``. The slices' configuration registers and all counters are kept.
 
 A rising ``mbist_start`` is ignored while memory BIST runs and while the core
-is in reset. A level that is already high when the core reset ends is not a
-start. Bring it low and raise it again.
+is in reset. The block samples ``mbist_start`` into a register that the core
+reset clears. A level that is high when the core reset ends is therefore seen
+as a rising level and starts a run. Hold ``mbist_start`` low through a core
+reset unless you want a run after it.
 
 During memory BIST, register reads of the map and loop-state words return 0
-and writes to them are ignored, both acknowledged as usual. All other registers
+and writes to them are ignored, both acknowledged as usual. An access that had
+reached its SRAM before the hold began completes normally. All other registers
 work as usual.
 
 Resets
@@ -1255,9 +1480,9 @@ arrive then are dropped, as the sections below state for each port.
      - 16 ``clk_core`` cycles
      - The whole core domain: top and slice registers to their reset values,
        windows, rings, schedules, slot flags, loop flags and queue, counters,
-       ``CYCLE`` and ``TIME``, the memory BIST controllers and sequencer, and
-       the core side of the register port. SRAM contents (map, loop state)
-       are kept.
+       ``CYCLE`` and ``TIME``, the ``mbist_start`` register, the memory BIST
+       controllers and sequencer, and the core side of the register port.
+       SRAM contents (map, loop state) are kept.
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles
      - The register side of the register port only. Core state, registers,
@@ -1268,30 +1493,41 @@ Core reset alone
 
 Count as edge 1 the first rising edge of ``clk_core`` at which ``rst_core_n``
 is sampled high. The core logic of the top and of every slice leaves reset
-after edge 4. The ingress drops every word sampled at edges 1 to 7 without
-counting it, and takes words from edge 8 on. The first word that it takes is a
-label. ``eg_tvalid``, ``fw_valid``, ``mbist_done`` and ``mbist_pass`` are low
-from the fourth edge after ``rst_core_n`` falls until traffic or memory BIST
-sets them again.
-``STATUS`` bit 0 is 1 once the ingress takes words.
+after edge 4. The top is ready four cycles later: from edge 8 on, ``STATUS``
+bit 0 is 1, the egress may grant and the register port's core side takes
+accesses.
+
+Each path drops every word until it is ready. It then waits for a cycle with
+``tvalid`` low or a word with ``tlast``, and takes words from the next cycle
+on. The first word that it takes is a label. Words dropped this way are not
+counted. If you keep ``tvalid`` low up to edge 8, the first word that you send
+after it is taken.
+
+``eg_tvalid``, ``fw_valid``, ``mbist_done`` and ``mbist_pass`` are low from the
+fourth edge after ``rst_core_n`` falls until traffic or memory BIST sets them
+again. A core reset during memory BIST ends the run, and the SRAM contents
+are then undefined.
 
 An access on the register port that has not been acknowledged when the core
-reset starts waits. It is performed when the core leaves reset, and then
+reset starts waits. It is performed when the core is ready, and then
 acknowledged. A write cut this way may take effect twice. A read returns the
 value after the reset. While the core is in reset, ``reg_ack`` is never raised.
 An acknowledge that was already high when the core reset started stays high
-until you drop ``reg_req``, as usual.
+until you drop ``reg_req``, as usual. If you still hold ``reg_req`` when the
+core is ready again, that access may be performed once more without a second
+acknowledge.
 
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 While ``rst_reg_n`` is low and for four ``clk_reg`` edges after it rises,
-``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is ignored. An access in
-flight in the core is completed there, but no acknowledge is raised for it. The
-register side starts a new request only after the core has finished any access
-in flight, so a new request is never paired with an old acknowledge. A request
+``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is ignored. The
+register side's copy of the core's busy level starts at 1 after this reset, so
+the register side then also waits until it has seen the core idle. An access
+in flight in the core is completed there, but no acknowledge is raised for it.
+A new request is therefore never paired with an old acknowledge. A request
 that you raise right after ``rst_reg_n`` rises and hold is taken once the
-register side leaves reset and the core is idle.
+register side has seen the core idle.
 
 Both resets
 ~~~~~~~~~~~
@@ -1309,22 +1545,36 @@ Where requests meet
 
    * - Requests
      - Outcome
+   * - Map cycle wanted by several requests
+     - The order is a register access that has waited four cycles, then path
+       A's lookup, then path B's, then any other register access.
    * - Lookups of both paths in one cycle
-     - Path A's lookup goes first and path B's one cycle later.
-   * - Lookup and register access to the map
-     - Lookups go first. A register access that has waited four cycles
-       takes the next map cycle, and a lookup that it displaces drops its
-       packet (``A_DISPLACED``, ``B_DISPLACED``). Legal 18-word packets make
-       at most two lookups in any four cycles and are never displaced. A
-       label that arrives after a map write has been acknowledged uses the
-       new entry. One that arrives before its request may use either.
-   * - Loop access and register access to the loop state
-     - A register access is served between two events. The loop never sees
-       a circuit's words half updated. A write is used by every event that
-       the loop starts after its acknowledge.
+     - Path A's lookup goes first. Path B's waits one cycle, and its packet
+       runs one cycle later.
+   * - Lookup and a register access that has waited four cycles
+     - Path A's lookup of that cycle is displaced. A new path B lookup waits
+       one cycle, and a path B lookup that had already waited is displaced.
+       A displaced packet is dropped and counted in ``A_DISPLACED`` or
+       ``B_DISPLACED``. Legal 18-word packets make at most two lookups in
+       any four cycles and are never displaced.
+   * - Path B lookup that has waited a cycle and then meets path A's lookup
+     - Path A goes first. Whether path B waits again or is displaced is not
+       specified. Only packets shorter than 18 words can cause it.
+   * - Lookup and register write of the same map entry
+     - The one that takes the map cycle first is seen by the other. A label
+       that arrives after a map write has been acknowledged uses the new
+       entry.
+   * - Loop event and register access to the loop state
+     - An access to another tag is served in steps 3 to 5 of the event. An
+       access to the event's own tag waits until the event ends, and the
+       loop's next event then starts a cycle later. The loop never sees a
+       tag's words half updated, and a write is used by every event that the
+       loop starts after its acknowledge.
    * - Events of several slices in one cycle
-     - They enter the queue one per cycle, lowest slice first. None is lost
-       at the arbiter.
+     - Each waits in its own capture register, and they enter the queue one
+       per cycle in round-robin order. The order among slices is free.
+       Legal traffic loses no event here. An event from a slice whose
+       capture register still waits is dropped without a count.
    * - Path A and B control words at one slice in one cycle
      - A is compared first, B one cycle later with A's result visible.
    * - Twins in consecutive cycles
@@ -1334,12 +1584,10 @@ Where requests meet
    * - Register write to a circuit's ``CIRCUIT_CONFIG`` or ``CIRCUIT_TIMING``
        while it carries traffic
      - The new values are used from the first compare, release and loss
-       decision after the write reaches the slice. Descriptors already in the
+       decision after the write takes effect. Descriptors already in the
        ring keep their due times.
    * - Clearing a circuit's enable bit
-     - The circuit stops at once. Its window, ring and slots are emptied
-       without playing, except a packet already on ``po_*``, and it is no
-       longer started. Later packets for it are dropped without a count.
+     - As in `Disable and enable`_. Descriptors in the ring still play.
    * - Setting a circuit's enable bit
      - The first copy kept afterwards starts it, with ``ev_anchor``. Writing
        1 to an enabled circuit changes nothing but the target delay.

@@ -1,10 +1,11 @@
 ESTEEM-CEM Specification
 ========================
 
-ESTEEM-CEM is the merger of a protected transport line card chip. Each of the
-chip's 64 E1/T1 circuits arrives twice, as a stream of SAToP/CESoPSN packets on
-two disjoint paths. The block keeps the first good copy of every sequence
-number, drops its twin, fills a number lost on both paths with AIS, delays
+ESTEEM-CEM is the merger of a protected transport line card chip. Each E1/T1
+circuit arrives twice, as a stream of SAToP/CESoPSN packets on two disjoint
+paths. The block merges 44 circuits, 11 in each of its four slices. It keeps
+the first good copy of every sequence number, drops its twin, fills a number
+lost on both paths with AIS, delays
 each circuit to a programmed target and plays it out to the TDM framer. A
 time-shared clock-recovery loop filters the merged arrival times into one
 32-bit frequency word per circuit for the framer's NCOs.
@@ -90,7 +91,33 @@ planned and 8 to 16 accepted. The memories keep their size for every value.
 The circuit tag is six bits, slice number above circuit number. ``CIRCUITS`` is
 set from the first synthesis so that a slice comes nearest 22,000 cells while
 the outline at 62% utilization stays under 7 mm2. If both cannot hold, the
-outline wins and the planned cell count is corrected.
+outline wins.
+
+``CIRCUITS`` is 11. The trial synthesis of the slice gave these counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ``CIRCUITS``
+     - Cells
+     - Against 22,000
+   * - 16
+     - 28,035
+     - 6,035 over
+   * - 12
+     - 22,982
+     - 982 over
+   * - 11
+     - 21,443
+     - 557 under
+
+At 16 circuits a slice needs about 1,262 um of width at 62% with clock tree
+and scan, so the strip would be 5,607.68 um wide and 7.29 mm2, over the 7 mm2
+outline. The outline therefore wins, and 11 comes nearest 22,000 cells. The
+block merges 44 circuits. Circuit numbers 11 to 15 of each slice are not
+built. Their configuration registers read 0, and copies dispatched to them are
+dropped by the slice.
 
 Data flow
 ---------
@@ -134,24 +161,56 @@ Merge rules
 
 Each circuit has a release point, the next number to be released, set by the
 first copy kept after the circuit is enabled or restarted. A number behind it
-is late and is dropped, whatever the window holds. A number that matches a good
-copy in the window is a twin. A copy of a number whose first copy is still
-streaming is kept as a standby, so a truncated first copy never hides a good
-twin. A number released at the end of its good copy is due at its arrival plus
-the target delay, held within an allowance of the schedule. Packets held for an
-earlier number, packets whose first copy came on the other path and AIS are due
-on the schedule. When the schedule reaches a number with no copy, that number
-is declared lost and released as AIS.
+is late and is dropped, whatever the window holds. A number is released only
+when one of its copies has ended with the right length, or when the schedule
+declares it lost. A copy of a number whose first copy is still streaming is
+kept as a standby, so a truncated first copy never hides a good twin. A copy of
+a number held in the window behind an earlier one is a twin. Because the first
+good copy is released at its end, the slower path's copy usually comes after
+the release and is late.
+
+A number released at the end of its good first copy on the circuit's reference
+path is due at its arrival plus the target delay, held within an allowance of
+the schedule. Packets held for an earlier number, packets whose first copy came
+on the other path, replacements of bad copies and AIS are due on the schedule.
+When the schedule reaches a number with no copy, that number is declared lost
+and released as AIS. The reference path is the path of the copy that started
+the circuit, and it passes to the other path after eight first copies in a row
+have come there. A constant delay difference between the paths therefore never
+moves the schedule.
 
 A restart, at a number eight or more ahead or after eight late numbers in a
-row, is allowed only after eight numbers in a row have been declared lost. A
-constant delay difference between the paths never moves the schedule, because
-each circuit keeps one reference path, and the loop measures each path against
-its own offset. The slice flags the first event after an enable, a restart or
-eight losses with ``ev_anchor``, and the loop takes a new anchor there.
+row, is allowed only when the circuit has released nothing since it started,
+or after eight numbers in a row have been declared lost. Trouble on one path
+alone therefore never restarts a working circuit. The slice flags the first
+event after an enable or after eight losses with ``ev_anchor``, and the loop
+takes a new anchor there.
 
 *ESTEEM-CEM Interface*, section *What the merger does*, states every rule with
 its numbers. That section is the reference for the model and the testbench.
+
+Alignment window
+~~~~~~~~~~~~~~~~
+
+The plan held the eight newest kept sequence numbers of each circuit in
+flip-flops, with their path and state, and compared a new number with all
+eight. The window as built stores no sequence number. It holds, for each
+circuit, one entry per slot (number mod 8), and each entry holds the state of
+the copy on each path (none, streaming, ended good, ended bad) in 4 bits.
+
+The two are equivalent under the release-point rule. A number is kept only
+when its distance from the release point *r* is 0 to 7, because a late or
+far-ahead number is dropped or restarts the circuit, and a start or restart
+empties the window and sets *r* to the new number. A number leaves the window
+when it is released, which is also when *r* passes it. Every number in the
+window therefore lies in *r* to *r* + 7, no two share a slot, and the number
+of slot k is *r* + ((k - *r*) mod 8). The compare becomes one 16-bit distance
+from *r* and a read of slot *n* mod 8, which still fits one cycle with the
+release point and all eight entries at hand.
+
+The plan's entries took 20 bits each, 160 flip-flops per circuit and 2,560 at
+16 circuits. The slot entries take 32 per circuit, 352 at 11 circuits instead
+of 1,760.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -205,19 +264,92 @@ ingress register to the cycle its event is written into the loop's input queue.
      - top, center
      - Loop input queue written
 
-That is seven cycles against the limit of nine. When the labels of both paths
-arrive in one cycle, path B's lookup takes the next map cycle and its packet
-runs one cycle later, eight cycles in all. Events of several slices in one
-cycle wait one cycle each at the arbiter. No stage may be added on the run to
-the far slices.
+That is seven cycles against the limit of nine, and the unit simulation of the
+top measured seven for path A and for path B alone. When the labels of both
+paths arrive in one cycle, path B's lookup takes the next map cycle and its
+packet runs one cycle later, eight cycles in all. When the control words of
+both paths reach one slice in one cycle, path B's is compared a cycle later,
+and its event comes a cycle later too. Each slice's event waits in its own
+capture register, and a round-robin arbiter moves one capture register into
+the loop's queue per cycle, so events of several slices in one cycle wait
+there. No stage may be added on the run to the far slices.
 
 Every bus between the levels is registered on both sides. The longest run, from
 the center to the input register of slice 0 or 3, is about 1.6 mm. No time
 stamp travels on the dispatch bus. The top keeps the stamps of the control
-words in flight on each path in a short queue and joins each to its event. The
-queue stays right when short, malformed packets bring control words two cycles
-apart. The slice times playout on its own cycle counter, which counts the same
-cycles as the top's stamp counter.
+words in flight on each path in a queue of five. It joins each event to the
+oldest stamp of the same slice, circuit and number dispatched three to five
+cycles earlier, so the queue stays right when short, malformed packets bring
+control words two cycles apart. If none matches, which legal traffic never
+causes, the event takes the stamp that the normal latency gives. The slice
+times playout on its own cycle counter, which counts the same cycles as the
+top's stamp counter. It takes a copy's arrival from that counter in the
+compare cycle, four cycles after the stamp when nothing has waited.
+
+Clock-recovery loop
+-------------------
+
+The loop is a phase-tracking loop, time-shared over all circuit tags. For each
+event it predicts the arrival from the tag's anchor, the sequence distance D
+from the anchor, the packet period and the frequency word *F*. It then moves
+the anchor to the event, half way from the prediction to the arrival, and adds
+a fraction 2^-G of the phase error to *F*. The anchor follows every used event,
+so the prediction depends on *F* and the loop settles. An event whose number
+is not newer than the anchor's is stale, so a lost or reordered packet does not
+move the word. *ESTEEM-CEM Interface*, section *Clock-recovery loop*, gives the
+arithmetic bit for bit.
+
+The design choices are these.
+
+- The anchor time is kept in units of 2^-12 cycle. The anchor moves by half
+  the error and by D x *F* / 16 per event, and whole cycles would round away
+  the fractions that *F* is built from. Word 0 therefore holds the cycle count
+  modulo 2^20, and the error is read as a signed 32-bit value, which is right
+  while the true phase error stays within 2^19 cycles (4.2 ms). A long gap
+  between events does no harm, because the prediction and the arrival wrap
+  alike.
+- *F* is a signed offset in units of 2^-16 cycle per packet period. At the
+  reset gain (G = 8) a phase error of one cycle moves it by 1/256 cycle per
+  period.
+- The second path is measured against its own offset, in units of 8 cycles
+  in 16 signed bits, which covers a path difference of 2.1 ms. The offset is
+  measured again after every update on the reference path, because that update
+  moves the anchor. While the reference path delivers, an event of the other
+  path therefore only measures the offset and never moves *F*. When the
+  reference path fails, the first event of the other path measures the offset
+  and the following ones move *F*.
+- The error is clamped to 2^L cycles, so one outlier moves *F* by at most
+  2^(L + 16 - G) units, one cycle per period at the reset value of
+  ``LOOP_GAIN``. Two clamped errors in a row mean that the phase has really
+  stepped, for example after a far-end restart whose ``ev_anchor`` was lost at
+  a full queue. The loop then takes a new anchor and keeps *F*, instead of
+  slewing for thousands of packets.
+
+Each event takes nine cycles on the loop SRAM (three reads, three free steps
+for register accesses to other tags, three writes), so the loop takes one
+event every nine cycles, ten when a register access to the next event's own
+tag waits.
+
+The loop's unit simulation ran 3,000 packets per circuit at ``LOOP_GAIN``
+0x0808 and a period of 31,250 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Result
+   * - Far end at +/-100 ppm and +/-1,000 ppm, no impairment
+     - Within 1% of the offset after about 583 to 591 updates, within
+       +/-1 ppm after 591 to 883, then about +/-0.1 ppm
+   * - 20% loss on path A, 5% of path A's packets 1.5 periods late, path B
+       9,000 cycles behind
+     - The same band
+   * - Path B 25,000 cycles behind, 20% loss on path A
+     - Within 1% after 489 updates
+   * - Phase step of +20,000 cycles
+     - One clamped update, then a new anchor, and within 1% again 438
+       updates later
 
 Memories
 --------
@@ -260,7 +392,8 @@ Each path has eight slots of 64 bytes per circuit, 512 bytes, which is 2 ms of
 E1 at 256 bytes per millisecond (2.65 ms of T1). Slot bit 0 picks the bank, so
 consecutive numbers alternate between a path's two banks. The nine address
 bits are the circuit (4), slot bits 2 and 1 (2) and the word pair (3), so a
-bank holds 16 circuits x 4 slots x 8 words = 512 words.
+bank holds 16 circuits x 4 slots x 8 words = 512 words. With 11 circuits a
+bank uses 352 of them.
 
 A path brings at most one 32-bit word per cycle, and the slice packs two into
 one 64-bit write. A path therefore writes at most every other cycle, and only
@@ -280,7 +413,8 @@ one cycle without reading the SRAM. A write comes with each release. A gap
 filled late can release up to eight numbers in consecutive cycles. A read comes
 at most once per 16-cycle playout, to refill a head. The SRAM is single-port,
 so a release waits a cycle when it meets a read. The number waits in the
-window meanwhile.
+window meanwhile. A circuit's ring keeps at most 15 descriptors, its head
+included, and its releases wait while it is full.
 
 Circuit map
 ~~~~~~~~~~~
@@ -295,9 +429,10 @@ so every register access finishes in a bounded time.
 Clock-recovery state
 ~~~~~~~~~~~~~~~~~~~~
 
-Four words per circuit tag hold the anchor time, the anchor and newest
-sequence numbers, the frequency word and the second path's offset. An event
-needs at most six accesses.
+Four words per circuit tag hold the anchor time, the second path's offset
+with the anchor sequence number, the frequency word and a spare word. Every
+event reads words 1, 2 and 0 in steps 0 to 2 and writes what it changes in
+steps 6 to 8, so it needs at most six accesses.
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +441,27 @@ needs at most six accesses.
    * - Event
      - Reads
      - Writes
-   * - Anchor
+   * - Anchor, also after two clamped errors
+     - 1, 2, 0
+     - 1, 0
+   * - Stale
+     - 1, 2, 0
      - none
-     - 0, 1, 3
    * - Offset taken
-     - 0, 1
-     - 1, 3
-   * - Update, reference path
-     - 0, 1, 2
-     - 1, 2, and 0 when the anchor moves
-   * - Update, other path
-     - 0, 1, 2, 3
-     - 1, 2
-   * - New anchor on the other path
-     - 0, 1
-     - 0, 1, 3
+     - 1, 2, 0
+     - 1, 0
+   * - Update
+     - 1, 2, 0
+     - 1, 0, 2
 
-Legal packets give at most two events per 18 cycles, so the loop, at one event
-in at most nine cycles, keeps up. At that full rate the loop is fully loaded,
-and register accesses to the loop state, which are served between events,
-delay it. The queue of eight absorbs this unless such accesses go on without a
-pause, and a dropped event is counted.
+Steps 3 to 5 are free for register accesses to other tags, and an access to
+the event's own tag waits until the event ends. Legal packets give at most two
+events per 18 cycles, so the loop, at one event in nine cycles, keeps up. At
+that rate it is fully loaded, and each register access that waits for the
+next event's own tag delays that event by a cycle. The queue of four absorbs a
+few such delays. An event that finds the queue full is dropped without a
+count, so a long run of loop-state accesses under full traffic on both paths
+can lose events that no register shows.
 
 SRAM pins
 ~~~~~~~~~
@@ -334,7 +469,7 @@ SRAM pins
 Every functional SRAM input is driven straight from a flip-flop in the wrapper,
 with buffers only, and ``A_DOUT`` feeds only the read-data register beside the
 pins. A read presented to a wrapper in cycle t is in its ``dout`` in cycle
-t + 2. ``A_DLY`` is tied to 1 and the bit masks to all ones. ``A_CLK`` and
+t + 3. ``A_DLY`` is tied to 1 and the bit masks to all ones. ``A_CLK`` and
 ``A_BIST_CLK`` are both on the core clock. The BIST controllers drive only the
 ``A_BIST_*`` pins and compare the read-data registers' outputs, so the
 functional pins carry no test logic and no timing exception.
@@ -407,12 +542,17 @@ must run during either reset.
 No port takes a transfer while the logic behind it is in reset. The ingress
 waits four cycles after the core logic leaves reset, so that every slice, whose
 synchronizer sees the same port, is out of reset before the first dispatch.
-The effects of each reset alone and together are in *ESTEEM-CEM Interface*,
-section *Resets*.
+Each path then waits for an idle cycle or a word with ``tlast``, so that it
+never takes the middle of a packet as a label. The register port's core side
+waits for the same four cycles. The effects of each reset alone and together
+are in *ESTEEM-CEM Interface*, section *Resets*.
 
-A core reset during memory BIST drops ``A_BIST_EN`` together with the BIST
-enables, without the idle cycles that memory BIST keeps. The SRAM contents are
-then undefined, as they are after any BIST run, and are written again.
+The wrappers reset the flip-flop that drives ``A_BIST_EN`` with ``rst_n``, and
+every SRAM enable flip-flop with ``rst_mem_n``. A core reset during memory BIST
+therefore drops the enables first and ``A_BIST_EN`` two cycles later, so the
+rule of two idle cycles before ``A_BIST_EN`` changes holds for a reset too.
+The enables stay low for the rest of the reset. The SRAM contents are then
+undefined, as they are after any BIST run, and are written again.
 
 Modes
 -----
@@ -448,7 +588,10 @@ Memory BIST
 Each controller runs March C- with a solid (00) and a checkerboard (01)
 background. The elements are up(w0), up(r0, w1), up(r1, w0), down(r0, w1),
 down(r1, w0) and up(r0), ten operations a word for each background, 20 in all.
-Each operation takes one cycle.
+Each operation takes one cycle, and every memory of a controller runs in
+parallel. A 256x32 SRAM is enabled and compared only at addresses below 256.
+The cycle counts below were measured in RTL simulation of the controllers and
+the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -457,35 +600,32 @@ Each operation takes one cycle.
    * - Step
      - Cycles
      - Derivation
-   * - Slice controller, five SRAMs in parallel
-     - about 10,300
-     - 20 x 512 = 10,240, plus idle cycles around ``A_BIST_EN``, read latency
-       and the registers between the levels. The ring is tested in the
-       first 256 addresses of the same sequence.
-   * - Top controller, two SRAMs
-     - about 5,200
-     - 20 x 256 = 5,120, plus the same overhead
-   * - Phase 1, top and slices 0 and 1
-     - about 10,300
-     - The slices set the length
-   * - Phase 2, slices 2 and 3
-     - about 10,300
-     -
-   * - Whole run
-     - about 21,000
-     - Hold, a four-cycle lead, both phases and the result, against the limit
-       of 30,000
+   * - Slice controller, five SRAMs in parallel, start to done
+     - 10,252
+     - 20 x 512 = 10,240, plus 12 cycles of overhead
+   * - Top controller, two SRAMs, start to done
+     - 5,132
+     - 20 x 256 = 5,120, plus 12
+   * - ``mbist_start`` rising to the start of phase 2
+     - 10,263
+     - Hold, a four-cycle lead and phase 1 (top and slices 0 and 1), which
+       the slices set
+   * - ``mbist_start`` rising to ``mbist_done``
+     - 20,520
+     - Phase 2 (slices 2 and 3) and the result, against the limit of 30,000
 
-The sequencer runs the phases one after the other, so that at most twelve
-SRAMs switch in a cycle. At the datasheets' typical power (91.42 uW/MHz for the
-512x64, 37.73 uW/MHz for the 256x32) a 512x64 takes about 11.4 mW at 125 MHz
-and a 256x32 about 4.7 mW. Phase 1, with eight 512x64 and four 256x32, draws
-about 110 mW of SRAM power, against about 22 mW in the heaviest traffic. All 22
-at once would draw about 210 mW. Memory BIST, not traffic, therefore sets the
-static IR-drop and electromigration case.
+The sequencer runs the phases one after the other, so that at most twelve SRAMs
+are enabled in a cycle, as the simulation confirmed. At the datasheets' typical
+power (91.42 uW/MHz for the 512x64, 37.73 uW/MHz for the 256x32) a 512x64 takes
+about 11.4 mW at 125 MHz and a 256x32 about 4.7 mW. Phase 1, with eight 512x64
+and four 256x32, draws about 110 mW of SRAM power, against about 22 mW in the
+heaviest traffic. All 22 at once would draw about 210 mW. Memory BIST, not
+traffic, therefore sets the static IR-drop and electromigration case.
 
 Memory BIST is destructive and starts from a quiet block. ``mbist_start`` first
 holds the ingress, the slices and the loop, and the functional enables go low.
+The hold rises four cycles before the first controllers start and falls after
+``mbist_done``. The sequencer has no time limit of its own.
 ``A_BIST_EN`` changes only after two cycles with both enables low, and they stay
 low for two cycles after it changes. The SRAM datasheet asks for one cycle, and
 its Liberty view has no check on ``A_BIST_EN``, so the rule is kept by design
@@ -675,29 +815,30 @@ center).
 
    * - Item
      - Limit
-     - Plan (estimate until the first synthesis)
+     - Plan, or the run named
    * - Cells
      - slice 22,000, top 24,000, 112,000 in all
-     - Counted at first synthesis, then ``CIRCUITS`` set
+     - Slice 21,443 at 11 circuits, top 16,577 before the loop rework,
+       102,349 in all (trial synthesis)
    * - Flip-flops
      - 5,000 per slice, 3,750 plus 1,250 at the top
-     - About 4,800 per slice at 16 circuits (window 2,560), 3,900 at 12,
-       about 2,800 at the top
+     - Slice 3,888 at 11 circuits. Top 3,512 on ``clk_core`` and 83 on
+       ``clk_reg`` before the loop rework (trial synthesis)
    * - Slice cell area
      - 62% of about 0.75 mm2
-     - About 0.47 mm2 at 16 circuits
+     - Not yet measured at 11 circuits
    * - Top cell area
      - 62% of about 0.70 mm2
-     - About 0.43 mm2
+     - About 0.43 mm2 (plan)
    * - Outline
      - under 7 mm2
-     - 6.71 mm2
+     - 6.71 mm2 (plan)
    * - Merge latency
      - 9 cycles
-     - 7 cycles
+     - 7 cycles, 8 for path B after a map wait (unit simulation)
    * - Memory BIST
      - 30,000 cycles
-     - About 21,000
+     - 20,520 (RTL simulation)
    * - Slice port budget
      - 3.2 ns outside the slice, 1.5 ns per feedthrough arc
      - Registered on both sides
@@ -765,8 +906,11 @@ after OCV, setup and uncertainty.
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell and flip-flop figures above are estimates. This table takes the
-measured figures and the run that made them.
+These figures come from synthesis alone, before placement, clock tree and
+scan. They replace the plan's estimates of cells and flip-flops, and the
+flip-flop counts are the synthesis estimate. The top was synthesized before
+the clock-recovery loop was reworked, and the reworked loop was synthesized on
+its own. Cell area and strip width wait for placement.
 
 .. list-table::
    :header-rows: 1
@@ -776,26 +920,36 @@ measured figures and the run that made them.
      - Value
      - Run
    * - ``CIRCUITS``
-     -
-     -
-   * - Slice cells
-     -
-     -
-   * - Slice flip-flops
-     -
-     -
+     - 11
+     - Trial synthesis of the slice at 16, 12 and 11 circuits
+   * - Slice cells at 16, 12 and 11 circuits
+     - 28,035, 22,982, 21,443
+     - Trial synthesis of the slice
+   * - Slice flip-flops at 11 circuits
+     - 3,888
+     - Trial synthesis of the slice
+   * - Slice width needed at 16 circuits, 62% with tree and scan
+     - about 1,262 um
+     - Estimate from the trial synthesis of the slice
    * - Slice cell area (mm2)
-     -
-     -
+     - not yet measured
+     - Placement
    * - Top cells
-     -
-     -
+     - 16,577
+     - Trial synthesis of the top, before the loop rework
    * - Top flip-flops on ``clk_core``
-     -
-     -
+     - 3,512
+     - Trial synthesis of the top, before the loop rework
    * - Top flip-flops on ``clk_reg``
-     -
-     -
+     - 83
+     - Trial synthesis of the top
+   * - Loop registers after the rework
+     - 618 (529 in the loop, 89 in its SRAM wrapper)
+     - Trial synthesis of the loop alone, 6,323 cells with the SRAM macro
    * - Strip width (um)
-     -
-     -
+     - 5,160.00 (plan), not yet measured
+     - Placement
+
+The slice keeps 1,112 flip-flops of margin below its four chains. The top's
+count on ``clk_core`` must be taken again with the reworked loop, because its
+margin below three chains was 238 before the rework.
