@@ -954,8 +954,9 @@ of ``0xFFFFFFFF``. Each packet sent counts in ``PLAYED`` at its last word.
 
 With ``eg_tready`` high, a packet's first word appears on ``eg_tdata`` no earlier
 than the cycle after its due time. When no other packet is due in any slice,
-it appears within 100 cycles of its due time. Other due packets add at most 30
-cycles each.
+it appears within 100 cycles of its due time. Each other packet that is due
+ahead of it adds at most 70 cycles, because the egress waits 12 cycles at every
+granted slice that sends nothing before it moves on.
 
 Disable and enable
 ~~~~~~~~~~~~~~~~~~
@@ -973,10 +974,10 @@ event to the loop with its path, circuit and number. Standby and replacement
 copies, twins, late copies, out-of-range copies and overflows send none. The
 event is sent at the compare, so it may come from a copy that later ends bad.
 
-``ev_anchor`` is 1 on the event of a start after the enable bit was set or
-after memory BIST, and on the first event after the lost run reached 8, whether
-that copy restarts the circuit or not. A restart allowed because the circuit
-had released nothing gives ``ev_anchor`` = 0.
+``ev_anchor`` is 1 on the event of every start and restart, whether after the
+enable bit was set, after memory BIST, after the lost run reached 8 or because
+the circuit had released nothing, and on the first event after the lost run
+reached 8 whether that copy restarts the circuit or not.
 
 Clock-recovery loop
 ~~~~~~~~~~~~~~~~~~~

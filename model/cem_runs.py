@@ -1,0 +1,744 @@
+"""ESTEEM-CEM testbench runs"""
+
+import bisect
+
+import cem_model as model
+from cem_model import (CIRCUITS, SLICE_TAGS, PACKET_WORDS, REG_CONTROL, REG_E1_PERIOD, REG_LOOP_GAIN, Scenario,
+                       label_of, slice_register)
+
+A = model.A
+B = model.B
+
+# Model times count ingress-register cycles from the epoch's first, which is the testbench cycle
+# in which its control record set the epoch, so playout is measured from the due time itself
+PLAY_OFFSET = 0
+
+
+class Ports:
+    """Free cycles of both path ports in the current epoch"""
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.busy = {A: [], B: []}
+
+    def free(self, path, start, words):
+        end = start + words
+        for begin, finish in self.busy[path]:
+            if begin < end and start < finish:
+                return False
+        return True
+
+    def first_free(self, path, start, words):
+        while not self.free(path, start, words):
+            start = min(finish for begin, finish in self.busy[path] if begin < start + words and start < finish)
+        return start
+
+    def send(self, path, tag, seq, start, words=PACKET_WORDS, exact=True, variant=0, **options):
+        """Queue one copy; exact copies must find the port free at their cycle"""
+        if not exact:
+            start = self.first_free(path, start, words + options.get("gap_length", 0))
+        length = words + (options.get("gap_length", 0) if options.get("gap_at") else 0)
+        if not self.free(path, start, length):
+            raise ValueError(f"path {path} busy at cycle {start} for circuit {tag} seq {seq}")
+        bisect.insort(self.busy[path], (start, start + length))
+        return self.scenario.packet(path, start, label_of(tag, variant), seq, words, tag=tag, **options)
+
+
+def setup(scenario, tags, target, period, allowance, gain=0x0808, loop_period=None, control=0x7, time=0):
+    """Map and configure circuits, then enable the paths and the loop"""
+    scenario.note("configure", time)
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    for tag in tags:
+        scenario.configure(tag, target, period, allowance)
+    scenario.write(REG_E1_PERIOD, period if loop_period is None else loop_period)
+    scenario.write(REG_LOOP_GAIN, gain)
+    scenario.write(REG_CONTROL, control)
+    return scenario.cursor
+
+
+def read_counters(scenario, slices, time=0, label="", window=300):
+    """Read every counter of the given slices and the top; lost and played may move during the reads"""
+    for address in sorted(model.TOP_COUNTERS):
+        scenario.read(address, time, label=label)
+    scenario.read(model.REG_EVENTS, label=label)
+    scenario.read(model.REG_FW_UPDATES, label=label)
+    for slice_index in slices:
+        for offset in sorted(model.SLICE_COUNTERS):
+            address = slice_register(slice_index, offset)
+            if model.SLICE_COUNTERS[offset] == "lost":
+                scenario.read_window(address, window, label=label)
+            else:
+                scenario.read(address, label=label)
+    return scenario.cursor
+
+
+def finish(scenario, time, slices=range(4), drain=8000):
+    """Wait for the playout, read the counters and end"""
+    scenario.operation(model.Operation(model.OP_DRAIN, time, extra=drain, label="drain"))
+    read_counters(scenario, slices, time, label="end")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor))
+
+
+def stream(ports, tag, path, seqs, begin, period, delay=0, skip=(), words=None, exact=True, jitter=None,
+           **options):
+    """Copies of consecutive numbers on one path, one period apart"""
+    sent = []
+    for index, seq in enumerate(seqs):
+        if seq in skip:
+            continue
+        start = begin + index * period + delay + (jitter(index) if jitter else 0)
+        length = (words or {}).get(seq, PACKET_WORDS)
+        sent.append(ports.send(path, tag, seq, start, words=length, exact=exact, **options))
+    return sent
+
+
+def common(scenario, watchdog):
+    scenario.setting(model.SETTING_PLAY_OFFSET, PLAY_OFFSET)
+    scenario.setting(model.SETTING_WATCHDOG, watchdog)
+
+
+# sustained workload
+EXISTING = [tag for tag in range(64) if tag % SLICE_TAGS < CIRCUITS]
+
+
+def interleaved(tags):
+    """Send order that visits the slices in turn"""
+    return sorted(tags, key=lambda tag: (tag % SLICE_TAGS, tag // SLICE_TAGS))
+
+
+def workload():
+    """Both paths at one word per cycle: every circuit twinned, and packets for other cards"""
+    scenario = Scenario("workload", "both paths at one word per cycle, 44 twinned circuits")
+    common(scenario, 250000)
+    scenario.late_bound = 1200
+    scenario.slot_margin = 1400
+    ports = Ports(scenario)
+    tags = interleaved(EXISTING)
+    slots = 128
+    period = slots * PACKET_WORDS
+    target = 900
+    t1_tags = [tag for tag in EXISTING if tag % 5 == 0]
+    begin = setup(scenario, EXISTING, target, period, 64, gain=0x0C02, loop_period=period + 3)
+    scenario.write(model.REG_T1_PERIOD, period - 5)
+    scenario.write(model.REG_T1_SELECT_LOW, sum(1 << tag for tag in t1_tags if tag < 32))
+    scenario.write(model.REG_T1_SELECT_HIGH, sum(1 << (tag - 32) for tag in t1_tags if tag >= 32))
+    for tag in EXISTING[::3]:
+        scenario.write(0x100 + 4 * tag + 2, tag)
+    begin = scenario.cursor + 200
+    rounds = 12
+
+    # Circuit k takes slots 2k and 2k+1 of a round, path B 7 cycles behind path A. Its second copy
+    # comes as a standby while the first streams (k mod 4 = 0, 2) or late, one slot or one round
+    # after the first (k mod 4 = 1, 3). Free slots carry packets for labels that are not mapped,
+    # so neither port is ever idle.
+    for round_index in range(rounds):
+        seq = 100 + round_index
+        used = {A: set(), B: set()}
+        for k, tag in enumerate(tags):
+            kind = (k + k // 4) % 4
+            plan = {
+                0: ((A, 2 * k, seq), (B, 2 * k, seq)),
+                1: ((A, 2 * k, seq), (B, 2 * k + 1, seq)),
+                2: ((B, 2 * k, seq), (A, 2 * k + 1, seq)),
+                3: ((B, 2 * k + 1, seq), (A, 2 * k, seq - 1)),
+            }[kind]
+            for path, slot, number in plan:
+                start = begin + (round_index * slots + slot) * PACKET_WORDS + (7 if path == B else 0)
+                ports.send(path, tag, number, start)
+                used[path].add(slot)
+        for path, offset in ((A, 0), (B, 7)):
+            for slot in range(slots):
+                if slot not in used[path]:
+                    start = begin + (round_index * slots + slot) * PACKET_WORDS + offset
+                    scenario.packet(path, start, foreign_label(slot, round_index), 0, tag=0)
+    # The window is whole rounds and a multiple of the 90 cycles in which both clocks and the
+    # 18-cycle packet slots come back to one phase, so every counter sees the same slots.
+    measure_start = begin + 2 * period
+    measure_end = measure_start + 5 * period
+    scenario.operation(model.Operation(model.OP_MEASURE, measure_start, data=0))
+    scenario.operation(model.Operation(model.OP_MEASURE, measure_end, data=1))
+    finish(scenario, begin + rounds * period + target + 400)
+    return scenario
+
+
+def foreign_label(slot, round_index):
+    """Label of a packet for another card: its low byte indexes an entry that it does not match"""
+    return (0xF00000 + round_index * 256 + slot) << 8 | (slot % 64)
+
+
+
+def loop_words(scenario, tags, base=0):
+    """Write a known frequency word for each circuit, a few units apart"""
+    for tag in tags:
+        scenario.write(0x100 + 4 * tag + 2, base + tag)
+
+
+# R1, R4 and a constant delay difference
+def delays():
+    """Unequal path delays with single-path loss, reordering, constant delay difference"""
+    scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 1000
+    target = 600
+    unequal = 1
+    constant = 18
+    reorder = 35
+    switch = 52
+    tags = [unequal, constant, reorder, switch]
+    setup(scenario, tags, target, period, 16, gain=0x0602, loop_period=period)
+    scenario.configure(switch, target, period, 200)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    count = 40
+    numbers = range(count)
+
+    # R1: path B 280 cycles behind path A, A loses 4 and 9, then fails from 25 on, B loses 12
+    scenario.note("unequal delays")
+    stream(ports, unequal, A, numbers, begin, period, delay=20, skip={4, 9} | set(range(25, count)))
+    stream(ports, unequal, B, numbers, begin, period, delay=300, skip={12})
+
+    # constant difference of 128 cycles, first copies alternating between the paths
+    stream(ports, constant, A, numbers, begin + 300, period, delay=40, skip={6, 7, 15, 22, 23, 24, 31})
+    stream(ports, constant, B, numbers, begin + 300, period, delay=168)
+
+    # R4: far end 3 cycles a period fast, A loses 4 and swaps 9 and 10, both lose 14
+    def fast(index):
+        return -3 * index
+
+    skip_a = {4, 9, 10, 14}
+    stream(ports, reorder, A, numbers, begin + 600, period, delay=20, skip=skip_a, jitter=fast)
+    ports.send(A, reorder, 10, begin + 600 + 9 * period + 300 + fast(9))
+    ports.send(A, reorder, 9, begin + 600 + 9 * period + 500 + fast(9))
+    stream(ports, reorder, B, numbers, begin + 600, period, delay=400, skip={9, 14}, jitter=fast)
+
+    # path B becomes the reference after eight releases whose first copy came on it: the ninth is
+    # then held within a wide allowance of its own arrival, 200 cycles before the schedule
+    ports.send(A, switch, 0, begin + 840)
+    stream(ports, switch, B, range(1, 20), begin + period, period, delay=440)
+
+    # loop state after the run
+    end = begin + count * period + target + 500
+    for tag in tags:
+        scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
+        scenario.read(0x100 + 4 * tag + 2, label="loop word")
+    finish(scenario, scenario.cursor + 100, slices=[0, 1, 2, 3])
+    return scenario
+
+
+# R2
+def circuits():
+    """Every circuit of one slice active, one of them holding numbers behind a late one"""
+    scenario = Scenario("circuits", "all 11 circuits of a slice active, one held")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 800
+    target = 500
+    tags = list(range(32, 32 + CIRCUITS))
+    held = 37
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    count = 20
+
+    # every circuit on both paths, path B 30 cycles behind
+    for index, tag in enumerate(tags):
+        offset = 40 * index
+        skip = {5, 6, 7} if tag == held else set()
+        stream(ports, tag, A, range(count), begin + offset, period, skip=skip)
+        stream(ports, tag, B, range(count), begin + offset, period, delay=30, skip={5} if tag == held else set())
+
+    # the held circuit gets 6 and 7 on path A before 5, which comes late on path B
+    offset = 40 * tags.index(held)
+    ports.send(A, held, 6, begin + offset + 5 * period + 58)
+    ports.send(A, held, 7, begin + offset + 5 * period + 138)
+    ports.send(B, held, 5, begin + offset + 5 * period + 288)
+    scenario.read(slice_register(2, 0x2B), begin + 5 * period + offset + 200, expect=None, label="select")
+    scenario.write(slice_register(2, 0x2B), held - 32)
+    scenario.read(slice_register(2, 0x2C), label="held state")
+    finish(scenario, begin + count * period + target + 400, slices=[2])
+    return scenario
+
+
+# R3 and R6
+def bringup():
+    """Bring-up with path B behind path A, a late copy after AIS, overflow, early restart"""
+    scenario = Scenario("bringup", "bring-up with B behind A, late copy after AIS, overflow, early restart")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 1000
+    behind = 10
+    after_ais = 26
+    overflow = 7
+    early_restart = 42
+    scenario.map_circuit(label_of(after_ais), after_ais)
+    scenario.configure(after_ais, 500, period, 16)
+    scenario.map_circuit(label_of(overflow), overflow)
+    scenario.configure(overflow, 2200, 250, 16)
+    scenario.map_circuit(label_of(early_restart), early_restart)
+    scenario.configure(early_restart, 400, period, 16)
+    setup(scenario, [behind], 2000, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, [behind, after_ais, overflow, early_restart])
+    begin = scenario.cursor + 200
+    count = 16
+
+    # R3: path B 2.5 periods behind path A, so it brings 98 and 99 after A has started at 100
+    scenario.note("B behind A")
+    stream(ports, behind, A, range(100, 100 + count), begin, period)
+    stream(ports, behind, B, range(98, 98 + count), begin + period // 2, period)
+
+    # R6: path B 1.1 periods behind, path A loses 5, which the schedule then declares lost
+    stream(ports, after_ais, A, range(count), begin + 300, period, skip={5})
+    stream(ports, after_ais, B, range(count), begin + 300, period, delay=1100)
+    # a target of nearly nine periods: number n + 8 finds its slot still busy
+    stream(ports, overflow, A, range(24), begin + 700, 250)
+
+    # a restart before anything was released drops the window's two entries, without ev_anchor
+    ports.send(A, early_restart, 100, begin + 450, words=6)
+    ports.send(B, early_restart, 103, begin + 600)
+    stream(ports, early_restart, A, range(500, 500 + count), begin + 720, period)
+    scenario.read(0x100 + 4 * early_restart + 1, begin + 1000, label="after restart")
+
+    scenario.read(slice_register(0, 0x2B), begin + 8 * period, label="select")
+    scenario.write(slice_register(0, 0x2B), behind)
+    scenario.read(slice_register(0, 0x2C), label="state")
+    finish(scenario, begin + count * period + 2400, slices=[0, 1, 2])
+    return scenario
+
+
+# R7 and the restart guard
+def outage():
+    """Outages, long-gap return, far-end restart, and late or far-ahead strays that must not restart"""
+    scenario = Scenario("outage", "outage, long-gap return, far-end restart, restart guard, ev_anchor")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 600
+    target = 400
+    short = 4
+    long_gap = 20
+    far_ahead = 36
+    far_restart = 52
+    guard = 5
+    tags = [short, long_gap, far_ahead, far_restart, guard]
+    setup(scenario, tags, target, period, 16, gain=0x0A02, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    count = 36
+
+    def drift(index):
+        return -2 * index
+
+    # short outage of five numbers on both paths
+    scenario.note("outages")
+    numbers = list(range(count))
+    stream(ports, short, A, numbers, begin, period, skip=set(range(10, 15)), jitter=drift)
+    stream(ports, short, B, numbers, begin, period, delay=30, skip=set(range(10, 15)), jitter=drift)
+
+    # ten numbers lost, then the far end returns in sequence
+    stream(ports, long_gap, A, numbers, begin + 60, period, skip=set(range(10, 20)), jitter=drift)
+    stream(ports, long_gap, B, numbers, begin + 60, period, delay=30, skip=set(range(10, 20)), jitter=drift)
+
+    # ten numbers lost, then the far end returns far ahead
+    far = [n if n < 10 else 16000 + n for n in numbers]
+    stream(ports, far_ahead, A, far, begin + 120, period, skip={far[i] for i in range(10, 20)}, jitter=drift)
+    stream(ports, far_ahead, B, far, begin + 120, period, delay=30, skip={far[i] for i in range(10, 20)},
+           jitter=drift)
+
+    # the far end restarts its numbering at 0 with no gap
+    restarted = [n if n < 15 else n - 15 for n in numbers]
+    stream(ports, far_restart, A, restarted, begin + 180, period, jitter=drift)
+    stream(ports, far_restart, B, restarted, begin + 180, period, delay=30, jitter=drift)
+
+    # nine late twins in a burst on path B and a stray number far ahead must not restart
+    stream(ports, guard, A, numbers, begin + 240, period, jitter=drift)
+    stream(ports, guard, B, numbers, begin + 240, period, delay=30, skip=set(range(20, 23)), jitter=drift)
+    burst = begin + 240 + 20 * period + 60
+    for index, seq in enumerate(range(8, 17)):
+        ports.send(B, guard, seq, burst + 18 * index)
+    ports.send(B, guard, 1000, burst + 18 * 9)
+
+    end = begin + count * period + target + 300
+    for tag in tags:
+        scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
+        scenario.read(0x100 + 4 * tag + 2, label="loop word")
+    finish(scenario, scenario.cursor + 100, slices=[0, 1, 2, 3])
+    return scenario
+
+
+# R8 and the standby copy
+def lengths():
+    """Truncated and over-long first copies with a good twin, standby kept and played"""
+    scenario = Scenario("lengths", "truncated and over-long first copies, standby copies")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 800
+    target = 500
+    tags = [8, 24, 40, 56, 9, 25, 41, 57]
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    count = 10
+    numbers = range(count)
+
+    # twin one cycle after a truncated first copy
+    scenario.note("lengths")
+    stream(ports, 8, A, numbers, begin, period, words={3: 9})
+    stream(ports, 8, B, numbers, begin, period, delay=1)
+
+    # twin after a truncated first copy has ended: a replacement
+    stream(ports, 24, A, numbers, begin + 60, period, words={3: 9})
+    stream(ports, 24, B, numbers, begin + 60, period, delay=24)
+
+    # twin one cycle and eight cycles after an over-long first copy
+    stream(ports, 40, A, numbers, begin + 120, period, words={3: 22, 6: 25})
+    stream(ports, 40, B, numbers, begin + 120, period, delay=1, skip={6})
+    ports.send(B, 40, 6, begin + 120 + 6 * period + 8)
+
+    # standby while the first copy streams: played when the first ends bad, dropped when it ends good
+    stream(ports, 56, A, numbers, begin + 200, period, words={2: 12})
+    stream(ports, 56, B, numbers, begin + 200, period, delay=4)
+
+    # path B first with a short copy, path A standby
+    stream(ports, 9, B, numbers, begin + 260, period, words={4: 16})
+    stream(ports, 9, A, numbers, begin + 260, period, delay=5)
+
+    # both copies bad: AIS on the schedule
+    stream(ports, 25, A, numbers, begin + 330, period, words={4: 10})
+    stream(ports, 25, B, numbers, begin + 330, period, delay=40, words={4: 20})
+
+    # a copy of one word, a control word alone with a good twin, and a good copy with gaps
+    stream(ports, 41, A, numbers, begin + 400, period, words={3: 1, 6: 2})
+    stream(ports, 41, B, numbers, begin + 400, period, delay=40)
+    stream(ports, 57, A, numbers, begin + 470, period, skip={2})
+    ports.send(A, 57, 2, begin + 470 + 2 * period, gap_at=5, gap_length=3)
+    stream(ports, 57, B, numbers, begin + 470, period, delay=40, skip={2})
+    ports.send(B, 57, 2, begin + 470 + 2 * period + 40, gap_at=17, gap_length=2)
+    finish(scenario, begin + count * period + target + 400, slices=[0, 1, 2, 3])
+    return scenario
+
+
+# R10: runt flood with a register access
+def runts():
+    """Two-word packets keep the map busy in every cycle while registers are read and written"""
+    scenario = Scenario("runts", "runt flood on both paths with map accesses")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 800
+    tag = 10
+    setup(scenario, [tag, 9], 500, period, 16, gain=0x0803, loop_period=period)
+    scenario.write(tag, 0)
+    begin = scenario.cursor + 200
+    flood = 1200
+    runts_per_path = flood // 2
+
+    # labels that are not mapped, one every other cycle on each path
+    for index in range(runts_per_path):
+        for path in (A, B):
+            label = (0xE00000 + index) << 8 | (100 + index % 50)
+            scenario.packet(path, begin + 2 * index, label, index, words=2, tag=0)
+            ports.busy[path].append((begin + 2 * index, begin + 2 * index + 2))
+
+    # map write and reads while the flood runs: each displaces one lookup
+    accesses = 0
+    scenario.note("flood", begin + 60)
+    scenario.write(tag, model.map_entry(label_of(tag), tag), begin + 100)
+    accesses += 1
+    for address in (9, tag, 9, 200, 201, 202):
+        scenario.read(address, expect=None)
+        accesses += 1
+    if scenario.cursor > begin + flood - 100:
+        raise ValueError("flood too short for its accesses")
+
+    # every runt is either looked up or displaced
+    after = begin + flood + 200
+    scenario.sum_read([model.REG_A_UNMAPPED, model.REG_A_DISPLACED], runts_per_path, runts_per_path, after,
+                      label="A runts")
+    scenario.sum_read([model.REG_B_UNMAPPED, model.REG_B_DISPLACED], runts_per_path, runts_per_path,
+                      label="B runts")
+    scenario.sum_read([model.REG_A_DISPLACED, model.REG_B_DISPLACED], accesses, accesses, label="displaced")
+    for address in (model.REG_A_UNMAPPED, model.REG_B_UNMAPPED, model.REG_A_DISPLACED, model.REG_B_DISPLACED):
+        scenario.write(address, 0)
+
+    # the entry written during the flood is used
+    begin = scenario.cursor + 200
+    stream(ports, tag, A, range(8), begin, period)
+    stream(ports, tag, B, range(8), begin, period, delay=30)
+    stream(ports, 9, A, range(8), begin + 100, period)
+    finish(scenario, begin + 8 * period + 900, slices=[0])
+    return scenario
+
+
+def twin_traffic(ports, tags, begin, period, count, spacing=60, first=0):
+    """Both paths for each circuit, path B 30 cycles behind"""
+    for index, tag in enumerate(tags):
+        numbers = range(first, first + count)
+        stream(ports, tag, A, numbers, begin + spacing * index, period)
+        stream(ports, tag, B, numbers, begin + spacing * index, period, delay=30)
+
+
+def clear_counters(scenario, slices=()):
+    for address in sorted(model.TOP_COUNTERS):
+        scenario.write(address, 0)
+    for slice_index in slices:
+        for offset in sorted(model.SLICE_COUNTERS):
+            scenario.write(slice_register(slice_index, offset), 0)
+
+
+def reconfigure(scenario, tags, target, period, gain=0x0803):
+    """Registers after a core reset: the map and the loop words survive it"""
+    for tag in tags:
+        scenario.configure(tag, target, period, 16)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(REG_LOOP_GAIN, gain)
+    scenario.write(REG_CONTROL, 0x7)
+
+
+# resets
+def resets():
+    """Each reset alone in mid-traffic, accesses right after, resets in every cycle of a transfer"""
+    scenario = Scenario("resets", "resets alone and together, in traffic and in register transfers")
+    common(scenario, 200000)
+    ports = Ports(scenario)
+    period = 600
+    target = 400
+    tags = [2, 19]
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    twin_traffic(ports, tags, begin, period, 16)
+
+    # register reset alone: traffic goes on untouched
+    reset_reg = begin + 5 * period + 300
+    scenario.operation(model.Operation(model.OP_RESET_REG, reset_reg, address=model.REG_ID, extra=8,
+                                       label="reg reset"))
+    scenario.cursor = reset_reg + 200
+    scenario.read(model.REG_CONTROL, label="after reg reset")
+
+    # core reset alone in mid-traffic, with a label in the first cycle after it
+    reset_core = begin + 10 * period + 250
+    scenario.operation(model.Operation(model.OP_RESET_CORE, reset_core, address=2, extra=16, label="core reset"))
+    scenario.uncertain_window(reset_core - 40, reset_core + 60)
+    ports.send(A, 2, 500, reset_core + 16, exact=False)
+    scenario.cursor = reset_core + 200
+    scenario.read(model.REG_CONTROL, label="after core reset")
+    scenario.read(slice_register(0, 2), label="config after core reset")
+    scenario.operation(model.Operation(model.OP_WAIT, begin + 17 * period))
+
+    # after the core reset: map and loop words kept, registers set again
+    scenario.new_epoch()
+    scenario.note("map kept")
+    for tag in tags:
+        scenario.read(tag, label="map kept")
+        scenario.read(0x100 + 4 * tag + 2, label="word kept")
+    clear_counters(scenario)
+    reconfigure(scenario, tags, target, period)
+    begin = scenario.cursor + 200
+    twin_traffic(ports_for(scenario), tags, begin, period, 10, first=40)
+    read_counters(scenario, [0, 1], begin + 10 * period + target + 200, label="after core reset")
+
+    # clk_reg reset in each cycle of a register write, core reset in each cycle of a read
+    # the walks take about 1,600 and 3,000 cycles, and the waits after them keep model and testbench in step
+    walk = scenario.cursor + 100
+    scenario.operation(model.Operation(model.OP_REG_RESET_WALK, walk, data=16, label="reg walk"))
+    scenario.operation(model.Operation(model.OP_WAIT, walk + 2400))
+    scenario.cursor = walk + 2400
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.read(REG_E1_PERIOD)
+    walk = scenario.cursor + 100
+    scenario.operation(model.Operation(model.OP_CORE_RESET_WALK, walk, address=19,
+                                       expect=model.map_entry(label_of(19), 19), data=40, label="core walk"))
+    scenario.operation(model.Operation(model.OP_WAIT, walk + 4200))
+
+    # both resets together in mid-traffic
+    scenario.new_epoch()
+    for tag in tags:
+        scenario.read(tag, label="map kept")
+    reconfigure(scenario, tags, target, period)
+    begin = scenario.cursor + 200
+    twin_traffic(ports_for(scenario), tags, begin, period, 8, first=100)
+    both = begin + 5 * period + 250
+    scenario.operation(model.Operation(model.OP_RESET_BOTH, both, address=0, label="both resets"))
+    scenario.uncertain_window(both - 40, both + 60)
+    scenario.operation(model.Operation(model.OP_WAIT, begin + 9 * period))
+
+    # traffic after both resets
+    scenario.new_epoch()
+    clear_counters(scenario)
+    reconfigure(scenario, tags, target, period)
+    begin = scenario.cursor + 200
+    twin_traffic(ports_for(scenario), tags, begin, period, 8, first=200)
+    finish(scenario, begin + 8 * period + target + 300, slices=[0, 1])
+    return scenario
+
+
+def ports_for(scenario):
+    return Ports(scenario)
+
+
+# R9
+def mbist():
+    """Full memory BIST from a quiet block, then in mid-traffic with a second start, then traffic again"""
+    scenario = Scenario("mbist", "memory BIST quiet and in mid-traffic, second start ignored")
+    common(scenario, 120000)
+    scenario.note("mbist quiet")
+    scenario.operation(model.Operation(model.OP_MBIST, 100, data=0, label="mbist"))
+    scenario.operation(model.Operation(model.OP_MBIST_WAIT, 101, data=0, label="mbist done"))
+    scenario.cursor = 102
+    scenario.read(model.REG_STATUS, label="status")
+    scenario.read(model.REG_MBIST_FAIL, label="fail")
+    for slice_index in range(4):
+        scenario.read(slice_register(slice_index, model.OFFSET_MBIST_STATUS), label="slice mbist")
+
+    # traffic, then memory BIST in the middle of it
+    scenario.new_epoch()
+    ports = Ports(scenario)
+    period = 600
+    target = 400
+    tags = [6, 22, 38, 54]
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    twin_traffic(ports, tags, begin, period, 12)
+    start = begin + 6 * period + 280
+    scenario.operation(model.Operation(model.OP_MBIST, start, data=0, label="mbist"))
+    scenario.uncertain_window(start - 30, start + 40)
+    scenario.operation(model.Operation(model.OP_MBIST, start + 300, data=1, label="second start"))
+    scenario.cursor = start + 400
+    scenario.read(model.REG_STATUS, mask=0x3, label="running")
+    scenario.read(6, label="map in mbist")
+    scenario.write(6, 0x12345678)
+    scenario.operation(model.Operation(model.OP_MBIST_WAIT, begin + 13 * period, data=1, label="mbist done"))
+
+    # after memory BIST: CONTROL cleared, counters and slice configuration kept
+    scenario.new_epoch()
+    scenario.read(model.REG_CONTROL, label="control")
+    scenario.read(model.REG_STATUS, label="status")
+    scenario.read(slice_register(0, 6), label="config kept")
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    loop_words(scenario, tags, base=0x40)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    twin_traffic(Ports(scenario), tags, begin, period, 10, first=300)
+    read_counters(scenario, [0, 1, 2, 3], begin + 10 * period + target + 300, label="after mbist")
+
+    # a core reset ends a run: the block comes back idle and works once its memories are written
+    scenario.new_epoch()
+    scenario.operation(model.Operation(model.OP_MBIST, 100, data=0, label="mbist"))
+    scenario.operation(model.Operation(model.OP_RESET_CORE, 3000, address=model.REG_STATUS, extra=16,
+                                       label="reset in mbist"))
+    scenario.cursor = 3100
+    scenario.read(model.REG_STATUS, label="status")
+    scenario.read(slice_register(0, model.OFFSET_MBIST_STATUS), label="slice mbist")
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    twin_traffic(Ports(scenario), tags, begin, period, 6, first=400)
+    finish(scenario, begin + 6 * period + target + 300, slices=[0, 1, 2, 3])
+    return scenario
+
+
+# registers, playout latency and egress back-pressure
+def registers():
+    """Register map, merge latency at the ports, and egress back-pressure"""
+    scenario = Scenario("registers", "register map, latency at the ports, egress back-pressure")
+    common(scenario, 150000)
+    scenario.note("reset values")
+    for address in (model.REG_ID, model.REG_CONTROL, model.REG_LOOP_GAIN, model.REG_E1_PERIOD, model.REG_T1_PERIOD,
+                    model.REG_T1_SELECT_LOW, model.REG_T1_SELECT_HIGH, model.REG_MBIST_FAIL):
+        scenario.read(address, label="reset value")
+    scenario.read(model.REG_STATUS, expect=0x1, label="status")
+    for address in sorted(model.TOP_COUNTERS) + [model.REG_EVENTS, model.REG_FW_UPDATES, 0x21C]:
+        scenario.read(address, label="counter")
+    for slice_index in range(4):
+        for offset in (0x00, 0x0F, 0x10, 0x1F, 0x20, 0x28, 0x29, 0x2B, 0x2C):
+            scenario.read(slice_register(slice_index, offset), label="slice reset")
+
+    # read-write registers hold their listed bits
+    scenario.note("read back")
+    for address, value in ((model.REG_CONTROL, 0xFFFFFFF8), (model.REG_LOOP_GAIN, 0xFFFFFFFF),
+                           (model.REG_E1_PERIOD, 0xFFFF1234), (model.REG_T1_PERIOD, 0x0000ABCD),
+                           (model.REG_T1_SELECT_LOW, 0xA5A5A5A5), (model.REG_T1_SELECT_HIGH, 0x5A5A5A5A),
+                           (slice_register(1, 3), 0x7FFFFFFF), (slice_register(2, 0x14), 0xFFFFFFFF),
+                           (slice_register(3, 0x2B), 0xFFFFFFFF), (0x0FF, 0x7FFFFFFF), (0x1FE, 0xDEADBEEF),
+                           (slice_register(0, 12), 0x80000100), (slice_register(3, 0x1F), 0x00100100),
+                           (0x1FF, 0x80000001)):
+        scenario.write(address, value)
+        scenario.read(address, label="read back")
+
+    # read-only and unlisted addresses
+    for address in (model.REG_ID, model.REG_MBIST_FAIL, 0x20A, 0x20F, 0x21D, 0x27F, 0x280, 0x2FF,
+                    slice_register(0, 0x2D), slice_register(3, 0x3F), slice_register(2, 0x29),
+                    slice_register(1, 0x2C)):
+        scenario.write(address, 0xFFFFFFFF)
+        scenario.read(address, label="read only")
+    for address in (model.REG_T1_SELECT_LOW, model.REG_T1_SELECT_HIGH, slice_register(1, 3),
+                    slice_register(2, 0x14), slice_register(3, 0x2B), 0x0FF):
+        scenario.write(address, 0)
+
+    # isolated events for the latency, path A and B labels in one cycle
+    scenario.new_epoch()
+    ports = Ports(scenario)
+    period = 700
+    target = 450
+    tags = [10, 42, 58]
+    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    stream(ports, 10, A, range(10), begin, period)
+    stream(ports, 42, A, range(10), begin + 200, period)
+    stream(ports, 42, B, range(10), begin + 200, period)
+    stream(ports, 58, B, range(10), begin + 400, period)
+
+    # circuit 12 does not exist: its copies are dispatched and dropped, a short one counts as bad
+    scenario.map_circuit(label_of(12), 12, time=0)
+    ports.send(A, 12, 0, begin + 600)
+    ports.send(A, 12, 1, begin + period + 600, words=5)
+    scenario.write(slice_register(0, 0x2B), 10, begin + 4 * period + 100)
+    scenario.read(slice_register(0, 0x2C), label="state")
+    scenario.write(slice_register(2, 0x2B), 10)
+    scenario.read(slice_register(2, 0x2C), label="state")
+    middle = begin + 10 * period + target + 120
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, middle)
+    read_counters(scenario, [0, 2, 3], label="before clear")
+    scenario.read(model.REG_CYCLE, expect=None)
+
+    # counters clear on a write
+    for address in sorted(model.TOP_COUNTERS) + [model.REG_EVENTS, model.REG_FW_UPDATES]:
+        scenario.write(address, 0x5555)
+        scenario.read(address, label="cleared")
+    for offset in sorted(model.SLICE_COUNTERS):
+        scenario.write(slice_register(2, offset), 1)
+        scenario.read(slice_register(2, offset), label="cleared")
+
+    # egress back-pressure: every packet still comes, in order
+    scenario.new_epoch()
+    scenario.operation(model.Operation(model.OP_READY, 0, data=45, label="stalls"))
+    scenario.setting(model.SETTING_LATE_TOLERANCE, 3000)
+    ports = Ports(scenario)
+    tags = EXISTING[::3]
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, 1500, 1200, 16)
+    scenario.write(REG_E1_PERIOD, 1200)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    twin_traffic(ports, tags, begin, 1200, 8, spacing=70)
+    finish(scenario, begin + 8 * 1200 + 1500 + 400, slices=[0, 1, 2, 3])
+    return scenario
+
+
+RUNS = {
+    "workload": workload,
+    "mbist": mbist,
+    "resets": resets,
+    "delays": delays,
+    "circuits": circuits,
+    "bringup": bringup,
+    "outage": outage,
+    "lengths": lengths,
+    "runts": runts,
+    "registers": registers,
+}

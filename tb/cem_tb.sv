@@ -1,0 +1,715 @@
+// ESTEEM-CEM top-level testbench
+`timescale 1ns / 1ps
+
+module cem_tb;
+
+  // clocks
+  real core_period = 8.0;
+  real reg_period = 20.0;
+  logic clk_core = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+
+  // ports
+  logic [31:0] a_tdata;
+  logic        a_tvalid;
+  logic        a_tlast;
+  logic [31:0] b_tdata;
+  logic        b_tvalid;
+  logic        b_tlast;
+  logic [31:0] eg_tdata;
+  logic [5:0]  eg_tdest;
+  logic        eg_tvalid;
+  logic        eg_tlast;
+  logic        eg_tready = 1'b1;
+  logic        fw_valid;
+  logic [5:0]  fw_circuit;
+  logic [31:0] fw_word;
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [9:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        mbist_start = 1'b0;
+  logic        mbist_done;
+  logic        mbist_pass;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  logic [19:0] scan_out;
+
+  // bench state
+  logic [31:0]       cycle = '0;
+  logic [31:0]       reg_cycle = '0;
+  logic [7:0]        epoch = 8'hFF;
+  logic [15:0][31:0] epoch_base = '0;
+  logic [31:0]       play_offset = 32'd0;
+  logic [31:0]       early_tolerance = 32'd0;
+  logic [31:0]       late_extra = 32'd0;
+  int                errors = 0;
+  int                printed = 0;
+  int                watchdog_cycles = 400000;
+  int                stall_percent = 0;
+  logic [31:0]       stall_lfsr = 32'h1234_5678;
+  string             test_name = "";
+  logic              trace = 1'b0;
+  logic [31:0]       mbist_start_cycle = '0;
+  int                mbist_figure = 0;
+  int                first_mbist_figure = 0;
+  logic [31:0]       measure_cycle = '0;
+  logic [31:0]       measure_a = '0;
+  logic [31:0]       measure_b = '0;
+  int                measure_words = 0;
+  int                measure_packets = 0;
+  logic [31:0]       sum = '0;
+
+  cem_top dut (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (rst_reg_n),
+    .a_tdata    (a_tdata),
+    .a_tvalid   (a_tvalid),
+    .a_tlast    (a_tlast),
+    .b_tdata    (b_tdata),
+    .b_tvalid   (b_tvalid),
+    .b_tlast    (b_tlast),
+    .eg_tdata   (eg_tdata),
+    .eg_tdest   (eg_tdest),
+    .eg_tvalid  (eg_tvalid),
+    .eg_tlast   (eg_tlast),
+    .eg_tready  (eg_tready),
+    .fw_valid   (fw_valid),
+    .fw_circuit (fw_circuit),
+    .fw_word    (fw_word),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .mbist_start(mbist_start),
+    .mbist_done (mbist_done),
+    .mbist_pass (mbist_pass),
+    .scan_en    (scan_en),
+    .test_mode  (test_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  cem_tb_path #(.PATH(0)) u_path_a (
+    .clk       (clk_core),
+    .cycle     (cycle),
+    .epoch     (epoch),
+    .epoch_base(epoch_base),
+    .tdata     (a_tdata),
+    .tvalid    (a_tvalid),
+    .tlast     (a_tlast)
+  );
+
+  cem_tb_path #(.PATH(1)) u_path_b (
+    .clk       (clk_core),
+    .cycle     (cycle),
+    .epoch     (epoch),
+    .epoch_base(epoch_base),
+    .tdata     (b_tdata),
+    .tvalid    (b_tvalid),
+    .tlast     (b_tlast)
+  );
+
+  cem_tb_egress u_egress (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .cycle          (cycle),
+    .epoch_base     (epoch_base),
+    .play_offset    (play_offset),
+    .early_tolerance(early_tolerance),
+    .late_extra     (late_extra),
+    .eg_tdata       (eg_tdata),
+    .eg_tdest       (eg_tdest),
+    .eg_tvalid      (eg_tvalid),
+    .eg_tlast       (eg_tlast),
+    .eg_tready      (eg_tready)
+  );
+
+  cem_tb_frequency u_frequency (
+    .clk       (clk_core),
+    .rst_n     (rst_core_n),
+    .cycle     (cycle),
+    .epoch_base(epoch_base),
+    .fw_valid  (fw_valid),
+    .fw_circuit(fw_circuit),
+    .fw_word   (fw_word)
+  );
+
+  // clock generation
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    trace = $test$plusargs("trace");
+  end
+
+  always begin
+    #(core_period / 2.0);
+    clk_core = ~clk_core;
+  end
+
+  always begin
+    #(reg_period / 2.0);
+    clk_reg = ~clk_reg;
+  end
+
+  // cycle counters
+  always @(negedge clk_core) cycle <= cycle + 1;
+  always @(negedge clk_reg) reg_cycle <= reg_cycle + 1;
+
+  // egress back-pressure, driven 1 ns after the edge like every bench input
+  always begin
+    @(posedge clk_core);
+    #1;
+    stall_lfsr = {stall_lfsr[30:0], stall_lfsr[31] ^ stall_lfsr[21] ^ stall_lfsr[1] ^ stall_lfsr[0]};
+    eg_tready = (stall_percent == 0) || (int'(stall_lfsr[6:0]) % 100 >= stall_percent);
+  end
+
+  function automatic void report(input string text);
+    errors++;
+    if (printed < 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+      printed++;
+    end
+  endfunction
+
+  // outputs low from the fourth edge after rst_core_n falls
+  int   core_reset_edges = 0;
+  logic core_reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n) core_reset_edges <= 0;
+    else core_reset_edges <= core_reset_edges + 1;
+    if (core_reset_edges >= 4 && (eg_tvalid || fw_valid || mbist_done || mbist_pass)) begin
+      report("eg_tvalid, fw_valid, mbist_done or mbist_pass high in core reset");
+    end
+  end
+
+  int   reg_reset_edges = 0;
+  logic reg_reset_seen = 1'b0;
+  int   reg_release_edges = 100;
+
+  always @(posedge clk_reg) begin
+    if (rst_reg_n) reg_reset_edges <= 0;
+    else reg_reset_edges <= reg_reset_edges + 1;
+    if (!rst_reg_n) reg_release_edges <= 0;
+    else if (reg_release_edges < 100) reg_release_edges <= reg_release_edges + 1;
+    if (reg_reset_edges >= 4) reg_reset_seen <= 1'b1;
+    if ((reg_reset_edges >= 4 || (rst_reg_n && reg_release_edges < 4)) && reg_ack) begin
+      report("reg_ack high in register reset or within four edges after it");
+    end
+    if (reg_reset_seen && !reg_ack && reg_rdata != 32'h0) begin
+      report($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
+    end
+  end
+
+  // egress holds a word until it is taken, frequency bus holds its last values
+  logic        egress_waiting = 1'b0;
+  logic [38:0] egress_held = '0;
+  logic [37:0] frequency_held = '0;
+
+  always @(posedge clk_core) begin
+    if (core_reset_edges >= 4) core_reset_seen <= 1'b1;
+    if (rst_core_n && egress_waiting && (!eg_tvalid || {eg_tdata, eg_tdest, eg_tlast} != egress_held)) begin
+      report("egress word changed or withdrawn before eg_tready");
+    end
+    egress_waiting <= rst_core_n && eg_tvalid && !eg_tready;
+    egress_held <= {eg_tdata, eg_tdest, eg_tlast};
+    if (!rst_core_n) begin
+      frequency_held <= '0;
+    end else if (fw_valid) begin
+      frequency_held <= {fw_circuit, fw_word};
+    end else if (core_reset_seen && {fw_circuit, fw_word} != frequency_held) begin
+      report($sformatf("fw_circuit/fw_word moved to %0d/%h while fw_valid is low", fw_circuit, fw_word));
+      frequency_held <= {fw_circuit, fw_word};
+    end
+  end
+
+  // watchdog
+  always @(posedge clk_core) begin
+    if (int'(cycle) >= watchdog_cycles) begin
+      $display("ERROR watchdog: run still going at cycle %0d", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // control records
+  localparam int OPERATIONS = 8192;
+
+  typedef struct packed {
+    logic [7:0]  code;
+    logic [7:0]  epoch;
+    logic [31:0] time_;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expect_;
+    logic [31:0] mask;
+    logic [31:0] extra;
+    logic [95:0] label;
+  } operation_t;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WRITE = 8'h01;
+  localparam logic [7:0] OP_READ = 8'h02;
+  localparam logic [7:0] OP_WAIT = 8'h03;
+  localparam logic [7:0] OP_RESET_CORE = 8'h04;
+  localparam logic [7:0] OP_RESET_REG = 8'h05;
+  localparam logic [7:0] OP_MBIST = 8'h06;
+  localparam logic [7:0] OP_MBIST_WAIT = 8'h07;
+  localparam logic [7:0] OP_READ_RANGE = 8'h08;
+  localparam logic [7:0] OP_EPOCH = 8'h09;
+  localparam logic [7:0] OP_MEASURE = 8'h0A;
+  localparam logic [7:0] OP_DRAIN = 8'h0B;
+  localparam logic [7:0] OP_READY = 8'h0C;
+  localparam logic [7:0] OP_RESET_BOTH = 8'h0D;
+  localparam logic [7:0] OP_REG_RESET_WALK = 8'h0E;
+  localparam logic [7:0] OP_NOTE = 8'h0F;
+  localparam logic [7:0] OP_SETTING = 8'h10;
+  localparam logic [7:0] OP_CORE_RESET_WALK = 8'h13;
+  localparam logic [7:0] OP_SUM_READ = 8'h14;
+  localparam logic [7:0] OP_SUM_CHECK = 8'h15;
+
+  localparam int REG_TIMEOUT = 64;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int REG_RESET_CYCLES = 8;
+
+  operation_t operations [OPERATIONS];
+
+  function automatic string label_text(input logic [95:0] label);
+    string text = "";
+    for (int i = 11; i >= 0; i--) begin
+      if (label[8*i +: 8] != 8'h00) text = {text, string'(label[8*i +: 8])};
+    end
+    return text;
+  endfunction
+
+  // register access, four-phase on clk_reg
+  task automatic register_access(input logic we, input logic [9:0] address, input logic [31:0] wdata,
+                                 output logic [31:0] rdata, output logic ok);
+    int waited;
+    ok = 1'b1;
+    rdata = '0;
+    @(posedge clk_reg);
+    #1;
+    reg_we = we;
+    reg_addr = address;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end while (!reg_ack && waited < REG_TIMEOUT);
+    if (!reg_ack) begin
+      ok = 1'b0;
+      report($sformatf("register %s 0x%03h: no acknowledge in %0d clk_reg cycles", we ? "write" : "read", address,
+                       REG_TIMEOUT));
+    end
+    rdata = reg_rdata;
+    reg_req = 1'b0;
+    do begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end while (reg_ack && waited < 2 * REG_TIMEOUT);
+    if (reg_ack) begin
+      ok = 1'b0;
+      report($sformatf("register 0x%03h: acknowledge stays high", address));
+    end
+  endtask
+
+  task automatic register_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    logic        ok;
+    register_access(1'b1, address, data, unused, ok);
+  endtask
+
+  task automatic register_read(input logic [9:0] address, output logic [31:0] data);
+    logic ok;
+    register_access(1'b0, address, '0, data, ok);
+  endtask
+
+  // wait until a cycle of an epoch, telling whether it came late
+  task automatic wait_until(input logic [7:0] at_epoch, input logic [31:0] at_time, output int late);
+    longint target;
+    target = longint'(epoch_base[at_epoch]) + longint'(at_time);
+    while (longint'(cycle) + 1 < target) @(posedge clk_core);
+    late = int'(longint'(cycle) + 1 - target);
+  endtask
+
+  // core reset of a given length, asserted between edges
+  task automatic pulse_core_reset(input int length);
+    #(core_period * 0.3);
+    rst_core_n = 1'b0;
+    repeat (length) @(posedge clk_core);
+    #(core_period * 0.1);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input int length);
+    #(reg_period * 0.3);
+    rst_reg_n = 1'b0;
+    repeat (length) @(posedge clk_reg);
+    #(reg_period * 0.1);
+    rst_reg_n = 1'b1;
+  endtask
+
+  // clk_reg reset in each cycle of a register write, then a read in the first cycle after it
+  task automatic register_reset_walk(input int offsets);
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic        ok;
+    register_read(10'h205, previous);
+    for (int k = 0; k < offsets; k++) begin
+      value = 32'h0000_7000 + k;
+      @(posedge clk_reg);
+      #1;
+      reg_we = 1'b1;
+      reg_addr = 10'h205;
+      reg_wdata = value;
+      reg_req = 1'b1;
+      repeat (k) @(posedge clk_reg);
+      #(reg_period * 0.3);
+      rst_reg_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+      #(reg_period * 0.1);
+      rst_reg_n = 1'b1;
+      register_access(1'b0, 10'h200, '0, data, ok);
+      if (ok && data != 32'hCE3A_0001) begin
+        report($sformatf("reset walk %0d: ID read after rst_reg_n gives %h", k, data));
+      end
+      register_read(10'h205, data);
+      if (data != value && data != previous) begin
+        report($sformatf("reset walk %0d: E1_PERIOD reads %h, neither %h nor %h", k, data, value, previous));
+      end
+      previous = data;
+    end
+  endtask
+
+  // core reset in each cycle of a register read, map checked after each
+  task automatic core_reset_walk(input int offsets, input logic [9:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    logic        ok;
+    int          waited;
+    for (int k = 0; k < offsets; k++) begin
+      @(posedge clk_reg);
+      #1;
+      reg_we = 1'b0;
+      reg_addr = address;
+      reg_wdata = '0;
+      reg_req = 1'b1;
+      repeat (k) @(posedge clk_core);
+      fork
+        pulse_core_reset(CORE_RESET_CYCLES);
+      join_none
+      waited = 0;
+      while (!reg_ack && waited < 4 * REG_TIMEOUT) begin
+        @(posedge clk_reg);
+        #1;
+        waited++;
+      end
+      if (!reg_ack) begin
+        report($sformatf("core reset walk %0d: read of 0x%03h not acknowledged", k, address));
+      end else if (reg_rdata != expected) begin
+        report($sformatf("core reset walk %0d: read of 0x%03h gives %h, expected %h", k, address, reg_rdata,
+                         expected));
+      end
+      reg_req = 1'b0;
+      waited = 0;
+      while (reg_ack && waited < 2 * REG_TIMEOUT) begin
+        @(posedge clk_reg);
+        #1;
+        waited++;
+      end
+      while (!rst_core_n) @(posedge clk_core);
+      register_access(1'b0, address, '0, data, ok);
+      if (ok && data != expected) begin
+        report($sformatf("core reset walk %0d: map word 0x%03h is %h after the reset, expected %h", k, address,
+                         data, expected));
+      end
+    end
+  endtask
+
+  // measurement of the sustained workload: every packet that the ingress takes is counted once
+  task automatic measure(input logic [31:0] which);
+    logic [31:0] now_cycle;
+    logic [31:0] value;
+    logic [31:0] taken;
+    logic [31:0] dispatched;
+    longint      elapsed;
+    longint      delivered;
+    register_read(10'h209, now_cycle);
+    taken = '0;
+    dispatched = '0;
+    for (int address = 10'h210; address <= 10'h219; address++) begin
+      register_read(address[9:0], value);
+      if (address != 10'h214 && address != 10'h215) taken += value;
+      if (address <= 10'h211) dispatched += value;
+    end
+    if (which == 0) begin
+      measure_cycle = now_cycle;
+      measure_a = taken;
+      measure_b = dispatched;
+      measure_words = u_egress.words;
+      measure_packets = u_egress.packets;
+      $display("measure: start at CYCLE %0d, %0d packets taken, %0d dispatched", now_cycle, taken, dispatched);
+    end else begin
+      elapsed = longint'(now_cycle - measure_cycle);
+      delivered = longint'(u_egress.words - measure_words);
+      $display("measure: %0d cycles, %0d packets taken on both paths, %0d dispatched, %0d words played",
+               elapsed, taken - measure_a, dispatched - measure_b, delivered);
+      if (elapsed > 0) begin
+        $display("FIGURE ingress_words_per_kcycle %0d", (1000 * 18 * longint'(taken - measure_a)) / elapsed);
+        $display("measure: egress words per kcycle %0d", (1000 * delivered) / elapsed);
+      end else begin
+        report("measure: CYCLE did not advance");
+      end
+    end
+  endtask
+
+  // run the control records
+  initial begin
+    string       file_name;
+    operation_t  operation;
+    logic [31:0] data;
+    logic        ok;
+    int          late;
+    int          count;
+    int          waited;
+    longint      drain_cycle;
+
+    for (int i = 0; i < OPERATIONS; i++) operations[i] = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    file_name = $sformatf("tests/cases/%s/control.hex", test_name);
+    $readmemh(file_name, operations);
+    count = 0;
+    for (int i = 0; i < OPERATIONS; i++) begin
+      if (operations[i].code != OP_END) count = i + 1;
+    end
+    $display("run %s: %0d control records from %s", test_name, count, file_name);
+    if (count == 0) begin
+      $display("ERROR no control records for test %s", test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // both resets at their minimum length from the start state
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #(core_period * 0.1);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (8) @(posedge clk_core);
+    epoch_base[0] = cycle + 1;
+    epoch = 8'd0;
+    $display("cycle %0d: out of reset, epoch 0 begins", cycle);
+
+    for (int i = 0; i < count; i++) begin
+      operation = operations[i];
+      case (operation.code)
+        OP_WRITE: begin
+          wait_until(operation.epoch, operation.time_, late);
+          register_write(operation.address[9:0], operation.data);
+        end
+        OP_READ: begin
+          wait_until(operation.epoch, operation.time_, late);
+          register_read(operation.address[9:0], data);
+          if (trace) $display("trace read cycle %0d 0x%03h %s = %h", cycle, operation.address,
+                              label_text(operation.label), data);
+          if ((data & operation.mask) != (operation.expect_ & operation.mask)) begin
+            report($sformatf("read 0x%03h %s: %h, expected %h under mask %h", operation.address,
+                             label_text(operation.label), data, operation.expect_, operation.mask));
+          end
+        end
+        OP_READ_RANGE: begin
+          wait_until(operation.epoch, operation.time_, late);
+          register_read(operation.address[9:0], data);
+          if (data < operation.expect_ || data > operation.extra) begin
+            report($sformatf("read 0x%03h %s: %0d, expected %0d to %0d", operation.address,
+                             label_text(operation.label), data, operation.expect_, operation.extra));
+          end
+        end
+        OP_WAIT: begin
+          wait_until(operation.epoch, operation.time_, late);
+          if (late > 200) $display("cycle %0d: control records run %0d cycles behind the case", cycle, late);
+        end
+        OP_RESET_CORE: begin
+          wait_until(operation.epoch, operation.time_, late);
+          if (late > 0) report($sformatf("core reset starts %0d cycles late", late));
+          $display("cycle %0d: rst_core_n low for %0d cycles", cycle + 1, operation.extra);
+          pulse_core_reset(int'(operation.extra));
+          if (operation.address != 0) register_read(operation.address[9:0], data);
+          if (operation.address != 0 && data != operation.expect_) begin
+            report($sformatf("read 0x%03h in the first cycle after rst_core_n: %h, expected %h", operation.address,
+                             data, operation.expect_));
+          end
+        end
+        OP_RESET_REG: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: rst_reg_n low for %0d clk_reg cycles", cycle + 1, operation.extra);
+          pulse_reg_reset(int'(operation.extra));
+          if (operation.address != 0) register_read(operation.address[9:0], data);
+          if (operation.address != 0 && data != operation.expect_) begin
+            report($sformatf("read 0x%03h in the first cycle after rst_reg_n: %h, expected %h", operation.address,
+                             data, operation.expect_));
+          end
+        end
+        OP_RESET_BOTH: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: both resets low", cycle + 1);
+          fork
+            pulse_core_reset(CORE_RESET_CYCLES);
+            pulse_reg_reset(REG_RESET_CYCLES);
+          join
+        end
+        OP_MBIST: begin
+          wait_until(operation.epoch, operation.time_, late);
+          if (late > 0) report($sformatf("MBIST start %0d cycles late", late));
+          if (operation.data == 0) mbist_start_cycle = cycle + 1;
+          $display("cycle %0d: mbist_start%s", cycle + 1, operation.data != 0 ? " again while running" : "");
+          #1;
+          mbist_start = 1'b1;
+          @(posedge clk_core);
+          #1;
+          mbist_start = 1'b0;
+        end
+        OP_MBIST_WAIT: begin
+          waited = 0;
+          while (!mbist_done && waited < 40000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          if (!mbist_done) begin
+            report("mbist_done not raised within 40000 cycles");
+          end else begin
+            mbist_figure = int'(cycle - mbist_start_cycle);
+            if (operation.data == 0) begin
+              $display("FIGURE mbist_cycles %0d", mbist_figure);
+              first_mbist_figure = mbist_figure;
+            end else begin
+              $display("mbist: done after %0d cycles", mbist_figure);
+              if (mbist_figure != first_mbist_figure) begin
+                report($sformatf("memory BIST took %0d cycles, the first run %0d", mbist_figure, first_mbist_figure));
+              end
+            end
+            if (mbist_figure > 30000) report("memory BIST took more than 30000 cycles");
+            if (!mbist_pass) report("mbist_pass low");
+          end
+          u_egress.discard_optional(epoch);
+          u_frequency.discard_optional(epoch);
+        end
+        OP_EPOCH: begin
+          u_egress.close_epochs(operation.data[7:0]);
+          epoch_base[operation.data[3:0]] = cycle + 1;
+          epoch = operation.data[7:0];
+          $display("cycle %0d: epoch %0d begins", cycle + 1, operation.data);
+        end
+        OP_MEASURE: begin
+          wait_until(operation.epoch, operation.time_, late);
+          measure(operation.data);
+        end
+        OP_DRAIN: begin
+          wait_until(operation.epoch, operation.time_, late);
+          waited = 0;
+          drain_cycle = longint'(cycle);
+          while (u_egress.pending(drain_cycle) > 0 && waited < int'(operation.extra)) begin
+            repeat (32) @(posedge clk_core);
+            waited += 32;
+          end
+          repeat (200) begin
+            if (u_frequency.pending() > 0) @(posedge clk_core);
+          end
+          if (u_egress.pending(drain_cycle) > 0 || u_frequency.pending() > 0) begin
+            report($sformatf("%0d packets and %0d frequency words still missing", u_egress.pending(drain_cycle),
+                             u_frequency.pending()));
+            u_egress.list_pending(12, drain_cycle);
+            u_frequency.list_pending(12);
+          end
+          $display("cycle %0d: drained, %0d packets played, %0d frequency words", cycle, u_egress.packets,
+                   u_frequency.updates);
+        end
+        OP_READY: begin
+          stall_percent = int'(operation.data);
+        end
+        OP_REG_RESET_WALK: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: rst_reg_n in each of %0d cycles of a register write", cycle, operation.data);
+          register_reset_walk(int'(operation.data));
+        end
+        OP_CORE_RESET_WALK: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: rst_core_n in each of %0d cycles of a register read", cycle, operation.data);
+          core_reset_walk(int'(operation.data), operation.address[9:0], operation.expect_);
+        end
+        OP_SUM_READ: begin
+          wait_until(operation.epoch, operation.time_, late);
+          register_read(operation.address[9:0], data);
+          if (trace) $display("trace read cycle %0d 0x%03h for a sum = %h", cycle, operation.address, data);
+          sum += data;
+        end
+        OP_SUM_CHECK: begin
+          if (sum < operation.expect_ || sum > operation.extra) begin
+            report($sformatf("sum %s: %0d, expected %0d to %0d", label_text(operation.label), sum, operation.expect_,
+                             operation.extra));
+          end
+          sum = '0;
+        end
+        OP_NOTE: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: %s", cycle + 1, label_text(operation.label));
+        end
+        OP_SETTING: begin
+          case (operation.address)
+            16'd1: play_offset = operation.data;
+            16'd2: late_extra = operation.data;
+            16'd3: early_tolerance = operation.data;
+            16'd4: watchdog_cycles = int'(operation.data);
+            default: report($sformatf("unknown setting %0d", operation.address));
+          endcase
+        end
+        default: report($sformatf("unknown control code %h", operation.code));
+      endcase
+    end
+
+    // results
+    if (u_egress.pending(longint'(cycle) - 400 - longint'(late_extra)) > 0) begin
+      report($sformatf("%0d packets due before cycle %0d never played",
+                       u_egress.pending(longint'(cycle) - 400 - longint'(late_extra)), cycle - 400 - late_extra));
+      u_egress.list_pending(12, longint'(cycle) - 400 - longint'(late_extra));
+    end
+    errors += u_path_a.errors + u_path_b.errors + u_egress.errors + u_frequency.errors;
+    $display("played %0d packets (%0d AIS), %0d matched, %0d optional left out; %0d frequency words, %0d matched",
+             u_egress.packets, u_egress.ais_packets, u_egress.matched, u_egress.skipped, u_frequency.updates,
+             u_frequency.matched);
+    if (u_egress.matched > 0) begin
+      $display("playout lateness from %0d to %0d cycles", u_egress.worst_early, u_egress.worst_late);
+    end
+    // The update leaves at the end of loop step 7, eight cycles after the queue write, and the
+    // control word reaches the ingress register one cycle after the port.
+    if (u_frequency.latency_min < 1000000) begin
+      $display("control word at the port to frequency word: %0d to %0d cycles", u_frequency.latency_min,
+               u_frequency.latency_max);
+      $display("merge latency seen at the ports: %0d cycles", u_frequency.latency_min - 9);
+      if (u_frequency.latency_min - 9 > 9) report("merge latency over 9 cycles");
+    end
+    $display("%0d errors", errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule

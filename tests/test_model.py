@@ -1,0 +1,182 @@
+"""Reference model checks"""
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import cem_model as model  # noqa: E402
+from cem_model import A, B, Scenario, label_of  # noqa: E402
+
+
+def scenario_with(tags, target=500, period=1000, allowance=16, gain=0x0803):
+    scenario = Scenario("check", "model check")
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, target, period, allowance)
+        scenario.write(0x100 + 4 * tag + 2, 0x1000 + tag)
+    scenario.write(model.REG_E1_PERIOD, period)
+    scenario.write(model.REG_LOOP_GAIN, gain)
+    scenario.write(model.REG_CONTROL, 0x7)
+    return scenario, scenario.cursor + 100
+
+
+def send(scenario, path, tag, seq, start, words=model.PACKET_WORDS):
+    return scenario.packet(path, start, label_of(tag), seq, words, tag=tag)
+
+
+def played(result, tag):
+    return [(d.seq, d.kind, d.path) for d in result.descriptors if d.tag == tag and not d.optional]
+
+
+def counts(result, tag):
+    return result.block.slice_count[tag // model.CIRCUITS]
+
+
+def end(scenario, time):
+    scenario.operation(model.Operation(model.OP_WAIT, time))
+
+
+def test_first_copy_kept_and_late_twin():
+    scenario, begin = scenario_with([3])
+    for n in range(4):
+        send(scenario, A, 3, n, begin + 1000 * n)
+        send(scenario, B, 3, n, begin + 1000 * n + 40)
+    end(scenario, begin + 4500)
+    result = model.run(scenario)
+    assert played(result, 3)[:4] == [(n, "payload", A) for n in range(4)]
+    assert counts(result, 3)["late"] == 4
+    assert counts(result, 3)["twins"] == 0
+
+
+def test_standby_played_when_first_ends_bad():
+    scenario, begin = scenario_with([5])
+    send(scenario, A, 5, 0, begin)
+    send(scenario, A, 5, 1, begin + 1000, words=9)
+    send(scenario, B, 5, 1, begin + 1001)
+    send(scenario, A, 5, 2, begin + 2000)
+    send(scenario, B, 5, 2, begin + 2004)
+    end(scenario, begin + 3600)
+    result = model.run(scenario)
+    assert played(result, 5)[:3] == [(0, "payload", A), (1, "payload", B), (2, "payload", A)]
+    assert counts(result, 5)["bad_copies"] == 1
+    assert counts(result, 5)["twins"] == 0
+
+
+def test_loss_by_time_and_late_copy_after_ais():
+    scenario, begin = scenario_with([7])
+    for n in range(6):
+        if n != 2:
+            send(scenario, A, 7, n, begin + 1000 * n)
+        send(scenario, B, 7, n, begin + 1000 * n + 1100)
+    end(scenario, begin + 6500)
+    result = model.run(scenario)
+    assert played(result, 7)[:4] == [(0, "payload", A), (1, "payload", A), (2, "ais", None), (3, "payload", A)]
+    dues = [d.due for d in result.descriptors if d.tag == 7][:4]
+    assert [b - a for a, b in zip(dues, dues[1:])] == [1000, 1000, 1000]
+
+
+def test_held_and_other_path_due_on_schedule():
+    scenario, begin = scenario_with([9], allowance=8)
+    send(scenario, A, 9, 0, begin)
+    send(scenario, A, 9, 2, begin + 1000 + 100)
+    send(scenario, B, 9, 1, begin + 1000 + 300)
+    end(scenario, begin + 2600)
+    result = model.run(scenario)
+    descriptors = [d for d in result.descriptors if d.tag == 9]
+    assert [(d.seq, d.path) for d in descriptors[:3]] == [(0, A), (1, B), (2, A)]
+    assert descriptors[1].due == descriptors[0].due + 1000
+    assert descriptors[2].due == descriptors[1].due + 1000
+
+
+def test_restart_only_after_eight_losses():
+    scenario, begin = scenario_with([20], period=600, target=400)
+    for n in range(12):
+        send(scenario, A, 20, n, begin + 600 * n)
+    for index, n in enumerate(range(2, 11)):
+        send(scenario, B, 20, n, begin + 600 * 11 + 100 + 18 * index)
+    send(scenario, B, 20, 900, begin + 600 * 11 + 300)
+    send(scenario, A, 20, 5000, begin + 600 * 22)
+    end(scenario, begin + 600 * 24)
+    result = model.run(scenario)
+    slice_counts = counts(result, 20)
+    assert slice_counts["late"] == 9
+    assert slice_counts["out_of_range"] == 1
+    assert slice_counts["restarts"] == 1
+    anchors = [event for event in result.events if event[2] == 20 and event[5]]
+    assert [event[4] for event in anchors] == [0, 5000]
+
+
+def test_restart_allowed_before_a_release():
+    scenario, begin = scenario_with([19], period=600, target=400)
+    send(scenario, A, 19, 100, begin)
+    send(scenario, B, 19, 300, begin + 5)
+    end(scenario, begin + 1500)
+    result = model.run(scenario)
+    assert counts(result, 19)["restarts"] == 1
+    assert counts(result, 19)["restart_drops"] == 1
+    assert played(result, 19)[:1] == [(300, "payload", B)]
+    anchors = [event[5] for event in result.events if event[2] == 19]
+    assert anchors == [True, False]
+
+
+def test_loop_update_steps():
+    scenario, begin = scenario_with([17], gain=0x0402)
+    send(scenario, A, 17, 0, begin)
+    send(scenario, A, 17, 1, begin + 1000 + 12)
+    send(scenario, A, 17, 3, begin + 2100)
+    send(scenario, A, 17, 2, begin + 2200)
+    end(scenario, begin + 4600)
+    result = model.run(scenario)
+    words = [update[2] for update in result.updates if update[1] == 17 and update[7]]
+    start = 0x1000 + 17
+
+    # the stamp 12 cycles late moves the word by E x 16 / 2^G, E in units of 2^-12 cycle
+    error = 12 * 4096 - start // 16
+    first = start + error * 16 // 4
+    assert words[0] == first
+
+    # 3 arrives 900 cycles early: the error is clamped to 2^(L + 12), and 2 is then stale
+    assert words[1] == (first - (1 << 16) * 16 // 4) & 0xFFFFFFFF
+    assert len(words) == 2
+    assert played(result, 17)[:4] == [(n, "payload", A) for n in range(4)]
+
+
+def test_race_is_reported():
+    scenario, begin = scenario_with([18])
+    send(scenario, A, 18, 0, begin)
+    send(scenario, B, 18, 0, begin + 15)
+    end(scenario, begin + 1000)
+    with pytest.raises(model.Ambiguity):
+        model.run(scenario)
+
+
+@pytest.mark.parametrize("name", ["bringup", "outage", "lengths"])
+def test_runs_build(name):
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+    import cem_runs
+    result = model.run(cem_runs.RUNS[name]())
+    assert result.descriptors
+
+
+def test_cases_match_the_model(tmp_path):
+    import subprocess
+    root = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+    subprocess.run([sys.executable, os.path.join(root, "model", "cem_cases.py"), "--out", str(tmp_path)],
+                   check=True, capture_output=True)
+    committed = os.path.join(root, "tests", "cases")
+    for run in sorted(os.listdir(tmp_path)):
+        for name in sorted(os.listdir(tmp_path / run)):
+            with open(tmp_path / run / name) as fresh, open(os.path.join(committed, run, name)) as stored:
+                assert fresh.read() == stored.read(), f"{run}/{name} differs from the model"
+
+
+def test_constant_delay_difference_moves_nothing():
+    import cem_runs
+    result = model.run(cem_runs.RUNS["delays"]())
+    words = [update[2] for update in result.updates if update[1] == 18 and update[7]]
+    assert len(set(words[1:])) == 1
+    dues = [d.due for d in result.descriptors if d.tag == 18 and not d.optional]
+    assert {later - earlier for earlier, later in zip(dues, dues[1:])} == {1000}
