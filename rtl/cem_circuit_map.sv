@@ -90,7 +90,7 @@ module cem_circuit_map (
   assign displace_a   = lookup_a_request && force_access;
   assign grant_b      = b_request && !lookup_a_request && !force_access;
   assign slip_b       = lookup_b_request && (lookup_a_request || force_access);
-  assign displace_b   = b_pending && force_access;
+  assign displace_b   = b_pending && (force_access || lookup_a_request);
   assign grant_access = access_waiting && !hold && (force_access || (!lookup_a_request && !b_request));
 
   // SRAM inputs

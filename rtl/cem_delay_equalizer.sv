@@ -72,7 +72,9 @@ module cem_delay_equalizer #(
   end
 
   // Choose the earliest head in the cycle the grant is on the port, and
-  // play it from the grant register if it was due then.
+  // play it from the grant register if it was due then. Nothing is chosen
+  // while held, so that no head chosen before the ring clear at the end of
+  // memory BIST can start a packet after it.
   assign lateness = now - winner_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +85,7 @@ module cem_delay_equalizer #(
       chosen_path    <= 1'b0;
       chosen_slot    <= '0;
     end else begin
-      chosen_valid   <= winner_valid && !lateness[MSB];
+      chosen_valid   <= winner_valid && !lateness[MSB] && !hold;
       chosen_circuit <= winner_circuit;
       chosen_ais     <= winner_ais;
       chosen_path    <= winner_path;

@@ -7,6 +7,7 @@ module cem_dispatch #(
   input  logic        hold,
 
   // framed word from the ingress register
+  input  logic        word_taken,
   input  logic        word_valid,
   input  logic        word_first,
   input  logic        word_last,
@@ -47,11 +48,11 @@ module cem_dispatch #(
 
   logic        packet_mapped;
   logic [5:0]  packet_tag;
-  logic        packet_skew;
   logic        packet_fresh;
 
   logic        mapped_now;
   logic [5:0]  tag_now;
+  logic        late_now;
   logic        skew_now;
   logic        fresh_now;
   logic        send;
@@ -72,10 +73,33 @@ module cem_dispatch #(
     end
   end
 
+  // A slipped path stays one stage late until a cycle with no port word
+  // reaches the late tap. Returning to the early tap at any other time
+  // would close a gap, and could bring two control words of the path to a
+  // slice one cycle apart.
+  if (SLIP) begin : g_late
+    logic [STAGES-1:0] stage_taken;
+    logic              packet_skew;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stage_taken <= '0;
+        packet_skew <= 1'b0;
+      end else begin
+        stage_taken <= {stage_taken[STAGES-2:0], word_taken};
+        packet_skew <= skew_now;
+      end
+    end
+
+    assign late_now = packet_skew && stage_taken[STAGES-1];
+  end else begin : g_early
+    assign late_now = 1'b0;
+  end
+
   // outcome takes effect in the cycle it arrives
   assign mapped_now = outcome_valid ? outcome_mapped : packet_mapped;
   assign tag_now    = outcome_valid ? outcome_tag : packet_tag;
-  assign skew_now   = SLIP && (outcome_valid ? outcome_skew : packet_skew);
+  assign skew_now   = SLIP && (outcome_valid ? (outcome_skew || late_now) : late_now);
   assign fresh_now  = outcome_valid || packet_fresh;
 
   // a slipped packet is read one stage later
@@ -89,12 +113,10 @@ module cem_dispatch #(
     if (!rst_n) begin
       packet_mapped <= 1'b0;
       packet_tag    <= 6'd0;
-      packet_skew   <= 1'b0;
       packet_fresh  <= 1'b0;
     end else begin
       packet_mapped <= mapped_now;
       packet_tag    <= tag_now;
-      packet_skew   <= skew_now;
       packet_fresh  <= fresh_now && !(tap_valid && tap.first);
     end
   end

@@ -205,7 +205,7 @@ module cem_event_capture (
     write_offset <= offset_now[grant_index] + 5'd1;
   end
 
-  // loop input queue, full or disabled drops the event, MBIST empties it
+  // loop input queue, empty while held or while the loop is off
   assign queue_write = write_valid && loop_enable && (queue_count != 3'(QUEUE_DEPTH));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +213,7 @@ module cem_event_capture (
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       queue_count   <= 3'd0;
-    end else if (hold) begin
+    end else if (hold || !loop_enable) begin
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       queue_count   <= 3'd0;

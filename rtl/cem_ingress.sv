@@ -15,6 +15,7 @@ module cem_ingress (
   output logic [31:0] lookup_label,
 
   // framed word towards dispatch
+  output logic        word_taken,
   output logic        word_valid,
   output logic        word_first,
   output logic        word_last,
@@ -96,6 +97,7 @@ module cem_ingress (
   assign lookup_label   = data_q;
 
   // control word and payload, cut after word 17
+  assign word_taken = valid_q;
   assign word_valid = valid_q && accept_q && (index_q != 5'd0) && (index_q != CUT_INDEX);
   assign word_first = (index_q == 5'd1);
   assign word_last  = last_q || (index_q == LAST_INDEX);

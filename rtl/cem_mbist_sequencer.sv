@@ -12,7 +12,8 @@ module cem_mbist_sequencer (
   output logic [3:0] slice_start,
   input  logic [3:0] slice_done,
   input  logic [3:0] slice_fail,
-  output logic       running
+  output logic       running,
+  output logic       finish
 );
 
   // Cycles of hold before the first controllers start
@@ -48,6 +49,9 @@ module cem_mbist_sequencer (
 
   assign controller_done = {slice_done, top_done};
   assign controller_fail = {slice_fail, top_fail};
+
+  // last cycle of the hold
+  assign finish = (state == RELEASE);
 
   // A controller's done stays high from its last run until its new start
   // has crossed the registers between the levels, so a run counts as

@@ -73,11 +73,13 @@ module cem_top
   logic [31:0] lookup_a_label;
   logic        lookup_b_request;
   logic [31:0] lookup_b_label;
+  logic        word_a_taken;
   logic        word_a_valid;
   logic        word_a_first;
   logic        word_a_last;
   logic        word_a_bad;
   logic [31:0] word_a_data;
+  logic        word_b_taken;
   logic        word_b_valid;
   logic        word_b_first;
   logic        word_b_last;
@@ -157,6 +159,7 @@ module cem_top
   logic        mbist_start_q;
   logic        hold;
   logic        mbist_running;
+  logic        mbist_finish;
   logic        top_start;
   logic        top_done;
   logic        top_fail;
@@ -247,6 +250,7 @@ module cem_top
     .tlast              (a_tlast),
     .lookup_request     (lookup_a_request),
     .lookup_label       (lookup_a_label),
+    .word_taken         (word_a_taken),
     .word_valid         (word_a_valid),
     .word_first         (word_a_first),
     .word_last          (word_a_last),
@@ -267,6 +271,7 @@ module cem_top
     .tlast              (b_tlast),
     .lookup_request     (lookup_b_request),
     .lookup_label       (lookup_b_label),
+    .word_taken         (word_b_taken),
     .word_valid         (word_b_valid),
     .word_first         (word_b_first),
     .word_last          (word_b_last),
@@ -317,6 +322,7 @@ module cem_top
     .clk            (clk_core),
     .rst_n          (core_n),
     .hold           (hold),
+    .word_taken     (word_a_taken),
     .word_valid     (word_a_valid),
     .word_first     (word_a_first),
     .word_last      (word_a_last),
@@ -340,6 +346,7 @@ module cem_top
     .clk            (clk_core),
     .rst_n          (core_n),
     .hold           (hold),
+    .word_taken     (word_b_taken),
     .word_valid     (word_b_valid),
     .word_first     (word_b_first),
     .word_last      (word_b_last),
@@ -738,6 +745,7 @@ module cem_top
     .mbist_running        (mbist_running),
     .mbist_done           (mbist_done),
     .mbist_pass           (mbist_pass),
+    .mbist_finish         (mbist_finish),
     .path_a_enable        (path_a_enable),
     .path_b_enable        (path_b_enable),
     .loop_enable          (loop_enable),
@@ -794,7 +802,8 @@ module cem_top
     .slice_start (slice_start),
     .slice_done  (slice_done),
     .slice_fail  (slice_fail),
-    .running     (mbist_running)
+    .running     (mbist_running),
+    .finish      (mbist_finish)
   );
 
 endmodule

@@ -14,6 +14,7 @@ module cem_top_registers (
   input  logic        mbist_running,
   input  logic        mbist_done,
   input  logic        mbist_pass,
+  input  logic        mbist_finish,
 
   // settings
   output logic        path_a_enable,
@@ -65,10 +66,21 @@ module cem_top_registers (
   assign path_b_enable = control[1];
   assign loop_enable   = control[2];
 
+  // Clear the enables as memory BIST ends, so that no label is looked up
+  // in a map that holds test patterns. The clear wins over a write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= 3'd0;
+    end else if (mbist_finish) begin
+      control <= 3'd0;
+    end else if (write && (address == ADDRESS_CONTROL)) begin
+      control <= wdata[2:0];
+    end
+  end
+
   // settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control     <= 3'd0;
       gain_shift  <= 5'd8;
       limit_shift <= 5'd8;
       e1_period   <= 16'd31250;
@@ -76,9 +88,6 @@ module cem_top_registers (
       t1_select   <= 64'd0;
     end else if (write) begin
       case (address)
-        ADDRESS_CONTROL: begin
-          control <= wdata[2:0];
-        end
         ADDRESS_LOOP_GAIN: begin
           gain_shift  <= wdata[4:0];
           limit_shift <= wdata[12:8];
