@@ -793,9 +793,9 @@ A slot is busy while it holds a copy of a number in the window, and from the
 release of a payload until the last read of that payload by playout.
 
 The arrival time *A* of a copy is ``TIME`` in the cycle of its compare. For a
-packet that waited nowhere this is its stamp plus 4. It is one cycle later when
-path B's lookup waited a cycle at the map, and one more when path B's control
-word was compared a cycle late in the slice.
+packet that waited nowhere this is its stamp plus 4. It is one cycle later
+while path B runs a cycle late at the dispatch after a map wait, and one more
+when path B's control word was compared a cycle late in the slice.
 
 A copy *ends good* when its last word comes with ``bad`` low after exactly 16
 payload words, and *ends bad* otherwise. A copy counts as streaming from its
@@ -1334,15 +1334,14 @@ marks a copy with the wrong length. A good copy is the control word and exactly
 has ``last`` and ``bad`` high. ``circuit`` is valid with every word. The label is
 not sent, nor are unmapped packets. Words of one path arrive in order and may
 have gaps. A word reaches the dispatch register three cycles after the ingress
-register, four when path B's lookup waited a cycle. The top sends nothing
-until every slice is out of reset, and nothing while ``bist_hold`` is high.
+register, four when path B's lookup waited a cycle. Once path B runs a cycle
+late, it stays late until a cycle with no word on path B reaches the dispatch,
+so a path's words never come closer together than they arrived. The top sends
+nothing until every slice is out of reset, and nothing while ``bist_hold`` is
+high.
 
-The control words of one path reach a slice at least two cycles apart, with
-one exception. A path B packet of two words whose lookup waited a cycle can be
-followed by a path B control word one cycle later. If this happens while path
-B runs one cycle late in that slice, the path A control word of that cycle is
-lost and its outcome is not specified. Only packets shorter than 18 words can
-cause it.
+The control words of one path reach a slice at least two cycles apart, with a
+cycle without a word of that path before each of them.
 
 Register bus
 ~~~~~~~~~~~~
@@ -1550,8 +1549,8 @@ Where requests meet
      - The order is a register access that has waited four cycles, then path
        A's lookup, then path B's, then any other register access.
    * - Lookups of both paths in one cycle
-     - Path A's lookup goes first. Path B's waits one cycle, and its packet
-       runs one cycle later.
+     - Path A's lookup goes first. Path B's waits one cycle, and path B runs
+       one cycle later until its next cycle without a word.
    * - Lookup and a register access that has waited four cycles
      - Path A's lookup of that cycle is displaced. A new path B lookup waits
        one cycle, and a path B lookup that had already waited is displaced.
@@ -1559,8 +1558,8 @@ Where requests meet
        ``B_DISPLACED``. Legal 18-word packets make at most two lookups in
        any four cycles and are never displaced.
    * - Path B lookup that has waited a cycle and then meets path A's lookup
-     - Path A goes first. Whether path B waits again or is displaced is not
-       specified. Only packets shorter than 18 words can cause it.
+     - Path A goes first. Path B's packet is displaced, dropped and counted in
+       ``B_DISPLACED``. Only packets shorter than 18 words can cause it.
    * - Lookup and register write of the same map entry
      - The one that takes the map cycle first is seen by the other. A label
        that arrives after a map write has been acknowledged uses the new

@@ -267,7 +267,9 @@ ingress register to the cycle its event is written into the loop's input queue.
 That is seven cycles against the limit of nine, and the unit simulation of the
 top measured seven for path A and for path B alone. When the labels of both
 paths arrive in one cycle, path B's lookup takes the next map cycle and its
-packet runs one cycle later, eight cycles in all. When the control words of
+packet runs one cycle later, eight cycles in all. Path B then stays a cycle
+late until its next cycle without a word, so that its control words keep their
+spacing, and a run of short packets can take path B's latency to nine. When the control words of
 both paths reach one slice in one cycle, path B's is compared a cycle later,
 and its event comes a cycle later too. Each slice's event waits in its own
 capture register, and a round-robin arbiter moves one capture register into
