@@ -1,7 +1,7 @@
 # Tool command lines
 
 # Synthesis
-SYNTH_THREADS ?= 4
+SYNTH_THREADS ?= 8
 SYNTH_CMD = gatesyn tools/synth.tcl
 SYNTH_VERSION_CMD = gatesyn --version
 
