@@ -9,12 +9,13 @@ include tools/tools.mk
 include flow/common/common.mk
 include flow/slice/slice.mk
 
-.PHONY: help slice slice-synth slice-floorplan slice-pdn slice-place slice-views \
-	slice-cts slice-route slice-eco slice-images slice-clean model bench FORCE
+.PHONY: help slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views \
+	slice-cts slice-groute slice-route slice-eco slice-timing slice-images slice-clean model bench FORCE
 
 help:
-	@echo "slice stages: slice-synth slice-floorplan slice-pdn slice-place slice-views slice-images"
-	@echo "later stages: slice-cts slice-route slice-eco"
+	@echo "slice stages: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views slice-images"
+	@echo "later stages: slice-cts slice-groute slice-route slice-eco"
+	@echo "timing in func and mbist modes: slice-timing, or build/cem_slice/reports/STAGE_timing.txt"
 	@echo "other: model bench, and the top's targets"
 
 # Run one stage, with its log and its time in seconds
@@ -30,7 +31,8 @@ endef
 
 # Settings that every layout stage of the slice reads
 SLICE_ENV = DESIGN=$(SLICE) STAGE_DIR=$(SLICE_BUILD) SDC_FILE=$(SLICE_SDC) \
-	SIGNOFF_DIR=$(SIGNOFF_DIR) MIN_LAYER=$(SLICE_MIN_LAYER) MAX_LAYER=$(SLICE_MAX_LAYER)
+	SIGNOFF_DIR=$(SIGNOFF_DIR) MIN_LAYER=$(SLICE_MIN_LAYER) MAX_LAYER=$(SLICE_MAX_LAYER) \
+	SCAN_ENABLE_FREE=1
 
 # Synthesis
 SLICE_SYNTH_SETTINGS = $(SYNTH_CMD) $(SYNTH_THREADS) $(DONT_USE_SYNTH) $(SLICE_INCLUDES) \
@@ -52,10 +54,12 @@ $(SLICE_BUILD)/synth.v: $(SLICE_BUILD)/synth.key
 slice-synth: $(SLICE_BUILD)/synth.v
 
 # Layout stages, each from the previous stage's database
-SLICE_FLOW_COMMON = $(wildcard flow/common/*.tcl) flow/common/common.mk flow/slice/slice.mk \
+SLICE_FLOW_COMMON = $(filter-out flow/common/images.tcl,$(wildcard flow/common/*.tcl)) flow/common/common.mk flow/slice/slice.mk \
 	tools/tools.mk $(SLICE_SDC) $(SLICE_MODE_SDC)
 SLICE_FLOW_SETTINGS = $(PNR_CMD) $(SLICE_WIDTH) $(SLICE_HEIGHT) $(SLICE_HALO_X) $(SLICE_HALO_Y) \
-	$(SLICE_PIN_KEEPOUT) $(SLICE_CHANNEL_DENSITY) $(SLICE_PLACE_DENSITY) $(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) \
+	$(SLICE_PIN_KEEPOUT) $(SLICE_MOUTH_KEEPOUT) $(SLICE_MOUTH_USE) $(SLICE_CHANNEL_FILL) $(SLICE_SRAM_STRIPES) $(SLICE_PINS_PER_GAP) \
+	$(SLICE_SCAN_PAIRS) $(SLICE_SCAN_CHAINS) $(SLICE_SCAN_BAND_ROWS) \
+	$(SLICE_PLACE_DENSITY) $(SLICE_MIN_LAYER) $(SLICE_MAX_LAYER) $(SLICE_ROUTE_ADJUSTMENTS) \
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_SLOW_LIB) $(CELL_FAST_LIB) $(CELL_TYP_LIB) \
 	$(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(SRAM_TYP_LIBS) $(DONT_USE_LAYOUT)
 
@@ -71,16 +75,40 @@ slice-$(1): $(SLICE_BUILD)/$(1).odb
 endef
 
 $(eval $(call slice_layout_stage,floorplan,$(SLICE_BUILD)/synth.v))
-$(eval $(call slice_layout_stage,pdn,$(SLICE_BUILD)/floorplan.odb))
+$(eval $(call slice_layout_stage,scan,$(SLICE_BUILD)/floorplan.odb))
+$(eval $(call slice_layout_stage,pdn,$(SLICE_BUILD)/scan.odb))
 $(eval $(call slice_layout_stage,place,$(SLICE_BUILD)/pdn.odb))
 $(eval $(call slice_layout_stage,cts,$(SLICE_BUILD)/place.odb))
-$(eval $(call slice_layout_stage,route,$(SLICE_BUILD)/cts.odb))
+$(eval $(call slice_layout_stage,groute,$(SLICE_BUILD)/cts.odb))
+$(eval $(call slice_layout_stage,route,$(SLICE_BUILD)/groute.odb))
 $(eval $(call slice_layout_stage,eco,$(SLICE_BUILD)/route.odb,$(sort $(wildcard eco/cem_slice/*.tcl))))
+
+# Timing of a stage in the functional and MBIST modes, each in a session
+# of its own with the mode's sign-off constraints
+SLICE_MODES = func mbist
+SLICE_MODE_FILE_func = $(SLICE_SDC)
+SLICE_MODE_FILE_mbist = constraints/cem_slice_mbist.sdc
+
+# $(1) stage, $(2) mode
+define slice_mode_timing
+	$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(1).odb TIMING_STAGE=$(1) TIMING_MODE=$(2) \
+	  TIMING_SDC=$(SLICE_MODE_FILE_$(2)) $(PNR_CMD) flow/slice/timing.tcl \
+	  > $(SLICE_BUILD)/logs/timing_$(1)_$(2).log 2>&1 || { tail -20 $(SLICE_BUILD)/logs/timing_$(1)_$(2).log; exit 1; }
+
+endef
+
+$(SLICE_BUILD)/reports/%_timing.txt: $(SLICE_BUILD)/%.odb flow/slice/timing.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)
+	$(foreach mode,$(SLICE_MODES),$(call slice_mode_timing,$*,$(mode)))
+	for mode in $(SLICE_MODES); do echo "mode $$mode"; \
+	  grep -E "setup_(wns|tns|worst_slack)_slow|hold_(wns|tns|worst_slack)_(slow|fast)" $(SLICE_BUILD)/reports/$*_$$mode.txt; done > $@
+	cat $@
+
+slice-timing: $(foreach stage,place cts route,$(SLICE_BUILD)/reports/$(stage)_timing.txt)
 
 # Abstract for the top: LEF, and a timing view for each corner, each
 # written in a session of its own
 SLICE_VIEWS = $(SLICE_BUILD)/views
-SLICE_VIEW_SOURCE ?= place
+SLICE_VIEW_SOURCE ?= route
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
 
 $(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
@@ -99,10 +127,13 @@ slice-views: $(SLICE_VIEW_FILES)
 
 slice: slice-views
 
-# Pictures of the placement and its congestion, drawn from the DEF
-slice-images: $(SLICE_BUILD)/place.odb
+# Pictures of the placement and its congestion, drawn from the DEF of the
+# last stage that places cells
+SLICE_IMAGE_SOURCE ?= cts
+
+slice-images: $(SLICE_BUILD)/$(SLICE_IMAGE_SOURCE).odb
 	mkdir -p $(SLICE_BUILD)/images
-	DEF_FILE=$(SLICE_BUILD)/place.def IMAGE_DIR=$(abspath $(SLICE_BUILD))/images IMAGE_STAGE=place \
+	DEF_FILE=$(SLICE_BUILD)/$(SLICE_IMAGE_SOURCE).def IMAGE_DIR=$(abspath $(SLICE_BUILD))/images IMAGE_STAGE=$(SLICE_IMAGE_SOURCE) \
 		QT_QPA_PLATFORM=offscreen \
 		$(VIEW_CMD) -exit flow/common/images.tcl \
 		> $(SLICE_BUILD)/logs/images.log 2>&1 || { tail -30 $(SLICE_BUILD)/logs/images.log; exit 1; }

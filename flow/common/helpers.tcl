@@ -26,11 +26,18 @@ proc read_stage_input {} {
 # Constraints, wire values and barred cells
 # Once the clock tree is built, the constraints are read behind it, so that
 # port budgets count from the tree's mean arrival.
-proc read_constraints {{tree_built 0}} {
+# Where the level asks for it (SCAN_ENABLE_FREE), scan enable is left free
+# in the layout's own timing, so that the shift paths between neighbouring
+# flip-flops get hold repair and scan enable gets its buffer tree.
+# Sign-off's modes hold it by case analysis.
+proc read_constraints {{tree_built 0} {scan_free 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
   if {$tree_built} {
     set_propagated_clock [all_clocks]
+  }
+  if {$scan_free && [env_or SCAN_ENABLE_FREE 0] && [llength [get_ports -quiet scan_en]]} {
+    unset_case_analysis [get_ports scan_en]
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_LAYOUT)
@@ -135,4 +142,430 @@ proc report_worst_paths {stage count} {
 proc write_stage {stage} {
   write_def $::env(STAGE_DIR)/$stage.def
   write_db $::env(STAGE_DIR)/$stage.odb
+}
+
+# Channels between the SRAMs
+# Each channel is an exclusive region whose group holds the cells that
+# belong there, so that the placer keeps other logic out of it and its own
+# cells in it.
+proc channel_regions {} {
+  set regions {}
+  foreach region [[ord::get_db_block] getRegions] {
+    if {[string match channel_* [$region getName]]} {
+      lappend regions $region
+    }
+  }
+  return $regions
+}
+
+proc channel_box {region} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [lindex [$region getBoundaries] 0]
+  return [list [expr {double([$box xMin]) / $units}] [expr {double([$box yMin]) / $units}] \
+    [expr {double([$box xMax]) / $units}] [expr {double([$box yMax]) / $units}]]
+}
+
+# Cells that a step put inside a channel join its group
+# Repair, tie and clock buffers join no group by themselves, and the
+# legalizer would move them out of the channel, away from their loads. A
+# cell joins only where it also connects to a member or to an SRAM, so
+# that a buffer dropped in one channel for loads in another still leaves it.
+proc join_channel_groups {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [channel_regions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set inside {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        lappend inside $inst
+      }
+    }
+
+    # Join in rounds, so that a tree's upper buffers follow its leaves
+    set added 1
+    while {$added} {
+      set added 0
+      set waiting {}
+      foreach inst $inside {
+        if {[touches_group $inst $group]} {
+          $group addInst $inst
+          incr added
+        } else {
+          lappend waiting $inst
+        }
+      }
+      set inside $waiting
+      incr joined $added
+    }
+  }
+  puts "join_channel_groups: $joined cells joined their channel"
+}
+
+proc touches_group {inst group} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getGroup] eq $group || [[[$other getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# One entry buffer for each net into a channel
+# A net from outside with several loads in a channel, and loads elsewhere
+# too or more than two there, gets a buffer in the channel that drives
+# them all, so that it crosses the mouth once and its repair tree stays
+# inside. This comes before placement, whose repairs would first cut such
+# a net into many. Clock nets are left to the tree and tied nets to the
+# tie repair. The buffer is kept from timing repair, which would take it
+# out again.
+proc channel_entry_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set inserted 0
+  foreach region [channel_regions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    set x [expr {[$box xMax] - 10 * [[$master getSite] getWidth]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {SIGNAL RESET SCAN}} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ([[$driver getInst] getGroup] eq $group
+          || [string match *tie* [[[$driver getInst] getMaster] getName]])} {
+        continue
+      }
+      set loads {}
+      set elsewhere 0
+      set clocked 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isClocked]} {
+          set clocked 1
+        }
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[[$iterm getInst] getGroup] eq $group} {
+          lappend loads $iterm
+        } else {
+          incr elsewhere
+        }
+      }
+      if {$clocked || [llength $loads] < 2 || ($elsewhere == 0 && [llength $loads] < 3)} {
+        continue
+      }
+      set name "[$region getName]_entry_$inserted"
+      set buffer [odb::dbInst_create $block $master $name]
+      set branch [odb::dbNet_create $block $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      $group addInst $buffer
+      set_dont_touch [get_cells $name]
+      incr inserted
+    }
+  }
+  puts "channel_entry_buffers: $inserted nets enter their channel through one buffer"
+}
+
+# Nets across a channel's mouth, by their pins
+# SRAM pins on the channel's edges count as inside.
+proc mouth_demand {region} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [channel_box $region] left bottom right top
+  set edge 2.0
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set inside 0
+    set outside [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      set x [expr {double($x) / $units}]
+      set y [expr {double($y) / $units}]
+      if {$x < $right && $y > $bottom - $edge && $y < $top + $edge} {
+        set inside 1
+      } else {
+        set outside 1
+      }
+    }
+    incr crossing [expr {$inside && $outside}]
+  }
+  return $crossing
+}
+
+# Track use at each channel's mouth
+# Demand counts the nets with pins on both sides of the mouth. After global
+# routing, use counts the nets whose route guides cross the first gcell
+# boundary east of the mouth on each along-channel layer, against the
+# tracks that cross the mouth there.
+proc report_mouths {stage} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set lines {}
+
+  # gcell grid, read off the guides
+  set gcell 0
+  set origin 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set size [expr {min([$box dx], [$box dy])}]
+      if {$size > 0 && ($gcell == 0 || $size < $gcell)} {
+        set gcell $size
+        set origin [expr {[$box xMin] % $size}]
+      }
+    }
+  }
+
+  foreach region [channel_regions] {
+    lassign [channel_box $region] left bottom right top
+    set demand [mouth_demand $region]
+    lappend lines [format "%s mouth x %.2f um, y %.2f to %.2f um, %.2f um high: %d nets with pins on both sides" \
+      [$region getName] $right $bottom $top [expr {$top - $bottom}] $demand]
+    if {$gcell == 0} {
+      continue
+    }
+    set cut [expr {int(ceil(($right * $units - $origin) / double($gcell))) * $gcell + $origin}]
+    set total_used 0
+    set total_tracks 0
+    set lowest [[$tech findLayer [env_or MIN_LAYER Metal2]] getRoutingLevel]
+    set highest [[$tech findLayer [env_or MAX_LAYER Metal5]] getRoutingLevel]
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"
+          || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+        continue
+      }
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} {
+        continue
+      }
+      set tracks 0
+      foreach y [$grid getGridY] {
+        if {$y > $bottom * $units && $y < $top * $units} {
+          incr tracks
+        }
+      }
+      set used 0
+      foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+          if {[$guide getLayer] ne $layer} {
+            continue
+          }
+          set box [$guide getBox]
+          if {[$box xMin] < $cut && [$box xMax] > $cut && [$box yMax] > $bottom * $units && [$box yMin] < $top * $units} {
+            incr used
+            break
+          }
+        }
+      }
+      lappend lines [format "  %-8s %4d nets on %4d tracks (%.0f%%)" [$layer getName] $used $tracks \
+        [expr {$tracks ? 100.0 * $used / $tracks : 0}]]
+      incr total_used $used
+      incr total_tracks $tracks
+    }
+    lappend lines [format "  all      %4d nets on %4d tracks (%.0f%%)" $total_used $total_tracks \
+      [expr {$total_tracks ? 100.0 * $total_used / $total_tracks : 0}]]
+  }
+  set file [open $::env(STAGE_DIR)/reports/${stage}_mouths.txt w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+}
+
+# Port buffers of the west edge, placed east of the macros beside their pin
+# Where macros line the edge, a port's buffer would be legalized into the
+# nearest free row, often a channel between macros. This puts it just east
+# of the macros at the pin's height instead. Neighbouring buffers stand in
+# three staggered columns, so that their vias down from Metal5 don't fill
+# one gcell column.
+proc place_west_buffers {halo_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set halo [expr {round($halo_um * $units)}]
+  set placed {}
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    if {!$found || $pin_x > [$core xMin]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {![string match *buf* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $row_height) * $row_height}]
+    set x [$core xMin]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < $y + $row_height && [$box yMax] > $y} {
+        set x [expr {max($x, [$box xMax] + $halo)}]
+      }
+    }
+    set x [expr {[$core xMin] + (($x - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+    lappend placed [list $pin_y $buffer $x $y]
+  }
+  foreach item [lsort -integer -index 0 $placed] {
+    lassign $item pin_y buffer x y
+    $buffer setLocation [expr {$x + ($moved % 3) * 8 * $site_width}] $y
+    $buffer setPlacementStatus PLACED
+    incr moved
+  }
+  puts "place_west_buffers: $moved port buffers beside the macros"
+}
+
+# Lift the channel fences and put them back
+# The tree builder and the repairs place their new cells clear of every
+# region, so that the registers in a channel would hang on buffers outside
+# it, far off. The fences are taken down for these steps and put back
+# afterwards. The group is then made anew: the wrapper cells of the two
+# SRAMs on the channel's edges and its entry buffers, and the cells inside
+# it that serve these. A cell that repair has rewired to loads elsewhere
+# leaves the channel.
+proc lift_channel_fences {} {
+  set fences {}
+  foreach region [channel_regions] {
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    odb::dbGroup_destroy [lindex [$region getGroups] 0]
+    odb::dbRegion_destroy $region
+  }
+  return $fences
+}
+
+proc restore_channel_fences {fences} {
+  set block [ord::get_db_block]
+  foreach fence $fences {
+    lassign $fence name box
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    foreach inst [channel_seed_cells $region] {
+      $group addInst $inst
+    }
+  }
+  join_channel_groups
+}
+
+# The cells that belong in a channel by name
+# These are the wrapper cells of the SRAMs whose edges bound the channel,
+# the SRAMs themselves aside, and the channel's entry buffers.
+proc channel_seed_cells {region} {
+  set block [ord::get_db_block]
+  set box [lindex [$region getBoundaries] 0]
+  set prefixes [list "[$region getName]_entry_"]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    if {[$bbox xMin] < [$box xMax] && [$bbox xMax] > [$box xMin]
+        && (abs([$bbox yMin] - [$box yMax]) < 10 || abs([$bbox yMax] - [$box yMin]) < 10)} {
+      lappend prefixes [string range [$inst getName] 0 [string last . [$inst getName]]]
+    }
+  }
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string first $prefix [$inst getName]] == 0} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+# Tie cells of SRAM pins, moved beside their pins
+# Repair puts the tie cell of a macro pin near the macro's origin, which
+# for a mirrored SRAM is the edge without pins. Each tie that drives SRAM
+# pins alone goes into the channel beside them, past the pin keep-out.
+proc place_sram_ties {keepout_um} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set keepout [expr {round($keepout_um * $units)}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match *tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set loads [$net getITerms]
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm $loads {
+      if {[$iterm getInst] eq $inst} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set count 0
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set x [expr {$xs / $count}]
+    set y [expr {$ys / $count}]
+    foreach region [channel_regions] {
+      set box [lindex [$region getBoundaries] 0]
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] - $units || $y > [$box yMax] + $units} {
+        continue
+      }
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] - $keepout - $row_height}]
+      } else {
+        set y [expr {[$box yMin] + $keepout}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  puts "place_sram_ties: $moved tie cells beside their SRAM pins"
 }

@@ -1,21 +1,40 @@
-# Slice routing
+# Slice detailed route
 
 source flow/common/setup.tcl
 read_stage_input
 read_constraints 1
 
-# Global route
-# Metal2 and Metal3 carry the cells' pin access, so they keep more room in
-# hand than the layers above.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-global_route -congestion_report_file $::env(STAGE_DIR)/reports/route_congestion.rpt
-estimate_parasitics -global_routing
-report_stage global_route
+# Router violations in its report
+proc route_violations {} {
+  set report [open $::env(STAGE_DIR)/reports/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  return $violations
+}
 
-# Detailed route
+# Route along the global guides
+# The router cures antennas only once the rules are met. Where a few
+# violations are left, a second call goes on from the wires of the first.
 detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt
+set violations [route_violations]
+if {$violations > 0} {
+  puts "route: $violations router violations after the first call"
+  detailed_route -output_drc $::env(STAGE_DIR)/reports/route_drc.rpt
+  set violations [route_violations]
+}
+
+# Stop on rule violations, opens and antennas
+set faults [check_wiring]
+set antennas [check_antennas]
+set checks $::env(STAGE_DIR)/reports/route_checks.txt
+set file [open $checks w]
+puts $file "router_violations $violations\nwiring_faults $faults\nantenna_violations $antennas"
+close $file
+puts "route: $violations router violations, $faults wiring faults, $antennas antenna violations"
+if {$violations > 0 || $faults > 0 || $antennas > 0} {
+  write_db $::env(STAGE_DIR)/route_faulty.odb
+  error "route: $violations router violations, $faults wiring faults, $antennas antenna violations"
+}
 
 # Fill
 # Decap cells break the kit's Metal1 spacing rule beside some cells, so the

@@ -12,24 +12,40 @@ SLICE_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 
 # Floorplan
 # Height is fixed by the strip, 334 rows of 3.78 um, one of them a margin at
-# each edge. The width holds the first synthesis's 453,901 um2 of cells at
-# 62% beside the SRAMs' 649,898 um2: a core of 1,101.2 um, plus 4.8 um
-# margins, rounded up to 2,315 sites.
-SLICE_WIDTH ?= 1111.20
+# each edge. The width is the plan's 2,396 sites. The routed cells, 462,801
+# um2 with tree, scan and hold buffers, beside the SRAMs' 649,898 um2 would
+# fit 62% at 1,122.72 um; the rest is room for the column's routes.
+SLICE_WIDTH ?= 1150.08
 SLICE_HEIGHT ?= 1262.52
 SLICE_UTILIZATION ?= 62
 # Keep-out around each SRAM, and a deeper one along its pin edge
 SLICE_HALO_X ?= 2.40
 SLICE_HALO_Y ?= 1.89
 SLICE_PIN_KEEPOUT ?= 7.56
-# Highest cell density, in percent, in the channels between the banks; 0 for none
-SLICE_CHANNEL_DENSITY ?= 0
-# Signal layers
+# Cell-free width east of each channel's mouth and each SRAM's corners
+SLICE_MOUTH_KEEPOUT ?= 7.68
+# Channel heights: share of a mouth's tracks for the nets across it, and
+# cell density of the wrapper registers with their scan twins
+SLICE_MOUTH_USE ?= 0.60
+SLICE_CHANNEL_FILL ?= 0.50
+# Metal5 stripes of the SRAM grid (offset, pitch, width), and the side
+# edge's pins in each gap between two stripes
+SLICE_SRAM_STRIPES ?= 2.0 12.0 1.6
+SLICE_PINS_PER_GAP ?= 3
+# Signal layers, and the share of each that global routing keeps in hand
 SLICE_MIN_LAYER ?= Metal2
 SLICE_MAX_LAYER ?= Metal5
+SLICE_ROUTE_ADJUSTMENTS ?= Metal2 0.25 Metal3 0.20 Metal4 0.10 Metal5 0.10
+
+# Scan
+# Flip-flops and their scan twins; chains and the serpentine band in rows
+SLICE_SCAN_PAIRS ?= sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+SLICE_SCAN_CHAINS ?= 4
+SLICE_SCAN_BAND_ROWS ?= 4
 
 # Placement
 SLICE_PLACE_DENSITY ?= 0.70
 
-export SLICE_WIDTH SLICE_HEIGHT SLICE_UTILIZATION SLICE_HALO_X SLICE_HALO_Y SLICE_PIN_KEEPOUT
-export SLICE_CHANNEL_DENSITY SLICE_PLACE_DENSITY
+export SLICE_WIDTH SLICE_HEIGHT SLICE_UTILIZATION SLICE_HALO_X SLICE_HALO_Y SLICE_PIN_KEEPOUT SLICE_MOUTH_KEEPOUT
+export SLICE_MOUTH_USE SLICE_CHANNEL_FILL SLICE_SRAM_STRIPES SLICE_PINS_PER_GAP SLICE_ROUTE_ADJUSTMENTS
+export SLICE_SCAN_PAIRS SLICE_SCAN_CHAINS SLICE_SCAN_BAND_ROWS SLICE_PLACE_DENSITY

@@ -11,8 +11,22 @@ read_stage_input
 # Constraints without port drivers
 # Behind the clock tree the budgets count from the tree's mean arrival.
 set ::abstract_view 1
-read_constraints [expr {$::env(VIEW_SOURCE) ni {floorplan pdn place}}]
-estimate_parasitics -placement
+read_constraints [expr {$::env(VIEW_SOURCE) ni {floorplan scan pdn place}}] 0
+
+# Wire values of the stage
+# A routed stage is extracted, a globally routed one timed on its guides.
+switch $::env(VIEW_SOURCE) {
+  route -
+  eco {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  }
+  groute {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 
 # Timing view of this corner
 file mkdir $::env(VIEW_DIR)
