@@ -1,0 +1,13 @@
+# Simulator command lines of the project's own checks
+# Placeholders in braces are filled by the check scripts.
+
+# Four-state run of the top, kit SRAM models in their functional form
+XCHECK_SIM = $(SIM_CMD) +define+FUNCTIONAL -f {files} --top {top} --seed {seed} {plusargs}
+
+# Scan shift of a netlist, two-state from a random start
+SCAN_SIM_THREADS ?= 4
+SCAN_SIM_BUILD = $(VERILATE_CMD) --poppy-as-verilator --binary --timing -j $(SCAN_SIM_THREADS) \
+	-Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-initial unique --x-assign unique \
+	--top-module {top} -Mdir {dir} -o {top} -f {files}
+SCAN_SIM_RUN = {dir}/{top} +verilator+rand+reset+2 +verilator+seed+{seed} {plusargs}
+export XCHECK_SIM SCAN_SIM_BUILD SCAN_SIM_RUN
