@@ -160,5 +160,6 @@ endif
 
 # Top level
 -include flow/top/top.mk
+-include scripts/checks.mk
 
 FORCE:
