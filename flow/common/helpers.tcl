@@ -269,7 +269,7 @@ proc channel_entry_buffers {buffer_cell} {
       }
       set name "[$region getName]_entry_$inserted"
       set buffer [odb::dbInst_create $block $master $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $branch
       foreach iterm $loads {
