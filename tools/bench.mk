@@ -3,13 +3,11 @@
 BENCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BENCH_BUILD ?= $(BENCH_ROOT)/build/tb
 BENCH_THREADS ?= 4
-SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RTL ?= $(BENCH_ROOT)/rtl/cem_pkg.sv \
 	$(filter-out $(BENCH_ROOT)/rtl/cem_pkg.sv,$(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv)))
 BENCH_MODELS := $(BENCH_ROOT)/tb/models/sg13g2_slgcp_1.sv \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+	$(BENCH_ROOT)/tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv \
+	$(BENCH_ROOT)/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv
 BENCH_FILES := $(BENCH_ROOT)/tb/cem_tb_path.sv $(BENCH_ROOT)/tb/cem_tb_egress.sv \
 	$(BENCH_ROOT)/tb/cem_tb_frequency.sv $(BENCH_ROOT)/tb/cem_tb.sv
 PLUSARGS ?= +test=workload
@@ -28,7 +26,7 @@ BENCH_OPTIONS := --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno
 # file list of one build
 $(BENCH_BUILD)/cem_tb.f: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
 	mkdir -p $(BENCH_BUILD)
-	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
+	printf '%s\n' $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 bench-files: $(BENCH_BUILD)/cem_tb.f
 
