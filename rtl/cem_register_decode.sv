@@ -185,7 +185,11 @@ module cem_register_decode (
               command_done  <= 1'b1;
               command_rdata <= {10'd0, top_memory_fail, reply_now ? reply_rdata[slice][6:2] : 5'd0, fail_bits[14:0]};
             end else begin
-              fail_bits[5*slice +: 5] <= reply_now ? reply_rdata[slice][6:2] : 5'd0;
+              case (slice)
+                2'd0: fail_bits[4:0] <= reply_now ? reply_rdata[0][6:2] : 5'd0;
+                2'd1: fail_bits[9:5] <= reply_now ? reply_rdata[1][6:2] : 5'd0;
+                default: fail_bits[14:10] <= reply_now ? reply_rdata[2][6:2] : 5'd0;
+              endcase
               slice  <= slice + 2'd1;
               timer  <= 5'd0;
               rb_req <= 4'd2 << slice;
