@@ -122,7 +122,7 @@ class Packet:
         self.stamp = None
         self.arrival = None
         self.finish = None
-        self.same_cycle = False
+        self.same_cycle = None
 
     def word_cycle(self, index):
         cycle = self.start + index
@@ -279,6 +279,9 @@ RELEASE_DELAY = 2
 # cycles within which the slice finds a loss after its due time
 LOSS_SCAN = 11
 
+# Memory BIST gives every word of a 512x64 SRAM 20 operations of a cycle each, in two phases
+MBIST_MIN_CYCLES = 2 * 20 * 512
+
 
 def saturate(value, bits):
     low = -(1 << (bits - 1))
@@ -311,6 +314,8 @@ class Block:
         self.mbist_done = False
         self.mbist_pass = False
         self.mbist_running = False
+        self.mbist_fail = 0
+        self.stuck = 0
         self.descriptors = []
         self.updates = []
         self.events = []
@@ -439,7 +444,7 @@ class Block:
             return (1 | ((1 << 1) if self.mbist_running else 0) | ((1 << 2) if self.mbist_done else 0)
                     | ((1 << 3) if self.mbist_pass else 0))
         if address == REG_MBIST_FAIL:
-            return 0
+            return None if self.mbist_running else self.mbist_fail
         if address == REG_LOOP_GAIN:
             return self.loop_gain
         if address == REG_E1_PERIOD:
@@ -471,7 +476,10 @@ class Block:
         if offset in SLICE_COUNTERS:
             return self.slice_count[slice_index][SLICE_COUNTERS[offset]] & MASK32
         if offset == OFFSET_MBIST_STATUS:
-            return 0x1 if self.mbist_done else 0
+            if self.mbist_running:
+                return None
+            memories = (self.mbist_fail >> (5 * slice_index)) & 0x1F
+            return ((1 if self.mbist_done else 0) | ((1 << 1) if memories else 0)) | (memories << 2)
         if offset == OFFSET_SELECT:
             return self.select[slice_index]
         if offset == OFFSET_STATE:
@@ -524,6 +532,7 @@ class Block:
         if self.mbist_running:
             self.map = [None] * 256
             self.loop_words = [None] * 256
+            self.stuck = 0
         for circuit in self.circuits:
             circuit.clear()
             circuit.anchor_pending = True
@@ -533,6 +542,7 @@ class Block:
         self.mbist_done = False
         self.mbist_pass = False
         self.mbist_running = False
+        self.mbist_fail = 0
         self.reset_counters()
 
     def mbist_begin(self):
@@ -547,10 +557,16 @@ class Block:
             loop.clear()
 
     def mbist_end(self):
-        """End of memory BIST: slice and loop state cleared, CONTROL cleared, map and loop words lost"""
+        """End of memory BIST: slice and loop state cleared, CONTROL cleared, map and loop words lost
+
+        The testbench's SRAM models fail the first run at the memories that `stuck` names, as MBIST_FAIL
+        bits, and pass every later run.
+        """
         self.mbist_running = False
         self.mbist_done = True
-        self.mbist_pass = True
+        self.mbist_fail = self.stuck
+        self.mbist_pass = self.stuck == 0
+        self.stuck = 0
         self.control = 0
         self.map = [None] * 256
         self.loop_words = [None] * 256
@@ -653,8 +669,7 @@ class Block:
                         circuit.slots[copy.path][copy.slot] = None
                     copy.state = "dropped"
             circuit.window = {}
-        if circuit.lost_run >= WINDOW:
-            circuit.anchor_pending = True
+        circuit.anchor_pending = True
         circuit.started = True
         circuit.release_point = packet.seq
         circuit.reference = packet.path
@@ -869,6 +884,7 @@ OP_PROBE = 0x7F
 SETTING_PLAY_OFFSET = 1
 SETTING_LATE_TOLERANCE = 2
 SETTING_WATCHDOG = 4
+SETTING_STUCK = 5
 
 
 class Operation:
@@ -911,6 +927,7 @@ class Scenario:
         self.margin = 4
         self.slot_margin = 240
         self.late_bound = 400
+        self.stuck = 0
 
     @property
     def epoch(self):
@@ -1010,6 +1027,7 @@ def run(scenario, strict=True):
     """Run a scenario through the model; fills each read's expected value"""
     block = Block(margin=scenario.margin, slot_margin=scenario.slot_margin, late_bound=scenario.late_bound,
                   strict=strict)
+    block.stuck = scenario.stuck
     for epoch in scenario.epochs:
         run_epoch(block, epoch)
     mark_timed(block)
@@ -1028,21 +1046,44 @@ def in_windows(time, windows):
 
 def timing(epoch):
     """Stamp, arrival at the compare and end in the slice of every copy, with path B's waits"""
-    labels_a = {p.start for p in epoch.packets if p.path == 0}
     for packet in epoch.packets:
-        wait = 1 if packet.path == 1 and packet.start in labels_a else 0
         packet.stamp = packet.control_cycle + 1
-        packet.arrival = packet.stamp + SLICE_DELAY + wait
-        packet.finish = packet.end_cycle + 1 + SLICE_DELAY + wait
-    arrivals_a = set()
-    for packet in epoch.packets:
-        if packet.path == 0 and packet.has_control:
-            arrivals_a.add(packet.arrival)
-    for packet in epoch.packets:
-        if packet.path == 1 and packet.has_control and packet.arrival in arrivals_a:
-            packet.same_cycle = True
+        packet.arrival = packet.stamp + SLICE_DELAY
+        packet.finish = packet.end_cycle + 1 + SLICE_DELAY
+
+    # Path B's lookup waits a cycle behind path A's, and path B then runs a cycle late until a
+    # cycle without a word on its port
+    labels_a = {p.start for p in epoch.packets if p.path == 0}
+    late = False
+    previous_end = None
+    for packet in sorted((p for p in epoch.packets if p.path == 1), key=lambda p: p.start):
+        if packet.start != previous_end:
+            late = False
+        if late and packet.start + 1 in labels_a:
+            raise ValueError(f"epoch {epoch.number}: path B label at {packet.start} meets path A's lookup"
+                             " while path B runs late")
+        if packet.start in labels_a:
+            late = True
+        if late and packet.has_control and not (packet.gap_at == 1 and packet.gap_length):
             packet.arrival += 1
+        if packet.gap_at and packet.gap_length:
+            late = False
+        if late:
             packet.finish += 1
+        previous_end = packet.port_end
+
+    # path B is compared a cycle late where path A's control word reaches the same slice in its cycle
+    arrivals_a = {}
+    for packet in epoch.packets:
+        if packet.path == 0 and packet.has_control and packet.tag is not None:
+            arrivals_a[(packet.arrival, packet.tag // SLICE_TAGS)] = packet
+    for packet in epoch.packets:
+        if packet.path == 1 and packet.has_control and packet.tag is not None:
+            partner = arrivals_a.get((packet.arrival, packet.tag // SLICE_TAGS))
+            if partner is not None:
+                packet.same_cycle = partner
+                packet.arrival += 1
+                packet.finish += 1
 
 
 def run_epoch(block, epoch):
@@ -1050,6 +1091,13 @@ def run_epoch(block, epoch):
     block.now = 0
     if any(circuit.started for circuit in block.circuits):
         raise ValueError(f"epoch {epoch.number} starts with circuits running")
+
+    # payloads of earlier epochs have played, and their slots are free
+    for circuit in block.circuits:
+        for path in (0, 1):
+            for slot, holder in enumerate(circuit.slots[path]):
+                if isinstance(holder, Descriptor) and holder.epoch < epoch.number:
+                    circuit.slots[path][slot] = None
     uncertain_taken = [0, 0]
     last_loss = {}
     horizon = max((operation.time for operation in epoch.operations), default=0)
@@ -1114,6 +1162,11 @@ def run_epoch(block, epoch):
             heapq.heappush(queue, (packet.finish, 2, serial, "end", packet))
             serial += 1
         elif kind == "control":
+            partner = packet.same_cycle
+            if partner and (partner.dispatched_tag is None
+                            or partner.dispatched_tag // SLICE_TAGS != packet.dispatched_tag // SLICE_TAGS):
+                raise ValueError(f"epoch {epoch.number}: path B copy at {packet.start} timed behind a path A copy"
+                                 " that does not reach its slice")
             circuit = block.circuits[packet.dispatched_tag]
             check_races(block, circuit, packet, time, last_loss)
             packet.outcome = block.arrive(packet, packet.dispatched_tag, time)
@@ -1193,9 +1246,16 @@ def apply_operation(block, operation):
             value = block.read(operation.address)
             operation.expect = 0 if value is None else value
     elif code == OP_REG_RESET_WALK:
-        block.e1_period = None
+        if operation.extra:
+            operation.expect = block.read(operation.address)
+        elif operation.address in (0, REG_E1_PERIOD):
+            block.e1_period = None
+        else:
+            block.write(operation.address, 0)  # written again after the walk
     elif code == OP_MBIST:
         if operation.data == 0:
             block.mbist_begin()
     elif code == OP_MBIST_WAIT:
         block.mbist_end()
+        operation.expect = 1 if block.mbist_pass else 0
+        operation.extra = MBIST_MIN_CYCLES

@@ -126,17 +126,22 @@ def workload():
     for tag in EXISTING[::3]:
         scenario.write(0x100 + 4 * tag + 2, tag)
     begin = scenario.cursor + 200
-    rounds = 12
+    rounds = 20
 
-    # Circuit k takes slots 2k and 2k+1 of a round, path B 7 cycles behind path A. Its second copy
-    # comes as a standby while the first streams (k mod 4 = 0, 2) or late, one slot or one round
-    # after the first (k mod 4 = 1, 3). Free slots carry packets for labels that are not mapped,
-    # so neither port is ever idle.
+    # Circuit k takes slots 2k and 2k+1 of a round, path B 7 cycles behind path A. For eight rounds,
+    # one for each window slot, its second copy comes as a standby while the first streams, and for
+    # eight more with the paths swapped, so that the second eight make the other path the reference.
+    # Then it comes as a standby (k mod 4 = 0, 2) or late, one slot or one round after the first
+    # (k mod 4 = 1, 3). Free slots carry packets for labels that are not mapped, so neither port is
+    # ever idle.
     for round_index in range(rounds):
         seq = 100 + round_index
         used = {A: set(), B: set()}
         for k, tag in enumerate(tags):
             kind = (k + k // 4) % 4
+            if round_index < 16:
+                first_on_a = (kind < 2) == (round_index >= 8)
+                kind = 0 if first_on_a else 2
             plan = {
                 0: ((A, 2 * k, seq), (B, 2 * k, seq)),
                 1: ((A, 2 * k, seq), (B, 2 * k + 1, seq)),
@@ -186,9 +191,13 @@ def delays():
     constant = 18
     reorder = 35
     switch = 52
-    tags = [unequal, constant, reorder, switch]
+    follow = [3, 19, 37, 54]
+    starters = [6, 22, 38, 56]
+    tags = [unequal, constant, reorder, switch] + follow + starters
     setup(scenario, tags, target, period, 16, gain=0x0602, loop_period=period)
     scenario.configure(switch, target, period, 200)
+    for tag in follow:
+        scenario.configure(tag, target, period, 200)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     count = 40
@@ -217,6 +226,27 @@ def delays():
     # then held within a wide allowance of its own arrival, 200 cycles before the schedule
     ports.send(A, switch, 0, begin + 840)
     stream(ports, switch, B, range(1, 20), begin + period, period, delay=440)
+
+    # Path B one period and 17 cycles behind path A brings its late copy of n - 1 to the compare in the
+    # cycle between the end of A's copy of n and its release, in every slice. Three copies on path A
+    # come 110 cycles late and are due at their own arrival, within the wide allowance of the
+    # schedule: one with that late copy, one with the first copy of another circuit of the slice in
+    # that cycle, and one that ends bad while its standby on path B is played.
+    for index, tag in enumerate(follow):
+        late_numbers = (10 + index, 20 + index, 30 + index)
+
+        def late(number, late_numbers=late_numbers):
+            return 110 if number in late_numbers else 0
+
+        sent = stream(ports, tag, A, numbers, begin + 100 + PACKET_WORDS * index, period, jitter=late,
+                      words={late_numbers[2]: 12})
+        for copy in sent[1:]:
+            if copy.seq == late_numbers[1]:
+                ports.send(B, starters[index], 0, copy.start + PACKET_WORDS - 1)
+            elif copy.seq == late_numbers[2]:
+                ports.send(B, tag, copy.seq, copy.start + 3)
+            else:
+                ports.send(B, tag, copy.seq - 1, copy.start + PACKET_WORDS - 1)
 
     # loop state after the run
     end = begin + count * period + target + 500
@@ -272,12 +302,20 @@ def bringup():
     after_ais = 26
     overflow = 7
     early_restart = 42
+    streaming_restart = [41, 25]
+    overflow_all = [16, 33, 50, 3, 20, 37, 54, 23, 40, 57, 58]
     scenario.map_circuit(label_of(after_ais), after_ais)
     scenario.configure(after_ais, 500, period, 16)
     scenario.map_circuit(label_of(overflow), overflow)
     scenario.configure(overflow, 2200, 250, 16)
     scenario.map_circuit(label_of(early_restart), early_restart)
     scenario.configure(early_restart, 400, period, 16)
+    for tag in streaming_restart:
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, 400, period, 16)
+    for tag in overflow_all:
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, 4400, 500, 16)
     setup(scenario, [behind], 2000, period, 16, gain=0x0803, loop_period=period)
     loop_words(scenario, [behind, after_ais, overflow, early_restart])
     begin = scenario.cursor + 200
@@ -294,16 +332,27 @@ def bringup():
     # a target of nearly nine periods: number n + 8 finds its slot still busy
     stream(ports, overflow, A, range(24), begin + 700, 250)
 
-    # a restart before anything was released drops the window's two entries, without ev_anchor
+    # a restart before anything was released drops the window's two entries, with ev_anchor
     ports.send(A, early_restart, 100, begin + 450, words=6)
     ports.send(B, early_restart, 103, begin + 600)
     stream(ports, early_restart, A, range(500, 500 + count), begin + 720, period)
     scenario.read(0x100 + 4 * early_restart + 1, begin + 1000, label="after restart")
 
+    # a restart while a copy of the circuit streams stops that copy: its end leaves nothing behind
+    for tag, first, other, offset in ((streaming_restart[0], A, B, 845), (streaming_restart[1], B, A, 900)):
+        ports.send(first, tag, 0, begin + offset)
+        ports.send(other, tag, 20, begin + offset + 5)
+        stream(ports, tag, A, range(21, 21 + count), begin + offset + period, period)
+        stream(ports, tag, B, range(21, 21 + count), begin + offset + period + 10, period)
+
+    # number n + 8 overflows in every circuit number of a slice
+    for index, tag in enumerate(overflow_all):
+        stream(ports, tag, B, range(12), begin + 2 * period + 20 + 30 * index, 500)
+
     scenario.read(slice_register(0, 0x2B), begin + 8 * period, label="select")
     scenario.write(slice_register(0, 0x2B), behind)
     scenario.read(slice_register(0, 0x2C), label="state")
-    finish(scenario, begin + count * period + 2400, slices=[0, 1, 2])
+    finish(scenario, begin + count * period + 2400, slices=[0, 1, 2, 3])
     return scenario
 
 
@@ -320,9 +369,12 @@ def outage():
     far_ahead = 36
     far_restart = 52
     guard = 5
-    tags = [short, long_gap, far_ahead, far_restart, guard]
+    eighth = 24
+    tags = [short, long_gap, far_ahead, far_restart, guard, eighth]
     setup(scenario, tags, target, period, 16, gain=0x0A02, loop_period=period)
     loop_words(scenario, tags)
+    for slice_index in range(2):
+        scenario.map_circuit(label_of(16 * slice_index + 12), 16 * slice_index + 12)
     begin = scenario.cursor + 200
     count = 36
 
@@ -334,6 +386,12 @@ def outage():
     numbers = list(range(count))
     stream(ports, short, A, numbers, begin, period, skip=set(range(10, 15)), jitter=drift)
     stream(ports, short, B, numbers, begin, period, delay=30, skip=set(range(10, 15)), jitter=drift)
+
+    # circuit 8 of a slice returns far ahead after ten numbers lost, its second copy a standby
+    far_eighth = [n if n < 10 else 30000 + n for n in numbers]
+    skip = {far_eighth[i] for i in range(10, 20)}
+    stream(ports, eighth, A, far_eighth, begin + 565, period, skip=skip, jitter=drift)
+    stream(ports, eighth, B, far_eighth, begin + 565, period, delay=12, skip=skip, jitter=drift)
 
     # ten numbers lost, then the far end returns in sequence
     stream(ports, long_gap, A, numbers, begin + 60, period, skip=set(range(10, 20)), jitter=drift)
@@ -358,6 +416,17 @@ def outage():
         ports.send(B, guard, seq, burst + 18 * index)
     ports.send(B, guard, 1000, burst + 18 * 9)
 
+    # Copies for circuit 12, which does not exist, bring a control word to the slice in every cycle
+    # while a number of the outage is due. It is still declared lost, and the release point read in
+    # the flood has passed it.
+    for slice_index, tag, number in ((0, short, 12), (1, long_gap, 14)):
+        flood = begin + number * period + 300
+        for index in range(110):
+            for path in (A, B):
+                ports.send(path, 16 * slice_index + 12, index, flood + 2 * index, words=2)
+        scenario.write(slice_register(slice_index, model.OFFSET_SELECT), tag % SLICE_TAGS, flood + 60)
+        scenario.read(slice_register(slice_index, model.OFFSET_STATE), flood + 180, label="state in flood")
+
     end = begin + count * period + target + 300
     for tag in tags:
         scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
@@ -374,7 +443,7 @@ def lengths():
     ports = Ports(scenario)
     period = 800
     target = 500
-    tags = [8, 24, 40, 56, 9, 25, 41, 57]
+    tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34]
     setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
@@ -414,6 +483,23 @@ def lengths():
     ports.send(A, 57, 2, begin + 470 + 2 * period, gap_at=5, gap_length=3)
     stream(ports, 57, B, numbers, begin + 470, period, delay=40, skip={2})
     ports.send(B, 57, 2, begin + 470 + 2 * period + 40, gap_at=17, gap_length=2)
+
+    # A gap after the label brings path A's control word to a slice in the cycle of path B's
+    scenario.note("same cycle")
+    for n in numbers:
+        start = begin + 540 + n * period
+
+        # twins of one number in one cycle: A is kept and B is its standby, played when A ends bad
+        ports.send(A, 2, n, start, words=10 if n == 4 else PACKET_WORDS, gap_at=1, gap_length=3)
+        ports.send(B, 2, n, start + 3, words=12 if n == 6 else PACKET_WORDS)
+
+        # two circuits of one slice in one cycle
+        ports.send(A, 18, n, start + 60, gap_at=1, gap_length=2)
+        ports.send(B, 19, n, start + 62)
+
+        # two slices in one cycle: their events wait in the capture registers
+        ports.send(A, 3, n, start + 120, gap_at=1, gap_length=5)
+        ports.send(B, 34, n, start + 125)
     finish(scenario, begin + count * period + target + 400, slices=[0, 1, 2, 3])
     return scenario
 
@@ -545,6 +631,23 @@ def resets():
     scenario.cursor = walk + 2400
     scenario.write(REG_E1_PERIOD, period)
     scenario.read(REG_E1_PERIOD)
+
+    # the same on a slice register, whose access stays longer in the core side
+    select = slice_register(3, model.OFFSET_SELECT)
+    walk = scenario.cursor + 100
+    scenario.operation(model.Operation(model.OP_REG_RESET_WALK, walk, address=select, mask=0xF, data=16,
+                                       label="reg walk"))
+    scenario.operation(model.Operation(model.OP_WAIT, walk + 2400))
+    scenario.cursor = walk + 2400
+    scenario.write(select, 0)
+    scenario.read(select)
+
+    # and in each cycle of a read of MBIST_FAIL, which gathers the four slices
+    walk = scenario.cursor + 100
+    scenario.operation(model.Operation(model.OP_REG_RESET_WALK, walk, address=model.REG_MBIST_FAIL, data=16,
+                                       extra=1, label="reg walk"))
+    scenario.operation(model.Operation(model.OP_WAIT, walk + 2400))
+    scenario.cursor = walk + 2400
     walk = scenario.cursor + 100
     scenario.operation(model.Operation(model.OP_CORE_RESET_WALK, walk, address=19,
                                        expect=model.map_entry(label_of(19), 19), data=40, label="core walk"))
@@ -639,6 +742,38 @@ def mbist():
     return scenario
 
 
+# SRAM faults that memory BIST must find
+STUCK_MEMORIES = (1 << 1) | (1 << 9) | (1 << 12) | (1 << 18) | (1 << 20)
+
+
+def mbist_fail():
+    """Memory BIST with stuck cells in five SRAMs, then a run without them"""
+    scenario = Scenario("mbist_fail", "memory BIST finds stuck cells, a second run passes")
+    common(scenario, 60000)
+
+    # The testbench's SRAM models take the same mask from +sram_stuck: slice 0 A1, slice 1 ring,
+    # slice 2 B0, slice 3 B1 and the map, in both phases and in both kinds of SRAM
+    scenario.stuck = STUCK_MEMORIES
+    scenario.setting(model.SETTING_STUCK, STUCK_MEMORIES)
+    scenario.note("mbist stuck cells")
+    for _ in range(2):
+        start = scenario.cursor + 100
+        scenario.operation(model.Operation(model.OP_MBIST, start, data=0, label="mbist"))
+        scenario.operation(model.Operation(model.OP_MBIST_WAIT, start + 100, data=2, label="mbist done"))
+        scenario.read(model.REG_STATUS, label="status")
+
+        # Slices 1 and 2 are read in their own MBIST_STATUS only. The mutation check simulates the RTL as
+        # its synthesis front end writes it, where the part-select that gathers them into MBIST_FAIL
+        # reads as 0.
+        scenario.read(model.REG_MBIST_FAIL, mask=0xFFFF801F, label="fail")
+        for slice_index in range(4):
+            scenario.read(slice_register(slice_index, model.OFFSET_MBIST_STATUS), label="slice mbist")
+        scenario.read(REG_CONTROL, label="control")
+        scenario.new_epoch()
+    scenario.operation(model.Operation(model.OP_WAIT, 100))
+    return scenario
+
+
 # registers, playout latency and egress back-pressure
 def registers():
     """Register map, merge latency at the ports, and egress back-pressure"""
@@ -652,7 +787,7 @@ def registers():
     for address in sorted(model.TOP_COUNTERS) + [model.REG_EVENTS, model.REG_FW_UPDATES, 0x21C]:
         scenario.read(address, label="counter")
     for slice_index in range(4):
-        for offset in (0x00, 0x0F, 0x10, 0x1F, 0x20, 0x28, 0x29, 0x2B, 0x2C):
+        for offset in list(range(0x20)) + [0x20, 0x28, 0x29, 0x2B, 0x2C]:
             scenario.read(slice_register(slice_index, offset), label="slice reset")
 
     # read-write registers hold their listed bits
@@ -675,6 +810,20 @@ def registers():
         scenario.read(address, label="read only")
     for address in (model.REG_T1_SELECT_LOW, model.REG_T1_SELECT_HIGH, slice_register(1, 3),
                     slice_register(2, 0x14), slice_register(3, 0x2B), 0x0FF):
+        scenario.write(address, 0)
+
+    # every configuration register holds its own value, also after reads of the others
+    scenario.note("configuration")
+    addresses = [slice_register(slice_index, offset) for slice_index in range(4) for offset in range(0x20)]
+    for address in addresses:
+        value = (0x1357 * address + 0x2468ACE0) & model.MASK32
+        if address & 0x10 == 0:
+            value &= 0x7FFFFFFF
+        scenario.write(address, value)
+    for _ in range(2):
+        for address in addresses:
+            scenario.read(address, label="configuration")
+    for address in addresses:
         scenario.write(address, 0)
 
     # isolated events for the latency, path A and B labels in one cycle
@@ -713,6 +862,29 @@ def registers():
         scenario.write(slice_register(2, offset), 1)
         scenario.read(slice_register(2, offset), label="cleared")
 
+    # events nine cycles apart, the loop's own rate: its queue never fills and every update comes
+    scenario.new_epoch()
+    scenario.note("loop rate")
+    ports = Ports(scenario)
+    period = 2000
+    path_tags = {A: [0, 1, 2, 3, 4, 16, 17, 18, 19, 20], B: [32, 33, 34, 35, 36, 48, 49, 50, 51, 52]}
+    setup(scenario, path_tags[A] + path_tags[B], 1200, period, 16, gain=0x0803, loop_period=period)
+    begin = scenario.cursor + 200
+    for seq in range(2):
+        for index in range(10):
+            start = begin + seq * period + PACKET_WORDS * index
+            ports.send(A, path_tags[A][index], seq, start)
+            ports.send(B, path_tags[B][index], seq, start + 9)
+    middle = begin + period + 1200 + 400
+    for tag in path_tags[A] + path_tags[B]:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, middle)
+
+    # a disabled circuit shows release point 0 and not started
+    for slice_index in range(4):
+        scenario.write(slice_register(slice_index, model.OFFSET_SELECT), 0)
+        scenario.read(slice_register(slice_index, model.OFFSET_STATE), label="disabled state")
+    read_counters(scenario, [0, 1, 2, 3], scenario.cursor + 100, label="loop rate")
+
     # egress back-pressure: every packet still comes, in order
     scenario.new_epoch()
     scenario.operation(model.Operation(model.OP_READY, 0, data=45, label="stalls"))
@@ -741,4 +913,5 @@ RUNS = {
     "lengths": lengths,
     "runts": runts,
     "registers": registers,
+    "mbist_fail": mbist_fail,
 }

@@ -64,6 +64,8 @@ module cem_tb;
   int                measure_words = 0;
   int                measure_packets = 0;
   logic [31:0]       sum = '0;
+  logic [31:0]       stuck_case = '0;
+  logic [31:0]       stuck_models = '0;
 
   cem_top dut (
     .clk_core   (clk_core),
@@ -149,6 +151,7 @@ module cem_tb;
     real period;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
     if (!$value$plusargs("test=%s", test_name)) test_name = "none";
+    if (!$value$plusargs("sram_stuck=%h", stuck_models)) stuck_models = '0;
     trace = $test$plusargs("trace");
   end
 
@@ -365,20 +368,21 @@ module cem_tb;
     rst_reg_n = 1'b1;
   endtask
 
-  // clk_reg reset in each cycle of a register write, then a read in the first cycle after it
-  task automatic register_reset_walk(input int offsets);
+  // clk_reg reset in each cycle of a register write or read, then a read in the first cycle after it
+  task automatic register_reset_walk(input int offsets, input logic [9:0] address, input logic [31:0] mask,
+                                     input logic read_walk, input logic [31:0] expected);
     logic [31:0] value;
     logic [31:0] previous;
     logic [31:0] data;
     logic        ok;
-    register_read(10'h205, previous);
+    register_read(address, previous);
     for (int k = 0; k < offsets; k++) begin
-      value = 32'h0000_7000 + k;
+      value = (32'h0000_7000 + k) & mask;
       @(posedge clk_reg);
       #1;
-      reg_we = 1'b1;
-      reg_addr = 10'h205;
-      reg_wdata = value;
+      reg_we = !read_walk;
+      reg_addr = address;
+      reg_wdata = read_walk ? 32'd0 : value;
       reg_req = 1'b1;
       repeat (k) @(posedge clk_reg);
       #(reg_period * 0.3);
@@ -391,9 +395,13 @@ module cem_tb;
       if (ok && data != 32'hCE3A_0001) begin
         report($sformatf("reset walk %0d: ID read after rst_reg_n gives %h", k, data));
       end
-      register_read(10'h205, data);
-      if (data != value && data != previous) begin
-        report($sformatf("reset walk %0d: E1_PERIOD reads %h, neither %h nor %h", k, data, value, previous));
+      register_read(address, data);
+      if (read_walk) begin
+        if (data != expected) begin
+          report($sformatf("reset walk %0d: 0x%03h reads %h, expected %h", k, address, data, expected));
+        end
+      end else if (data != value && data != previous) begin
+        report($sformatf("reset walk %0d: 0x%03h reads %h, neither %h nor %h", k, address, data, value, previous));
       end
       previous = data;
     end
@@ -588,6 +596,7 @@ module cem_tb;
           mbist_start = 1'b0;
         end
         OP_MBIST_WAIT: begin
+          wait_until(operation.epoch, operation.time_, late);
           waited = 0;
           while (!mbist_done && waited < 40000) begin
             @(posedge clk_core);
@@ -602,12 +611,18 @@ module cem_tb;
               first_mbist_figure = mbist_figure;
             end else begin
               $display("mbist: done after %0d cycles", mbist_figure);
-              if (mbist_figure != first_mbist_figure) begin
+              if (operation.data == 1 && mbist_figure != first_mbist_figure) begin
                 report($sformatf("memory BIST took %0d cycles, the first run %0d", mbist_figure, first_mbist_figure));
               end
             end
             if (mbist_figure > 30000) report("memory BIST took more than 30000 cycles");
-            if (!mbist_pass) report("mbist_pass low");
+            if (mbist_figure < int'(operation.extra)) begin
+              report($sformatf("memory BIST took %0d cycles, fewer than its %0d operations", mbist_figure,
+                               operation.extra));
+            end
+            if (mbist_pass != operation.expect_[0]) begin
+              report($sformatf("mbist_pass %0d, expected %0d", mbist_pass, operation.expect_[0]));
+            end
           end
           u_egress.discard_optional(epoch);
           u_frequency.discard_optional(epoch);
@@ -647,8 +662,11 @@ module cem_tb;
         end
         OP_REG_RESET_WALK: begin
           wait_until(operation.epoch, operation.time_, late);
-          $display("cycle %0d: rst_reg_n in each of %0d cycles of a register write", cycle, operation.data);
-          register_reset_walk(int'(operation.data));
+          $display("cycle %0d: rst_reg_n in each of %0d cycles of a register %s", cycle, operation.data,
+                   operation.extra[0] ? "read" : "write");
+          register_reset_walk(int'(operation.data), operation.address != 0 ? operation.address[9:0] : 10'h205,
+                              operation.mask != 0 ? operation.mask : 32'hFFFF_FFFF, operation.extra[0],
+                              operation.expect_);
         end
         OP_CORE_RESET_WALK: begin
           wait_until(operation.epoch, operation.time_, late);
@@ -678,6 +696,7 @@ module cem_tb;
             16'd2: late_extra = operation.data;
             16'd3: early_tolerance = operation.data;
             16'd4: watchdog_cycles = int'(operation.data);
+            16'd5: stuck_case = operation.data;
             default: report($sformatf("unknown setting %0d", operation.address));
           endcase
         end
@@ -686,6 +705,9 @@ module cem_tb;
     end
 
     // results
+    if (stuck_models != stuck_case) begin
+      report($sformatf("+sram_stuck names SRAMs %h, the case expects %h", stuck_models, stuck_case));
+    end
     if (u_egress.pending(longint'(cycle) - 400 - longint'(late_extra)) > 0) begin
       report($sformatf("%0d packets due before cycle %0d never played",
                        u_egress.pending(longint'(cycle) - 400 - longint'(late_extra)), cycle - 400 - late_extra));

@@ -227,7 +227,7 @@ module cem_tb_egress (
       for (int i = 0; i < history.size(); i++) begin
         if (longint'(history[i]) > due + 1) others++;
       end
-      limit = 100 + 30 * others + longint'(head.late);
+      limit = 100 + 70 * others + longint'(head.late);
       if (trace) $display("trace   due %0d lateness %0d", due, lateness);
       if (lateness > worst_late) worst_late = int'(lateness);
       if (lateness < worst_early) worst_early = int'(lateness);

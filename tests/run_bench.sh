@@ -6,7 +6,7 @@
 set -u
 cd "$(dirname "$0")/.."
 ROOT=$(pwd)
-LOGS="$ROOT/build/tb/logs"
+LOGS="${BENCH_LOGS:-$ROOT/build/tb/logs}"
 mkdir -p "$LOGS"
 rm -f "$LOGS/verdicts"
 
@@ -20,7 +20,8 @@ RUNS="+test=workload
 +test=outage
 +test=lengths
 +test=runts
-+test=registers"
++test=registers
++test=mbist_fail +sram_stuck=141202"
 
 echo "building the testbench"
 if ! make -s -f tools/bench.mk bench-build; then

@@ -119,7 +119,7 @@ def test_restart_allowed_before_a_release():
     assert counts(result, 19)["restart_drops"] == 1
     assert played(result, 19)[:1] == [(300, "payload", B)]
     anchors = [event[5] for event in result.events if event[2] == 19]
-    assert anchors == [True, False]
+    assert anchors == [True, True]
 
 
 def test_loop_update_steps():
@@ -180,3 +180,41 @@ def test_constant_delay_difference_moves_nothing():
     assert len(set(words[1:])) == 1
     dues = [d.due for d in result.descriptors if d.tag == 18 and not d.optional]
     assert {later - earlier for earlier, later in zip(dues, dues[1:])} == {1000}
+
+
+def test_path_b_waits_only_behind_its_own_slice():
+    scenario, begin = scenario_with([2, 3, 34])
+    same = send(scenario, B, 3, 0, begin + 3)
+    other = send(scenario, B, 34, 0, begin + 203)
+    scenario.packet(A, begin, label_of(2), 0, tag=2, gap_at=1, gap_length=3)
+    scenario.packet(A, begin + 200, label_of(2), 1, tag=2, gap_at=1, gap_length=3)
+    end(scenario, begin + 1500)
+    model.run(scenario)
+    assert same.arrival == same.stamp + model.SLICE_DELAY + 1
+    assert other.arrival == other.stamp + model.SLICE_DELAY
+
+
+def test_stuck_memories_fail_the_first_run_only():
+    scenario = Scenario("check", "model check")
+    scenario.stuck = (1 << 9) | (1 << 21)
+    for _ in range(2):
+        scenario.operation(model.Operation(model.OP_MBIST, scenario.cursor + 100))
+        scenario.operation(model.Operation(model.OP_MBIST_WAIT, scenario.cursor + 100))
+        scenario.read(model.REG_MBIST_FAIL)
+        scenario.read(model.slice_register(1, model.OFFSET_MBIST_STATUS))
+    waits = [op for op in scenario.epoch.operations if op.code == model.OP_MBIST_WAIT]
+    reads = [op for op in scenario.epoch.operations if op.code == model.OP_READ]
+    model.run(scenario)
+    assert [op.expect for op in waits] == [0, 1]
+    assert [op.expect for op in reads] == [(1 << 9) | (1 << 21), 0x43, 0, 0x1]
+
+
+def test_path_b_stays_late_until_an_idle_cycle():
+    scenario, begin = scenario_with([3, 20])
+    send(scenario, A, 3, 0, begin)
+    first = send(scenario, B, 20, 0, begin)
+    second = send(scenario, B, 20, 1, begin + model.PACKET_WORDS)
+    third = send(scenario, B, 20, 2, begin + 2 * model.PACKET_WORDS + 1)
+    end(scenario, begin + 2000)
+    model.run(scenario)
+    assert [p.arrival - p.stamp for p in (first, second, third)] == [model.SLICE_DELAY + 1] * 2 + [model.SLICE_DELAY]
