@@ -899,8 +899,11 @@ Numbers are released in order, one at a time, each as a descriptor written to
 the circuit's ring with a due time. Number *r* is released, and *r* advances by
 one, as soon as one of the following holds.
 
-- A copy of *r* has ended good. It is released as a payload two cycles after
-  its last word stands in the slice's input register.
+- A copy of *r* has ended good. When its first copy came on the reference
+  path, it is released as a payload two cycles after its last word stands in
+  the slice's input register. Otherwise it is released when the circuit's
+  release scan next visits it, within ``CIRCUITS`` (11) cycles, and a copy of
+  *r* compared in those cycles counts in ``TWINS``.
 - *N* has been reached, and *r* has no copy streaming and none that ended
   good. It is declared lost, counted in ``LOST`` and released as AIS.
 
@@ -1418,7 +1421,8 @@ cycle. In RTL simulation the run took these cycle counts.
    * - ``mbist_start`` rising to the start of the second phase
      - 10,263
    * - ``mbist_start`` rising to ``mbist_done``
-     - 20,520
+     - 20,516 at the ports (20,520 in the unit simulation of the sequencer,
+       which counts from its own input register)
 
 ``mbist_done`` rises together with ``mbist_pass``, and both hold until the next
 accepted start. The hold ends after ``mbist_done`` rises. The run takes no more

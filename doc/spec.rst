@@ -182,9 +182,9 @@ moves the schedule.
 A restart, at a number eight or more ahead or after eight late numbers in a
 row, is allowed only when the circuit has released nothing since it started,
 or after eight numbers in a row have been declared lost. Trouble on one path
-alone therefore never restarts a working circuit. The slice flags the first
-event after an enable or after eight losses with ``ev_anchor``, and the loop
-takes a new anchor there.
+alone therefore never restarts a working circuit. The slice flags the event
+of every start and restart, and the first event after eight losses, with
+``ev_anchor``, and the loop takes a new anchor there.
 
 *ESTEEM-CEM Interface*, section *What the merger does*, states every rule with
 its numbers. That section is the reference for the model and the testbench.
