@@ -1,0 +1,123 @@
+# Top floorplan
+
+source flow/common/setup.tcl
+read_stage_input
+read_constraints
+
+# Measure the slice and the site
+foreach library [[ord::get_db] getLibs] {
+  if {[$library findSite CoreSite] ne "NULL"} {
+    set site [$library findSite CoreSite]
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set slice_master [[ord::get_db] findMaster cem_slice]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set slice_sites [expr {round($slice_width / $site_width)}]
+set slice_rows [expr {round($slice_height / $row_height)}]
+
+# Size the strip from the plan's regions
+# West column, two slices, channel, center, two slices, channel and east
+# column in x, with the center taking what the rest leaves of the strip; the
+# slices' rows and the north band in y.
+set strip_sites $::env(TOP_STRIP_SITES)
+set west_sites $::env(TOP_WEST_SITES)
+set east_sites $::env(TOP_EAST_SITES)
+set channel_sites $::env(TOP_CHANNEL_SITES)
+set band_rows $::env(TOP_BAND_ROWS)
+set center_sites [expr {$strip_sites - $west_sites - $east_sites - 4 * $slice_sites - 2 * $channel_sites}]
+set strip_rows [expr {$slice_rows + $band_rows}]
+set strip_width [expr {$strip_sites * $site_width}]
+set strip_height [expr {$strip_rows * $row_height}]
+initialize_floorplan -die_area [list 0 0 $strip_width $strip_height] \
+  -core_area [list 0 0 $strip_width $strip_height] -site CoreSite
+puts [format "strip %.2f x %.2f um, %d sites by %d rows, center %d sites" \
+  $strip_width $strip_height $strip_sites $strip_rows $center_sites]
+
+# Lay tracks on the cells' grid, as in the slices
+make_routing_tracks
+set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
+  -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
+
+# Place the slices in a row
+# Slices 0 and 1 face the center with their east side, slices 2 and 3 are
+# mirrored so that their inner side faces it too.
+set slice_x [list \
+  [expr {$west_sites * $site_width}] \
+  [expr {($west_sites + $slice_sites + $channel_sites) * $site_width}] \
+  [expr {($west_sites + 2 * $slice_sites + $channel_sites + $center_sites) * $site_width}] \
+  [expr {($west_sites + 3 * $slice_sites + 2 * $channel_sites + $center_sites) * $site_width}]]
+set slice_orient {R0 R0 MY MY}
+foreach index {0 1 2 3} x $slice_x orient $slice_orient {
+  place_macro -macro_name u_slice$index -location [list $x 0] -orientation $orient -exact
+  puts [format "u_slice%d at x %.2f um, %s" $index $x $orient]
+}
+
+# Place the center's SRAMs
+# The map SRAM sits at the center's north end with its pins down toward the
+# ingress logic, the loop SRAM at the south end mirrored so its pins face up.
+# Rows stay free under the loop SRAM for the egress and frequency-word port
+# registers, whose pins are on the south edge.
+set center_x [expr {($west_sites + 2 * $slice_sites + $channel_sites) * $site_width}]
+set center_width [expr {$center_sites * $site_width}]
+foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX} {
+  set inst [find_macro $pattern]
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set width [ord::dbu_to_microns [$master getWidth]]
+  set height [ord::dbu_to_microns [$master getHeight]]
+  set x [expr {$center_x + round(($center_width - $width) / 2 / $site_width) * $site_width}]
+  if {$orient eq "R0"} {
+    set y [expr {($slice_rows - ceil($height / $row_height)) * $row_height}]
+  } else {
+    set y [expr {$::env(TOP_EGRESS_ROWS) * $row_height}]
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  puts [format "%s at %.2f %.2f um, %s" $name $x $y $orient]
+}
+
+# Cut rows under the blocks and their keep-outs
+cut_rows -halo_width_x $::env(TOP_HALO_X) -halo_width_y $::env(TOP_HALO_Y) \
+  -row_min_width $::env(TOP_ROW_MIN_WIDTH)
+
+# Keep the top's cells off the slices and their keep-outs
+set halo_x $::env(TOP_HALO_X)
+set halo_y $::env(TOP_HALO_Y)
+foreach x $slice_x {
+  create_blockage -region [list [expr {max(0, $x - $halo_x)}] 0 \
+    [expr {min($strip_width, $x + $slice_width + $halo_x)}] [expr {$slice_height + $halo_y}]]
+}
+
+# Keep the plain channels for the slices' ties
+# The outer slices' unused feedthrough inputs face the channels. A fence that
+# only tie cells may join keeps every other cell out; the ties are set there
+# after each repair.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set fence [odb::dbRegion_create $block channel_ties]
+$fence setRegionType EXCLUSIVE
+foreach index {0 2} {
+  set left [expr {[lindex $slice_x $index] + $slice_width}]
+  set right [lindex $slice_x [expr {$index + 1}]]
+  odb::dbBox_create $fence [expr {round($left * $units)}] 0 \
+    [expr {round($right * $units)}] [expr {round($slice_height * $units)}]
+}
+odb::dbGroup_create $fence channel_ties
+
+# Pins by edge
+# Ingress, core clock and reset on the north edge of the center; egress and
+# frequency words on its south edge; register port, clk_reg, MBIST and scan
+# on the west edge.
+set center_span [format "%.2f-%.2f" [expr {$center_x + 20}] [expr {$center_x + $center_width - 20}]]
+set_io_pin_constraint -region top:$center_span \
+  -pin_names [get_ports {clk_core rst_core_n a_* b_*}]
+set_io_pin_constraint -region bottom:$center_span \
+  -pin_names [get_ports {eg_* fw_*}]
+set_io_pin_constraint -region left:* \
+  -pin_names [get_ports {clk_reg rst_reg_n reg_* mbist_* scan_* test_mode}]
+place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V) \
+  -corner_avoidance 10
+
+write_db $::env(STAGE_DIR)/floorplan.odb

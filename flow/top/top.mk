@@ -1,0 +1,222 @@
+# Top settings and stages
+
+TOP = cem_top
+TOP_DESIGN ?= designs/cem_top.json
+TOP_BUILD ?= build/cem_top
+TOP_SDC ?= constraints/cem_top.sdc
+TOP_MODE_SDC = constraints/cem_top_func.sdc constraints/cem_top_mbist.sdc constraints/cem_top_shift.sdc
+TOP_FLOW = flow/top
+
+# Sources
+# The slice is a hardened block at the top, so its own file is left out and
+# synthesis takes the instances from its timing view.
+TOP_RTL := $(filter-out rtl/cem_slice.sv,$(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+TOP_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("inc") or []))' $(TOP_DESIGN))
+
+# Slice views, from the slice's own flow
+TOP_SLICE_VIEWS ?= $(SLICE_VIEWS)
+TOP_SLICE_LEF = $(TOP_SLICE_VIEWS)/cem_slice.lef
+TOP_SLICE_SLOW_LIB = $(TOP_SLICE_VIEWS)/cem_slice_slow.lib
+TOP_SLICE_FAST_LIB = $(TOP_SLICE_VIEWS)/cem_slice_fast.lib
+TOP_SRAM = RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_BLOCK_LEFS = $(call sram_view,lef/$(TOP_SRAM).lef) $(TOP_SLICE_LEF)
+TOP_SLOW_LIBS = $(CELL_SLOW_LIB) $(call sram_view,lib/$(TOP_SRAM)_slow_1p08V_125C.lib) $(TOP_SLICE_SLOW_LIB)
+
+# Floorplan
+# The plan's regions in sites and rows: strip 10,750 sites (5,160 um), west
+# column 84, plain channels 83, north band 10 rows. The slices' size comes
+# from their LEF and the center takes the rest of the strip, 916 sites with
+# the plan's slices of 2,396. The plan has no east column, so slice 3's
+# outer pins lie on the strip's east edge.
+TOP_STRIP_SITES ?= 10750
+TOP_WEST_SITES ?= 84
+TOP_EAST_SITES ?= 0
+TOP_CHANNEL_SITES ?= 83
+TOP_BAND_ROWS ?= 10
+# Keep-out around the slices and SRAMs, and the least row piece kept
+TOP_HALO_X ?= 4.80
+TOP_HALO_Y ?= 3.78
+TOP_ROW_MIN_WIDTH ?= 20
+# Center SRAMs by instance name, and the rows under the loop SRAM for the
+# egress and frequency-word port registers
+TOP_MAP_SRAM ?= u_map.*
+TOP_LOOP_SRAM ?= u_loop.*
+TOP_EGRESS_ROWS ?= 10
+# Pin layers and routing layers
+TOP_PIN_LAYER_H ?= Metal3
+TOP_PIN_LAYER_V ?= Metal2
+TOP_MIN_LAYER ?= Metal2
+TOP_MAX_LAYER ?= TopMetal1
+
+# Power grid
+# TopMetal1 straps in the top's regions, TopMetal2 straps along the strip,
+# Metal5 straps over the center SRAMs.
+TOP_TM1_WIDTH ?= 2.20
+TOP_TM1_PITCH ?= 30.24
+TOP_TM1_OFFSET ?= 7.56
+TOP_TM2_WIDTH ?= 4.00
+TOP_TM2_PITCH ?= 30.24
+TOP_TM2_OFFSET ?= 7.56
+TOP_SRAM_M5_WIDTH ?= 2.00
+TOP_SRAM_M5_PITCH ?= 10.08
+TOP_SRAM_M5_OFFSET ?= 2.52
+
+# Placement
+# The center's rows beside its SRAMs (about 0.45 mm2) must hold nearly all of
+# the top's placed cells (about 0.32 mm2). Below this density target the
+# placer spreads them into the north band and the west column, and their
+# wires then crowd the band.
+TOP_PLACE_DENSITY ?= 0.88
+TOP_THREADS ?= 8
+TOP_DONT_USE ?= sg13g2_dlygate4sd*
+
+export TOP_BLOCK_LEFS
+export TOP_STRIP_SITES TOP_WEST_SITES TOP_EAST_SITES TOP_CHANNEL_SITES TOP_BAND_ROWS
+export TOP_HALO_X TOP_HALO_Y TOP_ROW_MIN_WIDTH TOP_MAP_SRAM TOP_LOOP_SRAM TOP_EGRESS_ROWS
+export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
+export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
+export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
+export TOP_PLACE_DENSITY TOP_THREADS TOP_DONT_USE
+
+.PHONY: top top-synth top-floorplan top-pdn top-place top-early top-check-floorplan \
+	top-tracks top-images top-clean ci
+
+# Synthesis
+TOP_SYNTH_SETTINGS = $(SYNTH_CMD) $(SYNTH_THREADS) $(DONT_USE_SYNTH) $(TOP_INCLUDES) \
+	$(TOP_SLOW_LIBS) $(TECH_LEF)
+
+$(TOP_BUILD)/synth.key: $(TOP_SLICE_SLOW_LIB) FORCE
+	@$(STAMP) $@ '$(TOP_SYNTH_SETTINGS)' -- $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) \
+		$(TOP_SLICE_SLOW_LIB) tools/synth.tcl tools/tools.mk flow/common/common.mk
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
+	$(call run_stage,synth,$(TOP_BUILD),\
+	SYNTH_TOP=$(TOP) SYNTH_FILES="$(TOP_RTL)" SYNTH_INCLUDES="$(TOP_INCLUDES)" \
+	SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SIGNOFF_DIR) SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_DONT_USE="$(DONT_USE_SYNTH)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_OUT=$@.partial SYNTH_REPORTS=$(TOP_BUILD)/reports/synth \
+	$(SYNTH_CMD))
+	mv $@.partial $@
+
+top-synth: $(TOP_BUILD)/synth.v
+
+# Layout stages, each from the previous stage's database
+TOP_LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(TOP_FLOW)/top.mk tools/tools.mk \
+	flow/common/common.mk $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+
+# Settings that every layout stage of the top reads
+TOP_ENV = DESIGN=$(TOP) STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	BLOCK_LEFS=$(TOP_SLICE_LEF) BLOCK_SLOW_LIBS=$(TOP_SLICE_SLOW_LIB) \
+	BLOCK_FAST_LIBS=$(TOP_SLICE_FAST_LIB)
+
+# $(1) stage, $(2) input file
+define top_layout_stage
+$(TOP_BUILD)/$(1).key: $(2) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) FORCE
+	@$$(STAMP) $$@ '$$(PNR_CMD) $$(filter TOP_%,$$(.VARIABLES))' \
+		'$$(foreach name,$$(sort $$(filter TOP_%,$$(.VARIABLES))),$$($$(name)))' \
+		-- $(2) $(TOP_FLOW)/$(1).tcl $$(TOP_LAYOUT_INPUTS)
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
+	$$(call run_stage,$(1),$$(TOP_BUILD),$$(TOP_ENV) INPUT=$(2) $$(PNR_CMD) $(TOP_FLOW)/$(1).tcl)
+
+top-$(1): $(TOP_BUILD)/$(1).odb
+endef
+
+$(eval $(call top_layout_stage,floorplan,$(TOP_BUILD)/synth.v))
+$(eval $(call top_layout_stage,pdn,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_layout_stage,place,$(TOP_BUILD)/pdn.odb))
+
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
+
+top: top-place
+
+# Constraints and taps on the placed layout
+top-early: $(TOP_BUILD)/place.def
+	signoff run signoff/cem_top.toml --early $(TOP_BUILD)/place.def --out $(TOP_BUILD)/early
+
+# Floorplan and scan targets on the placed layout
+top-check-floorplan: $(TOP_BUILD)/place.def
+	$(PYTHON) scripts/check_floorplan.py --level top --settings $(TOP_FLOW)/top.mk \
+		--limits signoff/cem_top.limits.toml --def $(TOP_BUILD)/place.def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(TOP_BLOCK_LEFS)
+
+# Track use at the north band and across the feedthroughs
+top-tracks: $(TOP_BUILD)/place.def
+	$(PYTHON) scripts/track_use.py --def $(TOP_BUILD)/place.def \
+		--lef $(TECH_LEF) $(CELL_LEF) $(TOP_BLOCK_LEFS) \
+		--band-rows $(TOP_BAND_ROWS) --out $(TOP_BUILD)/reports/track_use.rst
+
+# Picture of the placement
+# save_image draws off screen only without the main window, so the viewer
+# runs here without its -gui flag.
+top-images: $(TOP_BUILD)/place.def
+	mkdir -p $(TOP_BUILD)/images
+	DEF_FILE=$(TOP_BUILD)/place.def IMAGE_FILE=$(TOP_BUILD)/images/place.png \
+		QT_QPA_PLATFORM=offscreen $(filter-out -gui,$(VIEW_CMD)) -exit $(TOP_FLOW)/image.tcl \
+		> $(TOP_BUILD)/logs/images.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/images.log; exit 1; }
+
+top-clean:
+	rm -rf $(TOP_BUILD)
+
+# Continuous integration
+# Each step writes its own log under build/ci. A step that fails and whose
+# key stands in signoff/pending is reported as open; any other failure, and a
+# pending row whose step passes, fails the run at its end, after every step
+# has had its turn, as sign-off itself fails a row with nothing under it.
+CI_BUILD ?= build/ci
+CI_PENDING = signoff/pending
+CI_CHECKS = lock,design,bench,mutants
+CI_CORES = 4
+
+# $(1) key, $(2) command
+define ci_step
+	@mkdir -p $(CI_BUILD)
+	@echo "ci: $(1) started"
+	@start=$$(date +%s); \
+	listed=no; \
+	if grep -qE '^$(1)([[:space:]]|$$)' $(CI_PENDING) 2>/dev/null; then listed=yes; fi; \
+	if ( $(2) ) > $(CI_BUILD)/$(1).log 2>&1; then \
+		result=pass; \
+		if [ $$listed = yes ]; then result="pass, but listed in $(CI_PENDING): remove the row"; echo $(1) >> $(CI_BUILD)/failed; fi; \
+	elif [ $$listed = yes ]; then \
+		result=open; \
+	else \
+		result=fail; echo $(1) >> $(CI_BUILD)/failed; tail -25 $(CI_BUILD)/$(1).log; \
+	fi; \
+	tail -1 $(CI_BUILD)/$(1).log; \
+	echo "ci: $(1) $$result in $$(( $$(date +%s) - start )) s, log $(CI_BUILD)/$(1).log"
+endef
+
+# Sign-off runs judge their own pending rows, so their exit code stands
+define ci_signoff
+	@mkdir -p $(CI_BUILD)
+	@echo "ci: $(1) started"
+	@start=$$(date +%s); \
+	if signoff run $(2) -j $(CI_CORES) --out $(CI_BUILD)/$(1) > $(CI_BUILD)/$(1).log 2>&1; then \
+		result=pass; \
+	else \
+		result=fail; echo $(1) >> $(CI_BUILD)/failed; \
+	fi; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)|^ +(fail|note)' $(CI_BUILD)/$(1).log || tail -25 $(CI_BUILD)/$(1).log; \
+	echo "ci: $(1) $$result in $$(( $$(date +%s) - start )) s, log $(CI_BUILD)/$(1).log"
+endef
+
+ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_BUILD)
+	$(call ci_signoff,signoff_slice,signoff/cem_slice.toml --only $(CI_CHECKS))
+	$(call ci_signoff,signoff_top,signoff/cem_top.toml --only $(CI_CHECKS))
+	$(call ci_step,pytest,$(PYTHON) -m pytest -q tests)
+	$(call ci_step,flow_slice,$(MAKE) --no-print-directory slice)
+	$(call ci_step,flow_top,$(MAKE) --no-print-directory top)
+	$(call ci_step,early_slice,signoff run signoff/cem_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_BUILD)/early_slice)
+	$(call ci_step,early_top,signoff run signoff/cem_top.toml --early $(TOP_BUILD)/place.def --out $(CI_BUILD)/early_top)
+	$(call ci_step,floorplan_slice,$(PYTHON) scripts/check_floorplan.py --level slice \
+		--settings flow/slice/slice.mk --limits signoff/cem_slice.limits.toml \
+		--def $(SLICE_BUILD)/place.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+	$(call ci_step,floorplan_top,$(MAKE) --no-print-directory top-check-floorplan)
+	$(call ci_step,tracks_top,$(MAKE) --no-print-directory top-tracks)
+	@if [ -s $(CI_BUILD)/failed ]; then \
+		echo "ci: failed steps: $$(tr '\n' ' ' < $(CI_BUILD)/failed)"; exit 1; \
+	fi
+	@echo "ci: every step passed or is listed in $(CI_PENDING)"
