@@ -1,0 +1,75 @@
+Runs
+====
+
+This folder keeps the table of runs, a short record of each run that decided
+something and small pictures of each level. Every figure in the table comes
+from the stage report that the flow writes under ``build/<level>/reports/``
+(``place.txt``, ``cts.txt``, ``groute.txt``, ``route.txt``,
+``route_checks.txt``). Setup and hold slack are the worst slack at the slow
+corner (setup) and the fast corner (hold), with 5% OCV derates and the
+specification's uncertainties, from the flow's own timing, not from the
+sign-off command. Utilization is as the specification defines it. A dash
+means the stage did not report the figure.
+
+Table of runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Utilization
+     - Cell area (um2)
+   * - First slice flow, 16 circuits, 1,111.20 um
+     - slice
+     - clock tree
+     - +0.449
+     - 0
+     - +0.100
+     - 8,081 tracks at global route
+     - --
+     - 68.1%
+     - 499,871
+   * - 11 circuits, no fences, 1,111.20 um
+     - slice
+     - global route
+     - +0.468 (placement)
+     - 0
+     - --
+     - 3,209 tracks
+     - --
+     - 50.3% (placement)
+     - 368,356
+   * - Fenced channels, scan, 1,150.08 um (``cem_slice_place.rst``)
+     - slice
+     - detailed route
+     - +0.484
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 59.4%
+     - 464,134
+   * - First top placement with the slice views of the 16-circuit slice
+     - top
+     - placement
+     - +1.034
+     - 0
+     - -0.657 (ideal clocks)
+     - --
+     - --
+     - 39.9%
+     - 320,140
+
+Records
+-------
+
+- ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
+  channels and a clean global and detailed route.
