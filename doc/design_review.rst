@@ -7,8 +7,8 @@ timing budgets across the levels and corners, the clock and power plans, and
 the design's own hazards. Each finding below has its failing case, its
 severity, the fix now in *ESTEEM-CEM Specification* and *ESTEEM-CEM
 Interface*, and the test or run that covers it. The state says how far the
-cover has been run. Of the covers, only the synthesis counts of R5 and R13
-have been taken so far.
+cover has been run. The runs named are those of the self-checking testbench
+at the RTL, each ending BENCH PASS in the sign-off bench check.
 
 Findings on the plan
 --------------------
@@ -31,7 +31,7 @@ Findings on the plan
        within an allowance of the schedule, a held packet or AIS is due on it.
      - Testbench run with unequal path delays and single-path loss, checking
        every playout time against the schedule
-     - planned
+     - run delays passes
    * - R2. One FIFO ring per slice plays only its head
      - A circuit released late queues behind other circuits' later
        descriptors, so a single-path loss becomes a 1.5 ms silence and a burst.
@@ -40,7 +40,7 @@ Findings on the plan
        flip-flops, earliest due head played
      - Run with 16 active circuits and one held, checking that no circuit
        waits for another
-     - planned
+     - run circuits passes
    * - R3. An old copy is kept behind the release point
      - At bring-up with B 625 us behind A, B's older numbers are kept after
        A's newer one and play out of order or block a slot.
@@ -48,7 +48,7 @@ Findings on the plan
      - Release point per circuit. A number behind it is late, whatever the
        window holds.
      - Directed bring-up test, and the message model
-     - planned
+     - run bringup passes
    * - R4. Merge events carry no sequence number
      - With A losing packet 4 the loop sees 3, 5, 4, 6 and reads a phase
        error, and a double loss leaves its count off for good.
@@ -57,7 +57,7 @@ Findings on the plan
        sequence distance times the period and ignores older events.
      - Run with loss and reordering that bounds the change of the frequency
        word
-     - planned
+     - run delays passes
    * - R5. Slice flip-flops over the four 1,250-flop chains
      - Window, state, a due time per held entry and SRAM registers come to
        5,643 before control logic.
@@ -67,14 +67,14 @@ Findings on the plan
      - Flip-flop and cell counts at first synthesis, chain lengths after
        stitching
      - Counts taken by trial synthesis (3,888 flip-flops at 11 circuits),
-       chains planned
+       slice chains 4 x 972 after stitching, top chains not stitched
    * - R6. A late copy of a number already declared lost is kept again
      - With B 1 ms behind A and a 0.5 ms target, B's copy of a number played
        as AIS is kept and plays after its own AIS or blocks a slot.
      - serious
      - The release point of R3
      - Directed test of this sequence
-     - planned
+     - run bringup passes
    * - R7. Loss declared only when a packet arrives
      - In an outage on both paths no AIS is played and the framer underruns,
        and a circuit that returns far ahead floods the ring or looks late.
@@ -82,7 +82,7 @@ Findings on the plan
      - Loss declared by time on the schedule, one AIS per period. Restart at a
        number eight or more ahead or after eight late numbers.
      - Outage, long-gap return and far-end restart tests
-     - planned
+     - run outage passes
    * - R8. A truncated first copy discards its good twin
      - A's copy ends at word 9 after B's good copy was dropped as a twin, so
        the number plays as AIS although B delivered it.
@@ -91,7 +91,7 @@ Findings on the plan
        the copy that ends well is kept, a twin after a bad copy replaces it.
      - Truncated and over-long first copies with a good twin one and several
        cycles later
-     - planned
+     - run lengths passes
    * - R9. Memory BIST started or ended under traffic
      - ``A_BIST_EN`` changes next to a functional access, and after the run
        the windows, rings and loop state describe overwritten memory.
@@ -101,7 +101,7 @@ Findings on the plan
        start is ignored.
      - Memory BIST started in mid-traffic and twice, then traffic after
        setting up again, on RTL and the routed netlist
-     - planned
+     - run mbist passes on RTL, routed netlist not run
    * - R10. Register port waits without bound, and a register reset pairs a
        new request with an old acknowledge
      - A flood of two-word packets takes every map cycle, so a map write
@@ -113,7 +113,7 @@ Findings on the plan
        synchronized busy level is low.
      - Runt flood with a register access, and ``rst_reg_n`` at its minimum
        length in every cycle of a handshake
-     - planned
+     - runs runts and resets pass
    * - R11. The north band cannot carry the planned wires or cells
      - At the center's west edge a 50 um band has 238 tracks for 227 wires
        before clock and power, and the dispatch flip-flops need 119% of it.
@@ -123,7 +123,7 @@ Findings on the plan
        narrow wiring only
      - Track use at the band's busiest cut and across each feedthrough, from
        the first global route
-     - planned
+     - estimate from placed pins: 112 wires on 180 tracks in the band, 215 on 1,306 Metal5 tracks across each feedthrough
    * - R12. Twelve SRAMs switch in the first BIST phase, and BIST sets the
        IR case
      - The plan counted eleven. Twelve draw about 110 mW against about 22 mW
@@ -132,7 +132,7 @@ Findings on the plan
      - The plan states twelve.
      - Static IR-drop run with the first BIST phase's activity, within 1.5%
        per level
-     - planned
+     - not run
    * - R13. The top's scan capacity on ``clk_core`` is 3,750
      - Chain 19 holds only ``clk_reg`` flip-flops, so the top's ``clk_core``
        logic has three chains.
@@ -147,7 +147,7 @@ Findings on the plan
      - minor
      - x on the 0.48 um site grid and y on whole 3.78 um rows
      - Floorplan check script in CI
-     - planned
+     - floorplan check passes in CI
 
 The same review recomputed and found holding the 512x64 read path at the slow
 corner, hold into the SRAMs at the fast corner, the seven-cycle merge latency,
@@ -180,7 +180,7 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
        kept one. Until then such numbers are dropped and counted.
      - Late and far-ahead bursts on one path with the other healthy, then the
        same after a real outage
-     - planned
+     - run outage passes
    * - S2. Path delay difference taken as a clock change
      - With A at 100 us and B at 600 us, each packet of which A loses its copy
        pulls the schedule by the allowance, and the loop reads B's 500 us as
@@ -191,7 +191,7 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
        the second path against its own offset.
      - Unequal path delays with losses on the faster path, checking playout
        times and the frequency word
-     - planned
+     - run delays passes, with the weakness below
    * - S3. Loop not told of a restart or long outage
      - After a restart the numbers jump, and the loop measures them against
        the old anchor and moves the frequency word.
@@ -200,7 +200,7 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
        losses. The loop takes a new anchor, clears the offset and keeps the
        word.
      - Restart and long-outage tests checking that the word does not move
-     - planned
+     - runs outage and bringup pass
    * - S4. In-order packet released before its length is known
      - The next number is released at its control word, then ends short, so
        its descriptor points at a bad copy although the twin is good.
@@ -209,7 +209,7 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
        lost. A copy arriving while another streams is a standby. The due
        time uses the first copy's arrival.
      - Truncated in-order copies with a good twin in the next cycle and later
-     - planned
+     - run lengths passes
    * - S5. Asynchronous core reset breaking the SRAM pin rules
      - ``rst_core_n`` falling at any time clears the SRAM enables inside the
        setup or hold window of ``A_CLK`` during a map write and corrupts the
@@ -219,7 +219,7 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
        before everything else. Test mode passes the port through.
      - Core reset in every cycle of a map write, map read back after it, and
        timing of the enable flip-flops with no exception
-     - planned
+     - runs resets and mbist pass, with the SRAM models checking the idle rule
 
 Changes after review
 --------------------
@@ -273,3 +273,31 @@ The RTL brought these further changes, which await the same review.
        cycles after the enables, so a core reset during memory BIST keeps the
        rule of two idle cycles before ``A_BIST_EN`` changes.
      - *ESTEEM-CEM Specification*, section *Resets*
+   * - Path B stays late after a map wait
+     - Once path B's dispatch runs a cycle late, it stays late until its next
+       cycle without a word, so that two control words of one path never
+       reach a slice one cycle apart. A path B lookup that has waited and
+       meets path A's lookup is displaced and counted.
+     - *ESTEEM-CEM Interface*, section *Dispatch*
+
+Weaknesses found
+----------------
+
+These were found by the testbench, the unit simulations or by reading the
+design, and are not fixed.
+
+- The second path's offset is kept in units of 8 cycles. A constant delay
+  difference that is not a multiple of 8 (130 cycles, say) moves the
+  frequency word by up to 32,768 units, about half a cycle a period, when the
+  second path gives two first copies in a row. The delays run uses 128
+  cycles and does not show it.
+- Events dropped at a slice's capture register or at a full loop queue have
+  no counter.
+- The MBIST sequencer has no time limit. If a controller never ends,
+  ``mbist_done`` never rises.
+- A packet cut by the start of memory BIST can leave the egress with words
+  of ``0xFFFFFFFF``.
+- A copy whose last word never comes leaves its number waiting until a
+  hold, a disable or a restart clears it.
+- Five mutants at the top survive the runs, each because it changes nothing
+  at the ports under the interface's rules (``signoff/pending`` names them).
