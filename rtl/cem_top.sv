@@ -198,7 +198,8 @@ module cem_top
   logic [3:0]  rb_ack;
   logic [127:0] rb_rdata;
 
-  assign scan_out = 20'd0;
+  // scan outputs, the top's own chains stitched in the layout
+  assign scan_out[19:16] = 4'd0;
 
   // reset synchronizers
   cem_reset_sync u_reset_core (
@@ -435,7 +436,7 @@ module cem_top
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[3:0]),
-    .scan_out   ()
+    .scan_out   (scan_out[3:0])
   );
 
   cem_slice u_slice1 (
@@ -480,7 +481,7 @@ module cem_top
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[7:4]),
-    .scan_out   ()
+    .scan_out   (scan_out[7:4])
   );
 
   cem_slice u_slice2 (
@@ -525,7 +526,7 @@ module cem_top
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[11:8]),
-    .scan_out   ()
+    .scan_out   (scan_out[11:8])
   );
 
   cem_slice u_slice3 (
@@ -570,7 +571,7 @@ module cem_top
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (scan_in[15:12]),
-    .scan_out   ()
+    .scan_out   (scan_out[15:12])
   );
 
   // inward bundles as seen at the top
