@@ -1,6 +1,8 @@
 # Top placement
 
 source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/top/scan_ports.tcl
 read_stage_input
 read_constraints
 set_thread_count $::env(TOP_THREADS)
@@ -99,6 +101,23 @@ puts "nets between slices kept as plain wires: $slice_nets"
 
 # Place the top's own cells, timing driven
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+
+# Stitch the top's scan chains by location
+# The clk_core flip-flops follow a serpentine cut into chains 16 to 18 of
+# nearly equal length, the clk_reg ones make chain 19, and no chain ends on
+# a synchronizer's first stage.
+set first $::env(TOP_SCAN_FIRST_CHAIN)
+set order [scan_order $::env(TOP_SCAN_BAND_ROWS)]
+set core_chains [scan_chains [scan_domain $order clk_core] $::env(TOP_SCAN_CORE_CHAINS) {*meta_q*}]
+set reg_chains [scan_chains [scan_domain $order clk_reg] 1 {*meta_q*}]
+set chains [concat $core_chains $reg_chains]
+set clocks [concat [lrepeat [llength $core_chains] clk_core] clk_reg]
+set chained [tcl::mathop::+ {*}[lmap members $chains {llength $members}]]
+if {$chained != [llength $order]} {
+  error "scan: $chained of [llength $order] scan flip-flops fall in a chain"
+}
+scan_stitch_from $chains $first
+scan_report_top $chains $first $clocks $::env(STAGE_DIR)/reports/scan_chains.txt
 
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement

@@ -61,6 +61,14 @@ TOP_SRAM_M5_WIDTH ?= 2.00
 TOP_SRAM_M5_PITCH ?= 10.08
 TOP_SRAM_M5_OFFSET ?= 2.52
 
+# Scan
+# Flip-flops and their scan twins; the top's first chain, its clk_core
+# chains and the serpentine band in rows
+TOP_SCAN_PAIRS ?= sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+TOP_SCAN_FIRST_CHAIN ?= 16
+TOP_SCAN_CORE_CHAINS ?= 3
+TOP_SCAN_BAND_ROWS ?= 4
+
 # Placement
 # The center's rows beside its SRAMs (about 0.45 mm2) must hold nearly all of
 # the top's placed cells (about 0.32 mm2). Below this density target the
@@ -76,9 +84,10 @@ export TOP_HALO_X TOP_HALO_Y TOP_ROW_MIN_WIDTH TOP_MAP_SRAM TOP_LOOP_SRAM TOP_EG
 export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
 export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
 export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
+export TOP_SCAN_PAIRS TOP_SCAN_FIRST_CHAIN TOP_SCAN_CORE_CHAINS TOP_SCAN_BAND_ROWS
 export TOP_PLACE_DENSITY TOP_THREADS TOP_DONT_USE
 
-.PHONY: top top-synth top-floorplan top-pdn top-place top-early top-check-floorplan \
+.PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-timing top-early top-check-floorplan \
 	top-tracks top-images top-clean ci
 
 # Synthesis
@@ -101,7 +110,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 top-synth: $(TOP_BUILD)/synth.v
 
 # Layout stages, each from the previous stage's database
-TOP_LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(TOP_FLOW)/top.mk tools/tools.mk \
+TOP_LAYOUT_INPUTS = $(wildcard flow/common/*.tcl) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/top.mk tools/tools.mk \
 	flow/common/common.mk $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
 # Settings that every layout stage of the top reads
@@ -123,10 +132,31 @@ top-$(1): $(TOP_BUILD)/$(1).odb
 endef
 
 $(eval $(call top_layout_stage,floorplan,$(TOP_BUILD)/synth.v))
-$(eval $(call top_layout_stage,pdn,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_layout_stage,scan,$(TOP_BUILD)/floorplan.odb))
+$(eval $(call top_layout_stage,pdn,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_layout_stage,place,$(TOP_BUILD)/pdn.odb))
 
 $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.odb
+
+# Placed timing in the functional and MBIST modes, each in a session of its
+# own with the mode's sign-off constraints
+TOP_MODES = func mbist
+
+# $(1) mode
+define top_mode_timing
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/place.odb TIMING_STAGE=place TIMING_MODE=$(1) \
+	  TIMING_SDC=constraints/cem_top_$(1).sdc $(PNR_CMD) $(TOP_FLOW)/timing.tcl \
+	  > $(TOP_BUILD)/logs/timing_place_$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/timing_place_$(1).log; exit 1; }
+
+endef
+
+$(TOP_BUILD)/reports/place_timing.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/timing.tcl $(TOP_SDC) $(TOP_MODE_SDC)
+	$(foreach mode,$(TOP_MODES),$(call top_mode_timing,$(mode)))
+	for mode in $(TOP_MODES); do echo "mode $$mode"; \
+	  grep -E "setup_(wns|tns|worst_slack)_slow|hold_(wns|tns|worst_slack)_(slow|fast)" $(TOP_BUILD)/reports/place_$$mode.txt; done > $@
+	cat $@
+
+top-timing: $(TOP_BUILD)/reports/place_timing.txt
 
 top: top-place
 
