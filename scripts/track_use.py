@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--band-rows", type=int, required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--strict", action="store_true",
+                        help="fail on an estimate too, not only on a routed layout")
     args = parser.parse_args()
 
     sites, _, masters = read_lefs(args.lef)
@@ -142,9 +144,14 @@ def main():
         print(f"track_use: {name} feedthroughs: {pins} wires on {slice_tracks} Metal5 tracks",
               flush=True)
     print(f"track_use: report in {args.out}", flush=True)
+    # An estimate from placed pins moved between 103 and 221 wires with small
+    # changes of the slices' views, so only a routed layout, or --strict,
+    # turns an overfull cut into a failure.
     if count > tracks:
-        print("track_use: FAIL, the band's busiest cut has more wires than tracks")
-        sys.exit(1)
+        if routed or args.strict:
+            print("track_use: FAIL, the band's busiest cut has more wires than tracks")
+            sys.exit(1)
+        print("track_use: OVER, the estimate has more wires than tracks at the band's busiest cut")
 
 
 if __name__ == "__main__":

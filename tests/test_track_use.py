@@ -41,12 +41,14 @@ def write_def(path, crossing_nets):
     path.write_text(text)
 
 
-def run_tracks(folder, crossing_nets):
+def run_tracks(folder, crossing_nets, strict=True):
     (folder / "cem_slice.lef").write_text(SLICE_LEF)
     write_def(folder / "top.def", crossing_nets)
     command = [sys.executable, str(ROOT / "scripts/track_use.py"), "--def", str(folder / "top.def"),
                "--lef", str(PLATFORM / "lef/sg13g2_tech.lef"), str(PLATFORM / "lef/sg13g2_stdcell.lef"),
                str(folder / "cem_slice.lef"), "--band-rows", "10", "--out", str(folder / "tracks.rst")]
+    if strict:
+        command.append("--strict")
     result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
     print(result.stdout)
     return result
@@ -64,3 +66,9 @@ def test_crowded_band_fails(tmp_path):
     assert result.returncode == 1, result.stdout + result.stderr
     assert "200 wires on 180 tracks" in result.stdout
     assert "FAIL" in result.stdout
+
+
+def test_crowded_estimate_is_reported(tmp_path):
+    result = run_tracks(tmp_path, 200, strict=False)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "OVER" in result.stdout
