@@ -739,63 +739,65 @@ cut.
 Slice
 ~~~~~
 
-The SRAMs form a column on the slice's outer side, each with its pins facing a
-logic channel. In the IHP SRAMs the pins are on the bottom edge in R0, so R0
-faces its pins down and MX up. The rows below are counted from the slice's
-south edge. Each SRAM's origin sits on a row boundary and on the site grid.
+The SRAMs form a column on the slice's outer side, 4.80 um from its outer
+edge, each with its pins facing a logic channel. In the IHP SRAMs the pins are
+on the bottom edge in R0, so R0 faces its pins down and MX up. Heights are
+counted from the slice's south edge, and each SRAM's origin sits on a row
+boundary and on the site grid. The slice is 1,150.08 um by 1,262.52 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 22 14 64
 
-   * - Rows
-     - Height (um)
+   * - y (um)
      - Orientation
      - Holds
-   * - 283 to 333
-     - 192.78
+   * - 1,058.40 to 1,249.74
      - R0
-     - Bank A0 (191.34 um), pins down
-   * - 259 to 282
-     - 90.72
+     - Bank A0, pins down
+   * - 958.68 to 1,058.40
      -
-     - Path A channel: write register, read-data registers, BIST compare
-   * - 208 to 258
-     - 192.78
+     - Path A channel, a fence for the wrapper registers of A0 and A1
+   * - 767.34 to 958.68
      - MX
      - Bank A1, pins up
-   * - 157 to 207
-     - 192.78
+   * - 567.00 to 758.34
      - R0
-     - Bank B0, pins down, back to back with A1
-   * - 133 to 156
-     - 90.72
+     - Bank B0, pins down
+   * - 467.28 to 567.00
      -
-     - Path B channel
-   * - 82 to 132
-     - 192.78
+     - Path B channel, a fence for the wrapper registers of B0 and B1
+   * - 275.94 to 467.28
      - MX
      - Bank B1, pins up
-   * - 50 to 81
-     - 120.96
+   * - 147.42 to 266.20
      - R0
-     - Descriptor ring (118.78 um), pins down, back to back with B1
-   * - 0 to 49
-     - 189.00
+     - Descriptor ring, pins down
+   * - 0 to 147.42
      -
      - Equalizer strip
 
-The 512x64 SRAMs are 784.48 um wide and the ring 416.64 um. The logic column
-of about 355 um on the inner side holds the input registers and the window and
-release logic in its middle, with the event and playout registers beside its
-inner edge. The area beside the ring, about 368 um by 121 um, takes logic too.
+Each channel is 99.72 um high. Its height comes from the nets that cross its
+east mouth, 235 in the netlist, given 60% of the free Metal3 and Metal5 tracks
+after the global router's reserve. The channel is an exclusive placement
+fence, because cells that the placer spreads into a half-empty channel send
+every net through the mouth, which the SRAMs above and below close on Metal1
+to Metal4. Nets with several loads in a channel enter it through one buffer.
+The logic column on the inner side, about 355 um wide, holds the input
+registers and the window and release logic, with the event and playout
+registers beside its inner edge. The feedthrough pins of the outer side sit
+over banks A1, B0 and B1, between the Metal5 stripes of the SRAM grid. The
+run record *Slice placement and routing at 11 circuits* gives the figures
+that led to these choices.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
 Slices route signals on Metal1 to Metal5. Their grid is Metal5 stripes, which
 also cross each SRAM's Metal4 supply pins, and TopMetal1 stripes, which carry
-the slice's supply pins. The top routes signals up to TopMetal1, and its grid
+the slice's supply pins. The TopMetal1 stripes of each net stand 75.6 um
+apart, because each stripe's via stacks close about six Metal2 and Metal4
+tracks over the whole height of the logic column. The top routes signals up to TopMetal1, and its grid
 is on TopMetal1 and TopMetal2. TopMetal2 joins the slices' TopMetal1 pins and
 carries the strip's supply pins.
 
