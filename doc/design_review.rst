@@ -123,7 +123,7 @@ Findings on the plan
        narrow wiring only
      - Track use at the band's busiest cut and across each feedthrough, from
        the first global route
-     - estimate from placed pins: 112 wires on 180 tracks in the band, 215 on 1,306 Metal5 tracks across each feedthrough
+     - estimate from placed pins: 103 to 267 wires on 180 tracks in the band across placements, so open; 215 on 1,306 Metal5 tracks across each feedthrough
    * - R12. Twelve SRAMs switch in the first BIST phase, and BIST sets the
        IR case
      - The plan counted eleven. Twelve draw about 110 mW against about 22 mW
