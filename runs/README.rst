@@ -68,8 +68,21 @@ Table of runs
      - 39.9%
      - 320,140
 
+   * - Top with scan and the routed slice's views, CI run on d43653d (``cem_top_place.rst``)
+     - top
+     - placement
+     - +1.214
+     - 0
+     - -0.566 (ideal clocks)
+     - band estimate 267 wires on 180 tracks
+     - --
+     - 54.6%
+     - 378,389
+
 Records
 -------
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
   channels and a clean global and detailed route.
+- ``cem_top_place.rst``: the top placed with scan on the plan's floorplan,
+  and the two floorplan faults that remain.
