@@ -10,11 +10,12 @@ include flow/common/common.mk
 include flow/slice/slice.mk
 
 .PHONY: help slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views \
-	slice-cts slice-groute slice-route slice-eco slice-timing slice-images slice-clean model bench FORCE
+	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-timing slice-images slice-clean \
+	model bench FORCE
 
 help:
 	@echo "slice stages: slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views slice-images"
-	@echo "later stages: slice-cts slice-groute slice-route slice-eco"
+	@echo "later stages: slice-cts slice-groute slice-route slice-eco slice-final slice-gds"
 	@echo "timing in func and mbist modes: slice-timing, or build/cem_slice/reports/STAGE_timing.txt"
 	@echo "other: model bench, and the top's targets"
 
@@ -82,6 +83,22 @@ $(eval $(call slice_layout_stage,cts,$(SLICE_BUILD)/place.odb))
 $(eval $(call slice_layout_stage,groute,$(SLICE_BUILD)/cts.odb))
 $(eval $(call slice_layout_stage,route,$(SLICE_BUILD)/groute.odb))
 $(eval $(call slice_layout_stage,eco,$(SLICE_BUILD)/route.odb,$(sort $(wildcard eco/cem_slice/*.tcl))))
+$(eval $(call slice_layout_stage,final,$(SLICE_BUILD)/$(SLICE_FINAL_SOURCE).odb))
+
+# Layout stream of the final stage, from its DEF
+SLICE_GDS_SETTINGS = $(GDS_CMD) $(SLICE_LAYER_TECH) $(SLICE_LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+	$(SLICE_CELL_GDS) $(SLICE_SRAM_GDS)
+
+$(SLICE_BUILD)/gds.key: $(SLICE_BUILD)/final.odb FORCE
+	@$(STAMP) $@ '$(SLICE_GDS_SETTINGS)' -- $(SLICE_BUILD)/final.def flow/common/gds.py \
+		$(SLICE_LAYER_TECH) $(SLICE_LAYER_MAP) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLICE_CELL_GDS) $(SLICE_SRAM_GDS)
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/gds.key
+	$(call run_stage,gds,$(SLICE_BUILD),$(GDS_CMD) -b -r flow/common/gds.py \
+	-rd in_def=$(SLICE_BUILD)/final.def -rd out_gds=$@ -rd lyt=$(SLICE_LAYER_TECH) \
+	-rd lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" -rd layouts="$(SLICE_CELL_GDS) $(SLICE_SRAM_GDS)")
+
+slice-gds: $(SLICE_BUILD)/final.gds
 
 # Timing of a stage in the functional and MBIST modes, each in a session
 # of its own with the mode's sign-off constraints
@@ -106,9 +123,9 @@ $(SLICE_BUILD)/reports/%_timing.txt: $(SLICE_BUILD)/%.odb flow/slice/timing.tcl 
 slice-timing: $(foreach stage,place cts route,$(SLICE_BUILD)/reports/$(stage)_timing.txt)
 
 # Abstract for the top: LEF, and a timing view for each corner, each
-# written in a session of its own
+# written in a session of its own, from the routed slice after its ECO
 SLICE_VIEWS = $(SLICE_BUILD)/views
-SLICE_VIEW_SOURCE ?= route
+SLICE_VIEW_SOURCE ?= eco
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
 
 $(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
@@ -125,7 +142,7 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key
 
 slice-views: $(SLICE_VIEW_FILES)
 
-slice: slice-views
+slice: slice-views slice-gds
 
 # Pictures of the placement and its congestion, drawn from the DEF of the
 # last stage that places cells

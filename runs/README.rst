@@ -84,5 +84,7 @@ Records
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
   channels and a clean global and detailed route.
+- ``cem_slice_signoff.rst``: the slice's first sign-off runs, the GDS
+  stream and an ECO for one clock gate's enable.
 - ``cem_top_place.rst``: the top placed with scan on the plan's floorplan,
   and the two floorplan faults that remain.

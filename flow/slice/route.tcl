@@ -36,12 +36,6 @@ if {$violations > 0 || $faults > 0 || $antennas > 0} {
   error "route: $violations router violations, $faults wiring faults, $antennas antenna violations"
 }
 
-# Fill
-# Decap cells break the kit's Metal1 spacing rule beside some cells, so the
-# rows take plain fill alone.
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-check_placement
-
 estimate_parasitics -global_routing
 report_stage route
 report_worst_paths route 20

@@ -49,3 +49,13 @@ SLICE_PLACE_DENSITY ?= 0.70
 export SLICE_WIDTH SLICE_HEIGHT SLICE_UTILIZATION SLICE_HALO_X SLICE_HALO_Y SLICE_PIN_KEEPOUT SLICE_MOUTH_KEEPOUT
 export SLICE_MOUTH_USE SLICE_CHANNEL_FILL SLICE_SRAM_STRIPES SLICE_PINS_PER_GAP SLICE_ROUTE_ADJUSTMENTS
 export SLICE_SCAN_PAIRS SLICE_SCAN_CHAINS SLICE_SCAN_BAND_ROWS SLICE_PLACE_DENSITY
+
+# Final layout and its stream
+# Fill and supply connections go on the ECO stage, which passes the routed
+# slice through unchanged when it has no scripts. The stream takes the
+# kit's own cell and SRAM layouts in place of their LEF abstracts.
+SLICE_FINAL_SOURCE ?= eco
+SLICE_LAYER_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+SLICE_LAYER_MAP ?= $(PLATFORM_DIR)/sg13g2.map
+SLICE_CELL_GDS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SLICE_SRAM_GDS ?= $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
