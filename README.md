@@ -18,13 +18,16 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
-Nothing is signed off yet. The slice is placed, routed and clean at the
-router, the top is placed on the designed floorplan with the slices' views,
-and the testbench, coverage and mutants pass at the slice. The figures below
+Nothing is signed off yet. The slice reaches GDS, and its first full run of
+the sign-off command passes every check but gatesim, where four runs lose
+frequency words from random start states (`runs/cem_slice_signoff.rst`).
+The top is placed on the designed floorplan with the slices' views, and has
+no clock tree or routing yet. The figures below
 come from commit d43653d: the flow and sign-off figures from the CI run of
 `make ci` on it (slice through detailed routing, top through placement),
 the bench figures from the sign-off bench run in that CI run, coverage from
-`signoff run --only coverage` on the same RTL. Timing is the flow's own at
+`signoff run --only coverage` on the same RTL, and the slice's sign-off
+figures from the full run recorded in `runs/cem_slice_signoff.rst`. Timing is the flow's own at
 the slow corner (setup) and fast corner (hold) with 5% OCV and the
 specification's uncertainties, not sign-off's.
 
@@ -32,7 +35,7 @@ specification's uncertainties, not sign-off's.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| core clock, slow corner, slice | 8 ns | setup +0.48 ns after detailed routing, hold +0.04 ns (fast) | met in the flow, sign-off timing not run |
+| core clock, slow corner, slice | 8 ns | sign-off: setup +0.403 ns, hold +0.043 ns, every mode and corner | met (sign-off run after the slice ECO) |
 | core clock, slow corner, top | 8 ns | setup +1.21 ns after placement with scan, clocks ideal | placed only |
 | cells per slice | 22,000 (estimate) | 21,517 at 11 circuits (synthesis) | `CIRCUITS` = 11, see `doc/spec.rst` |
 | cells at the top | 24,000 (estimate) | 17,798 (synthesis) | |
@@ -48,8 +51,10 @@ specification's uncertainties, not sign-off's.
 | north band (R11) | 180 tracks of Metal3 and Metal5 | 267 wires at the busiest cut (estimate from placed pins; 103 to 267 across placements) | open |
 | mutants | 26 of 30 and 14 of 20 | slice 28 and 17; top 25 and 20 | top open |
 | coverage | 90% lines and branches | top 99.6% and 98.3%, slice 99.7% and 98.5% | met |
-| IR drop, DC electromigration | 1.5% per level | not run | open |
-| flat timing, port budgets, DRC, LVS, GDS | | not run | open |
+| IR drop, DC electromigration | 1.5% per level | slice 0.080% in sign-off's run; top and electromigration not run | open at the top |
+| DRC, LVS, GDS | no marker | slice: 0 DRC markers (main and extra rules), LVS clean | top not run |
+| gate-level simulation | every run from random starts | slice: four runs miss frequency words | open |
+| flat timing, port budgets across levels | | not run | open |
 
 Open items stand in `signoff/pending` with their figures. `runs/README.rst`
 has the table of runs and the records behind these figures. The
