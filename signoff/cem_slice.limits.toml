@@ -33,3 +33,8 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[goal]]
 figure = "bench_ingress_words_per_kcycle"
 min = 2000
+
+# Outline at 62% utilization with the frozen RTL: 1,122.72 x 1,262.52 um
+[[goal]]
+figure = "die_area_um2"
+max = 1417500

@@ -100,3 +100,9 @@ min = 2000
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 30000
+
+# Outline at 62% utilization with the frozen RTL: slices at 62% and the
+# center no wider than its SRAMs need, 5,097.60 x 1,300.32 um
+[[goal]]
+figure = "die_area_um2"
+max = 6628600
