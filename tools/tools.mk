@@ -1,12 +1,16 @@
 # Tool command lines
 
 # Synthesis
-SYNTH_THREADS ?= 8
+# Results depend on the thread count, so it is fixed; a run with another
+# count is a run of another flow.
+SYNTH_THREADS := 8
 SYNTH_CMD = gatesyn tools/synth.tcl
 SYNTH_VERSION_CMD = gatesyn --version
 
 # Place and route
-PNR_THREADS ?= 8
+PNR_THREADS := 8
+PNR_HOOKS = tools/pnr_hooks.tcl
+export PNR_HOOKS
 PNR_CMD = laypnr -threads $(PNR_THREADS) -no_splash -exit
 PNR_VERSION_CMD = laypnr -version
 
