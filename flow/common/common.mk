@@ -44,7 +44,7 @@ export DONT_USE_LAYOUT
 # A level's own script of a stage comes first; detailed route, ECO and the
 # final layout are the same at both levels.
 FLOW_STAGE_SCRIPTS = flow/common/route.tcl flow/common/eco.tcl flow/common/final.tcl
-FLOW_COMMON_TCL = $(filter-out flow/common/images.tcl $(FLOW_STAGE_SCRIPTS),$(wildcard flow/common/*.tcl))
+FLOW_COMMON_TCL = $(filter-out flow/common/images.tcl $(FLOW_STAGE_SCRIPTS),$(wildcard flow/common/*.tcl)) $(PNR_HOOKS)
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/common/$(2).tcl)
 
 # Global routing's gate: gcell edges that may exceed their adjusted

@@ -692,9 +692,9 @@ proc eco_repair_as_signoff {setup_margin hold_margin} {
 }
 
 proc eco_repair_design {} {
-  set_signoff_aim
+  signoff_reading 1
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-  set_signoff_aim -off
+  signoff_reading 0
 }
 
 # Router violations in a report, and the signal nets that they name

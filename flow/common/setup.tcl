@@ -1,6 +1,7 @@
 # Libraries, corners and wire values
 
 source flow/common/helpers.tcl
+source $::env(PNR_HOOKS)
 
 # Corners
 # Timing views are written one corner a session, so the corners can be narrowed.

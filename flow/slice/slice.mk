@@ -12,10 +12,10 @@ SLICE_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 
 # Floorplan
 # Height is fixed by the strip, 334 rows of 3.78 um, one of them a margin at
-# each edge. The width is the plan's 2,396 sites. The routed cells, 462,801
-# um2 with tree, scan and hold buffers, beside the SRAMs' 649,898 um2 would
-# fit 62% at 1,122.72 um; the rest is room for the column's routes.
-SLICE_WIDTH ?= 1150.08
+# each edge. The width, 2,339 sites, holds the frozen RTL's routed cells
+# (464,744 um2 with tree, scan and hold buffers) at 62% of the rows that the
+# SRAMs and their keep-outs leave.
+SLICE_WIDTH ?= 1122.72
 SLICE_HEIGHT ?= 1262.52
 SLICE_UTILIZATION ?= 62
 # Keep-out around each SRAM, and a deeper one along its pin edge

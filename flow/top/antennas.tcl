@@ -1,5 +1,7 @@
 # Top antenna diodes at the slices' edges
 
+source flow/top/straps.tcl
+
 # The slices' abstract carries no antenna values, so the router can't see
 # the gates inside a slice that a top wire reaches, nor the slice drivers'
 # diffusion on a wire into a top gate. A diode goes beside each slice
@@ -68,7 +70,6 @@ proc place_slice_antennas {diode_name} {
 proc antenna_location {term diode} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set halo_x [expr {round($::env(TOP_HALO_X) * $units)}]
   set halo_y [expr {round($::env(TOP_HALO_Y) * $units)}]
   set inst [$term getInst]
   set box [$inst getBBox]
@@ -84,9 +85,9 @@ proc antenna_location {term diode} {
   if {$north < $west && $north < $east} {
     return [list $x [expr {[$box yMax] + $halo_y}]]
   } elseif {$west < $east} {
-    return [list [expr {[$box xMin] - $halo_x - [$diode getWidth]}] $y]
+    return [list [expr {[$box xMin] - [slice_side_gap $inst west] - [$diode getWidth]}] $y]
   }
-  return [list [expr {[$box xMax] + $halo_x}] $y]
+  return [list [expr {[$box xMax] + [slice_side_gap $inst east]}] $y]
 }
 
 # A cell inside the channels' fence joins its group

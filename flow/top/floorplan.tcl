@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/top/ties.tcl
+source flow/top/straps.tcl
 read_stage_input
 read_constraints
 
@@ -59,17 +60,20 @@ foreach index {0 1 2 3} x $slice_x orient $slice_orient {
 # Place the center's SRAMs
 # The map SRAM sits at the center's north end with its pins down toward the
 # ingress logic, the loop SRAM at the south end mirrored so its pins face up.
+# Most wires from the center up to the north band head west, to the west
+# pins and slices 0 and 1, so the map SRAM leaves the wider gap on its west.
 # Rows stay free under the loop SRAM for the egress and frequency-word port
 # registers, whose pins are on the south edge.
 set center_x [expr {($west_sites + 2 * $slice_sites + $channel_sites) * $site_width}]
 set center_width [expr {$center_sites * $site_width}]
-foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX} {
+foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX} \
+  share [list $::env(TOP_MAP_SRAM_WEST_SHARE) 0.5] {
   set inst [find_macro $pattern]
   set name [$inst getName]
   set master [$inst getMaster]
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  set x [expr {$center_x + round(($center_width - $width) / 2 / $site_width) * $site_width}]
+  set x [expr {$center_x + round(($center_width - $width) * $share / $site_width) * $site_width}]
   if {$orient eq "R0"} {
     set y [expr {($slice_rows - ceil($height / $row_height)) * $row_height}]
   } else {
@@ -79,37 +83,53 @@ foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX}
   puts [format "%s at %.2f %.2f um, %s" $name $x $y $orient]
 }
 
-# Cut rows under the blocks and their keep-outs
-cut_rows -halo_width_x $::env(TOP_HALO_X) -halo_width_y $::env(TOP_HALO_Y) \
-  -row_min_width $::env(TOP_ROW_MIN_WIDTH)
-
-# Keep the top's cells off the slices and their keep-outs
-set halo_x $::env(TOP_HALO_X)
-set halo_y $::env(TOP_HALO_Y)
-foreach x $slice_x {
-  create_blockage -region [list [expr {max(0, $x - $halo_x)}] 0 \
-    [expr {min($strip_width, $x + $slice_width + $halo_x)}] [expr {$slice_height + $halo_y}]]
-}
-
-# Keep the north band over the slices for wires
-# Its Metal3 and Metal5 are the only way across the slices. Rows there would
-# bring cells, whose pins take Metal3, and supply rails, whose vias up to
-# the TopMetal1 straps block Metal3 and Metal5 at every row. The band keeps
-# rows only over the columns and the channels, where the long wires'
-# repeaters stand.
+# Keep-outs of the blocks
+# An SRAM keeps the full keep-out all round. A slice keeps it on the side
+# that faces the center, where the top's logic wires to its pins, and only
+# the tie gap on a side that faces a channel or a column, where the cells
+# are the ties and diodes of its own pins. Over the slices the north band
+# holds no rows: its Metal3 and Metal5 are the only way across them, and
+# rows there would bring cells, whose pins take Metal3, and supply rails,
+# whose vias up to TopMetal1 block Metal3 and Metal5 at every row. The west
+# column keeps rows only as high as the ties of slice 0's pins: above them
+# it is the way up from the west pins to the band, and the register port's
+# logic stands in the center with the rest of the top's.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set band_bottom [expr {round($slice_height * $units)}]
-set cut 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] < $band_bottom} {
+set halo_x $::env(TOP_HALO_X)
+set halo_y $::env(TOP_HALO_Y)
+set tie_gap $::env(TOP_TIE_GAP)
+set keepouts {}
+foreach index {0 1 2 3} x $slice_x {
+  set west_gap [expr {$index == 2 ? $halo_x : $tie_gap}]
+  set east_gap [expr {$index == 1 ? $halo_x : $tie_gap}]
+  lappend keepouts [list [expr {max(0, $x - $west_gap)}] 0 \
+    [expr {min($strip_width, $x + $slice_width + $east_gap)}] $strip_height]
+}
+lappend keepouts [list 0 $::env(TOP_WEST_ROW_TOP) [lindex $slice_x 0] $slice_height]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "cem_slice"} {
     continue
   }
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[ord::dbu_to_microns [$box xMin]] - $halo_x}] \
+    [expr {[ord::dbu_to_microns [$box yMin]] - $halo_y}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] + $halo_x}] \
+    [expr {[ord::dbu_to_microns [$box yMax]] + $halo_y}]]
+}
+
+# Cut the rows under the keep-outs
+# A row piece narrower than the least width is dropped.
+set least [expr {round($::env(TOP_ROW_MIN_WIDTH) * $units)}]
+set pieces_kept 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
   set pieces [list [list [$box xMin] [$box xMax]]]
-  foreach x $slice_x {
-    set low [expr {round(($x - $halo_x) * $units)}]
-    set high [expr {round(($x + $slice_width + $halo_x) * $units)}]
+  foreach keepout $keepouts {
+    lassign [lmap value $keepout {expr {round($value * $units)}}] low bottom high top
+    if {$top <= [$box yMin] || $bottom >= [$box yMax]} {
+      continue
+    }
     set kept {}
     foreach piece $pieces {
       lassign $piece left right
@@ -137,15 +157,23 @@ foreach row [$block getRows] {
     lassign $piece left right
     set left [expr {(($left + $site_dbu - 1) / $site_dbu) * $site_dbu}]
     set sites [expr {($right - $left) / $site_dbu}]
-    if {$sites * $site_dbu < round($::env(TOP_ROW_MIN_WIDTH) * $units)} {
+    if {$sites * $site_dbu < $least} {
       continue
     }
     odb::dbRow_create $block ${name}_$index $site $left $y $orient HORIZONTAL $sites $site_dbu
     incr index
+    incr pieces_kept
   }
-  incr cut
 }
-puts "north band rows cut over the slices: $cut"
+foreach keepout $keepouts {
+  create_blockage -region $keepout
+}
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+}
+puts [format "rows cut under %d keep-outs: %d pieces, %.0f um2" [llength $keepouts] $pieces_kept $row_area]
 
 # Keep the top's wires off the slices below their top layer
 # The slices' abstract leaves gaps between its own wires, and the router
@@ -177,15 +205,19 @@ foreach index {0 1 2 3} {
 }
 puts [format "slices blocked on Metal1 to Metal5, %.2f um in from their pin edges" [ord::dbu_to_microns $inset]]
 
-# Keep the plain channels for the slices' ties
-# The outer slices' unused feedthrough inputs face the channels. A fence that
-# only tie cells may join keeps every other cell out; the ties are set there
-# after each repair.
+# Keep the plain channels and the columns for the slices' ties
+# The outer slices' unused feedthrough inputs face the channels and the
+# columns. A fence that only the ties and the slice pins' antenna diodes may
+# join keeps every other cell out; the ties are set there after each repair.
 set fence [odb::dbRegion_create $block channel_ties]
 $fence setRegionType EXCLUSIVE
+set gaps [list [list 0 [lindex $slice_x 0]]]
 foreach index {0 2} {
-  set left [expr {[lindex $slice_x $index] + $slice_width}]
-  set right [lindex $slice_x [expr {$index + 1}]]
+  lappend gaps [list [expr {[lindex $slice_x $index] + $slice_width}] [lindex $slice_x [expr {$index + 1}]]]
+}
+lappend gaps [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width]
+foreach gap $gaps {
+  lassign $gap left right
   odb::dbBox_create $fence [expr {round($left * $units)}] 0 \
     [expr {round($right * $units)}] [expr {round($slice_height * $units)}]
 }
@@ -194,22 +226,22 @@ odb::dbGroup_create $fence channel_ties
 # Pins by edge
 # Ingress, core clock and reset on the north edge of the center; egress and
 # frequency words on its south edge; register port, clk_reg, MBIST and scan
-# on the west edge.
+# on the west edge, at its north end below and beside the north band, where
+# their wires turn east.
 set center_span [format "%.2f-%.2f" [expr {$center_x + 20}] [expr {$center_x + $center_width - 20}]]
 set_io_pin_constraint -region top:$center_span \
   -pin_names [get_ports {clk_core rst_core_n a_* b_*}]
 set_io_pin_constraint -region bottom:$center_span \
   -pin_names [get_ports {eg_* fw_*}]
-set_io_pin_constraint -region left:* \
+set_io_pin_constraint -region left:$::env(TOP_WEST_PIN_SPAN) \
   -pin_names [get_ports {clk_reg rst_reg_n reg_* mbist_* scan_* test_mode}]
 
 # Keep pins clear of the TopMetal1 straps' via stacks
-# The straps, VSS and VDD in turn every half pitch, drop vias to the rails
-# at the die's north and south edges, with pads on every layer between.
+# The straps drop vias to the rails at the die's north and south edges, with
+# pads on every layer between.
 set exclusions {}
 set strap_half [expr {$::env(TOP_TM1_WIDTH) / 2 + 0.5}]
-set step [expr {$::env(TOP_TM1_PITCH) / 2}]
-for {set center $::env(TOP_TM1_OFFSET)} {$center < $strip_width} {set center [expr {$center + $step}]} {
+foreach center [tm1_strap_centers] {
   set low [expr {max(0, $center - $strap_half)}]
   set high [expr {min($strip_width, $center + $strap_half)}]
   foreach edge {top bottom} {

@@ -1,6 +1,7 @@
 # Top power grid
 
 source flow/common/setup.tcl
+source flow/top/straps.tcl
 read_stage_input
 
 # Join every supply pin to its net
@@ -14,11 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strip grid
 # Rails on Metal1 in the top's rows, TopMetal1 straps down the top's regions
-# and TopMetal2 straps along the whole strip, which carry the supply pins.
+# only, and TopMetal2 straps along the whole strip, which carry the supply
+# pins and cross the slices' own TopMetal1 supply pins.
 define_pdn_grid -name strip -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid strip -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid strip -layer TopMetal1 -width $::env(TOP_TM1_WIDTH) \
-  -pitch $::env(TOP_TM1_PITCH) -offset $::env(TOP_TM1_OFFSET)
+foreach strap [tm1_straps] {
+  lassign $strap offset pitch count spacing
+  add_pdn_stripe -grid strip -layer TopMetal1 -width $::env(TOP_TM1_WIDTH) \
+    -spacing $spacing -pitch $pitch -offset $offset -number_of_straps $count
+}
 add_pdn_stripe -grid strip -layer TopMetal2 -width $::env(TOP_TM2_WIDTH) \
   -pitch $::env(TOP_TM2_PITCH) -offset $::env(TOP_TM2_OFFSET)
 add_pdn_connect -grid strip -layers {Metal1 TopMetal1}

@@ -1,5 +1,7 @@
 # Top tie cells beside the slices
 
+source flow/top/straps.tcl
+
 # Set the tie cells of the slices' unused inputs beside those pins
 # The pins face a plain channel or the strip's end. Each tie goes on the row
 # of its pins, next to the slice, and joins the channels' fence where it
@@ -8,7 +10,6 @@ proc place_slice_ties {} {
   split_slice_ties
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set halo [expr {round($::env(TOP_HALO_X) * $units)}]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set group [$block findGroup channel_ties]
@@ -46,10 +47,10 @@ proc place_slice_ties {} {
     set row [expr {int($y / $row_height)}]
     if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
       set direction -1
-      set edge [expr {[$outline xMin] - $halo - [$master getWidth]}]
+      set edge [expr {[$outline xMin] - [slice_side_gap [$first getInst] west] - [$master getWidth]}]
     } else {
       set direction 1
-      set edge [expr {[$outline xMax] + $halo}]
+      set edge [expr {[$outline xMax] + [slice_side_gap [$first getInst] east]}]
     }
 
     # first free sites along the row, away from the slice

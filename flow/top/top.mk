@@ -23,31 +23,38 @@ TOP_BLOCK_LEFS = $(call sram_view,lef/$(TOP_SRAM).lef) $(TOP_SLICE_LEF)
 TOP_SLOW_LIBS = $(CELL_SLOW_LIB) $(call sram_view,lib/$(TOP_SRAM)_slow_1p08V_125C.lib) $(TOP_SLICE_SLOW_LIB)
 
 # Floorplan
-# The plan's regions in sites and rows: west column 84, plain channels 83,
-# north band 10 rows, and no east column. The strip's height is the plan's,
-# set by the neighbouring blocks. Three changes to the plan's widths, listed
-# in the design review:
-# - an east column of 84 sites, where the ties of slice 3's unused
-#   feedthrough inputs stand on rows that both supply straps reach;
-# - a west column of 126 sites: some 180 wires from the west edge's pins
-#   climb it to the north band, more than the 84 sites' upright tracks;
-# - a center of 1,135 sites in place of 916, so that the top's cells fit
-#   beside its SRAMs and stay out of the north band.
-# The strip is then 11,095 sites (5,325.60 um) by 344 rows (1,300.32 um),
-# and the center takes what the rest leaves with the plan's slices of 2,396.
-TOP_STRIP_SITES ?= 11095
-TOP_WEST_SITES ?= 126
-TOP_EAST_SITES ?= 84
-TOP_CHANNEL_SITES ?= 83
+# Widths in sites and heights in rows, each derived in the specification's
+# section Floorplan from what the region holds. The strip's height is the
+# plan's, set by the neighbouring blocks; the center takes what the rest
+# leaves of the strip, so that the top's rows hold its cells at 62%.
+# - West column: the ties of slice 0's unused feedthrough inputs, the
+#   register port's port registers, and the upright tracks for some 130
+#   nets that climb from the west edge's pins to the north band.
+# - Plain channels: ties and antenna diodes beside the facing slices' pins,
+#   up to nine on a row, whose buses cross on straight Metal5 wires.
+# - East column: the ties of slice 3's unused feedthrough inputs.
+TOP_STRIP_SITES ?= 10620
+TOP_WEST_SITES ?= 60
+TOP_EAST_SITES ?= 21
+TOP_CHANNEL_SITES ?= 32
 TOP_BAND_ROWS ?= 10
-# Keep-out around the slices and SRAMs, and the least row piece kept
+# Keep-out around the SRAMs and on the slice sides that face the center, the
+# gap on slice sides that face a channel or a column, and the least row
+# piece kept
 TOP_HALO_X ?= 4.80
 TOP_HALO_Y ?= 3.78
-TOP_ROW_MIN_WIDTH ?= 20
+TOP_TIE_GAP ?= 1.92
+TOP_ROW_MIN_WIDTH ?= 5
+# West pins from this height to the strip's north edge, and the top of the
+# west column's rows
+TOP_WEST_PIN_SPAN ?= 1100-1290
+TOP_WEST_ROW_TOP ?= 945
 # Center SRAMs by instance name, and the rows under the loop SRAM for the
 # egress and frequency-word port registers
 TOP_MAP_SRAM ?= u_map.*
 TOP_LOOP_SRAM ?= u_loop.*
+# Share of the center's spare width on the map SRAM's west side
+TOP_MAP_SRAM_WEST_SHARE ?= 0.80
 TOP_EGRESS_ROWS ?= 10
 # Pin layers and routing layers
 TOP_PIN_LAYER_H ?= Metal3 Metal5
@@ -56,11 +63,13 @@ TOP_MIN_LAYER ?= Metal2
 TOP_MAX_LAYER ?= TopMetal1
 
 # Power grid
-# TopMetal1 straps in the top's regions, TopMetal2 straps along the strip,
-# Metal5 straps over the center SRAMs.
+# TopMetal1 straps in the top's regions (in the center at the pitch, in each
+# column and channel one pair at the pair spacing), TopMetal2 straps along
+# the strip, Metal5 straps over the center SRAMs.
 TOP_TM1_WIDTH ?= 2.20
 TOP_TM1_PITCH ?= 30.24
 TOP_TM1_OFFSET ?= 7.56
+TOP_TM1_PAIR_SPACING ?= 1.68
 TOP_TM2_WIDTH ?= 4.00
 TOP_TM2_PITCH ?= 30.24
 TOP_TM2_OFFSET ?= 7.56
@@ -84,7 +93,7 @@ TOP_SCAN_BAND_ROWS ?= 4
 TOP_PLACE_DENSITY ?= 0.75
 # Seed of the placer's random choices: other seeds show how robust a floorplan is
 TOP_PLACE_SEED ?= 1
-TOP_THREADS ?= 8
+TOP_THREADS = $(PNR_THREADS)
 TOP_DONT_USE ?= sg13g2_dlygate4sd*
 
 # Antenna diode beside the slices' pins, and global routing's share of each
@@ -97,9 +106,9 @@ TOP_ROUTE_ADJUSTMENTS ?= Metal2 0.15 Metal3 0.10 Metal4 0.05 Metal5 0.05 TopMeta
 
 export TOP_BLOCK_LEFS
 export TOP_STRIP_SITES TOP_WEST_SITES TOP_EAST_SITES TOP_CHANNEL_SITES TOP_BAND_ROWS
-export TOP_HALO_X TOP_HALO_Y TOP_ROW_MIN_WIDTH TOP_MAP_SRAM TOP_LOOP_SRAM TOP_EGRESS_ROWS
+export TOP_HALO_X TOP_HALO_Y TOP_TIE_GAP TOP_ROW_MIN_WIDTH TOP_WEST_PIN_SPAN TOP_WEST_ROW_TOP TOP_MAP_SRAM TOP_LOOP_SRAM TOP_MAP_SRAM_WEST_SHARE TOP_EGRESS_ROWS
 export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
-export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
+export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM1_PAIR_SPACING TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
 export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
 export TOP_SCAN_PAIRS TOP_SCAN_FIRST_CHAIN TOP_SCAN_CORE_CHAINS TOP_SCAN_BAND_ROWS
 export TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_THREADS TOP_DONT_USE TOP_DIODE TOP_ROUTE_ADJUSTMENTS
@@ -127,7 +136,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 top-synth: $(TOP_BUILD)/synth.v
 
 # Layout stages, each from the previous stage's database
-TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl \
+TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/straps.tcl \
 	$(TOP_FLOW)/top.mk tools/tools.mk \
 	flow/common/common.mk $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
