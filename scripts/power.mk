@@ -32,7 +32,7 @@ POWER_DUT_SCOPE = power_activity_tb/u_bench/dut
 POWER_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 POWER_SLICE_SCOPE = $(POWER_DUT_SCOPE)/u_slice0
 
-POWER_SCRIPTS = scripts/power.mk scripts/power_grid.tcl scripts/power_check.py
+POWER_SCRIPTS = scripts/power.mk scripts/power_grid.tcl scripts/power_check.py scripts/power_sram.py
 POWER_VCD = $(POWER_BUILD)/activity/activity.vcd
 
 .PHONY: power-activity ir-mbist-slice em-slice ir-mbist-top em-top power-checks
@@ -93,6 +93,19 @@ $(POWER_VCD): $(POWER_SIM_FILES) $(wildcard tests/cases/mbist/*.hex) scripts/pow
 
 power-activity: $(POWER_VCD)
 
+# SRAM clock power as the controllers drive the enables
+# The timer takes an SRAM's enables as independent signals, which in memory
+# BIST gives about a fifth too little: every enabled cycle there is exactly
+# one read or one write. Each clock edge of every SRAM is counted here with
+# the states that its pins hold at that edge.
+POWER_SRAM_TABLE = $(POWER_BUILD)/activity/sram_power.tsv
+POWER_SRAM_LIBS = $(SRAM_TYP_LIBS)
+
+$(POWER_SRAM_TABLE): $(POWER_VCD) scripts/power_sram.py
+	rm -f $@
+	$(PYTHON) scripts/power_sram.py --vcd $(POWER_VCD) --liberty $(POWER_SRAM_LIBS) --out $@ \
+		--scopes $(foreach slice,$(POWER_SLICES),$(POWER_DUT_SCOPE)/$(slice)) $(POWER_DUT_SCOPE)
+
 # Feed points of the slice
 # The top's TopMetal2 straps join the slice's TopMetal1 supply pins through
 # vias, which are where the slice's current enters.
@@ -103,7 +116,7 @@ $(POWER_BUILD)/$(SLICE)/feeds.txt: $(POWER_BUILD)/$(TOP)/inputs/copied scripts/p
 	test -s $@
 
 # Grid of the slice, with slice 0's activity, and each slice's power for the top
-$(POWER_BUILD)/$(SLICE)/grid/ir.tsv: $(POWER_BUILD)/$(SLICE)/inputs/copied $(POWER_VCD) \
+$(POWER_BUILD)/$(SLICE)/grid/ir.tsv: $(POWER_BUILD)/$(SLICE)/inputs/copied $(POWER_VCD) $(POWER_SRAM_TABLE) \
 		$(POWER_BUILD)/$(SLICE)/feeds.txt $(POWER_SCRIPTS) constraints/cem_slice_mbist.sdc
 	rm -f $@
 	$(call power_step,grid $(SLICE),$(POWER_BUILD)/$(SLICE)/grid.log,\
@@ -111,7 +124,7 @@ $(POWER_BUILD)/$(SLICE)/grid/ir.tsv: $(POWER_BUILD)/$(SLICE)/inputs/copied $(POW
 	POWER_SDC=constraints/cem_slice_mbist.sdc POWER_VCD=$(POWER_VCD) POWER_SCOPE=$(POWER_SLICE_SCOPE) \
 	POWER_OUT=$(POWER_BUILD)/$(SLICE)/grid POWER_NETS="$(POWER_NETS)" \
 	POWER_FEEDS=$(POWER_BUILD)/$(SLICE)/feeds.txt POWER_RCX_RULES=$(POWER_RCX_RULES) \
-	POWER_UNSIMULATED="$(POWER_UNSIMULATED)" \
+	POWER_UNSIMULATED="$(POWER_UNSIMULATED)" POWER_SRAM_TABLE=$(POWER_SRAM_TABLE) \
 	POWER_INSTANCE_SCOPES="$(foreach slice,$(POWER_SLICES),$(slice) $(POWER_DUT_SCOPE)/$(slice))" \
 	$(POWER_CMD) scripts/power_grid.tcl)
 	test -s $@
@@ -128,7 +141,8 @@ $(POWER_BUILD)/$(TOP)/feed.setting: POWER_ALWAYS
 	@mkdir -p $(dir $@)
 	@echo "$(POWER_TOP_FEED)" | cmp -s - $@ || echo "$(POWER_TOP_FEED)" > $@
 
-$(POWER_BUILD)/$(TOP)/grid/ir.tsv: $(POWER_BUILD)/$(TOP)/inputs/copied $(POWER_VCD) $(POWER_BUILD)/$(TOP)/feed.setting \
+$(POWER_BUILD)/$(TOP)/grid/ir.tsv: $(POWER_BUILD)/$(TOP)/inputs/copied $(POWER_VCD) $(POWER_SRAM_TABLE) \
+		$(POWER_BUILD)/$(TOP)/feed.setting \
 		$(POWER_BUILD)/$(SLICE)/grid/ir.tsv $(POWER_SCRIPTS) constraints/cem_top_mbist.sdc
 	rm -f $@
 	$(call power_step,grid $(TOP),$(POWER_BUILD)/$(TOP)/grid.log,\
@@ -137,7 +151,7 @@ $(POWER_BUILD)/$(TOP)/grid/ir.tsv: $(POWER_BUILD)/$(TOP)/inputs/copied $(POWER_V
 	POWER_OUT=$(POWER_BUILD)/$(TOP)/grid POWER_NETS="$(POWER_NETS)" \
 	POWER_BLOCK_POWER=$(POWER_BUILD)/$(SLICE)/grid/instance_power.tsv POWER_RCX_RULES=$(POWER_RCX_RULES) \
 	POWER_OUTLINE_FEED=$(if $(filter outline,$(POWER_TOP_FEED)),1,0) \
-	POWER_UNSIMULATED="$(POWER_UNSIMULATED)" \
+	POWER_UNSIMULATED="$(POWER_UNSIMULATED)" POWER_SRAM_TABLE=$(POWER_SRAM_TABLE) \
 	$(POWER_CMD) scripts/power_grid.tcl)
 	test -s $@
 

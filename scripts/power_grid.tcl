@@ -37,6 +37,7 @@ set block_power [optional_setting POWER_BLOCK_POWER]
 set rcx_rules [optional_setting POWER_RCX_RULES]
 set unsimulated [setting POWER_UNSIMULATED]
 set outline_feed [expr {[optional_setting POWER_OUTLINE_FEED] eq "1"}]
+set sram_table [optional_setting POWER_SRAM_TABLE]
 file mkdir $out
 
 # Read the layout and its libraries
@@ -136,11 +137,93 @@ proc read_activity {vcd scope out} {
   }
 }
 
+# Find a leaf instance by its full name, which may hold brackets
+proc leaf_cell {name} {
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $cell] != 1} {
+    error "power: no single instance $name"
+  }
+  return $cell
+}
+
+# Weigh the SRAM clock pins as the controllers drive them
+# The timer weighs each state of an SRAM clock pin by the product of its
+# enables' duties, as if they were independent, while in memory BIST they
+# switch together. The table gives each clock pin's power both ways from the
+# same dump: from the states at its edges, and by the timer's rule from the
+# pins' duties. The difference is returned per instance.
+proc sram_corrections {scope} {
+  if {$::sram_table eq ""} {
+    return {}
+  }
+  set handle [open [input_file $::sram_table]]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {[lindex $lines 0] ne "scope\tinstance\tcell\tpin\trising_edges\tdriven_w\tindependent_w"} {
+    error "power: $::sram_table does not start with its header"
+  }
+  set corrections {}
+  set driven_sum 0.0
+  set timer_sum 0.0
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 7 || ![string is double -strict [lindex $fields 5]]
+        || ![string is double -strict [lindex $fields 6]]} {
+      error "power: line not understood in $::sram_table: $line"
+    }
+    lassign $fields row_scope name cell pin edges driven timer
+    if {$row_scope ne $scope} {
+      continue
+    }
+    if {[get_property [leaf_cell $name] ref_name] ne $cell} {
+      error "power: $name of $scope is not a $cell, as $::sram_table says"
+    }
+    if {![dict exists $corrections $name]} {
+      dict set corrections $name 0.0
+    }
+    dict set corrections $name [expr {[dict get $corrections $name] + $driven - $timer}]
+    set driven_sum [expr {$driven_sum + $driven}]
+    set timer_sum [expr {$timer_sum + $timer}]
+  }
+
+  # Every SRAM of the level must be in the table
+  foreach cell [get_cells *] {
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {[get_property $library_cell is_memory] && ![dict exists $corrections [get_full_name $cell]]} {
+      error "power: SRAM [get_full_name $cell] of $scope is not in $::sram_table"
+    }
+  }
+  puts [format "power: SRAM clock pins of %s: %.2f mW with independent enables, %.2f mW as driven, %d SRAMs" \
+    $scope [expr {$timer_sum * 1e3}] [expr {$driven_sum * 1e3}] [dict size $corrections]]
+  return $corrections
+}
+
+proc correction_sum {corrections} {
+  set sum 0.0
+  dict for {name watts} $corrections {
+    set sum [expr {$sum + $watts}]
+  }
+  return $sum
+}
+
 read_activity $vcd $scope $out
 set design [sta::design_power [sta::cmd_scene]]
 set total [lindex $design 3]
 report_power > $out/power.txt
 puts [format "power: %.2f mW in all, %.2f mW of it in macros" [expr {$total * 1e3}] [expr {[lindex $design 19] * 1e3}]]
+
+# Add the SRAM corrections to the grid's currents
+# A power set on an instance adds to what the timer gives it.
+set own_corrections [sram_corrections $scope]
+dict for {name watts} $own_corrections {
+  if {$watts != 0.0} {
+    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst [leaf_cell $name]] getName] -power $watts
+  }
+}
+set total [expr {$total + [correction_sum $own_corrections]}]
+if {$sram_table ne ""} {
+  puts [format "power: %.2f mW in all with the SRAM clock pins as driven" [expr {$total * 1e3}]]
+}
 
 # Add the power of hardened blocks
 # A block's timing view carries no power, so each instance takes the power
@@ -401,13 +484,14 @@ close $summary
 set scopes [optional_setting POWER_INSTANCE_SCOPES]
 if {$scopes ne ""} {
   set handle [open $out/instance_power.tsv w]
-  set own_watts [lindex $design 3]
+  set own_watts [expr {[lindex $design 3] + [correction_sum $own_corrections]}]
   foreach {name instance_scope} $scopes {
     if {$instance_scope eq $scope} {
       set watts $own_watts
     } else {
       read_activity $vcd $instance_scope $out
       set watts [lindex [sta::design_power [sta::cmd_scene]] 3]
+      set watts [expr {$watts + [correction_sum [sram_corrections $instance_scope]]}]
     }
     puts [format "power: %s draws %.2f mW in the window" $name [expr {$watts * 1e3}]]
     puts $handle "$name $watts"

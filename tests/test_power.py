@@ -220,3 +220,83 @@ def test_grid_run_with_missing_input_fails(tmp_path):
     print(result.stdout)
     assert result.returncode != 0, result.stdout + result.stderr
     assert "none.def is missing or empty" in result.stdout + result.stderr
+
+
+# SRAM clock power from the states at each clock edge
+
+SRAM = ROOT / "scripts" / "power_sram.py"
+
+# One made-up SRAM with the kit's way of stating its clock pin's power
+SRAM_LIBERTY = """library (tiny_sram) {
+  voltage_unit : "1V" ;
+  capacitive_load_unit (1, pf) ;
+  type (A_1_0) { base_type : array ; bit_width : 2 ; }
+  cell (TINY_SRAM) {
+    bus (A_ADDR) { bus_type : A_1_0 ; direction : input ; }
+    pin (A_MEN) { direction : input ; }
+    pin (A_WEN) { direction : input ; }
+    pin (A_REN) { direction : input ; }
+    pin (A_CLK) {
+      direction : input ;
+      clock : true ;
+      internal_power () { when : "A_MEN & A_WEN & !A_REN" ; rise_power ("scalar") { values (80.0) ; } fall_power ("scalar") { values (0) ; } }
+      internal_power () { when : "A_MEN & !A_WEN & A_REN" ; rise_power ("scalar") { values (60.0) ; } fall_power ("scalar") { values (0) ; } }
+      internal_power () { when : "A_MEN & A_WEN & A_REN" ; rise_power ("scalar") { values (100.0) ; } fall_power ("scalar") { values (0) ; } }
+    }
+  }
+}
+"""
+
+
+def sram_dump(cycles, unknown=False):
+    """Four cycles of 8 ns: the enables held, writes and reads taking turns, set at each edge."""
+    lines = ["$timescale 1ps $end", "$scope module tb $end", "$scope module dut $end",
+             "$scope module u_mem $end", "$var wire 1 ! A_CLK $end", "$var wire 1 & A_MEN $end",
+             "$var wire 1 # A_WEN $end", "$var wire 1 $ A_REN $end", "$var wire 2 % A_ADDR [1:0] $end",
+             "$upscope $end", "$upscope $end", "$upscope $end", "$enddefinitions $end",
+             "#0", "0!", "1&", "x#" if unknown else "1#", "0$", "b00 %"]
+    for cycle in range(cycles):
+        write = cycle % 2 == 0
+        lines += [f"#{cycle * 8000 + 4000}", "1!", "0#" if write else "1#", "1$" if write else "0$",
+                  f"#{cycle * 8000 + 8000}", "0!"]
+    return "\n".join(lines) + "\n"
+
+
+def run_sram(folder, dump, scope="tb/dut"):
+    (folder / "tiny.lib").write_text(SRAM_LIBERTY)
+    (folder / "a.vcd").write_text(dump)
+    command = [sys.executable, str(SRAM), "--vcd", str(folder / "a.vcd"), "--scopes", scope,
+               "--liberty", str(folder / "tiny.lib"), "--out", str(folder / "sram.tsv")]
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    print(result.stdout + result.stderr)
+    return result
+
+
+def test_sram_power_counts_each_edge_with_its_state(tmp_path):
+    result = run_sram(tmp_path, sram_dump(4))
+    assert result.returncode == 0
+    header, row = (tmp_path / "sram.tsv").read_text().splitlines()
+    fields = row.split("\t")
+    assert fields[1:5] == ["u_mem", "TINY_SRAM", "A_CLK", "4"]
+    # Two writes and two reads of 80 and 60 pJ in 32 ns
+    assert abs(float(fields[5]) - (2 * 80e-12 + 2 * 60e-12) / 32e-9) < 1e-6
+    # Independent enables, each high half the time, weigh the read-and-write state too
+    assert float(fields[6]) < float(fields[5])
+
+
+def test_sram_power_with_unknown_enable_fails(tmp_path):
+    result = run_sram(tmp_path, sram_dump(4, unknown=True))
+    assert result.returncode == 1
+    assert "unknown state pin" in result.stdout
+
+
+def test_sram_power_without_sram_in_scope_fails(tmp_path):
+    result = run_sram(tmp_path, sram_dump(4), scope="tb")
+    assert result.returncode == 1
+    assert "no SRAM below tb" in result.stdout
+
+
+def test_sram_power_of_unmatched_cell_fails(tmp_path):
+    result = run_sram(tmp_path, sram_dump(4).replace("$var wire 2 % A_ADDR [1:0]", "$var wire 3 % A_ADDR [2:0]"))
+    assert result.returncode == 1
+    assert "matches 0 SRAM cells" in result.stdout
