@@ -1,6 +1,6 @@
 # Flat timing, port budgets and clock reports
 
-.PHONY: timing-views flat-timing port-budgets clock-report-slice clock-report-top timing-reports timing-clean
+.PHONY: timing-views flat-timing port-budgets slice-loads clock-report-slice clock-report-top timing-reports timing-clean
 
 TIMING_BUILD ?= build/timing
 TIMING_RUN = $(PYTHON) scripts/timing.py
@@ -28,7 +28,7 @@ TIMING_SLICE_SDC_func = $(SLICE_SDC)
 TIMING_SLICE_SDC_mbist = constraints/cem_slice_mbist.sdc
 TIMING_SLICE_SDC_shift = constraints/cem_slice_shift.sdc
 
-# Slice: its routed layout, extracted as the flow extracts it
+# Slice: its routed layout, extracted as sign-off extracts it
 TIMING_SLICE_DEF ?= $(SLICE_BUILD)/final.def
 TIMING_SLICE_NETLIST ?= $(TIMING_BUILD)/views/$(SLICE).v
 TIMING_SLICE_SPEF ?= $(TIMING_BUILD)/views/$(SLICE).spef
@@ -72,24 +72,44 @@ $(eval $(call timing_views,$(SLICE),$(TIMING_SLICE_DEF),extract,,))
 $(eval $(call timing_views,$(TOP),$(TIMING_TOP_DEF),$(TIMING_TOP_PARASITICS),$(TOP_SLICE_LEF),$(TOP_SLICE_SLOW_LIB)))
 $(TIMING_BUILD)/views/$(TOP).v: | $(TIMING_BUILD)/views/$(SLICE).v
 
-timing-views: $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+# RC corners of each level, as sign-off takes them
+# Sign-off extracts once with the kit's rules, the same extraction as above,
+# and writes each corner's SPEF with the capacitance unit scaled: 1.12 pF at
+# the slow corner (maximum) and 0.88 pF at the fast one (minimum).
+# Resistance stays nominal there, so it stays nominal here too.
+TIMING_CAP_SCALE_slow ?= 1.12
+TIMING_CAP_SCALE_fast ?= 0.88
+TIMING_CAP_SCALE_typ ?= 1.0
+
+# $(1) level, $(2) its nominal SPEF, $(3) corner, $(4) design
+define timing_corner_spef
+TIMING_$(1)_SPEF_$(3) ?= $(TIMING_BUILD)/views/$(4)_$(3).spef
+$$(TIMING_$(1)_SPEF_$(3)): $(2) scripts/timing.py
+	$$(TIMING_RUN) corner-spef --source $(2) --out $$@ --cap-scale $$(TIMING_CAP_SCALE_$(3))
+endef
+
+$(foreach corner,$(TIMING_CORNERS),$(eval $(call timing_corner_spef,SLICE,$(TIMING_SLICE_SPEF),$(corner),$(SLICE)))\
+	$(eval $(call timing_corner_spef,TOP,$(TIMING_TOP_SPEF),$(corner),$(TOP))))
+
+timing-views: $(TIMING_SLICE_NETLIST) $(TIMING_TOP_NETLIST) \
+	$(foreach corner,$(TIMING_CORNERS),$(TIMING_SLICE_SPEF_$(corner)) $(TIMING_TOP_SPEF_$(corner)))
 
 # Time one level, mode and corner in a session of its own
 # $(1) level (slice or flat), $(2) mode, $(3) corner
-TIMING_INPUTS_slice = $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF)
-TIMING_INPUTS_flat = $(TIMING_INPUTS_slice) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF)
+TIMING_INPUTS_slice = $(TIMING_SLICE_NETLIST) $(TIMING_SLICE_SPEF_$(1))
+TIMING_INPUTS_flat = $(TIMING_INPUTS_slice) $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_$(1))
 
 define timing_session
-$(TIMING_BUILD)/$(1)/$(2)_$(3)/summary.txt: $$(TIMING_INPUTS_$(1)) $(TIMING_TOP_SDC_$(2)) $(TIMING_SLICE_SDC_$(2)) \
+$(TIMING_BUILD)/$(1)/$(2)_$(3)/summary.txt: $$(call TIMING_INPUTS_$(1),$(3)) $(TIMING_TOP_SDC_$(2)) $(TIMING_SLICE_SDC_$(2)) \
 		$(wildcard constraints/*.sdc) scripts/timing_session.tcl scripts/timing.py
 	$$(TIMING_RUN) session --name $(1)_$(2)_$(3) --log $(TIMING_BUILD)/logs/$(1)_$(2)_$(3).log \
-		--timeout $$(TIMING_TIMEOUT) --inputs $$(TIMING_INPUTS_$(1)) $$(TIMING_LIBS_$(3)) \
+		--timeout $$(TIMING_TIMEOUT) --inputs $$(call TIMING_INPUTS_$(1),$(3)) $$(TIMING_LIBS_$(3)) \
 		--outputs $$@ -- \
 		env TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_OUT=$$(@D) \
 		TIMING_PATHS=$$(TIMING_PATHS) TIMING_LIBS="$$(TIMING_LIBS_$(3))" \
-		TIMING_SLICE_DESIGN=$(SLICE) TIMING_SLICE_NETLIST=$$(TIMING_SLICE_NETLIST) TIMING_SLICE_SPEF=$$(TIMING_SLICE_SPEF) \
+		TIMING_SLICE_DESIGN=$(SLICE) TIMING_SLICE_NETLIST=$$(TIMING_SLICE_NETLIST) TIMING_SLICE_SPEF=$$(TIMING_SLICE_SPEF_$(3)) \
 		TIMING_SLICE_SDC=$(TIMING_SLICE_SDC_$(2)) \
-		TIMING_TOP_DESIGN=$(TOP) TIMING_TOP_NETLIST=$$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$$(TIMING_TOP_SPEF) \
+		TIMING_TOP_DESIGN=$(TOP) TIMING_TOP_NETLIST=$$(TIMING_TOP_NETLIST) TIMING_TOP_SPEF=$$(TIMING_TOP_SPEF_$(3)) \
 		TIMING_TOP_TREE=$$(TIMING_TOP_TREE) TIMING_IDEAL_CLOCK_SLEW=$$(TIMING_IDEAL_CLOCK_SLEW) \
 		TIMING_SDC=$(if $(filter flat,$(1)),$(TIMING_TOP_SDC_$(2)),$(TIMING_SLICE_SDC_$(2))) \
 		$$(TIMING_CMD) scripts/timing_session.tcl
@@ -111,11 +131,38 @@ flat-timing: $(TIMING_FLAT_SUMMARIES)
 	$(TIMING_FLAT_REPORT)
 
 # Hold the slice port budgets to the flat strip
+# Each budget is derived from the top's worst need over the four places, with
+# a margin kept for the next top's layout, and is at least the share that
+# the slice's sign-off settings give.
+TIMING_BUDGET_MARGIN ?= 0.2
+TIMING_BUDGET_LIMITS ?= signoff/$(SLICE).toml
 TIMING_BUDGET_REPORT = $(TIMING_RUN) budgets --flat $(TIMING_FLAT_SESSIONS) --slice $(TIMING_SLICE_SESSIONS) \
-	--out $(TIMING_BUILD)/port_budgets.txt
+	--limits $(TIMING_BUDGET_LIMITS) --margin $(TIMING_BUDGET_MARGIN) --out $(TIMING_BUILD)/port_budgets.txt
 
 port-budgets: $(TIMING_FLAT_SUMMARIES) $(TIMING_SLICE_SUMMARIES)
 	$(TIMING_BUDGET_REPORT)
+
+# Hold the slice's output loads to the top's wires
+# The top is read with the slice's timing view at the slow corner, as
+# sign-off's electrical check reads it, and each slice output's net is
+# measured. The slice's constraints of the functional mode give the loads.
+TIMING_LOADS_LIBS = $(TIMING_LIBS_slow) $(TOP_SLICE_SLOW_LIB)
+TIMING_LOADS = $(TIMING_BUILD)/loads/loads.tsv
+TIMING_LOADS_SLICE_SESSION = $(TIMING_BUILD)/slice/func_slow
+
+$(TIMING_LOADS): $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_slow) $(TOP_SLICE_SLOW_LIB) scripts/timing_loads.tcl scripts/timing.py
+	$(TIMING_RUN) session --name loads --log $(TIMING_BUILD)/logs/loads.log --timeout $(TIMING_TIMEOUT) \
+		--inputs $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_slow) $(TIMING_LOADS_LIBS) --outputs $@ \
+		--progress '^loads:' --done '^loads: done' -- \
+		env LOADS_LIBS="$(TIMING_LOADS_LIBS)" LOADS_TOP_NETLIST=$(TIMING_TOP_NETLIST) LOADS_TOP_DESIGN=$(TOP) \
+		LOADS_TOP_SPEF=$(TIMING_TOP_SPEF_slow) LOADS_SLICE_DESIGN=$(SLICE) LOADS_OUT=$@ \
+		$(TIMING_CMD) scripts/timing_loads.tcl
+
+TIMING_LOAD_REPORT = $(TIMING_RUN) loads --loads $(TIMING_LOADS) --slice $(TIMING_LOADS_SLICE_SESSION) \
+	--out $(TIMING_BUILD)/slice_loads.txt
+
+slice-loads: $(TIMING_LOADS) $(TIMING_LOADS_SLICE_SESSION)/summary.txt
+	$(TIMING_LOAD_REPORT)
 
 # Report each level's clocks and utilization
 TIMING_SLICE_CLOCK_REPORT = $(TIMING_RUN) clocks --level slice --sessions $(TIMING_SLICE_SESSIONS) \
@@ -134,10 +181,11 @@ clock-report-top: $(TIMING_FLAT_SUMMARIES)
 	$(TIMING_TOP_CLOCK_REPORT)
 
 # Run every report, each one even when another fails
-timing-reports: $(TIMING_FLAT_SUMMARIES) $(TIMING_SLICE_SUMMARIES)
+timing-reports: $(TIMING_FLAT_SUMMARIES) $(TIMING_SLICE_SUMMARIES) $(TIMING_LOADS)
 	status=0; \
 	$(TIMING_FLAT_REPORT) || status=1; \
 	$(TIMING_BUDGET_REPORT) || status=1; \
+	$(TIMING_LOAD_REPORT) || status=1; \
 	$(TIMING_SLICE_CLOCK_REPORT) || status=1; \
 	$(TIMING_TOP_CLOCK_REPORT) || status=1; \
 	exit $$status

@@ -2,6 +2,7 @@
 # Flat timing, port budgets and clock reports
 
 import argparse
+import fnmatch
 import math
 import os
 import re
@@ -10,6 +11,7 @@ import subprocess
 import sys
 import threading
 import time
+import tomllib
 from pathlib import Path
 
 
@@ -117,6 +119,45 @@ def run_session(options):
             print(f"  FAIL and {len(problems) - 20} more lines, see {log_path}", flush=True)
         raise Failure(f"{name}: {len(problems)} problems in {seconds:.0f} s, log {log_path}")
     say(f"{name}: PASS in {seconds:.0f} s")
+
+
+# Write a level's parasitics at one RC corner
+
+C_UNIT = re.compile(r"^\*C_UNIT\s+([0-9.eE+-]+)\s+(\w+)\s*$")
+
+
+def corner_spef(options):
+    """Copy a SPEF with its capacitance unit scaled, as sign-off writes its RC corners."""
+    if not options.cap_scale > 0:
+        raise Failure(f"capacitance scale {options.cap_scale} is not positive")
+    source = Path(options.source)
+    if not source.is_file() or source.stat().st_size == 0:
+        raise Failure(f"{source} is missing or empty")
+    target = Path(options.out)
+    target.parent.mkdir(parents=True, exist_ok=True)
+    partial = target.with_name(target.name + ".partial")
+    found = []
+    with open(source, errors="replace") as reader, open(partial, "w") as writer:
+        for line in reader:
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                writer.write(line)
+                break
+            match = C_UNIT.match(line)
+            if match:
+                scaled = value(match.group(1), f"{source} capacitance unit") * options.cap_scale
+                found.append(f"{match.group(1)} {match.group(2)}")
+                line = f"*C_UNIT {scaled:.6g} {match.group(2)}\n"
+            writer.write(line)
+        while True:
+            block = reader.read(1 << 22)
+            if not block:
+                break
+            writer.write(block)
+    if len(found) != 1:
+        partial.unlink(missing_ok=True)
+        raise Failure(f"{source}: {len(found)} capacitance unit lines in the header, not one")
+    partial.rename(target)
+    say(f"{target}: capacitance unit {found[0]} times {options.cap_scale:g}")
 
 
 # Read a session's outputs
@@ -266,7 +307,9 @@ def read_budgets(folder):
     """Delays of the slice's constraints: by port, and arcs between ports."""
     delays = {}
     arcs = []
-    for where, cells in read_rows(folder, "budgets.tsv", {"budget": 6, "arc": 6}):
+    for where, cells in read_rows(folder, "budgets.tsv", {"budget": 6, "arc": 6, "load": 3}):
+        if cells[0] == "load":
+            continue
         if cells[0] == "budget" and cells[3] == "-":
             raise Failure(f"{where}: a port budget without a clock")
         if cells[0] == "budget":
@@ -373,6 +416,8 @@ def budget_report(options):
     results = {}
     means = []
     unbounded = set()
+    misses = []
+    instances = []
     for (mode, corner), flat_folder in sorted(flat_sessions.items()):
         alone_folder = alone_sessions[(mode, corner)]
         say(f"port budgets: mode {mode} at {corner}")
@@ -431,7 +476,6 @@ def budget_report(options):
 
     # Report the worst margin of each group
     rows = []
-    misses = []
     for (mode, group, instance), entry in sorted(results.items()):
         cells = [mode, group, instance, entry.get("budget", "-")]
         for side, corner in (("setup", "slow"), ("hold", "fast"), ("hold", "slow")):
@@ -443,6 +487,42 @@ def budget_report(options):
         worst = entry["worst"].get(("setup", "slow")) or "-"
         counts = ", ".join(f"{len(ports)} {state}" for state, ports in sorted(entry["ports"].items()))
         rows.append(cells + [worst, counts])
+    # Derive each group's budget from the top's worst need over the places
+    floors = read_floors(options.limits) if options.limits else []
+    derived_rows = []
+    by_group = {}
+    for (mode, group, instance), entry in results.items():
+        if group.endswith(" arc"):
+            continue
+        by_group.setdefault((mode, group), {})[instance] = entry
+    for (mode, group), entries in sorted(by_group.items()):
+        needs = {instance: entry.get("need", {}).get("slow") for instance, entry in entries.items()}
+        found = [(need[0], instance, need[1]) for instance, need in needs.items() if need is not None]
+        budgets = set().union(*(entry.get("budgets", set()) for entry in entries.values()))
+        ports = set().union(*(set().union(*entry["ports"].values()) for entry in entries.values()))
+        direction = group.split()[-1]
+        floor = max([limit for pattern, modes, side, limit in floors
+                     if side == direction and (not modes or mode in modes)
+                     and any(fnmatch.fnmatchcase(port, pattern) for port in ports)] or [0.0])
+        if not found:
+            derived_rows.append([mode, group] + ["-" for _ in instances] + ["-", "-", f"{floor:g}", "-",
+                                 " ".join(f"{budget:g}" for budget in sorted(budgets)), "not timed"])
+            continue
+        worst, worst_instance, worst_port = max(found)
+        derived = max(floor, math.ceil(round((worst + options.margin) * 10, 6)) / 10)
+        constraint = min(budgets) if budgets else None
+        state = "as derived"
+        if constraint is None or constraint < derived - 1e-9:
+            state = "below the derivation"
+            misses.append(f"{group} in mode {mode}: budget {constraint} below the derived {derived:g} ns "
+                          f"(worst need {worst:.3f} ns at {worst_instance}/{worst_port} and {options.margin:g} ns kept)")
+        elif constraint > derived + 1e-9:
+            state = "above the derivation"
+        derived_rows.append([mode, group] + [show(needs[instance][0]) if needs.get(instance) else "-"
+                                             for instance in instances]
+                            + [f"{worst:.3f}", f"{worst_instance}/{worst_port}", f"{floor:g}", f"{derived:g}",
+                               " ".join(f"{budget:g}" for budget in sorted(budgets)), state])
+
     lines = ["Slice port budgets in flat timing", "",
              "Margin is what the flat strip leaves of each budget, against the arrival and required",
              "times that the slice's own timing assumed, both counted from the slice's mean clock",
@@ -453,22 +533,118 @@ def budget_report(options):
     lines += [""]
     lines += table(["mode", "group", "instance", "budget", "setup slow", "hold fast", "hold slow",
                     "worst setup port", "ports"], rows)
+    lines += ["", "Budgets derived from the top's needs at the slow corner: for an input the delay outside the",
+              "slice at which its latest arrival meets the slice's own timing exactly, for an output the time",
+              f"that the top takes after the pin; the worst over the places, {options.margin:g} ns kept, rounded up to",
+              "0.1 ns, and at least the specification's share (floor).", ""]
+    lines += table(["mode", "group"] + [f"need {instance}" for instance in instances]
+                   + ["worst", "at", "floor", "derived", "constraint", "state"], derived_rows)
     if unbounded:
         lines += ["", "Bounds from a port alone, which no end port closes and this report leaves to flat timing:",
                   *[f"  {item}" for item in sorted(unbounded)]]
     finish(options.out, lines, misses, "port budgets")
 
 
+def read_floors(path):
+    """The specification's least delays outside the slice: pattern, modes, direction, ns."""
+    try:
+        with open(path, "rb") as handle:
+            settings = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Failure(f"{path}: {error}")
+    floors = []
+    for entry in settings.get("timing", {}).get("port", []):
+        for key, direction in (("input_ns", "in"), ("output_ns", "out")):
+            if key in entry:
+                floors.append((entry["name"], entry.get("modes", []), direction, float(entry[key][1])))
+    if not floors:
+        raise Failure(f"{path} gives no port delay")
+    return floors
+
+
 def record(entry, corner, setup, hold, port, budget):
-    """Keep the worst margin of a group for each side and corner."""
+    """Keep the worst margin of a group for each side and corner, and what the top needs.
+
+    The top needs the budget less its setup margin: for an input the delay
+    outside the slice at which its latest arrival would meet the slice's own
+    timing exactly, for an output the time that the top takes after the pin.
+    """
     if budget is not None:
         entry["budget"] = f"{budget:g}"
+        entry.setdefault("budgets", set()).add(budget)
+        if setup is not None:
+            need = budget - setup
+            needs = entry.setdefault("need", {})
+            if corner not in needs or need > needs[corner][0]:
+                needs[corner] = (need, port)
     for side, margin in (("setup", setup), ("hold", hold)):
         if margin is None:
             continue
         if corner not in entry[side] or margin < entry[side][corner]:
             entry[side][corner] = margin
             entry["worst"][(side, corner)] = port
+
+
+# Hold the slice's output loads to the top's wires
+
+def read_loads(path):
+    """Load of the top's net on each slice output, in fF, by instance and port."""
+    path = Path(path)
+    if not path.is_file():
+        raise Failure(f"{path} is missing")
+    loads = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip():
+            continue
+        cells = line.split("\t")
+        if len(cells) != 7 or cells[0] != "load":
+            raise Failure(f"{path}:{number}: unparsed line '{line}'")
+        loads.setdefault(cells[1], {})[cells[2]] = value(cells[6], f"{path}:{number}")
+    if not loads:
+        raise Failure(f"{path} has no slice output")
+    return loads
+
+
+def load_report(options):
+    loads = read_loads(options.loads)
+    limits = {}
+    for where, cells in read_rows(options.slice, "budgets.tsv", {"budget": 6, "arc": 6, "load": 3}):
+        if cells[0] == "load":
+            limits[cells[1]] = value(cells[2], where) * 1e3
+    instances = sorted(loads)
+    ports = sorted({port for by_port in loads.values() for port in by_port})
+    for instance in instances:
+        if set(loads[instance]) != set(ports):
+            raise Failure(f"{instance} has other outputs than {instances[0]}")
+    groups = {}
+    misses = []
+    for port in ports:
+        worst_instance = max(instances, key=lambda instance: loads[instance][port])
+        worst = loads[worst_instance][port]
+        if port not in limits:
+            misses.append(f"{port}: no set_load in the slice's constraints, {worst:.1f} fF at {worst_instance}")
+        elif worst > limits[port]:
+            misses.append(f"{port}: {worst:.1f} fF at {worst_instance} over its set_load of {limits[port]:.1f} fF")
+        entry = groups.setdefault(group_of(port, "out"), {"ports": 0, "worst": -1.0, "at": "-", "limits": set(),
+                                                           "by_instance": {}})
+        entry["ports"] += 1
+        if worst > entry["worst"]:
+            entry["worst"], entry["at"] = worst, f"{worst_instance}/{port}"
+        if port in limits:
+            entry["limits"].add(limits[port])
+        for instance in instances:
+            entry["by_instance"][instance] = max(entry["by_instance"].get(instance, 0.0), loads[instance][port])
+    rows = []
+    for group, entry in sorted(groups.items()):
+        limit = "-" if not entry["limits"] else " to ".join(f"{number:g}" for number in
+                                                           sorted({min(entry["limits"]), max(entry["limits"])}))
+        rows.append([group, entry["ports"]] + [f"{entry['by_instance'][instance]:.1f}" for instance in instances]
+                    + [f"{entry['worst']:.1f}", entry["at"], limit])
+    lines = ["Loads of the top's wires on the slice outputs", "",
+             "Each output's net in the top at the slow corner, its wire and the pins it drives, without",
+             "the slice's own pin (fF). The slice's constraints must load each output at least as much.", ""]
+    lines += table(["group", "ports"] + instances + ["worst", "at", "set_load"], rows)
+    finish(options.out, lines, misses, "slice output loads")
 
 
 # Report the clocks of a level
@@ -598,6 +774,11 @@ def main():
     session.add_argument("--done", default=r": done \(", help="pattern of the session's last progress line")
     session.add_argument("command", nargs=argparse.REMAINDER)
 
+    corner = commands.add_parser("corner-spef", help="write a SPEF at one RC corner")
+    corner.add_argument("--source", required=True)
+    corner.add_argument("--out", required=True)
+    corner.add_argument("--cap-scale", type=float, required=True, help="factor on the capacitance unit")
+
     flat = commands.add_parser("flat", help="report flat timing")
     flat.add_argument("--sessions", nargs="+", required=True)
     flat.add_argument("--out", required=True)
@@ -606,6 +787,13 @@ def main():
     budgets.add_argument("--flat", nargs="+", required=True)
     budgets.add_argument("--slice", nargs="+", required=True)
     budgets.add_argument("--out", required=True)
+    budgets.add_argument("--limits", help="the slice's sign-off settings, for the specification's least budgets")
+    budgets.add_argument("--margin", type=float, default=0.2, help="ns kept above the top's worst need")
+
+    loads = commands.add_parser("loads", help="hold the slice's output loads to the top's wires")
+    loads.add_argument("--loads", required=True, help="the loads session's table")
+    loads.add_argument("--slice", required=True, help="a session of the slice alone, for its constraints")
+    loads.add_argument("--out", required=True)
 
     clocks = commands.add_parser("clocks", help="report clock latency, skew and slew of a level")
     clocks.add_argument("--level", required=True)
@@ -620,7 +808,8 @@ def main():
         if isinstance(listed, list) and listed[:1] == ["--"]:
             setattr(options, name, listed[1:])
     try:
-        {"session": run_session, "flat": flat_report, "budgets": budget_report, "clocks": clock_report}[options.action](options)
+        {"session": run_session, "corner-spef": corner_spef, "flat": flat_report, "budgets": budget_report, "loads": load_report,
+         "clocks": clock_report}[options.action](options)
     except Failure as failure:
         say(f"FAIL, {failure}")
         return 1

@@ -427,7 +427,7 @@ if {$level ne "flat"} {
       }
       lappend ::records [list $command $flags $values $objects $from $to $clock]
     }
-    foreach command {set_input_delay set_output_delay set_max_delay set_min_delay} {
+    foreach command {set_input_delay set_output_delay set_max_delay set_min_delay set_load} {
       proc $command {args} "record $command \$args"
     }
     proc unknown {args} {
@@ -455,7 +455,12 @@ if {$level ne "flat"} {
         error "budget on $kind $pattern, not on ports"
       }
       foreach item $pattern {
-        foreach port [get_ports $item] {
+        switch -- $item {
+          *inputs* { set ports [all_inputs] }
+          *outputs* { set ports [all_outputs] }
+          default { set ports [get_ports $item] }
+        }
+        foreach port $ports {
           lappend names [get_full_name $port]
         }
       }
@@ -471,7 +476,11 @@ if {$level ne "flat"} {
     if {"-max" in $flags || "-min" in $flags} {
       set sides [expr {"-min" in $flags ? "min" : "max"}]
     }
-    if {$command in {set_input_delay set_output_delay}} {
+    if {$command eq "set_load"} {
+      foreach name [expand $objects] {
+        lappend budget_lines [join [list load $name [number [lindex $values 0]]] "\t"]
+      }
+    } elseif {$command in {set_input_delay set_output_delay}} {
       foreach name [expand $objects] {
         foreach side $sides {
           lappend budget_lines [join [list budget $command $side $clock $name [number [lindex $values 0]]] "\t"]

@@ -276,8 +276,20 @@ def tiny_design(folder, chain, bad_constraint=False):
     (folder / "tiny_top.sdc").write_text(top_sdc)
 
 
-def tiny_make(folder, target):
-    return run(["make", "--no-print-directory", "-f", "Makefile", "-f", "scripts/timing.mk", target,
+SLICE_LIMITS = """[[timing.port]]
+name = "d_in"
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = "q_out"
+output_ns = [0.0, 3.2]
+"""
+
+
+def tiny_make(folder, target, *settings):
+    (folder / "tiny_slice.toml").write_text(SLICE_LIMITS)
+    return run(["make", "--no-print-directory", "-f", "Makefile", "-f", "scripts/timing.mk", target, *settings,
+                f"TIMING_BUDGET_LIMITS={folder / 'tiny_slice.toml'}",
                 f"TIMING_BUILD={folder / 'timing'}", "SLICE=tiny_slice", "TOP=tiny_top",
                 "TIMING_MODES=func", "TIMING_CORNERS=slow", f"TIMING_LIBS_slow={CELL_LIB}",
                 f"TIMING_SLICE_NETLIST={folder / 'tiny_slice.v'}", f"TIMING_SLICE_SPEF={folder / 'tiny_slice.spef'}",
@@ -308,3 +320,94 @@ def test_tiny_constraint_without_object_fails(tmp_path):
     result = tiny_make(tmp_path, "flat-timing")
     assert result.returncode != 0
     assert "no_such_port" in result.stdout
+
+
+def test_tiny_budget_below_its_derivation_fails(tmp_path):
+    tiny_design(tmp_path, chain=2)
+    result = tiny_make(tmp_path, "port-budgets", "TIMING_BUDGET_MARGIN=5.0")
+    assert result.returncode != 0
+    assert "d in in mode func: budget 3.2 below the derived" in result.stdout
+
+
+def test_tiny_budgets_report_the_derivation(tmp_path):
+    tiny_design(tmp_path, chain=2)
+    result = tiny_make(tmp_path, "port-budgets")
+    assert result.returncode == 0
+    assert "Budgets derived from the top's needs" in result.stdout
+    assert "as derived" in result.stdout
+
+
+# RC corners
+
+SPEF_HEADER = """*SPEF "ieee 1481-1999"
+*DESIGN "tiny"
+*T_UNIT 1 NS
+*C_UNIT 1 PF
+*R_UNIT 1 OHM
+*L_UNIT 1 HENRY
+
+*NAME_MAP
+*1 net_a
+"""
+
+
+def test_corner_spef_scales_the_capacitance_unit(tmp_path):
+    (tmp_path / "nominal.spef").write_text(SPEF_HEADER + "*D_NET *1 0.002\n*C_UNIT 9 PF\n")
+    result = run(TIMING + ["corner-spef", "--source", str(tmp_path / "nominal.spef"),
+                           "--out", str(tmp_path / "out" / "slow.spef"), "--cap-scale", "1.12"])
+    assert result.returncode == 0
+    text = (tmp_path / "out" / "slow.spef").read_text()
+    assert "*C_UNIT 1.12 PF" in text
+    assert "*C_UNIT 9 PF" in text, "only the header's unit is scaled"
+
+
+def test_corner_spef_without_unit_fails(tmp_path):
+    (tmp_path / "nominal.spef").write_text(SPEF_HEADER.replace("*C_UNIT 1 PF\n", ""))
+    result = run(TIMING + ["corner-spef", "--source", str(tmp_path / "nominal.spef"),
+                           "--out", str(tmp_path / "slow.spef"), "--cap-scale", "1.12"])
+    assert result.returncode == 1
+    assert "0 capacitance unit lines" in result.stdout
+    assert not (tmp_path / "slow.spef").exists()
+
+
+# Slice output loads against the top's wires
+
+def load_inputs(folder, loads, limits):
+    (folder / "loads.tsv").write_text("".join(f"load\t{instance}\t{port}\tnet\t{load - 2}\t2\t{load}\n"
+                                              for instance, port, load in loads))
+    session = folder / "slice"
+    session.mkdir()
+    (session / "budgets.tsv").write_text("".join(f"load\t{port}\t{limit}\n" for port, limit in limits))
+    return TIMING + ["loads", "--loads", str(folder / "loads.tsv"), "--slice", str(session),
+                     "--out", str(folder / "loads.txt")]
+
+
+LOADS = [("u_slice0", "scan_out[0]", 301.2), ("u_slice1", "scan_out[0]", 120.0),
+         ("u_slice0", "ev_valid", 150.0), ("u_slice1", "ev_valid", 40.0)]
+
+
+def test_loads_within_set_load_pass(tmp_path):
+    result = run(load_inputs(tmp_path, LOADS, [("scan_out[0]", 0.31), ("ev_valid", 0.2)]))
+    assert result.returncode == 0
+    assert "slice output loads: PASS" in result.stdout
+    assert "u_slice0/scan_out[0]" in result.stdout
+
+
+def test_load_over_set_load_fails(tmp_path):
+    result = run(load_inputs(tmp_path, LOADS, [("scan_out[0]", 0.3), ("ev_valid", 0.2)]))
+    assert result.returncode == 1
+    assert "scan_out[0]: 301.2 fF at u_slice0 over its set_load of 300.0 fF" in result.stdout
+
+
+def test_output_without_set_load_fails(tmp_path):
+    result = run(load_inputs(tmp_path, LOADS, [("scan_out[0]", 0.31)]))
+    assert result.returncode == 1
+    assert "ev_valid: no set_load" in result.stdout
+
+
+def test_unparsed_load_line_fails(tmp_path):
+    arguments = load_inputs(tmp_path, LOADS, [("scan_out[0]", 0.31), ("ev_valid", 0.2)])
+    (tmp_path / "loads.tsv").write_text("load\tu_slice0\tscan_out[0]\n")
+    result = run(arguments)
+    assert result.returncode == 1
+    assert "unparsed line" in result.stdout
