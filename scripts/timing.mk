@@ -150,7 +150,9 @@ TIMING_LOADS_LIBS = $(TIMING_LIBS_slow) $(TOP_SLICE_SLOW_LIB)
 TIMING_LOADS = $(TIMING_BUILD)/loads/loads.tsv
 TIMING_LOADS_SLICE_SESSION = $(TIMING_BUILD)/slice/func_slow
 
-$(TIMING_LOADS): $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_slow) $(TOP_SLICE_SLOW_LIB) scripts/timing_loads.tcl scripts/timing.py
+# The slice's view is checked as an input, not named as a prerequisite, so
+# that this report never starts the slice's flow.
+$(TIMING_LOADS): $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_slow) scripts/timing_loads.tcl scripts/timing.py
 	$(TIMING_RUN) session --name loads --log $(TIMING_BUILD)/logs/loads.log --timeout $(TIMING_TIMEOUT) \
 		--inputs $(TIMING_TOP_NETLIST) $(TIMING_TOP_SPEF_slow) $(TIMING_LOADS_LIBS) --outputs $@ \
 		--progress '^loads:' --done '^loads: done' -- \

@@ -33,9 +33,17 @@ foreach inst [get_cells *] {
       lappend lines [join [list load [get_full_name $inst] [$pin port_name] none 0 0 0] "\t"]
       continue
     }
-    set own [get_property [$pin liberty_port] capacitance]
+    # Sum the pins' own capacitance from their Liberty
+    # The net's summed pin capacitance from the timer changed from one
+    # session to the next here, so each load pin is read instead.
     set wire [$net wire_capacitance $scene max]
-    set pins [expr {[$net pin_capacitance $scene max] - $own * 1e-12}]
+    set pins 0.0
+    foreach load [get_pins -of_objects $net] {
+      if {$load eq $pin || ![$load is_leaf] || [get_property $load direction] ne "input"} {
+        continue
+      }
+      set pins [expr {$pins + [get_property [$load liberty_port] capacitance] * 1e-12}]
+    }
     lappend lines [join [list load [get_full_name $inst] [$pin port_name] [get_full_name $net] \
       [format %.3f [expr {$wire * 1e15}]] [format %.3f [expr {$pins * 1e15}]] \
       [format %.3f [expr {($wire + $pins) * 1e15}]]] "\t"]
