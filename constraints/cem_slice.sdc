@@ -38,9 +38,29 @@ if {$slice_mode eq "shift"} {
 if {![info exists abstract_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.02 [all_outputs]
+
+# Each output drives the top's wire, so its driver is sized here for the
+# worst load that the routed top puts on it over the four slice places, at
+# the slow corner (make slice-loads). The outer slices' buses end on the
+# inner slices' feedthrough inputs, whose pins carry the wire across that
+# slice. Sign-off asks for 20 fF at least.
+# The abstract takes no load: the top times each output with its own
+# extracted wire, and a load in the view would count a second time there.
+if {![info exists abstract_view]} {
+  set_load 0.02 [all_outputs]
+  set_load 0.09 [get_ports {bist_done bist_fail}]
+  set_load 0.20 [get_ports {ev_*}]
+  set_load 0.21 [get_ports {po_valid po_last po_circuit* po_data*}]
+  set_load 0.20 [get_ports {rb_ack rb_rdata*}]
+  set_load 0.31 [get_ports {scan_out*}]
+  set_load 0.09 [get_ports {fti_out*}]
+}
 
 # Budgets against the mean clock arrival
+# Each budget is the top's worst need over the four slice places at the slow
+# corner with 0.2 ns kept, rounded up to 0.1 ns (make port-budgets), and at
+# least the specification's share. The specification's 3.2 ns binds every
+# registered bus, whose worst need is 2.8 ns (rb_wdata of slice 3).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set slice_budget 3.2
@@ -72,33 +92,41 @@ set_input_delay {*}$outside -min 0.0 [get_ports po_ready]
 
 # MBIST control
 # The MBIST ports run to and from the top's sequencer over up to 2.4 mm of
-# the strip, and each meets a register of the slice's own, so they take
-# 5.0 ns of the period outside.
+# the strip, and each meets a register of the slice's own. The top needs
+# 4.3 ns before bist_hold of slice 0 and 3.2 ns after its bist_done.
 set bist_inputs [get_ports {bist_hold bist_start}]
 set bist_outputs [get_ports {bist_done bist_fail}]
-set bist_budget 5.0
-set_input_delay {*}$outside -max $bist_budget $bist_inputs
+set_input_delay {*}$outside -max 4.6 $bist_inputs
 set_input_delay {*}$outside -min 0.0 $bist_inputs
-set_output_delay {*}$outside -max $bist_budget $bist_outputs
+set_output_delay {*}$outside -max 3.5 $bist_outputs
 set_output_delay {*}$outside -min 0.0 $bist_outputs
 
 # Scan chains
 # The scan ports reach the strip's west edge over up to 3 mm of the top's
-# wire. In shift mode they take the specification's 20 ns at the strip's
-# edge and that wire, 30 ns of the 40 ns period; otherwise they are static
-# and take 6.0 ns, so that every path through them stays timed.
-set scan_budget 6.0
+# wire. In shift mode they carry the chains at 40 ns, and the top takes its
+# 20 ns at the strip's edge and that wire: 24.7 ns before scan_in of slice 1
+# and 23.2 ns after scan_out of slice 3.
+# In the functional and MBIST modes, scan_en and test_mode are held low, so
+# the scan ports carry nothing. They stay timed at 8 ns all the same, with
+# budgets derived like every other port's (6.7 ns before scan_in of slice 1,
+# 5.2 ns after scan_out of slice 3): every endpoint then stays constrained,
+# and no exception is needed.
+set scan_in_budget 6.9
+set scan_out_budget 5.4
 if {$slice_mode eq "shift"} {
-  set scan_budget 30.0
+  set scan_in_budget 24.9
+  set scan_out_budget 23.4
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # Core reset
 if {$slice_mode eq "shift"} {
-  set_input_delay {*}$outside -max $scan_budget [get_ports rst_core_n]
+  # Test mode passes the reset port straight to the flip-flops, and the top
+  # needs 22.3 ns before it reaches slice 0.
+  set_input_delay {*}$outside -max 22.5 [get_ports rst_core_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
 } else {
   # The reset port is asynchronous and enters only the slice's reset
