@@ -889,25 +889,24 @@ center).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 22 33 45
 
    * - Item
      - Limit
-     - Plan, or the run named
+     - Built design, and the run named
    * - Cells
      - slice 22,000, top 24,000, 112,000 in all
-     - Slice 21,443 at 11 circuits, top 16,577 before the loop rework,
-       102,349 in all (trial synthesis)
+     - Slice 21,653, top 18,045, 98,808 in all (synthesis of the release
+       run of ``make signoff`` on commit 3eea508)
    * - Flip-flops
      - 5,000 per slice, 3,750 plus 1,250 at the top
-     - Slice 3,888 at 11 circuits. Top 3,512 on ``clk_core`` and 83 on
-       ``clk_reg`` before the loop rework (trial synthesis)
+     - Slice 3,888, top 3,560 (the same run)
    * - Slice cell area
-     - 62% of about 0.75 mm2
-     - Not yet measured at 11 circuits
+     - 62% of the core less its SRAMs
+     - 464,744 um2, 59.3% (sign-off of the slice in the same run)
    * - Top cell area
-     - 62% of about 0.70 mm2
-     - About 0.43 mm2 (plan)
+     - 62% of the top's region less its SRAMs
+     - 400,839 um2, 46.7% (sign-off of the top in the same run)
    * - Outline
      - under 7 mm2
      - 6.925 mm2 (5,325.60 x 1,300.32 um, laid out)
@@ -916,20 +915,291 @@ center).
      - 7 cycles, 8 for path B after a map wait (unit simulation)
    * - Memory BIST
      - 30,000 cycles
-     - 20,520 (RTL simulation)
+     - 20,516 on the routed netlists (``make mbist-netlist-top``)
    * - Slice port budget
-     - 3.2 ns outside the slice, 1.5 ns per feedthrough arc
-     - Registered on both sides
+     - 3.2 ns outside the slice in every mode, 20 ns for the scan ports and
+       the reset in shift mode, 1.5 ns per feedthrough arc
+     - Derived from the top's arrivals below
    * - IR drop
-     - 3% per rail
-     - 1.5% slice, 1.5% top, in traffic and in memory BIST
+     - 3% per rail, 1.5% in a slice and 1.5% at the top
+     - First memory BIST phase, SRAM enables as driven: slice 0.088%, top
+       0.844% (``make ir-mbist-slice``, ``make ir-mbist-top`` on the layouts
+       of commit aa04ee8's sign-off run)
 
-A slice's own ports have 3.2 ns of the 8 ns period outside the slice, which
-leaves 8 - 3.2 - 0.24 = 4.56 ns inside for the wire to the port register and
-its setup. For an outer slice's bus the 3.2 ns outside also hold the inner
-slice's feedthrough arc of up to 1.5 ns and the 39.84 um channel. The top's
-register, its wire to the inner slice's edge and the channel share the
-remaining 1.7 ns.
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+A slice is hardened once and placed four times, so each of its port budgets
+must hold at the worst of the four places. The places differ. Slices 0 and 3
+reach the center through the feedthroughs of slices 1 and 2 and the channels,
+so their buses carry the feedthrough delay and the longer wire. Slices 1 and 2
+sit beside the center, but carry the scan and memory BIST wiring of the north
+band a longer way from the west edge.
+
+``make port-budgets`` derives every budget from the routed layouts. It times
+the flat strip (both levels' routed netlists, each with its extracted
+parasitics at sign-off's RC corners) and the slice alone with its own
+constraints, in every mode at the slow and fast corners. At each slice pin it
+compares the arrival (input) or required time (output) in the flat strip with
+that in the slice's own timing, both counted from the slice's mean clock
+arrival at its registers. The difference is the margin that the place leaves
+of the budget, and the budget less that margin is what the top needs there:
+
+- for an input, the delay outside the slice at which the slice's own timing
+  would see the flat strip's latest arrival exactly,
+- for an output, the time that the top takes after the pin up to its
+  capturing register.
+
+Each group's budget is the worst need over the four places at the slow
+corner, plus 0.2 ns, rounded up to 0.1 ns, and never below the
+specification's share. The 0.2 ns is kept for the next layout of the top:
+its repeaters and clock tree are placed again, and the slices' mean clock
+arrivals already differ by up to 0.04 ns between places. The check fails
+where a place breaks its budget or where a constraint's budget lies below
+this derivation. Hold is checked at the fast corner against the
+``-min`` delay of 0 ns, which every place meets.
+
+The figures below come from ``make port-budgets`` on the routed top and slice
+of commit aa04ee8's sign-off run. All times are in ns, and the functional and
+memory BIST modes give the same figures.
+
+.. list-table:: Dispatch and register bus inputs (``pa_*``, ``pb_*``, ``rb_req``, ``rb_we``, ``rb_addr``, ``rb_wdata``), every mode
+   :header-rows: 1
+
+   * - Group
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Worst + 0.2
+     - Specification
+     - Budget
+   * - ``pa_*``
+     - 2.633
+     - 1.969
+     - 1.610
+     - 2.229
+     - 2.9
+     - 3.2
+     - 3.2
+   * - ``pb_*``
+     - 2.505
+     - 1.909
+     - 1.649
+     - 2.268
+     - 2.8
+     - 3.2
+     - 3.2
+   * - ``rb_*`` in
+     - 2.552
+     - 1.547
+     - 1.818
+     - 2.821
+     - 3.1
+     - 3.2
+     - 3.2
+
+.. list-table:: Register replies, events and playout (``rb_ack``, ``rb_rdata``, ``ev_*``, ``po_*``), every mode
+   :header-rows: 1
+
+   * - Group
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Worst + 0.2
+     - Specification
+     - Budget
+   * - ``rb_*`` out
+     - 1.124
+     - 0.690
+     - 0.686
+     - 1.391
+     - 1.6
+     - 3.2
+     - 3.2
+   * - ``ev_*``
+     - 1.519
+     - 0.821
+     - 0.606
+     - 1.134
+     - 1.8
+     - 3.2
+     - 3.2
+   * - ``po_ready`` in
+     - 1.476
+     - 0.493
+     - 0.440
+     - 1.462
+     - 1.7
+     - 3.2
+     - 3.2
+   * - ``po_*`` out
+     - 1.033
+     - 0.578
+     - 0.557
+     - 0.985
+     - 1.3
+     - 3.2
+     - 3.2
+
+.. list-table:: Memory BIST (``bist_hold``, ``bist_start`` in, ``bist_done``, ``bist_fail`` out), every mode
+   :header-rows: 1
+
+   * - Group
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Worst + 0.2
+     - Specification
+     - Budget
+   * - ``bist_*`` in
+     - 4.306
+     - 2.997
+     - 2.678
+     - 2.699
+     - 4.6
+     - 3.2
+     - 4.6
+   * - ``bist_*`` out
+     - 3.248
+     - 1.943
+     - 2.268
+     - 2.800
+     - 3.5
+     - 3.2
+     - 3.5
+
+.. list-table:: Scan and reset (``scan_in``, ``scan_out``, ``rst_core_n``)
+   :header-rows: 1
+
+   * - Group, mode
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Worst + 0.2
+     - Specification
+     - Budget
+   * - ``scan_in``, func and mbist
+     - 2.751
+     - 6.676
+     - 5.170
+     - 5.565
+     - 6.9
+     - 3.2
+     - 6.9
+   * - ``scan_out``, func and mbist
+     - 2.990
+     - 4.257
+     - 4.941
+     - 5.189
+     - 5.4
+     - 3.2
+     - 5.4
+   * - ``scan_in``, shift
+     - 20.751
+     - 24.676
+     - 23.170
+     - 23.565
+     - 24.9
+     - 20
+     - 24.9
+   * - ``scan_out``, shift
+     - 20.990
+     - 22.257
+     - 22.941
+     - 23.189
+     - 23.4
+     - 20
+     - 23.4
+   * - ``rst_core_n``, shift
+     - 22.238
+     - 21.059
+     - 21.092
+     - 21.127
+     - 22.5
+     - 20
+     - 22.5
+
+The specification's 3.2 ns binds every registered bus: no place needs more
+than 2.821 ns there (``rb_wdata`` of slice 3). Inside the slice that leaves
+8 - 3.2 - 0.24 = 4.56 ns for the wire to the port register and its setup.
+The feedthrough arcs keep their 1.5 ns each. Their longest delay is 1.201 ns
+outward (``fto``, slice 2) and 0.728 ns inward (``fti``, slice 2).
+
+In the functional and memory BIST modes ``scan_en`` and ``test_mode`` are
+held low, so the scan ports carry no data. They are timed all the same, at
+the mode's 8 ns, with budgets derived as above: every endpoint then stays
+constrained, the slice needs no exception for them, and a scan path that
+the top's wiring slows shows in every mode. The reset is a timed input only
+in shift mode, where ``test_mode`` passes it to the flip-flops. In the other
+modes it enters only the reset synchronizer and keeps its 4.0 ns bound.
+
+Slice output loads
+~~~~~~~~~~~~~~~~~~
+
+Each slice output drives the top's wire, and the outer slices' buses end on
+the inner slices' feedthrough inputs, whose pins carry the wire across that
+slice. The slice's constraints load every output group with the worst load
+over the four places, so that the slice's own flow sizes the port drivers.
+``make slice-loads`` measures each output's net in the routed top with the
+slice's timing view at the slow corner, and fails where a load exceeds its
+``set_load``. The abstract views are written without these loads, because
+the top times each output with its own extracted wire.
+
+.. list-table:: Loads on the slice outputs (fF), ``make slice-loads`` on commit aa04ee8's sign-off layouts
+   :header-rows: 1
+
+   * - Group
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - ``set_load``
+   * - ``scan_out``
+     - 307.8
+     - 238.3
+     - 127.9
+     - 190.2
+     - 310
+   * - ``po_*``
+     - 201.5
+     - 52.1
+     - 24.0
+     - 201.4
+     - 210
+   * - ``ev_*``
+     - 191.8
+     - 82.8
+     - 42.9
+     - 191.7
+     - 200
+   * - ``rb_ack``, ``rb_rdata``
+     - 192.0
+     - 39.1
+     - 103.6
+     - 191.5
+     - 200
+   * - ``bist_done``, ``bist_fail``
+     - 55.4
+     - 81.4
+     - 82.1
+     - 31.9
+     - 90
+   * - ``fti_out``
+     - 0
+     - 71.4
+     - 85.7
+     - 0
+     - 90
+   * - ``fto_out``
+     - 0
+     - 11.8
+     - 11.8
+     - 0
+     - 20
 
 Derived sizes and margins
 -------------------------
