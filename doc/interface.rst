@@ -851,14 +851,12 @@ or more, and ahead that it is 8 to 32,767.
    * - Entry holds a copy that ended good (a held number)
      - Dropped
      - ``TWINS``
-   * - Entry holds a copy streaming on the other path and none on *p*
+   * - Entry holds a copy streaming on the other path, and on *p* none or
+       one that ended bad
      - Kept as standby in slot (*p*, *n* mod 8)
      -
    * - Entry holds only copies that ended bad
      - Kept as replacement in slot (*p*, *n* mod 8)
-     -
-   * - Entry holds a copy streaming on the other path and a bad copy on *p*
-     - Dropped
      -
    * - Standby or replacement whose slot is busy
      - Dropped
@@ -876,6 +874,13 @@ control word sees the window as left by the one compared in the cycle before.
 A copy that ends bad frees its slot. When one copy of a number ends good while
 another still streams, the other is discarded at once without a count, and its
 slot is freed.
+
+A standby stands by for whichever copy streams on the other path, a first copy
+or a replacement. For example, when path A's copy of *n* has ended bad and
+path B's replacement streams, a further copy of *n* on path A is kept as the
+replacement's standby in slot (A, *n* mod 8). It is discarded if the
+replacement ends good first, and played if the replacement ends bad and the
+standby ends good.
 
 Note that in steady operation with both paths working, the first copy is
 released at its good end, so the slower path's copy usually arrives after the
@@ -939,7 +944,8 @@ The due time of a released descriptor is chosen by this table.
      - The same, from the first copy's *A*
    * - Payload whose first copy came on the other path
      - *N*
-   * - Payload of a replacement for a first copy that ended bad
+   * - Payload of a replacement for a first copy that ended bad, or of a
+       standby of such a replacement
      - *N*
    * - Payload whose good copy ended before its turn (held)
      - *N*
@@ -1101,8 +1107,7 @@ Counters at a glance
 At its compare, each control word that reaches an enabled circuit counts in at
 most one of ``TWINS``, ``LATE``, ``OUT_OF_RANGE``, ``OVERFLOWS`` and
 ``RESTARTS``. It counts in none when it is kept as a first copy, standby or
-replacement, and when it is the bad-copy case of `Compare`_. Apart from
-that, every copy that reaches the slice with the wrong length counts once in
+replacement. Apart from that, every copy that reaches the slice with the wrong length counts once in
 ``BAD_COPIES`` at its last word, on either path and for any circuit, whether
 it was kept or dropped. A control word alone always counts there, because it
 comes with ``last`` and ``bad``. ``LOST`` counts each AIS declaration,

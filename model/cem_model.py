@@ -163,6 +163,7 @@ class Copy:
         self.slot = packet.seq % WINDOW
         self.state = "streaming"
         self.kind = "first"
+        self.standby_for = None
         self.end = None
 
 
@@ -657,7 +658,10 @@ class Block:
         if entry.good_copy() is not None:
             self.count(tag, "twins")
             return "twin"
-        if entry.streaming_on(path ^ 1) and not entry.bad_on(path) and not entry.streaming_on(path):
+        # A copy beside one that streams on the other path is its standby, also where its own path's
+        # earlier copy ended bad
+        streaming = [other for other in entry.copies if other.path != path and other.state == "streaming"]
+        if streaming and not entry.streaming_on(path):
             kind = "standby"
         elif entry.only_bad():
             kind = "replacement"
@@ -668,6 +672,7 @@ class Block:
             return "overflow"
         copy = Copy(packet, time)
         copy.kind = kind
+        copy.standby_for = streaming[0] if kind == "standby" else None
         entry.copies.append(copy)
         circuit.slots[path][copy.slot] = copy
         return kind
@@ -777,7 +782,10 @@ class Block:
     def release_payload(self, circuit, entry, good, time):
         first = entry.first
         held = good.end + RELEASE_DELAY < time
-        on_time = not held and first.path == circuit.reference and good.kind in ("first", "standby")
+
+        # a standby takes its due time as the copy that it stands by for would have
+        source = good.standby_for if good.kind == "standby" else good
+        on_time = not held and first.path == circuit.reference and source is first
         if on_time:
             due = min(max(first.arrival + circuit.target, circuit.next_due - circuit.allowance),
                       circuit.next_due + circuit.allowance)

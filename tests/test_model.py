@@ -236,3 +236,24 @@ def test_full_loop_queue_drops_events():
     assert result.block.event_count == len(tags) + 5
     updated = [update[1] for update in result.updates if update[7] and update[3] == 1]
     assert updated == tags[:5]
+
+
+def test_standby_of_a_replacement():
+    scenario, begin = scenario_with([6])
+    send(scenario, A, 6, 0, begin)
+    for n, replacement_words in ((1, model.PACKET_WORDS), (2, 12)):
+        start = begin + 1000 * n
+        send(scenario, A, 6, n, start, words=9)
+        send(scenario, B, 6, n, start + 12, words=replacement_words)
+        scenario.packet(A, start + 16, label_of(6), n, model.PACKET_WORDS, tag=6, gap_at=10, gap_length=12)
+    send(scenario, A, 6, 3, begin + 3000)
+    end(scenario, begin + 4600)
+    result = model.run(scenario)
+
+    # dropped when the replacement ends good, played when it ends bad, due on the schedule
+    assert played(result, 6)[:4] == [(0, "payload", A), (1, "payload", B), (2, "payload", A), (3, "payload", A)]
+    outcomes = [p.outcome for p in scenario.epochs[0].packets if p.seq == 2]
+    assert outcomes == ["kept", "replacement", "standby"]
+    dues = [d.due for d in result.descriptors if d.tag == 6][:3]
+    assert dues[2] - dues[1] == 1000
+    assert counts(result, 6)["bad_copies"] == 3
