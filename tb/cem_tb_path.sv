@@ -30,6 +30,7 @@ module cem_tb_path #(
   } record_t;
 
   record_t records [RECORDS];
+  logic [31:0] idle_lfsr = PATH == 0 ? 32'hACE1_2468 : 32'h1357_BDF0;
   int      errors = 0;
   int      sent = 0;
   int      count = 0;
@@ -43,6 +44,14 @@ module cem_tb_path #(
                                           input int index);
     return {4'h5, path, tag, index[4:0], seq};
   endfunction
+
+  // tdata and tlast are read only with tvalid, so idle cycles carry changing values
+  task automatic idle();
+    idle_lfsr = {idle_lfsr[30:0], idle_lfsr[31] ^ idle_lfsr[21] ^ idle_lfsr[1] ^ idle_lfsr[0]};
+    tvalid = 1'b0;
+    tdata = idle_lfsr ^ {idle_lfsr[15:0], idle_lfsr[31:16]};
+    tlast = idle_lfsr[3];
+  endtask
 
   // load the case
   initial begin
@@ -72,15 +81,13 @@ module cem_tb_path #(
     for (int i = 0; i < count; i++) begin
       record = records[i];
       while (epoch == 8'hFF || epoch < record.epoch) begin
-        tvalid = 1'b0;
-        tlast = 1'b0;
+        idle();
         @(posedge clk);
         #1;
       end
       target = longint'(epoch_base[record.epoch]) + longint'(record.start);
       while (longint'(cycle) + 1 < target) begin
-        tvalid = 1'b0;
-        tlast = 1'b0;
+        idle();
         @(posedge clk);
         #1;
       end
@@ -94,8 +101,7 @@ module cem_tb_path #(
       gap = 0;
       while (word < int'(record.words)) begin
         if (record.gap_at != 0 && word == int'(record.gap_at) && gap < int'(record.gap_length)) begin
-          tvalid = 1'b0;
-          tlast = 1'b0;
+          idle();
           gap++;
         end else begin
           if (word == 0 && trace) begin
@@ -114,9 +120,12 @@ module cem_tb_path #(
       end
       sent++;
     end
-    tvalid = 1'b0;
-    tlast = 1'b0;
     finished = 1'b1;
+    forever begin
+      idle();
+      @(posedge clk);
+      #1;
+    end
   end
 
 endmodule
