@@ -443,7 +443,7 @@ def lengths():
     ports = Ports(scenario)
     period = 800
     target = 500
-    tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34]
+    tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34, 4, 10]
     setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
@@ -483,6 +483,30 @@ def lengths():
     ports.send(A, 57, 2, begin + 470 + 2 * period, gap_at=5, gap_length=3)
     stream(ports, 57, B, numbers, begin + 470, period, delay=40, skip={2})
     ports.send(B, 57, 2, begin + 470 + 2 * period + 40, gap_at=17, gap_length=2)
+
+    # A gap before the last word, where the ingress already marks the idle word as last, must not end
+    # a first copy in slice 0 early, on either path. Its standby on the other path ends good two cycles
+    # later and is discarded; at n = 7 the first copy is on the path that is not the reference, so it
+    # waits for the release scan while the standby ends.
+    stream(ports, 4, A, numbers, begin + 690, period, skip={3, 7})
+    stream(ports, 4, B, numbers, begin + 690, period, delay=5, skip={3, 7})
+    for n, first, other in ((3, A, B), (7, B, A)):
+        ports.send(first, 4, n, begin + 690 + n * period, gap_at=17, gap_length=3)
+        ports.send(other, 4, n, begin + 690 + n * period + 5)
+
+    # A first copy that ended bad and its replacement on the other path streaming: a copy of the number
+    # on the first path is the replacement's standby, dropped when the replacement ends good (n = 2)
+    # and played when it ends bad (n = 5, and n = 8 with the paths swapped). A gap keeps the standby
+    # streaming until the replacement has been released.
+    scenario.note("standby of a replacement")
+    plain = {2, 5, 8}
+    stream(ports, 10, A, numbers, begin + 720, period, skip=plain)
+    stream(ports, 10, B, numbers, begin + 720, period, delay=30, skip=plain)
+    for n, first, other, replacement_words in ((2, A, B, PACKET_WORDS), (5, A, B, 12), (8, B, A, 12)):
+        start = begin + 720 + n * period
+        ports.send(first, 10, n, start, words=9)
+        ports.send(other, 10, n, start + 12, words=replacement_words)
+        ports.send(first, 10, n, start + 16, gap_at=10, gap_length=12)
 
     # A gap after the label brings path A's control word to a slice in the cycle of path B's
     scenario.note("same cycle")
@@ -753,14 +777,14 @@ STUCK_MEMORIES = (1 << 1) | (1 << 9) | (1 << 12) | (1 << 18) | (1 << 20)
 def mbist_fail():
     """Memory BIST with stuck cells in five SRAMs, then a run without them"""
     scenario = Scenario("mbist_fail", "memory BIST finds stuck cells, a second run passes")
-    common(scenario, 60000)
+    common(scenario, 80000)
 
     # The testbench's SRAM models take the same mask from +sram_stuck: slice 0 A1, slice 1 ring,
     # slice 2 B0, slice 3 B1 and the map, in both phases and in both kinds of SRAM
     scenario.stuck = STUCK_MEMORIES
     scenario.setting(model.SETTING_STUCK, STUCK_MEMORIES)
     scenario.note("mbist stuck cells")
-    for _ in range(2):
+    for run_index in range(2):
         start = scenario.cursor + 100
         scenario.operation(model.Operation(model.OP_MBIST, start, data=0, label="mbist"))
         scenario.operation(model.Operation(model.OP_MBIST_WAIT, start + 100, data=2, label="mbist done"))
@@ -774,8 +798,40 @@ def mbist_fail():
             scenario.read(slice_register(slice_index, model.OFFSET_MBIST_STATUS), label="slice mbist")
         scenario.read(REG_CONTROL, label="control")
         scenario.new_epoch()
+        if run_index == 0:
+            traffic_beside_stuck_cell(scenario)
+            scenario.new_epoch()
     scenario.operation(model.Operation(model.OP_WAIT, 100))
     return scenario
+
+
+def traffic_beside_stuck_cell(scenario):
+    """Payloads in the word beside the stuck cell of slice 0's bank A1, between the two runs
+
+    The stuck cell is bit 45 of word 90 ({circuit 2, slot bits 2..1 = 3, pair 2}), which holds bit 13 of
+    payload word 5 of path A's copies in slot 7 of circuit 2. Circuit 10 differs from circuit 2 in the top
+    address bit only, so its copies in slot 7 must play whole: the functional port reaches the same
+    word of the bank as memory BIST does for the same address.
+    """
+    scenario.note("traffic beside a stuck cell")
+    ports = Ports(scenario)
+    period = 600
+    target = 400
+    tag = 10
+    setup(scenario, [tag], target, period, 16, gain=0x0803, loop_period=period)
+    loop_words(scenario, [tag])
+    begin = scenario.cursor + 200
+    numbers = range(16)
+    stream(ports, tag, A, numbers, begin, period, skip={3, 11})
+    stream(ports, tag, B, numbers, begin, period, delay=30, skip={3, 5, 7, 11, 13, 15})
+
+    # a gap before the last word of a first copy on path A and of a late copy on path B
+    for n in (3, 11):
+        ports.send(A, tag, n, begin + n * period, gap_at=17, gap_length=3)
+        ports.send(B, tag, n, begin + n * period + 30)
+    for n in (5, 13):
+        ports.send(B, tag, n, begin + n * period + 30, gap_at=17, gap_length=3)
+    finish(scenario, begin + 16 * period + target + 300, slices=[0])
 
 
 # registers, playout latency and egress back-pressure
