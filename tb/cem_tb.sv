@@ -195,11 +195,18 @@ module cem_tb;
     if (core_reset_edges >= 4 && (eg_tvalid || fw_valid || mbist_done || mbist_pass)) begin
       report("eg_tvalid, fw_valid, mbist_done or mbist_pass high in core reset");
     end
+    if (core_reset_edges >= 4 && ({eg_tdata, eg_tdest, eg_tlast} != '0 || {fw_circuit, fw_word} != '0)) begin
+      report($sformatf("egress %h/%0d/%0d or frequency %0d/%h not 0 in core reset", eg_tdata, eg_tdest, eg_tlast,
+                       fw_circuit, fw_word));
+    end
   end
 
   int   reg_reset_edges = 0;
   logic reg_reset_seen = 1'b0;
   int   reg_release_edges = 100;
+  logic reg_ack_previous = 1'b0;
+  logic reg_req_previous = 1'b0;
+  logic [31:0] reg_rdata_previous = '0;
 
   always @(posedge clk_reg) begin
     if (rst_reg_n) reg_reset_edges <= 0;
@@ -213,6 +220,19 @@ module cem_tb;
     if (reg_reset_seen && !reg_ack && reg_rdata != 32'h0) begin
       report($sformatf("reg_rdata %h while reg_ack is low", reg_rdata));
     end
+    if (reg_reset_seen && reg_ack && reg_ack_previous && reg_rdata != reg_rdata_previous) begin
+      report($sformatf("reg_rdata moved from %h to %h while reg_ack is high", reg_rdata_previous, reg_rdata));
+    end
+    if (reg_reset_seen && reg_ack && reg_req && reg_we && reg_rdata != 32'h0) begin
+      report($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
+    end
+    if (reg_reset_seen && rst_reg_n && reg_reset_edges == 0 && reg_release_edges >= 4 && reg_ack &&
+        !reg_ack_previous && !reg_req_previous) begin
+      report("reg_ack rose with no request");
+    end
+    reg_ack_previous <= reg_ack;
+    reg_rdata_previous <= reg_rdata;
+    reg_req_previous <= reg_req;
   end
 
   // egress holds a word until it is taken, frequency bus holds its last values
@@ -225,6 +245,9 @@ module cem_tb;
     if (rst_core_n && egress_waiting && (!eg_tvalid || {eg_tdata, eg_tdest, eg_tlast} != egress_held)) begin
       report("egress word changed or withdrawn before eg_tready");
     end
+    if (core_reset_seen && core_reset_edges < 4 && !eg_tvalid && {eg_tdata, eg_tdest, eg_tlast} != egress_held) begin
+      report($sformatf("egress word moved to %h/%0d/%0d while eg_tvalid is low", eg_tdata, eg_tdest, eg_tlast));
+    end
     egress_waiting <= rst_core_n && eg_tvalid && !eg_tready;
     egress_held <= {eg_tdata, eg_tdest, eg_tlast};
     if (!rst_core_n) begin
@@ -235,6 +258,32 @@ module cem_tb;
       report($sformatf("fw_circuit/fw_word moved to %0d/%h while fw_valid is low", fw_circuit, fw_word));
       frequency_held <= {fw_circuit, fw_word};
     end
+  end
+
+  // memory BIST results change only at a run's start and end, and pass only with done
+  logic mbist_requested = 1'b0;
+  logic mbist_done_previous = 1'b0;
+  logic mbist_pass_previous = 1'b0;
+  int   mbist_start_age = 100;
+
+  always @(posedge clk_core) begin
+    if (core_reset_seen && core_reset_edges < 4) begin
+      if (mbist_pass && !mbist_done) report("mbist_pass high while mbist_done is low");
+      if (mbist_done && !mbist_done_previous && !mbist_requested) report("mbist_done rose with no run started");
+      if (!mbist_done && mbist_done_previous && mbist_start_age > 8) report("mbist_done fell with no start");
+      if (mbist_done && mbist_done_previous && mbist_pass != mbist_pass_previous) begin
+        report("mbist_pass changed while mbist_done stays high");
+      end
+    end
+    if (core_reset_edges >= 4 || (mbist_done && !mbist_done_previous)) mbist_requested <= 1'b0;
+    if (mbist_start) begin
+      mbist_requested <= 1'b1;
+      mbist_start_age <= 0;
+    end else if (mbist_start_age < 100) begin
+      mbist_start_age <= mbist_start_age + 1;
+    end
+    mbist_done_previous <= mbist_done;
+    mbist_pass_previous <= mbist_pass;
   end
 
   // watchdog
