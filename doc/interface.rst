@@ -1569,6 +1569,65 @@ Both resets together put the whole block in its reset state. They may be
 released in any order. A register request raised before both have ended waits
 and is then performed.
 
+Outputs at idle and after reset
+-------------------------------
+
+Every output has a defined value in every cycle, whether or not it carries a
+transfer. An output that is not carrying a transfer holds its last value, and
+a reset sets it to 0. The table gives each output's value while it is idle
+and after each reset. A core reset acts from the fourth ``clk_core`` edge
+after ``rst_core_n`` falls, and a register reset from the fourth ``clk_reg``
+edge after ``rst_reg_n`` falls. Each reset leaves the other domain's outputs
+as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Output
+     - While idle
+     - After reset
+   * - ``eg_tvalid``
+     - Low while no word is offered
+     - 0 after a core reset
+   * - ``eg_tdata``, ``eg_tdest``, ``eg_tlast``
+     - While ``eg_tvalid`` is low, the values of the last word offered.
+       ``eg_tlast`` therefore stays 1 after a packet until the next word
+     - 0 after a core reset, until the first word
+   * - ``fw_valid``
+     - Low, high for one cycle per update
+     - 0 after a core reset
+   * - ``fw_circuit``, ``fw_word``
+     - While ``fw_valid`` is low, the values of the last update
+     - 0 after a core reset, until the first update
+   * - ``reg_ack``
+     - Low, and high only in answer to a request that you hold, until you
+       drop it
+     - 0 after a register reset and for four ``clk_reg`` edges after it
+       ends
+   * - ``reg_rdata``
+     - 0 while ``reg_ack`` is low and with the acknowledge of a write. With
+       the acknowledge of a read, the read value, steady until ``reg_ack``
+       falls
+     - 0 after a register reset
+   * - ``mbist_done``
+     - Low from an accepted start until the run ends, then high until the
+       next accepted start
+     - 0 after a core reset
+   * - ``mbist_pass``
+     - Low while ``mbist_done`` is low. With ``mbist_done`` high, the
+       result of the run, steady until the next accepted start
+     - 0 after a core reset
+   * - ``scan_out``
+     - In functional and memory BIST mode, 0 in the RTL. In the netlist,
+       where the chains are stitched, each bit is the last flip-flop of its
+       chain and has no meaning outside shift. Ignore it there
+     - As while idle
+
+The testbench checks every row in every cycle of every run, except
+``scan_out``: sign-off runs the same testbench on the stitched netlist,
+where ``scan_out`` has no fixed value outside shift.
+
 Where requests meet
 -------------------
 
