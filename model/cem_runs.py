@@ -486,7 +486,7 @@ def lengths():
 
     # A gap before the last word, where the ingress already marks the idle word as last, must not end
     # a first copy in slice 0 early, on either path. Its standby on the other path ends good two cycles
-    # later and is discarded; at n = 7 the first copy is on the path that is not the reference, so it
+    # later and is discarded. At n = 7 the first copy is on the path that is not the reference, so it
     # waits for the release scan while the standby ends.
     stream(ports, 4, A, numbers, begin + 690, period, skip={3, 7})
     stream(ports, 4, B, numbers, begin + 690, period, delay=5, skip={3, 7})
