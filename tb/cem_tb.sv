@@ -223,7 +223,7 @@ module cem_tb;
     if (reg_reset_seen && reg_ack && reg_ack_previous && reg_rdata != reg_rdata_previous) begin
       report($sformatf("reg_rdata moved from %h to %h while reg_ack is high", reg_rdata_previous, reg_rdata));
     end
-    if (reg_reset_seen && reg_ack && reg_req && reg_we && reg_rdata != 32'h0) begin
+    if (reg_reset_seen && reg_ack && reg_we && reg_rdata != 32'h0) begin
       report($sformatf("reg_rdata %h with the acknowledge of a write", reg_rdata));
     end
     if (reg_reset_seen && rst_reg_n && reg_reset_edges == 0 && reg_release_edges >= 4 && reg_ack &&
@@ -369,6 +369,13 @@ module cem_tb;
                        REG_TIMEOUT));
     end
     rdata = reg_rdata;
+
+    // hold the request one more cycle, so that reg_rdata is seen to stay while reg_ack is high
+    if (reg_ack) begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end
     reg_req = 1'b0;
     do begin
       @(posedge clk_reg);
