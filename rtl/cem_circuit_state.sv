@@ -64,6 +64,7 @@ module cem_circuit_state #(
   logic                  free_here;
   logic                  disable_clear;
   logic                  window_clear;
+  logic [1:0]            drop_here;
   logic                  bank_enable;
   logic                  gated_clk;
   logic [31:0]           window_next;
@@ -79,6 +80,11 @@ module cem_circuit_state #(
   // clear on disable or on a fresh start
   assign disable_clear = !enable && started;
   assign window_clear  = clear_all || disable_clear || (cw_here && cw_fresh);
+
+  // Drop the other path's copy of a number that ends good. Path A keeps its
+  // own end of the same cycle, because the end on B comes after it.
+  assign drop_here[0] = end_here[1] && end_good[1] && !end_here[0];
+  assign drop_here[1] = end_here[0] && end_good[0];
 
   // clock the bank only when a command touches it
   assign bank_enable = clear_all || disable_clear || cw_here || (|end_here) || release_here || free_here;
@@ -96,6 +102,8 @@ module cem_circuit_state #(
     for (int slot = 0; slot < 8; slot++) begin
       for (int path = 0; path < 2; path++) begin
         if (window_clear) begin
+          window_next[4*slot+2*path +: 2] = COPY_NONE;
+        end else if (drop_here[path] && (end_slot[3*(1-path) +: 3] == 3'(slot))) begin
           window_next[4*slot+2*path +: 2] = COPY_NONE;
         end else if (release_here && (release_slot == 3'(slot))) begin
           window_next[4*slot+2*path +: 2] = COPY_NONE;

@@ -157,6 +157,7 @@ module cem_merger #(
   logic                  cw_accept;
   logic                  cw_new_entry;
   logic                  cw_standby;
+  logic                  cw_standby_dropped;
   logic                  cw_event;
   logic                  cw_valid;
   logic [1:0]            cw_copy_state;
@@ -177,6 +178,7 @@ module cem_merger #(
   logic [7:0]            end_circuit;
   logic [5:0]            end_slot;
   logic [1:0]            payload_word;
+  logic [1:0]            end_drop;
 
   // release stage 1
   logic [3:0]            scan;
@@ -482,6 +484,15 @@ module cem_merger #(
     end
   end
 
+  // Unlink a copy that a good end on the other path drops, also a standby
+  // compared in the cycle of that end.
+  assign end_drop[0] = end_valid[1] && end_good[1]
+                       && (stream_circuit[1] == stream_circuit[0]) && (stream_slot[1] == stream_slot[0]);
+  assign end_drop[1] = end_valid[0] && end_good[0]
+                       && (stream_circuit[0] == stream_circuit[1]) && (stream_slot[0] == stream_slot[1]);
+  assign cw_standby_dropped = cw_standby && end_valid[cw_other] && end_good[cw_other]
+                              && (stream_circuit[cw_other] == cw_circuit) && (stream_slot[cw_other] == cw_slot);
+
   // track stream contexts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -500,7 +511,7 @@ module cem_merger #(
           stream_linked[path] <= 1'b0;
         end else if (cw_present && (cw_path == path[0])) begin
           stream_active[path]  <= !cw_single;
-          stream_linked[path]  <= cw_valid && cw_accept && !cw_single;
+          stream_linked[path]  <= cw_valid && cw_accept && !cw_single && !cw_standby_dropped;
           stream_circuit[path] <= cw_circuit;
           stream_slot[path]    <= cw_slot;
           stream_index[path]   <= '0;
@@ -511,6 +522,9 @@ module cem_merger #(
           end
           if (end_word[path]) begin
             stream_active[path] <= 1'b0;
+            stream_linked[path] <= 1'b0;
+          end
+          if (end_drop[path]) begin
             stream_linked[path] <= 1'b0;
           end
           if (r2_commit && (stream_circuit[path] == r2_circuit) && (stream_slot[path] == r2_slot)) begin
