@@ -851,14 +851,12 @@ or more, and ahead that it is 8 to 32,767.
    * - Entry holds a copy that ended good (a held number)
      - Dropped
      - ``TWINS``
-   * - Entry holds a copy streaming on the other path and none on *p*
+   * - Entry holds a copy streaming on the other path, and on *p* none or
+       one that ended bad
      - Kept as standby in slot (*p*, *n* mod 8)
      -
    * - Entry holds only copies that ended bad
      - Kept as replacement in slot (*p*, *n* mod 8)
-     -
-   * - Entry holds a copy streaming on the other path and a bad copy on *p*
-     - Dropped
      -
    * - Standby or replacement whose slot is busy
      - Dropped
@@ -876,6 +874,13 @@ control word sees the window as left by the one compared in the cycle before.
 A copy that ends bad frees its slot. When one copy of a number ends good while
 another still streams, the other is discarded at once without a count, and its
 slot is freed.
+
+A standby stands by for whichever copy streams on the other path, a first copy
+or a replacement. For example, when path A's copy of *n* has ended bad and
+path B's replacement streams, a further copy of *n* on path A is kept as the
+replacement's standby in slot (A, *n* mod 8). It is discarded if the
+replacement ends good first, and played if the replacement ends bad and the
+standby ends good.
 
 Note that in steady operation with both paths working, the first copy is
 released at its good end, so the slower path's copy usually arrives after the
@@ -939,7 +944,8 @@ The due time of a released descriptor is chosen by this table.
      - The same, from the first copy's *A*
    * - Payload whose first copy came on the other path
      - *N*
-   * - Payload of a replacement for a first copy that ended bad
+   * - Payload of a replacement for a first copy that ended bad, or of a
+       standby of such a replacement
      - *N*
    * - Payload whose good copy ended before its turn (held)
      - *N*
@@ -1101,8 +1107,7 @@ Counters at a glance
 At its compare, each control word that reaches an enabled circuit counts in at
 most one of ``TWINS``, ``LATE``, ``OUT_OF_RANGE``, ``OVERFLOWS`` and
 ``RESTARTS``. It counts in none when it is kept as a first copy, standby or
-replacement, and when it is the bad-copy case of `Compare`_. Apart from
-that, every copy that reaches the slice with the wrong length counts once in
+replacement. Apart from that, every copy that reaches the slice with the wrong length counts once in
 ``BAD_COPIES`` at its last word, on either path and for any circuit, whether
 it was kept or dropped. A control word alone always counts there, because it
 comes with ``last`` and ``bad``. ``LOST`` counts each AIS declaration,
@@ -1563,6 +1568,65 @@ Both resets
 Both resets together put the whole block in its reset state. They may be
 released in any order. A register request raised before both have ended waits
 and is then performed.
+
+Outputs at idle and after reset
+-------------------------------
+
+Every output has a defined value in every cycle, whether or not it carries a
+transfer. An output that is not carrying a transfer holds its last value, and
+a reset sets it to 0. The table gives each output's value while it is idle
+and after each reset. A core reset acts from the fourth ``clk_core`` edge
+after ``rst_core_n`` falls, and a register reset from the fourth ``clk_reg``
+edge after ``rst_reg_n`` falls. Each reset leaves the other domain's outputs
+as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Output
+     - While idle
+     - After reset
+   * - ``eg_tvalid``
+     - Low while no word is offered
+     - 0 after a core reset
+   * - ``eg_tdata``, ``eg_tdest``, ``eg_tlast``
+     - While ``eg_tvalid`` is low, the values of the last word offered.
+       ``eg_tlast`` therefore stays 1 after a packet until the next word
+     - 0 after a core reset, until the first word
+   * - ``fw_valid``
+     - Low, high for one cycle per update
+     - 0 after a core reset
+   * - ``fw_circuit``, ``fw_word``
+     - While ``fw_valid`` is low, the values of the last update
+     - 0 after a core reset, until the first update
+   * - ``reg_ack``
+     - Low, and high only in answer to a request that you hold, until you
+       drop it
+     - 0 after a register reset and for four ``clk_reg`` edges after it
+       ends
+   * - ``reg_rdata``
+     - 0 while ``reg_ack`` is low and with the acknowledge of a write. With
+       the acknowledge of a read, the read value, steady until ``reg_ack``
+       falls
+     - 0 after a register reset
+   * - ``mbist_done``
+     - Low from an accepted start until the run ends, then high until the
+       next accepted start
+     - 0 after a core reset
+   * - ``mbist_pass``
+     - Low while ``mbist_done`` is low. With ``mbist_done`` high, the
+       result of the run, steady until the next accepted start
+     - 0 after a core reset
+   * - ``scan_out``
+     - In functional and memory BIST mode, 0 in the RTL. In the netlist,
+       where the chains are stitched, each bit is the last flip-flop of its
+       chain and has no meaning outside shift. Ignore it there
+     - As while idle
+
+The testbench checks every row in every cycle of every run, except
+``scan_out``: sign-off runs the same testbench on the stitched netlist,
+where ``scan_out`` has no fixed value outside shift.
 
 Where requests meet
 -------------------
