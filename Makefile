@@ -19,6 +19,9 @@ help:
 	@echo "later stages: slice-cts slice-groute slice-route slice-eco slice-final slice-gds"
 	@echo "timing in func and mbist modes: slice-timing, or build/cem_slice/reports/STAGE_timing.txt"
 	@echo "other: model bench, and the top's targets"
+	@echo "hand-off views of the strip into build/handoff: handoff (make -j2 handoff), or one of handoff-gds"
+	@echo "  handoff-lef handoff-liberty handoff-netlists handoff-spef handoff-sdc handoff-budgets handoff-scan-map"
+	@echo "  handoff-timing; handoff-scan-map-fault shows the scan map fail on doctored netlists"
 
 # Run one stage, with its log and its time in seconds
 # $(1) stage name, $(2) build folder, $(3) command
@@ -195,6 +198,7 @@ include scripts/netsim.mk
 include scripts/timing.mk
 include scripts/power.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # Value of a make variable, for scripts and tests
 print-%:
