@@ -14,34 +14,130 @@ bring up the block. The ports and registers are specified in
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. None of them is kept in
-the repository.
+``make -j2 handoff`` builds every view into ``build/handoff/`` from the
+routed databases that ``make top`` leaves (``build/cem_slice/final.*``,
+``build/cem_top/final.*``, the slice views in ``build/cem_slice/views``) and
+the constraints in ``constraints/``. It hashes those files into keys and never
+starts a level's flow. To hand off another build, set ``HANDOFF_SLICE_LAYOUT``
+and ``HANDOFF_TOP_LAYOUT`` to its layout folders. None of the views is kept in
+the repository. ``build/handoff/MANIFEST.sha256`` lists every file, and
+``build/handoff/seconds.txt`` the time of each step. A clean run on the routed
+layouts of commit aa04ee8's flow took 5 min 16 s with two jobs, most of it the
+flat timing (*Flat timing at hand-off* in ``runs/`` records its results), and
+a run with nothing to redo 12 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 16 30 54
 
    * - View
-     - Content
+     - File
+     - How it is built
    * - GDS
-     - The strip with both levels merged, SRAMs included
+     - ``gds/cem_top.gds``
+     - The top's stream, which already holds the slice's stream, the kit's
+       cells and the SRAMs, copied. A KLayout check finds one top cell, every
+       placed instance of both levels' DEF in its cell, and no empty cell
+       but the 16 bit-cell kit cells that the kit's own SRAM layouts leave
+       empty (``gds/cem_top_check.txt``).
    * - LEF
-     - Abstract of the strip: outline, pins, obstructions and supply pins on
-       TopMetal2
+     - ``lef/cem_top.lef``
+     - The router's abstract of the routed top, with obstructions cleared
+       within 0.21 um of each signal pin as in the slice's abstract, and the
+       supply pins cut down to their TopMetal2 straps. The cell rows' Metal1
+       rail ends at the outline become obstructions. ``lef/cem_top_pins.txt``
+       gives the outline, every pin with its edge, layer and place, and the
+       obstructions by layer.
    * - Liberty
-     - Timing views of the strip at the slow (1.08 V, 125 C) and fast
-       (1.32 V, -40 C) corners, written for each mode from constraints that do
-       not name a driving cell
+     - ``lib/cem_top_MODE_CORNER.lib``, func and mbist, slow (1.08 V, 125 C)
+       and fast (1.32 V, -40 C)
+     - The router's timing model of the routed top, one mode and corner a
+       session, the slices by their own view of that corner, the top's wires
+       from the SPEF below. The mode's constraints are read with their
+       ``set_driving_cell`` line skipped, so that no arc counts a driver.
    * - Netlist
-     - The signed-off Verilog netlist of the top, with the slice netlist, scan
-       chains stitched
+     - ``netlist/cem_top.v``, ``netlist/cem_slice.v``
+     - Written from each level's routed DEF by OpenROAD, scan chains
+       stitched, without fill cells. Antenna diodes stay, because the SPEF
+       counts them as loads.
+   * - Netlist for LVS
+     - ``netlist/cem_top_lvs.v``, ``netlist/cem_slice_lvs.v``
+     - The same with every cell and its supply pins
    * - SPEF
-     - Extracted parasitics of each level, for each corner
+     - ``spef/LEVEL_slow.spef``, ``spef/LEVEL_fast.spef``
+     - See `Parasitics`_
    * - SDC
-     - Constraints for the func, mbist and shift modes
+     - ``sdc/cem_top_MODE_CORNER.sdc``, func, mbist and shift at slow and fast
+     - See `Constraints`_
+   * - Slice budgets
+     - ``budgets/cem_slice_budgets.csv``
+     - The slice's constraints of each mode as the timer holds them after
+       reading them, written out and tabulated, one row a port and mode:
+       clock, delay budget (``-max`` and ``-min``), what it counts from, any
+       ``set_max_delay`` bound and its other end, whether hold is checked,
+       and a constant held by case analysis. A port with none of these fails
+       the step.
+   * - Flat timing
+     - ``timing/MODE_CORNER/``, ``timing/flat_timing.txt``
+     - The reports of ``make flat-timing`` across both levels, copied, and a
+       short excerpt (``timing/excerpt.rst``, committed as
+       *Flat timing at hand-off* in ``runs/``)
+   * - Scan and MBIST map
+     - ``scan/cem_top_scan_map.json``
+     - Traced from the routed netlists, see `Scan`_
 
-The slice's port budgets and the flat timing reports across both levels go with
-the views.
+Parasitics
+~~~~~~~~~~
+
+The kit's OpenRCX rules (``libs.tech/librelane/openrcx/IHP_rcx_patterns.rules``,
+the same file as the flow platform's ``rcx_patterns.rules``) hold one
+extraction corner, near the nominal wire. The kit also has minimum, nominal
+and maximum rules in OpenRCX form (``ihp-sg13g2.{min,nom,max}.magic.rules``),
+which differ in wire resistance by about 18% each way and in capacitance by
+under 0.1%. The sign-off command extracts once with the first file, with the
+technology LEF's cut resistances, and scales every capacitance by 1.12 at its
+slow corner (maximum RC) and by 0.88 at its fast corner (minimum RC), with the
+resistance unchanged. The hand-off SPEF follow sign-off: one extraction of
+each level's routed DEF, whose values equal sign-off's extraction of the same
+layout at both levels, and each capacitance scaled by 1.12 (slow) or 0.88
+(fast). The slow and fast files differ from the kit's maximum and minimum
+rules, which would change the resistance instead.
+
+Constraints
+~~~~~~~~~~~
+
+The project's constraints give each port's budget from the mean clock arrival
+at the strip's registers, through a reference pin and a helper of the
+sign-off command. The hand-off SDC is what the timer holds after reading them
+on the routed strip at one corner, written out, with every port delay moved to
+the clock edge at the strip's clock port: by the clock arrival at the
+reference register (the register nearest the mean), late for ``-max`` and
+early for ``-min``, added for an input and taken off for an output. Clocks,
+uncertainties, derates, case analysis, bounds, loads and the driving cell
+stand as numbers and names, and nothing is sourced. The strip timed with these
+files gives the same port slacks as with the project's constraints (checked
+at func and slow: worst input hold 0.383 ns, output setup 1.211 ns and output
+hold 0.491 ns with both).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Reference arrival, ``clk_core``, early/late
+     - Reference arrival, ``clk_reg``, early/late
+     - ``a_*`` input, ``-min``/``-max``
+   * - slow
+     - 1.645 / 1.818 ns
+     - 0.398 / 0.439 ns
+     - 1.645 / 5.018 ns
+   * - fast
+     - 0.680 / 0.751 ns
+     - 0.170 / 0.188 ns
+     - 0.680 / 3.951 ns
+
+The func and mbist files are equal but for their names, as the project's
+constraints of the two modes are.
 
 Pins
 ----
@@ -54,19 +150,24 @@ Pins
      - Ports
      - Where
    * - north
-     - ``a_*``, ``b_*``, ``clk_core``, ``rst_core_n``
-     - Above the center, x 2,380.32 um to 2,820.00 um
+     - ``a_*``, ``b_*``, ``clk_core``, ``rst_core_n`` (70 pins)
+     - Metal2, x 2,524.32 um to 2,751.84 um
    * - south
-     - ``eg_*``, ``fw_*``
-     - Below the center, x 2,380.32 um to 2,820.00 um
+     - ``eg_*``, ``fw_*`` (80 pins)
+     - Metal2, x 2,438.88 um to 2,923.68 um
    * - west
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``mbist_*``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out``
-     - Along the west column
+       ``test_mode``, ``scan_in``, ``scan_out`` (124 pins)
+     - Metal3 and Metal5, y 10.50 um to 1,289.82 um
+
+The east edge has no pin. These figures are read from the abstract by
+``make handoff-lef``, which fails if a pin stands on another edge.
 
 The block's budgets assume that each input is driven like an
-``sg13g2_buf_4`` and each output drives 20 fF. At the block's pins you must
-meet these budgets, measured from the clock edge at the block's clock pin.
+``sg13g2_buf_4`` and each output drives 20 fF. The budgets below count from the
+mean clock arrival at the strip's registers. The hand-off SDC gives the same
+budgets from the clock edge at the strip's clock port, at each corner (see
+`Constraints`_).
 
 .. list-table::
    :header-rows: 1
@@ -181,70 +282,214 @@ Memory BIST
      - 1 when every SRAM passed, valid while ``mbist_done`` is high
 
 Hold ``scan_en`` and ``test_mode`` low and run ``clk_core`` at 125 MHz. The run
-tests all 22 SRAMs in two phases, in 20,520 cycles in RTL simulation against
-the limit of 30,000.
-It drops any traffic that arrives meanwhile. The register ``MBIST_FAIL`` names
-each failing SRAM. Its bits follow the order of the table in
-*ESTEEM-CEM Interface*, section *Top registers*.
+tests all 22 SRAMs in two phases, the top's two SRAMs with slices 0 and 1 and
+then slices 2 and 3, and drops any traffic that arrives meanwhile. The cycle
+counts are those of *ESTEEM-CEM Interface*, section *Memory BIST*, which the
+scan map copies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - Slice controller, start to done
+     - 10,252
+   * - Top controller, start to done
+     - 5,132
+   * - ``mbist_start`` rising to the start of the second phase
+     - 10,263
+   * - ``mbist_start`` rising to ``mbist_done``
+     - 20,516 at the ports, also on the routed netlists
+       (``make mbist-netlist-top``), against the limit of 30,000
+   * - Time-out: a controller that has not ended
+     - ``mbist_done`` with ``mbist_pass`` low at 24,576
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - ``STATUS`` bit
+     - Meaning (register 0x202)
+   * - 0
+     - Slices ready
+   * - 1
+     - Memory BIST running
+   * - 2
+     - Memory BIST done
+   * - 3
+     - Memory BIST pass
+   * - 4
+     - Memory BIST timed out
+
+The register ``MBIST_FAIL`` (0x203) names each failing SRAM: bit 5n+k fails
+slice n's SRAM k (k = 0 A0, 1 A1, 2 B0, 3 B1, 4 ring), bit 20 the map SRAM and
+bit 21 the loop SRAM. After a time-out only the controllers that ended have
+valid bits.
 
 Scan
 ----
 
-There are 20 chains. Scan input ``scan_in[n]`` feeds chain n and
-``scan_out[n]`` ends it.
+There are 20 chains. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
+The lengths, clocks and end flip-flops below are those that
+``flow/handoff/scan_map.py`` traced through the routed netlists of both
+levels into ``scan/cem_top_scan_map.json``, which also holds the shift and
+capture settings, the memory BIST protocol and the reset lengths. The script
+fails on a cut or forked chain, a missing scan port, a chain that mixes clocks
+or exceeds 1,250 flip-flops, a scan enable that does not come from
+``scan_en``, and a scan flip-flop on no chain. No chain inverts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 22 30
+   :widths: 14 30 14 12 30
 
    * - Chains
      - Owner
      - Clock
      - Length
+     - Within the owner
    * - 0 to 3
      - slice 0 (``u_slice0``)
      - ``clk_core``
-     - at most 1,250 each
+     - 972 each
+     - slice chains 0 to 3
    * - 4 to 7
      - slice 1 (``u_slice1``)
      - ``clk_core``
-     - at most 1,250 each
+     - 972 each
+     - slice chains 0 to 3
    * - 8 to 11
      - slice 2 (``u_slice2``)
      - ``clk_core``
-     - at most 1,250 each
+     - 972 each
+     - slice chains 0 to 3
    * - 12 to 15
      - slice 3 (``u_slice3``)
      - ``clk_core``
-     - at most 1,250 each
+     - 972 each
+     - slice chains 0 to 3
    * - 16 to 18
      - top
      - ``clk_core``
-     - at most 1,250 each
+     - 1,159 each
+     -
    * - 19
      - top
      - ``clk_reg``
-     - at most 1,250
+     - 83
+     -
 
-The exact lengths are fixed when the chains are stitched and are given with the
-netlist. To shift, hold ``test_mode`` and ``scan_en`` high and run both clocks
-at 25 MHz. Every chain is clocked by one clock only, so you may shift all 20
-chains at once. In ``test_mode`` both resets follow their ports, and clock
-gates are forced open by ``scan_en``. Capture at the shift frequency with
-``scan_en`` low and ``test_mode`` high. Only the func and mbist modes are timed
-at speed.
+Every slice holds the same chains. The first and last flip-flops of chain 4n+k
+are those of slice chain k, under ``u_slice``\ *n*.
 
-What is not yet delivered
--------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
 
-The block is not signed off yet. At this revision the following are open.
+   * - Chain
+     - First flip-flop
+     - Last flip-flop
+   * - slice chain 0
+     - ``u_ring.g_head[6].g_used.due_q[13]$_DFFE_PP_``
+     - ``u_registers.g_circuit[8].g_used.period_q[12]$_DFFE_PP0P_``
+   * - slice chain 1
+     - ``u_merger.poke_due[1][16]$_DFFE_PP_``
+     - ``u_jitter_buffer.g_bank[2].u_sram.bist_addr_q[1]$_DFF_P_``
+   * - slice chain 2
+     - ``u_jitter_buffer.g_bank[2].u_sram.bist_addr_q[0]$_DFF_P_``
+     - ``u_jitter_buffer.held_word[23]$_DFF_P_``
+   * - slice chain 3
+     - ``u_jitter_buffer.held_address[1]$_DFF_P_``
+     - ``u_merger.g_circuit[6].g_used.u_state.busy[6]$_DFF_PP0_``
+   * - 16
+     - ``u_egress.eg_tdata[18]$_DFFE_PP0P_``
+     - ``u_loop.u_sram.addr_q[0]$_DFF_P_``
+   * - 17
+     - ``u_loop.event_stamp[1]$_DFFE_PP_``
+     - ``u_events.stamp_b[2][20]$_DFF_PP0_``
+   * - 18
+     - ``u_events.stamp_b[3][17]$_DFF_PP0_``
+     - ``u_ingress_b.data_q[11]$_DFF_P_``
+   * - 19
+     - ``u_register_port.reg_rdata[9]$_DFFE_PP0P_``
+     - ``u_reset_reg.u_sync.q$_DFF_P_``
 
-- The cell area and strip width after placement, and the top's flip-flop
-  count with the reworked clock-recovery loop. The trial synthesis that set
-  ``CIRCUITS`` to 11 is in *ESTEEM-CEM Specification*.
-- Placement, routing and every sign-off run, so no hand-off view exists yet.
-- Memory BIST on the routed netlist, and the shift simulation through every
-  chain.
-- The model checks of the merge rules.
-- The review of the changes listed in *ESTEEM-CEM Design Review*, section
-  *Changes after review*.
+To shift, hold ``test_mode`` and ``scan_en`` high, hold both reset ports high
+(in ``test_mode`` they reach the flip-flops straight from their ports), and run
+both clocks at 25 MHz. Every chain is clocked by one clock only, so you may
+shift all 20 chains at once, 1,159 cycles for the longest. The bit that you
+put on ``scan_in[n]`` first ends in the chain's last flip-flop, and
+``scan_out[n]`` shows the last flip-flop before each shift edge. Clock gates
+are forced open by ``scan_en``.
+
+To capture, drop ``scan_en`` with ``test_mode`` still high and give one edge
+of one clock, ``clk_core`` for chains 0 to 18 or ``clk_reg`` for chain 19, at
+the shift frequency. Pulse the two clocks in separate captures, because the
+register port's crossing paths are timed only in func and mbist. The
+read-data registers beside the SRAMs capture SRAM outputs, which scan does not
+set, so mask them. Only the func and mbist modes are timed at speed.
+
+Power
+-----
+
+The strip's supply pins ``VDD`` and ``VSS`` are TopMetal2 straps, 4.00 um
+wide, running the whole length of the strip, 43 of each net at a pitch of
+30.24 um. The abstract blocks TopMetal2 over the whole strip, so join the
+straps where they end at the strip's west and east edges. It blocks
+TopMetal1 where the top's grid and wires use it.
+
+Inside, the top's TopMetal1 straps (2.20 um, 30.24 um pitch) run over its own
+regions and join its cell rails. TopMetal2 joins each slice's TopMetal1
+supply pins. A slice's grid is TopMetal1 straps of 2.2 um, each net every
+75.6 um, over its cell rails, and Metal5 straps over its SRAMs that cross the
+SRAMs' Metal4 supply pins. The top's two SRAMs get Metal5 straps too.
+
+The specification allows 3% of static IR drop per rail and gives 1.5% to each
+level, because the drops of a slice and of the top add. The release run of
+``make signoff`` (README, section *Status*) measured these drops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Level
+     - Share
+     - Sign-off activity
+     - First memory BIST phase
+   * - Slice
+     - 1.5%
+     - 0.093%
+     - 0.088%
+   * - Top
+     - 1.5%
+     - 0.089%
+     - 0.761%
+
+The drops assume the supply at every TopMetal2 strap end, as sign-off feeds
+them. The chip's own drop to those straps comes on top of the 3%.
+
+What is delivered and what is not
+---------------------------------
+
+Every view in the table above is built by ``make handoff`` from the routed
+databases. The following is not delivered, or is delivered unchecked.
+
+- The design is not signed off. The top's sign-off is open (see README,
+  section *Status*, and ``signoff/pending``), and the views come from the
+  best routed databases.
+- The flat timing reports use the nominal extraction at both corners, not
+  the maximum and minimum RC of sign-off and of the hand-off SPEF.
+- The slice's Liberty views, which the strip's Liberty and SDC sessions
+  read for the slices, come from the slice's flow with its own extraction,
+  not from the hand-off SPEF.
+- The strip's Liberty leaves out the clock-crossing exceptions of the
+  register port, which name ``-to`` (the router's warning LPN-0006). The
+  model may be tighter than the strip there. It has no typical corner.
+- The Liberty, SDC and SPEF were not read back into a chip-level timing run,
+  and the LEF and GDS were not placed in a chip. No chip-level DRC or LVS was
+  run with them. The LVS netlists were not compared with the GDS here (the
+  levels' own LVS is part of sign-off).
+- Scan capture was not simulated and no ATPG was run. Shift through every
+  chain was simulated on the routed netlists (``make scan-shift-top``).
+- The SDC holds the project's ``set_driving_cell`` and ``set_load`` lines,
+  which describe the strip's neighbours. Replace them with the chip's own.
