@@ -95,6 +95,8 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make slice-images`, `make top-images` | pictures of the placement and of the routed layout |
 | `make bench` | all testbench runs in the simulator |
 | `make model` | the Murphi models of the merge rules (outside CI) |
+| `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
+| `make handoff-scan-map-fault` | the scan map failing on routed netlists with a cut chain and a missing port |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
 Each stage restarts only when the content of its inputs changes.
