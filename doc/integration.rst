@@ -483,7 +483,7 @@ databases. The following is not delivered, or is delivered unchecked.
   read for the slices, come from the slice's flow with its own extraction,
   not from the hand-off SPEF.
 - The strip's Liberty leaves out the clock-crossing exceptions of the
-  register port, which name ``-to`` (the router's warning LPN-0006). The
+  register port, which name ``-to``, as the router warns when it writes it. The
   model may be tighter than the strip there. It has no typical corner.
 - The Liberty, SDC and SPEF were not read back into a chip-level timing run,
   and the LEF and GDS were not placed in a chip. No chip-level DRC or LVS was
