@@ -48,11 +48,11 @@ if {![info exists abstract_view]} {
 # extracted wire, and a load in the view would count a second time there.
 if {![info exists abstract_view]} {
   set_load 0.02 [all_outputs]
-  set_load 0.09 [get_ports {bist_done bist_fail}]
+  set_load 0.27 [get_ports {bist_done bist_fail}]
   set_load 0.20 [get_ports {ev_*}]
-  set_load 0.21 [get_ports {po_valid po_last po_circuit* po_data*}]
+  set_load 0.22 [get_ports {po_valid po_last po_circuit* po_data*}]
   set_load 0.20 [get_ports {rb_ack rb_rdata*}]
-  set_load 0.31 [get_ports {scan_out*}]
+  set_load 0.72 [get_ports {scan_out*}]
   set_load 0.09 [get_ports {fti_out*}]
 }
 
@@ -93,29 +93,29 @@ set_input_delay {*}$outside -min 0.0 [get_ports po_ready]
 # MBIST control
 # The MBIST ports run to and from the top's sequencer over up to 2.4 mm of
 # the strip, and each meets a register of the slice's own. The top needs
-# 4.3 ns before bist_hold of slice 0 and 3.2 ns after its bist_done.
+# 2.1 ns before bist_hold of slice 0 and 4.8 ns after its bist_done.
 set bist_inputs [get_ports {bist_hold bist_start}]
 set bist_outputs [get_ports {bist_done bist_fail}]
-set_input_delay {*}$outside -max 4.6 $bist_inputs
+set_input_delay {*}$outside -max 3.2 $bist_inputs
 set_input_delay {*}$outside -min 0.0 $bist_inputs
-set_output_delay {*}$outside -max 3.5 $bist_outputs
+set_output_delay {*}$outside -max 5.0 $bist_outputs
 set_output_delay {*}$outside -min 0.0 $bist_outputs
 
 # Scan chains
 # The scan ports reach the strip's west edge over up to 3 mm of the top's
 # wire. In shift mode they carry the chains at 40 ns, and the top takes its
-# 20 ns at the strip's edge and that wire: 24.7 ns before scan_in of slice 1
-# and 23.2 ns after scan_out of slice 3.
+# 20 ns at the strip's edge and that wire: 24.8 ns before scan_in of slice 2
+# and 24.3 ns after scan_out of slice 3.
 # In the functional and MBIST modes, scan_en and test_mode are held low, so
 # the scan ports carry nothing. They stay timed at 8 ns all the same, with
-# budgets derived like every other port's (6.7 ns before scan_in of slice 1,
-# 5.2 ns after scan_out of slice 3): every endpoint then stays constrained,
+# budgets derived like every other port's (5.3 ns before scan_in of slice 2,
+# 4.8 ns after scan_out of slice 3): every endpoint then stays constrained,
 # and no exception is needed.
-set scan_in_budget 6.9
-set scan_out_budget 5.4
+set scan_in_budget 5.5
+set scan_out_budget 5.0
 if {$slice_mode eq "shift"} {
-  set scan_in_budget 24.9
-  set scan_out_budget 23.4
+  set scan_in_budget 25.0
+  set scan_out_budget 24.5
 }
 set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
@@ -125,8 +125,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Core reset
 if {$slice_mode eq "shift"} {
   # Test mode passes the reset port straight to the flip-flops, and the top
-  # needs 22.3 ns before it reaches slice 0.
-  set_input_delay {*}$outside -max 22.5 [get_ports rst_core_n]
+  # needs 20.9 ns before it reaches slice 0.
+  set_input_delay {*}$outside -max 21.1 [get_ports rst_core_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
 } else {
   # The reset port is asynchronous and enters only the slice's reset

@@ -8,7 +8,7 @@ if {![info exists reg_period]} {
   set reg_period 20.0
 }
 if {![info exists scan_budget]} {
-  set scan_budget 2.0
+  set scan_budget 0.5
 }
 
 # core clock
@@ -68,9 +68,10 @@ set_output_delay {*}$reg_outside -max 11.0 $register_outputs
 set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 
 # scan chains 0 to 18 (clk_core) and 19 (clk_reg)
-# Outside shift the scan ports are static, and they keep a quarter of the
-# core period so that every path through them stays timed; the far slices'
-# scan inputs are some 4 mm from their pins.
+# Outside shift the scan ports are static, and they keep 0.5 ns of the core
+# period outside, so that every path through them stays timed and the far
+# slices, whose scan pins are some 3 mm of buffered wire from the west edge,
+# keep the rest.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

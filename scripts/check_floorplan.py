@@ -12,19 +12,21 @@ from layout_files import box, overlap, pin_point, read_def, read_lefs, read_sett
 # The specification's floorplan table, in microns
 PLAN = {
     "top": {
-        "die": (5160.00, 1300.32),
-        "slices": {"u_slice0": (40.32, "N"), "u_slice1": (1230.24, "N"),
-                   "u_slice2": (2820.00, "FN"), "u_slice3": (4009.92, "FN")},
-        "center": (2380.32, 2820.00),
+        "die": (5097.60, 1300.32),
+        "slices": {"u_slice0": (28.80, "N"), "u_slice1": (1166.88, "N"),
+                   "u_slice2": (2826.72, "FN"), "u_slice3": (3964.80, "FN")},
+        "center": (2289.60, 2826.72),
         "band": (1262.52, 1300.32),
     },
     "slice": {
-        "die": (1150.08, 1262.52),
+        "die": (1122.72, 1262.52),
     },
 }
 OUTLINE_LIMIT_MM2 = 7.0
 CHANNEL_LIMIT_UM = 60.0
-UTILIZATION_LIMIT_PCT = 62.0
+# The specification's utilization sizes the outline: each level's rows hold
+# its cells at 62%, within a point either way
+UTILIZATION_PCT = (61.0, 63.0)
 CHAIN_LENGTH_LIMIT = 1250
 
 # Chains that each level owns, by clock port
@@ -54,7 +56,8 @@ SRAM_ORIENTATIONS = {"N", "FS"}
 FILLER_PATTERNS = ["sg13g2_fill*", "sg13g2_decap*"]
 
 # Cells that a plain channel may hold: the ties of the slices' unused inputs
-CHANNEL_PATTERNS = ["sg13g2_tie*"]
+# and the antenna diodes of their pins
+CHANNEL_PATTERNS = ["sg13g2_tie*", "sg13g2_antennanp"]
 
 # Cells that pass a clock on, by input and output pin
 CLOCK_PASS = {"A": ["X", "Y"], "CLK": ["GCLK"]}
@@ -332,12 +335,16 @@ def check(args):
             report(inside and srams[found[0]]["orient"] == orient
                    and (middle > top_of_slices / 2) == (half == "north"),
                    f"{found[0]} in the center's {half} half, orientation {orient}")
-        regions = [(0.0, 0.0, west * site_width, top_of_slices),
-                   (0.0, top_of_slices, die_um[0], die_um[1]), center_box]
-        forbidden = [grow(rect, *halo) for rect in slice_boxes + [box(c, masters, dbu) for c in srams.values()]]
+        # A slice side that faces the center keeps the full keep-out, a side
+        # that faces a channel or a column the tie gap
+        gap = float(settings["TOP_TIE_GAP"])
+        forbidden = [grow(box(c, masters, dbu), *halo) for c in srams.values()]
+        for index, rect in enumerate(slice_boxes):
+            west_gap = halo[0] if index == 2 else gap
+            east_gap = halo[0] if index == 1 else gap
+            forbidden.append((rect[0] - west_gap, rect[1], rect[2] + east_gap, rect[3] + halo[1]))
     else:
         halo = (float(settings.get("SLICE_HALO_X", 0)), float(settings.get("SLICE_HALO_Y", 0)))
-        regions = [die_box]
         forbidden = [grow(box(c, masters, dbu), *halo) for c in srams.values()]
         channels = []
 
@@ -365,14 +372,21 @@ def check(args):
              if not matches(component["master"], FILLER_PATTERNS)
              and "SPACER" not in masters[component["master"]]["class"]]
     cell_area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in logic)
-    region_area = sum((r[2] - r[0]) * (r[3] - r[1]) for r in regions)
-    for rect in srams.values():
-        kept = grow(box(rect, masters, dbu), *halo)
-        region_area -= sum(overlap(kept, region) for region in regions)
-    utilization = 100.0 * cell_area / region_area if region_area > 0 else 100.0
-    report(utilization <= UTILIZATION_LIMIT_PCT,
+    # Rows are the core area that the level's cells may take: its outline
+    # less the blocks, their keep-outs and, at the top, the north band over
+    # the slices, which holds wires alone.
+    row_area = sum(row["count"] * site_width * row_height for row in design["rows"])
+    covered = [row for row in design["rows"]
+               if any(overlap((row["x"] / dbu + 0.01, row["y"] / dbu + 0.01,
+                               row["x"] / dbu + 0.02, row["y"] / dbu + 0.02), keep_out) > 0
+                      for keep_out in forbidden)]
+    report(not covered, "no row starts inside a keep-out"
+           + (f"; {len(covered)} do, such as {covered[0]['name']}" if covered else ""))
+    utilization = 100.0 * cell_area / row_area if row_area > 0 else 100.0
+    low, high = UTILIZATION_PCT
+    report(low <= utilization <= high,
            f"utilization {utilization:.1f}% ({len(logic)} cells, {cell_area:.0f} um2 over "
-           f"{region_area:.0f} um2) within {UTILIZATION_LIMIT_PCT:.0f}%")
+           f"{row_area:.0f} um2 of rows) within {low:.0f}% to {high:.0f}%")
 
     # Pins by edge
     edges = PIN_EDGES[level]

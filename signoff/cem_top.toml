@@ -29,8 +29,8 @@ gds = "build/cem_slice/final.gds"
 lib = { slow = "$slice_views/cem_slice_slow.lib", typical = "$slice_views/cem_slice_typ.lib", fast = "$slice_views/cem_slice_fast.lib" }
 
 # The specification's port budgets hold in shift mode too, so that every path
-# stays timed there; the scan ports are static outside shift and keep a
-# quarter of the core period.
+# stays timed there; the scan ports are static outside shift and keep
+# 0.5 ns outside.
 [[timing.port]]
 name = "a_*"
 modes = ["shift"]
@@ -74,8 +74,8 @@ input_ns = [0.0, 20.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,7 +1,6 @@
 # Floorplan check on made-up layouts
 
 import os
-import re
 import subprocess
 import sys
 from pathlib import Path
@@ -14,11 +13,11 @@ SRAM_LEF = (Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
             / "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef")
 SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# A slice abstract with the plan's size and one pin on its outer side
+# A slice abstract with the specification's size and one pin on its outer side
 SLICE_LEF = """VERSION 5.8 ;
 MACRO cem_slice
   CLASS BLOCK ;
-  SIZE 1150.08 BY 1262.52 ;
+  SIZE 1122.72 BY 1262.52 ;
   PIN fti_in[0]
     DIRECTION INPUT ;
     PORT
@@ -32,25 +31,24 @@ END LIBRARY
 
 
 def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 1300320),
-              logic_x=2500000, tied_slice=0, scan=False):
-    """A top layout in the plan's floorplan, with a few cells and pins.
+              logic_x=2500000, tied_slice=0, scan=False, row_sites=94):
+    """A top layout in the specification's floorplan, with a few cells and pins.
 
-    With scan, both flip-flops are scan flip-flops in one chain, which mixes
-    the two clocks.
+    Its one row holds the cells at about 62%. With scan, both flip-flops are
+    scan flip-flops in one chain, which mixes the two clocks.
     """
     flop = "sg13g2_sdfrbpq_1" if scan else "sg13g2_dfrbpq_1"
-    slices = [40320, 1230240, 2820000, 4009920]
+    slices = [28800, 1166880, 2826720, 3964800]
     components = [f"- u_slice{index} cem_slice + FIXED ( {x} 0 ) {orient} ;"
                   for index, (x, orient) in enumerate(zip(slices, slice_orients))]
     components += [
-        f"- u_map.u_sram.u_sram {SRAM} + FIXED ( 2391840 1141560 ) N ;",
-        f"- u_loop.u_sram.u_sram {SRAM} + FIXED ( 2391840 37800 ) FS ;",
+        f"- u_map.u_sram.u_sram {SRAM} + FIXED ( 2386080 1141560 ) N ;",
+        f"- u_loop.u_sram.u_sram {SRAM} + FIXED ( 2350080 37800 ) FS ;",
         f"- flop {flop} + PLACED ( {logic_x} 604800 ) N ;",
         f"- reg_flop {flop} + PLACED ( 10080 604800 ) N ;",
         f"- tie sg13g2_tielo + PLACED ( 10080 642600 ) N ;",
     ]
-    rows = [f"ROW ROW_{row} CoreSite 0 {row * 3780} N DO 10750 BY 1 STEP 480 0 ;"
-            for row in range(0, 344, 43)]
+    rows = [f"ROW ROW_0 CoreSite 0 302400 N DO {row_sites} BY 1 STEP 480 0 ;"]
     pins = [
         f"- a_tdata[0] + NET a_tdata[0] + DIRECTION INPUT + USE SIGNAL + PORT "
         f"+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( {pin_a[0]} {pin_a[1]} ) N ;",
@@ -82,34 +80,18 @@ def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 130032
         ]
     text = "\n".join([
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN cem_top ;",
-        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 5160000 1300320 ) ;", *rows,
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 5097600 1300320 ) ;", *rows,
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"PINS {len(pins)} ;", *pins, "END PINS",
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
     path.write_text(text)
 
 
-# The plan's regions, in place of the flow's settings, which differ from the
-# plan where the design review lists it
-PLAN_SETTINGS = {"TOP_STRIP_SITES": "10750", "TOP_WEST_SITES": "84", "TOP_EAST_SITES": "0",
-                 "TOP_CHANNEL_SITES": "83", "TOP_BAND_ROWS": "10"}
-
-
-def plan_settings(folder):
-    text = (ROOT / "flow/top/top.mk").read_text()
-    for name, value in PLAN_SETTINGS.items():
-        text, count = re.subn(rf"^{name} \?= .*$", f"{name} ?= {value}", text, flags=re.M)
-        assert count == 1, name
-    path = folder / "top.mk"
-    path.write_text(text)
-    return path
-
-
 def run_check(folder, def_path):
     slice_lef = folder / "cem_slice.lef"
     slice_lef.write_text(SLICE_LEF)
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--level", "top",
-               "--settings", str(plan_settings(folder)),
+               "--settings", str(ROOT / "flow/top/top.mk"),
                "--limits", str(ROOT / "signoff/cem_top.limits.toml"),
                "--def", str(def_path),
                "--lef", str(PLATFORM / "lef/sg13g2_tech.lef"),
@@ -133,8 +115,9 @@ def test_plan_layout_passes(tmp_path):
     ({"slice_orients": ("N", "N", "N", "FN")}, "u_slice2 orientation N, the plan's FN"),
     ({"pin_a": (0, 600000)}, "a_tdata[0] on west edge, planned north"),
     ({"logic_x": 1200000}, "1 cells there, such as flop"),
-    ({"tied_slice": 3}, "1 are, such as u_slice3/fti_in[0]"),
+    ({"logic_x": 1156000}, "1 cells there, such as flop"),
     ({"scan": True}, "chain from scan_in[16]: 2 flip-flops on clk_core, clk_reg"),
+    ({"row_sites": 200}, "utilization 29.0%"),
 ])
 def test_bad_layout_fails(tmp_path, change, miss):
     write_def(tmp_path / "bad.def", **change)

@@ -1,17 +1,16 @@
 # Slew, load, setup and hold repair on the routed top
 
 # Routed and extracted, a few long top nets break the slew and load limits
-# at sign-off's maximum RC, where the core reset's recovery into the
-# register port's synchronizers also missed by 0.098 ns; and the top misses
-# hold at the fast corner by some tens of picoseconds where the tree
-# stage's estimate had kept 0.1 ns in hand. Setup is repaired with 0.3 ns
-# in hand, hold with 0.05 ns, for the difference between this extraction
-# and sign-off's and for flat timing across the slices' edges. Slew and load
-# are read as sign-off reads them, with the wires that switch beside them.
-# Even so sign-off read a slice's scan output 1.2 fF over its 300 fF with a
-# fifth of the limit kept in hand, so the top keeps over a third.
+# at sign-off's maximum RC, and the top misses hold at the fast corner by
+# some tens of picoseconds where the tree stage's estimate had kept 0.1 ns
+# in hand. Setup is repaired with 0.3 ns in hand, hold with 0.05 ns, for
+# flat timing across the slices' edges. Slew and load are read from the
+# extraction, with over a third of the load limit in hand. Read as sign-off
+# reads them, with the wires that switch beside them, repair strung some
+# thirty buffers along a slice's MBIST output across the strip, and setup
+# then missed by 3.97 ns.
 set ::env(ECO_CAP_MARGIN) 35
-eco_repair 0.3 0.05 1
+eco_repair 0.3 0.05
 
 # Input ports without their buffer
 # Sign-off asks for a buffer between every port and its logic. Repairs

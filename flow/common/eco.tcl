@@ -13,6 +13,6 @@ foreach script $scripts {
   source $script
 }
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_wires
 report_stage eco
 write_stage eco

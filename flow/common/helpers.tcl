@@ -46,6 +46,37 @@ proc read_constraints {{tree_built 0} {scan_free 1}} {
   }
 }
 
+# Extract the routed wires
+# The platform's RC settings give the vias a tenth of the technology LEF's
+# resistance, for their wire estimates. Extraction takes the LEF's, as
+# sign-off does: with the platform's, a 2.4 mm reset net of the top read
+# 1.59 ns of slew where sign-off read 4.72 ns.
+proc extract_wires {} {
+  set file [open $::env(TECH_LEF)]
+  set text [read $file]
+  close $file
+  set cuts 0
+  set layer ""
+  set cut 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line match name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line match value]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $value
+      incr cuts
+    } elseif {[regexp {^\s*END\s} $line]} {
+      set cut 0
+    }
+  }
+  if {$cuts == 0} {
+    error "extract_wires: no cut resistance read from $::env(TECH_LEF)"
+  }
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
+
 # Routing tracks
 # Metal1 to Metal5 follow the cells' grid of 0.48 um across and 0.42 um up,
 # not the technology's own pitches, which miss the cell pins.
@@ -650,12 +681,11 @@ proc check_global_overflow {report_file} {
 
 # Repair on the routed, extracted database: slew, load and fanout first,
 # then setup and hold with margins kept in hand, then the touched nets are
-# routed again. The flow's nominal extraction reads long wires' slew far
-# below sign-off's maximum RC (1.59 ns against 4.72 ns on a 2.4 mm reset
-# net of the top), so slew and load keep a share of their limits in hand.
+# routed again. Slew and load keep a share of their limits in hand for
+# sign-off's maximum RC, 12% above this extraction's capacitance.
 proc eco_repair {setup_margin hold_margin {signoff_reading 0}} {
   set snapshot [eco_snapshot]
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_wires
   global_route -start_incremental
   if {$signoff_reading} {
     eco_repair_as_signoff $setup_margin $hold_margin

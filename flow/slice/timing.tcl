@@ -11,7 +11,7 @@ read_constraints [expr {$stage ni {floorplan scan pdn place}}] 0
 switch $stage {
   route -
   eco {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_wires
   }
   groute {
     estimate_parasitics -global_routing

@@ -18,7 +18,7 @@ read_constraints [expr {$::env(VIEW_SOURCE) ni {floorplan scan pdn place}}] 0
 switch $::env(VIEW_SOURCE) {
   route -
   eco {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_wires
   }
   groute {
     estimate_parasitics -global_routing
