@@ -35,8 +35,8 @@ HANDOFF_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
 # corner and 0.88 at its fast corner, resistance unchanged. The views take
 # the same two corners, maximum RC at slow and minimum RC at fast.
 HANDOFF_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_RC_SCALE_slow = 1.12
-HANDOFF_RC_SCALE_fast = 0.88
+HANDOFF_RC_SCALE_slow = $(word 2,$(RC_CORNER_SCALES))
+HANDOFF_RC_SCALE_fast = $(word 6,$(RC_CORNER_SCALES))
 
 # Pins by edge of the strip, and the layer of its supply pins
 HANDOFF_EDGES = --edge north 'a_*' 'b_*' clk_core rst_core_n \
@@ -68,9 +68,9 @@ $(HANDOFF_BUILD)/work/$(1).spef $(HANDOFF_BUILD)/netlist/$(1).v $(HANDOFF_BUILD)
 	$$(HANDOFF_VIEW_CMD) flow/handoff/parasitics.tcl)
 
 # $(1) level, $(2) corner
-$(HANDOFF_BUILD)/spef/$(1)_%.spef: $(HANDOFF_BUILD)/work/$(1).spef flow/handoff/spef_corner.py
+$(HANDOFF_BUILD)/spef/$(1)_%.spef: $(HANDOFF_BUILD)/work/$(1).spef scripts/spef_corner.py
 	mkdir -p $$(@D)
-	$$(call run_stage,spef_$(1)_$$*,$(HANDOFF_BUILD),$$(PYTHON) flow/handoff/spef_corner.py \
+	$$(call run_stage,spef_$(1)_$$*,$(HANDOFF_BUILD),$$(PYTHON) scripts/spef_corner.py \
 	--spef $$< --scale $$(HANDOFF_RC_SCALE_$$*) --corner $$* --out $$@)
 endef
 

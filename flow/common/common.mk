@@ -53,8 +53,15 @@ GROUTE_OVERFLOW_EDGES ?= 4
 GROUTE_OVERFLOW_TRACKS ?= 2
 export GROUTE_OVERFLOW_EDGES GROUTE_OVERFLOW_TRACKS
 
+# Capacitance of each corner against the nominal extraction: the kit's
+# maximum RC at slow and minimum at fast, as sign-off reads them (its
+# parasitics of the routed slice differ from this extraction by these
+# factors alone)
+RC_CORNER_SCALES = slow 1.12 typ 1.0 fast 0.88
+export RC_CORNER_SCALES PYTHON
+
 # Share in percent of each slew and load limit that the ECO's repair keeps
-# in hand, for sign-off's maximum RC
+# in hand
 ECO_SLEW_MARGIN ?= 50
 ECO_CAP_MARGIN ?= 20
 export ECO_SLEW_MARGIN ECO_CAP_MARGIN

@@ -50,7 +50,8 @@ proc read_constraints {{tree_built 0} {scan_free 1}} {
 # The platform's RC settings give the vias a tenth of the technology LEF's
 # resistance, for their wire estimates. Extraction takes the LEF's, as
 # sign-off does: with the platform's, a 2.4 mm reset net of the top read
-# 1.59 ns of slew where sign-off read 4.72 ns.
+# 1.59 ns of slew where sign-off read 4.72 ns. Each corner then takes the
+# nominal capacitance scaled to its RC, maximum at slow and minimum at fast.
 proc extract_wires {} {
   set file [open $::env(TECH_LEF)]
   set text [read $file]
@@ -75,6 +76,16 @@ proc extract_wires {} {
     error "extract_wires: no cut resistance read from $::env(TECH_LEF)"
   }
   extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+  # Scale the capacitance to each corner's RC, as sign-off does
+  set nominal $::env(STAGE_DIR)/extracted.spef
+  write_spef $nominal
+  foreach corner $::flow_corners {
+    set scaled $::env(STAGE_DIR)/extracted_$corner.spef
+    exec $::env(PYTHON) scripts/spef_corner.py --spef $nominal --corner $corner \
+      --scale [dict get $::env(RC_CORNER_SCALES) $corner] --out $scaled
+    read_spef -corner $corner $scaled
+  }
 }
 
 # Routing tracks
