@@ -9,6 +9,8 @@ module cem_clock_recovery (
   // settings
   input  logic [4:0]  gain_shift,
   input  logic [4:0]  limit_shift,
+  input  logic [4:0]  phase_shift,
+  input  logic [4:0]  step_shift,
   input  logic [15:0] e1_period,
   input  logic [15:0] t1_period,
   input  logic [63:0] t1_select,
@@ -56,7 +58,7 @@ module cem_clock_recovery (
   localparam int FRACTION = 12;
   localparam int WHOLE    = 32 - FRACTION;
 
-  // limit shifts from here on leave every error unclamped
+  // limit and step shifts from here on leave every error unclamped or unchecked
   localparam logic [4:0] LIMIT_OPEN = 5'(31 - FRACTION);
 
   // steps of an event, the start cycle being step 0
@@ -65,7 +67,7 @@ module cem_clock_recovery (
   localparam logic [3:0] STEP_DISTANCE       = 4'd3;
   localparam logic [3:0] STEP_PRODUCTS       = 4'd4;
   localparam logic [3:0] STEP_PREDICT        = 4'd5;
-  localparam logic [3:0] STEP_CLAMP          = 4'd6;
+  localparam logic [3:0] STEP_CHECK          = 4'd6;
   localparam logic [3:0] STEP_UPDATE         = 4'd7;
   localparam logic [3:0] STEP_LAST           = 4'd8;
 
@@ -73,7 +75,7 @@ module cem_clock_recovery (
   logic [63:0] anchored;
   logic [63:0] offset_valid;
   logic [63:0] reference_path;
-  logic [63:0] last_clamped;
+  logic [63:0] last_stepped;
 
   // sequencer
   logic [3:0]  step;
@@ -91,7 +93,7 @@ module cem_clock_recovery (
   logic        circuit_anchored;
   logic        circuit_offset_valid;
   logic        circuit_reference;
-  logic        circuit_clamped;
+  logic        circuit_stepped;
   logic        circuit_t1;
 
   // kind of event
@@ -111,7 +113,7 @@ module cem_clock_recovery (
   logic [26:0] fraction_product;
   logic [31:0] predicted;
   logic [31:0] error;
-  logic        clamped;
+  logic        stepped;
   logic        reanchor;
 
   logic [15:0] period;
@@ -127,9 +129,14 @@ module cem_clock_recovery (
   logic        clamped_high;
   logic        clamped_low;
   logic [31:0] error_limited;
+  logic        step_enabled;
+  logic [31:0] step_limit;
+  logic        stepped_now;
   logic        reanchor_now;
   logic [31:0] anchor_next;
+  logic [35:0] error_scaled;
   logic [35:0] frequency_step;
+  logic        frequency_round;
   logic [36:0] frequency_sum;
   logic [31:0] frequency_next;
   logic [17:0] offset_rounded;
@@ -185,7 +192,7 @@ module cem_clock_recovery (
       circuit_anchored     <= anchored[event_tag];
       circuit_offset_valid <= offset_valid[event_tag];
       circuit_reference    <= reference_path[event_tag];
-      circuit_clamped      <= last_clamped[event_tag];
+      circuit_stepped      <= last_stepped[event_tag];
       circuit_t1           <= t1_select[event_tag];
     end
   end
@@ -260,15 +267,20 @@ module cem_clock_recovery (
                           - {whole_product, {FRACTION{1'b0}}}
                           - {5'd0, fraction_product};
 
-  // step 6: clamp the error
+  // step 6: phase step, clamp and phase correction
+  assign step_enabled = (step_shift < LIMIT_OPEN);
+  assign step_limit   = step_enabled ? (32'd1 << (6'(step_shift) + 6'(FRACTION))) : 32'd0;
+  assign stepped_now  = update && step_enabled
+                        && (($signed(error) > $signed(step_limit)) || ($signed(error) < -$signed(step_limit)));
+
+  // A second step in a row takes a new anchor and keeps the frequency
+  // word. The first one is held, so that a single outlier moves nothing.
+  assign reanchor_now = stepped_now && circuit_stepped;
+
   assign clamp_enabled = (limit_shift < LIMIT_OPEN);
   assign limit         = clamp_enabled ? (32'd1 << (6'(limit_shift) + 6'(FRACTION))) : 32'd0;
   assign clamped_high  = clamp_enabled && ($signed(error) > $signed(limit));
   assign clamped_low   = clamp_enabled && ($signed(error) < -$signed(limit));
-
-  // A second clamped error in a row takes a new anchor and leaves the
-  // frequency word, so that a phase step moves it by one clamped error only.
-  assign reanchor_now  = update && (clamped_high || clamped_low) && circuit_clamped;
 
   always_comb begin
     if (clamped_high) begin
@@ -280,15 +292,22 @@ module cem_clock_recovery (
     end
   end
 
+  // The phase correction takes the unclamped error, so the clamp limits
+  // the frequency update only.
+  assign anchor_next = predicted + 32'($signed(error) >>> phase_shift);
+
   always_ff @(posedge clk) begin
     if (step == STEP_PREDICT) begin
       predicted <= predicted_now;
       error     <= error_now;
-    end else if (step == STEP_CLAMP && update) begin
+    end else if (step == STEP_CHECK && update) begin
       error <= error_limited;
+      if (!stepped_now) begin
+        predicted <= anchor_next;
+      end
     end
-    if (step == STEP_CLAMP) begin
-      clamped  <= clamped_high || clamped_low;
+    if (step == STEP_CHECK) begin
+      stepped  <= stepped_now;
       reanchor <= reanchor_now;
     end
   end
@@ -306,10 +325,12 @@ module cem_clock_recovery (
     end
   end
 
-  // step 7: new anchor, saturating frequency update
-  assign anchor_next    = predicted + {error[31], error[31:1]};
-  assign frequency_step = $signed({error, 4'd0}) >>> gain_shift;
-  assign frequency_sum  = {{5{frequency[31]}}, frequency} + {frequency_step[35], frequency_step};
+  // step 7: saturating frequency update, rounded to nearest
+  assign error_scaled    = {error, 4'd0};
+  assign frequency_step  = $signed(error_scaled) >>> gain_shift;
+  assign frequency_round = (gain_shift != 5'd0) && error_scaled[gain_shift - 5'd1];
+  assign frequency_sum   = {{5{frequency[31]}}, frequency} + {frequency_step[35], frequency_step}
+                           + 37'(frequency_round);
 
   always_comb begin
     if (!frequency_sum[36] && (frequency_sum[35:31] != 5'd0)) begin
@@ -321,8 +342,9 @@ module cem_clock_recovery (
     end
   end
 
-  // An offset event moves the anchor along its own prediction, so that a
-  // reference copy older than it is stale, and the phase does not move.
+  // An offset event or a held step moves the anchor along its own
+  // prediction, so that a reference copy older than it is stale, and the
+  // phase does not move.
   always_comb begin
     if (new_anchor || reanchor_now) begin
       offset_field = 16'd0;
@@ -333,14 +355,12 @@ module cem_clock_recovery (
     end
     if (new_anchor || reanchor) begin
       anchor_word = stamp_fraction;
-    end else if (take_offset) begin
-      anchor_word = predicted;
     end else begin
-      anchor_word = anchor_next;
+      anchor_word = predicted;
     end
   end
 
-  assign frequency_send = !hold && (step == STEP_UPDATE) && update && !reanchor;
+  assign frequency_send = !hold && (step == STEP_UPDATE) && update && !stepped;
 
   // SRAM schedule: reads in steps 0 to 2, writes in steps 6 to 8
   always_comb begin
@@ -360,7 +380,7 @@ module cem_clock_recovery (
     end else if (step == STEP_READ_ANCHOR) begin
       sram_men  = 1'b1;
       sram_addr = {event_tag, WORD_ANCHOR_TIME};
-    end else if (step == STEP_CLAMP && used) begin
+    end else if (step == STEP_CHECK && used) begin
       sram_men  = 1'b1;
       sram_wen  = 1'b1;
       sram_addr = {event_tag, WORD_SEQ};
@@ -370,7 +390,7 @@ module cem_clock_recovery (
       sram_wen  = 1'b1;
       sram_addr = {event_tag, WORD_ANCHOR_TIME};
       sram_din  = anchor_word;
-    end else if (step == STEP_LAST && update && !reanchor) begin
+    end else if (step == STEP_LAST && update && !stepped) begin
       sram_men  = 1'b1;
       sram_wen  = 1'b1;
       sram_addr = {event_tag, WORD_FREQUENCY};
@@ -405,26 +425,26 @@ module cem_clock_recovery (
       anchored       <= 64'd0;
       offset_valid   <= 64'd0;
       reference_path <= 64'd0;
-      last_clamped   <= 64'd0;
+      last_stepped   <= 64'd0;
     end else if (hold || !loop_enable) begin
       anchored       <= 64'd0;
       offset_valid   <= 64'd0;
       reference_path <= 64'd0;
-      last_clamped   <= 64'd0;
+      last_stepped   <= 64'd0;
     end else if (step == STEP_LAST) begin
       if (new_anchor || reanchor) begin
         anchored[event_tag]       <= 1'b1;
         offset_valid[event_tag]   <= 1'b0;
         reference_path[event_tag] <= event_path;
-        last_clamped[event_tag]   <= 1'b0;
+        last_stepped[event_tag]   <= 1'b0;
       end else if (take_offset) begin
         offset_valid[event_tag] <= 1'b1;
       end else if (update) begin
-        last_clamped[event_tag] <= clamped;
+        last_stepped[event_tag] <= stepped;
         // A reference event makes the next second-path event measure the
         // offset again, so that a loss on the reference path never steps
         // the phase by an offset taken long ago.
-        if (!second_path) begin
+        if (!second_path && !stepped) begin
           offset_valid[event_tag] <= 1'b0;
         end
       end

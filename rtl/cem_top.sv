@@ -63,6 +63,8 @@ module cem_top
   logic        loop_enable;
   logic [4:0]  gain_shift;
   logic [4:0]  limit_shift;
+  logic [4:0]  phase_shift;
+  logic [4:0]  step_shift;
   logic [15:0] e1_period;
   logic [15:0] t1_period;
   logic [63:0] t1_select;
@@ -642,6 +644,8 @@ module cem_top
     .loop_enable    (loop_enable),
     .gain_shift     (gain_shift),
     .limit_shift    (limit_shift),
+    .phase_shift    (phase_shift),
+    .step_shift     (step_shift),
     .e1_period      (e1_period),
     .t1_period      (t1_period),
     .t1_select      (t1_select),
@@ -756,6 +760,8 @@ module cem_top
     .loop_enable          (loop_enable),
     .gain_shift           (gain_shift),
     .limit_shift          (limit_shift),
+    .phase_shift          (phase_shift),
+    .step_shift           (step_shift),
     .e1_period            (e1_period),
     .t1_period            (t1_period),
     .t1_select            (t1_select),

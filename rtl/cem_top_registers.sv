@@ -23,6 +23,8 @@ module cem_top_registers (
   output logic        loop_enable,
   output logic [4:0]  gain_shift,
   output logic [4:0]  limit_shift,
+  output logic [4:0]  phase_shift,
+  output logic [4:0]  step_shift,
   output logic [15:0] e1_period,
   output logic [15:0] t1_period,
   output logic [63:0] t1_select,
@@ -85,8 +87,10 @@ module cem_top_registers (
   // settings
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gain_shift  <= 5'd8;
-      limit_shift <= 5'd8;
+      gain_shift  <= 5'd22;
+      limit_shift <= 5'd13;
+      phase_shift <= 5'd6;
+      step_shift  <= 5'd17;
       e1_period   <= 16'd31250;
       t1_period   <= 16'd41451;
       t1_select   <= 64'd0;
@@ -95,6 +99,8 @@ module cem_top_registers (
         ADDRESS_LOOP_GAIN: begin
           gain_shift  <= wdata[4:0];
           limit_shift <= wdata[12:8];
+          phase_shift <= wdata[20:16];
+          step_shift  <= wdata[28:24];
         end
         ADDRESS_E1_PERIOD: begin
           e1_period <= wdata[15:0];
@@ -168,7 +174,7 @@ module cem_top_registers (
       ADDRESS_ID:          rdata = IDENTITY;
       ADDRESS_CONTROL:     rdata = {29'd0, control};
       ADDRESS_STATUS:      rdata = {27'd0, mbist_timeout, mbist_pass, mbist_done, mbist_running, slices_ready};
-      ADDRESS_LOOP_GAIN:   rdata = {19'd0, limit_shift, 3'd0, gain_shift};
+      ADDRESS_LOOP_GAIN:   rdata = {3'd0, step_shift, 3'd0, phase_shift, 3'd0, limit_shift, 3'd0, gain_shift};
       ADDRESS_E1_PERIOD:   rdata = {16'd0, e1_period};
       ADDRESS_T1_PERIOD:   rdata = {16'd0, t1_period};
       ADDRESS_T1_LOW:      rdata = t1_select[31:0];
