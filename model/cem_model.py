@@ -44,7 +44,7 @@ REG_EVENTS = 0x21A
 REG_FW_UPDATES = 0x21B
 REG_EVENT_DROPS = 0x21C
 ID_VALUE = 0xCE3A0001
-LOOP_GAIN_RESET = 0x00000808
+LOOP_GAIN_RESET = 0x11060D16
 E1_PERIOD_RESET = 31250
 T1_PERIOD_RESET = 41451
 
@@ -269,7 +269,7 @@ class Loop:
         self.anchored = False
         self.reference = 0
         self.offset_valid = False
-        self.last_clamped = False
+        self.last_stepped = False
 
 
 # cycles from a control word's stamp to its compare in the slice
@@ -394,7 +394,7 @@ class Block:
             self.control = data & 0x7
             self.mark("control", (data >> 2) & 1)
         elif address == REG_LOOP_GAIN:
-            self.loop_gain = data & 0x1F1F
+            self.loop_gain = data & 0x1F1F1F1F
         elif address == REG_E1_PERIOD:
             self.e1_period = data & 0xFFFF
         elif address == REG_T1_PERIOD:
@@ -871,26 +871,32 @@ class Block:
             error = signed32(time - prediction)
         gain = self.loop_gain & 0x1F
         limit = (self.loop_gain >> 8) & 0x1F
-        clamped = False
-        if limit <= 18:
-            bound = 1 << (limit + 12)
-            if error > bound or error < -bound:
-                error = max(-bound, min(bound, error))
-                clamped = True
-        if clamped and loop.last_clamped:
+        phase = (self.loop_gain >> 16) & 0x1F
+        step = (self.loop_gain >> 24) & 0x1F
+        stepped = step <= 18 and abs(error) > (1 << (step + 12))
+        if stepped and loop.last_stepped:
             self.anchor(loop, tag, path, seq, time)
             return
-        if word is not None:
-            frequency = saturate(frequency + (error * 16) // (1 << gain), 32)
-            words[base + 2] = frequency & MASK32
-        words[base] = (prediction + error // 2) & MASK32
+        if stepped:
+            # held: the anchor moves along its prediction and the word stays
+            words[base] = prediction
+            words[base + 1] = ((offset & 0xFFFF) << 16) | seq
+            loop.last_stepped = True
+            return
+        clamped = error
+        if limit <= 18:
+            bound = 1 << (limit + 12)
+            clamped = max(-bound, min(bound, error))
+        rounding = (1 << (gain - 1)) if gain > 0 else 0
+        frequency = saturate(frequency + (clamped * 16 + rounding) // (1 << gain), 32)
+        words[base + 2] = frequency & MASK32
+        words[base] = (prediction + error // (1 << phase)) & MASK32
         words[base + 1] = ((offset & 0xFFFF) << 16) | seq
-        loop.last_clamped = clamped
+        loop.last_stepped = False
         if not second:
             loop.offset_valid = False
         self.update_count += 1
-        self.updates.append((self.epoch, tag, 0 if word is None else frequency & MASK32, seq, stamp, False,
-                             word is not None, True))
+        self.updates.append((self.epoch, tag, frequency & MASK32, seq, stamp, False, True, True))
 
     def anchor(self, loop, tag, path, seq, time):
         self.loop_words[4 * tag] = time
@@ -898,7 +904,7 @@ class Block:
         loop.anchored = True
         loop.reference = path
         loop.offset_valid = False
-        loop.last_clamped = False
+        loop.last_stepped = False
 
 
 # control operations of a scenario, as the testbench reads them

@@ -1,6 +1,7 @@
 """ESTEEM-CEM testbench runs"""
 
 import bisect
+import random
 
 import cem_model as model
 from cem_model import (CIRCUITS, SLICE_TAGS, PACKET_WORDS, REG_CONTROL, REG_E1_PERIOD, REG_LOOP_GAIN, Scenario,
@@ -44,7 +45,7 @@ class Ports:
         return self.scenario.packet(path, start, label_of(tag, variant), seq, words, tag=tag, **options)
 
 
-def setup(scenario, tags, target, period, allowance, gain=0x0808, loop_period=None, control=0x7, time=0):
+def setup(scenario, tags, target, period, allowance, gain=model.LOOP_GAIN_RESET, loop_period=None, control=0x7, time=0):
     """Map and configure circuits, then enable the paths and the loop"""
     scenario.note("configure", time)
     for tag in tags:
@@ -120,7 +121,7 @@ def workload():
     period = slots * PACKET_WORDS
     target = 900
     t1_tags = [tag for tag in EXISTING if tag % 5 == 0]
-    begin = setup(scenario, EXISTING, target, period, 64, gain=0x0C02, loop_period=period + 3)
+    begin = setup(scenario, EXISTING, target, period, 64, gain=0x0D010C02, loop_period=period + 3)
     scenario.write(model.REG_T1_PERIOD, period - 5)
     scenario.write(model.REG_T1_SELECT_LOW, sum(1 << tag for tag in t1_tags if tag < 32))
     scenario.write(model.REG_T1_SELECT_HIGH, sum(1 << (tag - 32) for tag in t1_tags if tag >= 32))
@@ -183,7 +184,7 @@ def loop_words(scenario, tags, base=0):
 def delays():
     """Unequal path delays with single-path loss, reordering, constant delay difference"""
     scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference")
-    common(scenario, 200000)
+    common(scenario, 600000)
     ports = Ports(scenario)
     period = 1000
     target = 600
@@ -194,7 +195,7 @@ def delays():
     follow = [3, 19, 37, 54]
     starters = [6, 22, 38, 56]
     tags = [unequal, constant, reorder, switch] + follow + starters
-    setup(scenario, tags, target, period, 16, gain=0x0602, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010602, loop_period=period)
     scenario.configure(switch, target, period, 200)
     for tag in follow:
         scenario.configure(tag, target, period, 200)
@@ -253,8 +254,58 @@ def delays():
     for tag in tags:
         scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
         scenario.read(0x100 + 4 * tag + 2, label="loop word")
-    finish(scenario, scenario.cursor + 100, slices=[0, 1, 2, 3])
+
+    # C1: far end at +50 ppm, every copy delayed uniformly by up to +/-50 us, the other circuits
+    # disabled so that they declare no losses meanwhile
+    wander_start = scenario.cursor + 1000
+    for tag in tags:
+        scenario.configure(tag, target, period, 16, enable=False, time=wander_start)
+    wander_end = wander(scenario, ports, wander_start)
+    finish(scenario, wander_end, slices=[0, 1, 2, 3])
     return scenario
+
+
+# E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it
+WANDER_TAG = 40
+WANDER_PERIOD = 12600
+WANDER_VARIATION = 6250
+WANDER_PPM = 50
+WANDER_BOUND_PPM = 5.0
+WANDER_PACKETS = 30
+
+
+def wander_word(ppm):
+    """Frequency word of a far end ppm fast, at the wander circuit's loop period"""
+    return round(-ppm * 1e-6 * WANDER_PERIOD * 65536)
+
+
+def wander(scenario, ports, start):
+    """One T1-selected circuit at the loop's reset gain, path A only, from the far end's own word.
+
+    The period is the shortest that keeps +/-6,250 cycles of delay variation in order, so that the
+    run stays short. The loop's arithmetic in cycles does not depend on the period, so a bound of
+    5 ppm of this period is a tighter bound in cycles per period than 5 ppm of E1.
+    """
+    scenario.note("delay variation", start)
+    scenario.map_circuit(label_of(WANDER_TAG), WANDER_TAG)
+    target = 2 * WANDER_VARIATION + 1000
+    scenario.configure(WANDER_TAG, target, WANDER_PERIOD, 16)
+    scenario.write(REG_LOOP_GAIN, model.LOOP_GAIN_RESET)
+    scenario.write(model.REG_T1_PERIOD, WANDER_PERIOD)
+    scenario.write(model.REG_T1_SELECT_HIGH, 1 << (WANDER_TAG - 32))
+    scenario.write(0x100 + 4 * WANDER_TAG + 2, wander_word(WANDER_PPM) & model.MASK32)
+    begin = scenario.cursor + WANDER_VARIATION + 200
+    generator = random.Random(50)
+    spacing = WANDER_PERIOD * (1 - WANDER_PPM * 1e-6)
+    for seq in range(WANDER_PACKETS):
+        delay = generator.uniform(-WANDER_VARIATION, WANDER_VARIATION)
+        ports.send(A, WANDER_TAG, seq, begin + int(round(seq * spacing + delay)))
+    end = begin + WANDER_PACKETS * WANDER_PERIOD + target + 500
+    bound = round(WANDER_BOUND_PPM * 1e-6 * WANDER_PERIOD * 65536)
+    expected = wander_word(WANDER_PPM)
+    scenario.read_range(0x100 + 4 * WANDER_TAG + 2, (expected - bound) & model.MASK32,
+                        (expected + bound) & model.MASK32, end, label="wander word")
+    return scenario.cursor + 100
 
 
 # R2
@@ -267,7 +318,7 @@ def circuits():
     target = 500
     tags = list(range(32, 32 + CIRCUITS))
     held = 37
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     count = 20
@@ -316,7 +367,7 @@ def bringup():
     for tag in overflow_all:
         scenario.map_circuit(label_of(tag), tag)
         scenario.configure(tag, 4400, 500, 16)
-    setup(scenario, [behind], 2000, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, [behind], 2000, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, [behind, after_ais, overflow, early_restart] + streaming_restart + overflow_all)
     begin = scenario.cursor + 200
     count = 16
@@ -371,7 +422,7 @@ def outage():
     guard = 5
     eighth = 24
     tags = [short, long_gap, far_ahead, far_restart, guard, eighth]
-    setup(scenario, tags, target, period, 16, gain=0x0A02, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0C010A02, loop_period=period)
     loop_words(scenario, tags)
     for slice_index in range(2):
         scenario.map_circuit(label_of(16 * slice_index + 12), 16 * slice_index + 12)
@@ -444,7 +495,7 @@ def lengths():
     period = 800
     target = 500
     tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34]
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     count = 10
@@ -512,7 +563,7 @@ def runts():
     ports = Ports(scenario)
     period = 800
     tag = 10
-    setup(scenario, [tag, 9], 500, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, [tag, 9], 500, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, [tag, 9])
     scenario.write(tag, 0)
     begin = scenario.cursor + 200
@@ -572,7 +623,7 @@ def clear_counters(scenario, slices=()):
             scenario.write(slice_register(slice_index, offset), 0)
 
 
-def reconfigure(scenario, tags, target, period, gain=0x0803):
+def reconfigure(scenario, tags, target, period, gain=0x0B010803):
     """Registers after a core reset: the map and the loop words survive it"""
     for tag in tags:
         scenario.configure(tag, target, period, 16)
@@ -590,7 +641,7 @@ def resets():
     period = 600
     target = 400
     tags = [2, 19]
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     twin_traffic(ports, tags, begin, period, 16)
@@ -700,7 +751,7 @@ def mbist():
     period = 600
     target = 400
     tags = [6, 22, 38, 54]
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     twin_traffic(ports, tags, begin, period, 12)
@@ -738,7 +789,7 @@ def mbist():
     scenario.cursor = 3100
     scenario.read(model.REG_STATUS, label="status")
     scenario.read(slice_register(0, model.OFFSET_MBIST_STATUS), label="slice mbist")
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     twin_traffic(Ports(scenario), tags, begin, period, 6, first=400)
@@ -836,7 +887,7 @@ def registers():
     period = 700
     target = 450
     tags = [10, 42, 58]
-    setup(scenario, tags, target, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
     stream(ports, 10, A, range(10), begin, period)
@@ -872,7 +923,7 @@ def registers():
     ports = Ports(scenario)
     period = 2000
     path_tags = {A: [0, 1, 2, 3, 4, 16, 17, 18, 19, 20], B: [32, 33, 34, 35, 36, 48, 49, 50, 51, 52]}
-    setup(scenario, path_tags[A] + path_tags[B], 1200, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, path_tags[A] + path_tags[B], 1200, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, path_tags[A] + path_tags[B])
     begin = scenario.cursor + 200
     for seq in range(2):
@@ -897,7 +948,7 @@ def registers():
     scenario.note("loop queue full")
     ports = Ports(scenario)
     tags = path_tags[A] + path_tags[B]
-    setup(scenario, tags, 1200, period, 16, gain=0x0803, loop_period=period)
+    setup(scenario, tags, 1200, period, 16, gain=0x0B010803, loop_period=period)
     begin = scenario.cursor + 200
     for index in range(10):
         ports.send(A, path_tags[A][index], 0, begin + PACKET_WORDS * index)

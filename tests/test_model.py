@@ -6,12 +6,13 @@ import sys
 import pytest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import cem_model as model  # noqa: E402
 from cem_model import A, B, Scenario, label_of  # noqa: E402
 
 
-def scenario_with(tags, target=500, period=1000, allowance=16, gain=0x0803):
+def scenario_with(tags, target=500, period=1000, allowance=16, gain=0x0B010803):
     scenario = Scenario("check", "model check")
     for tag in tags:
         scenario.map_circuit(label_of(tag), tag)
@@ -123,7 +124,7 @@ def test_restart_allowed_before_a_release():
 
 
 def test_loop_update_steps():
-    scenario, begin = scenario_with([17], gain=0x0402)
+    scenario, begin = scenario_with([17], gain=0x0B010402)
     send(scenario, A, 17, 0, begin)
     send(scenario, A, 17, 1, begin + 1000 + 12)
     send(scenario, A, 17, 3, begin + 2100)
@@ -133,13 +134,14 @@ def test_loop_update_steps():
     words = [update[2] for update in result.updates if update[1] == 17 and update[7]]
     start = 0x1000 + 17
 
-    # the stamp 12 cycles late moves the word by E x 16 / 2^G, E in units of 2^-12 cycle
+    # the stamp 12 cycles late moves the word by E x 16 / 2^G rounded, E in units of 2^-12 cycle
     error = 12 * 4096 - start // 16
-    first = start + error * 16 // 4
+    first = start + (error * 16 + 2) // 4
     assert words[0] == first
 
-    # 3 arrives 900 cycles early: the error is clamped to 2^(L + 12), and 2 is then stale
-    assert words[1] == (first - (1 << 16) * 16 // 4) & 0xFFFFFFFF
+    # 3 arrives 900 cycles early, below the step threshold of 2^11 cycles: the frequency update's
+    # error is clamped to 2^(L + 12), and 2 is then stale
+    assert words[1] == (first + (-(1 << 16) * 16 + 2) // 4) & 0xFFFFFFFF
     assert len(words) == 2
     assert played(result, 17)[:4] == [(n, "payload", A) for n in range(4)]
 
@@ -236,3 +238,53 @@ def test_full_loop_queue_drops_events():
     assert result.block.event_count == len(tags) + 5
     updated = [update[1] for update in result.updates if update[7] and update[3] == 1]
     assert updated == tags[:5]
+
+
+# E1 tolerance is +/-50 ppm; the word may miss the far end by a tenth of that under +/-50 us of
+# delay variation, and by 1 ppm under +/-4 us
+LOOP_BOUNDS = [(500, 1.0), (6250, 5.0)]
+
+
+@pytest.mark.parametrize("variation,bound", LOOP_BOUNDS)
+def test_loop_holds_the_far_end_under_delay_variation(variation, bound):
+    import loop_events
+    events = loop_events.far_end(20000, 50, variation)
+    words, block = loop_events.follow(events, start_word=loop_events.word_of(50))
+    errors = [loop_events.ppm_of(word) - 50 for word, _ in words]
+    print(f"delay +/-{variation} cycles: word {min(errors):+.3f} to {max(errors):+.3f} ppm off the far end")
+    assert max(abs(error) for error in errors) <= bound
+    assert block.update_count >= len(events) - 2
+
+
+def test_phase_step_takes_one_new_anchor():
+    import loop_events
+    events = loop_events.far_end(4000, 50, 500, step_at=2000, step=200000)
+    words, block = loop_events.follow(events, start_word=loop_events.word_of(50))
+
+    # the first event beyond the step threshold is held, the second takes the new anchor
+    assert [index for index, (_, sent) in enumerate(words) if not sent] == [0, 2000, 2001]
+    assert words[1999][0] == words[2001][0]
+    assert max(abs(loop_events.ppm_of(word) - 50) for word, _ in words) <= 1.0
+
+
+def test_single_outlier_moves_nothing():
+    import loop_events
+    events = loop_events.far_end(3000, 50, 500)
+    seq, stamp = events[1500]
+    events[1500] = (seq, (stamp + 200000) & model.MASK32)
+    words, block = loop_events.follow(events, start_word=loop_events.word_of(50))
+    assert [index for index, (_, sent) in enumerate(words) if not sent] == [0, 1500]
+    assert words[1499][0] == words[1500][0]
+    assert max(abs(loop_events.ppm_of(word) - 50) for word, _ in words) <= 1.0
+
+
+def test_delays_run_holds_the_far_end():
+    import cem_runs
+    result = model.run(cem_runs.RUNS["delays"]())
+    words = [update[2] for update in result.updates if update[1] == cem_runs.WANDER_TAG and update[7]]
+    expected = cem_runs.wander_word(cem_runs.WANDER_PPM)
+    bound = cem_runs.WANDER_BOUND_PPM * 1e-6 * cem_runs.WANDER_PERIOD * 65536
+    errors = [model.signed32(word) - expected for word in words]
+    print(f"wander circuit: {len(words)} updates, word {min(errors)} to {max(errors)} units off, bound {bound:.0f}")
+    assert len(words) == cem_runs.WANDER_PACKETS - 1
+    assert max(abs(error) for error in errors) <= bound

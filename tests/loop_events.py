@@ -1,0 +1,51 @@
+"""Merge events of one far end, and the loop's frequency words for them from the reference model"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+
+import cem_model as model  # noqa: E402
+
+E1_PERIOD = 31250
+
+# one E1 packet period of 250 us at 125 MHz is 31,250 cycles
+CYCLES_PER_US = 125
+
+
+def word_of(ppm, period=E1_PERIOD):
+    """Frequency word of a far end ppm fast: its packets come that much sooner"""
+    return round(-ppm * 1e-6 * period * 65536)
+
+
+def ppm_of(word, period=E1_PERIOD):
+    return -model.signed32(word) / 65536 / period * 1e6
+
+
+def far_end(count, ppm, variation, period=E1_PERIOD, seed=1, step_at=None, step=0, first=1000):
+    """(seq, stamp) of consecutive packets, each delayed uniformly by up to +/-variation cycles"""
+    generator = random.Random(seed)
+    spacing = period * (1 - ppm * 1e-6)
+    events = []
+    for index in range(count):
+        arrival = first + index * spacing + generator.uniform(-variation, variation)
+        if step_at is not None and index >= step_at:
+            arrival += step
+        events.append((index & 0xFFFF, int(round(arrival)) & model.MASK32))
+    return events
+
+
+def follow(events, gain=model.LOOP_GAIN_RESET, period=E1_PERIOD, start_word=0, tag=0):
+    """Run the events through the model's loop: the word after each event, and whether it sent one"""
+    block = model.Block()
+    block.control = 0x7
+    block.loop_gain = gain
+    block.e1_period = period
+    block.loop_words[4 * tag + 2] = start_word & model.MASK32
+    words = []
+    for index, (seq, stamp) in enumerate(events):
+        sent = len(block.updates)
+        block.loop_event(tag, model.A, seq, stamp, index == 0)
+        words.append((block.loop_words[4 * tag + 2], len(block.updates) > sent))
+    return words, block
