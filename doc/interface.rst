@@ -516,7 +516,7 @@ reset.
      - Spare. It is stored and read back, and the loop does not use it.
 
 Four flags go with each tag: anchored, offset valid, reference path and last
-clamped. They are flip-flops. The core reset clears them, memory BIST clears
+stepped. They are flip-flops. The core reset clears them, memory BIST clears
 them, and they stay cleared while ``CONTROL`` bit 2 is 0. Whether a tag is T1
 is set in ``T1_SELECT``.
 
@@ -557,8 +557,9 @@ Top registers
    * - 0x204
      - ``LOOP_GAIN``
      - RW
-     - 0x00000808
-     - Bits 4 to 0 gain shift G, bits 12 to 8 error limit L
+     - 0x11060D16
+     - Bits 4 to 0 gain shift G, bits 12 to 8 error limit L, bits 20 to 16
+       phase shift K, bits 28 to 24 step threshold S
    * - 0x205
      - ``E1_PERIOD``
      - RW
@@ -1019,8 +1020,8 @@ sat32 saturate to the signed 16-bit and 32-bit range.
      - Meaning
    * - *P_loop*
      - ``T1_PERIOD`` when ``T1_SELECT`` bit t is 1, else ``E1_PERIOD``
-   * - *G*, *L*
-     - ``LOOP_GAIN`` bits 4 to 0 and bits 12 to 8
+   * - *G*, *L*, *K*, *S*
+     - ``LOOP_GAIN`` bits 4 to 0, 12 to 8, 20 to 16 and 28 to 24
    * - *T_f*
      - (*stamp* x 4096) mod 2^32, the stamp in units of 2^-12 cycle
    * - *T_anchor*, *O*, *S_anchor*, *F*
@@ -1038,7 +1039,7 @@ The loop handles the event by the first row of this table that applies.
      - Action
    * - Anchor, when ``ev_anchor`` is 1 or t is not anchored
      - Word 0 = *T_f*, word 1 = {0, s}. The flags become anchored, reference
-       path p, offset not valid and last not clamped. *F* is kept and no
+       path p, offset not valid and last not stepped. *F* is kept and no
        update is sent.
    * - Stale, when D = (s - *S_anchor*) mod 2^16 is 0 or 32,768 or more
      - Ignored. Nothing is written and no flag changes.
@@ -1046,26 +1047,40 @@ The loop handles the event by the first row of this table that applies.
      - With Q below, E0 = signed32(*T_f* - Q) and
        *O* = sat16(floor((E0 + 2^14) / 2^15)). Word 1 = {*O*, s}, word 0 = Q,
        and the offset becomes valid. *F* is kept and no update is sent.
+   * - Step, when *S* is 18 or less and E below lies strictly beyond
+       -2^(*S* + 12) to 2^(*S* + 12)
+     - If last stepped is set, the event is handled as an anchor. Otherwise
+       word 0 = Q, word 1 = {*O*, s} and last stepped is set. *F* is kept and
+       no update is sent.
    * - Update, otherwise
-     - With Q below, E = signed32(*T_f* - Q) on the reference path and
-       E = signed32(*T_f* - *O* x 2^15 - Q) on the second path. When *L* is
-       18 or less and E lies strictly beyond -2^(*L* + 12) to 2^(*L* + 12),
-       E is clamped to that bound. If E was
-       clamped and last clamped is set, the event is handled as an anchor.
-       Otherwise *F* = sat32(*F* + floor(E x 16 / 2^G)),
-       word 0 = Q + floor(E / 2), word 1 = {*O*, s}, word 2 = *F*, last
-       clamped records whether E was clamped, and on the reference path the
-       offset becomes not valid. The update is sent with ``fw_circuit`` = t
-       and ``fw_word`` = *F*.
+     - E\ :sub:`c` is E clamped to -2^(*L* + 12) to 2^(*L* + 12) when *L* is
+       18 or less, else E. *F* = sat32(*F* + floor((E\ :sub:`c` x 16 + R) /
+       2^*G*)), where R is 2^(*G* - 1), or 0 when *G* is 0. Word 0 = Q +
+       floor(E / 2^*K*), word 1 = {*O*, s}, word 2 = *F*, last stepped is
+       cleared, and on the reference path the offset becomes not valid. The
+       update is sent with ``fw_circuit`` = t and ``fw_word`` = *F*.
 
+In the step and update rows, with Q below, E = signed32(*T_f* - Q) on the
+reference path and E = signed32(*T_f* - *O* x 2^15 - Q) on the second path.
 The prediction is
 Q = (*T_anchor* + D x *P_loop* x 4096 + floor(D x *F* / 16)) mod 2^32.
 Each used event moves the anchor to its own number, so an event older than the
 last one used is stale, and a lost or reordered packet does not move the word.
 The offset is measured again by the first second-path event after each update
-on the reference path. When *L* is 18 or less, one update moves *F* by at
-most 2^(*L* + 16 - *G*) units, and a phase step of well over 2^*L* cycles
-gives one clamped update and then a new anchor.
+on the reference path.
+
+The step threshold tells a phase step from delay variation. Set it well above
+the delay variation that the jitter buffer absorbs. At the reset value it is
+2^17 cycles (1.05 ms, about half the jitter buffer of an E1 circuit). A single
+error beyond it is held and moves neither the phase nor *F*. A second one in a
+row takes a new anchor, so a phase step gives exactly one new anchor and leaves
+*F* as it was. The clamp applies to the frequency update only. When *L* is 18
+or less, one update moves *F* by at most 2^(*L* + 16 - *G*) units, 8 units
+(0.004 ppm of E1) at the reset value. The anchor moves by the unclamped error
+divided by 2^*K*.
+
+*ESTEEM-CEM Specification*, section *Clock-recovery loop*, gives the loop's
+results at the reset value of ``LOOP_GAIN`` (G = 22, L = 13, K = 6, S = 17).
 
 Each event takes these steps, one per cycle.
 

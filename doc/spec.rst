@@ -298,25 +298,37 @@ Clock-recovery loop
 The loop is a phase-tracking loop, time-shared over all circuit tags. For each
 event it predicts the arrival from the tag's anchor, the sequence distance D
 from the anchor, the packet period and the frequency word *F*. It then moves
-the anchor to the event, half way from the prediction to the arrival, and adds
-a fraction 2^-G of the phase error to *F*. The anchor follows every used event,
-so the prediction depends on *F* and the loop settles. An event whose number
-is not newer than the anchor's is stale, so a lost or reordered packet does not
-move the word. *ESTEEM-CEM Interface*, section *Clock-recovery loop*, gives the
-arithmetic bit for bit.
+the anchor to the event, from the prediction toward the arrival by a fraction
+2^-K of the phase error, and adds a fraction 2^-G of the error to *F*. The
+anchor follows every used event, so the prediction depends on *F* and the loop
+settles. An event whose number is not newer than the anchor's is stale, so a
+lost or reordered packet does not move the word. *ESTEEM-CEM Interface*,
+section *Clock-recovery loop*, gives the arithmetic bit for bit.
 
 The design choices are these.
 
-- The anchor time is kept in units of 2^-12 cycle. The anchor moves by half
-  the error and by D x *F* / 16 per event, and whole cycles would round away
+- The anchor time is kept in units of 2^-12 cycle. The anchor moves by
+  E / 2^K and by D x *F* / 16 per event, and whole cycles would round away
   the fractions that *F* is built from. Word 0 therefore holds the cycle count
   modulo 2^20, and the error is read as a signed 32-bit value, which is right
   while the true phase error stays within 2^19 cycles (4.2 ms). A long gap
   between events does no harm, because the prediction and the arrival wrap
   alike.
-- *F* is a signed offset in units of 2^-16 cycle per packet period. At the
-  reset gain (G = 8) a phase error of one cycle moves it by 1/256 cycle per
-  period.
+- *F* is a signed offset in units of 2^-16 cycle per packet period. A phase
+  error of E cycles moves it by E / 2^G cycle per period, rounded to the
+  nearest unit. Rounding matters at the reset gain (G = 22), where one unit
+  stands for 64 cycles of error. Truncation would bias every update by half a
+  unit, the loop would hold a steady phase error of 32 cycles to cancel it,
+  and the phase correction would turn that into a frequency error of 32 / 2^K
+  cycle per period (16 ppm of E1).
+- The gains are small because the delay variation of the packet network goes
+  straight into the phase error. The frequency word's noise falls with the
+  product of the two gains, 2^-(G + K), and its settling time grows with
+  their ratio, 2^(G - K) events. The reset values G = 22 and K = 6 keep the
+  word within 5 ppm of the far end under +/-50 us of delay variation and
+  settle in about 40 s of E1 packets. In the loop as first built, with G = 8
+  and the anchor moved by half the error, +/-4 us of delay variation moved
+  the word by hundreds of ppm.
 - The second path is measured against its own offset, in units of 8 cycles
   in 16 signed bits, which covers a path difference of 2.1 ms. The offset is
   measured again after every update on the reference path, because that update
@@ -324,12 +336,21 @@ The design choices are these.
   path therefore only measures the offset and never moves *F*. When the
   reference path fails, the first event of the other path measures the offset
   and the following ones move *F*.
-- The error is clamped to 2^L cycles, so one outlier moves *F* by at most
-  2^(L + 16 - G) units, one cycle per period at the reset value of
-  ``LOOP_GAIN``. Two clamped errors in a row mean that the phase has really
-  stepped, for example after a far-end restart whose ``ev_anchor`` was lost at
-  a full queue. The loop then takes a new anchor and keeps *F*, instead of
-  slewing for thousands of packets.
+- A phase step is told from delay variation by its own threshold, 2^S cycles,
+  about half the jitter buffer at the reset value (S = 17, 1.05 ms). The first
+  error beyond it is held: the anchor moves along its prediction and *F* stays.
+  A second one in a row means that the phase has really stepped, for example
+  after a far-end restart whose ``ev_anchor`` was lost at a full queue. The
+  loop then takes a new anchor and keeps *F*, instead of slewing for thousands
+  of packets. A single outlier therefore moves nothing.
+- The error in the frequency update is clamped to 2^L cycles, so one outlier
+  below the step threshold moves *F* by at most 2^(L + 16 - G) units, 8 units
+  (0.004 ppm of E1) at the reset value. The phase correction takes the
+  unclamped error. The loop as first built also used the clamp to detect a
+  phase step, and took a new anchor after two clamped errors in a row. Under
+  ordinary delay variation beyond the clamp that happened every few packets,
+  each time after a clamped update had stepped *F*, and nothing pulled the
+  word back.
 
 Each event takes nine cycles on the loop SRAM (three reads, three free steps
 for register accesses to other tags, three writes), so the loop takes one
@@ -344,8 +365,15 @@ frequency words missed events. The testbench's ``registers`` run sends twenty
 first copies one cycle apart and checks that the loop takes six and that the
 other fourteen are counted.
 
-The loop's unit simulation ran 3,000 packets per circuit at ``LOOP_GAIN``
-0x0808 and a period of 31,250 cycles.
+The loop's unit simulation (``tests/test_clock_recovery.py``) runs the loop's
+RTL alone, one event every nine cycles, with the stamps of a far end at +50 ppm
+on an E1 period of 31,250 cycles, at the reset value of ``LOOP_GAIN``. Each
+packet is delayed by a uniform random amount. The RTL gives the reference
+model's frequency words exactly. The bound on the word's error is 5 ppm under
++/-50 us of delay variation, a tenth of the E1 tolerance of +/-50 ppm, and
+1 ppm under +/-4 us. The word's error adds to the far end's own offset at the
+framer's output, so a far end at the edge of the E1 tolerance must not be
+pushed noticeably beyond it.
 
 .. list-table::
    :header-rows: 1
@@ -353,17 +381,38 @@ The loop's unit simulation ran 3,000 packets per circuit at ``LOOP_GAIN``
 
    * - Case
      - Result
-   * - Far end at +/-100 ppm and +/-1,000 ppm, no impairment
-     - Within 1% of the offset after about 583 to 591 updates, within
-       +/-1 ppm after 591 to 883, then about +/-0.1 ppm
-   * - 20% loss on path A, 5% of path A's packets 1.5 periods late, path B
-       9,000 cycles behind
-     - The same band
-   * - Path B 25,000 cycles behind, 20% loss on path A
-     - Within 1% after 489 updates
-   * - Phase step of +20,000 cycles
-     - One clamped update, then a new anchor, and within 1% again 438
-       updates later
+   * - Delay variation +/-500 cycles (+/-4 us), 40,000 packets, from the far
+       end's word
+     - Within 0.18 ppm of the far end
+   * - Delay variation +/-6,250 cycles (+/-50 us), 40,000 packets, from the
+       far end's word
+     - Within 0.93 ppm
+   * - Delay variation +/-6,250 cycles, 240,000 packets, from a word of 0
+     - Within 2.9 ppm from packet 200,000 on. The reference model reaches
+       5 ppm after about 160,000 packets (40 s of E1) and, under +/-500
+       cycles, 1 ppm after about 260,000.
+   * - Phase step of +200,000 cycles after 3,000 packets, +/-500 cycles of
+       delay variation
+     - One held event, then one new anchor. *F* is unchanged by both and
+       stays within 0.34 ppm of the far end.
+   * - The first update table (G = 8, L = 8, anchor by half the error, no
+       step threshold), +/-500 cycles, 5,000 packets
+     - 299 ppm off the far end, so the bound fails as it must
+
+The testbench's ``delays`` run adds a circuit at the reset value of
+``LOOP_GAIN`` with +/-6,250 cycles of delay variation and a far end at
++50 ppm, on a loop period of 12,600 cycles, the shortest that keeps the
+copies in order. Because the loop's arithmetic in cycles does not depend on
+the period, 5 ppm of that period is a tighter bound than 5 ppm of E1. Its 29
+updates stay within 346 units of the far end's word against a bound of 4,129,
+and the run reads the word at the end against that bound.
+
+The reset value does not cover every case. A delay step below the step
+threshold moves *F* until the loop has followed it, by up to 3 ppm for a step
+of 6,250 cycles, 5.6 ppm for 12,500 and 14 ppm for 100,000 cycles (reference
+model, no delay variation). An offset taken on the second path under delay
+variation is a single sample, so when the reference path fails the phase steps
+by that sample's error and moves *F* in the same way.
 
 Memories
 --------
@@ -455,13 +504,16 @@ steps 6 to 8, so it needs at most six accesses.
    * - Event
      - Reads
      - Writes
-   * - Anchor, also after two clamped errors
+   * - Anchor, also after two phase steps in a row
      - 1, 2, 0
      - 1, 0
    * - Stale
      - 1, 2, 0
      - none
    * - Offset taken
+     - 1, 2, 0
+     - 1, 0
+   * - Phase step held
      - 1, 2, 0
      - 1, 0
    * - Update
