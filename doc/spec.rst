@@ -525,9 +525,9 @@ the event's own tag waits until the event ends. Legal packets give at most two
 events per 18 cycles, so the loop, at one event in nine cycles, keeps up. At
 that rate it is fully loaded, and each register access that waits for the
 next event's own tag delays that event by a cycle. The queue of four absorbs a
-few such delays. An event that finds the queue full is dropped without a
-count, so a long run of loop-state accesses under full traffic on both paths
-can lose events that no register shows.
+few such delays. A long run of loop-state accesses under full traffic on both
+paths can still fill the queue, and an event that finds it full is dropped and
+counted in ``EVENT_DROPS`` (see `Clock-recovery loop`_).
 
 SRAM pins
 ~~~~~~~~~
