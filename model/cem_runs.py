@@ -180,10 +180,11 @@ def loop_words(scenario, tags, base=0):
         scenario.write(0x100 + 4 * tag + 2, base + tag)
 
 
-# R1, R4 and a constant delay difference
+# R1, R4, a constant delay difference and C1
 def delays():
-    """Unequal path delays with single-path loss, reordering, constant delay difference"""
-    scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference")
+    """Unequal path delays with single-path loss, reordering, constant delay difference, delay variation"""
+    scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference, "
+                        "delay variation")
     common(scenario, 600000)
     ports = Ports(scenario)
     period = 1000
