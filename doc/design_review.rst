@@ -299,8 +299,9 @@ The RTL brought these further changes, which await the same review.
      - *ESTEEM-CEM Interface*, section *Memory BIST*, and *ESTEEM-CEM
        Specification*, section *Memory BIST*
 
-The top's layout brought these changes to the plan's floorplan, which await
-the same review. Each was made for a measured cause in the top's flow.
+The top's layout brought these changes to the plan's floorplan. Each width
+is derived in *ESTEEM-CEM Specification*, section *Floorplan*, from what the
+region holds; the table gives the change against the plan.
 
 .. list-table::
    :header-rows: 1
@@ -309,24 +310,34 @@ the same review. Each was made for a measured cause in the top's flow.
    * - Change
      - What and why
      - Where stated
-   * - East column of 84 sites
+   * - Slices of 2,339 sites
+     - The slice's rows hold the frozen RTL's routed cells at 62%, so the
+       slice is 1,122.72 um wide in place of about 1,150 um.
+     - *ESTEEM-CEM Specification*, section *RTL freeze and outline*
+   * - East column of 21 sites
      - Slice 3's unused feedthrough inputs face the strip's east end, where
-       the plan has no column, so their ties had no row. A column of 84
-       sites holds rows that both supply straps reach.
+       the plan has no column, so their ties need rows there.
+     - *ESTEEM-CEM Specification*, section *Floorplan*
+   * - Columns and channels hold ties, diodes and wires alone
+     - The register port's logic stands in the center. Placed beside the
+       west pins it overflowed the west column's upright tracks. The west
+       column is 60 sites and the channels 32 (15.36 um).
+     - *ESTEEM-CEM Specification*, section *Floorplan*
+   * - Keep-out on a slice's channel and column sides of 1.92 um
+     - Only ties and diodes stand there, beside their own pins.
      - ``flow/top/top.mk``, floorplan settings
-   * - West column of 126 sites
-     - About 180 wires from the west edge's pins climb the west column to
-       the north band. The plan's 84 sites overflowed its upright tracks in
-       global routing.
-     - ``flow/top/top.mk``, floorplan settings
-   * - Center of 1,135 sites
-     - The center takes what the other regions leave of the strip. At the
-       plan's 916 sites its rows beside the SRAMs held the top's cells only
-       at a density that pushed some into the north band.
-     - ``flow/top/top.mk``, floorplan settings
-   * - Strip 5,325.60 x 1,300.32 um
-     - The sum of the above at the plan's height, 6.925 mm2 against the
-       specification's 7 mm2.
+   * - Center of 1,119 sites, map SRAM off center to the east
+     - The center takes the rest of the strip. The wires from the center up
+       to the band gather at its north west corner.
+     - *ESTEEM-CEM Specification*, section *Floorplan*
+   * - TopMetal1 straps in the top's regions only, a pair in each column
+       and channel
+     - The strip's pattern at 30.24 um lands no strap of one net or the
+       other in a region of 15 um. Over the slices the top's straps served
+       nothing, and TopVia2 stood on them inside slice 0's outline.
+     - ``flow/top/pdn.tcl``, ``flow/top/straps.tcl``
+   * - Strip 5,097.60 x 1,300.32 um
+     - The outline goal's largest strip at the plan's height, 6.629 mm2.
      - *ESTEEM-CEM Specification*, section *Floorplan*
    * - Slices blocked below TopMetal1
      - The top's wires cross the slices only in the north band and the
@@ -334,6 +345,83 @@ the same review. Each was made for a measured cause in the top's flow.
        left gaps between their wires that the top's router took for long
        nets.
      - ``flow/top/floorplan.tcl``
+
+Review of the changes after review
+----------------------------------
+
+The changes listed above and the top floorplan's widths were reviewed by
+reading them against the requirements, with cases worked through them. The
+testbench found one more fault while its checks were extended for this
+review. Each finding below is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - C1. Clamped errors re-anchor the loop
+     - E1 circuit, period 31,250 cycles, reset gain (clamp 256 cycles), far
+       end +50 ppm, arrival delay varying by +/-500 cycles. About half the
+       errors exceed the clamp; each steps the word by about 32 ppm and the
+       second in a row takes a new anchor, so nothing pulls the word back.
+       The reference model wandered from -1,287 to +900 ppm.
+     - serious
+     - A phase step is an error beyond its own threshold of 2^S cycles (S =
+       17, about half the jitter buffer): the first is held, the second in a
+       row takes a new anchor and keeps the word. The clamp limits the
+       frequency update only. The anchor moves by 2^-K of the error, the
+       update is rounded, and ``LOOP_GAIN`` resets to 0x11060D16.
+     - The loop's unit simulation against the model (+/-4 us within 1 ppm,
+       +/-50 us within 5 ppm, one new anchor for a step), the model's tests,
+       and run delays with +/-50 us and a bounded word
+     - runs pass
+   * - C2. Interface and RTL disagree on a copy beside a replacement
+     - A's copy of n has ended bad and B's replacement streams; a duplicate
+       of n arrives on A. The interface and the model dropped it, the RTL
+       kept it as a standby.
+     - minor
+     - The duplicate is the replacement's standby in its own path's slot,
+       due on the schedule, in the interface and the model, as the RTL does.
+     - Run lengths, circuit 10, numbers 2, 5 and 8, and the model's
+       ``test_standby_of_a_replacement``
+     - run lengths passes
+   * - C3. Stale statement on dropped events
+     - The specification said a full loop queue drops events without a
+       count, against ``EVENT_DROPS``.
+     - minor
+     - Reworded.
+     - None needed
+     - fixed
+   * - C4. Stale sizes
+     - The specification's area and budget sections gave the plan's regions
+       and no measured slice cell area, and the README's top chains
+       (3,528 flip-flops) predate the frozen netlist.
+     - minor
+     - Derived from the built floorplan and the routed netlists, with the run
+       that gives each figure.
+     - The floorplan and scan check reads the same figures
+     - fixed
+   * - C5. Utilization applied as a ceiling
+     - The floorplan check passed any utilization up to 62%, so the top's
+       region at 46.7% passed, with no pending row.
+     - minor
+     - The check holds each level's rows to 61% to 63% of its cells.
+     - ``tests/test_check_floorplan.py`` fails it on a row twice as long
+     - fixed
+   * - C6. A good end left the other copy streaming
+     - Run lengths, circuit 4, number 7: B's first copy waits for the
+       release scan, A's standby ends good two cycles later, and A's copy
+       plays in place of B's. A good end marked only its own path's copy.
+     - minor
+     - A copy that ends good drops the other path's copy of its number at
+       once, and the merger unlinks that copy's stream.
+     - Run lengths
+     - run passes
 
 Weaknesses found
 ----------------
@@ -350,8 +438,11 @@ design, and are not fixed.
   of ``0xFFFFFFFF``.
 - A copy whose last word never comes leaves its number waiting until a
   hold, a disable or a restart clears it.
-- Five mutants at the top survive the runs, each because it changes nothing
-  at the ports under the interface's rules (``signoff/pending`` names them).
+- Three mutants at the top survive the runs, each because no port can
+  show it: an unreset shift register that empties in 3 cycles, within the
+  16-cycle minimum reset; a stream-circuit bit read only while its stream is
+  linked, which a hold or clear ends; and a lost-run compare at 10 where the
+  lost run stops at 8.
 - No input at the ports makes a memory BIST controller hang, so the
   testbench's runs see ``STATUS`` bit 4 only at 0. The time-out is shown by
   the sequencer's own testbench alone, which sign-off does not run.
@@ -368,24 +459,20 @@ design, and are not fixed.
   rests on the reference model's check in every run and on a search of the
   tightest spacings, not on a proof.
 
-The layout and the project's own checks found these, also not fixed:
+The work on the review above found these, also not fixed:
 
-- Slice 0's ``scan_out[3]`` drives 301.2 fF against its 300 fF at the slow
-  corner: its buffer stands in the west column, since the north band has
-  no rows over the slices and its rows over the channel are full.
-- Slice 1's ``scan_in[3]`` arrives 0.350 ns past its 6.0 ns budget in func
-  and mbist mode, where the scan ports are static.
-- The IR drop with the first MBIST phase's activity takes the SRAMs'
-  BIST write and read enables as independent, which reads about a fifth
-  less SRAM power than the phase draws; the top's drop would move from
-  0.76% to about 0.8%.
-- Flat timing reads one RC corner at both process corners; sign-off reads
-  maximum and minimum RC.
-- The equivalence check holds ``scan_en`` and ``test_mode`` at 0 and leaves
-  the scan outputs out, and at the top it checks no clock-domain crossing.
-  The scan shift simulation checks the chains, and the sign-off command's
-  crossings check the crossings' structure; nothing proves the test-mode
-  reset bypass.
-- The top's grid drops vias from TopMetal2 onto its own TopMetal1 straps
-  inside slice 0's outline (where the slice's abstract leaves TopMetal1
-  free); DRC passes, but the straps there were not planned.
+- From a word of 0 the loop takes about 40 s (160,000 packets) at its reset
+  gain to come within 5 ppm of the far end (reference model).
+- A delay step below the phase-step threshold moves the word for a while:
+  3 ppm for 6,250 cycles, 14 ppm for 100,000 (reference model).
+- The second path's offset is taken from one event, so when the reference
+  path fails under delay variation the phase steps by that sample's error.
+  No run covers two paths with delay variation.
+- The interface does not say which copy wins when both copies of a number
+  end good in the same cycle: the RTL keeps path A's, the reference model
+  the copy whose label came first. No run has that case, and two slice
+  mutants on that term survive the runs.
+- No run covers a standby compared in the cycle its other copy ends good.
+- The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
+  out; at the top it checks no clock-domain crossing (``tools/README.rst``,
+  section *Equivalence*, gives the reasons).

@@ -748,7 +748,7 @@ In ``test_mode`` the reset synchronizers pass their ports straight through.
 Floorplan
 ---------
 
-The strip is 5,325.60 um by 1,300.32 um (6.925 mm2). Its height, 344 rows of
+The strip is 5,097.60 um by 1,300.32 um (6.629 mm2). Its height, 344 rows of
 3.78 um, is set by the uplink packet block to the north and the TDM framer to
 the south, so only widths move when the area changes. Every x position and
 width is a whole number of 0.48 um sites, and every y position and height a
@@ -756,10 +756,10 @@ whole number of rows. The vertical routing layers (Metal2, Metal4) have a
 0.48 um pitch and the horizontal ones a 0.42 um pitch, nine tracks to a row, so
 a slice and its mirrored copy keep the top's track grid.
 
-The plan's strip was 5,160 um. The top's layout widened its west column,
-added an east column and widened the center, each for a cause measured in
-global routing; *ESTEEM-CEM Design Review*, section *Changes after review*,
-lists them for review.
+Every width follows from what the region holds. The slices take 62% of
+their rows, and the top's logic stands in the center. The columns and
+channels hold only the ties of the outer slices' unused feedthrough inputs,
+the antenna diodes of the slice pins that face them, and wires.
 
 .. list-table::
    :header-rows: 1
@@ -770,54 +770,88 @@ lists them for review.
      - y (um)
      - Holds
    * - west column
-     - 0 to 60.48 (126 sites)
+     - 0 to 28.80 (60 sites)
      - 0 to 1,262.52
-     - Register port, memory BIST and scan pins, their port registers and
-       the wires that climb to the north band
+     - Ties of slice 0's unused feedthrough inputs on rows up to 945 um, and
+       the wires from the west pins up to the north band
    * - north band
-     - 0 to 5,325.60
+     - 0 to 5,097.60
      - 1,262.52 to 1,300.32 (10 rows)
      - Clock trunk, resets, scan, memory BIST start and done, register port
-       run to the center. Rows only over the columns and channels, for the
-       long wires' repeaters; over the slices the band is wiring alone.
+       run to the center. Rows only over the columns, channels and center,
+       for port buffers and the long wires' repeaters; over the slices the
+       band is wiring alone.
    * - slice 0
-     - 60.48 to 1,210.56
+     - 28.80 to 1,151.52
      - 0 to 1,262.52 (334 rows)
      - Orientation R0, logic column east
    * - channel
-     - 1,210.56 to 1,250.40
+     - 1,151.52 to 1,166.88 (32 sites)
      - 0 to 1,262.52
-     - Plain channel, 39.84 um
+     - Ties and antenna diodes beside the facing slices' pins
    * - slice 1
-     - 1,250.40 to 2,400.48
+     - 1,166.88 to 2,289.60
      - 0 to 1,262.52
      - Orientation R0, logic column east, feedthroughs of slice 0
    * - center
-     - 2,400.48 to 2,945.28 (1,135 sites)
+     - 2,289.60 to 2,826.72 (1,119 sites)
      - 0 to 1,262.52
      - Ingress, dispatch and map SRAM (north, pins down), loop, register
-       decode, top memory BIST, loop SRAM and egress (south, pins up)
+       port and decode, top memory BIST, loop SRAM and egress (south, pins
+       up)
    * - slice 2
-     - 2,945.28 to 4,095.36
+     - 2,826.72 to 3,949.44
      - 0 to 1,262.52
      - Orientation MY, logic column west, feedthroughs of slice 3
    * - channel
-     - 4,095.36 to 4,135.20
+     - 3,949.44 to 3,964.80 (32 sites)
      - 0 to 1,262.52
-     - Plain channel, 39.84 um
+     - Ties and antenna diodes beside the facing slices' pins
    * - slice 3
-     - 4,135.20 to 5,285.28
+     - 3,964.80 to 5,087.52
      - 0 to 1,262.52
      - Orientation MY, logic column west
    * - east column
-     - 5,285.28 to 5,325.60 (84 sites)
+     - 5,087.52 to 5,097.60 (21 sites)
      - 0 to 1,262.52
-     - The ties of slice 3's unused feedthrough inputs
+     - Ties of slice 3's unused feedthrough inputs
 
-A slice is 2,396 sites by 334 rows (1,150.08 um by 1,262.52 um). The plain
-channels are 39.84 um, within the 60 um limit. Ingress pins sit on the north
-edge of the center, egress and frequency-word pins on its south edge, and the
-register, memory BIST and scan pins on the west edge.
+A slice is 2,339 sites by 334 rows (1,122.72 um by 1,262.52 um). Ingress pins
+sit on the north edge of the center, egress and frequency-word pins on its
+south edge, and the register, memory BIST and scan pins on the west edge from
+1,100 um up, under and beside the north band, where their wires turn east.
+
+The widths are derived as follows.
+
+- Channel, 32 sites. The buses between neighbouring slices need no width:
+  each of their 221 nets joins two pins at the same height, on straight
+  Metal5. A slice's inner edge holds up to six input pins in one row (ties
+  or diodes, 1.92 um and 1.44 um) and the facing outer edge up to three
+  (diodes), 11.5 um of cells at most, so the channel's rows are 24 sites
+  (11.52 um) between two tie gaps of 4 sites (1.92 um). A pair of TopMetal1
+  straps at the least spacing (6.08 um) in the middle of the rows feeds
+  them from both nets.
+- East column, 21 sites. Slice 3's 94 unused feedthrough inputs, up to three
+  in a row, take 5.8 um of ties; the rows are 17 sites wide beside a tie gap
+  of 4 sites, enough for the ties and the strap pair.
+- West column, 60 sites. It holds slice 0's 94 ties, up to three in a row, on
+  rows up to 945 um, and above them only wires. The register port's logic
+  stands in the center: placed beside the west pins it overflowed the
+  column's upright tracks in global routing at 90 sites, because its pins,
+  its registers and the way up to the band then share them. With the
+  logic gone, about 130 nets climb from the west pins to the band; 60 sites
+  give 112 Metal2 and Metal4 tracks after global routing's reserve, and the
+  pins above 1,100 um shorten the climb to at most 160 um, beside the band's
+  own Metal3 and Metal5.
+- Center, 1,119 sites, the rest of the strip. Its rows beside the two SRAMs
+  hold the top's cells at about 69% before the clock tree, as dense as
+  global routing allows: a center of 1,044 sites overflowed at the SRAMs'
+  mouths. The map SRAM leaves four fifths of the spare width on its west,
+  where the wires up to the band gather: centered, the north west corner
+  overflowed by 7 gcell edges.
+- Strip. With the slices at 2,339 sites, the strip of 10,620 sites
+  (5,097.60 um) is the outline goal's largest, and the top's rows then hold
+  its routed cells at the utilization given in *RTL freeze and outline*.
 
 The top routes no signal over a slice below TopMetal1: the slices are
 blocked on Metal1 to Metal5 but for a strip as deep as their pins. The wide
@@ -832,7 +866,7 @@ The SRAMs form a column on the slice's outer side, 4.80 um from its outer
 edge, each with its pins facing a logic channel. In the IHP SRAMs the pins are
 on the bottom edge in R0, so R0 faces its pins down and MX up. Heights are
 counted from the slice's south edge, and each SRAM's origin sits on a row
-boundary and on the site grid. The slice is 1,150.08 um by 1,262.52 um.
+boundary and on the site grid. The slice is 1,122.72 um by 1,262.52 um.
 
 .. list-table::
    :header-rows: 1
@@ -911,33 +945,37 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
    :widths: 16 28 28 28
 
    * - Level
-     - Laid out
-     - At 62%
+     - Laid out at the freeze
+     - Laid out now
      - Basis
    * - slice
      - 1,150.08 x 1,262.52 um, 59.3%
-     - 1,122.72 x 1,262.52 um (2,339 sites)
-     - 464,744 um2 of cells (sign-off of the slice) over 784,330 um2; the
-       height is the strip's
+     - 1,122.72 x 1,262.52 um (2,339 sites), 62.2% placed
+     - 464,744 um2 of cells (sign-off of the slice at the freeze) over
+       784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - not reached: with the center at the narrowest that its SRAMs and
-       their keep-outs allow (888 sites) and the columns that routing
-       needs, the top's region holds 56.6%
-     - 400,839 um2 of cells (sign-off of the top) over 857,783 um2
+     - rows at 58.5% placed and 63.5% routed
+     - the columns and channels hold only ties, diodes and wires, and the
+       center takes the rest of the strip (section *Floorplan*)
    * - strip
      - 5,325.60 x 1,300.32 um, 6.925 mm2
-     - 5,097.60 x 1,300.32 um, 6.629 mm2, with slices at 62% and the
-       narrowest center
-     - west column 126 sites, channels 83, east column 84
+     - 5,097.60 x 1,300.32 um, 6.629 mm2
+     - the outline goal's largest strip
+
+The top's rows can't reach 62% at the routed layout within the outline
+goal: the goal fixes the strip, the slices take 62% of theirs, and the tree,
+hold buffers and antenna diodes put the routed top at 63.5%, a half point
+over the window. Utilization is now measured over rows, the core area in
+which a level's cells may stand, and the north band over the slices, which
+holds wires alone, is no longer counted.
 
 Budgets
 -------
 
 Utilization is standard-cell area, with buffers, clock tree and scan but
-without fill, over the core area less the SRAMs and their halos. It is measured
-for each slice and for the top's own region (west column, north band and
-center).
+without fill, over the level's rows: the core area less the SRAMs, the
+slices and their keep-outs, and the north band over the slices.
 
 .. list-table::
    :header-rows: 1
@@ -960,8 +998,8 @@ center).
      - 62% of the top's region less its SRAMs
      - 400,839 um2, 46.7% (sign-off of the top in the same run)
    * - Outline
-     - under 7 mm2
-     - 6.925 mm2 (5,325.60 x 1,300.32 um, laid out)
+     - under 7 mm2, goal 6,628,600 um2
+     - 6.629 mm2 (5,097.60 x 1,300.32 um, laid out on commit e7cdc9f)
    * - Merge latency
      - 9 cycles
      - 7 cycles, 8 for path B after a map wait (unit simulation)
@@ -1071,13 +1109,11 @@ memory BIST modes give the same figures.
      - 3.2
      - 3.2
    * - ``ev_*``
-     - 1.519
-     - 0.821
-     - 0.606
-     - 1.134
-     - 1.8
-     - 3.2
-     - 3.2
+     - 183.5
+     - 71.8
+     - 35.3
+     - 183.3
+     - 200
    * - ``po_ready`` in
      - 1.476
      - 0.493
@@ -1107,21 +1143,21 @@ memory BIST modes give the same figures.
      - Specification
      - Budget
    * - ``bist_*`` in
-     - 4.306
-     - 2.997
-     - 2.678
-     - 2.699
-     - 4.6
+     - 2.098
+     - 2.037
+     - 1.926
+     - 1.931
+     - 2.3
      - 3.2
-     - 4.6
+     - 3.2
    * - ``bist_*`` out
-     - 3.248
-     - 1.943
-     - 2.268
-     - 2.800
-     - 3.5
+     - 4.767
+     - 2.255
+     - 2.091
+     - 2.661
+     - 5.0
      - 3.2
-     - 3.5
+     - 5.0
 
 .. list-table:: Scan and reset (``scan_in``, ``scan_out``, ``rst_core_n``)
    :header-rows: 1
@@ -1135,45 +1171,45 @@ memory BIST modes give the same figures.
      - Specification
      - Budget
    * - ``scan_in``, func and mbist
-     - 2.751
-     - 6.676
-     - 5.170
-     - 5.565
-     - 6.9
+     - 3.581
+     - 2.755
+     - 5.241
+     - 5.167
+     - 5.5
      - 3.2
-     - 6.9
+     - 5.5
    * - ``scan_out``, func and mbist
-     - 2.990
-     - 4.257
-     - 4.941
-     - 5.189
-     - 5.4
+     - 1.341
+     - 2.575
+     - 3.249
+     - 4.793
+     - 5.0
      - 3.2
-     - 5.4
+     - 5.0
    * - ``scan_in``, shift
-     - 20.751
-     - 24.676
-     - 23.170
-     - 23.565
-     - 24.9
+     - 23.081
+     - 22.255
+     - 24.741
+     - 24.667
+     - 25.0
      - 20
-     - 24.9
+     - 25.0
    * - ``scan_out``, shift
-     - 20.990
-     - 22.257
-     - 22.941
-     - 23.189
-     - 23.4
+     - 20.841
+     - 22.075
+     - 22.749
+     - 24.293
+     - 24.5
      - 20
-     - 23.4
+     - 24.5
    * - ``rst_core_n``, shift
-     - 22.238
-     - 21.059
-     - 21.092
-     - 21.127
-     - 22.5
+     - 20.858
+     - 20.746
+     - 20.817
+     - 20.822
+     - 21.1
      - 20
-     - 22.5
+     - 21.1
 
 The specification's 3.2 ns binds every registered bus: no place needs more
 than 2.821 ns there (``rb_wdata`` of slice 3). Inside the slice that leaves
@@ -1201,7 +1237,7 @@ slice's timing view at the slow corner, and fails where a load exceeds its
 ``set_load``. The abstract views are written without these loads, because
 the top times each output with its own extracted wire.
 
-.. list-table:: Loads on the slice outputs (fF), ``make slice-loads`` on commit aa04ee8's sign-off layouts
+.. list-table:: Loads on the slice outputs (fF), ``make slice-loads`` on the routed top of commit e7cdc9f
    :header-rows: 1
 
    * - Group
@@ -1211,17 +1247,17 @@ the top times each output with its own extracted wire.
      - Slice 3
      - ``set_load``
    * - ``scan_out``
-     - 307.8
-     - 238.3
-     - 127.9
-     - 190.2
-     - 310
+     - 306.2
+     - 653.5
+     - 89.7
+     - 182.5
+     - 720
    * - ``po_*``
-     - 201.5
-     - 52.1
-     - 24.0
-     - 201.4
-     - 210
+     - 201.9
+     - 27.3
+     - 22.3
+     - 201.9
+     - 220
    * - ``ev_*``
      - 191.8
      - 82.8
@@ -1229,27 +1265,27 @@ the top times each output with its own extracted wire.
      - 191.7
      - 200
    * - ``rb_ack``, ``rb_rdata``
-     - 192.0
-     - 39.1
-     - 103.6
-     - 191.5
+     - 182.5
+     - 27.1
+     - 31.2
+     - 182.5
      - 200
    * - ``bist_done``, ``bist_fail``
-     - 55.4
-     - 81.4
-     - 82.1
-     - 31.9
-     - 90
+     - 240.6
+     - 103.4
+     - 123.6
+     - 182.0
+     - 270
    * - ``fti_out``
      - 0
-     - 71.4
-     - 85.7
+     - 80.3
+     - 34.2
      - 0
      - 90
    * - ``fto_out``
      - 0
-     - 11.8
-     - 11.8
+     - 9.4
+     - 9.7
      - 0
      - 20
 
@@ -1259,18 +1295,19 @@ Derived sizes and margins
 Area
 ~~~~
 
-A slice's core is 1,150.08 x 1,262.52 = 1.452 mm2. Its SRAMs take
-4 x 0.150 + 0.049 = 0.650 mm2, and halos of about 5 um around them about
-0.045 mm2, which leaves about 0.75 mm2. At 62% that holds about 0.47 mm2 of
-cells.
+A slice's core is 1,122.72 x 1,262.52 = 1.417 mm2. Its rows, less the
+SRAMs and their keep-outs, are 709,260 um2, and the placed slice's cells
+take 441,150 um2 of them, 62.2% (``make slice-check-floorplan`` on commit
+e61f2fe's layout).
 
-The top's region is the west column (0.051 mm2), the north band (0.195 mm2)
-and the center (0.555 mm2), 0.801 mm2 in all. Less its two SRAMs
-(0.099 mm2) that leaves about 0.70 mm2, which holds about 0.43 mm2 of cells at
-62%.
+The top's rows are 643,372 um2: the west column up to its ties, the
+channels and the east column, the north band over them and over the
+center, and the center less its two SRAMs and their keep-outs. The placed
+top's cells take 376,470 um2 of them (58.5%), and the routed top's 408,821
+um2 (63.5%), with the clock tree, hold buffers and antenna diodes.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of
-SRAM. The laid-out strip is 5,325.60 x 1,300.32 = 6.925 mm2 (section
+SRAM. The laid-out strip is 5,097.60 x 1,300.32 = 6.629 mm2 (section
 *Floorplan*).
 
 512x64 read path

@@ -18,45 +18,44 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
-The RTL is frozen at commit d65229d (see `doc/spec.rst`, section *RTL
-freeze and outline*); from there every RTL change names the report,
-review finding or test that needs it. Both levels reach GDS at full size.
-The slice is signed off: SIGNOFF PASS. The top is not: its sign-off says
-SIGNOFF OPEN, with two items on the pending list, one slice output's load
-1.2 fF over its limit and the top's mutants at 83% against 85%. The top's
-floorplan differs from the plan's in three widths, which await review.
+The block is not signed off. The strip was laid out again at the outline
+that 62% utilization gives (slices 1,122.72 um wide, strip 5,097.60 x
+1,300.32 um), and the RTL changed after its freeze for three findings
+(*ESTEEM-CEM Design Review*, section *Review of the changes after review*:
+the loop's phase-step threshold, and a copy dropped when its twin ends good).
+Both levels route clean at the new outline, but the sign-off command has
+not yet judged the new layouts and no release run has been made on them:
+`signoff/pending` lists what stands open, with its figure and cause.
 
-The figures come from the release run of `make signoff
-SIGNOFF_FLAGS=--record` started on commit 3eea508, whose top was rebuilt
-with the ECO script and pending list of commit e7f10b9 before its sign-off
-(records in `runs/cem_slice_signoff.rst` and `runs/cem_top_signoff.rst`,
-the project's own checks under `build/release/`). Sign-off's slack is at
-its maximum RC with 5% OCV and the specification's uncertainties, in every
-mode and corner.
+The table gives the last release run's figures (`make signoff
+SIGNOFF_FLAGS=--record`, started on commit 3eea508, on the previous
+floorplan of 5,325.60 um) where a row says so, and otherwise the flow's
+own reports on the new floorplan (commit c3df868 and after, as each row
+says).
 
 | target | specification | measured | state |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks | met |
-| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, electrical and mutants open | open |
-| core clock, slice | 8 ns | setup +0.196 ns, hold +0.059 ns | met |
-| core clock, top (slices by their views) | 8 ns | setup +0.101 ns, hold +0.077 ns | met |
+| sign-off, slice | SIGNOFF PASS | previous floorplan: SIGNOFF PASS, 29 checks; new outline: not yet run on the final layout (an earlier layout read setup -0.095 ns) | open |
+| sign-off, top | SIGNOFF PASS | previous floorplan: SIGNOFF OPEN, 28 checks pass; new outline: not yet run | open |
+| core clock, slice | 8 ns | previous floorplan: setup +0.196 ns, hold +0.059 ns (sign-off); new outline: setup +0.310 ns, hold +0.156 ns after the ECO (flow, each corner's RC) | open until sign-off |
+| core clock, top (slices by their views) | 8 ns | previous floorplan: setup +0.101 ns, hold +0.077 ns (sign-off); new outline: setup +0.504 ns, hold +0.092 ns after the ECO on commit e61f2fe (flow) | open until sign-off |
 | flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path (`make flat-timing`) | met |
-| slice port budgets in flat timing | 3.2 ns, MBIST 5.0 ns, scan 6.0 ns and 30 ns in shift | one miss: slice 1's `scan_in[3]` 0.350 ns over its 6.0 ns in func and mbist, where scan ports are static (`make port-budgets`) | open |
+| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | budgets re-derived on the new top's routed layout before its slice views were resized; not yet checked on the final layout (`make port-budgets`) | open |
 | cells | 22,000 a slice, 24,000 at the top (estimates) | 21,653 a slice, 18,045 at the top (synthesis), 98,808 in all | |
 | flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | 3,888 a slice, 3,560 at the top | met |
-| utilization | 62% | slice 59.3%, top region 46.7% | below, see the outline at 62% in `doc/spec.rst` |
-| outline | under 7 mm2 | 5,325.60 x 1,300.32 um, 6.925 mm2 | met, floorplan changes await review |
+| utilization | 62%, held to 61% to 63% | slice 62.2% (placed), top's rows 58.5% placed and 63.5% routed (`make top-check-floorplan`) | top open |
+| outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | 5,097.60 x 1,300.32 um, 6.629 mm2; slice 1,122.72 x 1,262.52 um | met by the layout, not yet by a sign-off run |
 | merge latency | 9 cycles | 7 (`make merge-latency`) | met |
 | ingress throughput | 2,000 words per kcycle | 2,000 | met |
 | full MBIST of 22 SRAMs | 30,000 cycles | 20,516 on the routed netlists (`make mbist-netlist-top`) | met |
-| scan chains | 20 of at most 1,250 | 16 x 972, 1,148, 1,148, 1,149, 83 (clk_reg), each shifted on the routed netlists | met |
+| scan chains | 20 of at most 1,250 | 16 x 972, 3 x 1,159 and 83 (clk_reg) on the frozen netlist's 3,560 top flip-flops (placement's chain report); the loop's change adds 10 flip-flops | shift not yet run on the new layout |
 | routing | no overflow, no router violation | 0 and 0 at both levels | met |
-| IR drop | 1.5% per level | sign-off: slice 0.093%, top 0.089%; first MBIST phase: slice 0.088%, top 0.761% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
+| IR drop | 1.5% per level | previous floorplan, sign-off: slice 0.093%, top 0.089%; first MBIST phase with the SRAM enables as the controllers drive them: slice 0.088%, top 0.844% (`make ir-mbist-slice`, `make ir-mbist-top`) | met on the previous floorplan |
 | DC electromigration | technology LEF limits | worst ratio 0.207 (TopMetal1 at the slices' supply pins), first MBIST phase (`make em-top`) | met |
 | DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean, both levels | met |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level | met |
 | coverage | 90% lines and branches | slice 99.7% and 98.5%, top 99.0% and 98.0% | met |
-| mutants | 85% overall, 70% in control logic | slice 93.3% and 85%, top 83.3% and 100% | top open |
+| mutants | 85% overall, 70% in control logic | slice 86.7% after the merger's fix; top 90.0% with the extended testbench before the loop's change (three survivors that no port can show) | see `signoff/pending` |
 | equivalence of the routed netlists | proof | both levels equivalent (`make equiv`) | met |
 
 Open items stand in `signoff/pending` with their figures. `runs/README.rst`
