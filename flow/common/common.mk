@@ -65,3 +65,7 @@ export RC_CORNER_SCALES PYTHON
 ECO_SLEW_MARGIN ?= 50
 ECO_CAP_MARGIN ?= 20
 export ECO_SLEW_MARGIN ECO_CAP_MARGIN
+
+# Antenna diode of the ECO's repairs
+ANTENNA_DIODE ?= sg13g2_antennanp
+export ANTENNA_DIODE

@@ -625,6 +625,33 @@ proc eco_snapshot {} {
 # moved cell, route them again, and stop on rule violations, opens and
 # antennas. Global routing must have been opened with -start_incremental.
 proc eco_reroute {snapshot} {
+  eco_route_changed $snapshot
+
+  # Put diodes on the guides that break the antenna rules
+  # Rerouted long nets can break them again, as after global routing.
+  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 20
+  set violations [detailed_route_clean $::env(STAGE_DIR)/reports/eco_drc.rpt]
+  set antennas [check_antennas]
+
+  # Repair what the routed wires still break, as after detailed routing
+  for {set round 1} {$violations == 0 && $antennas > 0 && $round <= 3} {incr round} {
+    puts "eco: $antennas antenna violations on the routed wires, round $round of diodes"
+    global_route -start_incremental
+    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 20
+    global_route -end_incremental
+    set violations [detailed_route_clean $::env(STAGE_DIR)/reports/eco_drc.rpt]
+    set antennas [check_antennas]
+  }
+  set faults [check_wiring]
+  puts "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
+  if {$violations > 0 || $faults > 0 || $antennas > 0} {
+    error "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
+  }
+}
+
+# Take out the wires of every net on a new, resized or moved cell and route
+# them again globally; incremental global routing must be open
+proc eco_route_changed {snapshot} {
   set touched [dict create]
   set changed 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -648,15 +675,7 @@ proc eco_reroute {snapshot} {
     }
   }
   puts "eco: $changed cells new, resized or moved, [dict size $touched] nets rerouted"
-
   global_route -end_incremental
-  set violations [detailed_route_clean $::env(STAGE_DIR)/reports/eco_drc.rpt]
-  set faults [check_wiring]
-  set antennas [check_antennas]
-  puts "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
-  if {$violations > 0 || $faults > 0 || $antennas > 0} {
-    error "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
-  }
 }
 
 # Gate of global routing
