@@ -151,6 +151,58 @@ Table of runs
      - 46.7% of its region
      - 400,839
 
+   * - Slice at 2,339 sites (1,122.72 um), commit e61f2fe (``cem_top_outline_62.rst``)
+     - slice
+     - ECO
+     - +0.356
+     - 0
+     - +0.153
+     - 0
+     - 0
+     - 62.2% placed
+     - 441,150 placed
+   * - Slice at each corner's RC, commit c3df868 (``cem_top_outline_62.rst``)
+     - slice
+     - ECO
+     - +0.310
+     - 0
+     - +0.156
+     - 0
+     - 0
+     - 62.3%
+     - --
+   * - Top, floorplan 1, west column 90 with the register port (``cem_top_outline_62.rst``)
+     - top
+     - global route
+     - --
+     - --
+     - --
+     - 99 to 368 gcell edges
+     - --
+     - --
+     - --
+   * - Top, floorplan 3, strip 5,097.60 um, commit e7cdc9f (``cem_top_outline_62.rst``)
+     - top
+     - ECO
+     - +0.504
+     - 0
+     - +0.092
+     - 2 gcell edges by 1 track
+     - 0
+     - 58.5% placed, 63.5% routed
+     - 408,821
+   * - Top, commit 20be2d1's ECO on c3df868's route (``cem_top_outline_62.rst``)
+     - top
+     - ECO
+     - -1.678
+     - --
+     - +0.096
+     - 4 gcell edges by 2 tracks
+     - 0
+     - --
+     - --
+
+
 Records
 -------
 
@@ -164,3 +216,5 @@ Records
   took and the placement seeds that showed the north band's capacity.
 - ``cem_top_signoff.rst``: the top's sign-off runs, the ECO changes that
   they called for, and what is left open.
+- ``cem_top_outline_62.rst``: the strip at the 62% outline, the floorplans
+  judged at global routing, the top's ECO runs and the extraction's causes.
