@@ -1304,7 +1304,10 @@ The top's rows are 643,372 um2: the west column up to its ties, the
 channels and the east column, the north band over them and over the
 center, and the center less its two SRAMs and their keep-outs. The placed
 top's cells take 376,470 um2 of them (58.5%), and the routed top's 408,821
-um2 (63.5%), with the clock tree, hold buffers and antenna diodes.
+um2 (63.5%), with the clock tree, hold buffers and antenna diodes (layout of
+commit e7cdc9f). In the clean build of commit 20be2d1, after the loop's
+change, they are 59.6% placed and 63.8% routed, and the routed slice's cells
+take 65.6% of its rows: the floorplan check judges the placed layouts.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of
 SRAM. The laid-out strip is 5,097.60 x 1,300.32 = 6.629 mm2 (section

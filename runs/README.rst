@@ -202,6 +202,27 @@ Table of runs
      - --
      - --
 
+   * - Clean build of commit 20be2d1, sign-off's slack, electrical and record (``cem_top_outline_62.rst``)
+     - top
+     - sign-off, partial
+     - -1.004 (sign-off)
+     - --
+     - +0.094 (sign-off)
+     - 4 gcell edges by 2 tracks
+     - 0
+     - 59.6% placed, 63.8% routed
+     - 410,325
+   * - Clean build of commit 20be2d1, sign-off's slack, electrical and record (``cem_top_outline_62.rst``)
+     - slice
+     - sign-off, partial
+     - +0.293 (sign-off)
+     - --
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 62.2% placed, 65.6% routed
+     - 465,274
+
 
 Records
 -------

@@ -95,6 +95,53 @@ check failing against the previous floorplan's figures. The flow then took
 each corner's RC, and the slice's ECO reads +0.310 ns; sign-off has not run
 on that layout.
 
+Sign-off on the clean build
+---------------------------
+
+``make ci`` ran on a clean clone of commit 20be2d1 with an empty HOME and
+passed in about 22 minutes, with the floorplan check open as listed (top's
+rows 59.6% placed). On that build, ``signoff run --only
+slack,electrical,record`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Level
+     - Check
+     - Result
+   * - slice
+     - slack
+     - pass: setup +0.293 ns, hold +0.037 ns
+   * - slice
+     - record
+     - pass
+   * - slice
+     - electrical
+     - fail: ``A_BIST_ADDR[7]`` of bank 2 and ``A_BIST_ADDR[0]`` of bank 3 at
+       1.719 ns of slew against 0.595 ns, every mode and corner
+   * - top
+     - slack
+     - fail: setup -1.004 ns, static ``scan_in[14]`` to slice 3's
+       ``scan_in[2]``, 3 endpoints; hold +0.094 ns
+   * - top
+     - electrical
+     - fail: ``reg_rdata[30]``'s output buffer at the center's north west
+       corner drives 590.7 fF (limit 300) and 3.714 ns of slew (limit 2.507)
+       along the band to the west pin
+   * - top
+     - record
+     - fail: setup against the previous floorplan's recorded +0.101 ns
+
+The first run on this build held the pending rows written before it; two of
+them (the slice's slack and record) then matched nothing, and the rows were
+rewritten from these results. The second run matched every row.
+
+The register port's output buffers stand where the placer put them, at the
+center, since the ECO leaves port nets untouched and the west column has no
+rows below the band. The slice's two BIST address pins are new with its
+narrower logic column. Both causes are open.
+
 Repeatability
 -------------
 
@@ -107,5 +154,6 @@ environment can't change them.
 Not run
 -------
 
-Sign-off of the top, the project's own checks and a release run were not run
-on the new floorplan.
+The full sign-off of either level (only slack, electrical and record ran),
+the project's own checks and a release run were not run on the new
+floorplan.

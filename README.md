@@ -20,43 +20,48 @@ the design review in `doc/design_review.rst`).
 
 The block is not signed off. The strip was laid out again at the outline
 that 62% utilization gives (slices 1,122.72 um wide, strip 5,097.60 x
-1,300.32 um), and the RTL changed after its freeze for three findings
+1,300.32 um), and the RTL changed after its freeze for two findings
 (*ESTEEM-CEM Design Review*, section *Review of the changes after review*:
 the loop's phase-step threshold, and a copy dropped when its twin ends good).
-Both levels route clean at the new outline, but the sign-off command has
-not yet judged the new layouts and no release run has been made on them:
-`signoff/pending` lists what stands open, with its figure and cause.
+Both levels route clean at the new outline. The sign-off command has judged
+them only in part (timing, electrical and record), and no release run has
+been made on them: `signoff/pending` lists what stands open, with its figure
+and cause.
 
-The table gives the last release run's figures (`make signoff
-SIGNOFF_FLAGS=--record`, started on commit 3eea508, on the previous
-floorplan of 5,325.60 um) where a row says so, and otherwise the flow's
-own reports on the new floorplan (commit c3df868 and after, as each row
-says).
+Each row of the table names its source:
+
+- *clean build*: `make ci` on a clean clone of commit 20be2d1 with an empty
+  HOME, which built both levels to GDS, and `signoff run --only
+  slack,electrical,record` on that build (both levels);
+- *release run*: the last release run, `make signoff SIGNOFF_FLAGS=--record`
+  started on commit 3eea508, on the previous floorplan of 5,325.60 um
+  (records in `runs/cem_slice_signoff.rst` and `runs/cem_top_signoff.rst`);
+- *flow*: the flow's own stage reports, at the commit named.
 
 | target | specification | measured | state |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | previous floorplan: SIGNOFF PASS, 29 checks; new outline: not yet run on the final layout (an earlier layout read setup -0.095 ns) | open |
-| sign-off, top | SIGNOFF PASS | previous floorplan: SIGNOFF OPEN, 28 checks pass; new outline: not yet run | open |
-| core clock, slice | 8 ns | previous floorplan: setup +0.196 ns, hold +0.059 ns (sign-off); new outline: setup +0.310 ns, hold +0.156 ns after the ECO (flow, each corner's RC) | open until sign-off |
-| core clock, top (slices by their views) | 8 ns | previous floorplan: setup +0.101 ns, hold +0.077 ns (sign-off); new outline: setup +0.504 ns, hold +0.092 ns after the ECO on commit e61f2fe (flow) | open until sign-off |
-| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path (`make flat-timing`) | met |
-| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | budgets re-derived on the new top's routed layout before its slice views were resized; not yet checked on the final layout (`make port-budgets`) | open |
-| cells | 22,000 a slice, 24,000 at the top (estimates) | 21,653 a slice, 18,045 at the top (synthesis), 98,808 in all | |
-| flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | 3,888 a slice, 3,560 at the top | met |
-| utilization | 62%, held to 61% to 63% | slice 62.2% (placed), top's rows 58.5% placed and 63.5% routed (`make top-check-floorplan`) | top open |
-| outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | 5,097.60 x 1,300.32 um, 6.629 mm2; slice 1,122.72 x 1,262.52 um | met by the layout, not yet by a sign-off run |
-| merge latency | 9 cycles | 7 (`make merge-latency`) | met |
-| ingress throughput | 2,000 words per kcycle | 2,000 | met |
-| full MBIST of 22 SRAMs | 30,000 cycles | 20,516 on the routed netlists (`make mbist-netlist-top`) | met |
-| scan chains | 20 of at most 1,250 | 16 x 972, 3 x 1,159 and 83 (clk_reg) on the frozen netlist's 3,560 top flip-flops (placement's chain report); the loop's change adds 10 flip-flops | shift not yet run on the new layout |
-| routing | no overflow, no router violation | 0 and 0 at both levels | met |
-| IR drop | 1.5% per level | previous floorplan, sign-off: slice 0.093%, top 0.089%; first MBIST phase with the SRAM enables as the controllers drive them: slice 0.088%, top 0.844% (`make ir-mbist-slice`, `make ir-mbist-top`) | met on the previous floorplan |
-| DC electromigration | technology LEF limits | worst ratio 0.207 (TopMetal1 at the slices' supply pins), first MBIST phase (`make em-top`) | met |
-| DRC, LVS | no marker | 0 markers (main and extra rules), LVS clean, both levels | met |
-| gate-level simulation | every run from random starts | 22 of 22 items at each level | met |
-| coverage | 90% lines and branches | slice 99.7% and 98.5%, top 99.0% and 98.0% | met |
-| mutants | 85% overall, 70% in control logic | slice 86.7% after the merger's fix; top 90.0% with the extended testbench before the loop's change (three survivors that no port can show) | see `signoff/pending` |
-| equivalence of the routed netlists | proof | both levels equivalent (`make equiv`) | met |
+| sign-off, slice | SIGNOFF PASS | release run: SIGNOFF PASS, 29 checks; clean build: slack passes, electrical fails on two BIST address pins' slew (1.719 ns against 0.595 ns); other checks not run | open |
+| sign-off, top | SIGNOFF PASS | release run: SIGNOFF OPEN, 28 checks pass; clean build: slack, electrical and record fail (listed); other checks not run | open |
+| core clock, slice | 8 ns | clean build, sign-off: setup +0.293 ns, hold +0.037 ns | met |
+| core clock, top (slices by their views) | 8 ns | clean build, sign-off: setup -1.004 ns (static scan_in[14] to slice 3), hold +0.094 ns | open |
+| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | release run: no failing path (`make flat-timing`); not run on the new layout | open |
+| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | derived on the routed top of commit e7cdc9f (flow); sign-off on the clean build reads slice 3's scan_in 1.004 ns late | open |
+| cells | 22,000 a slice, 24,000 at the top (estimates) | release run (synthesis): 21,653 a slice, 18,045 at the top, 98,808 in all; the two RTL changes add about 260 a slice and 270 at the top (synthesis at their commits) | |
+| flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | release run: 3,888 a slice, 3,560 at the top; clean build: 3,570 at the top (its chains) | met |
+| utilization | 62%, held to 61% to 63% on the placed layout | clean build: slice 62.2% placed (65.6% routed), top's rows 59.6% placed (63.8% routed) | top open |
+| outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | clean build: 5,097.60 x 1,300.32 um, 6.629 mm2; slice 1,122.72 x 1,262.52 um | met by the layout; sign-off's goals check not run |
+| merge latency | 9 cycles | release run: 7 (`make merge-latency`) | met |
+| ingress throughput | 2,000 words per kcycle | clean build (RTL testbench): 2,000 | met |
+| full MBIST of 22 SRAMs | 30,000 cycles | clean build (RTL testbench): 20,516; release run: 20,516 on the routed netlists (`make mbist-netlist-top`) | not yet run on the new netlists |
+| scan chains | 20 of at most 1,250 | clean build (placement's chain report): 16 x 972, 1,162, 1,162, 1,163 and 83 (clk_reg) | shift not yet run on the new layout |
+| routing | no overflow, no router violation | clean build: no router violation at either level; the top's global routing left 4 gcell edges over by up to 2 tracks, which detailed routing cleared | met |
+| IR drop | 1.5% per level | release run, sign-off: slice 0.093%, top 0.089%; first MBIST phase with the SRAM enables as the controllers drive them, on the release run's layouts (`make ir-mbist-slice`, `make ir-mbist-top` at commit f164f62): slice 0.088%, top 0.844% | not yet run on the new layout |
+| DC electromigration | technology LEF limits | release run: worst ratio 0.207 (`make em-top`) | not yet run on the new layout |
+| DRC, LVS | no marker | release run: 0 markers, LVS clean, both levels | not yet run on the new layout |
+| gate-level simulation | every run from random starts | release run: 22 of 22 items at each level | not yet run on the new netlists |
+| coverage | 90% lines and branches | release run: slice 99.7% and 98.5%, top 99.0% and 98.0% | not yet run on the new RTL |
+| mutants | 85% overall, 70% in control logic | clean build (`make ci`, commit 20be2d1): both levels pass the sign-off command's mutant check | met |
+| equivalence of the routed netlists | proof | clean build: both levels equivalent (`make equiv`) | met |
 
 Open items stand in `signoff/pending` with their figures. `runs/README.rst`
 has the table of runs and the records behind these figures. The
