@@ -134,7 +134,7 @@ SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,slow typ fast,$(
 
 $(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
 	@$(STAMP) $@ '$(SLICE_FLOW_SETTINGS)' -- $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
-		flow/slice/views.tcl flow/slice/trim_abstract.py $(SLICE_FLOW_COMMON)
+		flow/slice/views.tcl flow/slice/trim_abstract.py flow/slice/view_limits.py $(SLICE_FLOW_COMMON)
 
 $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_slow.lib &: $(SLICE_VIEWS)/views.key
 	$(call run_stage,views_slow,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
@@ -142,9 +142,14 @@ $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_slow.lib &: $(SLICE_VIEWS)/v
 	$(PYTHON) flow/slice/trim_abstract.py $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE).trimmed.lef $(SLICE_ABSTRACT_SPACING)
 	mv $(SLICE_VIEWS)/$(SLICE).trimmed.lef $(SLICE_VIEWS)/$(SLICE).lef
 
-$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key
+# The typical and fast views take each output's load limit from the slow
+# view, since the cells' limits are the same at every corner
+# (flow/slice/view_limits.py).
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/$(SLICE)_slow.lib
 	$(call run_stage,views_$*,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
 	VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=$* $(PNR_CMD) flow/slice/views.tcl)
+	$(PYTHON) flow/slice/view_limits.py $(SLICE_VIEWS)/$(SLICE)_slow.lib $@ $@.limited
+	mv $@.limited $@
 
 slice-views: $(SLICE_VIEW_FILES)
 

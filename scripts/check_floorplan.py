@@ -13,9 +13,9 @@ from layout_files import box, overlap, pin_point, read_def, read_lefs, read_sett
 PLAN = {
     "top": {
         "die": (5097.60, 1300.32),
-        "slices": {"u_slice0": (28.80, "N"), "u_slice1": (1166.88, "N"),
+        "slices": {"u_slice0": (40.32, "N"), "u_slice1": (1178.40, "N"),
                    "u_slice2": (2826.72, "FN"), "u_slice3": (3964.80, "FN")},
-        "center": (2289.60, 2826.72),
+        "center": (2301.12, 2826.72),
         "band": (1262.52, 1300.32),
     },
     "slice": {

@@ -38,7 +38,7 @@ def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 130032
     scan flip-flops in one chain, which mixes the two clocks.
     """
     flop = "sg13g2_sdfrbpq_1" if scan else "sg13g2_dfrbpq_1"
-    slices = [28800, 1166880, 2826720, 3964800]
+    slices = [40320, 1178400, 2826720, 3964800]
     components = [f"- u_slice{index} cem_slice + FIXED ( {x} 0 ) {orient} ;"
                   for index, (x, orient) in enumerate(zip(slices, slice_orients))]
     components += [

@@ -621,6 +621,56 @@ proc eco_snapshot {} {
   return $cells
 }
 
+# New cells of an ECO that drive SRAM pins in a channel
+# Repair puts a new cell, such as a hold buffer before an SRAM pin, where
+# its estimate likes, and the legalizer then keeps it out of the channel's
+# fence. Each new cell that drives a pin on a channel's edge is set beside
+# that pin inside the channel and joins its group; a cell that serves the
+# other new cells so set joins too.
+proc eco_channel_cells {snapshot} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [expr {2 * $row_height}]
+  set joined 0
+  foreach region [channel_regions] {
+    set group [lindex [$region getGroups] 0]
+    set box [lindex [$region getBoundaries] 0]
+    foreach inst [$block getInsts] {
+      if {[dict exists $snapshot [$inst getName]] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin_box ""
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![[[$load getInst] getMaster] isBlock]} {
+            continue
+          }
+          set pin [$load getBBox]
+          set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+          if {[$pin xMin] >= [$box xMin] && [$pin xMax] <= [$box xMax]
+              && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+            set pin_box $pin
+          }
+        }
+      }
+      if {$pin_box eq ""} {
+        continue
+      }
+      set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      set y [expr {max([$box yMin], min([$box yMax] - $row_height, $y))}]
+      set y [expr {[$box yMin] + (($y - [$box yMin]) / $row_height) * $row_height}]
+      $inst setLocation [$pin_box xMin] $y
+      $inst setPlacementStatus PLACED
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "eco_channel_cells: $joined new cells set beside their SRAM pins in a channel"
+}
+
 # Reroute an ECO: rip up the wires of every net on a new, resized or
 # moved cell, route them again, and stop on rule violations, opens and
 # antennas. Global routing must have been opened with -start_incremental.
@@ -629,7 +679,7 @@ proc eco_reroute {snapshot} {
 
   # Put diodes on the guides that break the antenna rules
   # Rerouted long nets can break them again, as after global routing.
-  repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 20
+  antenna_repair $::env(ANTENNA_DIODE)
   set violations [detailed_route_clean $::env(STAGE_DIR)/reports/eco_drc.rpt]
   set antennas [check_antennas]
 
@@ -637,7 +687,7 @@ proc eco_reroute {snapshot} {
   for {set round 1} {$violations == 0 && $antennas > 0 && $round <= 3} {incr round} {
     puts "eco: $antennas antenna violations on the routed wires, round $round of diodes"
     global_route -start_incremental
-    repair_antennas $::env(ANTENNA_DIODE) -ratio_margin 20
+    antenna_repair $::env(ANTENNA_DIODE)
     global_route -end_incremental
     set violations [detailed_route_clean $::env(STAGE_DIR)/reports/eco_drc.rpt]
     set antennas [check_antennas]
@@ -646,6 +696,23 @@ proc eco_reroute {snapshot} {
   puts "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
   if {$violations > 0 || $faults > 0 || $antennas > 0} {
     error "eco: $violations router violations, $faults wiring faults, $antennas antenna violations"
+  }
+}
+
+# Diodes where the routes break the antenna rules
+# Nets kept from repair (between slices, and the top's long runs) get
+# their diodes too: they are opened for this repair alone.
+proc antenna_repair {diode} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend kept $net
+      $net setDoNotTouch 0
+    }
+  }
+  repair_antennas $diode -ratio_margin 20
+  foreach net $kept {
+    $net setDoNotTouch 1
   }
 }
 
@@ -725,6 +792,9 @@ proc eco_repair {setup_margin hold_margin {signoff_reading 0}} {
       repair_timing -setup -setup_margin $setup_margin
     }
     repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[info exists ::eco_join_channels] && $::eco_join_channels} {
+    eco_channel_cells $snapshot
   }
   detailed_placement
   check_placement

@@ -3,6 +3,7 @@
 source flow/common/setup.tcl
 source flow/top/ties.tcl
 source flow/top/straps.tcl
+source flow/top/band.tcl
 read_stage_input
 read_constraints
 
@@ -91,9 +92,10 @@ foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX}
 # holds no rows: its Metal3 and Metal5 are the only way across them, and
 # rows there would bring cells, whose pins take Metal3, and supply rails,
 # whose vias up to TopMetal1 block Metal3 and Metal5 at every row. The west
-# column keeps rows only as high as the ties of slice 0's pins: above them
-# it is the way up from the west pins to the band, and the register port's
-# logic stands in the center with the rest of the top's.
+# column keeps rows as high as the ties of slice 0's pins, and again from
+# below the west pins up through the band, for the pins' port buffers;
+# between them it is the way up from the pins below to the band. The
+# register port's logic stands in the center with the rest of the top's.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo_x $::env(TOP_HALO_X)
@@ -106,7 +108,7 @@ foreach index {0 1 2 3} x $slice_x {
   lappend keepouts [list [expr {max(0, $x - $west_gap)}] 0 \
     [expr {min($strip_width, $x + $slice_width + $east_gap)}] $strip_height]
 }
-lappend keepouts [list 0 $::env(TOP_WEST_ROW_TOP) [lindex $slice_x 0] $slice_height]
+lappend keepouts [list 0 $::env(TOP_WEST_ROW_TOP) [lindex $slice_x 0] $::env(TOP_WEST_PORT_ROWS)]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "cem_slice"} {
     continue
@@ -168,6 +170,11 @@ foreach row [$block getRows] {
 foreach keepout $keepouts {
   create_blockage -region $keepout
 }
+
+# Keep the west port rows and the band over the channels and the east
+# column free of global placement, for the port buffers and the long runs'
+# drivers; placement lifts these blockages after it (flow/top/band.tcl).
+block_placement_only_boxes
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -211,15 +218,16 @@ puts [format "slices blocked on Metal1 to Metal5, %.2f um in from their pin edge
 # join keeps every other cell out; the ties are set there after each repair.
 set fence [odb::dbRegion_create $block channel_ties]
 $fence setRegionType EXCLUSIVE
-set gaps [list [list 0 [lindex $slice_x 0]]]
+# The west column's fence ends below its port rows.
+set gaps [list [list 0 [lindex $slice_x 0] $::env(TOP_WEST_ROW_TOP)]]
 foreach index {0 2} {
-  lappend gaps [list [expr {[lindex $slice_x $index] + $slice_width}] [lindex $slice_x [expr {$index + 1}]]]
+  lappend gaps [list [expr {[lindex $slice_x $index] + $slice_width}] [lindex $slice_x [expr {$index + 1}]] $slice_height]
 }
-lappend gaps [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width]
+lappend gaps [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width $slice_height]
 foreach gap $gaps {
-  lassign $gap left right
+  lassign $gap left right top
   odb::dbBox_create $fence [expr {round($left * $units)}] 0 \
-    [expr {round($right * $units)}] [expr {round($slice_height * $units)}]
+    [expr {round($right * $units)}] [expr {round($top * $units)}]
 }
 odb::dbGroup_create $fence channel_ties
 

@@ -29,7 +29,7 @@ global_route -allow_congestion -congestion_report_file $congestion
 # Diodes where the global routes break the antenna rules
 # Long wires of the top cross the band and the channels. A margin of 20%
 # allows for the detailed routes straying from their guides.
-repair_antennas $::env(TOP_DIODE) -ratio_margin 20
+antenna_repair $::env(TOP_DIODE)
 check_placement
 estimate_parasitics -global_routing
 report_stage groute

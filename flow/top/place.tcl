@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/common/scan.tcl
 source flow/top/scan_ports.tcl
 source flow/top/ties.tcl
+source flow/top/band.tcl
 read_stage_input
 read_constraints
 set_thread_count $::env(TOP_THREADS)
@@ -51,9 +52,22 @@ if {$chained != [llength $order]} {
 scan_stitch_from $chains $first
 scan_report_top $chains $first $clocks $::env(STAGE_DIR)/reports/scan_chains.txt
 
-# Buffer the ports and repair slew, load and fanout
+# Buffer the ports, drive the long runs across the slices, and repair
+# slew, load and fanout
+# The west inputs' port buffers go beside their pins in the west column's
+# port rows, as sg13g2_buf_4 (at most 1.2 pF, against some 0.6 pF for the
+# 2.3 mm of band wire to the center at maximum RC); the top's outputs get
+# theirs beside their drivers, as sg13g2_buf_8. Any other run to loads
+# more than 0.7 mm away is driven by a sg13g2_buf_8 (2.4 pF), or by its
+# own buffer or inverter sized to 8 (to 4 in the west column), and one
+# longer than 2.35 mm, from the west pins to slices 2 and 3, gets a
+# repeater at the center's edge. Nets of more than eight loads, the scan
+# enable, test mode and reset trees, are left to repair.
 estimate_parasitics -placement
 buffer_ports
+lift_placement_only_boxes
+place_west_port_buffers sg13g2_buf_4 sg13g2_buf_8
+band_drivers sg13g2_buf_8 sg13g2_buf_4 700 2350 8
 repair_design
 
 place_slice_ties

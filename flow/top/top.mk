@@ -34,7 +34,7 @@ TOP_SLOW_LIBS = $(CELL_SLOW_LIB) $(call sram_view,lib/$(TOP_SRAM)_slow_1p08V_125
 #   up to nine on a row, whose buses cross on straight Metal5 wires.
 # - East column: the ties of slice 3's unused feedthrough inputs.
 TOP_STRIP_SITES ?= 10620
-TOP_WEST_SITES ?= 60
+TOP_WEST_SITES ?= 84
 TOP_EAST_SITES ?= 21
 TOP_CHANNEL_SITES ?= 32
 TOP_BAND_ROWS ?= 10
@@ -45,10 +45,12 @@ TOP_HALO_X ?= 4.80
 TOP_HALO_Y ?= 3.78
 TOP_TIE_GAP ?= 1.92
 TOP_ROW_MIN_WIDTH ?= 5
-# West pins from this height to the strip's north edge, and the top of the
-# west column's rows
-TOP_WEST_PIN_SPAN ?= 1100-1290
+# West pins from this height to the strip's north edge, the top of the
+# west column's rows for slice 0's ties, and the foot of its port rows,
+# which hold the west pins' port buffers
+TOP_WEST_PIN_SPAN ?= 1225-1290
 TOP_WEST_ROW_TOP ?= 945
+TOP_WEST_PORT_ROWS ?= 1225
 # Center SRAMs by instance name, and the rows under the loop SRAM for the
 # egress and frequency-word port registers
 TOP_MAP_SRAM ?= u_map.*
@@ -106,7 +108,7 @@ TOP_ROUTE_ADJUSTMENTS ?= Metal2 0.15 Metal3 0.10 Metal4 0.05 Metal5 0.05 TopMeta
 
 export TOP_BLOCK_LEFS
 export TOP_STRIP_SITES TOP_WEST_SITES TOP_EAST_SITES TOP_CHANNEL_SITES TOP_BAND_ROWS
-export TOP_HALO_X TOP_HALO_Y TOP_TIE_GAP TOP_ROW_MIN_WIDTH TOP_WEST_PIN_SPAN TOP_WEST_ROW_TOP TOP_MAP_SRAM TOP_LOOP_SRAM TOP_MAP_SRAM_WEST_SHARE TOP_EGRESS_ROWS
+export TOP_HALO_X TOP_HALO_Y TOP_TIE_GAP TOP_ROW_MIN_WIDTH TOP_WEST_PIN_SPAN TOP_WEST_ROW_TOP TOP_WEST_PORT_ROWS TOP_MAP_SRAM TOP_LOOP_SRAM TOP_MAP_SRAM_WEST_SHARE TOP_EGRESS_ROWS
 export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
 export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM1_PAIR_SPACING TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
 export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
@@ -136,7 +138,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.key
 top-synth: $(TOP_BUILD)/synth.v
 
 # Layout stages, each from the previous stage's database
-TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/straps.tcl \
+TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/straps.tcl $(TOP_FLOW)/band.tcl \
 	$(TOP_FLOW)/top.mk tools/tools.mk \
 	flow/common/common.mk $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
