@@ -318,15 +318,24 @@ region holds; the table gives the change against the plan.
      - Slice 3's unused feedthrough inputs face the strip's east end, where
        the plan has no column, so their ties need rows there.
      - *ESTEEM-CEM Specification*, section *Floorplan*
-   * - Columns and channels hold ties, diodes and wires alone
+   * - Columns and channels hold ties, diodes and wires alone, and the
+       west column the west pins' port buffers
      - The register port's logic stands in the center. Placed beside the
        west pins it overflowed the west column's upright tracks. The west
-       column is 60 sites and the channels 32 (15.36 um).
+       column is 84 sites, with port rows from 1,225 um up for the west
+       inputs' port buffers, and the channels 32 (15.36 um).
      - *ESTEEM-CEM Specification*, section *Floorplan*
+   * - Long runs across the slices driven at their start
+     - A run to loads more than 0.7 mm away gets a strong driver at its
+       start and, over 2.35 mm, a repeater at the center's edge; the runs
+       are kept from later repair. Left to repair, their buffers crowded
+       the band's few rows, and the legalizer moved the overflow up to
+       2.3 mm away.
+     - *ESTEEM-CEM Specification*, section *Floorplan*; ``flow/top/band.tcl``
    * - Keep-out on a slice's channel and column sides of 1.92 um
      - Only ties and diodes stand there, beside their own pins.
      - ``flow/top/top.mk``, floorplan settings
-   * - Center of 1,119 sites, map SRAM off center to the east
+   * - Center of 1,095 sites, map SRAM off center to the east
      - The center takes the rest of the strip. The wires from the center up
        to the band gather at its north west corner.
      - *ESTEEM-CEM Specification*, section *Floorplan*

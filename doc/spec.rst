@@ -770,10 +770,11 @@ the antenna diodes of the slice pins that face them, and wires.
      - y (um)
      - Holds
    * - west column
-     - 0 to 28.80 (60 sites)
+     - 0 to 40.32 (84 sites)
      - 0 to 1,262.52
-     - Ties of slice 0's unused feedthrough inputs on rows up to 945 um, and
-       the wires from the west pins up to the north band
+     - Ties of slice 0's unused feedthrough inputs on rows up to 945 um; the
+       west pins' input port buffers on rows from 1,225 um up through the
+       band; between them, wires only
    * - north band
      - 0 to 5,097.60
      - 1,262.52 to 1,300.32 (10 rows)
@@ -782,19 +783,19 @@ the antenna diodes of the slice pins that face them, and wires.
        for port buffers and the long wires' repeaters; over the slices the
        band is wiring alone.
    * - slice 0
-     - 28.80 to 1,151.52
+     - 40.32 to 1,163.04
      - 0 to 1,262.52 (334 rows)
      - Orientation R0, logic column east
    * - channel
-     - 1,151.52 to 1,166.88 (32 sites)
+     - 1,163.04 to 1,178.40 (32 sites)
      - 0 to 1,262.52
      - Ties and antenna diodes beside the facing slices' pins
    * - slice 1
-     - 1,166.88 to 2,289.60
+     - 1,178.40 to 2,301.12
      - 0 to 1,262.52
      - Orientation R0, logic column east, feedthroughs of slice 0
    * - center
-     - 2,289.60 to 2,826.72 (1,119 sites)
+     - 2,301.12 to 2,826.72 (1,095 sites)
      - 0 to 1,262.52
      - Ingress, dispatch and map SRAM (north, pins down), loop, register
        port and decode, top memory BIST, loop SRAM and egress (south, pins
@@ -819,7 +820,7 @@ the antenna diodes of the slice pins that face them, and wires.
 A slice is 2,339 sites by 334 rows (1,122.72 um by 1,262.52 um). Ingress pins
 sit on the north edge of the center, egress and frequency-word pins on its
 south edge, and the register, memory BIST and scan pins on the west edge from
-1,100 um up, under and beside the north band, where their wires turn east.
+1,225 um up, under and beside the north band, where their wires turn east.
 
 The widths are derived as follows.
 
@@ -834,16 +835,28 @@ The widths are derived as follows.
 - East column, 21 sites. Slice 3's 94 unused feedthrough inputs, up to three
   in a row, take 5.8 um of ties; the rows are 17 sites wide beside a tie gap
   of 4 sites, enough for the ties and the strap pair.
-- West column, 60 sites. It holds slice 0's 94 ties, up to three in a row, on
-  rows up to 945 um, and above them only wires. The register port's logic
-  stands in the center: placed beside the west pins it overflowed the
-  column's upright tracks in global routing at 90 sites, because its pins,
-  its registers and the way up to the band then share them. With the
-  logic gone, about 130 nets climb from the west pins to the band; 60 sites
-  give 112 Metal2 and Metal4 tracks after global routing's reserve, and the
-  pins above 1,100 um shorten the climb to at most 160 um, beside the band's
-  own Metal3 and Metal5.
-- Center, 1,119 sites, the rest of the strip. Its rows beside the two SRAMs
+- West column, 84 sites. It holds slice 0's 94 ties, up to three in a row, on
+  rows up to 945 um, and the west pins' port buffers on rows from 1,225 um up
+  through the band, beside the pins, which stand from 1,225 um up. The
+  register port's logic stands in the center: placed beside the west pins it
+  overflowed the column's upright tracks in global routing at 90 sites,
+  because its pins, its registers and the way up to the band then share
+  them. Some 125 nets run from the west pins into the band. Of their port
+  buffers, the 66 inputs' (sg13g2_buf_4, 8 sites, to drive 2.3 mm of band
+  wire) and the 16 of slice scan outputs (4 sites) stand beside the pins, and
+  the top's own 41 outputs' beside their drivers in the center. That is
+  about 590 sites, more than the band's 560 over a 60-site column: there the
+  legalizer had moved the overflow 2.3 mm into the center, where a
+  sg13g2_buf_1 then drove the whole run. At 60 sites, with rows from
+  1,225 um up, global routing overflowed 10 gcell edges by up to 4 upright
+  tracks at the band's foot, where the buffers below the band climb to it
+  past the rails' via stacks of the column's TopMetal1 pair; at 84 sites
+  (24 more Metal2 and Metal4 tracks) it left 2 edges in the center, by one
+  track, and the port rows held 65% of their sites after placement, with
+  the long runs' drivers of the register port. The rows between 945 um and
+  1,225 um are left out, so that their via stacks don't narrow the column's
+  tracks.
+- Center, 1,095 sites, the rest of the strip. Its rows beside the two SRAMs
   hold the top's cells at about 69% before the clock tree, as dense as
   global routing allows: a center of 1,044 sites overflowed at the SRAMs'
   mouths. The map SRAM leaves four fifths of the spare width on its west,
@@ -852,6 +865,17 @@ The widths are derived as follows.
 - Strip. With the slices at 2,339 sites, the strip of 10,620 sites
   (5,097.60 um) is the outline goal's largest, and the top's rows then hold
   its routed cells at the utilization given in *RTL freeze and outline*.
+
+The long runs across the slices are driven deliberately, since the band
+has no rows over a slice for repair's buffers. The west inputs' port buffers
+stand beside their pins, the top's outputs' beside their drivers. A run to
+loads more than 0.7 mm from its driver is driven at its start by its own
+buffer or inverter sized up (to 8, or 4 in the west column's port rows) or
+by a new sg13g2_buf_8 beside its driver, and a run longer than 2.35 mm, from
+the west pins to slices 2 and 3, gets a repeater at the center's nearer
+edge. These runs and drivers are kept from later repair, and global
+placement keeps the port rows and the band over the channels and the east
+column free (``flow/top/band.tcl``).
 
 The top routes no signal over a slice below TopMetal1: the slices are
 blocked on Metal1 to Metal5 but for a strip as deep as their pins. The wide
@@ -950,12 +974,12 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
      - Basis
    * - slice
      - 1,150.08 x 1,262.52 um, 59.3%
-     - 1,122.72 x 1,262.52 um (2,339 sites), 62.2% placed
+     - 1,122.72 x 1,262.52 um (2,339 sites), 62.2% placed, 65.6% routed
      - 464,744 um2 of cells (sign-off of the slice at the freeze) over
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 58.5% placed and 63.5% routed
+     - rows at 59.6% placed and 62.9% routed (flow at commit ac13f6c)
      - the columns and channels hold only ties, diodes and wires, and the
        center takes the rest of the strip (section *Floorplan*)
    * - strip
@@ -963,12 +987,14 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
      - 5,097.60 x 1,300.32 um, 6.629 mm2
      - the outline goal's largest strip
 
-The top's rows can't reach 62% at the routed layout within the outline
-goal: the goal fixes the strip, the slices take 62% of theirs, and the tree,
-hold buffers and antenna diodes put the routed top at 63.5%, a half point
-over the window. Utilization is now measured over rows, the core area in
-which a level's cells may stand, and the north band over the slices, which
-holds wires alone, is no longer counted.
+The floorplan check measures the placed layout. The top's rows hold 59.6% of
+cells there and 62.9% once routed (flow at commit ac13f6c): the tree, hold
+buffers, antenna diodes and repair add 5.5% to its cells after placement.
+Rows cut to 61% placed would put the routed top at 64.4%, over the window,
+so the top stays listed with its placed figure; the goal fixes the strip in
+any case. The slice, sized at 62% placed, is 65.6% routed. Utilization is
+measured over rows, the core area in which a level's cells may stand, and
+the north band over the slices, which holds wires alone, is not counted.
 
 Budgets
 -------

@@ -223,6 +223,27 @@ Table of runs
      - 62.2% placed, 65.6% routed
      - 465,274
 
+   * - Top, long runs driven at their start, west column 84, commit ac13f6c, sign-off's slack and electrical (``cem_top_long_runs.rst``)
+     - top
+     - sign-off, partial
+     - +0.882 (sign-off)
+     - --
+     - +0.055 (sign-off)
+     - 2 gcell edges by 1 track
+     - 0
+     - 59.6% placed, 62.9% routed
+     - 403,123
+   * - Slice with the ECO's cells beside their SRAM pins, commit ac13f6c, sign-off's slack and electrical (``cem_top_long_runs.rst``)
+     - slice
+     - sign-off, partial
+     - +0.291 (sign-off)
+     - --
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 62.2% placed, 65.6% routed
+     - 465,274
+
 
 Records
 -------
@@ -239,3 +260,6 @@ Records
   they called for, and what is left open.
 - ``cem_top_outline_62.rst``: the strip at the 62% outline, the floorplans
   judged at global routing, the top's ECO runs and the extraction's causes.
+- ``cem_top_long_runs.rst``: the top's long runs across the slices driven at
+  their start, the west column's port rows, and the slice's BIST address
+  pins.
