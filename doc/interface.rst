@@ -874,7 +874,11 @@ control word sees the window as left by the one compared in the cycle before.
 
 A copy that ends bad frees its slot. When one copy of a number ends good while
 another still streams, the other is discarded at once without a count, and its
-slot is freed.
+slot is freed. When both copies of a number end good in the same cycle, path
+A's copy is kept, whichever copy came first, and path B's copy is discarded in
+the same way. A standby compared in the cycle in which the other path's copy
+ends good is kept, because that copy still streams at the compare, and is then
+discarded by the good end in that cycle, also without a count.
 
 A standby stands by for whichever copy streams on the other path, a first copy
 or a replacement. For example, when path A's copy of *n* has ended bad and
@@ -1691,6 +1695,11 @@ Where requests meet
      - The second sees the window as the first left it.
    * - Twins of one number in one cycle
      - As above, A first. A is kept and B becomes its standby.
+   * - Good ends of both copies of one number in one cycle
+     - Path A's copy is kept, as in `Compare`_.
+   * - Compare of a standby and the good end of the other path's copy in one
+       cycle
+     - The standby is kept and discarded at once, as in `Compare`_.
    * - Register write to a circuit's ``CIRCUIT_CONFIG`` or ``CIRCUIT_TIMING``
        while it carries traffic
      - The new values are used from the first compare, release and loss
