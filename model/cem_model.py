@@ -1286,14 +1286,16 @@ def run_epoch(block, epoch):
                 raise ValueError(f"epoch {epoch.number} path {path}: copies overlap at {later.start}")
     timing(epoch)
 
-    # queue labels and operations in time order, path A before path B
+    # Queue labels and operations in time order. In one cycle the labels and compares come first, then the ends
+    # and then the operations, each path A before path B. Path A's end thus discards path B's copy
+    # when both end good in the same cycle.
     queue = []
     serial = 0
     for packet in epoch.packets:
         queue.append((packet.start + 1, packet.path, serial, "label", packet))
         serial += 1
     for operation in epoch.operations:
-        queue.append((operation.time, 3, serial, "operation", operation))
+        queue.append((operation.time, 4, serial, "operation", operation))
         serial += 1
     heapq.heapify(queue)
 
@@ -1332,7 +1334,7 @@ def run_epoch(block, epoch):
                 continue
             heapq.heappush(queue, (packet.arrival, packet.path, serial, "control", packet))
             serial += 1
-            heapq.heappush(queue, (packet.finish, 2, serial, "end", packet))
+            heapq.heappush(queue, (packet.finish, 2 + packet.path, serial, "end", packet))
             serial += 1
         elif kind == "control":
             partner = packet.same_cycle

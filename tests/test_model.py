@@ -261,6 +261,46 @@ def test_standby_of_a_replacement():
     assert counts(result, 6)["bad_copies"] == 3
 
 
+def test_both_good_in_one_cycle_keep_path_a():
+    scenario, begin = scenario_with([4])
+    for n, first, other in ((0, B, A), (1, A, B), (2, B, A)):
+        start = begin + 1000 * n
+        scenario.packet(first, start, label_of(4), n, model.PACKET_WORDS, tag=4, gap_at=9, gap_length=5)
+        send(scenario, other, 4, n, start + 5)
+    end(scenario, begin + 3600)
+    result = model.run(scenario)
+
+    # path A's copy whichever came first, due from the first copy's arrival
+    assert played(result, 4)[:3] == [(n, "payload", A) for n in range(3)]
+    packets = scenario.epochs[0].packets
+    assert all(p.finish == q.finish for p in packets for q in packets if p.seq == q.seq)
+    dues = [d.due for d in result.descriptors if d.tag == 4][:3]
+    arrivals = [p.arrival for p in packets if p.path == B and p.seq in (0, 2)]
+    assert [dues[0], dues[2]] == [arrival + 500 for arrival in arrivals]
+    for name in ("twins", "overflows", "bad_copies", "late"):
+        assert counts(result, 4)[name] == 0
+
+
+def test_standby_compared_at_a_good_end():
+    scenario, begin = scenario_with([7])
+    for n, first, other in ((0, A, B), (1, B, A)):
+        start = begin + 1000 * n
+        send(scenario, first, 7, n, start)
+        send(scenario, other, 7, n, start + model.PACKET_WORDS - 2)
+    end(scenario, begin + 2600)
+    result = model.run(scenario)
+
+    # kept as standby, discarded by the good end of the same cycle
+    packets = scenario.epochs[0].packets
+    for n in (0, 1):
+        first, standby = sorted((p for p in packets if p.seq == n), key=lambda p: p.start)
+        assert standby.arrival == first.finish
+        assert standby.outcome == "standby"
+    assert played(result, 7)[:2] == [(0, "payload", A), (1, "payload", B)]
+    for name in ("twins", "overflows", "late"):
+        assert counts(result, 7)[name] == 0
+
+
 # E1 tolerance is +/-50 ppm; the word may miss the far end by a tenth of that under +/-50 us of
 # delay variation, and by 1 ppm under +/-4 us
 LOOP_BOUNDS = [(500, 1.0), (6250, 5.0)]
