@@ -495,7 +495,7 @@ def lengths():
     ports = Ports(scenario)
     period = 800
     target = 500
-    tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34, 4, 10]
+    tags = [8, 24, 40, 56, 9, 25, 41, 57, 2, 3, 18, 19, 34, 4, 10, 5, 6, 7, 0, 1]
     setup(scenario, tags, target, period, 16, gain=0x0B010803, loop_period=period)
     loop_words(scenario, tags)
     begin = scenario.cursor + 200
@@ -560,6 +560,37 @@ def lengths():
         ports.send(other, 10, n, start + 12, words=replacement_words)
         ports.send(first, 10, n, start + 16, gap_at=10, gap_length=12)
 
+    # Both copies of a number end good in the same cycle: path A's is kept, path B's is discarded
+    # without a count. A gap of five cycles in the first copy brings its end to that of a standby
+    # five cycles behind. Circuit 5 starts on path B, so its first copies come on the reference path
+    # and A's standby is released at its end. In circuit 6 path A is the reference, and first copies
+    # alternate between the paths, so that odd numbers wait for the release scan.
+    scenario.note("both good")
+    for n in numbers:
+        start = begin + n * period
+        ports.send(B, 5, n, start + 20, gap_at=9, gap_length=5)
+        ports.send(A, 5, n, start + 25)
+        first, other = (B, A) if n % 2 else (A, B)
+        ports.send(first, 6, n, start + 150, gap_at=9, gap_length=5)
+        ports.send(other, 6, n, start + 155)
+
+    # A standby compared in the cycle that its first copy ends good is kept and discarded at once,
+    # without a count. Its control word stands at the port in the cycle of the first copy's last
+    # word. Circuit 7 starts on path A, and odd numbers come first on path B. Numbers 3 and 6 come
+    # ahead of 2 and 5, so that they are held while their standby streams.
+    scenario.note("standby end")
+    for n in numbers:
+        start = begin + n * period
+        if n in (3, 6):
+            continue
+        held = n + 1 if n in (2, 5) else n
+        first, other = (B, A) if held % 2 else (A, B)
+        ports.send(first, 7, held, start + 223)
+        ports.send(other, 7, held, start + 223 + PACKET_WORDS - 2)
+        if held != n:
+            ports.send(A, 7, n, start + 284)
+            ports.send(B, 7, n, start + 290)
+
     # A gap after the label brings path A's control word to a slice in the cycle of path B's
     scenario.note("same cycle")
     for n in numbers:
@@ -576,7 +607,14 @@ def lengths():
         # two slices in one cycle: their events wait in the capture registers
         ports.send(A, 3, n, start + 120, gap_at=1, gap_length=5)
         ports.send(B, 34, n, start + 125)
-    finish(scenario, begin + count * period + target + 400, slices=[0, 1, 2, 3])
+    # Both copies end good in one cycle in every circuit of slice 0, two numbers after the last
+    scenario.note("all good")
+    for n in (count, count + 1):
+        for tag in range(CIRCUITS):
+            start = begin + n * period + 40 * tag
+            ports.send(B, tag, n, start, gap_at=9, gap_length=5)
+            ports.send(A, tag, n, start + 5)
+    finish(scenario, begin + (count + 2) * period + target + 400, slices=[0, 1, 2, 3])
     return scenario
 
 
