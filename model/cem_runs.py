@@ -564,15 +564,22 @@ def lengths():
     # without a count. A gap of five cycles in the first copy brings its end to that of a standby
     # five cycles behind. Circuit 5 starts on path B, so its first copies come on the reference path
     # and A's standby is released at its end. In circuit 6 path A is the reference, and first copies
-    # alternate between the paths, so that odd numbers wait for the release scan.
+    # alternate between the paths, so that odd numbers wait for the release scan. Number 5 comes
+    # ahead of 4, so that it is held when its copies end.
     scenario.note("both good")
     for n in numbers:
         start = begin + n * period
         ports.send(B, 5, n, start + 20, gap_at=9, gap_length=5)
         ports.send(A, 5, n, start + 25)
-        first, other = (B, A) if n % 2 else (A, B)
-        ports.send(first, 6, n, start + 150, gap_at=9, gap_length=5)
-        ports.send(other, 6, n, start + 155)
+        if n == 5:
+            continue
+        held = n + 1 if n == 4 else n
+        first, other = (B, A) if held % 2 else (A, B)
+        ports.send(first, 6, held, start + 150, gap_at=9, gap_length=5)
+        ports.send(other, 6, held, start + 155)
+        if held != n:
+            ports.send(A, 6, n, start + 176)
+            ports.send(B, 6, n, start + 182)
 
     # A standby compared in the cycle that its first copy ends good is kept and discarded at once,
     # without a count. Its control word stands at the port in the cycle of the first copy's last
