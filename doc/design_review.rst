@@ -361,7 +361,8 @@ Review of the changes after review
 The changes listed above and the top floorplan's widths were reviewed by
 reading them against the requirements, with cases worked through them. The
 testbench found one more fault while its checks were extended for this
-review. Each finding below is fixed.
+review, and C7 and C8 are open cases of the compare that were settled later.
+Each finding below is fixed.
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +432,33 @@ review. Each finding below is fixed.
        once, and the merger unlinks that copy's stream.
      - Run lengths
      - run passes
+   * - C7. Both copies of a number end good in one cycle
+     - A first copy with a gap of five cycles and its standby five cycles
+       behind end good in the same cycle. The interface did not say which is
+       kept. The merger kept path A's copy, the reference model the copy
+       whose label came first, so they disagreed when path B's came first.
+       No run had the case, and two mutants of the slice's drop term (in
+       circuits 2 and 4) survived the runs.
+     - minor
+     - Path A's copy is kept and path B's discarded without a count, as the
+       merger does (*ESTEEM-CEM Interface*, section *Compare*). The model
+       takes the ends of one cycle in path order.
+     - Run lengths, slice 0: circuits 5 and 6 with either path first, on the
+       reference path or not, released at once or held, and every circuit on
+       two more numbers. The model's
+       ``test_both_good_in_one_cycle_keep_path_a``
+     - run lengths passes. The sign-off mutant check of the slice catches
+       both mutants with run lengths (28 of 30 caught, 26 before)
+   * - C8. Standby compared at its first copy's good end
+     - A standby's control word is compared in the cycle in which the other
+       path's copy ends good. No run covered it.
+     - minor
+     - The interface states the outcome, which merger and model already
+       shared: the standby is kept and discarded in that cycle without a
+       count.
+     - Run lengths, slice 0 circuit 7, released at once and held behind an
+       earlier number. The model's ``test_standby_compared_at_a_good_end``
+     - run lengths passes
 
 Weaknesses found
 ----------------
@@ -477,11 +505,11 @@ The work on the review above found these, also not fixed:
 - The second path's offset is taken from one event, so when the reference
   path fails under delay variation the phase steps by that sample's error.
   No run covers two paths with delay variation.
-- The interface does not say which copy wins when both copies of a number
-  end good in the same cycle: the RTL keeps path A's, the reference model
-  the copy whose label came first. No run has that case, and two slice
-  mutants on that term survive the runs.
-- No run covers a standby compared in the cycle its other copy ends good.
+- A standby that a good end discards in the cycle of its compare keeps the
+  state streaming in the window until its number is released, because the
+  compare's write wins over the drop. The merger unlinks its stream, so no
+  port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
+  found by reading the RTL.
 - The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
   out; at the top it checks no clock-domain crossing (``tools/README.rst``,
   section *Equivalence*, gives the reasons).
