@@ -156,7 +156,9 @@ def clock_session(folder, corner, slew, limit):
     return str(session_folder)
 
 
-UTILIZATION = "print('ok   utilization 55.0% (10 cells, 55 um2 over 100 um2) within 62%'); print('check_floorplan: PASS')"
+UTILIZATION = ("print('ok   utilization 55.0% (10 cells, 55 um2 over 100 um2 of rows) within 61% to 63%'); "
+               "print('check_floorplan: PASS')")
+OLD_UTILIZATION = "print('ok   utilization 55.0% (10 cells, 55 um2 over 100 um2) within 62%'); print('check_floorplan: PASS')"
 
 
 def test_clock_report_passes(tmp_path):
@@ -182,6 +184,14 @@ def test_clock_report_without_limit_says_so(tmp_path):
                            "--", sys.executable, "-c", UTILIZATION])
     assert result.returncode == 0
     assert "no slew limit on clock paths" in result.stdout
+
+
+def test_clock_report_unparsed_utilization_fails(tmp_path):
+    folders = [clock_session(tmp_path, corner, "0.12", True) for corner in ("slow", "fast")]
+    result = run(TIMING + ["clocks", "--level", "tiny", "--sessions", *folders, "--out", str(tmp_path / "clocks.txt"),
+                           "--", sys.executable, "-c", OLD_UTILIZATION])
+    assert result.returncode == 1
+    assert "unparsed utilization line" in result.stdout
 
 
 def test_clock_report_without_utilization_fails(tmp_path):

@@ -9,7 +9,11 @@
 # reads them, with the wires that switch beside them, repair strung some
 # thirty buffers along a slice's MBIST output across the strip, and setup
 # then missed by 3.97 ns.
+# Repair adds no cell wider than a channel's rows (24 sites): one such
+# buffer for slice 0's bist_start pin, legalized 0.95 mm away in the west
+# column, made that run 2 ns slower (flow at commit a1b0521).
 set ::env(ECO_CAP_MARGIN) 35
+set_dont_use $::env(TOP_WIDE_CELLS)
 eco_repair 0.3 0.05
 
 # Input ports without their buffer

@@ -5,7 +5,12 @@
 # that overlaps the pin, and the top's router then keeps its wire end a
 # spacing away from it, which some pins can't give. Within the least
 # spacing of a pin the routed slice holds only metal of the pin's own net,
-# so the obstructions there can go: usage trim_abstract.py IN OUT SPACING.
+# so the obstructions over the pin and beyond its ends, along its length,
+# can go. Those beside the pin stay: cut there too, they hid the slice's
+# own wire into the pin, and a top via whose pad overhung the pin's side
+# by 5 nm left a notch against that wire (Metal4 space or notch, slice 1's
+# test_mode, sign-off of commit a1b0521's build).
+# Usage: trim_abstract.py IN OUT SPACING.
 
 import re
 import sys
@@ -49,8 +54,11 @@ def main():
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 x1, y1, x2, y2 = map(float, words[1:5])
-                holes.setdefault(layer, []).append(
-                    (x1 - spacing, y1 - spacing, x2 + spacing, y2 + spacing))
+                if y2 - y1 >= x2 - x1:
+                    hole = (x1, y1 - spacing, x2, y2 + spacing)
+                else:
+                    hole = (x1 - spacing, y1, x2 + spacing, y2)
+                holes.setdefault(layer, []).append(hole)
                 pin_count += 1
     if not pin_count:
         sys.exit("trim_abstract.py: no signal pin found")

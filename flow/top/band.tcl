@@ -187,7 +187,9 @@ proc band_stations {} {
 # from its driver, on either side, gets a driver of buffer_cell's size at
 # its start for that side (west_cell's in the west column's port rows):
 # the driver itself where it is a lone buffer or inverter, or a new buffer
-# beside it. Where the farthest load lies more than span_um away, a
+# beside it. A net of more loads gives its far slice pins a run of their
+# own from a new buffer beside its driver. Where the farthest load lies
+# more than span_um away, a
 # repeater at the center's nearest edge within span_um drives the loads
 # beyond it, and so on. A slice's own output keeps its driver, which the
 # slice sizes for the top's wire. The runs and their drivers are then
@@ -223,17 +225,34 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "NULL" || [llength $loads] == 0 || [llength $loads] > $max_fanout
+    if {$driver eq "NULL" || [llength $loads] == 0
         || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [term_point $driver] driver_x driver_y
+
+    # A net of many loads, such as scan enable, test mode or a reset, is
+    # left to repair's tree but for its far slice pins, which get a run of
+    # their own from a new buffer beside the driver.
+    if {[llength $loads] > $max_fanout} {
+      set far_pins {}
+      foreach load $loads {
+        if {[[[$load getInst] getMaster] isBlock]
+            && abs([lindex [term_point $load] 0] - $driver_x) > $reach} {
+          lappend far_pins $load
+        }
+      }
+      if {[llength $far_pins]} {
+        lappend long [list $net $driver $far_pins 1]
+      }
+      continue
+    }
     set far 0
     foreach load $loads {
       set far [expr {max($far, abs([lindex [term_point $load] 0] - $driver_x))}]
     }
     if {$far > $reach} {
-      lappend long [list $net $driver $loads]
+      lappend long [list $net $driver $loads 0]
     }
   }
 
@@ -242,7 +261,7 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
   set sized 0
   set inserted 0
   foreach item $long {
-    lassign $item net driver loads
+    lassign $item net driver loads split
     lassign [term_point $driver] driver_x driver_y
     set driver_inst [$driver getInst]
     set driver_master [$driver_inst getMaster]
@@ -257,7 +276,9 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
         incr long_sides
       }
     }
-    lappend kept_nets $net
+    if {!$split} {
+      lappend kept_nets $net
+    }
     dict for {side members} $sides {
       if {![llength $members]} {
         continue
@@ -272,7 +293,7 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
       # The run's first driver
       if {[$driver_master isBlock]} {
         # the slice sizes its own port driver
-      } elseif {$long_sides == 1 && [llength $loads] == [llength $members]
+      } elseif {!$split && $long_sides == 1 && [llength $loads] == [llength $members]
                 && [regexp {^sg13g2_(buf|inv)_\d+$} [$driver_master getName] match family]} {
         # A lone buffer or inverter is sized up in place: to the strong
         # size in the center, to the west size in the west column's port
@@ -295,7 +316,7 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
         incr inserted
         # The driver stays beside its new buffer: moved by a later repair,
         # it would drive the short net between them over the whole run.
-        if {![$driver_master isBlock]} {
+        if {![$driver_master isBlock] && !$split} {
           lappend kept_insts $driver_inst
         }
       }

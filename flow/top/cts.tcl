@@ -13,6 +13,9 @@ set_thread_count $::env(TOP_THREADS)
 # of 8 binds clock nets too.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 
+# Repair adds no cell wider than a channel's rows
+set_dont_use $::env(TOP_WIDE_CELLS)
+
 # Constraints again, behind the tree
 # The port budgets now count from the tree's mean arrival.
 read_constraints 1

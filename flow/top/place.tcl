@@ -11,8 +11,9 @@ set_thread_count $::env(TOP_THREADS)
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
   -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 
-# Bar delay cells, which only hold repair may add
-set_dont_use $::env(TOP_DONT_USE)
+# Bar delay cells, which only hold repair may add, and cells wider than a
+# channel's rows
+set_dont_use [concat $::env(TOP_DONT_USE) $::env(TOP_WIDE_CELLS)]
 
 # Keep the wires between neighbouring slices plain
 # Each slice buffers its own ports, and these nets only cross a plain channel,
@@ -62,11 +63,16 @@ scan_report_top $chains $first $clocks $::env(STAGE_DIR)/reports/scan_chains.txt
 # own buffer or inverter sized to 8 (to 4 in the west column), and one
 # longer than 2.35 mm, from the west pins to slices 2 and 3, gets a
 # repeater at the center's edge. Nets of more than eight loads, the scan
-# enable, test mode and reset trees, are left to repair.
+# enable, test mode and reset trees, are left to repair but for their far
+# slice pins. The runs are found on the legalized placement: global
+# placement's own places of the cells between the center and the slice
+# pins lie over the slices, where no row is.
 estimate_parasitics -placement
 buffer_ports
 lift_placement_only_boxes
 place_west_port_buffers sg13g2_buf_4 sg13g2_buf_8
+place_slice_ties
+detailed_placement
 band_drivers sg13g2_buf_8 sg13g2_buf_4 700 2350 8
 repair_design
 

@@ -97,6 +97,10 @@ TOP_PLACE_DENSITY ?= 0.75
 TOP_PLACE_SEED ?= 1
 TOP_THREADS = $(PNR_THREADS)
 TOP_DONT_USE ?= sg13g2_dlygate4sd*
+# Cells wider than a channel's rows (24 sites), which repair must not add:
+# legalizing moved such a buffer from beside a slice pin over the first
+# channel 0.95 mm into the west column
+TOP_WIDE_CELLS ?= sg13g2_buf_16 sg13g2_inv_16
 
 # Antenna diode beside the slices' pins, and global routing's share of each
 # layer kept in hand. The top keeps less than the slices: across the slices
@@ -113,7 +117,7 @@ export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
 export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM1_PAIR_SPACING TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
 export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
 export TOP_SCAN_PAIRS TOP_SCAN_FIRST_CHAIN TOP_SCAN_CORE_CHAINS TOP_SCAN_BAND_ROWS
-export TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_THREADS TOP_DONT_USE TOP_DIODE TOP_ROUTE_ADJUSTMENTS
+export TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_THREADS TOP_DONT_USE TOP_WIDE_CELLS TOP_DIODE TOP_ROUTE_ADJUSTMENTS
 
 .PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds top-timing top-early top-check-floorplan \
 	top-tracks top-images top-clean ci
