@@ -64,6 +64,13 @@ if {![info exists abstract_view]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set slice_budget 3.2
+# The top's registers are clocked up to 0.16 ns after the slices' (mean
+# arrival at the slow corner 1.886 ns against 1.724 to 1.757 ns, flat timing
+# of commit a257d73's flow), and those beside slices 1 and 2 take their
+# buses from a short wire. Those outputs hold 0.15 ns past the slice's
+# mean arrival, where the top needed up to 0.096 ns (make port-budgets): an
+# outside hold time, so a minimum output delay of -0.15 ns.
+set hold_budget -0.15
 
 # Dispatch, path A and B
 set dispatch [get_ports {pa_* pb_*}]
@@ -76,17 +83,17 @@ set register_outputs [get_ports {rb_ack rb_rdata*}]
 set_input_delay {*}$outside -max $slice_budget $register_inputs
 set_input_delay {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max $slice_budget $register_outputs
-set_output_delay {*}$outside -min 0.0 $register_outputs
+set_output_delay {*}$outside -min $hold_budget $register_outputs
 
 # Merge events
 set events [get_ports {ev_*}]
 set_output_delay {*}$outside -max $slice_budget $events
-set_output_delay {*}$outside -min 0.0 $events
+set_output_delay {*}$outside -min $hold_budget $events
 
 # Playout
 set playout [get_ports {po_valid po_last po_circuit* po_data*}]
 set_output_delay {*}$outside -max $slice_budget $playout
-set_output_delay {*}$outside -min 0.0 $playout
+set_output_delay {*}$outside -min $hold_budget $playout
 set_input_delay {*}$outside -max $slice_budget [get_ports po_ready]
 set_input_delay {*}$outside -min 0.0 [get_ports po_ready]
 
@@ -125,8 +132,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Core reset
 if {$slice_mode eq "shift"} {
   # Test mode passes the reset port straight to the flip-flops, and the top
-  # needs 20.9 ns before it reaches slice 0.
-  set_input_delay {*}$outside -max 21.1 [get_ports rst_core_n]
+  # needs 21.211 ns before it reaches slice 0 (make port-budgets).
+  set_input_delay {*}$outside -max 21.5 [get_ports rst_core_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
 } else {
   # The reset port is asynchronous and enters only the slice's reset

@@ -415,10 +415,11 @@ if {$level ne "flat"} {
             set to [lindex $arguments $index]
           }
           default {
-            if {[string match -* $argument]} {
-              lappend flags $argument
-            } elseif {[string is double -strict $argument]} {
+            if {[string is double -strict $argument]} {
+              # a number first, since a negative one starts with a dash
               lappend values $argument
+            } elseif {[string match -* $argument]} {
+              lappend flags $argument
             } else {
               lappend objects $argument
             }

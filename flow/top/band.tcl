@@ -28,21 +28,24 @@ proc west_port_box {} {
 }
 
 # Boxes that global placement keeps free, in database units
-# The west column's port rows, for the port buffers, and the north band
-# over the channels and the east column, whose few rows the long runs'
-# drivers and repair's buffers need: left open, the placer filled the band
-# over the first channel with the top's logic, and legalizing then moved a
-# run's new driver 1.1 mm away into the west column.
+# The west column's port rows, for the port buffers, and the channels' and
+# the east column's rows from the same height up through the band, which
+# the long runs' drivers and repair's buffers need: left open, the placer
+# filled the band over the first channel with the top's logic, and
+# legalizing then moved a run's new driver 1.1 mm away into the west
+# column. The band's rows over the first channel alone (240 sites) were
+# full after the ECO, which then set a buffer for slice 0's bist_start pin
+# 0.95 mm away in the west column.
 proc placement_only_boxes {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set band [[[$block findInst u_slice0] getBBox] yMax]
+  set bottom [expr {round($::env(TOP_WEST_PORT_ROWS) * $units)}]
   set boxes [list [west_port_box]]
   foreach region [lrange [strip_regions] 1 end] {
     lassign $region left right kind
     if {$kind ne "center"} {
-      lappend boxes [list [expr {round($left * $units)}] $band [expr {round($right * $units)}] [$die yMax]]
+      lappend boxes [list [expr {round($left * $units)}] $bottom [expr {round($right * $units)}] [$die yMax]]
     }
   }
   return $boxes
@@ -355,8 +358,17 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
       }
     }
   }
+  # The cells at a run's far end stay too: moved by a later repair, one that
+  # had stood beside its slice pin was set back in the center, and repair
+  # then led its new 1.3 mm run through the west column.
   foreach net $kept_nets {
     $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        lappend kept_insts $inst
+      }
+    }
   }
   foreach inst $kept_insts {
     $inst setDoNotTouch 1

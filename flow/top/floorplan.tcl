@@ -220,10 +220,13 @@ set fence [odb::dbRegion_create $block channel_ties]
 $fence setRegionType EXCLUSIVE
 # The west column's fence ends below its port rows.
 set gaps [list [list 0 [lindex $slice_x 0] $::env(TOP_WEST_ROW_TOP)]]
+# The channels' and the east column's fences end at the same height, so
+# that their top rows, under the band, take the long runs' cells and
+# repair's buffers beside the slice pins with the band's own rows.
 foreach index {0 2} {
-  lappend gaps [list [expr {[lindex $slice_x $index] + $slice_width}] [lindex $slice_x [expr {$index + 1}]] $slice_height]
+  lappend gaps [list [expr {[lindex $slice_x $index] + $slice_width}] [lindex $slice_x [expr {$index + 1}]] $::env(TOP_WEST_PORT_ROWS)]
 }
-lappend gaps [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width $slice_height]
+lappend gaps [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width $::env(TOP_WEST_PORT_ROWS)]
 foreach gap $gaps {
   lassign $gap left right top
   odb::dbBox_create $fence [expr {round($left * $units)}] 0 \

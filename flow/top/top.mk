@@ -47,7 +47,8 @@ TOP_TIE_GAP ?= 1.92
 TOP_ROW_MIN_WIDTH ?= 5
 # West pins from this height to the strip's north edge, the top of the
 # west column's rows for slice 0's ties, and the foot of its port rows,
-# which hold the west pins' port buffers
+# which hold the west pins' port buffers; the channels' and the east
+# column's fences for ties end at the same foot
 TOP_WEST_PIN_SPAN ?= 1225-1290
 TOP_WEST_ROW_TOP ?= 945
 TOP_WEST_PORT_ROWS ?= 1225
