@@ -510,6 +510,16 @@ The work on the review above found these, also not fixed:
   compare's write wins over the drop. The merger unlinks its stream, so no
   port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
   found by reading the RTL.
+- Mutants that survive the release run's tests (record *Release 1.0*):
+  five in the slice (the BIST read enable, an SRAM wrapper's ``bist_en_q``
+  reset, the descriptor ring's refill twice, and ``cw_own ==
+  COPY_STREAMING`` in the merger's twin term) and three at the top (the
+  map's ``displaced_a`` reset, and two merger terms inside slices 2 and
+  3). No better test has been written for them yet.
+- Slice 0's ``bist_hold`` input needs 4.0 ns of the cycle from the top,
+  over the specification's 3.2 ns share (``make port-budgets``); flat
+  timing meets the path.
+- The top's hold slack at sign-off is +0.016 ns in the release run.
 - The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
   out; at the top it checks no clock-domain crossing (``tools/README.rst``,
   section *Equivalence*, gives the reasons).

@@ -22,9 +22,10 @@ starts a level's flow. To hand off another build, set ``HANDOFF_SLICE_LAYOUT``
 and ``HANDOFF_TOP_LAYOUT`` to its layout folders. None of the views is kept in
 the repository. ``build/handoff/MANIFEST.sha256`` lists every file, and
 ``build/handoff/seconds.txt`` the time of each step. A clean run on the routed
-layouts of commit aa04ee8's flow took 5 min 16 s with two jobs, most of it the
-flat timing (*Flat timing at hand-off* in ``runs/`` records its results), and
-a run with nothing to redo 12 s.
+layouts of the release run of commit 2409017 took 82 s with two jobs, since
+that run had already timed the flat strip (*Flat timing at hand-off* in
+``runs/`` records an earlier run's results); a run from nothing took 5 min
+40 s on the layouts of commit ac13f6c.
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +152,14 @@ Pins
      - Where
    * - north
      - ``a_*``, ``b_*``, ``clk_core``, ``rst_core_n`` (70 pins)
-     - Metal2, x 2,524.32 um to 2,751.84 um
+     - Metal2, x 2,558.88 um to 2,750.88 um
    * - south
      - ``eg_*``, ``fw_*`` (80 pins)
-     - Metal2, x 2,438.88 um to 2,923.68 um
+     - Metal2, x 2,332.32 um to 2,805.60 um
    * - west
      - ``clk_reg``, ``rst_reg_n``, ``reg_*``, ``mbist_*``, ``scan_en``,
        ``test_mode``, ``scan_in``, ``scan_out`` (124 pins)
-     - Metal3 and Metal5, y 10.50 um to 1,289.82 um
+     - Metal3 and Metal5, y 1,225.14 um to 1,284.78 um
 
 The east edge has no pin. These figures are read from the abstract by
 ``make handoff-lef``, which fails if a pin stands on another edge.
@@ -371,7 +372,7 @@ or exceeds 1,250 flip-flops, a scan enable that does not come from
    * - 16 to 18
      - top
      - ``clk_core``
-     - 1,159 each
+     - 1,162, 1,162 and 1,163
      -
    * - 19
      - top
@@ -417,7 +418,7 @@ are those of slice chain k, under ``u_slice``\ *n*.
 To shift, hold ``test_mode`` and ``scan_en`` high, hold both reset ports high
 (in ``test_mode`` they reach the flip-flops straight from their ports), and run
 both clocks at 25 MHz. Every chain is clocked by one clock only, so you may
-shift all 20 chains at once, 1,159 cycles for the longest. The bit that you
+shift all 20 chains at once, 1,163 cycles for the longest. The bit that you
 put on ``scan_in[n]`` first ends in the chain's last flip-flop, and
 ``scan_out[n]`` shows the last flip-flop before each shift edge. Clock gates
 are forced open by ``scan_en``.
@@ -458,12 +459,12 @@ level, because the drops of a slice and of the top add. The release run of
      - First memory BIST phase
    * - Slice
      - 1.5%
-     - 0.093%
-     - 0.088%
+     - 0.169%
+     - 0.186%
    * - Top
      - 1.5%
-     - 0.089%
-     - 0.761%
+     - 0.065%
+     - 0.879%
 
 The drops assume the supply at every TopMetal2 strap end, as sign-off feeds
 them. The chip's own drop to those straps comes on top of the 3%.

@@ -789,7 +789,9 @@ the antenna diodes of the slice pins that face them, and wires.
    * - channel
      - 1,163.04 to 1,178.40 (32 sites)
      - 0 to 1,262.52
-     - Ties and antenna diodes beside the facing slices' pins
+     - Ties and antenna diodes beside the facing slices' pins up to
+       1,225 um; above, with the band's rows, the long runs' cells and
+       repair's buffers beside the slice pins
    * - slice 1
      - 1,178.40 to 2,301.12
      - 0 to 1,262.52
@@ -807,7 +809,9 @@ the antenna diodes of the slice pins that face them, and wires.
    * - channel
      - 3,949.44 to 3,964.80 (32 sites)
      - 0 to 1,262.52
-     - Ties and antenna diodes beside the facing slices' pins
+     - Ties and antenna diodes beside the facing slices' pins up to
+       1,225 um; above, with the band's rows, the long runs' cells and
+       repair's buffers beside the slice pins
    * - slice 3
      - 3,964.80 to 5,087.52
      - 0 to 1,262.52
@@ -815,7 +819,7 @@ the antenna diodes of the slice pins that face them, and wires.
    * - east column
      - 5,087.52 to 5,097.60 (21 sites)
      - 0 to 1,262.52
-     - Ties of slice 3's unused feedthrough inputs
+     - Ties of slice 3's unused feedthrough inputs up to 1,225 um
 
 A slice is 2,339 sites by 334 rows (1,122.72 um by 1,262.52 um). Ingress pins
 sit on the north edge of the center, egress and frequency-word pins on its
@@ -873,9 +877,12 @@ loads more than 0.7 mm from its driver is driven at its start by its own
 buffer or inverter sized up (to 8, or 4 in the west column's port rows) or
 by a new sg13g2_buf_8 beside its driver, and a run longer than 2.35 mm, from
 the west pins to slices 2 and 3, gets a repeater at the center's nearer
-edge. These runs and drivers are kept from later repair, and global
-placement keeps the port rows and the band over the channels and the east
-column free (``flow/top/band.tcl``).
+edge. The runs are found on the legalized placement, their cells are kept from
+later repair, and global placement keeps the port rows and the channels'
+and the east column's rows from 1,225 um up free (``flow/top/band.tcl``).
+The far slice pins of the nets with more than eight loads (scan enable,
+test mode, the resets) get runs of their own, and repair at the top uses
+no cell wider than a channel's 24-site rows.
 
 The top routes no signal over a slice below TopMetal1: the slices are
 blocked on Metal1 to Metal5 but for a strip as deep as their pins. The wide
@@ -974,12 +981,12 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
      - Basis
    * - slice
      - 1,150.08 x 1,262.52 um, 59.3%
-     - 1,122.72 x 1,262.52 um (2,339 sites), 62.2% placed, 65.6% routed
+     - 1,122.72 x 1,262.52 um (2,339 sites), 61.9% placed, 65.4% routed
      - 464,744 um2 of cells (sign-off of the slice at the freeze) over
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 59.6% placed and 62.9% routed (flow at commit ac13f6c)
+     - rows at 59.7% placed and 63.1% routed (release run of commit 2409017)
      - the columns and channels hold only ties, diodes and wires, and the
        center takes the rest of the strip (section *Floorplan*)
    * - strip
@@ -987,12 +994,12 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
      - 5,097.60 x 1,300.32 um, 6.629 mm2
      - the outline goal's largest strip
 
-The floorplan check measures the placed layout. The top's rows hold 59.6% of
-cells there and 62.9% once routed (flow at commit ac13f6c): the tree, hold
-buffers, antenna diodes and repair add 5.5% to its cells after placement.
-Rows cut to 61% placed would put the routed top at 64.4%, over the window,
+The floorplan check measures the placed layout. The top's rows hold 59.7% of
+cells there and 63.1% once routed (release run of commit 2409017): the tree,
+hold buffers, antenna diodes and repair add 5.8% to its cells after
+placement. Rows cut to 61% placed would put the routed top at 64.5%, over the window,
 so the top stays listed with its placed figure; the goal fixes the strip in
-any case. The slice, sized at 62% placed, is 65.6% routed. Utilization is
+any case. The slice, sized at 62% placed, is 65.4% routed. Utilization is
 measured over rows, the core area in which a level's cells may stand, and
 the north band over the slices, which holds wires alone, is not counted.
 
@@ -1072,14 +1079,24 @@ specification's share. The 0.2 ns is kept for the next layout of the top:
 its repeaters and clock tree are placed again, and the slices' mean clock
 arrivals already differ by up to 0.04 ns between places. The check fails
 where a place breaks its budget or where a constraint's budget lies below
-this derivation. Hold is checked at the fast corner against the
-``-min`` delay of 0 ns, which every place meets.
+this derivation. Hold is checked at the slow and fast corners against
+each port's ``-min`` delay. The top's registers are clocked up to 0.16 ns
+after the slices' (flat timing of commit a257d73's flow), and the center
+takes the register-bus, event and playout outputs of slices 1 and 2 over a
+short wire, where the top needed them held up to 0.096 ns: those outputs
+hold 0.15 ns past the slice's mean arrival (a ``-min`` delay of -0.15 ns).
+Every other port keeps a ``-min`` delay of 0 ns.
 
-The figures below come from ``make port-budgets`` on the routed top and slice
-of commit aa04ee8's sign-off run. All times are in ns, and the functional and
-memory BIST modes give the same figures.
+The figures below come from ``make port-budgets`` in the release run of
+commit 2409017 (record *Release 1.0*). All times are in ns; a need is
+the delay outside the slice for an input and the time the top takes after
+the pin for an output. Slice 0's ``bist`` inputs need 4.014 ns, more than
+the specification's 3.2 ns, which the budget keeps: the MBIST sequencer's
+hold signal leaves logic in the center's south half late in the cycle and
+then crosses 2.3 mm of band to slice 0. The miss is listed as open; flat
+timing meets that path with 2.441 ns to spare.
 
-.. list-table:: Dispatch and register bus inputs (``pa_*``, ``pb_*``, ``rb_req``, ``rb_we``, ``rb_addr``, ``rb_wdata``), every mode
+.. list-table:: The top's need at each slice place, functional and memory BIST modes (the same figures)
    :header-rows: 1
 
    * - Group
@@ -1090,158 +1107,136 @@ memory BIST modes give the same figures.
      - Worst + 0.2
      - Specification
      - Budget
-   * - ``pa_*``
-     - 2.633
-     - 1.969
-     - 1.610
-     - 2.229
-     - 2.9
+   * - ``bist`` in
+     - 4.014
+     - 2.898
+     - 2.592
+     - 2.903
+     - 4.3
      - 3.2
      - 3.2
-   * - ``pb_*``
-     - 2.505
-     - 1.909
-     - 1.649
-     - 2.268
-     - 2.8
+   * - ``bist`` out
+     - 2.922
+     - 2.402
+     - 2.128
+     - 2.295
      - 3.2
      - 3.2
-   * - ``rb_*`` in
-     - 2.552
-     - 1.547
-     - 1.818
-     - 2.821
-     - 3.1
+     - 5
+   * - ``ev`` out
+     - 1.240
+     - 0.613
+     - 0.648
+     - 1.038
      - 3.2
      - 3.2
-
-.. list-table:: Register replies, events and playout (``rb_ack``, ``rb_rdata``, ``ev_*``, ``po_*``), every mode
-   :header-rows: 1
-
-   * - Group
-     - Slice 0
-     - Slice 1
-     - Slice 2
-     - Slice 3
-     - Worst + 0.2
-     - Specification
-     - Budget
-   * - ``rb_*`` out
-     - 1.124
-     - 0.690
-     - 0.686
-     - 1.391
-     - 1.6
+     - 3.2
+   * - ``pa`` in
+     - 2.507
+     - 1.976
+     - 1.801
+     - 2.471
      - 3.2
      - 3.2
-   * - ``ev_*``
-     - 183.5
-     - 71.8
-     - 35.3
-     - 183.3
-     - 200
-   * - ``po_ready`` in
-     - 1.476
-     - 0.493
-     - 0.440
-     - 1.462
-     - 1.7
+     - 3.2
+   * - ``pb`` in
+     - 2.398
+     - 1.924
+     - 1.607
+     - 2.218
      - 3.2
      - 3.2
-   * - ``po_*`` out
-     - 1.033
-     - 0.578
-     - 0.557
-     - 0.985
-     - 1.3
+     - 3.2
+   * - ``po`` in
+     - 1.330
+     - 0.582
+     - 0.640
+     - 1.434
      - 3.2
      - 3.2
-
-.. list-table:: Memory BIST (``bist_hold``, ``bist_start`` in, ``bist_done``, ``bist_fail`` out), every mode
-   :header-rows: 1
-
-   * - Group
-     - Slice 0
-     - Slice 1
-     - Slice 2
-     - Slice 3
-     - Worst + 0.2
-     - Specification
-     - Budget
-   * - ``bist_*`` in
-     - 2.098
-     - 2.037
-     - 1.926
-     - 1.931
-     - 2.3
+     - 3.2
+   * - ``po`` out
+     - 0.873
+     - 0.672
+     - 0.700
+     - 0.846
      - 3.2
      - 3.2
-   * - ``bist_*`` out
-     - 4.767
-     - 2.255
-     - 2.091
-     - 2.661
-     - 5.0
      - 3.2
-     - 5.0
-
-.. list-table:: Scan and reset (``scan_in``, ``scan_out``, ``rst_core_n``)
-   :header-rows: 1
-
-   * - Group, mode
-     - Slice 0
-     - Slice 1
-     - Slice 2
-     - Slice 3
-     - Worst + 0.2
-     - Specification
-     - Budget
-   * - ``scan_in``, func and mbist
-     - 3.581
-     - 2.755
-     - 5.241
-     - 5.167
-     - 5.5
+   * - ``rb`` in
+     - 2.275
+     - 1.574
+     - 1.660
+     - 2.237
+     - 3.2
+     - 3.2
+     - 3.2
+   * - ``rb`` out
+     - 0.887
+     - 0.695
+     - 0.603
+     - 0.886
+     - 3.2
+     - 3.2
+     - 3.2
+   * - ``scan`` in
+     - 1.083
+     - 1.636
+     - 2.627
+     - 2.673
+     - 3.2
      - 3.2
      - 5.5
-   * - ``scan_out``, func and mbist
-     - 1.341
-     - 2.575
-     - 3.249
-     - 4.793
-     - 5.0
+   * - ``scan`` out
+     - 0.955
+     - 1.411
+     - 1.745
+     - 1.850
      - 3.2
-     - 5.0
-   * - ``scan_in``, shift
-     - 23.081
-     - 22.255
-     - 24.741
-     - 24.667
-     - 25.0
-     - 20
-     - 25.0
-   * - ``scan_out``, shift
-     - 20.841
-     - 22.075
-     - 22.749
-     - 24.293
-     - 24.5
-     - 20
-     - 24.5
-   * - ``rst_core_n``, shift
-     - 20.858
-     - 20.746
-     - 20.817
+     - 3.2
+     - 5
+
+.. list-table:: The top's need at each slice place, shift mode (scan and reset)
+   :header-rows: 1
+
+   * - Group
+     - Slice 0
+     - Slice 1
+     - Slice 2
+     - Slice 3
+     - Worst + 0.2
+     - Specification
+     - Budget
+   * - ``rst`` in
+     - 20.967
+     - 20.974
+     - 20.808
      - 20.822
-     - 21.1
+     - 21.2
      - 20
-     - 21.1
+     - 21.5
+   * - ``scan`` in
+     - 20.583
+     - 21.136
+     - 22.127
+     - 22.173
+     - 22.4
+     - 20
+     - 25
+   * - ``scan`` out
+     - 20.455
+     - 20.911
+     - 21.245
+     - 21.350
+     - 21.6
+     - 20
+     - 24.5
 
 The specification's 3.2 ns binds every registered bus: no place needs more
-than 2.821 ns there (``rb_wdata`` of slice 3). Inside the slice that leaves
+than 2.507 ns there (``pa_data`` of slice 0). Inside the slice that leaves
 8 - 3.2 - 0.24 = 4.56 ns for the wire to the port register and its setup.
-The feedthrough arcs keep their 1.5 ns each. Their longest delay is 1.201 ns
-outward (``fto``, slice 2) and 0.728 ns inward (``fti``, slice 2).
+The feedthrough arcs keep their 1.5 ns each, with at least 0.833 ns to spare
+outward (``fto``, slices 1 and 2) and 0.898 ns inward (``fti``, slice 1).
 
 In the functional and memory BIST modes ``scan_en`` and ``test_mode`` are
 held low, so the scan ports carry no data. They are timed all the same, at

@@ -244,9 +244,34 @@ Table of runs
      - 62.2% placed, 65.6% routed
      - 465,274
 
+   * - Release run of commit 2409017 (``release_1_0.rst``)
+     - top
+     - sign-off, full
+     - +0.711 (sign-off)
+     - --
+     - +0.016 (sign-off)
+     - 1 gcell edge by 1 track
+     - 0
+     - 59.7% placed, 63.1% routed
+     - 404,755
+   * - Release run of commit 2409017 (``release_1_0.rst``)
+     - slice
+     - sign-off, full
+     - +0.279 (sign-off)
+     - --
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 61.9% placed, 65.4% routed
+     - 464,133
+
 
 Records
 -------
+
+The pictures in ``images/`` are those of the release run of commit 2409017
+(``make slice-images``, ``make top-images``); older records show them as
+the current layout.
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
   channels and a clean global and detailed route.
@@ -260,6 +285,8 @@ Records
   they called for, and what is left open.
 - ``cem_top_outline_62.rst``: the strip at the 62% outline, the floorplans
   judged at global routing, the top's ECO runs and the extraction's causes.
+- ``release_1_0.rst``: release 1.0, commit 2409017: both levels' verdicts,
+  the own checks and the hand-off.
 - ``cem_top_long_runs.rst``: the top's long runs across the slices driven at
   their start, the west column's port rows, and the slice's BIST address
   pins.

@@ -103,6 +103,51 @@ Runs
      - 2 edges by 1 track
      - setup +0.882 ns, hold +0.055 ns, no load or slew miss
 
+Full sign-off of commit a1b0521's build, then the fixes it called for
+-------------------------------------------------------------------
+
+``make signoff`` on the working build of commit a1b0521 (not a clean
+checkout): the slice passed every check but record (the previous outline's
+figures); the top passed every check but three:
+
+::
+
+    FAIL  drc    3 of 4 items passed
+      fail rule/M4.b: 1 of 'M4.b: Min. Metal4 space or notch: 0.21 um' at (2107.52, 1262.29) in cem_top
+    FAIL  levels  cem_slice: build/signoff/cem_slice/report.json says FAIL
+    OPEN  record  (the previous outline's figures)
+
+The own checks failed on the port budgets (slice 0's ``bist_start`` 0.100 ns
+and the shift reset 0.031 ns over their budgets) and on the clock reports,
+whose parser predated the floorplan check's utilization line.
+
+- DRC. A top via's Metal4 pad overhung slice 1's ``test_mode`` pin by 5 nm
+  on its side, 0.175 um above the slice's own wire into that pin, which the
+  abstract had trimmed away as an obstruction. The abstract now keeps the
+  obstructions beside a pin and trims them only over the pin and along its
+  length.
+- ``bist_start``. Repair at the ECO put a sg13g2_buf_16 (25 sites) beside
+  the pin over the first channel, whose rows are 24 sites wide; the
+  legalizer set it in the west column, and the run went west 0.95 mm and
+  came back. Cells of 16 are barred from repair at the top. In the next
+  builds the same happened with narrower buffers while the band's rows over
+  the channel were full, and once with a run's far-end buffer that repair
+  had moved back into the center: the long runs are now found after
+  legalizing, a run's far-end cells are kept from repair, and the channels'
+  and the east column's fences end at 1,225 um, so that their top rows take
+  repair's buffers beside the slice pins.
+- Hold budgets. In flat timing the top's registers were clocked up to
+  0.16 ns after the slices' at the slow corner, and slices 1 and 2's
+  register-bus and playout outputs missed the hold that the slice assumed
+  by up to 0.096 ns. Those outputs, and the events, now hold 0.15 ns
+  (minimum output delay -0.15 ns); the slice met it without a change of
+  cells. The shift reset's budget is the derived 21.5 ns.
+- Still open: slice 0's ``bist_hold`` needs 4.0 ns of the cycle against
+  the specification's 3.2 ns. Its source is logic in the center's south
+  half that settles late, ahead of the 2.3 mm run; flat timing meets it.
+  One try fixed the kept cells' places after legalizing; it gave the same
+  miss and a hold slack of +0.003 ns at sign-off, and was dropped.
+
 The slice, rebuilt with the ECO's channel cells: setup +0.291 ns, hold
 +0.040 ns, no slew or load miss (the two hold buffers stand 11 and 12 um of
 wire from their pins). The top's rows: 59.6% placed, 62.9% routed; the west

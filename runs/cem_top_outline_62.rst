@@ -10,7 +10,8 @@ at 8 threads.
 .. image:: images/cem_top_final.png
    :width: 90%
 
-The picture is the routed top of commit e7cdc9f.
+The picture is the routed top of the release run of commit 2409017, the
+layout that followed this record (``cem_top_long_runs.rst``).
 
 Floorplans tried
 ----------------

@@ -18,58 +18,62 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
-The block is not signed off. The strip was laid out again at the outline
-that 62% utilization gives (slices 1,122.72 um wide, strip 5,097.60 x
-1,300.32 um), and the RTL changed after its freeze for two findings
-(*ESTEEM-CEM Design Review*, section *Review of the changes after review*:
-the loop's phase-step threshold, and a copy dropped when its twin ends good).
-Both levels route clean at the new outline. The sign-off command has judged
-them only in part (timing, electrical and record), and no release run has
-been made on them: `signoff/pending` lists what stands open, with its figure
-and cause.
+Release 1.0 is commit 2409017. It is **not signed off**: the sign-off
+command gives SIGNOFF PASS at both levels, but two of the project's own
+checks stand open, each listed in `signoff/pending` with its figure and
+cause:
 
-Each row of the table names its source:
+- `top-check-floorplan`: the top's rows hold 59.7% of cells on the placed
+  layout, below the window of 61% to 63% (63.1% once routed). The outline
+  goal fixes the strip, and three floorplans were tried (*ESTEEM-CEM
+  Specification*, section *RTL freeze and outline*; `runs/cem_top_outline_62.rst`).
+- `port-budgets`: slice 0's `bist_hold` input needs 4.014 ns of the cycle
+  from the top against the slice's budget of 3.2 ns, the specification's
+  share; flat timing across both levels meets every path (worst +2.441 ns on
+  that one).
 
-- *clean build*: `make ci` on a clean clone of commit 20be2d1 with an empty
-  HOME, which built both levels to GDS, and `signoff run --only
-  slack,electrical,record` on that build (both levels);
-- *release run*: the last release run, `make signoff SIGNOFF_FLAGS=--record`
-  started on commit 3eea508, on the previous floorplan of 5,325.60 um
-  (records in `runs/cem_slice_signoff.rst` and `runs/cem_top_signoff.rst`);
-- *flow*: the flow's own stage reports, at the commit named.
+Every figure below comes from the *release run*: `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit 2409017, at 8 threads,
+which built both levels from RTL to GDS, ran the sign-off command on each
+and the project's own checks (record in `runs/release_1_0.rst`; figures in
+`runs/signoff.csv`). `make ci` passed on a clean clone of the same commit
+with an empty HOME in 1,215 s. `make -j2 handoff` built the hand-off views
+from that run's layouts.
 
-| target | specification | measured | state |
+| target | specification | measured (release run) | state |
 |---|---|---|---|
-| sign-off, slice | SIGNOFF PASS | release run: SIGNOFF PASS, 29 checks; clean build: slack passes, electrical fails on two BIST address pins' slew (1.719 ns against 0.595 ns); other checks not run | open |
-| sign-off, top | SIGNOFF PASS | release run: SIGNOFF OPEN, 28 checks pass; clean build: slack, electrical and record fail (listed); other checks not run | open |
-| core clock, slice | 8 ns | clean build, sign-off: setup +0.293 ns, hold +0.037 ns | met |
-| core clock, top (slices by their views) | 8 ns | clean build, sign-off: setup -1.004 ns (static scan_in[14] to slice 3), hold +0.094 ns | open |
-| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | release run: no failing path (`make flat-timing`); not run on the new layout | open |
-| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | derived on the routed top of commit e7cdc9f (flow); sign-off on the clean build reads slice 3's scan_in 1.004 ns late | open |
-| cells | 22,000 a slice, 24,000 at the top (estimates) | release run (synthesis): 21,653 a slice, 18,045 at the top, 98,808 in all; the two RTL changes add about 260 a slice and 270 at the top (synthesis at their commits) | |
-| flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | release run: 3,888 a slice, 3,560 at the top; clean build: 3,570 at the top (its chains) | met |
-| utilization | 62%, held to 61% to 63% on the placed layout | clean build: slice 62.2% placed (65.6% routed), top's rows 59.6% placed (63.8% routed) | top open |
-| outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | clean build: 5,097.60 x 1,300.32 um, 6.629 mm2; slice 1,122.72 x 1,262.52 um | met by the layout; sign-off's goals check not run |
-| merge latency | 9 cycles | release run: 7 (`make merge-latency`) | met |
-| ingress throughput | 2,000 words per kcycle | clean build (RTL testbench): 2,000 | met |
-| full MBIST of 22 SRAMs | 30,000 cycles | clean build (RTL testbench): 20,516; release run: 20,516 on the routed netlists (`make mbist-netlist-top`) | not yet run on the new netlists |
-| scan chains | 20 of at most 1,250 | clean build (placement's chain report): 16 x 972, 1,162, 1,162, 1,163 and 83 (clk_reg) | shift not yet run on the new layout |
-| routing | no overflow, no router violation | clean build: no router violation at either level; the top's global routing left 4 gcell edges over by up to 2 tracks, which detailed routing cleared | met |
-| IR drop | 1.5% per level | release run, sign-off: slice 0.093%, top 0.089%; first MBIST phase with the SRAM enables as the controllers drive them, on the release run's layouts (`make ir-mbist-slice`, `make ir-mbist-top` at commit f164f62): slice 0.088%, top 0.844% | not yet run on the new layout |
-| DC electromigration | technology LEF limits | release run: worst ratio 0.207 (`make em-top`) | not yet run on the new layout |
-| DRC, LVS | no marker | release run: 0 markers, LVS clean, both levels | not yet run on the new layout |
-| gate-level simulation | every run from random starts | release run: 22 of 22 items at each level | not yet run on the new netlists |
-| coverage | 90% lines and branches | release run: slice 99.7% and 98.5%, top 99.0% and 98.0% | not yet run on the new RTL |
-| mutants | 85% overall, 70% in control logic | clean build (`make ci`, commit 20be2d1): both levels pass the sign-off command's mutant check | met |
-| equivalence of the routed netlists | proof | clean build: both levels equivalent (`make equiv`) | met |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; the lock is checked by `signoff lock` in the working tree (LOCK PASS), since the clone has no lock beside it | met |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, `levels` with the slice's verdict | met |
+| core clock, slice | 8 ns | setup +0.279 ns, hold +0.049 ns (sign-off) | met |
+| core clock, top (slices by their views) | 8 ns | setup +0.711 ns, hold +0.016 ns (sign-off) | met |
+| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path; worst across a slice edge +2.441 ns setup, +0.246 ns hold (`make flat-timing`) | met |
+| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | every group within its budget but slice 0's `bist_hold` (need 4.014 ns, budget 3.2 ns) (`make port-budgets`) | open |
+| cells | 22,000 a slice, 24,000 at the top (estimates) | synthesis: 21,837 a slice, 18,327 at the top | met |
+| flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | 3,888 a slice; top chains 1,162, 1,162, 1,163 (clk_core) and 83 (clk_reg) | met |
+| utilization | 62%, held to 61% to 63% on the placed layout | slice 61.9% placed (65.4% routed); top's rows 59.7% placed (63.1% routed) | top open |
+| outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | 5,097.60 x 1,300.32 um, 6.6285 mm2; slice 1,122.72 x 1,262.52 um, 1.4175 mm2 (sign-off's goals check passes at both levels) | met |
+| merge latency | 9 cycles | 7 (`make merge-latency`) | met |
+| ingress throughput | 2,000 words per kcycle | 2,000 (sign-off's bench figure) | met |
+| full MBIST of 22 SRAMs | 30,000 cycles | 20,516 in the bench, and on the routed netlists (`make mbist-netlist-top`) | met |
+| scan chains | 20 of at most 1,250 | 16 x 972 in the slices, 1,162, 1,162, 1,163 and 83 at the top; every chain shifts on the routed netlists (`make scan-shift-slice`, `make scan-shift-top`) | met |
+| routing | no overflow, no router violation | no router violation at either level; the top's global routing left one gcell edge over by one track, which detailed routing cleared | met |
+| IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.065%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
+| DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.248 at the top (`make em-slice`, `make em-top`) | met |
+| DRC, LVS | no marker | 0 markers, LVS clean, both levels (sign-off) | met |
+| gate-level simulation | every run from random starts | 22 of 22 items at each level (sign-off) | met |
+| coverage | 90% lines and branches | slice 99.7% and 98.9%, top 99.0% and 98.0% (sign-off) | met |
+| mutants | 85% overall, 70% in control logic | slice 93.3% and 85%, top 90% and 100% (sign-off) | met |
+| equivalence of the routed netlists | proof | both levels equivalent (`make equiv`, and sign-off's `equiv` and `rtl`) | met |
+| power | (reported) | slice 22.4 mW, top 115.6 mW at the typical corner in the workload run (sign-off) | |
 
-Open items stand in `signoff/pending` with their figures. `runs/README.rst`
-has the table of runs and the records behind these figures. The
+`runs/README.rst` has the table of runs and the records behind these
+figures; `runs/cem_top_long_runs.rst` records the last layout changes. The
 specification was changed after the plan's review in several places (11
 circuits, the window held as copy states per slot, the loop arithmetic, the
-reset assertion synchronized, the floorplan's widths, the event drop
-counter and the MBIST time limit); `doc/design_review.rst` lists them, and
-they have not yet had the same review.
+reset assertion synchronized, the floorplan's widths, the long runs across
+the slices, the event drop counter and the MBIST time limit);
+`doc/design_review.rst` lists them, and they have not yet had the same
+review.
 
 ## Building and testing
 
