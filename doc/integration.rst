@@ -475,16 +475,19 @@ What is delivered and what is not
 Every view in the table above is built by ``make handoff`` from the routed
 databases. The following is not delivered, or is delivered unchecked.
 
-- The design is not signed off. The top's sign-off is open (see README,
-  section *Status*, and ``signoff/pending``), and the views come from the
-  best routed databases.
-- The flat timing reports use the nominal extraction at both corners, not
-  the maximum and minimum RC of sign-off and of the hand-off SPEF.
+- The design is not signed off. In the release run of commit 2409017 the
+  sign-off command gave SIGNOFF PASS at both levels, but two of the
+  project's own checks stand open (README, section *Status*, and
+  ``signoff/pending``): the top's placed utilization, and slice 0's
+  ``bist_hold`` budget. The views come from that run's layouts.
+- The flat timing reports scale the nominal extraction's capacitance to
+  each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
+  not read the hand-off SPEF.
 - The slice's Liberty views, which the strip's Liberty and SDC sessions
   read for the slices, come from the slice's flow with its own extraction,
   not from the hand-off SPEF.
 - The strip's Liberty leaves out the clock-crossing exceptions of the
-  register port, which name ``-to``, as the router warns when it writes it. The
+  register port, which name ``-to``, as the place-and-route tool warns when it writes it. The
   model may be tighter than the strip there. It has no typical corner.
 - The Liberty, SDC and SPEF were not read back into a chip-level timing run,
   and the LEF and GDS were not placed in a chip. No chip-level DRC or LVS was
