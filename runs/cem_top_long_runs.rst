@@ -148,6 +148,11 @@ whose parser predated the floorplan check's utilization line.
   One try fixed the kept cells' places after legalizing; it gave the same
   miss and a hold slack of +0.003 ns at sign-off, and was dropped.
 
+Two sign-off runs of the DRC check alone (on the build with the new
+abstract trim, and on commit a257d73's build with the channel rows) were
+stopped before they ended, since the layouts had changed under them; the
+release run's DRC judged the trim (0 markers at both levels).
+
 The slice, rebuilt with the ECO's channel cells: setup +0.291 ns, hold
 +0.040 ns, no slew or load miss (the two hold buffers stand 11 and 12 um of
 wire from their pins). The top's rows: 59.6% placed, 62.9% routed; the west

@@ -7,8 +7,9 @@ threads, with ``build/`` a link to an empty folder, then ``make -j2
 handoff`` in the same clone. The run took 3,726 s and ended with "every
 step passed or is listed in signoff/pending"; the hand-off took 82 s. The
 figures that ``--record`` wrote are in ``runs/signoff.csv``. ``make ci``
-passed on another clean clone of the same commit with an empty HOME in
-1,215 s.
+(through ``.ci/run``) passed on clean clones with an empty HOME of the same
+commit (1,215 s) and of the later documentation commits 5a235d8 (1,213 s)
+and 8ff9760 (1,254 s).
 
 .. image:: images/cem_top_final.png
    :width: 90%
