@@ -33,6 +33,10 @@ proc read_stage_input {} {
 proc read_constraints {{tree_built 0} {scan_free 1}} {
   set ::clock_tree_built $tree_built
   read_sdc $::env(SDC_FILE)
+  # Limits that only the layout stages read (the top's slice input budgets)
+  if {[env_or BUDGET_SDC_FILE ""] ne ""} {
+    read_sdc $::env(BUDGET_SDC_FILE)
+  }
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -423,3 +423,38 @@ proc band_kept_nets {} {
   }
   return $nets
 }
+
+# Fix the kept cells where they stand
+# Legalizing after the clock tree moved five of them, each a run's far end
+# or a port buffer, 1.1 mm from the first channel's band rows into the west
+# column, to make room for the tree's buffers; slice 0's bist_hold then ran
+# 2.3 mm west and 0.95 mm back east (flow of commit 2409017). Once legal,
+# the kept cells but flip-flops are set FIRM, so later legalizing moves the
+# tree's and repair's cells round them. The tree builder itself must see
+# them PLACED: with them FIRM it built a tree of 881 buffers instead of 559,
+# with 0.44 ns of slew at a register instead of 0.09 ns. The count is
+# returned.
+proc band_fix_kept_cells {} {
+  set fixed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]
+        && ![[$inst getMaster] isSequential] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "band: $fixed kept cells fixed where they stand"
+  return $fixed
+}
+
+# Let the fixed kept cells be PLACED again, for the clock tree builder
+proc band_release_kept_cells {} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      incr released
+    }
+  }
+  return $released
+}

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/top/ties.tcl
+source flow/top/band.tcl
 read_stage_input
 read_constraints
 set_thread_count $::env(TOP_THREADS)
@@ -11,7 +12,11 @@ set_thread_count $::env(TOP_THREADS)
 # and the tree is balanced against it, so that the top's registers on each
 # slice boundary are clocked near the slices' own. The kit's fanout limit
 # of 8 binds clock nets too.
+# The band's kept cells are PLACED while the tree is built, and FIRM again
+# for the legalizing after it (flow/top/band.tcl).
+band_release_kept_cells
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+band_fix_kept_cells
 
 # Repair adds no cell wider than a channel's rows
 set_dont_use $::env(TOP_WIDE_CELLS)

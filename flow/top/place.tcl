@@ -85,6 +85,7 @@ repair_timing -setup
 place_slice_ties
 detailed_placement
 check_placement
+band_fix_kept_cells
 
 # Report the figures and the slow corner's worst paths
 estimate_parasitics -placement

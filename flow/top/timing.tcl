@@ -7,6 +7,7 @@ read_stage_input
 set stage $::env(TIMING_STAGE)
 set mode $::env(TIMING_MODE)
 set ::env(SDC_FILE) $::env(TIMING_SDC)
+set ::env(BUDGET_SDC_FILE) ""
 read_constraints 0 0
 estimate_parasitics -placement
 report_stage ${stage}_$mode

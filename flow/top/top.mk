@@ -4,6 +4,7 @@ TOP = cem_top
 TOP_DESIGN ?= designs/cem_top.json
 TOP_BUILD ?= build/cem_top
 TOP_SDC ?= constraints/cem_top.sdc
+TOP_BUDGET_SDC ?= constraints/cem_top_budgets.sdc
 TOP_MODE_SDC = constraints/cem_top_func.sdc constraints/cem_top_mbist.sdc constraints/cem_top_shift.sdc
 TOP_FLOW = flow/top
 
@@ -145,10 +146,11 @@ top-synth: $(TOP_BUILD)/synth.v
 # Layout stages, each from the previous stage's database
 TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/straps.tcl $(TOP_FLOW)/band.tcl \
 	$(TOP_FLOW)/top.mk tools/tools.mk \
-	flow/common/common.mk $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+	flow/common/common.mk $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
 # Settings that every layout stage of the top reads
-TOP_ENV = DESIGN=$(TOP) STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+TOP_ENV = DESIGN=$(TOP) STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC) \
+	SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
 	BLOCK_LEFS=$(TOP_SLICE_LEF) BLOCK_SLOW_LIBS=$(TOP_SLICE_SLOW_LIB) \
 	BLOCK_FAST_LIBS=$(TOP_SLICE_FAST_LIB)
