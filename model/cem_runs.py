@@ -311,8 +311,8 @@ def wander(scenario, ports, start):
 
 # R2
 def circuits():
-    """Every circuit of one slice active, one of them holding numbers behind a late one"""
-    scenario = Scenario("circuits", "all 11 circuits of a slice active, one held")
+    """Every circuit of one slice active, one holding numbers behind a late one, heads refilled under releases"""
+    scenario = Scenario("circuits", "all 11 circuits of a slice active, one held, heads refilled")
     common(scenario, 200000)
     ports = Ports(scenario)
     period = 800
@@ -339,8 +339,85 @@ def circuits():
     scenario.read(slice_register(2, 0x2B), begin + 5 * period + offset + 200, expect=None, label="select")
     scenario.write(slice_register(2, 0x2B), held - 32)
     scenario.read(slice_register(2, 0x2C), label="held state")
-    finish(scenario, begin + count * period + target + 400, slices=[2])
+    end = begin + count * period + target + 400
+    for tag in tags:
+        scenario.write(slice_register(2, tag - 32), 0, end)
+
+    refill_rounds(scenario)
+    finish(scenario, scenario.cursor + 100, slices=[0, 2])
     return scenario
+
+
+# Offsets of each refill round's loss. With the egress's visits to slice 0 fixed by the stall, an
+# offset of 10 to 22 cycles brings the next visit while circuit 0's refill still waits behind the
+# releases, and the rounds take the middle of that span.
+REFILL_PHASES = (12, 16, 20)
+
+
+def refill_rounds(scenario):
+    """Releases in every cycle of slice 0 while playout takes ring heads that must be refilled
+
+    In each round every circuit of slice 0 starts at number b, loses b + 1 on both paths and holds
+    b + 2 to b + 8 behind it. The loss comes at one time in circuits 1 to 10 and one scan of the
+    slice earlier in circuit 0, so the release scan writes a descriptor in every cycle for about
+    80 cycles, and circuit 0's AIS, due first, is taken while its ring holds more. Its next
+    descriptor must still reach the ring head and play.
+    """
+    scenario.new_epoch()
+    scenario.note("refill")
+    ports = Ports(scenario)
+    tags = list(range(CIRCUITS))
+    target = 294
+    spacing = 20
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    loop_words(scenario, tags)
+
+    for round_index, phase in enumerate(REFILL_PHASES):
+        base = 100 * round_index
+        loss = 1200 + phase
+        for tag in tags:
+            due = 300 + spacing * tag
+            lost_at = loss - (CIRCUITS if tag == 0 else 0)
+            scenario.configure(tag, target, lost_at - due, 16)
+        begin = scenario.cursor + 100
+
+        # number b on each circuit's own path, due one after another from begin + 300
+        for tag in tags:
+            ports.send(tag % 2, tag, base, begin + spacing * tag)
+
+        # Hold eg_tready low from just before the first of them is due until it waits whole in the
+        # egress buffer, so that the egress's visits to slice 0 follow from the cycle it rises.
+        first_due = begin + 300
+        scenario.operation(model.Operation(model.OP_WAIT, first_due - 10))
+        scenario.operation(model.Operation(model.OP_READY, first_due - 10, data=100, label="stall"))
+        scenario.operation(model.Operation(model.OP_WAIT, first_due + 90))
+        scenario.operation(model.Operation(model.OP_READY, first_due + 90, data=0, label="ready"))
+
+        # b + 2 to b + 7 held behind the lost b + 1 on the same path
+        start = {A: begin + 240, B: begin + 249}
+        for seq in range(base + 2, base + 8):
+            for tag in tags:
+                path = tag % 2
+                ports.send(path, tag, seq, start[path])
+                start[path] += PACKET_WORDS
+
+        # b + 8 on the other path, since its slot on the own path holds b until b plays
+        for tag in tags:
+            path = 1 - tag % 2
+            ports.send(path, tag, base + 8, start[path])
+            start[path] += PACKET_WORDS
+        if max(start.values()) + 40 > begin + loss - CIRCUITS:
+            raise ValueError("refill round: held copies end after the loss")
+
+        # Circuit 0 gets b + 9 on its other path early in the burst, so that its releases last as
+        # long as the other circuits'.
+        ports.send(B, 0, base + 9, begin + loss + 20)
+
+        # disable the circuits after circuit 0's last held payload is due, the latest of all
+        last_due = begin + loss + 7 * (loss - CIRCUITS - 300)
+        for tag in tags:
+            scenario.write(slice_register(0, tag), 0, last_due + 500)
 
 
 # R3 and R6
