@@ -475,11 +475,6 @@ design, and are not fixed.
   of ``0xFFFFFFFF``.
 - A copy whose last word never comes leaves its number waiting until a
   hold, a disable or a restart clears it.
-- Three mutants at the top survive the runs, each because no port can
-  show it: an unreset shift register that empties in 3 cycles, within the
-  16-cycle minimum reset; a stream-circuit bit read only while its stream is
-  linked, which a hold or clear ends; and a lost-run compare at 10 where the
-  lost run stops at 8.
 - No input at the ports makes a memory BIST controller hang, so the
   testbench's runs see ``STATUS`` bit 4 only at 0. The time-out is shown by
   the sequencer's own testbench alone, which sign-off does not run.
@@ -510,12 +505,51 @@ The work on the review above found these, also not fixed:
   compare's write wins over the drop. The merger unlinks its stream, so no
   port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
   found by reading the RTL.
-- Mutants that survive the release run's tests (record *Release 1.0*):
-  five in the slice (the BIST read enable, an SRAM wrapper's ``bist_en_q``
-  reset, the descriptor ring's refill twice, and ``cw_own ==
-  COPY_STREAMING`` in the merger's twin term) and three at the top (the
-  map's ``displaced_a`` reset, and two merger terms inside slices 2 and
-  3). No better test has been written for them yet.
+- Seven mutants of the release run's mutant check (record *Release 1.0*)
+  survive because no port can show them. They are listed by the sign-off
+  command's numbers.
+
+  - Slice 4, the memory BIST read enable high in every March cycle. A
+    write then also reads, and the SRAM returns the word written, which
+    is the expected pattern. A stuck cell also fails the next element's
+    read of the same word, so only the cycle in which a fail bit rises
+    during the run changes, and ``MBIST_FAIL`` and ``MBIST_STATUS`` are
+    defined only once the run is done.
+  - Slice 6, bank A0's ``A_BIST_EN`` flip-flop without its reset. A core
+    reset during memory BIST then drops ``A_BIST_EN`` one edge later, when
+    the SRAM's enables are already low, and they stay low for the rest of
+    the reset.
+  - Slice 100, the twin term without its own path's streaming copy. The
+    dispatch ends every copy before its path's next control word, so a
+    compare finds its own path's copy still streaming only when that
+    copy's end never reached the window. A release, restart, disable or
+    hold that unlinks a copy also clears its entry. The one exception is a
+    standby dropped at its compare (above), whose entry also holds the good
+    copy that dropped it, so the word is a twin either way.
+  - Slice 104, the ring's refill read not held by memory BIST. A refill
+    pending when the hold begins then reads the ring SRAM in the hold's
+    first cycle, about eight cycles before ``A_BIST_EN`` rises, and the
+    ring and its heads are cleared when the hold ends, so the word read
+    reaches no output.
+  - Top 6, the map's ``displaced_a`` without its reset. The three-stage
+    register shifts in zeros during a core reset, which holds the rest of
+    the map for at least 16 cycles, and only the dispatch reads it, which
+    is held in reset meanwhile.
+  - Top 31, slice 2's ``stream_circuit`` bit cleared during a hold. Every
+    use of it is gated by its stream being active or linked, which the
+    hold clears in the same cycle, and the path's next control word writes
+    it again.
+  - Top 33, slice 3's compare of the lost run with 8, with bit 1 read as
+    0. The lost run stops at 8, so it never holds 10, the only value that
+    the change turns into 8.
+
+  The release run's eighth survivor, slice 96 (a release allowed while a
+  ring head's refill is pending or in flight), is caught by run
+  ``circuits``, whose refill rounds make releases go on past the next
+  playout grant, so that the refill is lost and the circuit's later
+  descriptors never play. The sign-off mutant check of the slice on commit
+  ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
+  release run 28 and 17).
 - Slice 0's ``bist_hold`` input needs 4.0 ns of the cycle from the top,
   over the specification's 3.2 ns share (``make port-budgets``); flat
   timing meets the path.
