@@ -549,7 +549,8 @@ The work on the review above found these, also not fixed:
   playout grant, so that the refill is lost and the circuit's later
   descriptors never play. The sign-off mutant check of the slice on commit
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
-  release run 28 and 17).
+  release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
+  the release run.
 - Slice 0's ``bist_hold`` input needs 4.0 ns of the cycle from the top,
   over the specification's 3.2 ns share (``make port-budgets``); flat
   timing meets the path.
