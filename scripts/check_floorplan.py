@@ -308,11 +308,15 @@ def check(args):
             report(component["orient"] == plan_orient,
                    f"{name} orientation {component['orient']}, the plan's {plan_orient}")
         slice_boxes = [box(blocks[name], masters, dbu) for name in plan["slices"] if name in blocks]
+        # A plain channel holds ties and diodes alone up to the port rows'
+        # height; above it, with the band's rows, it takes the long runs'
+        # cells beside the slice pins (the specification's floorplan table)
         channels = []
         if len(slice_boxes) == 4:
+            plain_top = min(float(settings["TOP_WEST_PORT_ROWS"]), slice_boxes[0][3])
             for left, right in ((0, 1), (2, 3)):
                 gap = (slice_boxes[left][2], 0.0, slice_boxes[right][0], slice_boxes[left][3])
-                channels.append(gap)
+                channels.append(gap[:3] + (plain_top,))
                 report(gap[2] - gap[0] <= CHANNEL_LIMIT_UM,
                        f"plain channel {gap[0]:.2f} to {gap[2]:.2f} um is "
                        f"{gap[2] - gap[0]:.2f} um, within {CHANNEL_LIMIT_UM:.0f} um")
@@ -361,7 +365,7 @@ def check(args):
             else:
                 intruders.append(name)
     report(not intruders, f"no cell in the keep-outs ({halo[0]:.2f} x {halo[1]:.2f} um around "
-           f"blocks{'; the plain channels hold ties alone' if level == 'top' else ''})"
+           f"blocks{'; the plain channels hold ties alone below the port rows' if level == 'top' else ''})"
            + (f"; {len(intruders)} cells there, such as {', '.join(sorted(intruders)[:3])}"
               if intruders else ""))
     if level == "top":

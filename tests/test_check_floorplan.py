@@ -31,7 +31,7 @@ END LIBRARY
 
 
 def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 1300320),
-              logic_x=2500000, tied_slice=0, scan=False, row_sites=94):
+              logic_x=2500000, run_cell=None, tied_slice=0, scan=False, row_sites=94):
     """A top layout in the specification's floorplan, with a few cells and pins.
 
     Its one row holds the cells at about 62%. With scan, both flip-flops are
@@ -48,6 +48,8 @@ def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 130032
         f"- reg_flop {flop} + PLACED ( 10080 604800 ) N ;",
         f"- tie sg13g2_tielo + PLACED ( 10080 642600 ) N ;",
     ]
+    if run_cell:
+        components.append(f"- run_buffer sg13g2_buf_8 + PLACED ( {run_cell[0]} {run_cell[1]} ) N ;")
     rows = [f"ROW ROW_0 CoreSite 0 302400 N DO {row_sites} BY 1 STEP 480 0 ;"]
     pins = [
         f"- a_tdata[0] + NET a_tdata[0] + DIRECTION INPUT + USE SIGNAL + PORT "
@@ -104,8 +106,13 @@ def run_check(folder, def_path):
     return result
 
 
-def test_plan_layout_passes(tmp_path):
-    write_def(tmp_path / "good.def")
+@pytest.mark.parametrize("change", [
+    {},
+    # a long run's cell in the first channel's rows beside the band
+    {"run_cell": (1164960, 1232280), "row_sites": 115},
+])
+def test_plan_layout_passes(tmp_path, change):
+    write_def(tmp_path / "good.def", **change)
     result = run_check(tmp_path, tmp_path / "good.def")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "check_floorplan: PASS" in result.stdout
@@ -116,6 +123,7 @@ def test_plan_layout_passes(tmp_path):
     ({"pin_a": (0, 600000)}, "a_tdata[0] on west edge, planned north"),
     ({"logic_x": 1200000}, "1 cells there, such as flop"),
     ({"logic_x": 1156000}, "1 cells there, such as flop"),
+    ({"run_cell": (1164960, 1213380)}, "1 cells there, such as run_buffer"),
     ({"scan": True}, "chain from scan_in[16]: 2 flip-flops on clk_core, clk_reg"),
     ({"row_sites": 200}, "utilization 29.0%"),
 ])
