@@ -551,10 +551,10 @@ The work on the review above found these, also not fixed:
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
   release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
   the release run.
-- Slice 0's ``bist_hold`` input needs 4.0 ns of the cycle from the top,
-  over the specification's 3.2 ns share (``make port-budgets``); flat
-  timing meets the path.
-- The top's hold slack at sign-off is +0.016 ns in the release run.
+- The top's hold slack at sign-off is +0.027 ns in the run of commit
+  84b7278 (+0.016 ns in the release run), in shift mode, on the reset's
+  path from ``rst_core_n`` into its synchronizer, which the layout stages
+  do not time (outside shift mode the reset has no hold check).
 - The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
   out; at the top it checks no clock-domain crossing (``tools/README.rst``,
   section *Equivalence*, gives the reasons).

@@ -22,7 +22,7 @@ starts a level's flow. To hand off another build, set ``HANDOFF_SLICE_LAYOUT``
 and ``HANDOFF_TOP_LAYOUT`` to its layout folders. None of the views is kept in
 the repository. ``build/handoff/MANIFEST.sha256`` lists every file, and
 ``build/handoff/seconds.txt`` the time of each step. A clean run on the routed
-layouts of the release run of commit 2409017 took 82 s with two jobs, since
+layouts of the run of commit 84b7278 took 63 s with two jobs, since
 that run had already timed the flat strip (*Flat timing at hand-off* in
 ``runs/`` records an earlier run's results); a run from nothing took 5 min
 40 s on the layouts of commit ac13f6c.
@@ -475,11 +475,11 @@ What is delivered and what is not
 Every view in the table above is built by ``make handoff`` from the routed
 databases. The following is not delivered, or is delivered unchecked.
 
-- The design is not signed off. In the release run of commit 2409017 the
-  sign-off command gave SIGNOFF PASS at both levels, but two of the
-  project's own checks stand open (README, section *Status*, and
-  ``signoff/pending``): the top's placed utilization, and slice 0's
-  ``bist_hold`` budget. The views come from that run's layouts.
+- The design is not signed off. In the run of commit 84b7278 the
+  sign-off command gave SIGNOFF PASS at both levels, but one of the
+  project's own checks stands open (README, section *Status*, and
+  ``signoff/pending``): the top's placed utilization. The views come from
+  that run's layouts.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.

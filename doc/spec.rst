@@ -986,7 +986,7 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 59.7% placed and 63.1% routed (release run of commit 2409017)
+     - rows at 59.4% placed and 62.9% routed (run of commit 84b7278)
      - the columns and channels hold only ties, diodes and wires, and the
        center takes the rest of the strip (section *Floorplan*)
    * - strip
@@ -994,8 +994,8 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
      - 5,097.60 x 1,300.32 um, 6.629 mm2
      - the outline goal's largest strip
 
-The floorplan check measures the placed layout. The top's rows hold 59.7% of
-cells there and 63.1% once routed (release run of commit 2409017): the tree,
+The floorplan check measures the placed layout. The top's rows hold 59.4% of
+cells there and 62.9% once routed (run of commit 84b7278): the tree,
 hold buffers, antenna diodes and repair add 5.8% to its cells after
 placement. Rows cut to 61% placed would put the routed top at 64.5%, over the window,
 so the top stays listed with its placed figure; the goal fixes the strip in
@@ -1087,14 +1087,18 @@ short wire, where the top needed them held up to 0.096 ns: those outputs
 hold 0.15 ns past the slice's mean arrival (a ``-min`` delay of -0.15 ns).
 Every other port keeps a ``-min`` delay of 0 ns.
 
-The figures below come from ``make port-budgets`` in the release run of
-commit 2409017 (record *Release 1.0*). All times are in ns; a need is
-the delay outside the slice for an input and the time the top takes after
-the pin for an output. Slice 0's ``bist`` inputs need 4.014 ns, more than
-the specification's 3.2 ns, which the budget keeps: the MBIST sequencer's
-hold signal leaves logic in the center's south half late in the cycle and
-then crosses 2.3 mm of band to slice 0. The miss is listed as open; flat
-timing meets that path with 2.441 ns to spare.
+The figures below come from ``make port-budgets`` in the run of commit
+84b7278 (``make signoff`` on a clean clone; record *Run of commit 84b7278*).
+All times are in ns; a need is the delay outside the slice for an input and
+the time the top takes after the pin for an output. Every group is within
+its budget. Slice 0's ``bist`` inputs needed 4.014 ns in the release run of
+commit 2409017: the top's own timing sees a slice input only through the
+slice's timing view, which left the MBIST sequencer's hold signal 2.4 ns to
+spare, and repair drove its 1.9 mm to the band through its smallest cells.
+The top's layout stages now hold every path from one of the top's registers
+to a budgeted slice input to 2.6 ns from the register's clock pin
+(``constraints/cem_top_budgets.sdc``, which gives the arithmetic); sign-off
+and the timing checks do not read those lines.
 
 .. list-table:: The top's need at each slice place, functional and memory BIST modes (the same figures)
    :header-rows: 1
@@ -1108,90 +1112,90 @@ timing meets that path with 2.441 ns to spare.
      - Specification
      - Budget
    * - ``bist`` in
-     - 4.014
-     - 2.898
-     - 2.592
-     - 2.903
-     - 4.3
+     - 1.708
+     - 1.044
+     - 2.050
+     - 1.342
+     - 3.2
      - 3.2
      - 3.2
    * - ``bist`` out
-     - 2.922
-     - 2.402
-     - 2.128
-     - 2.295
-     - 3.2
+     - 3.419
+     - 2.802
+     - 2.220
+     - 2.350
+     - 3.7
      - 3.2
      - 5
    * - ``ev`` out
-     - 1.240
-     - 0.613
-     - 0.648
-     - 1.038
+     - 1.244
+     - 0.644
+     - 0.569
+     - 0.992
      - 3.2
      - 3.2
      - 3.2
    * - ``pa`` in
-     - 2.507
-     - 1.976
-     - 1.801
-     - 2.471
-     - 3.2
-     - 3.2
-     - 3.2
-   * - ``pb`` in
-     - 2.398
-     - 1.924
-     - 1.607
-     - 2.218
-     - 3.2
-     - 3.2
-     - 3.2
-   * - ``po`` in
-     - 1.330
-     - 0.582
-     - 0.640
-     - 1.434
-     - 3.2
-     - 3.2
-     - 3.2
-   * - ``po`` out
-     - 0.873
-     - 0.672
-     - 0.700
-     - 0.846
-     - 3.2
-     - 3.2
-     - 3.2
-   * - ``rb`` in
-     - 2.275
-     - 1.574
-     - 1.660
+     - 2.215
+     - 1.613
+     - 1.662
      - 2.237
      - 3.2
      - 3.2
      - 3.2
+   * - ``pb`` in
+     - 2.301
+     - 1.760
+     - 1.752
+     - 2.452
+     - 3.2
+     - 3.2
+     - 3.2
+   * - ``po`` in
+     - 1.426
+     - 0.663
+     - 0.651
+     - 1.436
+     - 3.2
+     - 3.2
+     - 3.2
+   * - ``po`` out
+     - 0.869
+     - 0.531
+     - 0.591
+     - 0.818
+     - 3.2
+     - 3.2
+     - 3.2
+   * - ``rb`` in
+     - 2.353
+     - 1.698
+     - 1.769
+     - 2.477
+     - 3.2
+     - 3.2
+     - 3.2
    * - ``rb`` out
-     - 0.887
-     - 0.695
-     - 0.603
-     - 0.886
+     - 0.871
+     - 0.616
+     - 0.536
+     - 0.914
      - 3.2
      - 3.2
      - 3.2
    * - ``scan`` in
-     - 1.083
-     - 1.636
-     - 2.627
-     - 2.673
-     - 3.2
+     - 1.091
+     - 1.591
+     - 2.569
+     - 3.486
+     - 3.7
      - 3.2
      - 5.5
    * - ``scan`` out
-     - 0.955
-     - 1.411
-     - 1.745
-     - 1.850
+     - 0.903
+     - 1.429
+     - 1.655
+     - 2.005
      - 3.2
      - 3.2
      - 5
@@ -1208,35 +1212,35 @@ timing meets that path with 2.441 ns to spare.
      - Specification
      - Budget
    * - ``rst`` in
-     - 20.967
-     - 20.974
-     - 20.808
-     - 20.822
-     - 21.2
+     - 21.026
+     - 20.910
+     - 20.843
+     - 20.897
+     - 21.3
      - 20
      - 21.5
    * - ``scan`` in
-     - 20.583
-     - 21.136
-     - 22.127
-     - 22.173
-     - 22.4
+     - 20.591
+     - 21.091
+     - 22.069
+     - 22.986
+     - 23.2
      - 20
      - 25
    * - ``scan`` out
-     - 20.455
-     - 20.911
-     - 21.245
-     - 21.350
-     - 21.6
+     - 20.403
+     - 20.929
+     - 21.155
+     - 21.505
+     - 21.8
      - 20
      - 24.5
 
 The specification's 3.2 ns binds every registered bus: no place needs more
-than 2.507 ns there (``pa_data`` of slice 0). Inside the slice that leaves
+than 2.477 ns there (``rb_wdata`` of slice 3). Inside the slice that leaves
 8 - 3.2 - 0.24 = 4.56 ns for the wire to the port register and its setup.
-The feedthrough arcs keep their 1.5 ns each, with at least 0.833 ns to spare
-outward (``fto``, slices 1 and 2) and 0.898 ns inward (``fti``, slice 1).
+The feedthrough arcs keep their 1.5 ns each, with at least 0.850 ns to spare
+outward (``fto``, slice 2) and 0.872 ns inward (``fti``, slice 1).
 
 In the functional and memory BIST modes ``scan_en`` and ``test_mode`` are
 held low, so the scan ports carry no data. They are timed all the same, at

@@ -264,12 +264,42 @@ Table of runs
      - 0
      - 61.9% placed, 65.4% routed
      - 464,133
+   * - Top held to the slices' input budgets, kept band cells FIRM, flow of commit a9c2179, sign-off's slack and electrical (``cem_top_slice_inputs.rst``)
+     - top
+     - sign-off, partial
+     - +0.429 (sign-off)
+     - --
+     - +0.027 (sign-off)
+     - --
+     - 0
+     - --
+     - --
+   * - Run of commit 84b7278 (``run_84b7278.rst``)
+     - top
+     - sign-off, full
+     - +0.429 (sign-off)
+     - --
+     - +0.027 (sign-off)
+     - 3 gcell edges by 1 track
+     - 0
+     - 59.4% placed, 62.9% routed
+     - 402,973
+   * - Run of commit 84b7278 (``run_84b7278.rst``)
+     - slice
+     - sign-off, full
+     - +0.279 (sign-off)
+     - --
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 61.9% placed, 65.4% routed
+     - 464,133
 
 
 Records
 -------
 
-The pictures in ``images/`` are those of the release run of commit 2409017
+The pictures in ``images/`` are those of the run of commit 84b7278
 (``make slice-images``, ``make top-images``); older records show them as
 the current layout.
 
@@ -290,3 +320,8 @@ the current layout.
 - ``cem_top_long_runs.rst``: the top's long runs across the slices driven at
   their start, the west column's port rows, and the slice's BIST address
   pins.
+- ``cem_top_slice_inputs.rst``: the top's side of the slices' input
+  budgets: slice 0's ``bist_hold`` from 4.014 ns to 1.708 ns, three
+  attempts.
+- ``run_84b7278.rst``: the full run of commit 84b7278: both levels'
+  verdicts, the own checks and the hand-off.

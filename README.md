@@ -18,56 +18,53 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
-Release 1.0 is commit 2409017. It is **not signed off**: the sign-off
-command gives SIGNOFF PASS at both levels, but two of the project's own
-checks stand open, each listed in `signoff/pending` with its figure and
-cause:
+Release 1.0 is commit 2409017. The latest full run is that of commit
+84b7278: `make signoff SIGNOFF_FLAGS=--record` on a clean clone, at 8
+threads, which built both levels from RTL to GDS, ran the sign-off command
+on each and the project's own checks (record in
+`runs/run_84b7278.rst`; figures in `runs/signoff.csv`). The block is
+**not signed off**: the sign-off command gives SIGNOFF PASS at both levels
+and every own check passes but one, listed in `signoff/pending` with its
+figure and cause:
 
-- `top-check-floorplan`: the top's rows hold 59.7% of cells on the placed
-  layout, below the window of 61% to 63% (63.1% once routed). The outline
+- `top-check-floorplan`: the top's rows hold 59.4% of cells on the placed
+  layout, below the window of 61% to 63% (62.9% once routed). The outline
   goal fixes the strip, and three floorplans were tried (*ESTEEM-CEM
   Specification*, section *RTL freeze and outline*; `runs/cem_top_outline_62.rst`).
-- `port-budgets`: slice 0's `bist_hold` input needs 4.014 ns of the cycle
-  from the top against the slice's budget of 3.2 ns, the specification's
-  share; flat timing across both levels meets every path (worst +2.441 ns on
-  that one).
 
-Every figure below comes from the *release run*: `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit 2409017, at 8 threads,
-which built both levels from RTL to GDS, ran the sign-off command on each
-and the project's own checks (record in `runs/release_1_0.rst`; figures in
-`runs/signoff.csv`). `make ci` passed on a clean clone of the same commit
-with an empty HOME in 1,215 s. `make -j2 handoff` built the hand-off views
+Slice 0's `bist_hold` budget, open in release 1.0, is met since commit
+a9c2179 (`runs/cem_top_slice_inputs.rst`). Every figure below comes from
+the run of commit 84b7278. `make -j2 handoff` built the hand-off views
 from that run's layouts.
 
-| target | specification | measured (release run) | state |
+| target | specification | measured (run of commit 84b7278) | state |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; the lock is checked by `signoff lock` in the working tree (LOCK PASS), since the clone has no lock beside it | met |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, `levels` with the slice's verdict | met |
 | core clock, slice | 8 ns | setup +0.279 ns, hold +0.049 ns (sign-off) | met |
-| core clock, top (slices by their views) | 8 ns | setup +0.711 ns, hold +0.016 ns (sign-off) | met |
-| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path; worst across a slice edge +2.441 ns setup, +0.246 ns hold (`make flat-timing`) | met |
-| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | every group within its budget but slice 0's `bist_hold` (need 4.014 ns, budget 3.2 ns) (`make port-budgets`) | open |
+| core clock, top (slices by their views) | 8 ns | setup +0.429 ns, hold +0.027 ns (sign-off) | met |
+| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path; worst across a slice edge +2.310 ns setup, +0.235 ns hold (`make flat-timing`) | met |
+| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | every group within its budget; worst need on a 3.2 ns bus 2.477 ns (`rb_wdata` of slice 3), slice 0's `bist` inputs 1.708 ns (`make port-budgets`) | met |
 | cells | 22,000 a slice, 24,000 at the top (estimates) | synthesis: 21,837 a slice, 18,327 at the top | met |
 | flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | 3,888 a slice; top chains 1,162, 1,162, 1,163 (clk_core) and 83 (clk_reg) | met |
-| utilization | 62%, held to 61% to 63% on the placed layout | slice 61.9% placed (65.4% routed); top's rows 59.7% placed (63.1% routed) | top open |
+| utilization | 62%, held to 61% to 63% on the placed layout | slice 61.9% placed (65.4% routed); top's rows 59.4% placed (62.9% routed) | top open |
 | outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | 5,097.60 x 1,300.32 um, 6.6285 mm2; slice 1,122.72 x 1,262.52 um, 1.4175 mm2 (sign-off's goals check passes at both levels) | met |
 | merge latency | 9 cycles | 7 (`make merge-latency`) | met |
 | ingress throughput | 2,000 words per kcycle | 2,000 (sign-off's bench figure) | met |
 | full MBIST of 22 SRAMs | 30,000 cycles | 20,516 in the bench, and on the routed netlists (`make mbist-netlist-top`) | met |
 | scan chains | 20 of at most 1,250 | 16 x 972 in the slices, 1,162, 1,162, 1,163 and 83 at the top; every chain shifts on the routed netlists (`make scan-shift-slice`, `make scan-shift-top`) | met |
-| routing | no overflow, no router violation | no router violation at either level; the top's global routing left one gcell edge over by one track, which detailed routing cleared | met |
-| IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.065%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
+| routing | no overflow, no router violation | no router violation at either level; the top's global routing left three gcell edges over by one track, which detailed routing cleared | met |
+| IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.056%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
 | DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.248 at the top (`make em-slice`, `make em-top`) | met |
 | DRC, LVS | no marker | 0 markers, LVS clean, both levels (sign-off) | met |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level (sign-off) | met |
 | coverage | 90% lines and branches | slice 99.7% and 98.9%, top 99.0% and 98.0% (sign-off) | met |
-| mutants | 85% overall, 70% in control logic | slice 93.3% and 85%, top 90% and 100% (sign-off) | met |
+| mutants | 85% overall, 70% in control logic | slice 93.3% and 90%, top 90% and 100% (sign-off); the seven survivors that no port shows are listed with their reasons in `doc/design_review.rst` | met |
 | equivalence of the routed netlists | proof | both levels equivalent (`make equiv`, and sign-off's `equiv` and `rtl`) | met |
-| power | (reported) | slice 22.4 mW, top 115.6 mW at the typical corner in the workload run (sign-off) | |
+| power | (reported) | slice 22.4 mW, top 115.5 mW at the typical corner in the workload run (sign-off) | |
 
 `runs/README.rst` has the table of runs and the records behind these
-figures; `runs/cem_top_long_runs.rst` records the last layout changes. The
+figures; `runs/cem_top_slice_inputs.rst` records the last layout changes. The
 specification was changed after the plan's review in several places (11
 circuits, the window held as copy states per slot, the loop arithmetic, the
 reset assertion synchronized, the floorplan's widths, the long runs across
