@@ -6,7 +6,9 @@ SIGNOFF_FLAGS=--record`` on a clean clone of that commit, at 8 threads,
 with ``build/`` a link to an empty folder, then ``make -j2 handoff`` in the
 same clone. The run took 3,473 s and ended with "every step passed or is
 listed in signoff/pending"; the hand-off took 63 s. The figures that
-``--record`` wrote are in ``runs/signoff.csv``. The same run on commit
+``--record`` wrote are in ``runs/signoff.csv``. ``make ci`` (through
+``.ci/run``) passed on a clean clone with an empty HOME of commit e57d5bd,
+which adds this record to 84b7278, in 1,219 s. The same run on commit
 faa9a8b, whose layout stages and tests are those of 84b7278 (84b7278
 changes only the floorplan check and its test), took 3,547 s and wrote the
 same ``runs/signoff.csv`` and the same port budget report, byte for byte.

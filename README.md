@@ -35,7 +35,8 @@ figure and cause:
 Slice 0's `bist_hold` budget, open in release 1.0, is met since commit
 a9c2179 (`runs/cem_top_slice_inputs.rst`). Every figure below comes from
 the run of commit 84b7278. `make -j2 handoff` built the hand-off views
-from that run's layouts.
+from that run's layouts. `make ci` passed through `.ci/run` on a clean
+clone of commit e57d5bd with an empty HOME in 1,219 s.
 
 | target | specification | measured (run of commit 84b7278) | state |
 |---|---|---|---|
