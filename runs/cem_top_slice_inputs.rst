@@ -62,6 +62,12 @@ Attempts
    part through a sg13g2_buf_1 (0.624 ns) and a sg13g2_inv_1 (0.863 ns).
    The tree builder also built 881 buffers instead of 559, with 0.44 ns of
    slew at a register instead of 0.09 ns, when it found the kept cells FIRM.
+   A middle try, kept cells but flip-flops FIRM from placement on, the tree
+   builder seeing them FIRM too and the budget lines off (working tree,
+   judged at the tree stage only): 553 tree buffers, but insertion delay
+   up to 2.714 ns and 0.369 ns of slew at a register, against the
+   release's 1.848 ns and 0.086 ns. Dropped; the tree builder must see the
+   kept cells PLACED.
 3. Both causes at once (commit a9c2179):
 
    - The layout stages read ``constraints/cem_top_budgets.sdc`` after the

@@ -147,6 +147,16 @@ Hand-off
 ``make -j2 handoff`` built all 74 files of ``build/handoff`` (listed in its
 ``MANIFEST.sha256``) from this run's layouts in 63 s.
 
+Stopped run
+-----------
+
+A first ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+b832722 (the layout changes of a9c2179 with the pending row taken off) was
+stopped after 10 minutes, during the slice's sign-off, once the refill
+test of run ``circuits`` was merged: that test changes the bench, the
+coverage and the mutant checks. It judged nothing; the run of commit
+faa9a8b followed it.
+
 Not run
 -------
 
