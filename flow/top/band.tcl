@@ -448,13 +448,29 @@ proc band_fix_kept_cells {} {
 }
 
 # Let the fixed kept cells be PLACED again, for the clock tree builder
+# The port buffers stay FIRM: released, the tree builder's legalizing moved
+# two of reg_rdata's from the channel's rows under the band 1.1 mm west.
 proc band_release_kept_cells {} {
   set released 0
+  set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      incr released
+    if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "FIRM"} {
+      continue
     }
+    set port_buffer 0
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]]} {
+        set port_buffer 1
+      }
+    }
+    if {$port_buffer} {
+      incr kept
+      continue
+    }
+    $inst setPlacementStatus PLACED
+    incr released
   }
+  puts "band: $released kept cells released for the clock tree, $kept port buffers left fixed"
   return $released
 }
