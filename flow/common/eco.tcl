@@ -2,7 +2,9 @@
 
 source flow/common/setup.tcl
 read_stage_input
+name_layout_mode
 read_constraints 1
+add_hold_modes 1
 
 # Apply the level's ECO scripts in name order
 # Each script edits the routed database in place; with none, the routed
@@ -14,5 +16,6 @@ foreach script $scripts {
 }
 
 extract_wires
+report_hold_by_scene "eco after"
 report_stage eco
 write_stage eco

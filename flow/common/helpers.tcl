@@ -50,6 +50,55 @@ proc read_constraints {{tree_built 0} {scan_free 1}} {
   }
 }
 
+# Time the test modes beside the layout's own constraints
+# Sign-off times hold in every mode. The layout's constraints leave scan
+# enable free, so they hold the functional and MBIST paths and the shift
+# paths between flip-flops, but outside shift mode the reset ports have no
+# hold check, and in shift mode they reach the reset synchronizers' data
+# pins straight. Each file of HOLD_MODE_SDCS is read as a mode of its own,
+# with a scene at each corner, so that repair sees its hold paths too. The
+# layout's constraints become mode func, which must come first: the first
+# mode named takes over the default one and drops what it held.
+proc add_hold_modes {tree_built} {
+  set files [env_or HOLD_MODE_SDCS {}]
+  if {![llength $files]} {
+    return
+  }
+  set ::hold_mode_scenes {}
+  foreach sdc $files {
+    regexp {_([a-z]+)\.sdc$} $sdc match mode
+    set ::clock_tree_built $tree_built
+    read_sdc -mode $mode $sdc
+    foreach corner $::flow_corners {
+      set upper [string toupper $corner]
+      set libraries [concat $::env(CELL_${upper}_LIB) $::env(SRAM_${upper}_LIBS) [env_or BLOCK_${upper}_LIBS {}]]
+      define_scene ${mode}_$corner -mode $mode -liberty $libraries
+      lappend ::hold_mode_scenes ${mode}_$corner $corner
+    }
+    set_mode $mode
+    if {$tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    set_mode func
+    puts "hold repair also sees mode $mode ($sdc)"
+  }
+}
+
+# Name the layout's own constraints' mode where test modes join it
+proc name_layout_mode {} {
+  if {[llength [env_or HOLD_MODE_SDCS {}]]} {
+    set_mode func
+  }
+}
+
+# Worst hold slack of every scene, for the log
+proc report_hold_by_scene {label} {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "%s: hold worst slack %.3f ns in scene %s" $label [sta::worst_slack -min -scene $name] $name]
+  }
+}
+
 # Extract the routed wires
 # The platform's RC settings give the vias a tenth of the technology LEF's
 # resistance, for their wire estimates. Extraction takes the LEF's, as
@@ -89,6 +138,13 @@ proc extract_wires {} {
     exec $::env(PYTHON) scripts/spef_corner.py --spef $nominal --corner $corner \
       --scale [dict get $::env(RC_CORNER_SCALES) $corner] --out $scaled
     read_spef -corner $corner $scaled
+    if {[info exists ::hold_mode_scenes]} {
+      foreach {scene scene_corner} $::hold_mode_scenes {
+        if {$scene_corner eq $corner} {
+          read_spef -corner $scene $scaled
+        }
+      }
+    }
   }
 }
 

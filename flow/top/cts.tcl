@@ -23,14 +23,18 @@ set_dont_use $::env(TOP_WIDE_CELLS)
 
 # Constraints again, behind the tree
 # The port budgets now count from the tree's mean arrival.
+name_layout_mode
 read_constraints 1
+add_hold_modes 1
 set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
   -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # Hold keeps 0.1 ns in hand for the routed wires.
+report_hold_by_scene "cts before repair"
 repair_timing -setup -hold -hold_margin 0.1
+report_hold_by_scene "cts after repair"
 
 # Legalize
 place_slice_ties

@@ -167,6 +167,142 @@ foreach row [$block getRows] {
     incr pieces_kept
   }
 }
+# Keep rows beside the slice pins that need cells
+# Below the port rows, a column or channel holds only the ties of the
+# slices' unused inputs and the antenna diodes of the inputs that top
+# wires drive. Each slice edge that faces one keeps rows as wide as those
+# cells need, over the span of its input pins, and the rest of the column
+# or channel is routing alone, without the rails and their vias.
+proc side_row_spans {slice_x slice_width} {
+  set block [ord::get_db_block]
+  set spans {}
+  foreach index {0 1 2 3} x $slice_x {
+    set inst [$block findInst u_slice$index]
+    foreach side {west east} {
+      if {($index == 1 && $side eq "east") || ($index == 2 && $side eq "west")} {
+        continue
+      }
+      set edge [expr {$side eq "west" ? $x : $x + $slice_width}]
+      set low ""
+      set high ""
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
+          continue
+        }
+        set box [$term getBBox]
+        set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        if {abs($middle - $edge) > 2.0} {
+          continue
+        }
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set low [expr {$low eq "" ? $y : min($low, $y)}]
+        set high [expr {$high eq "" ? $y : max($high, $y)}]
+      }
+      if {$low ne ""} {
+        lappend spans [list $side $edge $low $high]
+      }
+    }
+  }
+  return $spans
+}
+
+proc trim_side_rows {regions spans} {
+  set block [ord::get_db_block]
+  set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set site_width [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+  set width [expr {$::env(TOP_SIDE_ROW_SITES) * $site_width}]
+  set margin [expr {$::env(TOP_SIDE_ROW_MARGIN) * $row_height}]
+  set removed 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set left [ord::dbu_to_microns [$box xMin]]
+    set right [ord::dbu_to_microns [$box xMax]]
+    set bottom [ord::dbu_to_microns [$box yMin]]
+    set region ""
+    foreach item $regions {
+      lassign $item low high top
+      if {$left >= $low - 0.01 && $right <= $high + 0.01 && $bottom < $top} {
+        set region $item
+      }
+    }
+    if {$region eq ""} {
+      continue
+    }
+
+    # cut the row to the pieces beside the pins on its height
+    set pieces {}
+    lassign $region region_low region_high
+    foreach span $spans {
+      lassign $span side edge low high
+      if {$edge < $region_low - 0.01 || $edge > $region_high + 0.01} {
+        continue
+      }
+      if {$bottom + $row_height < $low - $margin || $bottom > $high + $margin} {
+        continue
+      }
+      if {$side eq "west"} {
+        set piece [list [expr {max($left, $edge - $::env(TOP_TIE_GAP) - $width)}] $right]
+      } else {
+        set piece [list $left [expr {min($right, $edge + $::env(TOP_TIE_GAP) + $width)}]]
+      }
+      if {[lindex $piece 0] < [lindex $piece 1] && [lindex $piece 1] > $left && [lindex $piece 0] < $right} {
+        lappend pieces $piece
+      }
+    }
+    set merged {}
+    foreach piece [lsort -real -index 0 $pieces] {
+      if {[llength $merged] && [lindex $piece 0] <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $piece 1])}]
+      } else {
+        lappend merged $piece
+      }
+    }
+    set pieces $merged
+    set site [$row getSite]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set units [$block getDbUnitsPerMicron]
+    set site_dbu [$site getWidth]
+    set removed [expr {$removed + ($right - $left) * $row_height}]
+    odb::dbRow_destroy $row
+    set index 0
+    foreach piece $pieces {
+      lassign $piece low high
+      set low [expr {max($low, $left)}]
+      set high [expr {min($high, $right)}]
+      set start [expr {round($low * $units)}]
+      set start [expr {(($start + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+      set sites [expr {(round($high * $units) - $start) / $site_dbu}]
+      if {$sites <= 0} {
+        continue
+      }
+      odb::dbRow_create $block ${name}_side$index $site $start [expr {round($bottom * $units)}] \
+        $orient HORIZONTAL $sites $site_dbu
+      set removed [expr {$removed - $sites * $site_width * $row_height}]
+      incr index
+    }
+  }
+  return $removed
+}
+
+set spans [side_row_spans $slice_x $slice_width]
+set regions [list [list 0 [lindex $slice_x 0] $::env(TOP_WEST_ROW_TOP)]]
+foreach index {0 2} {
+  lappend regions [list [expr {[lindex $slice_x $index] + $slice_width}] \
+    [lindex $slice_x [expr {$index + 1}]] $::env(TOP_WEST_PORT_ROWS)]
+}
+lappend regions [list [expr {[lindex $slice_x 3] + $slice_width}] $strip_width $::env(TOP_WEST_PORT_ROWS)]
+set trimmed {}
+foreach region $regions name {west channel01 channel23 east} {
+  if {$name in $::env(TOP_SIDE_ROW_REGIONS)} {
+    lappend trimmed $region
+  }
+}
+foreach span $spans {
+  puts [format "slice inputs on the %s edge at x %.2f um, from %.1f to %.1f um" {*}$span]
+}
+puts [format "side rows: %.0f um2 of rows left to routing" [trim_side_rows $trimmed $spans]]
+
 foreach keepout $keepouts {
   create_blockage -region $keepout
 }

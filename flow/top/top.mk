@@ -6,6 +6,9 @@ TOP_BUILD ?= build/cem_top
 TOP_SDC ?= constraints/cem_top.sdc
 TOP_BUDGET_SDC ?= constraints/cem_top_budgets.sdc
 TOP_MODE_SDC = constraints/cem_top_func.sdc constraints/cem_top_mbist.sdc constraints/cem_top_shift.sdc
+# Modes whose hold the layout's repairs see beside its own constraints: the
+# functional and MBIST ones equal those, with scan enable and test mode held
+TOP_HOLD_MODE_SDC = constraints/cem_top_shift.sdc
 TOP_FLOW = flow/top
 
 # Sources
@@ -53,6 +56,12 @@ TOP_ROW_MIN_WIDTH ?= 5
 TOP_WEST_PIN_SPAN ?= 1225-1290
 TOP_WEST_ROW_TOP ?= 945
 TOP_WEST_PORT_ROWS ?= 1225
+# Rows beside the slice pins below the port rows: the regions trimmed, the
+# rows' width beyond the tie gap in sites and their reach past the pins'
+# span in rows
+TOP_SIDE_ROW_REGIONS ?= west
+TOP_SIDE_ROW_SITES ?= 48
+TOP_SIDE_ROW_MARGIN ?= 2
 # Center SRAMs by instance name, and the rows under the loop SRAM for the
 # egress and frequency-word port registers
 TOP_MAP_SRAM ?= u_map.*
@@ -114,7 +123,7 @@ TOP_ROUTE_ADJUSTMENTS ?= Metal2 0.15 Metal3 0.10 Metal4 0.05 Metal5 0.05 TopMeta
 
 export TOP_BLOCK_LEFS
 export TOP_STRIP_SITES TOP_WEST_SITES TOP_EAST_SITES TOP_CHANNEL_SITES TOP_BAND_ROWS
-export TOP_HALO_X TOP_HALO_Y TOP_TIE_GAP TOP_ROW_MIN_WIDTH TOP_WEST_PIN_SPAN TOP_WEST_ROW_TOP TOP_WEST_PORT_ROWS TOP_MAP_SRAM TOP_LOOP_SRAM TOP_MAP_SRAM_WEST_SHARE TOP_EGRESS_ROWS
+export TOP_HALO_X TOP_HALO_Y TOP_TIE_GAP TOP_ROW_MIN_WIDTH TOP_WEST_PIN_SPAN TOP_WEST_ROW_TOP TOP_WEST_PORT_ROWS TOP_SIDE_ROW_REGIONS TOP_SIDE_ROW_SITES TOP_SIDE_ROW_MARGIN TOP_MAP_SRAM TOP_LOOP_SRAM TOP_MAP_SRAM_WEST_SHARE TOP_EGRESS_ROWS
 export TOP_PIN_LAYER_H TOP_PIN_LAYER_V TOP_MIN_LAYER TOP_MAX_LAYER
 export TOP_TM1_WIDTH TOP_TM1_PITCH TOP_TM1_OFFSET TOP_TM1_PAIR_SPACING TOP_TM2_WIDTH TOP_TM2_PITCH TOP_TM2_OFFSET
 export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
@@ -146,10 +155,11 @@ top-synth: $(TOP_BUILD)/synth.v
 # Layout stages, each from the previous stage's database
 TOP_LAYOUT_INPUTS = $(FLOW_COMMON_TCL) $(TOP_FLOW)/scan_ports.tcl $(TOP_FLOW)/ties.tcl $(TOP_FLOW)/antennas.tcl $(TOP_FLOW)/straps.tcl $(TOP_FLOW)/band.tcl \
 	$(TOP_FLOW)/top.mk tools/tools.mk \
-	flow/common/common.mk $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
+	flow/common/common.mk $(TOP_SDC) $(TOP_BUDGET_SDC) $(TOP_HOLD_MODE_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB)
 
 # Settings that every layout stage of the top reads
 TOP_ENV = DESIGN=$(TOP) STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FILE=$(TOP_BUDGET_SDC) \
+	HOLD_MODE_SDCS="$(TOP_HOLD_MODE_SDC)" \
 	SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
 	BLOCK_LEFS=$(TOP_SLICE_LEF) BLOCK_SLOW_LIBS=$(TOP_SLICE_SLOW_LIB) \
