@@ -99,8 +99,9 @@ set_input_delay {*}$outside -min 0.0 [get_ports po_ready]
 
 # MBIST control
 # The MBIST ports run to and from the top's sequencer over up to 2.4 mm of
-# the strip, and each meets a register of the slice's own. The top needs
-# 2.1 ns before bist_hold of slice 0 and 4.8 ns after its bist_done.
+# the strip, and each meets a register of the slice's own. The top's layout
+# holds its paths into bist_hold and bist_start to 2.6 ns, and the port
+# budget check measures what each slice place needs of these budgets.
 set bist_inputs [get_ports {bist_hold bist_start}]
 set bist_outputs [get_ports {bist_done bist_fail}]
 set_input_delay {*}$outside -max 3.2 $bist_inputs
@@ -111,13 +112,12 @@ set_output_delay {*}$outside -min 0.0 $bist_outputs
 # Scan chains
 # The scan ports reach the strip's west edge over up to 3 mm of the top's
 # wire. In shift mode they carry the chains at 40 ns, and the top takes its
-# 20 ns at the strip's edge and that wire: 24.8 ns before scan_in of slice 2
-# and 24.3 ns after scan_out of slice 3.
+# 20 ns at the strip's edge and the wire to the far slices.
 # In the functional and MBIST modes, scan_en and test_mode are held low, so
 # the scan ports carry nothing. They stay timed at 8 ns all the same, with
-# budgets derived like every other port's (5.3 ns before scan_in of slice 2,
-# 4.8 ns after scan_out of slice 3): every endpoint then stays constrained,
-# and no exception is needed.
+# budgets of the top's scan budget and the wire to the far slices: every
+# endpoint then stays constrained, and no exception is needed. The port
+# budget check measures what each slice place needs of them.
 set scan_in_budget 5.5
 set scan_out_budget 5.0
 if {$slice_mode eq "shift"} {

@@ -170,9 +170,9 @@ foreach row [$block getRows] {
 # Keep rows beside the slice pins that need cells
 # Below the port rows, a column or channel holds only the ties of the
 # slices' unused inputs and the antenna diodes of the inputs that top
-# wires drive. Each slice edge that faces one keeps rows as wide as those
-# cells need, over the span of its input pins, and the rest of the column
-# or channel is routing alone, without the rails and their vias.
+# wires drive. In the regions named by TOP_SIDE_ROW_REGIONS, each slice
+# edge keeps rows beside it over the span of its input pins, and the rest
+# of the region is routing alone, without the rails and their vias.
 proc side_row_spans {slice_x slice_width} {
   set block [ord::get_db_block]
   set spans {}

@@ -58,7 +58,9 @@ TOP_WEST_ROW_TOP ?= 945
 TOP_WEST_PORT_ROWS ?= 1225
 # Rows beside the slice pins below the port rows: the regions trimmed, the
 # rows' width beyond the tie gap in sites and their reach past the pins'
-# span in rows
+# span in rows. Slice 0's ties need 12 of the west column's sites; the
+# rows keep 48 beside its tied pins, which leaves the top's rows at the 62%
+# that sized the outline, where 12 gave 63.2% placed, over the window.
 TOP_SIDE_ROW_REGIONS ?= west
 TOP_SIDE_ROW_SITES ?= 48
 TOP_SIDE_ROW_MARGIN ?= 2
