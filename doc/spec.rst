@@ -772,9 +772,9 @@ the antenna diodes of the slice pins that face them, and wires.
    * - west column
      - 0 to 40.32 (84 sites)
      - 0 to 1,262.52
-     - Ties of slice 0's unused feedthrough inputs on rows up to 945 um; the
-       west pins' input port buffers on rows from 1,225 um up through the
-       band; between them, wires only
+     - Ties of slice 0's unused feedthrough inputs on rows beside its tied
+       pins (336 to 642 um); the west pins' input port buffers on rows from
+       1,225 um up through the band; elsewhere, wires only
    * - north band
      - 0 to 5,097.60
      - 1,262.52 to 1,300.32 (10 rows)
@@ -840,8 +840,14 @@ The widths are derived as follows.
   in a row, take 5.8 um of ties; the rows are 17 sites wide beside a tie gap
   of 4 sites, enough for the ties and the strap pair.
 - West column, 84 sites. It holds slice 0's 94 ties, up to three in a row, on
-  rows up to 945 um, and the west pins' port buffers on rows from 1,225 um up
-  through the band, beside the pins, which stand from 1,225 um up. The
+  rows beside slice 0's tied pins, and the west pins' port buffers on rows
+  from 1,225 um up through the band, beside the pins, which stand from
+  1,225 um up. The ties' rows span the tied pins (342.7 to 633.8 um) and two
+  rows more at each end, and are 48 sites wide beside the tie gap. The ties
+  need 12 of them. With rows of 12 sites the top's rows held 63.2% of its
+  cells placed, over the window, so the rows keep the width that leaves the
+  top at the 62% that sized the outline. Rows over the whole column up to
+  945 um, as before, held only 4% of cells and left the top at 59.4%. The
   register port's logic stands in the center: placed beside the west pins it
   overflowed the column's upright tracks in global routing at 90 sites,
   because its pins, its registers and the way up to the band then share
@@ -857,9 +863,9 @@ The widths are derived as follows.
   past the rails' via stacks of the column's TopMetal1 pair; at 84 sites
   (24 more Metal2 and Metal4 tracks) it left 2 edges in the center, by one
   track, and the port rows held 65% of their sites after placement, with
-  the long runs' drivers of the register port. The rows between 945 um and
-  1,225 um are left out, so that their via stacks don't narrow the column's
-  tracks.
+  the long runs' drivers of the register port. The rows below 1,225 um
+  outside the ties' span are left out, so that their via stacks don't narrow
+  the column's tracks.
 - Center, 1,095 sites, the rest of the strip. Its rows beside the two SRAMs
   hold the top's cells at about 69% before the clock tree, as dense as
   global routing allows: a center of 1,044 sites overflowed at the SRAMs'
@@ -986,22 +992,23 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 59.4% placed and 62.9% routed (run of commit 84b7278)
-     - the columns and channels hold only ties, diodes and wires, and the
-       center takes the rest of the strip (section *Floorplan*)
+     - rows at 62.3% placed, 66.0% routed (run of commit RUNCOMMIT)
+     - the columns and channels hold only ties, diodes and wires, the west
+       column's rows stand beside slice 0's tied pins, and the center takes
+       the rest of the strip (section *Floorplan*)
    * - strip
      - 5,325.60 x 1,300.32 um, 6.925 mm2
      - 5,097.60 x 1,300.32 um, 6.629 mm2
-     - the outline goal's largest strip
+     - within the outline goal
 
-The floorplan check measures the placed layout. The top's rows hold 59.4% of
-cells there and 62.9% once routed (run of commit 84b7278): the tree,
-hold buffers, antenna diodes and repair add 5.8% to its cells after
-placement. Rows cut to 61% placed would put the routed top at 64.5%, over the window,
-so the top stays listed with its placed figure; the goal fixes the strip in
-any case. The slice, sized at 62% placed, is 65.4% routed. Utilization is
-measured over rows, the core area in which a level's cells may stand, and
-the north band over the slices, which holds wires alone, is not counted.
+The outline goal is an upper bound on each level's area, not a fixed size.
+The strip is as wide as the goal allows, because the center's width is set
+by what global routing allows there (section *Floorplan*). The floorplan
+check holds the window of 61% to 63% on the placed layout at both levels.
+The slice is at 61.9% placed and 65.4% routed, the top at 62.3% placed and
+66.0% routed (run of commit RUNCOMMIT). Utilization is measured over rows,
+the core area in which a level's cells may stand, and the north band over
+the slices, which holds wires alone, is not counted.
 
 Budgets
 -------
@@ -1325,14 +1332,13 @@ SRAMs and their keep-outs, are 709,260 um2, and the placed slice's cells
 take 441,150 um2 of them, 62.2% (``make slice-check-floorplan`` on commit
 e61f2fe's layout).
 
-The top's rows are 643,372 um2: the west column up to its ties, the
-channels and the east column, the north band over them and over the
-center, and the center less its two SRAMs and their keep-outs. The placed
-top's cells take 376,470 um2 of them (58.5%), and the routed top's 408,821
-um2 (63.5%), with the clock tree, hold buffers and antenna diodes (layout of
-commit e7cdc9f). In the clean build of commit 20be2d1, after the loop's
-change, they are 59.6% placed and 63.8% routed, and the routed slice's cells
-take 65.6% of its rows: the floorplan check judges the placed layouts.
+The top's rows are 611,874 um2: the west column's rows beside slice 0's
+ties and its port rows, the channels and the east column, the north band
+over them and over the center, and the center less its two SRAMs and their
+keep-outs. The placed top's cells take 381,374 um2 of them (62.3%), and the
+routed top's 403,537 um2 (66.0%), with the clock tree, hold buffers and
+antenna diodes (run of commit RUNCOMMIT). The floorplan check judges the
+placed layouts.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of
 SRAM. The laid-out strip is 5,097.60 x 1,300.32 = 6.629 mm2 (section
