@@ -33,7 +33,7 @@ def played(result, tag):
 
 
 def counts(result, tag):
-    return result.block.slice_count[tag // model.CIRCUITS]
+    return result.block.slice_count[tag // model.SLICE_TAGS]
 
 
 def end(scenario, time):
@@ -349,3 +349,16 @@ def test_delays_run_holds_the_far_end():
     print(f"wander circuit: {len(words)} updates, word {min(errors)} to {max(errors)} units off, bound {bound:.0f}")
     assert len(words) == cem_runs.WANDER_PACKETS - 1
     assert max(abs(error) for error in errors) <= bound
+
+
+def test_counts_reads_the_slice_of_the_tag():
+    # Tag 24 is circuit 8 of slice 1: its late copies count there and nowhere else
+    scenario, begin = scenario_with([24])
+    for n in range(3):
+        send(scenario, A, 24, n, begin + 1000 * n)
+        send(scenario, B, 24, n, begin + 1000 * n + 40)
+    end(scenario, begin + 3500)
+    result = model.run(scenario)
+    late = [slice_counts["late"] for slice_counts in result.block.slice_count]
+    assert late == [0, 3, 0, 0]
+    assert counts(result, 24)["late"] == 3
