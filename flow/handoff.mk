@@ -23,7 +23,7 @@ HANDOFF_TIMING_CMD ?= sta -no_splash -exit
 
 # Corners, modes and libraries
 HANDOFF_CORNERS = slow fast
-HANDOFF_LIB_MODES = func mbist
+HANDOFF_LIB_MODES = func mbist shift
 HANDOFF_SDC_MODES = func mbist shift
 HANDOFF_LIBS_slow = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 HANDOFF_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
@@ -84,22 +84,24 @@ handoff-netlists: $(HANDOFF_NETLISTS)
 handoff-spef: $(HANDOFF_SPEFS)
 
 # Liberty of the strip, one mode and corner a session
-# The slices stand in by their own view of the same corner.
+# The strip is read flat from the hand-off netlists and parasitics of both
+# levels, as flat timing reads it.
 $(HANDOFF_KEYS)/liberty.key: FORCE
-	@$(STAMP) $@ '$(HANDOFF_PNR_CMD)' -- $(HANDOFF_TOP_LAYOUT)/final.def $(HANDOFF_SLICE_LEF) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(corner).lib) \
-		$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) flow/handoff/liberty.tcl flow/handoff/names.tcl
+	@$(STAMP) $@ '$(HANDOFF_PNR_CMD) $(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_fast)' -- \
+		$(HANDOFF_LIBS_slow) $(HANDOFF_LIBS_fast) flow/handoff/liberty.tcl flow/handoff/ideal_ports.py
 
 # $(1) mode, $(2) corner
 define handoff_liberty
-$(HANDOFF_BUILD)/lib/$(TOP)_$(1)_$(2).lib: $(HANDOFF_KEYS)/liberty.key $(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef \
+$(HANDOFF_BUILD)/lib/$(TOP)_$(1)_$(2).lib: $(HANDOFF_KEYS)/liberty.key \
+		$(HANDOFF_BUILD)/netlist/$(TOP).v $(HANDOFF_BUILD)/netlist/$(SLICE).v \
+		$(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef $(HANDOFF_BUILD)/spef/$(SLICE)_$(2).spef \
 		constraints/$(TOP)_$(1).sdc $(TOP_SDC)
 	mkdir -p $$(@D)
-	$$(call run_stage,liberty_$(1)_$(2),$(HANDOFF_BUILD),$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2)) $(HANDOFF_SLICE_VIEWS)/$(SLICE)_$(2).lib" \
-	HANDOFF_DEF=$(HANDOFF_TOP_LAYOUT)/final.def HANDOFF_BLOCK_LEFS=$(HANDOFF_SLICE_LEF) \
-	HANDOFF_SDC=constraints/$(TOP)_$(1).sdc HANDOFF_SPEF=$(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef \
-	HANDOFF_LIB=$$@ $$(HANDOFF_PNR_CMD) flow/handoff/liberty.tcl)
+	$$(call run_stage,liberty_$(1)_$(2),$(HANDOFF_BUILD),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_DESIGN=$(TOP) HANDOFF_SLICE_DESIGN=$(SLICE) \
+	HANDOFF_TOP_NETLIST=$(HANDOFF_BUILD)/netlist/$(TOP).v HANDOFF_SLICE_NETLIST=$(HANDOFF_BUILD)/netlist/$(SLICE).v \
+	HANDOFF_TOP_SPEF=$(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef HANDOFF_SLICE_SPEF=$(HANDOFF_BUILD)/spef/$(SLICE)_$(2).spef \
+	HANDOFF_SDC=constraints/$(TOP)_$(1).sdc HANDOFF_LIB=$$@ $$(HANDOFF_PNR_CMD) flow/handoff/liberty.tcl)
 endef
 
 $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(mode),$(corner)))))

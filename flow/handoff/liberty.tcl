@@ -10,37 +10,67 @@ foreach library $::env(HANDOFF_LIBS) {
   read_liberty -corner $corner $library
 }
 
-# Read the routed strip
-# The layout comes as DEF, so that its names are those of the parasitics.
-read_lef $::env(TECH_LEF)
-read_lef $::env(CELL_LEF)
-foreach lef [concat $::env(SRAM_LEFS) $::env(HANDOFF_BLOCK_LEFS)] {
-  read_lef $lef
+# Read the strip flat
+# Each slice instance holds the slice's own routed netlist, as in flat
+# timing. The slice's own timing view would hide the slice's clock latency
+# in its arcs and carry its flow's extraction into the strip's view.
+read_verilog $::env(HANDOFF_SLICE_NETLIST)
+read_verilog $::env(HANDOFF_TOP_NETLIST)
+link_design $::env(HANDOFF_DESIGN)
+set slices {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] eq $::env(HANDOFF_SLICE_DESIGN)} {
+    lappend slices [get_full_name $inst]
+  }
 }
-read_def $::env(HANDOFF_DEF)
-source flow/handoff/names.tcl
-puts "liberty: [rename_net_named_cells] cells renamed because a net has their name"
+if {![llength $slices]} {
+  error "liberty: no instance of $::env(HANDOFF_SLICE_DESIGN) in $::env(HANDOFF_DESIGN)"
+}
+puts "liberty: $::env(HANDOFF_DESIGN) linked with its slices [join [lsort $slices] { }]"
 
 # Read the mode's constraints without port drivers
 # The view would count an input's driving cell into every arc from that
 # input, the clock port's too, so the constraints' set_driving_cell lines
-# are skipped while they are read.
+# are skipped while they are read. Ports whose bound ignores clock latency
+# are noted for the second view below.
 rename ::set_driving_cell ::handoff_set_driving_cell
 set ::skipped_drivers 0
 proc ::set_driving_cell {args} {
   incr ::skipped_drivers
 }
+rename ::set_max_delay ::handoff_set_max_delay
+set ::latency_free_ports {}
+proc ::set_max_delay {args} {
+  set from [lsearch -exact $args -from]
+  if {"-ignore_clock_latency" in $args && $from >= 0} {
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {[sta::object_type $object] eq "Port"} {
+        lappend ::latency_free_ports [get_full_name $object]
+      }
+    }
+  }
+  uplevel 1 [list ::handoff_set_max_delay {*}$args]
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 rename ::set_driving_cell {}
 rename ::handoff_set_driving_cell ::set_driving_cell
+rename ::set_max_delay {}
+rename ::handoff_set_max_delay ::set_max_delay
 set_propagated_clock [all_clocks]
+set latency_free_ports [lsort -unique $::latency_free_ports]
 puts "liberty: $::env(HANDOFF_SDC) read, $::skipped_drivers set_driving_cell lines skipped"
+puts "liberty: bounds without clock latency from [llength $latency_free_ports] ports: [join $latency_free_ports { }]"
 
 # Wires of this corner
-# Every driver with a load must take its parasitics. Slice outputs that the
-# top leaves open drive a net without loads or wires, and are only counted.
-read_spef $::env(HANDOFF_SPEF)
+# Each slice instance takes the slice's parasitics at its own path. A net
+# that crosses a slice's edge takes the parts of both levels. Every driver
+# with a load must take its parasitics. Outputs that a level leaves open
+# drive a net without loads or wires, and are only counted.
+read_spef $::env(HANDOFF_TOP_SPEF)
+foreach slice [lsort $slices] {
+  read_spef -path $slice $::env(HANDOFF_SLICE_SPEF)
+}
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set open_outputs 0
 set missing {}
@@ -59,11 +89,31 @@ foreach line [split $text "\n"] {
 if {[llength $missing]} {
   error "liberty: [llength $missing] drivers without parasitics, such as [lrange $missing 0 4]"
 }
-puts "liberty: parasitics from $::env(HANDOFF_SPEF) on every net with a load, $open_outputs outputs without one"
+puts "liberty: parasitics from $::env(HANDOFF_TOP_SPEF) and $::env(HANDOFF_SLICE_SPEF) on every net with a load, $open_outputs outputs without one"
 
 # Write the view
 set name [current_design]
-write_timing_model -corner $corner -library_name ${name}_${mode}_${corner} $::env(HANDOFF_LIB).partial
+set library ${name}_${mode}_${corner}
+write_timing_model -corner $corner -library_name $library $::env(HANDOFF_LIB).partial
+puts "liberty: view written"
+
+# Write the ports bounded without clock latency from a view with ideal clocks
+# A view's check from an input counts the strip's clock latency into its
+# arc, which a bound that ignores clock latency can't take out again: the
+# reset ports' bound of one period would gain some 1.6 ns at the slow
+# corner. Their arcs come from a second view whose clocks reach every
+# register at once. Every arc of such a port is taken, which holds while the
+# constraints time no other path from it.
+if {[llength $latency_free_ports]} {
+  unset_propagated_clock [all_clocks]
+  write_timing_model -corner $corner -library_name $library $::env(HANDOFF_LIB).ideal
+  set_propagated_clock [all_clocks]
+  puts [exec $::env(PYTHON) flow/handoff/ideal_ports.py --view $::env(HANDOFF_LIB).partial \
+    --ideal $::env(HANDOFF_LIB).ideal --pins {*}$latency_free_ports --out $::env(HANDOFF_LIB).spliced]
+  file rename -force $::env(HANDOFF_LIB).spliced $::env(HANDOFF_LIB).partial
+  file delete $::env(HANDOFF_LIB).ideal
+  puts "liberty: arcs of [join $latency_free_ports { }] taken from the view with ideal clocks"
+}
 file rename -force $::env(HANDOFF_LIB).partial $::env(HANDOFF_LIB)
 puts "liberty: written to $::env(HANDOFF_LIB)"
 puts "liberty: done"
