@@ -25,7 +25,9 @@ the repository. ``build/handoff/MANIFEST.sha256`` lists every file, and
 layouts of the run of commit 84b7278 took 63 s with two jobs, since
 that run had already timed the flat strip (*Flat timing at hand-off* in
 ``runs/`` records an earlier run's results); a run from nothing took 5 min
-40 s on the layouts of commit ac13f6c.
+40 s on the layouts of commit ac13f6c. Since commit 5e23982 the Liberty
+sessions read both levels' netlists and take 14 s to 31 s each, where they
+took 3 s to 4 s.
 
 .. list-table::
    :header-rows: 1
@@ -50,12 +52,14 @@ that run had already timed the flat strip (*Flat timing at hand-off* in
        gives the outline, every pin with its edge, layer and place, and the
        obstructions by layer.
    * - Liberty
-     - ``lib/cem_top_MODE_CORNER.lib``, func and mbist, slow (1.08 V, 125 C)
-       and fast (1.32 V, -40 C)
-     - The router's timing model of the routed top, one mode and corner a
-       session, the slices by their own view of that corner, the top's wires
-       from the SPEF below. The mode's constraints are read with their
-       ``set_driving_cell`` line skipped, so that no arc counts a driver.
+     - ``lib/cem_top_MODE_CORNER.lib``, func, mbist and shift, slow
+       (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - The router's timing model of the routed strip, one mode and corner a
+       session, read flat from the netlists and SPEF below: each slice
+       instance holds the slice's own netlist and parasitics. The mode's
+       constraints are read with their ``set_driving_cell`` line skipped, so
+       that no arc counts a driver. The reset ports' arcs come from a second
+       model with ideal clocks (see `Liberty against flat timing`_).
    * - Netlist
      - ``netlist/cem_top.v``, ``netlist/cem_slice.v``
      - Written from each level's routed DEF by OpenROAD, scan chains
@@ -139,6 +143,76 @@ hold 0.491 ns with both).
 
 The func and mbist files are equal but for their names, as the project's
 constraints of the two modes are.
+
+Liberty against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 liberty-check`` tells you how far the Liberty view can be
+trusted. It reads each view with the hand-off SDC of its mode and corner in a
+timing session of its own, and times the flat strip (the routed top with the
+slices' netlists and parasitics, as ``make flat-timing`` reads it) with the
+same SDC. It then compares the setup and hold slack at every port: the paths
+from each input to its first registers, from the registers to each output,
+and from port to port, of which the strip has none. The check fails where
+the view's slack is more than 20 ps above the flat strip's, and where a
+session, a report, a port group or a timed check is missing on either side.
+The 20 ps stay under half of the specification's hold uncertainty of 50 ps.
+``make liberty-check-fault`` shows the check fail on a copy of the view
+whose ``eg_tlast`` clock-to-output arc is 0.1 ns shorter.
+
+In func and mbist the constraints bound both reset ports by one core period
+with the clock latency ignored. A model counts the strip's clock latency
+into every check arc from an input, and such a bound can't take it out again,
+so the reset ports' arcs come from a second model whose clocks reach every
+register at once. Time the reset ports only under that bound, as the
+hand-off SDC does. In shift the reset ports are timed as scan data, and their
+arcs are ordinary.
+
+The largest differences of the run of commit 5e23982 (``make -j4
+liberty-check`` on the routed layouts whose flat timing is that of the run
+of commit 84b7278), view minus flat in ps, are below. A positive figure
+means that the view is optimistic. The func and mbist modes gave equal
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 19 19 19 19
+
+   * - Mode
+     - Corner
+     - Setup, view optimistic
+     - Setup, view pessimistic
+     - Hold, view optimistic
+     - Hold, view pessimistic
+   * - func, mbist
+     - slow
+     - +10 (``scan_in``)
+     - -17 (``rst_core_n``)
+     - +8 (``eg_tdest``)
+     - -13 (``reg_wdata``)
+   * - func, mbist
+     - fast
+     - +6 (``a_tdata``)
+     - -8 (``scan_out``)
+     - +6 (``eg_tdest``)
+     - -7 (``a_tdata``)
+   * - shift
+     - slow
+     - +10 (``scan_in``)
+     - -12 (``mbist_pass``)
+     - +8 (``eg_tdest``)
+     - -13 (``reg_wdata``)
+   * - shift
+     - fast
+     - +6 (``a_tdata``)
+     - -8 (``scan_out``)
+     - +6 (``eg_tdest``)
+     - -7 (``a_tdata``)
+
+Views built before commit 5e23982 stood the slices in by their own timing
+views and had no shift mode. They were optimistic by 1.62 ns at the reset
+ports in func and mbist at the slow corner, and by up to 42 ps at the scan
+ports, as *Strip Liberty against flat timing* in ``runs/`` records.
 
 Pins
 ----
@@ -483,14 +557,18 @@ databases. The following is not delivered, or is delivered unchecked.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.
-- The slice's Liberty views, which the strip's Liberty and SDC sessions
-  read for the slices, come from the slice's flow with its own extraction,
-  not from the hand-off SPEF.
+- The slice's Liberty views, which the strip's SDC session reads for the
+  slices, come from the slice's flow with its own extraction, not from the
+  hand-off SPEF. The strip's Liberty reads the slices' netlists and SPEF.
 - The strip's Liberty leaves out the clock-crossing exceptions of the
   register port, which name ``-to``, as the place-and-route tool warns when it writes it. The
   model may be tighter than the strip there. It has no typical corner.
-- The Liberty, SDC and SPEF were not read back into a chip-level timing run,
-  and the LEF and GDS were not placed in a chip. No chip-level DRC or LVS was
+- The Liberty and SDC were read back only by ``make liberty-check``, against
+  the flat strip. It compares the worst slack at each port, so a path that
+  is not its port's worst could differ unseen, and the flat strip has the
+  same SDC, so an error in the SDC itself would not show. No chip-level
+  timing run read the Liberty, SDC or SPEF, and the LEF and GDS were not
+  placed in a chip. No chip-level DRC or LVS was
   run with them. The LVS netlists were not compared with the GDS here (the
   levels' own LVS is part of sign-off).
 - Scan capture was not simulated and no ATPG was run. Shift through every
