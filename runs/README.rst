@@ -325,3 +325,6 @@ the current layout.
   attempts.
 - ``run_84b7278.rst``: the full run of commit 84b7278: both levels'
   verdicts, the own checks and the hand-off.
+- ``liberty_check.rst``: the strip's Liberty against flat timing at every
+  port: the reset ports 1.62 ns optimistic and the scan ports 42 ps before
+  commit 5e23982, within 10 ps after it.
