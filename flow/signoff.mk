@@ -94,7 +94,7 @@ SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv e
 	xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \
-	ir-mbist-slice em-slice ir-mbist-top em-top
+	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
@@ -104,4 +104,5 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_BUILD),cem_slice,signoff/cem_slice.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),build/signoff/cem_slice)
 	$(call signoff_step,$(SIGNOFF_BUILD),cem_top,signoff/cem_top.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),build/signoff/cem_top)
 	$(foreach step,$(SIGNOFF_OWN_STEPS),$(call check_step,$(SIGNOFF_BUILD),$(step),$(MAKE) --no-print-directory $(step)))
+	$(call check_step,$(SIGNOFF_BUILD),liberty-check,$(MAKE) --no-print-directory -j4 liberty-check)
 	$(call steps_verdict,$(SIGNOFF_BUILD))

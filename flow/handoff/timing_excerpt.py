@@ -51,8 +51,8 @@ def main():
     if options.layout_note:
         lines += ["", options.layout_note]
     lines += ["", "Slack in ns, each mode and corner timed in a session of its own on both routed netlists, the "
-              "slices by their own cells. The wires are the nominal extraction at both corners, not the "
-              "maximum and minimum RC of sign-off and of the hand-off SPEF. Edge columns are the worst paths "
+              "slices by their own cells. The wires are the nominal extraction with its capacitance scaled to "
+              "each corner's RC, maximum at slow and minimum at fast, as sign-off scales it. Edge columns are the worst paths "
               "across a slice's edge.", "",
               ".. list-table::", "   :header-rows: 1", "",
               "   * - Mode", "     - Corner", "     - Setup", "     - Hold", "     - Failing endpoints",
