@@ -119,10 +119,15 @@ the clock edge at the strip's clock port: by the clock arrival at the
 reference register (the register nearest the mean), late for ``-max`` and
 early for ``-min``, added for an input and taken off for an output. Clocks,
 uncertainties, derates, case analysis, bounds, loads and the driving cell
-stand as numbers and names, and nothing is sourced. The strip timed with these
-files gives the same port slacks as with the project's constraints (checked
-at func and slow: worst input hold 0.383 ns, output setup 1.211 ns and output
-hold 0.491 ns with both).
+stand as numbers and names, and nothing is sourced. The top timed by the
+slices' views with these files gives the same port slacks as with the
+project's constraints (checked at func and slow: worst input hold 0.383 ns,
+output setup 1.211 ns and output hold 0.491 ns with both). Timed flat, with
+the slices' netlists, the project's constraints take the mean over the
+slices' registers too, and the port slacks then differ from the hand-off
+SDC's by up to about 0.1 ns (``a_tdata[0]`` setup at func and slow, +3.407 ns
+against +3.302 ns), which the Liberty check above reads with the hand-off SDC
+on both sides.
 
 .. list-table::
    :header-rows: 1
