@@ -126,8 +126,8 @@ output setup 1.211 ns and output hold 0.491 ns with both). Timed flat, with
 the slices' netlists, the project's constraints take the mean over the
 slices' registers too, and the port slacks then differ from the hand-off
 SDC's by up to about 0.1 ns (``a_tdata[0]`` setup at func and slow, +3.407 ns
-against +3.302 ns), which the Liberty check above reads with the hand-off SDC
-on both sides.
+against +3.302 ns). The Liberty check in the next section reads the hand-off
+SDC on both sides.
 
 .. list-table::
    :header-rows: 1
