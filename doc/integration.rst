@@ -6,7 +6,7 @@ copies of 44 E1/T1 circuits, 11 in each slice, from the uplink packet block on
 its north edge,
 gives the merged payload and one frequency word per circuit to the TDM framer
 on its south edge, and is controlled through a register port on its west edge.
-It is a strip of 5,325.60 um by 1,300.32 um with four hardened slices and a top
+It is a strip of 5,097.60 um by 1,300.32 um with four hardened slices and a top
 level. These notes tell you what you receive and how to connect, test and
 bring up the block. The ports and registers are specified in
 *ESTEEM-CEM Interface*, and the design in *ESTEEM-CEM Specification*.
@@ -446,8 +446,8 @@ supply pins. A slice's grid is TopMetal1 straps of 2.2 um, each net every
 SRAMs' Metal4 supply pins. The top's two SRAMs get Metal5 straps too.
 
 The specification allows 3% of static IR drop per rail and gives 1.5% to each
-level, because the drops of a slice and of the top add. The release run of
-``make signoff`` (README, section *Status*) measured these drops:
+level, because the drops of a slice and of the top add. The full run of
+commit 84b7278 (record *Run of commit 84b7278*) measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +463,7 @@ level, because the drops of a slice and of the top add. The release run of
      - 0.186%
    * - Top
      - 1.5%
-     - 0.065%
+     - 0.056%
      - 0.879%
 
 The drops assume the supply at every TopMetal2 strap end, as sign-off feeds
@@ -477,9 +477,11 @@ databases. The following is not delivered, or is delivered unchecked.
 
 - The design is not signed off. In the run of commit 84b7278 the
   sign-off command gave SIGNOFF PASS at both levels, but one of the
-  project's own checks stands open (README, section *Status*, and
-  ``signoff/pending``): the top's placed utilization. The views come from
-  that run's layouts.
+  project's own checks stood open (README, section *Status*): the top's
+  placed utilization, 59.4%. The layout of commit 910e23a holds the top's
+  rows at 62.3% placed, and ``signoff/pending`` lists nothing, but no full
+  run has judged that layout yet. The views come from the layouts of the
+  run of commit 84b7278.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.
