@@ -221,8 +221,17 @@ collide. One model covers the messages on the two paths, with loss, delay,
 truncation and duplicates. The other steps the compare, pick and release
 pipeline cycle by cycle with its window and rings. They check that every
 number plays once, in order, with the right content, and that no state
-deadlocks. Each counterexample becomes a testbench case. Their results, and
-what each model leaves out, are added here when they have run.
+deadlocks. Each counterexample becomes a testbench case.
+
+Both models pass at sizes cut down from the design's, with a window of four, a
+sequence space of 16 and a restart guard of two. One ``make model`` run
+explored 7,165,400 states of the message model and 1,648,815 of the pipeline
+model. Against the rules as first written they gave ten counterexamples, and
+the rules that these led to are among those of *ESTEEM-CEM Interface*, section
+*What the merger does*. The models' notes, *Merge rule models*, give the sizes
+and results (section *Sizes and results*), what each model leaves out
+(sections *Message model* and *Pipeline model*), and every counterexample with
+the rule that it led to (section *Counterexamples and rules*).
 
 Pipeline and latency
 --------------------
@@ -988,11 +997,12 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
    * - slice
      - 1,150.08 x 1,262.52 um, 59.3%
      - 1,122.72 x 1,262.52 um (2,339 sites), 61.9% placed, 65.4% routed
+       (run of commit 84b7278)
      - 464,744 um2 of cells (sign-off of the slice at the freeze) over
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 62.3% placed, 66.0% routed (run of commit RUNCOMMIT)
+     - rows at 62.3% placed, 66.0% routed (layout of commit 910e23a)
      - the columns and channels hold only ties, diodes and wires, the west
        column's rows stand beside slice 0's tied pins, and the center takes
        the rest of the strip (section *Floorplan*)
@@ -1005,8 +1015,9 @@ The outline goal is an upper bound on each level's area, not a fixed size.
 The strip is as wide as the goal allows, because the center's width is set
 by what global routing allows there (section *Floorplan*). The floorplan
 check holds the window of 61% to 63% on the placed layout at both levels.
-The slice is at 61.9% placed and 65.4% routed, the top at 62.3% placed and
-66.0% routed (run of commit RUNCOMMIT). Utilization is measured over rows,
+The slice is at 61.9% placed and 65.4% routed (run of commit 84b7278, whose
+slice layout commit 910e23a keeps), the top at 62.3% placed and 66.0% routed
+(layout of commit 910e23a). Utilization is measured over rows,
 the core area in which a level's cells may stand, and the north band over
 the slices, which holds wires alone, is not counted.
 
@@ -1026,35 +1037,42 @@ slices and their keep-outs, and the north band over the slices.
      - Built design, and the run named
    * - Cells
      - slice 22,000, top 24,000, 112,000 in all
-     - Slice 21,653, top 18,045, 98,808 in all (synthesis of the release
-       run of ``make signoff`` on commit 3eea508)
+     - Slice 21,837, top 18,327, 105,675 in all (synthesis in the run of
+       commit 84b7278)
    * - Flip-flops
      - 5,000 per slice, 3,750 plus 1,250 at the top
-     - Slice 3,888, top 3,560 (the same run)
+     - Slice 3,888, top 3,487 on ``clk_core`` and 83 on ``clk_reg``,
+       counted on the scan chains of the routed netlists
+       (``make scan-shift-top``, the same run)
    * - Slice cell area
-     - 62% of the core less its SRAMs
-     - 464,744 um2, 59.3% (sign-off of the slice in the same run)
+     - 62% of the slice's rows
+     - 464,133 um2 routed; 61.9% of the rows placed, 65.4% routed (sign-off
+       and the floorplan check in the same run)
    * - Top cell area
-     - 62% of the top's region less its SRAMs
-     - 400,839 um2, 46.7% (sign-off of the top in the same run)
+     - 62% of the top's rows
+     - 381,374 um2 placed, 62.3% of the rows; 403,537 um2 routed, 66.0%
+       (layout of commit 910e23a)
    * - Outline
      - under 7 mm2, goal 6,628,600 um2
-     - 6.629 mm2 (5,097.60 x 1,300.32 um, laid out on commit e7cdc9f)
+     - 6.629 mm2 (5,097.60 x 1,300.32 um, sign-off's goals check in the run
+       of commit 84b7278)
    * - Merge latency
      - 9 cycles
-     - 7 cycles, 8 for path B after a map wait (unit simulation)
+     - 7 cycles (``make merge-latency`` in the run of commit 84b7278), 8 for
+       path B after a map wait (unit simulation)
    * - Memory BIST
      - 30,000 cycles
-     - 20,516 on the routed netlists (``make mbist-netlist-top``)
+     - 20,516 on the routed netlists (``make mbist-netlist-top`` in the run
+       of commit 84b7278)
    * - Slice port budget
      - 3.2 ns outside the slice in every mode, 20 ns for the scan ports and
        the reset in shift mode, 1.5 ns per feedthrough arc
      - Derived from the top's arrivals below
    * - IR drop
      - 3% per rail, 1.5% in a slice and 1.5% at the top
-     - First memory BIST phase, SRAM enables as driven: slice 0.088%, top
-       0.844% (``make ir-mbist-slice``, ``make ir-mbist-top`` on the layouts
-       of commit aa04ee8's sign-off run)
+     - First memory BIST phase, SRAM enables as driven: slice 0.186%, top
+       0.879% (``make ir-mbist-slice``, ``make ir-mbist-top`` in the run of
+       commit 84b7278)
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1087,12 +1105,13 @@ its repeaters and clock tree are placed again, and the slices' mean clock
 arrivals already differ by up to 0.04 ns between places. The check fails
 where a place breaks its budget or where a constraint's budget lies below
 this derivation. Hold is checked at the slow and fast corners against
-each port's ``-min`` delay. The top's registers are clocked up to 0.16 ns
-after the slices' (flat timing of commit a257d73's flow), and the center
-takes the register-bus, event and playout outputs of slices 1 and 2 over a
-short wire, where the top needed them held up to 0.096 ns: those outputs
-hold 0.15 ns past the slice's mean arrival (a ``-min`` delay of -0.15 ns).
-Every other port keeps a ``-min`` delay of 0 ns.
+each port's ``-min`` delay. In the flat timing of commit a257d73's flow the
+top's registers were clocked up to 0.16 ns after the slices', and the center
+took the register-bus, event and playout outputs of slices 1 and 2 over a
+short wire, where the top needed them held up to 0.096 ns. Those outputs
+therefore hold 0.15 ns past the slice's mean arrival (a ``-min`` delay of
+-0.15 ns), and ``make port-budgets`` checks that hold at every place. Every
+other port keeps a ``-min`` delay of 0 ns.
 
 The figures below come from ``make port-budgets`` in the run of commit
 84b7278 (``make signoff`` on a clean clone; record *Run of commit 84b7278*).
@@ -1269,6 +1288,11 @@ slice's timing view at the slow corner, and fails where a load exceeds its
 ``set_load``. The abstract views are written without these loads, because
 the top times each output with its own extracted wire.
 
+The loads below were measured on the routed top of commit e7cdc9f.
+``make slice-loads`` is not a step of ``make signoff``, and no later run of
+it is recorded, so the table gives that layout's loads, not those of the
+current top.
+
 .. list-table:: Loads on the slice outputs (fF), ``make slice-loads`` on the routed top of commit e7cdc9f
    :header-rows: 1
 
@@ -1328,16 +1352,17 @@ Area
 ~~~~
 
 A slice's core is 1,122.72 x 1,262.52 = 1.417 mm2. Its rows, less the
-SRAMs and their keep-outs, are 709,260 um2, and the placed slice's cells
-take 441,150 um2 of them, 62.2% (``make slice-check-floorplan`` on commit
-e61f2fe's layout).
+SRAMs and their keep-outs, are 709,260 um2 (``make slice-check-floorplan``
+on commit e61f2fe's layout, the first at 2,339 sites). The placed slice's
+cells take 61.9% of them and the routed slice's 65.4% (run of commit
+84b7278).
 
 The top's rows are 611,874 um2: the west column's rows beside slice 0's
 ties and its port rows, the channels and the east column, the north band
 over them and over the center, and the center less its two SRAMs and their
 keep-outs. The placed top's cells take 381,374 um2 of them (62.3%), and the
 routed top's 403,537 um2 (66.0%), with the clock tree, hold buffers and
-antenna diodes (run of commit RUNCOMMIT). The floorplan check judges the
+antenna diodes (layout of commit 910e23a). The floorplan check judges the
 placed layouts.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of
@@ -1379,11 +1404,12 @@ after OCV, setup and uncertainty.
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from synthesis alone, before placement, clock tree and
-scan. They replace the plan's estimates of cells and flip-flops, and the
-flip-flop counts are the synthesis estimate. The top was synthesized before
-the clock-recovery loop was reworked, and the reworked loop was synthesized on
-its own. Cell area and strip width wait for placement.
+These figures came from synthesis alone, before placement, clock tree and
+scan, and set ``CIRCUITS``. They replaced the plan's estimates of cells and
+flip-flops. The top was synthesized before the clock-recovery loop was
+reworked, and the reworked loop was synthesized on its own. The figures of
+the built design, cell area and outline among them, are in section
+*Budgets*.
 
 .. list-table::
    :header-rows: 1
@@ -1404,9 +1430,6 @@ its own. Cell area and strip width wait for placement.
    * - Slice width needed at 16 circuits, 62% with tree and scan
      - about 1,262 um
      - Estimate from the trial synthesis of the slice
-   * - Slice cell area (mm2)
-     - not yet measured
-     - Placement
    * - Top cells
      - 16,577
      - Trial synthesis of the top, before the loop rework
@@ -1419,10 +1442,8 @@ its own. Cell area and strip width wait for placement.
    * - Loop registers after the rework
      - 618 (529 in the loop, 89 in its SRAM wrapper)
      - Trial synthesis of the loop alone, 6,323 cells with the SRAM macro
-   * - Strip width (um)
-     - 5,325.60
-     - The top's layout, routed
 
 The slice keeps 1,112 flip-flops of margin below its four chains. The top's
-count on ``clk_core`` must be taken again with the reworked loop, because its
-margin below three chains was 238 before the rework.
+margin on ``clk_core`` below its three chains was 238 before the loop's
+rework. With the reworked loop its chains hold 3,487 flip-flops, 263 below
+the 3,750 (``make scan-shift-top`` in the run of commit 84b7278).
