@@ -66,8 +66,10 @@ Findings on the plan
        ``CIRCUITS`` set so that the outline holds.
      - Flip-flop and cell counts at first synthesis, chain lengths after
        stitching
-     - Counts taken by trial synthesis (3,888 flip-flops at 11 circuits),
-       slice chains 4 x 972 after stitching, top chains not stitched
+     - Counts taken by trial synthesis (3,888 flip-flops at 11 circuits).
+       After stitching, slice chains 4 x 972 and top chains 1,162, 1,162,
+       1,163 and 83, every chain shifting on the routed netlists (run of
+       commit 84b7278)
    * - R6. A late copy of a number already declared lost is kept again
      - With B 1 ms behind A and a 0.5 ms target, B's copy of a number played
        as AIS is kept and plays after its own AIS or blocks a slot.
@@ -101,7 +103,9 @@ Findings on the plan
        start is ignored.
      - Memory BIST started in mid-traffic and twice, then traffic after
        setting up again, on RTL and the routed netlist
-     - run mbist passes on RTL, routed netlist not run
+     - run mbist passes on RTL, and in sign-off's gate-level simulation of
+       the synthesized and routed netlists at both levels (run of commit
+       84b7278)
    * - R10. Register port waits without bound, and a register reset pairs a
        new request with an old acknowledge
      - A flood of two-word packets takes every map cycle, so a map write
@@ -123,7 +127,7 @@ Findings on the plan
        narrow wiring only
      - Track use at the band's busiest cut and across each feedthrough, from
        the first global route
-     - routed: the top routes with no overflow and no router violation from seven placement seeds, once the band keeps rows only over the columns and channels (rows over the slices brought supply vias that blocked its Metal3 and Metal5); estimate from placed pins 138 wires on 180 tracks at the busiest cut; 215 on 1,306 Metal5 tracks across each feedthrough
+     - routed: the top routes with no router violation once the band keeps rows only over the columns and channels (rows over the slices brought supply vias that blocked its Metal3 and Metal5); in the run of commit 84b7278 global routing left three gcell edges over by one track, which detailed routing cleared, and the band's busiest cut carries 130 wires on 180 tracks (``make top-tracks``); 215 on 1,306 Metal5 tracks across each feedthrough
    * - R12. Twelve SRAMs switch in the first BIST phase, and BIST sets the
        IR case
      - The plan counted eleven. Twelve draw about 110 mW against about 22 mW
@@ -132,15 +136,17 @@ Findings on the plan
      - The plan states twelve.
      - Static IR-drop run with the first BIST phase's activity, within 1.5%
        per level
-     - not run
+     - slice 0.186%, top 0.879% (``make ir-mbist-slice`` and
+       ``make ir-mbist-top``, run of commit 84b7278)
    * - R13. The top's scan capacity on ``clk_core`` is 3,750
      - Chain 19 holds only ``clk_reg`` flip-flops, so the top's ``clk_core``
        logic has three chains.
      - minor
      - The budget states 3,750 plus 1,250.
      - The top's flip-flop count by clock at first synthesis
-     - Taken by trial synthesis before the loop rework (3,512 and 83), to be
-       taken again
+     - Taken by trial synthesis before the loop rework (3,512 and 83). With
+       the reworked loop the top's chains hold 3,487 on ``clk_core`` and 83 on
+       ``clk_reg`` (``make scan-shift-top``, run of commit 84b7278)
    * - R14. Floorplan coordinates off the site and row grid
      - 1,150 um is 2,395.8 sites and 60 um is 15.9 rows, so slice pins miss
        the top's tracks.
@@ -264,9 +270,9 @@ The RTL brought these further changes, which await the same review.
      - *ESTEEM-CEM Specification*, section *Clock-recovery loop*, and
        *ESTEEM-CEM Interface*, section *Clock-recovery loop*
    * - ``CIRCUITS`` = 11
-     - At 16 circuits the slice has 28,035 cells and the strip would exceed
-       7 mm2. The outline wins, and 11 circuits (21,443 cells) come nearest
-       22,000. The block merges 44 circuits.
+     - In trial synthesis the slice had 28,035 cells at 16 circuits, and the
+       strip would exceed 7 mm2. The outline wins, and 11 circuits (21,443
+       cells) come nearest 22,000. The block merges 44 circuits.
      - *ESTEEM-CEM Specification*, section *Levels and units*
    * - ``A_BIST_EN`` on the late reset
      - The SRAM wrapper resets the ``A_BIST_EN`` flip-flop with ``rst_n``, two
@@ -311,8 +317,9 @@ region holds; the table gives the change against the plan.
      - What and why
      - Where stated
    * - Slices of 2,339 sites
-     - The slice's rows hold the frozen RTL's routed cells at 62%, so the
-       slice is 1,122.72 um wide in place of about 1,150 um.
+     - The slice's rows hold the frozen RTL's placed cells at 62% (61.9%
+       placed and 65.4% routed in the run of commit 84b7278), so the slice
+       is 1,122.72 um wide in place of about 1,150 um.
      - *ESTEEM-CEM Specification*, section *RTL freeze and outline*
    * - East column of 21 sites
      - Slice 3's unused feedthrough inputs face the strip's east end, where
@@ -324,6 +331,12 @@ region holds; the table gives the change against the plan.
        west pins it overflowed the west column's upright tracks. The west
        column is 84 sites, with port rows from 1,225 um up for the west
        inputs' port buffers, and the channels 32 (15.36 um).
+     - *ESTEEM-CEM Specification*, section *Floorplan*
+   * - West column rows for ties only beside slice 0's tied pins
+     - Rows over the whole column up to 945 um held 4% of cells and left
+       the top's rows at 59.4% placed, below the window. Rows 48 sites wide
+       over the tied pins and two rows past each end leave it at 62.3%
+       placed (layout of commit 910e23a).
      - *ESTEEM-CEM Specification*, section *Floorplan*
    * - Long runs across the slices driven at their start
      - A run to loads more than 0.7 mm away gets a strong driver at its
@@ -551,10 +564,13 @@ The work on the review above found these, also not fixed:
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
   release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
   the release run.
-- The top's hold slack at sign-off is +0.027 ns in the run of commit
+- The top's hold slack at sign-off was +0.027 ns in the run of commit
   84b7278 (+0.016 ns in the release run), in shift mode, on the reset's
   path from ``rst_core_n`` into its synchronizer, which the layout stages
-  do not time (outside shift mode the reset has no hold check).
+  of that run did not time (outside shift mode the reset has no hold
+  check). The top's hold repair now sees shift mode too, and sign-off's
+  slack check on the layout of commit 910e23a gives +0.091 ns in every
+  mode at the fast corner. No full run has judged that layout yet.
 - The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
-  out; at the top it checks no clock-domain crossing (``tools/README.rst``,
-  section *Equivalence*, gives the reasons).
+  out; at the top it checks no clock-domain crossing (*Tools*, section
+  *Equivalence*, gives the reasons).
