@@ -2,14 +2,18 @@ Runs
 ====
 
 This folder keeps the table of runs, a short record of each run that decided
-something and small pictures of each level. Every figure in the table comes
-from the stage report that the flow writes under ``build/<level>/reports/``
+something and small pictures of each level. A figure in the table comes from
+the stage report that the flow writes under ``build/<level>/reports/``
 (``place.txt``, ``cts.txt``, ``groute.txt``, ``route.txt``,
-``route_checks.txt``). Setup and hold slack are the worst slack at the slow
-corner (setup) and the fast corner (hold), with 5% OCV derates and the
-specification's uncertainties, from the flow's own timing, not from the
-sign-off command. Utilization is as the specification defines it. A dash
-means the stage did not report the figure.
+``route_checks.txt``), unless the row marks it as sign-off's. Setup and hold
+slack are the worst slack at the slow corner (setup) and the fast corner
+(hold), with 5% OCV derates and the specification's uncertainties, from the
+flow's own timing or, where marked, from the sign-off command. Utilization is
+given as each run measured it. The earlier rows take the cells over the core
+less its blocks, as the plan defined it, or over the top's region where the
+row says so. Rows marked placed or routed take them over the level's rows, as
+the specification defines it now, from the floorplan check. A dash means the
+stage did not report the figure.
 
 Table of runs
 -------------
@@ -325,3 +329,5 @@ the current layout.
   attempts.
 - ``run_84b7278.rst``: the full run of commit 84b7278: both levels'
   verdicts, the own checks and the hand-off.
+- ``handoff_flat_timing.rst``: the excerpt of the flat timing reports that
+  ``make handoff`` wrote from the layouts of commit aa04ee8's flow.
