@@ -60,16 +60,17 @@ if {![info exists abstract_view]} {
 # Each budget is the top's worst need over the four slice places at the slow
 # corner with 0.2 ns kept, rounded up to 0.1 ns (make port-budgets), and at
 # least the specification's share. The specification's 3.2 ns binds every
-# registered bus, whose worst need is 2.8 ns (rb_wdata of slice 3).
+# registered bus, whose worst need is 2.477 ns (rb_wdata of slice 3, run of
+# commit 84b7278).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set slice_budget 3.2
-# The top's registers are clocked up to 0.16 ns after the slices' (mean
-# arrival at the slow corner 1.886 ns against 1.724 to 1.757 ns, flat timing
-# of commit a257d73's flow), and those beside slices 1 and 2 take their
-# buses from a short wire. Those outputs hold 0.15 ns past the slice's
-# mean arrival, where the top needed up to 0.096 ns (make port-budgets): an
-# outside hold time, so a minimum output delay of -0.15 ns.
+# In the flat timing of commit a257d73's flow the top's registers were
+# clocked up to 0.16 ns after the slices' (mean arrival at the slow corner
+# 1.886 ns against 1.724 to 1.757 ns), and those beside slices 1 and 2 take
+# their buses from a short wire, where the top needed them held up to
+# 0.096 ns (make port-budgets). Those outputs hold 0.15 ns past the slice's
+# mean arrival: an outside hold time, so a minimum output delay of -0.15 ns.
 set hold_budget -0.15
 
 # Dispatch, path A and B
@@ -132,7 +133,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 # Core reset
 if {$slice_mode eq "shift"} {
   # Test mode passes the reset port straight to the flip-flops, and the top
-  # needs 21.211 ns before it reaches slice 0 (make port-budgets).
+  # needed 21.026 ns before it reached slice 0 (make port-budgets, run of
+  # commit 84b7278).
   set_input_delay {*}$outside -max 21.5 [get_ports rst_core_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
 } else {

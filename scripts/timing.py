@@ -675,7 +675,7 @@ def clock_report(options):
                   "slice's clock root at once, so the top's own latency reads zero.", ""]
     misses = []
 
-    # Take the utilization as the plan defines it from the floorplan check
+    # Take the specification's utilization, over rows, from the floorplan check
     if options.floorplan:
         say(f"utilization: {' '.join(options.floorplan)}")
         result = subprocess.run(options.floorplan, capture_output=True, text=True, timeout=options.timeout)

@@ -12,9 +12,9 @@ SLICE_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 
 # Floorplan
 # Height is fixed by the strip, 334 rows of 3.78 um, one of them a margin at
-# each edge. The width, 2,339 sites, holds the frozen RTL's routed cells
-# (464,744 um2 with tree, scan and hold buffers) at 62% of the rows that the
-# SRAMs and their keep-outs leave.
+# each edge. The width, 2,339 sites, holds the frozen RTL's placed cells at
+# 62% of the rows that the SRAMs and their keep-outs leave (61.9% placed and
+# 65.4% routed in the run of commit 84b7278).
 SLICE_WIDTH ?= 1122.72
 SLICE_HEIGHT ?= 1262.52
 SLICE_UTILIZATION ?= 62

@@ -431,9 +431,9 @@ proc band_kept_nets {} {
 # 2.3 mm west and 0.95 mm back east (flow of commit 2409017). Once legal,
 # the kept cells but flip-flops are set FIRM, so later legalizing moves the
 # tree's and repair's cells round them. The tree builder itself must see
-# them PLACED: with them FIRM it built a tree of 881 buffers instead of 559,
-# with 0.44 ns of slew at a register instead of 0.09 ns. The count is
-# returned.
+# them PLACED, all but the port buffers (below): with them all FIRM it built
+# a tree of 881 buffers instead of 559, with 0.44 ns of slew at a register
+# instead of 0.09 ns. The count is returned.
 proc band_fix_kept_cells {} {
   set fixed 0
   foreach inst [[ord::get_db_block] getInsts] {

@@ -12,8 +12,8 @@ set_thread_count $::env(TOP_THREADS)
 # and the tree is balanced against it, so that the top's registers on each
 # slice boundary are clocked near the slices' own. The kit's fanout limit
 # of 8 binds clock nets too.
-# The band's kept cells are PLACED while the tree is built, and FIRM again
-# for the legalizing after it (flow/top/band.tcl).
+# The band's kept cells but the port buffers are PLACED while the tree is
+# built, and FIRM again for the legalizing after it (flow/top/band.tcl).
 band_release_kept_cells
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 band_fix_kept_cells
@@ -30,7 +30,7 @@ set_routing_layers -signal $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER) \
   -clock $::env(TOP_MIN_LAYER)-$::env(TOP_MAX_LAYER)
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners
+# Repair setup and hold at both corners, hold in shift mode too
 # Hold keeps 0.1 ns in hand for the routed wires.
 report_hold_by_scene "cts before repair"
 repair_timing -setup -hold -hold_margin 0.1

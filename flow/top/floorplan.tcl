@@ -21,7 +21,7 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set slice_sites [expr {round($slice_width / $site_width)}]
 set slice_rows [expr {round($slice_height / $row_height)}]
 
-# Size the strip from the plan's regions
+# Size the strip from its regions
 # West column, two slices, channel, center, two slices, channel and east
 # column in x, with the center taking what the rest leaves of the strip; the
 # slices' rows and the north band in y.
@@ -92,10 +92,10 @@ foreach pattern [list $::env(TOP_MAP_SRAM) $::env(TOP_LOOP_SRAM)] orient {R0 MX}
 # holds no rows: its Metal3 and Metal5 are the only way across them, and
 # rows there would bring cells, whose pins take Metal3, and supply rails,
 # whose vias up to TopMetal1 block Metal3 and Metal5 at every row. The west
-# column keeps rows as high as the ties of slice 0's pins, and again from
-# below the west pins up through the band, for the pins' port buffers;
-# between them it is the way up from the pins below to the band. The
-# register port's logic stands in the center with the rest of the top's.
+# column keeps rows beside slice 0's tied pins (trimmed below), and again
+# from below the west pins up through the band, for the pins' port buffers;
+# elsewhere it is the way up from the pins below to the band. The register
+# port's logic stands in the center with the rest of the top's.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo_x $::env(TOP_HALO_X)

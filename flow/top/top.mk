@@ -29,11 +29,11 @@ TOP_SLOW_LIBS = $(CELL_SLOW_LIB) $(call sram_view,lib/$(TOP_SRAM)_slow_1p08V_125
 # Floorplan
 # Widths in sites and heights in rows, each derived in the specification's
 # section Floorplan from what the region holds. The strip's height is the
-# plan's, set by the neighbouring blocks; the center takes what the rest
-# leaves of the strip, so that the top's rows hold its cells at 62%.
-# - West column: the ties of slice 0's unused feedthrough inputs, the
-#   register port's port registers, and the upright tracks for some 130
-#   nets that climb from the west edge's pins to the north band.
+# plan's, set by the neighbouring blocks, and its width the outline goal's
+# largest; the center takes what the rest leaves of the strip.
+# - West column: the ties of slice 0's unused feedthrough inputs, the west
+#   pins' port buffers, and the upright tracks for some 130 nets that climb
+#   from the west edge's pins to the north band.
 # - Plain channels: ties and antenna diodes beside the facing slices' pins,
 #   up to nine on a row, whose buses cross on straight Metal5 wires.
 # - East column: the ties of slice 3's unused feedthrough inputs.
@@ -50,9 +50,10 @@ TOP_HALO_Y ?= 3.78
 TOP_TIE_GAP ?= 1.92
 TOP_ROW_MIN_WIDTH ?= 5
 # West pins from this height to the strip's north edge, the top of the
-# west column's rows for slice 0's ties, and the foot of its port rows,
-# which hold the west pins' port buffers; the channels' and the east
-# column's fences for ties end at the same foot
+# west column's part for slice 0's ties (its fence, and rows only beside
+# the tied pins, below), and the foot of its port rows, which hold the west
+# pins' port buffers; the channels' and the east column's fences for ties
+# end at the same foot
 TOP_WEST_PIN_SPAN ?= 1225-1290
 TOP_WEST_ROW_TOP ?= 945
 TOP_WEST_PORT_ROWS ?= 1225
@@ -101,8 +102,9 @@ TOP_SCAN_CORE_CHAINS ?= 3
 TOP_SCAN_BAND_ROWS ?= 4
 
 # Placement
-# The center's rows beside its SRAMs (about 0.60 mm2) hold the top's placed
-# cells (about 0.32 mm2). At this density target they stay in the center;
+# The center's rows beside its SRAMs (about 0.60 mm2) hold most of the top's
+# placed cells (0.38 mm2 in all its rows on the layout of commit 910e23a).
+# At this density target they stay in the center;
 # spread thinner, some go to the north band and the west column, and their
 # wires then crowd the band.
 TOP_PLACE_DENSITY ?= 0.75
