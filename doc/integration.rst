@@ -116,9 +116,11 @@ reference register (the register nearest the mean), late for ``-max`` and
 early for ``-min``, added for an input and taken off for an output. Clocks,
 uncertainties, derates, case analysis, bounds, loads and the driving cell
 stand as numbers and names, and nothing is sourced. The strip timed with these
-files gives the same port slacks as with the project's constraints (checked
-at func and slow: worst input hold 0.383 ns, output setup 1.211 ns and output
-hold 0.491 ns with both).
+files gives the same port slacks as with the project's constraints. That was
+checked at func and slow on the first hand-off, from the layouts of commit
+aa04ee8's flow: worst input hold 0.383 ns, output setup 1.211 ns and output
+hold 0.491 ns with both. The table gives that hand-off's reference arrivals.
+Each hand-off's SDC holds those of its own layout.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +164,8 @@ Pins
      - Metal3 and Metal5, y 1,225.14 um to 1,284.78 um
 
 The east edge has no pin. These figures are read from the abstract by
-``make handoff-lef``, which fails if a pin stands on another edge.
+``make handoff-lef``, which fails if a pin stands on another edge. They are
+those of the hand-off of the release run of commit 2409017.
 
 The block's budgets assume that each input is driven like an
 ``sg13g2_buf_4`` and each output drives 20 fF. The budgets below count from the
@@ -332,13 +335,14 @@ Scan
 ----
 
 There are 20 chains. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
-The lengths, clocks and end flip-flops below are those that
-``flow/handoff/scan_map.py`` traced through the routed netlists of both
+``flow/handoff/scan_map.py`` traces them through the routed netlists of both
 levels into ``scan/cem_top_scan_map.json``, which also holds the shift and
 capture settings, the memory BIST protocol and the reset lengths. The script
 fails on a cut or forked chain, a missing scan port, a chain that mixes clocks
 or exceeds 1,250 flip-flops, a scan enable that does not come from
-``scan_en``, and a scan flip-flop on no chain. No chain inverts.
+``scan_en``, and a scan flip-flop on no chain. No chain inverts. The lengths
+and clocks below are those of the run of commit 84b7278, in which every chain
+shifted on the routed netlists (``make scan-shift-top``).
 
 .. list-table::
    :header-rows: 1
@@ -381,7 +385,12 @@ or exceeds 1,250 flip-flops, a scan enable that does not come from
      -
 
 Every slice holds the same chains. The first and last flip-flops of chain 4n+k
-are those of slice chain k, under ``u_slice``\ *n*.
+are those of slice chain k, under ``u_slice``\ *n*. The chains are stitched
+by location after placement, so their end flip-flops change with the
+layout. The table below gives them as the first hand-off traced them, on the
+layouts of commit aa04ee8's flow, before the slice took its width of 2,339
+sites. Take the ends of your layout from the map of the views that you
+receive.
 
 .. list-table::
    :header-rows: 1
