@@ -1102,7 +1102,9 @@ Each group's budget is the worst need over the four places at the slow
 corner, plus 0.2 ns, rounded up to 0.1 ns, and never below the
 specification's share. The 0.2 ns is kept for the next layout of the top:
 its repeaters and clock tree are placed again, and the slices' mean clock
-arrivals already differ by up to 0.04 ns between places. The check fails
+arrivals differed by up to 0.04 ns between places when the budgets were
+first derived, on a layout of the top before the strip took its width of
+5,097.60 um. The check fails
 where a place breaks its budget or where a constraint's budget lies below
 this derivation. Hold is checked at the slow and fast corners against
 each port's ``-min`` delay. In the flat timing of commit a257d73's flow the
