@@ -519,8 +519,8 @@ The work on the review above found these, also not fixed:
   port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
   found by reading the RTL.
 - Seven mutants of the release run's mutant check (record *Release 1.0*)
-  survive because no port can show them. They are listed by the sign-off
-  command's numbers.
+  survive because no port can show them, and the same seven survive in the
+  run of commit 84b7278. They are listed by the sign-off command's numbers.
 
   - Slice 4, the memory BIST read enable high in every March cycle. A
     write then also reads, and the SRAM returns the word written, which
