@@ -6,7 +6,7 @@ copies of 44 E1/T1 circuits, 11 in each slice, from the uplink packet block on
 its north edge,
 gives the merged payload and one frequency word per circuit to the TDM framer
 on its south edge, and is controlled through a register port on its west edge.
-It is a strip of 5,325.60 um by 1,300.32 um with four hardened slices and a top
+It is a strip of 5,097.60 um by 1,300.32 um with four hardened slices and a top
 level. These notes tell you what you receive and how to connect, test and
 bring up the block. The ports and registers are specified in
 *ESTEEM-CEM Interface*, and the design in *ESTEEM-CEM Specification*.
@@ -121,13 +121,15 @@ early for ``-min``, added for an input and taken off for an output. Clocks,
 uncertainties, derates, case analysis, bounds, loads and the driving cell
 stand as numbers and names, and nothing is sourced. The top timed by the
 slices' views with these files gives the same port slacks as with the
-project's constraints (checked at func and slow: worst input hold 0.383 ns,
-output setup 1.211 ns and output hold 0.491 ns with both). Timed flat, with
-the slices' netlists, the project's constraints take the mean over the
-slices' registers too, and the port slacks then differ from the hand-off
-SDC's by up to about 0.1 ns (``a_tdata[0]`` setup at func and slow, +3.407 ns
-against +3.302 ns). The Liberty check in the next section reads the hand-off
-SDC on both sides.
+project's constraints. That was checked at func and slow on the first
+hand-off, from the layouts of commit aa04ee8's flow: worst input hold
+0.383 ns, output setup 1.211 ns and output hold 0.491 ns with both. The table
+gives that hand-off's reference arrivals. Each hand-off's SDC holds those of
+its own layout. Timed flat, with the slices' netlists, the project's
+constraints take the mean over the slices' registers too, and the port
+slacks then differ from the hand-off SDC's by up to about 0.1 ns
+(``a_tdata[0]`` setup at func and slow, +3.407 ns against +3.302 ns). The
+Liberty check in the next section reads the hand-off SDC on both sides.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +243,8 @@ Pins
      - Metal3 and Metal5, y 1,225.14 um to 1,284.78 um
 
 The east edge has no pin. These figures are read from the abstract by
-``make handoff-lef``, which fails if a pin stands on another edge.
+``make handoff-lef``, which fails if a pin stands on another edge. They are
+those of the hand-off of the release run of commit 2409017.
 
 The block's budgets assume that each input is driven like an
 ``sg13g2_buf_4`` and each output drives 20 fF. The budgets below count from the
@@ -411,13 +414,14 @@ Scan
 ----
 
 There are 20 chains. ``scan_in[n]`` feeds chain n and ``scan_out[n]`` ends it.
-The lengths, clocks and end flip-flops below are those that
-``flow/handoff/scan_map.py`` traced through the routed netlists of both
+``flow/handoff/scan_map.py`` traces them through the routed netlists of both
 levels into ``scan/cem_top_scan_map.json``, which also holds the shift and
 capture settings, the memory BIST protocol and the reset lengths. The script
 fails on a cut or forked chain, a missing scan port, a chain that mixes clocks
 or exceeds 1,250 flip-flops, a scan enable that does not come from
-``scan_en``, and a scan flip-flop on no chain. No chain inverts.
+``scan_en``, and a scan flip-flop on no chain. No chain inverts. The lengths
+and clocks below are those of the run of commit 84b7278, in which every chain
+shifted on the routed netlists (``make scan-shift-top``).
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +464,12 @@ or exceeds 1,250 flip-flops, a scan enable that does not come from
      -
 
 Every slice holds the same chains. The first and last flip-flops of chain 4n+k
-are those of slice chain k, under ``u_slice``\ *n*.
+are those of slice chain k, under ``u_slice``\ *n*. The chains are stitched
+by location after placement, so their end flip-flops change with the
+layout. The table below gives them as the first hand-off traced them, on the
+layouts of commit aa04ee8's flow, before the slice took its width of 2,339
+sites. Take the ends of your layout from the map of the views that you
+receive.
 
 .. list-table::
    :header-rows: 1
@@ -525,8 +534,8 @@ supply pins. A slice's grid is TopMetal1 straps of 2.2 um, each net every
 SRAMs' Metal4 supply pins. The top's two SRAMs get Metal5 straps too.
 
 The specification allows 3% of static IR drop per rail and gives 1.5% to each
-level, because the drops of a slice and of the top add. The release run of
-``make signoff`` (README, section *Status*) measured these drops:
+level, because the drops of a slice and of the top add. The full run of
+commit 84b7278 (record *Run of commit 84b7278*) measured these drops:
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +551,7 @@ level, because the drops of a slice and of the top add. The release run of
      - 0.186%
    * - Top
      - 1.5%
-     - 0.065%
+     - 0.056%
      - 0.879%
 
 The drops assume the supply at every TopMetal2 strap end, as sign-off feeds
@@ -556,9 +565,11 @@ databases. The following is not delivered, or is delivered unchecked.
 
 - The design is not signed off. In the run of commit 84b7278 the
   sign-off command gave SIGNOFF PASS at both levels, but one of the
-  project's own checks stands open (README, section *Status*, and
-  ``signoff/pending``): the top's placed utilization. The views come from
-  that run's layouts.
+  project's own checks stood open (README, section *Status*): the top's
+  placed utilization, 59.4%. The layout of commit 910e23a holds the top's
+  rows at 62.3% placed, and ``signoff/pending`` lists nothing, but no full
+  run has judged that layout yet. The views come from the layouts of the
+  run of commit 84b7278.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.
