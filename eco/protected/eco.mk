@@ -1,0 +1,141 @@
+# Functional ECO for protected operation
+
+# The released design builds as it stands. The ECO's changes to the RTL,
+# the model, the testbench and the documents are patches, applied to a copy
+# of the project in build/eco/src whose build folder is the project's own.
+# The copy synthesizes the patched RTL, and each level's ECO stage takes
+# that netlist into the level's released, routed layout.
+ECO_NAME = protected
+ECO_DIR = eco/$(ECO_NAME)
+ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/bench.patch $(ECO_DIR)/doc.patch
+ECO_BUILD = build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_SLICE = $(ECO_BUILD)/$(SLICE)
+ECO_TOP = $(ECO_BUILD)/$(TOP)
+ECO_FILES = $(filter-out build/%,$(shell git ls-files 2>/dev/null))
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP)
+ECO_SCRIPTS = $(ECO_DIR)/stage.tcl $(ECO_DIR)/helpers.tcl $(ECO_DIR)/chains.tcl $(ECO_DIR)/reference.tcl \
+	$(FLOW_COMMON_TCL) flow/top/scan_ports.tcl tools/pnr_hooks.tcl
+ECO_CHAIN_LIMIT = 1250
+ECO_CLOCK_FANOUT = 8
+ECO_PLACE_DENSITY = 0.70
+ECO_SETTINGS = ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
+	ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
+
+.PHONY: eco-src eco-tests eco-bench eco-before eco-slice eco-top eco
+
+# The copy's own make runs the flow's stages, and holds none of these rules
+ifeq ($(wildcard patched),)
+
+# Patched copy of the project
+$(ECO_BUILD)/src.key: FORCE
+	@test -n "$(ECO_FILES)" || { echo "eco: no file list from git"; exit 1; }
+	@$(STAMP) $@ '$(ECO_PATCHES)' -- $(ECO_PATCHES) $(ECO_FILES)
+
+$(ECO_SRC)/patched: $(ECO_BUILD)/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents -t $(ECO_SRC) $(ECO_FILES)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	ln -s ../.. $(ECO_SRC)/build
+	touch $@
+
+eco-src: $(ECO_SRC)/patched
+
+# The model's tests and the testbench on the patched copy
+eco-tests: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/test_model.py tests/test_clock_recovery.py
+
+eco-bench: $(ECO_SRC)/patched
+	cd $(ECO_SRC) && BENCH_BUILD=$(abspath $(ECO_BUILD))/tb BENCH_LOGS=$(abspath $(ECO_BUILD))/tb/logs \
+	  tests/run_bench.sh
+
+# The ECO's cases on the released RTL
+# A second copy takes every patch but the RTL's. The cases of the findings
+# must fail there: bench runs delays, outage and registers, the loop unit
+# tests of the dithered rounding and of the step threshold, and the
+# model's tests of the cut copy and of the change of reference path pass
+# only with the patched model, so they are run against the patched copy.
+ECO_BEFORE = $(ECO_BUILD)/before
+ECO_BEFORE_FAILS = delays outage registers
+
+$(ECO_BEFORE)/patched: $(ECO_BUILD)/src.key
+	rm -rf $(ECO_BEFORE)
+	mkdir -p $(ECO_BEFORE)
+	cp --parents -t $(ECO_BEFORE) $(ECO_FILES)
+	for patch in $(filter-out $(ECO_DIR)/rtl.patch,$(ECO_PATCHES)); do \
+	  echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_BEFORE) < $$patch || exit 1; done
+	ln -s ../.. $(ECO_BEFORE)/build
+	touch $@
+
+eco-before: $(ECO_BEFORE)/patched
+	cd $(ECO_BEFORE) && BENCH_BUILD=$(abspath $(ECO_BUILD))/tb-before BENCH_LOGS=$(abspath $(ECO_BUILD))/tb-before/logs \
+	  tests/run_bench.sh > $(abspath $(ECO_BUILD))/before_bench.log 2>&1 || true
+	cat $(ECO_BUILD)/before_bench.log
+	for run in $(ECO_BEFORE_FAILS); do \
+	  grep -qE "^$$run +FAIL" $(ECO_BUILD)/before_bench.log || { echo "eco-before: run $$run does not fail on the released RTL"; exit 1; }; done
+	test $$(grep -cE "^[a-z_]+ +PASS" $(ECO_BUILD)/before_bench.log) -eq $$(( 11 - $(words $(ECO_BEFORE_FAILS)) ))
+	cd $(ECO_BEFORE) && $(PYTHON) -m pytest -q tests/test_clock_recovery.py > $(abspath $(ECO_BUILD))/before_loop.log 2>&1 || true
+	tail -15 $(ECO_BUILD)/before_loop.log
+	grep -qE "[0-9]+ failed" $(ECO_BUILD)/before_loop.log || { echo "eco-before: the loop unit tests pass on the released RTL"; exit 1; }
+	@echo "eco-before: runs $(ECO_BEFORE_FAILS) and the loop unit tests fail on the released RTL, the other runs pass"
+
+# Slice
+# Synthesis of the patched RTL runs in the copy. The chains are read from
+# the released layout, the reference netlist joins them, and the ECO stage
+# writes the level's eco stage, from which the copy's flow makes the final
+# layout, its stream and the slice's views.
+$(ECO_SLICE)/synth.v: $(ECO_SRC)/patched FORCE
+	$(ECO_MAKE) slice-synth
+
+$(ECO_SLICE)/chains.txt: $(SLICE_BUILD)/final.odb $(ECO_DIR)/chains.tcl
+	$(call run_stage,chains,$(ECO_SLICE),$(SLICE_ENV) STAGE_DIR=$(ECO_SLICE) INPUT=$(SLICE_BUILD)/final.odb \
+	  ECO_CHAINS=$@.partial ECO_CHAIN_FIRST=0 ECO_CHAIN_COUNT=$(SLICE_SCAN_CHAINS) $(PNR_CMD) $(ECO_DIR)/chains.tcl)
+	mv $@.partial $@
+
+$(ECO_SLICE)/reference.v: $(ECO_SLICE)/synth.v $(ECO_SLICE)/chains.txt $(ECO_SCRIPTS)
+	$(call run_stage,reference,$(ECO_SLICE),$(SLICE_ENV) STAGE_DIR=$(ECO_SLICE) INPUT=$(ECO_SLICE)/synth.v \
+	  ECO_CHAINS=$(ECO_SLICE)/chains.txt ECO_SCAN_PAIRS="$(SLICE_SCAN_PAIRS)" ECO_REFERENCE=$@.partial \
+	  $(PNR_CMD) $(ECO_DIR)/reference.tcl)
+	mv $@.partial $@
+
+$(ECO_SLICE)/eco.odb: $(SLICE_BUILD)/final.odb $(ECO_SLICE)/reference.v $(ECO_SCRIPTS) eco/$(SLICE)/repair.tcl
+	$(call run_stage,functional_eco,$(ECO_SLICE),$(SLICE_ENV) STAGE_DIR=$(ECO_SLICE) INPUT=$(SLICE_BUILD)/final.odb \
+	  ECO_NETLIST=$(ECO_SLICE)/reference.v ECO_CHAINS=$(ECO_SLICE)/chains.txt $(ECO_SETTINGS) \
+	  ECO_REPAIR=eco/$(SLICE)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
+
+eco-slice: $(ECO_SLICE)/eco.odb
+	$(ECO_MAKE) -o $(ECO_SLICE)/eco.odb slice-views slice-gds
+
+# Top
+# The top's ECO stage times the slices by their new views.
+ECO_TOP_BLOCKS = BLOCK_LEFS=$(ECO_SLICE)/views/$(SLICE).lef BLOCK_SLOW_LIBS=$(ECO_SLICE)/views/$(SLICE)_slow.lib \
+	BLOCK_FAST_LIBS=$(ECO_SLICE)/views/$(SLICE)_fast.lib
+
+$(ECO_TOP)/synth.v: $(ECO_SRC)/patched FORCE
+	$(ECO_MAKE) top-synth
+
+$(ECO_TOP)/chains.txt: $(TOP_BUILD)/final.odb $(ECO_DIR)/chains.tcl
+	$(call run_stage,chains,$(ECO_TOP),$(TOP_ENV) STAGE_DIR=$(ECO_TOP) INPUT=$(TOP_BUILD)/final.odb \
+	  ECO_CHAINS=$@.partial ECO_CHAIN_FIRST=$(TOP_SCAN_FIRST_CHAIN) ECO_CHAIN_COUNT=$$(( $(TOP_SCAN_CORE_CHAINS) + 1 )) \
+	  $(PNR_CMD) $(ECO_DIR)/chains.tcl)
+	mv $@.partial $@
+
+$(ECO_TOP)/reference.v: $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt $(ECO_SCRIPTS)
+	$(call run_stage,reference,$(ECO_TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS) STAGE_DIR=$(ECO_TOP) INPUT=$(ECO_TOP)/synth.v \
+	  ECO_CHAINS=$(ECO_TOP)/chains.txt ECO_SCAN_PAIRS="$(TOP_SCAN_PAIRS)" ECO_REFERENCE=$@.partial \
+	  $(PNR_CMD) $(ECO_DIR)/reference.tcl)
+	mv $@.partial $@
+
+$(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS) eco/$(TOP)/repair.tcl \
+		$(ECO_SLICE)/views/$(SLICE)_slow.lib
+	$(call run_stage,functional_eco,$(ECO_TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS) STAGE_DIR=$(ECO_TOP) \
+	  INPUT=$(TOP_BUILD)/final.odb ECO_NETLIST=$(ECO_TOP)/reference.v ECO_CHAINS=$(ECO_TOP)/chains.txt \
+	  $(ECO_SETTINGS) ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
+
+eco-top: eco-slice $(ECO_TOP)/eco.odb
+	$(ECO_MAKE) -o $(ECO_TOP)/eco.odb -o $(ECO_SLICE)/eco.odb top-gds
+
+eco: eco-slice eco-top
+endif

@@ -1,0 +1,274 @@
+# Functional ECO helpers
+
+# Instances of the released layout with their masters, places and status
+proc eco_released {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+
+# Instances that the released layout did not have
+proc eco_new_cells {released} {
+  set new {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  return $new
+}
+
+# Fix the released cells where they stand, or give them back their status
+proc eco_lock_released {released lock} {
+  set block [ord::get_db_block]
+  dict for {name info} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+      continue
+    }
+    if {$lock} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus [lindex $info 2]
+    }
+  }
+}
+
+# Give the new flip-flops clock leaves of their own
+# The netlist's update hangs each new flip-flop on a leaf of its clock that
+# already serves others, up to 20 more than the kit's fanout limit of 8
+# allows. The new flip-flops of an overfull leaf move, at most eight
+# together by place, to new copies of its driver beside them, fed from the
+# driver's own input, so that they sit at the leaf's depth in the tree.
+proc eco_clock_leaves {new_cells limit} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst $new_cells {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    dict lappend leaves [[$clock getNet] getName] $inst
+  }
+  set added 0
+  dict for {name flops} $leaves {
+    set net [$block findNet $name]
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads <= $limit} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco_clock_leaves: clock net $name has no driving cell"
+    }
+    set leaf [$driver getInst]
+    set input_net ""
+    foreach term [$leaf getITerms] {
+      if {[$term isInputSignal]} {
+        set input_net [$term getNet]
+      }
+    }
+    set ordered [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+    }}} $flops]
+    for {set first 0} {$first < [llength $ordered]} {incr first $limit} {
+      set group [lrange $ordered $first [expr {$first + $limit - 1}]]
+      set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_eco$added"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_eco$added"]
+      $copy_net setSigType CLOCK
+      foreach term [$copy getITerms] {
+        if {[$term isInputSignal]} {
+          $term connect $input_net
+        } elseif {[$term isOutputSignal]} {
+          $term connect $copy_net
+        }
+      }
+      set x 0
+      set y 0
+      foreach flop $group {
+        [$flop findITerm CLK] disconnect
+        [$flop findITerm CLK] connect $copy_net
+        lassign [$flop getLocation] fx fy
+        set x [expr {$x + $fx}]
+        set y [expr {$y + $fy}]
+      }
+      $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "eco: $added clock leaves added for new flip-flops"
+  return $added
+}
+
+# The scan chains of the released layout, from a file of one line a chain:
+# its index, its length, then its flip-flops in order
+proc eco_read_chains {file_name} {
+  set chains {}
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    lappend chains [concat [lindex $line 0] [lrange $line 2 end]]
+  }
+  close $file
+  return $chains
+}
+
+# Take a loadless buffer chain away, from a net back to its driver
+proc eco_remove_dead_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# Stitch each new flip-flop into the chain of its nearest released one
+# The new flip-flop goes right after that one: it takes the released
+# one's output as its scan data, and the next member's scan data input, or
+# the chain's scan output buffer, takes the new one's output. Chains stay
+# within the limit, or the stitch stops.
+proc eco_stitch {chains new_cells limit} {
+  set block [ord::get_db_block]
+  set members {}
+  set chain_of [dict create]
+  set next_of [dict create]
+  set lengths [dict create]
+  foreach chain $chains {
+    set index [lindex $chain 0]
+    set previous ""
+    dict set lengths $index 0
+    foreach name [lrange $chain 1 end] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]
+      lappend members $inst
+      dict set chain_of $name $index
+      if {$previous ne ""} {
+        dict set next_of $previous $name
+      }
+      set previous $name
+      dict incr lengths $index
+    }
+  }
+  set stitched 0
+  foreach inst $new_cells {
+    set data [$inst findITerm SCD]
+    if {$data eq "NULL" || [$data getNet] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach member $members {
+      set chain [dict get $chain_of [$member getName]]
+      if {[dict get $lengths $chain] >= $limit} {
+        continue
+      }
+      lassign [$member getLocation] mx my
+      set distance [expr {abs($mx - $x) + abs($my - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $member
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "eco_stitch: every chain is full"
+    }
+    set name [$best getName]
+    set chain [dict get $chain_of $name]
+
+    # find what the released flip-flop feeds in the chain
+    set output [scan_output_net $best]
+    if {[dict exists $next_of $name]} {
+      set follower [[$block findInst [dict get $next_of $name]] findITerm SCD]
+    } else {
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      set follower [[[$port getNet] getFirstOutput] getInst]
+      set follower [$follower findITerm A]
+    }
+    set old_net [$follower getNet]
+    $follower disconnect
+    $follower connect [scan_output_net $inst]
+    $data connect $output
+    if {$old_net ne $output} {
+      eco_remove_dead_buffers $old_net
+    }
+
+    # the new flip-flop now follows the released one
+    set new_name [$inst getName]
+    if {[dict exists $next_of $name]} {
+      dict set next_of $new_name [dict get $next_of $name]
+    }
+    dict set next_of $name $new_name
+    dict set chain_of $new_name $chain
+    lappend members $inst
+    dict incr lengths $chain
+    incr stitched
+  }
+  puts "eco: $stitched new flip-flops stitched, chains now [join [dict values $lengths] {, }]"
+  return $stitched
+}
+
+# Lock the released cells that are still as released, or give them back
+# their status. A released cell that the ECO resized may move.
+proc eco_lock_unchanged {released lock} {
+  set block [ord::get_db_block]
+  set held 0
+  dict for {name info} $released {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst isPlaced]} {
+      continue
+    }
+    if {!$lock} {
+      $inst setPlacementStatus [lindex $info 2]
+      continue
+    }
+    if {[[$inst getMaster] getName] eq [lindex $info 0] && [$inst getLocation] eq [lindex $info 1]} {
+      $inst setPlacementStatus LOCKED
+      incr held
+    }
+  }
+  return $held
+}
+
+# The level's ECO repair, with the released cells held in place
+# The repair's own legalizing would move released neighbours of its new
+# and resized cells; here only those cells move.
+proc eco_repair_keeping {released setup_margin hold_margin {signoff_reading 0}} {
+  set snapshot [eco_snapshot]
+  extract_wires
+  global_route -start_incremental
+  if {$signoff_reading} {
+    eco_repair_as_signoff $setup_margin $hold_margin
+  } else {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    if {$setup_margin ne ""} {
+      repair_timing -setup -setup_margin $setup_margin
+    }
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  if {[info exists ::eco_join_channels] && $::eco_join_channels} {
+    eco_channel_cells $snapshot
+  }
+  set held [eco_lock_unchanged $released 1]
+  puts "eco: $held released cells held in place for legalizing"
+  detailed_placement
+  check_placement
+  eco_lock_unchanged $released 0
+  eco_reroute $snapshot
+}

@@ -1,0 +1,53 @@
+# Functional ECO of one level on its routed layout
+
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source eco/protected/helpers.tcl
+read_stage_input
+name_layout_mode
+read_constraints 1
+add_hold_modes 1
+
+# Take the fill out, whose sites the new cells need
+remove_fillers
+set released [eco_released]
+puts "eco: [dict size $released] cells in the released layout"
+
+# Take the patched netlist
+# The reference netlist has the scan twins and the released chains, so
+# that only the patch's logic differs from the layout.
+eco_lock_released $released 1
+global_route -start_incremental
+set changed [take_netlist $::env(ECO_NETLIST)]
+puts "eco: $changed nets change their pins"
+set new_cells [eco_new_cells $released]
+puts "eco: [llength $new_cells] new cells"
+
+# Clock leaves and scan chains of the new flip-flops
+eco_clock_leaves $new_cells $::env(ECO_CLOCK_FANOUT)
+set new_cells [eco_new_cells $released]
+eco_stitch [eco_read_chains $::env(ECO_CHAINS)] $new_cells $::env(ECO_CHAIN_LIMIT)
+
+# Set the new cells on free sites beside their logic
+# The released cells stay fixed while the new ones are spread among them,
+# with room for their routes.
+global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
+detailed_placement
+check_placement
+eco_lock_released $released 0
+
+# Route what changed, then repair as the routed level's own ECO does
+# The level's repair script keeps its settings and margins; its repair
+# holds the released cells in place.
+set snapshot [dict map {name info} $released {list [lindex $info 1] [lindex $info 0]}]
+eco_reroute $snapshot
+proc eco_repair {args} {
+  eco_repair_keeping $::eco_released_cells {*}$args
+}
+set ::eco_released_cells $released
+source $::env(ECO_REPAIR)
+
+extract_wires
+report_hold_by_scene "functional eco"
+report_stage eco
+write_stage eco

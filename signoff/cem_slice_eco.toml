@@ -1,0 +1,20 @@
+# Functional ECO for protected operation on the released slice
+# Run from the patched copy of the project (build/eco/src), whose RTL,
+# testbench and cases carry the ECO.
+include = ["signoff/cem_slice.limits.toml", "signoff/cem_slice.common.toml"]
+name = "cem_slice-eco"
+design = "designs/cem_slice.json"
+
+[vars]
+layout = "build/eco/cem_slice/final"
+
+[files]
+synth = "build/eco/cem_slice/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# The ECO keeps the released slice's pins, outline and cells in place
+[frozen]
+start = "build/cem_slice/final.def"
+keep = ["pins", "outline"]
+reason = "the ECO takes the patched netlist into the released layout, whose pins and outline the top's floorplan needs"

@@ -1,0 +1,28 @@
+# Functional ECO for protected operation on the released top
+# Run from the patched copy of the project (build/eco/src), after the
+# slice's ECO run.
+include = ["signoff/cem_top.limits.toml", "signoff/cem_top.common.toml"]
+name = "cem_top-eco"
+design = "designs/cem_top.json"
+
+[vars]
+slice_views = "build/eco/cem_slice/views"
+layout = "build/eco/cem_top/final"
+
+[files]
+synth = "build/eco/cem_top/synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[macro]]
+name = "cem_slice"
+lef = "$slice_views/cem_slice.lef"
+gds = "build/eco/cem_slice/final.gds"
+lib = { slow = "$slice_views/cem_slice_slow.lib", typical = "$slice_views/cem_slice_typ.lib", fast = "$slice_views/cem_slice_fast.lib" }
+report = "build/signoff/cem_slice-eco/report.json"
+
+# The ECO keeps the released top's pins, outline and cells in place
+[frozen]
+start = "build/cem_top/final.def"
+keep = ["pins", "outline"]
+reason = "the ECO takes the patched netlist into the released layout, whose pins and outline the chip's floorplan needs"
