@@ -53,8 +53,8 @@ endef
 
 # Continuous integration
 # The lock, the design's files, the bench and the mutants at both levels,
-# the model's tests, the ECO's model tests, design, bench and mutants on its
-# patched copy, the flow through routing and GDS at every level, the
+# the model's tests, the ECO's model tests, design and bench on its patched
+# copy (its mutants run in make signoff), the flow through routing and GDS at every level, the
 # early sign-off, the floorplan and scan check, and the equivalence of each
 # level's last netlist with its RTL.
 CI_BUILD ?= build/ci
@@ -72,9 +72,9 @@ ci:
 	$(call check_step,$(CI_BUILD),eco_src,$(MAKE) --no-print-directory eco-src)
 	$(call check_step,$(CI_BUILD),eco_tests,$(MAKE) --no-print-directory eco-tests)
 	$(call check_step,$(CI_BUILD),signoff_slice_eco,cd $(ECO_SRC) && signoff run signoff/cem_slice_eco.toml \
-	  --only design,bench,mutants -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_slice_eco)
+	  --only design,bench -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_slice_eco)
 	$(call check_step,$(CI_BUILD),signoff_top_eco,cd $(ECO_SRC) && signoff run signoff/cem_top_eco.toml \
-	  --only design,bench,mutants -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_top_eco)
+	  --only design,bench -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_top_eco)
 	$(call check_step,$(CI_BUILD),flow_slice,$(MAKE) --no-print-directory slice)
 	$(call check_step,$(CI_BUILD),flow_top,$(MAKE) --no-print-directory top)
 	$(call check_step,$(CI_BUILD),equiv,$(MAKE) --no-print-directory equiv)

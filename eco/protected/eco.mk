@@ -13,7 +13,10 @@ ECO_SRC = $(ECO_BUILD)/src
 ECO_SLICE = $(ECO_BUILD)/$(SLICE)
 ECO_TOP = $(ECO_BUILD)/$(TOP)
 ECO_FILES = $(filter-out build/%,$(shell git ls-files 2>/dev/null))
-ECO_MAKE = $(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP)
+# The copy's make takes each level's ECO stage as given: its own rules
+# for that stage would run the level's whole flow from the patched RTL.
+ECO_MAKE = $(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP) \
+	-o $(ECO_SLICE)/eco.odb -o $(ECO_TOP)/eco.odb
 ECO_SCRIPTS = $(ECO_DIR)/stage.tcl $(ECO_DIR)/helpers.tcl $(ECO_DIR)/chains.tcl $(ECO_DIR)/reference.tcl \
 	$(FLOW_COMMON_TCL) flow/top/scan_ports.tcl tools/pnr_hooks.tcl
 ECO_CHAIN_LIMIT = 1250
@@ -106,14 +109,14 @@ $(ECO_SLICE)/eco.odb: $(SLICE_BUILD)/final.odb $(ECO_SLICE)/reference.v $(ECO_SC
 	  ECO_REPAIR=eco/$(SLICE)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
 
 eco-slice: $(ECO_SLICE)/eco.odb
-	$(ECO_MAKE) -o $(ECO_SLICE)/eco.odb slice-views slice-gds
+	$(ECO_MAKE) slice-views slice-gds
 
 # Top
 # The top's ECO stage times the slices by their new views.
 ECO_TOP_BLOCKS = BLOCK_LEFS=$(ECO_SLICE)/views/$(SLICE).lef BLOCK_SLOW_LIBS=$(ECO_SLICE)/views/$(SLICE)_slow.lib \
 	BLOCK_FAST_LIBS=$(ECO_SLICE)/views/$(SLICE)_fast.lib
 
-$(ECO_TOP)/synth.v: $(ECO_SRC)/patched FORCE
+$(ECO_TOP)/synth.v: $(ECO_SRC)/patched eco-slice FORCE
 	$(ECO_MAKE) top-synth
 
 $(ECO_TOP)/chains.txt: $(TOP_BUILD)/final.odb $(ECO_DIR)/chains.tcl
@@ -135,7 +138,7 @@ $(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS)
 	  $(ECO_SETTINGS) ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
 
 eco-top: eco-slice $(ECO_TOP)/eco.odb
-	$(ECO_MAKE) -o $(ECO_TOP)/eco.odb -o $(ECO_SLICE)/eco.odb top-gds
+	$(ECO_MAKE) top-gds
 
 eco: eco-slice eco-top
 endif

@@ -272,3 +272,46 @@ proc eco_repair_keeping {released setup_margin hold_margin {signoff_reading 0}} 
   eco_lock_unchanged $released 0
   eco_reroute $snapshot
 }
+
+# Free the cells and nets kept from repair, and name them
+proc eco_release_kept {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend cells [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend nets [$net getName]
+      $net setDoNotTouch 0
+    }
+  }
+  puts "eco: [llength $cells] kept cells and [llength $nets] kept nets freed for the netlist"
+  return [list $cells $nets]
+}
+
+# Keep again the named cells and nets that remain
+proc eco_keep_again {kept} {
+  set block [ord::get_db_block]
+  lassign $kept cells nets
+  set count 0
+  foreach name $cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "eco: $count of [expr {[llength $cells] + [llength $nets]}] kept cells and nets kept again"
+}

@@ -16,10 +16,14 @@ puts "eco: [dict size $released] cells in the released layout"
 # Take the patched netlist
 # The reference netlist has the scan twins and the released chains, so
 # that only the patch's logic differs from the layout.
+# The band's kept cells and nets are free while the netlist changes, and
+# kept again after it, where they remain.
 eco_lock_released $released 1
+set kept [eco_release_kept]
 global_route -start_incremental
 set changed [take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed nets change their pins"
+eco_keep_again $kept
 set new_cells [eco_new_cells $released]
 puts "eco: [llength $new_cells] new cells"
 
