@@ -57,3 +57,71 @@ $(eval $(call routed_netlist,$(SLICE),$(SLICE_BUILD)/route.odb))
 
 scan-shift-slice: $(CHECKS_BUILD)/$(SLICE)/route.v
 	$(MAKE) -s scan-shift SCAN_TOP=$(SLICE) SCAN_NETLIST=$< SCAN_REPORT=$(SLICE_BUILD)/reports/scan_chains.txt
+
+# Strict antenna check of each level's whole layout
+# The sign-off command's antenna check sees a hardened slice at the top only
+# through its abstract, so a wire across a slice edge is judged in no
+# layout. This check runs a strict copy of the kit's antenna deck on each
+# level's GDS, slices included, in which a diode protects a gate only on
+# the layers that join it to the gate, and fails on a ratio over 110% of
+# the rule's limit (220 against 200 on metal). The strict copy is made
+# at run time from the kit's deck.
+ANTENNA_BUILD ?= build/antenna
+ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DECK = $(ANTENNA_BUILD)/strict.drc
+ANTENNA_ALLOWANCE ?= 1.10
+ANTENNA_TIMEOUT ?= 7200
+ANTENNA_THREADS ?= 4
+ANTENNA_KLAYOUT ?= klayout
+ANTENNA_SCRIPT = scripts/antenna_strict.py
+
+.PHONY: antenna-strict antenna-strict-slice antenna-strict-top antenna-strict-fault ANTENNA_ALWAYS
+
+# The deck keeps its time while its text is unchanged
+$(ANTENNA_DECK): $(ANTENNA_KIT_DECK) $(ANTENNA_SCRIPT)
+	$(PYTHON) $(ANTENNA_SCRIPT) deck --kit-deck $< --out $@
+
+# Copies of a level's layout and DEFs, each taken again only when it
+# differs, so that a level's flow can write a new layout while the deck
+# runs, and the deck runs again only on a new GDS. The layouts stay plain
+# inputs, so that this check never starts a level's flow.
+# $(1) level, $(2) short name, $(3) source:copy pairs, $(4) LEFs, $(5) blocks as MASTER=DEF
+define antenna_level
+$(ANTENNA_BUILD)/$(1)/copied: ANTENNA_ALWAYS
+	@mkdir -p $(ANTENNA_BUILD)/$(1)
+	@for pair in $(3); do \
+	  file=$$$${pair%%:*}; copy=$(ANTENNA_BUILD)/$(1)/$$$${pair#*:}; \
+	  test -s $$$$file || { echo "antenna: input $$$$file is missing"; exit 1; }; \
+	  if ! cmp -s $$$$file $$$$copy; then \
+	    cp $$$$file $$$$copy.partial; mv $$$$copy.partial $$$$copy; echo "antenna: copied $$$$file"; \
+	  fi; \
+	done; \
+	touch $$@
+
+$(ANTENNA_BUILD)/$(1)/$(1).gds: $(ANTENNA_BUILD)/$(1)/copied
+	@:
+
+$(ANTENNA_BUILD)/$(1)/strict.lyrdb: $(ANTENNA_BUILD)/$(1)/$(1).gds $(ANTENNA_DECK)
+	$(PYTHON) $(ANTENNA_SCRIPT) run --deck $(ANTENNA_DECK) --gds $$< --level $(1) \
+		--report $$@ --log $(ANTENNA_BUILD)/$(1)/strict.log --seconds $(ANTENNA_BUILD)/$(1)/seconds \
+		--klayout $(ANTENNA_KLAYOUT) --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+antenna-strict-$(2): $(ANTENNA_BUILD)/$(1)/strict.lyrdb
+	$(PYTHON) $(ANTENNA_SCRIPT) check --report $$< --level $(1) --allowance $(ANTENNA_ALLOWANCE) \
+		--def $(ANTENNA_BUILD)/$(1)/$(1).def --lef $(4) $(if $(5),--block $(5))
+endef
+
+$(eval $(call antenna_level,$(SLICE),slice,\
+	$(SLICE_BUILD)/final.gds:$(SLICE).gds $(SLICE_BUILD)/final.def:$(SLICE).def,\
+	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)))
+$(eval $(call antenna_level,$(TOP),top,\
+	$(TOP_BUILD)/final.gds:$(TOP).gds $(TOP_BUILD)/final.def:$(TOP).def $(SLICE_BUILD)/final.def:$(SLICE).def,\
+	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TOP_SLICE_LEF),$(SLICE)=$(ANTENNA_BUILD)/$(TOP)/$(SLICE).def))
+
+antenna-strict: antenna-strict-slice antenna-strict-top
+
+# The same deck on a drawn layout with long wires on bare gates, which
+# must fail, and on a layout that is missing
+antenna-strict-fault: $(ANTENNA_DECK)
+	$(PYTHON) tests/antenna_faults.py --build $(ANTENNA_BUILD)/fault --deck $(ANTENNA_DECK) \
+		--klayout $(ANTENNA_KLAYOUT) --allowance $(ANTENNA_ALLOWANCE)
