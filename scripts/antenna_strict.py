@@ -2,6 +2,7 @@
 # Strict antenna check of a level's layout
 
 import argparse
+import json
 import re
 import subprocess
 import sys
@@ -54,8 +55,21 @@ LAYER_ORDER = list(METAL_RATIOS) + list(VIA_RATIOS)
 LAST_STEP = "Executing rule Ant.i"
 
 
-def make_deck(kit_deck, out):
-    """Write the strict deck from the kit's, with its rule values beside it."""
+def write_if_changed(path, text):
+    """Write a file, keeping an unchanged file's time, so that make runs no level again."""
+    path = Path(path)
+    if path.is_file() and path.read_text() == text:
+        print(f"antenna: {path} is up to date")
+        return
+    path.parent.mkdir(parents=True, exist_ok=True)
+    partial = Path(f"{path}.partial")
+    partial.write_text(text)
+    partial.replace(path)
+    print(f"antenna: wrote {path}")
+
+
+def make_deck(kit_deck, out, kit_rules, rules_out, share):
+    """Write the strict deck from the kit's, and rule values that report ratios from a share of each limit."""
     text = Path(kit_deck).read_text()
     for label, pattern, replacement, count in DECK_EDITS:
         text, made = re.subn(pattern, replacement, text)
@@ -69,15 +83,16 @@ def make_deck(kit_deck, out):
     if made != 1:
         raise CheckError(f"deck: the rule values' folder is set in {made} places of {kit_deck}, expected 1")
 
-    # Keep an unchanged deck's time, so that make runs no level again
-    if Path(out).is_file() and Path(out).read_text() == text:
-        print(f"antenna: strict deck {out} is up to date")
-        return
-    Path(out).parent.mkdir(parents=True, exist_ok=True)
-    partial = Path(f"{out}.partial")
-    partial.write_text(text)
-    partial.replace(out)
-    print(f"antenna: strict deck written to {out}")
+    write_if_changed(out, text)
+
+    # Report the cumulative ratios from a share of their limits, so that the
+    # worst ratio and its margin are seen on a layout that passes
+    values = json.loads(Path(kit_rules).read_text())
+    for key in ("Ant_b", "Ant_d"):
+        if key not in values.get("drc_rules", {}):
+            raise CheckError(f"deck: {kit_rules} has no rule value {key}")
+        values["drc_rules"][key] = float(values["drc_rules"][key]) * share
+    write_if_changed(rules_out, json.dumps(values, indent=1) + "\n")
 
 
 def read_report(path):
@@ -95,11 +110,14 @@ def read_report(path):
     limits = {}
     for category in root.iterfind("categories/category"):
         name = category.findtext("name", "").strip()
-        numbers = re.findall(r"[0-9]+(?:\.[0-9]+)?", category.findtext("description", ""))
-        limits[name] = float(numbers[-1]) if numbers else None
+        value = re.search(r"[:=]\s*([0-9]+(?:\.[0-9]+)?)\.?\s*$", category.findtext("description", ""))
+        limits[name] = float(value.group(1)) if value else None
     missing = [rule for rule in EXPECTED_RULES if rule not in limits]
     if missing:
         raise CheckError(f"report {path} lacks rules {' '.join(missing)}, so the deck did not run whole")
+    unset = [rule for rule in ["Ant.a", "Ant.c"] + sorted(RATIO_TAGS) if limits[rule] is None]
+    if unset:
+        raise CheckError(f"report {path} gives no value for rules {' '.join(unset)}")
 
     markers = []
     for number, item in enumerate(root.iterfind("items/item"), 1):
@@ -130,8 +148,22 @@ def read_report(path):
     return limits, markers
 
 
-def judge(limits, markers, allowance):
-    """Each marker's ratio, limit and verdict; a marker without a ratio fails."""
+def rule_key(rule):
+    """Name of a rule's value in the kit's rule table (Ant.b_Metal3 is Ant_b)."""
+    return rule.split("_", 1)[0].replace(".", "_")
+
+
+def read_rule_values(path):
+    """The kit's rule values, by their table names."""
+    try:
+        values = json.loads(Path(path).read_text())["drc_rules"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"rule values of {path} can't be read: {error}")
+    return values
+
+
+def judge(floors, limits, markers, allowance):
+    """Each marker's ratio, limit and verdicts; a marker without a ratio fails."""
     for marker in markers:
         rule = marker["rule"]
         tag = RATIO_TAGS.get(rule)
@@ -141,8 +173,10 @@ def judge(limits, markers, allowance):
         if tag and marker["ratio"] is None:
             raise CheckError(f"a marker of {rule} lacks its ratio {tag}")
         if marker["ratio"] is None or marker["limit"] is None:
+            marker["over"] = True
             marker["fails"] = True
         else:
+            marker["over"] = not marker["ratio"] < marker["limit"]
             marker["fails"] = not marker["ratio"] <= marker["limit"] * allowance
     return markers
 
@@ -284,86 +318,145 @@ def order(marker):
 
 
 def gate_places(markers):
-    """Markers grouped by gate: worst ratio and the lowest layer over its limit."""
+    """Markers grouped by gate shape: worst ratio and the lowest layer over its limit."""
     places = {}
     for marker in markers:
         key = (marker["cell"], marker["box"])
         place = places.setdefault(key, {"cell": marker["cell"], "box": marker["box"], "markers": [],
-                                        "worst": None, "fails": False})
+                                        "worst": None, "over": False, "fails": False})
         place["markers"].append(marker)
+        place["over"] = place["over"] or marker["over"]
         place["fails"] = place["fails"] or marker["fails"]
         if marker["ratio"] is not None and (place["worst"] is None or order(marker) > order(place["worst"])):
             place["worst"] = marker
     for place in places.values():
-        layers = [marker["layer"] for marker in place["markers"] if marker["layer"] in LAYER_ORDER]
+        layers = [marker["layer"] for marker in place["markers"] if marker["over"] and marker["layer"] in LAYER_ORDER]
         place["first_layer"] = min(layers, key=LAYER_ORDER.index) if layers else None
     return list(places.values())
 
 
-def describe(place, layouts):
-    x = (place["box"][0] + place["box"][2]) / 2
-    y = (place["box"][1] + place["box"][3]) / 2
+def place_ratio(place):
+    return place["worst"]["ratio"] if place["worst"] else float("inf")
+
+
+def centre(place):
+    return (place["box"][0] + place["box"][2]) / 2, (place["box"][1] + place["box"][3]) / 2
+
+
+def find_net(place, layouts):
+    """The instance, pin and net of a gate shape, where the layouts name them."""
+    if layouts is None:
+        return None
+    x, y = centre(place)
+    if place["cell"] == layouts.level_name:
+        return layouts.net_at(x, y)
+    if place["cell"] in layouts.blocks:
+        return layouts.net_at(x, y, layouts.blocks[place["cell"]], f"{place['cell']}:")
+    return None
+
+
+def gate_groups(places, layouts):
+    """Gate shapes grouped by the cell pin that they belong to, or each alone."""
+    groups = {}
+    for place in places:
+        found = find_net(place, layouts)
+        key = (found["instance"], found["pin"]) if found and found["pin"] else (place["cell"], place["box"])
+        group = groups.setdefault(key, {"places": [], "found": found, "worst": place,
+                                        "over": False, "fails": False})
+        group["places"].append(place)
+        group["over"] = group["over"] or place["over"]
+        group["fails"] = group["fails"] or place["fails"]
+        if place_ratio(place) > place_ratio(group["worst"]):
+            group["worst"] = place
+    return list(groups.values())
+
+
+def group_ratio(group):
+    return place_ratio(group["worst"])
+
+
+def describe(group, layouts):
+    """A gate's place, ratio and net, on one line."""
+    place = group["worst"]
+    x, y = centre(place)
     worst = place["worst"]
     rules = sorted({marker["rule"] for marker in place["markers"]})
     if worst is None:
         text = f"({x:.2f}, {y:.2f}) in {place['cell']}: {' '.join(rules)}, no ratio in the report"
     else:
-        text = (f"({x:.2f}, {y:.2f}) in {place['cell']}: worst ratio {worst['ratio']:.1f} up to {worst['layer']} "
-                f"(limit {worst['limit']:g}), first over at {place['first_layer']}, {len(rules)} rules")
-    if layouts is not None:
-        found = None
-        if place["cell"] == layouts.level_name:
-            found = layouts.net_at(x, y)
-        elif place["cell"] in layouts.blocks:
-            found = layouts.net_at(x, y, layouts.blocks[place["cell"]], f"{place['cell']}:")
-        if found is None:
-            text += ", net not found"
-        else:
-            text += f", gate {found['instance']} ({found['master']}) pin {found['pin']} net {found['net']}"
-            if found.get("top_net"):
-                text += f" from top net {found['top_net']}"
+        text = f"({x:.2f}, {y:.2f}) in {place['cell']}: ratio {worst['ratio']:.1f} up to {worst['layer']}"
+        if place["first_layer"]:
+            text += f", over {worst['limit']:g} from {place['first_layer']} up"
+    if len(group["places"]) > 1:
+        text += f", {len(group['places'])} gate shapes"
+    found = group["found"]
+    if layouts is not None and found is None:
+        text += ", net not found"
+    elif found is not None:
+        text += f", nearest input pin {found['instance']}/{found['pin']} ({found['master']}) on net {found['net']}"
+        if found.get("top_net"):
+            text += f" from top net {found['top_net']}"
     return text
 
 
 def check(options):
-    """Judge a report: print the worst ratios and every failing gate, and return the verdict."""
-    limits, markers = read_report(options.report)
-    judge(limits, markers, options.allowance)
-    places = gate_places(markers)
+    """Judge a report: print the worst ratios and every gate over its limit, and return the verdict."""
+    floors, markers = read_report(options.report)
     level = options.level
+
+    # Judge by the kit's limits; the deck may have reported from lower values
+    limits = dict(floors)
+    if options.rules:
+        values = read_rule_values(options.rules)
+        for rule in floors:
+            if floors[rule] is None:
+                continue
+            if rule_key(rule) not in values:
+                raise CheckError(f"{options.rules} has no value {rule_key(rule)} for rule {rule}")
+            limits[rule] = float(values[rule_key(rule)])
+            if floors[rule] > limits[rule]:
+                raise CheckError(f"the report starts {rule} at {floors[rule]:g}, above its limit {limits[rule]:g}")
+    judge(floors, limits, markers, options.allowance)
 
     layouts = None
     if options.def_file:
         blocks = dict(entry.split("=", 1) for entry in options.block)
         layouts = Layouts(level, options.def_file, options.lef, blocks)
+    groups = gate_groups(gate_places(markers), layouts)
+    shapes = sum(len(group["places"]) for group in groups)
 
-    by_rule = defaultdict(int)
-    for marker in markers:
-        by_rule[marker["rule"]] += 1
-    print(f"antenna: {level}: {len(markers)} markers at {len(places)} gates"
-          + (" (" + ", ".join(f"{rule} {count}" for rule, count in sorted(by_rule.items())) + ")" if by_rule else ""))
-
-    for family, table in (("metal", METAL_RATIOS), ("via", VIA_RATIOS)):
-        judged = [marker for marker in markers if marker["layer"] in table and marker["ratio"] is not None]
+    # Worst ratios, from the report's floors up
+    metal_floor = floors["Ant.b_Metal1"]
+    via_floor = floors["Ant.d_Via1"]
+    print(f"antenna: {level}: {len(markers)} markers at {shapes} gate shapes of {len(groups)} gates, "
+          f"metal ratios reported from {metal_floor:g} and via ratios from {via_floor:g}")
+    for family, table, floor in (("metal", METAL_RATIOS, metal_floor), ("via", VIA_RATIOS, via_floor)):
+        judged = [group for group in groups if group["worst"]["worst"] and group["worst"]["worst"]["layer"] in table]
         if judged:
-            worst = max(judged, key=lambda marker: marker["ratio"])
-            print(f"antenna: {level}: worst {family} ratio {worst['ratio']:.1f} ({worst['rule']}, limit "
-                  f"{worst['limit']:g}, allowed {worst['limit'] * options.allowance:g})")
+            worst = max(judged, key=group_ratio)
+            limit = worst["worst"]["worst"]["limit"]
+            print(f"antenna: {level}: worst {family} ratio {group_ratio(worst):.1f} (limit {limit:g}, "
+                  f"allowed {limit * options.allowance:g}) at {describe(worst, layouts)}")
         else:
-            print(f"antenna: {level}: no {family} marker, every {family} ratio under its limit")
+            print(f"antenna: {level}: every {family} ratio under {floor:g}")
 
-    standing = [place for place in places if not place["fails"]]
-    failing = [place for place in places if place["fails"]]
-    for place in sorted(standing, key=lambda place: -place["worst"]["ratio"]):
-        print(f"antenna: within the allowance: {describe(place, layouts)}")
-    for place in sorted(failing, key=lambda place: -(place["worst"]["ratio"] if place["worst"] else 1e9)):
-        print(f"antenna: over the allowance: {describe(place, layouts)}")
+    # Nearest to the limit, for the margin
+    under = sorted((group for group in groups if not group["over"]), key=group_ratio, reverse=True)
+    for group in under[:options.show]:
+        print(f"antenna: under the limit: {describe(group, layouts)}")
 
+    over = sorted((group for group in groups if group["over"]), key=group_ratio, reverse=True)
+    failing = [group for group in over if group["fails"]]
+    over_markers = sum(1 for marker in markers if marker["over"])
+    for group in over:
+        verdict = "over the allowance" if group["fails"] else "over the limit, within the allowance"
+        print(f"antenna: {verdict}: {describe(group, layouts)}")
+    print(f"antenna: {level}: {over_markers} markers over the limit at {len(over)} gates, "
+          f"{len(failing)} over {options.allowance:g} times the limit")
     if failing:
-        print(f"antenna: {level}: FAIL: {len(failing)} gates over {options.allowance:g} times their limit, "
-              f"{len(standing)} within it")
+        print(f"antenna: {level}: FAIL")
         return 1
-    print(f"antenna: {level}: PASS: {len(standing)} gates over their limit, all within {options.allowance:g} times it")
+    print(f"antenna: {level}: PASS")
     return 0
 
 
@@ -382,6 +475,8 @@ def run(options):
     command = [options.klayout, "-b", "-r", str(Path(options.deck).resolve()),
                "-rd", f"input={Path(options.gds).resolve()}", "-rd", f"topcell={options.level}",
                "-rd", f"report={partial}", "-rd", f"threads={options.threads}"]
+    if options.rules:
+        command += ["-rd", f"drc_json_default={Path(options.rules).resolve()}"]
     print(f"antenna: {options.level}: deck started on {options.gds}, log in {log}", flush=True)
     start = time.monotonic()
     with open(log, "w") as handle:
@@ -416,9 +511,14 @@ def main():
     deck = commands.add_parser("deck", help="write the strict deck from the kit's")
     deck.add_argument("--kit-deck", required=True)
     deck.add_argument("--out", required=True)
+    deck.add_argument("--kit-rules", required=True, help="the kit's rule values")
+    deck.add_argument("--rules-out", required=True, help="rule values for the run")
+    deck.add_argument("--report-share", type=float, default=0.5,
+                      help="share of the cumulative limits from which ratios are reported")
 
     runner = commands.add_parser("run", help="run the deck on a layout")
     runner.add_argument("--deck", required=True)
+    runner.add_argument("--rules", help="rule values for the run, in place of the kit's")
     runner.add_argument("--gds", required=True)
     runner.add_argument("--level", required=True, help="the layout's top cell")
     runner.add_argument("--report", required=True)
@@ -436,10 +536,12 @@ def main():
     checker.add_argument("--def", dest="def_file", help="the level's DEF, to name each gate's net")
     checker.add_argument("--lef", nargs="*", default=[])
     checker.add_argument("--block", nargs="*", default=[], help="MASTER=DEF of each hardened block")
+    checker.add_argument("--rules", help="the kit's rule values, the limits to judge by")
+    checker.add_argument("--show", type=int, default=10, help="gate shapes under the limit to list")
     options = parser.parse_args()
     try:
         if options.command == "deck":
-            make_deck(options.kit_deck, options.out)
+            make_deck(options.kit_deck, options.out, options.kit_rules, options.rules_out, options.report_share)
             return 0
         if options.command == "run":
             return run(options)

@@ -68,7 +68,10 @@ scan-shift-slice: $(CHECKS_BUILD)/$(SLICE)/route.v
 # at run time from the kit's deck.
 ANTENNA_BUILD ?= build/antenna
 ANTENNA_KIT_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_KIT_RULES = $(dir $(ANTENNA_KIT_DECK))sg13g2_tech_default.json
 ANTENNA_DECK = $(ANTENNA_BUILD)/strict.drc
+ANTENNA_RULES = $(ANTENNA_BUILD)/report_rules.json
+ANTENNA_REPORT_SHARE ?= 0.5
 ANTENNA_ALLOWANCE ?= 1.10
 ANTENNA_TIMEOUT ?= 7200
 ANTENNA_THREADS ?= 4
@@ -77,9 +80,12 @@ ANTENNA_SCRIPT = scripts/antenna_strict.py
 
 .PHONY: antenna-strict antenna-strict-slice antenna-strict-top antenna-strict-fault ANTENNA_ALWAYS
 
-# The deck keeps its time while its text is unchanged
-$(ANTENNA_DECK): $(ANTENNA_KIT_DECK) $(ANTENNA_SCRIPT)
-	$(PYTHON) $(ANTENNA_SCRIPT) deck --kit-deck $< --out $@
+# The deck and the rule values of its runs, which report the cumulative
+# ratios from half their limits, so that a passing layout shows its margin.
+# Both keep their time while their text is unchanged.
+$(ANTENNA_DECK) $(ANTENNA_RULES) &: $(ANTENNA_KIT_DECK) $(ANTENNA_KIT_RULES) $(ANTENNA_SCRIPT)
+	$(PYTHON) $(ANTENNA_SCRIPT) deck --kit-deck $(ANTENNA_KIT_DECK) --out $(ANTENNA_DECK) \
+		--kit-rules $(ANTENNA_KIT_RULES) --rules-out $(ANTENNA_RULES) --report-share $(ANTENNA_REPORT_SHARE)
 
 # Copies of a level's layout and DEFs, each taken again only when it
 # differs, so that a level's flow can write a new layout while the deck
@@ -101,13 +107,13 @@ $(ANTENNA_BUILD)/$(1)/copied: ANTENNA_ALWAYS
 $(ANTENNA_BUILD)/$(1)/$(1).gds: $(ANTENNA_BUILD)/$(1)/copied
 	@:
 
-$(ANTENNA_BUILD)/$(1)/strict.lyrdb: $(ANTENNA_BUILD)/$(1)/$(1).gds $(ANTENNA_DECK)
-	$(PYTHON) $(ANTENNA_SCRIPT) run --deck $(ANTENNA_DECK) --gds $$< --level $(1) \
+$(ANTENNA_BUILD)/$(1)/strict.lyrdb: $(ANTENNA_BUILD)/$(1)/$(1).gds $(ANTENNA_DECK) $(ANTENNA_RULES)
+	$(PYTHON) $(ANTENNA_SCRIPT) run --deck $(ANTENNA_DECK) --rules $(ANTENNA_RULES) --gds $$< --level $(1) \
 		--report $$@ --log $(ANTENNA_BUILD)/$(1)/strict.log --seconds $(ANTENNA_BUILD)/$(1)/seconds \
 		--klayout $(ANTENNA_KLAYOUT) --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
 
 antenna-strict-$(2): $(ANTENNA_BUILD)/$(1)/strict.lyrdb
-	$(PYTHON) $(ANTENNA_SCRIPT) check --report $$< --level $(1) --allowance $(ANTENNA_ALLOWANCE) \
+	$(PYTHON) $(ANTENNA_SCRIPT) check --report $$< --level $(1) --rules $(ANTENNA_KIT_RULES) --allowance $(ANTENNA_ALLOWANCE) \
 		--def $(ANTENNA_BUILD)/$(1)/$(1).def --lef $(4) $(if $(5),--block $(5))
 endef
 
@@ -122,6 +128,7 @@ antenna-strict: antenna-strict-slice antenna-strict-top
 
 # The same deck on a drawn layout with long wires on bare gates, which
 # must fail, and on a layout that is missing
-antenna-strict-fault: $(ANTENNA_DECK)
+antenna-strict-fault: $(ANTENNA_DECK) $(ANTENNA_RULES)
 	$(PYTHON) tests/antenna_faults.py --build $(ANTENNA_BUILD)/fault --deck $(ANTENNA_DECK) \
-		--klayout $(ANTENNA_KLAYOUT) --allowance $(ANTENNA_ALLOWANCE)
+		--run-rules $(ANTENNA_RULES) --rules $(ANTENNA_KIT_RULES) --klayout $(ANTENNA_KLAYOUT) \
+		--allowance $(ANTENNA_ALLOWANCE)

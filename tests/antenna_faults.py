@@ -72,6 +72,8 @@ def main():
     parser = argparse.ArgumentParser(description="run the strict antenna check on layouts that must fail")
     parser.add_argument("--build", required=True)
     parser.add_argument("--deck", required=True)
+    parser.add_argument("--run-rules", required=True, help="rule values for the deck's runs")
+    parser.add_argument("--rules", required=True, help="the kit's rule values")
     parser.add_argument("--klayout", default="klayout")
     parser.add_argument("--allowance", default="1.10")
     options = parser.parse_args()
@@ -81,17 +83,19 @@ def main():
     draw(layout)
 
     # Each case: command, wanted exit code and the lines its output must hold
-    run_args = ["--deck", options.deck, "--klayout", options.klayout, "--timeout", "600"]
+    run_args = ["--deck", options.deck, "--rules", options.run_rules, "--klayout", options.klayout,
+                "--timeout", "600"]
     check_args = ["check", "--report", str(build / "drawn.lyrdb"), "--level", "antenna_fault",
-                  "--allowance", options.allowance]
+                  "--rules", options.rules, "--allowance", options.allowance]
     cases = [
         ("drawn_run", ["run", "--gds", str(layout), "--level", "antenna_fault", "--report", str(build / "drawn.lyrdb"),
                        "--log", str(build / "drawn.log")] + run_args, 0, [r"antenna_fault: report "]),
         ("drawn_check", check_args, 1,
-         [r"over the allowance: \(0\.50, 0\.25\) .*ratio 300\.0",
-          r"over the allowance: \(0\.50, 40\.25\) .*ratio 300\.0",
-          r"within the allowance: \(0\.50, 20\.25\) .*ratio 210\.0",
-          r"antenna_fault: FAIL: 2 gates over"]),
+         [r"over the allowance: \(0\.50, 0\.25\) .*ratio 300\.0 up to Metal1, over 200 from Metal1 up",
+          r"over the allowance: \(0\.50, 40\.25\) .*ratio 300\.0 up to Metal1, over 200 from Metal1 up",
+          r"over the limit, within the allowance: \(0\.50, 20\.25\) .*ratio 210\.0",
+          r"at 3 gates, 2 over 1\.1 times the limit",
+          r"antenna_fault: FAIL"]),
         ("missing_layout", ["run", "--gds", str(build / "none.gds"), "--level", "antenna_fault",
                             "--report", str(build / "none.lyrdb"), "--log", str(build / "none.log")] + run_args,
          1, [r"antenna: FAIL: layout .* is missing"]),

@@ -11,18 +11,18 @@ METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 VIAS = ["Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
 
 
-def rules(skip=""):
+def rules(skip="", metal_limit=200.0, via_limit=20.0):
     """Every rule of a whole run with its description, as the deck writes them."""
     listed = [("Ant.a", "7.1 Ant.a: Max. ratio of GatPoly over field oxide area to connected Gate area: 200.0"),
               ("Ant.c", "7.1 Ant.c: Max. ratio of Cont area to connected Gate area: 20.0")]
     for metal in METALS:
         listed.append((f"Ant.b_{metal}", f"7.1 Ant.b_{metal}: Max. ratio of cumulative {metal} area to "
-                                         "connected Gate area (without protection diode) = 200.0."))
+                                         f"connected Gate area (without protection diode) = {metal_limit}."))
         listed.append((f"Ant.e_{metal}", f"7.1 Ant.e_{metal}: Max. ratio of cumulative {metal} area to "
                                          "connected Gate area (with protection diode) = 20000.0."))
     for via in VIAS:
         listed.append((f"Ant.d_{via}", f"7.1 Ant.d_{via}: Max. ratio of cumulative {via} area to "
-                                       "connected Gate area (without protection diode) = 20.0."))
+                                       f"connected Gate area (without protection diode) = {via_limit}."))
         listed.append((f"Ant.f_{via}", f"7.1 Ant.f_{via}: Max. ratio of cumulative {via} area to "
                                        "connected Gate area (with protection diode) = 500."))
     listed += [("Ant.g", "7.1 Ant.g: Minimum Size of protection diode (um2): 0.16"),
@@ -38,9 +38,9 @@ def item(rule, y, values):
             f"<multiplicity>1</multiplicity><comment/><image/><values>{''.join(lines)}</values></item>")
 
 
-def report(folder, items, skip=""):
+def report(folder, items, skip="", metal_limit=200.0, via_limit=20.0):
     categories = "".join(f"<category><name>{name}</name><description>{text}</description><categories/></category>"
-                         for name, text in rules(skip))
+                         for name, text in rules(skip, metal_limit, via_limit))
     path = folder / "report.lyrdb"
     path.write_text(f"<?xml version=\"1.0\" encoding=\"utf-8\"?>\n<report-database><description/>"
                     f"<top-cell>tiny</top-cell><categories>{categories}</categories>"
@@ -48,9 +48,9 @@ def report(folder, items, skip=""):
     return path
 
 
-def run_check(path):
-    result = subprocess.run([sys.executable, str(SCRIPT), "check", "--report", str(path), "--level", "tiny"],
-                            capture_output=True, text=True, timeout=60)
+def run_check(path, extra=()):
+    result = subprocess.run([sys.executable, str(SCRIPT), "check", "--report", str(path), "--level", "tiny",
+                             *extra], capture_output=True, text=True, timeout=60)
     print(result.stdout)
     return result
 
@@ -62,9 +62,10 @@ def test_ratios_within_allowance_pass(tmp_path):
         item("Ant.d_Via1", 10.0, {"sum_v1": 21.0, "has_diode": 0})])
     result = run_check(path)
     assert result.returncode == 0
-    assert "3 markers at 2 gates" in result.stdout
-    assert "worst metal ratio 219.0 (Ant.b_Metal3, limit 200, allowed 220)" in result.stdout
-    assert "worst via ratio 21.0" in result.stdout
+    assert "3 markers at 2 gate shapes of 2 gates" in result.stdout
+    assert "worst metal ratio 219.0 (limit 200, allowed 220) at (0.50, 0.25)" in result.stdout
+    assert "worst via ratio 21.0 (limit 20, allowed 22)" in result.stdout
+    assert "3 markers over the limit at 2 gates, 0 over 1.1 times the limit" in result.stdout
     assert "tiny: PASS" in result.stdout
 
 
@@ -75,9 +76,36 @@ def test_ratio_over_allowance_fails(tmp_path):
                                     "has_diode": 0})])
     result = run_check(path)
     assert result.returncode == 1
-    assert "over the allowance: (0.50, 20.25) in tiny: worst ratio 230.5 up to Metal4" in result.stdout
-    assert "within the allowance: (0.50, 0.25)" in result.stdout
-    assert "tiny: FAIL: 1 gates over" in result.stdout
+    assert "over the allowance: (0.50, 20.25) in tiny: ratio 230.5 up to Metal4, over 200 from Metal4 up" \
+        in result.stdout
+    assert "over the limit, within the allowance: (0.50, 0.25)" in result.stdout
+    assert "2 markers over the limit at 2 gates, 1 over 1.1 times the limit" in result.stdout
+    assert "tiny: FAIL" in result.stdout
+
+
+def rule_values(folder, metal_limit=200.0):
+    path = folder / "rules.json"
+    path.write_text('{"drc_rules": {"Ant_a": 200.0, "Ant_b": %s, "Ant_c": 20.0, "Ant_d": 20.0, '
+                    '"Ant_e": 20000.0, "Ant_f": 500, "Ant_g": 0.16}}' % metal_limit)
+    return path
+
+
+def test_ratios_reported_under_the_limit_pass(tmp_path):
+    path = report(tmp_path, [item("Ant.b_Metal2", 0.0, {"m1_ratio": 150, "sum_m1_m2": 180.0, "has_diode": 0})],
+                  metal_limit=100.0, via_limit=10.0)
+    result = run_check(path, ["--rules", str(rule_values(tmp_path))])
+    assert result.returncode == 0
+    assert "metal ratios reported from 100 and via ratios from 10" in result.stdout
+    assert "worst metal ratio 180.0 (limit 200, allowed 220)" in result.stdout
+    assert "under the limit: (0.50, 0.25) in tiny: ratio 180.0 up to Metal2" in result.stdout
+    assert "0 markers over the limit at 0 gates" in result.stdout
+
+
+def test_report_floor_over_the_limit_fails(tmp_path):
+    path = report(tmp_path, [])
+    result = run_check(path, ["--rules", str(rule_values(tmp_path, metal_limit=150.0))])
+    assert result.returncode == 1
+    assert "above its limit 150" in result.stdout
 
 
 def test_via_ratio_over_its_allowance_fails(tmp_path):
