@@ -229,6 +229,7 @@ class Layouts:
             if inner and inner.get("port"):
                 outer = design["net_of"].get((name, inner["port"]))
                 inner["top_net"] = f"{prefix}{outer}" if outer else None
+                inner["crosses"] = outer is not None
             return inner
 
         # Nearest input pin of a cell
@@ -248,11 +249,14 @@ class Layouts:
             return {"instance": f"{prefix}{name}", "master": master_name, "pin": None, "net": None}
         net = design["net_of"].get((name, best[1]))
         port = None
+        crosses = False
         if net is not None:
             ports = [pin for inst, pin in design["nets"][net] if inst == "PIN"]
             port = ports[0] if ports else None
+            crosses = any(design["components"].get(inst, {}).get("master") in self.blocks
+                          for inst, _ in design["nets"][net])
         return {"instance": f"{prefix}{name}", "master": master_name, "pin": best[1],
-                "net": f"{prefix}{net}" if net else None, "port": port}
+                "net": f"{prefix}{net}" if net else None, "port": port, "crosses": crosses}
 
 
 def read_pin_shapes(paths):
@@ -439,6 +443,16 @@ def check(options):
                   f"allowed {limit * options.allowance:g}) at {describe(worst, layouts)}")
         else:
             print(f"antenna: {level}: every {family} ratio under {floor:g}")
+
+    # Worst gate on a net across a hardened block's edge
+    if layouts is not None and layouts.blocks:
+        across = [group for group in groups if group["found"] and group["found"].get("crosses")]
+        if across:
+            worst = max(across, key=group_ratio)
+            print(f"antenna: {level}: worst ratio on a net across a block edge {group_ratio(worst):.1f} "
+                  f"at {describe(worst, layouts)}")
+        else:
+            print(f"antenna: {level}: every ratio on a net across a block edge under {metal_floor:g}")
 
     # Nearest to the limit, for the margin
     under = sorted((group for group in groups if not group["over"]), key=group_ratio, reverse=True)

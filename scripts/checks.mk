@@ -74,7 +74,8 @@ ANTENNA_RULES = $(ANTENNA_BUILD)/report_rules.json
 ANTENNA_REPORT_SHARE ?= 0.5
 ANTENNA_ALLOWANCE ?= 1.10
 ANTENNA_TIMEOUT ?= 7200
-ANTENNA_THREADS ?= 4
+# The deck's net evaluation runs on one core whatever the thread count
+ANTENNA_THREADS ?= 1
 ANTENNA_KLAYOUT ?= klayout
 ANTENNA_SCRIPT = scripts/antenna_strict.py
 

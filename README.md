@@ -98,6 +98,7 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make merge-latency` | the bench's merge latency against 9 cycles |
 | `make timing-reports` | flat timing across both levels in the three modes at the slow and fast corners, slice port budgets, utilization and clock reports |
 | `make power-checks` | static IR drop with the first MBIST phase's activity and DC electromigration at both levels |
+| `make antenna-strict` (`antenna-strict-slice`, `antenna-strict-top`) | a strict copy of the kit's antenna deck on each level's whole GDS, slices included, which also judges the wires across the slices' edges: fails on a ratio over 110% of the rule's limit (`make antenna-strict-fault` shows it fail on a drawn layout) |
 | `make slice-images`, `make top-images` | pictures of the placement and of the routed layout |
 | `make bench` | all testbench runs in the simulator |
 | `make model` | the Murphi models of the merge rules (outside CI) |
