@@ -959,6 +959,53 @@ The static IR-drop limit of 3% per rail is split, 1.5% in a slice and 1.5% at
 the top, because the drops of the two levels add. Both are checked with the
 first BIST phase's activity, which is the worst case, and in traffic.
 
+Antennas at the slice edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command checks antennas on each level's database by the
+technology LEF's rules, and at the top it sees a slice only through its
+abstract. A net that runs from a top wire to a gate inside a slice, or from
+a slice output to a top gate, is therefore judged whole in neither level.
+The top places an sg13g2_antennanp beside each slice input pin that a top
+net drives and beside each top gate that a slice output drives
+(``flow/top/antennas.tcl``). A slice pin's diode stands on the pin's row
+just outside the slice edge that holds the pin. The 1,354 diodes of the
+build of commit d0f4243 stand 898 in the center, 222 and 224 in the two
+channels and 10 in the west column, 45 of them in the band's rows.
+
+``make antenna-strict`` checks the whole GDS of each level, slices
+included, with a strict copy of the kit's antenna deck that it writes under
+``build/antenna/`` at run time. In that copy a diode, or a driver's
+diffusion, protects a gate only from the layer that joins it to the gate
+upwards, and every cumulative ratio is held to the kit's limit without a diode:
+200 on metal and 20 on vias. A gate may stand up to 110% of the limit (220
+on metal). One above that fails the check, as does a run that stops, times
+out or leaves an incomplete report. The deck reports ratios from half
+their limits, so the check prints each level's worst ratio even when it
+passes.
+
+.. list-table:: Strict antenna check on the layouts of commit d0f4243
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Level
+     - Worst metal ratio
+     - Worst on a net across a slice edge
+     - Gates over 200 (over 220)
+   * - Slice
+     - 195.2 (``fto_in[102]``, a feedthrough input with no driver in the
+       slice's own layout)
+     - --
+     - 0 (0)
+   * - Top
+     - 193.6 (a net inside the slice)
+     - 140.6 (a top gate on a net that also feeds two pins of slice 1)
+     - 0 (0)
+
+Without the top's diodes the same layout has three gates over 220, all on
+nets across a slice edge (record *Strict antenna check at the slice
+edges*). The diodes beside the slice pins therefore need their rows.
+
 RTL freeze and outline
 ----------------------
 

@@ -325,3 +325,7 @@ the current layout.
   attempts.
 - ``run_84b7278.rst``: the full run of commit 84b7278: both levels'
   verdicts, the own checks and the hand-off.
+- ``antenna_strict.rst``: the strict antenna deck on both levels' whole
+  layouts, slices included: no gate over the limit, worst ratio 195.2 in
+  the slice and 140.6 on a net across a slice edge, and three gates over
+  220 once the top's diodes beside the slice pins are taken out.
