@@ -58,6 +58,7 @@ clone of commit e57d5bd with an empty HOME in 1,219 s.
 | IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.056%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
 | DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.248 at the top (`make em-slice`, `make em-top`) | met |
 | DRC, LVS | no marker | 0 markers, LVS clean, both levels (sign-off) | met |
+| antennas across the slice edges | no gate over 220, the kit's limit of 200 plus 10% (strict deck on whole layouts) | no gate over 200; worst ratio 195.2 in the slice, 193.6 at the top, 140.6 on a net across a slice edge (`make antenna-strict` on the layouts of commit d0f4243, whose flow is that of 84b7278) | met |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level (sign-off) | met |
 | coverage | 90% lines and branches | slice 99.7% and 98.9%, top 99.0% and 98.0% (sign-off) | met |
 | mutants | 85% overall, 70% in control logic | slice 93.3% and 90%, top 90% and 100% (sign-off); the seven survivors that no port shows are listed with their reasons in `doc/design_review.rst` | met |
