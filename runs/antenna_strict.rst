@@ -111,8 +111,8 @@ fails on the first and third and lets the second stand::
 The kit's own deck, run once by hand on the same layout, reports only the
 first two gates: it counts the third gate's diode as protection on every
 layer. The same target shows the check fail on a missing layout, on a top
-cell that the layout lacks (the deck exits with an error) and on a missing
-report. ``tests/test_antenna.py`` covers the report's reading.
+cell that the layout lacks (the deck exits with an error), on a run cut by
+its time limit and on a missing report. ``tests/test_antenna.py`` covers the report's reading.
 
 Not checked
 -----------

@@ -3,7 +3,9 @@
 
 import argparse
 import json
+import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -131,7 +133,9 @@ def read_report(path):
             shape = re.match(r"^(polygon|box|edge-pair|edge|path): \((.*)\)$", text)
             tagged = re.match(r"^\[#(\w+)\] float: (-?[0-9.]+(?:e[-+]?[0-9]+)?|nan|inf)$", text)
             if shape:
-                points = [float(word) for word in re.split(r"[,;/ ]+", shape.group(2)) if word]
+                points = [float(word) for word in re.findall(r"-?[0-9.]+(?:e[-+]?[0-9]+)?", shape.group(2))]
+                if not points or len(points) % 2:
+                    raise CheckError(f"marker {number} of {path} ({rule}) has an unparsed shape '{text}'")
                 xs = points[0::2]
                 ys = points[1::2]
                 shape_box = (min(xs), min(ys), max(xs), max(ys))
@@ -188,10 +192,8 @@ class Layouts:
 
     def __init__(self, level_name, level_def, lefs, blocks):
         self.level_name = level_name
-        self.sites, _, self.masters = read_lefs(lefs)
+        _, _, self.masters = read_lefs(lefs)
         self.pins = read_pin_shapes(lefs)
-        self.designs = {}
-        self.index = {}
         self.level = self.load(level_def)
         self.blocks = {name: self.load(path) for name, path in blocks.items()}
 
@@ -493,22 +495,27 @@ def run(options):
         command += ["-rd", f"drc_json_default={Path(options.rules).resolve()}"]
     print(f"antenna: {options.level}: deck started on {options.gds}, log in {log}", flush=True)
     start = time.monotonic()
+    # Run it in a process group of its own, so that a time-out ends a wrapper's children too
     with open(log, "w") as handle:
         try:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=options.timeout)
-        except subprocess.TimeoutExpired:
-            raise CheckError(f"the deck ran past {options.timeout} s on {options.gds}")
+            process = subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT, start_new_session=True)
         except OSError as error:
             raise CheckError(f"the deck can't start: {error}")
+        try:
+            returncode = process.wait(timeout=options.timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"the deck ran past {options.timeout} s on {options.gds}")
     seconds = time.monotonic() - start
     print(f"antenna: {options.level}: deck done in {seconds:.0f} s")
 
     # The layout tool exits 0 after some script errors, so read its log too
     text = log.read_text(errors="replace")
     errors = [line for line in text.splitlines() if re.match(r"^\s*ERROR\b", line)]
-    if result.returncode != 0 or errors:
+    if returncode != 0 or errors:
         last = errors[0] if errors else (text.strip().splitlines() or ["(empty log)"])[-1]
-        raise CheckError(f"the deck stopped with exit {result.returncode}: {last}")
+        raise CheckError(f"the deck stopped with exit {returncode}: {last}")
     if LAST_STEP not in text:
         raise CheckError(f"the deck's log has no '{LAST_STEP}', so it did not run whole")
     read_report(partial)

@@ -128,7 +128,8 @@ $(eval $(call antenna_level,$(TOP),top,\
 antenna-strict: antenna-strict-slice antenna-strict-top
 
 # The same deck on a drawn layout with long wires on bare gates, which
-# must fail, and on a layout that is missing
+# must fail, and runs that can't finish: a missing layout or cell, a
+# time-out and a missing report
 antenna-strict-fault: $(ANTENNA_DECK) $(ANTENNA_RULES)
 	$(PYTHON) tests/antenna_faults.py --build $(ANTENNA_BUILD)/fault --deck $(ANTENNA_DECK) \
 		--run-rules $(ANTENNA_RULES) --rules $(ANTENNA_KIT_RULES) --klayout $(ANTENNA_KLAYOUT) \

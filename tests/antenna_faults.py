@@ -101,6 +101,9 @@ def main():
          1, [r"antenna: FAIL: layout .* is missing"]),
         ("wrong_cell", ["run", "--gds", str(layout), "--level", "no_such_cell", "--report", str(build / "wrong.lyrdb"),
                         "--log", str(build / "wrong.log")] + run_args, 1, [r"antenna: FAIL: the deck stopped"]),
+        ("time_out", ["run", "--gds", str(layout), "--level", "antenna_fault", "--report", str(build / "slow.lyrdb"),
+                      "--log", str(build / "slow.log")] + run_args + ["--timeout", "1"],
+         1, [r"antenna: FAIL: the deck ran past 1 s"]),
         ("missing_report", ["check", "--report", str(build / "none.lyrdb"), "--level", "antenna_fault"], 1,
          [r"antenna: FAIL: report .* is missing"]),
     ]
