@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Strict antenna check on a drawn layout that must fail
+# Strict antenna check on inputs that must fail
 
 import argparse
 import re
