@@ -93,7 +93,10 @@ Two are input gates of slice 1 beside its east edge (``pa_data[0]`` and
 west column's band rows on slice 0's ``scan_out[1]``. With the diodes in
 place, the two slice gates report no ratio from 50 and the buffer none
 either. The diodes beside the slice pins are what keeps these nets under
-the limit.
+the limit. The kit's own deck, run on the same layout without the diodes
+(921 s), reports no marker at all: it counts each net's driver as its
+diode on every layer, although the driver joins only through a higher
+metal.
 
 Failing case
 ------------
