@@ -94,8 +94,7 @@ SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv e
 	xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \
-	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault \
-	antenna-strict-slice antenna-strict-top antenna-strict-fault
+	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault antenna-strict-fault
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
@@ -106,4 +105,5 @@ signoff:
 	$(call signoff_step,$(SIGNOFF_BUILD),cem_top,signoff/cem_top.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),build/signoff/cem_top)
 	$(foreach step,$(SIGNOFF_OWN_STEPS),$(call check_step,$(SIGNOFF_BUILD),$(step),$(MAKE) --no-print-directory $(step)))
 	$(call check_step,$(SIGNOFF_BUILD),liberty-check,$(MAKE) --no-print-directory -j4 liberty-check)
+	$(call check_step,$(SIGNOFF_BUILD),antenna-strict,$(MAKE) --no-print-directory -j2 antenna-strict)
 	$(call steps_verdict,$(SIGNOFF_BUILD))
