@@ -23,14 +23,13 @@ Release 1.0 is commit 2409017. The latest full run is that of commit
 threads, which built both levels from RTL to GDS, ran the sign-off command
 on each and the project's own checks (record in
 `runs/run_84b7278.rst`; figures in `runs/signoff.csv`). The block is
-**not signed off**: the sign-off command gives SIGNOFF PASS at both levels
-and every own check passes but one, listed in `signoff/pending` with its
-figure and cause:
-
-- `top-check-floorplan`: the top's rows hold 59.4% of cells on the placed
-  layout, below the window of 61% to 63% (62.9% once routed). The outline
-  goal fixes the strip, and three floorplans were tried (*ESTEEM-CEM
-  Specification*, section *RTL freeze and outline*; `runs/cem_top_outline_62.rst`).
+**not signed off**: in that run the sign-off command gave SIGNOFF PASS at
+both levels and every own check passed but the top's utilization, 59.4% of
+cells on the placed layout, below the window of 61% to 63%. Since then the
+west column keeps rows only beside slice 0's tied pins, and the top's rows
+hold 62.3% placed on the layout of commit 910e23a (*ESTEEM-CEM
+Specification*, section *RTL freeze and outline*); `signoff/pending` is
+empty, and no full run has judged that layout yet.
 
 Slice 0's `bist_hold` budget, open in release 1.0, is met since commit
 a9c2179 (`runs/cem_top_slice_inputs.rst`). Every figure below comes from
