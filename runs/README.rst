@@ -334,3 +334,7 @@ the current layout.
   commit 5e23982, within 10 ps after it.
 - ``handoff_flat_timing.rst``: the excerpt of the flat timing reports that
   ``make handoff`` wrote from the layouts of commit aa04ee8's flow.
+- ``antenna_strict.rst``: the strict antenna deck on both levels' whole
+  layouts, slices included: no gate over the limit, worst ratio 195.2 in
+  the slice and 140.6 on a net across a slice edge, and three gates over
+  220 once the top's diodes beside the slice pins are taken out.

@@ -23,14 +23,13 @@ Release 1.0 is commit 2409017. The latest full run is that of commit
 threads, which built both levels from RTL to GDS, ran the sign-off command
 on each and the project's own checks (record in
 `runs/run_84b7278.rst`; figures in `runs/signoff.csv`). The block is
-**not signed off**: the sign-off command gives SIGNOFF PASS at both levels
-and every own check passes but one, listed in `signoff/pending` with its
-figure and cause:
-
-- `top-check-floorplan`: the top's rows hold 59.4% of cells on the placed
-  layout, below the window of 61% to 63% (62.9% once routed). The outline
-  goal fixes the strip, and three floorplans were tried (*ESTEEM-CEM
-  Specification*, section *RTL freeze and outline*; `runs/cem_top_outline_62.rst`).
+**not signed off**: in that run the sign-off command gave SIGNOFF PASS at
+both levels and every own check passed but the top's utilization, 59.4% of
+cells on the placed layout, below the window of 61% to 63%. Since then the
+west column keeps rows only beside slice 0's tied pins, and the top's rows
+hold 62.3% placed on the layout of commit 910e23a (*ESTEEM-CEM
+Specification*, section *RTL freeze and outline*); `signoff/pending` is
+empty, and no full run has judged that layout yet.
 
 Slice 0's `bist_hold` budget, open in release 1.0, is met since commit
 a9c2179 (`runs/cem_top_slice_inputs.rst`). Every figure below comes from
@@ -58,6 +57,7 @@ clone of commit e57d5bd with an empty HOME in 1,219 s.
 | IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.056%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
 | DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.248 at the top (`make em-slice`, `make em-top`) | met |
 | DRC, LVS | no marker | 0 markers, LVS clean, both levels (sign-off) | met |
+| antennas across the slice edges | no gate over 220, the kit's limit of 200 plus 10% (strict deck on whole layouts) | no gate over 200; worst ratio 195.2 in the slice, 193.6 at the top, 140.6 on a net across a slice edge (`make antenna-strict` on the layouts of commit d0f4243, whose flow is that of 84b7278) | met |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level (sign-off) | met |
 | coverage | 90% lines and branches | slice 99.7% and 98.9%, top 99.0% and 98.0% (sign-off) | met |
 | mutants | 85% overall, 70% in control logic | slice 93.3% and 90%, top 90% and 100% (sign-off); the seven survivors that no port shows are listed with their reasons in `doc/design_review.rst` | met |
@@ -98,6 +98,7 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make merge-latency` | the bench's merge latency against 9 cycles |
 | `make timing-reports` | flat timing across both levels in the three modes at the slow and fast corners, slice port budgets, utilization and clock reports |
 | `make power-checks` | static IR drop with the first MBIST phase's activity and DC electromigration at both levels |
+| `make antenna-strict` (`antenna-strict-slice`, `antenna-strict-top`) | a strict copy of the kit's antenna deck on each level's whole GDS, slices included, which also judges the wires across the slices' edges: fails on a ratio over 110% of the rule's limit (`make antenna-strict-fault` shows it fail on a drawn layout) |
 | `make slice-images`, `make top-images` | pictures of the placement and of the routed layout |
 | `make bench` | all testbench runs in the simulator |
 | `make model` | the Murphi models of the merge rules (outside CI) |
