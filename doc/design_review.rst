@@ -398,7 +398,7 @@ Each finding below is fixed.
        17, about half the jitter buffer): the first is held, the second in a
        row takes a new anchor and keeps the word. The clamp limits the
        frequency update only. The anchor moves by 2^-K of the error, the
-       update is rounded, and ``LOOP_GAIN`` resets to 0x11060D16.
+       update is rounded, and ``LOOP_GAIN`` resets to 0x11060D16 (0x0E060D16 since P3).
      - The loop's unit simulation against the model (+/-4 us within 1 ppm,
        +/-50 us within 5 ppm, one new anchor for a step), the model's tests,
        and run delays with +/-50 us and a bounded word
@@ -473,6 +473,115 @@ Each finding below is fixed.
        earlier number. The model's ``test_standby_compared_at_a_good_end``
      - run lengths passes
 
+Review of protected operation
+-----------------------------
+
+Release 1.0 was reviewed for what a protected circuit meets in service: one
+path cut in the middle of a packet, a path's return, a delay step or reroute,
+a change of reference path, loss on both paths and little delay variation.
+The review read the specification, the interface and the merger and loop RTL,
+and ran the reference model's loop arithmetic. Each finding's case was written
+first and seen to fail on the released model and the released RTL, and the
+fix is a functional change of the released design. The state below is that of
+the model and the cases. The merger's and the loop's RTL changes follow the
+rules that the fixes put into *ESTEEM-CEM Interface*, and the covering runs
+pass only with them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - P1. A copy that never ends blocks AIS and locks out the surviving
+       path
+     - B is down and the circuit runs on A alone. A is cut after word 9 of
+       number 15 and no ``tlast`` follows. A number was declared lost only
+       while no copy of it streamed, so 15 never was: the egress sent
+       nothing, not even AIS, and ``LOST`` stayed 0. B's return far ahead
+       needs eight losses in a row to restart, so its copies counted as out
+       of range, and the circuit stayed dead until A returned.
+     - serious
+     - A number whose copy still streams one period after its due time is
+       declared lost then, with its AIS due on the schedule, and the copy is
+       discarded without a count: its slot is freed and its stream
+       unlinked. No flip-flop is added.
+     - Run outage, circuit 41: B stops after 10, A is cut after word 9 of
+       15, B returns at 1,000. The model's ``test_cut_copy_is_declared_lost``
+       expects AIS every period from 15, then a restart on B.
+     - model passes. The released RTL left the release point at 15 and
+       played none of 15 to 24 nor 1,000 onward (run outage fails)
+   * - P2. The frequency update has a dead zone of about 16 ppm
+     - The update rounded (E\ :sub:`c` x 16 + 2^(G-1)) / 2^G. In steady
+       state the phase correction leaves an error too small to move the word
+       while it is up to 2^(G-K-1) units off. From a word of 0 with the far
+       end at +10 ppm and +/-8 cycles of delay variation the word stayed
+       10 ppm off for 240,000 packets, a frame slip about every 12 s.
+     - serious
+     - The rounding term is the event's sequence number with its 16 bits
+       reversed, as 16 fraction bits below the update, so the mean update is
+       exact. It needs no flip-flop and keeps the words bit-exact with the
+       model, which a free-running LFSR would not.
+     - The loop's unit simulation and the model's tests: far end at +10 ppm
+       from a word of 0, no delay variation and +/-8 cycles, within 1 ppm
+       from packet 200,000 on
+     - model passes (0.49 and 0.46 ppm). The released RTL stayed 10 ppm
+       off in both cases
+   * - P3. A delay step on the reference path below the phase-step threshold
+       moves the word by up to 15 ppm
+     - The threshold's reset value, 2^17 cycles (1.05 ms), followed the
+       buffer's size, not the delay variation. A reroute of the reference
+       path by 12,500 cycles moved the word 5.6 ppm, by 100,000 cycles
+       13.9 ppm, and the error had not decayed 48 s later.
+     - serious
+     - ``LOOP_GAIN`` resets to 0x0E060D16: a threshold of 2^14 cycles, the
+       smallest above the peak-to-peak delay variation that the
+       specification allows (+/-50 us), with the rule for programming it.
+       2^13, above the one-way variation, was tried: an anchor is one
+       arrival, so the errors after it reach twice the variation, and the
+       loop took 11 new anchors in the model's C1 case under +/-50 us.
+     - The loop's unit simulation and the model's tests: two paths, A fails
+       at packet 4,000 and returns at 8,000 with 25,000 cycles more delay,
+       within 5 ppm under +/-500 and +/-6,250 cycles, with the C1 cases at
+       +/-50 us
+     - model passes (0.10 and 1.37 ppm). The released RTL gave 8.5 and
+       9.0 ppm
+   * - P4. Each change of reference path moves the playout schedule by the
+       path difference
+     - A's delay is 20 cycles, B's 40,020 (320 us), the target delay 60,000.
+       A fails at number 100. From B's eighth first copy every number was
+       due by B's arrivals, so the schedule moved 320 us later while the
+       frequency word did not, and A's return moved it back. The framer
+       absorbed the path difference at every failure and return. While the
+       schedule followed the slower path, the faster path's slots were held
+       for the difference plus the target delay, so at a 1.0 ms difference
+       and a 1.1 ms target every other copy overflowed.
+     - serious
+     - At each change of reference path the circuit measures the schedule's
+       offset from the new path's arrivals (20 bits, with a flag, 21
+       flip-flops per circuit) and subtracts it from every later due time
+       taken from an arrival. *ESTEEM-CEM Interface*, section *Target
+       delay*, gives the rule for the target delay against the path
+       difference and the buffer.
+     - Run delays, circuit 9: A fails at 100 and returns at 112, every
+       packet due one period after the one before. The model's
+       ``test_reference_change_keeps_the_schedule``
+     - model passes. The released RTL played 107 onward 40,000 cycles
+       late (run delays fails)
+   * - P5. Random map entries after power-up
+     - The map has no reset. The bring-up notes wrote only the entries of
+       used labels, so an entry left valid at power-up or after memory BIST
+       could dispatch a stray label to a circuit.
+     - minor
+     - The bring-up in *ESTEEM-CEM Integration Notes* writes 0 to every
+       unused map entry before a circuit is enabled.
+     - None needed
+     - fixed
+
 Weaknesses found
 ----------------
 
@@ -486,8 +595,6 @@ design, and are not fixed.
   cycles and does not show it.
 - A packet cut by the start of memory BIST can leave the egress with words
   of ``0xFFFFFFFF``.
-- A copy whose last word never comes leaves its number waiting until a
-  hold, a disable or a restart clears it.
 - No input at the ports makes a memory BIST controller hang, so the
   testbench's runs see ``STATUS`` bit 4 only at 0. The time-out is shown by
   the sequencer's own testbench alone, which sign-off does not run.
@@ -496,8 +603,6 @@ design, and are not fixed.
   start at random, so for the first two to four clock edges after power-up
   an SRAM's ``A_BIST_EN`` can change while the SRAM is enabled, which its
   datasheet forbids. The memories' contents are undefined then anyway.
-- Map entries that software never writes hold random values after
-  power-up, so a foreign label could in rare cases match one.
 - The gate-level simulations of the top gave the same counts from each
   random seed, so their random start may not follow the seed.
 - The statement that a slice's capture register never drops an event
@@ -507,12 +612,33 @@ design, and are not fixed.
 The work on the review above found these, also not fixed:
 
 - From a word of 0 the loop takes about 40 s (160,000 packets) at its reset
-  gain to come within 5 ppm of the far end (reference model).
+  gain to come within 5 ppm of the far end (reference model, within 5 ppm
+  from packet 159,671 under +/-50 us, and within 1 ppm from 152,352 for a
+  far end at +10 ppm).
 - A delay step below the phase-step threshold moves the word for a while:
-  3 ppm for 6,250 cycles, 14 ppm for 100,000 (reference model).
+  3 ppm for 6,250 cycles, 6.7 ppm for 16,300 at the threshold of 2^14 cycles
+  (reference model).
 - The second path's offset is taken from one event, so when the reference
-  path fails under delay variation the phase steps by that sample's error.
-  No run covers two paths with delay variation.
+  path fails under delay variation the phase steps by that sample's error:
+  0.7 to 2.75 ppm over eight seeds at +/-6,250 cycles (reference model). A
+  new anchor after a phase step is one event too: the two-path case of P3
+  under +/-6,250 cycles came within 2.1 to 4.1 ppm over eight seeds.
+- The schedule's offset of P4 is also taken from one arrival. Under delay
+  variation the schedule therefore moves by that arrival's deviation, up to
+  the variation, at each change of reference path, by at most the allowance
+  per packet.
+- A number whose copy is cut off is declared lost one period after its due
+  time, so its AIS leaves together with the next number's, after a gap of
+  one period.
+- The testbench checks a packet's first word from 1 to 100 cycles after its
+  due time, plus 70 for each other packet due. It does not see a schedule
+  that moves by a few cycles: runs workload and bringup, whose due times P4
+  moves by 5 to 7 cycles at their changes of reference path, passed on the
+  released RTL. Run delays shows P4 with a difference of 40,000 cycles.
+- The dithered rounding changes the word only where the gain shift G
+  exceeds 4. The testbench's runs but delays use G of 2 or 3, where the
+  update is exact, so only run delays and the loop's unit simulation check
+  the dither.
 - A standby that a good end discards in the cycle of its compare keeps the
   state streaming in the window until its number is released, because the
   compare's write wins over the drop. The merger unlinks its stream, so no
