@@ -336,7 +336,7 @@ region holds; the table gives the change against the plan.
      - Rows over the whole column up to 945 um held 4% of cells and left
        the top's rows at 59.4% placed, below the window. Rows 48 sites wide
        over the tied pins and two rows past each end leave it at 62.3%
-       placed (layout of commit 910e23a).
+       placed (release run of commit 1c6f24c).
      - *ESTEEM-CEM Specification*, section *Floorplan*
    * - Long runs across the slices driven at their start
      - A run to loads more than 0.7 mm away gets a strong driver at its
@@ -569,8 +569,8 @@ The work on the review above found these, also not fixed:
   path from ``rst_core_n`` into its synchronizer, which the layout stages
   of that run did not time (outside shift mode the reset has no hold
   check). The top's hold repair now sees shift mode too, and sign-off's
-  slack check on the layout of commit 910e23a gives +0.091 ns in every
-  mode at the fast corner. No full run has judged that layout yet.
+  release run of commit 1c6f24c gives +0.091 ns in every mode at the fast
+  corner.
 - The equivalence check holds ``scan_en`` at 0 and leaves the scan outputs
   out; at the top it checks no clock-domain crossing (*Tools*, section
   *Equivalence*, gives the reasons).

@@ -216,6 +216,10 @@ figures.
      - +6 (``eg_tdest``)
      - -7 (``a_tdata``)
 
+On the layouts of release 1.1 (release run of commit 1c6f24c) the view was
+at most 5 ps optimistic at any port (``reg_wdata[31]``, setup, mbist, slow)
+and at most 14 ps pessimistic (``rst_core_n``, setup, func, slow).
+
 Views built before commit 5e23982 stood the slices in by their own timing
 views and had no shift mode. They were optimistic by 1.62 ns at the reset
 ports in func and mbist at the slow corner, and by up to 42 ps at the scan
@@ -563,13 +567,10 @@ What is delivered and what is not
 Every view in the table above is built by ``make handoff`` from the routed
 databases. The following is not delivered, or is delivered unchecked.
 
-- The design is not signed off. In the run of commit 84b7278 the
-  sign-off command gave SIGNOFF PASS at both levels, but one of the
-  project's own checks stood open (README, section *Status*): the top's
-  placed utilization, 59.4%. The layout of commit 910e23a holds the top's
-  rows at 62.3% placed, and ``signoff/pending`` lists nothing, but no full
-  run has judged that layout yet. The views come from the layouts of the
-  run of commit 84b7278.
+- Release 1.1 is signed off as the README, section *Status*, gives it:
+  the full run and ``signoff run --release`` of commit 1c6f24c gave SIGNOFF
+  PASS at both levels, and every own check passed. The views come from that
+  run's layouts.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.

@@ -1049,7 +1049,7 @@ scan, no fill, over the core less the SRAMs and their keep-outs):
        784,330 um2 gives 62% at 2,339 sites; the height is the strip's
    * - top
      - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 62.3% placed, 66.0% routed (layout of commit 910e23a)
+     - rows at 62.3% placed, 66.0% routed (release run of commit 1c6f24c)
      - the columns and channels hold only ties, diodes and wires, the west
        column's rows stand beside slice 0's tied pins, and the center takes
        the rest of the strip (section *Floorplan*)
@@ -1062,9 +1062,8 @@ The outline goal is an upper bound on each level's area, not a fixed size.
 The strip is as wide as the goal allows, because the center's width is set
 by what global routing allows there (section *Floorplan*). The floorplan
 check holds the window of 61% to 63% on the placed layout at both levels.
-The slice is at 61.9% placed and 65.4% routed (run of commit 84b7278, whose
-slice layout commit 910e23a keeps), the top at 62.3% placed and 66.0% routed
-(layout of commit 910e23a). Utilization is measured over rows,
+The slice is at 61.9% placed and 65.4% routed, the top at 62.3% placed and
+66.0% routed (release run of commit 1c6f24c). Utilization is measured over rows,
 the core area in which a level's cells may stand, and the north band over
 the slices, which holds wires alone, is not counted.
 
@@ -1098,7 +1097,7 @@ slices and their keep-outs, and the north band over the slices.
    * - Top cell area
      - 62% of the top's rows
      - 381,374 um2 placed, 62.3% of the rows; 403,537 um2 routed, 66.0%
-       (layout of commit 910e23a)
+       (release run of commit 1c6f24c)
    * - Outline
      - under 7 mm2, goal 6,628,600 um2
      - 6.629 mm2 (5,097.60 x 1,300.32 um, sign-off's goals check in the run
@@ -1411,7 +1410,7 @@ ties and its port rows, the channels and the east column, the north band
 over them and over the center, and the center less its two SRAMs and their
 keep-outs. The placed top's cells take 381,374 um2 of them (62.3%), and the
 routed top's 403,537 um2 (66.0%), with the clock tree, hold buffers and
-antenna diodes (layout of commit 910e23a). The floorplan check judges the
+antenna diodes (release run of commit 1c6f24c). The floorplan check judges the
 placed layouts.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of

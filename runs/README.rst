@@ -299,13 +299,34 @@ Table of runs
      - 61.9% placed, 65.4% routed
      - 464,133
 
+   * - Release 1.1, commit 1c6f24c (``release_1_1.rst``)
+     - top
+     - sign-off, release
+     - +0.451 (sign-off)
+     - --
+     - +0.091 (sign-off)
+     - 1 gcell edge by 1 track
+     - 0
+     - 62.3% placed, 66.0% routed
+     - 403,537
+   * - Release 1.1, commit 1c6f24c (``release_1_1.rst``)
+     - slice
+     - sign-off, release
+     - +0.279 (sign-off)
+     - --
+     - +0.049 (sign-off)
+     - 0
+     - 0
+     - 61.9% placed, 65.4% routed
+     - 464,133
+
 
 Records
 -------
 
-The pictures in ``images/`` are those of the run of commit 84b7278
-(``make slice-images``, ``make top-images``); older records show them as
-the current layout.
+The pictures in ``images/`` are those of the release run of commit
+1c6f24c (``make slice-images``, ``make top-images``); older records show
+them as the current layout.
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
   channels and a clean global and detailed route.
@@ -338,3 +359,6 @@ the current layout.
   layouts, slices included: no gate over the limit, worst ratio 195.2 in
   the slice and 140.6 on a net across a slice edge, and three gates over
   220 once the top's diodes beside the slice pins are taken out.
+- ``release_1_1.rst``: release 1.1, commit 1c6f24c: the full run and
+  ``signoff run --release`` at both levels, SIGNOFF PASS throughout, with
+  the top's rows, hold by mode and antenna figures before and after.

@@ -16,16 +16,16 @@ cem_slice,timed_endpoints,33598
 cem_slice,wire_length_um,2.1148e+06
 cem_top,bench_ingress_words_per_kcycle,2000
 cem_top,bench_mbist_cycles,20516
-cem_top,cell_area_um2,402973
+cem_top,cell_area_um2,403537
 cem_top,core_area_um2,6.62851e+06
 cem_top,die_area_um2,6.62851e+06
 cem_top,excepted_endpoints,802
 cem_top,exceptions,12
-cem_top,hold_slack_ns,0.027309
+cem_top,hold_slack_ns,0.090536
 cem_top,max_delays_ns,8
 cem_top,period_ns,8
-cem_top,power_mw,115.54
-cem_top,setup_slack_ns,0.428982
+cem_top,power_mw,115.687
+cem_top,setup_slack_ns,0.450931
 cem_top,synth_cells,18327
 cem_top,timed_endpoints,28481
-cem_top,wire_length_um,1.60024e+06
+cem_top,wire_length_um,1.60827e+06

@@ -18,54 +18,55 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
-Release 1.0 is commit 2409017. The latest full run is that of commit
-84b7278: `make signoff SIGNOFF_FLAGS=--record` on a clean clone, at 8
-threads, which built both levels from RTL to GDS, ran the sign-off command
-on each and the project's own checks (record in
-`runs/run_84b7278.rst`; figures in `runs/signoff.csv`). The block is
-**not signed off**: in that run the sign-off command gave SIGNOFF PASS at
-both levels and every own check passed but the top's utilization, 59.4% of
-cells on the placed layout, below the window of 61% to 63%. Since then the
-west column keeps rows only beside slice 0's tied pins, and the top's rows
-hold 62.3% placed on the layout of commit 910e23a (*ESTEEM-CEM
-Specification*, section *RTL freeze and outline*); `signoff/pending` is
-empty, and no full run has judged that layout yet.
+Release 1.1 is commit 1c6f24c. Its full run, `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone at 8 threads, built both levels
+from RTL to GDS, ran the sign-off command on each and every own check of
+the project, and `signoff run --release` then ran on the slice and on the
+top in the same clone (record in `runs/release_1_1.rst`; figures in
+`runs/signoff.csv`). Release 1.1 is **signed off**: every step gave SIGNOFF
+PASS (the slice 28 checks in the full run and 29 with `--release`, the top
+29 and 30, `levels` with the slice's verdict), and every own check passed,
+with `signoff/pending` empty. `make -j2 handoff` built the hand-off
+views from that run's layouts. Every figure below comes from that run.
 
-Slice 0's `bist_hold` budget, open in release 1.0, is met since commit
-a9c2179 (`runs/cem_top_slice_inputs.rst`). Every figure below comes from
-the run of commit 84b7278. `make -j2 handoff` built the hand-off views
-from that run's layouts. `make ci` passed through `.ci/run` on a clean
-clone of commit e57d5bd with an empty HOME in 1,219 s.
+Since release 1.0 (commit 2409017) the top's rows hold 62.3% of its cells
+placed, within the window, slice 0's `bist_hold` budget is met, the top's
+hold repair sees shift mode, and two own checks were added: the strip's
+Liberty against flat timing, and a strict antenna deck across the slices'
+edges. The functional ECO for protected operation (`eco/protected/`,
+*ESTEEM-CEM Design Review*) is not part of release 1.1; its state is given
+under *Release 1.2* below.
 
-| target | specification | measured (run of commit 84b7278) | state |
+| target | specification | measured (release run of commit 1c6f24c) | state |
 |---|---|---|---|
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass; the lock is checked by `signoff lock` in the working tree (LOCK PASS), since the clone has no lock beside it | met |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, `levels` with the slice's verdict | met |
 | core clock, slice | 8 ns | setup +0.279 ns, hold +0.049 ns (sign-off) | met |
-| core clock, top (slices by their views) | 8 ns | setup +0.429 ns, hold +0.027 ns (sign-off) | met |
-| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path; worst across a slice edge +2.310 ns setup, +0.235 ns hold (`make flat-timing`) | met |
-| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | every group within its budget; worst need on a 3.2 ns bus 2.477 ns (`rb_wdata` of slice 3), slice 0's `bist` inputs 1.708 ns (`make port-budgets`) | met |
+| core clock, top (slices by their views) | 8 ns | setup +0.451 ns, hold +0.091 ns in every mode (sign-off) | met |
+| flat timing, both levels, func, mbist, shift, slow and fast | 8 ns, 40 ns in shift | no failing path; worst across a slice edge +2.420 ns setup, +0.231 ns hold (`make flat-timing`) | met |
+| slice port budgets in flat timing | derived per port group from the top's arrivals at each slice place (*ESTEEM-CEM Specification*, section *Budgets*) | every group within its budget; worst need on a 3.2 ns bus 2.482 ns (`pb_data[9]` of slice 0), the `bist` inputs 1.833 ns at worst (`make port-budgets`) | met |
 | cells | 22,000 a slice, 24,000 at the top (estimates) | synthesis: 21,837 a slice, 18,327 at the top | met |
 | flip-flops | 5,000 a slice, 3,750 + 1,250 at the top | 3,888 a slice; top chains 1,162, 1,162, 1,163 (clk_core) and 83 (clk_reg) | met |
-| utilization | 62%, held to 61% to 63% on the placed layout | slice 61.9% placed (65.4% routed); top's rows 59.4% placed (62.9% routed) | top open |
+| utilization | 62%, held to 61% to 63% on the placed layout | slice 61.9% placed (65.4% routed); top's rows 62.3% placed (66.0% routed) | met |
 | outline | goal 6,628,600 um2 (strip), 1,417,500 um2 (slice) | 5,097.60 x 1,300.32 um, 6.6285 mm2; slice 1,122.72 x 1,262.52 um, 1.4175 mm2 (sign-off's goals check passes at both levels) | met |
 | merge latency | 9 cycles | 7 (`make merge-latency`) | met |
 | ingress throughput | 2,000 words per kcycle | 2,000 (sign-off's bench figure) | met |
 | full MBIST of 22 SRAMs | 30,000 cycles | 20,516 in the bench, and on the routed netlists (`make mbist-netlist-top`) | met |
 | scan chains | 20 of at most 1,250 | 16 x 972 in the slices, 1,162, 1,162, 1,163 and 83 at the top; every chain shifts on the routed netlists (`make scan-shift-slice`, `make scan-shift-top`) | met |
-| routing | no overflow, no router violation | no router violation at either level; the top's global routing left three gcell edges over by one track, which detailed routing cleared | met |
+| routing | no overflow, no router violation | no router violation at either level; the top's global routing left one gcell edge over by one track, which detailed routing cleared | met |
 | IR drop | 1.5% per level | sign-off: slice 0.169%, top 0.056%; first MBIST phase with the SRAM enables as driven: slice 0.186%, top 0.879% (`make ir-mbist-slice`, `make ir-mbist-top`) | met |
-| DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.248 at the top (`make em-slice`, `make em-top`) | met |
+| DC electromigration | technology LEF limits | worst ratio to the limit 0.219 in the slice, 0.249 at the top (`make em-slice`, `make em-top`) | met |
 | DRC, LVS | no marker | 0 markers, LVS clean, both levels (sign-off) | met |
-| antennas across the slice edges | no gate over 220, the kit's limit of 200 plus 10% (strict deck on whole layouts) | no gate over 200; worst ratio 195.2 in the slice, 193.6 at the top, 140.6 on a net across a slice edge (`make antenna-strict` on the layouts of commit d0f4243, whose flow is that of 84b7278) | met |
+| antennas across the slice edges | no gate over 220, the kit's limit of 200 plus 10% (strict deck on whole layouts) | no gate over 200; worst ratio 195.2 in the slice, 193.6 at the top, 159.8 on a net across a slice edge (`make antenna-strict`) | met |
+| strip Liberty against flat timing | view optimistic by at most 20 ps at any port | at most +5 ps optimistic (`reg_wdata[31]`), 14 ps pessimistic (`rst_core_n`), in every mode and corner (`make -j4 liberty-check`) | met |
 | gate-level simulation | every run from random starts | 22 of 22 items at each level (sign-off) | met |
 | coverage | 90% lines and branches | slice 99.7% and 98.9%, top 99.0% and 98.0% (sign-off) | met |
 | mutants | 85% overall, 70% in control logic | slice 93.3% and 90%, top 90% and 100% (sign-off); the seven survivors that no port shows are listed with their reasons in `doc/design_review.rst` | met |
 | equivalence of the routed netlists | proof | both levels equivalent (`make equiv`, and sign-off's `equiv` and `rtl`) | met |
-| power | (reported) | slice 22.4 mW, top 115.5 mW at the typical corner in the workload run (sign-off) | |
+| power | (reported) | slice 22.4 mW, top 115.7 mW at the typical corner in the workload run (sign-off) | |
 
 `runs/README.rst` has the table of runs and the records behind these
-figures; `runs/cem_top_slice_inputs.rst` records the last layout changes. The
+figures; `runs/release_1_1.rst` records the last layout changes. The
 specification was changed after the plan's review in several places (11
 circuits, the window held as copy states per slot, the loop arithmetic, the
 reset assertion synchronized, the floorplan's widths, the long runs across
