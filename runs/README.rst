@@ -362,3 +362,6 @@ them as the current layout.
 - ``release_1_1.rst``: release 1.1, commit 1c6f24c: the full run and
   ``signoff run --release`` at both levels, SIGNOFF PASS throughout, with
   the top's rows, hold by mode and antenna figures before and after.
+- ``eco_protected.rst``: the functional ECO for protected operation: each
+  finding's case on release 1.1's RTL and with the patches, and the ECO
+  stage on the released layouts, which misses setup at both levels.

@@ -1,0 +1,127 @@
+Functional ECO for protected operation
+======================================
+
+The review of protected operation (*ESTEEM-CEM Design Review*, section
+*Review of protected operation*) found four serious faults in release 1.0,
+P1 to P4, and one minor one. Their fixes are a functional ECO on release
+1.1: patches of the RTL, the reference model, the testbench and cases and
+the documents in ``eco/protected/``, which ``make eco-src`` applies to a
+copy of the project in ``build/eco/src``, and an ECO stage on each level's
+routed layout (``make eco``). This record gives the runs made so far. The
+ECO is not yet signed off, and release 1.2 does not exist yet.
+
+Cases before and after the fix
+------------------------------
+
+``make eco-before`` builds a second copy with every patch but the RTL's and
+runs the testbench and the loop's unit tests on the released RTL. On
+release 1.1's RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Finding
+     - Released RTL
+     - Patched RTL
+   * - P1
+     - Run ``outage`` fails: circuit 41's release point stays at 15 (``read
+       0x3ac cut state: 0101000f, expected 010103eb``), AIS for 15 to 24 and
+       every number from 1,000 on are missing
+     - Run ``outage`` passes
+   * - P2
+     - The loop unit cases at 0 and +/-8 cycles of variation stay 10.000
+       ppm off a far end at +10 ppm (bound 1 ppm)
+     - 0.487 and 0.460 ppm
+   * - P3
+     - The reroute cases give 8.461 and 9.042 ppm (bound 5 ppm); run
+       ``registers`` fails on ``LOOP_GAIN``'s reset value
+     - 0.104 and 1.368 ppm; ``registers`` passes
+   * - P4
+     - Run ``delays`` fails: circuit 9's first word of number 107 comes
+       40,051 cycles after its due time (allowed 1 to 380), and so every
+       later number
+     - Run ``delays`` passes
+
+With the patches every one of the 11 runs passes (15 s with the Verilator
+build), and the model's and the loop's tests pass, 41 of 41 (``make
+eco-bench``, ``make eco-tests``). Sign-off's design and bench checks pass on
+the ECO's configurations, run from the copy. The reference model's cases
+also fail on the released model: ``test_cut_copy_is_declared_lost`` (no AIS
+after 14), ``test_reference_change_keeps_the_schedule`` (due spacing
+{-27400, 12600, 52600} against {12600}), and the loop's dead zone and
+reroute tests.
+
+P3's reset threshold is 2^14 cycles, not the 2^13 that the review suggested:
+with 2^13 the model's C1 case under +/-50 us took 11 new anchors in its
+first 200 events, because an anchor is a single arrival and the errors
+after it reach twice the delay variation.
+
+ECO on the released layouts
+---------------------------
+
+The ECO stage (``eco/protected/stage.tcl``) reads a level's final layout,
+takes out the fill, and takes in a reference netlist: the patched RTL's
+synthesis with the scan twins swapped in and the released chains stitched
+as the released layout has them, so that only the patch's logic differs.
+The released cells are held in place. New flip-flops get clock leaves of
+their own where a leaf would exceed the fanout of 8, and are stitched into
+the chain of their nearest released flip-flop. The new cells are spread
+among the held ones by an incremental, routability-driven global placement,
+routed, and repaired with the level's own ECO margins, the released cells
+still held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - Slice
+     - Top
+   * - Cells removed, added
+     - 8, 1,783
+     - 58, 190
+   * - New flip-flops, chains after stitching
+     - 232; 972, 1,033, 1,143, 972
+     - 5; 1,162, 1,162, 1,163, 83
+   * - Router violations
+     - 0
+     - 0
+   * - Setup, hold at the ECO stage (ns)
+     - -2.194, +0.051
+     - -4.854, +0.091
+   * - Worst setup endpoint
+     - ``u_merger.g_circuit[9].g_used.u_state.offset[9]``
+     - ``u_loop.fw_word[9]``
+   * - Cells over the rows
+     - 68.6%
+     - 47.6% of the free core
+
+The slice's new logic, the schedule offset of P4, stands up to several
+hundred um from its fan-in, because the released cells leave no free sites
+beside the merger's release logic, and the path into the offset registers
+runs from the release stage's own logic (about 5 ns) through the new cells
+and long wires. At the top the netlist update kept the released adder of
+the frequency update and put the dithered rounding's gates ahead of it,
+which made the path to ``fw_word`` some 80 cells deep, where the patched
+RTL's own synthesis has 39.
+
+The place-and-route tool's own functional ECO, which also moves released
+cells, was tried on the same reference netlists: it left -2.18 ns at the
+slice with 4,477 released cells moved, and -1.14 ns at the top with 1,471
+moved, on global-route estimates.
+
+Both levels were also built again from the patched RTL on release 1.1's
+floorplan, pins and outline (the levels' own flows in the copy): the slice
+then met setup with +0.321 ns and hold with +0.063 ns at its ECO stage, but
+its placed cells took 67.1% of its rows, against the window of 61% to 63%;
+the top met setup with +0.296 ns and hold with +0.091 ns.
+
+Open
+----
+
+- P4's logic is being restructured so that the offset write leaves the
+  release stage's path, which an in-place ECO needs.
+- The ECO's sign-off configurations (``signoff/cem_slice_eco.toml``,
+  ``signoff/cem_top_eco.toml``) have run their design and bench checks
+  only; ``make signoff`` does not yet run the ECO.

@@ -74,6 +74,21 @@ the slices, the event drop counter and the MBIST time limit);
 `doc/design_review.rst` lists them, and they have not yet had the same
 review.
 
+## Release 1.2
+
+Release 1.2 is to carry the functional ECO for protected operation, the
+fixes of findings P1 to P4 of *ESTEEM-CEM Design Review*, section *Review of
+protected operation*: a copy cut without its last word is declared lost one
+period after its due time, the frequency update's rounding is dithered, the
+phase-step threshold resets to 2^14 cycles, and each circuit keeps its
+schedule's offset to a new reference path. The patches are in
+`eco/protected/`. Each finding's case fails on release 1.1's RTL (`make
+eco-before`) and passes with the patches (`make eco-bench`, `make
+eco-tests`), and CI runs them. Release 1.2 has not been built: the ECO
+stage on the released layouts misses setup by 2.19 ns at the slice and by
+4.85 ns at the top, and the ECO's sign-off configurations have run their
+design and bench checks only (`runs/eco_protected.rst`).
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is:
@@ -103,6 +118,9 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make slice-images`, `make top-images` | pictures of the placement and of the routed layout |
 | `make bench` | all testbench runs in the simulator |
 | `make model` | the Murphi models of the merge rules (outside CI) |
+| `make eco-src`, `make eco-tests`, `make eco-bench` | the patched copy of the project in `build/eco/src`, with the model's and loop's tests and the testbench on it |
+| `make eco-before` | the ECO's cases on release 1.1's RTL, which fail where the findings say |
+| `make eco` | the ECO stage on each level's released layout, then its final layout, stream and views |
 | `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
 | `make handoff-scan-map-fault` | the scan map failing on routed netlists with a cut chain and a missing port |
 | `make -j4 liberty-check` | the strip's Liberty with the hand-off SDC against flat timing of the routed strip, setup and hold at every port in each mode and corner; fails where the view is optimistic by over 20 ps (`make liberty-check-fault` shows it fail on a shortened arc) |
