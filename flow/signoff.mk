@@ -59,6 +59,8 @@ endef
 # level's last netlist with its RTL.
 CI_BUILD ?= build/ci
 CI_CHECKS = lock,design,bench,mutants
+# the ECO's checks, named by a variable since a comma would split the step's arguments
+CI_ECO_CHECKS = design,bench
 CI_CORES = 4
 
 .PHONY: ci signoff
@@ -72,9 +74,9 @@ ci:
 	$(call check_step,$(CI_BUILD),eco_src,$(MAKE) --no-print-directory eco-src)
 	$(call check_step,$(CI_BUILD),eco_tests,$(MAKE) --no-print-directory eco-tests)
 	$(call check_step,$(CI_BUILD),signoff_slice_eco,cd $(ECO_SRC) && signoff run signoff/cem_slice_eco.toml \
-	  --only design,bench -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_slice_eco)
+	  --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_slice_eco)
 	$(call check_step,$(CI_BUILD),signoff_top_eco,cd $(ECO_SRC) && signoff run signoff/cem_top_eco.toml \
-	  --only design,bench -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_top_eco)
+	  --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_top_eco)
 	$(call check_step,$(CI_BUILD),flow_slice,$(MAKE) --no-print-directory slice)
 	$(call check_step,$(CI_BUILD),flow_top,$(MAKE) --no-print-directory top)
 	$(call check_step,$(CI_BUILD),equiv,$(MAKE) --no-print-directory equiv)

@@ -22,6 +22,12 @@ ECO_SCRIPTS = $(ECO_DIR)/stage.tcl $(ECO_DIR)/helpers.tcl $(ECO_DIR)/chains.tcl 
 ECO_CHAIN_LIMIT = 1250
 ECO_CLOCK_FANOUT = 8
 ECO_PLACE_DENSITY = 0.70
+# Registers whose changed logic comes whole from the patched synthesis
+# At the slice the merger's cleared logic and its new cells overfill the
+# channel fence beside path B's SRAMs in placement (GPL-0301), so only the
+# loop's is cleared.
+ECO_SLICE_CLEAR =
+ECO_TOP_CLEAR = u_loop.*
 ECO_SETTINGS = ECO_CHAIN_LIMIT=$(ECO_CHAIN_LIMIT) ECO_CLOCK_FANOUT=$(ECO_CLOCK_FANOUT) \
 	ECO_PLACE_DENSITY=$(ECO_PLACE_DENSITY)
 
@@ -103,10 +109,10 @@ $(ECO_SLICE)/reference.v: $(ECO_SLICE)/synth.v $(ECO_SLICE)/chains.txt $(ECO_SCR
 	  $(PNR_CMD) $(ECO_DIR)/reference.tcl)
 	mv $@.partial $@
 
-$(ECO_SLICE)/eco.odb: $(SLICE_BUILD)/final.odb $(ECO_SLICE)/reference.v $(ECO_SCRIPTS) eco/$(SLICE)/repair.tcl
+$(ECO_SLICE)/eco.odb: $(SLICE_BUILD)/final.odb $(ECO_SLICE)/reference.v $(ECO_SCRIPTS) eco/$(SLICE)/repair.tcl $(ECO_DIR)/eco.mk
 	$(call run_stage,functional_eco,$(ECO_SLICE),$(SLICE_ENV) STAGE_DIR=$(ECO_SLICE) INPUT=$(SLICE_BUILD)/final.odb \
 	  ECO_NETLIST=$(ECO_SLICE)/reference.v ECO_CHAINS=$(ECO_SLICE)/chains.txt $(ECO_SETTINGS) \
-	  ECO_REPAIR=eco/$(SLICE)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
+	  ECO_CLEAR_REGISTERS="$(ECO_SLICE_CLEAR)" ECO_REPAIR=eco/$(SLICE)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
 
 eco-slice: $(ECO_SLICE)/eco.odb
 	$(ECO_MAKE) slice-views slice-gds
@@ -131,11 +137,11 @@ $(ECO_TOP)/reference.v: $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt $(ECO_SCRIPTS)
 	  $(PNR_CMD) $(ECO_DIR)/reference.tcl)
 	mv $@.partial $@
 
-$(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS) eco/$(TOP)/repair.tcl \
+$(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS) eco/$(TOP)/repair.tcl $(ECO_DIR)/eco.mk \
 		$(ECO_SLICE)/views/$(SLICE)_slow.lib
 	$(call run_stage,functional_eco,$(ECO_TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS) STAGE_DIR=$(ECO_TOP) \
 	  INPUT=$(TOP_BUILD)/final.odb ECO_NETLIST=$(ECO_TOP)/reference.v ECO_CHAINS=$(ECO_TOP)/chains.txt \
-	  $(ECO_SETTINGS) ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
+	  $(ECO_SETTINGS) ECO_CLEAR_REGISTERS="$(ECO_TOP_CLEAR)" ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
 
 eco-top: eco-slice $(ECO_TOP)/eco.odb
 	$(ECO_MAKE) top-gds

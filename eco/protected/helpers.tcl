@@ -315,3 +315,84 @@ proc eco_keep_again {kept} {
   }
   puts "eco: $count of [expr {[llength $cells] + [llength $nets]}] kept cells and nets kept again"
 }
+
+# Take out the logic that feeds the named registers' data pins
+# The netlist update keeps every released gate that still serves, and at
+# the loop it put the new rounding's gates ahead of the released adder, in
+# a path twice as deep as the patched RTL's own synthesis. With the cones of
+# the changed module's registers taken out, the update brings that
+# synthesis's gates for them, on the sites that the old ones leave.
+proc eco_clear_cones {patterns} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential]} {
+      continue
+    }
+    set name [$inst getName]
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set match 1
+      }
+    }
+    if {!$match} {
+      continue
+    }
+    foreach pin {D} {
+      set term [$inst findITerm $pin]
+      if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+        lappend queue [$term getNet]
+      }
+    }
+  }
+  set cone [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [dict exists $cone [$inst getName]]
+        || [string match sg13g2_tie* [$master getName]] || [string match *gcp* [$master getName]]} {
+      continue
+    }
+    dict set cone [$inst getName] $inst
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend queue [$term getNet]
+      }
+    }
+  }
+  dict for {name inst} $cone {
+    odb::dbInst_destroy $inst
+  }
+  puts "eco: [dict size $cone] gates taken out of the cones of [join $patterns {, }]"
+  return [dict size $cone]
+}
+
+# Take the new cells out of the channels' fences
+# The netlist update puts a new cell into the group of the released cells
+# that it joins, and in the slice about half of the merger's new cells then
+# crowd the channel beside path B's SRAMs, whose routing overflows. The
+# level's repair sets a new cell that drives an SRAM pin back into its
+# channel.
+proc eco_leave_groups {new_cells} {
+  set moved 0
+  foreach inst $new_cells {
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+      incr moved
+    }
+  }
+  puts "eco: $moved new cells taken out of the channels' fences"
+  return $moved
+}

@@ -1,5 +1,5 @@
 diff --git a/rtl/cem_circuit_state.sv b/rtl/cem_circuit_state.sv
-index 6d33f5c..f0b2a18 100644
+index 6d33f5c..b0bc33f 100644
 --- a/rtl/cem_circuit_state.sv
 +++ b/rtl/cem_circuit_state.sv
 @@ -1,7 +1,8 @@
@@ -12,10 +12,11 @@ index 6d33f5c..f0b2a18 100644
  ) (
    input  logic                  clk,
    input  logic                  rst_n,
-@@ -37,6 +38,12 @@ module cem_circuit_state #(
+@@ -37,6 +38,13 @@ module cem_circuit_state #(
    input  logic [TIME_WIDTH-1:0] release_next_due,
    input  logic [3:0]            release_lost_run,
  
++  input  logic                  fresh_valid,
 +  input  logic                  switch_valid,
 +  input  logic [3:0]            switch_circuit,
 +  input  logic                  measure_valid,
@@ -25,7 +26,7 @@ index 6d33f5c..f0b2a18 100644
    input  logic                  free_valid,
    input  logic [3:0]            free_circuit,
    input  logic                  free_path,
-@@ -51,7 +58,9 @@ module cem_circuit_state #(
+@@ -51,7 +59,9 @@ module cem_circuit_state #(
    output logic [2:0]            late_run,
    output logic [TIME_WIDTH-1:0] next_due,
    output logic [31:0]           window,
@@ -36,55 +37,52 @@ index 6d33f5c..f0b2a18 100644
  );
  
    localparam logic [1:0] COPY_NONE = 2'd0;
-@@ -62,6 +71,8 @@ module cem_circuit_state #(
+@@ -62,6 +72,9 @@ module cem_circuit_state #(
    logic [1:0]            end_here;
    logic                  release_here;
    logic                  free_here;
++  logic                  fresh_here;
 +  logic                  switch_here;
 +  logic                  measure_here;
    logic                  disable_clear;
    logic                  window_clear;
    logic [1:0]            drop_here;
-@@ -76,6 +87,8 @@ module cem_circuit_state #(
+@@ -76,6 +89,9 @@ module cem_circuit_state #(
    assign end_here[1]  = end_valid[1] && (end_circuit[7:4] == INDEX);
    assign release_here = release_valid && (release_circuit == INDEX);
    assign free_here    = free_valid && (free_circuit == INDEX);
++  assign fresh_here   = fresh_valid && (switch_circuit == INDEX);
 +  assign switch_here  = switch_valid && (switch_circuit == INDEX);
 +  assign measure_here = measure_valid && (measure_circuit == INDEX);
  
    // clear on disable or on a fresh start
    assign disable_clear = !enable && started;
-@@ -87,7 +100,8 @@ module cem_circuit_state #(
-   assign drop_here[1] = end_here[0] && end_good[0];
- 
-   // clock the bank only when a command touches it
--  assign bank_enable = clear_all || disable_clear || cw_here || (|end_here) || release_here || free_here;
-+  assign bank_enable = clear_all || disable_clear || cw_here || (|end_here) || release_here || free_here
-+                       || switch_here || measure_here;
- 
-   cem_clock_gate u_gate (
-     .clk         (clk),
-@@ -187,4 +201,24 @@ module cem_circuit_state #(
+@@ -187,4 +203,29 @@ module cem_circuit_state #(
      end
    end
  
 +  // Keep the schedule's offset to the reference path. A change of reference
 +  // path empties it until the next payload released on arrival measures it,
-+  // so that arrivals on the new path are not shifted by the old offset. A
-+  // measure in the cycle of the change came after its compare and wins.
-+  always_ff @(posedge gated_clk or negedge rst_n) begin
++  // so that arrivals on the new path are not shifted by the old offset.
++  // A start and a measure reach the offset a cycle late, from registers and
++  // on the ungated clock, so that neither loads the compare or the release.
++  // Nothing reads the offset in that cycle: a circuit started a cycle ago has
++  // no stream that can end and no copy that ended good, and a measured one
++  // holds release stage 2. A change of reference path in the cycle that
++  // writes a measure came after it and wins.
++  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      offset         <= '0;
 +      offset_pending <= 1'b0;
-+    end else if (clear_all || disable_clear || (cw_here && cw_fresh)) begin
++    end else if (clear_all || disable_clear || fresh_here) begin
 +      offset         <= '0;
-+      offset_pending <= 1'b0;
-+    end else if (measure_here) begin
-+      offset         <= measure_offset;
 +      offset_pending <= 1'b0;
 +    end else if (switch_here) begin
 +      offset         <= '0;
 +      offset_pending <= 1'b1;
++    end else if (measure_here) begin
++      offset         <= measure_offset;
++      offset_pending <= 1'b0;
 +    end
 +  end
 +
@@ -132,7 +130,7 @@ index 12be3ae..d51b7db 100644
                             + 37'(frequency_round);
  
 diff --git a/rtl/cem_merger.sv b/rtl/cem_merger.sv
-index a495135..949f073 100644
+index a495135..17eb26d 100644
 --- a/rtl/cem_merger.sv
 +++ b/rtl/cem_merger.sv
 @@ -74,6 +74,7 @@ module cem_merger #(
@@ -152,15 +150,18 @@ index a495135..949f073 100644
  
    // B path delay register
    logic        skid_valid;
-@@ -120,6 +123,7 @@ module cem_merger #(
+@@ -120,6 +123,10 @@ module cem_merger #(
    logic [3:0]            poke_circuit [2];
    logic [2:0]            poke_slot    [2];
    logic [TIME_WIDTH-1:0] poke_due     [2];
 +  logic [TIME_WIDTH-1:0] end_offset   [2];
++  logic                  end_measured [2];
++  logic [TIME_WIDTH-1:0] end_due_kept [2];
++  logic [TIME_WIDTH-1:0] end_due_measured [2];
  
    // control word under compare
    logic                  cw_present;
-@@ -201,11 +205,17 @@ module cem_merger #(
+@@ -201,11 +208,16 @@ module cem_merger #(
    logic [TIME_WIDTH-1:0] r1_under_diff;
    logic [TIME_WIDTH-1:0] r1_wait;
    logic                  r1_reached;
@@ -173,13 +174,17 @@ index a495135..949f073 100644
    logic                  r1_path;
    logic [TIME_WIDTH-1:0] r1_due;
 +  logic                  r1_measure;
-+  logic                  measure_valid;
 +  logic [TIME_WIDTH-1:0] measure_difference;
  
    // release stage 2
    logic                  r2_valid;
-@@ -220,6 +230,8 @@ module cem_merger #(
+@@ -218,8 +230,13 @@ module cem_merger #(
+   logic [15:0]           r2_release_point_next;
+   logic [TIME_WIDTH-1:0] r2_next_due;
    logic [3:0]            r2_lost_run_next;
++  logic                  r2_measure;
++  logic [OFFSET_WIDTH-1:0] r2_offset;
++  logic                  measure_valid;
    logic                  fresh_previous;
    logic [3:0]            fresh_previous_circuit;
 +  logic                  switch_now;
@@ -187,19 +192,20 @@ index a495135..949f073 100644
  
    // counter strobes before their register
    logic                  twin_now;
-@@ -266,6 +278,11 @@ module cem_merger #(
+@@ -266,6 +283,12 @@ module cem_merger #(
          .release_point_next  (r2_release_point_next),
          .release_next_due    (r2_next_due),
          .release_lost_run    (r2_lost_run_next),
++        .fresh_valid         (fresh_previous),
 +        .switch_valid        (switch_previous),
 +        .switch_circuit      (fresh_previous_circuit),
 +        .measure_valid       (measure_valid),
-+        .measure_circuit     (r1_circuit),
-+        .measure_offset      (measure_difference[OFFSET_WIDTH-1:0]),
++        .measure_circuit     (r2_circuit),
++        .measure_offset      (r2_offset),
          .free_valid          (free_valid),
          .free_circuit        (free_circuit),
          .free_path           (free_path),
-@@ -279,7 +296,9 @@ module cem_merger #(
+@@ -279,7 +302,9 @@ module cem_merger #(
          .late_run            (state_late_run[c]),
          .next_due            (state_next_due[c]),
          .window              (state_window[c]),
@@ -210,7 +216,7 @@ index a495135..949f073 100644
        );
      end else begin : g_unused
        assign state_release_point[c] = '0;
-@@ -292,6 +311,8 @@ module cem_merger #(
+@@ -292,6 +317,8 @@ module cem_merger #(
        assign state_next_due[c]      = '0;
        assign state_window[c]        = '0;
        assign state_busy[c]          = '0;
@@ -219,7 +225,7 @@ index a495135..949f073 100644
      end
      assign release_points[16*c +: 16] = state_release_point[c];
      assign started_flags[c]           = state_started[c];
-@@ -572,10 +593,18 @@ module cem_merger #(
+@@ -572,10 +599,28 @@ module cem_merger #(
      end
    end
  
@@ -231,15 +237,25 @@ index a495135..949f073 100644
 +    end
 +  end
 +
++  // An offset measured a cycle ago is written in this cycle, so an end of
++  // its circuit takes the measure. Form both differences, then choose.
++  always_comb begin
++    for (int path = 0; path < 2; path++) begin
++      end_measured[path]     = measure_valid && (r2_circuit == stream_circuit[path]);
++      end_due_kept[path]     = stream_due[path] - end_offset[path];
++      end_due_measured[path] = stream_due[path] - {{(TIME_WIDTH-OFFSET_WIDTH){r2_offset[OFFSET_WIDTH-1]}}, r2_offset};
++    end
++  end
++
    always_ff @(posedge clk) begin
      for (int path = 0; path < 2; path++) begin
        if (end_valid[path] && end_good[path] && stream_follow[path]) begin
 -        poke_due[path] <= stream_due[path];
-+        poke_due[path] <= stream_due[path] - end_offset[path];
++        poke_due[path] <= end_measured[path] ? end_due_measured[path] : end_due_kept[path];
        end
      end
    end
-@@ -608,10 +637,17 @@ module cem_merger #(
+@@ -608,10 +653,17 @@ module cem_merger #(
    assign r1_wait    = now - r1_next_due;
    assign r1_reached = !r1_wait[MSB];
  
@@ -259,7 +275,7 @@ index a495135..949f073 100644
                        && !(cw_present && (cw_circuit == r1_circuit));
  
    // choose copy and due-time source
-@@ -634,7 +670,7 @@ module cem_merger #(
+@@ -634,7 +686,7 @@ module cem_merger #(
  
    always_comb begin
      r1_due = r1_next_due;
@@ -268,22 +284,30 @@ index a495135..949f073 100644
        if (r1_over_diff[MSB]) begin
          r1_due = r1_high;
        end else if (r1_under_diff[MSB]) begin
-@@ -645,6 +681,14 @@ module cem_merger #(
+@@ -645,11 +697,20 @@ module cem_merger #(
      end
    end
  
 +  // The first payload released on arrival on a new reference path stays on
-+  // the schedule and measures that path's offset. It is written from this
-+  // stage: a release that stage 2 voids comes with a restart, a clear or a
-+  // disable, each of which empties the offset too.
++  // the schedule and measures that path's offset, which stage 2 writes.
 +  assign r1_measure         = r1_follow && state_offset_pending[r1_circuit];
-+  assign measure_valid      = !r1_blocked && r1_payload && r1_measure;
 +  assign measure_difference = poke_due[poke_select] - r1_next_due;
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-       r2_valid <= 1'b0;
-@@ -672,6 +716,18 @@ module cem_merger #(
+-      r2_valid <= 1'b0;
++      r2_valid    <= 1'b0;
++      r2_measure  <= 1'b0;
++      r2_offset   <= '0;
+     end else begin
+-      r2_valid <= !r1_blocked && (r1_payload || r1_ais);
++      r2_valid    <= !r1_blocked && (r1_payload || r1_ais);
++      r2_measure  <= r1_measure;
++      r2_offset   <= measure_difference[OFFSET_WIDTH-1:0];
+     end
+   end
+ 
+@@ -672,6 +733,18 @@ module cem_merger #(
      end
    end
  
@@ -302,6 +326,18 @@ index a495135..949f073 100644
    // Release stage 2 commits. A restart in the same cycle takes effect after
    // a payload release, and an AIS release gives way to any control word of
    // its circuit.
+@@ -680,6 +753,11 @@ module cem_merger #(
+                      && !(r2_ais && cw_present && (cw_circuit == r2_circuit))
+                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
+ 
++  // Write the measured offset a cycle after its release, unless the restart
++  // that voids the release has cleared the offset.
++  assign measure_valid = r2_valid && !r2_ais && r2_measure
++                         && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
++
+   assign r2_release_point_next = state_release_point[r2_circuit] + 16'd1;
+   assign r2_next_due           = r2_due + TIME_WIDTH'(period[16*r2_circuit +: 16]);
+ 
 diff --git a/rtl/cem_top_registers.sv b/rtl/cem_top_registers.sv
 index 7f6e301..6a17407 100644
 --- a/rtl/cem_top_registers.sv

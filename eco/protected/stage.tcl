@@ -21,11 +21,15 @@ puts "eco: [dict size $released] cells in the released layout"
 eco_lock_released $released 1
 set kept [eco_release_kept]
 global_route -start_incremental
+if {[llength [env_or ECO_CLEAR_REGISTERS {}]]} {
+  eco_clear_cones $::env(ECO_CLEAR_REGISTERS)
+}
 set changed [take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed nets change their pins"
 eco_keep_again $kept
 set new_cells [eco_new_cells $released]
 puts "eco: [llength $new_cells] new cells"
+eco_leave_groups $new_cells
 
 # Clock leaves and scan chains of the new flip-flops
 eco_clock_leaves $new_cells $::env(ECO_CLOCK_FANOUT)
