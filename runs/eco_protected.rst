@@ -60,68 +60,109 @@ after it reach twice the delay variation.
 ECO on the released layouts
 ---------------------------
 
-The ECO stage (``eco/protected/stage.tcl``) reads a level's final layout,
-takes out the fill, and takes in a reference netlist: the patched RTL's
-synthesis with the scan twins swapped in and the released chains stitched
-as the released layout has them, so that only the patch's logic differs.
-The released cells are held in place. New flip-flops get clock leaves of
-their own where a leaf would exceed the fanout of 8, and are stitched into
-the chain of their nearest released flip-flop. The new cells are spread
-among the held ones by an incremental, routability-driven global placement,
-routed, and repaired with the level's own ECO margins, the released cells
-still held.
+The ECO stage (``eco/protected/stage.tcl``, ``make eco``) reads a level's
+final layout, takes out the fill, and takes in a reference netlist: the
+patched RTL's synthesis with the scan twins swapped in and the released
+chains stitched as the released layout has them, so that only the patch's
+logic differs. The released cells are held in place. New cells leave the
+channels' fences, new flip-flops get clock leaves of their own where a leaf
+would exceed the fanout of 8 and are stitched into the chain of their
+nearest released flip-flop, and the new cells are spread among the held
+ones by an incremental, routability-driven global placement, routed, and
+repaired with the level's own ECO margins, the released cells still held.
+At the top the gates that feed the loop's registers are taken out first,
+so that the patched synthesis's own gates replace them.
+
+Three runs were made, each judged at the ECO stage's extraction (the
+flow's figures, not sign-off's):
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 40 30 30
+
+   * - Run
+     - Slice, setup / hold (ns)
+     - Top, setup / hold (ns)
+   * - First RTL, netlist update alone
+     - -2.194 / +0.051
+     - -4.854 / +0.091
+   * - The same, the loop's cones cleared at the top
+     - --
+     - -0.767 / +0.093
+   * - P4's offset written a cycle after the release (RTL of this record),
+       new cells out of the fences, loop's cones cleared
+     - -1.459 / +0.024
+     - -0.631 / +0.091
+
+Figures of the last run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Figure
      - Slice
      - Top
-   * - Cells removed, added
-     - 8, 1,783
-     - 58, 190
+   * - Cells added
+     - 1,859 (978 of them out of the fences)
+     - 6,689 gates of the loop out, the patched synthesis's in
    * - New flip-flops, chains after stitching
-     - 232; 972, 1,033, 1,143, 972
-     - 5; 1,162, 1,162, 1,163, 83
+     - 253; 972, 1,024, 1,173, 972
+     - 5 (renamed by synthesis); 1,162, 1,162, 1,163, 83
    * - Router violations
      - 0
      - 0
-   * - Setup, hold at the ECO stage (ns)
-     - -2.194, +0.051
-     - -4.854, +0.091
-   * - Worst setup endpoint
-     - ``u_merger.g_circuit[9].g_used.u_state.offset[9]``
-     - ``u_loop.fw_word[9]``
    * - Cells over the rows
-     - 68.6%
-     - 47.6% of the free core
+     - 68.5%
+     - 48.4% of the free core
+   * - Worst setup endpoint
+     - ``u_merger.r2_offset[19]``
+     - in ``u_loop``
 
-The slice's new logic, the schedule offset of P4, stands up to several
-hundred um from its fan-in, because the released cells leave no free sites
-beside the merger's release logic, and the path into the offset registers
-runs from the release stage's own logic (about 5 ns) through the new cells
-and long wires. At the top the netlist update kept the released adder of
-the frequency update and put the dithered rounding's gates ahead of it,
-which made the path to ``fw_word`` some 80 cells deep, where the patched
-RTL's own synthesis has 39.
+At the slice the first run's worst paths ran from the release stage's own
+logic (about 5 ns) through the new offset logic into the offset registers,
+whose new cells stood up to several hundred um away: the released cells
+leave no free sites beside the merger's release logic. Writing the offset a
+cycle later took those registers off the worst list. What misses now is
+the offset's measure subtraction, ``poke_due``, ``r2_valid`` and
+``r2_due``, between -1.1 and -1.5 ns. Each RTL change that took them off
+the release stage, tried in full re-placements of the slice, cost more in
+cells and routing than it gained. At the top the netlist update had kept
+the released adder of the frequency update and put the dithered rounding's
+gates ahead of it, some 80 cells deep where the patched synthesis has 39;
+with the loop's cones cleared the path is the synthesis's again.
 
 The place-and-route tool's own functional ECO, which also moves released
-cells, was tried on the same reference netlists: it left -2.18 ns at the
-slice with 4,477 released cells moved, and -1.14 ns at the top with 1,471
-moved, on global-route estimates.
+cells, left -2.18 ns at the slice with 4,477 released cells moved, and
+-1.14 ns at the top with 1,471 moved, on global-route estimates (first
+RTL).
 
-Both levels were also built again from the patched RTL on release 1.1's
+Both levels were also built again from the first RTL on release 1.1's
 floorplan, pins and outline (the levels' own flows in the copy): the slice
-then met setup with +0.321 ns and hold with +0.063 ns at its ECO stage, but
-its placed cells took 67.1% of its rows, against the window of 61% to 63%;
-the top met setup with +0.296 ns and hold with +0.091 ns.
+met setup with +0.321 ns and hold with +0.063 ns at its ECO stage, but its
+placed cells took 67.1% of its rows, against the window of 61% to 63%; the
+top met setup with +0.296 ns and hold with +0.091 ns. With the offset
+written a cycle later, the rebuilt slice met setup with +0.215 ns.
+
+Mutants of the patched RTL
+--------------------------
+
+Sign-off's mutant check on the ECO's slice configuration, run from the
+patched copy, passes: 86.7% of all mutants (26 of 30) and 90% in control
+logic. Two of its survivors are in the new logic: mutant 15
+(``offset_pending``'s clear held off) and mutant 20 (``measure_valid``'s
+circuit compare inverted). They need better tests. The other two are
+release 1.0's survivors 4 and 6.
 
 Open
 ----
 
-- P4's logic is being restructured so that the offset write leaves the
-  release stage's path, which an in-place ECO needs.
+- Setup at both levels' ECO stages, by 1.459 ns and 0.631 ns.
+- The two surviving mutants in the new logic.
+- The claims that nothing reads a circuit's offset in the cycle after its
+  start or its measure rest on the pipeline's rules, 14 million random
+  cycles against the first RTL and a proof over one circuit's offset
+  register, not on a proof of the whole merger.
 - The ECO's sign-off configurations (``signoff/cem_slice_eco.toml``,
-  ``signoff/cem_top_eco.toml``) have run their design and bench checks
-  only; ``make signoff`` does not yet run the ECO.
+  ``signoff/cem_top_eco.toml``) have run their design, bench and (slice)
+  mutant checks only; ``make signoff`` does not yet run the ECO.

@@ -85,9 +85,10 @@ schedule's offset to a new reference path. The patches are in
 `eco/protected/`. Each finding's case fails on release 1.1's RTL (`make
 eco-before`) and passes with the patches (`make eco-bench`, `make
 eco-tests`), and CI runs them. Release 1.2 has not been built: the ECO
-stage on the released layouts misses setup by 2.19 ns at the slice and by
-4.85 ns at the top, and the ECO's sign-off configurations have run their
-design and bench checks only (`runs/eco_protected.rst`).
+stage on the released layouts misses setup by 1.46 ns at the slice and by
+0.63 ns at the top, two mutants of the new logic survive, and the ECO's
+sign-off configurations have run their design, bench and (slice) mutant
+checks only (`runs/eco_protected.rst`).
 
 ## Building and testing
 
