@@ -154,15 +154,23 @@ logic. Two of its survivors are in the new logic: mutant 15
 circuit compare inverted). They need better tests. The other two are
 release 1.0's survivors 4 and 6.
 
+On the ECO's top configuration it passes with 90% of all mutants (27 of
+30) and 95% in control logic. Its survivors 2 (``fresh_here``'s circuit
+compare held true), 27 (bit 11 of a measured offset held at 0) and 97
+(``r1_follow``'s slot compare held true) are in the new logic of the
+merger, which the top's bench runs through the slices; survivor 6, an
+unreset register of the map, lies outside the ECO's changes.
+
 Open
 ----
 
 - Setup at both levels' ECO stages, by 1.459 ns and 0.631 ns.
-- The two surviving mutants in the new logic.
+- The surviving mutants in the new logic: 15 and 20 at the slice, 2, 27 and
+  97 at the top.
 - The claims that nothing reads a circuit's offset in the cycle after its
   start or its measure rest on the pipeline's rules, 14 million random
   cycles against the first RTL and a proof over one circuit's offset
   register, not on a proof of the whole merger.
 - The ECO's sign-off configurations (``signoff/cem_slice_eco.toml``,
-  ``signoff/cem_top_eco.toml``) have run their design, bench and (slice)
-  mutant checks only; ``make signoff`` does not yet run the ECO.
+  ``signoff/cem_top_eco.toml``) have run their design, bench and mutant
+  checks only; ``make signoff`` does not yet run the ECO.

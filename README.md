@@ -86,9 +86,9 @@ schedule's offset to a new reference path. The patches are in
 eco-before`) and passes with the patches (`make eco-bench`, `make
 eco-tests`), and CI runs them. Release 1.2 has not been built: the ECO
 stage on the released layouts misses setup by 1.46 ns at the slice and by
-0.63 ns at the top, two mutants of the new logic survive, and the ECO's
-sign-off configurations have run their design, bench and (slice) mutant
-checks only (`runs/eco_protected.rst`).
+0.63 ns at the top, mutants of the new logic survive at both levels (their
+checks pass), and the ECO's sign-off configurations have run their design,
+bench and mutant checks only (`runs/eco_protected.rst`).
 
 ## Building and testing
 
