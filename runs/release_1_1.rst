@@ -9,6 +9,8 @@ threads, with ``build/`` a link to an empty folder, then ``signoff run
 or is listed in signoff/pending", with ``signoff/pending`` empty. The
 figures that ``--record`` wrote are in ``runs/signoff.csv``. ``make -j2
 handoff`` then wrote 76 files, listed in ``MANIFEST.sha256``.
+``make ci`` passed through ``.ci/run`` on a clean clone with an empty HOME
+of commit 1510633, which adds this record to 1c6f24c, in 879 s.
 
 .. image:: images/cem_top_final.png
    :width: 90%

@@ -28,6 +28,9 @@ PASS (the slice 28 checks in the full run and 29 with `--release`, the top
 29 and 30, `levels` with the slice's verdict), and every own check passed,
 with `signoff/pending` empty. `make -j2 handoff` built the hand-off
 views from that run's layouts. Every figure below comes from that run.
+`make ci` passed through `.ci/run` on clean clones with an empty HOME of
+commit 1510633 (release 1.1 and its record, 879 s) and of commit 53e0c8f,
+which adds the ECO's patches and its steps in CI (1,118 s).
 
 Since release 1.0 (commit 2409017) the top's rows hold 62.3% of its cells
 placed, within the window, slice 0's `bist_hold` budget is met, the top's
