@@ -320,6 +320,76 @@ Table of runs
      - 61.9% placed, 65.4% routed
      - 464,133
 
+   * - ECO for protected operation on release 1.1, netlist update alone, first RTL (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - -2.194
+     - -433.1
+     - +0.051
+     - --
+     - 0
+     - 68.6% of rows
+     - 512,169
+   * - ECO for protected operation on release 1.1, netlist update alone, first RTL (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - -4.854
+     - --
+     - +0.091
+     - --
+     - 0
+     - --
+     - --
+   * - ECO, the loop's cones cleared, first RTL (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - -0.767
+     - --
+     - +0.093
+     - --
+     - 0
+     - --
+     - --
+   * - ECO of commit 74dfc17, ``make eco`` (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - -1.459
+     - --
+     - +0.024
+     - --
+     - 0
+     - 68.5% of rows
+     - --
+   * - ECO of commit 74dfc17, ``make eco`` (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - -0.631
+     - --
+     - +0.091
+     - --
+     - 0
+     - --
+     - --
+   * - Slice rebuilt from the first ECO RTL on release 1.1's floorplan (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - +0.321
+     - 0
+     - +0.063
+     - --
+     - 0
+     - 67.1% placed
+     - --
+   * - Top rebuilt from the first ECO RTL on release 1.1's floorplan (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - +0.296
+     - 0
+     - +0.091
+     - --
+     - 0
+     - --
+     - --
 
 Records
 -------

@@ -74,7 +74,11 @@ At the top the gates that feed the loop's registers are taken out first,
 so that the patched synthesis's own gates replace them.
 
 Three runs were made, each judged at the ECO stage's extraction (the
-flow's figures, not sign-off's):
+flow's figures, not sign-off's). The first two ran in a working tree
+between commits 79b6ea4 and 33e721d, with the RTL patch of commit 79b6ea4;
+the clearing of the loop's cones was tried there from a scratch copy of the
+stage. The last is ``make eco`` in a working tree equal to commit 74dfc17.
+All ran on the layouts that release 1.1's flow builds, at 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +137,25 @@ gates ahead of it, some 80 cells deep where the patched synthesis has 39;
 with the loop's cones cleared the path is the synthesis's again.
 
 The place-and-route tool's own functional ECO, which also moves released
-cells, left -2.18 ns at the slice with 4,477 released cells moved, and
+cells, tried from a scratch script on the reference netlists of commit
+79b6ea4, left -2.18 ns at the slice with 4,477 released cells moved, and
 -1.14 ns at the top with 1,471 moved, on global-route estimates (first
 RTL).
 
 Both levels were also built again from the first RTL on release 1.1's
-floorplan, pins and outline (the levels' own flows in the copy): the slice
+floorplan, pins and outline (the levels' own flows in the copy of commit
+33e721d): the slice
 met setup with +0.321 ns and hold with +0.063 ns at its ECO stage, but its
 placed cells took 67.1% of its rows, against the window of 61% to 63%; the
 top met setup with +0.296 ns and hold with +0.091 ns. With the offset
-written a cycle later, the rebuilt slice met setup with +0.215 ns.
+written a cycle later (the RTL of commit 74dfc17), the rebuilt slice met
+setup with +0.215 ns at 4 threads.
 
 Mutants of the patched RTL
 --------------------------
 
 Sign-off's mutant check on the ECO's slice configuration, run from the
-patched copy, passes: 86.7% of all mutants (26 of 30) and 90% in control
+patched copy of commit 74dfc17, passes: 86.7% of all mutants (26 of 30) and 90% in control
 logic. Two of its survivors are in the new logic: mutant 15
 (``offset_pending``'s clear held off) and mutant 20 (``measure_valid``'s
 circuit compare inverted). They need better tests. The other two are

@@ -87,11 +87,14 @@ phase-step threshold resets to 2^14 cycles, and each circuit keeps its
 schedule's offset to a new reference path. The patches are in
 `eco/protected/`. Each finding's case fails on release 1.1's RTL (`make
 eco-before`) and passes with the patches (`make eco-bench`, `make
-eco-tests`), and CI runs them. Release 1.2 has not been built: the ECO
-stage on the released layouts misses setup by 1.46 ns at the slice and by
-0.63 ns at the top, mutants of the new logic survive at both levels (their
-checks pass), and the ECO's sign-off configurations have run their design,
-bench and mutant checks only (`runs/eco_protected.rst`).
+eco-tests`), and CI runs them. Release 1.2 has not been built. In `make
+eco` on release 1.1's layouts with the ECO of commit 74dfc17 (working tree
+equal to that commit), the ECO stage misses setup by 1.459 ns at the slice
+and by 0.631 ns at the top (the stage's own extraction, not sign-off's). On
+the patched copy of that commit sign-off's mutant checks pass (slice 86.7%
+and 90%, top 90% and 95%) with survivors in the new logic, and the ECO's
+sign-off configurations have run their design, bench and mutant checks
+only (`runs/eco_protected.rst`).
 
 ## Building and testing
 
