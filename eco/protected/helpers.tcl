@@ -284,14 +284,84 @@ proc eco_release_kept {} {
       $inst setDoNotTouch 0
     }
   }
+  set loads [dict create]
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       lappend nets [$net getName]
       $net setDoNotTouch 0
+      dict set loads [$net getName] [eco_net_loads $net]
     }
   }
   puts "eco: [llength $cells] kept cells and [llength $nets] kept nets freed for the netlist"
-  return [list $cells $nets]
+  return [list $cells $nets $loads]
+}
+
+# Load pins of a net, by cell and pin name
+proc eco_net_loads {net} {
+  set names {}
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend names "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+  }
+  return $names
+}
+
+# Move the loads that the netlist adds to a kept net behind a buffer
+# A kept net stays out of repair. At the top the patched netlist hung the
+# loop's new gates on the MBIST hold's kept net, whose inverter then drove
+# 143 pins and 0.9 pF. The new loads get a buffer of their own, beside
+# them, whose net repair may buffer.
+proc eco_split_kept_nets {kept buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "eco_split_kept_nets: no cell $buffer_cell"
+  }
+  lassign $kept cells nets loads
+  set split 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set before [dict get $loads $name]
+    set moved {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      if {"[[$term getInst] getName]/[[$term getMTerm] getName]" ni $before} {
+        lappend moved $term
+      }
+    }
+    if {![llength $moved]} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $master "eco_kept_split$split"]
+    set buffer_net [odb::dbNet_create $block "eco_kept_split_net$split"]
+    foreach term [$buffer getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $net
+      } elseif {[$term isOutputSignal]} {
+        $term connect $buffer_net
+      }
+    }
+    set x 0
+    set y 0
+    foreach term $moved {
+      $term disconnect
+      $term connect $buffer_net
+      lassign [[$term getInst] getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $buffer setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: [llength $moved] new loads of kept net $name moved behind [$buffer getName]"
+    incr split
+  }
+  return $split
 }
 
 # Keep again the named cells and nets that remain

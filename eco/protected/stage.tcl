@@ -26,6 +26,7 @@ if {[llength [env_or ECO_CLEAR_REGISTERS {}]]} {
 }
 set changed [take_netlist $::env(ECO_NETLIST)]
 puts "eco: $changed nets change their pins"
+eco_split_kept_nets $kept $::env(ECO_SPLIT_BUFFER)
 eco_keep_again $kept
 set new_cells [eco_new_cells $released]
 puts "eco: [llength $new_cells] new cells"
@@ -35,6 +36,9 @@ eco_leave_groups $new_cells
 eco_clock_leaves $new_cells $::env(ECO_CLOCK_FANOUT)
 set new_cells [eco_new_cells $released]
 eco_stitch [eco_read_chains $::env(ECO_CHAINS)] $new_cells $::env(ECO_CHAIN_LIMIT)
+
+# Connect the supplies of the cells made here
+global_connect
 
 # Set the new cells on free sites beside their logic
 # The released cells stay fixed while the new ones are spread among them,
@@ -53,6 +57,8 @@ proc eco_repair {args} {
   eco_repair_keeping $::eco_released_cells {*}$args
 }
 set ::eco_released_cells $released
+# Let repair spend area for time, since the rows have room
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort $::env(ECO_REPAIR_EFFORT)
 source $::env(ECO_REPAIR)
 
 extract_wires
