@@ -13,8 +13,9 @@ synth = "build/eco/cem_slice/synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The ECO keeps the released slice's pins, outline and cells in place
+# The slice is built again from the patched RTL on the released floorplan,
+# and keeps the released slice's pins and outline
 [frozen]
 start = "build/cem_slice/final.def"
 keep = ["pins", "outline"]
-reason = "the ECO takes the patched netlist into the released layout, whose pins and outline the top's floorplan needs"
+reason = "the slice is built again from the patched RTL on the released floorplan, and the top's floorplan needs its pins and outline"

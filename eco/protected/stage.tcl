@@ -46,6 +46,21 @@ global_connect
 global_placement -incremental -routability_driven -density $::env(ECO_PLACE_DENSITY)
 detailed_placement
 check_placement
+
+# Repair the new logic on its placement, before routing it
+# On extracted routes, repair only resized the new gates: it buffered none
+# of their long wires, and the slice's new offset choice kept a nand4_1 on
+# 0.08 pF. With wires estimated from the placement it can buffer them.
+# The released cells stay locked here. Repair may spend area for time,
+# since the rows have room.
+set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort $::env(ECO_REPAIR_EFFORT)
+if {[env_or ECO_PLACED_SETUP_MARGIN ""] ne ""} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_PLACED_SETUP_MARGIN) -skip_cell_moves
+  detailed_placement
+  check_placement
+}
 eco_lock_released $released 0
 
 # Route what changed, then repair as the routed level's own ECO does
@@ -57,9 +72,10 @@ proc eco_repair {args} {
   eco_repair_keeping $::eco_released_cells {*}$args
 }
 set ::eco_released_cells $released
-# Let repair spend area for time, since the rows have room
-set_opt_config -area_per_period $::env(ECO_AREA_PER_PERIOD) -effort $::env(ECO_REPAIR_EFFORT)
-source $::env(ECO_REPAIR)
+for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
+  puts "eco: repair round $round"
+  source $::env(ECO_REPAIR)
+}
 
 extract_wires
 report_hold_by_scene "functional eco"
