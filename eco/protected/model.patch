@@ -314,7 +314,7 @@ index dbf5f6e..2e7a8b2 100644
      code = operation.code
      if code == OP_WRITE:
 diff --git a/model/cem_runs.py b/model/cem_runs.py
-index 30338a9..688cd39 100644
+index 30338a9..a3719a3 100644
 --- a/model/cem_runs.py
 +++ b/model/cem_runs.py
 @@ -224,10 +224,11 @@ def delays():
@@ -332,7 +332,7 @@ index 30338a9..688cd39 100644
  
      # Path B one period and 17 cycles behind path A brings its late copy of n - 1 to the compare in the
      # cycle between the end of A's copy of n and its release, in every slice. Three copies on path A
-@@ -257,15 +258,47 @@ def delays():
+@@ -257,15 +258,124 @@ def delays():
          scenario.read(0x100 + 4 * tag + 2, label="loop word")
  
      # C1: far end at +50 ppm, every copy delayed uniformly by up to +/-50 us, the other circuits
@@ -347,7 +347,8 @@ index 30338a9..688cd39 100644
 +    wander_begin, wander_end = wander(scenario, ports, wander_start)
 +    reroute_end = reroute(ports, wander_begin + REROUTE_PHASE)
 +    scenario.write(slice_register(0, REROUTE_TAG), 0, max(wander_end, reroute_end))
-+    finish(scenario, scenario.cursor + 100, slices=[0, 1, 2, 3])
++    offset_end = offset_cases(scenario, ports, scenario.cursor)
++    finish(scenario, offset_end, slices=[0, 1, 2, 3])
      return scenario
  
  
@@ -380,10 +381,86 @@ index 30338a9..688cd39 100644
 +    return begin + len(numbers) * WANDER_PERIOD + REROUTE_DELAYS[0] + REROUTE_TARGET + 1000
 +
 +
++# P4's offset beside other circuits' starts, a restart and a held number. Each switching circuit starts on
++# path B, and path A, 400 cycles ahead, takes over from 1 on, so its eighth first copy makes A the reference
++# and measures an offset of -400. The allowance lets a due time move by more than the playout window.
++OFFSET_PERIOD = 1000
++OFFSET_TARGET = 600
++OFFSET_ALLOWANCE = 400
++OFFSET_KEPT = 1
++OFFSET_WRITTEN = 22
++OFFSET_MEASURED = 48
++OFFSET_STARTER = 50
++OFFSET_RESTARTED = 57
++OFFSET_HELD = 5
++OFFSET_HELD_TARGET = 2 * OFFSET_PERIOD + 6
++OFFSET_DELAYS = (40, 440)
++
++
++def offset_switch(ports, tag, begin, count, jitter=None):
++    """Number 0 on path B, then path A 400 cycles ahead of B; returns path A's copies"""
++    ports.send(B, tag, 0, begin + OFFSET_DELAYS[B])
++    return stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[A], skip={0},
++                  jitter=jitter)
++
++
++def offset_cases(scenario, ports, start):
++    """Offsets that other circuits' starts must leave alone, that a measure must write, that a restart must
++    clear, and a number held behind a loss that a later copy's end must not take the due time from.
++    Returns the time after the last due time."""
++    period = OFFSET_PERIOD
++    scenario.note("offsets", start)
++    tags = [OFFSET_KEPT, OFFSET_WRITTEN, OFFSET_MEASURED, OFFSET_STARTER, OFFSET_RESTARTED, OFFSET_HELD]
++    for tag in tags:
++        scenario.map_circuit(label_of(tag), tag)
++        target = OFFSET_HELD_TARGET if tag == OFFSET_HELD else OFFSET_TARGET
++        scenario.configure(tag, target, period, OFFSET_ALLOWANCE)
++    loop_words(scenario, tags)
++    begin = scenario.cursor + 200
++    count = 14
++
++    # Circuit 1 keeps its offset when circuit 5 of its slice starts after the measure, and circuit 22 is
++    # written the whole offset, whose bit 11 is set
++    offset_switch(ports, OFFSET_KEPT, begin, count)
++    offset_switch(ports, OFFSET_WRITTEN, begin + 100, count)
++
++    # The measuring eighth copy ends in the cycle before another circuit's start is compared. The copy
++    # after it comes 300 cycles late, and is due at its arrival less the measured offset.
++    def late_ninth(index):
++        return 300 if index == 9 else 0
++
++    sent = offset_switch(ports, OFFSET_MEASURED, begin + 200, count, jitter=late_ninth)
++    eighth = next(copy for copy in sent if copy.seq == 8)
++    ports.send(B, OFFSET_STARTER, 0, eighth.start + PACKET_WORDS - 1)
++
++    # A change of reference path whose measuring copy ends bad leaves the offset waiting. After eight
++    # losses path B's copy of 1,000 restarts the circuit, ends bad too, and the copies after it come 300
++    # cycles late: a restart clears the wait, so they are due at their arrival, not on the schedule.
++    restarted = begin + 300
++    ports.send(A, OFFSET_RESTARTED, 0, restarted + OFFSET_DELAYS[A])
++    stream(ports, OFFSET_RESTARTED, B, range(1, 9), restarted + period, period, delay=OFFSET_DELAYS[A] + 40,
++           words={8: 12})
++    back = restarted + 18 * period + OFFSET_DELAYS[A] + 40
++    ports.send(B, OFFSET_RESTARTED, 1000, back, words=12)
++    stream(ports, OFFSET_RESTARTED, B, range(1001, 1005), back + period + 300, period)
++
++    # The held circuit starts after circuit 1's measure. Numbers 3 and 8 are lost, and 5 and 10 end ten
++    # cycles after 3 and 8 are due, so that their ends come while the held 4 and 9 wait for the release scan.
++    # The held numbers stay due on the schedule, not at the arrival of the copy that ended.
++    held = begin + 9 * period + 500
++    stream(ports, OFFSET_HELD, A, range(12), held, period, skip={3, 8})
++
++    # stop the losses after the last due time
++    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET) + 500
++    for tag in tags:
++        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
++    return scenario.cursor + 100
++
++
  # E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it
  WANDER_TAG = 40
  WANDER_PERIOD = 12600
-@@ -306,7 +339,7 @@ def wander(scenario, ports, start):
+@@ -306,7 +416,7 @@ def wander(scenario, ports, start):
      expected = wander_word(WANDER_PPM)
      scenario.read_range(0x100 + 4 * WANDER_TAG + 2, (expected - bound) & model.MASK32,
                          (expected + bound) & model.MASK32, end, label="wander word")
@@ -392,7 +469,7 @@ index 30338a9..688cd39 100644
  
  
  # R2
-@@ -504,6 +537,9 @@ def outage():
+@@ -504,6 +614,9 @@ def outage():
      loop_words(scenario, tags)
      for slice_index in range(2):
          scenario.map_circuit(label_of(16 * slice_index + 12), 16 * slice_index + 12)
@@ -402,7 +479,7 @@ index 30338a9..688cd39 100644
      begin = scenario.cursor + 200
      count = 36
  
-@@ -560,10 +596,42 @@ def outage():
+@@ -560,10 +673,42 @@ def outage():
      for tag in tags:
          scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
          scenario.read(0x100 + 4 * tag + 2, label="loop word")
