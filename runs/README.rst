@@ -433,5 +433,6 @@ them as the current layout.
   ``signoff run --release`` at both levels, SIGNOFF PASS throughout, with
   the top's rows, hold by mode and antenna figures before and after.
 - ``eco_protected.rst``: the functional ECO for protected operation: each
-  finding's case on release 1.1's RTL and with the patches, and the ECO
-  stage on the released layouts, which misses setup at both levels.
+  finding's case on release 1.1's RTL and with the patches, the ECO stage
+  on the released layouts, which misses setup at both levels, and the
+  mutant checks of the patched RTL, with no survivor left in the new logic.

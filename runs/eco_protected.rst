@@ -154,26 +154,89 @@ setup with +0.215 ns at 4 threads.
 Mutants of the patched RTL
 --------------------------
 
-Sign-off's mutant check on the ECO's slice configuration, run from the
-patched copy of commit 74dfc17, passes: 86.7% of all mutants (26 of 30) and 90% in control
-logic. Two of its survivors are in the new logic: mutant 15
-(``offset_pending``'s clear held off) and mutant 20 (``measure_valid``'s
-circuit compare inverted). They need better tests. The other two are
-release 1.0's survivors 4 and 6.
+Sign-off's mutant check (``signoff run CONFIG --only mutants``, each
+configuration from the patched copy, at 4 threads) first ran on the patches
+of commit 74dfc17 and passed with survivors in the new logic. Run delays
+then got a phase of schedule-offset cases after its wander phase (commit
+e596d31), one case for each of these survivors:
 
-On the ECO's top configuration it passes with 90% of all mutants (27 of
-30) and 95% in control logic. Its survivors 2 (``fresh_here``'s circuit
-compare held true), 27 (bit 11 of a measured offset held at 0) and 97
-(``r1_follow``'s slot compare held true) are in the new logic of the
-merger, which the top's bench runs through the slices; survivor 6, an
-unreset register of the map, lies outside the ECO's changes.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 38 52
+
+   * - Mutant
+     - What it changes
+     - Case in run delays
+   * - Slice 15
+     - ``offset_pending``'s clear on a disable, start or restart held off
+       (circuit 9)
+     - Circuit 57: the copy that makes path B the reference ends bad, so the
+       offset waits. After eight losses B's copy of 1,000 restarts the
+       circuit and ends bad too, and the copies after it come 300 cycles
+       late. They are due at their arrival, and the mutant measures again
+       and plays them on the schedule, 253 to 291 cycles early.
+   * - Slice 20
+     - ``measure_valid``'s circuit compare inverted: a start of another
+       circuit in the cycle before stops the measure's write
+     - Circuit 48 measures an offset of -400 with its eighth copy on path A,
+       whose end comes in the cycle before circuit 50's start is compared.
+       Its ninth copy comes 300 cycles late and is due at its arrival less
+       the offset. The mutant plays it on the schedule, 268 cycles early.
+   * - Top 2
+     - ``fresh_here``'s circuit compare held true (slice 0, circuit 1): any
+       start in the slice clears the offset
+     - Circuit 1 measures -400, circuit 5 of its slice starts later. The
+       mutant plays circuit 1's later numbers 342 to 378 cycles early.
+   * - Top 27
+     - Bit 11 of the measured offset held at 0 (slice 1, circuit 6)
+     - Circuit 22 measures -400, whose bit 11 is set. The mutant plays its
+       later numbers at the allowance, 429 cycles late and more.
+   * - Top 97
+     - ``r1_follow``'s slot compare held true (slice 0): a number released
+       at another number's good end takes that copy's due time
+     - Circuit 5, target two periods plus 6 cycles, loses 3 and 8, and the
+       ends of 5 and 10 come 10 cycles after 3 and 8 are due, while the held
+       4 and 9 wait for the release scan. The mutant plays 4 and 9 at the
+       allowance, 414 to 452 cycles late.
+
+Each case was first seen to fail: run delays in the simulator on scratch
+copies of the patched RTL, each with one mutant made by hand (for the top's
+mutants in every slice), failed on exactly the circuit given above, and the
+released cases passed with all five. The patched RTL passes the new run
+delays, with all 11 runs (``make eco-bench``) and the 41 model and loop
+tests (``make eco-tests``). The copy of circuit 5 that ends keeps to the
+schedule, because the merger and the model choose its own due time
+differently there (*ESTEEM-CEM Design Review*, section *Weaknesses found*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Configuration
+     - Patches of commit 74dfc17, survivors
+     - Commit e596d31, survivors
+     - Limits
+   * - Slice
+     - 86.7% (26 of 30), 90% in control logic; 4, 6, 15, 20, 100, 104
+     - 93.3% (28 of 30), 90%; 4, 6, 100, 104
+     - 85%, 70%
+   * - Top
+     - 90% (27 of 30), 95%; 2, 6, 27, 97
+     - 96.7% (29 of 30), 100%; 6
+     - 85%, 70%
+
+No survivor is left in the ECO's logic. Those left are release 1.0's
+survivors that no port shows, with their reasons in *ESTEEM-CEM Design
+Review*: slice 4 (memory BIST read enable), 6 (``A_BIST_EN``'s flip-flop
+without reset), 100 (twin term) and 104 (ring refill under memory BIST),
+and top 6 (the map's ``displaced_a`` without reset). Run delays now drains
+at cycle 497,669 instead of 471,549, and all 11 runs take 13.7 s, delays
+6.6 s of it, built as sign-off builds them.
 
 Open
 ----
 
 - Setup at both levels' ECO stages, by 1.459 ns and 0.631 ns.
-- The surviving mutants in the new logic: 15 and 20 at the slice, 2, 27 and
-  97 at the top.
 - The claims that nothing reads a circuit's offset in the cycle after its
   start or its measure rest on the pipeline's rules, 14 million random
   cycles against the first RTL and a proof over one circuit's offset

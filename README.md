@@ -91,10 +91,11 @@ eco-tests`), and CI runs them. Release 1.2 has not been built. In `make
 eco` on release 1.1's layouts with the ECO of commit 74dfc17 (working tree
 equal to that commit), the ECO stage misses setup by 1.459 ns at the slice
 and by 0.631 ns at the top (the stage's own extraction, not sign-off's). On
-the patched copy of that commit sign-off's mutant checks pass (slice 86.7%
-and 90%, top 90% and 95%) with survivors in the new logic, and the ECO's
-sign-off configurations have run their design, bench and mutant checks
-only (`runs/eco_protected.rst`).
+the patched copy of commit e596d31, whose run delays has cases for the five
+mutants that survived in the new logic before, sign-off's mutant checks
+pass with slice 93.3% and 90%, top 96.7% and 100%, and no survivor lies in
+the ECO's logic. The ECO's sign-off configurations have run their design,
+bench and mutant checks only (`runs/eco_protected.rst`).
 
 ## Building and testing
 
