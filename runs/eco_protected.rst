@@ -43,8 +43,8 @@ release 1.1's RTL:
        later number
      - Run ``delays`` passes
 
-With the patches every one of the 11 runs passes (15 s with the Verilator
-build), and the model's and the loop's tests pass, 41 of 41 (``make
+With the patches every one of the 11 runs passes (15 s in the
+simulator), and the model's and the loop's tests pass, 41 of 41 (``make
 eco-bench``, ``make eco-tests``). Sign-off's design and bench checks pass on
 the ECO's configurations, run from the copy. The reference model's cases
 also fail on the released model: ``test_cut_copy_is_declared_lost`` (no AIS
@@ -57,99 +57,82 @@ with 2^13 the model's C1 case under +/-50 us took 11 new anchors in its
 first 200 events, because an anchor is a single arrival and the errors
 after it reach twice the delay variation.
 
-ECO on the released layouts
----------------------------
+Layouts
+-------
 
-The ECO stage (``eco/protected/stage.tcl``, ``make eco``) reads a level's
-final layout, takes out the fill, and takes in a reference netlist: the
-patched RTL's synthesis with the scan twins swapped in and the released
-chains stitched as the released layout has them, so that only the patch's
-logic differs. The released cells are held in place. New cells leave the
-channels' fences, new flip-flops get clock leaves of their own where a leaf
-would exceed the fanout of 8 and are stitched into the chain of their
-nearest released flip-flop, and the new cells are spread among the held
-ones by an incremental, routability-driven global placement, routed, and
-repaired with the level's own ECO margins, the released cells still held.
-At the top the gates that feed the loop's registers are taken out first,
-so that the patched synthesis's own gates replace them.
+The top takes the patch in place. The ECO stage (``eco/protected/stage.tcl``)
+reads the top's released final layout, takes out the fill and the gates
+that feed the clock recovery loop's registers, and takes in a reference
+netlist: the patched RTL's synthesis with the scan twins swapped in and the
+released chains stitched as the layout has them. The released cells stay
+where they are. The new cells are placed among them by an incremental,
+routability-driven global placement, routed, and repaired twice on the
+extracted wires with the top's own ECO margins, the released cells held.
+New flip-flops join the chain of their nearest released flip-flop. The
+loads that the new netlist adds to a kept net of the north band move
+behind a buffer of their own.
 
-Three runs were made, each judged at the ECO stage's extraction (the
-flow's figures, not sign-off's). The first two ran in a working tree
-between commits 79b6ea4 and 33e721d, with the RTL patch of commit 79b6ea4;
-the clearing of the loop's cones was tried there from a scratch copy of the
-stage. The last is ``make eco`` in a working tree equal to commit 74dfc17.
-All ran on the layouts that release 1.1's flow builds, at 8 threads.
+The slice is built again from the patched RTL by the released flow, on
+release 1.1's floorplan, pins and outline (``make eco-slice``). Its pins and
+outline are release 1.1's, so its abstract and the top's floorplan stand.
+Five ECOs of the slice in place missed setup by 0.9 to 2.2 ns. The patch
+puts a choice of 16 offsets and a 24-bit difference in front of
+``poke_due``, and the late-copy compare in front of ``r2_valid``. The
+released layout holds the registers at the two ends of these paths up to
+1 mm apart (``stream_circuit`` and ``poke_due`` of path A stand 370 um
+across and 630 um up from each other), and the merger's rows leave no
+free sites beside their logic. Each repair gained on placement estimates,
+and the rerouted wires took most of it back. ``make eco-slice
+ECO_SLICE_IN_PLACE=1`` still runs the in-place stage.
+
+ECO runs, each judged at its stage's own extraction (the flow's figures,
+not sign-off's), at 8 threads, on the layouts that release 1.1's flow
+builds. The first three ran in working trees at commits 79b6ea4 to 74dfc17,
+the others in one working tree, from commit 5de3913 to commit a9725a1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 27 27
 
    * - Run
      - Slice, setup / hold (ns)
      - Top, setup / hold (ns)
-   * - First RTL, netlist update alone
+   * - The router's own functional ECO, which moves released cells (first
+       RTL, global-route estimates)
+     - -2.18, 4,477 released cells moved
+     - -1.14, 1,471 moved
+   * - Netlist update alone (first RTL)
      - -2.194 / +0.051
      - -4.854 / +0.091
-   * - The same, the loop's cones cleared at the top
-     - --
-     - -0.767 / +0.093
-   * - P4's offset written a cycle after the release (RTL of this record),
-       new cells out of the fences, loop's cones cleared
+   * - P4's offset written a cycle after the release, new cells out of the
+       fences, the loop's cones cleared at the top (commit 74dfc17)
      - -1.459 / +0.024
      - -0.631 / +0.091
+   * - Synthesis keeps 1.5 ns in hand on the slice's changed registers and
+       1.0 ns on the loop's, repair at high effort may spend area for time
+     - -1.296 / +0.052
+     - -0.818 / +0.092
+   * - The same, new cells packed at a density of 0.90 (slice)
+     - -1.478
+     - --
+   * - The top's kept-net loads behind a buffer of their own: the MBIST
+       hold's kept inverter had taken 141 new loads, 0.9 pF
+     - --
+     - -0.221
+   * - 1.5 ns in hand on the loop's registers in synthesis (top)
+     - --
+     - +0.210 / +0.093
+   * - Repair of the new cells on their placement before routing, with
+       0.5 ns in hand, then two repairs on the extracted wires (slice)
+     - -0.907
+     - --
+   * - The slice built again from the patched RTL; the top in place, two
+       repairs on the extracted wires (``make eco``, commit a9725a1)
+     - +0.215 / +0.058
+     - +0.309 / +0.091
 
-Figures of the last run:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Slice
-     - Top
-   * - Cells added
-     - 1,859 (978 of them out of the fences)
-     - 6,689 gates of the loop out, the patched synthesis's in
-   * - New flip-flops, chains after stitching
-     - 253; 972, 1,024, 1,173, 972
-     - 5 (renamed by synthesis); 1,162, 1,162, 1,163, 83
-   * - Router violations
-     - 0
-     - 0
-   * - Cells over the rows
-     - 68.5%
-     - 48.4% of the free core
-   * - Worst setup endpoint
-     - ``u_merger.r2_offset[19]``
-     - in ``u_loop``
-
-At the slice the first run's worst paths ran from the release stage's own
-logic (about 5 ns) through the new offset logic into the offset registers,
-whose new cells stood up to several hundred um away: the released cells
-leave no free sites beside the merger's release logic. Writing the offset a
-cycle later took those registers off the worst list. What misses now is
-the offset's measure subtraction, ``poke_due``, ``r2_valid`` and
-``r2_due``, between -1.1 and -1.5 ns. Each RTL change that took them off
-the release stage, tried in full re-placements of the slice, cost more in
-cells and routing than it gained. At the top the netlist update had kept
-the released adder of the frequency update and put the dithered rounding's
-gates ahead of it, some 80 cells deep where the patched synthesis has 39;
-with the loop's cones cleared the path is the synthesis's again.
-
-The place-and-route tool's own functional ECO, which also moves released
-cells, tried from a scratch script on the reference netlists of commit
-79b6ea4, left -2.18 ns at the slice with 4,477 released cells moved, and
--1.14 ns at the top with 1,471 moved, on global-route estimates (first
-RTL).
-
-Both levels were also built again from the first RTL on release 1.1's
-floorplan, pins and outline (the levels' own flows in the copy of commit
-33e721d): the slice
-met setup with +0.321 ns and hold with +0.063 ns at its ECO stage, but its
-placed cells took 67.1% of its rows, against the window of 61% to 63%; the
-top met setup with +0.296 ns and hold with +0.091 ns. With the offset
-written a cycle later (the RTL of commit 74dfc17), the rebuilt slice met
-setup with +0.215 ns at 4 threads.
+A second-round run of the slice in place without the repair on placement
+was stopped: its router had not converged after 124 passes.
 
 Mutants of the patched RTL
 --------------------------

@@ -395,6 +395,7 @@ proc eco_keep_again {kept} {
 proc eco_clear_cones {patterns} {
   set block [ord::get_db_block]
   set queue {}
+  set registers [dict create]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential]} {
@@ -410,6 +411,7 @@ proc eco_clear_cones {patterns} {
     if {!$match} {
       continue
     }
+    dict set registers $name $inst
     foreach pin {D} {
       set term [$inst findITerm $pin]
       if {$term ne "NULL" && [$term getNet] ne "NULL"} {
@@ -441,11 +443,53 @@ proc eco_clear_cones {patterns} {
       }
     }
   }
+
+  # Keep the gates that also serve logic outside the cones
+  # Without this, a repair buffer shared with the register file lost its
+  # driver and left 18 pins undriven, since the new netlist has no such
+  # buffer to put back.
+  set shared 1
+  while {$shared} {
+    set shared 0
+    dict for {name inst} $cone {
+      if {![eco_serves_cone $inst $cone $registers]} {
+        dict unset cone $name
+        set shared 1
+      }
+    }
+  }
   dict for {name inst} $cone {
     odb::dbInst_destroy $inst
   }
   puts "eco: [dict size $cone] gates taken out of the cones of [join $patterns {, }]"
   return [dict size $cone]
+}
+
+# Whether every load of a gate lies in the cone or is a cleared register's data pin
+proc eco_serves_cone {inst cone registers} {
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        continue
+      }
+      set load_name [[$load getInst] getName]
+      if {[dict exists $cone $load_name]} {
+        continue
+      }
+      if {[dict exists $registers $load_name] && [[$load getMTerm] getName] eq "D"} {
+        continue
+      }
+      return 0
+    }
+  }
+  return 1
 }
 
 # Take the new cells out of the channels' fences
