@@ -390,6 +390,86 @@ Table of runs
      - 0
      - --
      - --
+   * - ECO, 1.5 ns in hand in synthesis, repair at high effort (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - -1.296
+     - -139.1
+     - +0.052
+     - --
+     - 0
+     - 67.2% of the free core
+     - 502,132
+   * - ECO, 1.0 ns in hand on the loop in synthesis (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - -0.818
+     - -45.6
+     - +0.092
+     - --
+     - 0
+     - --
+     - --
+   * - ECO, new cells at a density of 0.90 (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - -1.478
+     - -346.8
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - ECO, kept-net loads behind a buffer (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - -0.221
+     - -1.0
+     - --
+     - --
+     - 0
+     - --
+     - --
+   * - ECO, 1.5 ns in hand on the loop in synthesis (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - +0.210
+     - 0
+     - +0.093
+     - --
+     - 0
+     - --
+     - --
+   * - ECO, repair on the new cells' placement, two repairs on the routes (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - -0.907
+     - -47.8
+     - +0.052
+     - --
+     - 0
+     - 68.2% of the free core
+     - 509,128
+   * - Slice rebuilt from the patched RTL, ``make eco`` of commit a9725a1 (``eco_protected.rst``)
+     - slice
+     - ECO stage, routed
+     - +0.215
+     - 0
+     - +0.058
+     - --
+     - 0
+     - 67.5% of the free core
+     - 504,153
+   * - Top ECO in place, ``make eco-top`` of commit b9e1f60 (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - +0.305
+     - 0
+     - +0.091
+     - --
+     - 0
+     - 47.2% of the free core
+     - 405,615
 
 Records
 -------

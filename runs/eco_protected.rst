@@ -88,7 +88,7 @@ ECO_SLICE_IN_PLACE=1`` still runs the in-place stage.
 ECO runs, each judged at its stage's own extraction (the flow's figures,
 not sign-off's), at 8 threads, on the layouts that release 1.1's flow
 builds. The first three ran in working trees at commits 79b6ea4 to 74dfc17,
-the others in one working tree, from commit 5de3913 to commit a9725a1.
+the others in one working tree, from commit 5de3913 to commit b9e1f60.
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +130,11 @@ the others in one working tree, from commit 5de3913 to commit a9725a1.
        repairs on the extracted wires (``make eco``, commit a9725a1)
      - +0.215 / +0.058
      - +0.309 / +0.091
+   * - The top's loop cleared only where its gates serve nothing else: a
+       shared repair buffer taken out had left 18 pins undriven, which
+       sign-off's structure check found (commit b9e1f60)
+     - --
+     - +0.305 / +0.091
 
 A second-round run of the slice in place without the repair on placement
 was stopped: its router had not converged after 124 passes.
