@@ -168,11 +168,18 @@ $(ECO_TOP)/reference.v: $(ECO_TOP)/synth.v $(ECO_TOP)/chains.txt $(ECO_SCRIPTS)
 	  $(PNR_CMD) $(ECO_DIR)/reference.tcl)
 	mv $@.partial $@
 
+# The new slice's abstract replaces the released one in the top's layout:
+# its pins and outline are the same, but its inner shapes beside the pins
+# are not, and the top's released wires into the pins broke spacing
+# against those of the rebuilt slice at 86 places.
+ECO_TOP_BLOCK_LEF = $(ECO_SLICE)/views/$(SLICE).lef
+
 $(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS) eco/$(TOP)/repair.tcl $(ECO_DIR)/eco.mk \
-		$(ECO_SLICE)/views/$(SLICE)_slow.lib
+		$(ECO_SLICE)/views/$(SLICE)_slow.lib $(ECO_SLICE)/views/$(SLICE).lef
 	$(call run_stage,functional_eco,$(ECO_TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS) STAGE_DIR=$(ECO_TOP) \
 	  INPUT=$(TOP_BUILD)/final.odb ECO_NETLIST=$(ECO_TOP)/reference.v ECO_CHAINS=$(ECO_TOP)/chains.txt \
-	  $(ECO_SETTINGS) ECO_CLEAR_REGISTERS="$(ECO_TOP_CLEAR)" ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
+	  $(ECO_SETTINGS) ECO_CLEAR_REGISTERS="$(ECO_TOP_CLEAR)" ECO_BLOCK_LEF=$(ECO_TOP_BLOCK_LEF) \
+	  ECO_REPAIR=eco/$(TOP)/repair.tcl $(PNR_CMD) $(ECO_DIR)/stage.tcl)
 
 eco-top: eco-slice $(ECO_TOP)/eco.odb
 	$(ECO_MAKE) top-gds

@@ -510,3 +510,39 @@ proc eco_leave_groups {new_cells} {
   puts "eco: $moved new cells taken out of the channels' fences"
   return $moved
 }
+
+# Give the blocks the new abstract, under a library of their own
+# The database holds the block's released abstract, and its library takes
+# the name of its file, so the new one is read from a copy of another name.
+# The instances keep their master's name. Returns their names.
+proc eco_swap_block_abstract {lef} {
+  set db [ord::get_db]
+  set copy $::env(STAGE_DIR)/eco_[file tail $lef]
+  file copy -force $lef $copy
+  set libraries [llength [$db getLibs]]
+  read_lef -library $copy
+  if {[llength [$db getLibs]] != $libraries + 1} {
+    error "eco_swap_block_abstract: $copy gave no library"
+  }
+  set library [lindex [$db getLibs] end]
+  set swapped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set new [$library findMaster [$master getName]]
+    if {$new eq "NULL"} {
+      continue
+    }
+    if {![$inst swapMaster $new]} {
+      error "eco_swap_block_abstract: [$inst getName] took no new abstract"
+    }
+    lappend swapped [$inst getName]
+  }
+  if {![llength $swapped]} {
+    error "eco_swap_block_abstract: no block takes the abstract of $lef"
+  }
+  puts "eco: [llength $swapped] blocks take the abstract of $lef"
+  return $swapped
+}

@@ -10,6 +10,12 @@ add_hold_modes 1
 
 # Take the fill out, whose sites the new cells need
 remove_fillers
+
+# Take the blocks' new abstract
+set swapped_blocks {}
+if {[env_or ECO_BLOCK_LEF ""] ne ""} {
+  set swapped_blocks [eco_swap_block_abstract $::env(ECO_BLOCK_LEF)]
+}
 set released [eco_released]
 puts "eco: [dict size $released] cells in the released layout"
 
@@ -65,8 +71,12 @@ eco_lock_released $released 0
 
 # Route what changed, then repair as the routed level's own ECO does
 # The level's repair script keeps its settings and margins; its repair
-# holds the released cells in place.
+# holds the released cells in place. Every net of a block whose abstract
+# changed is routed again, since its inner shapes beside the pins moved.
 set snapshot [dict map {name info} $released {list [lindex $info 1] [lindex $info 0]}]
+foreach name $swapped_blocks {
+  dict unset snapshot $name
+}
 eco_reroute $snapshot
 proc eco_repair {args} {
   eco_repair_keeping $::eco_released_cells {*}$args
