@@ -29,12 +29,14 @@ define check_step
 endef
 
 # Sign-off runs judge their own pending rows, so their exit code stands
-# $(1) run folder, $(2) key, $(3) arguments, $(4) cores, $(5) sign-off's folder
+# $(1) run folder, $(2) key, $(3) arguments, $(4) cores, $(5) sign-off's folder,
+# $(6) working folder (the project's root if empty; give $(5) as an
+# absolute path with it)
 define signoff_step
 	@mkdir -p $(1)
 	@echo "$(notdir $(1)): $(2) started"
 	@start=$$(date +%s); \
-	if signoff run $(3) -j $(4) --out $(or $(5),$(1)/$(2)) > $(1)/$(2).log 2>&1; then \
+	if ( cd $(or $(6),.) && signoff run $(3) -j $(4) --out $(or $(5),$(1)/$(2)) ) > $(1)/$(2).log 2>&1; then \
 		result=pass; \
 	else \
 		result=fail; echo $(2) >> $(1)/failed; \
@@ -93,10 +95,18 @@ ci:
 # The levels' runs go one at a time, as their heaviest checks need much
 # memory. Each writes into build/signoff/LEVEL, where the top's run finds
 # the slice's verdict on the same GDS and RTL.
+# Then the functional ECO (eco/protected/eco.mk): its stage on the released
+# layouts with pictures, sign-off's full runs and then its release runs of
+# the ECO's configurations from the patched copy, the ECO's figures taken
+# into runs/signoff.csv when the runs record them, the same own checks on
+# the ECO's layouts, and the hand-off views from them.
 SIGNOFF_BUILD ?= build/release
 SIGNOFF_CORES ?= 8
 # --record writes each level's figures to runs/signoff.csv, for a release
 SIGNOFF_FLAGS ?=
+# Sign-off's folders of the ECO's runs, which run in the copy
+ECO_SIGNOFF_SLICE = $(abspath build/signoff/cem_slice-eco)
+ECO_SIGNOFF_TOP = $(abspath build/signoff/cem_top-eco)
 
 # The project's own checks, each a make target and a step of its own
 SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv equiv-fault \
@@ -115,4 +125,29 @@ signoff:
 	$(foreach step,$(SIGNOFF_OWN_STEPS),$(call check_step,$(SIGNOFF_BUILD),$(step),$(MAKE) --no-print-directory $(step)))
 	$(call check_step,$(SIGNOFF_BUILD),liberty-check,$(MAKE) --no-print-directory -j4 liberty-check)
 	$(call check_step,$(SIGNOFF_BUILD),antenna-strict,$(MAKE) --no-print-directory -j2 antenna-strict)
+	$(call check_step,$(SIGNOFF_BUILD),eco,$(MAKE) --no-print-directory eco eco-images)
+	$(call signoff_step,$(SIGNOFF_BUILD),cem_slice-eco,signoff/cem_slice_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
+	$(call signoff_step,$(SIGNOFF_BUILD),cem_top-eco,signoff/cem_top_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
+	$(call signoff_step,$(SIGNOFF_BUILD),cem_slice-eco-release,signoff/cem_slice_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
+	$(call signoff_step,$(SIGNOFF_BUILD),cem_top-eco-release,signoff/cem_top_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),$(call check_step,$(SIGNOFF_BUILD),eco-record,$(MAKE) --no-print-directory eco-record))
+	$(call eco_own_steps,$(SIGNOFF_BUILD))
+	$(call check_step,$(SIGNOFF_BUILD),eco-handoff,$(MAKE) --no-print-directory eco-handoff)
 	$(call steps_verdict,$(SIGNOFF_BUILD))
+
+# The project's own checks on the ECO's layouts, each a step of its own
+# $(1) run folder
+define eco_own_steps
+	$(foreach step,$(ECO_OWN_STEPS),$(call check_step,$(1),eco-$(step),$(MAKE) --no-print-directory eco-own-$(step)))
+endef
+
+# The same checks alone, on the ECO's layouts as they stand
+ECO_CHECKS_RUN ?= build/eco/own_checks
+
+.PHONY: eco-checks
+
+eco-checks:
+	rm -rf $(ECO_CHECKS_RUN)
+	mkdir -p $(ECO_CHECKS_RUN)
+	$(call eco_own_steps,$(ECO_CHECKS_RUN))
+	$(call steps_verdict,$(ECO_CHECKS_RUN))

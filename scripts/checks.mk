@@ -53,10 +53,15 @@ $(CHECKS_BUILD)/$(1)/route.v: $(2) scripts/write_netlist.tcl
 	mv $$@.partial $$@
 endef
 
-$(eval $(call routed_netlist,$(SLICE),$(SLICE_BUILD)/route.odb))
+# Routed database and chain report of the slice's shift, which a layout
+# without a route stage (the ECO's) gives as its final database
+SCAN_SLICE_DATABASE ?= $(SLICE_BUILD)/route.odb
+SCAN_SLICE_REPORT ?= $(SLICE_BUILD)/reports/scan_chains.txt
+
+$(eval $(call routed_netlist,$(SLICE),$(SCAN_SLICE_DATABASE)))
 
 scan-shift-slice: $(CHECKS_BUILD)/$(SLICE)/route.v
-	$(MAKE) -s scan-shift SCAN_TOP=$(SLICE) SCAN_NETLIST=$< SCAN_REPORT=$(SLICE_BUILD)/reports/scan_chains.txt
+	$(MAKE) -s scan-shift SCAN_TOP=$(SLICE) SCAN_NETLIST=$< SCAN_REPORT=$(SCAN_SLICE_REPORT)
 
 # Strict antenna check of each level's whole layout
 # The sign-off command's antenna check sees a hardened slice at the top only

@@ -148,3 +148,136 @@ eco-top: eco-slice $(ECO_TOP)/eco.odb
 
 eco: eco-slice eco-top
 endif
+
+# ---- Release steps of the ECO: pictures, figures, own checks, hand-off ----
+# This block only adds targets to the ones above, for make signoff
+# (flow/signoff.mk). None of them runs a stage of the ECO or of the flow.
+ifeq ($(wildcard patched),)
+
+.PHONY: eco-images eco-record eco-checks-fresh eco-handoff
+
+# The ECO's layouts, as plain inputs
+# The copy's make takes these as built (-o), since its rules would rerun
+# synthesis, the final stage, the stream or the views wherever a key
+# changes, and the top's keys change with the order of make's variables
+# alone. The folders whose files follow them by date are emptied whenever
+# one of them changes.
+ECO_LAYOUT_FILES = $(foreach level,$(ECO_SLICE) $(ECO_TOP),$(level)/synth.v $(level)/final.odb $(level)/final.gds) \
+	$(ECO_SLICE)/views/$(SLICE).lef $(foreach corner,slow typ fast,$(ECO_SLICE)/views/$(SLICE)_$(corner).lib)
+
+# Build folders of the project's checks on the ECO, apart from release 1.1's
+ECO_EQUIV_BUILD = $(ECO_BUILD)/equiv
+ECO_CHECKS_BUILD = $(ECO_BUILD)/checks
+ECO_NETSIM_BUILD = $(ECO_BUILD)/netsim
+ECO_HANDOFF_BUILD = $(ECO_BUILD)/handoff
+ECO_CHECK_FOLDERS = EQUIV_BUILD=$(ECO_EQUIV_BUILD) CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
+	NETSIM_BUILD=$(ECO_NETSIM_BUILD) HANDOFF_BUILD=$(ECO_HANDOFF_BUILD) \
+	ANTENNA_BUILD=$(ECO_BUILD)/antenna LIBERTY_CHECK_BUILD=$(ECO_BUILD)/liberty_check \
+	POWER_BUILD=$(ECO_BUILD)/power TIMING_BUILD=$(ECO_BUILD)/timing \
+	CI_BUILD=$(ECO_BUILD)/ci SIGNOFF_BUILD=$(ECO_BUILD)/release MODEL_BUILD=$(ECO_BUILD)/model
+ECO_DATED_FOLDERS = $(ECO_EQUIV_BUILD) $(ECO_CHECKS_BUILD)/$(SLICE) $(ECO_NETSIM_BUILD)/$(SLICE) \
+	$(ECO_NETSIM_BUILD)/$(TOP) $(ECO_HANDOFF_BUILD)
+
+$(ECO_BUILD)/checks.key: FORCE
+	@$(STAMP) $@ '$(ECO_DATED_FOLDERS)' -- $(ECO_LAYOUT_FILES)
+
+$(ECO_BUILD)/checks.fresh: $(ECO_BUILD)/checks.key
+	rm -rf $(ECO_DATED_FOLDERS)
+	touch $@
+
+eco-checks-fresh: $(ECO_BUILD)/checks.fresh
+
+# Scan chains of the ECO's layouts
+# The ECO stage stitches its new flip-flops into the released chains but
+# writes no chain report, and a level's report comes from its place stage.
+# Each chain is walked on the final layout instead, from its scan input to
+# its scan output. The top's last chain is the clk_reg chain.
+ECO_CHAINS_BUILD = $(ECO_CHECKS_BUILD)/chains
+ECO_SLICE_CHAINS = $(ECO_CHAINS_BUILD)/$(SLICE)_scan_chains.txt
+ECO_TOP_CHAINS = $(ECO_CHAINS_BUILD)/$(TOP)_scan_chains.txt
+ECO_TOP_CHAIN_COUNT := $(shell expr $(TOP_SCAN_CORE_CHAINS) + 1)
+ECO_WALK_CMD = $(subst -threads $(PNR_THREADS),-threads 4,$(PNR_CMD))
+
+# $(1) level, $(2) its settings, $(3) first chain, $(4) chains, $(5) first clk_reg chain
+define eco_chain_report
+$(ECO_CHAINS_BUILD)/$(1)_scan_chains.txt: $(ECO_BUILD)/$(1)/final.odb $(ECO_DIR)/chains.tcl
+	mkdir -p $(ECO_CHAINS_BUILD)
+	$(2) STAGE_DIR=$(ECO_CHAINS_BUILD) INPUT=$(ECO_BUILD)/$(1)/final.odb ECO_CHAINS=$(ECO_CHAINS_BUILD)/$(1)_walk.txt \
+	  ECO_CHAIN_FIRST=$(3) ECO_CHAIN_COUNT=$(4) $$(ECO_WALK_CMD) $(ECO_DIR)/chains.tcl \
+	  > $(ECO_CHAINS_BUILD)/$(1)_walk.log 2>&1 || { tail -20 $(ECO_CHAINS_BUILD)/$(1)_walk.log; exit 1; }
+	awk -v register_from=$(5) 'BEGIN { print "chain clock flops" } \
+	  { print $$$$1, ($$$$1 >= register_from ? "clk_reg" : "clk_core"), $$$$2 }' \
+	  $(ECO_CHAINS_BUILD)/$(1)_walk.txt > $$@.partial
+	test $$$$(wc -l < $$@.partial) -eq $$$$(( $(4) + 1 ))
+	mv $$@.partial $$@
+	cat $$@
+endef
+
+$(eval $(call eco_chain_report,$(SLICE),$(SLICE_ENV),0,$(SLICE_SCAN_CHAINS),$(SLICE_SCAN_CHAINS)))
+$(eval $(call eco_chain_report,$(TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS),$(TOP_SCAN_FIRST_CHAIN),$(ECO_TOP_CHAIN_COUNT),\
+	$(shell expr $(TOP_SCAN_FIRST_CHAIN) + $(TOP_SCAN_CORE_CHAINS))))
+
+# The copy's make for the checks
+# Every layout file is taken as built, so no flow stage can start here,
+# and the layout sessions of the checks may take four threads.
+ECO_CHECK_MAKE = $(ECO_MAKE) $(addprefix -o ,$(ECO_LAYOUT_FILES)) PNR_THREADS=4 $(ECO_CHECK_FOLDERS) \
+	SCAN_SLICE_DATABASE=$(ECO_SLICE)/final.odb SCAN_SLICE_REPORT=$(ECO_SLICE_CHAINS) \
+	NETSIM_SLICE_CHAINS=$(ECO_SLICE_CHAINS) NETSIM_TOP_CHAINS=$(ECO_TOP_CHAINS)
+
+# Pictures of the ECO's layouts
+# The slice's placement picture comes from the ECO stage's DEF. The top's
+# own target draws its placement from place.def, which the ECO has not, so
+# only its routed layout is drawn here, as that target draws it.
+eco-images: $(ECO_SRC)/patched
+	$(ECO_CHECK_MAKE) slice-images SLICE_IMAGE_SOURCE=eco
+	mkdir -p $(ECO_TOP)/images $(ECO_TOP)/logs
+	DEF_FILE=$(ECO_TOP)/final.def IMAGE_FILE=$(abspath $(ECO_TOP))/images/final.png \
+		IMAGE_LEFS="$(call sram_view,lef/$(TOP_SRAM).lef) $(ECO_SLICE)/views/$(SLICE).lef" IMAGE_RESOLUTION=2 \
+		QT_QPA_PLATFORM=offscreen $(filter-out -gui,$(VIEW_CMD)) -exit flow/common/layout_image.tcl \
+		> $(ECO_TOP)/logs/images.log 2>&1 || { tail -30 $(ECO_TOP)/logs/images.log; exit 1; }
+	! grep -q "Failed to write image" $(ECO_TOP)/logs/images.log
+	ls $(ECO_TOP)/images/*.png
+
+# Sign-off figures of the ECO
+# Sign-off runs the ECO's configurations from the copy, so --record writes
+# their figures into the copy's runs/signoff.csv. This step takes the rows
+# of cem_slice-eco and cem_top-eco from there into the project's file, in
+# place of older ones, to be committed as release 1.1's are. The copy's file
+# must have been written since the copy was made.
+ECO_RECORD_NAMES = $(SLICE)-eco $(TOP)-eco
+ECO_RECORD_ROWS = ^($(SLICE)-eco|$(TOP)-eco),
+
+eco-record:
+	test $(ECO_SRC)/runs/signoff.csv -nt $(ECO_SRC)/patched \
+		|| { echo "eco-record: the copy's runs/signoff.csv was not written by a run"; exit 1; }
+	for name in $(ECO_RECORD_NAMES); do grep -q "^$$name," $(ECO_SRC)/runs/signoff.csv \
+		|| { echo "eco-record: the copy's runs/signoff.csv has no row of $$name"; exit 1; }; done
+	{ head -1 runs/signoff.csv; \
+	  { tail -n +2 runs/signoff.csv | grep -vE '$(ECO_RECORD_ROWS)'; grep -E '$(ECO_RECORD_ROWS)' $(ECO_SRC)/runs/signoff.csv; } \
+	  | LC_ALL=C sort -t, -k1,1 -k2,2; } > runs/signoff.csv.partial
+	mv runs/signoff.csv.partial runs/signoff.csv
+	grep -cE '$(ECO_RECORD_ROWS)' runs/signoff.csv
+
+# The project's own checks on the ECO's layouts, through the copy's make
+# Left out: the floorplan checks of both levels and top-tracks, which read
+# the placed DEF. The ECO has no place stage: it holds the released cells,
+# pins and outline where they are, and sign-off's frozen check holds the
+# pins and outline to the released layout.
+ECO_OWN_STEPS = equiv equiv-fault xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
+	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
+	flat-timing port-budgets clock-report-slice clock-report-top \
+	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault antenna-strict-fault \
+	liberty-check antenna-strict
+
+eco-own-%: $(ECO_SRC)/patched $(ECO_BUILD)/checks.fresh
+	$(ECO_CHECK_MAKE) $(ECO_CHECK_JOBS) $*
+
+eco-own-scan-shift-slice: $(ECO_SLICE_CHAINS)
+eco-own-scan-shift-top: $(ECO_SLICE_CHAINS) $(ECO_TOP_CHAINS)
+eco-own-liberty-check: ECO_CHECK_JOBS = -j4
+eco-own-antenna-strict: ECO_CHECK_JOBS = -j2
+
+# Hand-off views of the strip from the ECO's layouts and the copy's sources
+eco-handoff: $(ECO_SRC)/patched $(ECO_BUILD)/checks.fresh
+	$(ECO_CHECK_MAKE) -j2 handoff
+endif
