@@ -196,6 +196,7 @@ ECO_CHAINS_BUILD = $(ECO_CHECKS_BUILD)/chains
 ECO_SLICE_CHAINS = $(ECO_CHAINS_BUILD)/$(SLICE)_scan_chains.txt
 ECO_TOP_CHAINS = $(ECO_CHAINS_BUILD)/$(TOP)_scan_chains.txt
 ECO_TOP_CHAIN_COUNT := $(shell expr $(TOP_SCAN_CORE_CHAINS) + 1)
+ECO_TOP_REGISTER_CHAIN := $(shell expr $(TOP_SCAN_FIRST_CHAIN) + $(TOP_SCAN_CORE_CHAINS))
 ECO_WALK_CMD = $(subst -threads $(PNR_THREADS),-threads 4,$(PNR_CMD))
 
 # $(1) level, $(2) its settings, $(3) first chain, $(4) chains, $(5) first clk_reg chain
@@ -214,8 +215,7 @@ $(ECO_CHAINS_BUILD)/$(1)_scan_chains.txt: $(ECO_BUILD)/$(1)/final.odb $(ECO_DIR)
 endef
 
 $(eval $(call eco_chain_report,$(SLICE),$(SLICE_ENV),0,$(SLICE_SCAN_CHAINS),$(SLICE_SCAN_CHAINS)))
-$(eval $(call eco_chain_report,$(TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS),$(TOP_SCAN_FIRST_CHAIN),$(ECO_TOP_CHAIN_COUNT),\
-	$(shell expr $(TOP_SCAN_FIRST_CHAIN) + $(TOP_SCAN_CORE_CHAINS))))
+$(eval $(call eco_chain_report,$(TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS),$(TOP_SCAN_FIRST_CHAIN),$(ECO_TOP_CHAIN_COUNT),$(ECO_TOP_REGISTER_CHAIN)))
 
 # The copy's make for the checks
 # Every layout file is taken as built, so no flow stage can start here,
