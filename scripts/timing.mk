@@ -135,7 +135,8 @@ flat-timing: $(TIMING_FLAT_SUMMARIES)
 # a margin kept for the next top's layout, and is at least the share that
 # the slice's sign-off settings give.
 TIMING_BUDGET_MARGIN ?= 0.2
-TIMING_BUDGET_LIMITS ?= signoff/$(SLICE).toml
+# The slice's port delays stand in the file that its configurations include
+TIMING_BUDGET_LIMITS ?= signoff/$(SLICE).common.toml
 TIMING_BUDGET_REPORT = $(TIMING_RUN) budgets --flat $(TIMING_FLAT_SESSIONS) --slice $(TIMING_SLICE_SESSIONS) \
 	--limits $(TIMING_BUDGET_LIMITS) --margin $(TIMING_BUDGET_MARGIN) --out $(TIMING_BUILD)/port_budgets.txt
 
