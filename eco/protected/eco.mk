@@ -278,6 +278,8 @@ eco-own-liberty-check: ECO_CHECK_JOBS = -j4
 eco-own-antenna-strict: ECO_CHECK_JOBS = -j2
 
 # Hand-off views of the strip from the ECO's layouts and the copy's sources
+# Every view that can be built is built (-k). Where flat timing fails, the
+# hand-off has no timing reports and no file list, and the step fails.
 eco-handoff: $(ECO_SRC)/patched $(ECO_BUILD)/checks.fresh
-	$(ECO_CHECK_MAKE) -j2 handoff
+	$(ECO_CHECK_MAKE) -j2 -k handoff
 endif
