@@ -168,6 +168,136 @@ compare held true), 27 (bit 11 of a measured offset held at 0) and 97
 merger, which the top's bench runs through the slices; survivor 6, an
 unreset register of the map, lies outside the ECO's changes.
 
+Release steps of the ECO
+------------------------
+
+``make signoff`` runs the ECO after release 1.1's steps: ``make eco`` with
+the ECO's pictures (``make eco-images``), ``signoff run`` and then
+``signoff run --release`` on the ECO's slice and top configurations from
+the patched copy, the own checks of ``make signoff`` on the ECO's layouts
+(``make eco-checks``) and the hand-off views from them (``make
+eco-handoff``, into ``build/eco/handoff/``). With ``SIGNOFF_FLAGS=--record``
+the sign-off runs write their figures into the copy's
+``runs/signoff.csv``, and ``make eco-record`` then takes the rows of
+``cem_slice-eco`` and ``cem_top-eco`` into the project's file, to be
+committed with the run.
+
+The checks run through the copy's make, so that they read the patched RTL,
+testbench and documents, with their build folders under ``build/eco/``.
+That make takes the ECO's netlists, layouts, streams and slice views as
+built, so no check can start a stage. Two kinds of check are left out or
+changed:
+
+- The floorplan checks of both levels and the track count in the band read
+  the placed DEF, which the ECO has not: it holds the released cells, pins
+  and outline in place, and sign-off's frozen check holds the pins and
+  outline to the released layout.
+- The ECO stage stitches its new flip-flops into the released chains but
+  writes no chain report. The scan checks walk each chain on the ECO's
+  final layout instead, from its scan input to its scan output, and
+  compare the shift with that walk and with the netlist's scan flip-flops.
+
+``make eco-checks`` ran once at 4 threads on the ECO's layouts of the last
+run above (commit 74dfc17), with the make files of commit 4612862. The
+scan shift of the top ran again after commit 3cdfea7 and the port budgets
+after commit 9f01dfb, each of which mended the step itself and changed no
+other. The sign-off runs of the ECO's
+configurations were not made. Times include the netlists and simulations
+that each step built; the memory BIST activity run of the IR checks ran
+twice, since the copy was made again between the two steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 9 57
+
+   * - Step
+     - Result
+     - Time (s)
+     - Figures or cause
+   * - ``eco-equiv``
+     - fail
+     - 14
+     - The slice is equivalent to the patched RTL (9 s). The top's proof
+       is rejected before it starts: net ``net4350`` has no driver. It
+       joins the B inputs of ``_18998_`` and ``_19016_``; the released top
+       drives it from the repair buffer ``fanout4350``, which the ECO's
+       layout no longer holds.
+   * - ``eco-equiv-fault``
+     - fail
+     - 31
+     - The slice's changed gate is found (not equivalent, 26 s); the top's
+       copy is rejected on ``net4350`` as above.
+   * - ``eco-xcheck``
+     - pass
+     - 4
+     - No control output unknown after reset
+   * - ``eco-scan-shift-slice``
+     - pass
+     - 6
+     - 4 chains of 972, 1,024, 1,173 and 972
+   * - ``eco-scan-shift-top``
+     - pass
+     - 9
+     - 20 chains; the top's 1,162, 1,162, 1,163 and 83, each clock alone
+       too
+   * - ``eco-mbist-netlist-slice``, ``-top``
+     - pass
+     - 5, 11
+     - 10,254 and 20,516 cycles against 30,000
+   * - ``eco-mbist-netlist-slice-faults``, ``-top-faults``
+     - pass
+     - 6, 11
+     - Every stuck cell found
+   * - ``eco-merge-latency``
+     - pass
+     - 9
+     - 7 cycles against 9
+   * - ``eco-flat-timing``
+     - fail
+     - 678
+     - Setup -1.336 ns at the slow corner in func and mbist, 2,192
+       endpoints inside the slices (worst ``u_slice0/u_merger.r2_offset[19]``
+       from ``poke_valid[0]``), the ECO stage's known miss; hold met;
+       across a slice edge +1.737 ns setup and +0.150 ns hold
+   * - ``eco-port-budgets``
+     - fail
+     - 834
+     - Slice 0's and slice 1's ``bist_hold`` input miss its 3.2 ns budget
+       by 0.297 ns and 0.196 ns in every mode (the top needs 3.497 ns
+       there, where release 1.1 met it)
+   * - ``eco-clock-report-slice``, ``-top``
+     - pass
+     - 8, 11
+     -
+   * - ``eco-ir-mbist-slice``, ``eco-em-slice``
+     - pass
+     - 1,010, 879
+     - VDD 0.185%, VSS 0.082% against 1.5%; worst current ratio 0.215
+   * - ``eco-ir-mbist-top``, ``eco-em-top``
+     - pass
+     - 109, 8
+     - VDD 0.906%, VSS 0.850% against 1.5%; worst current ratio 0.256
+   * - ``eco-liberty-check``, ``eco-liberty-check-fault``
+     - pass
+     - 285, 241
+     - No port over 20 ps optimistic; the shortened arc fails the check
+   * - ``eco-antenna-strict``, ``eco-antenna-strict-fault``
+     - pass
+     - 1,286, 11
+     - Worst ratio 190.4 in the slice, 159.8 on a net across a slice edge
+   * - ``eco-images``
+     - pass
+     - 20
+     -
+   * - ``eco-handoff``
+     - fail
+     - 11
+     - Flat timing fails as above. With every other view built (``-k``,
+       17 s after the Liberty check's views), the GDS is the ECO's top
+       stream, the netlists and SPEF come from the ECO's DEFs, the LEF from
+       its top database, and the scan map finds all 20,134 scan flip-flops
+       on the 20 chains above.
+
 Open
 ----
 
@@ -180,4 +310,9 @@ Open
   register, not on a proof of the whole merger.
 - The ECO's sign-off configurations (``signoff/cem_slice_eco.toml``,
   ``signoff/cem_top_eco.toml``) have run their design, bench and mutant
-  checks only; ``make signoff`` does not yet run the ECO.
+  checks only. ``make signoff`` runs them in full and with ``--release``,
+  but has not yet been run with the ECO.
+- The undriven net ``net4350`` in the ECO's top layout, which fails
+  equivalence there.
+- Slice 0's and slice 1's ``bist_hold`` budget in flat timing, by 0.297 ns
+  and 0.196 ns.

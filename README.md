@@ -94,7 +94,12 @@ and by 0.631 ns at the top (the stage's own extraction, not sign-off's). On
 the patched copy of that commit sign-off's mutant checks pass (slice 86.7%
 and 90%, top 90% and 95%) with survivors in the new logic, and the ECO's
 sign-off configurations have run their design, bench and mutant checks
-only (`runs/eco_protected.rst`).
+only (`runs/eco_protected.rst`). `make signoff` now also runs the ECO, its
+sign-off runs and its own checks and hand-off. Of these only the own checks
+have run, on that run's layouts (`make eco-checks`): equivalence fails at
+the top on an undriven net, flat timing on the setup miss above, and the
+port budgets on slice 0's and slice 1's `bist_hold` input by up to
+0.297 ns; the other checks pass.
 
 ## Building and testing
 
@@ -113,7 +118,7 @@ stands in `signoff/pending` with its reason. Other targets:
 |---|---|
 | `make slice` | slice from RTL to GDS, with its LEF and its Liberty at the slow, typical and fast corners |
 | `make top` | top level from RTL to GDS, with the slice views |
-| `make signoff` | both levels to GDS, `signoff run` on the slice and then the top, and the project's own checks below, each a step with its log under `build/release/` |
+| `make signoff` | both levels to GDS, `signoff run` on the slice and then the top, and the project's own checks below; then the ECO (`make eco`, `make eco-images`), `signoff run` and then `signoff run --release` on its slice and top configurations from the patched copy, the own checks on its layouts (`make eco-checks`) and its hand-off (`make eco-handoff`); each a step with its log under `build/release/` |
 | `make equiv` | equivalence of each level's routed netlist with its RTL (`make equiv-fault` shows it fail on a changed gate) |
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
 | `make scan-shift-slice`, `make scan-shift-top` | shift through every chain of the routed netlists, the slice's 4 and the chip's 20 |
@@ -128,6 +133,10 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make eco-src`, `make eco-tests`, `make eco-bench` | the patched copy of the project in `build/eco/src`, with the model's and loop's tests and the testbench on it |
 | `make eco-before` | the ECO's cases on release 1.1's RTL, which fail where the findings say |
 | `make eco` | the ECO stage on each level's released layout, then its final layout, stream and views |
+| `make eco-images` | pictures of the ECO's layouts: the slice's placement and routed layout, the top's routed layout |
+| `make eco-checks` | the own checks of `make signoff` on the ECO's layouts, through the patched copy's make, into folders under `build/eco/`; the floorplan checks and `top-tracks` are left out, since the ECO has no placed DEF |
+| `make eco-handoff` | the hand-off views of the strip into `build/eco/handoff/` from the ECO's layouts and the patched copy's sources |
+| `make eco-record` | the ECO's sign-off figures from the copy's `runs/signoff.csv`, which `--record` writes there, into the project's |
 | `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
 | `make handoff-scan-map-fault` | the scan map failing on routed netlists with a cut chain and a missing port |
 | `make -j4 liberty-check` | the strip's Liberty with the hand-off SDC against flat timing of the routed strip, setup and hold at every port in each mode and corner; fails where the view is optimistic by over 20 ps (`make liberty-check-fault` shows it fail on a shortened arc) |
