@@ -125,15 +125,32 @@ signoff:
 	$(foreach step,$(SIGNOFF_OWN_STEPS),$(call check_step,$(SIGNOFF_BUILD),$(step),$(MAKE) --no-print-directory $(step)))
 	$(call check_step,$(SIGNOFF_BUILD),liberty-check,$(MAKE) --no-print-directory -j4 liberty-check)
 	$(call check_step,$(SIGNOFF_BUILD),antenna-strict,$(MAKE) --no-print-directory -j2 antenna-strict)
-	$(call check_step,$(SIGNOFF_BUILD),eco,$(MAKE) --no-print-directory eco eco-images)
-	$(call signoff_step,$(SIGNOFF_BUILD),cem_slice-eco,signoff/cem_slice_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
-	$(call signoff_step,$(SIGNOFF_BUILD),cem_top-eco,signoff/cem_top_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
-	$(call signoff_step,$(SIGNOFF_BUILD),cem_slice-eco-release,signoff/cem_slice_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
-	$(call signoff_step,$(SIGNOFF_BUILD),cem_top-eco-release,signoff/cem_top_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
-	$(if $(filter --record,$(SIGNOFF_FLAGS)),$(call check_step,$(SIGNOFF_BUILD),eco-record,$(MAKE) --no-print-directory eco-record))
-	$(call eco_own_steps,$(SIGNOFF_BUILD))
-	$(call check_step,$(SIGNOFF_BUILD),eco-handoff,$(MAKE) --no-print-directory eco-handoff)
+	$(call eco_signoff_steps,$(SIGNOFF_BUILD))
 	$(call steps_verdict,$(SIGNOFF_BUILD))
+
+# The ECO's part of the sign-off
+# $(1) run folder
+define eco_signoff_steps
+	$(call check_step,$(1),eco,$(MAKE) --no-print-directory eco eco-images)
+	$(call signoff_step,$(1),cem_slice-eco,signoff/cem_slice_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
+	$(call signoff_step,$(1),cem_top-eco,signoff/cem_top_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
+	$(call signoff_step,$(1),cem_slice-eco-release,signoff/cem_slice_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
+	$(call signoff_step,$(1),cem_top-eco-release,signoff/cem_top_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),$(call check_step,$(1),eco-record,$(MAKE) --no-print-directory eco-record))
+	$(call eco_own_steps,$(1))
+	$(call check_step,$(1),eco-handoff,$(MAKE) --no-print-directory eco-handoff)
+endef
+
+# The ECO's part alone, on release 1.1's layouts as they stand in build/
+ECO_SIGNOFF_RUN ?= build/release-eco
+
+.PHONY: signoff-eco
+
+signoff-eco:
+	rm -rf $(ECO_SIGNOFF_RUN)
+	mkdir -p $(ECO_SIGNOFF_RUN)
+	$(call eco_signoff_steps,$(ECO_SIGNOFF_RUN))
+	$(call steps_verdict,$(ECO_SIGNOFF_RUN))
 
 # The project's own checks on the ECO's layouts, each a step of its own
 # $(1) run folder

@@ -149,9 +149,22 @@ eco-slice: $(ECO_SRC)/patched
 endif
 
 # Top
-# The top's ECO stage times the slices by their new views.
+# The top is built again too, from the patched RTL by the released flow on
+# release 1.1's floorplan, pins and outline. In place, its ECO met timing
+# (+0.305 ns) on the released slice's abstract. With the slice built again,
+# its inner shapes beside the pins are not the released ones: the top's
+# released wires broke spacing against them at 86 places and touched them
+# at 5 (sign-off's routing and lvs checks), and with the new abstract in
+# the top's layout and every net on the slice pins routed again, the
+# router's pin access still left 26 and 3. ECO_TOP_IN_PLACE = 1 runs the
+# in-place stage instead.
+ECO_TOP_IN_PLACE ?= 0
+
+# Layout sessions of the top time the slices by their new views
 ECO_TOP_BLOCKS = BLOCK_LEFS=$(ECO_SLICE)/views/$(SLICE).lef BLOCK_SLOW_LIBS=$(ECO_SLICE)/views/$(SLICE)_slow.lib \
 	BLOCK_FAST_LIBS=$(ECO_SLICE)/views/$(SLICE)_fast.lib
+
+ifeq ($(ECO_TOP_IN_PLACE),1)
 
 $(ECO_TOP)/synth.v: $(ECO_SRC)/patched $(ECO_BUILD)/$(TOP)_synth.sdc eco-slice FORCE
 	$(ECO_MAKE) top-synth TOP_SDC=$(ECO_BUILD)/$(TOP)_synth.sdc
@@ -184,6 +197,11 @@ $(ECO_TOP)/eco.odb: $(TOP_BUILD)/final.odb $(ECO_TOP)/reference.v $(ECO_SCRIPTS)
 eco-top: eco-slice $(ECO_TOP)/eco.odb
 	$(ECO_MAKE) top-gds
 
+else
+eco-top: eco-slice
+	$(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP) -o $(ECO_SLICE)/eco.odb top
+endif
+
 eco: eco-slice eco-top
 endif
 
@@ -200,7 +218,9 @@ ifeq ($(wildcard patched),)
 # changes, and the top's keys change with the order of make's variables
 # alone. The folders whose files follow them by date are emptied whenever
 # one of them changes.
+ECO_PLACED_LEVELS = $(if $(filter 1,$(ECO_SLICE_IN_PLACE)),,$(ECO_SLICE)) $(if $(filter 1,$(ECO_TOP_IN_PLACE)),,$(ECO_TOP))
 ECO_LAYOUT_FILES = $(foreach level,$(ECO_SLICE) $(ECO_TOP),$(level)/synth.v $(level)/final.odb $(level)/final.gds) \
+	$(foreach level,$(ECO_PLACED_LEVELS),$(level)/place.odb) \
 	$(ECO_SLICE)/views/$(SLICE).lef $(foreach corner,slow typ fast,$(ECO_SLICE)/views/$(SLICE)_$(corner).lib)
 
 # Build folders of the project's checks on the ECO, apart from release 1.1's
@@ -297,11 +317,11 @@ eco-record:
 	grep -cE '$(ECO_RECORD_ROWS)' runs/signoff.csv
 
 # The project's own checks on the ECO's layouts, through the copy's make
-# Left out: the floorplan checks of both levels and top-tracks, which read
-# the placed DEF. The ECO has no place stage: it holds the released cells,
-# pins and outline where they are, and sign-off's frozen check holds the
-# pins and outline to the released layout.
-ECO_OWN_STEPS = equiv equiv-fault xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
+# The floorplan checks and top-tracks read the placed DEF, which only a
+# level built again has.
+ECO_PLACED_STEPS = $(if $(filter 1,$(ECO_SLICE_IN_PLACE)),,slice-check-floorplan) \
+	$(if $(filter 1,$(ECO_TOP_IN_PLACE)),,top-check-floorplan top-tracks)
+ECO_OWN_STEPS = $(ECO_PLACED_STEPS) equiv equiv-fault xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \
 	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault antenna-strict-fault \
