@@ -1,6 +1,6 @@
 # Functional ECO for protected operation on the released top
 # Run from the patched copy of the project (build/eco/src), after the
-# slice's ECO run.
+# slice's run.
 include = ["signoff/cem_top.limits.toml", "signoff/cem_top.common.toml"]
 name = "cem_top-eco"
 design = "designs/cem_top.json"
@@ -21,8 +21,9 @@ gds = "build/eco/cem_slice/final.gds"
 lib = { slow = "$slice_views/cem_slice_slow.lib", typical = "$slice_views/cem_slice_typ.lib", fast = "$slice_views/cem_slice_fast.lib" }
 report = "build/signoff/cem_slice-eco/report.json"
 
-# The ECO keeps the released top's pins, outline and cells in place
+# The top is built again from the patched RTL on the released floorplan,
+# and keeps the released top's pins and outline
 [frozen]
 start = "build/cem_top/final.def"
 keep = ["pins", "outline"]
-reason = "the ECO takes the patched netlist into the released layout, whose pins and outline the chip's floorplan needs"
+reason = "the top is built again from the patched RTL on the released floorplan, and the chip's floorplan needs its pins and outline"
