@@ -470,6 +470,16 @@ Table of runs
      - 0
      - 47.2% of the free core
      - 405,615
+   * - Top rebuilt from the patched RTL on the rebuilt slice, ``make eco`` of commit 951cf3a (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - +0.020
+     - 0
+     - +0.089
+     - --
+     - 0
+     - 62.6% placed
+     - 407,505
 
 Records
 -------

@@ -60,21 +60,26 @@ after it reach twice the delay variation.
 Layouts
 -------
 
-The top takes the patch in place. The ECO stage (``eco/protected/stage.tcl``)
-reads the top's released final layout, takes out the fill and the gates
-that feed the clock recovery loop's registers, and takes in a reference
-netlist: the patched RTL's synthesis with the scan twins swapped in and the
-released chains stitched as the layout has them. The released cells stay
-where they are. The new cells are placed among them by an incremental,
-routability-driven global placement, routed, and repaired twice on the
-extracted wires with the top's own ECO margins, the released cells held.
-New flip-flops join the chain of their nearest released flip-flop. The
-loads that the new netlist adds to a kept net of the north band move
-behind a buffer of their own.
+Both levels are built again from the patched RTL by the released flow, on
+release 1.1's floorplans, pins and outlines (``make eco``; the slice in
+``build/eco/cem_slice``, the top in ``build/eco/cem_top``). Their pins and
+outlines are release 1.1's, which sign-off's frozen check holds, so the
+slice's pins and the top's floorplan stand. The in-place ECO stage stays
+(``eco/protected/stage.tcl``, ``make eco ECO_SLICE_IN_PLACE=1
+ECO_TOP_IN_PLACE=1``), and the runs below show why neither level uses it.
 
-The slice is built again from the patched RTL by the released flow, on
-release 1.1's floorplan, pins and outline (``make eco-slice``). Its pins and
-outline are release 1.1's, so its abstract and the top's floorplan stand.
+In place, the stage reads a level's released final layout, takes out the
+fill, and takes in a reference netlist: the patched RTL's synthesis with
+the scan twins swapped in and the released chains stitched as the layout
+has them. At the top it first takes out the gates that serve only the
+clock recovery loop's registers, so that the synthesis's own gates replace
+them. The released cells stay where they are. The new cells are placed
+among them by an incremental, routability-driven global placement, routed,
+and repaired twice on the extracted wires with the level's own ECO
+margins, the released cells held. New flip-flops join the chain of their
+nearest released flip-flop. Loads that the new netlist adds to a kept net
+of the north band move behind a buffer of their own.
+
 Five ECOs of the slice in place missed setup by 0.9 to 2.2 ns. The patch
 puts a choice of 16 offsets and a 24-bit difference in front of
 ``poke_due``, and the late-copy compare in front of ``r2_valid``. The
@@ -82,8 +87,17 @@ released layout holds the registers at the two ends of these paths up to
 1 mm apart (``stream_circuit`` and ``poke_due`` of path A stand 370 um
 across and 630 um up from each other), and the merger's rows leave no
 free sites beside their logic. Each repair gained on placement estimates,
-and the rerouted wires took most of it back. ``make eco-slice
-ECO_SLICE_IN_PLACE=1`` still runs the in-place stage.
+and the rerouted wires took most of it back.
+
+The top's ECO in place met timing on the released slice (+0.305 ns setup,
++0.091 ns hold). With the slice built again, its pins and outline are the
+same but its inner shapes beside the pins are not. Sign-off on that top
+found its released wires 86 times too close to the new slice's edge shapes
+and 5 times touching them (routing and lvs checks). The stage then took
+the new slice abstract into the top's layout and routed every net on the
+slice pins again: 26 spacing faults and 3 lvs faults stayed, where the
+router's pin access dropped vias onto the slice's inner Metal2. The top
+built again by its flow passes both checks.
 
 ECO runs, each judged at its stage's own extraction (the flow's figures,
 not sign-off's), at 8 threads, on the layouts that release 1.1's flow
@@ -135,6 +149,10 @@ the others in one working tree, from commit 5de3913 to commit b9e1f60.
        sign-off's structure check found (commit b9e1f60)
      - --
      - +0.305 / +0.091
+   * - The top built again from the patched RTL on the rebuilt slice
+       (``make eco``, commit 951cf3a)
+     - +0.215 / +0.058
+     - +0.020 / +0.089
 
 A second-round run of the slice in place without the repair on placement
 was stopped: its router had not converged after 124 passes.
