@@ -256,20 +256,20 @@ committed with the run.
 The checks run through the copy's make, so that they read the patched RTL,
 testbench and documents, with their build folders under ``build/eco/``.
 That make takes the ECO's netlists, layouts, streams and slice views as
-built, so no check can start a stage. Two kinds of check are left out or
-changed:
+built, so no check can start a stage. Two kinds of check differ:
 
 - The floorplan checks of both levels and the track count in the band read
-  the placed DEF, which the ECO has not: it holds the released cells, pins
+  the placed DEF, which only a level built again has. A level that takes
+  the in-place stage leaves them out: it holds the released cells, pins
   and outline in place, and sign-off's frozen check holds the pins and
   outline to the released layout.
-- The ECO stage stitches its new flip-flops into the released chains but
-  writes no chain report. The scan checks walk each chain on the ECO's
+- The in-place stage stitches its new flip-flops into the released chains
+  but writes no chain report. The scan checks walk each chain on the ECO's
   final layout instead, from its scan input to its scan output, and
   compare the shift with that walk and with the netlist's scan flip-flops.
 
-``make eco-checks`` ran once at 4 threads on the ECO's layouts of the last
-run above (commit 74dfc17), with the make files of commit 4612862. The
+``make eco-checks`` first ran once at 4 threads on the in-place layouts of
+commit 74dfc17, with the make files of commit 4612862. The
 scan shift of the top ran again after commit 3cdfea7 and the port budgets
 after commit 9f01dfb, each of which mended the step itself and changed no
 other. The sign-off runs of the ECO's

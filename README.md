@@ -128,9 +128,10 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make model` | the Murphi models of the merge rules (outside CI) |
 | `make eco-src`, `make eco-tests`, `make eco-bench` | the patched copy of the project in `build/eco/src`, with the model's and loop's tests and the testbench on it |
 | `make eco-before` | the ECO's cases on release 1.1's RTL, which fail where the findings say |
-| `make eco` | the ECO stage on each level's released layout, then its final layout, stream and views |
+| `make eco` | both levels built again from the patched RTL by the released flow on release 1.1's floorplans, pins and outlines, in `build/eco/` (`ECO_SLICE_IN_PLACE=1` and `ECO_TOP_IN_PLACE=1` run the in-place ECO stage on the released layouts instead) |
 | `make eco-images` | pictures of the ECO's layouts: the slice's placement and routed layout, the top's routed layout |
-| `make eco-checks` | the own checks of `make signoff` on the ECO's layouts, through the patched copy's make, into folders under `build/eco/`; the floorplan checks and `top-tracks` are left out, since the ECO has no placed DEF |
+| `make signoff-eco` | the ECO's part of `make signoff` alone, on release 1.1's layouts as they stand in `build/`, each step with its log under `build/release-eco/` |
+| `make eco-checks` | the own checks of `make signoff` on the ECO's layouts, through the patched copy's make, into folders under `build/eco/`; the floorplan checks and `top-tracks` run on a level built again, which has a placed DEF |
 | `make eco-handoff` | the hand-off views of the strip into `build/eco/handoff/` from the ECO's layouts and the patched copy's sources |
 | `make eco-record` | the ECO's sign-off figures from the copy's `runs/signoff.csv`, which `--record` writes there, into the project's |
 | `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
