@@ -17,7 +17,7 @@ ECO_FILES = $(filter-out build/%,$(shell git ls-files 2>/dev/null))
 # for that stage would run the level's whole flow from the patched RTL.
 ECO_MAKE = $(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP) \
 	-o $(ECO_SLICE)/eco.odb -o $(ECO_TOP)/eco.odb
-ECO_SCRIPTS = $(ECO_DIR)/stage.tcl $(ECO_DIR)/helpers.tcl $(ECO_DIR)/chains.tcl $(ECO_DIR)/reference.tcl \
+ECO_SCRIPTS = $(ECO_DIR)/stage.tcl $(ECO_DIR)/helpers.tcl $(ECO_DIR)/chains.tcl $(ECO_DIR)/reference.tcl $(ECO_DIR)/pins.tcl \
 	$(FLOW_COMMON_TCL) flow/top/scan_ports.tcl tools/pnr_hooks.tcl
 ECO_CHAIN_LIMIT = 1250
 ECO_CLOCK_FANOUT = 8
@@ -198,8 +198,21 @@ eco-top: eco-slice $(ECO_TOP)/eco.odb
 	$(ECO_MAKE) top-gds
 
 else
-eco-top: eco-slice
-	$(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP) -o $(ECO_SLICE)/eco.odb top
+# The top's flow places its pins by their logic, so the patched netlist
+# moved 267 of them: the released pins are set again after the floorplan.
+ECO_TOP_MAKE = $(MAKE) -C $(ECO_SRC) --no-print-directory SLICE_BUILD=$(ECO_SLICE) TOP_BUILD=$(ECO_TOP) \
+	-o $(ECO_SLICE)/eco.odb
+
+$(ECO_TOP)/released_pins.txt: $(TOP_BUILD)/final.odb $(ECO_DIR)/pins.tcl
+	$(call run_stage,released_pins,$(ECO_TOP),$(TOP_ENV) STAGE_DIR=$(ECO_TOP) INPUT=$(TOP_BUILD)/final.odb \
+	  ECO_PIN_MODE=write ECO_PIN_FILE=$@.partial $(PNR_CMD) $(ECO_DIR)/pins.tcl)
+	mv $@.partial $@
+
+eco-top: eco-slice $(ECO_TOP)/released_pins.txt
+	$(ECO_TOP_MAKE) top-floorplan
+	$(call run_stage,pins,$(ECO_TOP),$(TOP_ENV) $(ECO_TOP_BLOCKS) STAGE_DIR=$(ECO_TOP) INPUT=$(ECO_TOP)/floorplan.odb \
+	  ECO_PIN_MODE=set ECO_PIN_FILE=$(ECO_TOP)/released_pins.txt $(PNR_CMD) $(ECO_DIR)/pins.tcl)
+	$(ECO_TOP_MAKE) top
 endif
 
 eco: eco-slice eco-top
