@@ -7,7 +7,17 @@
 # that netlist into the level's released, routed layout.
 ECO_NAME = protected
 ECO_DIR = eco/$(ECO_NAME)
-ECO_PATCHES = $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/bench.patch $(ECO_DIR)/doc.patch
+ECO_PATCHES = $(strip $(ECO_DIR)/rtl.patch $(ECO_DIR)/model.patch $(ECO_DIR)/bench.patch $(ECO_DIR)/doc.patch \
+	$(if $(filter 1,$(ECO_HOLD_BUDGET)),$(ECO_DIR)/hold_budget.patch))
+# The top built again clocks its registers 0.27 ns after slices 1 and 2 at
+# the slow corner, and takes their playout and register read outputs up to
+# 0.074 ns earlier than the slice's hold budget of 0.15 ns allows (make
+# eco-checks, port budgets). ECO_HOLD_BUDGET = 1 holds those outputs 0.3 ns
+# in the copy's slice constraints and specification. It is not yet the
+# ECO's default: with it, the slice met timing, but the top built again
+# overflowed 7 gcell edges of the north band by up to 2 tracks in global
+# routing, over its flow's bound (runs/eco_protected.rst).
+ECO_HOLD_BUDGET ?= 0
 ECO_BUILD = build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_SLICE = $(ECO_BUILD)/$(SLICE)
