@@ -480,6 +480,16 @@ Table of runs
      - 0
      - 62.6% placed
      - 407,505
+   * - Top rebuilt with release 1.1's pins set again after its floorplan, ``make eco`` of commit e285116 (``eco_protected.rst``)
+     - top
+     - ECO stage, routed
+     - +0.099
+     - 0
+     - +0.100
+     - --
+     - 0
+     - 47.4% of the free core
+     - 407,503
 
 Records
 -------
@@ -524,5 +534,13 @@ them as the current layout.
   the top's rows, hold by mode and antenna figures before and after.
 - ``eco_protected.rst``: the functional ECO for protected operation: each
   finding's case on release 1.1's RTL and with the patches, the ECO stage
-  on the released layouts, which misses setup at both levels, and the
-  mutant checks of the patched RTL, with no survivor left in the new logic.
+  in place on the released layouts, which missed setup at the slice and
+  broke spacing at the top, both levels built again instead, the trial of
+  a larger hold budget at the slice's outputs, and the mutant checks of
+  the patched RTL, with no survivor left in the new logic.
+- ``release_1_2.rst``: release 1.2, commit 4df4f6c: the full run, SIGNOFF
+  PASS on the ECO's configurations in full and with ``--release``, the
+  ECO's figures against release 1.1, and the two own checks left open.
+  The ECO's pictures in ``images/`` (``cem_slice_eco_place.png``,
+  ``cem_slice_eco_final.png``, ``cem_top_eco_final.png``) are those of
+  this run.

@@ -7,8 +7,8 @@ P1 to P4, and one minor one. Their fixes are a functional ECO on release
 1.1: patches of the RTL, the reference model, the testbench and cases and
 the documents in ``eco/protected/``, which ``make eco-src`` applies to a
 copy of the project in ``build/eco/src``, and an ECO stage on each level's
-routed layout (``make eco``). This record gives the runs made so far. The
-ECO is not yet signed off, and release 1.2 does not exist yet.
+routed layout (``make eco``). This record gives the runs that led to
+release 1.2; its release run is in ``release_1_2.rst``.
 
 Cases before and after the fix
 ------------------------------
@@ -102,7 +102,7 @@ built again by its flow passes both checks.
 ECO runs, each judged at its stage's own extraction (the flow's figures,
 not sign-off's), at 8 threads, on the layouts that release 1.1's flow
 builds. The first three ran in working trees at commits 79b6ea4 to 74dfc17,
-the others in one working tree, from commit 5de3913 to commit b9e1f60.
+the others in one working tree, from commit 5de3913 to commit e285116.
 
 .. list-table::
    :header-rows: 1
@@ -153,9 +153,71 @@ the others in one working tree, from commit 5de3913 to commit b9e1f60.
        (``make eco``, commit 951cf3a)
      - +0.215 / +0.058
      - +0.020 / +0.089
+   * - The top built again takes release 1.1's pins back after its
+       floorplan: its flow had placed 267 of 274 pins elsewhere for the
+       patched netlist, and sign-off's frozen check failed on them (``make
+       eco``, commit e285116)
+     - +0.215 / +0.058
+     - +0.099 / +0.100
 
 A second-round run of the slice in place without the repair on placement
 was stopped: its router had not converged after 124 passes.
+
+The slice's hold budget at the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's playout, event and register read outputs hold 0.15 ns past its
+mean clock arrival (a ``-min`` output delay of -0.15 ns, *ESTEEM-CEM
+Specification*, section *Budgets*). The top built again takes those of
+slices 1 and 2 earlier than that at the slow corner, by up to 0.074 ns
+(``make eco-own-port-budgets`` in a working tree at commit 4df4f6c, the
+same layouts as commit e285116's). Its own registers are clocked later
+against the slices than release 1.1's (mean arrival at the slow corner,
+``make port-budgets`` and ``make eco-own-port-budgets`` in that tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean clock arrival, slow corner (ns)
+     - Release 1.1
+     - ECO, both levels built again
+   * - The slice alone
+     - 1.353
+     - 1.576
+   * - The top's own registers, flat
+     - 1.784
+     - 2.359
+   * - Slices 0 to 3, flat
+     - 1.707, 1.746, 1.719, 1.728
+     - 2.074, 2.088, 2.093, 2.048
+   * - Worst hold margin of the slice outputs, slow corner
+     - +0.180 (``po`` of slice 2)
+     - -0.074 (``po_circuit[1]`` of slice 1)
+
+Why the top's registers moved 0.27 ns later than slices 1 and 2, where
+release 1.1's were 0.04 to 0.08 ns later, has not been traced in the clock
+tree. ``make eco ECO_HOLD_BUDGET=1`` tries the slice's side: a patch holds
+those outputs 0.3 ns (0.224 ns needed, 0.05 ns kept, rounded up to 0.1
+ns) in the copy's slice constraints and specification. One run of it in
+that working tree:
+
+- The slice met timing at its ECO stage, +0.249 ns setup and +0.066 ns
+  hold, with 504,871 um2 of cells (504,153 before). The stage put in 58
+  hold buffers, and its router took 1,328 s to clear the 60 violations
+  that the rerouted nets left over an SRAM of the jitter buffer.
+- The top built again on that slice stopped at global routing: 7 gcell
+  edges over their capacity by up to 2 tracks, in the north band over the
+  center (x 2,750 to 2,830 um), on the ingress data nets, where its flow
+  goes on with at most 4 edges over by 2.
+- The port budgets on that slice, with the top of commit e285116's layout
+  (built on the earlier slice's views), met every hold margin (worst
+  +0.126 ns, ``po`` of slice 1 at the slow corner), but the register bus
+  inputs' derived budget rose to 3.3 ns, over the 3.2 ns that the
+  constraints give (worst need 3.078 ns at slice 3's ``rb_wdata[8]``,
+  2.815 ns before): the check fails on that instead.
+
+ECO_HOLD_BUDGET therefore stays 0 in the release, and the miss stands
+open (``signoff/pending``).
 
 Mutants of the patched RTL
 --------------------------
@@ -272,8 +334,10 @@ built, so no check can start a stage. Two kinds of check differ:
 commit 74dfc17, with the make files of commit 4612862. The
 scan shift of the top ran again after commit 3cdfea7 and the port budgets
 after commit 9f01dfb, each of which mended the step itself and changed no
-other. The sign-off runs of the ECO's
-configurations were not made. Times include the netlists and simulations
+other. The sign-off runs of the ECO's configurations were not made then.
+This table stays as that run's record: the layouts of release 1.2 are the
+levels built again, and its run of these steps is in ``release_1_2.rst``.
+Times include the netlists and simulations
 that each step built; the memory BIST activity run of the IR checks ran
 twice, since the copy was made again between the two steps.
 
@@ -372,16 +436,24 @@ twice, since the copy was made again between the two steps.
 Open
 ----
 
-- Setup at both levels' ECO stages, by 1.459 ns and 0.631 ns.
+The release run of commit 4df4f6c (``release_1_2.rst``) gave SIGNOFF PASS
+at both levels on the ECO's configurations, in full and with
+``--release``. These stay open:
+
+- The slice's rows hold 67.6% of its cells placed, against the window of
+  61% to 63%, in release 1.1's frozen outline (``signoff/pending``). A
+  slice that holds the window needs a larger outline, and with it a new
+  top floorplan, or less logic.
+- The playout and register read outputs of slices 1 and 2 break the
+  slice's hold budget at the slow corner by up to 0.074 ns at the top
+  built again (``signoff/pending``; section *The slice's hold budget at
+  the rebuilt top* above).
 - The claims that nothing reads a circuit's offset in the cycle after its
   start or its measure rest on the pipeline's rules, 14 million random
   cycles against the first RTL and a proof over one circuit's offset
   register, not on a proof of the whole merger.
-- The ECO's sign-off configurations (``signoff/cem_slice_eco.toml``,
-  ``signoff/cem_top_eco.toml``) have run their design, bench and mutant
-  checks only. ``make signoff`` runs them in full and with ``--release``,
-  but has not yet been run with the ECO.
-- The undriven net ``net4350`` in the ECO's top layout, which fails
-  equivalence there.
-- Slice 0's and slice 1's ``bist_hold`` budget in flat timing, by 0.297 ns
-  and 0.196 ns.
+- The reference model does not flag a good end of a reference-path copy
+  that comes while a number held behind a loss waits for the release
+  scan: the merger then plays that copy on the schedule, the model at its
+  arrival. Run delays keeps that copy on the schedule, where both agree
+  (*ESTEEM-CEM Design Review* as patched, section *Weaknesses found*).

@@ -14,6 +14,21 @@ cem_slice,setup_slack_ns,0.279448
 cem_slice,synth_cells,21837
 cem_slice,timed_endpoints,33598
 cem_slice,wire_length_um,2.1148e+06
+cem_slice-eco,bench_ingress_words_per_kcycle,2000
+cem_slice-eco,bench_mbist_cycles,20516
+cem_slice-eco,cell_area_um2,504153
+cem_slice-eco,core_area_um2,1.39692e+06
+cem_slice-eco,die_area_um2,1.41746e+06
+cem_slice-eco,excepted_endpoints,657
+cem_slice-eco,exceptions,8
+cem_slice-eco,hold_slack_ns,0.055127
+cem_slice-eco,max_delays_ns,5.5
+cem_slice-eco,period_ns,8
+cem_slice-eco,power_mw,24.2709
+cem_slice-eco,setup_slack_ns,0.219359
+cem_slice-eco,synth_cells,23996
+cem_slice-eco,timed_endpoints,35875
+cem_slice-eco,wire_length_um,2.21065e+06
 cem_top,bench_ingress_words_per_kcycle,2000
 cem_top,bench_mbist_cycles,20516
 cem_top,cell_area_um2,403537
@@ -29,3 +44,18 @@ cem_top,setup_slack_ns,0.450931
 cem_top,synth_cells,18327
 cem_top,timed_endpoints,28481
 cem_top,wire_length_um,1.60827e+06
+cem_top-eco,bench_ingress_words_per_kcycle,2000
+cem_top-eco,bench_mbist_cycles,20516
+cem_top-eco,cell_area_um2,407503
+cem_top-eco,core_area_um2,6.62851e+06
+cem_top-eco,die_area_um2,6.62851e+06
+cem_top-eco,excepted_endpoints,802
+cem_top-eco,exceptions,12
+cem_top-eco,hold_slack_ns,0.094767
+cem_top-eco,max_delays_ns,8
+cem_top-eco,period_ns,8
+cem_top-eco,power_mw,123.05
+cem_top-eco,setup_slack_ns,0.309937
+cem_top-eco,synth_cells,18433
+cem_top-eco,timed_endpoints,28481
+cem_top-eco,wire_length_um,1.56983e+06
