@@ -18,6 +18,18 @@ the design review in `doc/design_review.rst`).
 
 ## Status
 
+Release 1.2, commit 4df4f6c, carries the functional ECO for protected
+operation. It is **not signed off**: the sign-off command gives SIGNOFF
+PASS at both levels on the ECO's configurations, in full and with
+`--release`, but two own checks of the ECO's layouts stay open, the
+slice's utilization in its frozen outline and the hold budget of two
+slices' outputs at the slow corner (section *Release 1.2* below, record
+`runs/release_1_2.rst`). Release 1.1 stays signed off, and `make signoff`
+rebuilds it before the ECO. `make ci` passed through `.ci/run` with an
+empty HOME on a clean clone of commit 4503421 (release 1.2 and the hold
+budget trial's option, which is off by default) in 1,568 s. The table
+below is release 1.1's.
+
 Release 1.1 is commit 1c6f24c. Its full run, `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone at 8 threads, built both levels
 from RTL to GDS, ran the sign-off command on each and every own check of
@@ -37,8 +49,8 @@ placed, within the window, slice 0's `bist_hold` budget is met, the top's
 hold repair sees shift mode, and two own checks were added: the strip's
 Liberty against flat timing, and a strict antenna deck across the slices'
 edges. The functional ECO for protected operation (`eco/protected/`,
-*ESTEEM-CEM Design Review*) is not part of release 1.1; its state is given
-under *Release 1.2* below.
+*ESTEEM-CEM Design Review*) is not part of release 1.1; it is release
+1.2, below.
 
 | target | specification | measured (release run of commit 1c6f24c) | state |
 |---|---|---|---|
@@ -79,23 +91,73 @@ review.
 
 ## Release 1.2
 
-Release 1.2 is to carry the functional ECO for protected operation, the
-fixes of findings P1 to P4 of *ESTEEM-CEM Design Review*, section *Review of
+Release 1.2 carries the functional ECO for protected operation, the fixes
+of findings P1 to P4 of *ESTEEM-CEM Design Review*, section *Review of
 protected operation*: a copy cut without its last word is declared lost one
 period after its due time, the frequency update's rounding is dithered, the
 phase-step threshold resets to 2^14 cycles, and each circuit keeps its
-schedule's offset to a new reference path. The patches are in
-`eco/protected/`. Each finding's case fails on release 1.1's RTL (`make
+schedule's offset to a new reference path. Release 1.1's RTL, model,
+testbench and flow stay as they are. The changes are patches in
+`eco/protected/` that `make eco-src` applies to a copy of the project in
+`build/eco/src`. Each finding's case fails on release 1.1's RTL (`make
 eco-before`) and passes with the patches (`make eco-bench`, `make
-eco-tests`), and CI runs them. Release 1.2 has not been built. In `make
-eco` on release 1.1's layouts with the ECO of commit 74dfc17 (working tree
-equal to that commit), the ECO stage misses setup by 1.459 ns at the slice
-and by 0.631 ns at the top (the stage's own extraction, not sign-off's). On
-the patched copy of commit e596d31, whose run delays has cases for the five
-mutants that survived in the new logic before, sign-off's mutant checks
-pass with slice 93.3% and 90%, top 96.7% and 100%, and no survivor lies in
-the ECO's logic. The ECO's sign-off configurations have run their design,
-bench and mutant checks only (`runs/eco_protected.rst`).
+eco-tests`), and CI runs them.
+
+Both levels are built again from the patched RTL by release 1.1's flow, on
+release 1.1's floorplans, pins and outlines (`make eco`). The ECO in place
+on the released layouts was tried first. Five runs of it at the slice
+missed setup by 0.9 to 2.2 ns. The patch's new logic sits between
+registers that the released slice holds up to 1 mm apart, in rows that the
+merger fills. The top's ECO in place met timing, but its released wires
+broke spacing against the rebuilt slice's edge shapes. The top built again
+takes release 1.1's pins back after its floorplan. `runs/eco_protected.rst`
+has the runs, and `runs/release_1_2.rst` the release run.
+
+Release 1.2 is commit 4df4f6c, and is **not signed off**. Its full run,
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone at 8 threads,
+rebuilt release 1.1 and passed every step of it, then built both levels
+again from the patched RTL, and sign-off gave SIGNOFF PASS on both ECO
+configurations in full and with `--release` (`signoff/cem_slice_eco.toml`,
+29 and 30 checks; `signoff/cem_top_eco.toml`, 30 and 31 checks, `levels`
+with the slice's verdict; record in `runs/release_1_2.rst`, figures in
+`runs/signoff.csv`). Two own checks of the ECO's layouts stay open in
+`signoff/pending`:
+
+- The slice's rows hold 67.6% of its cells placed, against the window of
+  61% to 63%. The slice keeps release 1.1's frozen outline, which its
+  released cells filled to 61.9%, and the patch adds each circuit's
+  schedule offset and its logic. Holding the window takes a larger slice
+  outline, and a new top floorplan with it, or less logic.
+- The top built again takes the playout and register read outputs of
+  slices 1 and 2 up to 0.074 ns earlier than the slices' hold budget of
+  0.15 ns allows at the slow corner (port budgets). Its own registers are
+  clocked 0.27 ns after those slices' at that corner, where release 1.1's
+  were 0.04 to 0.08 ns after. Flat timing of both levels meets hold
+  across the slice edges with +0.189 ns at the fast corner and +0.506 ns
+  at the slow one. A trial that holds those outputs 0.3 ns (`make eco
+  ECO_HOLD_BUDGET=1`) is recorded in `runs/eco_protected.rst`; it is not
+  part of the release.
+
+Figures of the release run of commit 4df4f6c (release 1.1's from its own
+release run, which this run repeated):
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| slice setup, hold (sign-off) | +0.279 ns, +0.049 ns | +0.219 ns, +0.055 ns |
+| top setup, hold (sign-off) | +0.451 ns, +0.091 ns | +0.310 ns, +0.095 ns |
+| flat timing across a slice edge | +2.420 ns setup, +0.231 ns hold | +2.467 ns setup, +0.189 ns hold |
+| worst port budget need on a 3.2 ns bus | 2.482 ns | 2.815 ns (`rb_wdata[8]` of slice 3) |
+| cells after synthesis, slice and top | 21,837 and 18,327 | 23,996 and 18,433 |
+| placed utilization, slice and top's rows | 61.9% and 62.3% | 67.6% and 62.5% |
+| ECO changes against release 1.1 (sign-off's frozen check), slice | | 10,525 cells added, 7,866 removed, 12,233 resized, 19,223 moved; 34,202 nets rerouted |
+| ECO changes against release 1.1, top | | 3,963 cells added, 3,578 removed, 11,760 resized, 18,563 moved; 26,302 nets rerouted |
+| scan chains | 16 x 972 in the slices, 1,162, 1,162, 1,163 and 83 at the top | 1,035 to 1,036 in the slices, the top's unchanged; every chain shifts on the routed netlists |
+| mutants, slice and top | 93.3% and 90%, 90% and 100% | 93.3% and 90%, 96.7% and 100% |
+| lines and branches, slice and top | 99.7% and 98.9%, 99.0% and 98.0% | 99.7% and 98.6%, 99.0% and 97.9% |
+| merge latency, MBIST cycles | 7, 20,516 | 7, 20,516 |
+| power in the workload, slice and top | 22.4 mW, 115.7 mW | 24.3 mW, 123.0 mW |
+| IR drop (sign-off), slice and top | 0.169%, 0.056% | 0.111%, 0.073% |
+| DRC, LVS, router | clean | clean |
 
 ## Building and testing
 
@@ -128,7 +190,7 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make model` | the Murphi models of the merge rules (outside CI) |
 | `make eco-src`, `make eco-tests`, `make eco-bench` | the patched copy of the project in `build/eco/src`, with the model's and loop's tests and the testbench on it |
 | `make eco-before` | the ECO's cases on release 1.1's RTL, which fail where the findings say |
-| `make eco` | both levels built again from the patched RTL by the released flow on release 1.1's floorplans, pins and outlines, in `build/eco/` (`ECO_SLICE_IN_PLACE=1` and `ECO_TOP_IN_PLACE=1` run the in-place ECO stage on the released layouts instead) |
+| `make eco` | both levels built again from the patched RTL by the released flow on release 1.1's floorplans, pins and outlines, in `build/eco/` (`ECO_SLICE_IN_PLACE=1` and `ECO_TOP_IN_PLACE=1` run the in-place ECO stage on the released layouts instead; `ECO_HOLD_BUDGET=1` holds the slice's playout, event and register read outputs 0.3 ns past its mean clock, a trial that `runs/eco_protected.rst` records) |
 | `make eco-images` | pictures of the ECO's layouts: the slice's placement and routed layout, the top's routed layout |
 | `make signoff-eco` | the ECO's part of `make signoff` alone, on release 1.1's layouts as they stand in `build/`, each step with its log under `build/release-eco/` |
 | `make eco-checks` | the own checks of `make signoff` on the ECO's layouts, through the patched copy's make, into folders under `build/eco/`; the floorplan checks and `top-tracks` run on a level built again, which has a placed DEF |
