@@ -236,6 +236,22 @@ patches are those of commit 4df4f6c, found runs delays, outage and
 registers failing, 8 runs passing, and 9 loop unit tests failing, as
 ``eco_protected.rst`` gives them.
 
+Continuous integration
+----------------------
+
+``make ci`` through ``.ci/run`` on clean clones with an empty HOME and the
+machine's environment otherwise:
+
+- Commit 4503421 (release 1.2 and the hold budget trial's option, off by
+  default): passed in 1,568 s.
+- Commit b680021 (this record and the README's status): passed in 1,506 s.
+- A first attempt on commit 4503421 with every variable of the
+  environment cleared, not only HOME, failed in 1,247 s: without the
+  flow's and kit's roots, synthesis could not read the technology LEF,
+  and 15 unit tests of the netlist simulations failed. That attempt
+  misstated CI's environment and says nothing of the commit; it decided
+  that CI is run with HOME emptied alone.
+
 Not run
 -------
 

@@ -106,7 +106,8 @@ eco-tests`), and CI runs them.
 Both levels are built again from the patched RTL by release 1.1's flow, on
 release 1.1's floorplans, pins and outlines (`make eco`). The ECO in place
 on the released layouts was tried first. Five runs of it at the slice
-missed setup by 0.9 to 2.2 ns. The patch's new logic sits between
+missed setup by 0.9 to 2.2 ns (`make eco` in working trees; `runs/eco_protected.rst`,
+section *Layouts*, names each run's commit). The patch's new logic sits between
 registers that the released slice holds up to 1 mm apart, in rows that the
 merger fills. The top's ECO in place met timing, but its released wires
 broke spacing against the rebuilt slice's edge shapes. The top built again
@@ -121,7 +122,7 @@ configurations in full and with `--release` (`signoff/cem_slice_eco.toml`,
 29 and 30 checks; `signoff/cem_top_eco.toml`, 30 and 31 checks, `levels`
 with the slice's verdict; record in `runs/release_1_2.rst`, figures in
 `runs/signoff.csv`). Two own checks of the ECO's layouts stay open in
-`signoff/pending`:
+`signoff/pending`, with these figures from that run:
 
 - The slice's rows hold 67.6% of its cells placed, against the window of
   61% to 63%. The slice keeps release 1.1's frozen outline, which its
@@ -132,7 +133,8 @@ with the slice's verdict; record in `runs/release_1_2.rst`, figures in
   slices 1 and 2 up to 0.074 ns earlier than the slices' hold budget of
   0.15 ns allows at the slow corner (port budgets). Its own registers are
   clocked 0.27 ns after those slices' at that corner, where release 1.1's
-  were 0.04 to 0.08 ns after. Flat timing of both levels meets hold
+  were 0.04 to 0.08 ns after (`make port-budgets` on release 1.1's
+  layouts in a working tree at commit 4df4f6c). Flat timing of both levels meets hold
   across the slice edges with +0.189 ns at the fast corner and +0.506 ns
   at the slow one. A trial that holds those outputs 0.3 ns (`make eco
   ECO_HOLD_BUDGET=1`) is recorded in `runs/eco_protected.rst`; it is not
