@@ -34,7 +34,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 figure = "bench_ingress_words_per_kcycle"
 min = 2000
 
-# Outline at 62% utilization with the frozen RTL: 1,122.72 x 1,262.52 um
+# Outline at 62% utilization with the protected-operation fixes: their
+# slice placed 479,138 um2 of cells; at 61.5% placed that takes 779,100 um2
+# of rows, about 116 sites more width than 1,122.72 x 1,262.52 um
 [[goal]]
 figure = "die_area_um2"
-max = 1417500
+max = 1488000

@@ -101,8 +101,9 @@ min = 2000
 figure = "bench_mbist_cycles"
 max = 30000
 
-# Outline at 62% utilization with the frozen RTL: slices at 62% and the
-# center no wider than its SRAMs need, 5,097.60 x 1,300.32 um
+# Outline at 62% utilization with the protected-operation fixes: the
+# slices at the width that their goal allows, the center no wider than its
+# SRAMs need, at most 5,320.8 x 1,300.32 um, under the 7 mm2 ceiling
 [[goal]]
 figure = "die_area_um2"
-max = 6628600
+max = 6919000
