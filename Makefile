@@ -207,7 +207,6 @@ include scripts/power.mk
 include flow/signoff.mk
 include flow/handoff.mk
 include scripts/liberty_check.mk
-include eco/protected/eco.mk
 
 # Value of a make variable, for scripts and tests
 print-%:

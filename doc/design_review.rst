@@ -644,6 +644,15 @@ The work on the review above found these, also not fixed:
   compare's write wins over the drop. The merger unlinks its stream, so no
   port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
   found by reading the RTL.
+- The reference model does not flag a good end of a reference-path copy
+  that comes while a number held behind a loss waits for the release scan,
+  in the 11 cycles after the loss. The merger then releases the held number
+  at that end, on the schedule, and the ending copy later on the schedule
+  too, where the model takes that copy's due time from its arrival. In a
+  probe of run delays with that copy 300 cycles off the schedule, the
+  patched RTL played it 253 cycles before the model's due time. Run delays'
+  held circuit (circuit 5) keeps that copy on the schedule, where both give
+  the same due time.
 - Seven mutants of the release run's mutant check (record *Release 1.0*)
   survive because no port can show them, and the same seven survive in the
   run of commit 84b7278. They are listed by the sign-off command's numbers.

@@ -327,24 +327,33 @@ Run memory BIST first if you want it, because it clears ``CONTROL`` and
 leaves the map and loop-state words undefined. Then:
 
 1. Read ``ID`` (0xCE3A0001) and check that ``STATUS`` bit 0 is 1.
-2. Write ``LOOP_GAIN``, ``E1_PERIOD``, ``T1_PERIOD`` and the ``T1_SELECT``
-   bits of your T1 circuits.
-3. For each circuit, write its nominal frequency word to loop-state word 2.
+2. Write 0 to every one of the 256 map entries that no label of yours will
+   use. The map has no reset, so after power-up and after memory BIST its
+   entries hold any value, and an entry left with its valid bit set would
+   dispatch a stray label to one of your circuits as soon as it is enabled.
+3. Write ``LOOP_GAIN``, ``E1_PERIOD``, ``T1_PERIOD`` and the ``T1_SELECT``
+   bits of your T1 circuits. Choose the step threshold in ``LOOP_GAIN`` from
+   your network's delay variation (*ESTEEM-CEM Interface*, section
+   *Clock-recovery loop*).
+4. For each circuit, write its nominal frequency word to loop-state word 2.
    The write is also sent to the framer on the frequency-word bus. The first
    event of the circuit anchors the loop, so words 0, 1 and 3 need no value.
-4. In the owning slice, write ``CIRCUIT_TIMING[c]`` (packet period, allowance)
+5. In the owning slice, write ``CIRCUIT_TIMING[c]`` (packet period, allowance)
    and then ``CIRCUIT_CONFIG[c]`` (target delay, enable bit 31).
-5. Write one map entry for each label that carries the circuit, on each path:
+6. Write one map entry for each label that carries the circuit, on each path:
    bit 31 set, the tag in bits 29 to 24 and label bits 31 to 8 in bits 23 to
    0, at the address given by label bits 7 to 0. Circuit numbers 11 to 15 of
    a slice do not exist, so map no label to their tags.
-6. Write ``CONTROL`` to 0x7 to enable path A, path B and the loop.
+7. Write ``CONTROL`` to 0x7 to enable path A, path B and the loop.
 
 The target delay must cover the delay difference between the paths and their
-jitter. It must also leave the slot free before the same slot number comes
-round again, so target delay plus playout wait stays below eight packet periods
-(2 ms for E1). A circuit is taken out by clearing its map entries or its enable
-bit.
+delay variation on both sides, because the schedule stays tied to the path
+that started the circuit, which may be the slower one. It must also leave the
+slot free before the same slot number comes round again, within eight packet
+periods (2 ms for E1). *ESTEEM-CEM Interface*, section *Target delay*, gives
+both rules: for E1 under +/-50 us of delay variation the paths may differ by
+up to 837 us. A circuit is taken out by clearing its map entries or its
+enable bit.
 
 Memory BIST
 -----------

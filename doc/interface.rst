@@ -557,7 +557,7 @@ Top registers
    * - 0x204
      - ``LOOP_GAIN``
      - RW
-     - 0x11060D16
+     - 0x0E060D16
      - Bits 4 to 0 gain shift G, bits 12 to 8 error limit L, bits 20 to 16
        phase shift K, bits 28 to 24 step threshold S
    * - 0x205
@@ -790,6 +790,8 @@ after memory BIST, or at a restart. A started circuit has:
   ended bad),
 - a reference path,
 - a next due time *N*,
+- a schedule offset *D*, a signed number of cycles in 20 bits, and a flag
+  that says whether *D* waits to be measured (see `Reference path`_),
 - a ring of at most 15 released descriptors awaiting playout,
 - for each path, eight slots (number mod 8), each free or busy,
 - a late run, the count of its control words in a row that were late,
@@ -908,6 +910,7 @@ released payloads, are kept. Then a start or restart:
 - makes *p* the reference path,
 - sets *N* to *A* + *T* of this copy, so that its number is due at *A* + *T*
   whether it ends good or is lost,
+- sets *D* to 0 and clears the flag that *D* waits to be measured,
 - sets the late run, the lost run and the count of first copies on the other
   path to 0, and clears the released flag.
 
@@ -925,12 +928,22 @@ one, as soon as one of the following holds.
   *r* compared in those cycles counts in ``TWINS``.
 - *N* has been reached, and *r* has no copy streaming and none that ended
   good. It is declared lost, counted in ``LOST`` and released as AIS.
+- *N* + *P* has been reached, and *r* has a copy still streaming and none
+  that ended good. It is declared lost in the same way, and every copy of *r*
+  that still streams is discarded without a count: its slot is freed and no
+  more of its words are written.
+
+A copy whose last word never comes, such as one cut off with its path in the
+middle of a packet, therefore holds its number for one period at most. If its
+last word comes after all, it counts in ``BAD_COPIES`` when the copy has the
+wrong length and changes nothing else.
 
 While the circuit's ring holds 15 descriptors, release waits until playout
 takes one. The slice looks for losses in one circuit per cycle, so a number is
-declared lost within ``CIRCUITS`` (11) cycles after *N* has been reached. A
-control word of *r* whose compare falls in those cycles may be kept or found
-late. A release can make the next number releasable in the following cycles,
+declared lost within ``CIRCUITS`` (11) cycles after *N*, or *N* + *P*, has been
+reached. A control word of *r* whose compare falls in those cycles may be kept
+or found late, and a copy of *r* that ends good in those cycles may be
+released or discarded. A release can make the next number releasable in the following cycles,
 so a gap filled late releases its held successors one after another.
 
 The due time of a released descriptor is chosen by this table.
@@ -943,7 +956,7 @@ The due time of a released descriptor is chosen by this table.
      - Due time
    * - Payload released at the good end of its first copy, first copy on the
        reference path
-     - *A* + *T* of the first copy, held within *N* - *W* to *N* + *W*
+     - *A* + *T* - *D* of the first copy, held within *N* - *W* to *N* + *W*
    * - Payload of a standby of such a first copy, released at the standby's
        good end
      - The same, from the first copy's *A*
@@ -957,13 +970,53 @@ The due time of a released descriptor is chosen by this table.
    * - AIS
      - *N*
 
-*N* then becomes that due time plus *P*. A constant delay difference between
-the paths therefore never moves the schedule, and an outage on both paths gives
-one AIS every *P* cycles.
+*N* then becomes that due time plus *P*. An outage on both paths therefore
+gives one AIS every *P* cycles. The AIS of a number declared lost at *N* + *P*
+is due at *N*, so it plays at once, and the next number is due at *N* + *P*.
+
+Reference path
+~~~~~~~~~~~~~~
 
 When eight first copies in a row have been kept on the path that is not the
-reference, counted as they are kept, that path becomes the reference path. The
-schedule goes on from where it is.
+reference, counted as they are kept, that path becomes the reference path and
+*D* waits to be measured. The schedule goes on from where it is. The next
+payload released with the due time of the first two rows of the table above
+measures *D* before its due time is chosen:
+
+- *D* is the low 20 bits of (*A* + *T* - *N*) mod 2^24 of its first copy, read
+  as a signed number, and the flag is cleared,
+- its due time *A* + *T* - *D* is then *N*, and later payloads of those rows
+  follow the arrivals on the new reference path less the same offset.
+
+*D* keeps the schedule's offset from the arrivals on the path that started the
+circuit, so a constant delay difference between the paths never moves the
+schedule, at a change of reference path either. Other releases leave *D* and
+the flag as they are. A start or restart sets *D* to 0, and so does clearing
+the enable bit, memory BIST or a core reset, which clear the circuit.
+
+Target delay
+~~~~~~~~~~~~
+
+The schedule stays tied to the arrivals on the path that started or restarted
+the circuit, which may be the slower path. Let *X* be the difference between
+the two paths' mean delays, *J* the peak delay variation of each path (each
+arrival within +/-\ *J* of its path's mean), and *L* the playout latency of
+`Playout order`_ (100 cycles, plus 70 for each packet of another circuit that
+can be due at the same time), all in cycles. Choose the target delay *T* so
+that
+
+- *T* is at least *X* + 2\ *J* + 100, so that a copy on the slower path
+  arrives before its due time when the faster path has failed, and
+- *T* + *X* + 4\ *J* + *L* is at most 8\ *P*, so that a copy on the faster
+  path has played and freed its slot before the copy eight numbers later
+  arrives on the same path, also when the schedule is tied to the slower
+  path.
+
+Both hold only while 2\ *X* + 6\ *J* + 100 + *L* is at most 8\ *P*. For E1
+(8\ *P* = 250,000 cycles, 2 ms) with *J* = 6,250 cycles (+/-50 us) and
+*L* = 3,200 cycles, the paths may differ by up to 104,600 cycles (837 us).
+With a larger difference a copy on the faster path finds its slot busy and is
+dropped as an overflow. Under these rules *D* stays within its 20 bits.
 
 Playout order
 ~~~~~~~~~~~~~
@@ -1064,8 +1117,9 @@ The loop handles the event by the first row of this table that applies.
        no update is sent.
    * - Update, otherwise
      - E\ :sub:`c` is E clamped to -2^(*L* + 12) to 2^(*L* + 12) when *L* is
-       18 or less, else E. *F* = sat32(*F* + floor((E\ :sub:`c` x 16 + R) /
-       2^*G*)), where R is 2^(*G* - 1), or 0 when *G* is 0. Word 0 = Q +
+       18 or less, else E. *F* = sat32(*F* + floor((E\ :sub:`c` x 2^20 + R
+       x 2^*G*) / 2^(*G* + 16))), where R is s with its 16 bits in reverse
+       order (bit 0 of s is bit 15 of R). Word 0 = Q +
        floor(E / 2^*K*), word 1 = {*O*, s}, word 2 = *F*, last stepped is
        cleared, and on the reference path the offset becomes not valid. The
        update is sent with ``fw_circuit`` = t and ``fw_word`` = *F*.
@@ -1079,18 +1133,39 @@ last one used is stale, and a lost or reordered packet does not move the word.
 The offset is measured again by the first second-path event after each update
 on the reference path.
 
-The step threshold tells a phase step from delay variation. Set it well above
-the delay variation that the jitter buffer absorbs. At the reset value it is
-2^17 cycles (1.05 ms, about half the jitter buffer of an E1 circuit). A single
-error beyond it is held and moves neither the phase nor *F*. A second one in a
-row takes a new anchor, so a phase step gives exactly one new anchor and leaves
-*F* as it was. The clamp applies to the frequency update only. When *L* is 18
-or less, one update moves *F* by at most 2^(*L* + 16 - *G*) units, 8 units
-(0.004 ppm of E1) at the reset value. The anchor moves by the unclamped error
-divided by 2^*K*.
+The step threshold tells a phase step from delay variation. A single error
+beyond it is held and moves neither the phase nor *F*. A second one in a row
+takes a new anchor, so a phase step gives exactly one new anchor and leaves *F*
+as it was. A step of the reference path's delay that stays below the
+threshold is followed by the phase correction instead, and moves *F* until the
+loop has followed it. Set *S* to the smallest value for which 2^*S* cycles
+exceeds the peak-to-peak delay variation of the circuits' paths (2J for
++/-J) by at least a quarter. An anchor is a single arrival, up to J off its
+path's mean, so the arrivals after it can lie up to 2J off the prediction
+until the phase correction has centred it. Ordinary delay variation then
+never reaches the threshold, and a delay step beyond it leaves *F* alone. At
+the reset value the threshold is 2^14 cycles (131 us), for the +/-50 us
+(+/-6,250 cycles) of delay variation that the jitter buffer is sized for. A
+step of up to 16,384 cycles moves *F* by up to 6.7 ppm of E1 (3.9 ppm for
+8,100 cycles, 6.7 ppm for 16,300, reference model, no delay variation). A
+larger threshold lets larger steps through: at 2^17 cycles a reroute of
+25,000 cycles moved *F* by 8.4 ppm. A smaller one takes ordinary delay
+variation for steps: at 2^13 cycles and +/-6,250 cycles the loop took up to
+11 new anchors in the first 200 events after its first anchor.
+
+The clamp applies to the frequency update only. When *L* is 18 or less, one
+update moves *F* by at most 2^(*L* + 16 - *G*) units, 8 units (0.004 ppm of
+E1) at the reset value. The anchor moves by the unclamped error divided by
+2^*K*.
+
+The rounding term R dithers the update. It takes each value of its top bits
+equally often over consecutive sequence numbers, so the expected change of
+*F* is exactly E\ :sub:`c` x 16 / 2^*G*, however small. A fixed rounding
+term would leave *F* where it is while it is up to 2^(*G* - *K* - 1) units
+off, 16 ppm of E1 at the reset value.
 
 *ESTEEM-CEM Specification*, section *Clock-recovery loop*, gives the loop's
-results at the reset value of ``LOOP_GAIN`` (G = 22, L = 13, K = 6, S = 17).
+results at the reset value of ``LOOP_GAIN`` (G = 22, L = 13, K = 6, S = 14).
 
 Each event takes these steps, one per cycle.
 

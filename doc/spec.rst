@@ -174,10 +174,18 @@ path is due at its arrival plus the target delay, held within an allowance of
 the schedule. Packets held for an earlier number, packets whose first copy came
 on the other path, replacements of bad copies and AIS are due on the schedule.
 When the schedule reaches a number with no copy, that number is declared lost
-and released as AIS. The reference path is the path of the copy that started
-the circuit, and it passes to the other path after eight first copies in a row
-have come there. A constant delay difference between the paths therefore never
-moves the schedule.
+and released as AIS. A copy that still streams one period after its number's
+due time is given up and the number is declared lost too, so a copy cut off in
+mid-packet, whose last word never comes, cannot hold the circuit. The
+reference path is the path of the copy that started the circuit, and it passes
+to the other path after eight first copies in a row have come there. At that
+change each circuit keeps the schedule's offset from the new path's arrivals,
+20 bits, and subtracts it from every later due time taken from an arrival. A
+constant delay difference between the paths therefore never moves the
+schedule, when the reference path changes either. The offset costs 21
+flip-flops per circuit with its flag, and the target delay must then cover the
+path difference on both sides (*ESTEEM-CEM Interface*, section *Target
+delay*).
 
 A restart, at a number eight or more ahead or after eight late numbers in a
 row, is allowed only when the circuit has released nothing since it started,
@@ -324,12 +332,29 @@ The design choices are these.
   between events does no harm, because the prediction and the arrival wrap
   alike.
 - *F* is a signed offset in units of 2^-16 cycle per packet period. A phase
-  error of E cycles moves it by E / 2^G cycle per period, rounded to the
-  nearest unit. Rounding matters at the reset gain (G = 22), where one unit
-  stands for 64 cycles of error. Truncation would bias every update by half a
-  unit, the loop would hold a steady phase error of 32 cycles to cancel it,
-  and the phase correction would turn that into a frequency error of 32 / 2^K
-  cycle per period (16 ppm of E1).
+  error of E cycles moves it by E / 2^G cycle per period, rounded with a
+  dither. Rounding matters at the reset gain (G = 22), where one unit stands
+  for 64 cycles of error. Truncation would bias every update by half a unit,
+  the loop would hold a steady phase error of 32 cycles to cancel it, and the
+  phase correction would turn that into a frequency error of 32 / 2^K cycle
+  per period (16 ppm of E1). Rounding to the nearest unit, as first built,
+  removes the bias but leaves a dead zone of the same size: while *F* is up
+  to 16 ppm off, the phase correction keeps the error below half a unit and
+  *F* never moves. From a word of 0 with the far end at +10 ppm and +/-8
+  cycles of delay variation the word stayed 10 ppm off for good, a frame slip
+  about every 12 s.
+- The dither is the event's sequence number with its bits reversed, taken as
+  16 fraction bits below the update and added before the fraction is dropped
+  (*ESTEEM-CEM Interface*, section *Clock-recovery loop*). Consecutive
+  numbers spread it evenly over the unit, so the mean update is exact, and it
+  needs no flip-flop. A free-running LFSR would make each word depend on the
+  cycle in which the loop takes its event, which register accesses across
+  the clock crossing move, so the reference model could no longer predict
+  the words bit for bit. A remainder carried per tag would need another word
+  of loop state and two more SRAM accesses per event, beyond the nine steps.
+  The RTL can shift E\ :sub:`c` x 16 right by G with 16 fraction bits kept,
+  add the reversed number to the fraction and keep the integer part, which
+  gives the same result.
 - The gains are small because the delay variation of the packet network goes
   straight into the phase error. The frequency word's noise falls with the
   product of the two gains, 2^-(G + K), and its settling time grows with
@@ -346,8 +371,16 @@ The design choices are these.
   reference path fails, the first event of the other path measures the offset
   and the following ones move *F*.
 - A phase step is told from delay variation by its own threshold, 2^S cycles,
-  about half the jitter buffer at the reset value (S = 17, 1.05 ms). The first
-  error beyond it is held: the anchor moves along its prediction and *F* stays.
+  just above the peak-to-peak delay variation that the specification allows
+  at the reset value (S = 14, 131 us against +/-50 us). A delay step below
+  the threshold is followed by the phase correction and moves *F* until
+  followed, so the threshold must be no larger than the delay variation
+  needs. It was first set from the jitter buffer's size (S = 17, 1.05 ms),
+  and a reroute of the reference path by 25,000 cycles then moved *F* by
+  8.4 ppm. It cannot be set from the one-way variation (S = 13) either,
+  because an anchor is a single arrival: the errors after it reach twice the
+  variation, and at +/-6,250 cycles the loop then took up to 11 new anchors
+  in its first 200 events. The first error beyond it is held: the anchor moves along its prediction and *F* stays.
   A second one in a row means that the phase has really stepped, for example
   after a far-end restart whose ``ev_anchor`` was lost at a full queue. The
   loop then takes a new anchor and keeps *F*, instead of slewing for thousands
@@ -377,12 +410,19 @@ other fourteen are counted.
 The loop's unit simulation (``tests/test_clock_recovery.py``) runs the loop's
 RTL alone, one event every nine cycles, with the stamps of a far end at +50 ppm
 on an E1 period of 31,250 cycles, at the reset value of ``LOOP_GAIN``. Each
-packet is delayed by a uniform random amount. The RTL gives the reference
-model's frequency words exactly. The bound on the word's error is 5 ppm under
-+/-50 us of delay variation, a tenth of the E1 tolerance of +/-50 ppm, and
-1 ppm under +/-4 us. The word's error adds to the far end's own offset at the
-framer's output, so a far end at the edge of the E1 tolerance must not be
-pushed noticeably beyond it.
+packet is delayed by a uniform random amount. The RTL must give the reference
+model's frequency words exactly, and each case bounds the RTL's own words. The
+bound on the word's error is 5 ppm under +/-50 us of delay variation, a tenth
+of the E1 tolerance of +/-50 ppm, and 1 ppm under +/-4 us or less. The word's
+error adds to the far end's own offset at the framer's output, so a far end at
+the edge of the E1 tolerance must not be pushed noticeably beyond it.
+
+The figures below are the reference model's for the events of each case, with
+the dithered rounding and the step threshold of 2^14 cycles. The loop's RTL
+had not been changed to them when they were taken, so the unit simulation of
+these cases has still to be run on it. The RTL as released gave the same words
+as the reference model of its time in every case, and missed the bounds of the
+last four.
 
 .. list-table::
    :header-rows: 1
@@ -392,14 +432,14 @@ pushed noticeably beyond it.
      - Result
    * - Delay variation +/-500 cycles (+/-4 us), 40,000 packets, from the far
        end's word
-     - Within 0.18 ppm of the far end
+     - Within 0.17 ppm of the far end
    * - Delay variation +/-6,250 cycles (+/-50 us), 40,000 packets, from the
        far end's word
-     - Within 0.93 ppm
+     - Within 0.94 ppm
    * - Delay variation +/-6,250 cycles, 240,000 packets, from a word of 0
-     - Within 2.9 ppm from packet 200,000 on. The reference model reaches
-       5 ppm after about 160,000 packets (40 s of E1) and, under +/-500
-       cycles, 1 ppm after about 260,000.
+     - Within 2.9 ppm from packet 200,000 on, and within 5 ppm from packet
+       159,671 (40 s of E1). Under +/-500 cycles the model stays within 1 ppm
+       from packet 257,667 on.
    * - Phase step of +200,000 cycles after 3,000 packets, +/-500 cycles of
        delay variation
      - One held event, then one new anchor. *F* is unchanged by both and
@@ -407,21 +447,37 @@ pushed noticeably beyond it.
    * - The first update table (G = 8, L = 8, anchor by half the error, no
        step threshold), +/-500 cycles, 5,000 packets
      - 299 ppm off the far end, so the bound fails as it must
+   * - Far end at +10 ppm, from a word of 0, no delay variation beyond the
+       rounding of the stamps, 240,000 packets
+     - Within 1 ppm from packet 152,352 on and within 0.49 ppm from 200,000
+       on. The released rounding left the word at 0, 10 ppm off.
+   * - The same with +/-8 cycles of delay variation
+     - Within 1 ppm from packet 152,008 on and within 0.46 ppm from 200,000
+       on. The released rounding left the word 10 ppm off.
+   * - Two paths, B 40,000 cycles behind A. A fails at packet 4,000 and
+       returns at 8,000 with 25,000 cycles more delay, +/-500 cycles of delay
+       variation, 12,000 packets, from the far end's word
+     - Within 0.10 ppm. The released threshold of 2^17 cycles let the
+       return through as a delay change, 8.5 ppm off.
+   * - The same with +/-6,250 cycles of delay variation
+     - Within 1.37 ppm (2.1 to 4.1 ppm for the model's seeds 1 to 8 of the
+       same case). The released threshold gave 9.0 ppm.
 
 The testbench's ``delays`` run adds a circuit at the reset value of
 ``LOOP_GAIN`` with +/-6,250 cycles of delay variation and a far end at
 +50 ppm, on a loop period of 12,600 cycles, the shortest that keeps the
 copies in order. Because the loop's arithmetic in cycles does not depend on
 the period, 5 ppm of that period is a tighter bound than 5 ppm of E1. Its 29
-updates stay within 346 units of the far end's word against a bound of 4,129,
-and the run reads the word at the end against that bound.
+updates stay within 347 units of the far end's word against a bound of 4,129
+(reference model), and the run reads the word at the end against that bound.
 
 The reset value does not cover every case. A delay step below the step
 threshold moves *F* until the loop has followed it, by up to 3 ppm for a step
-of 6,250 cycles, 5.6 ppm for 12,500 and 14 ppm for 100,000 cycles (reference
-model, no delay variation). An offset taken on the second path under delay
-variation is a single sample, so when the reference path fails the phase steps
-by that sample's error and moves *F* in the same way.
+of 6,250 cycles and 6.7 ppm for 16,300 (reference model, no delay variation).
+An offset taken on the second path under delay variation is a single sample,
+so when the reference path fails the phase steps by that sample's error and
+moves *F* in the same way. A new anchor taken after a phase step is a single
+sample as well.
 
 Memories
 --------

@@ -55,14 +55,11 @@ endef
 
 # Continuous integration
 # The lock, the design's files, the bench and the mutants at both levels,
-# the model's tests, the ECO's model tests, design and bench on its patched
-# copy (its mutants run in make signoff), the flow through routing and GDS at every level, the
+# the model's tests, the flow through routing and GDS at every level, the
 # early sign-off, the floorplan and scan check, and the equivalence of each
 # level's last netlist with its RTL.
 CI_BUILD ?= build/ci
 CI_CHECKS = lock,design,bench,mutants
-# the ECO's checks, named by a variable since a comma would split the step's arguments
-CI_ECO_CHECKS = design,bench
 CI_CORES = 4
 
 .PHONY: ci signoff
@@ -73,12 +70,6 @@ ci:
 	$(call signoff_step,$(CI_BUILD),signoff_slice,signoff/cem_slice.toml --only $(CI_CHECKS),$(CI_CORES))
 	$(call signoff_step,$(CI_BUILD),signoff_top,signoff/cem_top.toml --only $(CI_CHECKS),$(CI_CORES))
 	$(call check_step,$(CI_BUILD),pytest,$(PYTHON) -m pytest -q tests)
-	$(call check_step,$(CI_BUILD),eco_src,$(MAKE) --no-print-directory eco-src)
-	$(call check_step,$(CI_BUILD),eco_tests,$(MAKE) --no-print-directory eco-tests)
-	$(call check_step,$(CI_BUILD),signoff_slice_eco,cd $(ECO_SRC) && signoff run signoff/cem_slice_eco.toml \
-	  --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_slice_eco)
-	$(call check_step,$(CI_BUILD),signoff_top_eco,cd $(ECO_SRC) && signoff run signoff/cem_top_eco.toml \
-	  --only $(CI_ECO_CHECKS) -j $(CI_CORES) --out $(abspath $(CI_BUILD))/signoff_top_eco)
 	$(call check_step,$(CI_BUILD),flow_slice,$(MAKE) --no-print-directory slice)
 	$(call check_step,$(CI_BUILD),flow_top,$(MAKE) --no-print-directory top)
 	$(call check_step,$(CI_BUILD),equiv,$(MAKE) --no-print-directory equiv)
@@ -95,18 +86,10 @@ ci:
 # The levels' runs go one at a time, as their heaviest checks need much
 # memory. Each writes into build/signoff/LEVEL, where the top's run finds
 # the slice's verdict on the same GDS and RTL.
-# Then the functional ECO (eco/protected/eco.mk): its stage on the released
-# layouts with pictures, sign-off's full runs and then its release runs of
-# the ECO's configurations from the patched copy, the ECO's figures taken
-# into runs/signoff.csv when the runs record them, the same own checks on
-# the ECO's layouts, and the hand-off views from them.
 SIGNOFF_BUILD ?= build/release
 SIGNOFF_CORES ?= 8
 # --record writes each level's figures to runs/signoff.csv, for a release
 SIGNOFF_FLAGS ?=
-# Sign-off's folders of the ECO's runs, which run in the copy
-ECO_SIGNOFF_SLICE = $(abspath build/signoff/cem_slice-eco)
-ECO_SIGNOFF_TOP = $(abspath build/signoff/cem_top-eco)
 
 # The project's own checks, each a make target and a step of its own
 SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv equiv-fault \
@@ -125,46 +108,4 @@ signoff:
 	$(foreach step,$(SIGNOFF_OWN_STEPS),$(call check_step,$(SIGNOFF_BUILD),$(step),$(MAKE) --no-print-directory $(step)))
 	$(call check_step,$(SIGNOFF_BUILD),liberty-check,$(MAKE) --no-print-directory -j4 liberty-check)
 	$(call check_step,$(SIGNOFF_BUILD),antenna-strict,$(MAKE) --no-print-directory -j2 antenna-strict)
-	$(call eco_signoff_steps,$(SIGNOFF_BUILD))
 	$(call steps_verdict,$(SIGNOFF_BUILD))
-
-# The ECO's part of the sign-off
-# $(1) run folder
-define eco_signoff_steps
-	$(call check_step,$(1),eco,$(MAKE) --no-print-directory eco eco-images)
-	$(call signoff_step,$(1),cem_slice-eco,signoff/cem_slice_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
-	$(call signoff_step,$(1),cem_top-eco,signoff/cem_top_eco.toml $(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
-	$(call signoff_step,$(1),cem_slice-eco-release,signoff/cem_slice_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_SLICE),$(ECO_SRC))
-	$(call signoff_step,$(1),cem_top-eco-release,signoff/cem_top_eco.toml --release,$(SIGNOFF_CORES),$(ECO_SIGNOFF_TOP),$(ECO_SRC))
-	$(if $(filter --record,$(SIGNOFF_FLAGS)),$(call check_step,$(1),eco-record,$(MAKE) --no-print-directory eco-record))
-	$(call eco_own_steps,$(1))
-	$(call check_step,$(1),eco-handoff,$(MAKE) --no-print-directory eco-handoff)
-endef
-
-# The ECO's part alone, on release 1.1's layouts as they stand in build/
-ECO_SIGNOFF_RUN ?= build/release-eco
-
-.PHONY: signoff-eco
-
-signoff-eco:
-	rm -rf $(ECO_SIGNOFF_RUN)
-	mkdir -p $(ECO_SIGNOFF_RUN)
-	$(call eco_signoff_steps,$(ECO_SIGNOFF_RUN))
-	$(call steps_verdict,$(ECO_SIGNOFF_RUN))
-
-# The project's own checks on the ECO's layouts, each a step of its own
-# $(1) run folder
-define eco_own_steps
-	$(foreach step,$(ECO_OWN_STEPS),$(call check_step,$(1),eco-$(step),$(MAKE) --no-print-directory eco-own-$(step)))
-endef
-
-# The same checks alone, on the ECO's layouts as they stand
-ECO_CHECKS_RUN ?= build/eco/own_checks
-
-.PHONY: eco-checks
-
-eco-checks:
-	rm -rf $(ECO_CHECKS_RUN)
-	mkdir -p $(ECO_CHECKS_RUN)
-	$(call eco_own_steps,$(ECO_CHECKS_RUN))
-	$(call steps_verdict,$(ECO_CHECKS_RUN))

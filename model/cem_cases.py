@@ -53,7 +53,8 @@ def path_record(epoch, packet):
     value = (value << 8) | (packet.gap_length & 0xFF)
     value = (value << 6) | (tag & 0x3F)
     value = (value << 1) | (packet.payload_path & 1)
-    value = (value << 9)
+    value = (value << 1) | (1 if packet.cut else 0)
+    value = (value << 8)
     value = (value << 16) | packet.payload_seq
     return f"{value:040x}"
 

@@ -44,7 +44,7 @@ REG_EVENTS = 0x21A
 REG_FW_UPDATES = 0x21B
 REG_EVENT_DROPS = 0x21C
 ID_VALUE = 0xCE3A0001
-LOOP_GAIN_RESET = 0x11060D16
+LOOP_GAIN_RESET = 0x0E060D16
 E1_PERIOD_RESET = 31250
 T1_PERIOD_RESET = 41451
 
@@ -92,6 +92,16 @@ def signed32(value):
     return value - 0x100000000 if value >= 0x80000000 else value
 
 
+def signed20(value):
+    value &= 0xFFFFF
+    return value - 0x100000 if value >= 0x80000 else value
+
+
+def reversed16(value):
+    """The 16 bits of a sequence number in reverse order"""
+    return int(f"{value & 0xFFFF:016b}"[::-1], 2)
+
+
 def slice_register(slice_index, offset):
     return SLICE_BASE + SLICE_SPAN * slice_index + offset
 
@@ -108,7 +118,7 @@ class Packet:
     """One copy on one path, as the testbench sends it; times are port cycles of its epoch"""
 
     def __init__(self, path, start, label, seq, words=PACKET_WORDS, tag=None, gap_at=0, gap_length=0,
-                 payload_seq=None, payload_path=None):
+                 payload_seq=None, payload_path=None, cut=False):
         self.path = path
         self.start = start
         self.label = label & MASK32
@@ -119,6 +129,9 @@ class Packet:
         self.gap_length = gap_length if gap_at else 0
         self.payload_seq = self.seq if payload_seq is None else payload_seq & 0xFFFF
         self.payload_path = path if payload_path is None else payload_path
+
+        # a copy cut off with its path: its words stop without tlast, and the path sends nothing more
+        self.cut = cut
         self.dispatched_tag = None
         self.outcome = None
         self.stamp = None
@@ -142,7 +155,7 @@ class Packet:
 
     @property
     def good(self):
-        return self.words == PACKET_WORDS
+        return self.words == PACKET_WORDS and not self.cut
 
     @property
     def end_cycle(self):
@@ -237,6 +250,10 @@ class Circuit:
         self.slots = [[None] * WINDOW, [None] * WINDOW]
         self.ring = []
         self.next_due = None
+
+        # the schedule's offset from the arrivals on the reference path, measured after each change of it
+        self.offset = 0
+        self.offset_pending = False
         self.reference = 0
         self.other_run = 0
         self.lost_run = 0
@@ -340,6 +357,9 @@ class Block:
         self.event_log = []
         self.queue_marks = []
         self.dropped = set()
+
+        # paths whose ingress waits in mid-packet after a cut copy
+        self.cut_paths = set()
 
     def reset_registers(self):
         self.control = 0
@@ -612,7 +632,7 @@ class Block:
         if self.mbist_running or not (self.control >> path) & 1:
             self.top_count["held"][path] += 1
             return None
-        if not packet.good:
+        if not packet.good and not packet.cut:
             self.top_count["length_errors"][path] += 1
         if not packet.has_control:
             return None
@@ -712,6 +732,8 @@ class Block:
         circuit.release_point = packet.seq
         circuit.reference = packet.path
         circuit.next_due = time + circuit.target
+        circuit.offset = 0
+        circuit.offset_pending = False
         circuit.late_run = 0
         circuit.lost_run = 0
         circuit.other_run = 0
@@ -733,6 +755,7 @@ class Block:
             if circuit.other_run >= WINDOW:
                 circuit.reference ^= 1
                 circuit.other_run = 0
+                circuit.offset_pending = True
         anchor = circuit.anchor_pending
         circuit.anchor_pending = False
         self.events.append((self.epoch, time, circuit.tag, packet.path, packet.seq, anchor))
@@ -787,7 +810,11 @@ class Block:
         source = good.standby_for if good.kind == "standby" else good
         on_time = not held and first.path == circuit.reference and source is first
         if on_time:
-            due = min(max(first.arrival + circuit.target, circuit.next_due - circuit.allowance),
+            # the first such release after a change of reference path measures the offset, and is due on N
+            if circuit.offset_pending:
+                circuit.offset = signed20(first.arrival + circuit.target - circuit.next_due)
+                circuit.offset_pending = False
+            due = min(max(first.arrival + circuit.target - circuit.offset, circuit.next_due - circuit.allowance),
                       circuit.next_due + circuit.allowance)
         else:
             due = circuit.next_due
@@ -808,12 +835,17 @@ class Block:
 
     # merger: loss by time
     def loss_time(self, circuit):
-        """Time at which the schedule declares the release point lost, or None"""
+        """Time at which the schedule declares the release point lost, or None
+
+        A copy that still streams holds its number for one period more.
+        """
         if not circuit.enable or not circuit.started or circuit.next_due is None:
             return None
         entry = circuit.window.get(circuit.release_point)
-        if entry is not None and (entry.streaming() or entry.good_copy() is not None):
+        if entry is not None and entry.good_copy() is not None:
             return None
+        if entry is not None and entry.streaming():
+            return circuit.next_due + circuit.period
         return circuit.next_due
 
     def lose(self, circuit, time):
@@ -823,6 +855,8 @@ class Block:
             for copy in entry.copies:
                 if circuit.slots[copy.path][copy.slot] is copy:
                     circuit.slots[copy.path][copy.slot] = None
+                if copy.state == "streaming":
+                    copy.state = "dropped"
         descriptor = Descriptor(circuit.tag, circuit.release_point, "ais", None, due, due, self.epoch)
         self.count(circuit.tag, "lost")
         circuit.lost_run += 1
@@ -895,8 +929,9 @@ class Block:
         if limit <= 18:
             bound = 1 << (limit + 12)
             clamped = max(-bound, min(bound, error))
-        rounding = (1 << (gain - 1)) if gain > 0 else 0
-        frequency = saturate(frequency + (clamped * 16 + rounding) // (1 << gain), 32)
+        # dithered rounding: the reversed sequence number as 16 fraction bits below the update
+        dither = reversed16(seq)
+        frequency = saturate(frequency + (clamped * (1 << 20) + dither * (1 << gain)) // (1 << (gain + 16)), 32)
         words[base + 2] = frequency & MASK32
         words[base] = (prediction + error // (1 << phase)) & MASK32
         words[base + 1] = ((offset & 0xFFFF) << 16) | seq
@@ -1278,12 +1313,19 @@ def run_epoch(block, epoch):
     if times != sorted(times):
         raise ValueError(f"epoch {epoch.number}: operations out of time order")
 
-    # check the port activity of each path
+    # check the port activity of each path; after a copy cut without tlast the path's ingress waits in
+    # mid-packet, so nothing may follow it on that path
     for path in (0, 1):
         packets = sorted((p for p in epoch.packets if p.path == path), key=lambda p: p.start)
+        if packets and path in block.cut_paths:
+            raise ValueError(f"epoch {epoch.number} path {path}: copy at {packets[0].start} after a cut copy")
         for earlier, later in zip(packets, packets[1:]):
+            if earlier.cut:
+                raise ValueError(f"epoch {epoch.number} path {path}: copy at {later.start} after a cut copy")
             if later.start < earlier.port_end:
                 raise ValueError(f"epoch {epoch.number} path {path}: copies overlap at {later.start}")
+        if packets and packets[-1].cut:
+            block.cut_paths.add(path)
     timing(epoch)
 
     # Queue labels and operations in time order. In one cycle the labels and compares come first, then the ends
@@ -1334,8 +1376,9 @@ def run_epoch(block, epoch):
                 continue
             heapq.heappush(queue, (packet.arrival, packet.path, serial, "control", packet))
             serial += 1
-            heapq.heappush(queue, (packet.finish, 2 + packet.path, serial, "end", packet))
-            serial += 1
+            if not packet.cut:
+                heapq.heappush(queue, (packet.finish, 2 + packet.path, serial, "end", packet))
+                serial += 1
         elif kind == "control":
             partner = packet.same_cycle
             if partner and (partner.dispatched_tag is None
@@ -1346,6 +1389,7 @@ def run_epoch(block, epoch):
             check_races(block, circuit, packet, time, last_loss)
             packet.outcome = block.arrive(packet, packet.dispatched_tag, time)
         elif kind == "end":
+            check_end_race(block, block.circuits[packet.dispatched_tag], packet, time, last_loss)
             block.end(packet, packet.dispatched_tag, time)
 
     # playout that the end of the epoch may cut
@@ -1376,9 +1420,23 @@ def check_races(block, circuit, packet, time, last_loss):
         for copy in entry.copies:
             if copy.end is not None and 0 <= time - copy.end < block.margin:
                 block.close_call(f"tag {circuit.tag} seq {seq}: compare {time - copy.end} cycles after an end")
-            if copy.end is None and 0 < copy.packet.finish - time < block.margin:
+            if copy.end is None and not copy.packet.cut and 0 < copy.packet.finish - time < block.margin:
                 block.close_call(f"tag {circuit.tag} seq {seq}: compare {copy.packet.finish - time} cycles"
                                  " before an end")
+
+
+def check_end_race(block, circuit, packet, time, last_loss):
+    """Flag the end of a copy that still streams when its number is declared lost one period late"""
+    if not circuit.exists or not circuit.enable or not circuit.started:
+        return
+    if circuit.tag in last_loss:
+        loss_time, loss_seq = last_loss[circuit.tag]
+        if loss_seq == packet.seq and packet.arrival < loss_time and time - loss_time <= LOSS_SCAN + block.margin:
+            block.close_call(f"tag {circuit.tag} seq {packet.seq} ends {time - loss_time} cycles after its loss")
+    due = block.loss_time(circuit)
+    entry = circuit.window.get(packet.seq)
+    if due is not None and entry is not None and packet.seq == circuit.release_point and due - time < block.margin:
+        block.close_call(f"tag {circuit.tag} seq {packet.seq} ends {due - time} cycles before its loss")
 
 
 def apply_operation(block, operation):

@@ -224,10 +224,11 @@ def delays():
     ports.send(A, reorder, 9, begin + 600 + 9 * period + 500 + fast(9))
     stream(ports, reorder, B, numbers, begin + 600, period, delay=400, skip={9, 14}, jitter=fast)
 
-    # path B becomes the reference after eight releases whose first copy came on it: the ninth is
-    # then held within a wide allowance of its own arrival, 200 cycles before the schedule
+    # Path B becomes the reference after eight first copies on it, 400 cycles ahead of the schedule, and
+    # its far end runs 3 cycles a period fast: the eighth measures the schedule's offset and is due on
+    # the schedule, and later ones follow B's arrivals less that offset
     ports.send(A, switch, 0, begin + 840)
-    stream(ports, switch, B, range(1, 20), begin + period, period, delay=440)
+    stream(ports, switch, B, range(1, 20), begin + period, period, delay=440, jitter=fast)
 
     # Path B one period and 17 cycles behind path A brings its late copy of n - 1 to the compare in the
     # cycle between the end of A's copy of n and its release, in every slice. Three copies on path A
@@ -257,13 +258,122 @@ def delays():
         scenario.read(0x100 + 4 * tag + 2, label="loop word")
 
     # C1: far end at +50 ppm, every copy delayed uniformly by up to +/-50 us, the other circuits
-    # disabled so that they declare no losses meanwhile
+    # disabled so that they declare no losses meanwhile. P4 beside it, on the same loop period.
     wander_start = scenario.cursor + 1000
     for tag in tags:
         scenario.configure(tag, target, period, 16, enable=False, time=wander_start)
-    wander_end = wander(scenario, ports, wander_start)
-    finish(scenario, wander_end, slices=[0, 1, 2, 3])
+    reroute_setup(scenario)
+    wander_begin, wander_end = wander(scenario, ports, wander_start)
+    reroute_end = reroute(ports, wander_begin + REROUTE_PHASE)
+    scenario.write(slice_register(0, REROUTE_TAG), 0, max(wander_end, reroute_end))
+    offset_end = offset_cases(scenario, ports, scenario.cursor)
+    finish(scenario, offset_end, slices=[0, 1, 2, 3])
     return scenario
+
+
+# P4: path A 20 cycles and path B 40,020 cycles behind the far end, target 60,000. A fails at 100 and
+# returns at 112, so the reference path passes to B at 107 and back to A at 119.
+REROUTE_TAG = 9
+REROUTE_TARGET = 60000
+REROUTE_DELAYS = (20, 40020)
+REROUTE_ALLOWANCE = 50000
+REROUTE_NUMBERS = range(96, 124)
+REROUTE_FAIL = range(100, 112)
+REROUTE_PHASE = 3000
+
+
+def reroute_setup(scenario):
+    """One circuit on the wander circuit's loop period, with an allowance that lets the schedule follow a
+    change of reference path at once, so that a schedule that moves shows in a single step"""
+    scenario.map_circuit(label_of(REROUTE_TAG), REROUTE_TAG)
+    scenario.configure(REROUTE_TAG, REROUTE_TARGET, WANDER_PERIOD, REROUTE_ALLOWANCE)
+    scenario.write(model.REG_T1_SELECT_LOW, 1 << REROUTE_TAG)
+    scenario.write(0x100 + 4 * REROUTE_TAG + 2, 0)
+
+
+def reroute(ports, begin):
+    """Both paths at their constant delays, path A failing and returning; returns the last due time"""
+    numbers = list(REROUTE_NUMBERS)
+    for path, delay in zip((A, B), REROUTE_DELAYS):
+        skip = set(REROUTE_FAIL) if path == A else set()
+        stream(ports, REROUTE_TAG, path, numbers, begin, WANDER_PERIOD, delay=delay, skip=skip)
+    return begin + len(numbers) * WANDER_PERIOD + REROUTE_DELAYS[0] + REROUTE_TARGET + 1000
+
+
+# P4's offset beside other circuits' starts, a restart and a held number. Each switching circuit starts on
+# path B, and path A, 400 cycles ahead, takes over from 1 on, so its eighth first copy makes A the reference
+# and measures an offset of -400. The allowance lets a due time move by more than the playout window.
+OFFSET_PERIOD = 1000
+OFFSET_TARGET = 600
+OFFSET_ALLOWANCE = 400
+OFFSET_KEPT = 1
+OFFSET_WRITTEN = 22
+OFFSET_MEASURED = 48
+OFFSET_STARTER = 50
+OFFSET_RESTARTED = 57
+OFFSET_HELD = 5
+OFFSET_HELD_TARGET = 2 * OFFSET_PERIOD + 6
+OFFSET_DELAYS = (40, 440)
+
+
+def offset_switch(ports, tag, begin, count, jitter=None):
+    """Number 0 on path B, then path A 400 cycles ahead of B; returns path A's copies"""
+    ports.send(B, tag, 0, begin + OFFSET_DELAYS[B])
+    return stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[A], skip={0},
+                  jitter=jitter)
+
+
+def offset_cases(scenario, ports, start):
+    """Offsets that other circuits' starts must leave alone, that a measure must write, that a restart must
+    clear, and a number held behind a loss that a later copy's end must not take the due time from.
+    Returns the time after the last due time."""
+    period = OFFSET_PERIOD
+    scenario.note("offsets", start)
+    tags = [OFFSET_KEPT, OFFSET_WRITTEN, OFFSET_MEASURED, OFFSET_STARTER, OFFSET_RESTARTED, OFFSET_HELD]
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+        target = OFFSET_HELD_TARGET if tag == OFFSET_HELD else OFFSET_TARGET
+        scenario.configure(tag, target, period, OFFSET_ALLOWANCE)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    count = 14
+
+    # Circuit 1 keeps its offset when circuit 5 of its slice starts after the measure, and circuit 22 is
+    # written the whole offset, whose bit 11 is set
+    offset_switch(ports, OFFSET_KEPT, begin, count)
+    offset_switch(ports, OFFSET_WRITTEN, begin + 100, count)
+
+    # The measuring eighth copy ends in the cycle before another circuit's start is compared. The copy
+    # after it comes 300 cycles late, and is due at its arrival less the measured offset.
+    def late_ninth(index):
+        return 300 if index == 9 else 0
+
+    sent = offset_switch(ports, OFFSET_MEASURED, begin + 200, count, jitter=late_ninth)
+    eighth = next(copy for copy in sent if copy.seq == 8)
+    ports.send(B, OFFSET_STARTER, 0, eighth.start + PACKET_WORDS - 1)
+
+    # A change of reference path whose measuring copy ends bad leaves the offset waiting. After eight
+    # losses path B's copy of 1,000 restarts the circuit, ends bad too, and the copies after it come 300
+    # cycles late: a restart clears the wait, so they are due at their arrival, not on the schedule.
+    restarted = begin + 300
+    ports.send(A, OFFSET_RESTARTED, 0, restarted + OFFSET_DELAYS[A])
+    stream(ports, OFFSET_RESTARTED, B, range(1, 9), restarted + period, period, delay=OFFSET_DELAYS[A] + 40,
+           words={8: 12})
+    back = restarted + 18 * period + OFFSET_DELAYS[A] + 40
+    ports.send(B, OFFSET_RESTARTED, 1000, back, words=12)
+    stream(ports, OFFSET_RESTARTED, B, range(1001, 1005), back + period + 300, period)
+
+    # The held circuit starts after circuit 1's measure. Numbers 3 and 8 are lost, and 5 and 10 end ten
+    # cycles after 3 and 8 are due, so that their ends come while the held 4 and 9 wait for the release scan.
+    # The held numbers stay due on the schedule, not at the arrival of the copy that ended.
+    held = begin + 9 * period + 500
+    stream(ports, OFFSET_HELD, A, range(12), held, period, skip={3, 8})
+
+    # stop the losses after the last due time
+    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET) + 500
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
+    return scenario.cursor + 100
 
 
 # E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it
@@ -306,7 +416,7 @@ def wander(scenario, ports, start):
     expected = wander_word(WANDER_PPM)
     scenario.read_range(0x100 + 4 * WANDER_TAG + 2, (expected - bound) & model.MASK32,
                         (expected + bound) & model.MASK32, end, label="wander word")
-    return scenario.cursor + 100
+    return begin, scenario.cursor + 100
 
 
 # R2
@@ -504,6 +614,9 @@ def outage():
     loop_words(scenario, tags)
     for slice_index in range(2):
         scenario.map_circuit(label_of(16 * slice_index + 12), 16 * slice_index + 12)
+    scenario.map_circuit(label_of(CUT_TAG), CUT_TAG)
+    scenario.configure(CUT_TAG, target, period, 16)
+    loop_words(scenario, [CUT_TAG])
     begin = scenario.cursor + 200
     count = 36
 
@@ -560,8 +673,40 @@ def outage():
     for tag in tags:
         scenario.read(0x100 + 4 * tag + 1, end, label="loop numbers")
         scenario.read(0x100 + 4 * tag + 2, label="loop word")
-    finish(scenario, scenario.cursor + 100, slices=[0, 1, 2, 3])
+    cut_end = cut_copy(scenario, ports)
+    finish(scenario, max(scenario.cursor, cut_end) + 100, slices=[0, 1, 2, 3])
     return scenario
+
+
+# P1: a copy cut off in mid-packet on the only working path
+CUT_TAG = 41
+CUT_PERIOD = 600
+CUT_SEQ = 15
+CUT_RETURN = 1000
+
+
+def cut_copy(scenario, ports):
+    """Path B stops after 10, path A is cut after word 9 of 15 with no tlast, path B returns at 1,000
+
+    The cut copy still streams at its due time, so only the loss one period later releases 15 as AIS. Every
+    number after it is lost too, and once eight are lost in a row path B's copy of 1,000 restarts the
+    circuit. The cut comes after every other copy on path A, whose ingress stays in mid-packet to the end
+    of the run. Returns the time after the last due time.
+    """
+    period = CUT_PERIOD
+    target = 400
+    begin = max(finish for _, finish in ports.busy[A]) - CUT_SEQ * period + 100
+    stream(ports, CUT_TAG, A, range(CUT_SEQ), begin, period, exact=False)
+    ports.send(A, CUT_TAG, CUT_SEQ, begin + CUT_SEQ * period, words=10, cut=True)
+    stream(ports, CUT_TAG, B, range(11), begin, period, delay=30, exact=False)
+
+    # path B returns ten periods after the cut, far ahead
+    back = CUT_SEQ + 10
+    stream(ports, CUT_TAG, B, range(CUT_RETURN, CUT_RETURN + 12), begin + back * period, period, delay=30,
+           exact=False)
+    scenario.write(slice_register(2, model.OFFSET_SELECT), CUT_TAG % SLICE_TAGS, begin + (back + 3) * period)
+    scenario.read(slice_register(2, model.OFFSET_STATE), label="cut state")
+    return begin + (back + 12) * period + target + 300
 
 
 # R8 and the standby copy

@@ -21,6 +21,7 @@ const
   LOSS_OF_BAD_COPY : true;
   FREE_DISCARDED_SLOT : true;
   WRITTEN_FLAG : true;
+  UNLINK_GIVEN_UP : true;
 
 type
   seq_t : 0..MODULUS-1;
@@ -607,6 +608,35 @@ begin
     if loss_run < RUN then
       loss_run := loss_run + 1;
     end;
+  end;
+end;
+
+-- A copy still streaming at the schedule's next step after its due time is given up: its number is
+-- declared lost, its slot freed and its later words not written
+rule "due again while streaming"
+  started & ring_count < RING & distance(0, release_point) > 0 &
+  window[release_point % WINDOW].valid & window[release_point % WINDOW].state = STREAMING &
+  forall p : path_t do
+    (current[p].active & current[p].seq = release_point) -> current[p].saw_due
+  end
+==>
+var
+  i : index_t;
+begin
+  i := release_point % WINDOW;
+  for p : path_t do
+    if current[p].active & current[p].seq = release_point & current[p].written then
+      free_slot(p, i, release_point);
+      if UNLINK_GIVEN_UP then
+        current[p].written := false;
+      end;
+      current[p].timely := false;
+    end;
+  end;
+  clear_entry(i);
+  append_ring(true);
+  if loss_run < RUN then
+    loss_run := loss_run + 1;
   end;
 end;
 

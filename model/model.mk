@@ -19,6 +19,7 @@ model-counterexamples:
 	$(MODEL_CHECK) --flip LOSS_OF_BAD_COPY --expect "due time with only bad copies ended" $(MODEL_MESSAGES)
 	$(MODEL_CHECK) --flip FREE_DISCARDED_SLOT --expect "slots have owners" $(MODEL_MESSAGES)
 	$(MODEL_CHECK) --flip WRITTEN_FLAG --expect "entries own their copies" $(MODEL_MESSAGES)
+	$(MODEL_CHECK) --flip UNLINK_GIVEN_UP --expect "orphan copy without its slot" $(MODEL_MESSAGES)
 	$(MODEL_CHECK) --flip BYPASS --expect "compare decided on an outdated state" $(MODEL_PIPELINE)
 	$(MODEL_CHECK) --flip A_BEFORE_B --expect "two control words in one compare" $(MODEL_PIPELINE)
 	$(MODEL_CHECK) --flip RELEASE_FIRST --expect "compare decided on an outdated state" $(MODEL_PIPELINE)

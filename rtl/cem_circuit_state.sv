@@ -1,7 +1,8 @@
 // Merger state of one circuit
 module cem_circuit_state #(
   parameter logic [3:0] INDEX = 4'd0,
-  parameter int TIME_WIDTH = 24
+  parameter int TIME_WIDTH = 24,
+  parameter int OFFSET_WIDTH = 20
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -37,6 +38,13 @@ module cem_circuit_state #(
   input  logic [TIME_WIDTH-1:0] release_next_due,
   input  logic [3:0]            release_lost_run,
 
+  input  logic                  fresh_valid,
+  input  logic                  switch_valid,
+  input  logic [3:0]            switch_circuit,
+  input  logic                  measure_valid,
+  input  logic [3:0]            measure_circuit,
+  input  logic [OFFSET_WIDTH-1:0] measure_offset,
+
   input  logic                  free_valid,
   input  logic [3:0]            free_circuit,
   input  logic                  free_path,
@@ -51,7 +59,9 @@ module cem_circuit_state #(
   output logic [2:0]            late_run,
   output logic [TIME_WIDTH-1:0] next_due,
   output logic [31:0]           window,
-  output logic [15:0]           busy
+  output logic [15:0]           busy,
+  output logic [OFFSET_WIDTH-1:0] offset,
+  output logic                  offset_pending
 );
 
   localparam logic [1:0] COPY_NONE = 2'd0;
@@ -62,6 +72,9 @@ module cem_circuit_state #(
   logic [1:0]            end_here;
   logic                  release_here;
   logic                  free_here;
+  logic                  fresh_here;
+  logic                  switch_here;
+  logic                  measure_here;
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -76,6 +89,9 @@ module cem_circuit_state #(
   assign end_here[1]  = end_valid[1] && (end_circuit[7:4] == INDEX);
   assign release_here = release_valid && (release_circuit == INDEX);
   assign free_here    = free_valid && (free_circuit == INDEX);
+  assign fresh_here   = fresh_valid && (switch_circuit == INDEX);
+  assign switch_here  = switch_valid && (switch_circuit == INDEX);
+  assign measure_here = measure_valid && (measure_circuit == INDEX);
 
   // clear on disable or on a fresh start
   assign disable_clear = !enable && started;
@@ -184,6 +200,31 @@ module cem_circuit_state #(
       late_run         <= cw_late_run;
     end else if (release_here) begin
       lost_run         <= release_lost_run;
+    end
+  end
+
+  // Keep the schedule's offset to the reference path. A change of reference
+  // path empties it until the next payload released on arrival measures it,
+  // so that arrivals on the new path are not shifted by the old offset.
+  // A start and a measure reach the offset a cycle late, from registers and
+  // on the ungated clock, so that neither loads the compare or the release.
+  // Nothing reads the offset in that cycle: a circuit started a cycle ago has
+  // no stream that can end and no copy that ended good, and a measured one
+  // holds release stage 2. A change of reference path in the cycle that
+  // writes a measure came after it and wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset         <= '0;
+      offset_pending <= 1'b0;
+    end else if (clear_all || disable_clear || fresh_here) begin
+      offset         <= '0;
+      offset_pending <= 1'b0;
+    end else if (switch_here) begin
+      offset         <= '0;
+      offset_pending <= 1'b1;
+    end else if (measure_here) begin
+      offset         <= measure_offset;
+      offset_pending <= 1'b0;
     end
   end
 

@@ -134,8 +134,10 @@ module cem_clock_recovery (
   logic        stepped_now;
   logic        reanchor_now;
   logic [31:0] anchor_next;
-  logic [35:0] error_scaled;
+  logic [51:0] error_spread;
   logic [35:0] frequency_step;
+  logic [15:0] dither;
+  logic [16:0] dither_sum;
   logic        frequency_round;
   logic [36:0] frequency_sum;
   logic [31:0] frequency_next;
@@ -325,10 +327,21 @@ module cem_clock_recovery (
     end
   end
 
-  // step 7: saturating frequency update, rounded to nearest
-  assign error_scaled    = {error, 4'd0};
-  assign frequency_step  = $signed(error_scaled) >>> gain_shift;
-  assign frequency_round = (gain_shift != 5'd0) && error_scaled[gain_shift - 5'd1];
+  // reverse the event's number into the dither
+  always_comb begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      dither[bit_index] = event_seq[15 - bit_index];
+    end
+  end
+
+  // step 7: saturating frequency update, dithered rounding
+  // Rounding to nearest dropped every step below half a unit, which held a
+  // word up to about 16 ppm off. The round-up now comes from the sixteen
+  // bits that the shift drops plus the dither, so the mean step is exact.
+  assign error_spread    = $signed({error, 20'd0}) >>> gain_shift;
+  assign frequency_step  = error_spread[51:16];
+  assign dither_sum      = {1'b0, error_spread[15:0]} + {1'b0, dither};
+  assign frequency_round = dither_sum[16];
   assign frequency_sum   = {{5{frequency[31]}}, frequency} + {frequency_step[35], frequency_step}
                            + 37'(frequency_round);
 

@@ -74,6 +74,7 @@ module cem_merger #(
   localparam logic [1:0] COPY_GOOD      = 2'd2;
   localparam logic [1:0] COPY_BAD       = 2'd3;
   localparam int MSB = TIME_WIDTH - 1;
+  localparam int OFFSET_WIDTH = 20;
 
   // per-circuit state, zero above CIRCUITS
   logic [15:0]           state_release_point [16];
@@ -86,6 +87,8 @@ module cem_merger #(
   logic [TIME_WIDTH-1:0] state_next_due      [16];
   logic [31:0]           state_window        [16];
   logic [15:0]           state_busy          [16];
+  logic [OFFSET_WIDTH-1:0] state_offset       [16];
+  logic                  state_offset_pending [16];
 
   // B path delay register
   logic        skid_valid;
@@ -120,6 +123,10 @@ module cem_merger #(
   logic [3:0]            poke_circuit [2];
   logic [2:0]            poke_slot    [2];
   logic [TIME_WIDTH-1:0] poke_due     [2];
+  logic [TIME_WIDTH-1:0] end_offset   [2];
+  logic                  end_measured [2];
+  logic [TIME_WIDTH-1:0] end_due_kept [2];
+  logic [TIME_WIDTH-1:0] end_due_measured [2];
 
   // control word under compare
   logic                  cw_present;
@@ -201,11 +208,16 @@ module cem_merger #(
   logic [TIME_WIDTH-1:0] r1_under_diff;
   logic [TIME_WIDTH-1:0] r1_wait;
   logic                  r1_reached;
+  logic [TIME_WIDTH-1:0] r1_period;
+  logic [TIME_WIDTH-1:0] r1_overdue_wait;
+  logic                  r1_overdue;
   logic                  r1_payload;
   logic                  r1_ais;
   logic                  r1_follow;
   logic                  r1_path;
   logic [TIME_WIDTH-1:0] r1_due;
+  logic                  r1_measure;
+  logic [TIME_WIDTH-1:0] measure_difference;
 
   // release stage 2
   logic                  r2_valid;
@@ -218,8 +230,13 @@ module cem_merger #(
   logic [15:0]           r2_release_point_next;
   logic [TIME_WIDTH-1:0] r2_next_due;
   logic [3:0]            r2_lost_run_next;
+  logic                  r2_measure;
+  logic [OFFSET_WIDTH-1:0] r2_offset;
+  logic                  measure_valid;
   logic                  fresh_previous;
   logic [3:0]            fresh_previous_circuit;
+  logic                  switch_now;
+  logic                  switch_previous;
 
   // counter strobes before their register
   logic                  twin_now;
@@ -266,6 +283,12 @@ module cem_merger #(
         .release_point_next  (r2_release_point_next),
         .release_next_due    (r2_next_due),
         .release_lost_run    (r2_lost_run_next),
+        .fresh_valid         (fresh_previous),
+        .switch_valid        (switch_previous),
+        .switch_circuit      (fresh_previous_circuit),
+        .measure_valid       (measure_valid),
+        .measure_circuit     (r2_circuit),
+        .measure_offset      (r2_offset),
         .free_valid          (free_valid),
         .free_circuit        (free_circuit),
         .free_path           (free_path),
@@ -279,7 +302,9 @@ module cem_merger #(
         .late_run            (state_late_run[c]),
         .next_due            (state_next_due[c]),
         .window              (state_window[c]),
-        .busy                (state_busy[c])
+        .busy                (state_busy[c]),
+        .offset              (state_offset[c]),
+        .offset_pending      (state_offset_pending[c])
       );
     end else begin : g_unused
       assign state_release_point[c] = '0;
@@ -292,6 +317,8 @@ module cem_merger #(
       assign state_next_due[c]      = '0;
       assign state_window[c]        = '0;
       assign state_busy[c]          = '0;
+      assign state_offset[c]        = '0;
+      assign state_offset_pending[c] = 1'b0;
     end
     assign release_points[16*c +: 16] = state_release_point[c];
     assign started_flags[c]           = state_started[c];
@@ -572,10 +599,28 @@ module cem_merger #(
     end
   end
 
+  // take the offset off an arrival due time
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      end_offset[path] = {{(TIME_WIDTH-OFFSET_WIDTH){state_offset[stream_circuit[path]][OFFSET_WIDTH-1]}},
+                          state_offset[stream_circuit[path]]};
+    end
+  end
+
+  // An offset measured a cycle ago is written in this cycle, so an end of
+  // its circuit takes the measure. Form both differences, then choose.
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      end_measured[path]     = measure_valid && (r2_circuit == stream_circuit[path]);
+      end_due_kept[path]     = stream_due[path] - end_offset[path];
+      end_due_measured[path] = stream_due[path] - {{(TIME_WIDTH-OFFSET_WIDTH){r2_offset[OFFSET_WIDTH-1]}}, r2_offset};
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int path = 0; path < 2; path++) begin
       if (end_valid[path] && end_good[path] && stream_follow[path]) begin
-        poke_due[path] <= stream_due[path];
+        poke_due[path] <= end_measured[path] ? end_due_measured[path] : end_due_kept[path];
       end
     end
   end
@@ -608,10 +653,17 @@ module cem_merger #(
   assign r1_wait    = now - r1_next_due;
   assign r1_reached = !r1_wait[MSB];
 
+  // wait a period more while a copy streams
+  assign r1_period       = TIME_WIDTH'(period[16*r1_circuit +: 16]);
+  assign r1_overdue_wait = now - r1_next_due - r1_period;
+  assign r1_overdue      = !r1_overdue_wait[MSB];
+
   // An AIS release never meets a control word of its circuit, which may be
-  // keeping the very number that would be declared lost.
+  // keeping the very number that would be declared lost. A copy still
+  // streaming a period after its due time may never end, so its number is
+  // lost too, and the release unlinks its stream.
   assign r1_payload = r1_active && r1_good;
-  assign r1_ais     = r1_active && !r1_good && !r1_streaming && r1_reached
+  assign r1_ais     = r1_active && !r1_good && (r1_streaming ? r1_overdue : r1_reached)
                       && !(cw_present && (cw_circuit == r1_circuit));
 
   // choose copy and due-time source
@@ -634,7 +686,7 @@ module cem_merger #(
 
   always_comb begin
     r1_due = r1_next_due;
-    if (r1_follow) begin
+    if (r1_follow && !r1_measure) begin
       if (r1_over_diff[MSB]) begin
         r1_due = r1_high;
       end else if (r1_under_diff[MSB]) begin
@@ -645,11 +697,20 @@ module cem_merger #(
     end
   end
 
+  // The first payload released on arrival on a new reference path stays on
+  // the schedule and measures that path's offset, which stage 2 writes.
+  assign r1_measure         = r1_follow && state_offset_pending[r1_circuit];
+  assign measure_difference = poke_due[poke_select] - r1_next_due;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r2_valid <= 1'b0;
+      r2_valid    <= 1'b0;
+      r2_measure  <= 1'b0;
+      r2_offset   <= '0;
     end else begin
-      r2_valid <= !r1_blocked && (r1_payload || r1_ais);
+      r2_valid    <= !r1_blocked && (r1_payload || r1_ais);
+      r2_measure  <= r1_measure;
+      r2_offset   <= measure_difference[OFFSET_WIDTH-1:0];
     end
   end
 
@@ -672,6 +733,18 @@ module cem_merger #(
     end
   end
 
+  // A change of reference path reaches the circuit's offset a cycle after
+  // its compare, with the circuit above, to keep it off the compare path.
+  assign switch_now = cw_valid && !cw_fresh && (cw_reference_next != cw_reference_now);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      switch_previous <= 1'b0;
+    end else begin
+      switch_previous <= switch_now;
+    end
+  end
+
   // Release stage 2 commits. A restart in the same cycle takes effect after
   // a payload release, and an AIS release gives way to any control word of
   // its circuit.
@@ -679,6 +752,11 @@ module cem_merger #(
                      && enable[r2_circuit] && state_started[r2_circuit]
                      && !(r2_ais && cw_present && (cw_circuit == r2_circuit))
                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
+
+  // Write the measured offset a cycle after its release, unless the restart
+  // that voids the release has cleared the offset.
+  assign measure_valid = r2_valid && !r2_ais && r2_measure
+                         && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
 
   assign r2_release_point_next = state_release_point[r2_circuit] + 16'd1;
   assign r2_next_due           = r2_due + TIME_WIDTH'(period[16*r2_circuit +: 16]);

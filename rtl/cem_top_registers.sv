@@ -90,7 +90,7 @@ module cem_top_registers (
       gain_shift  <= 5'd22;
       limit_shift <= 5'd13;
       phase_shift <= 5'd6;
-      step_shift  <= 5'd17;
+      step_shift  <= 5'd14;
       e1_period   <= 16'd31250;
       t1_period   <= 16'd41451;
       t1_select   <= 64'd0;

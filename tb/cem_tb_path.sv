@@ -25,7 +25,8 @@ module cem_tb_path #(
     logic [7:0]  gap_length;
     logic [5:0]  tag;
     logic        payload_path;
-    logic [8:0]  spare;
+    logic        cut;
+    logic [7:0]  spare;
     logic [15:0] payload_seq;
   } record_t;
 
@@ -112,7 +113,9 @@ module cem_tb_path #(
           else if (word == 1) tdata = record.control;
           else tdata = payload(record.tag, record.payload_seq, record.payload_path, word - 2);
           tvalid = 1'b1;
-          tlast = word == int'(record.words) - 1;
+
+          // a cut copy stops without tlast, and its path sends nothing more
+          tlast = (word == int'(record.words) - 1) && !record.cut;
           word++;
         end
         @(posedge clk);

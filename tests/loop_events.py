@@ -36,16 +36,38 @@ def far_end(count, ppm, variation, period=E1_PERIOD, seed=1, step_at=None, step=
     return events
 
 
+def two_path(count, ppm, variation, delays, fail, back, extra, period=E1_PERIOD, seed=1, first=1000):
+    """(seq, stamp, path) of the first copy of each number, path A failing for the numbers in range(fail, back)
+    and returning with extra cycles of delay; each copy delayed uniformly by up to +/-variation cycles"""
+    generator = random.Random(seed)
+    spacing = period * (1 - ppm * 1e-6)
+    events = []
+    for index in range(count):
+        sent = first + index * spacing
+        a = sent + delays[0] + (extra if index >= back else 0) + generator.uniform(-variation, variation)
+        b = sent + delays[1] + generator.uniform(-variation, variation)
+        if fail <= index < back or b < a:
+            events.append((index & 0xFFFF, int(round(b)) & model.MASK32, model.B))
+        else:
+            events.append((index & 0xFFFF, int(round(a)) & model.MASK32, model.A))
+    return events
+
+
 def follow(events, gain=model.LOOP_GAIN_RESET, period=E1_PERIOD, start_word=0, tag=0):
-    """Run the events through the model's loop: the word after each event, and whether it sent one"""
+    """Run the events through the model's loop: the word after each event, and whether it sent one
+
+    An event is (seq, stamp) on path A, or (seq, stamp, path).
+    """
     block = model.Block()
     block.control = 0x7
     block.loop_gain = gain
     block.e1_period = period
     block.loop_words[4 * tag + 2] = start_word & model.MASK32
     words = []
-    for index, (seq, stamp) in enumerate(events):
+    for index, event in enumerate(events):
+        seq, stamp = event[:2]
+        path = event[2] if len(event) > 2 else model.A
         sent = len(block.updates)
-        block.loop_event(tag, model.A, seq, stamp, index == 0)
+        block.loop_event(tag, path, seq, stamp, index == 0)
         words.append((block.loop_words[4 * tag + 2], len(block.updates) > sent))
     return words, block

@@ -48,8 +48,10 @@ def simulate(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, star
     event_file = folder / "events.txt"
     update_file = folder / "updates.txt"
     with open(event_file, "w") as stream:
-        for index, (seq, stamp) in enumerate(events):
-            stream.write(f"0 {int(index == 0)} 0 {seq:04x} {stamp:08x}\n")
+        for index, event in enumerate(events):
+            seq, stamp = event[:2]
+            path = event[2] if len(event) > 2 else 0
+            stream.write(f"{path} {int(index == 0)} 0 {seq:04x} {stamp:08x}\n")
     command = [str(bench), f"+events={event_file}", f"+out={update_file}", f"+gain={gain:08x}",
                f"+period={loop_events.E1_PERIOD}", f"+start_word={start_word & 0xFFFFFFFF:08x}"]
     print("running", len(events), "events in the simulator")
@@ -119,3 +121,29 @@ def test_old_table_breaks_the_bound(bench, tmp_path):
     error = worst(word for word, _ in expected)
     print(f"old table: {error:.1f} ppm off the far end")
     assert error > BOUNDS[500]
+
+
+# P2: a far end 10 ppm off, within the dead zone of a fixed rounding term, reached from a word of 0 with
+# little delay variation. The word must come within 1 ppm, as it does under +/-4 us.
+@pytest.mark.parametrize("variation", [0, 8])
+def test_reaches_a_far_end_within_the_dead_zone(bench, tmp_path, variation):
+    events = loop_events.far_end(240000, 10, variation, seed=20 + variation)
+    words, _ = simulate(bench, tmp_path, events)
+    settled = [abs(loop_events.ppm_of(word) - 10) for word in words[200000:]]
+    print(f"delay +/-{variation} cycles: after 200,000 events the RTL's word is at most {max(settled):.3f} ppm "
+          "off the far end, bound 1")
+    assert max(settled) <= 1.0
+    compare(bench, tmp_path, events)
+
+
+# P3: path A fails at packet 4,000 and returns at 8,000 with 25,000 cycles more delay, path B 40,000 cycles
+# behind A, far end at +50 ppm, under little and under the largest delay variation
+@pytest.mark.parametrize("variation", [500, 6250])
+def test_reroute_of_the_reference_path(bench, tmp_path, variation):
+    events = loop_events.two_path(12000, 50, variation, (1000, 41000), 4000, 8000, 25000, seed=12)
+    start = loop_events.word_of(50)
+    words, _ = simulate(bench, tmp_path, events, start_word=start)
+    error = worst(words)
+    print(f"reroute: the RTL's word at most {error:.3f} ppm off the far end, bound {BOUNDS[6250]}")
+    assert error <= BOUNDS[6250]
+    compare(bench, tmp_path, events, start_word=start)

@@ -362,3 +362,76 @@ def test_counts_reads_the_slice_of_the_tag():
     late = [slice_counts["late"] for slice_counts in result.block.slice_count]
     assert late == [0, 3, 0, 0]
     assert counts(result, 24)["late"] == 3
+
+
+def test_cut_copy_is_declared_lost():
+    # P1: B is down after 10 and A is cut after word 9 of 15 with no tlast. From 15 on every number plays
+    # AIS, one period after the other, until path B returns far ahead at 1,000 and restarts the circuit.
+    import cem_runs
+    scenario = cem_runs.RUNS["outage"]()
+    result = model.run(scenario)
+    epoch = scenario.epochs[-1].number
+    tag = cem_runs.CUT_TAG
+    period = cem_runs.CUT_PERIOD
+    played_here = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch and not d.optional]
+    numbers = [(d.seq, d.kind, d.path) for d in played_here]
+    print("cut copy:", numbers[cem_runs.CUT_SEQ - 1:cem_runs.CUT_SEQ + 12])
+    assert numbers[:cem_runs.CUT_SEQ] == [(n, "payload", A) for n in range(cem_runs.CUT_SEQ)]
+    after = played_here[cem_runs.CUT_SEQ:]
+    ais = [d for d in after if d.kind == "ais"]
+    ais = ais[:next((i for i, d in enumerate(after) if d.kind != "ais"), len(after))]
+    assert len(ais) >= 8
+    assert [d.seq for d in ais] == list(range(cem_runs.CUT_SEQ, cem_runs.CUT_SEQ + len(ais)))
+    last_payload = played_here[cem_runs.CUT_SEQ - 1]
+    assert [d.due - last_payload.due for d in ais] == [period * (k + 1) for k in range(len(ais))]
+    assert ais[0].release <= ais[0].due + period + model.LOSS_SCAN
+    returned = after[len(ais):]
+    assert [(d.seq, d.kind, d.path) for d in returned][:12] == [
+        (n, "payload", B) for n in range(cem_runs.CUT_RETURN, cem_runs.CUT_RETURN + 12)]
+    anchors = [(event[4], event[3]) for event in result.events if event[2] == tag and event[0] == epoch and event[5]]
+    assert anchors == [(0, A), (cem_runs.CUT_RETURN, B)]
+
+
+def test_reference_change_keeps_the_schedule():
+    # P4: A at 20 cycles, B at 40,020, target 60,000. A fails at 100 and returns at 112, so the reference
+    # path passes to B and back to A. Every packet stays due one period after the one before, and the
+    # frequency word stays where it was.
+    import cem_runs
+    result = model.run(cem_runs.RUNS["delays"]())
+    tag = cem_runs.REROUTE_TAG
+    period = cem_runs.WANDER_PERIOD
+    numbers = list(cem_runs.REROUTE_NUMBERS)
+    descriptors = [d for d in result.descriptors if d.tag == tag and not d.optional][:len(numbers)]
+    paths = [d.path for d in descriptors]
+    assert [(d.seq, d.kind) for d in descriptors] == [(n, "payload") for n in numbers]
+    assert B in paths and paths[-1] == A
+    spacing = [later.due - earlier.due for earlier, later in zip(descriptors, descriptors[1:])]
+    print("reroute: due-time spacing from", min(spacing), "to", max(spacing), "cycles")
+    assert set(spacing) == {period}
+    words = [model.signed32(update[2]) for update in result.updates if update[1] == tag and update[7]]
+    bound = 0.1e-6 * period * 65536
+    assert words and max(abs(word) for word in words) <= bound
+
+
+# P2: with little delay variation the word must still reach a far end that is 10 ppm off from a word of 0
+@pytest.mark.parametrize("variation", [0, 8])
+def test_loop_reaches_a_far_end_within_the_dead_zone(variation):
+    import loop_events
+    events = loop_events.far_end(240000, 10, variation, seed=7)
+    words, _ = loop_events.follow(events)
+    errors = [abs(loop_events.ppm_of(word) - 10) for word, _ in words]
+    print(f"delay +/-{variation} cycles: {errors[160000]:.3f} ppm off after 160,000 events, "
+          f"at most {max(errors[200000:]):.3f} from 200,000 on")
+    assert max(errors[200000:]) <= 1.0
+
+
+# P3: A fails at packet 4,000 and returns at 8,000 with 25,000 cycles more delay, B 40,000 cycles behind A,
+# far end at +50 ppm, under little and under the largest delay variation
+@pytest.mark.parametrize("variation", [500, 6250])
+def test_reroute_of_the_reference_path_moves_the_word_little(variation):
+    import loop_events
+    events = loop_events.two_path(12000, 50, variation, (1000, 41000), 4000, 8000, 25000, seed=11)
+    words, _ = loop_events.follow(events, start_word=loop_events.word_of(50))
+    errors = [abs(loop_events.ppm_of(word) - 50) for word, _ in words]
+    print(f"reroute: at most {max(errors):.3f} ppm off the far end, {max(errors[8000:]):.3f} after the return")
+    assert max(errors) <= 5.0
