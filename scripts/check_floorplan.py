@@ -12,14 +12,14 @@ from layout_files import box, overlap, pin_point, read_def, read_lefs, read_sett
 # The specification's floorplan table, in microns
 PLAN = {
     "top": {
-        "die": (5097.60, 1300.32),
-        "slices": {"u_slice0": (40.32, "N"), "u_slice1": (1178.40, "N"),
-                   "u_slice2": (2826.72, "FN"), "u_slice3": (3964.80, "FN")},
-        "center": (2301.12, 2826.72),
+        "die": (5320.32, 1300.32),
+        "slices": {"u_slice0": (40.32, "N"), "u_slice1": (1234.08, "N"),
+                   "u_slice2": (2938.08, "FN"), "u_slice3": (4131.84, "FN")},
+        "center": (2412.48, 2938.08),
         "band": (1262.52, 1300.32),
     },
     "slice": {
-        "die": (1122.72, 1262.52),
+        "die": (1178.40, 1262.52),
     },
 }
 OUTLINE_LIMIT_MM2 = 7.0

@@ -17,7 +17,7 @@ SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 SLICE_LEF = """VERSION 5.8 ;
 MACRO cem_slice
   CLASS BLOCK ;
-  SIZE 1122.72 BY 1262.52 ;
+  SIZE 1178.40 BY 1262.52 ;
   PIN fti_in[0]
     DIRECTION INPUT ;
     PORT
@@ -30,20 +30,20 @@ END LIBRARY
 """
 
 
-def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 1300320),
-              logic_x=2500000, run_cell=None, tied_slice=0, scan=False, row_sites=94):
+def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2711360, 1300320),
+              logic_x=2611360, run_cell=None, tied_slice=0, scan=False, row_sites=94):
     """A top layout in the specification's floorplan, with a few cells and pins.
 
     Its one row holds the cells at about 62%. With scan, both flip-flops are
     scan flip-flops in one chain, which mixes the two clocks.
     """
     flop = "sg13g2_sdfrbpq_1" if scan else "sg13g2_dfrbpq_1"
-    slices = [40320, 1178400, 2826720, 3964800]
+    slices = [40320, 1234080, 2938080, 4131840]
     components = [f"- u_slice{index} cem_slice + FIXED ( {x} 0 ) {orient} ;"
                   for index, (x, orient) in enumerate(zip(slices, slice_orients))]
     components += [
-        f"- u_map.u_sram.u_sram {SRAM} + FIXED ( 2386080 1141560 ) N ;",
-        f"- u_loop.u_sram.u_sram {SRAM} + FIXED ( 2350080 37800 ) FS ;",
+        f"- u_map.u_sram.u_sram {SRAM} + FIXED ( 2497440 1141560 ) N ;",
+        f"- u_loop.u_sram.u_sram {SRAM} + FIXED ( 2461440 37800 ) FS ;",
         f"- flop {flop} + PLACED ( {logic_x} 604800 ) N ;",
         f"- reg_flop {flop} + PLACED ( 10080 604800 ) N ;",
         f"- tie sg13g2_tielo + PLACED ( 10080 642600 ) N ;",
@@ -55,11 +55,11 @@ def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 130032
         f"- a_tdata[0] + NET a_tdata[0] + DIRECTION INPUT + USE SIGNAL + PORT "
         f"+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( {pin_a[0]} {pin_a[1]} ) N ;",
         "- clk_core + NET clk_core + DIRECTION INPUT + USE SIGNAL + PORT "
-        "+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 2560000 1300320 ) N ;",
+        "+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 2671360 1300320 ) N ;",
         "- clk_reg + NET clk_reg + DIRECTION INPUT + USE SIGNAL + PORT "
         "+ LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 0 700000 ) N ;",
         "- eg_tvalid + NET eg_tvalid + DIRECTION OUTPUT + USE SIGNAL + PORT "
-        "+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 2600000 0 ) N ;",
+        "+ LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 2711360 0 ) N ;",
     ]
     nets = [
         "- clk_core ( PIN clk_core ) ( flop CLK ) + USE SIGNAL ;",
@@ -82,7 +82,7 @@ def write_def(path, slice_orients=("N", "N", "FN", "FN"), pin_a=(2600000, 130032
         ]
     text = "\n".join([
         "VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN cem_top ;",
-        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 5097600 1300320 ) ;", *rows,
+        "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 5320320 1300320 ) ;", *rows,
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"PINS {len(pins)} ;", *pins, "END PINS",
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
@@ -109,7 +109,7 @@ def run_check(folder, def_path):
 @pytest.mark.parametrize("change", [
     {},
     # a long run's cell in the first channel's rows beside the band
-    {"run_cell": (1164960, 1232280), "row_sites": 115},
+    {"run_cell": (1220640, 1232280), "row_sites": 115},
 ])
 def test_plan_layout_passes(tmp_path, change):
     write_def(tmp_path / "good.def", **change)
@@ -121,9 +121,9 @@ def test_plan_layout_passes(tmp_path, change):
 @pytest.mark.parametrize("change, miss", [
     ({"slice_orients": ("N", "N", "N", "FN")}, "u_slice2 orientation N, the plan's FN"),
     ({"pin_a": (0, 600000)}, "a_tdata[0] on west edge, planned north"),
-    ({"logic_x": 1200000}, "1 cells there, such as flop"),
-    ({"logic_x": 1156000}, "1 cells there, such as flop"),
-    ({"run_cell": (1164960, 1213380)}, "1 cells there, such as run_buffer"),
+    ({"logic_x": 1255680}, "1 cells there, such as flop"),
+    ({"logic_x": 1211680}, "1 cells there, such as flop"),
+    ({"run_cell": (1220640, 1213380)}, "1 cells there, such as run_buffer"),
     ({"scan": True}, "chain from scan_in[16]: 2 flip-flops on clk_core, clk_reg"),
     ({"row_sites": 200}, "utilization 29.0%"),
 ])

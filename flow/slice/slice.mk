@@ -15,7 +15,7 @@ SLICE_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 # each edge. The width, 2,339 sites, holds the frozen RTL's placed cells at
 # 62% of the rows that the SRAMs and their keep-outs leave (61.9% placed and
 # 65.4% routed in the run of commit 84b7278).
-SLICE_WIDTH ?= 1122.72
+SLICE_WIDTH ?= 1178.40
 SLICE_HEIGHT ?= 1262.52
 SLICE_UTILIZATION ?= 62
 # Keep-out around each SRAM, and a deeper one along its pin edge

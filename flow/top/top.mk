@@ -37,7 +37,7 @@ TOP_SLOW_LIBS = $(CELL_SLOW_LIB) $(call sram_view,lib/$(TOP_SRAM)_slow_1p08V_125
 # - Plain channels: ties and antenna diodes beside the facing slices' pins,
 #   up to nine on a row, whose buses cross on straight Metal5 wires.
 # - East column: the ties of slice 3's unused feedthrough inputs.
-TOP_STRIP_SITES ?= 10620
+TOP_STRIP_SITES ?= 11084
 TOP_WEST_SITES ?= 84
 TOP_EAST_SITES ?= 21
 TOP_CHANNEL_SITES ?= 32
