@@ -11,7 +11,7 @@ include flow/slice/slice.mk
 
 .PHONY: help slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views \
 	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-timing slice-images slice-clean \
-	slice-check-floorplan \
+	slice-check-floorplan slice-latency \
 	model bench FORCE
 
 help:
@@ -155,7 +155,21 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/$(SLICE)_
 
 slice-views: $(SLICE_VIEW_FILES)
 
-slice: slice-views slice-gds
+# Mean clock latency at the slice's registers, and its earliest and latest
+# clock sink, at the slow corner, from the same layout and constraints as
+# the views. The top's clock tree is balanced to the mean
+# (flow/top/balance_view.py).
+SLICE_LATENCY = $(SLICE_VIEWS)/$(SLICE)_slow_latency.txt
+
+$(SLICE_LATENCY): $(SLICE_VIEWS)/views.key flow/slice/latency.tcl
+	$(call run_stage,latency,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+	VIEW_CORNER=slow LATENCY_FILE=$@.partial $(PNR_CMD) flow/slice/latency.tcl)
+	mv $@.partial $@
+	cat $@
+
+slice-latency: $(SLICE_LATENCY)
+
+slice: slice-views slice-latency slice-gds
 
 # Pictures of the placement and its congestion, drawn from the DEF of the
 # last stage that places cells

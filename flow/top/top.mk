@@ -169,15 +169,29 @@ TOP_ENV = DESIGN=$(TOP) STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) BUDGET_SDC_FI
 	BLOCK_LEFS=$(TOP_SLICE_LEF) BLOCK_SLOW_LIBS=$(TOP_SLICE_SLOW_LIB) \
 	BLOCK_FAST_LIBS=$(TOP_SLICE_FAST_LIB)
 
+# The clock tree balances the top's registers against each slice's clock
+# tree path in its slow view, which is its latest clock sink. The slice's
+# port budgets count from the mean clock arrival at its registers, 0.07 to
+# 0.2 ns earlier at the slow corner, so the tree is built on a copy of that
+# view whose clock tree paths give the mean (flow/top/balance_view.py).
+# Every other stage, and sign-off, reads the view itself.
+TOP_BALANCE_LIB = $(TOP_BUILD)/balance/$(SLICE)_slow.lib
+TOP_STAGE_ENV_cts = BLOCK_SLOW_LIBS=$(TOP_BALANCE_LIB)
+
+$(TOP_BALANCE_LIB): $(TOP_SLICE_SLOW_LIB) $(SLICE_LATENCY) $(TOP_FLOW)/balance_view.py
+	mkdir -p $(@D)
+	$(PYTHON) $(TOP_FLOW)/balance_view.py $(TOP_SLICE_SLOW_LIB) $(SLICE_LATENCY) $@.partial
+	mv $@.partial $@
+
 # $(1) stage, $(2) input file, $(3) further inputs
 define top_layout_stage
-$(TOP_BUILD)/$(1).key: $(2) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) FORCE
+$(TOP_BUILD)/$(1).key: $(2) $(3) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) FORCE
 	@$$(STAMP) $$@ '$$(PNR_CMD) $$(filter TOP_%,$$(.VARIABLES))' \
 		'$$(foreach name,$$(sort $$(filter TOP_%,$$(.VARIABLES))),$$($$(name)))' \
 		-- $(2) $(call stage_script,top,$(1)) $$(TOP_LAYOUT_INPUTS) $(3)
 
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).key
-	$$(call run_stage,$(1),$$(TOP_BUILD),$$(TOP_ENV) INPUT=$(2) $$(PNR_CMD) $(call stage_script,top,$(1)))
+	$$(call run_stage,$(1),$$(TOP_BUILD),$$(TOP_ENV) $$(TOP_STAGE_ENV_$(1)) INPUT=$(2) $$(PNR_CMD) $(call stage_script,top,$(1)))
 
 top-$(1): $(TOP_BUILD)/$(1).odb
 endef
@@ -186,7 +200,7 @@ $(eval $(call top_layout_stage,floorplan,$(TOP_BUILD)/synth.v))
 $(eval $(call top_layout_stage,scan,$(TOP_BUILD)/floorplan.odb))
 $(eval $(call top_layout_stage,pdn,$(TOP_BUILD)/scan.odb))
 $(eval $(call top_layout_stage,place,$(TOP_BUILD)/pdn.odb))
-$(eval $(call top_layout_stage,cts,$(TOP_BUILD)/place.odb))
+$(eval $(call top_layout_stage,cts,$(TOP_BUILD)/place.odb,$(TOP_BALANCE_LIB)))
 $(eval $(call top_layout_stage,groute,$(TOP_BUILD)/cts.odb))
 $(eval $(call top_layout_stage,route,$(TOP_BUILD)/groute.odb))
 $(eval $(call top_layout_stage,eco,$(TOP_BUILD)/route.odb,$(sort $(wildcard eco/cem_top/*.tcl))))
