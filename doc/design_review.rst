@@ -230,8 +230,8 @@ in *ESTEEM-CEM Interface*, section *What the merger does*, and in
 Changes after review
 --------------------
 
-These changes to the architecture came after the reviews above. Each awaits the
-same review.
+These changes to the architecture came after the reviews above. They had
+the same review afterwards, in section *Review of the changes after review*.
 
 - The fixes of S1 to S5, as described above.
 - The ``ev_anchor`` bit on the merge event.
@@ -245,7 +245,7 @@ same review.
   loop's event queue of four, which drops an event without a count when it is
   full, and ``CONTROL`` cleared at the end of memory BIST.
 
-The RTL brought these further changes, which await the same review.
+The RTL brought these further changes, reviewed there too.
 
 .. list-table::
    :header-rows: 1

@@ -597,6 +597,13 @@ databases. The following is not delivered, or is delivered unchecked.
   placed in a chip. No chip-level DRC or LVS was
   run with them. The LVS netlists were not compared with the GDS here (the
   levels' own LVS is part of sign-off).
+- Metal fill and density are left to the chip. No fill was inserted in
+  either level, beyond the filler cells in the rows, and the kit's density
+  rules were not run. The kit's DRC deck ran in sign-off with its main
+  rules at both levels, and with its extra rules in the full runs; the
+  release runs (``signoff run --release``) leave the extra rules out, as
+  the sign-off command does for a layout of over 10,000 cells. No other
+  DRC deck ran.
 - Scan capture was not simulated and no ATPG was run. Shift through every
   chain was simulated on the routed netlists (``make scan-shift-top``).
 - The SDC holds the project's ``set_driving_cell`` and ``set_load`` lines,

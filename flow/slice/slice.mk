@@ -12,9 +12,9 @@ SLICE_INCLUDES := $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.loa
 
 # Floorplan
 # Height is fixed by the strip, 334 rows of 3.78 um, one of them a margin at
-# each edge. The width, 2,339 sites, holds the frozen RTL's placed cells at
-# 62% of the rows that the SRAMs and their keep-outs leave (61.9% placed and
-# 65.4% routed in the run of commit 84b7278).
+# each edge. The width, 2,455 sites, holds the placed cells at 62% of the
+# rows that the SRAMs and their keep-outs leave, within the outline goal
+# (specification, section RTL freeze and outline).
 SLICE_WIDTH ?= 1178.40
 SLICE_HEIGHT ?= 1262.52
 SLICE_UTILIZATION ?= 62

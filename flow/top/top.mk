@@ -103,10 +103,10 @@ TOP_SCAN_BAND_ROWS ?= 4
 
 # Placement
 # The center's rows beside its SRAMs (about 0.60 mm2) hold most of the top's
-# placed cells (0.38 mm2 in all its rows on the layout of commit 910e23a).
-# At this density target they stay in the center;
-# spread thinner, some go to the north band and the west column, and their
-# wires then crowd the band.
+# placed cells (about 0.38 mm2 in all its rows, section Area of the
+# specification). At this density target they stay in the center; spread
+# thinner, some go to the north band and the west column, and their wires
+# then crowd the band.
 TOP_PLACE_DENSITY ?= 0.75
 # Seed of the placer's random choices: other seeds show how robust a floorplan is
 TOP_PLACE_SEED ?= 1
