@@ -1,4 +1,4 @@
-# Settings of cem_slice that its released and ECO configurations share
+# Settings of cem_slice beside its limits
 
 [[mode]]
 name = "func"

@@ -1,4 +1,4 @@
-# Settings of cem_top that its released and ECO configurations share
+# Settings of cem_top beside its limits
 
 [[mode]]
 name = "func"
