@@ -8,7 +8,9 @@ P1 to P4, and one minor one. Their fixes are a functional ECO on release
 the documents in ``eco/protected/``, which ``make eco-src`` applies to a
 copy of the project in ``build/eco/src``, and an ECO stage on each level's
 routed layout (``make eco``). This record gives the runs that led to
-release 1.2; its release run is in ``release_1_2.rst``.
+release 1.2; its release run is in ``release_1_2.rst``. Release 2.0 took
+the patches into the design's own sources and removed the copy, its make
+targets and the ECO's configurations; check out commit 4df4f6c to run them.
 
 Cases before and after the fix
 ------------------------------
