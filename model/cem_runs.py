@@ -185,7 +185,7 @@ def delays():
     """Unequal path delays with single-path loss, reordering, constant delay difference, delay variation"""
     scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference, "
                         "delay variation")
-    common(scenario, 600000)
+    common(scenario, 5000000)
     ports = Ports(scenario)
     period = 1000
     target = 600
@@ -267,7 +267,13 @@ def delays():
     reroute_end = reroute(ports, wander_begin + REROUTE_PHASE)
     scenario.write(slice_register(0, REROUTE_TAG), 0, max(wander_end, reroute_end))
     offset_end = offset_cases(scenario, ports, scenario.cursor)
-    finish(scenario, offset_end, slices=[0, 1, 2, 3])
+    scenario.write(slice_register(WANDER_TAG // SLICE_TAGS, WANDER_TAG % SLICE_TAGS), 0, offset_end)
+
+    # The testbench drains the playout once, at the end of the run, so this epoch ends with the counters
+    # read after its last due time. Its packets must have played when the next epoch begins.
+    read_counters(scenario, [0, 1, 2, 3], scenario.cursor + 100, label="offsets")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    switch_and_truncation(scenario)
     return scenario
 
 
@@ -374,6 +380,206 @@ def offset_cases(scenario, ports, start):
     for tag in tags:
         scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
     return scenario.cursor + 100
+
+
+# D1: equal path delays under the largest delay variation, the first copy changing paths so often that the
+# reference path changes every 12 numbers. Each change measured the schedule's offset from one arrival, and
+# the errors added up. The period is the rule's least for one circuit at the target delay's least value, with
+# room for the offset's error.
+SWITCH_TAG = 8
+SWITCH_PERIOD = 6000
+SWITCH_VARIATION = 6250
+SWITCH_TARGET = 2 * SWITCH_VARIATION + 100
+SWITCH_ALLOWANCE = 4000
+SWITCH_BLOCK = 12
+SWITCH_COUNT = 624
+SWITCH_GAP = 40
+SWITCH_SEED = 17
+
+# D4: path B 1,000 cycles behind the far end and every copy cut to 10 words, path A 3,000 behind and good,
+# the far end 50 ppm slow. A copy on path A may come up to TRUNCATE_VARIATION cycles early, which keeps its
+# compare out of the cycles around its due time where the order of compare and loss is free. The target
+# delay is the rule's least for that difference and variation.
+TRUNCATE_TAG = 24
+TRUNCATE_PERIOD = 31250
+TRUNCATE_FAR_END = 31250 * (1 + 50e-6)
+TRUNCATE_DELAYS = (3000, 1000)
+TRUNCATE_VARIATION = 30
+TRUNCATE_TARGET = TRUNCATE_DELAYS[A] - TRUNCATE_DELAYS[B] + 2 * TRUNCATE_VARIATION + 100
+TRUNCATE_ALLOWANCE = 1000
+TRUNCATE_COUNT = 122
+TRUNCATE_GUARD = 6
+TRUNCATE_WORDS = 10
+
+
+def switch_delays(count, block, variation, period, gap, seed):
+    """Delays of both copies of each number, within +/-variation of one mean
+
+    Path A brings the first copy of the numbers in even blocks and path B in odd ones, each copy at least gap
+    cycles after the first so that it comes late. Each path keeps its own order.
+    """
+    generator = random.Random(seed)
+    previous = {A: -variation, B: -variation}
+    delays = []
+    for seq in range(count):
+        lead = A if (seq // block) % 2 == 0 else B
+        other = 1 - lead
+        early = generator.uniform(max(-variation, previous[lead] - period + 200), variation - gap)
+        late = generator.uniform(max(early + gap, previous[other] - period + 200), variation)
+        previous[lead] = early
+        previous[other] = late
+        delays.append((lead, int(round(early)), int(round(late))))
+    return delays
+
+
+def reference_switches(packets, start_path):
+    """Changes of reference path that the kept first copies make, counted as the specification counts them"""
+    reference = start_path
+    run = 0
+    switches = []
+    for packet in sorted(packets, key=lambda p: p.arrival):
+        if getattr(packet, "outcome", None) not in ("kept", "start", "restart"):
+            continue
+        if packet.outcome != "kept":
+            reference = packet.path
+            run = 0
+            continue
+        if packet.path == reference:
+            run = 0
+            continue
+        run += 1
+        if run == WINDOW_SIZE:
+            reference = packet.path
+            run = 0
+            switches.append(packet.seq)
+    return switches
+
+
+WINDOW_SIZE = model.WINDOW
+
+
+def schedule_positions(result, scenario, tag, epoch):
+    """Due time less nominal arrival of each released number of a circuit, in sequence order"""
+    descriptors = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch]
+    return [(d.seq, d.due - scenario.nominal[tag][d.seq]) for d in descriptors if d.seq in scenario.nominal[tag]]
+
+
+def segment_means(positions, switches):
+    """Mean schedule position between consecutive changes of reference path"""
+    bounds = [min(seq for seq, _ in positions)] + sorted(switches) + [max(seq for seq, _ in positions) + 1]
+    means = []
+    for low, high in zip(bounds, bounds[1:]):
+        inside = [position for seq, position in positions if low <= seq < high]
+        if inside:
+            means.append(sum(inside) / len(inside))
+    return means
+
+
+def review_switches(count, seed, period=31250, target=15000, allowance=4000, mean=10000, variation=6250, tag=3):
+    """D1 as the review ran it: one E1 circuit, both paths at one mean delay, each copy moved at random by up
+    to the variation. Returns the scenario, with the nominal compare of each number."""
+    scenario = Scenario("review switches", "equal path delays under delay variation")
+    scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(tag, target, period, allowance)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(0x100 + 4 * tag + 2, 0)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    generator = random.Random(seed)
+    scenario.nominal = {tag: {}}
+    for seq in range(count):
+        base = begin + seq * period + mean
+        for path in (A, B):
+            scenario.packet(path, base + int(round(generator.uniform(-variation, variation))), label_of(tag),
+                            seq & 0xFFFF, tag=tag)
+        scenario.nominal[tag][seq & 0xFFFF] = base + 1 + model.SLICE_DELAY + 1
+    scenario.operation(model.Operation(model.OP_WAIT, begin + count * period + mean))
+    return scenario
+
+
+def review_truncation(count, period=31250, far_end=31251, target=10000, allowance=1000, delays=(3000, 1000), tag=3):
+    """D4 as the review ran it: path B's copies cut to 10 words, path A's good, the far end slow"""
+    scenario = Scenario("review truncation", "a path of wrong-length copies")
+    scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(tag, target, period, allowance)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(0x100 + 4 * tag + 2, 0)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    for seq in range(count):
+        scenario.packet(B, begin + seq * far_end + delays[B], label_of(tag), seq, words=TRUNCATE_WORDS, tag=tag)
+        scenario.packet(A, begin + seq * far_end + delays[A], label_of(tag), seq, tag=tag)
+    last = begin + (count - 1) * far_end + delays[A]
+    scenario.write(slice_register(0, tag), 0, last + PACKET_WORDS + 100)
+    scenario.operation(model.Operation(model.OP_WAIT, last + target + period))
+    return scenario
+
+
+def switch_and_truncation(scenario):
+    """D1 in slice 0 and D4 in slice 1, side by side in an epoch of their own, each slice's loss, restart,
+    overflow and out-of-range counters read against 0"""
+    scenario.new_epoch()
+    scenario.note("switches, truncation")
+    ports = Ports(scenario)
+    for slice_index in (0, 1):
+        for offset in sorted(model.SLICE_COUNTERS):
+            scenario.write(slice_register(slice_index, offset), 0)
+    for tag in (SWITCH_TAG, TRUNCATE_TAG):
+        scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(SWITCH_TAG, SWITCH_TARGET, SWITCH_PERIOD, SWITCH_ALLOWANCE)
+    scenario.configure(TRUNCATE_TAG, TRUNCATE_TARGET, TRUNCATE_PERIOD, TRUNCATE_ALLOWANCE)
+    scenario.write(REG_E1_PERIOD, TRUNCATE_PERIOD)
+    scenario.write(model.REG_T1_PERIOD, SWITCH_PERIOD)
+    scenario.write(model.REG_T1_SELECT_LOW, 1 << SWITCH_TAG)
+    scenario.write(model.REG_T1_SELECT_HIGH, 0)
+    loop_words(scenario, [SWITCH_TAG, TRUNCATE_TAG])
+    begin = scenario.cursor + 200
+
+    # D1: nominal compare of each number at its far end's time plus the mean delay
+    mean = SWITCH_VARIATION + 200
+    scenario.nominal = {SWITCH_TAG: {}, TRUNCATE_TAG: {}}
+    switch_copies = []
+    delays = switch_delays(SWITCH_COUNT, SWITCH_BLOCK, SWITCH_VARIATION, SWITCH_PERIOD, SWITCH_GAP, SWITCH_SEED)
+    for seq, (lead, early, late) in enumerate(delays):
+        base = begin + seq * SWITCH_PERIOD + mean
+        switch_copies.append((lead, SWITCH_TAG, seq, base + early))
+        switch_copies.append((1 - lead, SWITCH_TAG, seq, base + late))
+        scenario.nominal[SWITCH_TAG][seq] = base + 1 + model.SLICE_DELAY + 1
+    switch_end = begin + SWITCH_COUNT * SWITCH_PERIOD + mean + SWITCH_TARGET + 3 * SWITCH_VARIATION
+
+    # D4: the schedule as path B's bad copies would keep it; path A's copies whose compare would fall near
+    # their due time on it come early
+    first = begin + 1000
+    schedule = first + TRUNCATE_DELAYS[B] + 1 + model.SLICE_DELAY + 1 + TRUNCATE_TARGET
+    for seq in range(TRUNCATE_COUNT):
+        far_end = first + int(round(seq * TRUNCATE_FAR_END))
+        ports.send(B, TRUNCATE_TAG, seq, far_end + TRUNCATE_DELAYS[B], words=TRUNCATE_WORDS)
+        start = far_end + TRUNCATE_DELAYS[A]
+        compare = start + 1 + model.SLICE_DELAY + 1
+        due = schedule + seq * TRUNCATE_PERIOD
+        if -TRUNCATE_GUARD <= compare - due <= model.LOSS_SCAN + TRUNCATE_GUARD:
+            start -= compare - due + TRUNCATE_GUARD + 1
+            if start < far_end + TRUNCATE_DELAYS[A] - TRUNCATE_VARIATION:
+                raise ValueError(f"D4 copy {seq} would come more than {TRUNCATE_VARIATION} cycles early")
+        ports.send(A, TRUNCATE_TAG, seq, start)
+        scenario.nominal[TRUNCATE_TAG][seq] = far_end + TRUNCATE_DELAYS[A] + 1 + model.SLICE_DELAY + 1
+
+    # D1's copies take the next free cycle where one of D4's is on the port
+    for path, tag, seq, start in switch_copies:
+        ports.send(path, tag, seq, start, exact=False)
+
+    # Disable each circuit once its last number is released, so that the schedule declares no loss after the
+    # last copy. The descriptors in its ring still play.
+    last = {tag: max(p.start for p in scenario.epoch.packets if p.tag == tag) for tag in (SWITCH_TAG, TRUNCATE_TAG)}
+    for tag in sorted(last, key=last.get):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, last[tag] + PACKET_WORDS + 100)
+    truncate_end = last[TRUNCATE_TAG] + TRUNCATE_TARGET + TRUNCATE_ALLOWANCE + 1000
+
+    # no number lost, no restart, no copy dropped for a busy slot or out of range
+    for slice_index, name in ((0, "D1"), (1, "D4")):
+        for offset, counter in ((0x23, "lost"), (0x24, "restarts"), (0x22, "overflows"), (0x27, "range")):
+            scenario.read(slice_register(slice_index, offset), expect=0, label=f"{name} {counter}")
+    finish(scenario, max(scenario.cursor, switch_end, truncate_end), slices=[0, 1, 2, 3])
 
 
 # E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it

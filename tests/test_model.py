@@ -435,3 +435,67 @@ def test_reroute_of_the_reference_path_moves_the_word_little(variation):
     errors = [abs(loop_events.ppm_of(word) - 50) for word, _ in words]
     print(f"reroute: at most {max(errors):.3f} ppm off the far end, {max(errors[8000:]):.3f} after the return")
     assert max(errors) <= 5.0
+
+
+# D1: with equal path delays under +/-6,250 cycles of variation the first copy changes paths often. Every
+# change of reference path must leave the schedule where the far end's clock puts it: no number lost, no
+# restart, and its mean position between changes within the target delay plus or minus twice the variation.
+def check_switch_schedule(result, scenario, tag, epoch, target, variation, minimum_switches):
+    import cem_runs
+    packets = [p for p in scenario.epochs[epoch].packets if p.tag == tag]
+    start_path = min((p for p in packets if p.has_control), key=lambda p: p.arrival).path
+    switches = cem_runs.reference_switches(packets, start_path)
+    positions = cem_runs.schedule_positions(result, scenario, tag, epoch)
+    means = cem_runs.segment_means(positions, switches)
+    lost = [d.seq for d in result.descriptors if d.tag == tag and d.epoch == epoch and d.kind == "ais"]
+    restarts = [p.seq for p in packets if getattr(p, "outcome", None) == "restart"]
+    print(f"circuit {tag}: {len(switches)} changes of reference path, {len(lost)} numbers lost, "
+          f"{len(restarts)} restarts, mean position {min(means):.0f} to {max(means):.0f} cycles "
+          f"(bound {target - 2 * variation} to {target + 2 * variation})")
+    assert lost == []
+    assert restarts == []
+    assert all(target - 2 * variation <= mean <= target + 2 * variation for mean in means)
+    assert len(switches) >= minimum_switches
+
+
+def test_reference_changes_keep_the_schedule_in_run_delays():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    check_switch_schedule(result, scenario, cem_runs.SWITCH_TAG, len(scenario.epochs) - 1, cem_runs.SWITCH_TARGET,
+                          cem_runs.SWITCH_VARIATION, 50)
+
+
+def test_reference_changes_keep_the_schedule_in_the_review_case():
+    # The review's case: period 31,250, target delay 15,000, allowance 4,000, mean delays 10,000, 40,000
+    # packets. Races whose order the specification leaves free do not matter here, so they are not flagged.
+    import cem_runs
+    scenario = cem_runs.review_switches(40000, seed=3)
+    result = model.run(scenario, strict=False)
+    check_switch_schedule(result, scenario, 3, 0, 15000, 6250, 50)
+
+
+# D4: path B's copies all end bad, path A's are good and the far end runs slow. Path A must take the schedule,
+# so no number is lost. The testbench's case is in run delays, the review's case of 10,000 numbers here.
+def test_wrong_length_path_does_not_keep_the_schedule():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    tag = cem_runs.TRUNCATE_TAG
+    descriptors = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch]
+    lost = [d.seq for d in descriptors if d.kind == "ais"]
+    print(f"circuit {tag}: {len(descriptors)} released, lost {lost}")
+    assert [(d.seq, d.kind, d.path) for d in descriptors] == [(n, "payload", A)
+                                                              for n in range(cem_runs.TRUNCATE_COUNT)]
+
+
+def test_wrong_length_path_in_the_review_case():
+    import cem_runs
+    scenario = cem_runs.review_truncation(10000)
+    result = model.run(scenario, strict=False)
+    descriptors = [d for d in result.descriptors if d.tag == 3]
+    lost = [d.seq for d in descriptors if d.kind == "ais"]
+    print(f"review case: {len(descriptors)} released, {len(lost)} lost, the first {lost[:3]}")
+    assert lost == []
+    assert len(descriptors) == 10000
