@@ -915,6 +915,62 @@ def cut_copy(scenario, ports):
     return begin + (back + 12) * period + target + 300
 
 
+# D2: a copy cut off on the reference path, whose number the other path lost, is given up one period after its
+# due time. The target delay is the largest that the rule T + X + 4J + L + P <= 8P allows, for path B 30
+# cycles behind path A, no delay variation and one circuit due at a time (L = 100), so the number eight
+# ahead of the cut one still comes after it is given up.
+GIVE_UP_TAG = 2
+GIVE_UP_PERIOD = 1000
+GIVE_UP_DELAYS = (0, 30)
+GIVE_UP_LATENCY = 100
+GIVE_UP_TARGET = 7 * GIVE_UP_PERIOD - (GIVE_UP_DELAYS[B] - GIVE_UP_DELAYS[A]) - GIVE_UP_LATENCY
+GIVE_UP_CUT = {"cut_ahead": 20, "cut_start": 0}
+GIVE_UP_COUNT = 40
+
+
+def give_up(name, target=None):
+    """Path A's copy of the cut number stops after word 9 and path A stays silent; path B lost that number
+
+    In run cut_ahead the cut copy is number 20, so path B's copies of 21 to 27 are held behind it and its 28
+    comes eight ahead of it. In run cut_start the cut copy is the circuit's first, number 0, so path B's 1 to 7
+    are held behind it and its 8 could restart the circuit. Either way exactly one number is lost, none is
+    restarted or dropped out of range, and every other number plays from path B.
+    """
+    cut = GIVE_UP_CUT[name]
+    scenario = Scenario(name, f"copy {cut} cut on the reference path, lost on the other, largest target delay")
+    common(scenario, 200000)
+    scenario.late_bound = GIVE_UP_LATENCY
+    ports = Ports(scenario)
+    period = GIVE_UP_PERIOD
+    target = GIVE_UP_TARGET if target is None else target
+    tag = GIVE_UP_TAG
+    setup(scenario, [tag], target, period, 16, gain=0x0B010803, loop_period=period)
+    loop_words(scenario, [tag])
+    clear_counters(scenario, slices=[0])
+    begin = scenario.cursor + 200
+    scenario.note("cut copy", begin)
+    stream(ports, tag, A, range(cut), begin, period, delay=GIVE_UP_DELAYS[A])
+    ports.send(A, tag, cut, begin + cut * period + GIVE_UP_DELAYS[A], words=10, cut=True)
+    sent = stream(ports, tag, B, range(GIVE_UP_COUNT), begin, period, delay=GIVE_UP_DELAYS[B], skip={cut})
+
+    # disable the circuit once its last number is released, then read the counters that the case fixes
+    last = max(copy.start for copy in sent)
+    scenario.write(slice_register(0, tag), 0, last + PACKET_WORDS + 100)
+    for offset, counter, value in ((0x23, "lost", 1), (0x24, "restarts", 0), (0x27, "range", 0),
+                                   (0x28, "drops", 0)):
+        scenario.read(slice_register(0, offset), expect=value, label=f"D2 {counter}")
+    finish(scenario, last + target + 2 * period, slices=[0])
+    return scenario
+
+
+def cut_ahead():
+    return give_up("cut_ahead")
+
+
+def cut_start():
+    return give_up("cut_start")
+
+
 # R8 and the standby copy
 def lengths():
     """Truncated and over-long first copies with a good twin, standby kept and played"""
@@ -1524,4 +1580,6 @@ RUNS = {
     "runts": runts,
     "registers": registers,
     "mbist_fail": mbist_fail,
+    "cut_ahead": cut_ahead,
+    "cut_start": cut_start,
 }

@@ -499,3 +499,23 @@ def test_wrong_length_path_in_the_review_case():
     print(f"review case: {len(descriptors)} released, {len(lost)} lost, the first {lost[:3]}")
     assert lost == []
     assert len(descriptors) == 10000
+
+
+# D2: path A's copy of a number is cut after word 9 and path A stays silent, path B lost that number. At the
+# largest target delay that T + X + 4J + L + P <= 8P allows, the number is given up before path B's copy eight
+# ahead of it comes, so it is the only number lost and nothing restarts.
+@pytest.mark.parametrize("name,ahead", [("cut_ahead", 28), ("cut_start", 8)])
+def test_cut_copy_given_up_before_the_number_eight_ahead(name, ahead):
+    import cem_runs
+    scenario = cem_runs.RUNS[name]()
+    result = model.run(scenario)
+    cut = cem_runs.GIVE_UP_CUT[name]
+    played_here = played(result, cem_runs.GIVE_UP_TAG)
+    expected = [(n, "payload", A) for n in range(cut)] + [(cut, "ais", None)]
+    expected += [(n, "payload", B) for n in range(cut + 1, cem_runs.GIVE_UP_COUNT)]
+    print(f"{name}: lost {[seq for seq, kind, _ in played_here if kind == 'ais']}, "
+          f"counts {counts(result, cem_runs.GIVE_UP_TAG)}")
+    assert played_here == expected
+    assert (ahead, "payload", B) in played_here
+    assert counts(result, cem_runs.GIVE_UP_TAG)["restarts"] == 0
+    assert counts(result, cem_runs.GIVE_UP_TAG)["out_of_range"] == 0
