@@ -71,7 +71,7 @@ def play_record(descriptor):
     value = (value << 16) | (descriptor.payload_seq & 0xFFFF)
     value = (value << 32) | (descriptor.due & model.MASK32)
     value = (value << 16) | 1
-    value = (value << 16) | 0
+    value = (value << 16) | (getattr(descriptor, "late_window", 0) & 0xFFFF)
     value = (value << 28)
     return f"{value:032x}"
 
@@ -87,6 +87,19 @@ def frequency_record(update):
     value = (value << 32) | (word & model.MASK32)
     value = (value << 32) | (control_cycle & model.MASK32)
     return f"{value:025x}"
+
+
+def open_due_times(scenario, result):
+    """Where the specification leaves the due time of a descriptor between the model's and the schedule's
+    (the previous descriptor's due time plus the period), expect the earlier and widen the playout window to
+    the later"""
+    for epoch, tag, seq, period in getattr(scenario, "due_either", []):
+        descriptors = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch]
+        index = next(i for i, d in enumerate(descriptors) if d.seq == seq)
+        schedule = descriptors[index - 1].due + period
+        descriptor = descriptors[index]
+        descriptor.late_window = abs(descriptor.due - schedule)
+        descriptor.due = min(descriptor.due, schedule)
 
 
 def write_case(directory, scenario, result):
@@ -134,6 +147,7 @@ def main():
         print(f"case {name}: building", flush=True)
         scenario = build()
         result = model.run(scenario)
+        open_due_times(scenario, result)
         write_case(os.path.join(arguments.out, name), scenario, result)
         print(f"case {name}: {len(result.descriptors)} packets, {len(result.updates)} frequency words, "
               f"{sum(len(e.packets) for e in scenario.epochs)} copies", flush=True)

@@ -321,6 +321,20 @@ OFFSET_HELD = 5
 OFFSET_HELD_TARGET = 2 * OFFSET_PERIOD + 6
 OFFSET_DELAYS = (40, 440)
 
+# Numbers 3, 8 and 13 are lost on the only path, and the copy two after each comes late, so that it ends 30
+# cycles before, 10 cycles after or 60 cycles after the lost number's due time. The specification fixes the
+# due time of the first (held, on the schedule) and of the last (released at its end, from its arrival). Of
+# the middle one it gives the rule (held if its end comes before the number between is released) but not the
+# cycle in which that held number is released after the loss, so the case takes either due time.
+OFFSET_RACE = 7
+OFFSET_RACE_COUNT = 18
+OFFSET_RACE_LOST = (3, 8, 13)
+OFFSET_RACE_ENDS = {5: -30, 10: 10, 15: 60}
+OFFSET_RACE_OPEN = (10,)
+OFFSET_RACE_TARGET = 2 * OFFSET_PERIOD + 306
+OFFSET_RACE_LATENESS = {seq: OFFSET_RACE_TARGET - 2 * OFFSET_PERIOD - model.PAYLOAD_WORDS + end
+                        for seq, end in OFFSET_RACE_ENDS.items()}
+
 
 def offset_switch(ports, tag, begin, count, jitter=None):
     """Number 0 on path B, then path A 400 cycles ahead of B; returns path A's copies"""
@@ -375,8 +389,23 @@ def offset_cases(scenario, ports, start):
     held = begin + 9 * period + 500
     stream(ports, OFFSET_HELD, A, range(12), held, period, skip={3, 8})
 
+    # A reference-path copy that ends good around the loss of the number two before it, while the held number
+    # between them waits for the release scan. Each such copy comes late, so that its arrival and the schedule
+    # give due times further apart than the playout window.
+    race = begin + 9 * period + 700
+    scenario.map_circuit(label_of(OFFSET_RACE), OFFSET_RACE)
+    scenario.configure(OFFSET_RACE, OFFSET_RACE_TARGET, period, OFFSET_ALLOWANCE)
+    loop_words(scenario, [OFFSET_RACE])
+    stream(ports, OFFSET_RACE, A, range(OFFSET_RACE_COUNT), race, period, skip=set(OFFSET_RACE_LOST),
+           jitter=lambda index: OFFSET_RACE_LATENESS.get(index, 0))
+    scenario.due_either = getattr(scenario, "due_either", []) + [(scenario.epoch.number, OFFSET_RACE, seq, period)
+                                                                for seq, end in OFFSET_RACE_ENDS.items()
+                                                                if end in OFFSET_RACE_OPEN]
+    tags.append(OFFSET_RACE)
+
     # stop the losses after the last due time
-    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET) + 500
+    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET,
+              race + OFFSET_RACE_COUNT * period + OFFSET_RACE_TARGET + OFFSET_ALLOWANCE) + 500
     for tag in tags:
         scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
     return scenario.cursor + 100

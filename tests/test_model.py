@@ -519,3 +519,36 @@ def test_cut_copy_given_up_before_the_number_eight_ahead(name, ahead):
     assert (ahead, "payload", B) in played_here
     assert counts(result, cem_runs.GIVE_UP_TAG)["restarts"] == 0
     assert counts(result, cem_runs.GIVE_UP_TAG)["out_of_range"] == 0
+
+
+# A reference-path copy that ends good around the loss of the number two before it, while the held number
+# between them waits for the release scan. The held numbers are due on the schedule. The copy that ends 30
+# cycles before the loss is held too, and the one that ends 60 cycles after it is released at its end and due
+# at its arrival. For the copy that ends 10 cycles after the loss the specification does not fix the cycle in
+# which the held number before it is released, so either due time is taken, and the test prints which.
+def test_reference_end_beside_a_held_number_after_a_loss():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    tag = cem_runs.OFFSET_RACE
+    descriptors = {d.seq: d for d in result.descriptors if d.tag == tag and d.epoch == 0}
+    packets = {p.seq: p for p in scenario.epochs[0].packets if p.tag == tag}
+    period = cem_runs.OFFSET_PERIOD
+
+    def schedule(seq):
+        return descriptors[seq - 1].due + period
+
+    for lost in cem_runs.OFFSET_RACE_LOST:
+        assert descriptors[lost].kind == "ais"
+        assert descriptors[lost + 1].due == schedule(lost + 1)
+    arrival_due = {seq: packets[seq].arrival + cem_runs.OFFSET_RACE_TARGET for seq in cem_runs.OFFSET_RACE_ENDS}
+    for seq, end in cem_runs.OFFSET_RACE_ENDS.items():
+        due = descriptors[seq].due
+        source = "schedule" if due == schedule(seq) else "arrival" if due == arrival_due[seq] else "neither"
+        print(f"copy of {seq} ending {end:+d} cycles from the loss: due {due}, from its {source}")
+        if end < 0:
+            assert due == schedule(seq)
+        elif seq in cem_runs.OFFSET_RACE_OPEN:
+            assert due in (schedule(seq), arrival_due[seq])
+        else:
+            assert due == arrival_due[seq]
