@@ -1306,8 +1306,92 @@ def resets():
     reconfigure(scenario, tags, target, period)
     begin = scenario.cursor + 200
     twin_traffic(ports_for(scenario), tags, begin, period, 8, first=200)
-    finish(scenario, begin + 8 * period + target + 300, slices=[0, 1])
+
+    # disabled before the next number is due, so that no loss follows into the next epoch
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, begin + 8 * period)
+    read_counters(scenario, [0, 1], begin + 8 * period + target + 300, label="after both")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    core_reset_in_protected_state(scenario)
     return scenario
+
+
+# Circuit 4 of slice 0 starts on path B, and path A, 400 cycles ahead, takes over from 1 on, so that its
+# eighth first copy measures a schedule offset of -400. Circuit 4 of slice 1 runs on path B alone, and its
+# copy of 6 is cut after word 9, after which path B sends nothing. The cut copy streams until one period
+# after its due time.
+PROTECTED_OFFSET_TAG = 4
+PROTECTED_CUT_TAG = 20
+PROTECTED_PERIOD = 1000
+PROTECTED_TARGET = 600
+PROTECTED_ALLOWANCE = 1000
+PROTECTED_CUT_PERIOD = 4000
+PROTECTED_CUT_SEQ = 6
+PROTECTED_LATE = 300
+
+
+def protected_state(scenario, ports, count, jitter=None):
+    """Map, configure and start both circuits; returns the first cycle of the offset circuit's copies and the
+    cut copy's port cycle"""
+    tags = [PROTECTED_OFFSET_TAG, PROTECTED_CUT_TAG]
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(PROTECTED_OFFSET_TAG, PROTECTED_TARGET, PROTECTED_PERIOD, PROTECTED_ALLOWANCE)
+    scenario.configure(PROTECTED_CUT_TAG, PROTECTED_TARGET, PROTECTED_CUT_PERIOD, 16)
+    scenario.write(REG_E1_PERIOD, PROTECTED_PERIOD)
+    scenario.write(model.REG_T1_PERIOD, PROTECTED_CUT_PERIOD)
+    scenario.write(model.REG_T1_SELECT_LOW, 1 << PROTECTED_CUT_TAG)
+    scenario.write(REG_LOOP_GAIN, 0x0B010803)
+    loop_words(scenario, tags)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    offset_switch(ports, PROTECTED_OFFSET_TAG, begin, count, jitter=jitter)
+    cut_begin = begin + 300
+    stream(ports, PROTECTED_CUT_TAG, B, range(PROTECTED_CUT_SEQ), cut_begin, PROTECTED_CUT_PERIOD)
+    cut = cut_begin + PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD
+    ports.send(B, PROTECTED_CUT_TAG, PROTECTED_CUT_SEQ, cut, words=10, cut=True)
+    return begin, cut
+
+
+def core_reset_in_protected_state(scenario):
+    """A core reset alone in mid-traffic while circuit 4 of slice 0 keeps a schedule offset of -400 and a
+    cut copy of circuit 4 of slice 1 streams. The reset clears both: the cut number is never given up,
+    and when circuit 4 of slice 0 starts again on path A, a copy 300 cycles late is due at its arrival plus
+    the target delay, with no offset."""
+    scenario.new_epoch()
+    scenario.note("core reset, protected state")
+    ports = Ports(scenario)
+    period = PROTECTED_PERIOD
+    count = 3 + (PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD) // period
+    begin, cut = protected_state(scenario, ports, count)
+
+    # the reset comes between two copies of circuit 4 of slice 0, while the cut copy streams
+    reset_core = cut + 1500
+    if reset_core > cut + PROTECTED_TARGET + PROTECTED_CUT_PERIOD - 200:
+        raise ValueError("the core reset comes after the cut copy is given up")
+    scenario.operation(model.Operation(model.OP_RESET_CORE, reset_core,
+                                       address=slice_register(0, PROTECTED_OFFSET_TAG), extra=16,
+                                       label="core reset"))
+    scenario.uncertain_window(reset_core - 40, reset_core + 60)
+    scenario.cursor = reset_core + 100
+    scenario.read(model.REG_CONTROL, label="after core reset")
+    scenario.read(slice_register(1, 0x23), label="lost cleared")
+
+    # configured again, circuit 4 of slice 0 starts on path A with no offset
+    for tag in (PROTECTED_OFFSET_TAG,):
+        scenario.configure(tag, PROTECTED_TARGET, period, PROTECTED_ALLOWANCE)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(REG_LOOP_GAIN, 0x0B010803)
+    scenario.write(REG_CONTROL, 0x7)
+    again = scenario.cursor + 200
+
+    def late(index):
+        return PROTECTED_LATE if index == 4 else 0
+
+    stream(ports, PROTECTED_OFFSET_TAG, A, range(100, 108), again, period, delay=OFFSET_DELAYS[A], jitter=late)
+    last = again + 8 * period
+    scenario.write(slice_register(0, PROTECTED_OFFSET_TAG), 0, last)
+    finish(scenario, last + PROTECTED_TARGET + PROTECTED_ALLOWANCE + 300, slices=[0, 1])
 
 
 def ports_for(scenario):
@@ -1593,8 +1677,68 @@ def registers():
     scenario.write(REG_CONTROL, 0x7)
     begin = scenario.cursor + 200
     twin_traffic(ports, tags, begin, 1200, 8, spacing=70)
-    finish(scenario, begin + 8 * 1200 + 1500 + 400, slices=[0, 1, 2, 3])
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, begin + 8 * 1200 + 500)
+    read_counters(scenario, [0, 1, 2, 3], begin + 8 * 1200 + 1500 + 400, label="stalls")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    writes_in_protected_state(scenario)
     return scenario
+
+
+# loop gains written in mid-traffic: G = 3, 2 and 4, with L, K and S as before
+PROTECTED_GAINS = (0x0B010803, 0x0B010802, 0x0B010804)
+
+
+def writes_in_protected_state(scenario):
+    """Register writes and a register reset alone in mid-traffic, while circuit 4 of slice 0 keeps a schedule
+    offset of -400 and a cut copy of circuit 4 of slice 1 streams
+
+    The loop gain changes twice, and the target delay and allowance of circuit 4 of slice 0 once, each
+    between two events and two releases, so that each frequency word and due time shows which value it
+    used. The register reset comes while the cut copy streams. It touches no core state: the loop gain
+    reads back in the first access after it, the offset still holds a copy 300 cycles late at its arrival
+    less the offset, and the cut number is given up one period after its due time.
+    """
+    scenario.new_epoch()
+    scenario.note("writes, protected state")
+    scenario.operation(model.Operation(model.OP_READY, 0, data=0, label="ready"))
+    scenario.setting(model.SETTING_LATE_TOLERANCE, 0)
+    ports = Ports(scenario)
+    period = PROTECTED_PERIOD
+    count = 4 + (PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD + PROTECTED_CUT_PERIOD) // period
+
+    # the far end runs 3 cycles a period slow, so that every event moves the frequency word by its gain
+    def late(seq):
+        return 3 * seq + (PROTECTED_LATE if seq == count - 3 else 0)
+
+    offset_begin, cut_start = protected_state(scenario, ports, count, jitter=late)
+
+    # Writes land in the middle of a period, 500 cycles from the events and releases of circuit 4 of slice 0
+    # and at least 1,500 from those of circuit 4 of slice 1
+    def middle(number):
+        return offset_begin + number * period + 540
+
+    scenario.write(REG_LOOP_GAIN, PROTECTED_GAINS[1], middle(10))
+    scenario.read(REG_LOOP_GAIN, label="gain")
+    scenario.configure(PROTECTED_OFFSET_TAG, PROTECTED_TARGET + 100, period, PROTECTED_ALLOWANCE - 200,
+                       time=middle(14))
+    scenario.write(REG_LOOP_GAIN, PROTECTED_GAINS[2], middle(18))
+
+    # the register reset while the cut copy streams, with the loop gain read in the first access after it
+    reset_reg = cut_start + 700
+    if not middle(0) < reset_reg < cut_start + PROTECTED_TARGET + PROTECTED_CUT_PERIOD - 500:
+        raise ValueError("the register reset misses the cut copy")
+    scenario.operation(model.Operation(model.OP_RESET_REG, reset_reg, address=REG_LOOP_GAIN, extra=8,
+                                       label="reg reset"))
+    scenario.cursor = reset_reg + 200
+    scenario.read(slice_register(0, PROTECTED_OFFSET_TAG), label="config kept")
+
+    last = offset_begin + count * period
+    given_up = cut_start + PROTECTED_TARGET + 2 * PROTECTED_CUT_PERIOD
+    end = max(last, given_up + 200)
+    for tag in (PROTECTED_OFFSET_TAG, PROTECTED_CUT_TAG):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
+    finish(scenario, end + PROTECTED_TARGET + PROTECTED_ALLOWANCE + 300, slices=[0, 1, 2, 3])
 
 
 RUNS = {

@@ -552,3 +552,55 @@ def test_reference_end_beside_a_held_number_after_a_loss():
             assert due in (schedule(seq), arrival_due[seq])
         else:
             assert due == arrival_due[seq]
+
+
+# A reset of one clock domain alone while a schedule offset is held and a cut copy streams
+def test_core_reset_clears_the_offset_and_the_cut_copy():
+    import cem_runs
+    scenario = cem_runs.RUNS["resets"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    before = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG
+              and d.seq < 100 and not d.optional]
+    after = {d.seq: d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG
+             and d.seq >= 100}
+    cut = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_CUT_TAG]
+
+    # before the reset every due time follows path B's schedule, path A's arrivals less the offset of -400
+    assert {later.due - earlier.due for earlier, later in zip(before, before[1:])} == {cem_runs.PROTECTED_PERIOD}
+
+    # after it the circuit starts again on path A with no offset: the late copy is due at its arrival plus T
+    late = next(p for p in scenario.epochs[epoch].packets if p.tag == cem_runs.PROTECTED_OFFSET_TAG and p.seq == 104)
+    assert after[104].due == late.arrival + cem_runs.PROTECTED_TARGET
+    assert after[104].due - after[103].due == cem_runs.PROTECTED_PERIOD + cem_runs.PROTECTED_LATE
+
+    # the cut number is never given up
+    assert [d.kind for d in cut] == ["payload"] * cem_runs.PROTECTED_CUT_SEQ
+
+
+def test_register_reset_and_writes_leave_the_protected_state():
+    import cem_runs
+    scenario = cem_runs.RUNS["registers"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    offset = {d.seq: d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG}
+    cut = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_CUT_TAG]
+    packets = {p.seq: p for p in scenario.epochs[epoch].packets if p.tag == cem_runs.PROTECTED_OFFSET_TAG}
+    late = max(packets) - 2
+
+    # The eighth first copy on path A, number 8, measures the offset. After the register reset the late copy
+    # is still due at its arrival plus the new target less that offset, and so is the next one.
+    measured = packets[8].arrival + cem_runs.PROTECTED_TARGET - (offset[7].due + cem_runs.PROTECTED_PERIOD)
+    assert offset[8].due == offset[7].due + cem_runs.PROTECTED_PERIOD
+    target = cem_runs.PROTECTED_TARGET + 100
+    assert offset[late].due == packets[late].arrival + target - measured
+    assert offset[late + 1].due == packets[late + 1].arrival + target - measured
+
+    # the cut number is given up, the register reset notwithstanding, and every number after it is lost
+    assert [d.kind for d in cut][:cem_runs.PROTECTED_CUT_SEQ + 1] == ["payload"] * cem_runs.PROTECTED_CUT_SEQ + ["ais"]
+    assert all(d.kind == "ais" for d in cut[cem_runs.PROTECTED_CUT_SEQ:])
+
+    # each update used the gain written last before its event: the step of the word shrinks with G
+    words = [(update[3], model.signed32(update[2])) for update in result.updates
+             if update[0] == epoch and update[1] == cem_runs.PROTECTED_OFFSET_TAG and update[7]]
+    assert len(words) >= 20
