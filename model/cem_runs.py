@@ -412,31 +412,34 @@ def offset_cases(scenario, ports, start):
 
 
 # D1: equal path delays under the largest delay variation, the first copy changing paths so often that the
-# reference path changes every 12 numbers. Each change measured the schedule's offset from one arrival, and
-# the errors added up. The period is the rule's least for one circuit at the target delay's least value, with
-# room for the offset's error.
-SWITCH_TAG = 8
-SWITCH_PERIOD = 6000
+# reference path changes every 9 numbers, in seven circuits side by side. Each change measured the schedule's
+# offset from one arrival, and the errors added up. The target delay is the rule's least, and the period the
+# least that the rule allows with the other seven circuits of the epoch due at the same time.
+SWITCH_TAGS = (0, 1, 2, 3, 4, 5, 6)
 SWITCH_VARIATION = 6250
 SWITCH_TARGET = 2 * SWITCH_VARIATION + 100
+SWITCH_LATENCY = 100 + 70 * len(SWITCH_TAGS)
+SWITCH_PERIOD = 500 * -(-(SWITCH_TARGET + 4 * SWITCH_VARIATION + SWITCH_LATENCY) // (7 * 500))
 SWITCH_ALLOWANCE = 4000
-SWITCH_BLOCK = 12
-SWITCH_COUNT = 624
+SWITCH_BLOCK = 9
+SWITCH_COUNT = 90
 SWITCH_GAP = 40
-SWITCH_SEED = 17
+SWITCH_SPACING = 700
+SWITCH_SEED = 13
 
 # D4: path B 1,000 cycles behind the far end and every copy cut to 10 words, path A 3,000 behind and good,
-# the far end 50 ppm slow. A copy on path A may come up to TRUNCATE_VARIATION cycles early, which keeps its
+# the far end 3 cycles a period slow, so that path A's copies fall behind the schedule in tens of periods
+# rather than thousands. A copy on path A may come up to TRUNCATE_VARIATION cycles early, which keeps its
 # compare out of the cycles around its due time where the order of compare and loss is free. The target
 # delay is the rule's least for that difference and variation.
 TRUNCATE_TAG = 24
-TRUNCATE_PERIOD = 31250
-TRUNCATE_FAR_END = 31250 * (1 + 50e-6)
+TRUNCATE_PERIOD = 1000
+TRUNCATE_FAR_END = 1003
 TRUNCATE_DELAYS = (3000, 1000)
 TRUNCATE_VARIATION = 30
 TRUNCATE_TARGET = TRUNCATE_DELAYS[A] - TRUNCATE_DELAYS[B] + 2 * TRUNCATE_VARIATION + 100
 TRUNCATE_ALLOWANCE = 1000
-TRUNCATE_COUNT = 122
+TRUNCATE_COUNT = 68
 TRUNCATE_GUARD = 6
 TRUNCATE_WORDS = 10
 
@@ -550,38 +553,29 @@ def switch_and_truncation(scenario):
     scenario.new_epoch()
     scenario.note("switches, truncation")
     ports = Ports(scenario)
+    tags = list(SWITCH_TAGS) + [TRUNCATE_TAG]
     for slice_index in (0, 1):
         for offset in sorted(model.SLICE_COUNTERS):
             scenario.write(slice_register(slice_index, offset), 0)
-    for tag in (SWITCH_TAG, TRUNCATE_TAG):
+    for tag in tags:
         scenario.map_circuit(label_of(tag), tag)
-    scenario.configure(SWITCH_TAG, SWITCH_TARGET, SWITCH_PERIOD, SWITCH_ALLOWANCE)
+    for tag in SWITCH_TAGS:
+        scenario.configure(tag, SWITCH_TARGET, SWITCH_PERIOD, SWITCH_ALLOWANCE)
     scenario.configure(TRUNCATE_TAG, TRUNCATE_TARGET, TRUNCATE_PERIOD, TRUNCATE_ALLOWANCE)
     scenario.write(REG_E1_PERIOD, TRUNCATE_PERIOD)
     scenario.write(model.REG_T1_PERIOD, SWITCH_PERIOD)
-    scenario.write(model.REG_T1_SELECT_LOW, 1 << SWITCH_TAG)
+    scenario.write(model.REG_T1_SELECT_LOW, sum(1 << tag for tag in SWITCH_TAGS))
     scenario.write(model.REG_T1_SELECT_HIGH, 0)
-    loop_words(scenario, [SWITCH_TAG, TRUNCATE_TAG])
+    loop_words(scenario, tags)
     begin = scenario.cursor + 200
-
-    # D1: nominal compare of each number at its far end's time plus the mean delay
-    mean = SWITCH_VARIATION + 200
-    scenario.nominal = {SWITCH_TAG: {}, TRUNCATE_TAG: {}}
-    switch_copies = []
-    delays = switch_delays(SWITCH_COUNT, SWITCH_BLOCK, SWITCH_VARIATION, SWITCH_PERIOD, SWITCH_GAP, SWITCH_SEED)
-    for seq, (lead, early, late) in enumerate(delays):
-        base = begin + seq * SWITCH_PERIOD + mean
-        switch_copies.append((lead, SWITCH_TAG, seq, base + early))
-        switch_copies.append((1 - lead, SWITCH_TAG, seq, base + late))
-        scenario.nominal[SWITCH_TAG][seq] = base + 1 + model.SLICE_DELAY + 1
-    switch_end = begin + SWITCH_COUNT * SWITCH_PERIOD + mean + SWITCH_TARGET + 3 * SWITCH_VARIATION
+    scenario.nominal = {tag: {} for tag in tags}
 
     # D4: the schedule as path B's bad copies would keep it; path A's copies whose compare would fall near
     # their due time on it come early
     first = begin + 1000
     schedule = first + TRUNCATE_DELAYS[B] + 1 + model.SLICE_DELAY + 1 + TRUNCATE_TARGET
     for seq in range(TRUNCATE_COUNT):
-        far_end = first + int(round(seq * TRUNCATE_FAR_END))
+        far_end = first + seq * TRUNCATE_FAR_END
         ports.send(B, TRUNCATE_TAG, seq, far_end + TRUNCATE_DELAYS[B], words=TRUNCATE_WORDS)
         start = far_end + TRUNCATE_DELAYS[A]
         compare = start + 1 + model.SLICE_DELAY + 1
@@ -593,22 +587,33 @@ def switch_and_truncation(scenario):
         ports.send(A, TRUNCATE_TAG, seq, start)
         scenario.nominal[TRUNCATE_TAG][seq] = far_end + TRUNCATE_DELAYS[A] + 1 + model.SLICE_DELAY + 1
 
-    # D1's copies take the next free cycle where one of D4's is on the port
-    for path, tag, seq, start in switch_copies:
+    # D1: the nominal compare of each number is at its far end's time plus the mean delay. The copies take
+    # the next free cycle where another circuit's copy is on the port.
+    mean = SWITCH_VARIATION + 200
+    copies = []
+    for index, tag in enumerate(SWITCH_TAGS):
+        delays = switch_delays(SWITCH_COUNT, SWITCH_BLOCK, SWITCH_VARIATION, SWITCH_PERIOD, SWITCH_GAP,
+                               SWITCH_SEED + index)
+        for seq, (lead, early, late) in enumerate(delays):
+            base = begin + index * SWITCH_SPACING + seq * SWITCH_PERIOD + mean
+            copies.append((base + early, lead, tag, seq))
+            copies.append((base + late, 1 - lead, tag, seq))
+            scenario.nominal[tag][seq] = base + 1 + model.SLICE_DELAY + 1
+    for start, path, tag, seq in sorted(copies):
         ports.send(path, tag, seq, start, exact=False)
 
     # Disable each circuit once its last number is released, so that the schedule declares no loss after the
     # last copy. The descriptors in its ring still play.
-    last = {tag: max(p.start for p in scenario.epoch.packets if p.tag == tag) for tag in (SWITCH_TAG, TRUNCATE_TAG)}
+    last = {tag: max(p.start for p in scenario.epoch.packets if p.tag == tag) for tag in tags}
     for tag in sorted(last, key=last.get):
         scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, last[tag] + PACKET_WORDS + 100)
-    truncate_end = last[TRUNCATE_TAG] + TRUNCATE_TARGET + TRUNCATE_ALLOWANCE + 1000
+    end = max(last.values()) + SWITCH_TARGET + 3 * SWITCH_VARIATION
 
     # no number lost, no restart, no copy dropped for a busy slot or out of range
     for slice_index, name in ((0, "D1"), (1, "D4")):
         for offset, counter in ((0x23, "lost"), (0x24, "restarts"), (0x22, "overflows"), (0x27, "range")):
             scenario.read(slice_register(slice_index, offset), expect=0, label=f"{name} {counter}")
-    finish(scenario, max(scenario.cursor, switch_end, truncate_end), slices=[0, 1, 2, 3])
+    finish(scenario, max(scenario.cursor, end), slices=[0, 1, 2, 3])
 
 
 # E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it
@@ -826,7 +831,8 @@ def bringup():
     scenario.read(slice_register(0, 0x2B), begin + 8 * period, label="select")
     scenario.write(slice_register(0, 0x2B), behind)
     scenario.read(slice_register(0, 0x2C), label="state")
-    finish(scenario, begin + count * period + 2400, slices=[0, 1, 2, 3])
+    end_epoch(scenario, begin + count * period + 2400)
+    give_up(scenario, GIVE_UP_CUT["bringup"])
     return scenario
 
 
@@ -947,28 +953,28 @@ def cut_copy(scenario, ports):
 # D2: a copy cut off on the reference path, whose number the other path lost, is given up one period after its
 # due time. The target delay is the largest that the rule T + X + 4J + L + P <= 8P allows, for path B 30
 # cycles behind path A, no delay variation and one circuit due at a time (L = 100), so the number eight
-# ahead of the cut one still comes after it is given up.
+# ahead of the cut one still comes after it is given up. After the cut path A sends nothing, so each case
+# ends its run: run lengths cuts number 20, run bringup the circuit's first, number 0.
 GIVE_UP_TAG = 2
 GIVE_UP_PERIOD = 1000
 GIVE_UP_DELAYS = (0, 30)
 GIVE_UP_LATENCY = 100
 GIVE_UP_TARGET = 7 * GIVE_UP_PERIOD - (GIVE_UP_DELAYS[B] - GIVE_UP_DELAYS[A]) - GIVE_UP_LATENCY
-GIVE_UP_CUT = {"cut_ahead": 20, "cut_start": 0}
+GIVE_UP_CUT = {"lengths": 20, "bringup": 0}
 GIVE_UP_COUNT = 40
 
 
-def give_up(name, target=None):
-    """Path A's copy of the cut number stops after word 9 and path A stays silent; path B lost that number
+def give_up(scenario, cut, target=None):
+    """An epoch in which path A's copy of the cut number stops after word 9 and path A stays silent, and path B
+    lost that number
 
-    In run cut_ahead the cut copy is number 20, so path B's copies of 21 to 27 are held behind it and its 28
-    comes eight ahead of it. In run cut_start the cut copy is the circuit's first, number 0, so path B's 1 to 7
-    are held behind it and its 8 could restart the circuit. Either way exactly one number is lost, none is
-    restarted or dropped out of range, and every other number plays from path B.
+    With the cut copy at 20, path B's copies of 21 to 27 are held behind it and its 28 comes eight ahead of it.
+    With the cut copy the circuit's first, number 0, path B's 1 to 7 are held behind it and its 8 could restart
+    the circuit. Either way exactly one number is lost, none is restarted or dropped out of range, and every
+    other number plays from path B.
     """
-    cut = GIVE_UP_CUT[name]
-    scenario = Scenario(name, f"copy {cut} cut on the reference path, lost on the other, largest target delay")
-    common(scenario, 200000)
-    scenario.late_bound = GIVE_UP_LATENCY
+    scenario.new_epoch()
+    scenario.note("cut copy")
     ports = Ports(scenario)
     period = GIVE_UP_PERIOD
     target = GIVE_UP_TARGET if target is None else target
@@ -977,7 +983,6 @@ def give_up(name, target=None):
     loop_words(scenario, [tag])
     clear_counters(scenario, slices=[0])
     begin = scenario.cursor + 200
-    scenario.note("cut copy", begin)
     stream(ports, tag, A, range(cut), begin, period, delay=GIVE_UP_DELAYS[A])
     ports.send(A, tag, cut, begin + cut * period + GIVE_UP_DELAYS[A], words=10, cut=True)
     sent = stream(ports, tag, B, range(GIVE_UP_COUNT), begin, period, delay=GIVE_UP_DELAYS[B], skip={cut})
@@ -988,16 +993,20 @@ def give_up(name, target=None):
     for offset, counter, value in ((0x23, "lost", 1), (0x24, "restarts", 0), (0x27, "range", 0),
                                    (0x28, "drops", 0)):
         scenario.read(slice_register(0, offset), expect=value, label=f"D2 {counter}")
-    finish(scenario, last + target + 2 * period, slices=[0])
-    return scenario
+    finish(scenario, last + target + 2 * period, slices=[0, 1, 2, 3])
 
 
-def cut_ahead():
-    return give_up("cut_ahead")
-
-
-def cut_start():
-    return give_up("cut_start")
+def end_epoch(scenario, time, slices=range(4)):
+    """End an epoch that a later one follows: disable every circuit after its last copy, read the counters
+    after the last due time and wait. The testbench drains the playout only at the end of a run."""
+    last = {}
+    for packet in scenario.epoch.packets:
+        if packet.tag is not None and packet.tag % SLICE_TAGS < CIRCUITS:
+            last[packet.tag] = max(last.get(packet.tag, 0), packet.port_end)
+    for tag in sorted(last, key=last.get):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, last[tag] + 100)
+    read_counters(scenario, slices, time, label="end")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
 
 
 # R8 and the standby copy
@@ -1134,7 +1143,8 @@ def lengths():
             start = begin + n * period + 40 * tag
             ports.send(B, tag, n, start, gap_at=9, gap_length=5)
             ports.send(A, tag, n, start + 5)
-    finish(scenario, begin + (count + 2) * period + target + 400, slices=[0, 1, 2, 3])
+    end_epoch(scenario, begin + (count + 2) * period + target + 400)
+    give_up(scenario, GIVE_UP_CUT["lengths"])
     return scenario
 
 
@@ -1753,6 +1763,4 @@ RUNS = {
     "runts": runts,
     "registers": registers,
     "mbist_fail": mbist_fail,
-    "cut_ahead": cut_ahead,
-    "cut_start": cut_start,
 }

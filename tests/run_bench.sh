@@ -23,9 +23,7 @@ RUNS="+test=workload
 +test=lengths
 +test=runts
 +test=registers
-+test=mbist_fail +sram_stuck=141202
-+test=cut_ahead
-+test=cut_start"
++test=mbist_fail +sram_stuck=141202"
 
 echo "building the testbench"
 if ! make -s -f tools/bench.mk bench-build; then

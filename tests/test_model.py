@@ -440,29 +440,41 @@ def test_reroute_of_the_reference_path_moves_the_word_little(variation):
 # D1: with equal path delays under +/-6,250 cycles of variation the first copy changes paths often. Every
 # change of reference path must leave the schedule where the far end's clock puts it: no number lost, no
 # restart, and its mean position between changes within the target delay plus or minus twice the variation.
-def check_switch_schedule(result, scenario, tag, epoch, target, variation, minimum_switches):
+def switch_schedule(result, scenario, tag, epoch, target, variation):
+    """Changes of reference path, numbers lost, restarts and mean positions between changes of one circuit"""
     import cem_runs
     packets = [p for p in scenario.epochs[epoch].packets if p.tag == tag]
     start_path = min((p for p in packets if p.has_control), key=lambda p: p.arrival).path
     switches = cem_runs.reference_switches(packets, start_path)
-    positions = cem_runs.schedule_positions(result, scenario, tag, epoch)
-    means = cem_runs.segment_means(positions, switches)
+    means = cem_runs.segment_means(cem_runs.schedule_positions(result, scenario, tag, epoch), switches)
     lost = [d.seq for d in result.descriptors if d.tag == tag and d.epoch == epoch and d.kind == "ais"]
     restarts = [p.seq for p in packets if getattr(p, "outcome", None) == "restart"]
+    outside = [mean for mean in means if not target - 2 * variation <= mean <= target + 2 * variation]
     print(f"circuit {tag}: {len(switches)} changes of reference path, {len(lost)} numbers lost, "
           f"{len(restarts)} restarts, mean position {min(means):.0f} to {max(means):.0f} cycles "
           f"(bound {target - 2 * variation} to {target + 2 * variation})")
-    assert lost == []
-    assert restarts == []
-    assert all(target - 2 * variation <= mean <= target + 2 * variation for mean in means)
-    assert len(switches) >= minimum_switches
+    return len(switches), lost, restarts, outside
+
+
+def check_switch_schedule(result, scenario, tags, epoch, target, variation, minimum_switches):
+    switches = 0
+    failures = {}
+    for tag in tags:
+        count, lost, restarts, outside = switch_schedule(result, scenario, tag, epoch, target, variation)
+        switches += count
+        if lost or restarts or outside:
+            failures[tag] = (len(lost), len(restarts), len(outside))
+    print(f"{switches} changes of reference path in all; circuits with numbers lost, restarts or means "
+          f"outside the bound: {failures}")
+    assert failures == {}
+    assert switches >= minimum_switches
 
 
 def test_reference_changes_keep_the_schedule_in_run_delays():
     import cem_runs
     scenario = cem_runs.RUNS["delays"]()
     result = model.run(scenario)
-    check_switch_schedule(result, scenario, cem_runs.SWITCH_TAG, len(scenario.epochs) - 1, cem_runs.SWITCH_TARGET,
+    check_switch_schedule(result, scenario, cem_runs.SWITCH_TAGS, len(scenario.epochs) - 1, cem_runs.SWITCH_TARGET,
                           cem_runs.SWITCH_VARIATION, 50)
 
 
@@ -472,7 +484,7 @@ def test_reference_changes_keep_the_schedule_in_the_review_case():
     import cem_runs
     scenario = cem_runs.review_switches(40000, seed=3)
     result = model.run(scenario, strict=False)
-    check_switch_schedule(result, scenario, 3, 0, 15000, 6250, 50)
+    check_switch_schedule(result, scenario, [3], 0, 15000, 6250, 50)
 
 
 # D4: path B's copies all end bad, path A's are good and the far end runs slow. Path A must take the schedule,
@@ -503,14 +515,16 @@ def test_wrong_length_path_in_the_review_case():
 
 # D2: path A's copy of a number is cut after word 9 and path A stays silent, path B lost that number. At the
 # largest target delay that T + X + 4J + L + P <= 8P allows, the number is given up before path B's copy eight
-# ahead of it comes, so it is the only number lost and nothing restarts.
-@pytest.mark.parametrize("name,ahead", [("cut_ahead", 28), ("cut_start", 8)])
+# ahead of it comes, so it is the only number lost and nothing restarts. Runs lengths and bringup end with it.
+@pytest.mark.parametrize("name,ahead", [("lengths", 28), ("bringup", 8)])
 def test_cut_copy_given_up_before_the_number_eight_ahead(name, ahead):
     import cem_runs
     scenario = cem_runs.RUNS[name]()
     result = model.run(scenario)
     cut = cem_runs.GIVE_UP_CUT[name]
-    played_here = played(result, cem_runs.GIVE_UP_TAG)
+    epoch = len(scenario.epochs) - 1
+    played_here = [(d.seq, d.kind, d.path) for d in result.descriptors
+                   if d.tag == cem_runs.GIVE_UP_TAG and d.epoch == epoch and not d.optional]
     expected = [(n, "payload", A) for n in range(cut)] + [(cut, "ais", None)]
     expected += [(n, "payload", B) for n in range(cut + 1, cem_runs.GIVE_UP_COUNT)]
     print(f"{name}: lost {[seq for seq, kind, _ in played_here if kind == 'ais']}, "
