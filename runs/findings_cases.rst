@@ -8,13 +8,16 @@ testbench's runs and in the model's tests. This record gives each case's
 run on the RTL and model that came before its fix, and the lines that show
 it failing.
 
-Two sets of RTL and model were run. Release 1.2's are the RTL and model of
-the main line, commit c195233, which are unchanged at commit 0b082fd and are
-the same files as release 1.2's (commit 4df4f6c with its ECO's RTL and model
-patches applied, compared with ``diff``). Release 1.1's RTL is ``rtl/`` of
-commit 1c6f24c. It was built in a scratch copy outside the repository, which
-holds the testbench, the cases and the model of commit 0b082fd with
-release 1.1's ``rtl/``, and none of its files are committed. Every run used
+Two sets of RTL and model were run, each with the testbench, cases and
+tests of commit 45796c1. Release 1.2's are the RTL and model of the main
+line, commit c195233, which are unchanged at commit 45796c1 and are the same
+files as release 1.2's (commit 4df4f6c with its ECO's RTL and model patches
+applied, compared with ``diff``). Release 1.1's RTL is ``rtl/`` of commit
+1c6f24c. It was built in a scratch copy outside the repository, which holds
+the files of commit 45796c1 with release 1.1's ``rtl/``, and none of its
+files are committed. The loop's unit tests ran on release 1.1's loop in the
+same copy before its cases took their present form, which does not change
+them. Every run used
 the testbench as sign-off builds it (``BENCH_TOOL=verilator
 tests/run_bench.sh``), the model's tests (``python3 -m pytest
 tests/test_model.py``) and the loop's unit tests (``python3 -m pytest
@@ -23,52 +26,51 @@ tests/test_clock_recovery.py``).
 Release 1.2
 -----------
 
-D1. Run ``delays`` ends with an epoch in which circuit 8 of slice 0 has both
-paths at one mean delay, every copy moved by up to +/-6,250 cycles, and the
-first copy changing paths every 12 numbers, at the least target delay of the
-rule (12,600 cycles, period 6,000, allowance 4,000). The RTL gave the
-model's playout and frequency words in every packet (1,436 of 1,436 and
-1,073 of 1,073), so the fault is in both. The run reads the slice's
-counters against the values the specification fixes, and fails::
+D1. Run ``delays`` ends with an epoch in which circuits 0 to 6 of slice 0
+have both paths at one mean delay, every copy moved by up to +/-6,250
+cycles, and the first copy changing paths every 9 numbers, at the least
+target delay of the rule (12,600 cycles, period 5,500, allowance 4,000). The
+RTL gave the model's playout and frequency words in every packet (1,383 of
+1,383 and 1,050 of 1,050), so the fault is in both. The run reads the
+slice's counters against the values the specification fixes, and fails::
 
-    ERROR cycle 4294008: read 0x323 D1 lost: 0000004a, expected 00000000 under mask ffffffff
-    ERROR cycle 4294058: read 0x324 D1 restarts: 00000003, expected 00000000 under mask ffffffff
+    ERROR cycle 1015403: read 0x323 D1 lost: 00000026, expected 00000000 under mask ffffffff
 
-The model's tests of the same circuit and of the review's case (period
-31,250, target delay 15,000, allowance 4,000, mean delays 10,000, 40,000
-packets, seed 3) print::
+The model's test of the same circuits counts 52 changes of reference path
+and 38 numbers lost in circuits 0, 4 and 6 (14, 6 and 18). Its test of the
+review's case (one circuit, period 31,250, target delay 15,000, allowance
+4,000, mean delays 10,000, 40,000 packets, seed 3) prints::
 
-    circuit 8: 41 changes of reference path, 74 numbers lost, 3 restarts, mean position 2898 to 29465 cycles (bound 100 to 25100)
     circuit 3: 83 changes of reference path, 904 numbers lost, 1 restarts, mean position -2425 to 49923 cycles (bound 2500 to 27500)
 
-D2. Runs ``cut_ahead`` and ``cut_start`` cut path A's copy of 20, or of the
-circuit's first number, after word 9, with path B's copy lost. At the
-largest target delay of the rule with the period, 6,870 cycles for period
-1,000 and path B 30 cycles behind, both pass on the RTL and in the model,
-because the fix is the rule. At the largest target delay of the rule
-without the period, 7,870 cycles, both fail on the RTL, with the model's
-playout. These cases were written to the scratch copy and are not
+D2. Runs ``lengths`` and ``bringup`` end with an epoch that cuts path A's
+copy of 20, or of the circuit's first number, after word 9, with path B's
+copy lost. At the largest target delay of the rule with the period, 6,870
+cycles for period 1,000 and path B 30 cycles behind, both pass on the RTL
+and in the model, because the fix is the rule. At the largest target delay
+of the rule without the period, 7,870 cycles, both fail on the RTL, with the
+model's playout. These cases were written to the scratch copy and are not
 committed::
 
-    cut_ahead: ERROR cycle 40688: read 0x323 D2 lost: 00000002, expected 00000001 under mask ffffffff
-    cut_ahead: ERROR cycle 40783: read 0x327 D2 range: 00000001, expected 00000000 under mask ffffffff
-    cut_start: ERROR cycle 40688: read 0x323 D2 lost: 00000000, expected 00000001 under mask ffffffff
-    cut_start: ERROR cycle 40738: read 0x324 D2 restarts: 00000001, expected 00000000 under mask ffffffff
-    cut_start: ERROR cycle 40833: read 0x328 D2 drops: 00000008, expected 00000000 under mask ffffffff
+    lengths: ERROR cycle 57823: read 0x323 D2 lost: 00000002, expected 00000001 under mask ffffffff
+    lengths: ERROR cycle 57923: read 0x327 D2 range: 00000001, expected 00000000 under mask ffffffff
+    bringup: ERROR cycle 65148: read 0x323 D2 lost: 00000000, expected 00000001 under mask ffffffff
+    bringup: ERROR cycle 65198: read 0x324 D2 restarts: 00000001, expected 00000000 under mask ffffffff
+    bringup: ERROR cycle 65293: read 0x328 D2 drops: 00000008, expected 00000000 under mask ffffffff
 
-In the model at 7,870 cycles, ``cut_ahead`` plays 20 and 28 as AIS and drops
-28 out of range, and ``cut_start`` restarts at 8, so that 0 to 7 never play.
+In the model at 7,870 cycles, the cut at 20 plays 20 and 28 as AIS and drops
+28 out of range, and the cut at 0 restarts at 8, so that 0 to 7 never play.
 
 D4. In the same epoch of run ``delays``, circuit 8 of slice 1 gets path B's
 copies cut to 10 words, 2,000 cycles ahead of path A's good ones, with the
-far end 50 ppm slow and the least target delay (2,160 cycles). From number
-114 every copy of path A comes after its due time. The RTL gave the model's
-playout::
+far end 3 cycles a period slow (period 1,000) and the least target delay
+(2,160 cycles). From number 60 every copy of path A comes after its due
+time. The RTL gave the model's playout::
 
-    ERROR cycle 4294203: read 0x363 D4 lost: 00000008, expected 00000000 under mask ffffffff
+    ERROR cycle 1015593: read 0x363 D4 lost: 00000008, expected 00000000 under mask ffffffff
 
-The model's test of the review's case (far end every 31,251 cycles, target
-delay 10,000, allowance 1,000, 10,000 numbers) prints
+The model's test of the review's case (period 31,250, far end every 31,251
+cycles, target delay 10,000, allowance 1,000, 10,000 numbers) prints
 ``review case: 10000 released, 1999 lost, the first [8001, 8002, 8003]``.
 
 A good end of a reference-path copy while a number held behind a loss waits
@@ -94,19 +96,19 @@ same due time from RTL and model.
 Release 1.1
 -----------
 
-Six of the 13 runs fail on release 1.1's RTL: ``resets`` (18 errors),
-``delays`` (95), ``outage`` (55), ``registers`` (32), ``cut_ahead`` (9) and
-``cut_start`` (47). Frequency words differ from the model's where P2's
+Six of the 11 runs fail on release 1.1's RTL: ``resets`` (18 errors),
+``delays`` (96), ``bringup`` (47), ``outage`` (55), ``lengths`` (9) and
+``registers`` (32). Frequency words differ from the model's where P2's
 dither or a different restart moves them, and release 1.1 has no schedule
 offset, so ``resets`` and ``registers`` also fail in their last epochs,
-where a circuit holds an offset (``circuit 4 seq 14: first word -348 cycles
+where a circuit holds an offset (``circuit 4 seq 8: first word -372 cycles
 after its due time``).
 
 - P1. Run ``outage``: circuit 41's release point stays at 15 and its AIS
   from 15 on never plays (``read 0x3ac cut state: 0101000f, expected
   010103eb``; ``missing: circuit 41 seq 15 kind 1 epoch 0 play 23803``).
-  Runs ``cut_ahead`` and ``cut_start`` fail with it (``read 0x323 D2
-  lost: 00000000, expected 00000001``).
+  The cut copies at the end of runs ``lengths`` and ``bringup`` fail with
+  it (``read 0x323 D2 lost: 00000000, expected 00000001``).
 - P2. All 9 of the loop's unit tests fail. The two cases of the dead zone
   print ``delay +/-0 cycles: after 200,000 events the RTL's word is at
   most 10.000 ppm off the far end, bound 1`` and the same at +/-8 cycles,
@@ -140,10 +142,10 @@ Summary
      - ``delays``, ``test_reference_changes_keep_the_schedule_in_run_delays``
        and ``..._in_the_review_case``
      - release 1.2 (c195233)
-     - FAIL: 74 lost and 3 restarts; model 74 lost, mean position up to
-       29,465 cycles, review case 904 lost
+     - FAIL: 38 lost in 3 of 7 circuits, RTL and model; review case 904
+       lost
    * - D2
-     - ``cut_ahead``, ``cut_start``, ``test_cut_copy_given_up_before_the_number_eight_ahead``
+     - ``lengths``, ``bringup``, ``test_cut_copy_given_up_before_the_number_eight_ahead``
      - release 1.2 (c195233)
      - PASS at 6,870 cycles; FAIL at 7,870 (28 out of range; a restart
        dropping 8 entries), RTL and model
