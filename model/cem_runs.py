@@ -185,7 +185,7 @@ def delays():
     """Unequal path delays with single-path loss, reordering, constant delay difference, delay variation"""
     scenario = Scenario("delays", "unequal path delays, single-path loss, reordering, constant delay difference, "
                         "delay variation")
-    common(scenario, 600000)
+    common(scenario, 5000000)
     ports = Ports(scenario)
     period = 1000
     target = 600
@@ -267,7 +267,13 @@ def delays():
     reroute_end = reroute(ports, wander_begin + REROUTE_PHASE)
     scenario.write(slice_register(0, REROUTE_TAG), 0, max(wander_end, reroute_end))
     offset_end = offset_cases(scenario, ports, scenario.cursor)
-    finish(scenario, offset_end, slices=[0, 1, 2, 3])
+    scenario.write(slice_register(WANDER_TAG // SLICE_TAGS, WANDER_TAG % SLICE_TAGS), 0, offset_end)
+
+    # The testbench drains the playout once, at the end of the run, so this epoch ends with the counters
+    # read after its last due time. Its packets must have played when the next epoch begins.
+    read_counters(scenario, [0, 1, 2, 3], scenario.cursor + 100, label="offsets")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    switch_and_truncation(scenario)
     return scenario
 
 
@@ -314,6 +320,20 @@ OFFSET_RESTARTED = 57
 OFFSET_HELD = 5
 OFFSET_HELD_TARGET = 2 * OFFSET_PERIOD + 6
 OFFSET_DELAYS = (40, 440)
+
+# Numbers 3, 8 and 13 are lost on the only path, and the copy two after each comes late, so that it ends 30
+# cycles before, 10 cycles after or 60 cycles after the lost number's due time. The specification fixes the
+# due time of the first (held, on the schedule) and of the last (released at its end, from its arrival). Of
+# the middle one it gives the rule (held if its end comes before the number between is released) but not the
+# cycle in which that held number is released after the loss, so the case takes either due time.
+OFFSET_RACE = 7
+OFFSET_RACE_COUNT = 18
+OFFSET_RACE_LOST = (3, 8, 13)
+OFFSET_RACE_ENDS = {5: -30, 10: 10, 15: 60}
+OFFSET_RACE_OPEN = (10,)
+OFFSET_RACE_TARGET = 2 * OFFSET_PERIOD + 306
+OFFSET_RACE_LATENESS = {seq: OFFSET_RACE_TARGET - 2 * OFFSET_PERIOD - model.PAYLOAD_WORDS + end
+                        for seq, end in OFFSET_RACE_ENDS.items()}
 
 
 def offset_switch(ports, tag, begin, count, jitter=None):
@@ -369,11 +389,231 @@ def offset_cases(scenario, ports, start):
     held = begin + 9 * period + 500
     stream(ports, OFFSET_HELD, A, range(12), held, period, skip={3, 8})
 
+    # A reference-path copy that ends good around the loss of the number two before it, while the held number
+    # between them waits for the release scan. Each such copy comes late, so that its arrival and the schedule
+    # give due times further apart than the playout window.
+    race = begin + 9 * period + 700
+    scenario.map_circuit(label_of(OFFSET_RACE), OFFSET_RACE)
+    scenario.configure(OFFSET_RACE, OFFSET_RACE_TARGET, period, OFFSET_ALLOWANCE)
+    loop_words(scenario, [OFFSET_RACE])
+    stream(ports, OFFSET_RACE, A, range(OFFSET_RACE_COUNT), race, period, skip=set(OFFSET_RACE_LOST),
+           jitter=lambda index: OFFSET_RACE_LATENESS.get(index, 0))
+    scenario.due_either = getattr(scenario, "due_either", []) + [(scenario.epoch.number, OFFSET_RACE, seq, period)
+                                                                for seq, end in OFFSET_RACE_ENDS.items()
+                                                                if end in OFFSET_RACE_OPEN]
+    tags.append(OFFSET_RACE)
+
     # stop the losses after the last due time
-    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET) + 500
+    end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET,
+              race + OFFSET_RACE_COUNT * period + OFFSET_RACE_TARGET + OFFSET_ALLOWANCE) + 500
     for tag in tags:
         scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
     return scenario.cursor + 100
+
+
+# D1: equal path delays under the largest delay variation, the first copy changing paths so often that the
+# reference path changes every 9 numbers, in seven circuits side by side. Each change measured the schedule's
+# offset from one arrival, and the errors added up. The target delay is the rule's least, and the period the
+# least that the rule allows with the other seven circuits of the epoch due at the same time.
+SWITCH_TAGS = (0, 1, 2, 3, 4, 5, 6)
+SWITCH_VARIATION = 6250
+SWITCH_TARGET = 2 * SWITCH_VARIATION + 100
+SWITCH_LATENCY = 100 + 70 * len(SWITCH_TAGS)
+SWITCH_PERIOD = 500 * -(-(SWITCH_TARGET + 4 * SWITCH_VARIATION + SWITCH_LATENCY) // (7 * 500))
+SWITCH_ALLOWANCE = 4000
+SWITCH_BLOCK = 9
+SWITCH_COUNT = 90
+SWITCH_GAP = 40
+SWITCH_SPACING = 700
+SWITCH_SEED = 13
+
+# D4: path B 1,000 cycles behind the far end and every copy cut to 10 words, path A 3,000 behind and good,
+# the far end 3 cycles a period slow, so that path A's copies fall behind the schedule in tens of periods
+# rather than thousands. A copy on path A may come up to TRUNCATE_VARIATION cycles early, which keeps its
+# compare out of the cycles around its due time where the order of compare and loss is free. The target
+# delay is the rule's least for that difference and variation.
+TRUNCATE_TAG = 24
+TRUNCATE_PERIOD = 1000
+TRUNCATE_FAR_END = 1003
+TRUNCATE_DELAYS = (3000, 1000)
+TRUNCATE_VARIATION = 30
+TRUNCATE_TARGET = TRUNCATE_DELAYS[A] - TRUNCATE_DELAYS[B] + 2 * TRUNCATE_VARIATION + 100
+TRUNCATE_ALLOWANCE = 1000
+TRUNCATE_COUNT = 68
+TRUNCATE_GUARD = 6
+TRUNCATE_WORDS = 10
+
+
+def switch_delays(count, block, variation, period, gap, seed):
+    """Delays of both copies of each number, within +/-variation of one mean
+
+    Path A brings the first copy of the numbers in even blocks and path B in odd ones, each copy at least gap
+    cycles after the first so that it comes late. Each path keeps its own order.
+    """
+    generator = random.Random(seed)
+    previous = {A: -variation, B: -variation}
+    delays = []
+    for seq in range(count):
+        lead = A if (seq // block) % 2 == 0 else B
+        other = 1 - lead
+        early = generator.uniform(max(-variation, previous[lead] - period + 200), variation - gap)
+        late = generator.uniform(max(early + gap, previous[other] - period + 200), variation)
+        previous[lead] = early
+        previous[other] = late
+        delays.append((lead, int(round(early)), int(round(late))))
+    return delays
+
+
+def reference_switches(packets, start_path):
+    """Changes of reference path that the kept first copies make, counted as the specification counts them"""
+    reference = start_path
+    run = 0
+    switches = []
+    for packet in sorted(packets, key=lambda p: p.arrival):
+        if getattr(packet, "outcome", None) not in ("kept", "start", "restart"):
+            continue
+        if packet.outcome != "kept":
+            reference = packet.path
+            run = 0
+            continue
+        if packet.path == reference:
+            run = 0
+            continue
+        run += 1
+        if run == WINDOW_SIZE:
+            reference = packet.path
+            run = 0
+            switches.append(packet.seq)
+    return switches
+
+
+WINDOW_SIZE = model.WINDOW
+
+
+def schedule_positions(result, scenario, tag, epoch):
+    """Due time less nominal arrival of each released number of a circuit, in sequence order"""
+    descriptors = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch]
+    return [(d.seq, d.due - scenario.nominal[tag][d.seq]) for d in descriptors if d.seq in scenario.nominal[tag]]
+
+
+def segment_means(positions, switches):
+    """Mean schedule position between consecutive changes of reference path"""
+    bounds = [min(seq for seq, _ in positions)] + sorted(switches) + [max(seq for seq, _ in positions) + 1]
+    means = []
+    for low, high in zip(bounds, bounds[1:]):
+        inside = [position for seq, position in positions if low <= seq < high]
+        if inside:
+            means.append(sum(inside) / len(inside))
+    return means
+
+
+def review_switches(count, seed, period=31250, target=15000, allowance=4000, mean=10000, variation=6250, tag=3):
+    """D1 as the review ran it: one E1 circuit, both paths at one mean delay, each copy moved at random by up
+    to the variation. Returns the scenario, with the nominal compare of each number."""
+    scenario = Scenario("review switches", "equal path delays under delay variation")
+    scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(tag, target, period, allowance)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(0x100 + 4 * tag + 2, 0)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    generator = random.Random(seed)
+    scenario.nominal = {tag: {}}
+    for seq in range(count):
+        base = begin + seq * period + mean
+        for path in (A, B):
+            scenario.packet(path, base + int(round(generator.uniform(-variation, variation))), label_of(tag),
+                            seq & 0xFFFF, tag=tag)
+        scenario.nominal[tag][seq & 0xFFFF] = base + 1 + model.SLICE_DELAY + 1
+    scenario.operation(model.Operation(model.OP_WAIT, begin + count * period + mean))
+    return scenario
+
+
+def review_truncation(count, period=31250, far_end=31251, target=10000, allowance=1000, delays=(3000, 1000), tag=3):
+    """D4 as the review ran it: path B's copies cut to 10 words, path A's good, the far end slow"""
+    scenario = Scenario("review truncation", "a path of wrong-length copies")
+    scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(tag, target, period, allowance)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(0x100 + 4 * tag + 2, 0)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    for seq in range(count):
+        scenario.packet(B, begin + seq * far_end + delays[B], label_of(tag), seq, words=TRUNCATE_WORDS, tag=tag)
+        scenario.packet(A, begin + seq * far_end + delays[A], label_of(tag), seq, tag=tag)
+    last = begin + (count - 1) * far_end + delays[A]
+    scenario.write(slice_register(0, tag), 0, last + PACKET_WORDS + 100)
+    scenario.operation(model.Operation(model.OP_WAIT, last + target + period))
+    return scenario
+
+
+def switch_and_truncation(scenario):
+    """D1 in slice 0 and D4 in slice 1, side by side in an epoch of their own, each slice's loss, restart,
+    overflow and out-of-range counters read against 0"""
+    scenario.new_epoch()
+    scenario.note("switches, truncation")
+    ports = Ports(scenario)
+    tags = list(SWITCH_TAGS) + [TRUNCATE_TAG]
+    for slice_index in (0, 1):
+        for offset in sorted(model.SLICE_COUNTERS):
+            scenario.write(slice_register(slice_index, offset), 0)
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    for tag in SWITCH_TAGS:
+        scenario.configure(tag, SWITCH_TARGET, SWITCH_PERIOD, SWITCH_ALLOWANCE)
+    scenario.configure(TRUNCATE_TAG, TRUNCATE_TARGET, TRUNCATE_PERIOD, TRUNCATE_ALLOWANCE)
+    scenario.write(REG_E1_PERIOD, TRUNCATE_PERIOD)
+    scenario.write(model.REG_T1_PERIOD, SWITCH_PERIOD)
+    scenario.write(model.REG_T1_SELECT_LOW, sum(1 << tag for tag in SWITCH_TAGS))
+    scenario.write(model.REG_T1_SELECT_HIGH, 0)
+    loop_words(scenario, tags)
+    begin = scenario.cursor + 200
+    scenario.nominal = {tag: {} for tag in tags}
+
+    # D4: the schedule as path B's bad copies would keep it; path A's copies whose compare would fall near
+    # their due time on it come early
+    first = begin + 1000
+    schedule = first + TRUNCATE_DELAYS[B] + 1 + model.SLICE_DELAY + 1 + TRUNCATE_TARGET
+    for seq in range(TRUNCATE_COUNT):
+        far_end = first + seq * TRUNCATE_FAR_END
+        ports.send(B, TRUNCATE_TAG, seq, far_end + TRUNCATE_DELAYS[B], words=TRUNCATE_WORDS)
+        start = far_end + TRUNCATE_DELAYS[A]
+        compare = start + 1 + model.SLICE_DELAY + 1
+        due = schedule + seq * TRUNCATE_PERIOD
+        if -TRUNCATE_GUARD <= compare - due <= model.LOSS_SCAN + TRUNCATE_GUARD:
+            start -= compare - due + TRUNCATE_GUARD + 1
+            if start < far_end + TRUNCATE_DELAYS[A] - TRUNCATE_VARIATION:
+                raise ValueError(f"D4 copy {seq} would come more than {TRUNCATE_VARIATION} cycles early")
+        ports.send(A, TRUNCATE_TAG, seq, start)
+        scenario.nominal[TRUNCATE_TAG][seq] = far_end + TRUNCATE_DELAYS[A] + 1 + model.SLICE_DELAY + 1
+
+    # D1: the nominal compare of each number is at its far end's time plus the mean delay. The copies take
+    # the next free cycle where another circuit's copy is on the port.
+    mean = SWITCH_VARIATION + 200
+    copies = []
+    for index, tag in enumerate(SWITCH_TAGS):
+        delays = switch_delays(SWITCH_COUNT, SWITCH_BLOCK, SWITCH_VARIATION, SWITCH_PERIOD, SWITCH_GAP,
+                               SWITCH_SEED + index)
+        for seq, (lead, early, late) in enumerate(delays):
+            base = begin + index * SWITCH_SPACING + seq * SWITCH_PERIOD + mean
+            copies.append((base + early, lead, tag, seq))
+            copies.append((base + late, 1 - lead, tag, seq))
+            scenario.nominal[tag][seq] = base + 1 + model.SLICE_DELAY + 1
+    for start, path, tag, seq in sorted(copies):
+        ports.send(path, tag, seq, start, exact=False)
+
+    # Disable each circuit once its last number is released, so that the schedule declares no loss after the
+    # last copy. The descriptors in its ring still play.
+    last = {tag: max(p.start for p in scenario.epoch.packets if p.tag == tag) for tag in tags}
+    for tag in sorted(last, key=last.get):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, last[tag] + PACKET_WORDS + 100)
+    end = max(last.values()) + SWITCH_TARGET + 3 * SWITCH_VARIATION
+
+    # no number lost, no restart, no copy dropped for a busy slot or out of range
+    for slice_index, name in ((0, "D1"), (1, "D4")):
+        for offset, counter in ((0x23, "lost"), (0x24, "restarts"), (0x22, "overflows"), (0x27, "range")):
+            scenario.read(slice_register(slice_index, offset), expect=0, label=f"{name} {counter}")
+    finish(scenario, max(scenario.cursor, end), slices=[0, 1, 2, 3])
 
 
 # E1 tolerance is +/-50 ppm; under +/-50 us of delay variation the word may miss the far end by a tenth of it
@@ -591,7 +831,8 @@ def bringup():
     scenario.read(slice_register(0, 0x2B), begin + 8 * period, label="select")
     scenario.write(slice_register(0, 0x2B), behind)
     scenario.read(slice_register(0, 0x2C), label="state")
-    finish(scenario, begin + count * period + 2400, slices=[0, 1, 2, 3])
+    end_epoch(scenario, begin + count * period + 2400)
+    give_up(scenario, GIVE_UP_CUT["bringup"])
     return scenario
 
 
@@ -707,6 +948,65 @@ def cut_copy(scenario, ports):
     scenario.write(slice_register(2, model.OFFSET_SELECT), CUT_TAG % SLICE_TAGS, begin + (back + 3) * period)
     scenario.read(slice_register(2, model.OFFSET_STATE), label="cut state")
     return begin + (back + 12) * period + target + 300
+
+
+# D2: a copy cut off on the reference path, whose number the other path lost, is given up one period after its
+# due time. The target delay is the largest that the rule T + X + 4J + L + P <= 8P allows, for path B 30
+# cycles behind path A, no delay variation and one circuit due at a time (L = 100), so the number eight
+# ahead of the cut one still comes after it is given up. After the cut path A sends nothing, so each case
+# ends its run: run lengths cuts number 20, run bringup the circuit's first, number 0.
+GIVE_UP_TAG = 2
+GIVE_UP_PERIOD = 1000
+GIVE_UP_DELAYS = (0, 30)
+GIVE_UP_LATENCY = 100
+GIVE_UP_TARGET = 7 * GIVE_UP_PERIOD - (GIVE_UP_DELAYS[B] - GIVE_UP_DELAYS[A]) - GIVE_UP_LATENCY
+GIVE_UP_CUT = {"lengths": 20, "bringup": 0}
+GIVE_UP_COUNT = 40
+
+
+def give_up(scenario, cut, target=None):
+    """An epoch in which path A's copy of the cut number stops after word 9 and path A stays silent, and path B
+    lost that number
+
+    With the cut copy at 20, path B's copies of 21 to 27 are held behind it and its 28 comes eight ahead of it.
+    With the cut copy the circuit's first, number 0, path B's 1 to 7 are held behind it and its 8 could restart
+    the circuit. Either way exactly one number is lost, none is restarted or dropped out of range, and every
+    other number plays from path B.
+    """
+    scenario.new_epoch()
+    scenario.note("cut copy")
+    ports = Ports(scenario)
+    period = GIVE_UP_PERIOD
+    target = GIVE_UP_TARGET if target is None else target
+    tag = GIVE_UP_TAG
+    setup(scenario, [tag], target, period, 16, gain=0x0B010803, loop_period=period)
+    loop_words(scenario, [tag])
+    clear_counters(scenario, slices=[0])
+    begin = scenario.cursor + 200
+    stream(ports, tag, A, range(cut), begin, period, delay=GIVE_UP_DELAYS[A])
+    ports.send(A, tag, cut, begin + cut * period + GIVE_UP_DELAYS[A], words=10, cut=True)
+    sent = stream(ports, tag, B, range(GIVE_UP_COUNT), begin, period, delay=GIVE_UP_DELAYS[B], skip={cut})
+
+    # disable the circuit once its last number is released, then read the counters that the case fixes
+    last = max(copy.start for copy in sent)
+    scenario.write(slice_register(0, tag), 0, last + PACKET_WORDS + 100)
+    for offset, counter, value in ((0x23, "lost", 1), (0x24, "restarts", 0), (0x27, "range", 0),
+                                   (0x28, "drops", 0)):
+        scenario.read(slice_register(0, offset), expect=value, label=f"D2 {counter}")
+    finish(scenario, last + target + 2 * period, slices=[0, 1, 2, 3])
+
+
+def end_epoch(scenario, time, slices=range(4)):
+    """End an epoch that a later one follows: disable every circuit after its last copy, read the counters
+    after the last due time and wait. The testbench drains the playout only at the end of a run."""
+    last = {}
+    for packet in scenario.epoch.packets:
+        if packet.tag is not None and packet.tag % SLICE_TAGS < CIRCUITS:
+            last[packet.tag] = max(last.get(packet.tag, 0), packet.port_end)
+    for tag in sorted(last, key=last.get):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, last[tag] + 100)
+    read_counters(scenario, slices, time, label="end")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
 
 
 # R8 and the standby copy
@@ -843,7 +1143,8 @@ def lengths():
             start = begin + n * period + 40 * tag
             ports.send(B, tag, n, start, gap_at=9, gap_length=5)
             ports.send(A, tag, n, start + 5)
-    finish(scenario, begin + (count + 2) * period + target + 400, slices=[0, 1, 2, 3])
+    end_epoch(scenario, begin + (count + 2) * period + target + 400)
+    give_up(scenario, GIVE_UP_CUT["lengths"])
     return scenario
 
 
@@ -1015,8 +1316,92 @@ def resets():
     reconfigure(scenario, tags, target, period)
     begin = scenario.cursor + 200
     twin_traffic(ports_for(scenario), tags, begin, period, 8, first=200)
-    finish(scenario, begin + 8 * period + target + 300, slices=[0, 1])
+
+    # disabled before the next number is due, so that no loss follows into the next epoch
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, begin + 8 * period)
+    read_counters(scenario, [0, 1], begin + 8 * period + target + 300, label="after both")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    core_reset_in_protected_state(scenario)
     return scenario
+
+
+# Circuit 4 of slice 0 starts on path B, and path A, 400 cycles ahead, takes over from 1 on, so that its
+# eighth first copy measures a schedule offset of -400. Circuit 4 of slice 1 runs on path B alone, and its
+# copy of 6 is cut after word 9, after which path B sends nothing. The cut copy streams until one period
+# after its due time.
+PROTECTED_OFFSET_TAG = 4
+PROTECTED_CUT_TAG = 20
+PROTECTED_PERIOD = 1000
+PROTECTED_TARGET = 600
+PROTECTED_ALLOWANCE = 1000
+PROTECTED_CUT_PERIOD = 4000
+PROTECTED_CUT_SEQ = 6
+PROTECTED_LATE = 300
+
+
+def protected_state(scenario, ports, count, jitter=None):
+    """Map, configure and start both circuits; returns the first cycle of the offset circuit's copies and the
+    cut copy's port cycle"""
+    tags = [PROTECTED_OFFSET_TAG, PROTECTED_CUT_TAG]
+    for tag in tags:
+        scenario.map_circuit(label_of(tag), tag)
+    scenario.configure(PROTECTED_OFFSET_TAG, PROTECTED_TARGET, PROTECTED_PERIOD, PROTECTED_ALLOWANCE)
+    scenario.configure(PROTECTED_CUT_TAG, PROTECTED_TARGET, PROTECTED_CUT_PERIOD, 16)
+    scenario.write(REG_E1_PERIOD, PROTECTED_PERIOD)
+    scenario.write(model.REG_T1_PERIOD, PROTECTED_CUT_PERIOD)
+    scenario.write(model.REG_T1_SELECT_LOW, 1 << PROTECTED_CUT_TAG)
+    scenario.write(REG_LOOP_GAIN, 0x0B010803)
+    loop_words(scenario, tags)
+    scenario.write(REG_CONTROL, 0x7)
+    begin = scenario.cursor + 200
+    offset_switch(ports, PROTECTED_OFFSET_TAG, begin, count, jitter=jitter)
+    cut_begin = begin + 300
+    stream(ports, PROTECTED_CUT_TAG, B, range(PROTECTED_CUT_SEQ), cut_begin, PROTECTED_CUT_PERIOD)
+    cut = cut_begin + PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD
+    ports.send(B, PROTECTED_CUT_TAG, PROTECTED_CUT_SEQ, cut, words=10, cut=True)
+    return begin, cut
+
+
+def core_reset_in_protected_state(scenario):
+    """A core reset alone in mid-traffic while circuit 4 of slice 0 keeps a schedule offset of -400 and a
+    cut copy of circuit 4 of slice 1 streams. The reset clears both: the cut number is never given up,
+    and when circuit 4 of slice 0 starts again on path A, a copy 300 cycles late is due at its arrival plus
+    the target delay, with no offset."""
+    scenario.new_epoch()
+    scenario.note("core reset, protected state")
+    ports = Ports(scenario)
+    period = PROTECTED_PERIOD
+    count = 3 + (PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD) // period
+    begin, cut = protected_state(scenario, ports, count)
+
+    # the reset comes between two copies of circuit 4 of slice 0, while the cut copy streams
+    reset_core = cut + 1500
+    if reset_core > cut + PROTECTED_TARGET + PROTECTED_CUT_PERIOD - 200:
+        raise ValueError("the core reset comes after the cut copy is given up")
+    scenario.operation(model.Operation(model.OP_RESET_CORE, reset_core,
+                                       address=slice_register(0, PROTECTED_OFFSET_TAG), extra=16,
+                                       label="core reset"))
+    scenario.uncertain_window(reset_core - 40, reset_core + 60)
+    scenario.cursor = reset_core + 100
+    scenario.read(model.REG_CONTROL, label="after core reset")
+    scenario.read(slice_register(1, 0x23), label="lost cleared")
+
+    # configured again, circuit 4 of slice 0 starts on path A with no offset
+    for tag in (PROTECTED_OFFSET_TAG,):
+        scenario.configure(tag, PROTECTED_TARGET, period, PROTECTED_ALLOWANCE)
+    scenario.write(REG_E1_PERIOD, period)
+    scenario.write(REG_LOOP_GAIN, 0x0B010803)
+    scenario.write(REG_CONTROL, 0x7)
+    again = scenario.cursor + 200
+
+    def late(index):
+        return PROTECTED_LATE if index == 4 else 0
+
+    stream(ports, PROTECTED_OFFSET_TAG, A, range(100, 108), again, period, delay=OFFSET_DELAYS[A], jitter=late)
+    last = again + 8 * period
+    scenario.write(slice_register(0, PROTECTED_OFFSET_TAG), 0, last)
+    finish(scenario, last + PROTECTED_TARGET + PROTECTED_ALLOWANCE + 300, slices=[0, 1])
 
 
 def ports_for(scenario):
@@ -1302,8 +1687,68 @@ def registers():
     scenario.write(REG_CONTROL, 0x7)
     begin = scenario.cursor + 200
     twin_traffic(ports, tags, begin, 1200, 8, spacing=70)
-    finish(scenario, begin + 8 * 1200 + 1500 + 400, slices=[0, 1, 2, 3])
+    for tag in tags:
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, begin + 8 * 1200 + 500)
+    read_counters(scenario, [0, 1, 2, 3], begin + 8 * 1200 + 1500 + 400, label="stalls")
+    scenario.operation(model.Operation(model.OP_WAIT, scenario.cursor + 100))
+    writes_in_protected_state(scenario)
     return scenario
+
+
+# loop gains written in mid-traffic: G = 3, 2 and 4, with L, K and S as before
+PROTECTED_GAINS = (0x0B010803, 0x0B010802, 0x0B010804)
+
+
+def writes_in_protected_state(scenario):
+    """Register writes and a register reset alone in mid-traffic, while circuit 4 of slice 0 keeps a schedule
+    offset of -400 and a cut copy of circuit 4 of slice 1 streams
+
+    The loop gain changes twice, and the target delay and allowance of circuit 4 of slice 0 once, each
+    between two events and two releases, so that each frequency word and due time shows which value it
+    used. The register reset comes while the cut copy streams. It touches no core state: the loop gain
+    reads back in the first access after it, the offset still holds a copy 300 cycles late at its arrival
+    less the offset, and the cut number is given up one period after its due time.
+    """
+    scenario.new_epoch()
+    scenario.note("writes, protected state")
+    scenario.operation(model.Operation(model.OP_READY, 0, data=0, label="ready"))
+    scenario.setting(model.SETTING_LATE_TOLERANCE, 0)
+    ports = Ports(scenario)
+    period = PROTECTED_PERIOD
+    count = 4 + (PROTECTED_CUT_SEQ * PROTECTED_CUT_PERIOD + PROTECTED_CUT_PERIOD) // period
+
+    # the far end runs 3 cycles a period slow, so that every event moves the frequency word by its gain
+    def late(seq):
+        return 3 * seq + (PROTECTED_LATE if seq == count - 3 else 0)
+
+    offset_begin, cut_start = protected_state(scenario, ports, count, jitter=late)
+
+    # Writes land in the middle of a period, 500 cycles from the events and releases of circuit 4 of slice 0
+    # and at least 1,500 from those of circuit 4 of slice 1
+    def middle(number):
+        return offset_begin + number * period + 540
+
+    scenario.write(REG_LOOP_GAIN, PROTECTED_GAINS[1], middle(10))
+    scenario.read(REG_LOOP_GAIN, label="gain")
+    scenario.configure(PROTECTED_OFFSET_TAG, PROTECTED_TARGET + 100, period, PROTECTED_ALLOWANCE - 200,
+                       time=middle(14))
+    scenario.write(REG_LOOP_GAIN, PROTECTED_GAINS[2], middle(18))
+
+    # the register reset while the cut copy streams, with the loop gain read in the first access after it
+    reset_reg = cut_start + 700
+    if not middle(0) < reset_reg < cut_start + PROTECTED_TARGET + PROTECTED_CUT_PERIOD - 500:
+        raise ValueError("the register reset misses the cut copy")
+    scenario.operation(model.Operation(model.OP_RESET_REG, reset_reg, address=REG_LOOP_GAIN, extra=8,
+                                       label="reg reset"))
+    scenario.cursor = reset_reg + 200
+    scenario.read(slice_register(0, PROTECTED_OFFSET_TAG), label="config kept")
+
+    last = offset_begin + count * period
+    given_up = cut_start + PROTECTED_TARGET + 2 * PROTECTED_CUT_PERIOD
+    end = max(last, given_up + 200)
+    for tag in (PROTECTED_OFFSET_TAG, PROTECTED_CUT_TAG):
+        scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
+    finish(scenario, end + PROTECTED_TARGET + PROTECTED_ALLOWANCE + 300, slices=[0, 1, 2, 3])
 
 
 RUNS = {

@@ -435,3 +435,186 @@ def test_reroute_of_the_reference_path_moves_the_word_little(variation):
     errors = [abs(loop_events.ppm_of(word) - 50) for word, _ in words]
     print(f"reroute: at most {max(errors):.3f} ppm off the far end, {max(errors[8000:]):.3f} after the return")
     assert max(errors) <= 5.0
+
+
+# D1: with equal path delays under +/-6,250 cycles of variation the first copy changes paths often. Every
+# change of reference path must leave the schedule where the far end's clock puts it: no number lost, no
+# restart, and its mean position between changes within the target delay plus or minus twice the variation.
+def switch_schedule(result, scenario, tag, epoch, target, variation):
+    """Changes of reference path, numbers lost, restarts and mean positions between changes of one circuit"""
+    import cem_runs
+    packets = [p for p in scenario.epochs[epoch].packets if p.tag == tag]
+    start_path = min((p for p in packets if p.has_control), key=lambda p: p.arrival).path
+    switches = cem_runs.reference_switches(packets, start_path)
+    means = cem_runs.segment_means(cem_runs.schedule_positions(result, scenario, tag, epoch), switches)
+    lost = [d.seq for d in result.descriptors if d.tag == tag and d.epoch == epoch and d.kind == "ais"]
+    restarts = [p.seq for p in packets if getattr(p, "outcome", None) == "restart"]
+    outside = [mean for mean in means if not target - 2 * variation <= mean <= target + 2 * variation]
+    print(f"circuit {tag}: {len(switches)} changes of reference path, {len(lost)} numbers lost, "
+          f"{len(restarts)} restarts, mean position {min(means):.0f} to {max(means):.0f} cycles "
+          f"(bound {target - 2 * variation} to {target + 2 * variation})")
+    return len(switches), lost, restarts, outside
+
+
+def check_switch_schedule(result, scenario, tags, epoch, target, variation, minimum_switches):
+    switches = 0
+    failures = {}
+    for tag in tags:
+        count, lost, restarts, outside = switch_schedule(result, scenario, tag, epoch, target, variation)
+        switches += count
+        if lost or restarts or outside:
+            failures[tag] = (len(lost), len(restarts), len(outside))
+    print(f"{switches} changes of reference path in all; circuits with numbers lost, restarts or means "
+          f"outside the bound: {failures}")
+    assert failures == {}
+    assert switches >= minimum_switches
+
+
+def test_reference_changes_keep_the_schedule_in_run_delays():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    check_switch_schedule(result, scenario, cem_runs.SWITCH_TAGS, len(scenario.epochs) - 1, cem_runs.SWITCH_TARGET,
+                          cem_runs.SWITCH_VARIATION, 50)
+
+
+def test_reference_changes_keep_the_schedule_in_the_review_case():
+    # The review's case: period 31,250, target delay 15,000, allowance 4,000, mean delays 10,000, 40,000
+    # packets. Races whose order the specification leaves free do not matter here, so they are not flagged.
+    import cem_runs
+    scenario = cem_runs.review_switches(40000, seed=3)
+    result = model.run(scenario, strict=False)
+    check_switch_schedule(result, scenario, [3], 0, 15000, 6250, 50)
+
+
+# D4: path B's copies all end bad, path A's are good and the far end runs slow. Path A must take the schedule,
+# so no number is lost. The testbench's case is in run delays, the review's case of 10,000 numbers here.
+def test_wrong_length_path_does_not_keep_the_schedule():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    tag = cem_runs.TRUNCATE_TAG
+    descriptors = [d for d in result.descriptors if d.tag == tag and d.epoch == epoch]
+    lost = [d.seq for d in descriptors if d.kind == "ais"]
+    print(f"circuit {tag}: {len(descriptors)} released, lost {lost}")
+    assert [(d.seq, d.kind, d.path) for d in descriptors] == [(n, "payload", A)
+                                                              for n in range(cem_runs.TRUNCATE_COUNT)]
+
+
+def test_wrong_length_path_in_the_review_case():
+    import cem_runs
+    scenario = cem_runs.review_truncation(10000)
+    result = model.run(scenario, strict=False)
+    descriptors = [d for d in result.descriptors if d.tag == 3]
+    lost = [d.seq for d in descriptors if d.kind == "ais"]
+    print(f"review case: {len(descriptors)} released, {len(lost)} lost, the first {lost[:3]}")
+    assert lost == []
+    assert len(descriptors) == 10000
+
+
+# D2: path A's copy of a number is cut after word 9 and path A stays silent, path B lost that number. At the
+# largest target delay that T + X + 4J + L + P <= 8P allows, the number is given up before path B's copy eight
+# ahead of it comes, so it is the only number lost and nothing restarts. Runs lengths and bringup end with it.
+@pytest.mark.parametrize("name,ahead", [("lengths", 28), ("bringup", 8)])
+def test_cut_copy_given_up_before_the_number_eight_ahead(name, ahead):
+    import cem_runs
+    scenario = cem_runs.RUNS[name]()
+    result = model.run(scenario)
+    cut = cem_runs.GIVE_UP_CUT[name]
+    epoch = len(scenario.epochs) - 1
+    played_here = [(d.seq, d.kind, d.path) for d in result.descriptors
+                   if d.tag == cem_runs.GIVE_UP_TAG and d.epoch == epoch and not d.optional]
+    expected = [(n, "payload", A) for n in range(cut)] + [(cut, "ais", None)]
+    expected += [(n, "payload", B) for n in range(cut + 1, cem_runs.GIVE_UP_COUNT)]
+    print(f"{name}: lost {[seq for seq, kind, _ in played_here if kind == 'ais']}, "
+          f"counts {counts(result, cem_runs.GIVE_UP_TAG)}")
+    assert played_here == expected
+    assert (ahead, "payload", B) in played_here
+    assert counts(result, cem_runs.GIVE_UP_TAG)["restarts"] == 0
+    assert counts(result, cem_runs.GIVE_UP_TAG)["out_of_range"] == 0
+
+
+# A reference-path copy that ends good around the loss of the number two before it, while the held number
+# between them waits for the release scan. The held numbers are due on the schedule. The copy that ends 30
+# cycles before the loss is held too, and the one that ends 60 cycles after it is released at its end and due
+# at its arrival. For the copy that ends 10 cycles after the loss the specification does not fix the cycle in
+# which the held number before it is released, so either due time is taken, and the test prints which.
+def test_reference_end_beside_a_held_number_after_a_loss():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    tag = cem_runs.OFFSET_RACE
+    descriptors = {d.seq: d for d in result.descriptors if d.tag == tag and d.epoch == 0}
+    packets = {p.seq: p for p in scenario.epochs[0].packets if p.tag == tag}
+    period = cem_runs.OFFSET_PERIOD
+
+    def schedule(seq):
+        return descriptors[seq - 1].due + period
+
+    for lost in cem_runs.OFFSET_RACE_LOST:
+        assert descriptors[lost].kind == "ais"
+        assert descriptors[lost + 1].due == schedule(lost + 1)
+    arrival_due = {seq: packets[seq].arrival + cem_runs.OFFSET_RACE_TARGET for seq in cem_runs.OFFSET_RACE_ENDS}
+    for seq, end in cem_runs.OFFSET_RACE_ENDS.items():
+        due = descriptors[seq].due
+        source = "schedule" if due == schedule(seq) else "arrival" if due == arrival_due[seq] else "neither"
+        print(f"copy of {seq} ending {end:+d} cycles from the loss: due {due}, from its {source}")
+        if end < 0:
+            assert due == schedule(seq)
+        elif seq in cem_runs.OFFSET_RACE_OPEN:
+            assert due in (schedule(seq), arrival_due[seq])
+        else:
+            assert due == arrival_due[seq]
+
+
+# A reset of one clock domain alone while a schedule offset is held and a cut copy streams
+def test_core_reset_clears_the_offset_and_the_cut_copy():
+    import cem_runs
+    scenario = cem_runs.RUNS["resets"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    before = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG
+              and d.seq < 100 and not d.optional]
+    after = {d.seq: d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG
+             and d.seq >= 100}
+    cut = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_CUT_TAG]
+
+    # before the reset every due time follows path B's schedule, path A's arrivals less the offset of -400
+    assert {later.due - earlier.due for earlier, later in zip(before, before[1:])} == {cem_runs.PROTECTED_PERIOD}
+
+    # after it the circuit starts again on path A with no offset: the late copy is due at its arrival plus T
+    late = next(p for p in scenario.epochs[epoch].packets if p.tag == cem_runs.PROTECTED_OFFSET_TAG and p.seq == 104)
+    assert after[104].due == late.arrival + cem_runs.PROTECTED_TARGET
+    assert after[104].due - after[103].due == cem_runs.PROTECTED_PERIOD + cem_runs.PROTECTED_LATE
+
+    # the cut number is never given up
+    assert [d.kind for d in cut] == ["payload"] * cem_runs.PROTECTED_CUT_SEQ
+
+
+def test_register_reset_and_writes_leave_the_protected_state():
+    import cem_runs
+    scenario = cem_runs.RUNS["registers"]()
+    result = model.run(scenario)
+    epoch = len(scenario.epochs) - 1
+    offset = {d.seq: d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_OFFSET_TAG}
+    cut = [d for d in result.descriptors if d.epoch == epoch and d.tag == cem_runs.PROTECTED_CUT_TAG]
+    packets = {p.seq: p for p in scenario.epochs[epoch].packets if p.tag == cem_runs.PROTECTED_OFFSET_TAG}
+    late = max(packets) - 2
+
+    # The eighth first copy on path A, number 8, measures the offset. After the register reset the late copy
+    # is still due at its arrival plus the new target less that offset, and so is the next one.
+    measured = packets[8].arrival + cem_runs.PROTECTED_TARGET - (offset[7].due + cem_runs.PROTECTED_PERIOD)
+    assert offset[8].due == offset[7].due + cem_runs.PROTECTED_PERIOD
+    target = cem_runs.PROTECTED_TARGET + 100
+    assert offset[late].due == packets[late].arrival + target - measured
+    assert offset[late + 1].due == packets[late + 1].arrival + target - measured
+
+    # the cut number is given up, the register reset notwithstanding, and every number after it is lost
+    assert [d.kind for d in cut][:cem_runs.PROTECTED_CUT_SEQ + 1] == ["payload"] * cem_runs.PROTECTED_CUT_SEQ + ["ais"]
+    assert all(d.kind == "ais" for d in cut[cem_runs.PROTECTED_CUT_SEQ:])
+
+    # each update used the gain written last before its event: the step of the word shrinks with G
+    words = [(update[3], model.signed32(update[2])) for update in result.updates
+             if update[0] == epoch and update[1] == cem_runs.PROTECTED_OFFSET_TAG and update[7]]
+    assert len(words) >= 20
