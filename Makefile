@@ -128,29 +128,92 @@ $(SLICE_BUILD)/reports/%_timing.txt: $(SLICE_BUILD)/%.odb flow/slice/timing.tcl 
 
 slice-timing: $(foreach stage,place cts route,$(SLICE_BUILD)/reports/$(stage)_timing.txt)
 
-# Abstract for the top: LEF, and a timing view for each corner, each
-# written in a session of its own, from the routed slice after its ECO
+# Abstract for the top: the LEF from the routed slice after its ECO
 SLICE_VIEWS = $(SLICE_BUILD)/views
 SLICE_VIEW_SOURCE ?= eco
-SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
 
-$(SLICE_VIEWS)/views.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
-	@$(STAMP) $@ '$(SLICE_FLOW_SETTINGS)' -- $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
-		flow/slice/views.tcl flow/slice/trim_abstract.py flow/slice/view_limits.py $(SLICE_FLOW_COMMON)
+$(SLICE_VIEWS)/lef.key: $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ '$(SLICE_FLOW_SETTINGS) $(SLICE_ABSTRACT_SPACING)' -- $(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+		flow/slice/views.tcl flow/slice/trim_abstract.py $(SLICE_FLOW_COMMON)
 
-$(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE)_slow.lib &: $(SLICE_VIEWS)/views.key
-	$(call run_stage,views_slow,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
-	VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=slow $(PNR_CMD) flow/slice/views.tcl)
-	$(PYTHON) flow/slice/trim_abstract.py $(SLICE_VIEWS)/$(SLICE).lef $(SLICE_VIEWS)/$(SLICE).trimmed.lef $(SLICE_ABSTRACT_SPACING)
-	mv $(SLICE_VIEWS)/$(SLICE).trimmed.lef $(SLICE_VIEWS)/$(SLICE).lef
+$(SLICE_VIEWS)/$(SLICE).lef: $(SLICE_VIEWS)/lef.key
+	$(call run_stage,views_lef,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
+	VIEW_DIR=$(SLICE_VIEWS) $(PNR_CMD) flow/slice/views.tcl)
+	$(PYTHON) flow/slice/trim_abstract.py $@ $(SLICE_VIEWS)/$(SLICE).trimmed.lef $(SLICE_ABSTRACT_SPACING)
+	mv $(SLICE_VIEWS)/$(SLICE).trimmed.lef $@
+
+# Timing views for the top, one a corner, built as the strip's hand-off
+# view is built (flow/handoff/liberty.tcl): the final layout's netlist with
+# the parasitics that sign-off extracts, scaled to the corner, one corner
+# and mode a session, and the reset port's arcs from a view with ideal
+# clocks where its bound ignores clock latency. The flow's own extraction
+# and a session with every corner loaded made the earlier views optimistic.
+# One view serves every mode at the top, so the arcs that scan shift
+# changes (the reset port reaches every register's reset pin) are kept for
+# both modes under a condition on test_mode (flow/handoff/mode_arcs.py).
+SLICE_VIEW_CORNERS = slow typ fast
+SLICE_VIEW_MODES = func shift
+SLICE_VIEW_SDC_func = $(SLICE_SDC)
+SLICE_VIEW_SDC_shift = constraints/cem_slice_shift.sdc
+SLICE_VIEW_LIBS_slow = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+SLICE_VIEW_LIBS_typ = $(CELL_TYP_LIB) $(SRAM_TYP_LIBS)
+SLICE_VIEW_LIBS_fast = $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
+SLICE_VIEW_MODE_PIN = test_mode
+SLICE_VIEW_WORK = $(SLICE_VIEWS)/work
+SLICE_VIEW_RC_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+SLICE_VIEW_RC_SCALE_slow = $(word 2,$(RC_CORNER_SCALES))
+SLICE_VIEW_RC_SCALE_typ = $(word 4,$(RC_CORNER_SCALES))
+SLICE_VIEW_RC_SCALE_fast = $(word 6,$(RC_CORNER_SCALES))
+SLICE_VIEW_EXTRACT_CMD ?= openroad -threads 4 -no_splash -exit
+SLICE_VIEW_CMD = $(subst -threads $(PNR_THREADS),-threads 1,$(PNR_CMD))
+SLICE_VIEW_FILES = $(SLICE_VIEWS)/$(SLICE).lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEWS)/$(SLICE)_$(corner).lib)
+
+$(SLICE_VIEWS)/liberty.key: $(SLICE_BUILD)/final.odb FORCE
+	@$(STAMP) $@ '$(SLICE_VIEW_EXTRACT_CMD) $(SLICE_VIEW_CMD) $(SLICE_VIEW_RC_RULES) $(RC_CORNER_SCALES) $(SLICE_VIEW_MODE_PIN)' -- \
+		$(SLICE_BUILD)/final.def $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(SLICE_VIEW_RC_RULES) \
+		$(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_LIBS_$(corner))) $(SLICE_SDC) $(SLICE_MODE_SDC) \
+		flow/handoff/parasitics.tcl flow/handoff/names.tcl scripts/spef_corner.py flow/handoff/liberty.tcl \
+		flow/handoff/ideal_ports.py flow/handoff/mode_arcs.py flow/slice/view_limits.py
+
+# Netlist and nominal parasitics of the final layout
+$(SLICE_VIEW_WORK)/$(SLICE).v $(SLICE_VIEW_WORK)/$(SLICE).spef &: $(SLICE_VIEWS)/liberty.key
+	mkdir -p $(SLICE_VIEW_WORK)
+	$(call run_stage,views_parasitics,$(SLICE_BUILD),TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEFS="$(SRAM_LEFS)" \
+	HANDOFF_DEF=$(SLICE_BUILD)/final.def HANDOFF_BLOCK_LEFS= HANDOFF_RC_RULES=$(SLICE_VIEW_RC_RULES) \
+	HANDOFF_SPEF=$(SLICE_VIEW_WORK)/$(SLICE).spef HANDOFF_NETLIST=$(SLICE_VIEW_WORK)/$(SLICE).v \
+	HANDOFF_LVS_NETLIST=$(SLICE_VIEW_WORK)/$(SLICE)_lvs.v $(SLICE_VIEW_EXTRACT_CMD) flow/handoff/parasitics.tcl)
+
+$(SLICE_VIEW_WORK)/$(SLICE)_%.spef: $(SLICE_VIEW_WORK)/$(SLICE).spef
+	$(PYTHON) scripts/spef_corner.py --spef $< --corner $* \
+		--scale $(SLICE_VIEW_RC_SCALE_$*) --out $@
+
+# $(1) mode, $(2) corner
+define slice_view_session
+$(SLICE_VIEW_WORK)/$(SLICE)_$(1)_$(2).lib: $(SLICE_VIEW_WORK)/$(SLICE).v $(SLICE_VIEW_WORK)/$(SLICE)_$(2).spef
+	$$(call run_stage,views_$(1)_$(2),$(SLICE_BUILD),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+	HANDOFF_LIBS="$(SLICE_VIEW_LIBS_$(2))" HANDOFF_DESIGN=$(SLICE) HANDOFF_NETLIST=$(SLICE_VIEW_WORK)/$(SLICE).v \
+	HANDOFF_SPEF=$(SLICE_VIEW_WORK)/$(SLICE)_$(2).spef HANDOFF_SDC=$(SLICE_VIEW_SDC_$(1)) \
+	HANDOFF_LIBRARY=$(SLICE)_$(2) HANDOFF_LIB=$$@ $$(SLICE_VIEW_CMD) flow/handoff/liberty.tcl)
+endef
+
+$(foreach mode,$(SLICE_VIEW_MODES),$(foreach corner,$(SLICE_VIEW_CORNERS),$(eval $(call slice_view_session,$(mode),$(corner)))))
+
+# The functional view with the shift session's arcs where they differ
+$(SLICE_VIEW_WORK)/$(SLICE)_%.lib: $(SLICE_VIEW_WORK)/$(SLICE)_func_%.lib $(SLICE_VIEW_WORK)/$(SLICE)_shift_%.lib
+	$(PYTHON) flow/handoff/mode_arcs.py --view $< --mode-view $(word 2,$^) --pin $(SLICE_VIEW_MODE_PIN) \
+		--out $@ | tee $(SLICE_BUILD)/logs/views_modes_$*.log
+
+.SECONDARY: $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_WORK)/$(SLICE)_$(corner).lib \
+	$(SLICE_VIEW_WORK)/$(SLICE)_$(corner).spef)
+
+$(SLICE_VIEWS)/$(SLICE)_slow.lib: $(SLICE_VIEW_WORK)/$(SLICE)_slow.lib
+	cp $< $@
 
 # The typical and fast views take each output's load limit from the slow
 # view, since the cells' limits are the same at every corner
 # (flow/slice/view_limits.py).
-$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEWS)/views.key $(SLICE_VIEWS)/$(SLICE)_slow.lib
-	$(call run_stage,views_$*,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
-	VIEW_DIR=$(SLICE_VIEWS) VIEW_SOURCE=$(SLICE_VIEW_SOURCE) VIEW_CORNER=$* $(PNR_CMD) flow/slice/views.tcl)
-	$(PYTHON) flow/slice/view_limits.py $(SLICE_VIEWS)/$(SLICE)_slow.lib $@ $@.limited
+$(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEW_WORK)/$(SLICE)_%.lib $(SLICE_VIEWS)/$(SLICE)_slow.lib
+	$(PYTHON) flow/slice/view_limits.py $(SLICE_VIEWS)/$(SLICE)_slow.lib $< $@.limited
 	mv $@.limited $@
 
 slice-views: $(SLICE_VIEW_FILES)

@@ -98,10 +98,11 @@ $(HANDOFF_BUILD)/lib/$(TOP)_$(1)_$(2).lib: $(HANDOFF_KEYS)/liberty.key \
 		constraints/$(TOP)_$(1).sdc $(TOP_SDC)
 	mkdir -p $$(@D)
 	$$(call run_stage,liberty_$(1)_$(2),$(HANDOFF_BUILD),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
-	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_DESIGN=$(TOP) HANDOFF_SLICE_DESIGN=$(SLICE) \
-	HANDOFF_TOP_NETLIST=$(HANDOFF_BUILD)/netlist/$(TOP).v HANDOFF_SLICE_NETLIST=$(HANDOFF_BUILD)/netlist/$(SLICE).v \
-	HANDOFF_TOP_SPEF=$(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef HANDOFF_SLICE_SPEF=$(HANDOFF_BUILD)/spef/$(SLICE)_$(2).spef \
-	HANDOFF_SDC=constraints/$(TOP)_$(1).sdc HANDOFF_LIB=$$@ $$(HANDOFF_PNR_CMD) flow/handoff/liberty.tcl)
+	HANDOFF_LIBS="$$(HANDOFF_LIBS_$(2))" HANDOFF_DESIGN=$(TOP) HANDOFF_BLOCK_DESIGN=$(SLICE) \
+	HANDOFF_NETLIST=$(HANDOFF_BUILD)/netlist/$(TOP).v HANDOFF_BLOCK_NETLIST=$(HANDOFF_BUILD)/netlist/$(SLICE).v \
+	HANDOFF_SPEF=$(HANDOFF_BUILD)/spef/$(TOP)_$(2).spef HANDOFF_BLOCK_SPEF=$(HANDOFF_BUILD)/spef/$(SLICE)_$(2).spef \
+	HANDOFF_SDC=constraints/$(TOP)_$(1).sdc HANDOFF_LIBRARY=$(TOP)_$(1)_$(2) HANDOFF_LIB=$$@ \
+	$$(HANDOFF_PNR_CMD) flow/handoff/liberty.tcl)
 endef
 
 $(foreach mode,$(HANDOFF_LIB_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_liberty,$(mode),$(corner)))))

@@ -1,4 +1,4 @@
-# Strip timing view of one mode and corner
+# Timing view of a level in one mode and corner
 
 # One corner a session
 # With several corners loaded, the fast view would get the slow corner's
@@ -10,29 +10,37 @@ foreach library $::env(HANDOFF_LIBS) {
   read_liberty -corner $corner $library
 }
 
-# Read the strip flat
-# Each slice instance holds the slice's own routed netlist, as in flat
-# timing. The slice's own timing view would hide the slice's clock latency
-# in its arcs and carry its flow's extraction into the strip's view.
-read_verilog $::env(HANDOFF_SLICE_NETLIST)
-read_verilog $::env(HANDOFF_TOP_NETLIST)
+# Read the level flat
+# In the strip each slice instance holds the slice's own routed netlist, as
+# in flat timing. The slice's own timing view would hide the slice's clock
+# latency in its arcs and carry its flow's extraction into the strip's view.
+# The slice itself has no block inside.
+set block_design [expr {[info exists ::env(HANDOFF_BLOCK_DESIGN)] ? $::env(HANDOFF_BLOCK_DESIGN) : ""}]
+if {$block_design ne ""} {
+  read_verilog $::env(HANDOFF_BLOCK_NETLIST)
+}
+read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_DESIGN)
-set slices {}
-foreach inst [get_cells *] {
-  if {[get_property $inst ref_name] eq $::env(HANDOFF_SLICE_DESIGN)} {
-    lappend slices [get_full_name $inst]
+set blocks {}
+if {$block_design ne ""} {
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] eq $block_design} {
+      lappend blocks [get_full_name $inst]
+    }
+  }
+  if {![llength $blocks]} {
+    error "liberty: no instance of $block_design in $::env(HANDOFF_DESIGN)"
   }
 }
-if {![llength $slices]} {
-  error "liberty: no instance of $::env(HANDOFF_SLICE_DESIGN) in $::env(HANDOFF_DESIGN)"
-}
-puts "liberty: $::env(HANDOFF_DESIGN) linked with its slices [join [lsort $slices] { }]"
+puts "liberty: $::env(HANDOFF_DESIGN) linked with the blocks [join [lsort $blocks] { }]"
 
 # Read the mode's constraints without port drivers
 # The view would count an input's driving cell into every arc from that
 # input, the clock port's too, so the constraints' set_driving_cell lines
-# are skipped while they are read. Ports whose bound ignores clock latency
-# are noted for the second view below.
+# are skipped while they are read. The slice's constraints leave out their
+# drivers and loads themselves where abstract_view is set. Ports whose bound
+# ignores clock latency are noted for the second view below.
+set ::abstract_view 1
 rename ::set_driving_cell ::handoff_set_driving_cell
 set ::skipped_drivers 0
 proc ::set_driving_cell {args} {
@@ -67,9 +75,9 @@ puts "liberty: bounds without clock latency from [llength $latency_free_ports] p
 # that crosses a slice's edge takes the parts of both levels. Every driver
 # with a load must take its parasitics. Outputs that a level leaves open
 # drive a net without loads or wires, and are only counted.
-read_spef $::env(HANDOFF_TOP_SPEF)
-foreach slice [lsort $slices] {
-  read_spef -path $slice $::env(HANDOFF_SLICE_SPEF)
+read_spef $::env(HANDOFF_SPEF)
+foreach block [lsort $blocks] {
+  read_spef -path $block $::env(HANDOFF_BLOCK_SPEF)
 }
 with_output_to_variable text {report_parasitic_annotation -report_unannotated}
 set open_outputs 0
@@ -89,19 +97,18 @@ foreach line [split $text "\n"] {
 if {[llength $missing]} {
   error "liberty: [llength $missing] drivers without parasitics, such as [lrange $missing 0 4]"
 }
-puts "liberty: parasitics from $::env(HANDOFF_TOP_SPEF) and $::env(HANDOFF_SLICE_SPEF) on every net with a load, $open_outputs outputs without one"
+puts "liberty: parasitics from $::env(HANDOFF_SPEF)[expr {[llength $blocks] ? " and $::env(HANDOFF_BLOCK_SPEF)" : ""}] on every net with a load, $open_outputs outputs without one"
 
 # Write the view
-set name [current_design]
-set library ${name}_${mode}_${corner}
+set library $::env(HANDOFF_LIBRARY)
 write_timing_model -corner $corner -library_name $library $::env(HANDOFF_LIB).partial
 puts "liberty: view written"
 
 # Write the ports bounded without clock latency from a view with ideal clocks
-# A view's check from an input counts the strip's clock latency into its
+# A view's check from an input counts the level's clock latency into its
 # arc, which a bound that ignores clock latency can't take out again: the
-# reset ports' bound of one period would gain some 1.6 ns at the slow
-# corner. Their arcs come from a second view whose clocks reach every
+# strip's reset ports' bound of one period would gain some 1.6 ns at the
+# slow corner, the slice's reset port some 0.8 ns. Their arcs come from a second view whose clocks reach every
 # register at once. Every arc of such a port is taken, which holds while the
 # constraints time no other path from it.
 if {[llength $latency_free_ports]} {
