@@ -22,8 +22,9 @@ help:
 	@echo "hand-off views of the strip into build/handoff: handoff (make -j2 handoff), or one of handoff-gds"
 	@echo "  handoff-lef handoff-liberty handoff-netlists handoff-spef handoff-sdc handoff-budgets handoff-scan-map"
 	@echo "  handoff-timing; handoff-scan-map-fault shows the scan map fail on doctored netlists"
-	@echo "strip Liberty against flat timing at its ports: liberty-check (make -j4 liberty-check);"
-	@echo "  liberty-check-fault shows it fail on a view with a shortened arc"
+	@echo "strip and slice Liberty against flat timing at their ports: liberty-check (make -j4 liberty-check),"
+	@echo "  or liberty-check-strip or liberty-check-slice alone; liberty-check-fault and"
+	@echo "  liberty-check-slice-fault show each fail on a view with a shortened arc"
 
 # Run one stage, with its log and its time in seconds
 # $(1) stage name, $(2) build folder, $(3) command

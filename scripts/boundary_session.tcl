@@ -1,4 +1,4 @@
-# Boundary timing of the strip
+# Boundary timing of the strip or the slice
 
 set level $::env(BOUNDARY_LEVEL)
 set mode $::env(BOUNDARY_MODE)
@@ -32,16 +32,40 @@ proc number {value} {
   error "slack '$value' is not a number"
 }
 
+# Check that parasitics reach every net with a load
+proc check_parasitics {} {
+  sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+  set floating 0
+  set missing {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin net] eq "NULL"} {
+      incr floating
+    } else {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing]} {
+    error "[llength $missing] pins of nets without parasitics, such as [lrange $missing 0 4]"
+  }
+  progress "parasitics on every driven net, $floating outputs without a net"
+}
+
 # Read the corner's libraries
 foreach library $::env(BOUNDARY_LIBS) {
   read_liberty $library
 }
 progress "libraries read"
 
-# Read the strip
-# The view is one instance of the strip's Liberty cell in a netlist whose
-# ports carry the strip's names. The flat strip is the routed top with the
-# slice's routed netlist in each slice instance, each with its parasitics.
+# Read the strip or the slice
+# The view is one instance of the level's Liberty cell in a netlist whose
+# ports carry the level's names. The flat strip is the routed top with the
+# slice's routed netlist in each slice instance, each with its parasitics,
+# and the slice is its routed netlist alone.
 switch $level {
   view {
     read_liberty $::env(BOUNDARY_VIEW)
@@ -72,30 +96,17 @@ switch $level {
       read_spef -path $slice $::env(BOUNDARY_SLICE_SPEF)
     }
     progress "linked $strip with [llength $slices] instances of $slice_design"
-
-    # Check that parasitics reach every net with a load
-    sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}
-    set floating 0
-    set missing {}
-    foreach line [split $text "\n"] {
-      set name [string trim $line]
-      if {$name eq "" || [string match "Found *" $name]} {
-        continue
-      }
-      set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && [$pin net] eq "NULL"} {
-        incr floating
-      } else {
-        lappend missing $name
-      }
-    }
-    if {[llength $missing]} {
-      error "[llength $missing] pins of nets without parasitics, such as [lrange $missing 0 4]"
-    }
-    progress "parasitics on every driven net, $floating outputs without a net"
+    check_parasitics
+  }
+  slice {
+    read_verilog $::env(BOUNDARY_NETLIST)
+    link_design $strip
+    read_spef $::env(BOUNDARY_SPEF)
+    progress "linked $strip alone"
+    check_parasitics
   }
   default {
-    error "BOUNDARY_LEVEL must be view or flat, not $level"
+    error "BOUNDARY_LEVEL must be view, flat or slice, not $level"
   }
 }
 

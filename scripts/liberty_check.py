@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Strip Liberty against flat timing
+# Strip and slice Liberty against flat timing
 
 import argparse
 import math
@@ -33,12 +33,33 @@ GROUPS = [
     ("rst in", ["rst_core_n", "rst_reg_n"], False),
     ("test controls", ["scan_en", "test_mode"], True),
 ]
+# Port groups of the slice, as its constraints arrange them
+SLICE_GROUPS = [
+    ("pa in", ["pa_valid", "pa_last", "pa_data", "pa_circuit", "pa_bad", "pa_first"], False),
+    ("pb in", ["pb_valid", "pb_last", "pb_data", "pb_circuit", "pb_bad", "pb_first"], False),
+    ("rb in", ["rb_req", "rb_we", "rb_addr", "rb_wdata"], False),
+    ("rb out", ["rb_ack", "rb_rdata"], False),
+    ("ev out", ["ev_valid", "ev_path", "ev_circuit", "ev_seq", "ev_anchor"], False),
+    ("po out", ["po_valid", "po_last", "po_data", "po_circuit"], False),
+    ("po_ready in", ["po_ready"], False),
+    ("fto in", ["fto_in"], False),
+    ("fto out", ["fto_out"], False),
+    ("fti in", ["fti_in"], False),
+    ("fti out", ["fti_out"], False),
+    ("bist in", ["bist_hold", "bist_start"], False),
+    ("bist out", ["bist_done", "bist_fail"], False),
+    ("scan_in in", ["scan_in"], False),
+    ("scan_out out", ["scan_out"], False),
+    ("rst in", ["rst_core_n"], False),
+    ("test controls", ["scan_en", "test_mode"], True),
+]
+LEVELS = {"strip": (GROUPS, "flat", "the flat strip"), "slice": (SLICE_GROUPS, "slice", "the slice")}
 CHECKS = [("setup", 0), ("hold", 1)]
 
 
-def group_of(port):
+def group_of(port, groups=GROUPS):
     base = re.sub(r"\[\d+\]$", "", port)
-    found = [name for name, bases, _ in GROUPS if base in bases]
+    found = [name for name, bases, _ in groups if base in bases]
     if len(found) != 1:
         raise Failure(f"port {port} is in {len(found)} port groups, not one")
     return found[0]
@@ -193,6 +214,7 @@ def read_session(folder, level, mode, corner):
 def compare(options):
     if len(options.view) != len(options.flat) or len(options.view) != len(options.session):
         raise Failure("give one view folder and one flat folder for each session")
+    groups_of_level, flat_level, flat_name = LEVELS[options.level]
     tolerance = options.tolerance
     problems = []
     rows = []
@@ -201,18 +223,18 @@ def compare(options):
     for name, view_folder, flat_folder in zip(options.session, options.view, options.flat):
         mode, corner = name.split("_")
         view_ports, view_pairs = read_session(view_folder, "view", mode, corner)
-        flat_ports, flat_pairs = read_session(flat_folder, "flat", mode, corner)
-        say(f"{name}: {len(view_ports)} ports in the view, {len(flat_ports)} in the flat strip")
+        flat_ports, flat_pairs = read_session(flat_folder, flat_level, mode, corner)
+        say(f"{name}: {len(view_ports)} ports in the view, {len(flat_ports)} in {flat_name}")
 
         # Ports on one side only
         for port in sorted(set(view_ports) ^ set(flat_ports)):
-            problems.append(f"{name}: port {port} only in the {'view' if port in view_ports else 'flat strip'}")
+            problems.append(f"{name}: port {port} only in {'the view' if port in view_ports else flat_name}")
 
         # Differences by group and check
         groups = {}
         for port in sorted(set(view_ports) & set(flat_ports)):
-            groups.setdefault(group_of(port), []).append(port)
-        for group, _, constant in GROUPS:
+            groups.setdefault(group_of(port, groups_of_level), []).append(port)
+        for group, _, constant in groups_of_level:
             if group not in groups:
                 problems.append(f"{name}: no port of group {group}")
                 continue
@@ -223,7 +245,7 @@ def compare(options):
                 flat = flat_ports[port][1]
                 if view != flat and (held(view) or held(flat)):
                     problems.append(f"{name}: {group}: {port} is {view if held(view) else 'timed'} in the view "
-                                    f"and {flat if held(flat) else 'timed'} in the flat strip")
+                                    f"and {flat if held(flat) else 'timed'} in {flat_name}")
                 elif constant and not held(flat):
                     problems.append(f"{name}: {group}: {port} is not held by case analysis")
             if constant:
@@ -244,7 +266,7 @@ def compare(options):
                     view_worst = min(view_worst, view)
                     flat_worst = min(flat_worst, flat)
                     if math.isfinite(view) != math.isfinite(flat):
-                        side = "view" if math.isfinite(view) else "flat strip"
+                        side = "view" if math.isfinite(view) else flat_name[4:]
                         problems.append(f"{name}: {group} {check}: {port} is timed only in the {side} "
                                         f"(view {show(view)}, flat {show(flat)})")
                         continue
@@ -273,24 +295,31 @@ def compare(options):
             flat = flat_pairs.get(key)
             pair_lines.append([mode, corner, "setup" if side == "max" else "hold", start, end, show(flat), show(view)])
             if view is None or flat is None:
-                problems.append(f"{name}: path from {start} to {end} only in the {'view' if flat is None else 'flat strip'}")
+                problems.append(f"{name}: path from {start} to {end} only in {'the view' if flat is None else flat_name}")
             elif view - flat > tolerance:
                 problems.append(f"{name}: path from {start} to {end} view {view:+.3f} against flat {flat:+.3f}")
 
     # Report
-    lines = ["Strip Liberty against flat timing", "",
-             "Slack at each port in ns: view is the strip's Liberty with the hand-off constraints, flat the",
-             "routed top with the slices' netlists and parasitics under the same constraints. Differences",
-             "are view minus flat in ps, port by port: positive where the view is optimistic.",
-             f"Tolerance {tolerance * 1000:.0f} ps.", ""]
+    if options.level == "strip":
+        lines = ["Strip Liberty against flat timing", "",
+                 "Slack at each port in ns: view is the strip's Liberty with the hand-off constraints, flat the",
+                 "routed top with the slices' netlists and parasitics under the same constraints. Differences",
+                 "are view minus flat in ps, port by port: positive where the view is optimistic.",
+                 f"Tolerance {tolerance * 1000:.0f} ps.", ""]
+    else:
+        lines = ["Slice Liberty against flat timing", "",
+                 "Slack at each port in ns: view is the slice's Liberty of the corner with the slice's constraints",
+                 "of the mode, flat the slice's routed netlist and parasitics under the same constraints, each",
+                 "port delay a number. Differences are view minus flat in ps, port by port: positive where the",
+                 f"view is optimistic. Tolerance {tolerance * 1000:.0f} ps.", ""]
     lines += table(["mode", "corner", "group", "check", "timed", "flat worst", "view worst",
                     "most optimistic", "port", "most pessimistic", "port"], rows)
     lines += ["", "Paths from port to port", ""]
     lines += table(["mode", "corner", "check", "from", "to", "flat", "view"], pair_lines) if pair_lines else \
-        ["none in the view or in the flat strip"]
+        [f"none in the view or in {flat_name}"]
     lines += ["", "Largest differences over every mode and corner (ps)", ""]
     summary = []
-    for group, _, _ in GROUPS:
+    for group, _, _ in groups_of_level:
         for check, _ in CHECKS:
             found = differences.get((group, check))
             if found:
@@ -330,6 +359,7 @@ def main():
     check.add_argument("--view", nargs="+", required=True)
     check.add_argument("--flat", nargs="+", required=True)
     check.add_argument("--tolerance", type=float, required=True, help="ns the view may be optimistic")
+    check.add_argument("--level", choices=sorted(LEVELS), default="strip", help="whose view and ports")
     check.add_argument("--out", required=True)
     options = parser.parse_args()
     try:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Strip constraints with every port delay as a number
+# Constraints of the strip or the slice with every port delay as a number
 
 # The project's constraints set port delays against the mean clock arrival
 # at the registers, by a reference pin inside the strip. Here each delay is
@@ -35,6 +35,7 @@ def main():
     parser.add_argument("--source", required=True, help="the project's constraint file, named in the header")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--level", default="strip", help="strip or slice, named in the header")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
@@ -77,10 +78,10 @@ def main():
 
     means = ", ".join(f"{clock} {value:.3f} ns" for clock, value in sorted(arrival.items()))
     header = [
-        f"# ESTEEM-CEM strip constraints, {options.mode} mode, {options.corner} corner",
-        f"# Written by flow/handoff/sdc_numbers.py from {options.source} as the timer read it on the routed strip.",
-        "# Port delays count from the clock edge at the strip's clock port. Each is the budget of the",
-        "# constraints, which counts from the mean clock arrival at the strip's registers, moved by the",
+        f"# ESTEEM-CEM {options.level} constraints, {options.mode} mode, {options.corner} corner",
+        f"# Written by flow/handoff/sdc_numbers.py from {options.source} as the timer read it on the routed {options.level}.",
+        f"# Port delays count from the clock edge at the {options.level}'s clock port. Each is the budget of the",
+        f"# constraints, which counts from the mean clock arrival at the {options.level}'s registers, moved by the",
         "# clock arrival at the register nearest that mean, late for -max and early for -min, added for",
         f"# inputs and taken off for outputs. Mean arrival at this corner: {means}.",
         "",
