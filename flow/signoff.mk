@@ -96,7 +96,7 @@ SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv e
 	xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \
-	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault antenna-strict-fault
+	ir-mbist-slice em-slice ir-mbist-top em-top liberty-check-fault liberty-check-slice-fault antenna-strict-fault
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
