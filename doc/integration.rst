@@ -165,7 +165,11 @@ the view's slack is more than 20 ps above the flat strip's, and where a
 session, a report, a port group or a timed check is missing on either side.
 The 20 ps stay under half of the specification's hold uncertainty of 50 ps.
 ``make liberty-check-fault`` shows the check fail on a copy of the view
-whose ``eg_tlast`` clock-to-output arc is 0.1 ns shorter.
+whose ``eg_tlast`` clock-to-output arc is 0.1 ns shorter. The same command
+also holds the slice's own timing views, which the top's layout and
+sign-off read, to the routed slice (*ESTEEM-CEM Specification*, section
+*Slice timing views*), and fails where they miss. ``make
+liberty-check-strip`` runs the strip's part alone.
 
 In func and mbist the constraints bound both reset ports by one core period
 with the clock latency ignored. A model counts the strip's clock latency

@@ -1449,6 +1449,34 @@ current top.
      - 0
      - 20
 
+Slice timing views
+~~~~~~~~~~~~~~~~~~
+
+The top's layout and its sign-off read each slice by one Liberty view a
+corner, which serves every mode. ``make slice`` builds the views from the
+final layout as the strip's hand-off view is built: the slice's netlist with
+the parasitics that sign-off extracts, scaled to the corner, and one timing
+session for each corner and mode with only that corner's libraries. The
+reset port's functional bound ignores clock latency, so its functional arcs
+come from a model whose clock reaches every register at once. In shift the
+reset port reaches every register's reset pin, so the view keeps its
+functional arcs under ``when : "!test_mode"`` and its shift arcs, which
+stand for the registers' recovery and removal checks, under
+``when : "test_mode"``. Every other pin has the same arcs
+in both modes to within 1 ps and keeps one set.
+
+``make -j4 liberty-check`` holds the views to the routed slice at every
+slice port, in func, mbist and shift at the slow and fast corners, under the
+slice's constraints with each port delay a number, and fails where a view is
+more than 20 ps optimistic, as for the strip's view. On the slice layout of
+commit 503042d the check still fails at two ports (record *Slice Liberty
+against flat timing*), by up to 69 ps of hold at
+``bist_start`` and 23 ps of setup at ``scan_out``. ``bist_start`` drives
+about 2 mm of the slice's own wire, which a view can give only as a lumped
+pin capacitance. The scan outputs' load of 0.72 pF lies between two load
+points of the view's tables, 0.374 pF and 1.728 pF. Both keep large slack at
+the top, and flat timing times them on the routed wires.
+
 Derived sizes and margins
 -------------------------
 

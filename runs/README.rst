@@ -523,6 +523,11 @@ them as the current layout.
 - ``liberty_check.rst``: the strip's Liberty against flat timing at every
   port: the reset ports 1.62 ns optimistic and the scan ports 42 ps before
   commit 5e23982, within 10 ps after it.
+- ``slice_liberty_check.rst``: the slice's Liberty against the routed
+  slice at every slice port: the reset port 1.32 ns optimistic in func and
+  5.74 ns in shift before commit 5beadd6, within 16 ps after it, with
+  ``bist_start`` hold (69 ps) and ``scan_out`` setup (23 ps) left over the
+  bound.
 - ``handoff_flat_timing.rst``: the excerpt of the flat timing reports that
   ``make handoff`` wrote from the layouts of commit aa04ee8's flow.
 - ``antenna_strict.rst``: the strict antenna deck on both levels' whole

@@ -200,7 +200,7 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make eco-record` | the ECO's sign-off figures from the copy's `runs/signoff.csv`, which `--record` writes there, into the project's |
 | `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
 | `make handoff-scan-map-fault` | the scan map failing on routed netlists with a cut chain and a missing port |
-| `make -j4 liberty-check` | the strip's Liberty with the hand-off SDC against flat timing of the routed strip, setup and hold at every port in each mode and corner; fails where the view is optimistic by over 20 ps (`make liberty-check-fault` shows it fail on a shortened arc) |
+| `make -j4 liberty-check` | the strip's Liberty with the hand-off SDC against flat timing of the routed strip, and the slice's Liberty with the slice's constraints against the routed slice, setup and hold at every port in each mode and corner; fails where a view is optimistic by over 20 ps (`make liberty-check-fault` and `make liberty-check-slice-fault` show each fail on a shortened arc; `liberty-check-strip` and `liberty-check-slice` run one alone) |
 
 Build outputs go to `build/`, which you can make a link to a cache folder.
 Each stage restarts only when the content of its inputs changes.
