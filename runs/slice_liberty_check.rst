@@ -194,6 +194,10 @@ with them (the slice layout unchanged). Its ECO stage report
      - +4.202
      - +0.095
 
+On the new top, ``signoff run signoff/cem_top.toml --only
+slack,electrical`` passed (setup +0.538 ns, hold +0.092 ns, 72 and 28
+items, the slices timed by the new views), and so did ``--only
+sdc,constrained,clocks,exceptions``. No such run was made on the old top.
 ``make -j4 port-budgets`` passed on both tops, and ``make flat-timing``
 passed with no failing path in any mode or corner on both. The worst paths
 across a slice edge moved from +2.663 ns setup at slow and +0.246 ns hold
