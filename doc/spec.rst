@@ -1473,9 +1473,10 @@ commit 503042d the check still fails at two ports (record *Slice Liberty
 against flat timing*), by up to 69 ps of hold at
 ``bist_start`` and 23 ps of setup at ``scan_out``. ``bist_start`` drives
 about 2 mm of the slice's own wire, which a view can give only as a lumped
-pin capacitance. The scan outputs' load of 0.72 pF lies between two load
-points of the view's tables, 0.374 pF and 1.728 pF. Both keep large slack at
-the top, and flat timing times them on the routed wires.
+pin capacitance. The scan outputs' clock-to-output tables agree with the
+routed slice up to a load of 0.374 pF and depart above it, by 20 ps at the
+constraints' 0.72 pF. Both keep large slack at the top, and flat timing
+times them on the routed wires.
 
 Derived sizes and margins
 -------------------------

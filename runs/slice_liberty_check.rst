@@ -151,16 +151,25 @@ problems, at those two:
   buffer 0.347 ns against 0.477 ns. No table of the view can carry that,
   and the port's setup is pessimistic by as much (-77 ps).
 - ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[3]`` setup, 20 ps to 23 ps
-  optimistic. The constraints load each scan output with 0.72 pF, which
-  falls between the view's load points of 0.374 pF and 1.728 pF, and the
-  table's straight line there is short of the curve.
+  optimistic, at the 0.72 pF that the constraints load each scan output
+  with. Timed at other loads in ``sta`` (func, slow, ``scan_out[1]``, driven
+  by an ``sg13g2_buf_16`` beside its pin), the view is within 6 ps of the
+  routed slice up to 0.374 pF, one of its tables' load points, and departs
+  above it: +20 ps at 0.72 pF, +32 ps at 1.037 pF, +57 ps at 1.728 pF, its
+  next load point, and +101 ps at 2.88 pF. So the table's own values at
+  those points are off, not its interpolation. The port's wire has 63 ohm
+  of via and wire resistance from the driver to the pin, but the departure
+  is not its full resistance times the load either, and the cause was not
+  traced further.
 
 Both ports keep large slack in the top's timing and in flat timing, which
 times them on the routed wires, so the top's sign-off is not at risk from
 them; they stand in ``signoff/pending`` under ``liberty-check``. Placing
-``bist_start``'s first buffer and its register near the pin, and a load
-point near 0.72 pF in the scan outputs' tables, which the model writer
-does not offer, would be the fixes.
+``bist_start``'s first buffer and its register near the pin would be the
+fix there. For the scan outputs, the model writer offers no setting of its
+load points, and tables measured on the routed slice at those points would
+take a characterization of the slice's outputs that the project does not
+have.
 
 The top with the new views
 --------------------------
