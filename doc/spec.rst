@@ -1475,7 +1475,8 @@ against flat timing*), by up to 69 ps of hold at
 about 2 mm of the slice's own wire, which a view can give only as a lumped
 pin capacitance. The scan outputs' clock-to-output tables agree with the
 routed slice up to a load of 0.374 pF and depart above it, by 20 ps at the
-constraints' 0.72 pF. Both keep large slack at the top, and flat timing
+constraints' 0.72 pF, where the layout tool that writes the views and
+``sta`` time the routed slice 23 ps apart. Both keep large slack at the top, and flat timing
 times them on the routed wires.
 
 Derived sizes and margins

@@ -157,19 +157,23 @@ problems, at those two:
   routed slice up to 0.374 pF, one of its tables' load points, and departs
   above it: +20 ps at 0.72 pF, +32 ps at 1.037 pF, +57 ps at 1.728 pF, its
   next load point, and +101 ps at 2.88 pF. So the table's own values at
-  those points are off, not its interpolation. The port's wire has 63 ohm
-  of via and wire resistance from the driver to the pin, but the departure
-  is not its full resistance times the load either, and the cause was not
-  traced further.
+  those points are off, not its interpolation. The layout tool, which
+  writes the view, times the routed slice itself at 1.054 ns of slack at
+  0.72 pF and 0.757 ns at 1.728 pF, within 3 ps and 5 ps of the view, where
+  ``sta`` gives 1.030 ns and 0.695 ns on the same netlist and parasitics.
+  The two timers' delay calculation differs on this net, whose 63 ohm of
+  via and wire resistance lie between the driver and the load. A view
+  written by OpenROAD's own ``write_timing_model`` in the same way was
+  worse, 1.096 ns at 0.72 pF (+66 ps).
 
 Both ports keep large slack in the top's timing and in flat timing, which
 times them on the routed wires, so the top's sign-off is not at risk from
 them; they stand in ``signoff/pending`` under ``liberty-check``. Placing
 ``bist_start``'s first buffer and its register near the pin would be the
-fix there. For the scan outputs, the model writer offers no setting of its
-load points, and tables measured on the routed slice at those points would
-take a characterization of the slice's outputs that the project does not
-have.
+fix there. For the scan outputs, the two timers would have to agree on a
+driver behind 63 ohm with a large load; tables measured with ``sta`` at the
+view's points would take a characterization of the slice's outputs that
+the project does not have.
 
 The top with the new views
 --------------------------
