@@ -220,14 +220,15 @@ $(SLICE_VIEWS)/$(SLICE)_%.lib: $(SLICE_VIEW_WORK)/$(SLICE)_%.lib $(SLICE_VIEWS)/
 slice-views: $(SLICE_VIEW_FILES)
 
 # Mean clock latency at the slice's registers, and its earliest and latest
-# clock sink, at the slow corner, from the same layout and constraints as
-# the views. The top's clock tree is balanced to the mean
+# clock sink, at the slow corner, from the slow view's netlist, parasitics
+# and constraints. The top's clock tree is balanced to the mean
 # (flow/top/balance_view.py).
 SLICE_LATENCY = $(SLICE_VIEWS)/$(SLICE)_slow_latency.txt
 
-$(SLICE_LATENCY): $(SLICE_VIEWS)/views.key flow/slice/latency.tcl
-	$(call run_stage,latency,$(SLICE_BUILD),$(SLICE_ENV) INPUT=$(SLICE_BUILD)/$(SLICE_VIEW_SOURCE).odb \
-	VIEW_CORNER=slow LATENCY_FILE=$@.partial $(PNR_CMD) flow/slice/latency.tcl)
+$(SLICE_LATENCY): $(SLICE_VIEW_WORK)/$(SLICE).v $(SLICE_VIEW_WORK)/$(SLICE)_slow.spef flow/slice/latency.tcl
+	$(call run_stage,latency,$(SLICE_BUILD),DESIGN=$(SLICE) LATENCY_LIBS="$(SLICE_VIEW_LIBS_slow)" \
+	LATENCY_NETLIST=$(SLICE_VIEW_WORK)/$(SLICE).v LATENCY_SPEF=$(SLICE_VIEW_WORK)/$(SLICE)_slow.spef \
+	LATENCY_SDC=$(SLICE_VIEW_SDC_func) LATENCY_FILE=$@.partial $(SLICE_VIEW_CMD) flow/slice/latency.tcl)
 	mv $@.partial $@
 	cat $@
 

@@ -20,12 +20,16 @@ estimate_parasitics -placement
 
 # Repair setup and hold at both corners
 # Hold into the SRAMs' inputs keeps 0.1 ns in hand for the routed wires.
+# The port nets stay as placement left them.
+set port_nets [get_nets -quiet -of_objects [concat [all_inputs] [all_outputs]]]
+set_dont_touch $port_nets
 repair_timing -setup -hold -hold_margin 0.1
 restore_channel_fences $fences
 
 # Legalize, and mend what the moves out of the channels broke
 detailed_placement
 repair_design
+unset_dont_touch $port_nets
 detailed_placement
 check_placement
 

@@ -1,15 +1,23 @@
 # Slice clock latency at its registers
 
-# One corner a session, as for the views
-set corner $::env(VIEW_CORNER)
-set ::env(FLOW_CORNERS) $corner
-source flow/common/setup.tcl
-read_stage_input
-
-# Constraints and wires as the view's session reads them
+# The slow corner alone, from the netlist, parasitics and constraints of
+# the slow view's session, with no port drivers, as that view is written
+set corner slow
+define_corners $corner
+foreach library $::env(LATENCY_LIBS) {
+  read_liberty -corner $corner $library
+}
+read_verilog $::env(LATENCY_NETLIST)
+link_design $::env(DESIGN)
 set ::abstract_view 1
-read_constraints 1 0
-extract_wires
+set ::clock_tree_built 1
+rename ::set_driving_cell ::latency_set_driving_cell
+proc ::set_driving_cell {args} {}
+read_sdc $::env(LATENCY_SDC)
+rename ::set_driving_cell {}
+rename ::latency_set_driving_cell ::set_driving_cell
+set_propagated_clock [all_clocks]
+read_spef $::env(LATENCY_SPEF)
 
 # Measure each clock sink's latency from the clock port
 # A register's latency is midway between its early and late arrival, as
