@@ -1154,9 +1154,9 @@ variation for steps: at 2^13 cycles and +/-6,250 cycles the loop took up to
 11 new anchors in the first 200 events after its first anchor.
 
 The clamp applies to the frequency update only. When *L* is 18 or less, one
-update moves *F* by at most 2^(*L* + 16 - *G*) units, 8 units (0.004 ppm of
-E1) at the reset value. The anchor moves by the unclamped error divided by
-2^*K*.
+update moves *F* by at most 2^(*L* + 16 - *G*) units, or one unit where that
+is less than one, which is 128 units (0.0625 ppm of E1) at the reset value.
+The anchor moves by the unclamped error divided by 2^*K*.
 
 The rounding term R dithers the update. It takes each value of its top bits
 equally often over consecutive sequence numbers, so the expected change of

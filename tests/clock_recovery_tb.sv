@@ -80,6 +80,8 @@ module clock_recovery_tb;
   int errors = 0;
   int updates = 0;
   int taken = 0;
+  int writes_read = 0;
+  int writes_done = 0;
   int output_file;
 
   function automatic void report(input string text);
@@ -117,6 +119,30 @@ module clock_recovery_tb;
     rdata = access_rdata;
     #1;
   endtask
+
+  // Write LOOP_GAIN in a chosen cycle of a chosen event. Cycle c (1 to 9) after
+  // the event's start cycle is its step c, and cycle 9 is the next event's start.
+  initial begin
+    string       write_name;
+    int          write_file;
+    logic [31:0] write_event;
+    logic [31:0] write_cycle;
+    logic [31:0] write_gain;
+
+    if ($value$plusargs("writes=%s", write_name)) begin
+      write_file = $fopen(write_name, "r");
+      if (write_file == 0) report($sformatf("cannot open %s", write_name));
+      while (write_file != 0 && $fscanf(write_file, "%h %h %h\n", write_event, write_cycle, write_gain) == 3) begin
+        writes_read++;
+        wait (taken == int'(write_event) + 1);
+        repeat (int'(write_cycle) - 1) @(posedge clk);
+        @(negedge clk);
+        loop_gain = write_gain;
+        writes_done++;
+        $display("loop: LOOP_GAIN %08h from step %0d of event %0d", write_gain, dut.step, write_event);
+      end
+    end
+  end
 
   initial begin
     string       event_name;
@@ -191,6 +217,7 @@ module clock_recovery_tb;
     $fclose(event_file);
     $fclose(output_file);
     if (taken == 0) report("no event read");
+    if (writes_done != writes_read) report($sformatf("%0d of %0d gain writes made", writes_done, writes_read));
     $display("%0d errors", errors);
     if (errors == 0) begin
       $display("BENCH PASS");

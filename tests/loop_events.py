@@ -23,17 +23,28 @@ def ppm_of(word, period=E1_PERIOD):
     return -model.signed32(word) / 65536 / period * 1e6
 
 
-def far_end(count, ppm, variation, period=E1_PERIOD, seed=1, step_at=None, step=0, first=1000):
-    """(seq, stamp) of consecutive packets, each delayed uniformly by up to +/-variation cycles"""
+def far_end(count, ppm, variation, period=E1_PERIOD, seed=1, step_at=None, step=0, first=1000, outliers=None):
+    """(seq, stamp) of consecutive packets, each delayed uniformly by up to +/-variation cycles
+
+    outliers maps a packet's index to extra cycles of delay for that packet alone.
+    """
     generator = random.Random(seed)
     spacing = period * (1 - ppm * 1e-6)
+    outliers = outliers or {}
     events = []
     for index in range(count):
         arrival = first + index * spacing + generator.uniform(-variation, variation)
         if step_at is not None and index >= step_at:
             arrival += step
+        arrival += outliers.get(index, 0)
         events.append((index & 0xFFFF, int(round(arrival)) & model.MASK32))
     return events
+
+
+def kept(events, keep):
+    """The events whose packet index passes keep, with those indices, as the loop sees a thinned stream"""
+    indices = [index for index in range(len(events)) if keep(index)]
+    return [events[index] for index in indices], indices
 
 
 def two_path(count, ppm, variation, delays, fail, back, extra, period=E1_PERIOD, seed=1, first=1000):
@@ -53,18 +64,22 @@ def two_path(count, ppm, variation, delays, fail, back, extra, period=E1_PERIOD,
     return events
 
 
-def follow(events, gain=model.LOOP_GAIN_RESET, period=E1_PERIOD, start_word=0, tag=0):
+def follow(events, gain=model.LOOP_GAIN_RESET, period=E1_PERIOD, start_word=0, tag=0, gains=None):
     """Run the events through the model's loop: the word after each event, and whether it sent one
 
-    An event is (seq, stamp) on path A, or (seq, stamp, path).
+    An event is (seq, stamp) on path A, or (seq, stamp, path). gains maps an event's index to the
+    LOOP_GAIN value that the loop uses from that event on.
     """
     block = model.Block()
     block.control = 0x7
     block.loop_gain = gain
     block.e1_period = period
     block.loop_words[4 * tag + 2] = start_word & model.MASK32
+    gains = gains or {}
     words = []
     for index, event in enumerate(events):
+        if index in gains:
+            block.loop_gain = gains[index]
         seq, stamp = event[:2]
         path = event[2] if len(event) > 2 else model.A
         sent = len(block.updates)

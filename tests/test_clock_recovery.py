@@ -22,6 +22,20 @@ BOUNDS = {500: 1.0, 6250: 5.0}
 # the update table before the phase-step threshold: gain 8, clamp 256 cycles, anchor by half the error
 OLD_TABLE = 0x1F010808
 
+# the reset table with the step threshold open, so that every error reaches the clamp
+STEP_OPEN = 0x1F060D16
+
+
+def clamp_units(gain):
+    """Largest move of the word in one update, 2^(L + 16 - G) units and at least one"""
+    return 1 << max(((gain >> 8) & 0x1F) + 16 - (gain & 0x1F), 0)
+
+
+def jumps(start_word, words):
+    """The signed move of the word in each update"""
+    signed = [loop_events.model.signed32(word) for word in [start_word] + list(words)]
+    return [after - before for before, after in zip(signed, signed[1:])]
+
 
 def simulator_build():
     """The project checks' simulator build line, from their make include"""
@@ -43,21 +57,34 @@ def bench(tmp_path_factory):
     return folder / "clock_recovery_tb"
 
 
-def simulate(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, start_word=0):
-    """Run the events through the loop's RTL: its frequency words for tag 0, in order"""
+def simulate(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, start_word=0, writes=()):
+    """Run the events through the loop's RTL: its frequency words for tag 0, in order
+
+    writes are (event index, cycle, LOOP_GAIN) triples: the value is written in that cycle after the event's
+    start, which is the event's step of that number, or the next event's start for cycle 9.
+    """
     event_file = folder / "events.txt"
     update_file = folder / "updates.txt"
+    write_file = folder / "writes.txt"
     with open(event_file, "w") as stream:
         for index, event in enumerate(events):
             seq, stamp = event[:2]
             path = event[2] if len(event) > 2 else 0
             stream.write(f"{path} {int(index == 0)} 0 {seq:04x} {stamp:08x}\n")
+    write_file.write_text("".join(f"{index:x} {cycle:x} {value:08x}\n" for index, cycle, value in writes))
     command = [str(bench), f"+events={event_file}", f"+out={update_file}", f"+gain={gain:08x}",
                f"+period={loop_events.E1_PERIOD}", f"+start_word={start_word & 0xFFFFFFFF:08x}"]
+    if writes:
+        command.append(f"+writes={write_file}")
     print("running", len(events), "events in the simulator")
     result = subprocess.run(command, capture_output=True, text=True, timeout=900, cwd=folder)
     lines = [line for line in result.stdout.splitlines() if line.strip() and not line.startswith("- ")]
     assert result.returncode == 0 and lines and lines[-1] == "BENCH PASS", result.stdout[-3000:]
+
+    # each write must land in the step that it names
+    written = re.findall(r"^loop: LOOP_GAIN \S+ from step (\d+) of event (\d+)$", result.stdout, re.MULTILINE)
+    made = [(int(index), int(step)) for step, index in written]
+    assert made == [(index, cycle % 9) for index, cycle, _ in writes], made
     updates = [line.split() for line in update_file.read_text().splitlines()]
     assert all(tag == "0" for tag, _ in updates)
     words = [int(word, 16) for _, word in updates]
@@ -68,11 +95,14 @@ def simulate(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, star
     return words[1:], final
 
 
-def compare(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, start_word=0):
-    """RTL and model give the same words; the model's word after every event"""
-    expected, _ = loop_events.follow(events, gain=gain, start_word=start_word)
+def compare(bench, folder, events, gain=loop_events.model.LOOP_GAIN_RESET, start_word=0, gains=None, rtl=None):
+    """RTL and model give the same words; the model's word after every event
+
+    rtl is the RTL's run of these events when already made, and gains the model's LOOP_GAIN by event.
+    """
+    expected, _ = loop_events.follow(events, gain=gain, start_word=start_word, gains=gains)
     sent = [word for word, update in expected if update]
-    words, final = simulate(bench, folder, events, gain, start_word)
+    words, final = rtl if rtl is not None else simulate(bench, folder, events, gain, start_word)
     print(f"{len(words)} updates from the RTL, {len(sent)} from the model")
     assert len(words) == len(sent)
     mismatch = next((index for index, (rtl, ref) in enumerate(zip(words, sent)) if rtl != ref), None)
@@ -128,12 +158,12 @@ def test_old_table_breaks_the_bound(bench, tmp_path):
 @pytest.mark.parametrize("variation", [0, 8])
 def test_reaches_a_far_end_within_the_dead_zone(bench, tmp_path, variation):
     events = loop_events.far_end(240000, 10, variation, seed=20 + variation)
-    words, _ = simulate(bench, tmp_path, events)
-    settled = [abs(loop_events.ppm_of(word) - 10) for word in words[200000:]]
+    rtl = simulate(bench, tmp_path, events)
+    settled = [abs(loop_events.ppm_of(word) - 10) for word in rtl[0][200000:]]
     print(f"delay +/-{variation} cycles: after 200,000 events the RTL's word is at most {max(settled):.3f} ppm "
           "off the far end, bound 1")
     assert max(settled) <= 1.0
-    compare(bench, tmp_path, events)
+    compare(bench, tmp_path, events, rtl=rtl)
 
 
 # P3: path A fails at packet 4,000 and returns at 8,000 with 25,000 cycles more delay, path B 40,000 cycles
@@ -142,8 +172,64 @@ def test_reaches_a_far_end_within_the_dead_zone(bench, tmp_path, variation):
 def test_reroute_of_the_reference_path(bench, tmp_path, variation):
     events = loop_events.two_path(12000, 50, variation, (1000, 41000), 4000, 8000, 25000, seed=12)
     start = loop_events.word_of(50)
-    words, _ = simulate(bench, tmp_path, events, start_word=start)
-    error = worst(words)
+    rtl = simulate(bench, tmp_path, events, start_word=start)
+    error = worst(rtl[0])
     print(f"reroute: the RTL's word at most {error:.3f} ppm off the far end, bound {BOUNDS[6250]}")
     assert error <= BOUNDS[6250]
-    compare(bench, tmp_path, events, start_word=start)
+    compare(bench, tmp_path, events, start_word=start, rtl=rtl)
+
+
+# D5: one packet at a time is delayed or advanced by the given cycles, below the clamp of 2^13 cycles, just
+# above it and up to the step threshold of 2^14 cycles, then with the step check open up to 2^19 cycles.
+# Beyond the clamp the update is exactly the clamp, 128 units at the reset value, with the error's sign.
+CLAMP_CASES = [(loop_events.model.LOOP_GAIN_RESET, [4096, 8000, 8300, 12000, 16000]),
+               (STEP_OPEN, [8300, 100000, 400000, 500000])]
+
+
+@pytest.mark.parametrize("gain, displacements", CLAMP_CASES, ids=["reset table", "step check open"])
+def test_clamp_bounds_one_update(bench, tmp_path, gain, displacements):
+    clamp_cycles = 1 << ((gain >> 8) & 0x1F)
+    bound = clamp_units(gain)
+    outliers = {}
+    for number, cycles in enumerate(displacements):
+        outliers[200 + 800 * number] = cycles
+        outliers[600 + 800 * number] = -cycles
+    events = loop_events.far_end(200 + 800 * len(displacements), 50, 8, seed=6, outliers=outliers)
+    start = loop_events.word_of(50)
+    rtl = simulate(bench, tmp_path, events, gain=gain, start_word=start)
+    expected = compare(bench, tmp_path, events, gain=gain, start_word=start, rtl=rtl)
+
+    # both the RTL's updates and the model's stay within the clamp
+    rtl_moves = jumps(start, rtl[0])
+    model_moves = jumps(start, [word for word, sent in expected if sent])
+    print(f"LOOP_GAIN {gain:08x}: updates move the word by {min(rtl_moves)} to {max(rtl_moves)} units in the RTL, "
+          f"{min(model_moves)} to {max(model_moves)} in the model, bound {bound}")
+    assert max(abs(move) for move in rtl_moves) <= bound
+    assert max(abs(move) for move in model_moves) <= bound
+
+    # every packet beyond the clamp meets it, from either side
+    update_of = {}
+    for index, (_, sent) in enumerate(expected):
+        if sent:
+            update_of[index] = len(update_of)
+    for index, cycles in sorted(outliers.items()):
+        move = rtl_moves[update_of[index]]
+        print(f"packet {index} moved by {cycles:+} cycles: the word moves by {move:+} units")
+        if abs(cycles) > clamp_cycles + 100:
+            assert move == (bound if cycles > 0 else -bound)
+        else:
+            assert 0 < abs(move) < bound and (move > 0) == (cycles > 0)
+
+
+def test_clamp_below_one_unit(bench, tmp_path):
+    # With L = 5 the clamp is half a unit at G = 22, and the dither still rounds it to one unit now and then.
+    gain = STEP_OPEN & ~0x1F00 | 0x0500
+    events = loop_events.far_end(3000, 50, 500, seed=8)
+    start = loop_events.word_of(50)
+    rtl = simulate(bench, tmp_path, events, gain=gain, start_word=start)
+    compare(bench, tmp_path, events, gain=gain, start_word=start, rtl=rtl)
+    moves = jumps(start, rtl[0])
+    print(f"LOOP_GAIN {gain:08x}: updates move the word by {min(moves)} to {max(moves)} units, "
+          f"bound {clamp_units(gain)}")
+    assert clamp_units(gain) == 1
+    assert min(moves) == -1 and max(moves) == 1
