@@ -1,5 +1,6 @@
 """Clock-recovery loop in the simulator against the reference model, under delay variation and a phase step"""
 
+import random
 import re
 import subprocess
 import sys
@@ -233,3 +234,39 @@ def test_clamp_below_one_unit(bench, tmp_path):
           f"bound {clamp_units(gain)}")
     assert clamp_units(gain) == 1
     assert min(moves) == -1 and max(moves) == 1
+
+
+# P2's dither with numbers missing: a far end 10 ppm off reached from a word of 0 under +/-8 cycles or none, as
+# in the cases above, when the loop sees only some numbers. With every other number lost on both paths the
+# dither's bit 15 stays 0 or 1, and with every fourth event dropped at a full queue its top two bits miss
+# one value. Random drops leave it spread. The run with every other number is twice as long, because the
+# word can drift out of the bound after 240,000 packets. On the loop as it stands only the random drops
+# meet the bound, and the other cases stay in as listed misses.
+def quarter_dropped(count, seed=40):
+    generator = random.Random(seed)
+    return [generator.random() >= 0.25 for _ in range(count)]
+
+
+THINNING = {
+    "even numbers kept": (480000, 8, lambda index: index % 2 == 0),
+    "odd numbers kept": (480000, 8, lambda index: index % 2 == 1),
+    "odd numbers kept, no delay variation": (240000, 0, lambda index: index % 2 == 1),
+    "a quarter of the events dropped at random": (240000, 8, quarter_dropped(240000).__getitem__),
+    "every fourth event dropped": (240000, 8, lambda index: index % 4 != 0),
+}
+
+
+@pytest.mark.parametrize("thinning", list(THINNING))
+def test_reaches_a_far_end_with_numbers_missing(bench, tmp_path, thinning):
+    count, variation, keep = THINNING[thinning]
+    events, packets = loop_events.kept(loop_events.far_end(count, 10, variation, seed=28), keep)
+    rtl = simulate(bench, tmp_path, events)
+    expected = compare(bench, tmp_path, events, rtl=rtl)
+
+    # bound the RTL's words from packet 200,000 on
+    updated = [packet for packet, (_, sent) in zip(packets, expected) if sent]
+    errors = [loop_events.ppm_of(word) - 10 for packet, word in zip(updated, rtl[0]) if packet >= 200000]
+    error = max(abs(value) for value in errors)
+    print(f"{thinning}: {len(events)} events of {count} packets, delay +/-{variation} cycles, from packet "
+          f"200,000 on the word is {min(errors):+.3f} to {max(errors):+.3f} ppm off the far end, bound 1")
+    assert error <= 1.0, f"listed miss: with {thinning} the word is up to {error:.3f} ppm off, bound 1 ppm"
