@@ -26,6 +26,9 @@ OLD_TABLE = 0x1F010808
 # the reset table with the step threshold open, so that every error reaches the clamp
 STEP_OPEN = 0x1F060D16
 
+# a faster table with the reset table's clamp of 128 units: G = 20, L = 11, K = 5, S = 14
+FAST_TABLE = 0x0E050B14
+
 
 def clamp_units(gain):
     """Largest move of the word in one update, 2^(L + 16 - G) units and at least one"""
@@ -270,3 +273,66 @@ def test_reaches_a_far_end_with_numbers_missing(bench, tmp_path, thinning):
     print(f"{thinning}: {len(events)} events of {count} packets, delay +/-{variation} cycles, from packet "
           f"200,000 on the word is {min(errors):+.3f} to {max(errors):+.3f} ppm off the far end, bound 1")
     assert error <= 1.0, f"listed miss: with {thinning} the word is up to {error:.3f} ppm off, bound 1 ppm"
+
+
+# LOOP_GAIN written while events flow: from the reset table to FAST_TABLE and back, each write in one cycle
+# of an event that carries a packet 8,000 cycles off. Both tables clamp one update at 128 units. The packet's
+# side alternates from one pair of writes to the next, and each cycle meets both sides, because every such
+# packet moves the word by about 0.2 ppm once the fast table's phase correction has followed it and pulled
+# it back.
+def gain_writes(cycles, start=2000, spacing=1000):
+    writes = []
+    outliers = {}
+    event = start
+    for pair, cycle in enumerate(cycles):
+        side = 1 if pair % 2 == 0 else -1
+        for value, cycles_off in ((FAST_TABLE, 8000 * side), (loop_events.model.LOOP_GAIN_RESET, -8000 * side)):
+            writes.append((event, cycle, value))
+            outliers[event] = cycles_off
+            event += spacing
+    return writes, outliers
+
+
+def test_gain_written_while_events_flow(bench, tmp_path):
+    # A write seen from step 6 on is used by that event, and one seen from step 8 on by the next.
+    writes, outliers = gain_writes([1, 2, 3, 4, 5, 6, 8, 9, 9, 8, 6, 5, 4, 3, 2, 1])
+    gains = {index + (cycle >= 8): value for index, cycle, value in writes}
+    last = writes[-1][0]
+    events = loop_events.far_end(last + 4000, 50, 500, seed=7, outliers=outliers)
+    start = loop_events.word_of(50)
+    rtl = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+    compare(bench, tmp_path, events, start_word=start, gains=gains, rtl=rtl)
+
+    # bound every update, and the word after the last write
+    moves = jumps(start, rtl[0])
+    error = worst(rtl[0])
+    settled = worst(rtl[0][last - 1:])
+    print(f"{len(writes)} writes: updates move the word by {min(moves)} to {max(moves)} units, bound 128; the word "
+          f"is within {error:.3f} ppm of the far end, and within {settled:.3f} ppm from the last write on, "
+          f"bound {BOUNDS[500]}")
+    assert clamp_units(FAST_TABLE) == clamp_units(loop_events.model.LOOP_GAIN_RESET) == 128
+    assert max(abs(move) for move in moves) <= 128
+    assert settled <= BOUNDS[500]
+
+
+def test_gain_written_in_the_update_step(bench, tmp_path):
+    # Written in step 7 of an event, after its step 6 has clamped the error and before step 7 scales it. No
+    # rule fixes which table such an event uses, so only the bounds are checked, in the RTL alone. The loop
+    # as it stands moves the word by up to 2^(13 + 16 - 20) units there, and the case stays in as a listed
+    # miss.
+    writes, outliers = gain_writes([7, 7])
+    last = writes[-1][0]
+    events = loop_events.far_end(last + 4000, 50, 500, seed=7, outliers=outliers)
+    start = loop_events.word_of(50)
+    words, _ = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+
+    moves = jumps(start, words)
+    worst_move = max(abs(move) for move in moves)
+    settled = worst(words[last - 1:])
+    for index, _, value in writes:
+        print(f"LOOP_GAIN {value:08x} written in step 7 of event {index}: the word moves by "
+              f"{moves[index - 1]:+} units")
+    print(f"updates move the word by {min(moves)} to {max(moves)} units, bound 128, and from the last write on "
+          f"it stays within {settled:.3f} ppm of the far end, bound {BOUNDS[500]}")
+    assert settled <= BOUNDS[500]
+    assert worst_move <= 128, f"listed miss: a gain write in step 7 moves the word by {worst_move} units at once"
