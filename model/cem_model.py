@@ -179,6 +179,9 @@ class Copy:
         self.standby_for = None
         self.end = None
 
+        # due at its own arrival when released at its good end: its path was the reference at its compare
+        self.follow = False
+
 
 class Entry:
     """Window entry of one number that has a copy"""
@@ -251,11 +254,16 @@ class Circuit:
         self.ring = []
         self.next_due = None
 
-        # the schedule's offset from the arrivals on the reference path, measured after each change of it
+        # The path that started the circuit has an offset of 0. While it is the reference path the offset
+        # register sums the other path's differences from the schedule, an eighth of each, and that sum
+        # becomes the other path's offset when eight first copies in a row make it the reference.
         self.offset = 0
-        self.offset_pending = False
+        self.origin = 0
         self.reference = 0
+        self.start_pending = False
         self.other_run = 0
+        self.scan_wait = None
+        self.last_good_end = None
         self.lost_run = 0
         self.late_run = 0
         self.released = False
@@ -306,6 +314,10 @@ MBIST_MIN_CYCLES = 2 * 20 * 512
 QUEUE_DEPTH = 4
 LOOP_STEPS = 9
 DROP_LIMIT = 0xFFFF
+
+# playout bound: cycles from the due time to the first word, and cycles added by each packet due ahead
+PLAY_FIRST = 100
+PLAY_EACH = 70
 
 # cycles from a compare to its event at the top's capture registers
 EVENT_DELAY = 1
@@ -552,11 +564,18 @@ class Block:
                     low += 1
                 high += 1
                 continue
-            if not descriptor.cut and descriptor.due_at + self.late_bound + PAYLOAD_WORDS <= self.now:
+            if not descriptor.cut and descriptor.due_at + self.play_bound(descriptor) + PAYLOAD_WORDS <= self.now:
                 low += 1
             if descriptor.due_at < self.now + window:
                 high += 1
         return ("range", low, high)
+
+    def play_bound(self, descriptor):
+        """Latest playout after the due time: 100 cycles, and 70 for each other packet due ahead of it"""
+        ahead = sum(1 for other in self.descriptors
+                    if other is not descriptor and other.epoch == descriptor.epoch
+                    and descriptor.due_at - self.late_bound < other.due_at <= descriptor.due_at)
+        return max(self.late_bound, PLAY_FIRST + PLAY_EACH * ahead)
 
     def circuit_state(self, tag):
         """CIRCUIT_STATE and the bits that the model fixes: the ring count depends on playout cycles"""
@@ -693,6 +712,7 @@ class Block:
         copy = Copy(packet, time)
         copy.kind = kind
         copy.standby_for = streaming[0] if kind == "standby" else None
+        copy.follow = streaming[0].follow if kind == "standby" else path == circuit.reference
         entry.copies.append(copy)
         circuit.slots[path][copy.slot] = copy
         return kind
@@ -731,9 +751,11 @@ class Block:
         circuit.started = True
         circuit.release_point = packet.seq
         circuit.reference = packet.path
+        circuit.origin = packet.path
+        circuit.start_pending = True
+        circuit.scan_wait = None
         circuit.next_due = time + circuit.target
         circuit.offset = 0
-        circuit.offset_pending = False
         circuit.late_run = 0
         circuit.lost_run = 0
         circuit.other_run = 0
@@ -748,14 +770,7 @@ class Block:
         if circuit.lost_run >= WINDOW:
             circuit.anchor_pending = True
         circuit.lost_run = 0
-        if packet.path == circuit.reference:
-            circuit.other_run = 0
-        else:
-            circuit.other_run += 1
-            if circuit.other_run >= WINDOW:
-                circuit.reference ^= 1
-                circuit.other_run = 0
-                circuit.offset_pending = True
+        copy.follow = packet.path == circuit.reference
         anchor = circuit.anchor_pending
         circuit.anchor_pending = False
         self.events.append((self.epoch, time, circuit.tag, packet.path, packet.seq, anchor))
@@ -788,7 +803,70 @@ class Block:
                 if other.state == "streaming":
                     other.state = "dropped"
                     circuit.slots[other.path][other.slot] = None
+            self.count_good_end(circuit, entry, copy, time)
         self.release(circuit, time + RELEASE_DELAY)
+
+    def count_good_end(self, circuit, entry, copy, time):
+        """Reference path and offset at a good end"""
+        if circuit.last_good_end is not None:
+            last_time, last_seq = circuit.last_good_end
+            if last_time == time and last_seq != entry.seq:
+                self.close_call(f"tag {circuit.tag}: numbers {last_seq} and {entry.seq} end good in one cycle")
+        circuit.last_good_end = (time, entry.seq)
+
+        # a start whose copy ended bad passes to the path of the first copy that ends good
+        if circuit.start_pending:
+            circuit.start_pending = False
+            circuit.origin = copy.path
+            circuit.reference = copy.path
+            circuit.offset = 0
+            circuit.other_run = 0
+            return
+        if copy.path == circuit.reference:
+            circuit.other_run = 0
+            if circuit.reference == circuit.origin:
+                circuit.offset = 0
+            return
+
+        # a first copy on the other path counts when it ends at its turn, not when held behind an earlier number
+        if copy is not entry.first or entry.seq != circuit.release_point:
+            return
+        if self.waits_for_scan(circuit, time + RELEASE_DELAY, entry, copy):
+            return
+        if circuit.reference == circuit.origin:
+            difference = signed20(copy.arrival + circuit.target - circuit.next_due)
+            circuit.offset = signed20(circuit.offset + (difference >> 3))
+        circuit.other_run += 1
+        if circuit.other_run >= WINDOW:
+            circuit.reference = copy.path
+            circuit.other_run = 0
+            if copy.path == circuit.origin:
+                circuit.offset = 0
+
+    def waits_for_scan(self, circuit, time, entry, copy):
+        """Whether a good end released at time finds the number before it still held behind a loss
+
+        Numbers held behind a loss are released by the release scan, one at each of its visits, so an end
+        that comes before the last of them leaves its own number held too. The scan finds the loss within
+        LOSS_SCAN cycles and visits the circuit every CIRCUITS cycles.
+        """
+        if circuit.scan_wait is None:
+            return False
+        loss, count = circuit.scan_wait
+        poke = time - 1
+        if poke < loss + CIRCUITS:
+            return True
+        if poke > loss + LOSS_SCAN + count * CIRCUITS + 2 * self.margin:
+            circuit.scan_wait = None
+            return False
+        source = copy.standby_for if copy.kind == "standby" else copy
+        if source.follow and source.arrival + circuit.target - self.path_offset(circuit, source) != circuit.next_due:
+            self.close_call(f"tag {circuit.tag} seq {entry.seq} ends {poke - loss} cycles after a loss, while the"
+                            " numbers held behind it may wait for the release scan")
+        return False
+
+    def path_offset(self, circuit, copy):
+        return 0 if copy.path == circuit.origin else circuit.offset
 
     def release(self, circuit, time):
         """Release in order every number at the release point that has a good copy"""
@@ -803,19 +881,13 @@ class Block:
             time += 1
 
     def release_payload(self, circuit, entry, good, time):
-        first = entry.first
-        held = good.end + RELEASE_DELAY < time
+        held = good.end + RELEASE_DELAY < time or self.waits_for_scan(circuit, time, entry, good)
 
         # a standby takes its due time as the copy that it stands by for would have
         source = good.standby_for if good.kind == "standby" else good
-        on_time = not held and first.path == circuit.reference and source is first
-        if on_time:
-            # the first such release after a change of reference path measures the offset, and is due on N
-            if circuit.offset_pending:
-                circuit.offset = signed20(first.arrival + circuit.target - circuit.next_due)
-                circuit.offset_pending = False
-            due = min(max(first.arrival + circuit.target - circuit.offset, circuit.next_due - circuit.allowance),
-                      circuit.next_due + circuit.allowance)
+        if not held and source.follow:
+            arrival_due = source.arrival + circuit.target - self.path_offset(circuit, source)
+            due = min(max(arrival_due, circuit.next_due - circuit.allowance), circuit.next_due + circuit.allowance)
         else:
             due = circuit.next_due
         del circuit.window[entry.seq]
@@ -861,7 +933,10 @@ class Block:
         self.count(circuit.tag, "lost")
         circuit.lost_run += 1
         self.push(circuit, descriptor)
+        released = len(self.descriptors)
         self.release(circuit, time + 1)
+        if len(self.descriptors) > released:
+            circuit.scan_wait = (time, len(self.descriptors) - released)
 
     # clock recovery
     def loop_event(self, tag, path, seq, stamp, anchor):

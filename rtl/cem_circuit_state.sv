@@ -20,14 +20,14 @@ module cem_circuit_state #(
   input  logic [15:0]           cw_seq,
   input  logic [TIME_WIDTH-1:0] cw_next_due,
   input  logic [2:0]            cw_late_run,
-  input  logic                  cw_reference,
-  input  logic [2:0]            cw_reference_misses,
   input  logic [3:0]            cw_lost_run,
 
   input  logic [1:0]            end_valid,
   input  logic [7:0]            end_circuit,
   input  logic [5:0]            end_slot,
   input  logic [1:0]            end_good,
+  input  logic [1:0]            end_first,
+  input  logic [2*OFFSET_WIDTH-1:0] end_sum,
 
   input  logic                  release_valid,
   input  logic [3:0]            release_circuit,
@@ -39,11 +39,7 @@ module cem_circuit_state #(
   input  logic [3:0]            release_lost_run,
 
   input  logic                  fresh_valid,
-  input  logic                  switch_valid,
-  input  logic [3:0]            switch_circuit,
-  input  logic                  measure_valid,
-  input  logic [3:0]            measure_circuit,
-  input  logic [OFFSET_WIDTH-1:0] measure_offset,
+  input  logic [3:0]            fresh_circuit,
 
   input  logic                  free_valid,
   input  logic [3:0]            free_circuit,
@@ -54,14 +50,13 @@ module cem_circuit_state #(
   output logic                  started,
   output logic                  released,
   output logic                  reference,
-  output logic [2:0]            reference_misses,
+  output logic                  origin,
   output logic [3:0]            lost_run,
   output logic [2:0]            late_run,
   output logic [TIME_WIDTH-1:0] next_due,
   output logic [31:0]           window,
   output logic [15:0]           busy,
-  output logic [OFFSET_WIDTH-1:0] offset,
-  output logic                  offset_pending
+  output logic [OFFSET_WIDTH-1:0] offset
 );
 
   localparam logic [1:0] COPY_NONE = 2'd0;
@@ -73,8 +68,17 @@ module cem_circuit_state #(
   logic                  release_here;
   logic                  free_here;
   logic                  fresh_here;
-  logic                  switch_here;
-  logic                  measure_here;
+  logic [2:0]            reference_misses;
+  logic                  start_pending;
+  logic [1:0]            good_here;
+  logic [1:0]            turn_here;
+  logic                  step_reference [3];
+  logic                  step_origin    [3];
+  logic                  step_pending   [3];
+  logic [2:0]            step_misses    [3];
+  logic                  step_zero      [3];
+  logic                  step_sum       [3];
+  logic [OFFSET_WIDTH-1:0] step_offset  [3];
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -89,9 +93,7 @@ module cem_circuit_state #(
   assign end_here[1]  = end_valid[1] && (end_circuit[7:4] == INDEX);
   assign release_here = release_valid && (release_circuit == INDEX);
   assign free_here    = free_valid && (free_circuit == INDEX);
-  assign fresh_here   = fresh_valid && (switch_circuit == INDEX);
-  assign switch_here  = switch_valid && (switch_circuit == INDEX);
-  assign measure_here = measure_valid && (measure_circuit == INDEX);
+  assign fresh_here   = fresh_valid && (fresh_circuit == INDEX);
 
   // clear on disable or on a fresh start
   assign disable_clear = !enable && started;
@@ -181,50 +183,125 @@ module cem_circuit_state #(
     end
   end
 
-  // update run counters and reference
+  // update run counters
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reference        <= 1'b0;
-      reference_misses <= '0;
-      lost_run         <= '0;
-      late_run         <= '0;
+      lost_run <= '0;
+      late_run <= '0;
     end else if (clear_all || disable_clear) begin
-      reference        <= 1'b0;
-      reference_misses <= '0;
-      lost_run         <= '0;
-      late_run         <= '0;
+      lost_run <= '0;
+      late_run <= '0;
     end else if (cw_here) begin
-      reference        <= cw_reference;
-      reference_misses <= cw_reference_misses;
-      lost_run         <= cw_lost_run;
-      late_run         <= cw_late_run;
+      lost_run <= cw_lost_run;
+      late_run <= cw_late_run;
     end else if (release_here) begin
-      lost_run         <= release_lost_run;
+      lost_run <= release_lost_run;
     end
   end
 
-  // Keep the schedule's offset to the reference path. A change of reference
-  // path empties it until the next payload released on arrival measures it,
-  // so that arrivals on the new path are not shifted by the old offset.
-  // A start and a measure reach the offset a cycle late, from registers and
-  // on the ungated clock, so that neither loads the compare or the release.
-  // Nothing reads the offset in that cycle: a circuit started a cycle ago has
-  // no stream that can end and no copy that ended good, and a measured one
-  // holds release stage 2. A change of reference path in the cycle that
-  // writes a measure came after it and wins.
+  // Good ends that count: path B's copy of the number that path A ends good
+  // in the same cycle is discarded, and only a copy of the release point
+  // ends at its turn.
+  assign good_here[0] = end_here[0] && end_good[0];
+  assign good_here[1] = end_here[1] && end_good[1]
+                        && !(good_here[0] && (end_slot[2:0] == end_slot[5:3]));
+  assign turn_here[0] = (end_slot[2:0] == release_point[2:0]);
+  assign turn_here[1] = (end_slot[5:3] == release_point[2:0]);
+
+  // Step the reference path through the good ends, path A first. A start
+  // passes to the path of its first good end. A good end on the reference
+  // path empties the count of first copies on the other path, which count
+  // only at their turn. While the starting path is the reference the offset
+  // register holds the sum of the other path's differences, an eighth of
+  // each, which becomes that path's offset when it takes over.
+  always_comb begin
+    step_reference[0] = reference;
+    step_origin[0]    = origin;
+    step_pending[0]   = start_pending;
+    step_misses[0]    = reference_misses;
+    step_zero[0]      = 1'b0;
+    step_sum[0]       = 1'b0;
+    step_offset[0]    = offset;
+    for (int path = 0; path < 2; path++) begin
+      step_reference[path+1] = step_reference[path];
+      step_origin[path+1]    = step_origin[path];
+      step_pending[path+1]   = step_pending[path];
+      step_misses[path+1]    = step_misses[path];
+      step_zero[path+1]      = step_zero[path];
+      step_sum[path+1]       = step_sum[path];
+      step_offset[path+1]    = step_offset[path];
+      if (good_here[path]) begin
+        if (step_pending[path]) begin
+          step_reference[path+1] = path[0];
+          step_origin[path+1]    = path[0];
+          step_pending[path+1]   = 1'b0;
+          step_misses[path+1]    = 3'd0;
+          step_zero[path+1]      = 1'b1;
+        end else if (step_reference[path] == path[0]) begin
+          step_misses[path+1] = 3'd0;
+          if (step_reference[path] == step_origin[path]) begin
+            step_zero[path+1] = 1'b1;
+          end
+        end else if (end_first[path] && turn_here[path]) begin
+          if (step_reference[path] == step_origin[path]) begin
+            step_zero[path+1]   = 1'b0;
+            step_sum[path+1]    = 1'b1;
+            step_offset[path+1] = end_sum[OFFSET_WIDTH*path +: OFFSET_WIDTH];
+          end
+          if (step_misses[path] == 3'd7) begin
+            step_reference[path+1] = path[0];
+            step_misses[path+1]    = 3'd0;
+            if (step_origin[path] == path[0]) begin
+              step_zero[path+1] = 1'b1;
+            end
+          end else begin
+            step_misses[path+1] = step_misses[path] + 3'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // update reference path
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference        <= 1'b0;
+      origin           <= 1'b0;
+      start_pending    <= 1'b0;
+      reference_misses <= '0;
+    end else if (clear_all || disable_clear) begin
+      reference        <= 1'b0;
+      origin           <= 1'b0;
+      start_pending    <= 1'b0;
+      reference_misses <= '0;
+    end else if (cw_here && cw_fresh) begin
+      reference        <= cw_path;
+      origin           <= cw_path;
+      start_pending    <= 1'b1;
+      reference_misses <= '0;
+    end else begin
+      reference        <= step_reference[2];
+      origin           <= step_origin[2];
+      start_pending    <= step_pending[2];
+      reference_misses <= step_misses[2];
+    end
+  end
+
+  // The offset of the path that is not the starting one, or the sum that
+  // measures it. A start clears it a cycle late, from a register and on the
+  // ungated clock, to keep it off the compare. No end of the circuit comes in
+  // that cycle, because the start unlinked every stream of the circuit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset         <= '0;
-      offset_pending <= 1'b0;
+      offset <= '0;
     end else if (clear_all || disable_clear || fresh_here) begin
-      offset         <= '0;
-      offset_pending <= 1'b0;
-    end else if (switch_here) begin
-      offset         <= '0;
-      offset_pending <= 1'b1;
-    end else if (measure_here) begin
-      offset         <= measure_offset;
-      offset_pending <= 1'b0;
+      offset <= '0;
+    end else if (cw_here && cw_fresh) begin
+      offset <= offset;
+    end else if (step_zero[2]) begin
+      offset <= '0;
+    end else if (step_sum[2]) begin
+      offset <= step_offset[2];
     end
   end
 

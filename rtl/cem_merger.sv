@@ -81,14 +81,13 @@ module cem_merger #(
   logic                  state_started       [16];
   logic                  state_released      [16];
   logic                  state_reference     [16];
-  logic [2:0]            state_ref_misses    [16];
+  logic                  state_origin        [16];
   logic [3:0]            state_lost_run      [16];
   logic [2:0]            state_late_run      [16];
   logic [TIME_WIDTH-1:0] state_next_due      [16];
   logic [31:0]           state_window        [16];
   logic [15:0]           state_busy          [16];
   logic [OFFSET_WIDTH-1:0] state_offset       [16];
-  logic                  state_offset_pending [16];
 
   // B path delay register
   logic        skid_valid;
@@ -117,6 +116,8 @@ module cem_merger #(
   logic [4:0]            stream_index   [2];
   logic [TIME_WIDTH-1:0] stream_due     [2];
   logic                  stream_follow  [2];
+  logic                  stream_first   [2];
+  logic                  stream_source  [2];
 
   // pending releases at a good end
   logic                  poke_valid   [2];
@@ -124,9 +125,9 @@ module cem_merger #(
   logic [2:0]            poke_slot    [2];
   logic [TIME_WIDTH-1:0] poke_due     [2];
   logic [TIME_WIDTH-1:0] end_offset   [2];
-  logic                  end_measured [2];
-  logic [TIME_WIDTH-1:0] end_due_kept [2];
-  logic [TIME_WIDTH-1:0] end_due_measured [2];
+  logic [TIME_WIDTH-1:0] end_difference [2];
+  logic [2*OFFSET_WIDTH-1:0] end_sum;
+  logic [1:0]            end_first;
 
   // control word under compare
   logic                  cw_present;
@@ -141,7 +142,6 @@ module cem_merger #(
   logic                  cw_started;
   logic                  cw_released;
   logic                  cw_reference_now;
-  logic [2:0]            cw_ref_misses_now;
   logic [3:0]            cw_lost_run_now;
   logic [2:0]            cw_late_run_now;
   logic [31:0]           cw_window;
@@ -173,7 +173,6 @@ module cem_merger #(
   logic                  cw_stream_follow;
   logic [2:0]            cw_late_run_next;
   logic                  cw_reference_next;
-  logic [2:0]            cw_ref_misses_next;
   logic [3:0]            cw_lost_run_next;
   logic [3:0]            cw_entries;
   logic [17:0]           cw_target;
@@ -216,8 +215,6 @@ module cem_merger #(
   logic                  r1_follow;
   logic                  r1_path;
   logic [TIME_WIDTH-1:0] r1_due;
-  logic                  r1_measure;
-  logic [TIME_WIDTH-1:0] measure_difference;
 
   // release stage 2
   logic                  r2_valid;
@@ -230,13 +227,8 @@ module cem_merger #(
   logic [15:0]           r2_release_point_next;
   logic [TIME_WIDTH-1:0] r2_next_due;
   logic [3:0]            r2_lost_run_next;
-  logic                  r2_measure;
-  logic [OFFSET_WIDTH-1:0] r2_offset;
-  logic                  measure_valid;
   logic                  fresh_previous;
   logic [3:0]            fresh_previous_circuit;
-  logic                  switch_now;
-  logic                  switch_previous;
 
   // counter strobes before their register
   logic                  twin_now;
@@ -268,13 +260,13 @@ module cem_merger #(
         .cw_seq              (cw_seq),
         .cw_next_due         (cw_arrival_due),
         .cw_late_run         (cw_late_run_next),
-        .cw_reference        (cw_reference_next),
-        .cw_reference_misses (cw_ref_misses_next),
         .cw_lost_run         (cw_lost_run_next),
         .end_valid           (end_valid),
         .end_circuit         (end_circuit),
         .end_slot            (end_slot),
         .end_good            (end_good),
+        .end_first           (end_first),
+        .end_sum             (end_sum),
         .release_valid       (r2_commit),
         .release_circuit     (r2_circuit),
         .release_slot        (r2_slot),
@@ -284,11 +276,7 @@ module cem_merger #(
         .release_next_due    (r2_next_due),
         .release_lost_run    (r2_lost_run_next),
         .fresh_valid         (fresh_previous),
-        .switch_valid        (switch_previous),
-        .switch_circuit      (fresh_previous_circuit),
-        .measure_valid       (measure_valid),
-        .measure_circuit     (r2_circuit),
-        .measure_offset      (r2_offset),
+        .fresh_circuit       (fresh_previous_circuit),
         .free_valid          (free_valid),
         .free_circuit        (free_circuit),
         .free_path           (free_path),
@@ -297,28 +285,26 @@ module cem_merger #(
         .started             (state_started[c]),
         .released            (state_released[c]),
         .reference           (state_reference[c]),
-        .reference_misses    (state_ref_misses[c]),
+        .origin              (state_origin[c]),
         .lost_run            (state_lost_run[c]),
         .late_run            (state_late_run[c]),
         .next_due            (state_next_due[c]),
         .window              (state_window[c]),
         .busy                (state_busy[c]),
-        .offset              (state_offset[c]),
-        .offset_pending      (state_offset_pending[c])
+        .offset              (state_offset[c])
       );
     end else begin : g_unused
       assign state_release_point[c] = '0;
       assign state_started[c]       = 1'b0;
       assign state_released[c]      = 1'b0;
       assign state_reference[c]     = 1'b0;
-      assign state_ref_misses[c]    = '0;
+      assign state_origin[c]        = 1'b0;
       assign state_lost_run[c]      = '0;
       assign state_late_run[c]      = '0;
       assign state_next_due[c]      = '0;
       assign state_window[c]        = '0;
       assign state_busy[c]          = '0;
       assign state_offset[c]        = '0;
-      assign state_offset_pending[c] = 1'b0;
     end
     assign release_points[16*c +: 16] = state_release_point[c];
     assign started_flags[c]           = state_started[c];
@@ -392,7 +378,6 @@ module cem_merger #(
   assign cw_started        = state_started[cw_circuit];
   assign cw_released       = state_released[cw_circuit];
   assign cw_reference_now  = state_reference[cw_circuit];
-  assign cw_ref_misses_now = state_ref_misses[cw_circuit];
   assign cw_lost_run_now   = state_lost_run[cw_circuit];
   assign cw_late_run_now   = state_late_run[cw_circuit];
   assign cw_window         = state_window[cw_circuit];
@@ -431,13 +416,14 @@ module cem_merger #(
   // add target delay to arrival
   assign cw_arrival_due = now + TIME_WIDTH'(cw_target);
 
-  // inherit due time for a standby
+  // A copy kept on the reference path follows its own arrival, and a
+  // standby inherits the due time of the copy that it stands by for.
+  assign cw_reference_next = cw_fresh ? cw_path : cw_reference_now;
+
   always_comb begin
     cw_stream_due    = cw_arrival_due;
-    cw_stream_follow = 1'b0;
-    if (cw_new_entry) begin
-      cw_stream_follow = (cw_path == cw_reference_next);
-    end else if (cw_standby) begin
+    cw_stream_follow = (cw_path == cw_reference_next);
+    if (cw_standby) begin
       cw_stream_due    = stream_due[cw_other];
       cw_stream_follow = stream_follow[cw_other] && stream_linked[cw_other]
                          && (stream_circuit[cw_other] == cw_circuit) && (stream_slot[cw_other] == cw_slot);
@@ -446,26 +432,14 @@ module cem_merger #(
 
   // compute small per-circuit fields
   always_comb begin
-    cw_late_run_next   = 3'd0;
-    cw_reference_next  = cw_reference_now;
-    cw_ref_misses_next = cw_ref_misses_now;
-    cw_lost_run_next   = cw_lost_run_now;
+    cw_late_run_next = 3'd0;
+    cw_lost_run_next = cw_lost_run_now;
     if (cw_fresh) begin
-      cw_reference_next  = cw_path;
-      cw_ref_misses_next = 3'd0;
-      cw_lost_run_next   = 4'd0;
+      cw_lost_run_next = 4'd0;
     end else if (cw_late) begin
       cw_late_run_next = (cw_late_run_now == 3'd7) ? 3'd7 : cw_late_run_now + 3'd1;
     end else if (cw_new_entry) begin
       cw_lost_run_next = 4'd0;
-      if (cw_path == cw_reference_now) begin
-        cw_ref_misses_next = 3'd0;
-      end else if (cw_ref_misses_now == 3'd7) begin
-        cw_reference_next  = cw_path;
-        cw_ref_misses_next = 3'd0;
-      end else begin
-        cw_ref_misses_next = cw_ref_misses_now + 3'd1;
-      end
     end
   end
 
@@ -530,6 +504,8 @@ module cem_merger #(
         stream_slot[path]    <= '0;
         stream_index[path]   <= '0;
         stream_follow[path]  <= 1'b0;
+        stream_first[path]   <= 1'b0;
+        stream_source[path]  <= 1'b0;
       end
     end else begin
       for (int path = 0; path < 2; path++) begin
@@ -543,6 +519,8 @@ module cem_merger #(
           stream_slot[path]    <= cw_slot;
           stream_index[path]   <= '0;
           stream_follow[path]  <= cw_stream_follow;
+          stream_first[path]   <= cw_new_entry;
+          stream_source[path]  <= cw_standby ? cw_other : cw_path;
         end else begin
           if (payload_word[path] && !stream_index[path][4]) begin
             stream_index[path] <= stream_index[path] + 5'd1;
@@ -599,29 +577,35 @@ module cem_merger #(
     end
   end
 
-  // take the offset off an arrival due time
+  // Take the offset off an arrival due time. The starting path's offset
+  // is 0, and the register then holds the other path's sum.
   always_comb begin
     for (int path = 0; path < 2; path++) begin
-      end_offset[path] = {{(TIME_WIDTH-OFFSET_WIDTH){state_offset[stream_circuit[path]][OFFSET_WIDTH-1]}},
-                          state_offset[stream_circuit[path]]};
-    end
-  end
-
-  // An offset measured a cycle ago is written in this cycle, so an end of
-  // its circuit takes the measure. Form both differences, then choose.
-  always_comb begin
-    for (int path = 0; path < 2; path++) begin
-      end_measured[path]     = measure_valid && (r2_circuit == stream_circuit[path]);
-      end_due_kept[path]     = stream_due[path] - end_offset[path];
-      end_due_measured[path] = stream_due[path] - {{(TIME_WIDTH-OFFSET_WIDTH){r2_offset[OFFSET_WIDTH-1]}}, r2_offset};
+      end_offset[path] = '0;
+      if (stream_source[path] != state_origin[stream_circuit[path]]) begin
+        end_offset[path] = {{(TIME_WIDTH-OFFSET_WIDTH){state_offset[stream_circuit[path]][OFFSET_WIDTH-1]}},
+                            state_offset[stream_circuit[path]]};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int path = 0; path < 2; path++) begin
       if (end_valid[path] && end_good[path] && stream_follow[path]) begin
-        poke_due[path] <= end_measured[path] ? end_due_measured[path] : end_due_kept[path];
+        poke_due[path] <= stream_due[path] - end_offset[path];
       end
+    end
+  end
+
+  // Add an eighth of a first copy's difference from the schedule to its
+  // circuit's sum. The circuit uses it only for a first copy on the path that
+  // is not the reference, ending good at its turn.
+  always_comb begin
+    for (int path = 0; path < 2; path++) begin
+      end_first[path]      = stream_first[path];
+      end_difference[path] = stream_due[path] - state_next_due[stream_circuit[path]];
+      end_sum[OFFSET_WIDTH*path +: OFFSET_WIDTH] = state_offset[stream_circuit[path]]
+          + {{3{end_difference[path][OFFSET_WIDTH-1]}}, end_difference[path][OFFSET_WIDTH-1:3]};
     end
   end
 
@@ -686,7 +670,7 @@ module cem_merger #(
 
   always_comb begin
     r1_due = r1_next_due;
-    if (r1_follow && !r1_measure) begin
+    if (r1_follow) begin
       if (r1_over_diff[MSB]) begin
         r1_due = r1_high;
       end else if (r1_under_diff[MSB]) begin
@@ -697,20 +681,11 @@ module cem_merger #(
     end
   end
 
-  // The first payload released on arrival on a new reference path stays on
-  // the schedule and measures that path's offset, which stage 2 writes.
-  assign r1_measure         = r1_follow && state_offset_pending[r1_circuit];
-  assign measure_difference = poke_due[poke_select] - r1_next_due;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r2_valid    <= 1'b0;
-      r2_measure  <= 1'b0;
-      r2_offset   <= '0;
+      r2_valid <= 1'b0;
     end else begin
-      r2_valid    <= !r1_blocked && (r1_payload || r1_ais);
-      r2_measure  <= r1_measure;
-      r2_offset   <= measure_difference[OFFSET_WIDTH-1:0];
+      r2_valid <= !r1_blocked && (r1_payload || r1_ais);
     end
   end
 
@@ -733,18 +708,6 @@ module cem_merger #(
     end
   end
 
-  // A change of reference path reaches the circuit's offset a cycle after
-  // its compare, with the circuit above, to keep it off the compare path.
-  assign switch_now = cw_valid && !cw_fresh && (cw_reference_next != cw_reference_now);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      switch_previous <= 1'b0;
-    end else begin
-      switch_previous <= switch_now;
-    end
-  end
-
   // Release stage 2 commits. A restart in the same cycle takes effect after
   // a payload release, and an AIS release gives way to any control word of
   // its circuit.
@@ -752,11 +715,6 @@ module cem_merger #(
                      && enable[r2_circuit] && state_started[r2_circuit]
                      && !(r2_ais && cw_present && (cw_circuit == r2_circuit))
                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
-
-  // Write the measured offset a cycle after its release, unless the restart
-  // that voids the release has cleared the offset.
-  assign measure_valid = r2_valid && !r2_ais && r2_measure
-                         && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
 
   assign r2_release_point_next = state_release_point[r2_circuit] + 16'd1;
   assign r2_next_due           = r2_due + TIME_WIDTH'(period[16*r2_circuit +: 16]);
