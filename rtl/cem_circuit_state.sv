@@ -78,7 +78,7 @@ module cem_circuit_state #(
   logic [2:0]            step_misses    [3];
   logic                  step_zero      [3];
   logic                  step_sum       [3];
-  logic [OFFSET_WIDTH-1:0] step_offset  [3];
+  logic                  step_sum_path  [3];
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -221,7 +221,7 @@ module cem_circuit_state #(
     step_misses[0]    = reference_misses;
     step_zero[0]      = 1'b0;
     step_sum[0]       = 1'b0;
-    step_offset[0]    = offset;
+    step_sum_path[0]  = 1'b0;
     for (int path = 0; path < 2; path++) begin
       step_reference[path+1] = step_reference[path];
       step_origin[path+1]    = step_origin[path];
@@ -229,7 +229,7 @@ module cem_circuit_state #(
       step_misses[path+1]    = step_misses[path];
       step_zero[path+1]      = step_zero[path];
       step_sum[path+1]       = step_sum[path];
-      step_offset[path+1]    = step_offset[path];
+      step_sum_path[path+1]  = step_sum_path[path];
       if (good_here[path]) begin
         if (step_pending[path]) begin
           step_reference[path+1] = path[0];
@@ -244,9 +244,9 @@ module cem_circuit_state #(
           end
         end else if (end_first[path] && turn_here[path]) begin
           if (step_reference[path] == step_origin[path]) begin
-            step_zero[path+1]   = 1'b0;
-            step_sum[path+1]    = 1'b1;
-            step_offset[path+1] = end_sum[OFFSET_WIDTH*path +: OFFSET_WIDTH];
+            step_zero[path+1]     = 1'b0;
+            step_sum[path+1]      = 1'b1;
+            step_sum_path[path+1] = path[0];
           end
           if (step_misses[path] == 3'd7) begin
             step_reference[path+1] = path[0];
@@ -301,7 +301,7 @@ module cem_circuit_state #(
     end else if (step_zero[2]) begin
       offset <= '0;
     end else if (step_sum[2]) begin
-      offset <= step_offset[2];
+      offset <= end_sum[OFFSET_WIDTH*step_sum_path[2] +: OFFSET_WIDTH];
     end
   end
 

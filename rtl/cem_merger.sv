@@ -125,7 +125,7 @@ module cem_merger #(
   logic [2:0]            poke_slot    [2];
   logic [TIME_WIDTH-1:0] poke_due     [2];
   logic [TIME_WIDTH-1:0] end_offset   [2];
-  logic [TIME_WIDTH-1:0] end_difference [2];
+  logic [OFFSET_WIDTH-1:0] end_difference [2];
   logic [2*OFFSET_WIDTH-1:0] end_sum;
   logic [1:0]            end_first;
 
@@ -603,7 +603,7 @@ module cem_merger #(
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       end_first[path]      = stream_first[path];
-      end_difference[path] = stream_due[path] - state_next_due[stream_circuit[path]];
+      end_difference[path] = stream_due[path][OFFSET_WIDTH-1:0] - state_next_due[stream_circuit[path]][OFFSET_WIDTH-1:0];
       end_sum[OFFSET_WIDTH*path +: OFFSET_WIDTH] = state_offset[stream_circuit[path]]
           + {{3{end_difference[path][OFFSET_WIDTH-1]}}, end_difference[path][OFFSET_WIDTH-1:3]};
     end
