@@ -373,6 +373,9 @@ class Block:
         # paths whose ingress waits in mid-packet after a cut copy
         self.cut_paths = set()
 
+        # numbers whose due time the scenario takes either way, where the end races the release scan
+        self.open_dues = set()
+
     def reset_registers(self):
         self.control = 0
         self.loop_gain = LOOP_GAIN_RESET
@@ -860,6 +863,8 @@ class Block:
             circuit.scan_wait = None
             return False
         source = copy.standby_for if copy.kind == "standby" else copy
+        if (self.epoch, circuit.tag, entry.seq) in self.open_dues:
+            return False
         if source.follow and source.arrival + circuit.target - self.path_offset(circuit, source) != circuit.next_due:
             self.close_call(f"tag {circuit.tag} seq {entry.seq} ends {poke - loss} cycles after a loss, while the"
                             " numbers held behind it may wait for the release scan")
@@ -1210,6 +1215,7 @@ def run_block(scenario, strict, dropped):
                   strict=strict)
     block.stuck = scenario.stuck
     block.dropped = dropped
+    block.open_dues = {(epoch, tag, seq) for epoch, tag, seq, _ in getattr(scenario, "due_either", [])}
     for epoch in scenario.epochs:
         run_epoch(block, epoch)
     return block
