@@ -582,6 +582,116 @@ pass only with them.
      - None needed
      - fixed
 
+Review of the protected-operation change
+----------------------------------------
+
+The fixes of P1 to P5 were reviewed again by reading the requirements, the
+plan, the specification, the interface, the RTL and the reference model, with
+cases run on the model. Each case below was seen to fail on the model and
+the RTL before its fix, except where the state says otherwise. M1 was found
+by comparing the model with the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - State
+   * - D1. The schedule's offset makes one arrival's delay variation
+       permanent, and changes of reference path add the errors up
+     - Period 31,250, target delay 15,000, allowance 4,000, both paths at a
+       mean delay of 10,000 with +/-6,250 cycles of variation. The first
+       copy changes paths often, and each change measured the offset from
+       one arrival against a schedule that the change before had already
+       moved. In 40,000 packets the model lost 421 numbers and restarted
+       twice, its schedule 3,300 to 42,700 cycles from the nominal arrival.
+     - serious
+     - The starting path keeps an offset of 0 and a change back to it loads
+       0 and measures nothing. While the starting path is the reference, the
+       offset register sums an eighth of each counted first copy's difference
+       from the schedule, so the other path's offset is the mean of the eight
+       copies that made the change. Its error, at most twice the variation,
+       enters the target-delay rule: *T* >= *X* + 4\ *J* + 100. Two
+       flip-flops per circuit are added and the measure's registers go.
+     - Run delays, the circuit whose reference path changes 51 times under
+       +/-6,250 cycles, and the model's
+       ``test_reference_changes_keep_the_schedule_in_run_delays`` and
+       ``..._in_the_review_case``
+     - open. The errors no longer add up (review case: 1 number lost in
+       40,000 at a target delay of 15,000, none at 18,850), but run delays'
+       circuit sets the target delay to *X* + 2\ *J* + 100 and loses 8
+       numbers in the model and in the RTL alike, within the rule's older
+       least value
+   * - D2. The wait of P1 is not in the target-delay rule
+     - No path difference or variation, period 31,250, target delay
+       230,000. A's copy of 20 is cut after word 9 and A stays silent, and B
+       loses 20. 20 is given up one period after its due time, after B's
+       copy of 28 has been dropped as out of range, so 28 plays as AIS too.
+       Where the cut copy is the circuit's first, B's copy of 8 restarts the
+       circuit and 1 to 7, held good, never play.
+     - moderate
+     - The rule gains the period: *T* + *X* + 4\ *J* + *L* + *P* <= 8\ *P*
+       (*ESTEEM-CEM Interface*, section *Target delay*).
+     - Runs cut_ahead and cut_start at the largest target delay that the rule
+       allows, each with one AIS and no restart. The model's
+       ``test_cut_copy_given_up_before_the_number_eight_ahead``
+     - both runs pass
+   * - D3. The wider slice breaks the outline goals of release 1.1
+     - About 104 sites more give a slice of 1,480,481 um2 against the goal
+       of 1,417,500 and a strip of 6,888,159 um2 against 6,628,600.
+     - serious
+     - Release 2.0 is a derivative with its own outline and goals (slice at
+       most 1,488,000 um2, strip at most 6,919,000 um2).
+     - The sign-off goals check and the floorplan check at both levels
+     - see *ESTEEM-CEM Specification*, section *RTL freeze and outline*
+   * - D4. A path of wrong-length copies takes the reference, and the
+       schedule then runs free
+     - Period 31,250, target delay 10,000, allowance 1,000, far end 32 ppm
+       slow. B is 1,000 cycles behind the far end and cuts every copy to 10
+       words, A is 3,000 behind and good. B's bad copy started the circuit
+       and kept the reference, every A copy was a replacement due on the
+       schedule, and from about number 8,000 A's copies came after their due
+       time: 2,004 of 10,000 numbers lost in the model.
+     - serious
+     - A first copy counts toward a change of reference path at its good
+       end, and a good end on the reference path sets the count to 0. A start
+       whose copy ends bad passes to the path of the first copy that ends
+       good. A replacement kept on the reference path follows its own
+       arrival like a first copy.
+     - Run delays, the circuit whose path B brings only wrong-length copies
+       with the far end 50 ppm slow, and the model's
+       ``test_wrong_length_path_does_not_keep_the_schedule`` and
+       ``test_wrong_length_path_in_the_review_case``
+     - model passes (review case: none lost). The RTL loses none in run
+       delays
+   * - D5. The interface's bound on one frequency update was 16 times too
+       small
+     - The interface gave 8 units (0.004 ppm). The RTL and the model clamp
+       the error at 2^25, which gives 2^(*L* + 16 - *G*) = 128 units.
+     - minor
+     - The specification and the interface give 128 units (0.0625 ppm of
+       E1).
+     - A clamp case in the loop's unit simulation
+     - text corrected
+   * - M1. Model and RTL disagreed on a copy that ends while a number held
+       behind a loss waits for the release scan
+     - A number is lost, the next is held, and a copy of the one after it
+       ends good on the reference path before the release scan has released
+       the held number. The RTL played it on the schedule and the model at
+       its arrival.
+     - moderate
+     - The interface's rule decides it: the copy ended before its turn, so
+       it is held and due on the schedule. The model now releases the
+       numbers held behind a loss as the scan does, and the interface states
+       when the order is free.
+     - Run delays, the circuit that loses 3, 8 and 13, with the copy two
+       after each ending before, during and after the scan
+     - model and RTL agree
+
 Weaknesses found
 ----------------
 
@@ -623,10 +733,11 @@ The work on the review above found these, also not fixed:
   0.7 to 2.75 ppm over eight seeds at +/-6,250 cycles (reference model). A
   new anchor after a phase step is one event too: the two-path case of P3
   under +/-6,250 cycles came within 2.1 to 4.1 ppm over eight seeds.
-- The schedule's offset of P4 is also taken from one arrival. Under delay
-  variation the schedule therefore moves by that arrival's deviation, up to
-  the variation, at each change of reference path, by at most the allowance
-  per packet.
+- The schedule's offset of a path other than the starting one is the mean
+  of eight arrivals against a schedule that follows single arrivals of the
+  starting path, so it can be off by up to twice the delay variation, which
+  the target-delay rule now takes. A better measure would need the starting
+  path's own mean, which the design does not keep.
 - A number whose copy is cut off is declared lost one period after its due
   time, so its AIS leaves together with the next number's, after a gap of
   one period.
@@ -644,15 +755,6 @@ The work on the review above found these, also not fixed:
   compare's write wins over the drop. The merger unlinks its stream, so no
   port shows it, and ``CIRCUIT_STATE`` counts the entry either way. This was
   found by reading the RTL.
-- The reference model does not flag a good end of a reference-path copy
-  that comes while a number held behind a loss waits for the release scan,
-  in the 11 cycles after the loss. The merger then releases the held number
-  at that end, on the schedule, and the ending copy later on the schedule
-  too, where the model takes that copy's due time from its arrival. In a
-  probe of run delays with that copy 300 cycles off the schedule, the
-  patched RTL played it 253 cycles before the model's due time. Run delays'
-  held circuit (circuit 5) keeps that copy on the schedule, where both give
-  the same due time.
 - Seven mutants of the release run's mutant check (record *Release 1.0*)
   survive because no port can show them, and the same seven survive in the
   run of commit 84b7278. They are listed by the sign-off command's numbers.

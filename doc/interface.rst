@@ -788,17 +788,18 @@ after memory BIST, or at a restart. A started circuit has:
 - a window with one entry for each number from *r* to *r* + 7 that has a copy,
   holding the state of its copy on each path (none, streaming, ended good or
   ended bad),
+- a starting path, the path of its first copy that ended good,
 - a reference path,
 - a next due time *N*,
-- a schedule offset *D*, a signed number of cycles in 20 bits, and a flag
-  that says whether *D* waits to be measured (see `Reference path`_),
+- a schedule offset *D*, a signed number of cycles in 20 bits (see
+  `Reference path`_),
 - a ring of at most 15 released descriptors awaiting playout,
 - for each path, eight slots (number mod 8), each free or busy,
 - a late run, the count of its control words in a row that were late,
 - a lost run, the count of numbers in a row declared lost since its last kept
   first copy,
-- a count of first copies in a row kept on the path that is not the
-  reference,
+- a count of first copies in a row that ended good on the path that is not
+  the reference,
 - a flag that says whether it has released anything since it started.
 
 A slot is busy while it holds a copy of a number in the window, and from the
@@ -907,10 +908,12 @@ is not dropped and not counted. Descriptors in the ring, and the slots of
 released payloads, are kept. Then a start or restart:
 
 - sets *r* to *n* and keeps the copy as first copy, with its event,
-- makes *p* the reference path,
+- makes *p* the reference path and the starting path, until the first copy
+  of the circuit that ends good makes its own path both (see `Reference
+  path`_),
 - sets *N* to *A* + *T* of this copy, so that its number is due at *A* + *T*
   whether it ends good or is lost,
-- sets *D* to 0 and clears the flag that *D* waits to be measured,
+- sets *D* to 0,
 - sets the late run, the lost run and the count of first copies on the other
   path to 0, and clears the released flag.
 
@@ -921,8 +924,9 @@ Numbers are released in order, one at a time, each as a descriptor written to
 the circuit's ring with a due time. Number *r* is released, and *r* advances by
 one, as soon as one of the following holds.
 
-- A copy of *r* has ended good. When its first copy came on the reference
-  path, it is released as a payload two cycles after its last word stands in
+- A copy of *r* has ended good. When that copy was kept on the reference
+  path, or stands by for a copy that was, and *r* was the release point at its
+  end, it is released as a payload two cycles after its last word stands in
   the slice's input register. Otherwise it is released when the circuit's
   release scan next visits it, within ``CIRCUITS`` (11) cycles, and a copy of
   *r* compared in those cycles counts in ``TWINS``.
@@ -946,6 +950,15 @@ or found late, and a copy of *r* that ends good in those cycles may be
 released or discarded. A release can make the next number releasable in the following cycles,
 so a gap filled late releases its held successors one after another.
 
+Numbers held behind a number declared lost are released by the release scan,
+one at each of its visits, after the AIS. A copy of the number after them that
+ends good before the last of them is released ended before its turn, so it is
+held and due on *N*, although its copy came on the reference path. This holds
+whenever its end falls within ``CIRCUITS`` (11) cycles after *N* of the lost
+number. From ``CIRCUITS`` + 11 cycles after that *N*, plus ``CIRCUITS``
+cycles for each further held number, it is released at its end. Between the
+two, either can happen.
+
 The due time of a released descriptor is chosen by this table.
 
 .. list-table::
@@ -954,16 +967,13 @@ The due time of a released descriptor is chosen by this table.
 
    * - Descriptor
      - Due time
-   * - Payload released at the good end of its first copy, first copy on the
-       reference path
-     - *A* + *T* - *D* of the first copy, held within *N* - *W* to *N* + *W*
-   * - Payload of a standby of such a first copy, released at the standby's
-       good end
-     - The same, from the first copy's *A*
-   * - Payload whose first copy came on the other path
-     - *N*
-   * - Payload of a replacement for a first copy that ended bad, or of a
-       standby of such a replacement
+   * - Payload released at the good end of a copy kept on the reference path
+       (a first copy or a replacement)
+     - *A* + *T* - *D*\ :sub:`p` of that copy, held within *N* - *W* to
+       *N* + *W*
+   * - Payload of a standby of such a copy, released at the standby's good end
+     - The same, from that copy's *A* and path
+   * - Payload of a copy kept on the other path, or of a standby of one
      - *N*
    * - Payload whose good copy ended before its turn (held)
      - *N*
@@ -977,22 +987,41 @@ is due at *N*, so it plays at once, and the next number is due at *N* + *P*.
 Reference path
 ~~~~~~~~~~~~~~
 
-When eight first copies in a row have been kept on the path that is not the
-reference, counted as they are kept, that path becomes the reference path and
-*D* waits to be measured. The schedule goes on from where it is. The next
-payload released with the due time of the first two rows of the table above
-measures *D* before its due time is chosen:
+The starting path is the path of the copy that started the circuit, and its
+offset *D*\ :sub:`p` is always 0. A start whose copy ends bad passes to the
+path of the first copy of the circuit that ends good, which becomes both the
+starting path and the reference path, with *D* and the count at 0. The other
+path's offset *D*\ :sub:`p` is *D*.
 
-- *D* is the low 20 bits of (*A* + *T* - *N*) mod 2^24 of its first copy, read
-  as a signed number, and the flag is cleared,
-- its due time *A* + *T* - *D* is then *N*, and later payloads of those rows
-  follow the arrivals on the new reference path less the same offset.
+The reference path changes when eight first copies in a row have ended good
+on the other path. A first copy counts at its good end, and only when its
+number is the release point then. One that ends while held behind an earlier
+number neither counts nor clears the count, and a copy that ends bad does
+neither. Any copy that ends good on the reference path sets the count to 0.
+The schedule goes on from where it is.
 
-*D* keeps the schedule's offset from the arrivals on the path that started the
-circuit, so a constant delay difference between the paths never moves the
-schedule, at a change of reference path either. Other releases leave *D* and
-the flag as they are. A start or restart sets *D* to 0, and so does clearing
-the enable bit, memory BIST or a core reset, which clear the circuit.
+- While the starting path is the reference, *D* holds a sum. A copy on the
+  reference path that ends good sets it to 0, and each first copy that counts
+  adds (*A* + *T* - *N*) / 8, from the low 20 bits of (*A* + *T* - *N*) mod
+  2^24 read as a signed number and divided by 8 rounding down. When the eighth
+  makes the other path the reference, *D* is the mean of the eight copies'
+  differences from the schedule, and later payloads that follow their arrival
+  on that path are due at *A* + *T* - *D*. The eighth copy itself, kept while
+  the other path was the reference, is due on *N*.
+- When the reference path changes back to the starting path, *D* is set to 0
+  and nothing is measured.
+
+*D* therefore keeps the schedule's offset from the arrivals on the starting
+path, so a constant delay difference between the paths never moves the
+schedule, and the error of one offset never adds to the next. The offset is
+off the true difference of the mean path delays by the mean deviation of the
+eight copies (at most *J*) and by the deviation of the schedule itself at the
+change, which follows single arrivals of the starting path (at most *J*). A
+start or restart sets *D* to 0, and so does clearing the enable bit, memory
+BIST or a core reset, which clear the circuit.
+
+When two copies of different numbers of one circuit end good in the same
+cycle, path A's end is taken first.
 
 Target delay
 ~~~~~~~~~~~~
@@ -1000,23 +1029,27 @@ Target delay
 The schedule stays tied to the arrivals on the path that started or restarted
 the circuit, which may be the slower path. Let *X* be the difference between
 the two paths' mean delays, *J* the peak delay variation of each path (each
-arrival within +/-\ *J* of its path's mean), and *L* the playout latency of
+arrival within +/-\ *J* of its path's mean), *L* the playout latency of
 `Playout order`_ (100 cycles, plus 70 for each packet of another circuit that
-can be due at the same time), all in cycles. Choose the target delay *T* so
-that
+can be due at the same time) and *P* the packet period, all in cycles. Choose
+the target delay *T* so that
 
-- *T* is at least *X* + 2\ *J* + 100, so that a copy on the slower path
-  arrives before its due time when the faster path has failed, and
-- *T* + *X* + 4\ *J* + *L* is at most 8\ *P*, so that a copy on the faster
-  path has played and freed its slot before the copy eight numbers later
-  arrives on the same path, also when the schedule is tied to the slower
-  path.
+- *T* is at least *X* + 4\ *J* + 100, so that a copy on the slower path
+  arrives before its due time when the faster path has failed, also when the
+  offset of `Reference path`_ is 2\ *J* off, and
+- *T* + *X* + 4\ *J* + *L* + *P* is at most 8\ *P*, so that a copy on the
+  faster path has played and freed its slot before the copy eight numbers
+  later arrives on the same path, also when the schedule is tied to the slower
+  path, and so that a number whose copy never ends is given up one period
+  after its due time, before a copy eight numbers ahead of it arrives.
 
-Both hold only while 2\ *X* + 6\ *J* + 100 + *L* is at most 8\ *P*. For E1
-(8\ *P* = 250,000 cycles, 2 ms) with *J* = 6,250 cycles (+/-50 us) and
-*L* = 3,200 cycles, the paths may differ by up to 104,600 cycles (837 us).
-With a larger difference a copy on the faster path finds its slot busy and is
-dropped as an overflow. Under these rules *D* stays within its 20 bits.
+Both hold only while 2\ *X* + 8\ *J* + 100 + *L* + *P* is at most 8\ *P*.
+For E1 (*P* = 31,250 cycles, 8\ *P* = 250,000 cycles, 2 ms) with *J* = 6,250
+cycles (+/-50 us) and *L* = 3,200 cycles, the paths may differ by up to 82,725
+cycles (662 us). With a larger difference a copy on the faster path finds its
+slot busy and is dropped as an overflow, or a copy eight numbers ahead of a
+number held by a copy that never ends is dropped as out of range. Under these
+rules *D* stays within its 20 bits.
 
 Playout order
 ~~~~~~~~~~~~~
@@ -1154,8 +1187,8 @@ variation for steps: at 2^13 cycles and +/-6,250 cycles the loop took up to
 11 new anchors in the first 200 events after its first anchor.
 
 The clamp applies to the frequency update only. When *L* is 18 or less, one
-update moves *F* by at most 2^(*L* + 16 - *G*) units, 8 units (0.004 ppm of
-E1) at the reset value. The anchor moves by the unclamped error divided by
+update moves *F* by at most 2^(*L* + 16 - *G*) units, 128 units (0.0625 ppm
+of E1) at the reset value. The anchor moves by the unclamped error divided by
 2^*K*.
 
 The rounding term R dithers the update. It takes each value of its top bits

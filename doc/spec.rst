@@ -169,23 +169,34 @@ a number held in the window behind an earlier one is a twin. Because the first
 good copy is released at its end, the slower path's copy usually comes after
 the release and is late.
 
-A number released at the end of its good first copy on the circuit's reference
-path is due at its arrival plus the target delay, held within an allowance of
-the schedule. Packets held for an earlier number, packets whose first copy came
-on the other path, replacements of bad copies and AIS are due on the schedule.
-When the schedule reaches a number with no copy, that number is declared lost
-and released as AIS. A copy that still streams one period after its number's
-due time is given up and the number is declared lost too, so a copy cut off in
-mid-packet, whose last word never comes, cannot hold the circuit. The
-reference path is the path of the copy that started the circuit, and it passes
-to the other path after eight first copies in a row have come there. At that
-change each circuit keeps the schedule's offset from the new path's arrivals,
-20 bits, and subtracts it from every later due time taken from an arrival. A
+A number released at the good end of a copy kept on the circuit's reference
+path, or of a standby of such a copy, is due at that copy's arrival plus the
+target delay less its path's offset, held within an allowance of the
+schedule. Packets held for an earlier number, packets whose copy came on the
+other path and AIS are due on the schedule. A number held behind a number
+declared lost waits for the release scan, so a copy that ends before it is
+released is held too, and is due on the schedule, as the RTL does and the
+reference model follows. When the schedule reaches a number with no copy,
+that number is declared lost and released as AIS. A copy that still streams
+one period after its number's due time is given up and the number is declared
+lost too, so a copy cut off in mid-packet, whose last word never comes, cannot
+hold the circuit.
+
+The starting path is the path of the copy that started the circuit, or of the
+first copy that ended good when that copy ended bad, so a path that brings
+only wrong-length copies never takes the schedule. Its offset is 0. The
+reference path passes to the other path after eight first copies in a row
+have ended good there, each at its turn, and a good end on the reference path
+sets that count to 0. While the starting path is the reference, the circuit's
+offset register sums an eighth of each counted copy's difference from the
+schedule, and the sum becomes the other path's offset at the change. A change
+back to the starting path sets the offset to 0 and measures nothing. A
 constant delay difference between the paths therefore never moves the
-schedule, when the reference path changes either. The offset costs 21
-flip-flops per circuit with its flag, and the target delay must then cover the
-path difference on both sides (*ESTEEM-CEM Interface*, section *Target
-delay*).
+schedule, and the error of one measured offset, at most twice the delay
+variation, never adds to the next. The offset costs 22 flip-flops per circuit
+with the starting path and a flag for a start that has not yet ended good,
+and the target delay must cover the path difference on both sides and the
+offset's error (*ESTEEM-CEM Interface*, section *Target delay*).
 
 A restart, at a number eight or more ahead or after eight late numbers in a
 row, is allowed only when the circuit has released nothing since it started,
@@ -386,8 +397,8 @@ The design choices are these.
   loop then takes a new anchor and keeps *F*, instead of slewing for thousands
   of packets. A single outlier therefore moves nothing.
 - The error in the frequency update is clamped to 2^L cycles, so one outlier
-  below the step threshold moves *F* by at most 2^(L + 16 - G) units, 8 units
-  (0.004 ppm of E1) at the reset value. The phase correction takes the
+  below the step threshold moves *F* by at most 2^(L + 16 - G) units, 128
+  units (0.0625 ppm of E1) at the reset value. The phase correction takes the
   unclamped error. The loop as first built also used the clamp to detect a
   phase step, and took a new anchor after two clamped errors in a row. Under
   ordinary delay variation beyond the clamp that happened every few packets,
