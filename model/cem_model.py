@@ -813,8 +813,9 @@ class Block:
         """Reference path and offset at a good end"""
         if circuit.last_good_end is not None:
             last_time, last_seq = circuit.last_good_end
-            if last_time == time and last_seq != entry.seq:
-                self.close_call(f"tag {circuit.tag}: numbers {last_seq} and {entry.seq} end good in one cycle")
+            if time - last_time <= RELEASE_DELAY and last_seq != entry.seq:
+                self.close_call(f"tag {circuit.tag}: numbers {last_seq} and {entry.seq} end good "
+                                f"{time - last_time} cycles apart")
         circuit.last_good_end = (time, entry.seq)
 
         # a start whose copy ended bad passes to the path of the first copy that ends good

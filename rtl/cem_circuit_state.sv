@@ -27,7 +27,6 @@ module cem_circuit_state #(
   input  logic [5:0]            end_slot,
   input  logic [1:0]            end_good,
   input  logic [1:0]            end_first,
-  input  logic [2*OFFSET_WIDTH-1:0] end_sum,
 
   input  logic                  release_valid,
   input  logic [3:0]            release_circuit,
@@ -40,6 +39,9 @@ module cem_circuit_state #(
 
   input  logic                  fresh_valid,
   input  logic [3:0]            fresh_circuit,
+  input  logic                  measure_valid,
+  input  logic [3:0]            measure_circuit,
+  input  logic [OFFSET_WIDTH-1:0] measure_offset,
 
   input  logic                  free_valid,
   input  logic [3:0]            free_circuit,
@@ -56,7 +58,8 @@ module cem_circuit_state #(
   output logic [TIME_WIDTH-1:0] next_due,
   output logic [31:0]           window,
   output logic [15:0]           busy,
-  output logic [OFFSET_WIDTH-1:0] offset
+  output logic [OFFSET_WIDTH-1:0] offset,
+  output logic [1:0]            end_measure
 );
 
   localparam logic [1:0] COPY_NONE = 2'd0;
@@ -68,6 +71,7 @@ module cem_circuit_state #(
   logic                  release_here;
   logic                  free_here;
   logic                  fresh_here;
+  logic                  measure_here;
   logic [2:0]            reference_misses;
   logic                  start_pending;
   logic [1:0]            good_here;
@@ -77,8 +81,6 @@ module cem_circuit_state #(
   logic                  step_pending   [3];
   logic [2:0]            step_misses    [3];
   logic                  step_zero      [3];
-  logic                  step_sum       [3];
-  logic                  step_sum_path  [3];
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -94,6 +96,7 @@ module cem_circuit_state #(
   assign release_here = release_valid && (release_circuit == INDEX);
   assign free_here    = free_valid && (free_circuit == INDEX);
   assign fresh_here   = fresh_valid && (fresh_circuit == INDEX);
+  assign measure_here = measure_valid && (measure_circuit == INDEX);
 
   // clear on disable or on a fresh start
   assign disable_clear = !enable && started;
@@ -211,25 +214,23 @@ module cem_circuit_state #(
   // Step the reference path through the good ends, path A first. A start
   // passes to the path of its first good end. A good end on the reference
   // path empties the count of first copies on the other path, which count
-  // only at their turn. While the starting path is the reference the offset
-  // register holds the sum of the other path's differences, an eighth of
-  // each, which becomes that path's offset when it takes over.
+  // only at their turn. While the starting path is the reference such a copy
+  // measures its difference from the schedule, and release stage 2 adds an
+  // eighth of it to the offset register, so that the sum of eight becomes
+  // that path's offset when it takes over.
   always_comb begin
     step_reference[0] = reference;
     step_origin[0]    = origin;
     step_pending[0]   = start_pending;
     step_misses[0]    = reference_misses;
     step_zero[0]      = 1'b0;
-    step_sum[0]       = 1'b0;
-    step_sum_path[0]  = 1'b0;
+    end_measure       = '0;
     for (int path = 0; path < 2; path++) begin
       step_reference[path+1] = step_reference[path];
       step_origin[path+1]    = step_origin[path];
       step_pending[path+1]   = step_pending[path];
       step_misses[path+1]    = step_misses[path];
       step_zero[path+1]      = step_zero[path];
-      step_sum[path+1]       = step_sum[path];
-      step_sum_path[path+1]  = step_sum_path[path];
       if (good_here[path]) begin
         if (step_pending[path]) begin
           step_reference[path+1] = path[0];
@@ -244,9 +245,7 @@ module cem_circuit_state #(
           end
         end else if (end_first[path] && turn_here[path]) begin
           if (step_reference[path] == step_origin[path]) begin
-            step_zero[path+1]     = 1'b0;
-            step_sum[path+1]      = 1'b1;
-            step_sum_path[path+1] = path[0];
+            end_measure[path] = 1'b1;
           end
           if (step_misses[path] == 3'd7) begin
             step_reference[path+1] = path[0];
@@ -290,7 +289,9 @@ module cem_circuit_state #(
   // The offset of the path that is not the starting one, or the sum that
   // measures it. A start clears it a cycle late, from a register and on the
   // ungated clock, to keep it off the compare. No end of the circuit comes in
-  // that cycle, because the start unlinked every stream of the circuit.
+  // that cycle, because the start unlinked every stream of the circuit. A
+  // sum written by release stage 2 belongs to an end at least two cycles old,
+  // so an end that clears the register in that cycle wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
@@ -300,8 +301,8 @@ module cem_circuit_state #(
       offset <= offset;
     end else if (step_zero[2]) begin
       offset <= '0;
-    end else if (step_sum[2]) begin
-      offset <= end_sum[OFFSET_WIDTH*step_sum_path[2] +: OFFSET_WIDTH];
+    end else if (measure_here) begin
+      offset <= measure_offset;
     end
   end
 

@@ -88,6 +88,7 @@ module cem_merger #(
   logic [31:0]           state_window        [16];
   logic [15:0]           state_busy          [16];
   logic [OFFSET_WIDTH-1:0] state_offset       [16];
+  logic [1:0]            state_end_measure   [16];
 
   // B path delay register
   logic        skid_valid;
@@ -124,10 +125,12 @@ module cem_merger #(
   logic [3:0]            poke_circuit [2];
   logic [2:0]            poke_slot    [2];
   logic [TIME_WIDTH-1:0] poke_due     [2];
+  logic                  poke_follow  [2];
+  logic                  poke_measure [2];
   logic [TIME_WIDTH-1:0] end_offset   [2];
-  logic [OFFSET_WIDTH-1:0] end_difference [2];
-  logic [2*OFFSET_WIDTH-1:0] end_sum;
   logic [1:0]            end_first;
+  logic [1:0]            end_measure;
+  logic [1:0]            end_poke;
 
   // control word under compare
   logic                  cw_present;
@@ -215,6 +218,9 @@ module cem_merger #(
   logic                  r1_follow;
   logic                  r1_path;
   logic [TIME_WIDTH-1:0] r1_due;
+  logic                  r1_measure;
+  logic [OFFSET_WIDTH-1:0] measure_difference;
+  logic [OFFSET_WIDTH-1:0] measure_sum;
 
   // release stage 2
   logic                  r2_valid;
@@ -227,6 +233,9 @@ module cem_merger #(
   logic [15:0]           r2_release_point_next;
   logic [TIME_WIDTH-1:0] r2_next_due;
   logic [3:0]            r2_lost_run_next;
+  logic                  r2_measure;
+  logic [OFFSET_WIDTH-1:0] r2_offset;
+  logic                  measure_valid;
   logic                  fresh_previous;
   logic [3:0]            fresh_previous_circuit;
 
@@ -266,7 +275,6 @@ module cem_merger #(
         .end_slot            (end_slot),
         .end_good            (end_good),
         .end_first           (end_first),
-        .end_sum             (end_sum),
         .release_valid       (r2_commit),
         .release_circuit     (r2_circuit),
         .release_slot        (r2_slot),
@@ -277,6 +285,9 @@ module cem_merger #(
         .release_lost_run    (r2_lost_run_next),
         .fresh_valid         (fresh_previous),
         .fresh_circuit       (fresh_previous_circuit),
+        .measure_valid       (measure_valid),
+        .measure_circuit     (r2_circuit),
+        .measure_offset      (r2_offset),
         .free_valid          (free_valid),
         .free_circuit        (free_circuit),
         .free_path           (free_path),
@@ -291,7 +302,8 @@ module cem_merger #(
         .next_due            (state_next_due[c]),
         .window              (state_window[c]),
         .busy                (state_busy[c]),
-        .offset              (state_offset[c])
+        .offset              (state_offset[c]),
+        .end_measure         (state_end_measure[c])
       );
     end else begin : g_unused
       assign state_release_point[c] = '0;
@@ -305,6 +317,7 @@ module cem_merger #(
       assign state_window[c]        = '0;
       assign state_busy[c]          = '0;
       assign state_offset[c]        = '0;
+      assign state_end_measure[c]   = '0;
     end
     assign release_points[16*c +: 16] = state_release_point[c];
     assign started_flags[c]           = state_started[c];
@@ -561,15 +574,19 @@ module cem_merger #(
         poke_valid[path]   <= 1'b0;
         poke_circuit[path] <= '0;
         poke_slot[path]    <= '0;
+        poke_follow[path]  <= 1'b0;
+        poke_measure[path] <= 1'b0;
       end
     end else begin
       for (int path = 0; path < 2; path++) begin
         if (clear || hold) begin
           poke_valid[path] <= 1'b0;
-        end else if (end_valid[path] && end_good[path] && stream_follow[path]) begin
+        end else if (end_poke[path]) begin
           poke_valid[path]   <= 1'b1;
           poke_circuit[path] <= stream_circuit[path];
           poke_slot[path]    <= stream_slot[path];
+          poke_follow[path]  <= stream_follow[path];
+          poke_measure[path] <= end_measure[path];
         end else if (use_poke && !r1_blocked && (poke_select == path[0])) begin
           poke_valid[path] <= 1'b0;
         end
@@ -577,12 +594,26 @@ module cem_merger #(
     end
   end
 
+  // A good end that follows its arrival, or that measures the other path,
+  // pokes the release stage.
+  always_comb begin
+    end_measure = '0;
+    for (int c = 0; c < 16; c++) begin
+      end_measure = end_measure | state_end_measure[c];
+    end
+    for (int path = 0; path < 2; path++) begin
+      end_first[path] = stream_first[path];
+      end_poke[path]  = end_valid[path] && end_good[path] && (stream_follow[path] || end_measure[path]);
+    end
+  end
+
   // Take the offset off an arrival due time. The starting path's offset
-  // is 0, and the register then holds the other path's sum.
+  // is 0, and the register then holds the other path's sum. A measuring
+  // copy keeps its arrival due time whole.
   always_comb begin
     for (int path = 0; path < 2; path++) begin
       end_offset[path] = '0;
-      if (stream_source[path] != state_origin[stream_circuit[path]]) begin
+      if (stream_follow[path] && (stream_source[path] != state_origin[stream_circuit[path]])) begin
         end_offset[path] = {{(TIME_WIDTH-OFFSET_WIDTH){state_offset[stream_circuit[path]][OFFSET_WIDTH-1]}},
                             state_offset[stream_circuit[path]]};
       end
@@ -591,21 +622,9 @@ module cem_merger #(
 
   always_ff @(posedge clk) begin
     for (int path = 0; path < 2; path++) begin
-      if (end_valid[path] && end_good[path] && stream_follow[path]) begin
+      if (end_poke[path]) begin
         poke_due[path] <= stream_due[path] - end_offset[path];
       end
-    end
-  end
-
-  // Add an eighth of a first copy's difference from the schedule to its
-  // circuit's sum. The circuit uses it only for a first copy on the path that
-  // is not the reference, ending good at its turn.
-  always_comb begin
-    for (int path = 0; path < 2; path++) begin
-      end_first[path]      = stream_first[path];
-      end_difference[path] = stream_due[path][OFFSET_WIDTH-1:0] - state_next_due[stream_circuit[path]][OFFSET_WIDTH-1:0];
-      end_sum[OFFSET_WIDTH*path +: OFFSET_WIDTH] = state_offset[stream_circuit[path]]
-          + {{3{end_difference[path][OFFSET_WIDTH-1]}}, end_difference[path][OFFSET_WIDTH-1:3]};
     end
   end
 
@@ -652,12 +671,14 @@ module cem_merger #(
 
   // choose copy and due-time source
   always_comb begin
-    r1_follow = 1'b0;
-    r1_path   = (r1_copy_a == COPY_GOOD) ? 1'b0 : 1'b1;
+    r1_follow  = 1'b0;
+    r1_measure = 1'b0;
+    r1_path    = (r1_copy_a == COPY_GOOD) ? 1'b0 : 1'b1;
     if (use_poke && (poke_slot[poke_select] == r1_slot)) begin
       if ((poke_select ? r1_copy_b : r1_copy_a) == COPY_GOOD) begin
-        r1_follow = 1'b1;
-        r1_path   = poke_select;
+        r1_follow  = poke_follow[poke_select];
+        r1_measure = poke_measure[poke_select];
+        r1_path    = poke_select;
       end
     end
   end
@@ -681,12 +702,24 @@ module cem_merger #(
     end
   end
 
+  // A measuring copy adds an eighth of its difference from the schedule to
+  // its circuit's sum, which stage 2 writes.
+  assign measure_difference = poke_due[poke_select][OFFSET_WIDTH-1:0] - r1_next_due[OFFSET_WIDTH-1:0];
+  assign measure_sum        = state_offset[r1_circuit]
+                              + {{3{measure_difference[OFFSET_WIDTH-1]}}, measure_difference[OFFSET_WIDTH-1:3]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r2_valid <= 1'b0;
+      r2_valid   <= 1'b0;
+      r2_measure <= 1'b0;
     end else begin
-      r2_valid <= !r1_blocked && (r1_payload || r1_ais);
+      r2_valid   <= !r1_blocked && (r1_payload || r1_ais);
+      r2_measure <= !r1_blocked && r1_measure;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    r2_offset <= measure_sum;
   end
 
   always_ff @(posedge clk) begin
@@ -715,6 +748,9 @@ module cem_merger #(
                      && enable[r2_circuit] && state_started[r2_circuit]
                      && !(r2_ais && cw_present && (cw_circuit == r2_circuit))
                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
+
+  // Write the sum a cycle after its release, unless a restart voids it.
+  assign measure_valid = r2_measure && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
 
   assign r2_release_point_next = state_release_point[r2_circuit] + 16'd1;
   assign r2_next_due           = r2_due + TIME_WIDTH'(period[16*r2_circuit +: 16]);
