@@ -615,17 +615,20 @@ by comparing the model with the RTL.
        offset register sums an eighth of each counted first copy's difference
        from the schedule, so the other path's offset is the mean of the eight
        copies that made the change. Its error, at most twice the variation,
-       enters the target-delay rule: *T* >= *X* + 4\ *J* + 100. Two
-       flip-flops per circuit are added and the measure's registers go.
+       enters the target-delay rule: *T* >= *X* + 4\ *J* + 100. The end
+       counts, and the release stage forms and writes the sum, one a cycle,
+       on the write bus that the single measure used. Two flip-flops per
+       circuit are added.
      - Run delays, the circuit whose reference path changes 51 times under
        +/-6,250 cycles, and the model's
        ``test_reference_changes_keep_the_schedule_in_run_delays`` and
        ``..._in_the_review_case``
-     - open. The errors no longer add up (review case: 1 number lost in
-       40,000 at a target delay of 15,000, none at 18,850), but run delays'
-       circuit sets the target delay to *X* + 2\ *J* + 100 and loses 8
-       numbers in the model and in the RTL alike, within the rule's older
-       least value
+     - open. The errors no longer add up. Review case, seeds 1 to 3: none
+       lost while traffic runs at target delays of 18,850 and 25,100, one at
+       15,000 (seed 3). Run delays' circuit sets the target delay to the
+       older least value, *X* + 2\ *J* + 100, and loses 8 numbers in the
+       model and in the RTL alike; at 18,850 and 25,100 the model loses none
+       and its schedule stays within the bound
    * - D2. The wait of P1 is not in the target-delay rule
      - No path difference or variation, period 31,250, target delay
        230,000. A's copy of 20 is cut after word 9 and A stays silent, and B

@@ -925,9 +925,10 @@ the circuit's ring with a due time. Number *r* is released, and *r* advances by
 one, as soon as one of the following holds.
 
 - A copy of *r* has ended good. When that copy was kept on the reference
-  path, or stands by for a copy that was, and *r* was the release point at its
-  end, it is released as a payload two cycles after its last word stands in
-  the slice's input register. Otherwise it is released when the circuit's
+  path, or stands by for a copy that was, or is a first copy that measures the
+  other path's offset (see `Reference path`_), and *r* was the release point
+  at its end, it is released as a payload two cycles after its last word
+  stands in the slice's input register. Otherwise it is released when the circuit's
   release scan next visits it, within ``CIRCUITS`` (11) cycles, and a copy of
   *r* compared in those cycles counts in ``TWINS``.
 - *N* has been reached, and *r* has no copy streaming and none that ended
@@ -1020,8 +1021,10 @@ change, which follows single arrivals of the starting path (at most *J*). A
 start or restart sets *D* to 0, and so does clearing the enable bit, memory
 BIST or a core reset, which clear the circuit.
 
-When two copies of different numbers of one circuit end good in the same
-cycle, path A's end is taken first.
+When two copies of different numbers of one circuit end good within two
+cycles of each other, what they do to the count, the reference path and *D*
+is free: the sum is written two cycles after the end that measures, and in
+one cycle only one end of a circuit is taken.
 
 Target delay
 ~~~~~~~~~~~~

@@ -74,13 +74,15 @@ module cem_circuit_state #(
   logic                  measure_here;
   logic [2:0]            reference_misses;
   logic                  start_pending;
-  logic [1:0]            good_here;
-  logic [1:0]            turn_here;
-  logic                  step_reference [3];
-  logic                  step_origin    [3];
-  logic                  step_pending   [3];
-  logic [2:0]            step_misses    [3];
-  logic                  step_zero      [3];
+  logic                  good_end;
+  logic                  good_path;
+  logic [2:0]            good_slot;
+  logic                  good_turn;
+  logic                  step_reference;
+  logic                  step_origin;
+  logic                  step_pending;
+  logic [2:0]            step_misses;
+  logic                  step_zero;
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -202,60 +204,46 @@ module cem_circuit_state #(
     end
   end
 
-  // Good ends that count: path B's copy of the number that path A ends good
-  // in the same cycle is discarded, and only a copy of the release point
-  // ends at its turn.
-  assign good_here[0] = end_here[0] && end_good[0];
-  assign good_here[1] = end_here[1] && end_good[1]
-                        && !(good_here[0] && (end_slot[2:0] == end_slot[5:3]));
-  assign turn_here[0] = (end_slot[2:0] == release_point[2:0]);
-  assign turn_here[1] = (end_slot[5:3] == release_point[2:0]);
+  // Take one good end a cycle. Path B's copy of the number that path A ends
+  // good in the same cycle is discarded. Two numbers of one circuit ending in
+  // one cycle leave the order free, so path A's is taken. Only a copy of the
+  // release point ends at its turn.
+  assign good_path = !(end_here[0] && end_good[0]);
+  assign good_end  = (end_here[0] && end_good[0]) || (end_here[1] && end_good[1]);
+  assign good_slot = good_path ? end_slot[5:3] : end_slot[2:0];
+  assign good_turn = end_first[good_path] && (good_slot == release_point[2:0]);
 
-  // Step the reference path through the good ends, path A first. A start
-  // passes to the path of its first good end. A good end on the reference
-  // path empties the count of first copies on the other path, which count
-  // only at their turn. While the starting path is the reference such a copy
-  // measures its difference from the schedule, and release stage 2 adds an
-  // eighth of it to the offset register, so that the sum of eight becomes
-  // that path's offset when it takes over.
+  // A start passes to the path of its first good end. A good end on the
+  // reference path empties the count of first copies on the other path,
+  // which count only at their turn. While the starting path is the reference
+  // such a copy measures its difference from the schedule, and release stage
+  // 2 adds an eighth of it to the offset register, so that the sum of eight
+  // becomes that path's offset when it takes over.
   always_comb begin
-    step_reference[0] = reference;
-    step_origin[0]    = origin;
-    step_pending[0]   = start_pending;
-    step_misses[0]    = reference_misses;
-    step_zero[0]      = 1'b0;
-    end_measure       = '0;
-    for (int path = 0; path < 2; path++) begin
-      step_reference[path+1] = step_reference[path];
-      step_origin[path+1]    = step_origin[path];
-      step_pending[path+1]   = step_pending[path];
-      step_misses[path+1]    = step_misses[path];
-      step_zero[path+1]      = step_zero[path];
-      if (good_here[path]) begin
-        if (step_pending[path]) begin
-          step_reference[path+1] = path[0];
-          step_origin[path+1]    = path[0];
-          step_pending[path+1]   = 1'b0;
-          step_misses[path+1]    = 3'd0;
-          step_zero[path+1]      = 1'b1;
-        end else if (step_reference[path] == path[0]) begin
-          step_misses[path+1] = 3'd0;
-          if (step_reference[path] == step_origin[path]) begin
-            step_zero[path+1] = 1'b1;
-          end
-        end else if (end_first[path] && turn_here[path]) begin
-          if (step_reference[path] == step_origin[path]) begin
-            end_measure[path] = 1'b1;
-          end
-          if (step_misses[path] == 3'd7) begin
-            step_reference[path+1] = path[0];
-            step_misses[path+1]    = 3'd0;
-            if (step_origin[path] == path[0]) begin
-              step_zero[path+1] = 1'b1;
-            end
-          end else begin
-            step_misses[path+1] = step_misses[path] + 3'd1;
-          end
+    step_reference = reference;
+    step_origin    = origin;
+    step_pending   = start_pending;
+    step_misses    = reference_misses;
+    step_zero      = 1'b0;
+    end_measure    = '0;
+    if (good_end) begin
+      if (start_pending) begin
+        step_reference = good_path;
+        step_origin    = good_path;
+        step_pending   = 1'b0;
+        step_misses    = 3'd0;
+        step_zero      = 1'b1;
+      end else if (reference == good_path) begin
+        step_misses = 3'd0;
+        step_zero   = (reference == origin);
+      end else if (good_turn) begin
+        end_measure[good_path] = (reference == origin);
+        if (reference_misses == 3'd7) begin
+          step_reference = good_path;
+          step_misses    = 3'd0;
+          step_zero      = (origin == good_path);
+        end else begin
+          step_misses = reference_misses + 3'd1;
         end
       end
     end
@@ -279,10 +267,10 @@ module cem_circuit_state #(
       start_pending    <= 1'b1;
       reference_misses <= '0;
     end else begin
-      reference        <= step_reference[2];
-      origin           <= step_origin[2];
-      start_pending    <= step_pending[2];
-      reference_misses <= step_misses[2];
+      reference        <= step_reference;
+      origin           <= step_origin;
+      start_pending    <= step_pending;
+      reference_misses <= step_misses;
     end
   end
 
@@ -299,7 +287,7 @@ module cem_circuit_state #(
       offset <= '0;
     end else if (cw_here && cw_fresh) begin
       offset <= offset;
-    end else if (step_zero[2]) begin
+    end else if (step_zero) begin
       offset <= '0;
     end else if (measure_here) begin
       offset <= measure_offset;
