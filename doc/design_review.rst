@@ -619,16 +619,17 @@ by comparing the model with the RTL.
        counts, and the release stage forms and writes the sum, one a cycle,
        on the write bus that the single measure used. Two flip-flops per
        circuit are added.
-     - Run delays, the circuit whose reference path changes 51 times under
-       +/-6,250 cycles, and the model's
+     - Run delays, circuits 0 to 6 of slice 0: one mean delay on both
+       paths, +/-6,250 cycles of variation, the first copy changing paths
+       every 9 numbers, at 12,600 cycles (the older least value *X* +
+       2\ *J* + 100). The model's
        ``test_reference_changes_keep_the_schedule_in_run_delays`` and
        ``..._in_the_review_case``
-     - open. The errors no longer add up. Review case, seeds 1 to 3: none
-       lost while traffic runs at target delays of 18,850 and 25,100, one at
-       15,000 (seed 3). Run delays' circuit sets the target delay to the
-       older least value, *X* + 2\ *J* + 100, and loses 8 numbers in the
-       model and in the RTL alike; at 18,850 and 25,100 the model loses none
-       and its schedule stays within the bound
+     - run delays passes, RTL and model: no number lost, no restart. The
+       review case (target delay 15,000, below the rule's least value of
+       25,100) loses one number in 40,000 with seed 3 and none with seeds 1
+       and 2, and none at 18,850 or 25,100 with any of the three; its test
+       still fails, on that number and on two AIS after the traffic ends
    * - D2. The wait of P1 is not in the target-delay rule
      - No path difference or variation, period 31,250, target delay
        230,000. A's copy of 20 is cut after word 9 and A stays silent, and B
@@ -639,9 +640,9 @@ by comparing the model with the RTL.
      - moderate
      - The rule gains the period: *T* + *X* + 4\ *J* + *L* + *P* <= 8\ *P*
        (*ESTEEM-CEM Interface*, section *Target delay*).
-     - Runs cut_ahead and cut_start at the largest target delay that the rule
-       allows, each with one AIS and no restart. The model's
-       ``test_cut_copy_given_up_before_the_number_eight_ahead``
+     - The last epochs of runs lengths and bringup, at the largest target
+       delay that the rule allows, each with one AIS and no restart. The
+       model's ``test_cut_copy_given_up_before_the_number_eight_ahead``
      - both runs pass
    * - D3. The wider slice breaks the outline goals of release 1.1
      - About 104 sites more give a slice of 1,480,481 um2 against the goal
@@ -692,8 +693,9 @@ by comparing the model with the RTL.
        numbers held behind a loss as the scan does, and the interface states
        when the order is free.
      - Run delays, the circuit that loses 3, 8 and 13, with the copy two
-       after each ending before, during and after the scan
-     - model and RTL agree
+       after each ending before, during and after the scan. The model's
+       ``test_reference_end_beside_a_held_number_after_a_loss``
+     - run delays passes, RTL and model
 
 Weaknesses found
 ----------------
