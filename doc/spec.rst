@@ -173,10 +173,10 @@ A number released at the good end of a copy kept on the circuit's reference
 path, or of a standby of such a copy, is due at that copy's arrival plus the
 target delay less its path's offset, held within an allowance of the
 schedule. Packets held for an earlier number, packets whose copy came on the
-other path and AIS are due on the schedule. A number held behind a number
-declared lost waits for the release scan, so a copy that ends before it is
-released is held too, and is due on the schedule, as the RTL does and the
-reference model follows. When the schedule reaches a number with no copy,
+other path and AIS are due on the schedule. Numbers held behind a number
+declared lost wait for the release scan, so a copy of the next number that
+ends before they are released ends before its turn. It is held too, and due
+on the schedule. When the schedule reaches a number with no copy,
 that number is declared lost and released as AIS. A copy that still streams
 one period after its number's due time is given up and the number is declared
 lost too, so a copy cut off in mid-packet, whose last word never comes, cannot
