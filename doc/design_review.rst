@@ -742,7 +742,12 @@ The work on the review above found these, also not fixed:
   of eight arrivals against a schedule that follows single arrivals of the
   starting path, so it can be off by up to twice the delay variation, which
   the target-delay rule now takes. A better measure would need the starting
-  path's own mean, which the design does not keep.
+  path's own mean, which the design does not keep. That bound also needs
+  the schedule to have come back to the starting path's arrivals since the
+  last change back to it (up to 2\ *J* / *W* payloads that follow their
+  arrival). Changes of reference path in quicker succession can carry an
+  offset's error over into the next; run delays changes paths every 9
+  numbers with one such payload between changes, and loses nothing.
 - A number whose copy is cut off is declared lost one period after its due
   time, so its AIS leaves together with the next number's, after a gap of
   one period.

@@ -1017,7 +1017,11 @@ path, so a constant delay difference between the paths never moves the
 schedule, and the error of one offset never adds to the next. The offset is
 off the true difference of the mean path delays by the mean deviation of the
 eight copies (at most *J*) and by the deviation of the schedule itself at the
-change, which follows single arrivals of the starting path (at most *J*). A
+change, which follows single arrivals of the starting path (at most *J*).
+The second bound needs the schedule to have followed the starting path again
+since the last change back to it, which takes up to 2\ *J* / *W* payloads
+that follow their arrival there. A change to the other path sooner than that
+carries what is left of the last offset's error into the new one. A
 start or restart sets *D* to 0, and so does clearing the enable bit, memory
 BIST or a core reset, which clear the circuit.
 
