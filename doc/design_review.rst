@@ -747,7 +747,8 @@ The work on the review above found these, also not fixed:
   last change back to it (up to 2\ *J* / *W* payloads that follow their
   arrival). Changes of reference path in quicker succession can carry an
   offset's error over into the next; run delays changes paths every 9
-  numbers with one such payload between changes, and loses nothing.
+  numbers, so about one such payload comes between changes, and loses
+  nothing.
 - A number whose copy is cut off is declared lost one period after its due
   time, so its AIS leaves together with the next number's, after a gap of
   one period.
