@@ -629,7 +629,10 @@ by comparing the model with the RTL.
        review case (target delay 15,000, below the rule's least value of
        25,100) loses one number in 40,000 with seed 3 and none with seeds 1
        and 2, and none at 18,850 or 25,100 with any of the three; its test
-       still fails, on that number and on two AIS after the traffic ends
+       still fails, on that number and on two AIS after the traffic ends.
+       ``test_register_reset_and_writes_leave_the_protected_state`` expects
+       the offset of the eighth copy alone and fails on the mean (a due time
+       14 cycles off)
    * - D2. The wait of P1 is not in the target-delay rule
      - No path difference or variation, period 31,250, target delay
        230,000. A's copy of 20 is cut after word 9 and A stays silent, and B
