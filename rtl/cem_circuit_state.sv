@@ -20,14 +20,13 @@ module cem_circuit_state #(
   input  logic [15:0]           cw_seq,
   input  logic [TIME_WIDTH-1:0] cw_next_due,
   input  logic [2:0]            cw_late_run,
-  input  logic                  cw_reference,
-  input  logic [2:0]            cw_reference_misses,
   input  logic [3:0]            cw_lost_run,
 
   input  logic [1:0]            end_valid,
   input  logic [7:0]            end_circuit,
   input  logic [5:0]            end_slot,
   input  logic [1:0]            end_good,
+  input  logic [1:0]            end_first,
 
   input  logic                  release_valid,
   input  logic [3:0]            release_circuit,
@@ -39,8 +38,7 @@ module cem_circuit_state #(
   input  logic [3:0]            release_lost_run,
 
   input  logic                  fresh_valid,
-  input  logic                  switch_valid,
-  input  logic [3:0]            switch_circuit,
+  input  logic [3:0]            fresh_circuit,
   input  logic                  measure_valid,
   input  logic [3:0]            measure_circuit,
   input  logic [OFFSET_WIDTH-1:0] measure_offset,
@@ -54,14 +52,14 @@ module cem_circuit_state #(
   output logic                  started,
   output logic                  released,
   output logic                  reference,
-  output logic [2:0]            reference_misses,
+  output logic                  origin,
   output logic [3:0]            lost_run,
   output logic [2:0]            late_run,
   output logic [TIME_WIDTH-1:0] next_due,
   output logic [31:0]           window,
   output logic [15:0]           busy,
   output logic [OFFSET_WIDTH-1:0] offset,
-  output logic                  offset_pending
+  output logic [1:0]            end_measure
 );
 
   localparam logic [1:0] COPY_NONE = 2'd0;
@@ -73,8 +71,18 @@ module cem_circuit_state #(
   logic                  release_here;
   logic                  free_here;
   logic                  fresh_here;
-  logic                  switch_here;
   logic                  measure_here;
+  logic [2:0]            reference_misses;
+  logic                  start_pending;
+  logic                  good_end;
+  logic                  good_path;
+  logic [2:0]            good_slot;
+  logic                  good_turn;
+  logic                  step_reference;
+  logic                  step_origin;
+  logic                  step_pending;
+  logic [2:0]            step_misses;
+  logic                  step_zero;
   logic                  disable_clear;
   logic                  window_clear;
   logic [1:0]            drop_here;
@@ -89,8 +97,7 @@ module cem_circuit_state #(
   assign end_here[1]  = end_valid[1] && (end_circuit[7:4] == INDEX);
   assign release_here = release_valid && (release_circuit == INDEX);
   assign free_here    = free_valid && (free_circuit == INDEX);
-  assign fresh_here   = fresh_valid && (switch_circuit == INDEX);
-  assign switch_here  = switch_valid && (switch_circuit == INDEX);
+  assign fresh_here   = fresh_valid && (fresh_circuit == INDEX);
   assign measure_here = measure_valid && (measure_circuit == INDEX);
 
   // clear on disable or on a fresh start
@@ -181,50 +188,109 @@ module cem_circuit_state #(
     end
   end
 
-  // update run counters and reference
+  // update run counters
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reference        <= 1'b0;
-      reference_misses <= '0;
-      lost_run         <= '0;
-      late_run         <= '0;
+      lost_run <= '0;
+      late_run <= '0;
     end else if (clear_all || disable_clear) begin
-      reference        <= 1'b0;
-      reference_misses <= '0;
-      lost_run         <= '0;
-      late_run         <= '0;
+      lost_run <= '0;
+      late_run <= '0;
     end else if (cw_here) begin
-      reference        <= cw_reference;
-      reference_misses <= cw_reference_misses;
-      lost_run         <= cw_lost_run;
-      late_run         <= cw_late_run;
+      lost_run <= cw_lost_run;
+      late_run <= cw_late_run;
     end else if (release_here) begin
-      lost_run         <= release_lost_run;
+      lost_run <= release_lost_run;
     end
   end
 
-  // Keep the schedule's offset to the reference path. A change of reference
-  // path empties it until the next payload released on arrival measures it,
-  // so that arrivals on the new path are not shifted by the old offset.
-  // A start and a measure reach the offset a cycle late, from registers and
-  // on the ungated clock, so that neither loads the compare or the release.
-  // Nothing reads the offset in that cycle: a circuit started a cycle ago has
-  // no stream that can end and no copy that ended good, and a measured one
-  // holds release stage 2. A change of reference path in the cycle that
-  // writes a measure came after it and wins.
+  // Take one good end a cycle. Path B's copy of the number that path A ends
+  // good in the same cycle is discarded. Two numbers of one circuit ending in
+  // one cycle leave the order free, so path A's is taken. Only a copy of the
+  // release point ends at its turn.
+  assign good_path = !(end_here[0] && end_good[0]);
+  assign good_end  = (end_here[0] && end_good[0]) || (end_here[1] && end_good[1]);
+  assign good_slot = good_path ? end_slot[5:3] : end_slot[2:0];
+  assign good_turn = end_first[good_path] && (good_slot == release_point[2:0]);
+
+  // A start passes to the path of its first good end. A good end on the
+  // reference path empties the count of first copies on the other path,
+  // which count only at their turn. While the starting path is the reference
+  // such a copy measures its difference from the schedule, and release stage
+  // 2 adds an eighth of it to the offset register, so that the sum of eight
+  // becomes that path's offset when it takes over.
+  always_comb begin
+    step_reference = reference;
+    step_origin    = origin;
+    step_pending   = start_pending;
+    step_misses    = reference_misses;
+    step_zero      = 1'b0;
+    end_measure    = '0;
+    if (good_end) begin
+      if (start_pending) begin
+        step_reference = good_path;
+        step_origin    = good_path;
+        step_pending   = 1'b0;
+        step_misses    = 3'd0;
+        step_zero      = 1'b1;
+      end else if (reference == good_path) begin
+        step_misses = 3'd0;
+        step_zero   = (reference == origin);
+      end else if (good_turn) begin
+        end_measure[good_path] = (reference == origin);
+        if (reference_misses == 3'd7) begin
+          step_reference = good_path;
+          step_misses    = 3'd0;
+          step_zero      = (origin == good_path);
+        end else begin
+          step_misses = reference_misses + 3'd1;
+        end
+      end
+    end
+  end
+
+  // update reference path
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference        <= 1'b0;
+      origin           <= 1'b0;
+      start_pending    <= 1'b0;
+      reference_misses <= '0;
+    end else if (clear_all || disable_clear) begin
+      reference        <= 1'b0;
+      origin           <= 1'b0;
+      start_pending    <= 1'b0;
+      reference_misses <= '0;
+    end else if (cw_here && cw_fresh) begin
+      reference        <= cw_path;
+      origin           <= cw_path;
+      start_pending    <= 1'b1;
+      reference_misses <= '0;
+    end else begin
+      reference        <= step_reference;
+      origin           <= step_origin;
+      start_pending    <= step_pending;
+      reference_misses <= step_misses;
+    end
+  end
+
+  // The offset of the path that is not the starting one, or the sum that
+  // measures it. A start clears it a cycle late, from a register and on the
+  // ungated clock, to keep it off the compare. No end of the circuit comes in
+  // that cycle, because the start unlinked every stream of the circuit. A
+  // sum written by release stage 2 belongs to an end at least two cycles old,
+  // so an end that clears the register in that cycle wins.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset         <= '0;
-      offset_pending <= 1'b0;
+      offset <= '0;
     end else if (clear_all || disable_clear || fresh_here) begin
-      offset         <= '0;
-      offset_pending <= 1'b0;
-    end else if (switch_here) begin
-      offset         <= '0;
-      offset_pending <= 1'b1;
+      offset <= '0;
+    end else if (cw_here && cw_fresh) begin
+      offset <= offset;
+    end else if (step_zero) begin
+      offset <= '0;
     end else if (measure_here) begin
-      offset         <= measure_offset;
-      offset_pending <= 1'b0;
+      offset <= measure_offset;
     end
   end
 
