@@ -386,8 +386,8 @@ The design choices are these.
   loop then takes a new anchor and keeps *F*, instead of slewing for thousands
   of packets. A single outlier therefore moves nothing.
 - The error in the frequency update is clamped to 2^L cycles, so one outlier
-  below the step threshold moves *F* by at most 2^(L + 16 - G) units, 8 units
-  (0.004 ppm of E1) at the reset value. The phase correction takes the
+  below the step threshold moves *F* by at most 2^(L + 16 - G) units, 128
+  units (0.0625 ppm of E1) at the reset value. The phase correction takes the
   unclamped error. The loop as first built also used the clamp to detect a
   phase step, and took a new anchor after two clamped errors in a row. Under
   ordinary delay variation beyond the clamp that happened every few packets,
