@@ -524,8 +524,9 @@ pass only with them.
      - serious
      - The rounding term is the event's sequence number with its 16 bits
        reversed, as 16 fraction bits below the update, so the mean update is
-       exact. It needs no flip-flop and keeps the words bit-exact with the
-       model, which a free-running LFSR would not.
+       exact over consecutive numbers. It needs no flip-flop and keeps the
+       words bit-exact with the model, which an LFSR stepped every cycle
+       would not. P6 replaces it.
      - The loop's unit simulation and the model's tests: far end at +10 ppm
        from a word of 0, no delay variation and +/-8 cycles, within 1 ppm
        from packet 200,000 on
@@ -581,6 +582,28 @@ pass only with them.
        unused map entry before a circuit is enabled.
      - None needed
      - fixed
+   * - P6. P2's dither misses values when numbers are lost in a regular
+       pattern (found by the loop's unit simulation)
+     - Far end at +10 ppm from a word of 0, numbers missing. With every
+       other number lost on both paths the reversed number's bit 15 stays
+       at one value, and with every fourth event dropped at a full queue its
+       top two bits miss one value. From packet 200,000 on the word stayed
+       8.09 ppm off with odd numbers kept and no delay variation, 7.00 and
+       1.47 ppm off with odd and with even numbers kept under +/-8 cycles,
+       and 5.08 ppm off with every fourth event dropped. Random drops of a
+       quarter of the events met the bound (0.46 ppm).
+     - serious
+     - The dither is the low 16 bits of a 17-bit LFSR (x^17 + x^3 + 1),
+       shared by all tags, stepped once per update and loaded with 1
+       wherever the loop's flags are cleared, in RTL and model. Its period
+       is prime, so a tag sees every state however the tags' updates
+       interleave. 17 flip-flops.
+     - The loop's unit simulation, ``test_reaches_a_far_end_with_numbers_missing``
+       (five cases, within 1 ppm from packet 200,000 on, RTL against the
+       model), and the frequency words of run delays
+     - unit simulation passes: within 0.50, 0.51, 0.49, 0.46 and 0.48 ppm,
+       in the order above. Run delays' words match, and the RTL with the old
+       dither gave 40 wrong words against the new cases
 
 Weaknesses found
 ----------------
@@ -639,6 +662,10 @@ The work on the review above found these, also not fixed:
   exceeds 4. The testbench's runs but delays use G of 2 or 3, where the
   update is exact, so only run delays and the loop's unit simulation check
   the dither.
+- The LFSR dither is checked against the model in the unit simulation for
+  one tag only. Its sharing by several tags is checked by run delays alone,
+  where one tag runs at G above 4 and the other tags' updates step the LFSR
+  between its updates.
 - A standby that a good end discards in the cycle of its compare keeps the
   state streaming in the window until its number is released, because the
   compare's write wins over the drop. The merger unlinks its stream, so no

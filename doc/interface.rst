@@ -1118,8 +1118,7 @@ The loop handles the event by the first row of this table that applies.
    * - Update, otherwise
      - E\ :sub:`c` is E clamped to -2^(*L* + 12) to 2^(*L* + 12) when *L* is
        18 or less, else E. *F* = sat32(*F* + floor((E\ :sub:`c` x 2^20 + R
-       x 2^*G*) / 2^(*G* + 16))), where R is s with its 16 bits in reverse
-       order (bit 0 of s is bit 15 of R). Word 0 = Q +
+       x 2^*G*) / 2^(*G* + 16))), where R is the dither below. Word 0 = Q +
        floor(E / 2^*K*), word 1 = {*O*, s}, word 2 = *F*, last stepped is
        cleared, and on the reference path the offset becomes not valid. The
        update is sent with ``fw_circuit`` = t and ``fw_word`` = *F*.
@@ -1158,11 +1157,18 @@ update moves *F* by at most 2^(*L* + 16 - *G*) units, or one unit where that
 is less than one, which is 128 units (0.0625 ppm of E1) at the reset value.
 The anchor moves by the unclamped error divided by 2^*K*.
 
-The rounding term R dithers the update. It takes each value of its top bits
-equally often over consecutive sequence numbers, so the expected change of
-*F* is exactly E\ :sub:`c` x 16 / 2^*G*, however small. A fixed rounding
-term would leave *F* where it is while it is up to 2^(*G* - *K* - 1) units
-off, 16 ppm of E1 at the reset value.
+The rounding term R dithers the update. R is the low 16 bits of a 17-bit
+LFSR that all tags share. Each update, and nothing else, steps it to
+(V >> 1) XOR (0x12000 if bit 0 of V is 1, else 0), where V is its value
+(x^17 + x^3 + 1), after the update has used it. It is loaded with 1 by the
+core reset and in every cycle in which the loop's flags are cleared (memory
+BIST holds the loop, or ``CONTROL`` bit 2 is 0), so its value depends only on
+the updates since then, not on the events' numbers or cycles. Its period of
+2^17 - 1 updates is prime, so every tag sees every state, however the updates
+of the tags interleave. Over a period the expected change of *F* is
+E\ :sub:`c` x 16 / 2^*G* to within 2^-16 of a unit, however small. A fixed
+rounding term would leave *F* where it is while it is up to 2^(*G* - *K* - 1)
+units off, 16 ppm of E1 at the reset value.
 
 *ESTEEM-CEM Specification*, section *Clock-recovery loop*, gives the loop's
 results at the reset value of ``LOOP_GAIN`` (G = 22, L = 13, K = 6, S = 14).

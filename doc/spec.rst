@@ -343,18 +343,23 @@ The design choices are these.
   *F* never moves. From a word of 0 with the far end at +10 ppm and +/-8
   cycles of delay variation the word stayed 10 ppm off for good, a frame slip
   about every 12 s.
-- The dither is the event's sequence number with its bits reversed, taken as
+- The dither is the low 16 bits of a 17-bit LFSR (x^17 + x^3 + 1), taken as
   16 fraction bits below the update and added before the fraction is dropped
-  (*ESTEEM-CEM Interface*, section *Clock-recovery loop*). Consecutive
-  numbers spread it evenly over the unit, so the mean update is exact, and it
-  needs no flip-flop. A free-running LFSR would make each word depend on the
-  cycle in which the loop takes its event, which register accesses across
-  the clock crossing move, so the reference model could no longer predict
-  the words bit for bit. A remainder carried per tag would need another word
-  of loop state and two more SRAM accesses per event, beyond the nine steps.
-  The RTL can shift E\ :sub:`c` x 16 right by G with 16 fraction bits kept,
-  add the reversed number to the fraction and keep the integer part, which
-  gives the same result.
+  (*ESTEEM-CEM Interface*, section *Clock-recovery loop*). One LFSR serves
+  every tag. It steps once per update, not per cycle, so each word depends
+  only on the updates before it and the reference model predicts the words
+  bit for bit, whatever cycles register accesses take. The dither was first
+  the event's sequence number with its bits reversed. That is even over
+  consecutive numbers, but when numbers are lost in a regular pattern its top
+  bits miss values: with every other number lost on both paths, or every
+  fourth event dropped at a full queue, the word stayed up to 8.1 ppm off a
+  far end at +10 ppm. The LFSR's period, 2^17 - 1, is prime, so a tag that
+  takes every k-th update of the loop still sees every state over k periods.
+  Over a period each 16-bit value comes twice and 0 once, so the update
+  rounds up with a probability within 2^-16 of the exact fraction, and the
+  mean update is exact to that amount. A remainder carried per tag would
+  need another word of loop state and two more SRAM accesses per event,
+  beyond the nine steps. The LFSR costs 17 flip-flops.
 - The gains are small because the delay variation of the packet network goes
   straight into the phase error. The frequency word's noise falls with the
   product of the two gains, 2^-(G + K), and its settling time grows with
@@ -417,12 +422,14 @@ of the E1 tolerance of +/-50 ppm, and 1 ppm under +/-4 us or less. The word's
 error adds to the far end's own offset at the framer's output, so a far end at
 the edge of the E1 tolerance must not be pushed noticeably beyond it.
 
-The figures below are the reference model's for the events of each case, with
-the dithered rounding and the step threshold of 2^14 cycles. The loop's RTL
-had not been changed to them when they were taken, so the unit simulation of
-these cases has still to be run on it. The RTL as released gave the same words
-as the reference model of its time in every case, and missed the bounds of the
-last four.
+The figures below come from the unit simulation of the loop's RTL with the
+LFSR dither and the step threshold of 2^14 cycles (``python3 -m pytest
+tests/test_clock_recovery.py``), which gave the reference model's words in
+every case. The packet from which a bound holds, and the spread over other
+seeds, are the reference model's for the same events. The RTL of release 1.1
+missed the bounds of the far end at +10 ppm and of both two-path cases, and
+the dither taken from the sequence numbers missed the bound in four of the
+cases with numbers missing.
 
 .. list-table::
    :header-rows: 1
@@ -432,35 +439,48 @@ last four.
      - Result
    * - Delay variation +/-500 cycles (+/-4 us), 40,000 packets, from the far
        end's word
-     - Within 0.17 ppm of the far end
+     - Within 0.24 ppm of the far end
    * - Delay variation +/-6,250 cycles (+/-50 us), 40,000 packets, from the
        far end's word
-     - Within 0.94 ppm
+     - Within 0.90 ppm
    * - Delay variation +/-6,250 cycles, 240,000 packets, from a word of 0
      - Within 2.9 ppm from packet 200,000 on, and within 5 ppm from packet
-       159,671 (40 s of E1). Under +/-500 cycles the model stays within 1 ppm
-       from packet 257,667 on.
+       159,675 (40 s of E1). Under +/-500 cycles the model stays within 1 ppm
+       from packet 260,086 on.
    * - Phase step of +200,000 cycles after 3,000 packets, +/-500 cycles of
        delay variation
      - One held event, then one new anchor. *F* is unchanged by both and
-       stays within 0.34 ppm of the far end.
+       stays within 0.30 ppm of the far end.
    * - The first update table (G = 8, L = 8, anchor by half the error, no
        step threshold), +/-500 cycles, 5,000 packets
      - 299 ppm off the far end, so the bound fails as it must
    * - Far end at +10 ppm, from a word of 0, no delay variation beyond the
        rounding of the stamps, 240,000 packets
-     - Within 1 ppm from packet 152,352 on and within 0.49 ppm from 200,000
+     - Within 1 ppm from packet 149,669 on and within 0.46 ppm from 200,000
        on. The released rounding left the word at 0, 10 ppm off.
    * - The same with +/-8 cycles of delay variation
-     - Within 1 ppm from packet 152,008 on and within 0.46 ppm from 200,000
+     - Within 1 ppm from packet 149,429 on and within 0.47 ppm from 200,000
        on. The released rounding left the word 10 ppm off.
+   * - Far end at +10 ppm from a word of 0, +/-8 cycles, every other number
+       lost on both paths (even numbers kept, then odd), 480,000 packets
+     - From packet 200,000 on within 0.49 ppm (even) and 0.51 ppm (odd). The
+       dither taken from the numbers left the word 1.47 and 7.0 ppm off.
+   * - The same with odd numbers kept and no delay variation, 240,000
+       packets
+     - Within 0.50 ppm. The dither taken from the numbers left it 8.09 ppm
+       off.
+   * - The same under +/-8 cycles with every fourth event dropped, or a
+       quarter of the events dropped at random, 240,000 packets
+     - Within 0.46 and 0.48 ppm. The dither taken from the numbers left the
+       word 5.08 ppm off with every fourth event dropped and 0.46 ppm off
+       with random drops.
    * - Two paths, B 40,000 cycles behind A. A fails at packet 4,000 and
        returns at 8,000 with 25,000 cycles more delay, +/-500 cycles of delay
        variation, 12,000 packets, from the far end's word
-     - Within 0.10 ppm. The released threshold of 2^17 cycles let the
+     - Within 0.07 ppm. The released threshold of 2^17 cycles let the
        return through as a delay change, 8.5 ppm off.
    * - The same with +/-6,250 cycles of delay variation
-     - Within 1.37 ppm (2.1 to 4.1 ppm for the model's seeds 1 to 8 of the
+     - Within 1.32 ppm (2.1 to 4.2 ppm for the model's seeds 1 to 8 of the
        same case). The released threshold gave 9.0 ppm.
 
 The testbench's ``delays`` run adds a circuit at the reset value of
@@ -468,7 +488,7 @@ The testbench's ``delays`` run adds a circuit at the reset value of
 +50 ppm, on a loop period of 12,600 cycles, the shortest that keeps the
 copies in order. Because the loop's arithmetic in cycles does not depend on
 the period, 5 ppm of that period is a tighter bound than 5 ppm of E1. Its 29
-updates stay within 347 units of the far end's word against a bound of 4,129
+updates stay within 342 units of the far end's word against a bound of 4,129
 (reference model), and the run reads the word at the end against that bound.
 
 The reset value does not cover every case. A delay step below the step

@@ -48,6 +48,10 @@ LOOP_GAIN_RESET = 0x0E060D16
 E1_PERIOD_RESET = 31250
 T1_PERIOD_RESET = 41451
 
+# loop dither: LFSR taps and the value that every clear of the loop's flags loads
+DITHER_TAPS = 0x12000
+DITHER_RESET = 0x0001
+
 TOP_COUNTERS = {
     REG_A_PACKETS: ("packets", 0),
     REG_B_PACKETS: ("packets", 1),
@@ -97,9 +101,9 @@ def signed20(value):
     return value - 0x100000 if value >= 0x80000 else value
 
 
-def reversed16(value):
-    """The 16 bits of a sequence number in reverse order"""
-    return int(f"{value & 0xFFFF:016b}"[::-1], 2)
+def dither_next(value):
+    """One step of the loop's dither, a 17-bit Galois LFSR shifting right (x^17 + x^3 + 1)"""
+    return (value >> 1) ^ (DITHER_TAPS if value & 1 else 0)
 
 
 def slice_register(slice_index, offset):
@@ -339,6 +343,7 @@ class Block:
         self.loop_words = [None] * 256
         self.circuits = [Circuit(tag) for tag in range(TAGS)]
         self.loops = [Loop() for _ in range(TAGS)]
+        self.dither = DITHER_RESET
         self.epoch = 0
         self.now = 0
         self.reset_registers()
@@ -412,6 +417,7 @@ class Block:
             if not (data >> 2) & 1:
                 for loop in self.loops:
                     loop.clear()
+                self.dither = DITHER_RESET
             self.control = data & 0x7
             self.mark("control", (data >> 2) & 1)
         elif address == REG_LOOP_GAIN:
@@ -590,6 +596,7 @@ class Block:
         self.reset_registers()
         for loop in self.loops:
             loop.clear()
+        self.dither = DITHER_RESET
         self.mbist_done = False
         self.mbist_pass = False
         self.mbist_running = False
@@ -608,6 +615,7 @@ class Block:
             circuit.anchor_pending = True
         for loop in self.loops:
             loop.clear()
+        self.dither = DITHER_RESET
 
     def mbist_end(self):
         """End of memory BIST: slice and loop state cleared, CONTROL cleared, map and loop words lost
@@ -929,9 +937,10 @@ class Block:
         if limit <= 18:
             bound = 1 << (limit + 12)
             clamped = max(-bound, min(bound, error))
-        # dithered rounding: the reversed sequence number as 16 fraction bits below the update
-        dither = reversed16(seq)
+        # dithered rounding: the shared LFSR's low 16 bits as fraction bits below the update, stepped once per update
+        dither = self.dither & 0xFFFF
         frequency = saturate(frequency + (clamped * (1 << 20) + dither * (1 << gain)) // (1 << (gain + 16)), 32)
+        self.dither = dither_next(self.dither)
         words[base + 2] = frequency & MASK32
         words[base] = (prediction + error // (1 << phase)) & MASK32
         words[base + 1] = ((offset & 0xFFFF) << 16) | seq

@@ -71,6 +71,10 @@ module cem_clock_recovery (
   localparam logic [3:0] STEP_UPDATE         = 4'd7;
   localparam logic [3:0] STEP_LAST           = 4'd8;
 
+  // dither LFSR, x^17 + x^3 + 1
+  localparam logic [16:0] DITHER_TAPS  = 17'h12000;
+  localparam logic [16:0] DITHER_RESET = 17'h00001;
+
   // per-circuit flags
   logic [63:0] anchored;
   logic [63:0] offset_valid;
@@ -136,7 +140,7 @@ module cem_clock_recovery (
   logic [31:0] anchor_next;
   logic [51:0] error_spread;
   logic [35:0] frequency_step;
-  logic [15:0] dither;
+  logic [16:0] dither;
   logic [16:0] dither_sum;
   logic        frequency_round;
   logic [36:0] frequency_sum;
@@ -327,20 +331,28 @@ module cem_clock_recovery (
     end
   end
 
-  // reverse the event's number into the dither
-  always_comb begin
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      dither[bit_index] = event_seq[15 - bit_index];
+  // Step the dither once per update, shared by all tags, and restart it
+  // wherever the flags are cleared. Taken from the event's number it lost
+  // its top bits when numbers were lost in a regular pattern. The period
+  // 2^17 - 1 is prime, so a tag that takes every k-th update still sees
+  // every value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dither <= DITHER_RESET;
+    end else if (hold || !loop_enable) begin
+      dither <= DITHER_RESET;
+    end else if (frequency_send) begin
+      dither <= (dither >> 1) ^ (dither[0] ? DITHER_TAPS : 17'd0);
     end
   end
 
   // step 7: saturating frequency update, dithered rounding
   // Rounding to nearest dropped every step below half a unit, which held a
   // word up to about 16 ppm off. The round-up now comes from the sixteen
-  // bits that the shift drops plus the dither, so the mean step is exact.
+  // bits that the shift drops plus the dither.
   assign error_spread    = $signed({error, 20'd0}) >>> gain_shift;
   assign frequency_step  = error_spread[51:16];
-  assign dither_sum      = {1'b0, error_spread[15:0]} + {1'b0, dither};
+  assign dither_sum      = {1'b0, error_spread[15:0]} + {1'b0, dither[15:0]};
   assign frequency_round = dither_sum[16];
   assign frequency_sum   = {{5{frequency[31]}}, frequency} + {frequency_step[35], frequency_step}
                            + 37'(frequency_round);

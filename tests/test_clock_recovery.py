@@ -243,8 +243,9 @@ def test_clamp_below_one_unit(bench, tmp_path):
 # in the cases above, when the loop sees only some numbers. With every other number lost on both paths the
 # dither's bit 15 stays 0 or 1, and with every fourth event dropped at a full queue its top two bits miss
 # one value. Random drops leave it spread. The run with every other number is twice as long, because the
-# word can drift out of the bound after 240,000 packets. On the loop as it stands only the random drops
-# meet the bound, and the other cases stay in as listed misses.
+# word can drift out of the bound after 240,000 packets. With the dither taken from the numbers only the
+# random drops met the bound. The dither now comes from an LFSR that steps once per update, whatever
+# numbers arrive.
 def quarter_dropped(count, seed=40):
     generator = random.Random(seed)
     return [generator.random() >= 0.25 for _ in range(count)]
