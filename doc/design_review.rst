@@ -604,6 +604,24 @@ pass only with them.
      - unit simulation passes: within 0.50, 0.51, 0.49, 0.46 and 0.48 ppm,
        in the order above. Run delays' words match, and the RTL with the old
        dither gave 40 wrong words against the new cases
+   * - P7. A ``LOOP_GAIN`` write in step 7 of an event mixes two tables
+       (found by the loop's unit simulation)
+     - The reset table and 0x0E050B14, each of which clamps one update at
+       128 units, written in step 7 of events that carry a packet 8,000
+       cycles off. Step 6 clamped the error by the old table's L and step 7
+       scaled it by the new G, so one update moved the word by +508 and by
+       -512 units. The mix is bounded only by 2^(L + 16 - G) of the old L
+       and the new G.
+     - moderate
+     - Step 6 keeps G for step 7, so the event takes all four fields as they
+       stand in step 6 (5 flip-flops). *ESTEEM-CEM Interface*, section
+       *Where requests meet*, states which event uses a write.
+     - The loop's unit simulation, ``test_gain_written_in_the_update_step``
+       (bound of 128 units, and the model with the write used from the next
+       event) and ``test_gain_written_while_events_flow`` (every other step)
+     - unit simulation passes: moves of +127, -128, -128 and +128 units at
+       the four writes. The RTL that read G in step 7 fails the model
+       comparison at update 1,999
 
 Weaknesses found
 ----------------
@@ -662,6 +680,12 @@ The work on the review above found these, also not fixed:
   exceeds 4. The testbench's runs but delays use G of 2 or 3, where the
   update is exact, so only run delays and the loop's unit simulation check
   the dither.
+- The loop takes the ``T1_SELECT`` bit of an event's tag in step 1 and the
+  period in step 4, so a write of ``T1_SELECT``, ``E1_PERIOD`` or
+  ``T1_PERIOD`` between them can give one event the old selection and the
+  new period. *ESTEEM-CEM Interface* does not state which event uses such a
+  write, and no test writes them while events flow. This was found by
+  reading the RTL.
 - The LFSR dither is checked against the model in the unit simulation for
   one tag only. Its sharing by several tags is checked by run delays alone,
   where one tag runs at G above 4 and the other tags' updates step the LFSR

@@ -1170,6 +1170,8 @@ E\ :sub:`c` x 16 / 2^*G* to within 2^-16 of a unit, however small. A fixed
 rounding term would leave *F* where it is while it is up to 2^(*G* - *K* - 1)
 units off, 16 ppm of E1 at the reset value.
 
+An event takes all four fields of ``LOOP_GAIN`` as they stand in its step 6.
+
 *ESTEEM-CEM Specification*, section *Clock-recovery loop*, gives the loop's
 results at the reset value of ``LOOP_GAIN`` (G = 22, L = 13, K = 6, S = 14).
 
@@ -1190,7 +1192,7 @@ Each event takes these steps, one per cycle.
    * - 3 to 5
      - Free for register accesses to other tags
    * - 6
-     - Write word 1
+     - Write word 1. The event takes ``LOOP_GAIN`` as it stands in this step.
    * - 7
      - Write word 0. An update leaves on the frequency-word bus at the end of
        this step.
@@ -1762,6 +1764,11 @@ Where requests meet
        loop's next event then starts a cycle later. The loop never sees a
        tag's words half updated, and a write is used by every event that the
        loop starts after its acknowledge.
+   * - ``LOOP_GAIN`` write and a loop event in flight
+     - The event uses the value that stands in its step 6, all four fields
+       together. A write that takes effect in step 7 or 8, or after, is
+       used from the next event. Every event that the loop starts after the
+       write's acknowledge uses the new value.
    * - Events of several slices in one cycle
      - Each waits in its own capture register, and they enter the queue one
        per cycle in round-robin order. The order among slices is free. No

@@ -360,6 +360,12 @@ The design choices are these.
   mean update is exact to that amount. A remainder carried per tag would
   need another word of loop state and two more SRAM accesses per event,
   beyond the nine steps. The LFSR costs 17 flip-flops.
+- The four fields of ``LOOP_GAIN`` are taken together in step 6 of each
+  event. Step 6 uses the clamp, the phase gain and the step threshold, and
+  keeps the gain shift G for step 7. G was first read in step 7, so a write
+  landing there scaled an error clamped by the old table with the new gain,
+  and one update moved the word by up to 512 units, where either table alone
+  allows 128.
 - The gains are small because the delay variation of the packet network goes
   straight into the phase error. The frequency word's noise falls with the
   product of the two gains, 2^-(G + K), and its settling time grows with
@@ -482,6 +488,12 @@ cases with numbers missing.
    * - The same with +/-6,250 cycles of delay variation
      - Within 1.32 ppm (2.1 to 4.2 ppm for the model's seeds 1 to 8 of the
        same case). The released threshold gave 9.0 ppm.
+   * - ``LOOP_GAIN`` written between the reset table and a faster one with
+       the same clamp of 128 units (0x0E050B14), in each step of an event
+       that carries a packet 8,000 cycles off, +/-500 cycles
+     - No update moves the word by more than 128 units, and a write in step
+       7 is used from the next event, as in the model. Reading G in step 7
+       moved the word by up to 512 units there.
 
 The testbench's ``delays`` run adds a circuit at the reset value of
 ``LOOP_GAIN`` with +/-6,250 cycles of delay variation and a far end at

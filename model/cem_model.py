@@ -873,7 +873,12 @@ class Block:
 
     # clock recovery
     def loop_event(self, tag, path, seq, stamp, anchor):
-        """One merge event through the loop, in the order the loop takes it"""
+        """One merge event through the loop, in the order the loop takes it
+
+        The event uses every field of LOOP_GAIN as it stands here. The RTL takes them all as they stand in
+        the event's step 6, so a write that takes effect by step 6 is used by this event, and a later one
+        by the next.
+        """
         serial = len(self.event_log)
         self.event_log.append((serial, self.epoch, self.now, tag // SLICE_TAGS))
         if not (self.control >> 2) & 1:

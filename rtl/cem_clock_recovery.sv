@@ -138,6 +138,7 @@ module cem_clock_recovery (
   logic        stepped_now;
   logic        reanchor_now;
   logic [31:0] anchor_next;
+  logic [4:0]  event_gain_shift;
   logic [51:0] error_spread;
   logic [35:0] frequency_step;
   logic [16:0] dither;
@@ -318,6 +319,15 @@ module cem_clock_recovery (
     end
   end
 
+  // Keep the gain of step 6 for step 7. Step 6 uses the other LOOP_GAIN
+  // fields, so a write in step 7 would otherwise scale the old table's
+  // clamped error by the new gain.
+  always_ff @(posedge clk) begin
+    if (step == STEP_CHECK) begin
+      event_gain_shift <= gain_shift;
+    end
+  end
+
   // step 6: offset in units of 8 cycles, halves rounded up
   assign offset_rounded = 18'(($signed({error[31], error}) + 33'sd16384) >>> 15);
 
@@ -350,7 +360,7 @@ module cem_clock_recovery (
   // Rounding to nearest dropped every step below half a unit, which held a
   // word up to about 16 ppm off. The round-up now comes from the sixteen
   // bits that the shift drops plus the dither.
-  assign error_spread    = $signed({error, 20'd0}) >>> gain_shift;
+  assign error_spread    = $signed({error, 20'd0}) >>> event_gain_shift;
   assign frequency_step  = error_spread[51:16];
   assign dither_sum      = {1'b0, error_spread[15:0]} + {1'b0, dither[15:0]};
   assign frequency_round = dither_sum[16];

@@ -317,15 +317,18 @@ def test_gain_written_while_events_flow(bench, tmp_path):
 
 
 def test_gain_written_in_the_update_step(bench, tmp_path):
-    # Written in step 7 of an event, after its step 6 has clamped the error and before step 7 scales it. No
-    # rule fixes which table such an event uses, so only the bounds are checked, in the RTL alone. The loop
-    # as it stands moves the word by up to 2^(13 + 16 - 20) units there, and the case stays in as a listed
-    # miss.
+    # Written in step 7 of an event, after its step 6 has clamped the error and before step 7 scales it. The
+    # loop that scaled by the gain of step 7 moved the word by up to 2^(13 + 16 - 20) units there. The event
+    # now uses LOOP_GAIN as it stands in step 6, so such a write is used from the next event, in RTL and
+    # model alike.
     writes, outliers = gain_writes([7, 7])
+    gains = {index + 1: value for index, _, value in writes}
     last = writes[-1][0]
     events = loop_events.far_end(last + 4000, 50, 500, seed=7, outliers=outliers)
     start = loop_events.word_of(50)
-    words, _ = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+    rtl = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+    compare(bench, tmp_path, events, start_word=start, gains=gains, rtl=rtl)
+    words = rtl[0]
 
     moves = jumps(start, words)
     worst_move = max(abs(move) for move in moves)
