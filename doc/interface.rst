@@ -1158,14 +1158,15 @@ is less than one, which is 128 units (0.0625 ppm of E1) at the reset value.
 The anchor moves by the unclamped error divided by 2^*K*.
 
 The rounding term R dithers the update. R is the low 16 bits of a 17-bit
-LFSR that all tags share. Each update, and nothing else, steps it to
-(V >> 1) XOR (0x12000 if bit 0 of V is 1, else 0), where V is its value
-(x^17 + x^3 + 1), after the update has used it. It is loaded with 1 by the
-core reset and in every cycle in which the loop's flags are cleared (memory
-BIST holds the loop, or ``CONTROL`` bit 2 is 0), so its value depends only on
-the updates since then, not on the events' numbers or cycles. Its period of
-2^17 - 1 updates is prime, so every tag sees every state, however the updates
-of the tags interleave. Over a period the expected change of *F* is
+LFSR that all tags share. Each event of the update row, of any tag, steps it
+to (V >> 1) XOR (0x12000 if bit 0 of V is 1, else 0), where V is its value
+(x^17 + x^3 + 1), after using it. Nothing else steps it. It is loaded with 1
+by the core reset and in every cycle in which the loop's flags are cleared
+(memory BIST holds the loop, or ``CONTROL`` bit 2 is 0), so its value depends
+only on the updates since then, not on the events' numbers or cycles. Its
+period of 2^17 - 1 updates is prime, so a tag that takes every k-th update of
+the loop still sees every state over k periods, however the tags' updates
+interleave. Over a period the expected change of *F* is
 E\ :sub:`c` x 16 / 2^*G* to within 2^-16 of a unit, however small. A fixed
 rounding term would leave *F* where it is while it is up to 2^(*G* - *K* - 1)
 units off, 16 ppm of E1 at the reset value.
