@@ -243,8 +243,9 @@ def test_clamp_below_one_unit(bench, tmp_path):
 # in the cases above, when the loop sees only some numbers. With every other number lost on both paths the
 # dither's bit 15 stays 0 or 1, and with every fourth event dropped at a full queue its top two bits miss
 # one value. Random drops leave it spread. The run with every other number is twice as long, because the
-# word can drift out of the bound after 240,000 packets. On the loop as it stands only the random drops
-# meet the bound, and the other cases stay in as listed misses.
+# word can drift out of the bound after 240,000 packets. With the dither taken from the numbers only the
+# random drops met the bound. The dither now comes from an LFSR that steps once per update, whatever
+# numbers arrive.
 def quarter_dropped(count, seed=40):
     generator = random.Random(seed)
     return [generator.random() >= 0.25 for _ in range(count)]
@@ -316,15 +317,18 @@ def test_gain_written_while_events_flow(bench, tmp_path):
 
 
 def test_gain_written_in_the_update_step(bench, tmp_path):
-    # Written in step 7 of an event, after its step 6 has clamped the error and before step 7 scales it. No
-    # rule fixes which table such an event uses, so only the bounds are checked, in the RTL alone. The loop
-    # as it stands moves the word by up to 2^(13 + 16 - 20) units there, and the case stays in as a listed
-    # miss.
+    # Written in step 7 of an event, after its step 6 has clamped the error and before step 7 scales it. The
+    # loop that scaled by the gain of step 7 moved the word by up to 2^(13 + 16 - 20) units there. The event
+    # now uses LOOP_GAIN as it stands in step 6, so such a write is used from the next event, in RTL and
+    # model alike.
     writes, outliers = gain_writes([7, 7])
+    gains = {index + 1: value for index, _, value in writes}
     last = writes[-1][0]
     events = loop_events.far_end(last + 4000, 50, 500, seed=7, outliers=outliers)
     start = loop_events.word_of(50)
-    words, _ = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+    rtl = simulate(bench, tmp_path, events, start_word=start, writes=writes)
+    compare(bench, tmp_path, events, start_word=start, gains=gains, rtl=rtl)
+    words = rtl[0]
 
     moves = jumps(start, words)
     worst_move = max(abs(move) for move in moves)
