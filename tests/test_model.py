@@ -447,7 +447,10 @@ def switch_schedule(result, scenario, tag, epoch, target, variation):
     start_path = min((p for p in packets if p.has_control), key=lambda p: p.arrival).path
     switches = cem_runs.reference_switches(packets, start_path)
     means = cem_runs.segment_means(cem_runs.schedule_positions(result, scenario, tag, epoch), switches)
-    lost = [d.seq for d in result.descriptors if d.tag == tag and d.epoch == epoch and d.kind == "ais"]
+    # AIS for numbers that were never sent, once the traffic has ended, is no loss
+    sent = {p.seq for p in packets}
+    lost = [d.seq for d in result.descriptors
+            if d.tag == tag and d.epoch == epoch and d.kind == "ais" and d.seq in sent]
     restarts = [p.seq for p in packets if getattr(p, "outcome", None) == "restart"]
     outside = [mean for mean in means if not target - 2 * variation <= mean <= target + 2 * variation]
     print(f"circuit {tag}: {len(switches)} changes of reference path, {len(lost)} numbers lost, "
@@ -479,12 +482,15 @@ def test_reference_changes_keep_the_schedule_in_run_delays():
 
 
 def test_reference_changes_keep_the_schedule_in_the_review_case():
-    # The review's case: period 31,250, target delay 15,000, allowance 4,000, mean delays 10,000, 40,000
-    # packets. Races whose order the specification leaves free do not matter here, so they are not flagged.
+    # The review's case: period 31,250, allowance 4,000, mean delays 10,000, 40,000 packets, target delay at
+    # the rule's least value, which the offset's error of up to 2J makes X + 4J + 100 = 25,100 (the review ran
+    # 15,000, the least value of the rule before the fix). Races whose order the specification leaves free do
+    # not matter here, so they are not flagged.
     import cem_runs
-    scenario = cem_runs.review_switches(40000, seed=3)
+    target = 4 * 6250 + 100
+    scenario = cem_runs.review_switches(40000, seed=3, target=target)
     result = model.run(scenario, strict=False)
-    check_switch_schedule(result, scenario, [3], 0, 15000, 6250, 50)
+    check_switch_schedule(result, scenario, [3], 0, target, 6250, 50)
 
 
 # D4: path B's copies all end bad, path A's are good and the far end runs slow. Path A must take the schedule,
@@ -602,9 +608,11 @@ def test_register_reset_and_writes_leave_the_protected_state():
     packets = {p.seq: p for p in scenario.epochs[epoch].packets if p.tag == cem_runs.PROTECTED_OFFSET_TAG}
     late = max(packets) - 2
 
-    # The eighth first copy on path A, number 8, measures the offset. After the register reset the late copy
-    # is still due at its arrival plus the new target less that offset, and so is the next one.
-    measured = packets[8].arrival + cem_runs.PROTECTED_TARGET - (offset[7].due + cem_runs.PROTECTED_PERIOD)
+    # The first copies of numbers 1 to 8 on path A make it the reference, and the offset is the sum of an
+    # eighth of each one's difference from the schedule, each rounded down (the interface's rule). After
+    # the register reset the late copy is still due at its arrival plus the new target less that offset,
+    # and so is the next one.
+    measured = sum((packets[seq].arrival + cem_runs.PROTECTED_TARGET - offset[seq].due) // 8 for seq in range(1, 9))
     assert offset[8].due == offset[7].due + cem_runs.PROTECTED_PERIOD
     target = cem_runs.PROTECTED_TARGET + 100
     assert offset[late].due == packets[late].arrival + target - measured
