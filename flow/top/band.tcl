@@ -360,12 +360,22 @@ proc band_drivers {buffer_cell west_cell reach_um span_um max_fanout} {
   }
   # The cells at a run's far end stay too: moved by a later repair, one that
   # had stood beside its slice pin was set back in the center, and repair
-  # then led its new 1.3 mm run through the west column.
+  # then led its new 1.3 mm run through the west column. A buffer or
+  # inverter there drives the rest of the way to its slice pins, which can
+  # be a millimetre in the band, so it is sized up as a run's driver is: a
+  # kept sg13g2_buf_1 in the first channel drove slice 0's bist_hold with a
+  # slew of 2.2 ns, and the reset run's one cost slice 0 0.65 ns in shift.
   foreach net $kept_nets {
     $net setDoNotTouch 1
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && ![[$inst getMaster] isBlock]} {
+        set master [$inst getMaster]
+        set wanted_size [expr {[lindex [$inst getLocation] 0] < $west_right ? $west_size : $strong_size}]
+        if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [$master getName] match family size] && $size < $wanted_size} {
+          $inst swapMaster [[ord::get_db] findMaster sg13g2_${family}_$wanted_size]
+          incr sized
+        }
         lappend kept_insts $inst
       }
     }

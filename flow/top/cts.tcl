@@ -14,8 +14,11 @@ set_thread_count $::env(TOP_THREADS)
 # of 8 binds clock nets too.
 # The band's kept cells but the port buffers are PLACED while the tree is
 # built, and FIRM again for the legalizing after it (flow/top/band.tcl).
+# The tree spends no skew on the data paths: the slices' port budgets
+# count from the top's and the slices' mean clock arrival being equal, and
+# skew on purpose at a slice clock pin moves that whole slice.
 band_release_kept_cells
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -no_timing
 band_fix_kept_cells
 
 # Repair adds no cell wider than a channel's rows
