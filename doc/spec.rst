@@ -119,6 +119,14 @@ block merges 44 circuits. Circuit numbers 11 to 15 of each slice are not
 built. Their configuration registers read 0, and copies dispatched to them are
 dropped by the slice.
 
+Release 2.0 keeps ``CIRCUITS`` at 11, since the chip's 44 circuits come from
+release 1.1. The protected-operation fixes added logic to every circuit, so
+the planned cells per slice are no longer the plan's 22,000 but the
+synthesized figure of release 1.2's run, 23,996. The review's later fixes
+(D1 and D4) bring the synthesized slice to 24,673 cells (run of commit
+0b4c77c). The outline follows the placed cells, not this count (section
+*RTL freeze and outline*).
+
 Data flow
 ---------
 
@@ -856,7 +864,7 @@ In ``test_mode`` the reset synchronizers pass their ports straight through.
 Floorplan
 ---------
 
-The strip is 5,097.60 um by 1,300.32 um (6.629 mm2). Its height, 344 rows of
+The strip is 5,320.32 um by 1,300.32 um (6.918 mm2). Its height, 344 rows of
 3.78 um, is set by the uplink packet block to the north and the TDM framer to
 the south, so only widths move when the area changes. Every x position and
 width is a whole number of 0.48 um sites, and every y position and height a
@@ -884,52 +892,52 @@ the antenna diodes of the slice pins that face them, and wires.
        pins (336 to 642 um); the west pins' input port buffers on rows from
        1,225 um up through the band; elsewhere, wires only
    * - north band
-     - 0 to 5,097.60
+     - 0 to 5,320.32
      - 1,262.52 to 1,300.32 (10 rows)
      - Clock trunk, resets, scan, memory BIST start and done, register port
        run to the center. Rows only over the columns, channels and center,
        for port buffers and the long wires' repeaters; over the slices the
        band is wiring alone.
    * - slice 0
-     - 40.32 to 1,163.04
+     - 40.32 to 1,218.72
      - 0 to 1,262.52 (334 rows)
      - Orientation R0, logic column east
    * - channel
-     - 1,163.04 to 1,178.40 (32 sites)
+     - 1,218.72 to 1,234.08 (32 sites)
      - 0 to 1,262.52
      - Ties and antenna diodes beside the facing slices' pins up to
        1,225 um; above, with the band's rows, the long runs' cells and
        repair's buffers beside the slice pins
    * - slice 1
-     - 1,178.40 to 2,301.12
+     - 1,234.08 to 2,412.48
      - 0 to 1,262.52
      - Orientation R0, logic column east, feedthroughs of slice 0
    * - center
-     - 2,301.12 to 2,826.72 (1,095 sites)
+     - 2,412.48 to 2,938.08 (1,095 sites)
      - 0 to 1,262.52
      - Ingress, dispatch and map SRAM (north, pins down), loop, register
        port and decode, top memory BIST, loop SRAM and egress (south, pins
        up)
    * - slice 2
-     - 2,826.72 to 3,949.44
+     - 2,938.08 to 4,116.48
      - 0 to 1,262.52
      - Orientation MY, logic column west, feedthroughs of slice 3
    * - channel
-     - 3,949.44 to 3,964.80 (32 sites)
+     - 4,116.48 to 4,131.84 (32 sites)
      - 0 to 1,262.52
      - Ties and antenna diodes beside the facing slices' pins up to
        1,225 um; above, with the band's rows, the long runs' cells and
        repair's buffers beside the slice pins
    * - slice 3
-     - 3,964.80 to 5,087.52
+     - 4,131.84 to 5,310.24
      - 0 to 1,262.52
      - Orientation MY, logic column west
    * - east column
-     - 5,087.52 to 5,097.60 (21 sites)
+     - 5,310.24 to 5,320.32 (21 sites)
      - 0 to 1,262.52
      - Ties of slice 3's unused feedthrough inputs up to 1,225 um
 
-A slice is 2,339 sites by 334 rows (1,122.72 um by 1,262.52 um). Ingress pins
+A slice is 2,455 sites by 334 rows (1,178.40 um by 1,262.52 um). Ingress pins
 sit on the north edge of the center, egress and frequency-word pins on its
 south edge, and the register, memory BIST and scan pins on the west edge from
 1,225 um up, under and beside the north band, where their wires turn east.
@@ -980,9 +988,10 @@ The widths are derived as follows.
   mouths. The map SRAM leaves four fifths of the spare width on its west,
   where the wires up to the band gather: centered, the north west corner
   overflowed by 7 gcell edges.
-- Strip. With the slices at 2,339 sites, the strip of 10,620 sites
-  (5,097.60 um) is the outline goal's largest, and the top's rows then hold
-  its routed cells at the utilization given in *RTL freeze and outline*.
+- Strip. With the slices at 2,455 sites, the strip of 11,084 sites
+  (5,320.32 um, 6,918,119 um2) is the outline goal's largest, and the top's
+  rows then hold its placed cells at the utilization given in *RTL freeze
+  and outline*.
 
 The long runs across the slices are driven deliberately, since the band
 has no rows over a slice for repair's buffers. The west inputs' port buffers
@@ -1011,7 +1020,7 @@ The SRAMs form a column on the slice's outer side, 4.80 um from its outer
 edge, each with its pins facing a logic channel. In the IHP SRAMs the pins are
 on the bottom edge in R0, so R0 faces its pins down and MX up. Heights are
 counted from the slice's south edge, and each SRAM's origin sits on a row
-boundary and on the site grid. The slice is 1,122.72 um by 1,262.52 um.
+boundary and on the site grid. The slice is 1,178.40 um by 1,262.52 um.
 
 .. list-table::
    :header-rows: 1
@@ -1051,7 +1060,7 @@ after the global router's reserve. The channel is an exclusive placement
 fence, because cells that the placer spreads into a half-empty channel send
 every net through the mouth, which the SRAMs above and below close on Metal1
 to Metal4. Nets with several loads in a channel enter it through one buffer.
-The logic column on the inner side, about 355 um wide, holds the input
+The logic column on the inner side, about 411 um wide, holds the input
 registers and the window and release logic, with the event and playout
 registers beside its inner edge. The feedthrough pins of the outer side sit
 over banks A1, B0 and B1, between the Metal5 stripes of the SRAM grid. The
@@ -1123,48 +1132,54 @@ edges*). The diodes beside the slice pins therefore need their rows.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit d65229d, the last change to ``rtl/``: the
-dropped-event counter and the memory BIST time limit, which closed two
-weaknesses of *ESTEEM-CEM Design Review*. From then on every change to the
-RTL names the sign-off report, review finding or test that needs it.
+The RTL was frozen for release 1.1 at commit d65229d. Since then every
+change to the RTL names the review finding, sign-off report or test that
+needs it. Release 2.0 takes in the fixes of *ESTEEM-CEM Design Review*,
+sections *Review of protected operation* and *Review of the
+protected-operation change* (P1 to P7, D1 to D5 and M1). They add each
+circuit's schedule offset with its measuring and choice logic to the slice,
+and the loop's dither register and gain capture to the top. Their placed
+cells do not fit release 1.1's outline at 62%: release 1.2 kept that outline
+and placed its slice at 67.6% (479,138 um2 over 709,260 um2 of rows). So
+release 2.0 has a new outline. Its ports, pin edges and their order, clocks,
+modes, SRAMs and registers are those of release 1.1.
 
-The outline that 62% utilization gives, with the frozen RTL and the
-utilization defined in section *Floorplan* (cells with buffers, tree and
-scan, no fill, over the core less the SRAMs and their keep-outs):
+The slice is widened on its site grid until its placed cells fill 62% of
+its rows, and its height stays the strip's. The added width goes to the
+logic column on the inner side of the SRAMs, beside the merger. The strip
+grows by the four slices' growth, and the columns, channels and center keep
+their widths. Utilization is defined in section *Budgets*.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 14 30 28 28
 
    * - Level
-     - Laid out at the freeze
-     - Laid out now
-     - Basis
+     - Outline
+     - Goal
+     - Rows and placed cells
    * - slice
-     - 1,150.08 x 1,262.52 um, 59.3%
-     - 1,122.72 x 1,262.52 um (2,339 sites), 61.9% placed, 65.4% routed
-       (run of commit 84b7278)
-     - 464,744 um2 of cells (sign-off of the slice at the freeze) over
-       784,330 um2 gives 62% at 2,339 sites; the height is the strip's
+     - 1,178.40 x 1,262.52 um (2,455 sites, 116 more than release 1.1),
+       1,487,754 um2
+     - at most 1,488,000 um2
+     - 487,682 um2 of cells over 779,136 um2 of rows, 62.6% (run of commit
+       0b4c77c)
    * - top
-     - 5,325.60 x 1,300.32 um, region at 46.7%
-     - rows at 62.3% placed, 66.0% routed (release run of commit 1c6f24c)
-     - the columns and channels hold only ties, diodes and wires, the west
-       column's rows stand beside slice 0's tied pins, and the center takes
-       the rest of the strip (section *Floorplan*)
+     - the strip less the slices
+     - --
+     - 384,831 um2 of cells over 611,874 um2 of rows, 62.9% (the same run)
    * - strip
-     - 5,325.60 x 1,300.32 um, 6.925 mm2
-     - 5,097.60 x 1,300.32 um, 6.629 mm2
-     - within the outline goal
+     - 5,320.32 x 1,300.32 um (11,084 sites), 6,918,119 um2
+     - at most 6,919,000 um2, under 7 mm2
+     - --
 
-The outline goal is an upper bound on each level's area, not a fixed size.
-The strip is as wide as the goal allows, because the center's width is set
-by what global routing allows there (section *Floorplan*). The floorplan
-check holds the window of 61% to 63% on the placed layout at both levels.
-The slice is at 61.9% placed and 65.4% routed, the top at 62.3% placed and
-66.0% routed (release run of commit 1c6f24c). Utilization is measured over rows,
-the core area in which a level's cells may stand, and the north band over
-the slices, which holds wires alone, is not counted.
+At the goal's width, release 1.2's placed cells would fill the slice's rows
+to 61.5%, which left about 11,700 um2 of cells within the window for the
+later fixes. D1 and D4 took about 7,900 um2 of them. The floorplan check
+holds the window of 61% to 63% on the placed layout at both levels.
+Utilization is measured over rows, the core area in which a level's cells
+may stand, and the north band over the slices, which holds wires alone, is
+not counted.
 
 Budgets
 -------
@@ -1511,16 +1526,19 @@ in both modes to within 1 ps and keeps one set.
 ``make -j4 liberty-check`` holds the views to the routed slice at every
 slice port, in func, mbist and shift at the slow and fast corners, under the
 slice's constraints with each port delay a number, and fails where a view is
-more than 20 ps optimistic, as for the strip's view. On the slice layout of
-commit 503042d the check still fails at two ports (record *Slice Liberty
-against flat timing*), by up to 69 ps of hold at
-``bist_start`` and 23 ps of setup at ``scan_out``. ``bist_start`` drives
-about 2 mm of the slice's own wire, which a view can give only as a lumped
-pin capacitance. The scan outputs' clock-to-output tables agree with the
-routed slice up to a load of 0.374 pF and depart above it, by 20 ps at the
-constraints' 0.72 pF, where the layout tool that writes the views and
-``sta`` time the routed slice 23 ps apart. Both keep large slack at the top, and flat timing
-times them on the routed wires.
+more than 20 ps optimistic, as for the strip's view. A port net that the
+slice's own wire makes long can't be shown in a view, which gives its wire
+only as a lumped pin capacitance (``bist_start`` drove 1.4 mm to a buffer at
+the slice's far corner and was 69 ps optimistic). So every port buffer
+stands on the row nearest its pin, and the slice's repairs leave the port
+nets as placed. On the layouts of commit 0b4c77c every slice port is within
+the bound but the scan outputs, which are 20 to 24 ps optimistic at their
+setup (record *Slice Liberty against flat timing*). They drive the
+constraints' 0.72 pF behind about 63 ohms of via stack and wire, and the
+layout tool that writes the views and ``sta`` time that load 20 to 24 ps
+apart; the tables agree with the routed slice up to 0.374 pF. The scan
+outputs keep large slack at the top, and flat timing times them on the
+routed wires.
 
 Derived sizes and margins
 -------------------------
