@@ -968,7 +968,7 @@ The widths are derived as follows.
   overflowed the column's upright tracks in global routing at 90 sites,
   because its pins, its registers and the way up to the band then share
   them. Some 125 nets run from the west pins into the band. Of their port
-  buffers, the 66 inputs' (sg13g2_buf_4, 8 sites, to drive 2.3 mm of band
+  buffers, the 66 inputs' (sg13g2_buf_4, 8 sites, to drive 2.4 mm of band
   wire) and the 16 of slice scan outputs (4 sites) stand beside the pins, and
   the top's own 41 outputs' beside their drivers in the center. That is
   about 590 sites, more than the band's 560 over a 60-site column: there the
@@ -998,7 +998,7 @@ has no rows over a slice for repair's buffers. The west inputs' port buffers
 stand beside their pins, the top's outputs' beside their drivers. A run to
 loads more than 0.7 mm from its driver is driven at its start by its own
 buffer or inverter sized up (to 8, or 4 in the west column's port rows) or
-by a new sg13g2_buf_8 beside its driver, and a run longer than 2.35 mm, from
+by a new sg13g2_buf_8 beside its driver, and a run longer than 2.47 mm, from
 the west pins to slices 2 and 3, gets a repeater at the center's nearer
 edge. The runs are found on the legalized placement, their cells are kept from
 later repair, and global placement keeps the port rows and the channels'

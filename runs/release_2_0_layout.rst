@@ -165,6 +165,14 @@ drove the rest of the run to slice 0 with a slew of 2.2 ns, through a
 diode that legalizing had put in the west column. Such cells are now sized
 up as a run's driver is.
 
+The wider strip moved the center's nearer repeater site 111 um east, to
+2.43 mm from the west column's port rows, beyond the band's span of 2.35
+mm for a run without a repeater. 39 runs then had no repeater site in
+reach, and sign-off's electrical check failed on the one to slice 3's
+``scan_in[2]``, 2.98 ns of slew against 2.507 ns. With a span of 2.47 mm
+every run has a repeater, and the electrical check passes on that layout
+(``signoff run --only electrical,slack``, setup +0.406 ns, hold +0.094 ns).
+
 What is left: the top's own registers come 0.09 to 0.15 ns after the
 slices at the slow corner in the run of commit 0b4c77c, and within 0.02 ns
 at the fast corner. The tree is balanced on the placement's wire estimate,

@@ -56,13 +56,16 @@ scan_report_top $chains $first $clocks $::env(STAGE_DIR)/reports/scan_chains.txt
 # Buffer the ports, drive the long runs across the slices, and repair
 # slew, load and fanout
 # The west inputs' port buffers go beside their pins in the west column's
-# port rows, as sg13g2_buf_4 (at most 1.2 pF, against some 0.6 pF for the
-# 2.3 mm of band wire to the center at maximum RC); the top's outputs get
+# port rows, as sg13g2_buf_4 (at most 1.2 pF, against some 0.65 pF for the
+# 2.4 mm of band wire to the center at maximum RC); the top's outputs get
 # theirs beside their drivers, as sg13g2_buf_8. Any other run to loads
 # more than 0.7 mm away is driven by a sg13g2_buf_8 (2.4 pF), or by its
 # own buffer or inverter sized to 8 (to 4 in the west column), and one
-# longer than 2.35 mm, from the west pins to slices 2 and 3, gets a
-# repeater at the center's edge. Nets of more than eight loads, the scan
+# longer than 2.47 mm, from the west pins to slices 2 and 3, gets a
+# repeater at the center's edge. The span reaches the center's nearer
+# repeater site from the west column's port rows (2.43 mm); at 2.35 mm,
+# with the slices at 2,455 sites, 39 runs had no site in reach, and one to
+# slice 3's scan input reached it with a slew of 2.98 ns. Nets of more than eight loads, the scan
 # enable, test mode and reset trees, are left to repair but for their far
 # slice pins. The runs are found on the legalized placement: global
 # placement's own places of the cells between the center and the slice
@@ -73,7 +76,7 @@ lift_placement_only_boxes
 place_west_port_buffers sg13g2_buf_4 sg13g2_buf_8
 place_slice_ties
 detailed_placement
-band_drivers sg13g2_buf_8 sg13g2_buf_4 700 2350 8
+band_drivers sg13g2_buf_8 sg13g2_buf_4 700 2470 8
 repair_design
 
 place_slice_ties

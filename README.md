@@ -177,8 +177,8 @@ stands in `signoff/pending` with its reason. Other targets:
 | target | what it does |
 |---|---|
 | `make slice` | slice from RTL to GDS, with its LEF and its Liberty at the slow, typical and fast corners |
-| `make top` | top level from RTL to GDS, with the slice views |
-| `make signoff` | both levels to GDS, `signoff run` on the slice and then the top, and the project's own checks below; then the ECO (`make eco`, `make eco-images`), `signoff run` and then `signoff run --release` on its slice and top configurations from the patched copy, the own checks on its layouts (`make eco-checks`) and its hand-off (`make eco-handoff`); each a step with its log under `build/release/` |
+| `make top` | top level from RTL to GDS, with the slice views; its clock tree is balanced to the slices' mean register latency (`make slice-latency`) |
+| `make signoff` | both levels to GDS with their pictures, `signoff run` on the slice and then the top, and the project's own checks below, each a step with its log under `build/release/` |
 | `make equiv` | equivalence of each level's routed netlist with its RTL (`make equiv-fault` shows it fail on a changed gate) |
 | `make xcheck` | four-state run of the top: no control output unknown after reset |
 | `make scan-shift-slice`, `make scan-shift-top` | shift through every chain of the routed netlists, the slice's 4 and the chip's 20 |
@@ -190,14 +190,6 @@ stands in `signoff/pending` with its reason. Other targets:
 | `make slice-images`, `make top-images` | pictures of the placement and of the routed layout |
 | `make bench` | all testbench runs in the simulator |
 | `make model` | the Murphi models of the merge rules (outside CI) |
-| `make eco-src`, `make eco-tests`, `make eco-bench` | the patched copy of the project in `build/eco/src`, with the model's and loop's tests and the testbench on it |
-| `make eco-before` | the ECO's cases on release 1.1's RTL, which fail where the findings say |
-| `make eco` | both levels built again from the patched RTL by the released flow on release 1.1's floorplans, pins and outlines, in `build/eco/` (`ECO_SLICE_IN_PLACE=1` and `ECO_TOP_IN_PLACE=1` run the in-place ECO stage on the released layouts instead; `ECO_HOLD_BUDGET=1` holds the slice's playout, event and register read outputs 0.3 ns past its mean clock, a trial that `runs/eco_protected.rst` records) |
-| `make eco-images` | pictures of the ECO's layouts: the slice's placement and routed layout, the top's routed layout |
-| `make signoff-eco` | the ECO's part of `make signoff` alone, on release 1.1's layouts as they stand in `build/`, each step with its log under `build/release-eco/` |
-| `make eco-checks` | the own checks of `make signoff` on the ECO's layouts, through the patched copy's make, into folders under `build/eco/`; the floorplan checks and `top-tracks` run on a level built again, which has a placed DEF |
-| `make eco-handoff` | the hand-off views of the strip into `build/eco/handoff/` from the ECO's layouts and the patched copy's sources |
-| `make eco-record` | the ECO's sign-off figures from the copy's `runs/signoff.csv`, which `--record` writes there, into the project's |
 | `make -j2 handoff` | the hand-off views of the strip into `build/handoff/` from the routed layouts: GDS, LEF, Liberty, netlists, SPEF, SDC, slice budgets, flat timing and the scan and memory BIST map (`doc/integration.rst`) |
 | `make handoff-scan-map-fault` | the scan map failing on routed netlists with a cut chain and a missing port |
 | `make -j4 liberty-check` | the strip's Liberty with the hand-off SDC against flat timing of the routed strip, and the slice's Liberty with the slice's constraints against the routed slice, setup and hold at every port in each mode and corner; fails where a view is optimistic by over 20 ps (`make liberty-check-fault` and `make liberty-check-slice-fault` show each fail on a shortened arc; `liberty-check-strip` and `liberty-check-slice` run one alone) |
