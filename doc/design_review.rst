@@ -711,9 +711,11 @@ by comparing the model with the RTL.
        good. A replacement kept on the reference path follows its own
        arrival like a first copy.
      - Run delays, the circuit whose path B brings only wrong-length copies
-       with the far end 50 ppm slow, and the model's
-       ``test_wrong_length_path_does_not_keep_the_schedule`` and
-       ``test_wrong_length_path_in_the_review_case``
+       with the far end 50 ppm slow, and fifteen circuits of all four slices
+       whose start on path B is cut and passes to path A, 400 cycles later.
+       The model's ``test_wrong_length_path_does_not_keep_the_schedule``,
+       ``test_wrong_length_path_in_the_review_case`` and
+       ``test_starts_on_path_b_in_every_slice``
      - model passes (review case: none lost). The RTL loses none in run
        delays
    * - D5. The interface's bound on one frequency update was 16 times too

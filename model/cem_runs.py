@@ -321,6 +321,25 @@ OFFSET_HELD = 5
 OFFSET_HELD_TARGET = 2 * OFFSET_PERIOD + 6
 OFFSET_DELAYS = (40, 440)
 
+# More starts on path B, in circuits spread over every slice and circuit number. Where path B's copy of 0 ends
+# good, path B stays the starting path and path A, 400 cycles ahead, takes over with the measured offset, so
+# that its copies stay due on path B's schedule. Where it is cut after 10 words, the start passes to path A's
+# first good copy, 400 cycles behind path B, with no offset, so that from number 1 on the copies are due 400
+# cycles after path B's schedule.
+OFFSET_SWITCH_TAGS = (0, 20, 33, 42, 53)
+OFFSET_HANDOFF_TAGS = (2, 4, 8, 16, 17, 21, 23, 25, 32, 34, 36, 39, 49, 51, 58)
+OFFSET_STARTS_PHASE = 750
+OFFSET_STARTS_SPACING = 25
+
+# A circuit on path B alone, in every slice, one of whose copies comes 300 cycles late with a short standby on
+# path A that ends bad in the cycle in which path B's copy ends good. Path B's copy is released at its end and
+# due at its arrival plus the target delay, not on the schedule. The late numbers are two periods apart, so
+# that their playout does not wait for each other.
+OFFSET_STANDBY_TAGS = (10, 26, 41, 55)
+OFFSET_STANDBY_SEQS = (4, 6, 8, 10)
+OFFSET_STANDBY_LATE = 300
+OFFSET_STANDBY_WORDS = 6
+
 # Numbers 3, 8 and 13 are lost on the only path, and the copy two after each comes late, so that it ends 30
 # cycles before, 10 cycles after or 60 cycles after the lost number's due time. The specification fixes the
 # due time of the first (held, on the schedule) and of the last (released at its end, from its arrival). Of
@@ -336,11 +355,34 @@ OFFSET_RACE_LATENESS = {seq: OFFSET_RACE_TARGET - 2 * OFFSET_PERIOD - model.PAYL
                         for seq, end in OFFSET_RACE_ENDS.items()}
 
 
-def offset_switch(ports, tag, begin, count, jitter=None):
+def offset_switch(ports, tag, begin, count, jitter=None, exact=True):
     """Number 0 on path B, then path A 400 cycles ahead of B; returns path A's copies"""
-    ports.send(B, tag, 0, begin + OFFSET_DELAYS[B])
+    ports.send(B, tag, 0, begin + OFFSET_DELAYS[B], exact=exact)
     return stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[A], skip={0},
-                  jitter=jitter)
+                  jitter=jitter, exact=exact)
+
+
+def offset_handoff(ports, tag, begin, count):
+    """Number 0 on path B cut after 10 words, then path A 400 cycles behind B from 0 on; returns path A's
+    copies"""
+    ports.send(B, tag, 0, begin + OFFSET_DELAYS[A], words=12, exact=False)
+    return stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[B], exact=False)
+
+
+def offset_standby(ports, tag, begin, count):
+    """Path B alone, one copy late with a standby on path A that ends bad with it"""
+    seq = OFFSET_STANDBY_SEQS[OFFSET_STANDBY_TAGS.index(tag)]
+    sent = stream(ports, tag, B, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[B], skip={seq},
+                  exact=False)
+
+    # take the first cycle from the lateness on at which both ports are free
+    start = begin + seq * OFFSET_PERIOD + OFFSET_DELAYS[B] + OFFSET_STANDBY_LATE
+    lead = PACKET_WORDS - OFFSET_STANDBY_WORDS
+    while not (ports.free(B, start, PACKET_WORDS) and ports.free(A, start + lead, OFFSET_STANDBY_WORDS)):
+        start += 1
+    sent.append(ports.send(B, tag, seq, start))
+    ports.send(A, tag, seq, start + lead, words=OFFSET_STANDBY_WORDS)
+    return sent
 
 
 def offset_cases(scenario, ports, start):
@@ -349,7 +391,9 @@ def offset_cases(scenario, ports, start):
     Returns the time after the last due time."""
     period = OFFSET_PERIOD
     scenario.note("offsets", start)
+    starts = OFFSET_SWITCH_TAGS + OFFSET_HANDOFF_TAGS + OFFSET_STANDBY_TAGS
     tags = [OFFSET_KEPT, OFFSET_WRITTEN, OFFSET_MEASURED, OFFSET_STARTER, OFFSET_RESTARTED, OFFSET_HELD]
+    tags += starts
     for tag in tags:
         scenario.map_circuit(label_of(tag), tag)
         target = OFFSET_HELD_TARGET if tag == OFFSET_HELD else OFFSET_TARGET
@@ -403,9 +447,23 @@ def offset_cases(scenario, ports, start):
                                                                 if end in OFFSET_RACE_OPEN]
     tags.append(OFFSET_RACE)
 
+    # starts on path B in more circuits, with a good and with a cut first copy
+    starts_begin = begin + OFFSET_STARTS_PHASE
+    last_start = 0
+    for index, tag in enumerate(starts):
+        first = starts_begin + index * OFFSET_STARTS_SPACING
+        if tag in OFFSET_SWITCH_TAGS:
+            sent = offset_switch(ports, tag, first, count, exact=False)
+        elif tag in OFFSET_HANDOFF_TAGS:
+            sent = offset_handoff(ports, tag, first, count)
+        else:
+            sent = offset_standby(ports, tag, first, count)
+        last_start = max(last_start, max(copy.start for copy in sent))
+
     # stop the losses after the last due time
     end = max(held + 12 * period + OFFSET_HELD_TARGET, back + 5 * period + OFFSET_TARGET,
-              race + OFFSET_RACE_COUNT * period + OFFSET_RACE_TARGET + OFFSET_ALLOWANCE) + 500
+              race + OFFSET_RACE_COUNT * period + OFFSET_RACE_TARGET + OFFSET_ALLOWANCE,
+              last_start + PACKET_WORDS + OFFSET_TARGET + OFFSET_ALLOWANCE) + 500
     for tag in tags:
         scenario.write(slice_register(tag // SLICE_TAGS, tag % SLICE_TAGS), 0, end)
     return scenario.cursor + 100

@@ -574,6 +574,65 @@ def test_reference_end_beside_a_held_number_after_a_loss():
             assert due == arrival_due[seq]
 
 
+def offset_circuit(scenario, result, tag):
+    """Descriptors and copies of a circuit in run delays' offset cases, from its last start on"""
+    import cem_runs
+    packets = [p for p in scenario.epochs[0].packets if p.tag == tag]
+    latest = max(p.start for p in packets if p.seq == 0)
+    start = min(p.start for p in packets if p.seq == 0 and p.start > latest - cem_runs.OFFSET_PERIOD)
+    copies = {(p.path, p.seq): p for p in packets if p.start >= start}
+    descriptors = {d.seq: d for d in result.descriptors if d.tag == tag and d.epoch == 0 and d.release >= start}
+    return descriptors, copies
+
+
+# Starts on path B in every slice. Where path B's first copy ends good, path B is the starting path and path A,
+# 400 cycles ahead, takes over with the measured offset, so that every payload stays due on path B's schedule.
+# Where it ends bad, path A's first good copy takes the start with no offset, so that its own number is due on
+# the schedule of path B's start and every later one at path A's arrival plus the target delay.
+def test_starts_on_path_b_in_every_slice():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    period = cem_runs.OFFSET_PERIOD
+    target = cem_runs.OFFSET_TARGET
+    count = 14
+    for tag in cem_runs.OFFSET_SWITCH_TAGS + cem_runs.OFFSET_HANDOFF_TAGS:
+        descriptors, copies = offset_circuit(scenario, result, tag)
+        start_due = copies[(B, 0)].arrival + target
+        assert [(n, descriptors[n].kind) for n in range(count)] == [(n, "payload") for n in range(count)]
+        assert descriptors[0].due == start_due
+        if tag in cem_runs.OFFSET_SWITCH_TAGS:
+            assert descriptors[0].path == B
+            assert all(descriptors[n].path == A for n in range(1, count))
+            assert max(abs(descriptors[n].due - (start_due + n * period)) for n in range(count)) <= 10
+        else:
+            assert all(descriptors[n].path == A for n in range(count))
+            assert all(descriptors[n].due == copies[(A, n)].arrival + target for n in range(1, count))
+            assert descriptors[1].due - (start_due + period) > 200
+    slices = {tag // model.SLICE_TAGS for tag in cem_runs.OFFSET_SWITCH_TAGS}
+    assert slices == {0, 1, 2, 3}
+    assert {tag // model.SLICE_TAGS for tag in cem_runs.OFFSET_HANDOFF_TAGS} == {0, 1, 2, 3}
+
+
+# A circuit on path B alone one of whose copies comes 300 cycles late, with a standby on path A that ends bad in the
+# cycle in which path B's copy ends good: path B's copy is released at its end, due at its arrival plus the
+# target delay and not on the schedule
+def test_late_reference_copy_with_a_standby_ending_bad_beside_it():
+    import cem_runs
+    scenario = cem_runs.RUNS["delays"]()
+    result = model.run(scenario)
+    for tag, seq in zip(cem_runs.OFFSET_STANDBY_TAGS, cem_runs.OFFSET_STANDBY_SEQS):
+        descriptors, copies = offset_circuit(scenario, result, tag)
+        standby, first = copies[(A, seq)], copies[(B, seq)]
+        assert standby.outcome == "standby"
+        assert standby.start + standby.words == first.start + model.PACKET_WORDS
+        assert (descriptors[seq].kind, descriptors[seq].path) == ("payload", B)
+        assert descriptors[seq].due == first.arrival + cem_runs.OFFSET_TARGET
+        after_schedule = descriptors[seq].due - (descriptors[seq - 1].due + cem_runs.OFFSET_PERIOD)
+        assert cem_runs.OFFSET_STANDBY_LATE <= after_schedule <= cem_runs.OFFSET_ALLOWANCE
+    assert {tag // model.SLICE_TAGS for tag in cem_runs.OFFSET_STANDBY_TAGS} == {0, 1, 2, 3}
+
+
 # A reset of one clock domain alone while a schedule offset is held and a cut copy streams
 def test_core_reset_clears_the_offset_and_the_cut_copy():
     import cem_runs
