@@ -868,6 +868,28 @@ The work on the review above found these, also not fixed:
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
   release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
   the release run.
+- Two mutants of the protected-operation logic (D1 and D4) survive because
+  no port can show them. They are listed by the numbers of the sign-off
+  mutant check of commit 0b4c77c, whose survivors in that logic the runs
+  now catch but for these two (the numbers and the sampled instances change
+  from run to run).
+
+  - Top 1, a circuit's starting path set to B, not A, when clearing its
+    enable bit or leaving memory BIST clears the circuit. The starting path
+    is read only at an end of one of the circuit's copies, and no copy of a
+    circuit ends while it is not started: the clear unlinks every stream of
+    the circuit in the same cycle, and only a compare that starts the
+    circuit or finds it started links one again. The start writes the
+    starting path before any end can read it.
+  - Top 32, a path's pending measure set to 1 when a hold or clear empties
+    that path's pending release. The flag is read only while that release
+    is pending, which only a good end sets, and that end writes the flag in
+    the same cycle.
+
+  A probe checked both premises on the RTL with an assertion each, that no
+  end of a circuit comes while it is not started and that no pending
+  release is read that no end has written since the last hold or clear.
+  Both held in all eleven bench runs.
 - The top's hold slack at sign-off was +0.027 ns in the run of commit
   84b7278 (+0.016 ns in the release run), in shift mode, on the reset's
   path from ``rst_core_n`` into its synchronizer, which the layout stages

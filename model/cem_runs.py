@@ -325,7 +325,8 @@ OFFSET_DELAYS = (40, 440)
 # good, path B stays the starting path and path A, 400 cycles ahead, takes over with the measured offset, so
 # that its copies stay due on path B's schedule. Where it is cut after 10 words, the start passes to path A's
 # first good copy, 400 cycles behind path B, with no offset, so that from number 1 on the copies are due 400
-# cycles after path B's schedule.
+# cycles after path B's schedule. Path A then stops and path B takes over again with the offset that it
+# measures against path A, so that its copies stay due on path A's schedule.
 OFFSET_SWITCH_TAGS = (0, 20, 33, 42, 53)
 OFFSET_HANDOFF_TAGS = (2, 4, 8, 16, 17, 21, 23, 25, 32, 34, 36, 39, 49, 51, 58)
 OFFSET_STARTS_PHASE = 750
@@ -363,10 +364,12 @@ def offset_switch(ports, tag, begin, count, jitter=None, exact=True):
 
 
 def offset_handoff(ports, tag, begin, count):
-    """Number 0 on path B cut after 10 words, then path A 400 cycles behind B from 0 on; returns path A's
-    copies"""
+    """Number 0 on path B cut after 10 words, then path A 400 cycles behind B for count numbers, then path B
+    again; returns the copies after number 0 on path B"""
     ports.send(B, tag, 0, begin + OFFSET_DELAYS[A], words=12, exact=False)
-    return stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[B], exact=False)
+    sent = stream(ports, tag, A, range(count), begin, OFFSET_PERIOD, delay=OFFSET_DELAYS[B], exact=False)
+    return sent + stream(ports, tag, B, range(count, 2 * count), begin + count * OFFSET_PERIOD, OFFSET_PERIOD,
+                         delay=OFFSET_DELAYS[A], exact=False)
 
 
 def offset_standby(ports, tag, begin, count):

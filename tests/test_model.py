@@ -588,7 +588,9 @@ def offset_circuit(scenario, result, tag):
 # Starts on path B in every slice. Where path B's first copy ends good, path B is the starting path and path A,
 # 400 cycles ahead, takes over with the measured offset, so that every payload stays due on path B's schedule.
 # Where it ends bad, path A's first good copy takes the start with no offset, so that its own number is due on
-# the schedule of path B's start and every later one at path A's arrival plus the target delay.
+# the schedule of path B's start and every later one at path A's arrival plus the target delay. When path B
+# takes over again, 400 cycles ahead of path A, it measures its offset against path A and stays on path A's
+# schedule.
 def test_starts_on_path_b_in_every_slice():
     import cem_runs
     scenario = cem_runs.RUNS["delays"]()
@@ -609,6 +611,12 @@ def test_starts_on_path_b_in_every_slice():
             assert all(descriptors[n].path == A for n in range(count))
             assert all(descriptors[n].due == copies[(A, n)].arrival + target for n in range(1, count))
             assert descriptors[1].due - (start_due + period) > 200
+            last = count - 1
+            returned = range(count, 2 * count)
+            assert [(n, descriptors[n].kind, descriptors[n].path) for n in returned] == [(n, "payload", B)
+                                                                                        for n in returned]
+            assert max(abs(descriptors[n].due - (descriptors[last].due + (n - last) * period))
+                       for n in returned) <= 10
     slices = {tag // model.SLICE_TAGS for tag in cem_runs.OFFSET_SWITCH_TAGS}
     assert slices == {0, 1, 2, 3}
     assert {tag // model.SLICE_TAGS for tag in cem_runs.OFFSET_HANDOFF_TAGS} == {0, 1, 2, 3}
