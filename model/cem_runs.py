@@ -450,8 +450,9 @@ def offset_cases(scenario, ports, start):
                                                                 if end in OFFSET_RACE_OPEN]
     tags.append(OFFSET_RACE)
 
-    # starts on path B in more circuits, with a good and with a cut first copy
-    starts_begin = begin + OFFSET_STARTS_PHASE
+    # Start more circuits on path B once the held and racing numbers have played, so that their playout does
+    # not widen the playout window of those numbers
+    starts_begin = race + (OFFSET_RACE_COUNT + 3) * period + OFFSET_STARTS_PHASE
     last_start = 0
     for index, tag in enumerate(starts):
         first = starts_begin + index * OFFSET_STARTS_SPACING
