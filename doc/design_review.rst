@@ -803,6 +803,12 @@ The work on the review above found these, also not fixed:
   that moves by a few cycles: runs workload and bringup, whose due times P4
   moves by 5 to 7 cycles at their changes of reference path, passed on the
   released RTL. Run delays shows P4 with a difference of 40,000 cycles.
+  Because the window grows with every packet sent while one is due, a busy
+  run also hides a due time several hundred cycles late, where a due time
+  that is early fails at once. A release that took its due time from a
+  later number's end, 400 cycles late, passed run delays while 24 more
+  circuits played beside its held numbers, so those circuits now start
+  after them.
 - The dithered rounding changes the word only where the gain shift G
   exceeds 4. The testbench's runs but delays use G of 2 or 3, where the
   update is exact, so only run delays and the loop's unit simulation check
@@ -889,7 +895,13 @@ The work on the review above found these, also not fixed:
   A probe checked both premises on the RTL with an assertion each, that no
   end of a circuit comes while it is not started and that no pending
   release is read that no end has written since the last hold or clear.
-  Both held in all eleven bench runs.
+  Both held in all eleven bench runs with the cases of commit b975dc3, and
+  each of them, with its condition turned round, failed run workload.
+
+  The starts on path B with a cut copy run in circuits 0 to 5 and 7 to 10
+  across the slices, and circuit 6 of every slice carries other cases of
+  run delays, none of which passes a start to the other path. No run
+  therefore shows a fault of the hand-off in circuit 6 of a slice.
 - The top's hold slack at sign-off was +0.027 ns in the run of commit
   84b7278 (+0.016 ns in the release run), in shift mode, on the reset's
   path from ``rst_core_n`` into its synchronizer, which the layout stages
