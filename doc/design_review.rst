@@ -874,29 +874,25 @@ The work on the review above found these, also not fixed:
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
   release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
   the release run.
-- Two mutants of the protected-operation logic (D1 and D4) survive because
-  no port can show them. They are listed by the numbers of the sign-off
-  mutant check of commit 0b4c77c, whose survivors in that logic the runs
-  now catch but for these two (the numbers and the sampled instances change
-  from run to run).
+- One mutant of the protected-operation logic (D1 and D4) survives because
+  no port can show it, top 32 of the sign-off mutant check of commit
+  b975dc3: a path's pending measure set to 1 when a hold or clear empties
+  that path's pending release. The flag is read only while that release is
+  pending, which only a good end sets, and that end writes the flag in the
+  same cycle. The other survivors in that logic of the check of commit
+  0b4c77c (slice 18, 20 and 102, top 1, 97 and 105) are caught by run
+  delays in the check of commit b975dc3 (the numbers and the sampled
+  instances change from run to run). A clear that sets a circuit's starting
+  path to B, applied to a copy of the RTL, passes run delays too: the
+  starting path is read only at an end of one of the circuit's copies, no
+  copy of a circuit ends while it is not started, and the start writes the
+  starting path first.
 
-  - Top 1, a circuit's starting path set to B, not A, when clearing its
-    enable bit or leaving memory BIST clears the circuit. The starting path
-    is read only at an end of one of the circuit's copies, and no copy of a
-    circuit ends while it is not started: the clear unlinks every stream of
-    the circuit in the same cycle, and only a compare that starts the
-    circuit or finds it started links one again. The start writes the
-    starting path before any end can read it.
-  - Top 32, a path's pending measure set to 1 when a hold or clear empties
-    that path's pending release. The flag is read only while that release
-    is pending, which only a good end sets, and that end writes the flag in
-    the same cycle.
-
-  A probe checked both premises on the RTL with an assertion each, that no
-  end of a circuit comes while it is not started and that no pending
-  release is read that no end has written since the last hold or clear.
-  Both held in all eleven bench runs with the cases of commit b975dc3, and
-  each of them, with its condition turned round, failed run workload.
+  A probe checked the premises of both with an assertion each, that no end
+  of a circuit comes while it is not started and that no pending release is
+  read that no end has written since the last hold or clear. Both held in
+  all eleven bench runs with the cases of commit b975dc3, and each of them,
+  with its condition turned round, failed run workload.
 
   The starts on path B with a cut copy run in circuits 0 to 5 and 7 to 10
   across the slices, and circuit 6 of every slice carries other cases of
