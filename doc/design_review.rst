@@ -711,9 +711,11 @@ by comparing the model with the RTL.
        good. A replacement kept on the reference path follows its own
        arrival like a first copy.
      - Run delays, the circuit whose path B brings only wrong-length copies
-       with the far end 50 ppm slow, and the model's
-       ``test_wrong_length_path_does_not_keep_the_schedule`` and
-       ``test_wrong_length_path_in_the_review_case``
+       with the far end 50 ppm slow, and fifteen circuits of all four slices
+       whose start on path B is cut and passes to path A, 400 cycles later.
+       The model's ``test_wrong_length_path_does_not_keep_the_schedule``,
+       ``test_wrong_length_path_in_the_review_case`` and
+       ``test_starts_on_path_b_in_every_slice``
      - model passes (review case: none lost). The RTL loses none in run
        delays
    * - D5. The interface's bound on one frequency update was 16 times too
@@ -801,6 +803,12 @@ The work on the review above found these, also not fixed:
   that moves by a few cycles: runs workload and bringup, whose due times P4
   moves by 5 to 7 cycles at their changes of reference path, passed on the
   released RTL. Run delays shows P4 with a difference of 40,000 cycles.
+  Because the window grows with every packet sent while one is due, a busy
+  run also hides a due time several hundred cycles late, where a due time
+  that is early fails at once. A release that took its due time from a
+  later number's end, 400 cycles late, passed run delays while 24 more
+  circuits played beside its held numbers, so those circuits now start
+  after them.
 - The dithered rounding changes the word only where the gain shift G
   exceeds 4. The testbench's runs but delays use G of 2 or 3, where the
   update is exact, so only run delays and the loop's unit simulation check
@@ -866,6 +874,30 @@ The work on the review above found these, also not fixed:
   ad92a07 caught 28 of 30 mutants and 18 of 20 in control logic (the
   release run 28 and 17), and that of the top 27 of 30 and 20 of 20, as in
   the release run.
+- One mutant of the protected-operation logic (D1 and D4) survives because
+  no port can show it, top 32 of the sign-off mutant check of commit
+  b975dc3: a path's pending measure set to 1 when a hold or clear empties
+  that path's pending release. The flag is read only while that release is
+  pending, which only a good end sets, and that end writes the flag in the
+  same cycle. The other survivors in that logic of the check of commit
+  0b4c77c (slice 18, 20 and 102, top 1, 97 and 105) are caught by run
+  delays in the check of commit b975dc3 (the numbers and the sampled
+  instances change from run to run). A clear that sets a circuit's starting
+  path to B, applied to a copy of the RTL, passes run delays too: the
+  starting path is read only at an end of one of the circuit's copies, no
+  copy of a circuit ends while it is not started, and the start writes the
+  starting path first.
+
+  A probe checked the premises of both with an assertion each, that no end
+  of a circuit comes while it is not started and that no pending release is
+  read that no end has written since the last hold or clear. Both held in
+  all eleven bench runs with the cases of commit b975dc3, and each of them,
+  with its condition turned round, failed run workload.
+
+  The starts on path B with a cut copy run in circuits 0 to 5 and 7 to 10
+  across the slices, and circuit 6 of every slice carries other cases of
+  run delays, none of which passes a start to the other path. No run
+  therefore shows a fault of the hand-off in circuit 6 of a slice.
 - The top's hold slack at sign-off was +0.027 ns in the run of commit
   84b7278 (+0.016 ns in the release run), in shift mode, on the reset's
   path from ``rst_core_n`` into its synchronizer, which the layout stages
