@@ -78,6 +78,7 @@ ci:
 	$(call check_step,$(CI_BUILD),slice-check-floorplan,$(MAKE) --no-print-directory slice-check-floorplan)
 	$(call check_step,$(CI_BUILD),top-check-floorplan,$(MAKE) --no-print-directory top-check-floorplan)
 	$(call check_step,$(CI_BUILD),top-tracks,$(MAKE) --no-print-directory top-tracks)
+	$(call check_step,$(CI_BUILD),top-pin-order,$(MAKE) --no-print-directory top-pin-order)
 	$(call steps_verdict,$(CI_BUILD))
 
 # Sign-off
@@ -92,7 +93,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 # The project's own checks, each a make target and a step of its own
-SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks equiv equiv-fault \
+SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks top-pin-order equiv equiv-fault \
 	xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \

@@ -398,6 +398,87 @@ foreach center [tm1_strap_centers] {
 place_pins -hor_layers $::env(TOP_PIN_LAYER_H) -ver_layers $::env(TOP_PIN_LAYER_V) \
   -corner_avoidance 10 {*}$exclusions
 
+# Keep release 1.1's pin order along each edge
+# The pin placer orders pins by their logic, which moved most of them when
+# the logic changed, and the chip's floorplan wants each edge's order as
+# released. The pins take the places that the placer chose on their edge,
+# in release 1.1's order (TOP_PIN_ORDER, from that release's layout).
+proc pin_edge {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set distances [list [list north [expr {[$die yMax] - $y}] $x] [list south [expr {$y - [$die yMin]}] $x] \
+    [list west [expr {$x - [$die xMin]}] $y] [list east [expr {[$die xMax] - $x}] $y]]
+  return [lindex [lsort -integer -index 1 $distances] 0]
+}
+
+proc keep_pin_order {order_file} {
+  set block [ord::get_db_block]
+  set file [open $order_file]
+  set order [dict create]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    lassign $line edge name
+    dict lappend order $edge $name
+  }
+  close $file
+  set placed 0
+  set moved 0
+  dict for {edge names} $order {
+    set slots {}
+    foreach name $names {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pins: the design has no pin $name"
+      }
+      lassign [pin_edge $bterm] side distance along
+      if {$side ne $edge} {
+        error "pins: $name stands on the $side edge, release 1.1 has it on the $edge edge"
+      }
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend slots [list $along $shapes $name [[lindex $shapes 0 0] getName]]
+    }
+    # along the edge, and pins at one place in order of their layer's name
+    set slots [lsort -integer -index 0 [lsort -index 3 $slots]]
+    foreach name $names slot $slots {
+      lassign $slot along shapes was layer_name
+      if {$was ne $name} {
+        incr moved
+      }
+      set bterm [$block findBTerm $name]
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+      }
+      $bpin setPlacementStatus PLACED
+      incr placed
+    }
+  }
+  set signal 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signal
+    }
+  }
+  if {$placed != $signal} {
+    error "pins: $order_file orders $placed pins, the design has $signal"
+  }
+  puts "pins: $placed pins in release 1.1's order on their edges, $moved of them moved to another place"
+}
+keep_pin_order $::env(TOP_PIN_ORDER)
+
 # One tie for each tied slice pin, ahead of any repair
 # Left shared, repair buffers the tie's long net, and the buffers then
 # stand where the placer put them, far from the pins.
