@@ -6,10 +6,21 @@ copies of 44 E1/T1 circuits, 11 in each slice, from the uplink packet block on
 its north edge,
 gives the merged payload and one frequency word per circuit to the TDM framer
 on its south edge, and is controlled through a register port on its west edge.
-It is a strip of 5,097.60 um by 1,300.32 um with four hardened slices and a top
+It is a strip of 5,320.32 um by 1,300.32 um with four hardened slices and a top
 level. These notes tell you what you receive and how to connect, test and
 bring up the block. The ports and registers are specified in
 *ESTEEM-CEM Interface*, and the design in *ESTEEM-CEM Specification*.
+
+Release 2.0 changes the strip's outline. Each slice is 55.68 um wider
+(1,178.40 um), so the strip is 222.72 um wider than release 1.1's
+5,097.60 um, and its LEF and GDS change with it. The ports, their edges and
+their order along each edge, the clocks, the modes, the registers and the
+kinds of hand-off views are those of release 1.1. The places of the pins
+along their edges are new: the north and south pins stand over the center,
+which moved 111.36 um east, and the pin placer chose their places there
+and the west pins' in the same span as before, in release 1.1's order.
+Take the pin places from ``lef/cem_top_pins.txt`` of the hand-off, not from
+release 1.1's.
 
 Hand-off views
 --------------

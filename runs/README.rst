@@ -549,3 +549,11 @@ them as the current layout.
   The ECO's pictures in ``images/`` (``cem_slice_eco_place.png``,
   ``cem_slice_eco_final.png``, ``cem_top_eco_final.png``) are those of
   this run.
+- ``findings_cases.rst``: the cases of findings P1 to P5, D1, D2, D4 and
+  M1 on the RTL and model before their fixes: D1 and D4 fail in run
+  ``delays`` on release 1.2's RTL, D4, P1, P2, P3 and P4 on release 1.1's.
+- ``release_2_0_layout.rst``: release 2.0's outline, the top's clock tree
+  balanced to the slices' mean register latency, the band's runs and the
+  slice's port buffers, with the runs that led to them.
+- ``release_2_0.rst``: release 2.0, commit 337451b: the full run,
+  ``signoff run --release`` at both levels and the hand-off.

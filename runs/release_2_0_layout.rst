@@ -192,3 +192,19 @@ placed through the repairs of the placement and clock tree stages
 within the 20 ps bound. The scan outputs stay 21 to 24 ps optimistic at the
 fast corner (``make liberty-check``; section *Slice timing views* of the
 specification).
+
+Pins
+----
+
+The top's pin placer orders pins by their logic, and on release 2.0's
+logic it moved 267 of the 274 pins out of release 1.1's order along their
+edges (``make top-pin-order`` on the layout of commit 18bbbd6: "MISS place
+1: a_tvalid on the north edge where the order has a_tlast"). The pins now
+take the places that the placer chose on each edge in release 1.1's order,
+read from a list that ``flow/top/pin_order.py`` wrote from release 1.1's
+routed DEF (``flow/top/pin_order.txt``). On the layout of commit c4335df
+the check passes, and the top met setup by +0.351 ns and hold by +0.100 ns
+after its ECO stage. Port budgets then pass but for the reset input in
+shift mode, whose derived budget rounds up to 21.6 ns against the
+specification's 21.5 ns (slice 0's need 21.326 ns, with 0.2 ns kept); it is
+listed in ``signoff/pending``.
