@@ -49,6 +49,88 @@ def command_netlist(options):
     return 0
 
 
+def observable_instances(text, cell):
+    """Instances of cell between the ports by one register stage each way
+
+    Each drives, through gates alone, a register that drives an output
+    port's buffer, and is driven, through gates alone, by an input port's
+    buffer or by a register that such a buffer loads. A change there shows
+    at an output within a few cycles of the inputs, so that eqcheck finds
+    the trace within its budget; the first instance by name, deep in the
+    slice's merger, had left it INCONCLUSIVE after 250 s (release run of
+    commit 337451b).
+    """
+    outputs = ("X", "Y", "Q", "Q_N")
+    cells = {}
+    drivers = {}
+    loads = {}
+    for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S):
+        kind, name, body = match.group(1), match.group(2).lstrip("\\").strip(), match.group(3)
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\?\S+?)\s*\)", body))
+        cells[name] = (kind, pins)
+        for pin, net in pins.items():
+            if pin in outputs:
+                drivers[net] = name
+            else:
+                loads.setdefault(net, []).append((name, pin))
+
+    def is_register(name):
+        return "dfr" in cells[name][0]
+
+    def output_net(name):
+        pins = cells[name][1]
+        return next((pins[pin] for pin in outputs if pin in pins), None)
+
+    def registers_ahead(name):
+        seen, stack, found = set(), [name], set()
+        while stack and len(seen) < 400:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for load, pin in loads.get(output_net(current), []):
+                if is_register(load):
+                    if pin == "D":
+                        found.add(load)
+                else:
+                    stack.append(load)
+        return found
+
+    def sources_behind(name):
+        seen, stack, found, from_port = set(), [name], set(), False
+        while stack and len(seen) < 400:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin, net in cells[current][1].items():
+                driver = drivers.get(net)
+                if pin in outputs or not driver:
+                    continue
+                if driver.startswith("input"):
+                    from_port = True
+                elif is_register(driver):
+                    found.add(driver)
+                else:
+                    stack.append(driver)
+        return found, from_port
+
+    output_registers = set()
+    for name, (kind, pins) in cells.items():
+        driver = drivers.get(pins.get("A"))
+        if name.startswith("output") and driver and is_register(driver):
+            output_registers.add(driver)
+    input_registers = {name for name in cells if is_register(name) and sources_behind(name)[1]}
+    chosen = []
+    for name, (kind, pins) in sorted(cells.items()):
+        if kind != cell or not registers_ahead(name) & output_registers:
+            continue
+        registers, from_port = sources_behind(name)
+        if from_port or registers & input_registers:
+            chosen.append(name)
+    return chosen
+
+
 def command_fault(options):
     text = Path(options.input).read_text()
     pattern = re.compile(r"^(\s*)" + re.escape(options.cell) + r"(\s+)(\\\S+\s|\S+)(\s*\()", re.M)
@@ -57,6 +139,11 @@ def command_fault(options):
         found = [match for match in found if match.group(3).strip().lstrip("\\") == options.instance]
     else:
         found.sort(key=lambda match: match.group(3).strip())
+        observable = set(observable_instances(text, options.cell))
+        preferred = [match for match in found if match.group(3).strip().lstrip("\\") in observable]
+        print(f"equivalence: {len(preferred)} of {len(found)} {options.cell} instances lie one register stage "
+              f"from the ports each way")
+        found = preferred or found
     if not found:
         raise SystemExit(f"equivalence: no {options.cell} instance to change")
     chosen = found[0]
