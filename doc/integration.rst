@@ -591,16 +591,22 @@ What is delivered and what is not
 Every view in the table above is built by ``make handoff`` from the routed
 databases. The following is not delivered, or is delivered unchecked.
 
-- Release 1.1 is signed off as the README, section *Status*, gives it:
-  the full run and ``signoff run --release`` of commit 1c6f24c gave SIGNOFF
-  PASS at both levels, and every own check passed. The views come from that
-  run's layouts.
+- Release 2.0 (commit 337451b) is not signed off, as the README, section
+  *Status*, gives it: the sign-off command gave SIGNOFF PASS at both levels
+  in its release run, but three own checks stay open there (the reset
+  input's derived budget in shift mode, the slice views' scan outputs and
+  the equivalence check's fault demonstration). The views come from that
+  run's layouts. Release 1.1 (commit 1c6f24c) is signed off.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.
-- The slice's Liberty views, which the strip's SDC session reads for the
-  slices, come from the slice's flow with its own extraction, not from the
-  hand-off SPEF. The strip's Liberty reads the slices' netlists and SPEF.
+- The slice's Liberty views, which the top's layout and sign-off and the
+  strip's SDC session read for the slices, are built from the slice's
+  routed netlist with sign-off's extraction, as the strip's view is, not
+  from the hand-off SPEF. ``make liberty-check`` holds them to the routed
+  slice within 20 ps at every port but the scan outputs, which are up to
+  24 ps optimistic at their setup. The strip's Liberty reads the slices'
+  netlists and SPEF.
 - The strip's Liberty leaves out the clock-crossing exceptions of the
   register port, which name ``-to``, as the place-and-route tool warns when it writes it. The
   model may be tighter than the strip there. It has no typical corner.

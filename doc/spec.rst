@@ -123,8 +123,8 @@ Release 2.0 keeps ``CIRCUITS`` at 11, since the chip's 44 circuits come from
 release 1.1. The protected-operation fixes added logic to every circuit, so
 the planned cells per slice are no longer the plan's 22,000 but the
 synthesized figure of release 1.2's run, 23,996. The review's later fixes
-(D1 and D4) bring the synthesized slice to 24,673 cells (run of commit
-0b4c77c). The outline follows the placed cells, not this count (section
+(D1 and D4) bring the synthesized slice to 24,668 cells (release run of
+commit 337451b). The outline follows the placed cells, not this count (section
 *RTL freeze and outline*).
 
 Data flow
@@ -1162,12 +1162,12 @@ their widths. Utilization is defined in section *Budgets*.
      - 1,178.40 x 1,262.52 um (2,455 sites, 116 more than release 1.1),
        1,487,754 um2
      - at most 1,488,000 um2
-     - 487,682 um2 of cells over 779,136 um2 of rows, 62.6% (run of commit
-       0b4c77c)
+     - 487,682 um2 of cells over 779,136 um2 of rows, 62.6% (release run of
+       commit 337451b)
    * - top
      - the strip less the slices
      - --
-     - 384,831 um2 of cells over 611,874 um2 of rows, 62.9% (the same run)
+     - 384,805 um2 of cells over 611,874 um2 of rows, 62.9% (the same run)
    * - strip
      - 5,320.32 x 1,300.32 um (11,084 sites), 6,918,119 um2
      - at most 6,919,000 um2, under 7 mm2
@@ -1196,43 +1196,44 @@ slices and their keep-outs, and the north band over the slices.
      - Limit
      - Built design, and the run named
    * - Cells
-     - slice 22,000, top 24,000, 112,000 in all
-     - Slice 21,837, top 18,327, 105,675 in all (synthesis in the run of
-       commit 84b7278)
+     - slice 23,996 (release 1.2's synthesis, section *Levels and units*),
+       top 24,000
+     - Slice 24,668, top 18,448, 117,120 in all (synthesis in the release
+       run of commit 337451b)
    * - Flip-flops
      - 5,000 per slice, 3,750 plus 1,250 at the top
-     - Slice 3,888, top 3,487 on ``clk_core`` and 83 on ``clk_reg``,
+     - Slice 4,159, top 3,509 on ``clk_core`` and 83 on ``clk_reg``,
        counted on the scan chains of the routed netlists
        (``make scan-shift-top``, the same run)
    * - Slice cell area
      - 62% of the slice's rows
-     - 464,133 um2 routed; 61.9% of the rows placed, 65.4% routed (sign-off
-       and the floorplan check in the same run)
+     - 487,682 um2 placed, 62.6% of the rows; 514,988 um2 routed, 66.1%
+       (the floorplan check and sign-off in the same run)
    * - Top cell area
      - 62% of the top's rows
-     - 381,374 um2 placed, 62.3% of the rows; 403,537 um2 routed, 66.0%
-       (release run of commit 1c6f24c)
+     - 384,805 um2 placed, 62.9% of the rows; 406,964 um2 routed, 66.5%
+       (the same run)
    * - Outline
-     - under 7 mm2, goal 6,628,600 um2
-     - 6.629 mm2 (5,097.60 x 1,300.32 um, sign-off's goals check in the run
-       of commit 84b7278)
+     - under 7 mm2, goals 1,488,000 um2 (slice) and 6,919,000 um2 (strip)
+     - 1,487,754 um2 and 6,918,119 um2 (1,178.40 x 1,262.52 um and
+       5,320.32 x 1,300.32 um, sign-off's goals check in the same run)
    * - Merge latency
      - 9 cycles
-     - 7 cycles (``make merge-latency`` in the run of commit 84b7278), 8 for
-       path B after a map wait (unit simulation)
+     - 7 cycles (``make merge-latency`` in the same run), 8 for path B
+       after a map wait (unit simulation)
    * - Memory BIST
      - 30,000 cycles
-     - 20,516 on the routed netlists (``make mbist-netlist-top`` in the run
-       of commit 84b7278)
+     - 20,516 on the routed netlists (``make mbist-netlist-top`` in the
+       same run)
    * - Slice port budget
      - 3.2 ns outside the slice in every mode, 20 ns for the scan ports and
        the reset in shift mode, 1.5 ns per feedthrough arc
      - Derived from the top's arrivals below
    * - IR drop
      - 3% per rail, 1.5% in a slice and 1.5% at the top
-     - First memory BIST phase, SRAM enables as driven: slice 0.186%, top
-       0.879% (``make ir-mbist-slice``, ``make ir-mbist-top`` in the run of
-       commit 84b7278)
+     - First memory BIST phase, SRAM enables as driven: slice 0.074%, top
+       0.902% (``make ir-mbist-slice``, ``make ir-mbist-top`` in the release
+       run of commit 337451b)
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1531,7 +1532,7 @@ slice's own wire makes long can't be shown in a view, which gives its wire
 only as a lumped pin capacitance (``bist_start`` drove 1.4 mm to a buffer at
 the slice's far corner and was 69 ps optimistic). So every port buffer
 stands on the row nearest its pin, and the slice's repairs leave the port
-nets as placed. On the layouts of commit 0b4c77c every slice port is within
+nets as placed. On the layouts of the release run of commit 337451b every slice port is within
 the bound but the scan outputs, which are 20 to 24 ps optimistic at their
 setup (record *Slice Liberty against flat timing*). They drive the
 constraints' 0.72 pF behind about 63 ohms of via stack and wire, and the
@@ -1546,22 +1547,21 @@ Derived sizes and margins
 Area
 ~~~~
 
-A slice's core is 1,122.72 x 1,262.52 = 1.417 mm2. Its rows, less the
-SRAMs and their keep-outs, are 709,260 um2 (``make slice-check-floorplan``
-on commit e61f2fe's layout, the first at 2,339 sites). The placed slice's
-cells take 61.9% of them and the routed slice's 65.4% (run of commit
-84b7278).
+A slice's core is 1,178.40 x 1,262.52 = 1.488 mm2. Its rows, less the
+SRAMs and their keep-outs, are 779,136 um2 at 2,455 sites. The placed
+slice's cells take 62.6% of them and the routed slice's 66.1% (release run
+of commit 337451b).
 
 The top's rows are 611,874 um2: the west column's rows beside slice 0's
 ties and its port rows, the channels and the east column, the north band
 over them and over the center, and the center less its two SRAMs and their
-keep-outs. The placed top's cells take 381,374 um2 of them (62.3%), and the
-routed top's 403,537 um2 (66.0%), with the clock tree, hold buffers and
-antenna diodes (release run of commit 1c6f24c). The floorplan check judges the
-placed layouts.
+keep-outs. The placed top's cells take 384,805 um2 of them (62.9%), and the
+routed top's 406,964 um2 (66.5%), with the clock tree, hold buffers and
+antenna diodes (the same run). The floorplan check judges the placed
+layouts.
 
 The plan's outline was 5,160.00 x 1,300.32 = 6.710 mm2, with 2.70 mm2 of
-SRAM. The laid-out strip is 5,097.60 x 1,300.32 = 6.629 mm2 (section
+SRAM. The laid-out strip is 5,320.32 x 1,300.32 = 6.918 mm2 (section
 *Floorplan*).
 
 512x64 read path

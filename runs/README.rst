@@ -490,13 +490,33 @@ Table of runs
      - 0
      - 47.4% of the free core
      - 407,503
+   * - Release 2.0, release run of commit 337451b (``release_2_0.rst``)
+     - slice
+     - routed, SIGNOFF PASS
+     - +0.308 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 1 gcell edge by 1 track at global route, cleared by detailed routing
+     - 0
+     - 62.6% placed
+     - 514,988 (sign-off)
+   * - Release 2.0, release run of commit 337451b (``release_2_0.rst``)
+     - top
+     - routed, SIGNOFF PASS
+     - +0.460 (sign-off)
+     - 0
+     - +0.096 (sign-off)
+     - 0
+     - 0
+     - 62.9% placed
+     - 406,964 (sign-off)
 
 Records
 -------
 
 The pictures in ``images/`` are those of the release run of commit
-1c6f24c (``make slice-images``, ``make top-images``); older records show
-them as the current layout.
+337451b (``make slice-images``, ``make top-images``), but for the ECO's,
+which are release 1.2's; older records show them as the current layout.
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
   channels and a clean global and detailed route.

@@ -1,19 +1,19 @@
 name,figure,value
 cem_slice,bench_ingress_words_per_kcycle,2000
 cem_slice,bench_mbist_cycles,20516
-cem_slice,cell_area_um2,464133
-cem_slice,core_area_um2,1.39692e+06
-cem_slice,die_area_um2,1.41746e+06
+cem_slice,cell_area_um2,514988
+cem_slice,core_area_um2,1.4668e+06
+cem_slice,die_area_um2,1.48775e+06
 cem_slice,excepted_endpoints,657
 cem_slice,exceptions,8
-cem_slice,hold_slack_ns,0.049064
+cem_slice,hold_slack_ns,0.045453
 cem_slice,max_delays_ns,5.5
 cem_slice,period_ns,8
-cem_slice,power_mw,22.4231
-cem_slice,setup_slack_ns,0.279448
-cem_slice,synth_cells,21837
-cem_slice,timed_endpoints,33598
-cem_slice,wire_length_um,2.1148e+06
+cem_slice,power_mw,24.1357
+cem_slice,setup_slack_ns,0.308045
+cem_slice,synth_cells,24668
+cem_slice,timed_endpoints,35977
+cem_slice,wire_length_um,2.35999e+06
 cem_slice-eco,bench_ingress_words_per_kcycle,2000
 cem_slice-eco,bench_mbist_cycles,20516
 cem_slice-eco,cell_area_um2,504153
@@ -31,19 +31,19 @@ cem_slice-eco,timed_endpoints,35875
 cem_slice-eco,wire_length_um,2.21065e+06
 cem_top,bench_ingress_words_per_kcycle,2000
 cem_top,bench_mbist_cycles,20516
-cem_top,cell_area_um2,403537
-cem_top,core_area_um2,6.62851e+06
-cem_top,die_area_um2,6.62851e+06
+cem_top,cell_area_um2,406964
+cem_top,core_area_um2,6.91812e+06
+cem_top,die_area_um2,6.91812e+06
 cem_top,excepted_endpoints,802
 cem_top,exceptions,12
-cem_top,hold_slack_ns,0.090536
+cem_top,hold_slack_ns,0.096181
 cem_top,max_delays_ns,8
 cem_top,period_ns,8
-cem_top,power_mw,115.687
-cem_top,setup_slack_ns,0.450931
-cem_top,synth_cells,18327
-cem_top,timed_endpoints,28481
-cem_top,wire_length_um,1.60827e+06
+cem_top,power_mw,122.324
+cem_top,setup_slack_ns,0.460126
+cem_top,synth_cells,18448
+cem_top,timed_endpoints,28664
+cem_top,wire_length_um,1.59036e+06
 cem_top-eco,bench_ingress_words_per_kcycle,2000
 cem_top-eco,bench_mbist_cycles,20516
 cem_top-eco,cell_area_um2,407503
