@@ -743,6 +743,16 @@ by comparing the model with the RTL.
        ``test_reference_end_beside_a_held_number_after_a_loss``
      - run delays passes, RTL and model
 
+The review did not reach four points, which were then settled by runs. P2's
+dither with numbers that are not consecutive failed the loop's unit cases
+(P6, above). A ``LOOP_GAIN`` write in mid-traffic passes in every step of an
+event but step 7 (P7, above). A reset of one clock domain alone, with a
+schedule offset held and a cut copy streaming, passes in runs ``resets``
+(core reset) and ``registers`` (register reset, with gain, target delay and
+allowance written in mid-traffic). The top's clock tree against the slices
+is recorded in ``runs/`` (*Release 2.0: outline, the top's clock tree and
+the slice's ports*).
+
 Weaknesses found
 ----------------
 
