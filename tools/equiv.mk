@@ -35,7 +35,8 @@ EQUIV_cem_top_LIBS = $(TOP_SLOW_LIBS)
 EQUIV_cem_top_CLOCKS = clk_core clk_reg
 EQUIV_cem_top_OPTIONS = --control-rule-off
 
-# Changed cell of the check that must fail, the first by name unless given
+# Changed cell of the check that must fail: the first by name one register
+# stage from the ports each way, unless given
 EQUIV_FAULT_CELL ?= sg13g2_and2_1
 EQUIV_FAULT_TO ?= sg13g2_or2_1
 EQUIV_FAULT_INSTANCE ?=
