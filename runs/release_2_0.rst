@@ -12,7 +12,7 @@ and gave SIGNOFF PASS, and ``make -j2 handoff`` wrote 76 files, listed in
 ``MANIFEST.sha256``. The figures that ``--record`` wrote are in
 ``runs/signoff.csv``, in place of release 1.1's rows. ``make ci`` passed
 through ``.ci/run`` on a clean clone of commit 337451b with an empty HOME in
-1,880 s.
+1,880 s, and on commit 6f39713, which adds this record, in 1,634 s.
 
 The ``--release`` runs and the hand-off ran beside the last own checks of
 the full run (``liberty-check`` and ``antenna-strict``), in the same clone,

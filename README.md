@@ -32,8 +32,9 @@ command on each and every own check of the project; `signoff run
 runs had ended, beside the last own checks, and `make -j2 handoff` built
 the hand-off views, in the same clone (record `runs/release_2_0.rst`,
 figures in `runs/signoff.csv`). Every figure in the table comes from that
-run. `make ci` passed through `.ci/run` with an empty HOME on a clean
-clone of commit 337451b in 1,880 s.
+run. `make ci` passed through `.ci/run` with an empty HOME on clean
+clones of commit 337451b (1,880 s) and of commit 6f39713, which adds the
+release's record and documents (1,634 s).
 
 | target | specification | measured (release run of commit 337451b) | state |
 |---|---|---|---|
