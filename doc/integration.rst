@@ -367,7 +367,7 @@ that started the circuit, which may be the slower one. It must also leave the
 slot free before the same slot number comes round again, within eight packet
 periods (2 ms for E1). *ESTEEM-CEM Interface*, section *Target delay*, gives
 both rules: for E1 under +/-50 us of delay variation the paths may differ by
-up to 837 us. A circuit is taken out by clearing its map entries or its
+up to 662 us. A circuit is taken out by clearing its map entries or its
 enable bit.
 
 Memory BIST

@@ -476,7 +476,8 @@ Circuit map entry
    * - 31
      - Valid
    * - 30
-     - Reserved. It reads 0 whatever you write, and the lookup ignores it.
+     - Reserved. It is stored as 0, so it reads 0 once the entry has been
+       written, and the lookup ignores it.
    * - 29 to 24
      - Circuit tag, slice in bits 29 and 28, circuit in bits 27 to 24
    * - 23 to 0
@@ -758,9 +759,10 @@ still counts in ``BAD_COPIES``.
      - ``CIRCUIT_STATE``
      - RO
      - 0
-     - Of the selected circuit: bits 15 to 0 release point, bit 16 started,
-       bits 23 to 20 descriptors in the ring including its head, bits 27 to
-       24 window entries
+     - Of the selected circuit: bits 15 to 0 release point (0 while the
+       circuit is not started), bit 16 started, bits 23 to 20 descriptors in
+       the ring including its head, not counting a packet being played,
+       bits 27 to 24 window entries
 
 A slice counter changes one cycle after the decision that it counts.
 ``BAD_COPIES`` can grow by two in one cycle, one for each path.
@@ -900,17 +902,17 @@ Start and restart
 ~~~~~~~~~~~~~~~~~
 
 A start or restart at number *n* on path *p* needs slot (*p*, *n* mod 8) free.
-If it is busy, the control word counts in ``OVERFLOWS`` and nothing else
-changes. Otherwise a restart first drops every entry in the window, counts each
-in ``RESTART_DROPS`` and stops the payload writes of the circuit's copies still
-streaming. If the entry of *r* is released as a payload in that same cycle, it
+If it is busy, the control word counts in ``OVERFLOWS``, and nothing else
+changes but the late run (see `Compare`_). Otherwise a restart first drops
+every entry in the window, counts each in ``RESTART_DROPS`` and stops the
+payload writes of the circuit's copies still streaming. If the entry of *r* is released as a payload in that same cycle, it
 is not dropped and not counted. Descriptors in the ring, and the slots of
 released payloads, are kept. Then a start or restart:
 
 - sets *r* to *n* and keeps the copy as first copy, with its event,
 - makes *p* the reference path and the starting path, until the first copy
-  of the circuit that ends good makes its own path both (see `Reference
-  path`_),
+  of the circuit that ends good after the start, whichever copy that is,
+  makes its own path both (see `Reference path`_),
 - sets *N* to *A* + *T* of this copy, so that its number is due at *A* + *T*
   whether it ends good or is lost,
 - sets *D* to 0,
@@ -937,6 +939,9 @@ one, as soon as one of the following holds.
   that ended good. It is declared lost in the same way, and every copy of *r*
   that still streams is discarded without a count: its slot is freed and no
   more of its words are written.
+
+A release is seen by compares from the next cycle, so a copy of *r* compared
+in the cycle of its release counts in ``TWINS``.
 
 A copy whose last word never comes, such as one cut off with its path in the
 middle of a packet, therefore holds its number for one period at most. If its
@@ -988,11 +993,12 @@ is due at *N*, so it plays at once, and the next number is due at *N* + *P*.
 Reference path
 ~~~~~~~~~~~~~~
 
-The starting path is the path of the copy that started the circuit, and its
-offset *D*\ :sub:`p` is always 0. A start whose copy ends bad passes to the
-path of the first copy of the circuit that ends good, which becomes both the
-starting path and the reference path, with *D* and the count at 0. The other
-path's offset *D*\ :sub:`p` is *D*.
+The starting path is the path of the first copy of the circuit that ends
+good after the start, whichever copy that is. Until that copy ends, it is
+the path of the copy that started the circuit. When the first good end comes
+on the other path, that path becomes both the starting path and the
+reference path, with *D* and the count at 0. The starting path's offset
+*D*\ :sub:`p` is always 0, and the other path's offset *D*\ :sub:`p` is *D*.
 
 The reference path changes when eight first copies in a row have ended good
 on the other path. A first copy counts at its good end, and only when its
@@ -1548,7 +1554,9 @@ played still sends its 16 words, and each word whose buffer read falls in the
 hold is ``0xFFFFFFFF``. ``bist_start`` is a one-cycle pulse, given only while
 ``bist_hold`` is high. It starts the slice's controller and clears
 ``bist_done`` and ``bist_fail``. ``bist_done`` rises when the run ends, with
-``bist_fail`` valid, and both hold until the next ``bist_start``. In the cycle
+``bist_fail`` valid, and both hold until the next ``bist_start``. From
+``bist_start`` on the slice's port to ``bist_done`` on its port the run takes
+10,254 cycles. In the cycle
 after ``bist_hold`` falls, the slice clears its windows, release points,
 started flags, schedules, rings, ring heads, slot flags and copies in progress.
 It keeps its configuration registers, counters and ``TIME``.
@@ -1696,8 +1704,8 @@ acknowledge.
 Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_reg_n`` is low and for four ``clk_reg`` edges after it rises,
-``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is ignored. The
+From the fourth ``clk_reg`` edge after ``rst_reg_n`` falls until four edges
+after it rises, ``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is ignored. The
 register side's copy of the core's busy level starts at 1 after this reset, so
 the register side then also waits until it has seen the core idle. An access
 in flight in the core is completed there, but no acknowledge is raised for it.

@@ -190,9 +190,10 @@ one period after its number's due time is given up and the number is declared
 lost too, so a copy cut off in mid-packet, whose last word never comes, cannot
 hold the circuit.
 
-The starting path is the path of the copy that started the circuit, or of the
-first copy that ended good when that copy ended bad, so a path that brings
-only wrong-length copies never takes the schedule. Its offset is 0. The
+The starting path is the path of the first copy of the circuit that ends
+good after the start, whichever copy that is, and until then the path of the
+copy that started it, so a path that brings only wrong-length copies never
+takes the schedule. Its offset is 0. The
 reference path passes to the other path after eight first copies in a row
 have ended good there, each at its turn, and a good end on the reference path
 sets that count to 0. While the starting path is the reference, the circuit's
