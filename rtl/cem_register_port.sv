@@ -3,6 +3,7 @@ module cem_register_port (
   // register clock side
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        core_reset_port_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [9:0]  reg_addr,
@@ -30,7 +31,10 @@ module cem_register_port (
 
   // register side
   logic        request_level;
+  logic        request_dropped;
   logic        busy_seen;
+  logic        core_up_seen;
+  logic        answer_seen;
 
   // core side
   logic        request_seen;
@@ -48,6 +52,17 @@ module cem_register_port (
     .q     (busy_seen)
   );
 
+  // Take the core reset port into the register clock. From the second edge
+  // after it falls, a busy level may come from an access that the reset
+  // undoes, so the register side raises no acknowledge for it and waits for
+  // the core to perform the access again.
+  cem_sync #(.RESET_VALUE(1'b0)) u_core_reset_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (core_reset_port_n),
+    .q     (core_up_seen)
+  );
+
   cem_sync #(.RESET_VALUE(1'b0)) u_request_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -56,21 +71,32 @@ module cem_register_port (
   );
 
   // register side four-phase handshake
+  assign answer_seen = request_level && !reg_ack && busy_seen;
+
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      request_level <= 1'b0;
-      reg_ack       <= 1'b0;
-      reg_rdata     <= 32'd0;
+      request_level   <= 1'b0;
+      request_dropped <= 1'b0;
+      reg_ack         <= 1'b0;
+      reg_rdata       <= 32'd0;
     end else begin
       if (!request_level && !reg_ack && reg_req && !busy_seen) begin
         request_level <= 1'b1;
-      end else if (request_level && !reg_ack && busy_seen) begin
+      end else if (answer_seen && (request_dropped || !reg_req)) begin
+        request_level   <= 1'b0;
+        request_dropped <= 1'b0;
+      end else if (answer_seen && core_up_seen) begin
         reg_ack   <= 1'b1;
         reg_rdata <= core_rdata;
       end else if (reg_ack && !reg_req) begin
         request_level <= 1'b0;
         reg_ack       <= 1'b0;
         reg_rdata     <= 32'd0;
+      end
+
+      // remember a request dropped before its acknowledge
+      if (request_level && !reg_ack && !reg_req && !busy_seen) begin
+        request_dropped <= 1'b1;
       end
     end
   end

@@ -694,23 +694,24 @@ module cem_top
 
   // register port
   cem_register_port u_register_port (
-    .clk_reg         (clk_reg),
-    .rst_reg_n       (reg_n),
-    .reg_req         (reg_req),
-    .reg_we          (reg_we),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .clk_core        (clk_core),
-    .rst_core_n      (core_n),
-    .core_ready      (slices_ready),
-    .command_start   (command_start),
-    .command_write   (command_write),
-    .command_address (command_address),
-    .command_wdata   (command_wdata),
-    .command_done    (command_done),
-    .command_rdata   (command_rdata)
+    .clk_reg           (clk_reg),
+    .rst_reg_n         (reg_n),
+    .core_reset_port_n (rst_core_n),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .clk_core          (clk_core),
+    .rst_core_n        (core_n),
+    .core_ready        (slices_ready),
+    .command_start     (command_start),
+    .command_write     (command_write),
+    .command_address   (command_address),
+    .command_wdata     (command_wdata),
+    .command_done      (command_done),
+    .command_rdata     (command_rdata)
   );
 
   cem_register_decode u_register_decode (

@@ -78,7 +78,7 @@ reason = "each slice takes the reset port through its own reset synchronizer, in
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func", "mbist"]
-reason = "each reset port enters its domain's reset synchronizer, which takes both edges through two flip-flops"
+reason = "each reset port enters its domain's reset synchronizer, which takes both edges through two flip-flops, and the core reset port also enters the register side's two-flop synchronizer in the register port"
 
 [[crossing]]
 scheme = "other"
