@@ -1692,12 +1692,18 @@ fourth edge after ``rst_core_n`` falls until traffic or memory BIST sets them
 again. A core reset during memory BIST ends the run, and the SRAM contents
 are then undefined.
 
-An access on the register port that has not been acknowledged when the core
-reset starts waits. It is performed when the core is ready, and then
-acknowledged. A write cut this way may take effect twice. A read returns the
-value after the reset. While the core is in reset, ``reg_ack`` is never raised.
-An acknowledge that was already high when the core reset started stays high
-until you drop ``reg_req``, as usual. If you still hold ``reg_req`` when the
+The register port's register side takes ``rst_core_n`` through a two-flop
+synchronizer of its own. Count as edge 1 the first rising edge of ``clk_reg``
+after ``rst_core_n`` falls. For the register port the core reset starts at
+edge 2. An access that has not been acknowledged by then waits. It is
+performed when the core is ready, and then acknowledged. A write cut this way
+may take effect twice. A read returns the value after the reset. From edge 3
+until the core is ready, ``reg_ack`` never rises. An access acknowledged at
+edge 1 or 2 was performed before ``rst_core_n`` fell, so the reset undoes a
+write as it undoes any earlier one, and a read has returned the value from
+before the reset. When the fall meets a ``clk_reg`` edge, each of these edges
+can come one later. An acknowledge that was already high when the core reset
+started stays high until you drop ``reg_req``, as usual. If you still hold ``reg_req`` when the
 core is ready again, that access may be performed once more without a second
 acknowledge.
 
@@ -1705,9 +1711,10 @@ Register reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
 From the fourth ``clk_reg`` edge after ``rst_reg_n`` falls until four edges
-after it rises, ``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is ignored. The
-register side's copy of the core's busy level starts at 1 after this reset, so
-the register side then also waits until it has seen the core idle. An access
+after it rises, ``reg_ack`` is low, ``reg_rdata`` is 0 and ``reg_req`` is
+ignored. The register side's copy of the core's busy level starts at 1 after
+this reset, so the register side then also waits until it has seen the core
+idle. An access
 in flight in the core is completed there, but no acknowledge is raised for it.
 A new request is therefore never paired with an old acknowledge. A request
 that you raise right after ``rst_reg_n`` rises and hold is taken once the

@@ -679,7 +679,8 @@ Clocks
 
 The clocks are asynchronous to each other. The slices run on ``clk_core``
 alone, so the only crossing is in the register port. Its request and busy
-levels cross through ``cem_sync``. Address, data and direction cross without a
+levels cross through ``cem_sync``, and so does the core reset port into its
+register side. Address, data and direction cross without a
 synchronizer, because the handshake holds them steady for at least two cycles
 of the receiving clock before the synchronized level that uses them arrives.
 The constraints bound the delay of these buses and give the reason.
@@ -714,10 +715,13 @@ In ``test_mode`` both outputs follow the port, so that scan controls every
 reset.
 
 The core reset must stay low for at least 16 ``clk_core`` cycles. Four are
-needed to reach every flip-flop. The register side must then see the core's
-busy level low through its own two-flop synchronizer, which takes up to three
-``clk_reg`` cycles (60 ns, 7.5 core cycles). Sixteen cycles cover both with
-margin. The register reset must stay low for at least 8 ``clk_reg`` cycles,
+needed to reach every flip-flop, and the reset then clears the core's busy
+level, also that of an access answered just before. The register side
+acknowledges nothing from the second ``clk_reg`` edge after the port falls
+until it sees the port high again, and by then it must see the busy level
+low through its own two-flop synchronizer, which takes up to three
+``clk_reg`` cycles after the fourth edge (60 ns, 7.5 core cycles). Sixteen
+cycles cover both with margin. The register reset must stay low for at least 8 ``clk_reg`` cycles,
 four to reach every flip-flop and four of margin. The register side's only
 handshake partner is the core side, which finishes on its own. Both clocks
 must run during either reset.
