@@ -10,7 +10,7 @@ include flow/common/common.mk
 include flow/slice/slice.mk
 
 .PHONY: help slice slice-synth slice-floorplan slice-scan slice-pdn slice-place slice-views \
-	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-timing slice-images slice-clean \
+	slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-timing slice-slack slice-images slice-clean \
 	slice-check-floorplan slice-latency \
 	model bench FORCE
 
@@ -128,6 +128,16 @@ $(SLICE_BUILD)/reports/%_timing.txt: $(SLICE_BUILD)/%.odb flow/slice/timing.tcl 
 	cat $@
 
 slice-timing: $(foreach stage,place cts route,$(SLICE_BUILD)/reports/$(stage)_timing.txt)
+
+# Routed slack of the final layout in every sign-off mode at both corners,
+# each mode in a session of its own, judged anew at every call
+SLACK_MODES = func mbist shift
+SLICE_MODE_FILE_shift = constraints/cem_slice_shift.sdc
+
+slice-slack: $(SLICE_BUILD)/final.odb
+	$(foreach mode,$(SLACK_MODES),$(call slice_mode_timing,final,$(mode)))
+	$(PYTHON) scripts/check_slack.py --level slice \
+		$(foreach mode,$(SLACK_MODES),$(mode)=$(SLICE_BUILD)/reports/final_$(mode).txt)
 
 # Abstract for the top: the LEF from the routed slice after its ECO
 SLICE_VIEWS = $(SLICE_BUILD)/views

@@ -54,12 +54,12 @@ define steps_verdict
 endef
 
 # Continuous integration
-# The lock, the design's files, the bench and the mutants at both levels,
-# the model's tests, the flow through routing and GDS at every level, the
-# early sign-off, the floorplan and scan check, and the equivalence of each
+# The lock, the design's files, the bench, its coverage and the mutants at
+# both levels, the model's tests, the flow through routing and GDS at every
+# level, the routed slack of each level in every mode, the early sign-off, the floorplan and scan check, and the equivalence of each
 # level's last netlist with its RTL.
 CI_BUILD ?= build/ci
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 CI_CORES = 4
 
 .PHONY: ci signoff
@@ -72,6 +72,8 @@ ci:
 	$(call check_step,$(CI_BUILD),pytest,$(PYTHON) -m pytest -q tests)
 	$(call check_step,$(CI_BUILD),flow_slice,$(MAKE) --no-print-directory slice)
 	$(call check_step,$(CI_BUILD),flow_top,$(MAKE) --no-print-directory top)
+	$(call check_step,$(CI_BUILD),slice-slack,$(MAKE) --no-print-directory slice-slack)
+	$(call check_step,$(CI_BUILD),top-slack,$(MAKE) --no-print-directory top-slack)
 	$(call check_step,$(CI_BUILD),equiv,$(MAKE) --no-print-directory equiv)
 	$(call check_step,$(CI_BUILD),early_slice,signoff run signoff/cem_slice.toml --early $(SLICE_BUILD)/place.def --out $(CI_BUILD)/early_slice)
 	$(call check_step,$(CI_BUILD),early_top,signoff run signoff/cem_top.toml --early $(TOP_BUILD)/place.def --out $(CI_BUILD)/early_top)
@@ -93,7 +95,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 # The project's own checks, each a make target and a step of its own
-SIGNOFF_OWN_STEPS = slice-check-floorplan top-check-floorplan top-tracks top-pin-order equiv equiv-fault \
+SIGNOFF_OWN_STEPS = slice-slack top-slack slice-check-floorplan top-check-floorplan top-tracks top-pin-order equiv equiv-fault \
 	xcheck scan-shift-slice scan-shift-top mbist-netlist-slice mbist-netlist-top \
 	mbist-netlist-slice-faults mbist-netlist-top-faults merge-latency \
 	flat-timing port-budgets clock-report-slice clock-report-top \

@@ -10,7 +10,8 @@ set ::env(SDC_FILE) $::env(TIMING_SDC)
 read_constraints [expr {$stage ni {floorplan scan pdn place}}] 0
 switch $stage {
   route -
-  eco {
+  eco -
+  final {
     extract_wires
   }
   groute {

@@ -8,7 +8,19 @@ set stage $::env(TIMING_STAGE)
 set mode $::env(TIMING_MODE)
 set ::env(SDC_FILE) $::env(TIMING_SDC)
 set ::env(BUDGET_SDC_FILE) ""
-read_constraints 0 0
-estimate_parasitics -placement
+read_constraints [expr {$stage ni {floorplan scan pdn place}}] 0
+switch $stage {
+  route -
+  eco -
+  final {
+    extract_wires
+  }
+  groute {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
+}
 report_stage ${stage}_$mode
 report_worst_paths ${stage}_$mode 10

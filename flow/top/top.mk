@@ -137,7 +137,7 @@ export TOP_SRAM_M5_WIDTH TOP_SRAM_M5_PITCH TOP_SRAM_M5_OFFSET
 export TOP_SCAN_PAIRS TOP_SCAN_FIRST_CHAIN TOP_SCAN_CORE_CHAINS TOP_SCAN_BAND_ROWS
 export TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_THREADS TOP_DONT_USE TOP_WIDE_CELLS TOP_DIODE TOP_ROUTE_ADJUSTMENTS
 
-.PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds top-timing top-early top-check-floorplan \
+.PHONY: top top-synth top-floorplan top-scan top-pdn top-place top-cts top-groute top-route top-eco top-final top-gds top-timing top-slack top-early top-check-floorplan \
 	top-tracks top-pin-order top-images top-clean ci
 
 # Synthesis
@@ -247,6 +247,20 @@ $(TOP_BUILD)/reports/place_timing.txt: $(TOP_BUILD)/place.odb $(TOP_FLOW)/timing
 	cat $@
 
 top-timing: $(TOP_BUILD)/reports/place_timing.txt
+
+# Routed slack of the final layout in every sign-off mode at both corners
+# $(1) mode
+define top_final_timing
+	$(TOP_ENV) INPUT=$(TOP_BUILD)/final.odb TIMING_STAGE=final TIMING_MODE=$(1) \
+	  TIMING_SDC=constraints/cem_top_$(1).sdc $(PNR_CMD) $(TOP_FLOW)/timing.tcl \
+	  > $(TOP_BUILD)/logs/timing_final_$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/timing_final_$(1).log; exit 1; }
+
+endef
+
+top-slack: $(TOP_BUILD)/final.odb
+	$(foreach mode,$(SLACK_MODES),$(call top_final_timing,$(mode)))
+	$(PYTHON) scripts/check_slack.py --level top \
+		$(foreach mode,$(SLACK_MODES),$(mode)=$(TOP_BUILD)/reports/final_$(mode).txt)
 
 top: top-gds
 
