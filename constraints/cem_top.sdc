@@ -97,11 +97,6 @@ if {[info exists shift_mode]} {
   set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
   set_input_delay {*}$reg_outside -max $scan_budget [get_ports rst_reg_n]
   set_input_delay {*}$reg_outside -min 0.0 [get_ports rst_reg_n]
-
-  # The register port's own synchronizer of rst_core_n runs on clk_reg, so
-  # the port's clk_core delay would make it a crossing of one core period.
-  # In shift its flip-flops take the scan input, not the port.
-  set_false_path -from [get_ports rst_core_n] -to [get_clocks clk_reg]
 } else {
   set_max_delay 8.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
   set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

@@ -680,7 +680,7 @@ Clocks
 The clocks are asynchronous to each other. The slices run on ``clk_core``
 alone, so the only crossing is in the register port. Its request and busy
 levels cross through ``cem_sync``, and so does the core reset port into its
-register side. Address, data and direction cross without a
+register side. In ``test_mode`` that copy of the core reset is held high. Address, data and direction cross without a
 synchronizer, because the handshake holds them steady for at least two cycles
 of the receiving clock before the synchronized level that uses them arrives.
 The constraints bound the delay of these buses and give the reason.

@@ -52,6 +52,7 @@ module cem_top
   // resets
   logic        core_mem_n;
   logic        core_n;
+  logic        core_reset_view_n;
   logic        reg_mem_n;
   logic        reg_n;
   logic [2:0]  settle;
@@ -693,10 +694,15 @@ module cem_top
   );
 
   // register port
+  // In test mode scan controls the resets, and the register side's copy of
+  // the core reset is held high, so that the port, timed against clk_core
+  // in shift, never reaches a clk_reg flip-flop there.
+  assign core_reset_view_n = rst_core_n | test_mode;
+
   cem_register_port u_register_port (
     .clk_reg           (clk_reg),
     .rst_reg_n         (reg_n),
-    .core_reset_port_n (rst_core_n),
+    .core_reset_port_n (core_reset_view_n),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
