@@ -235,6 +235,34 @@ module cem_tb;
     reg_req_previous <= reg_req;
   end
 
+  // no acknowledge rises from the third clk_reg edge of a core reset until the core is ready
+  int          core_ready_edges = 0;
+  int unsigned core_falls = 0;
+  int unsigned core_falls_seen = 0;
+  int          core_fall_edge = 1;
+  int          core_reset_reg_edge = 1;
+  logic        reg_ack_before = 1'b0;
+
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) core_ready_edges <= 0;
+    else if (core_ready_edges < 8) core_ready_edges <= core_ready_edges + 1;
+  end
+
+  always @(negedge rst_core_n) core_falls <= core_falls + 1;
+
+  always @(posedge clk_reg) begin
+    int edge_index;
+    if (reg_reset_seen && reg_ack && !reg_ack_before && core_reset_reg_edge >= 3) begin
+      report($sformatf("reg_ack rose at clk_reg edge %0d after rst_core_n fell, before the core was ready",
+                       core_reset_reg_edge));
+    end
+    edge_index = core_falls != core_falls_seen ? 1 : core_fall_edge + 1;
+    core_falls_seen <= core_falls;
+    core_fall_edge <= edge_index;
+    core_reset_reg_edge <= core_ready_edges >= 8 ? 0 : edge_index;
+    reg_ack_before <= reg_ack;
+  end
+
   // egress holds a word until it is taken, frequency bus holds its last values
   logic        egress_waiting = 1'b0;
   logic [38:0] egress_held = '0;
