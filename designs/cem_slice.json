@@ -65,7 +65,8 @@
       "+test=lengths",
       "+test=runts",
       "+test=registers",
-      "+test=mbist_fail +sram_stuck=141202"
+      "+test=mbist_fail +sram_stuck=141202",
+      "+test=register_port"
     ],
     "instance": "dut.u_slice0"
   },

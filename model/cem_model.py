@@ -1065,6 +1065,8 @@ OP_SETTING = 0x10
 OP_CORE_RESET_WALK = 0x13
 OP_SUM_READ = 0x14
 OP_SUM_CHECK = 0x15
+OP_PORT_RESET_SWEEP = 0x16
+OP_PORT_ABANDON = 0x17
 OP_PROBE = 0x7F
 
 # settings of the testbench that OP_SETTING changes
@@ -1572,6 +1574,11 @@ def apply_operation(block, operation):
         if code != OP_CORE_RESET_WALK and operation.address:
             value = block.read(operation.address)
             operation.expect = 0 if value is None else value
+    elif code == OP_PORT_RESET_SWEEP:
+        block.reset_core()
+        operation.expect = block.read(operation.address)
+    elif code == OP_PORT_ABANDON:
+        block.write(operation.address, operation.data)
     elif code == OP_RESET_REG:
         if operation.address:
             value = block.read(operation.address)

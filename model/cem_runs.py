@@ -1813,6 +1813,40 @@ def writes_in_protected_state(scenario):
     finish(scenario, end + PROTECTED_TARGET + PROTECTED_ALLOWANCE + 300, slices=[0, 1, 2, 3])
 
 
+# register port: clk_reg phases after a clk_core edge, away from the edge at which rst_core_n and reg_req move
+PORT_PHASES_PS = (500, 2000, 3500, 5000, 6000)
+PORT_RESET_OFFSETS = 48
+PORT_BEFORE = 0x01020304
+PORT_VALUE = 0x05060708
+PORT_HELD = 0x0A0B0C0D
+PORT_DROPPED = 0x11121314
+
+
+def register_port():
+    """Register accesses cut by a core reset, and requests dropped before their acknowledge"""
+    scenario = Scenario("register_port", "register port across a core reset, abandoned requests")
+    common(scenario, 300000)
+
+    # an access cut by a core reset k clk_core cycles after its request, for k from 0 to 47
+    for phase in PORT_PHASES_PS:
+        scenario.operation(model.Operation(model.OP_PORT_RESET_SWEEP, scenario.cursor, address=REG_LOOP_GAIN,
+                                           data=PORT_VALUE, mask=PORT_BEFORE,
+                                           extra=(PORT_RESET_OFFSETS << 16) | phase, label="reset sweep"))
+    scenario.read(REG_LOOP_GAIN, label="after sweep")
+
+    # a read of ID, or a write of LOOP_GAIN, dropped at each of four edges before its acknowledge, then a
+    # read, a write or nothing
+    for phase in PORT_PHASES_PS:
+        scenario.operation(model.Operation(model.OP_PORT_ABANDON, scenario.cursor, address=REG_LOOP_GAIN,
+                                           data=PORT_HELD, mask=PORT_VALUE, extra=(model.REG_ID << 16) | phase,
+                                           label="abandon"))
+        scenario.operation(model.Operation(model.OP_PORT_ABANDON, scenario.cursor, address=REG_LOOP_GAIN,
+                                           data=PORT_HELD, mask=PORT_VALUE, expect=PORT_DROPPED,
+                                           extra=(1 << 31) | (REG_LOOP_GAIN << 16) | phase, label="abandon"))
+    scenario.read(REG_LOOP_GAIN, label="after abandon")
+    return scenario
+
+
 RUNS = {
     "workload": workload,
     "mbist": mbist,
@@ -1825,4 +1859,5 @@ RUNS = {
     "runts": runts,
     "registers": registers,
     "mbist_fail": mbist_fail,
+    "register_port": register_port,
 }

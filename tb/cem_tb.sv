@@ -160,14 +160,26 @@ module cem_tb;
     clk_core = ~clk_core;
   end
 
+  // Stretch the low phase of clk_reg by reg_stretch once, to move its edges against clk_core.
+  real     reg_stretch = 0.0;
+  realtime core_edge_time = 0.0;
+
   always begin
+    #(reg_period / 2.0 + reg_stretch);
+    reg_stretch = 0.0;
+    clk_reg = 1'b1;
     #(reg_period / 2.0);
-    clk_reg = ~clk_reg;
+    clk_reg = 1'b0;
   end
 
+  always @(posedge clk_core) core_edge_time = $realtime;
+
   // cycle counters
+  int unsigned reg_edges = 0;
+
   always @(negedge clk_core) cycle <= cycle + 1;
   always @(negedge clk_reg) reg_cycle <= reg_cycle + 1;
+  always @(posedge clk_reg) reg_edges <= reg_edges + 1;
 
   // egress back-pressure, driven 1 ns after the edge like every bench input
   always begin
@@ -358,6 +370,8 @@ module cem_tb;
   localparam logic [7:0] OP_CORE_RESET_WALK = 8'h13;
   localparam logic [7:0] OP_SUM_READ = 8'h14;
   localparam logic [7:0] OP_SUM_CHECK = 8'h15;
+  localparam logic [7:0] OP_PORT_RESET_SWEEP = 8'h16;
+  localparam logic [7:0] OP_PORT_ABANDON = 8'h17;
 
   localparam int REG_TIMEOUT = 64;
   localparam int CORE_RESET_CYCLES = 16;
@@ -535,6 +549,241 @@ module cem_tb;
     end
   endtask
 
+  // clk_reg rising edge at a given offset after a clk_core rising edge
+  task automatic reg_edge_at_phase(input real phase);
+    real offset;
+    @(posedge clk_reg);
+    offset = $realtime + reg_period - core_edge_time;
+    offset = offset - core_period * $floor(offset / core_period);
+    reg_stretch = phase - offset;
+    if (reg_stretch < 0.0) reg_stretch = reg_stretch + core_period;
+    @(posedge clk_reg);
+    if (trace) $display("trace clk_reg edge at %.3f ns, %.3f ns after clk_core, asked %.3f", $realtime,
+                        $realtime - core_edge_time, phase);
+  endtask
+
+  // wait for reg_ack with reg_req held, giving the clk_reg edge that raised it
+  task automatic wait_acknowledge(input int limit, output logic acked, output int unsigned edge_count,
+                                  output logic [31:0] rdata);
+    int waited = 0;
+    acked = 1'b0;
+    edge_count = 0;
+    rdata = '0;
+    while (!acked && waited < limit) begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+      if (reg_ack) begin
+        acked = 1'b1;
+        edge_count = reg_edges;
+        rdata = reg_rdata;
+      end
+    end
+  endtask
+
+  // end the handshake: hold the request one more cycle, drop it and wait for reg_ack to fall
+  task automatic finish_handshake();
+    int waited = 0;
+    @(posedge clk_reg);
+    #1;
+    reg_req = 1'b0;
+    while (reg_ack && waited < 2 * REG_TIMEOUT) begin
+      @(posedge clk_reg);
+      #1;
+      waited++;
+    end
+    if (reg_ack) report("register port: acknowledge stays high after reg_req fell");
+  endtask
+
+  // read STATUS until the core is ready
+  task automatic wait_core_ready();
+    logic [31:0] status = '0;
+    int          tries = 0;
+    while (!status[0] && tries < 16) begin
+      register_read(10'h202, status);
+      tries++;
+    end
+    if (!status[0]) report("STATUS bit 0 still 0 after a core reset");
+  endtask
+
+  // A register access cut by a core reset k clk_core cycles after its request, for every k. An
+  // access acknowledged by clk_reg edge 2 after rst_core_n falls was performed before the reset, and
+  // a later one is performed once the core is ready.
+  task automatic port_reset_sweep(input logic [9:0] address, input logic [31:0] value, input logic [31:0] held,
+                                  input logic [31:0] reset_value, input real phase, input int offsets);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    logic [31:0] expected_rdata;
+    logic [31:0] expected_readback;
+    logic        acked;
+    logic        in_reset;
+    logic        pulse_done;
+    int unsigned ack_count;
+    int unsigned fall_count;
+    int          ack_edge;
+    string       where;
+    string       kind;
+    string       line;
+    string       text;
+    for (int k = 0; k < offsets; k++) begin
+      where = $sformatf("phase %.1f ns k %0d", phase, k);
+      line = "";
+      for (int read_case = 0; read_case < 2; read_case++) begin
+        if (read_case) kind = "read";
+        else kind = "write";
+        register_write(address, held);
+        repeat (4) @(posedge clk_reg);
+        reg_edge_at_phase(phase);
+
+        // request, and the core reset k clk_core cycles later
+        #1;
+        reg_we = !read_case;
+        reg_addr = address;
+        reg_wdata = read_case ? 32'd0 : value;
+        reg_req = 1'b1;
+        pulse_done = 1'b0;
+        fork
+          begin
+            #(core_period * k);
+            rst_core_n = 1'b0;
+            fall_count = reg_edges;
+            #(core_period * CORE_RESET_CYCLES);
+            rst_core_n = 1'b1;
+            pulse_done = 1'b1;
+          end
+        join_none
+        wait_acknowledge(4 * REG_TIMEOUT, acked, ack_count, rdata);
+        in_reset = core_ready_edges < 8;
+        finish_handshake();
+        wait (pulse_done);
+        wait_core_ready();
+        register_read(address, readback);
+
+        // expected outcome from the edge that raised reg_ack
+        ack_edge = int'(ack_count) - int'(fall_count);
+        expected_rdata = '0;
+        expected_readback = '0;
+        if (!acked) begin
+          report($sformatf("reset sweep %s %s: no acknowledge", where, kind));
+          text = "no acknowledge";
+        end else if (ack_edge <= 2) begin
+          expected_rdata = read_case ? held : 32'd0;
+          expected_readback = reset_value;
+          text = $sformatf("edge %0d, before the reset", ack_edge);
+        end else if (in_reset) begin
+          report($sformatf("reset sweep %s %s: reg_ack rose at clk_reg edge %0d after rst_core_n fell, in the reset",
+                           where, kind, ack_edge));
+          text = $sformatf("edge %0d, IN RESET", ack_edge);
+        end else begin
+          expected_rdata = read_case ? reset_value : 32'd0;
+          expected_readback = read_case ? reset_value : value;
+          text = $sformatf("edge %0d, after the reset", ack_edge);
+        end
+        if (acked && !(in_reset && ack_edge > 2)) begin
+          if (rdata != expected_rdata) begin
+            report($sformatf("reset sweep %s %s acknowledged at edge %0d: reg_rdata %h, expected %h", where, kind,
+                             ack_edge, rdata, expected_rdata));
+          end
+          if (readback != expected_readback) begin
+            report($sformatf("reset sweep %s %s acknowledged at edge %0d: 0x%03h reads %h after the reset, expected %h",
+                             where, kind, ack_edge, address, readback, expected_readback));
+          end
+        end
+        line = $sformatf("%s %s %s, %h", line, kind, text, read_case ? rdata : readback);
+        if (!read_case) line = {line, ";"};
+      end
+      $display("reset sweep %s:%s", where, line);
+    end
+  endtask
+
+  // A request dropped at clk_reg edge 1 to 4, before its acknowledge, then at the next edge a read,
+  // a write or no request. The dropped request gets no acknowledge, and the next request its own. A
+  // dropped write may take effect, but before the next request is performed.
+  task automatic port_abandon(input logic [9:0] address, input logic dropped_we, input logic [9:0] dropped,
+                              input logic [31:0] dropped_value, input logic [31:0] held, input logic [31:0] value,
+                              input real phase);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    logic [31:0] either;
+    logic        acked;
+    int unsigned start_count;
+    int unsigned ack_count;
+    string       where;
+    string       follow;
+    string       stray;
+    string       text;
+    either = dropped_we && dropped == address ? dropped_value : held;
+    for (int drop = 1; drop <= 4; drop++) begin
+      for (int follow_kind = 0; follow_kind < 3; follow_kind++) begin
+        if (follow_kind == 0) follow = "read";
+        else if (follow_kind == 1) follow = "write";
+        else follow = "nothing";
+        if (dropped_we) where = $sformatf("abandon phase %.1f ns: write of 0x%03h dropped after edge %0d", phase,
+                                          dropped, drop);
+        else where = $sformatf("abandon phase %.1f ns: read of 0x%03h dropped after edge %0d", phase, dropped, drop);
+        register_write(address, held);
+        repeat (8) @(posedge clk_reg);
+        reg_edge_at_phase(phase);
+
+        // request raised after edge 0 and dropped after edge drop
+        #1;
+        start_count = reg_edges;
+        reg_we = dropped_we;
+        reg_addr = dropped;
+        reg_wdata = dropped_we ? dropped_value : 32'd0;
+        reg_req = 1'b1;
+        repeat (drop) @(posedge clk_reg);
+        #1;
+        if (reg_ack) report($sformatf("%s: acknowledged by then, not abandoned", where));
+        reg_req = 1'b0;
+        @(posedge clk_reg);
+        #1;
+        stray = "";
+        if (reg_ack) begin
+          report($sformatf("%s: reg_ack rose at edge %0d for it", where, drop + 1));
+          stray = $sformatf("reg_ack rose at edge %0d with %h, ", drop + 1, reg_rdata);
+        end
+
+        // the next request, held until its acknowledge
+        if (follow_kind < 2) begin
+          reg_we = follow_kind == 1;
+          reg_addr = address;
+          reg_wdata = follow_kind == 1 ? value : 32'd0;
+          reg_req = 1'b1;
+          wait_acknowledge(4 * REG_TIMEOUT, acked, ack_count, rdata);
+          if (!acked) begin
+            report($sformatf("%s, then %s of 0x%03h: not acknowledged", where, follow, address));
+          end else if (follow_kind == 1 ? rdata != 32'd0 : rdata != held && rdata != either) begin
+            report($sformatf("%s, then %s of 0x%03h: acknowledged at edge %0d with %h", where, follow, address,
+                             ack_count - start_count, rdata));
+          end
+          finish_handshake();
+        end else begin
+          wait_acknowledge(REG_TIMEOUT, acked, ack_count, rdata);
+          if (acked) begin
+            report($sformatf("%s, then nothing: reg_ack rose at edge %0d with no request, reg_rdata %h", where,
+                             ack_count - start_count, rdata));
+            @(posedge clk_reg);
+          end
+        end
+
+        // the read-back shows the next write, or agrees with the next read
+        register_read(address, readback);
+        if (follow_kind == 1) expected = value;
+        else if (follow_kind == 0 && acked) expected = rdata;
+        else expected = readback == either ? either : held;
+        if (readback != expected) begin
+          report($sformatf("%s, then %s: 0x%03h reads %h, expected %h", where, follow, address, readback, expected));
+        end
+        if (acked) text = $sformatf("acknowledged at edge %0d with %h", ack_count - start_count, rdata);
+        else text = "no acknowledge";
+        $display("%s, then %s: %s%s; 0x%03h reads %h", where, follow, stray, text, address, readback);
+      end
+    end
+    register_write(address, held);
+  endtask
+
   // measurement of the sustained workload: every packet that the ingress takes is counted once
   task automatic measure(input logic [31:0] which);
     logic [31:0] now_cycle;
@@ -580,6 +829,7 @@ module cem_tb;
     logic        ok;
     int          late;
     int          count;
+    int          count_before;
     int          waited;
     longint      drain_cycle;
 
@@ -769,6 +1019,24 @@ module cem_tb;
                              operation.extra));
           end
           sum = '0;
+        end
+        OP_PORT_RESET_SWEEP: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: rst_core_n in each of %0d clk_core cycles after a register request, phase %.1f ns",
+                   cycle, operation.extra[31:16], real'(operation.extra[15:0]) / 1000.0);
+          count_before = errors;
+          port_reset_sweep(operation.address[9:0], operation.data, operation.mask, operation.expect_,
+                           real'(operation.extra[15:0]) / 1000.0, int'(operation.extra[31:16]));
+          $display("cycle %0d: reset sweep done, %0d errors", cycle, errors - count_before);
+        end
+        OP_PORT_ABANDON: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: register requests dropped before the acknowledge, phase %.1f ns", cycle,
+                   real'(operation.extra[15:0]) / 1000.0);
+          count_before = errors;
+          port_abandon(operation.address[9:0], operation.extra[31], operation.extra[25:16], operation.expect_,
+                       operation.data, operation.mask, real'(operation.extra[15:0]) / 1000.0);
+          $display("cycle %0d: dropped requests done, %0d errors", cycle, errors - count_before);
         end
         OP_NOTE: begin
           wait_until(operation.epoch, operation.time_, late);

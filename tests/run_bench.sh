@@ -23,7 +23,8 @@ RUNS="+test=workload
 +test=lengths
 +test=runts
 +test=registers
-+test=mbist_fail +sram_stuck=141202"
++test=mbist_fail +sram_stuck=141202
++test=register_port"
 
 echo "building the testbench"
 if ! make -s -f tools/bench.mk bench-build; then
@@ -52,7 +53,7 @@ echo "$RUNS" | while IFS= read -r plusargs; do
     fi
     figures=$(grep '^FIGURE' "$LOGS/$name.log" | tr '\n' ' ')
     errors=$(grep -c '^ERROR' "$LOGS/$name.log")
-    printf '%-10s %s %6.1f s  %4d errors  %s\n' "$name" "$verdict" "$seconds" "$errors" "$figures"
+    printf '%-13s %s %6.1f s  %4d errors  %s\n' "$name" "$verdict" "$seconds" "$errors" "$figures"
     echo "$verdict" >> "$LOGS/verdicts"
 done
 
