@@ -1067,6 +1067,8 @@ OP_SUM_READ = 0x14
 OP_SUM_CHECK = 0x15
 OP_PORT_RESET_SWEEP = 0x16
 OP_PORT_ABANDON = 0x17
+OP_LATENCY_WRITE = 0x18
+OP_LATENCY_READ = 0x19
 OP_PROBE = 0x7F
 
 # settings of the testbench that OP_SETTING changes
@@ -1539,9 +1541,9 @@ def check_end_race(block, circuit, packet, time, last_loss):
 
 def apply_operation(block, operation):
     code = operation.code
-    if code == OP_WRITE:
+    if code in (OP_WRITE, OP_LATENCY_WRITE):
         block.write(operation.address, operation.data)
-    elif code == OP_READ:
+    elif code in (OP_READ, OP_LATENCY_READ):
         if 0x100 <= operation.address < 0x200:
             block.mark("access")
         if isinstance(operation.expect, tuple):

@@ -1820,11 +1820,13 @@ PORT_BEFORE = 0x01020304
 PORT_VALUE = 0x05060708
 PORT_HELD = 0x0A0B0C0D
 PORT_DROPPED = 0x11121314
+LATENCY_STEP_PS = 200
+LATENCY_STEPS = 40
 
 
 def register_port():
-    """Register accesses cut by a core reset, and requests dropped before their acknowledge"""
-    scenario = Scenario("register_port", "register port across a core reset, abandoned requests")
+    """Register accesses cut by a core reset, requests dropped before their acknowledge, and the latency"""
+    scenario = Scenario("register_port", "register port across a core reset, abandoned requests, latency")
     common(scenario, 300000)
 
     # an access cut by a core reset k clk_core cycles after its request, for k from 0 to 47
@@ -1844,6 +1846,25 @@ def register_port():
                                            data=PORT_HELD, mask=PORT_VALUE, expect=PORT_DROPPED,
                                            extra=(1 << 31) | (REG_LOOP_GAIN << 16) | phase, label="abandon"))
     scenario.read(REG_LOOP_GAIN, label="after abandon")
+
+    # latency of each kind of access, the clk_reg phase stepped across a clk_core period
+    steps = (LATENCY_STEPS << 16) | LATENCY_STEP_PS
+    slices = tuple(slice_register(n, 0x10) for n in range(4))
+    classes = (
+        ("top", (model.REG_ID, REG_LOOP_GAIN), (REG_LOOP_GAIN,)),
+        ("unused", (0x280, 0x2FF), (0x280, 0x2FF)),
+        ("map", (0x000, 0x0FF), (0x000, 0x0FF)),
+        ("loop", (0x103, 0x1FF), (0x103, 0x1FF)),
+        ("slice", slices, slices),
+        ("MBIST_FAIL", (model.REG_MBIST_FAIL,), ()),
+    )
+    for name, reads, writes in classes:
+        for address in writes:
+            scenario.operation(model.Operation(model.OP_LATENCY_WRITE, scenario.cursor, address=address,
+                                               data=0x00A50000 | address, extra=steps, label=name))
+        for address in reads:
+            scenario.operation(model.Operation(model.OP_LATENCY_READ, scenario.cursor, address=address, expect=None,
+                                               mask=model.MASK32, extra=steps, label=name))
     return scenario
 
 

@@ -372,6 +372,8 @@ module cem_tb;
   localparam logic [7:0] OP_SUM_CHECK = 8'h15;
   localparam logic [7:0] OP_PORT_RESET_SWEEP = 8'h16;
   localparam logic [7:0] OP_PORT_ABANDON = 8'h17;
+  localparam logic [7:0] OP_LATENCY_WRITE = 8'h18;
+  localparam logic [7:0] OP_LATENCY_READ = 8'h19;
 
   localparam int REG_TIMEOUT = 64;
   localparam int CORE_RESET_CYCLES = 16;
@@ -784,6 +786,58 @@ module cem_tb;
     register_write(address, held);
   endtask
 
+  // Latency from reg_req raised 1 ns after a clk_reg edge to the clk_reg edge that raises reg_ack,
+  // the edge of the request being edge 0, over clk_reg phases stepped across a clk_core period
+  int    latency_low[string];
+  int    latency_high[string];
+  int    latency_count[string];
+  string latency_names[$];
+
+  task automatic port_latency(input logic we, input logic [9:0] address, input logic [31:0] wdata,
+                              input logic [31:0] expected, input logic [31:0] mask, input int steps,
+                              input real step, input string name);
+    logic [31:0] rdata;
+    logic        acked;
+    int unsigned start_count;
+    int unsigned ack_count;
+    int          low = 1000;
+    int          high = 0;
+    int          latency;
+    string       key;
+    if (we) key = {name, " write"};
+    else key = {name, " read"};
+    for (int i = 0; i < steps; i++) begin
+      repeat (12) @(posedge clk_reg);
+      reg_edge_at_phase(step * (i + 0.5));
+      #1;
+      start_count = reg_edges;
+      reg_we = we;
+      reg_addr = address;
+      reg_wdata = we ? wdata : 32'd0;
+      reg_req = 1'b1;
+      wait_acknowledge(REG_TIMEOUT, acked, ack_count, rdata);
+      latency = int'(ack_count - start_count);
+      if (!acked) begin
+        report($sformatf("latency %s 0x%03h: no acknowledge in %0d clk_reg cycles", key, address, REG_TIMEOUT));
+      end else if (!we && (rdata & mask) != (expected & mask)) begin
+        report($sformatf("latency %s 0x%03h: %h, expected %h under mask %h", key, address, rdata, expected, mask));
+      end
+      if (acked && latency < low) low = latency;
+      if (acked && latency > high) high = latency;
+      finish_handshake();
+    end
+    $display("latency %s 0x%03h: %0d to %0d clk_reg edges over %0d phases", key, address, low, high, steps);
+    if (!latency_low.exists(key)) begin
+      latency_names.push_back(key);
+      latency_low[key] = low;
+      latency_high[key] = high;
+      latency_count[key] = 0;
+    end
+    if (low < latency_low[key]) latency_low[key] = low;
+    if (high > latency_high[key]) latency_high[key] = high;
+    latency_count[key] += steps;
+  endtask
+
   // measurement of the sustained workload: every packet that the ingress takes is counted once
   task automatic measure(input logic [31:0] which);
     logic [31:0] now_cycle;
@@ -1038,6 +1092,12 @@ module cem_tb;
                        operation.data, operation.mask, real'(operation.extra[15:0]) / 1000.0);
           $display("cycle %0d: dropped requests done, %0d errors", cycle, errors - count_before);
         end
+        OP_LATENCY_WRITE, OP_LATENCY_READ: begin
+          wait_until(operation.epoch, operation.time_, late);
+          port_latency(operation.code == OP_LATENCY_WRITE, operation.address[9:0], operation.data,
+                       operation.expect_, operation.mask, int'(operation.extra[31:16]),
+                       real'(operation.extra[15:0]) / 1000.0, label_text(operation.label));
+        end
         OP_NOTE: begin
           wait_until(operation.epoch, operation.time_, late);
           $display("cycle %0d: %s", cycle + 1, label_text(operation.label));
@@ -1079,6 +1139,17 @@ module cem_tb;
                u_frequency.latency_max);
       $display("merge latency seen at the ports: %0d cycles", u_frequency.latency_min - 9);
       if (u_frequency.latency_min - 9 > 9) report("merge latency over 9 cycles");
+    end
+    if (latency_names.size() > 0) begin
+      $display("register port latency, reg_req raised 1 ns after clk_reg edge 0 to the edge that raises reg_ack:");
+      $display("  access              min  max  accesses");
+      foreach (latency_names[i]) begin
+        string name;
+        name = latency_names[i];
+        while (name.len() < 18) name = {name, " "};
+        $display("  %s %4d %4d %9d", name, latency_low[latency_names[i]], latency_high[latency_names[i]],
+                 latency_count[latency_names[i]]);
+      end
     end
     $display("%0d errors", errors);
     if (errors == 0) $display("BENCH PASS");
