@@ -773,7 +773,7 @@ module cem_tb;
         // the read-back shows the next write, or agrees with the next read
         register_read(address, readback);
         if (follow_kind == 1) expected = value;
-        else if (follow_kind == 0 && acked) expected = rdata;
+        else if (follow_kind == 0 && acked && (rdata == held || rdata == either)) expected = rdata;
         else expected = readback == either ? either : held;
         if (readback != expected) begin
           report($sformatf("%s, then %s: 0x%03h reads %h, expected %h", where, follow, address, readback, expected));
