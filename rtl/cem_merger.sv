@@ -159,6 +159,9 @@ module cem_merger #(
   logic                  cw_far;
   logic                  cw_allowed;
   logic                  cw_restart;
+  logic                  cw_own_held;
+  logic                  cw_released_now;
+  logic                  cw_slot_busy;
   logic                  cw_fresh;
   logic                  cw_out_of_window;
   logic                  cw_has_good;
@@ -229,6 +232,7 @@ module cem_merger #(
   logic                  r2_path;
   logic [2:0]            r2_slot;
   logic [TIME_WIDTH-1:0] r2_due;
+  logic                  r2_live;
   logic                  r2_commit;
   logic [15:0]           r2_release_point_next;
   logic [TIME_WIDTH-1:0] r2_next_due;
@@ -409,16 +413,23 @@ module cem_merger #(
   assign cw_far      = cw_started && !cw_distance[15] && (cw_distance[14:0] > 15'd7);
   assign cw_allowed  = !cw_released || (cw_lost_run_now == 4'd8);
   assign cw_restart  = cw_allowed && (cw_far || (cw_late && (cw_late_run_now == 3'd7)));
-  // A start or restart whose own slot still waits for playout is not taken:
-  // the word is dropped as an overflow and the circuit stays as it was.
-  assign cw_fresh    = (!cw_started || cw_restart) && !cw_busy[cw_slot];
+  // The busy vector marks a released payload only from the cycle after its
+  // release, and never a copy in the window, so the slot check adds both.
+  assign cw_own_held     = (cw_own == COPY_STREAMING) || (cw_own == COPY_GOOD);
+  assign cw_released_now = r2_live && !r2_ais && (r2_circuit == cw_circuit)
+                           && (r2_path == cw_path) && (r2_slot == cw_slot);
+  assign cw_slot_busy    = cw_busy[cw_slot] || cw_own_held || cw_released_now;
+
+  // A start or restart whose own slot is busy is not taken: the word is
+  // dropped as an overflow and the circuit stays as it was.
+  assign cw_fresh    = (!cw_started || cw_restart) && !cw_slot_busy;
 
   // compare with the window entry
   assign cw_has_good  = (cw_copy_a == COPY_GOOD) || (cw_copy_b == COPY_GOOD);
   assign cw_out_of_window = cw_started && !cw_restart && (cw_late || cw_far);
   assign cw_twin      = cw_started && !cw_restart && !cw_out_of_window && (cw_has_good || (cw_own == COPY_STREAMING));
-  assign cw_overflow  = !cw_out_of_window && !cw_twin && cw_busy[cw_slot];
-  assign cw_accept    = !cw_out_of_window && !cw_twin && !cw_busy[cw_slot];
+  assign cw_overflow  = !cw_out_of_window && !cw_twin && cw_slot_busy;
+  assign cw_accept    = !cw_out_of_window && !cw_twin && !cw_slot_busy;
   assign cw_new_entry = cw_accept && (cw_fresh || ((cw_copy_a == COPY_NONE) && (cw_copy_b == COPY_NONE)));
   assign cw_standby   = cw_accept && !cw_fresh && (cw_other_copy == COPY_STREAMING);
   assign cw_valid     = cw_present && cw_enabled;
@@ -744,10 +755,10 @@ module cem_merger #(
   // Release stage 2 commits. A restart in the same cycle takes effect after
   // a payload release, and an AIS release gives way to any control word of
   // its circuit.
-  assign r2_commit = r2_valid && !hold && !clear
+  assign r2_live   = r2_valid && !hold && !clear
                      && enable[r2_circuit] && state_started[r2_circuit]
-                     && !(r2_ais && cw_present && (cw_circuit == r2_circuit))
                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
+  assign r2_commit = r2_live && !(r2_ais && cw_present && (cw_circuit == r2_circuit));
 
   // Write the sum a cycle after its release, unless a restart voids it.
   assign measure_valid = r2_measure && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
