@@ -194,8 +194,11 @@ module cem_merger #(
 
   // release stage 1
   logic [3:0]            scan;
+  logic                  scan_again;
   logic                  poke_select;
+  logic                  poke_waits;
   logic                  use_poke;
+  logic                  r1_visit;
   logic [3:0]            r1_circuit;
   logic                  r1_blocked;
   logic [2:0]            r1_slot;
@@ -217,6 +220,8 @@ module cem_merger #(
   logic [TIME_WIDTH-1:0] r1_overdue_wait;
   logic                  r1_overdue;
   logic                  r1_payload;
+  logic                  r1_lost;
+  logic                  r1_give_way;
   logic                  r1_ais;
   logic                  r1_follow;
   logic                  r1_path;
@@ -227,12 +232,14 @@ module cem_merger #(
 
   // release stage 2
   logic                  r2_valid;
+  logic                  r2_visit;
   logic [3:0]            r2_circuit;
   logic                  r2_ais;
   logic                  r2_path;
   logic [2:0]            r2_slot;
   logic [TIME_WIDTH-1:0] r2_due;
   logic                  r2_live;
+  logic                  r2_yield;
   logic                  r2_commit;
   logic [15:0]           r2_release_point_next;
   logic [TIME_WIDTH-1:0] r2_next_due;
@@ -639,16 +646,28 @@ module cem_merger #(
     end
   end
 
-  // release stage 1: pick a circuit and decide
-  assign use_poke    = poke_valid[0] || poke_valid[1];
+  // Release stage 1 takes a good end, path A's first, or else the scan. A
+  // good end whose circuit is in stage 2 waits, and the scan takes the cycle.
   assign poke_select = !poke_valid[0];
+  assign poke_waits  = r2_valid && (r2_circuit == poke_circuit[poke_select]);
+  assign use_poke    = (poke_valid[0] || poke_valid[1]) && !poke_waits;
   assign r1_circuit  = use_poke ? poke_circuit[poke_select] : scan;
   assign r1_blocked  = hold || clear || release_block || (r2_valid && (r2_circuit == r1_circuit));
+
+  // The pointer moves on only when its circuit has been decided in stage 1,
+  // by the scan or by a good end, and an AIS decided there did not give way.
+  // An AIS of the pointer's visit that gives way in stage 2 takes the
+  // pointer back. Stage 1 counts no visit in that cycle, so that only one
+  // visit at a time can be taken back.
+  assign scan_again = r2_yield && r2_visit;
+  assign r1_visit   = !r1_blocked && !r1_give_way && (r1_circuit == scan) && !scan_again;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan <= '0;
-    end else if (!use_poke) begin
+    end else if (scan_again) begin
+      scan <= r2_circuit;
+    end else if (r1_visit) begin
       scan <= (scan == 4'(CIRCUITS - 1)) ? 4'd0 : scan + 4'd1;
     end
   end
@@ -676,9 +695,10 @@ module cem_merger #(
   // keeping the very number that would be declared lost. A copy still
   // streaming a period after its due time may never end, so its number is
   // lost too, and the release unlinks its stream.
-  assign r1_payload = r1_active && r1_good;
-  assign r1_ais     = r1_active && !r1_good && (r1_streaming ? r1_overdue : r1_reached)
-                      && !(cw_present && (cw_circuit == r1_circuit));
+  assign r1_payload  = r1_active && r1_good;
+  assign r1_lost     = r1_active && !r1_good && (r1_streaming ? r1_overdue : r1_reached);
+  assign r1_give_way = r1_lost && cw_present && (cw_circuit == r1_circuit);
+  assign r1_ais      = r1_lost && !r1_give_way;
 
   // choose copy and due-time source
   always_comb begin
@@ -723,9 +743,11 @@ module cem_merger #(
     if (!rst_n) begin
       r2_valid   <= 1'b0;
       r2_measure <= 1'b0;
+      r2_visit   <= 1'b0;
     end else begin
       r2_valid   <= !r1_blocked && (r1_payload || r1_ais);
       r2_measure <= !r1_blocked && r1_measure;
+      r2_visit   <= r1_visit && r1_ais;
     end
   end
 
@@ -758,7 +780,8 @@ module cem_merger #(
   assign r2_live   = r2_valid && !hold && !clear
                      && enable[r2_circuit] && state_started[r2_circuit]
                      && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
-  assign r2_commit = r2_live && !(r2_ais && cw_present && (cw_circuit == r2_circuit));
+  assign r2_yield  = r2_live && r2_ais && cw_present && (cw_circuit == r2_circuit);
+  assign r2_commit = r2_live && !r2_yield;
 
   // Write the sum a cycle after its release, unless a restart voids it.
   assign measure_valid = r2_measure && !(fresh_previous && (fresh_previous_circuit == r2_circuit));
