@@ -308,8 +308,15 @@ SLICE_DELAY = 4
 # cycles from the last word in the slice's input register to the release
 RELEASE_DELAY = 2
 
-# cycles within which the slice finds a loss after its due time
-LOSS_SCAN = 11
+# Most cycles between two visits of the release scan to one circuit, and so within which the slice finds
+# a loss after its due time. The scan's pointer moves on only at a decided visit, so a visit comes within
+# CIRCUITS cycles plus one for every good-end release of another circuit and every cycle of a ring head
+# fetch in that time. With a good end on each path at most once in 17 cycles, released up to 6 cycles
+# after its first try, and a head fetch's 4 cycles at most once in 21, that is 19 cycles at CIRCUITS = 11.
+# Each control word that an AIS gives way to adds up to SCAN_WORD cycles (see Block.scan_bound).
+SCAN_VISIT = 19
+SCAN_WORD = 2
+LOSS_SCAN = SCAN_VISIT
 
 # Memory BIST gives every word of a 512x64 SRAM 20 operations of a cycle each, in two phases
 MBIST_MIN_CYCLES = 2 * 20 * 512
@@ -380,6 +387,9 @@ class Block:
 
         # numbers whose due time the scenario takes either way, where the end races the release scan
         self.open_dues = set()
+
+        # compare times of the epoch's control words in each slice
+        self.compares = {}
 
     def reset_registers(self):
         self.control = 0
@@ -860,7 +870,7 @@ class Block:
 
         Numbers held behind a loss are released by the release scan, one at each of its visits, so an end
         that comes before the last of them leaves its own number held too. The scan finds the loss within
-        LOSS_SCAN cycles and visits the circuit every CIRCUITS cycles.
+        scan_bound cycles, and visits the circuit at least CIRCUITS cycles apart.
         """
         if circuit.scan_wait is None:
             return False
@@ -868,7 +878,7 @@ class Block:
         poke = time - 1
         if poke < loss + CIRCUITS:
             return True
-        if poke > loss + LOSS_SCAN + count * CIRCUITS + 2 * self.margin:
+        if poke > loss + self.scan_bound(circuit, loss, 1 + count) + 2 * self.margin:
             circuit.scan_wait = None
             return False
         source = copy.standby_for if copy.kind == "standby" else copy
@@ -878,6 +888,21 @@ class Block:
             self.close_call(f"tag {circuit.tag} seq {entry.seq} ends {poke - loss} cycles after a loss, while the"
                             " numbers held behind it may wait for the release scan")
         return False
+
+    def scan_bound(self, circuit, start, visits=1):
+        """Cycles from start within which the release scan has visited the circuit visits times
+
+        Each control word compared in the circuit's slice in that time may make an AIS give way and
+        hold the scan for up to SCAN_WORD cycles.
+        """
+        arrivals = self.compares.get(circuit.tag // SLICE_TAGS, [])
+        bound = visits * SCAN_VISIT
+        while True:
+            words = bisect.bisect_right(arrivals, start + bound) - bisect.bisect_left(arrivals, start)
+            widened = visits * SCAN_VISIT + SCAN_WORD * words
+            if widened == bound:
+                return bound
+            bound = widened
 
     def path_offset(self, circuit, copy):
         return 0 if copy.path == circuit.origin else circuit.offset
@@ -1424,6 +1449,14 @@ def run_epoch(block, epoch):
             block.cut_paths.add(path)
     timing(epoch)
 
+    # compare times of the control words in each slice, for the release scan's bound
+    block.compares = {}
+    for packet in epoch.packets:
+        if packet.has_control and packet.tag is not None:
+            block.compares.setdefault(packet.tag // SLICE_TAGS, []).append(packet.arrival)
+    for arrivals in block.compares.values():
+        arrivals.sort()
+
     # Queue labels and operations in time order. In one cycle the labels and compares come first, then the ends
     # and then the operations, each path A before path B. Path A's end thus discards path B's copy
     # when both end good in the same cycle.
@@ -1506,7 +1539,7 @@ def check_races(block, circuit, packet, time, last_loss):
     seq = packet.seq
     if circuit.tag in last_loss:
         loss_time, loss_seq = last_loss[circuit.tag]
-        if loss_seq == seq and time - loss_time <= LOSS_SCAN + block.margin:
+        if loss_seq == seq and time - loss_time <= block.scan_bound(circuit, loss_time) + block.margin:
             block.close_call(f"tag {circuit.tag} seq {seq} compared {time - loss_time} cycles after its due time")
     due = block.loss_time(circuit)
     if due is not None and seq == circuit.release_point and due - time < block.margin:
@@ -1527,7 +1560,8 @@ def check_end_race(block, circuit, packet, time, last_loss):
         return
     if circuit.tag in last_loss:
         loss_time, loss_seq = last_loss[circuit.tag]
-        if loss_seq == packet.seq and packet.arrival < loss_time and time - loss_time <= LOSS_SCAN + block.margin:
+        if (loss_seq == packet.seq and packet.arrival < loss_time
+                and time - loss_time <= block.scan_bound(circuit, loss_time) + block.margin):
             block.close_call(f"tag {circuit.tag} seq {packet.seq} ends {time - loss_time} cycles after its loss")
     due = block.loss_time(circuit)
     entry = circuit.window.get(packet.seq)
