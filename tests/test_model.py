@@ -123,6 +123,23 @@ def test_restart_allowed_before_a_release():
     assert anchors == [True, True]
 
 
+# A restart whose slot on its own path holds a copy in the window is refused: the control word counts in
+# OVERFLOWS, and the window and its held copy stay. The start copy on path B streams through a gap, so that
+# nothing is released, and path A's copy of 102 is held behind it when path A brings 110.
+def test_restart_onto_a_held_copy_is_an_overflow():
+    scenario, begin = scenario_with([21], period=1000, target=2000)
+    scenario.packet(B, begin, label_of(21), 100, tag=21, gap_at=5, gap_length=600)
+    send(scenario, A, 21, 102, begin + 40)
+    send(scenario, A, 21, 110, begin + 80)
+    end(scenario, begin + 6000)
+    result = model.run(scenario)
+    assert counts(result, 21)["overflows"] == 1
+    assert counts(result, 21)["restarts"] == 0
+    assert counts(result, 21)["restart_drops"] == 0
+    assert played(result, 21)[:3] == [(100, "payload", B), (101, "ais", None), (102, "payload", A)]
+    assert [event[4] for event in result.events if event[2] == 21] == [100, 102]
+
+
 def test_loop_update_steps():
     scenario, begin = scenario_with([17], gain=0x0B010402)
     send(scenario, A, 17, 0, begin)
