@@ -311,7 +311,7 @@ RELEASE_DELAY = 2
 # Most cycles between two visits of the release scan to one circuit, and so within which the slice finds
 # a loss after its due time. The scan's pointer moves on only at a decided visit, so a visit comes within
 # CIRCUITS cycles plus one for every good-end release of another circuit and every cycle of a ring head
-# fetch in that time. With a good end on each path at most once in 17 cycles, released up to 6 cycles
+# fetch in that time. With a good end on each path at most once in 17 cycles, released up to 7 cycles
 # after its first try, and a head fetch's 4 cycles at most once in 21, that is 19 cycles at CIRCUITS = 11.
 # Each control word that an AIS gives way to adds up to SCAN_WORD cycles (see Block.scan_bound).
 SCAN_VISIT = 19
