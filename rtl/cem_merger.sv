@@ -195,6 +195,7 @@ module cem_merger #(
   // release stage 1
   logic [3:0]            scan;
   logic                  scan_again;
+  logic                  scan_retried;
   logic                  poke_select;
   logic                  poke_waits;
   logic                  use_poke;
@@ -233,6 +234,7 @@ module cem_merger #(
   // release stage 2
   logic                  r2_valid;
   logic                  r2_visit;
+  logic                  r2_retried;
   logic [3:0]            r2_circuit;
   logic                  r2_ais;
   logic                  r2_path;
@@ -658,17 +660,24 @@ module cem_merger #(
   // by the scan or by a good end, and an AIS decided there did not give way.
   // An AIS of the pointer's visit that gives way in stage 2 takes the
   // pointer back. Stage 1 counts no visit in that cycle, so that only one
-  // visit at a time can be taken back.
-  assign scan_again = r2_yield && r2_visit;
-  assign r1_visit   = !r1_blocked && !r1_give_way && (r1_circuit == scan) && !scan_again;
+  // visit at a time can be taken back. A visit is tried again once at most:
+  // control words of one circuit in every other cycle would otherwise hold
+  // the pointer there and stop the scan for every circuit.
+  assign scan_again = r2_yield && r2_visit && !r2_retried;
+  assign r1_visit   = !r1_blocked && (!r1_give_way || scan_retried) && (r1_circuit == scan) && !scan_again;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan <= '0;
+      scan         <= '0;
+      scan_retried <= 1'b0;
     end else if (scan_again) begin
-      scan <= r2_circuit;
+      scan         <= r2_circuit;
+      scan_retried <= 1'b1;
     end else if (r1_visit) begin
-      scan <= (scan == 4'(CIRCUITS - 1)) ? 4'd0 : scan + 4'd1;
+      scan         <= (scan == 4'(CIRCUITS - 1)) ? 4'd0 : scan + 4'd1;
+      scan_retried <= 1'b0;
+    end else if (!r1_blocked && r1_give_way && (r1_circuit == scan)) begin
+      scan_retried <= 1'b1;
     end
   end
 
@@ -744,10 +753,12 @@ module cem_merger #(
       r2_valid   <= 1'b0;
       r2_measure <= 1'b0;
       r2_visit   <= 1'b0;
+      r2_retried <= 1'b0;
     end else begin
       r2_valid   <= !r1_blocked && (r1_payload || r1_ais);
       r2_measure <= !r1_blocked && r1_measure;
       r2_visit   <= r1_visit && r1_ais;
+      r2_retried <= r1_visit && r1_ais && scan_retried;
     end
   end
 
