@@ -414,20 +414,29 @@ write has taken effect before its acknowledge rises. Every access finishes
 within 64 ``clk_reg`` cycles of ``reg_req`` rising, while both domains are out
 of reset.
 
+The table gives the latency of each access with the block idle, at the
+periods of *ESTEEM-CEM Specification*, section *Clocks* (``clk_reg`` 20 ns,
+``clk_core`` 8 ns). Count as edge 0 the ``clk_reg`` edge just before
+``reg_req`` rises. The table gives the edge that raises ``reg_ack``, over every
+phase of the two clocks (testbench run ``register_port``).
+
 .. list-table::
    :header-rows: 1
    :widths: 55 45
 
    * - Access
-     - ``reg_req`` rising to ``reg_ack`` rising
-   * - Top register
-     - 6 or 7 ``clk_reg`` cycles
-   * - Map entry, loop-state word or slice register
-     - 8 or 9 ``clk_reg`` cycles
+     - Edge that raises ``reg_ack``
+   * - Top register, or an unused address from 0x280 to 0x2FF
+     - 5
+   * - Map entry or loop-state word
+     - 5 for a write, 6 or 7 for a read
+   * - Slice register
+     - 6 or 7
    * - ``MBIST_FAIL``
-     - Longer, because it reads all four slices
-   * - An access raised during a core reset of 16 cycles
-     - About 16 ``clk_reg`` cycles
+     - 12, because it reads all four slices
+   * - An access that waits for a core reset of 16 cycles
+     - 13 or 14, counted from the first ``clk_reg`` edge after ``rst_core_n``
+       falls
 
 The range comes from the phase of the two clocks. A map access can also wait
 for lookups, and a loop-state access for the loop's event on the same circuit
@@ -902,7 +911,9 @@ Start and restart
 ~~~~~~~~~~~~~~~~~
 
 A start or restart at number *n* on path *p* needs slot (*p*, *n* mod 8) free.
-If it is busy, the control word counts in ``OVERFLOWS``, and nothing else
+A copy on path *p* in the window that streams or has ended good in that slot
+makes it busy, and so does a payload released into it in the compare's own
+cycle. If it is busy, the control word counts in ``OVERFLOWS``, and nothing else
 changes but the late run (see `Compare`_). Otherwise a restart first drops
 every entry in the window, counts each in ``RESTART_DROPS`` and stops the
 payload writes of the circuit's copies still streaming. If the entry of *r* is released as a payload in that same cycle, it
@@ -930,9 +941,11 @@ one, as soon as one of the following holds.
   path, or stands by for a copy that was, or is a first copy that measures the
   other path's offset (see `Reference path`_), and *r* was the release point
   at its end, it is released as a payload two cycles after its last word
-  stands in the slice's input register. Otherwise it is released when the circuit's
-  release scan next visits it, within ``CIRCUITS`` (11) cycles, and a copy of
-  *r* compared in those cycles counts in ``TWINS``.
+  stands in the slice's input register, and up to 7 cycles later while the
+  ring fetches a head or another release goes first. A copy of *r* compared
+  before the release counts in ``TWINS``. Otherwise it is released when the
+  circuit's release scan next visits it, within the scan's bound *S*
+  (below), and a copy of *r* compared in those cycles counts in ``TWINS``.
 - *N* has been reached, and *r* has no copy streaming and none that ended
   good. It is declared lost, counted in ``LOST`` and released as AIS.
 - *N* + *P* has been reached, and *r* has a copy still streaming and none
@@ -949,20 +962,30 @@ last word comes after all, it counts in ``BAD_COPIES`` when the copy has the
 wrong length and changes nothing else.
 
 While the circuit's ring holds 15 descriptors, release waits until playout
-takes one. The slice looks for losses in one circuit per cycle, so a number is
-declared lost within ``CIRCUITS`` (11) cycles after *N*, or *N* + *P*, has been
-reached. A control word of *r* whose compare falls in those cycles may be kept
-or found late, and a copy of *r* that ends good in those cycles may be
-released or discarded. A release can make the next number releasable in the following cycles,
-so a gap filled late releases its held successors one after another.
+takes one. The slice's release scan looks for losses and held numbers in one
+circuit per cycle, and moves to the next circuit only once it has decided the
+one that it visits. Every circuit is therefore visited, and a number declared
+lost, within the scan's bound *S* of 19 cycles after *N*, or *N* + *P*, has
+been reached. The scan gives way to the ring's head fetches, at most 4 cycles
+in 21, and to releases at a good end, at most one cycle in 17 on each path, so
+*S* is the least *B* with *B* >= ``CIRCUITS`` + 4 ceil(*B* / 21) + 2 ceil((*B*
++ 7) / 17). Each visit in that time whose AIS gives way to a control word of
+its own circuit adds up to 2 cycles. A visit is tried once more at most, so a
+number whose AIS gives way again waits for the next visit. The order of the
+scan's visits is free within that bound.
+
+A control word of *r* whose compare falls in those cycles may be kept or found
+late, and a copy of *r* that ends good in those cycles may be released or
+discarded. A release can make the next number releasable in the following
+cycles, so a gap filled late releases its held successors one after another.
 
 Numbers held behind a number declared lost are released by the release scan,
 one at each of its visits, after the AIS. A copy of the number after them that
 ends good before the last of them is released ended before its turn, so it is
 held and due on *N*, although its copy came on the reference path. This holds
-whenever its end falls within ``CIRCUITS`` (11) cycles after *N* of the lost
-number. From ``CIRCUITS`` + 11 cycles after that *N*, plus ``CIRCUITS``
-cycles for each further held number, it is released at its end. Between the
+whenever its end falls within *S* cycles after *N* of the lost number. From
+2\ *S* cycles after that *N* (38), plus *S* cycles for each further held
+number, it is released at its end. Between the
 two, either can happen.
 
 The due time of a released descriptor is chosen by this table.
@@ -982,6 +1005,9 @@ The due time of a released descriptor is chosen by this table.
    * - Payload of a copy kept on the other path, or of a standby of one
      - *N*
    * - Payload whose good copy ended before its turn (held)
+     - *N*
+   * - Payload of a good copy whose release at its end waited for a full
+       ring
      - *N*
    * - AIS
      - *N*

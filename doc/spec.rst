@@ -592,8 +592,11 @@ ring and its due time are in flip-flops, so the equalizer compares all heads in
 one cycle without reading the SRAM. A write comes with each release. A gap
 filled late can release up to eight numbers in consecutive cycles. A read comes
 at most once per 16-cycle playout, to refill a head. The SRAM is single-port,
-so a release waits a cycle when it meets a read. The number waits in the
-window meanwhile. A circuit's ring keeps at most 15 descriptors, its head
+so releases pause for three cycles at each head fetch, and four when a release
+write holds the fetch. A release at a good end waits then, up to 7 cycles with
+the other waits of *ESTEEM-CEM Interface*, section *Release and due time*, and
+the number waits in the window meanwhile. The release scan gives way to the
+same cycles, which sets its bound of 19 cycles there. A circuit's ring keeps at most 15 descriptors, its head
 included, and its releases wait while it is full.
 
 Circuit map
