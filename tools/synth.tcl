@@ -46,7 +46,7 @@ link_design $top
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
 
 # Build the netlist
-synthesize -stages $reports/stages
+synthesize -goal $::env(SYNTH_GOAL) -stages $reports/stages
 
 # Write netlist and reports
 write_netlist $out

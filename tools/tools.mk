@@ -5,6 +5,11 @@
 # count is a run of another flow.
 SYNTH_THREADS := 8
 SYNTH_CMD = gatesyn tools/synth.tcl
+# The top's clock has about 2 ns to spare at synthesis (FLOW-041), so it is
+# built for area (synthesize -goal area), which keeps its placed cells
+# within 63% of its rows; the slice is built balanced.
+SLICE_SYNTH_GOAL = balanced
+TOP_SYNTH_GOAL = area
 SYNTH_VERSION_CMD = gatesyn --version
 
 # Place and route
