@@ -45,16 +45,27 @@ def build(folder, line):
     return folder / TOP
 
 
-@pytest.fixture(scope="module", params=["simulator", "verilator"])
-def bench(request, tmp_path_factory):
-    """The bench built once with each build line"""
-    folder = tmp_path_factory.mktemp(f"merger_cases_{request.param}")
-    return build(folder, simulator_build() if request.param == "simulator" else VERILATOR_BUILD)
+@pytest.fixture(scope="module")
+def binaries(tmp_path_factory):
+    """The bench built once with each build line, when first asked for"""
+    made = {}
+
+    def binary(kind):
+        if kind not in made:
+            folder = tmp_path_factory.mktemp(f"merger_cases_{kind}")
+            made[kind] = build(folder, simulator_build() if kind == "simulator" else VERILATOR_BUILD)
+        return made[kind]
+    return binary
+
+
+@pytest.fixture(params=["simulator", "verilator"])
+def bench(request, binaries):
+    return binaries(request.param)
 
 
 @pytest.fixture(scope="module")
-def simulator_bench(tmp_path_factory):
-    return build(tmp_path_factory.mktemp("merger_cases_polled"), simulator_build())
+def simulator_bench(binaries):
+    return binaries("simulator")
 
 
 def run(binary, *plusargs, quiet=False):
