@@ -527,15 +527,24 @@ module merger_cases_tb;
   endfunction
 
   // Check the events of one circuit: exactly those listed, in order, each
-  // two cycles after its control word.
-  function automatic void check_events(input int circuit, input int seqs [$], input int paths [$],
-                                       input int anchors [$], input int words_at [$]);
+  // two cycles after its control word. Events of number optional may come
+  // as well, and are counted.
+  function automatic int check_events(input int circuit, input int seqs [$], input int paths [$],
+                                      input int anchors [$], input int words_at [$], input int optional = -1);
     int found;
+    int extra;
     int errors_before;
     errors_before = errors;
     found = 0;
+    extra = 0;
     for (int i = 0; i < event_at.size(); i++) begin
       if (int'(event_circuit[i]) != circuit) continue;
+      if (optional >= 0 && int'(event_seq[i]) == optional) begin
+        $display("check events of circuit %0d: control word of number %04h in cycle %0d kept, which the bound allows", circuit,
+                 event_seq[i], event_at[i] - 2);
+        extra++;
+        continue;
+      end
       if (found >= seqs.size()) begin
         report($sformatf("check events of circuit %0d: unexpected event of number %04h in cycle %0d, anchor %0d: FAIL",
                          circuit, event_seq[i], event_at[i], event_anchor[i]));
@@ -552,6 +561,7 @@ module merger_cases_tb;
     end else if (errors == errors_before) begin
       $display("check events of circuit %0d: %0d events as expected: pass", circuit, found);
     end
+    return extra;
   endfunction
 
   // Read the selected circuit's state and check its fields.
@@ -622,7 +632,7 @@ module merger_cases_tb;
     paths.push_back(1);
     anchors.push_back(1);
     words_at.push_back(start);
-    check_events(circuit, seqs, paths, anchors, words_at);
+    void'(check_events(circuit, seqs, paths, anchors, words_at));
     expected.push_back(n0);
     check_playout(circuit, expected);
   endtask
@@ -686,7 +696,7 @@ module merger_cases_tb;
     paths.push_back(0);
     anchors.push_back(0);
     words_at.push_back(held);
-    check_events(circuit, seqs, paths, anchors, words_at);
+    void'(check_events(circuit, seqs, paths, anchors, words_at));
     expected.push_back(n0);
     for (int i = 1; i < k; i++) expected.push_back(-1);
     expected.push_back(n0 + k);
@@ -710,10 +720,10 @@ module merger_cases_tb;
     int    path [WIDE_CIRCUITS];
     int    late_at [WIDE_CIRCUITS];
     int    held_at [WIDE_CIRCUITS][2];
-    int    late_count;
+    int    late_words;
+    int    kept_words;
     int    bad_count;
     int    lost_count;
-    int    event_count;
     int    next_free [2];
     int    expected [$];
     int    seqs [$];
@@ -730,6 +740,7 @@ module merger_cases_tb;
     if (!$value$plusargs("starts=%s", starts)) starts = "alone";
     if (!$value$plusargs("offset=%d", offset)) offset = WIDE_CIRCUITS + 4;
     if ($test$plusargs("sharp")) offset = bound + 1;
+    late_words = $test$plusargs("without_late") ? 0 : WIDE_CIRCUITS;
     if (!$value$plusargs("watch=%d", watch)) watch = -1;
     if (!$value$plusargs("phase=%d", phase)) phase = 0;
     if (!$value$plusargs("shift=%d", shift)) shift = 0;
@@ -738,8 +749,16 @@ module merger_cases_tb;
     // Control words alone, two cycles apart, or good copies as close as
     // they fit on alternating paths.
     spacing = (starts == "full") ? 9 : 2;
-    $display("plan: starts %s, %0d cycles apart from %0d cycles later, control word of number 1 compared %0d cycles after its due time",
-             starts, spacing, shift, offset);
+    if (late_words == 0) begin
+      $display("plan: starts %s, %0d cycles apart from %0d cycles later, no control word of number 1", starts,
+               spacing, shift);
+    end else begin
+      $display("plan: starts %s, %0d cycles apart from %0d cycles later, control word of number 1 compared %0d cycles after its due time",
+               starts, spacing, shift, offset);
+    end
+    if (late_words > 0 && offset <= bound) begin
+      $display("plan: compared within the bound, so each control word of number 1 may be kept or found late");
+    end
     $display("FIGURE target %0d", SCAN_TARGET);
     $display("FIGURE period %0d", PERIOD_CYCLES);
     $display("FIGURE read_cycles %0d", ACCESS_CYCLES);
@@ -788,7 +807,7 @@ module merger_cases_tb;
     // number 1 alone, compared offset cycles after its due time
     for (int c = 0; c < WIDE_CIRCUITS; c++) begin
       late_at[c] = start[c] + SCAN_TARGET + PERIOD_CYCLES + offset;
-      void'(place_copy(path[c], late_at[c], c, 1, 0));
+      if (late_words > 0) void'(place_copy(path[c], late_at[c], c, 1, 0));
     end
 
     // until number 3 of the last circuit has played
@@ -814,27 +833,9 @@ module merger_cases_tb;
     end
     wait_until(run_end);
 
-    // counters
-    late_count  = WIDE_CIRCUITS;
-    bad_count   = WIDE_CIRCUITS + ((starts == "full") ? 0 : WIDE_CIRCUITS);
-    lost_count  = 0;
-    event_count = 0;
-    for (int c = 0; c < WIDE_CIRCUITS; c++) begin
-      lost_count += ((starts == "full") ? 0 : 1) + 1 + ((c % 4 == 3) ? 2 : 0);
-    end
-    $display("result: counters after the run");
-    check_counter("LATE", LATE, late_count);
-    check_counter("TWINS", TWINS, 0);
-    check_counter("OVERFLOWS", OVERFLOWS, 0);
-    check_counter("RESTARTS", RESTARTS, 0);
-    check_counter("OUT_OF_RANGE", OUT_OF_RANGE, 0);
-    check_counter("RESTART_DROPS", RESTART_DROPS, 0);
-    check_counter("LOST", LOST, lost_count);
-    check_counter("PLAYED", PLAYED, 4 * WIDE_CIRCUITS);
-    check_counter("BAD_COPIES", BAD_COPIES, bad_count);
-
     // Events: the start, and numbers 2 and 3 where they came. None for the
-    // late control words.
+    // control words of number 1 compared after the bound.
+    kept_words = 0;
     for (int c = 0; c < WIDE_CIRCUITS; c++) begin
       seqs = {};
       paths = {};
@@ -852,8 +853,26 @@ module merger_cases_tb;
           words_at.push_back(held_at[c][m - 2]);
         end
       end
-      check_events(c, seqs, paths, anchors, words_at);
+      kept_words += check_events(c, seqs, paths, anchors, words_at, (late_words > 0 && offset <= bound) ? 1 : -1);
     end
+
+    // Counters. Every control word alone counts in BAD_COPIES, and each of
+    // number 1 in LATE unless it was kept.
+    bad_count  = late_words + ((starts == "full") ? 0 : WIDE_CIRCUITS);
+    lost_count = 0;
+    for (int c = 0; c < WIDE_CIRCUITS; c++) begin
+      lost_count += ((starts == "full") ? 0 : 1) + 1 + ((c % 4 == 3) ? 2 : 0);
+    end
+    $display("result: counters after the run");
+    check_counter("LATE", LATE, late_words - kept_words);
+    check_counter("TWINS", TWINS, 0);
+    check_counter("OVERFLOWS", OVERFLOWS, 0);
+    check_counter("RESTARTS", RESTARTS, 0);
+    check_counter("OUT_OF_RANGE", OUT_OF_RANGE, 0);
+    check_counter("RESTART_DROPS", RESTART_DROPS, 0);
+    check_counter("LOST", LOST, lost_count);
+    check_counter("PLAYED", PLAYED, 4 * WIDE_CIRCUITS);
+    check_counter("BAD_COPIES", BAD_COPIES, bad_count);
 
     // playout in order, AIS for every lost number
     for (int c = 0; c < WIDE_CIRCUITS; c++) begin

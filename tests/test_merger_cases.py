@@ -144,10 +144,15 @@ def test_late_control_word_after_loss(bench, probe, starts, offset):
     assert not failed, f"failing shifts: {sorted(failed)}"
 
 
-def watched(binary, starts, shift, circuit, phase):
+# The release scan's case with the issue's control words of number 1, and without them, where no compare meets
+# a decided loss
+VARIANTS = {"late words": [], "no late words": ["+without_late"]}
+
+
+def watched(binary, starts, words, shift, circuit, phase):
     """One polled run: its plan, the reads that show a new release point, and its traffic's fingerprint"""
     _, log = run(binary, "+test=release_scan", f"+starts={starts}", f"+shift={shift}", f"+watch={circuit}",
-                 f"+phase={phase}", quiet=True)
+                 f"+phase={phase}", *VARIANTS[words], quiet=True)
     plan = {}
     for number, due, fate in re.findall(rf"^plan: circuit {circuit} number (\d+) due in cycle (\d+), (.*)$", log,
                                         re.MULTILINE):
@@ -173,14 +178,15 @@ def measured(simulator_bench, probe):
     chosen = [span[index * len(span) // MEASURED_SHIFTS] for index in range(MEASURED_SHIFTS)]
     results = {}
     for starts in ("full", "alone"):
-        for shift in chosen:
-            unpolled = figure(run(simulator_bench, "+test=release_scan", f"+starts={starts}", f"+shift={shift}",
-                                  quiet=True)[1], "trace")
-            for circuit in range(circuits):
-                runs = [watched(simulator_bench, starts, shift, circuit, phase) for phase in range(phases)]
-                assert {trace for _, _, trace in runs} == {unpolled}, \
-                    f"starts {starts}, shift {shift}, circuit {circuit}: polling changed the traffic"
-                results[starts, shift, circuit] = runs
+        for words in VARIANTS:
+            for shift in chosen:
+                unpolled = figure(run(simulator_bench, "+test=release_scan", f"+starts={starts}", f"+shift={shift}",
+                                      *VARIANTS[words], quiet=True)[1], "trace")
+                for circuit in range(circuits):
+                    runs = [watched(simulator_bench, starts, words, shift, circuit, phase) for phase in range(phases)]
+                    assert {trace for _, _, trace in runs} == {unpolled}, \
+                        f"starts {starts}, {words}, shift {shift}, circuit {circuit}: polling changed the traffic"
+                    results[starts, words, shift, circuit] = runs
     print(f"polled {circuits} circuits at shifts {chosen}, {phases} read phases each")
     return circuits, chosen, results
 
@@ -192,7 +198,7 @@ def release_latency(results):
     slice's input register, so number 0 of every circuit is released at its end.
     """
     latencies = set()
-    for (starts, _, _), runs in results.items():
+    for (starts, _, _, _), runs in results.items():
         if starts != "full":
             continue
         released = int(re.match(r"released at its end in cycle (\d+)", runs[0][0][0][1]).group(1))
@@ -204,17 +210,18 @@ def release_latency(results):
 
 # Interface, Release and due time: every number lost on both paths is declared lost, and released as AIS,
 # within the bound after its due time N has been reached, and not before.
+@pytest.mark.parametrize("words", list(VARIANTS))
 @pytest.mark.parametrize("starts", ["alone", "full"])
-def test_loss_declared_within_bound(measured, probe, starts):
+def test_loss_declared_within_bound(measured, probe, starts, words):
     circuits, chosen, results = measured
     bound = int(figure(probe, "loss_bound"))
     latency = release_latency(results)
-    print(f"starts {starts}: every loss must be declared 0 to {bound} cycles after N")
+    print(f"starts {starts}, {words}: every loss must be declared 0 to {bound} cycles after N")
     misses = []
     for circuit in range(circuits):
         delays = []
         for shift in chosen:
-            runs = results[starts, shift, circuit]
+            runs = results[starts, words, shift, circuit]
             for number, (due, fate) in sorted(runs[0][0].items()):
                 if fate != "lost":
                     continue
