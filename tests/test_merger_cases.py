@@ -123,15 +123,15 @@ def probe(simulator_bench):
 
 
 # Interface, Release and due time: a control word of a number lost on both paths, compared after the bound on
-# loss declaration, is late, counts in LATE and sends no event. The issue's offset is CIRCUITS + 4 cycles after
-# N, the sharp one the bound plus one.
+# loss declaration, is late, counts in LATE and sends no event. The control word is compared CIRCUITS + 4
+# cycles after N, or the bound plus one.
 @pytest.mark.parametrize("starts", ["alone", "full"])
-@pytest.mark.parametrize("offset", ["issue", "sharp"])
+@pytest.mark.parametrize("offset", ["circuits+4", "bound+1"])
 def test_late_control_word_after_loss(bench, probe, starts, offset):
     failed = {}
     for shift in shifts(probe):
         plusargs = ["+test=release_scan", f"+starts={starts}", f"+shift={shift}"]
-        plusargs += ["+sharp"] if offset == "sharp" else []
+        plusargs += ["+sharp"] if offset == "bound+1" else []
         passed, log = run(bench, *plusargs, quiet=True)
         if not passed:
             failed[shift] = [line for line in log.splitlines() if line.startswith("ERROR")]
@@ -144,9 +144,9 @@ def test_late_control_word_after_loss(bench, probe, starts, offset):
     assert not failed, f"failing shifts: {sorted(failed)}"
 
 
-# The release scan's case with the issue's control words of number 1, and without them, where no compare meets
-# a decided loss
-VARIANTS = {"late words": [], "no late words": ["+without_late"]}
+# The release scan's case with the late control words of number 1, and without them, where no compare meets a
+# decided loss
+VARIANTS = {"late_words": [], "no_late_words": ["+without_late"]}
 
 
 def watched(binary, starts, words, shift, circuit, phase):
