@@ -30,10 +30,17 @@ module merger_cases_tb;
   // request follows the answer
   localparam int ACCESS_CYCLES = 3;
 
-  // The slice declares a number lost within CIRCUITS cycles after its due
-  // time has been reached, by the figure of the Interface.
+  // The slice declares a number lost within the release scan's bound after
+  // its due time has been reached: the least B with B >= CIRCUITS +
+  // 4 ceil(B / 21) + 2 ceil((B + 7) / 17), by the Interface's derivation
+  // (19 cycles at 11 circuits, 30 at 16).
   function automatic int loss_bound(input int circuits);
-    return circuits;
+    int bound;
+    bound = circuits;
+    while (bound < circuits + 4 * ((bound + 20) / 21) + 2 * ((bound + 7 + 16) / 17)) begin
+      bound++;
+    end
+    return bound;
   endfunction
 
   logic clk = 1'b0;

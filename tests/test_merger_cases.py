@@ -217,6 +217,11 @@ def release_latency(results):
 def test_loss_declared_within_bound(measured, probe, starts, words):
     circuits, chosen, results = measured
     bound = int(figure(probe, "loss_bound"))
+    # Each control word of number 1 can meet its own circuit's AIS once, and
+    # each such visit adds up to 2 cycles to the bound (Interface, Release and
+    # due time).
+    if words == "late_words":
+        bound += 2 * circuits
     latency = release_latency(results)
     print(f"starts {starts}, {words}: every loss must be declared 0 to {bound} cycles after N")
     misses = []
