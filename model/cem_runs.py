@@ -1258,8 +1258,43 @@ def runts():
     stream(ports, tag, A, range(8), begin, period)
     stream(ports, tag, B, range(8), begin, period, delay=30)
     stream(ports, 9, A, range(8), begin + 100, period)
-    finish(scenario, begin + 8 * period + 900, slices=[0])
+    begin = scanned_burst(scenario, ports, begin + 8 * period + 900)
+    finish(scenario, begin, slices=[0, 2])
     return scenario
+
+
+def scanned_burst(scenario, ports, time):
+    """Runts of one circuit in every other cycle while another circuit of its slice has a loss due
+
+    Circuit 3 of slice 2 runs on path A and then gets a runt of a late number in every other cycle,
+    while its own next number falls due and is lost. Circuit 8 runs on path B, loses number 4 and
+    holds number 5 behind it. Circuit 3's AIS gives way to its control words at every visit, and the
+    scan must still move on: circuit 8's AIS and its held number are released within the scan's
+    bound, so the held payload plays on time and CIRCUIT_STATE shows the release point past it.
+    """
+    period = 800
+    target = 1000
+    burst, other = 2 * SLICE_TAGS + 3, 2 * SLICE_TAGS + 8
+    scenario.note("scan burst", time)
+    for tag in (burst, other):
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, target, period, 16)
+    loop_words(scenario, [burst, other])
+    scenario.write(slice_register(2, model.OFFSET_SELECT), other % SLICE_TAGS)
+    begin = scenario.cursor + 200
+    stream(ports, burst, A, range(4), begin, period)
+    stream(ports, other, B, range(6), begin + 300, period, skip=(4,))
+
+    # runts from before the burst circuit's loss until well after the held number's due time
+    first = begin + 4000
+    runts = 900
+    for index in range(runts):
+        ports.send(A, burst, 0, first + 2 * index, words=2)
+    loss = begin + 300 + 3 * period + model.SLICE_DELAY + 1 + target + period
+    if not first < loss - 300 < loss + period + 300 < first + 2 * runts:
+        raise ValueError("runt burst does not cover the losses")
+    scenario.read(slice_register(2, model.OFFSET_STATE), loss + 100, expect=None, label="burst state")
+    return first + 2 * runts + 4 * period
 
 
 def twin_traffic(ports, tags, begin, period, count, spacing=60, first=0):
