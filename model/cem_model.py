@@ -1094,6 +1094,7 @@ OP_PORT_RESET_SWEEP = 0x16
 OP_PORT_ABANDON = 0x17
 OP_LATENCY_WRITE = 0x18
 OP_LATENCY_READ = 0x19
+OP_PORT_REG_RESET = 0x1A
 OP_PROBE = 0x7F
 
 # settings of the testbench that OP_SETTING changes
@@ -1615,6 +1616,9 @@ def apply_operation(block, operation):
         operation.expect = block.read(operation.address)
     elif code == OP_PORT_ABANDON:
         block.write(operation.address, operation.data)
+    elif code == OP_PORT_REG_RESET:
+        block.write(operation.address, operation.data)
+        block.write(operation.extra >> 16, operation.mask)
     elif code == OP_RESET_REG:
         if operation.address:
             value = block.read(operation.address)

@@ -1860,7 +1860,8 @@ LATENCY_STEPS = 40
 
 
 def register_port():
-    """Register accesses cut by a core reset, requests dropped before their acknowledge, and the latency"""
+    """Register accesses cut by a core reset or a register reset, requests dropped before their acknowledge,
+    and the latency"""
     scenario = Scenario("register_port", "register port across a core reset, abandoned requests, latency")
     common(scenario, 300000)
 
@@ -1881,6 +1882,15 @@ def register_port():
                                            data=PORT_HELD, mask=PORT_VALUE, expect=PORT_DROPPED,
                                            extra=(1 << 31) | (REG_LOOP_GAIN << 16) | phase, label="abandon"))
     scenario.read(REG_LOOP_GAIN, label="after abandon")
+
+    # a register reset with reg_req held, after the acknowledge of a read or write of a slice register
+    # and while one is in flight before it, then a read and a write of LOOP_GAIN
+    for phase in PORT_PHASES_PS:
+        scenario.operation(model.Operation(model.OP_PORT_REG_RESET, scenario.cursor, address=slice_register(1, 0x11),
+                                           data=PORT_DROPPED, expect=PORT_VALUE, mask=PORT_HELD,
+                                           extra=(REG_LOOP_GAIN << 16) | phase, label="reg reset"))
+    scenario.read(REG_LOOP_GAIN, label="after reset")
+    scenario.read(slice_register(1, 0x11), label="after reset")
 
     # latency of each kind of access, the clk_reg phase stepped across a clk_core period
     steps = (LATENCY_STEPS << 16) | LATENCY_STEP_PS

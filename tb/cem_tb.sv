@@ -374,6 +374,7 @@ module cem_tb;
   localparam logic [7:0] OP_PORT_ABANDON = 8'h17;
   localparam logic [7:0] OP_LATENCY_WRITE = 8'h18;
   localparam logic [7:0] OP_LATENCY_READ = 8'h19;
+  localparam logic [7:0] OP_PORT_REG_RESET = 8'h1A;
 
   localparam int REG_TIMEOUT = 64;
   localparam int CORE_RESET_CYCLES = 16;
@@ -786,6 +787,95 @@ module cem_tb;
     register_write(address, held);
   endtask
 
+  // A register reset while reg_ack is high with reg_req held, and while a read or write is in flight
+  // before its acknowledge, reg_req held through the reset. From the fourth clk_reg edge after
+  // rst_reg_n falls until four edges after it rises reg_ack is low and reg_rdata 0, the cut access
+  // gets no acknowledge, and the next requests are performed with their own results.
+  task automatic port_register_reset(input logic [9:0] address, input logic [31:0] value, input logic [9:0] top,
+                                     input logic [31:0] held, input logic [31:0] top_value, input real phase);
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    logic [31:0] expected;
+    logic        acked;
+    logic        ok;
+    logic        write_case;
+    logic        in_flight;
+    logic        cut_acked;
+    logic        window_bad;
+    int unsigned ack_count;
+    int          offset;
+    int          rise;
+    string       kind;
+    string       where;
+    for (int case_index = 0; case_index < 6; case_index++) begin
+      write_case = case_index % 2 == 1;
+      in_flight = case_index >= 2;
+      offset = case_index >= 4 ? 1 : 0;
+      if (write_case) kind = "write";
+      else kind = "read";
+      if (in_flight) where = $sformatf("register reset phase %.1f ns, %s of 0x%03h in flight, after edge %0d", phase,
+                                       kind, address, offset);
+      else where = $sformatf("register reset phase %.1f ns, %s of 0x%03h acknowledged", phase, kind, address);
+      register_write(address, held);
+      repeat (4) @(posedge clk_reg);
+      reg_edge_at_phase(phase);
+
+      // request held, and rst_reg_n falls after its acknowledge or before it
+      #1;
+      reg_we = write_case;
+      reg_addr = address;
+      reg_wdata = write_case ? value : 32'd0;
+      reg_req = 1'b1;
+      if (in_flight) begin
+        repeat (offset) @(posedge clk_reg);
+      end else begin
+        wait_acknowledge(REG_TIMEOUT, acked, ack_count, rdata);
+        if (!acked) report($sformatf("%s: no acknowledge before the reset", where));
+        else if (rdata != (write_case ? 32'd0 : held)) report($sformatf("%s: reg_rdata %h", where, rdata));
+        @(posedge clk_reg);
+      end
+      #(reg_period * 0.3);
+      rst_reg_n = 1'b0;
+
+      // reg_req held until two edges after the rise, then nothing until the next request
+      cut_acked = 1'b0;
+      window_bad = 1'b0;
+      rise = REG_RESET_CYCLES;
+      for (int i = 1; i <= rise + 16; i++) begin
+        @(posedge clk_reg);
+        #1;
+        if (i >= 4 && i <= rise + 4 && (reg_ack || reg_rdata != 32'd0)) window_bad = 1'b1;
+        if ((in_flight || i >= 4) && reg_ack) cut_acked = 1'b1;
+        if (i == rise) begin
+          #1;
+          rst_reg_n = 1'b1;
+        end
+        if (i == rise + 2) reg_req = 1'b0;
+      end
+      if (window_bad) begin
+        report($sformatf("%s: reg_ack or reg_rdata not 0 from the fourth edge after rst_reg_n fell to four after it rose",
+                         where));
+      end
+      if (cut_acked) report($sformatf("%s: reg_ack rose for the access cut by the reset", where));
+
+      // the next requests, each with its own result
+      register_access(1'b0, top, '0, rdata, ok);
+      if (ok && rdata != held) report($sformatf("%s: next read of 0x%03h gives %h, expected %h", where, top, rdata,
+                                                held));
+      register_write(top, top_value);
+      register_read(top, readback);
+      if (readback != top_value) report($sformatf("%s: 0x%03h reads %h after its write of %h", where, top, readback,
+                                                  top_value));
+      register_read(address, readback);
+      expected = write_case ? value : held;
+      if (readback != expected) report($sformatf("%s: 0x%03h reads %h, expected %h", where, address, readback,
+                                                 expected));
+      register_write(top, held);
+      $display("%s: %s, next read %h, 0x%03h reads %h", where, cut_acked ? "acknowledged in the reset" :
+               "no acknowledge in the reset", rdata, address, readback);
+    end
+  endtask
+
   // Latency from reg_req raised 1 ns after a clk_reg edge to the clk_reg edge that raises reg_ack,
   // the edge of the request being edge 0, over clk_reg phases stepped across a clk_core period
   int    latency_low[string];
@@ -1091,6 +1181,15 @@ module cem_tb;
           port_abandon(operation.address[9:0], operation.extra[31], operation.extra[25:16], operation.expect_,
                        operation.data, operation.mask, real'(operation.extra[15:0]) / 1000.0);
           $display("cycle %0d: dropped requests done, %0d errors", cycle, errors - count_before);
+        end
+        OP_PORT_REG_RESET: begin
+          wait_until(operation.epoch, operation.time_, late);
+          $display("cycle %0d: rst_reg_n with reg_req held, after and before the acknowledge, phase %.1f ns", cycle,
+                   real'(operation.extra[15:0]) / 1000.0);
+          count_before = errors;
+          port_register_reset(operation.address[9:0], operation.data, operation.extra[25:16], operation.mask,
+                              operation.expect_, real'(operation.extra[15:0]) / 1000.0);
+          $display("cycle %0d: register resets done, %0d errors", cycle, errors - count_before);
         end
         OP_LATENCY_WRITE, OP_LATENCY_READ: begin
           wait_until(operation.epoch, operation.time_, late);
