@@ -1258,15 +1258,17 @@ def runts():
     stream(ports, tag, A, range(8), begin, period)
     stream(ports, tag, B, range(8), begin, period, delay=30)
     stream(ports, 9, A, range(8), begin + 100, period)
-    begin = scanned_burst(scenario, ports, begin + 8 * period + 900)
-    finish(scenario, begin, slices=[0, 2])
+    begin += 8 * period + 900
+    for slice_index in range(4):
+        begin = scanned_burst(scenario, ports, begin, slice_index)
+    finish(scenario, begin)
     return scenario
 
 
-def scanned_burst(scenario, ports, time):
+def scanned_burst(scenario, ports, time, slice_index):
     """Runts of one circuit in every other cycle while another circuit of its slice has a loss due
 
-    Circuit 3 of slice 2 runs on path A and then gets a runt of a late number in every other cycle,
+    Circuit 3 of the slice runs on path A and then gets a runt of a late number in every other cycle,
     while its own next number falls due and is lost. Circuit 8 runs on path B, loses number 4 and
     holds number 5 behind it. Circuit 3's AIS gives way to its control words at every visit, and the
     scan must still move on: circuit 8's AIS and its held number are released within the scan's
@@ -1274,13 +1276,13 @@ def scanned_burst(scenario, ports, time):
     """
     period = 800
     target = 1000
-    burst, other = 2 * SLICE_TAGS + 3, 2 * SLICE_TAGS + 8
-    scenario.note("scan burst", time)
+    burst, other = slice_index * SLICE_TAGS + 3, slice_index * SLICE_TAGS + 8
+    scenario.note(f"scan burst {slice_index}", time)
     for tag in (burst, other):
         scenario.map_circuit(label_of(tag), tag)
         scenario.configure(tag, target, period, 16)
     loop_words(scenario, [burst, other])
-    scenario.write(slice_register(2, model.OFFSET_SELECT), other % SLICE_TAGS)
+    scenario.write(slice_register(slice_index, model.OFFSET_SELECT), other % SLICE_TAGS)
     begin = scenario.cursor + 200
     stream(ports, burst, A, range(4), begin, period)
     stream(ports, other, B, range(6), begin + 300, period, skip=(4,))
@@ -1293,7 +1295,7 @@ def scanned_burst(scenario, ports, time):
     loss = begin + 300 + 3 * period + model.SLICE_DELAY + 1 + target + period
     if not first < loss - 300 < loss + period + 300 < first + 2 * runts:
         raise ValueError("runt burst does not cover the losses")
-    scenario.read(slice_register(2, model.OFFSET_STATE), loss + 100, expect=None, label="burst state")
+    scenario.read(slice_register(slice_index, model.OFFSET_STATE), loss + 100, expect=None, label="burst state")
     return first + 2 * runts + 4 * period
 
 
