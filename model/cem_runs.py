@@ -1258,8 +1258,45 @@ def runts():
     stream(ports, tag, A, range(8), begin, period)
     stream(ports, tag, B, range(8), begin, period, delay=30)
     stream(ports, 9, A, range(8), begin + 100, period)
-    finish(scenario, begin + 8 * period + 900, slices=[0])
+    begin += 8 * period + 900
+    for slice_index in range(4):
+        begin = scanned_burst(scenario, ports, begin, slice_index)
+    finish(scenario, begin)
     return scenario
+
+
+def scanned_burst(scenario, ports, time, slice_index):
+    """Runts of one circuit in every other cycle while another circuit of its slice has a loss due
+
+    Circuit 3 of the slice runs on path A and then gets a runt of a late number in every other cycle,
+    while its own next number falls due and is lost. Circuit 8 runs on path B, loses number 4 and
+    holds number 5 behind it. Circuit 3's AIS gives way to its control words at every visit, and the
+    scan must still move on: circuit 8's AIS and its held number are released within the scan's
+    bound, so the held payload plays on time and CIRCUIT_STATE shows the release point past it.
+    """
+    period = 800
+    target = 1000
+    burst, other = slice_index * SLICE_TAGS + 3, slice_index * SLICE_TAGS + 8
+    scenario.note(f"scan burst {slice_index}", time)
+    for tag in (burst, other):
+        scenario.map_circuit(label_of(tag), tag)
+        scenario.configure(tag, target, period, 16)
+    loop_words(scenario, [burst, other])
+    scenario.write(slice_register(slice_index, model.OFFSET_SELECT), other % SLICE_TAGS)
+    begin = scenario.cursor + 200
+    stream(ports, burst, A, range(4), begin, period)
+    stream(ports, other, B, range(6), begin + 300, period, skip=(4,))
+
+    # runts from before the burst circuit's loss until well after the held number's due time
+    first = begin + 4000
+    runts = 900
+    for index in range(runts):
+        ports.send(A, burst, 0, first + 2 * index, words=2)
+    loss = begin + 300 + 3 * period + model.SLICE_DELAY + 1 + target + period
+    if not first < loss - 300 < loss + period + 300 < first + 2 * runts:
+        raise ValueError("runt burst does not cover the losses")
+    scenario.read(slice_register(slice_index, model.OFFSET_STATE), loss + 100, expect=None, label="burst state")
+    return first + 2 * runts + 4 * period
 
 
 def twin_traffic(ports, tags, begin, period, count, spacing=60, first=0):
@@ -1825,7 +1862,8 @@ LATENCY_STEPS = 40
 
 
 def register_port():
-    """Register accesses cut by a core reset, requests dropped before their acknowledge, and the latency"""
+    """Register accesses cut by a core reset or a register reset, requests dropped before their acknowledge,
+    and the latency"""
     scenario = Scenario("register_port", "register port across a core reset, abandoned requests, latency")
     common(scenario, 300000)
 
@@ -1846,6 +1884,15 @@ def register_port():
                                            data=PORT_HELD, mask=PORT_VALUE, expect=PORT_DROPPED,
                                            extra=(1 << 31) | (REG_LOOP_GAIN << 16) | phase, label="abandon"))
     scenario.read(REG_LOOP_GAIN, label="after abandon")
+
+    # a register reset with reg_req held, after the acknowledge of a read or write of a slice register
+    # and while one is in flight before it, then a read and a write of LOOP_GAIN
+    for phase in PORT_PHASES_PS:
+        scenario.operation(model.Operation(model.OP_PORT_REG_RESET, scenario.cursor, address=slice_register(1, 0x11),
+                                           data=PORT_DROPPED, expect=PORT_VALUE, mask=PORT_HELD,
+                                           extra=(REG_LOOP_GAIN << 16) | phase, label="reg reset"))
+    scenario.read(REG_LOOP_GAIN, label="after reset")
+    scenario.read(slice_register(1, 0x11), label="after reset")
 
     # latency of each kind of access, the clk_reg phase stepped across a clk_core period
     steps = (LATENCY_STEPS << 16) | LATENCY_STEP_PS
