@@ -16,6 +16,68 @@ set ::env(ECO_CAP_MARGIN) 35
 set_dont_use $::env(TOP_WIDE_CELLS)
 eco_repair 0.3 0.05
 
+# Kept runs over their slew limit
+# The band's runs are kept from repair, and a run from the west column's
+# port rows starts at a sg13g2_buf_4. Where one such driver carries slice
+# pins and the center's repeater on one net, its slew at maximum RC can
+# pass the slice pins' limit (u_slice1/scan_en at 2.617 ns against 2.286 ns
+# on the layout of commit 1579ecb). The driver of each kept net is sized up
+# a step for each of its loads over the limit (that run's sg13g2_buf_4 to
+# sg13g2_buf_16), and its nets are routed again.
+set block [ord::get_db_block]
+set snapshot [eco_snapshot]
+extract_wires
+global_route -start_incremental
+set report $::env(STAGE_DIR)/reports/eco_kept_slew.txt
+report_check_types -max_slew -violators -digits 3 > $report
+set file [open $report]
+set text [read $file]
+close $file
+set sized 0
+foreach {match name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    continue
+  }
+  set load [$block findITerm [string replace $name $slash $slash [$block getHierarchyDelimiter]]]
+  if {$load eq "NULL"} {
+    set load [[$block findInst [string range $name 0 [expr {$slash - 1}]]] findITerm [string range $name [expr {$slash + 1}] end]]
+  }
+  set net [$load getNet]
+  if {![$net isDoNotTouch]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] match family size] || $size >= 16} {
+      continue
+    }
+    set wanted [[ord::get_db] findMaster sg13g2_${family}_[expr {2 * $size}]]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set swapped [expr {$wanted ne "NULL" && [$inst swapMaster $wanted]}]
+    $inst setDoNotTouch $kept
+    if {$swapped} {
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+      incr sized
+      puts "eco: [$inst getName] sized to [$wanted getName] for $name"
+    }
+  }
+}
+puts "eco: $sized kept drivers sized up for their slew limit"
+detailed_placement
+check_placement
+if {$sized > 0} {
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
+}
+eco_reroute $snapshot
+
 # Input ports without their buffer
 # Sign-off asks for a buffer between every port and its logic. Repairs
 # before the ECO can take one away (rst_reg_n met the reset multiplexer and
