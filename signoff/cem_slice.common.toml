@@ -126,6 +126,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement; the RTL ties scan_out low"
 
+# Synthesis builds the release stage's poke and stage-2 registers from
+# states that the merger never reaches from reset, so their next-state
+# logic differs from the RTL's in those states alone. The routed netlist is
+# proved equal to the RTL from reset (make equiv).
+[[retimed]]
+registers = ["u_merger.poke_follow*", "u_merger.poke_measure*", "u_merger.r2_due*", "u_merger.r2_measure"]
+reason = "synthesis uses states of the release stage that are unreachable from reset; the routed netlist is proved equal to the RTL from reset by the project's equivalence check"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n"]
