@@ -11,16 +11,16 @@ level. These notes tell you what you receive and how to connect, test and
 bring up the block. The ports and registers are specified in
 *ESTEEM-CEM Interface*, and the design in *ESTEEM-CEM Specification*.
 
-Release 2.0 changes the strip's outline. Each slice is 55.68 um wider
-(1,178.40 um), so the strip is 222.72 um wider than release 1.1's
-5,097.60 um, and its LEF and GDS change with it. The ports, their edges and
-their order along each edge, the clocks, the modes, the registers and the
-kinds of hand-off views are those of release 1.1. The places of the pins
-along their edges are new: the north and south pins stand over the center,
-which moved 111.36 um east, and the pin placer chose their places there
-and the west pins' in the same span as before, in release 1.1's order.
-Take the pin places from ``lef/cem_top_pins.txt`` of the hand-off, not from
-release 1.1's.
+The strip's outline is that of release 2.0. Each slice is 55.68 um wider
+than in release 1.1 (1,178.40 um), so the strip is 222.72 um wider than
+release 1.1's 5,097.60 um. The ports, their edges and their order along
+each edge, the clocks, the modes, the registers and the kinds of hand-off
+views are those of release 1.1. Release 2.1 repairs the register port and
+the slices' merger and is laid out anew, so the pin placer chose the pins'
+places again: they keep their edges and release 1.1's order, and stand up
+to 81.6 um (3.4 um for half of them) from their places in release 2.0. Take
+the pin places from ``lef/cem_top_pins.txt`` of the hand-off, not from an
+earlier release's.
 
 Hand-off views
 --------------
@@ -591,12 +591,12 @@ What is delivered and what is not
 Every view in the table above is built by ``make handoff`` from the routed
 databases. The following is not delivered, or is delivered unchecked.
 
-- Release 2.0 (commit 337451b) is not signed off, as the README, section
+- Release 2.1 (commit 7c98bfd) is not signed off, as the README, section
   *Status*, gives it: the sign-off command gave SIGNOFF PASS at both levels
-  in its release run, but three own checks stay open there (the reset
-  input's derived budget in shift mode, the slice views' scan outputs and
-  the equivalence check's fault demonstration). The views come from that
-  run's layouts. Release 1.1 (commit 1c6f24c) is signed off.
+  in its release run, but two own checks stay open there (the reset
+  input's derived budget in shift mode and the slice views' scan outputs).
+  The views come from that run's layouts. Release 1.1 (commit 1c6f24c) is
+  signed off.
 - The flat timing reports scale the nominal extraction's capacitance to
   each corner's RC (1.12 at slow, 0.88 at fast), as sign-off does; they do
   not read the hand-off SPEF.
@@ -605,7 +605,7 @@ databases. The following is not delivered, or is delivered unchecked.
   routed netlist with sign-off's extraction, as the strip's view is, not
   from the hand-off SPEF. ``make liberty-check`` holds them to the routed
   slice within 20 ps at every port but the scan outputs, which are up to
-  24 ps optimistic at their setup. The strip's Liberty reads the slices'
+  23 ps optimistic at their setup. The strip's Liberty reads the slices'
   netlists and SPEF.
 - The strip's Liberty leaves out the clock-crossing exceptions of the
   register port, which name ``-to``, as the place-and-route tool warns when it writes it. The

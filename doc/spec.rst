@@ -119,13 +119,13 @@ block merges 44 circuits. Circuit numbers 11 to 15 of each slice are not
 built. Their configuration registers read 0, and copies dispatched to them are
 dropped by the slice.
 
-Release 2.0 keeps ``CIRCUITS`` at 11, since the chip's 44 circuits come from
-release 1.1. The protected-operation fixes added logic to every circuit, so
-the planned cells per slice are no longer the plan's 22,000 but the
-synthesized figure of release 1.2's run, 23,996. The review's later fixes
-(D1 and D4) bring the synthesized slice to 24,668 cells (release run of
-commit 337451b). The outline follows the placed cells, not this count (section
-*RTL freeze and outline*).
+Releases 2.0 and 2.1 keep ``CIRCUITS`` at 11, since the chip's 44 circuits
+come from release 1.1. The protected-operation fixes added logic to every
+circuit, so the planned cells per slice are no longer the plan's 22,000 but
+the synthesized figure of release 1.2's run, 23,996. The review's later
+fixes (D1 and D4) and the repaired release stage bring the synthesized
+slice to 25,010 cells (release run of commit 7c98bfd). The outline follows the
+placed cells, not this count (section *RTL freeze and outline*).
 
 Data flow
 ---------
@@ -1150,7 +1150,9 @@ and the loop's dither register and gain capture to the top. Their placed
 cells do not fit release 1.1's outline at 62%: release 1.2 kept that outline
 and placed its slice at 67.6% (479,138 um2 over 709,260 um2 of rows). So
 release 2.0 has a new outline. Its ports, pin edges and their order, clocks,
-modes, SRAMs and registers are those of release 1.1.
+modes, SRAMs and registers are those of release 1.1. Release 2.1 repairs the
+register port and the merger's slot check and release scan, as *ESTEEM-CEM
+Interface* states them, on release 2.0's outline.
 
 The slice is widened on its site grid until its placed cells fill 62% of
 its rows, and its height stays the strip's. The added width goes to the
@@ -1170,12 +1172,12 @@ their widths. Utilization is defined in section *Budgets*.
      - 1,178.40 x 1,262.52 um (2,455 sites, 116 more than release 1.1),
        1,487,754 um2
      - at most 1,488,000 um2
-     - 487,682 um2 of cells over 779,136 um2 of rows, 62.6% (release run of
-       commit 337451b)
+     - 489,910 um2 of cells over 779,136 um2 of rows, 62.9% (release run of
+       commit 7c98bfd)
    * - top
      - the strip less the slices
      - --
-     - 384,805 um2 of cells over 611,874 um2 of rows, 62.9% (the same run)
+     - 385,453 um2 of cells over 611,874 um2 of rows, 63.0% (the same run)
    * - strip
      - 5,320.32 x 1,300.32 um (11,084 sites), 6,918,119 um2
      - at most 6,919,000 um2, under 7 mm2
@@ -1183,7 +1185,8 @@ their widths. Utilization is defined in section *Budgets*.
 
 At the goal's width, release 1.2's placed cells would fill the slice's rows
 to 61.5%, which left about 11,700 um2 of cells within the window for the
-later fixes. D1 and D4 took about 7,900 um2 of them. The floorplan check
+later fixes. D1 and D4 took about 7,900 um2 of them, and release 2.1's
+repairs about 2,200 um2 more. The floorplan check
 holds the window of 61% to 63% on the placed layout at both levels.
 Utilization is measured over rows, the core area in which a level's cells
 may stand, and the north band over the slices, which holds wires alone, is
@@ -1206,20 +1209,20 @@ slices and their keep-outs, and the north band over the slices.
    * - Cells
      - slice 23,996 (release 1.2's synthesis, section *Levels and units*),
        top 24,000
-     - Slice 24,668, top 18,448, 117,120 in all (synthesis in the release
-       run of commit 337451b)
+     - Slice 25,010, top 18,471, 118,511 in all (synthesis in the release
+       run of commit 7c98bfd)
    * - Flip-flops
      - 5,000 per slice, 3,750 plus 1,250 at the top
-     - Slice 4,159, top 3,509 on ``clk_core`` and 83 on ``clk_reg``,
+     - Slice 4,162, top 3,509 on ``clk_core`` and 86 on ``clk_reg``,
        counted on the scan chains of the routed netlists
        (``make scan-shift-top``, the same run)
    * - Slice cell area
      - 62% of the slice's rows
-     - 487,682 um2 placed, 62.6% of the rows; 514,988 um2 routed, 66.1%
+     - 489,910 um2 placed, 62.9% of the rows; 519,465 um2 routed, 66.7%
        (the floorplan check and sign-off in the same run)
    * - Top cell area
      - 62% of the top's rows
-     - 384,805 um2 placed, 62.9% of the rows; 406,964 um2 routed, 66.5%
+     - 385,453 um2 placed, 63.0% of the rows; 409,425 um2 routed, 66.9%
        (the same run)
    * - Outline
      - under 7 mm2, goals 1,488,000 um2 (slice) and 6,919,000 um2 (strip)
@@ -1239,9 +1242,9 @@ slices and their keep-outs, and the north band over the slices.
      - Derived from the top's arrivals below
    * - IR drop
      - 3% per rail, 1.5% in a slice and 1.5% at the top
-     - First memory BIST phase, SRAM enables as driven: slice 0.074%, top
-       0.902% (``make ir-mbist-slice``, ``make ir-mbist-top`` in the release
-       run of commit 337451b)
+     - First memory BIST phase, SRAM enables as driven: slice 0.095%, top
+       0.903% (``make ir-mbist-slice``, ``make ir-mbist-top`` in the release
+       run of commit 7c98bfd)
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -1540,14 +1543,13 @@ slice's own wire makes long can't be shown in a view, which gives its wire
 only as a lumped pin capacitance (``bist_start`` drove 1.4 mm to a buffer at
 the slice's far corner and was 69 ps optimistic). So every port buffer
 stands on the row nearest its pin, and the slice's repairs leave the port
-nets as placed. On the layouts of the release run of commit 337451b every slice port is within
-the bound but the scan outputs, which are 20 to 24 ps optimistic at their
-setup (record *Slice Liberty against flat timing*). They drive the
-constraints' 0.72 pF behind about 63 ohms of via stack and wire, and the
-layout tool that writes the views and ``sta`` time that load 20 to 24 ps
-apart; the tables agree with the routed slice up to 0.374 pF. The scan
-outputs keep large slack at the top, and flat timing times them on the
-routed wires.
+nets as placed. On the layouts of the release run of commit 7c98bfd every
+slice port is within the bound but the scan outputs, which are 20 to 23 ps
+optimistic at their setup. They drive the constraints' 0.72 pF behind their
+via stacks and wires, and the layout tool that writes the views and ``sta``
+time that load that far apart (record *Slice Liberty against flat timing*,
+on the layouts of release 2.0). The scan outputs keep large slack at the
+top, and flat timing times them on the routed wires.
 
 Derived sizes and margins
 -------------------------
@@ -1557,14 +1559,14 @@ Area
 
 A slice's core is 1,178.40 x 1,262.52 = 1.488 mm2. Its rows, less the
 SRAMs and their keep-outs, are 779,136 um2 at 2,455 sites. The placed
-slice's cells take 62.6% of them and the routed slice's 66.1% (release run
-of commit 337451b).
+slice's cells take 62.9% of them and the routed slice's 66.7% (release run
+of commit 7c98bfd).
 
 The top's rows are 611,874 um2: the west column's rows beside slice 0's
 ties and its port rows, the channels and the east column, the north band
 over them and over the center, and the center less its two SRAMs and their
-keep-outs. The placed top's cells take 384,805 um2 of them (62.9%), and the
-routed top's 406,964 um2 (66.5%), with the clock tree, hold buffers and
+keep-outs. The placed top's cells take 385,453 um2 of them (63.0%), and the
+routed top's 409,425 um2 (66.9%), with the clock tree, hold buffers and
 antenna diodes (the same run). The floorplan check judges the placed
 layouts.
 

@@ -510,12 +510,32 @@ Table of runs
      - 0
      - 62.9% placed
      - 406,964 (sign-off)
+   * - Release 2.1, release run of commit 7c98bfd (``release_2_1.rst``)
+     - slice
+     - routed, SIGNOFF PASS
+     - +0.282 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - 3 gcell edges by 1 track at global route, cleared by detailed routing
+     - 0
+     - 62.9% placed
+     - 519,465 (sign-off)
+   * - Release 2.1, release run of commit 7c98bfd (``release_2_1.rst``)
+     - top
+     - routed, SIGNOFF PASS
+     - +0.390 (sign-off)
+     - 0
+     - +0.099 (sign-off)
+     - 0
+     - 0
+     - 63.0% placed
+     - 409,425 (sign-off)
 
 Records
 -------
 
 The pictures in ``images/`` are those of the release run of commit
-337451b (``make slice-images``, ``make top-images``), but for the ECO's,
+7c98bfd (``make slice-images``, ``make top-images``), but for the ECO's,
 which are release 1.2's; older records show them as the current layout.
 
 - ``cem_slice_place.rst``: the slice at 11 circuits, scan, fenced SRAM
@@ -577,3 +597,8 @@ which are release 1.2's; older records show them as the current layout.
   slice's port buffers, with the runs that led to them.
 - ``release_2_0.rst``: release 2.0, commit 337451b: the full run,
   ``signoff run --release`` at both levels and the hand-off.
+- ``release_2_1.rst``: release 2.1, commit 7c98bfd: the repairs of the
+  register port, the slot check and the release scan with their cases
+  failing on release 2.0's RTL, the first full run's two failed checks and
+  their fixes, the full run, ``signoff run --release`` at both levels and
+  the hand-off.
