@@ -1,19 +1,19 @@
 name,figure,value
 cem_slice,bench_ingress_words_per_kcycle,2000
 cem_slice,bench_mbist_cycles,20516
-cem_slice,cell_area_um2,514988
+cem_slice,cell_area_um2,519465
 cem_slice,core_area_um2,1.4668e+06
 cem_slice,die_area_um2,1.48775e+06
 cem_slice,excepted_endpoints,657
 cem_slice,exceptions,8
-cem_slice,hold_slack_ns,0.045453
+cem_slice,hold_slack_ns,0.066922
 cem_slice,max_delays_ns,5.5
 cem_slice,period_ns,8
-cem_slice,power_mw,24.1357
-cem_slice,setup_slack_ns,0.308045
-cem_slice,synth_cells,24668
-cem_slice,timed_endpoints,35977
-cem_slice,wire_length_um,2.35999e+06
+cem_slice,power_mw,24.5448
+cem_slice,setup_slack_ns,0.281618
+cem_slice,synth_cells,25010
+cem_slice,timed_endpoints,36004
+cem_slice,wire_length_um,2.30583e+06
 cem_slice-eco,bench_ingress_words_per_kcycle,2000
 cem_slice-eco,bench_mbist_cycles,20516
 cem_slice-eco,cell_area_um2,504153
@@ -31,19 +31,19 @@ cem_slice-eco,timed_endpoints,35875
 cem_slice-eco,wire_length_um,2.21065e+06
 cem_top,bench_ingress_words_per_kcycle,2000
 cem_top,bench_mbist_cycles,20516
-cem_top,cell_area_um2,406964
+cem_top,cell_area_um2,409425
 cem_top,core_area_um2,6.91812e+06
 cem_top,die_area_um2,6.91812e+06
-cem_top,excepted_endpoints,802
+cem_top,excepted_endpoints,806
 cem_top,exceptions,12
-cem_top,hold_slack_ns,0.096181
+cem_top,hold_slack_ns,0.098969
 cem_top,max_delays_ns,8
 cem_top,period_ns,8
-cem_top,power_mw,122.324
-cem_top,setup_slack_ns,0.460126
-cem_top,synth_cells,18448
-cem_top,timed_endpoints,28664
-cem_top,wire_length_um,1.59036e+06
+cem_top,power_mw,124.359
+cem_top,setup_slack_ns,0.389723
+cem_top,synth_cells,18471
+cem_top,timed_endpoints,28690
+cem_top,wire_length_um,1.61018e+06
 cem_top-eco,bench_ingress_words_per_kcycle,2000
 cem_top-eco,bench_mbist_cycles,20516
 cem_top-eco,cell_area_um2,407503
